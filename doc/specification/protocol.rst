@@ -1,0 +1,94 @@
+Link protocol
+-------------
+
+Link states
+~~~~~~~~~~~
+
+Each peer has its own link state, kept by ``ctb_scheduler``. The states are given below.
+
+============ =========================================================================
+State        Meaning
+============ =========================================================================
+Disabled     The peer's enable bit is 0. Nothing is sent to the peer.
+Quiet        The enable bit is 1 but the quiet timer still runs. Nothing is sent.
+Initializing Initialization frames are sent to the peer. Data frames are neither sent nor accepted.
+Up           Data frames flow in both directions.
+============ =========================================================================
+
+A core reset clears every enable bit and starts the quiet timer, so every peer stays out of
+the Up state for at least the quiet time after the reset. Setting an enable bit moves the
+peer to Quiet, and then to Initializing when the quiet timer has expired. Entering
+Initializing increments the peer's local session number modulo 256. Clearing an enable bit
+moves the peer to Disabled at once, flushes the peer and restarts the quiet timer.
+
+While Initializing, the bridge sends an initialization frame to the peer when it enters the
+state and again every retry timeout. The peer moves to Up when an initialization frame from
+it echoes the local session number. Every frame that the bridge sends carries the peer's
+session number as last seen, in the echoed session field.
+
+An initialization frame from a peer that is Up and whose session number differs from the
+one recorded means that the peer was reset. The bridge then flushes the peer, increments the
+local session number and returns to Initializing. A repeated initialization frame of the
+recorded session is ignored while Up.
+
+A flush of a peer frees its replay pages once the framer has finished any frame for that
+peer and no beat for it remains in the packer or the write queue. It also sweeps the tracker,
+completing each outstanding request of the peer on the west port with a CmpErr message, and
+holds each swept tag off the free list for the quiet time.
+
+Initialization
+~~~~~~~~~~~~~~
+
+An initialization frame carries the sender's next sequence number, its acknowledgment, its
+running credit count, its free credit balance and its session number. The receiver takes the
+sequence number as the next sequence number that it expects, the running credit count as the
+origin of later credit differences and the balance as the number of credits granted at once.
+A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
+number equals the recorded one and its echoed session equals the local one. Other frames are
+dropped and counted as sequence drops.
+
+Go-back-N
+~~~~~~~~~
+
+Each frame to a peer takes the peer's next sequence number modulo 2^16 when its first beat is
+written into the replay buffer. A frame is ready for transmission once all its beats are
+written. Frames are sent in sequence order. At most 64 frames of one peer are unacknowledged
+at a time, and the packer stalls a burst for a peer at that limit.
+
+An acknowledgment value ``a`` from an accepted frame releases every frame from the oldest
+unacknowledged one up to ``a - 1``. A value outside the unacknowledged range is ignored. A
+frame with the NAK flag set replays from ``a``, which means that every unacknowledged frame
+from ``a`` on is sent again in order. A retry timeout replays from the oldest unacknowledged
+frame. It fires when frames are unacknowledged and no acknowledgment has released a frame
+for the peer's retry timeout in cycles. A NAK and a timeout in the same cycle cause one
+replay. An acknowledgment during a replay releases frames, and the replay continues with the
+first frame that is still unacknowledged.
+
+In the other direction a data frame from a peer is accepted only if its sequence number is
+the one expected. Otherwise it is dropped, counted as a sequence drop, and a NAK is sent to
+the peer, at most once for each expected value. Every frame to a peer carries the next
+expected sequence number as its acknowledgment. When that value has changed and no frame has
+gone to the peer for the acknowledgment delay, an acknowledgment frame is sent.
+
+Credits
+~~~~~~~
+
+A credit is one flit buffer at the receiver. Credits travel as running counts modulo 2^16, so
+a lost or replayed frame neither loses nor doubles a credit.
+
+M2S credits are granted by the peer. The difference between the running count of an accepted
+frame and the last one recorded is added to the peer's owed credits. A difference above 1,024
+is an error, is ignored and is counted. Owed credits are released to the link layer as pulses
+on ``cxl_m2s_credit``, at most one per peer and cycle, each taking one token from the peer's
+token bucket. The bucket gains ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No
+credit is released while the peer's replay space is below one maximum frame.
+
+S2M credits are granted by the link layer as pulses on ``cxl_s2m_credit``, which add to the
+peer's running count. The link layer returns a credit for every flit that it receives,
+including a null flit. A CmpErr message that the bridge generates was never sent by the peer,
+so the credit that the link layer returns for it is withheld from the running count. The free
+credit balance in an initialization frame is the running count less the flits forwarded to the
+west port for that peer.
+
+A credit pulse and a flit of the same peer in the same cycle are both counted, and their order
+does not matter.

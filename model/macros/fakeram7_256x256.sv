@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_256x256.sv  Simulation model of the 256x256 single-port SRAM
+// ============================================================================
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] memory [0:255];
+
+  // Write replaces the word; a read returns data one cycle later
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
