@@ -139,5 +139,5 @@ Bits   Field
 An S2M completion is restored by writing the original tag back into its tag field. A
 completion whose local tag is not allocated, or whose entry names another peer, is replaced
 in its burst by a null flit (``N`` at 1, ``H`` at 0, the rest of the flit unchanged) and
-counted. Its credit is returned to the peer by the bridge, because the link layer never sees
-it.
+counted. The link layer receives the null flit and returns its credit like that of any other
+flit, so the peer's credit is not lost.

@@ -63,28 +63,28 @@ The receive group reports each good tunnel frame once, when its end is committed
 ``rx_header`` signals below. It reports acknowledgments only from frames that pass the
 session check of the link protocol, on the ``rx_ack`` signals.
 
-======================= ============ ====================================================
-Signal                  Width        Use
-======================= ============ ====================================================
-``rx_header_valid``     1            Pulse, a good tunnel frame was committed
-``rx_header_peer``      3            Its peer number
-``rx_header_type``      4            Its frame type
-``rx_header_sequence``  16           Its sequence number
-``rx_header_ack``       16           Its acknowledgment
-``rx_header_nak``       1            Its NAK flag
-``rx_header_credit``    16           Its running credit count
-``rx_header_balance``   16           Its free credit balance
-``rx_header_session``   8            Its session number
-``rx_header_echo``      8            Its echoed session number
-``rx_ack_valid``        1            Pulse, an acknowledgment from an accepted frame
-``rx_ack_peer``         3            Its peer number
-``rx_ack_sequence``     16           Its acknowledgment value
-``rx_ack_nak``          1            Its NAK flag
-``rx_expected_sequence`` PEERS*16    Next sequence number expected from each peer
-``rx_nak_request``      PEERS        Pulse, send a NAK to the peer
-``rx_flit_forwarded``   PEERS        Pulse, one flit of the peer left on the west port
-``sweep_response``      PEERS        Pulse, one CmpErr message of the peer left on the west port
-======================= ============ ====================================================
+========================= ============ ====================================================
+Signal                    Width        Use
+========================= ============ ====================================================
+``rx_header_valid``       1            Pulse, a good tunnel frame was committed
+``rx_header_peer``        3            Its peer number
+``rx_header_type``        4            Its frame type
+``rx_header_sequence``    16           Its sequence number
+``rx_header_ack``         16           Its acknowledgment
+``rx_header_nak``         1            Its NAK flag
+``rx_header_credit``      16           Its running credit count
+``rx_header_balance``     16           Its free credit balance
+``rx_header_session``     8            Its session number
+``rx_header_echo``        8            Its echoed session number
+``rx_ack_valid``          1            Pulse, an acknowledgment from an accepted frame
+``rx_ack_peer``           3            Its peer number
+``rx_ack_sequence``       16           Its acknowledgment value
+``rx_ack_nak``            1            Its NAK flag
+``rx_expected_sequence``  PEERS*16     Next sequence number expected from each peer
+``rx_nak_request``        PEERS        Pulse, send a NAK to the peer
+``rx_flit_forwarded``     PEERS        Pulse, one flit of the peer left on the west port
+``sweep_response``        PEERS        Pulse, one CmpErr message of the peer left on the west port
+========================= ============ ====================================================
 
 Transmit group outputs
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,166 @@
+============================
+Duboisia-CTB design review
+============================
+
+1 Faults and fixes
+==================
+
+The architecture of Duboisia-CTB was reviewed against the requirements by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each fault below was
+shown with a failing case, and its fix is part of the Duboisia-CTB specification. A fault is
+High when it breaks function or a stated target, and Medium when it removes the margin on a
+target or needs a limit case to appear.
+
+The table below gives each fault with its fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Fixed replay slots of 24 beats start every frame in bank 0. Because the read wins a bank
+       conflict and the write has one port, each frame loses a write cycle that is never made
+       up, and a cycle model gives 955 to 958 transmit beats per 1,000 cycles against 990.
+     - High
+     - A write queue of four beats issues any queued beat whose bank is free, so at most one
+       beat waits and no write cycle is lost. A frame is ready once all its beats are written.
+     - Bench run ``workload`` (figure ``tx_beats_per_kcycle``)
+   * - DR-2
+     - 42 fixed slots, less one open slot per peer, hold 38 frames, which cover 1.0 to 1.13 us
+       at 400 Gb/s against 1.3 us. A single distant peer can also take every slot and stall the
+       shared west input.
+     - High
+     - 256 pages of 4 beats in per-peer chains, frames stored at beat granularity, and a
+       per-peer page cap and reserve. The specification derives the coverage (1.19 us for four
+       peers), so a shortfall of 0.11 us remains and is stated there.
+     - Bench runs ``long_rtt`` (frames in flight, one peer withholding acknowledgments) and
+       ``replay``
+   * - DR-3
+     - A request that gets no completion (a speculative read) holds a local tag for ever, so
+       after 512 of them the free list is empty and every peer stops.
+     - High
+     - Each M2S opcode is classed tracked or untracked in the specification. An untracked
+       request keeps its own tag and takes no tracker entry.
+     - Bench runs ``tracker`` and ``workload``
+   * - DR-4
+     - Back-to-back frames of 21 flits of 68 bytes need 23 west beats for 22.9 MAC beats, so
+       the frame buffer overflows after about 15,000 cycles and go-back-N discards the frames
+       behind each drop.
+     - Medium
+     - A frame holds at most 16 flits of 68 bytes (17 west beats for 17.5 MAC beats), and the
+       reader reads a beat shared by two frames once.
+     - Bench run ``rx_flood`` (20,000 cycles of back-to-back maximum frames, no drop), and
+       ``workload`` (figure ``rx_beats_per_kcycle``)
+   * - DR-5
+     - The payload never starts at byte 0, so the first west beat needs two frame buffer
+       beats. With a skid register on the normal path the receive latency is 7 cycles, with no
+       margin.
+     - Medium
+     - The tag rewrite register drives the west port, and the skid register is loaded only
+       while ``cxl_s2m_ready`` is low. The worst case is 6 cycles.
+     - Bench run ``latency`` (every start segment)
+   * - DR-6
+     - With a toggle handshake, a reset of one domain returns its toggle to 0, which the other
+       domain takes as a new request or response. A ring reset during a write makes the core
+       write the reset value, and a core reset after an odd number of accesses repeats the
+       last one.
+     - High
+     - A four-phase handshake whose idle state is its reset state. Each domain's reset status
+       crosses into the other, and a pending access ends with an error response. Each reset is
+       held for at least 4 ``ring_clk`` cycles.
+     - Bench runs ``resets`` and ``reset_traffic``
+   * - DR-7
+     - After a core reset alone the bridge restarts at sequence 0 while the peer expects its
+       old sequence, so neither side accepts a frame again. The first header after the reset
+       also releases tens of thousands of credits.
+     - High
+     - Initialization frames after a reset or an enable carry the next sequence number and the
+       running credit counts, which the receiver takes as its origin. A credit difference
+       larger than a peer can have outstanding is ignored and counted.
+     - Bench run ``reset_traffic``
+   * - DR-8
+     - A peer disabled with frames unacknowledged and reads outstanding never returns its
+       replay space or tags. After a core reset, late responses read entries already given to
+       new requests.
+     - High
+     - Disabling a peer returns its pages and sweeps the tracker, completing each outstanding
+       request with CmpErr. Swept tags stay off the free list for the quiet time, and after a
+       core reset every peer stays disabled for that time. A completion whose tag is free or
+       whose entry names another peer is dropped and counted.
+     - Bench runs ``disable`` and ``reset_traffic``
+   * - DR-9
+     - A bad frame that starts in the end beat of a good frame rewinds the write pointer to
+       that beat, and the next frame overwrites the good frame's tail before it is read.
+     - High
+     - The write pointer rewinds to the commit pointer, so a beat shared with a committed end
+       is kept. A frame that does not fit is dropped in the same way.
+     - Bench run ``rx_errors``
+   * - DR-10
+     - The sketched floorplan needs about 274 um of width against 242 um, because the frame
+       buffer columns and the replay block leave 12.5 um for the logic beside them.
+     - High
+     - The floorplan is built from a table of area per region with no region above 60% before
+       the clock tree, and the frame buffer is one column of four where the height allows. A
+       conflict with 52% at 1.3 to 1 is shown with the table before RTL freeze.
+     - First floorplan run with its region table (record to be named), and the floorplan check
+       in CI
+   * - DR-11
+     - Utilization was taken before the scan flip-flop swap, which adds about 1,140 um2, so the
+       placed design would sit near 59% and channel A near 57% before clock and hold buffers.
+     - Medium
+     - Utilization is measured after the scan swap, and each channel's contents are budgeted
+       on their own.
+     - The same floorplan run and check
+   * - DR-12
+     - A late response to a request made before a disable or a reset arrives after the peer
+       is up again and completes a new request that holds the same tag, with the wrong data.
+     - High
+     - Initialization frames carry session numbers. Data frames from a peer are accepted only
+       after the peer echoes the local session, so frames of an earlier session are dropped.
+     - Bench runs ``reset_traffic`` and ``disable``
+   * - DR-13
+     - A flit that carries only data (the data slots of a message that runs past its own flit)
+       is decoded as a header, so its bytes are taken for a tag and rewritten.
+     - High
+     - The ``H`` bit of the flit header word marks a message header. A flit with ``H`` at 0
+       passes unchanged in both directions and is never decoded.
+     - Bench runs ``workload`` and ``stalls``
+   * - DR-14
+     - Disabling a peer frees replay pages that the framer is still sending, so another peer's
+       frame can overwrite a frame on the wire.
+     - High
+     - A flushed peer's pages return only after the framer has finished that peer's frame and
+       no beat of the peer remains in the packer or the write queue.
+     - Bench run ``disable``
+   * - DR-15
+     - S2M credits are lost when a peer is enabled again and whenever a response is dropped,
+       so the peer's credit runs down until it stops.
+     - High
+     - Initialization frames carry the free credit balance. A dropped response becomes a null
+       flit, which the link layer still credits. The credits that the link layer returns for
+       the bridge's own CmpErr messages are withheld from the peer.
+     - Bench run ``disable`` (credit check at its end)
+   * - DR-16
+     - A reset of the remote peer alone leaves the requests that it acknowledged outstanding,
+       and their tags are never returned.
+     - High
+     - A new remote session while the peer is Up flushes the peer (pages freed, tracker swept
+       with CmpErr, tags held for the quiet time) and initializes the link again.
+     - Bench run ``disable``
+   * - DR-17
+     - A failed peer stops taking frames, and its bursts block the M2S stream that all peers
+       share.
+     - High, partly closed
+     - A burst for a peer that is not Up is accepted and discarded, and its tracked requests
+       are completed with CmpErr. Credits are released only while the peer has replay room for
+       a maximum frame. Credits released before the room ran out can still fill the replay
+       space of a slow peer that is Up, and its next burst then holds the shared stream until
+       acknowledgments free pages. This part of the case is not closed.
+     - Bench runs ``long_rtt`` and ``disable`` for the closed part. The open part is not
+       exercised by any run

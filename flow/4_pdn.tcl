@@ -1,0 +1,68 @@
+# ============================================================================
+# 4_pdn.tcl  Power grid from M1 rails to the M8 and M9 mesh
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+read_db $build_dir/3_scan_swap.odb
+
+# Supply connections of every cell, tap and macro
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard cell grid
+define_pdn_grid -name core -voltage_domains CORE -pins $pdn_pin_layers
+add_pdn_stripe -grid core -layer M1 -width $pdn_rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $pdn_rail_width -followpins
+foreach {layer width spacing pitch offset} $pdn_straps {
+  add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset -extend_to_core_ring
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M3}
+add_pdn_connect -grid core -layers {M3 M6}
+foreach {lower upper pitch} $pdn_cut_pitch {
+  add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $pitch
+}
+
+# Macro grid: M5 straps across the macros' M4 supply pins, joined to M6
+lassign $pdn_macro_strap layer width spacing pitch offset
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
+  -pitch $pitch -offset $offset
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+
+pdngen
+
+# Checks
+set_layer_rc -layer M8 -resistance $m8_resistance
+set_layer_rc -layer M9 -resistance $m9_resistance
+set report [open $report_dir/4_power_grid.txt w]
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -error_file $report_dir/4_power_grid_$net.rpt} message]} {
+    puts $report "$net: FAILED $message"
+  } else {
+    puts $report "$net: connected"
+  }
+}
+
+# Supply pins left off a supply net
+set block [ord::get_db_block]
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      puts $report "Unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+puts $report "Unconnected supply pins: $unconnected"
+close $report
+
+write_db $build_dir/4_pdn.odb

@@ -1,0 +1,190 @@
+# ============================================================================
+# config.tcl  Flow settings of the ctb block, by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design, kit and folders
+# ----------------------------------------------------------------------------
+
+set design_name  ctb
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+
+set build_dir    $::env(CTB_BUILD)
+set report_dir   $build_dir/reports
+set log_dir      $build_dir/logs
+file mkdir $report_dir $log_dir
+
+set flow_threads 4
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# LVT is the primary flavour (flops, clock buffers, synthesis mapping). SLVT
+# is loaded from placement on so that repair can swap critical cells to it.
+set vt_primary L
+set vt_fast    SL
+
+proc stdcell_libs {corner flavours} {
+  global lib_dir
+  set names {}
+  foreach flavour $flavours {
+    set vt [dict get {L LVT SL SLVT R RVT} $flavour]
+    lappend names \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $names
+}
+
+# The macros ship one typical view, which serves every corner
+set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
+set macro_libs {}
+set macro_lefs {}
+foreach master $macro_masters {
+  lappend macro_libs $lib_dir/$master.lib
+  lappend macro_lefs $lef_dir/$master.lef
+}
+
+set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
+set stdcell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+
+# Corner name -> Liberty files
+set corner_names {SS TT FF}
+set corner_libs [dict create]
+foreach corner $corner_names {
+  dict set corner_libs $corner [concat [stdcell_libs $corner "$vt_primary $vt_fast"] $macro_libs]
+}
+
+# ----------------------------------------------------------------------------
+# 1 Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_period_ps 1000
+set synth_libs      [stdcell_libs SS $vt_primary]
+
+# DFFHQx4 has no scan twin, so flops must map to DFFHQN (scan twin SDFH).
+# Scan flops and clock gates come only from the scan stage and the RTL.
+# HB cells are hold buffers and too slow for logic.
+set synth_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* HB*}
+
+# ----------------------------------------------------------------------------
+# 2 Floorplan
+# ----------------------------------------------------------------------------
+
+set target_utilization 0.52
+
+# Outline: computed at the target utilization. Where the macro arrangement
+# does not fit that, "grow" enlarges it until it does and the region table
+# shows both. A die height here (um) overrides both once the outline is frozen.
+set outline_policy     grow
+set die_height_fixed   {}
+set aspect_ratio       1.3
+set region_limit       0.60
+set core_margin        2.16
+set site_width         0.054
+set row_height         0.270
+
+# Scan swap estimate: every DFFHQNxN becomes the SDFHxN of its drive
+set scan_swap_pairs {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Macros by instance-name pattern and the count each pattern must find
+set macro_groups {
+  replay  {*u_replay*u_bank*u_low*  *u_replay*u_bank*u_high*}  8
+  frame   {*u_rx_writer*u_bank_*u_low* *u_rx_writer*u_bank_*u_high*} 4
+  tracker {*u_rx_restore*u_tracker*u_macro*} 4
+}
+
+# Macro grid: rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um,
+# sites (0.054 um) and M5 tracks every 0.432 um.
+set macro_pitch_x  0.432
+set macro_pitch_y  2.16
+
+# Channel between facing macro pins, gap between tracker and frame column
+# backs (0 is flush), keep-out ring around every macro
+set channel_width  12.0
+set tracker_gap    0.0
+set macro_halo     1.08
+
+# Region of each unit's cells (share of the unit's area per region).
+# Units found in the netlist but absent here go to region_default.
+set region_units {
+  west      {u_tx_remap 1.0 u_rx_restore 1.0 u_scheduler 0.5}
+  middle    {u_rx_unpacker 1.0 u_tx_packer 1.0 u_rx_writer 0.3}
+  frame_channel {u_rx_writer 0.3}
+  channel_a {u_replay 0.4}
+  channel_b {u_replay 0.4}
+  north     {u_passthrough 0.5 u_replay 0.1}
+  south     {u_passthrough 0.5 u_replay 0.1 u_csr 1.0 u_ring_node 1.0 ctb 1.0
+             u_reset_sync 1.0 u_ring_reset_sync 1.0}
+  east      {u_tx_framer 1.0 u_rx_writer 0.4 u_scheduler 0.5}
+}
+set region_default middle
+
+# With the frame buffer as one column there is no frame channel, and its
+# cells join this region.
+set frame_channel_fallback middle
+
+# Pins by edge, as glob patterns
+set pin_layer_horizontal M4
+set pin_layer_vertical   M5
+set pins_west  {cxl_*}
+set pins_east  {mac_*}
+set pins_north {pt_in*}
+set pins_south {pt_out* ring_* clk rst_n scan_*}
+
+set tap_master  TAPCELL_ASAP7_75t_L
+set tap_spacing 25
+
+# ----------------------------------------------------------------------------
+# 4 Power grid
+# ----------------------------------------------------------------------------
+
+# Straps as layer, width, spacing between the VDD and VSS strap, pitch and
+# offset (um). M3 and M6 carry the rails up, M7 joins M6 to the M8 and M9
+# mesh, which carries power only and forms the block's supply pins. M5 straps
+# the macros' M4 supply pins.
+set pdn_rail_width 0.018
+set pdn_straps {
+  M3 0.090 0.36  5.4  1.0
+  M6 0.288 0.448 10.8 2.0
+  M7 0.544 0.544 21.6 2.0
+  M8 1.6   1.6   21.6 4.0
+  M9 1.6   1.6   21.6 4.0
+}
+set pdn_macro_strap {M5 0.12 0.24 2.16 0.6}
+set pdn_pin_layers {M9}
+
+# Via arrays at the default cut pitch break the spacing rules of V6 and V7
+# (45 nm wanted, 34 nm drawn) and the metal checks at V8.
+set pdn_cut_pitch {M6 M7 0.078 M7 M8 0.078 M8 M9 0.114}
+
+# The kit's M8 and M9 have no resistance; extraction rule values
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# ----------------------------------------------------------------------------
+# 5-7 Placement and repair
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set clock_layers    M4-M7
+set place_density   0.62
+set place_padding   0
+set timing_corner   SS
+set ocv_derate      0.05
+set macro_derate    0.10
+set setup_margin    0.0
+set clock_wire_layer M5
+set max_slvt_share  0.28

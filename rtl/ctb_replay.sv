@@ -1,0 +1,1093 @@
+// ============================================================================
+// ctb_replay.sv  Go-back-N replay buffer with per-peer page chains
+// ============================================================================
+
+module ctb_replay #(
+  parameter int PEERS = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+
+  // Frame beats from the packer
+  input  logic                 pack_valid,
+  output logic                 pack_ready,
+  input  logic [511:0]         pack_data,
+  input  logic [2:0]           pack_peer,
+  input  logic                 pack_first,
+  input  logic                 pack_last,
+  input  logic [4:0]           pack_flits,
+
+  // Configuration and link control
+  input  logic [PEERS-1:0]     peer_active,
+  input  logic [PEERS-1:0]     peer_flit_mode,
+  input  logic [PEERS*9-1:0]   page_cap,
+  input  logic [PEERS*16-1:0]  retry_timeout,
+  input  logic [PEERS-1:0]     peer_flush,
+
+  // Acknowledgments from the receive group
+  input  logic                 rx_ack_valid,
+  input  logic [2:0]           rx_ack_peer,
+  input  logic [15:0]          rx_ack_sequence,
+  input  logic                 rx_ack_nak,
+
+  // Status
+  output logic [PEERS-1:0]     replay_room,
+  output logic [PEERS*16-1:0]  tx_next_sequence,
+
+  // Frame selection by the framer
+  output logic [PEERS-1:0]     frame_ready,
+  output logic [PEERS-1:0]     frame_replay,
+  input  logic                 select_valid,
+  input  logic [2:0]           select_peer,
+  input  logic [1:0]           select_kind,
+  input  logic [16:0]          select_context,
+  output logic                 select_taken,
+  output logic                 issue_valid,
+  input  logic                 read_hold,
+
+  // Beats to the framer, one cycle after the read
+  output logic                 out_valid,
+  output logic [511:0]         out_data,
+  output logic [2:0]           out_peer,
+  output logic [1:0]           out_kind,
+  output logic                 out_first,
+  output logic                 out_last,
+  output logic [15:0]          out_sequence,
+  output logic [4:0]           out_flits,
+  output logic [16:0]          out_context
+);
+
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam int         ENTRIES   = PEERS * 64;
+
+  // Frame beats of a frame of N flits
+  function automatic logic [4:0] frame_beats(input logic [4:0] flits, input logic mode);
+    if (mode) begin
+      frame_beats = {flits[2:0], 2'b00} + 5'd1;
+    end else if (flits <= 5'd8) begin
+      frame_beats = flits + 5'd1;
+    end else begin
+      frame_beats = flits + 5'd2;
+    end
+  endfunction
+
+  function automatic logic [$clog2(ENTRIES)-1:0] entry_index(input logic [2:0] peer,
+                                                            input logic [5:0] number);
+    entry_index = $clog2(ENTRIES)'({peer, number});
+  endfunction
+
+  // ==========================================================================
+  // Storage
+  // ==========================================================================
+
+  // Next page of each page in its chain, not reset
+  logic [255:0][7:0] next_page;
+  logic        next_write;
+  logic [7:0]  next_write_index;
+  logic [7:0]  next_write_data;
+
+  for (genvar i = 0; i < 256; i++) begin : g_next
+    logic entry_clock;
+
+    ctb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (next_write && (next_write_index == 8'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [7:0] entry;
+
+    always_ff @(posedge entry_clock) begin
+      entry <= next_write_data;
+    end
+
+    assign next_page[i] = entry;
+  end
+
+  // Flit count of each frame, indexed by peer and sequence modulo 64
+  logic [ENTRIES-1:0][4:0] descriptor;
+  logic        descriptor_write;
+  logic [$clog2(ENTRIES)-1:0] descriptor_write_index;
+  logic [4:0]  descriptor_write_data;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_descriptor
+    logic entry_clock;
+
+    ctb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (descriptor_write && (descriptor_write_index == $clog2(ENTRIES)'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    logic [4:0] entry;
+
+    always_ff @(posedge entry_clock) begin
+      entry <= descriptor_write_data;
+    end
+
+    assign descriptor[i] = entry;
+  end
+
+  // ==========================================================================
+  // Per-peer state
+  // ==========================================================================
+
+  // Writer
+  logic [PEERS-1:0] chain_empty;
+  logic [PEERS-1:0][7:0] tail_page;
+  logic [PEERS-1:0][2:0] tail_offset;
+  logic [PEERS-1:0][8:0] pages_held;
+  logic [PEERS-1:0][15:0] next_sequence;
+  logic [PEERS-1:0][15:0] committed;
+  logic [PEERS-1:0] pending_valid;
+  logic [PEERS-1:0][3:0] pending_mask;
+  logic [PEERS-1:0][15:0] pending_sequence;
+  logic [PEERS-1:0] drop_burst;
+  logic [PEERS-1:0] flush_pending;
+
+  // Sender
+  logic [PEERS-1:0][15:0] send_sequence;
+  logic [PEERS-1:0][15:0] sent_high;
+  logic [PEERS-1:0][7:0] send_page;
+  logic [PEERS-1:0][2:0] send_offset;
+  logic [PEERS-1:0] resync;
+
+  // Acknowledgment and release
+  logic [PEERS-1:0][15:0] oldest;
+  logic [PEERS-1:0][15:0] retry_timer;
+  logic [PEERS-1:0][15:0] walk_sequence;
+  logic [PEERS-1:0][7:0] walk_page;
+  logic [PEERS-1:0][2:0] walk_offset;
+  logic [PEERS-1:0][4:0] walk_remain;
+  logic [PEERS-1:0] walk_remain_valid;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      tx_next_sequence[16*p +: 16] = next_sequence[p];
+    end
+  end
+
+  // ==========================================================================
+  // Free page pool
+  // ==========================================================================
+
+  // Pages never used since reset come from a counter, returned pages from a list.
+  logic [8:0]  fresh_count;
+  logic [7:0]  list_head;
+  logic [7:0]  list_tail;
+  logic [8:0]  list_count;
+  logic [8:0]  free_count;
+  logic [7:0]  pop_page;
+  logic        pop_from_list;
+
+  assign free_count    = (9'd256 - fresh_count) + list_count;
+  assign pop_from_list = fresh_count[8];
+  assign pop_page      = pop_from_list ? list_head : fresh_count[7:0];
+
+  // One page held back for every other Up peer that holds no page
+  logic [3:0]  reserve_total;
+  logic [PEERS-1:0] pop_allowed;
+  logic [PEERS-1:0] window_full;
+
+  always_comb begin
+    reserve_total = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      reserve_total = reserve_total + 4'(peer_active[p] && chain_empty[p]);
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      logic [3:0]  reserve;
+      logic [6:0]  in_buffer;
+      reserve        = reserve_total - 4'(peer_active[p] && chain_empty[p]);
+      pop_allowed[p] = (free_count > 9'(reserve)) && (pages_held[p] < page_cap[9*p +: 9]);
+      in_buffer      = next_sequence[p][6:0] - walk_sequence[p][6:0];
+      window_full[p] = (in_buffer >= 7'd64);
+    end
+  end
+
+  // ==========================================================================
+  // Write stage
+  // ==========================================================================
+
+  logic         wreg_valid;
+  logic [511:0] wreg_data;
+  logic [2:0]   wreg_peer;
+  logic         wreg_first;
+  logic         wreg_last;
+  logic [4:0]   wreg_flits;
+
+  logic         wskid_valid;
+  logic [511:0] wskid_data;
+  logic [2:0]   wskid_peer;
+  logic         wskid_first;
+  logic         wskid_last;
+  logic [4:0]   wskid_flits;
+
+  logic         pack_take;
+  logic         wreg_load;
+  logic         write_consume;
+
+  assign pack_ready = !wskid_valid;
+  assign pack_take  = pack_valid && pack_ready;
+  assign wreg_load  = !wreg_valid || write_consume;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wreg_valid  <= 1'b0;
+      wskid_valid <= 1'b0;
+      wreg_peer   <= '0;
+      wreg_first  <= 1'b0;
+      wreg_last   <= 1'b0;
+    end else begin
+      if (wreg_load) begin
+        wreg_valid  <= wskid_valid || pack_take;
+        wskid_valid <= 1'b0;
+        if (wskid_valid) begin
+          wreg_peer  <= wskid_peer;
+          wreg_first <= wskid_first;
+          wreg_last  <= wskid_last;
+        end else begin
+          wreg_peer  <= pack_peer;
+          wreg_first <= pack_first;
+          wreg_last  <= pack_last;
+        end
+      end else if (pack_take) begin
+        wskid_valid <= 1'b1;
+      end
+    end
+  end
+
+  logic wreg_clock;
+  logic wskid_clock;
+
+  ctb_clock_gate u_wreg_gate (
+    .clk         (clk),
+    .enable      (wreg_load && (wskid_valid || pack_take)),
+    .test_enable (scan_en),
+    .gated_clk   (wreg_clock)
+  );
+
+  ctb_clock_gate u_wskid_gate (
+    .clk         (clk),
+    .enable      (pack_take && !wreg_load),
+    .test_enable (scan_en),
+    .gated_clk   (wskid_clock)
+  );
+
+  always_ff @(posedge wreg_clock) begin
+    wreg_data  <= wskid_valid ? wskid_data : pack_data;
+    wreg_flits <= wskid_valid ? wskid_flits : pack_flits;
+  end
+
+  always_ff @(posedge wskid_clock) begin
+    wskid_data  <= pack_data;
+    wskid_peer  <= pack_peer;
+    wskid_first <= pack_first;
+    wskid_last  <= pack_last;
+    wskid_flits <= pack_flits;
+  end
+
+  // Bank slots of the write queue, one per bank
+  logic [3:0] slot_valid;
+  logic [3:0][7:0] slot_row;
+  logic [3:0][2:0] slot_peer;
+  logic [3:0][511:0] slot_data;
+  logic [3:0]   slot_write;
+  logic [3:0]   read_on;
+
+  // Issue register, declared here for the bank rule
+  logic         issue_present;
+  logic         i_valid;
+  logic         i_read;
+  logic [1:0]   i_bank;
+  logic [7:0]   i_row;
+  logic [2:0]   i_peer;
+  logic [1:0]   i_kind;
+  logic         i_first;
+  logic         i_last;
+  logic [15:0]  i_sequence;
+  logic [4:0]   i_flits;
+  logic [16:0]  i_context;
+  logic [4:0]   i_left;
+
+  assign issue_valid   = i_valid;
+  assign issue_present = i_valid && !read_hold;
+
+  // A read wins its bank, every other queued beat is written.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      read_on[b]    = issue_present && i_read && (i_bank == 2'(b));
+      slot_write[b] = slot_valid[b] && !read_on[b];
+    end
+  end
+
+  // Address of the beat in the write register
+  logic        w_peer_ok;
+  logic        w_drop;
+  logic        w_need_page;
+  logic [1:0]  w_bank;
+  logic [7:0]  w_row;
+  logic        w_block;
+  logic        w_accept;
+  logic        w_pop;
+  logic [15:0] w_sequence;
+  logic        w_active;
+  logic        w_flush;
+  logic        w_drop_burst;
+  logic        w_chain_empty;
+  logic [7:0]  w_tail_page;
+  logic [2:0]  w_tail_offset;
+  logic [15:0] w_next_sequence;
+  logic        w_window_full;
+  logic        w_pop_allowed;
+  logic [15:0] frame_sequence;
+  logic        frame_open;
+  logic [2:0]  frame_peer;
+
+  always_comb begin
+    w_peer_ok       = 1'b0;
+    w_active        = 1'b0;
+    w_flush         = 1'b0;
+    w_drop_burst    = 1'b0;
+    w_chain_empty   = 1'b1;
+    w_tail_page     = '0;
+    w_tail_offset   = '0;
+    w_next_sequence = '0;
+    w_window_full   = 1'b0;
+    w_pop_allowed   = 1'b0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (wreg_peer == 3'(p)) begin
+        w_peer_ok       = 1'b1;
+        w_active        = peer_active[p];
+        w_flush         = flush_pending[p];
+        w_drop_burst    = drop_burst[p];
+        w_chain_empty   = chain_empty[p];
+        w_tail_page     = tail_page[p];
+        w_tail_offset   = tail_offset[p];
+        w_next_sequence = next_sequence[p];
+        w_window_full   = window_full[p];
+        w_pop_allowed   = pop_allowed[p];
+      end
+    end
+  end
+
+  always_comb begin
+    w_drop        = !w_peer_ok || w_flush || w_drop_burst || (wreg_first && !w_active);
+    w_need_page   = w_chain_empty || (w_tail_offset == 3'd4);
+    w_bank        = w_need_page ? 2'd0 : w_tail_offset[1:0];
+    w_row         = w_need_page ? pop_page : w_tail_page;
+    w_block       = (wreg_first && w_window_full) ||
+                    (w_need_page && !w_pop_allowed) ||
+                    (slot_valid[w_bank] && !slot_write[w_bank]);
+    w_accept      = wreg_valid && !w_drop && !w_block;
+    write_consume = wreg_valid && (w_drop || !w_block);
+    w_pop         = w_accept && w_need_page;
+    w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
+  end
+
+  // Port A of the next-page table belongs to a possible pop, else to the walker.
+  logic port_a_reserved;
+  logic flush_op;
+  logic [2:0] flush_peer;
+
+  assign port_a_reserved = wreg_valid && w_need_page && w_pop_allowed;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_open     <= 1'b0;
+      frame_peer     <= '0;
+      frame_sequence <= '0;
+    end else if (w_accept) begin
+      frame_open     <= !wreg_last;
+      frame_peer     <= wreg_peer;
+      frame_sequence <= w_sequence;
+    end else if (flush_op && (frame_peer == flush_peer)) begin
+      frame_open <= 1'b0;
+    end
+  end
+
+  // Slots
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int b = 0; b < 4; b++) begin
+        slot_valid[b] <= 1'b0;
+        slot_row[b]   <= '0;
+        slot_peer[b]  <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (w_accept && (w_bank == 2'(b))) begin
+          slot_valid[b] <= 1'b1;
+          slot_row[b]   <= w_row;
+          slot_peer[b]  <= wreg_peer;
+        end else if (slot_write[b]) begin
+          slot_valid[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_slot
+    logic slot_clock;
+
+    ctb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (w_accept && (w_bank == 2'(b))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    logic [511:0] entry;
+
+    always_ff @(posedge slot_clock) begin
+      entry <= wreg_data;
+    end
+
+    assign slot_data[b] = entry;
+  end
+
+  assign descriptor_write       = w_accept && wreg_last;
+  assign descriptor_write_index = entry_index(wreg_peer, w_sequence[5:0]);
+  assign descriptor_write_data  = wreg_flits;
+
+  // ==========================================================================
+  // Memory banks
+  // ==========================================================================
+
+  logic [3:0][511:0] bank_read_data;
+
+  ctb_ram_replay u_bank0 (
+    .clk        (clk),
+    .enable     (read_on[0] || slot_write[0]),
+    .write      (slot_write[0]),
+    .address    (read_on[0] ? i_row : slot_row[0]),
+    .write_data (slot_data[0]),
+    .read_data  (bank_read_data[0])
+  );
+
+  ctb_ram_replay u_bank1 (
+    .clk        (clk),
+    .enable     (read_on[1] || slot_write[1]),
+    .write      (slot_write[1]),
+    .address    (read_on[1] ? i_row : slot_row[1]),
+    .write_data (slot_data[1]),
+    .read_data  (bank_read_data[1])
+  );
+
+  ctb_ram_replay u_bank2 (
+    .clk        (clk),
+    .enable     (read_on[2] || slot_write[2]),
+    .write      (slot_write[2]),
+    .address    (read_on[2] ? i_row : slot_row[2]),
+    .write_data (slot_data[2]),
+    .read_data  (bank_read_data[2])
+  );
+
+  ctb_ram_replay u_bank3 (
+    .clk        (clk),
+    .enable     (read_on[3] || slot_write[3]),
+    .write      (slot_write[3]),
+    .address    (read_on[3] ? i_row : slot_row[3]),
+    .write_data (slot_data[3]),
+    .read_data  (bank_read_data[3])
+  );
+
+  // ==========================================================================
+  // Issue stage
+  // ==========================================================================
+
+  logic        continuing;
+  logic        boundary;
+  logic        take;
+  logic        take_data;
+  logic [2:0]  sel;
+  logic        sel_ok;
+  logic        sel_ready;
+  logic        sel_mode;
+  logic [7:0]  sel_send_page;
+  logic [2:0]  sel_send_offset;
+  logic [15:0] sel_send_sequence;
+  logic [15:0] sel_next_sequence;
+  logic        chain_from_issue;
+  logic [7:0]  port_b_index;
+  logic [7:0]  port_b_data;
+  logic [7:0]  start_row;
+  logic [1:0]  start_bank;
+  logic [7:0]  follow_row;
+  logic [1:0]  follow_bank;
+  logic [4:0]  sel_flits;
+  logic [4:0]  sel_beats;
+  logic [PEERS-1:0] issue_busy;
+
+  assign sel = select_peer;
+
+  always_comb begin
+    sel_ok            = 1'b0;
+    sel_ready         = 1'b0;
+    sel_mode          = 1'b0;
+    sel_send_page     = '0;
+    sel_send_offset   = '0;
+    sel_send_sequence = '0;
+    sel_next_sequence = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (sel == 3'(p)) begin
+        sel_ok            = 1'b1;
+        sel_ready         = frame_ready[p];
+        sel_mode          = peer_flit_mode[p];
+        sel_send_page     = send_page[p];
+        sel_send_offset   = send_offset[p];
+        sel_send_sequence = send_sequence[p];
+        sel_next_sequence = next_sequence[p];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      issue_busy[p] = i_valid && (i_kind == KIND_DATA) && (i_peer == 3'(p));
+    end
+  end
+
+  assign continuing = i_valid && !i_last;
+  assign boundary   = !i_valid || i_last;
+  assign take       = !read_hold && boundary && select_valid && sel_ok &&
+                      ((select_kind != KIND_DATA) || sel_ready);
+  assign take_data  = take && (select_kind == KIND_DATA);
+  assign select_taken = take;
+
+  // A frame that follows its own peer's frame starts right after that frame's last beat.
+  assign chain_from_issue = i_valid && (i_kind == KIND_DATA) && (i_peer == sel);
+  assign port_b_index     = (continuing || chain_from_issue) ? i_row : sel_send_page;
+  assign port_b_data      = next_page[port_b_index];
+
+  always_comb begin
+    if (i_bank == 2'd3) begin
+      follow_row  = port_b_data;
+      follow_bank = 2'd0;
+    end else begin
+      follow_row  = i_row;
+      follow_bank = i_bank + 2'd1;
+    end
+    if (chain_from_issue) begin
+      start_row  = follow_row;
+      start_bank = follow_bank;
+    end else if (sel_send_offset == 3'd4) begin
+      start_row  = port_b_data;
+      start_bank = 2'd0;
+    end else begin
+      start_row  = sel_send_page;
+      start_bank = sel_send_offset[1:0];
+    end
+  end
+
+  assign sel_flits = descriptor[entry_index(sel, sel_send_sequence[5:0])];
+  assign sel_beats = frame_beats(sel_flits, sel_mode);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      i_valid    <= 1'b0;
+      i_read     <= 1'b0;
+      i_bank     <= '0;
+      i_row      <= '0;
+      i_peer     <= '0;
+      i_kind     <= '0;
+      i_first    <= 1'b0;
+      i_last     <= 1'b0;
+      i_sequence <= '0;
+      i_flits    <= '0;
+      i_context  <= '0;
+      i_left     <= '0;
+    end else if (!read_hold) begin
+      if (continuing) begin
+        i_row   <= follow_row;
+        i_bank  <= follow_bank;
+        i_first <= 1'b0;
+        i_last  <= (i_left == 5'd1);
+        i_left  <= i_left - 5'd1;
+      end else if (take) begin
+        i_valid   <= 1'b1;
+        i_peer    <= sel;
+        i_kind    <= select_kind;
+        i_first   <= 1'b1;
+        i_context <= select_context;
+        if (take_data) begin
+          i_read     <= 1'b1;
+          i_row      <= start_row;
+          i_bank     <= start_bank;
+          i_last     <= (sel_beats == 5'd1);
+          i_left     <= sel_beats - 5'd1;
+          i_sequence <= sel_send_sequence;
+          i_flits    <= sel_flits;
+        end else begin
+          i_read     <= 1'b0;
+          i_last     <= 1'b1;
+          i_left     <= '0;
+          i_sequence <= sel_next_sequence;
+          i_flits    <= '0;
+        end
+      end else begin
+        i_valid <= 1'b0;
+        i_read  <= 1'b0;
+      end
+    end
+  end
+
+  // Read data stage
+  logic        d_valid;
+  logic [1:0]  d_bank;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      d_valid      <= 1'b0;
+      d_bank       <= '0;
+      out_peer     <= '0;
+      out_kind     <= '0;
+      out_first    <= 1'b0;
+      out_last     <= 1'b0;
+      out_sequence <= '0;
+      out_flits    <= '0;
+      out_context  <= '0;
+    end else begin
+      d_valid <= issue_present;
+      if (issue_present) begin
+        d_bank       <= i_bank;
+        out_peer     <= i_peer;
+        out_kind     <= i_kind;
+        out_first    <= i_first;
+        out_last     <= i_last;
+        out_sequence <= i_sequence;
+        out_flits    <= i_flits;
+        out_context  <= i_context;
+      end
+    end
+  end
+
+  assign out_valid = d_valid;
+  assign out_data  = bank_read_data[d_bank];
+
+  // ==========================================================================
+  // Walker: frame release and page return
+  // ==========================================================================
+
+  logic [2:0]  walk_peer;
+  logic [PEERS-1:0] dead_page;
+  logic [PEERS-1:0] frame_work;
+  logic [PEERS-1:0] walk_work;
+  logic [7:0]  port_a_index;
+  logic [7:0]  port_a_data;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      dead_page[p]  = !chain_empty[p] && (walk_offset[p] == 3'd4) && (walk_page[p] != tail_page[p]);
+      frame_work[p] = (walk_sequence[p] != oldest[p]) && (walk_offset[p] != 3'd4) &&
+                      !(issue_busy[p] && (i_sequence == walk_sequence[p]));
+      walk_work[p]  = !flush_pending[p] && (dead_page[p] || frame_work[p]);
+    end
+  end
+
+  // The walker serves the peer chosen one cycle earlier.
+  logic        w_sel_ok;
+  logic [7:0]  w_sel_page;
+  logic [2:0]  w_sel_offset;
+  logic [5:0]  w_sel_sequence;
+  logic [4:0]  w_sel_remain;
+  logic        w_sel_remain_valid;
+  logic        w_sel_mode;
+  logic        w_sel_dead;
+  logic        w_sel_frame;
+  logic [7:0]  w_sel_send_page;
+
+  always_comb begin
+    w_sel_ok           = 1'b0;
+    w_sel_page         = '0;
+    w_sel_offset       = '0;
+    w_sel_sequence     = '0;
+    w_sel_remain       = '0;
+    w_sel_remain_valid = 1'b0;
+    w_sel_mode         = 1'b0;
+    w_sel_dead         = 1'b0;
+    w_sel_frame        = 1'b0;
+    w_sel_send_page    = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (walk_peer == 3'(p)) begin
+        w_sel_ok           = 1'b1;
+        w_sel_page         = walk_page[p];
+        w_sel_offset       = walk_offset[p];
+        w_sel_sequence     = walk_sequence[p][5:0];
+        w_sel_remain       = walk_remain[p];
+        w_sel_remain_valid = walk_remain_valid[p];
+        w_sel_mode         = peer_flit_mode[p];
+        w_sel_dead         = dead_page[p] && !flush_pending[p];
+        w_sel_frame        = frame_work[p] && !flush_pending[p];
+        w_sel_send_page    = send_page[p];
+      end
+    end
+  end
+
+  assign port_a_index = port_a_reserved ? list_head : w_sel_page;
+  assign port_a_data  = next_page[port_a_index];
+
+  // Next walker peer, round robin over peers with work
+  logic [2:0] walk_peer_next;
+
+  always_comb begin
+    walk_peer_next = walk_peer;
+    for (int step = PEERS; step >= 1; step--) begin
+      for (int c = 0; c < PEERS; c++) begin
+        if ((c == (int'(walk_peer) + step) % PEERS) && walk_work[c]) begin
+          walk_peer_next = 3'(c);
+        end
+      end
+    end
+  end
+
+  // Flush of one peer per cycle
+  logic [PEERS-1:0] flush_ready;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      logic slots_clear;
+      slots_clear = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        if (slot_valid[b] && (slot_peer[b] == 3'(p))) begin
+          slots_clear = 1'b0;
+        end
+      end
+      flush_ready[p] = flush_pending[p] && !issue_busy[p] && slots_clear;
+    end
+    flush_peer = '0;
+    for (int p = PEERS - 1; p >= 0; p--) begin
+      if (flush_ready[p]) begin
+        flush_peer = 3'(p);
+      end
+    end
+    flush_op = (flush_ready != '0) && !port_a_reserved;
+  end
+
+  logic        walk_free;
+  logic        walk_step;
+  logic [4:0]  walk_length;
+  logic [5:0]  walk_total;
+
+  assign walk_free   = w_sel_ok && w_sel_dead && !port_a_reserved && !flush_op;
+  assign walk_step   = w_sel_ok && w_sel_frame && !w_sel_dead;
+  assign walk_length = w_sel_remain_valid ? w_sel_remain :
+                       frame_beats(descriptor[entry_index(walk_peer, w_sel_sequence)], w_sel_mode);
+  assign walk_total  = 6'(w_sel_offset) + 6'(walk_length);
+
+  // Flushed chain
+  logic        flush_chain;
+  logic [7:0]  flush_head;
+  logic [7:0]  flush_tail;
+  logic [8:0]  flush_pages;
+
+  always_comb begin
+    flush_chain = 1'b0;
+    flush_head  = '0;
+    flush_tail  = '0;
+    flush_pages = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (flush_peer == 3'(p)) begin
+        flush_chain = flush_op && !chain_empty[p];
+        flush_head  = walk_page[p];
+        flush_tail  = tail_page[p];
+        flush_pages = pages_held[p];
+      end
+    end
+  end
+
+  // Next-page table write: pop link, flushed chain or one returned page
+  logic w_link;
+
+  assign w_link = w_pop && !w_chain_empty;
+
+  always_comb begin
+    next_write       = 1'b0;
+    next_write_index = list_tail;
+    next_write_data  = '0;
+    if (w_link) begin
+      next_write       = 1'b1;
+      next_write_index = w_tail_page;
+      next_write_data  = pop_page;
+    end else if (flush_chain && (list_count != 9'd0)) begin
+      next_write       = 1'b1;
+      next_write_data  = flush_head;
+    end else if (walk_free && (list_count != 9'd0)) begin
+      next_write       = 1'b1;
+      next_write_data  = w_sel_page;
+    end
+  end
+
+  // Free list
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fresh_count <= '0;
+      list_head   <= '0;
+      list_tail   <= '0;
+      list_count  <= '0;
+      walk_peer   <= '0;
+    end else begin
+      walk_peer <= walk_peer_next;
+      if (w_pop) begin
+        if (pop_from_list) begin
+          list_head  <= port_a_data;
+          list_count <= list_count - 9'd1;
+        end else begin
+          fresh_count <= fresh_count + 9'd1;
+        end
+      end else if (flush_chain) begin
+        if (list_count == 9'd0) begin
+          list_head <= flush_head;
+        end
+        list_tail  <= flush_tail;
+        list_count <= list_count + flush_pages;
+      end else if (walk_free) begin
+        if (list_count == 9'd0) begin
+          list_head <= w_sel_page;
+        end
+        list_tail  <= w_sel_page;
+        list_count <= list_count + 9'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Acknowledgments
+  // ==========================================================================
+
+  logic        ack_valid;
+  logic [2:0]  ack_peer;
+  logic [15:0] ack_sequence;
+  logic        ack_nak;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ack_valid    <= 1'b0;
+      ack_peer     <= '0;
+      ack_sequence <= '0;
+      ack_nak      <= 1'b0;
+    end else begin
+      ack_valid    <= rx_ack_valid;
+      ack_peer     <= rx_ack_peer;
+      ack_sequence <= rx_ack_sequence;
+      ack_nak      <= rx_ack_nak;
+    end
+  end
+
+  // ==========================================================================
+  // Per-peer state update
+  // ==========================================================================
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      frame_ready[p]  = !resync[p] && !flush_pending[p] && (send_sequence[p] != committed[p]);
+      frame_replay[p] = (send_sequence[p] != sent_high[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < PEERS; p++) begin
+        chain_empty[p]       <= 1'b1;
+        tail_page[p]         <= '0;
+        tail_offset[p]       <= '0;
+        pages_held[p]        <= '0;
+        next_sequence[p]     <= '0;
+        committed[p]         <= '0;
+        pending_valid[p]     <= 1'b0;
+        pending_mask[p]      <= '0;
+        pending_sequence[p]  <= '0;
+        drop_burst[p]        <= 1'b0;
+        flush_pending[p]     <= 1'b0;
+        send_sequence[p]     <= '0;
+        sent_high[p]         <= '0;
+        send_page[p]         <= '0;
+        send_offset[p]       <= '0;
+        resync[p]            <= 1'b0;
+        oldest[p]            <= '0;
+        retry_timer[p]       <= '0;
+        walk_sequence[p]     <= '0;
+        walk_page[p]         <= '0;
+        walk_offset[p]       <= '0;
+        walk_remain[p]       <= '0;
+        walk_remain_valid[p] <= 1'b0;
+        replay_room[p]       <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        logic        is_w;
+        logic        is_walk;
+        logic        is_ack;
+        logic        is_flush;
+        logic [3:0]  mask_after;
+        logic [3:0]  mask_left;
+        logic [15:0] ack_distance;
+        logic [6:0]  outstanding;
+        logic [6:0]  send_distance;
+        logic        ack_in_range;
+        logic        ack_release;
+        logic        timer_reload;
+        logic        timer_fire;
+        logic        resync_set;
+        logic        open_after;
+        logic [3:0]  reserve;
+        logic [8:0]  cap_left;
+        logic [8:0]  pool_left;
+        logic [8:0]  may_take;
+        logic [4:0]  tail_free;
+        logic [4:0]  beats_needed;
+        logic [8:0]  pages_needed;
+
+        is_w     = (wreg_peer == 3'(p));
+        is_walk  = (walk_peer == 3'(p));
+        is_ack   = ack_valid && (ack_peer == 3'(p)) && !flush_pending[p];
+        is_flush = flush_op && (flush_peer == 3'(p));
+
+        // Writer
+        if (w_accept && is_w) begin
+          if (w_need_page) begin
+            chain_empty[p] <= 1'b0;
+            tail_page[p]   <= pop_page;
+            tail_offset[p] <= 3'd1;
+            pages_held[p]  <= pages_held[p] + 9'd1;
+            if (chain_empty[p]) begin
+              walk_page[p]   <= pop_page;
+              walk_offset[p] <= 3'd0;
+              send_page[p]   <= pop_page;
+              send_offset[p] <= 3'd0;
+            end
+          end else begin
+            tail_offset[p] <= tail_offset[p] + 3'd1;
+          end
+          if (wreg_first) begin
+            next_sequence[p] <= next_sequence[p] + 16'd1;
+          end
+        end
+
+        // Drop the rest of a burst that lost its peer
+        if (write_consume && w_drop && is_w) begin
+          drop_burst[p] <= !wreg_last;
+        end
+
+        // Commit once every queued beat of the frame is written
+        for (int b = 0; b < 4; b++) begin
+          mask_after[b] = (slot_valid[b] && !slot_write[b] && (slot_peer[b] == 3'(p))) ||
+                          (w_accept && is_w && (w_bank == 2'(b)));
+        end
+        mask_left = pending_mask[p] & ~slot_write;
+        if (w_accept && is_w && wreg_last) begin
+          pending_valid[p]    <= 1'b1;
+          pending_mask[p]     <= mask_after;
+          pending_sequence[p] <= w_sequence + 16'd1;
+        end else if (pending_valid[p]) begin
+          pending_mask[p] <= mask_left;
+          if (mask_left == 4'd0) begin
+            committed[p]     <= pending_sequence[p];
+            pending_valid[p] <= 1'b0;
+          end
+        end
+
+        // Sender
+        if (take_data && (sel == 3'(p))) begin
+          send_sequence[p] <= send_sequence[p] + 16'd1;
+          if (send_sequence[p] == sent_high[p]) begin
+            sent_high[p] <= sent_high[p] + 16'd1;
+          end
+        end
+        // Walker
+        if (walk_free && is_walk) begin
+          walk_page[p]   <= port_a_data;
+          walk_offset[p] <= 3'd0;
+          pages_held[p]  <= pages_held[p] - 9'd1;
+          if (w_sel_send_page == w_sel_page) begin
+            send_page[p]   <= port_a_data;
+            send_offset[p] <= 3'd0;
+          end
+        end else if (walk_step && is_walk) begin
+          if (walk_total <= 6'd4) begin
+            walk_offset[p]       <= 3'(walk_total);
+            walk_sequence[p]     <= walk_sequence[p] + 16'd1;
+            walk_remain_valid[p] <= 1'b0;
+          end else begin
+            walk_offset[p]       <= 3'd4;
+            walk_remain[p]       <= 5'(walk_total - 6'd4);
+            walk_remain_valid[p] <= 1'b1;
+          end
+        end
+
+        // Start of the next frame after the last beat of a frame leaves the issue register
+        if (!read_hold && i_valid && i_last && (i_kind == KIND_DATA) && (i_peer == 3'(p))) begin
+          send_page[p]   <= i_row;
+          send_offset[p] <= 3'(i_bank) + 3'd1;
+        end
+
+        // Acknowledgment, NAK and retry timer
+        ack_distance  = ack_sequence - oldest[p];
+        outstanding   = sent_high[p][6:0] - oldest[p][6:0];
+        send_distance = send_sequence[p][6:0] - oldest[p][6:0];
+        ack_in_range  = is_ack && (ack_distance[15:7] == '0) && (ack_distance[6:0] <= outstanding);
+        ack_release   = ack_in_range && (ack_distance != 16'd0);
+        timer_reload  = ack_release || (ack_in_range && ack_nak) || (oldest[p] == sent_high[p]);
+        timer_fire    = !timer_reload && (retry_timer[p] == 16'd0);
+        resync_set    = (ack_in_range && ack_nak) || timer_fire ||
+                        (ack_in_range && (ack_distance[6:0] > send_distance));
+        if (ack_in_range) begin
+          oldest[p] <= ack_sequence;
+        end
+        if (timer_reload || timer_fire) begin
+          retry_timer[p] <= retry_timeout[16*p +: 16];
+        end else begin
+          retry_timer[p] <= retry_timer[p] - 16'd1;
+        end
+
+        // Replay start from the oldest unacknowledged frame
+        if (resync_set) begin
+          resync[p] <= 1'b1;
+        end else if (resync[p] && !issue_busy[p] && (walk_sequence[p] == oldest[p]) &&
+                     !dead_page[p]) begin
+          resync[p]        <= 1'b0;
+          send_sequence[p] <= oldest[p];
+          send_page[p]     <= walk_page[p];
+          send_offset[p]   <= walk_offset[p];
+        end
+
+        // Flush
+        open_after = (w_accept && is_w) ? !wreg_last : (frame_open && (frame_peer == 3'(p)));
+        if (peer_flush[p]) begin
+          flush_pending[p] <= 1'b1;
+          if (open_after) begin
+            drop_burst[p] <= 1'b1;
+          end
+        end else if (is_flush) begin
+          flush_pending[p]     <= 1'b0;
+          chain_empty[p]       <= 1'b1;
+          pages_held[p]        <= '0;
+          committed[p]         <= next_sequence[p];
+          pending_valid[p]     <= 1'b0;
+          send_sequence[p]     <= next_sequence[p];
+          sent_high[p]         <= next_sequence[p];
+          oldest[p]            <= next_sequence[p];
+          walk_sequence[p]     <= next_sequence[p];
+          walk_remain_valid[p] <= 1'b0;
+          resync[p]            <= 1'b0;
+        end
+
+        // Room for one more frame of the largest size
+        reserve      = reserve_total - 4'(peer_active[p] && chain_empty[p]);
+        cap_left     = (pages_held[p] < page_cap[9*p +: 9]) ? (page_cap[9*p +: 9] - pages_held[p]) : 9'd0;
+        pool_left    = (free_count > 9'(reserve)) ? (free_count - 9'(reserve)) : 9'd0;
+        may_take     = (cap_left < pool_left) ? cap_left : pool_left;
+        tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
+        beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
+        pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};
+        replay_room[p] <= (may_take >= pages_needed) && !window_full[p];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,564 @@
+// ============================================================================
+// ctb_rx_unpacker.sv  Sequence check, frame buffer read and flit merge
+// ============================================================================
+
+module ctb_rx_unpacker #(
+  parameter int PEERS = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+
+  // Link state
+  input  logic [PEERS-1:0]     peer_active,
+  input  logic [PEERS*8-1:0]   local_session,
+  input  logic [PEERS*8-1:0]   remote_session,
+
+  // Committed tunnel frames
+  input  logic                 rx_header_valid,
+  input  logic [2:0]           rx_header_peer,
+  input  logic [3:0]           rx_header_type,
+  input  logic [15:0]          rx_header_sequence,
+  input  logic [15:0]          rx_header_ack,
+  input  logic                 rx_header_nak,
+  input  logic [7:0]           rx_header_session,
+  input  logic [7:0]           rx_header_echo,
+  input  logic [7:0]           frame_start_pointer,
+  input  logic [2:0]           frame_start_segment,
+  input  logic [4:0]           frame_flit_count,
+  input  logic                 frame_flit_mode,
+
+  // Acknowledgments and sequence state
+  output logic                 rx_ack_valid,
+  output logic [2:0]           rx_ack_peer,
+  output logic [15:0]          rx_ack_sequence,
+  output logic                 rx_ack_nak,
+  output logic [PEERS*16-1:0]  rx_expected_sequence,
+  output logic [PEERS-1:0]     rx_nak_request,
+  output logic                 event_rx_sequence,
+
+  // Ring space to the writer
+  output logic [7:0]           frame_free_pointer,
+  output logic                 descriptor_room,
+
+  // Frame buffer read port
+  output logic                 frame_read_request,
+  output logic [6:0]           frame_read_address,
+  output logic                 frame_read_cancel,
+  input  logic                 frame_read_taken,
+  input  logic [511:0]         frame_read_data_even,
+  input  logic [511:0]         frame_read_data_odd,
+
+  // Pipeline hold from the restore unit
+  input  logic                 pipeline_hold,
+  input  logic                 pipeline_hold_next,
+
+  // Merged west beat and its tag
+  output logic                 merge_valid,
+  output logic [511:0]         merge_data,
+  output logic                 merge_last,
+  output logic [2:0]           merge_peer,
+  output logic                 merge_flit_start,
+  output logic [3:0]           merge_word,
+  output logic                 tag_valid,
+  output logic [15:0]          tag_value
+);
+
+  localparam int DEPTH = 16;
+
+  // One frame waiting to be read, or a dropped frame whose beats are freed
+  typedef struct packed {
+    logic [7:0] first;
+    logic [2:0] shift;
+    logic       mode;
+    logic [2:0] peer;
+    logic [4:0] west_beats;
+    logic [4:0] payload_beats;
+    logic       skip;
+  } descriptor_t;
+
+  // ==========================================================================
+  // Sequence and session check
+  // ==========================================================================
+
+  logic [7:0]   active_table;
+  logic [63:0]  local_table;
+  logic [63:0]  remote_table;
+  logic [127:0] expected_table;
+  logic [15:0]  expected [PEERS];
+  logic [PEERS-1:0] nak_sent;
+  logic [7:0]   nak_table;
+
+  always_comb begin
+    expected_table = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      expected_table[16*p +: 16] = expected[p];
+    end
+  end
+
+  assign active_table = 8'(peer_active);
+  assign nak_table    = 8'(nak_sent);
+  assign local_table  = 64'(local_session);
+  assign remote_table = 64'(remote_session);
+
+  logic check_link;
+  logic check_in_sequence;
+  logic check_data;
+  logic check_ack;
+  logic check_init;
+  logic check_accept;
+  logic check_report;
+  logic check_drop;
+  logic check_nak;
+
+  assign check_data        = rx_header_type == 4'd0;
+  assign check_ack         = rx_header_type == 4'd1;
+  assign check_init        = rx_header_type == 4'd2;
+  assign check_link        = active_table[rx_header_peer]
+                          && remote_table[8*rx_header_peer +: 8] == rx_header_session
+                          && local_table[8*rx_header_peer +: 8] == rx_header_echo;
+  assign check_in_sequence = expected_table[16*rx_header_peer +: 16] == rx_header_sequence;
+  assign check_accept      = rx_header_valid && check_data && check_link && check_in_sequence;
+  assign check_report      = rx_header_valid && (check_data || check_ack) && check_link;
+  assign check_drop        = rx_header_valid && (check_data || check_ack) && !(check_link && (check_ack || check_in_sequence));
+  assign check_nak         = rx_header_valid && check_data && check_link && !check_in_sequence
+                          && !nak_table[rx_header_peer];
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_peer
+    logic this_peer;
+
+    assign this_peer = rx_header_peer == 3'(p);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        expected[p] <= '0;
+        nak_sent[p] <= 1'b0;
+      end else if (this_peer) begin
+        if (rx_header_valid && check_init) begin
+          expected[p] <= rx_header_sequence;
+          nak_sent[p] <= 1'b0;
+        end else if (check_accept) begin
+          expected[p] <= expected[p] + 16'd1;
+          nak_sent[p] <= 1'b0;
+        end else if (check_nak) begin
+          nak_sent[p] <= 1'b1;
+        end
+      end
+    end
+
+    assign rx_expected_sequence[16*p +: 16] = expected[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      rx_ack_valid      <= 1'b0;
+      rx_nak_request    <= '0;
+      event_rx_sequence <= 1'b0;
+    end else begin
+      rx_ack_valid      <= check_report;
+      rx_nak_request    <= PEERS'(check_nak) << rx_header_peer;
+      event_rx_sequence <= check_drop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_report) begin
+      rx_ack_peer     <= rx_header_peer;
+      rx_ack_sequence <= rx_header_ack;
+      rx_ack_nak      <= rx_header_nak;
+    end
+  end
+
+  // ==========================================================================
+  // Descriptor of the checked frame
+  // ==========================================================================
+
+  // The payload starts at byte (8s + 30) mod 64, which is 8 * shift + 6
+  descriptor_t incoming;
+  logic        incoming_valid;
+  logic [10:0] incoming_bytes;
+
+  assign incoming_valid           = rx_header_valid && check_data;
+  assign incoming.first           = frame_start_pointer + 8'(frame_start_segment >= 3'd5);
+  assign incoming.shift           = frame_start_segment + 3'd3;
+  assign incoming.mode            = frame_flit_mode;
+  assign incoming.peer            = rx_header_peer;
+  assign incoming.west_beats      = frame_flit_mode ? {frame_flit_count[2:0], 2'd0} : frame_flit_count + 5'd1;
+  assign incoming_bytes           = frame_flit_mode ? {frame_flit_count[2:0], 8'd0} : 11'(frame_flit_count) * 11'd68;
+  assign incoming.payload_beats   = 5'((incoming_bytes + 11'({incoming.shift, 3'd6}) + 11'd63) >> 6);
+  assign incoming.skip            = !check_accept;
+
+  // ==========================================================================
+  // Descriptor queue
+  // ==========================================================================
+
+  descriptor_t queue [DEPTH];
+  logic [3:0]  queue_head;
+  logic [3:0]  queue_tail;
+  logic [4:0]  queue_count;
+  logic        queue_push;
+  logic        queue_pop;
+  descriptor_t head;
+  logic        queue_any;
+
+  assign queue_any       = queue_count != 5'd0;
+  assign head            = queue[queue_head];
+  assign descriptor_room = queue_count <= 5'(DEPTH - 2);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+    end else begin
+      if (queue_push) begin
+        queue_tail <= queue_tail + 4'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 4'd1;
+      end
+      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[queue_tail] <= incoming;
+    end
+  end
+
+  // ==========================================================================
+  // Read sequencer
+  // ==========================================================================
+
+  // Each slot reads at most one beat and emits at most one west beat. West
+  // beat k merges payload beats k and k+1. When a frame's payload fits its
+  // west beats, its last west beat is flushed from the previous beat alone,
+  // in the slot that reads the next frame's first beat where possible.
+  logic        current_active;
+  descriptor_t current;
+  logic [7:0]  current_address;
+  logic [4:0]  current_left;
+  logic [4:0]  current_emit;
+  logic        flush_pending;
+  logic [2:0]  flush_shift;
+  logic [2:0]  flush_peer;
+  logic        last_read_valid;
+  logic [7:0]  last_read_pointer;
+  logic [7:0]  free_pointer;
+
+  descriptor_t next_frame;
+  logic        next_valid;
+  logic        skip_pop;
+  logic        drop_direct;
+
+  assign next_frame = queue_any ? head : incoming;
+  assign next_valid = queue_any ? !head.skip : incoming_valid && check_accept;
+
+  descriptor_t effective;
+  logic        effective_valid;
+  logic [7:0]  effective_address;
+  logic [4:0]  effective_left;
+  logic [4:0]  effective_emit;
+  logic        reuse_first;
+
+  assign effective         = current_active ? current : next_frame;
+  assign effective_valid   = current_active || next_valid;
+  assign effective_address = current_active ? current_address : next_frame.first;
+  assign effective_left    = current_active ? current_left : next_frame.payload_beats;
+  assign effective_emit    = current_active ? current_emit : 5'd0;
+
+  // A first beat shared with the frame read last is still in the merge stage
+  assign reuse_first = !current_active && last_read_valid && next_frame.first == last_read_pointer;
+
+  logic       slot_first;
+  logic       slot_continue;
+  logic       slot_exists;
+  logic       slot_frame;
+  logic [7:0] slot_address;
+  logic [4:0] slot_left;
+  logic       slot_last_read;
+
+  assign slot_first     = effective_valid && !current_active && !reuse_first;
+  assign slot_continue  = effective_valid && !slot_first && !flush_pending;
+  assign slot_frame     = slot_first || slot_continue;
+  assign slot_exists    = slot_frame || flush_pending;
+  assign slot_address   = reuse_first ? effective_address + 8'd1 : effective_address;
+  assign slot_left      = (reuse_first ? effective_left - 5'd1 : effective_left) - 5'd1;
+  assign slot_last_read = slot_left == 5'd0;
+
+  // Emitted west beat
+  logic [4:0] emit_index;
+  logic       emit_last;
+  logic       emit_flit;
+
+  assign emit_index = effective_emit;
+  assign emit_last  = emit_index == effective.west_beats - 5'd1;
+  assign emit_flit  = effective.mode ? emit_index[1:0] == 2'd0 : !emit_last;
+
+  // Read slot stage
+  logic       a_valid;
+  logic       a_read;
+  logic [6:0] a_address;
+  logic       a_emit;
+  logic [2:0] a_shift;
+  logic       a_last;
+  logic [2:0] a_peer;
+  logic       a_flit;
+  logic [3:0] a_word;
+  logic       a_done;
+  logic       a_advance;
+  logic       a_clear;
+  logic       issue;
+  logic       issue_frame;
+
+  assign a_done      = a_valid && (!a_read || frame_read_taken) && !pipeline_hold_next;
+  assign a_advance   = !a_valid || a_done;
+  assign a_clear     = a_advance;
+  assign issue       = a_advance && slot_exists;
+  assign issue_frame = a_advance && slot_frame;
+
+  assign frame_read_request = a_valid && a_read;
+  assign frame_read_address = a_address;
+  assign frame_read_cancel  = pipeline_hold_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      a_valid <= 1'b0;
+    end else if (a_advance) begin
+      a_valid <= slot_exists;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_advance) begin
+      a_read    <= slot_frame;
+      a_address <= slot_address[6:0];
+      if (flush_pending) begin
+        a_emit  <= 1'b1;
+        a_shift <= flush_shift;
+        a_last  <= 1'b1;
+        a_peer  <= flush_peer;
+        a_flit  <= 1'b0;
+        a_word  <= '0;
+      end else begin
+        a_emit  <= !slot_first;
+        a_shift <= effective.shift;
+        a_last  <= emit_last;
+        a_peer  <= effective.peer;
+        a_flit  <= emit_flit;
+        a_word  <= effective.mode ? 4'd0 : emit_index[3:0];
+      end
+    end
+  end
+
+  // Skipped frames free their beats in order, once no read is waiting
+  assign skip_pop    = !current_active && queue_any && head.skip && a_clear;
+  assign drop_direct = incoming_valid && !check_accept && !queue_any && !current_active && a_clear;
+  assign queue_pop   = skip_pop || (issue_frame && !current_active && queue_any);
+  assign queue_push  = incoming_valid && !drop_direct && !(issue_frame && !current_active && !queue_any);
+
+  logic [7:0] effective_end;
+  logic [7:0] head_end;
+  logic [7:0] incoming_last;
+
+  assign effective_end = effective.first + 8'(effective.payload_beats) - 8'd1;
+  assign head_end      = head.first + 8'(head.payload_beats) - 8'd1;
+  assign incoming_last = incoming.first + 8'(incoming.payload_beats) - 8'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      current_active    <= 1'b0;
+      flush_pending     <= 1'b0;
+      last_read_valid   <= 1'b0;
+      free_pointer      <= 8'hFF;
+    end else begin
+      if (issue && flush_pending) begin
+        flush_pending <= 1'b0;
+      end
+      if (issue_frame) begin
+        last_read_valid <= 1'b1;
+        if (slot_last_read) begin
+          current_active <= 1'b0;
+          free_pointer   <= effective_end;
+          flush_pending  <= effective.payload_beats == effective.west_beats;
+        end else begin
+          current_active <= 1'b1;
+        end
+      end else if (skip_pop) begin
+        free_pointer    <= head_end;
+        last_read_valid <= 1'b0;
+      end else if (drop_direct) begin
+        free_pointer    <= incoming_last;
+        last_read_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_frame) begin
+      current           <= effective;
+      current_address   <= slot_address + 8'd1;
+      current_left      <= slot_left;
+      current_emit      <= slot_first ? 5'd0 : effective_emit + 5'd1;
+      last_read_pointer <= slot_address;
+      flush_shift       <= effective.shift;
+      flush_peer        <= effective.peer;
+    end
+  end
+
+  assign frame_free_pointer = free_pointer;
+
+  // ==========================================================================
+  // Macro read and capture
+  // ==========================================================================
+
+  logic       r1_valid;
+  logic       r1_read;
+  logic       r1_bank;
+  logic       r1_emit;
+  logic [2:0] r1_shift;
+  logic       r1_last;
+  logic [2:0] r1_peer;
+  logic       r1_flit;
+  logic [3:0] r1_word;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      r1_valid <= 1'b0;
+    end else begin
+      r1_valid <= a_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r1_read  <= a_read;
+    r1_bank  <= a_address[0];
+    r1_emit  <= a_emit;
+    r1_shift <= a_shift;
+    r1_last  <= a_last;
+    r1_peer  <= a_peer;
+    r1_flit  <= a_flit;
+    r1_word  <= a_word;
+  end
+
+  // A read is issued only when the stages behind it will move, so the capture
+  // register never has to hold a beat against a new one.
+  logic         c_valid;
+  logic         c_read;
+  logic         c_emit;
+  logic [2:0]   c_shift;
+  logic         c_last;
+  logic [2:0]   c_peer;
+  logic         c_flit;
+  logic [3:0]   c_word;
+  logic [511:0] c_data;
+  logic         c_clock;
+
+  ctb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (r1_valid && r1_read),
+    .test_enable (scan_en),
+    .gated_clk   (c_clock)
+  );
+
+  always_ff @(posedge c_clock) begin
+    c_data <= r1_bank ? frame_read_data_odd : frame_read_data_even;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      c_valid <= 1'b0;
+    end else if (!pipeline_hold) begin
+      c_valid <= r1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pipeline_hold) begin
+      c_read  <= r1_read;
+      c_emit  <= r1_emit;
+      c_shift <= r1_shift;
+      c_last  <= r1_last;
+      c_peer  <= r1_peer;
+      c_flit  <= r1_flit;
+      c_word  <= r1_word;
+    end
+  end
+
+  // ==========================================================================
+  // Rotate and merge
+  // ==========================================================================
+
+  // West byte j of the merged beat is byte j + 8 * shift of the window, which
+  // starts at byte 6 of the previous beat and ends with the current beat.
+  // A payload never starts below byte 6, so bytes 0 to 5 are not kept.
+  logic [511:48] p_data;
+  logic [975:0]  pair_window;
+  logic [511:0]  merged;
+  logic          p_clock;
+  logic          m_clock;
+
+  assign pair_window = {c_data, p_data};
+  assign merged      = 512'(pair_window >> (64 * c_shift));
+
+  // Flit header word of the merged beat: H in its byte 0, the tag in bytes 2 and 3
+  logic [16:0] header_word [32];
+  logic [4:0]  header_position;
+  logic [16:0] header_selected;
+
+  for (genvar q = 0; q < 32; q++) begin : g_header_word
+    if (q < 30) begin : g_word
+      assign header_word[q] = {pair_window[32*q+24 +: 8], pair_window[32*q+16 +: 8], pair_window[32*q]};
+    end else begin : g_none
+      assign header_word[q] = '0;
+    end
+  end
+
+  assign header_position = {1'b0, c_shift, 1'b0} + {1'b0, c_word};
+  assign header_selected = header_word[header_position];
+
+  ctb_clock_gate u_previous_gate (
+    .clk         (clk),
+    .enable      (c_valid && c_read && !pipeline_hold),
+    .test_enable (scan_en),
+    .gated_clk   (p_clock)
+  );
+
+  ctb_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (c_valid && c_emit && !pipeline_hold),
+    .test_enable (scan_en),
+    .gated_clk   (m_clock)
+  );
+
+  always_ff @(posedge p_clock) begin
+    p_data <= c_data[511:48];
+  end
+
+  always_ff @(posedge m_clock) begin
+    merge_data <= merged;
+  end
+
+  // Merge and tag registers; the tag register is placed at the tracker
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      merge_valid <= 1'b0;
+      tag_valid   <= 1'b0;
+    end else if (!pipeline_hold) begin
+      merge_valid <= c_valid && c_emit;
+      tag_valid   <= c_valid && c_emit && c_flit && header_selected[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pipeline_hold) begin
+      merge_last       <= c_last;
+      merge_peer       <= c_peer;
+      merge_flit_start <= c_flit;
+      merge_word       <= c_word;
+      tag_value        <= header_selected[16:1];
+    end
+  end
+
+endmodule

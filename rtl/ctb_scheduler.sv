@@ -1,0 +1,425 @@
+// ============================================================================
+// ctb_scheduler.sv  Per-peer link state, sessions, credits and buckets
+// ============================================================================
+
+module ctb_scheduler #(
+  parameter int PEERS = 4
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+
+  // Configuration
+  input  logic [PEERS-1:0]    peer_enable,
+  input  logic [15:0]         quiet_time,
+  input  logic [PEERS*16-1:0] retry_timeout,
+  input  logic [PEERS*8-1:0]  bucket_rate,
+  input  logic [PEERS*8-1:0]  bucket_size,
+
+  // Received headers
+  input  logic                rx_header_valid,
+  input  logic [2:0]          rx_header_peer,
+  input  logic [3:0]          rx_header_type,
+  input  logic [15:0]         rx_header_credit,
+  input  logic [15:0]         rx_header_balance,
+  input  logic [7:0]          rx_header_session,
+  input  logic [7:0]          rx_header_echo,
+
+  // Credit sources
+  input  logic [PEERS-1:0]    replay_room,
+  input  logic [PEERS-1:0]    cxl_s2m_credit,
+  input  logic [PEERS-1:0]    sweep_response,
+  input  logic [PEERS-1:0]    rx_flit_forwarded,
+
+  // Link control
+  output logic [PEERS-1:0]    peer_active,
+  output logic [PEERS-1:0]    peer_flush,
+  output logic [PEERS-1:0]    init_send,
+  output logic [PEERS*8-1:0]  local_session,
+  output logic [PEERS*8-1:0]  remote_session,
+  output logic [PEERS*16-1:0] s2m_credit_count,
+  output logic [PEERS*16-1:0] s2m_credit_balance,
+  output logic [PEERS*2-1:0]  link_state,
+  output logic [PEERS-1:0]    cxl_m2s_credit,
+  output logic                event_credit_error
+);
+
+  localparam logic [1:0] STATE_DISABLED     = 2'd0;
+  localparam logic [1:0] STATE_QUIET        = 2'd1;
+  localparam logic [1:0] STATE_INITIALIZING = 2'd2;
+  localparam logic [1:0] STATE_UP           = 2'd3;
+
+  localparam logic [3:0] FRAME_DATA = 4'd0;
+  localparam logic [3:0] FRAME_ACK  = 4'd1;
+  localparam logic [3:0] FRAME_INIT = 4'd2;
+
+  localparam logic [15:0] CREDIT_LIMIT = 16'd1024;
+
+  // Header input register
+  logic        header_valid;
+  logic [2:0]  header_peer;
+  logic [3:0]  header_type;
+  logic [15:0] header_credit;
+  logic [15:0] header_balance;
+  logic [7:0]  header_session;
+  logic [7:0]  header_echo;
+
+  // Header under decision, one cycle later, with its differences precomputed
+  logic        decide_init;
+  logic        decide_flow;
+  logic [15:0] decide_credit;
+  logic [10:0] decide_balance;
+  logic [7:0]  decide_session;
+  logic [7:0]  decide_echo;
+  logic        decide_balance_ok;
+  logic [10:0] difference_previous;
+  logic        previous_ok;
+  logic [15:0] header_difference_previous;
+
+  logic [PEERS-1:0] credit_error;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      header_valid   <= 1'b0;
+      header_peer    <= 3'd0;
+      header_type    <= 4'd0;
+      header_credit  <= 16'd0;
+      header_balance <= 16'd0;
+      header_session <= 8'd0;
+      header_echo    <= 8'd0;
+    end else begin
+      header_valid   <= rx_header_valid;
+      header_peer    <= rx_header_peer;
+      header_type    <= rx_header_type;
+      header_credit  <= rx_header_credit;
+      header_balance <= rx_header_balance;
+      header_session <= rx_header_session;
+      header_echo    <= rx_header_echo;
+    end
+  end
+
+  // The difference to the header under decision is kept as well, because that
+  // header may move the origin in the same cycle.
+  assign header_difference_previous = header_credit - decide_credit;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      decide_init         <= 1'b0;
+      decide_flow         <= 1'b0;
+      decide_credit       <= 16'd0;
+      decide_balance      <= 11'd0;
+      decide_session      <= 8'd0;
+      decide_echo         <= 8'd0;
+      decide_balance_ok   <= 1'b0;
+      difference_previous <= 11'd0;
+      previous_ok         <= 1'b0;
+    end else begin
+      decide_init         <= (header_type == FRAME_INIT);
+      decide_flow         <= (header_type == FRAME_DATA) || (header_type == FRAME_ACK);
+      decide_credit       <= header_credit;
+      decide_balance      <= header_balance[10:0];
+      decide_session      <= header_session;
+      decide_echo         <= header_echo;
+      decide_balance_ok   <= (header_balance <= CREDIT_LIMIT);
+      difference_previous <= header_difference_previous[10:0];
+      previous_ok         <= (header_difference_previous <= CREDIT_LIMIT);
+    end
+  end
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_peer
+    logic [1:0]  state;
+    logic [23:0] quiet_remaining;
+    logic        quiet_start;
+    logic        quiet_expired;
+    logic [15:0] since_init;
+    logic [7:0]  session;
+    logic [7:0]  session_next;
+    logic [7:0]  recorded_session;
+    logic [15:0] credit_origin;
+    logic [15:0] owed;
+    logic [12:0] tokens;
+    logic [12:0] tokens_keep;
+    logic [12:0] tokens_take;
+    logic [12:0] tokens_limit;
+    logic        room;
+
+    // Header decisions
+    logic        hit;
+    logic [15:0] header_difference_origin;
+    logic [10:0] difference_origin;
+    logic        origin_ok;
+    logic        origin_updated;
+    logic        session_match;
+    logic        echo_match;
+    logic [10:0] credit_difference;
+    logic        difference_ok;
+    logic        disable_now;
+    logic        begin_init;
+    logic        go_up;
+    logic        peer_reset;
+    logic        answer_init;
+    logic        accept_credit;
+
+    // Owed credit update, one cycle behind the header decisions
+    logic        owed_load;
+    logic        owed_clear;
+    logic        owed_add;
+    logic [10:0] owed_amount;
+    logic        release_now;
+    logic [15:0] owed_less_one;
+    logic [16:0] owed_keep;
+    logic [16:0] owed_take;
+
+    // S2M credits
+    logic        s2m_credit_pulse;
+    logic        sweep_pulse;
+    logic        forwarded_pulse;
+    logic [9:0]  withheld;
+    logic        withhold;
+    logic        count_credit;
+
+    // Difference precompute
+    assign header_difference_origin = header_credit - credit_origin;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        hit               <= 1'b0;
+        difference_origin <= 11'd0;
+        origin_ok         <= 1'b0;
+        origin_updated    <= 1'b0;
+      end else begin
+        hit               <= header_valid && (header_peer == 3'(p));
+        difference_origin <= header_difference_origin[10:0];
+        origin_ok         <= (header_difference_origin <= CREDIT_LIMIT);
+        origin_updated    <= go_up || (accept_credit && difference_ok);
+      end
+    end
+
+    assign credit_difference = origin_updated ? difference_previous : difference_origin;
+    assign difference_ok     = origin_updated ? previous_ok : origin_ok;
+    assign session_match     = (decide_session == recorded_session);
+    assign echo_match        = (decide_echo == session);
+    assign quiet_expired     = !quiet_start && (quiet_remaining == 24'd0);
+
+    // Session 0 is never entered, so it cannot match a recorded session after a reset
+    assign session_next = (session == 8'hFF) ? 8'd1 : session + 8'd1;
+
+    // Link state transitions
+    assign disable_now   = !peer_enable[p] && (state != STATE_DISABLED);
+    assign begin_init    = peer_enable[p] && (state == STATE_QUIET) && quiet_expired;
+    assign go_up         = peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match;
+    assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !(session_match && echo_match);
+    assign answer_init   = peer_enable[p] && (state == STATE_UP) && hit && decide_init && session_match && echo_match && (since_init >= retry_timeout[16*p +: 16]);
+    assign accept_credit = peer_enable[p] && (state == STATE_UP) && hit && decide_flow && session_match && echo_match;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        state <= STATE_DISABLED;
+      end else if (disable_now) begin
+        state <= STATE_DISABLED;
+      end else if (state == STATE_DISABLED && peer_enable[p]) begin
+        state <= STATE_QUIET;
+      end else if (begin_init || peer_reset) begin
+        state <= STATE_INITIALIZING;
+      end else if (go_up) begin
+        state <= STATE_UP;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        peer_active[p] <= 1'b0;
+      end else if (disable_now || peer_reset) begin
+        peer_active[p] <= 1'b0;
+      end else if (go_up) begin
+        peer_active[p] <= 1'b1;
+      end
+    end
+
+    assign link_state[2*p +: 2] = state;
+
+    // Quiet timer
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        quiet_start     <= 1'b1;
+        quiet_remaining <= 24'd0;
+      end else if (disable_now) begin
+        quiet_start     <= 1'b1;
+      end else if (quiet_start) begin
+        quiet_start     <= 1'b0;
+        quiet_remaining <= {quiet_time, 8'd0};
+      end else if (quiet_remaining != 24'd0) begin
+        quiet_remaining <= quiet_remaining - 24'd1;
+      end
+    end
+
+    // Sessions
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        session          <= 8'd0;
+        recorded_session <= 8'd0;
+      end else begin
+        if (begin_init || peer_reset) begin
+          session <= session_next;
+        end
+        if (peer_enable[p] && (state == STATE_INITIALIZING || state == STATE_UP) && hit && decide_init) begin
+          recorded_session <= decide_session;
+        end
+      end
+    end
+
+    assign local_session[8*p +: 8]  = session;
+    assign remote_session[8*p +: 8] = recorded_session;
+
+    // Initialization frames
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        init_send[p] <= 1'b0;
+        since_init   <= 16'hFFFF;
+      end else begin
+        init_send[p] <= 1'b0;
+        if (begin_init || peer_reset || go_up || answer_init) begin
+          init_send[p] <= 1'b1;
+          since_init   <= 16'd1;
+        end else if (state == STATE_INITIALIZING && since_init >= retry_timeout[16*p +: 16]) begin
+          init_send[p] <= 1'b1;
+          since_init   <= 16'd1;
+        end else if (since_init != 16'hFFFF) begin
+          since_init   <= since_init + 16'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        peer_flush[p] <= 1'b0;
+      end else begin
+        peer_flush[p] <= disable_now || peer_reset;
+      end
+    end
+
+    // Credit origin and difference
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        credit_origin   <= 16'd0;
+        owed_load       <= 1'b0;
+        owed_clear      <= 1'b0;
+        owed_add        <= 1'b0;
+        owed_amount     <= 11'd0;
+        credit_error[p] <= 1'b0;
+      end else begin
+        owed_load       <= go_up;
+        owed_clear      <= disable_now || peer_reset;
+        owed_add        <= accept_credit && difference_ok;
+        credit_error[p] <= (accept_credit && !difference_ok) || (go_up && !decide_balance_ok);
+        if (go_up) begin
+          credit_origin <= decide_credit;
+          owed_amount   <= decide_balance_ok ? decide_balance : 11'd0;
+        end else if (accept_credit && difference_ok) begin
+          credit_origin <= decide_credit;
+          owed_amount   <= credit_difference;
+        end
+      end
+    end
+
+    // Owed credits and their release
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        room <= 1'b0;
+      end else begin
+        room <= replay_room[p];
+      end
+    end
+
+    // Both outcomes of a release are summed in parallel and selected last,
+    // because the release decision itself is a long path.
+    assign release_now = (state == STATE_UP) && (owed != 16'd0) && (tokens >= 13'd16) && room;
+    assign owed_keep   = {1'b0, owed} + {6'd0, owed_amount};
+    assign owed_take   = {1'b0, owed_less_one} + {6'd0, owed_amount};
+    assign owed_less_one = owed - 16'd1;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        owed <= 16'd0;
+      end else if (owed_clear) begin
+        owed <= 16'd0;
+      end else if (owed_load) begin
+        owed <= {5'd0, owed_amount};
+      end else if (owed_add && release_now) begin
+        owed <= owed_take[16] ? 16'hFFFF : owed_take[15:0];
+      end else if (owed_add) begin
+        owed <= owed_keep[16] ? 16'hFFFF : owed_keep[15:0];
+      end else if (release_now) begin
+        owed <= owed_less_one;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        cxl_m2s_credit[p] <= 1'b0;
+      end else begin
+        cxl_m2s_credit[p] <= release_now;
+      end
+    end
+
+    // Token bucket in sixteenths of a token
+    assign tokens_keep  = tokens + {5'd0, bucket_rate[8*p +: 8]};
+    assign tokens_take  = tokens_keep - 13'd16;
+    assign tokens_limit = {1'b0, bucket_size[8*p +: 8], 4'd0};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        tokens <= 13'd0;
+      end else if (release_now) begin
+        tokens <= (tokens_take > tokens_limit) ? tokens_limit : tokens_take;
+      end else begin
+        tokens <= (tokens_keep > tokens_limit) ? tokens_limit : tokens_keep;
+      end
+    end
+
+    // S2M running count and balance
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        s2m_credit_pulse <= 1'b0;
+        sweep_pulse      <= 1'b0;
+        forwarded_pulse  <= 1'b0;
+      end else begin
+        s2m_credit_pulse <= cxl_s2m_credit[p];
+        sweep_pulse      <= sweep_response[p];
+        forwarded_pulse  <= rx_flit_forwarded[p];
+      end
+    end
+
+    // The credit for a generated CmpErr is the first one returned at or after it
+    assign withhold     = sweep_pulse || (withheld != 10'd0);
+    assign count_credit = s2m_credit_pulse && !withhold;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        withheld <= 10'd0;
+      end else if (sweep_pulse && !s2m_credit_pulse && withheld != 10'h3FF) begin
+        withheld <= withheld + 10'd1;
+      end else if (!sweep_pulse && s2m_credit_pulse && withheld != 10'd0) begin
+        withheld <= withheld - 10'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        s2m_credit_count[16*p +: 16]   <= 16'd0;
+        s2m_credit_balance[16*p +: 16] <= 16'd0;
+      end else begin
+        s2m_credit_count[16*p +: 16]   <= s2m_credit_count[16*p +: 16] + {15'd0, count_credit};
+        s2m_credit_balance[16*p +: 16] <= s2m_credit_balance[16*p +: 16] + {15'd0, count_credit} - {15'd0, forwarded_pulse};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_credit_error <= 1'b0;
+    end else begin
+      event_credit_error <= (credit_error != '0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,435 @@
+// ============================================================================
+// ctb_tx_framer.sv  Frame selection, header insertion and MAC transmit
+// ============================================================================
+
+module ctb_tx_framer #(
+  parameter int PEERS = 4
+) (
+  input  logic                 clk,
+  input  logic                 reset_n,
+  input  logic                 scan_en,
+
+  // Configuration
+  input  logic [47:0]          local_mac,
+  input  logic [PEERS*48-1:0]  peer_mac,
+  input  logic [PEERS-1:0]     peer_flit_mode,
+  input  logic [7:0]           ack_delay,
+  input  logic [PEERS*16-1:0]  retry_timeout,
+
+  // Link control
+  input  logic [PEERS-1:0]     peer_active,
+  input  logic [PEERS-1:0]     init_send,
+  input  logic [PEERS*8-1:0]   local_session,
+  input  logic [PEERS*8-1:0]   remote_session,
+  input  logic [PEERS*16-1:0]  s2m_credit_count,
+  input  logic [PEERS*16-1:0]  s2m_credit_balance,
+
+  // Receive state
+  input  logic [PEERS*16-1:0]  rx_expected_sequence,
+  input  logic [PEERS-1:0]     rx_nak_request,
+
+  // Replay buffer
+  input  logic [PEERS-1:0]     frame_ready,
+  input  logic [PEERS-1:0]     frame_replay,
+  output logic                 select_valid,
+  output logic [2:0]           select_peer,
+  output logic [1:0]           select_kind,
+  output logic [16:0]          select_context,
+  input  logic                 select_taken,
+  input  logic                 issue_valid,
+  output logic                 read_hold,
+  input  logic                 out_valid,
+  input  logic [511:0]         out_data,
+  input  logic [2:0]           out_peer,
+  input  logic [1:0]           out_kind,
+  input  logic                 out_first,
+  input  logic                 out_last,
+  input  logic [15:0]          out_sequence,
+  input  logic [4:0]           out_flits,
+  input  logic [16:0]          out_context,
+
+  // East MAC transmit
+  output logic                 mac_tx_valid,
+  input  logic                 mac_tx_ready,
+  output logic [511:0]         mac_tx_data,
+  output logic [7:0]           mac_tx_sop,
+  output logic [7:0]           mac_tx_eop,
+  output logic [23:0]          mac_tx_empty,
+
+  // Events
+  output logic                 event_tx_frame,
+  output logic                 event_tx_replay
+);
+
+  localparam logic [1:0] KIND_DATA = 2'd0;
+  localparam logic [1:0] KIND_ACK  = 2'd1;
+  localparam logic [1:0] KIND_INIT = 2'd2;
+
+  // Round-robin pick, first set bit at or after the pointer
+  function automatic logic [2:0] round_robin(input logic [PEERS-1:0] vector, input logic [2:0] pointer);
+    round_robin = pointer;
+    for (int step = PEERS - 1; step >= 0; step--) begin
+      for (int c = 0; c < PEERS; c++) begin
+        if ((c == (int'(pointer) + step) % PEERS) && vector[c]) begin
+          round_robin = 3'(c);
+        end
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Per-peer frame requests
+  // ==========================================================================
+
+  logic [PEERS-1:0] init_pending;
+  logic [PEERS-1:0] nak_pending;
+  logic [PEERS-1:0][15:0] ack_sent;
+  logic [PEERS-1:0][15:0] credit_sent;
+  logic [PEERS-1:0][15:0] quiet_timer;
+
+  logic             select_q_valid;
+  logic [2:0]       select_q_peer;
+  logic [1:0]       select_q_kind;
+
+  logic [PEERS-1:0] taken_peer;
+  logic [PEERS-1:0] ack_due;
+  logic [PEERS-1:0] want_init;
+  logic [PEERS-1:0] want_ack;
+  logic [PEERS-1:0] want_replay;
+  logic [PEERS-1:0] want_new;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      taken_peer[p]  = select_taken && (select_q_peer == 3'(p));
+      ack_due[p]     = peer_active[p] &&
+                       (nak_pending[p] ||
+                        (((rx_expected_sequence[16*p +: 16] != ack_sent[p]) ||
+                          (s2m_credit_count[16*p +: 16] != credit_sent[p])) &&
+                         (quiet_timer[p] >= {8'd0, ack_delay})) ||
+                        (quiet_timer[p] >= retry_timeout[16*p +: 16]));
+      want_init[p]   = init_pending[p] && !taken_peer[p];
+      want_ack[p]    = ack_due[p] && !taken_peer[p];
+      want_replay[p] = peer_active[p] && frame_ready[p] && frame_replay[p] && !taken_peer[p];
+      want_new[p]    = peer_active[p] && frame_ready[p] && !frame_replay[p] && !taken_peer[p];
+    end
+  end
+
+  // ==========================================================================
+  // Selection: initialization, acknowledgment, replay, then new data
+  // ==========================================================================
+
+  logic [2:0]  pointer;
+  logic        select_next_valid;
+  logic [2:0]  select_next_peer;
+  logic [1:0]  select_next_kind;
+
+  always_comb begin
+    select_next_valid = 1'b1;
+    select_next_peer  = '0;
+    select_next_kind  = KIND_DATA;
+    if (want_init != '0) begin
+      select_next_peer = round_robin(want_init, pointer);
+      select_next_kind = KIND_INIT;
+    end else if (want_ack != '0) begin
+      select_next_peer = round_robin(want_ack, pointer);
+      select_next_kind = KIND_ACK;
+    end else if (want_replay != '0) begin
+      select_next_peer = round_robin(want_replay, pointer);
+    end else if (want_new != '0) begin
+      select_next_peer = round_robin(want_new, pointer);
+    end else begin
+      select_next_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      select_q_valid <= 1'b0;
+      select_q_peer  <= '0;
+      select_q_kind  <= KIND_DATA;
+      pointer        <= '0;
+    end else begin
+      select_q_valid <= select_next_valid;
+      select_q_peer  <= select_next_peer;
+      select_q_kind  <= select_next_kind;
+      if (select_taken) begin
+        pointer <= (int'(select_q_peer) == PEERS - 1) ? 3'd0 : select_q_peer + 3'd1;
+      end
+    end
+  end
+
+  // The choice is one cycle old, so a data frame is checked again.
+  logic        q_ok;
+  logic        q_active;
+  logic        q_ready;
+  logic        q_nak;
+  logic [15:0] q_expected;
+
+  always_comb begin
+    q_ok       = 1'b0;
+    q_active   = 1'b0;
+    q_ready    = 1'b0;
+    q_nak      = 1'b0;
+    q_expected = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (select_q_peer == 3'(p)) begin
+        q_ok       = 1'b1;
+        q_active   = peer_active[p];
+        q_ready    = frame_ready[p];
+        q_nak      = nak_pending[p] || rx_nak_request[p];
+        q_expected = rx_expected_sequence[16*p +: 16];
+      end
+    end
+  end
+
+  always_comb begin
+    select_peer    = select_q_peer;
+    select_kind    = select_q_kind;
+    select_context = {q_nak, q_expected};
+    case (select_q_kind)
+      KIND_DATA: select_valid = select_q_valid && q_ok && q_active && q_ready;
+      KIND_ACK:  select_valid = select_q_valid && q_ok && q_active;
+      default:   select_valid = select_q_valid && q_ok;
+    endcase
+  end
+
+  // Request state
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_pending <= '0;
+      nak_pending  <= '0;
+      for (int p = 0; p < PEERS; p++) begin
+        ack_sent[p]    <= '0;
+        credit_sent[p] <= '0;
+        quiet_timer[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (taken_peer[p]) begin
+          init_pending[p] <= init_send[p] || (init_pending[p] && (select_q_kind != KIND_INIT));
+          nak_pending[p]  <= 1'b0;
+          ack_sent[p]     <= rx_expected_sequence[16*p +: 16];
+          credit_sent[p]  <= s2m_credit_count[16*p +: 16];
+          quiet_timer[p]  <= '0;
+        end else begin
+          init_pending[p] <= init_pending[p] || init_send[p];
+          nak_pending[p]  <= nak_pending[p] || rx_nak_request[p];
+          if (quiet_timer[p] != 16'hFFFF) begin
+            quiet_timer[p] <= quiet_timer[p] + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Events
+  logic q_replay;
+
+  always_comb begin
+    q_replay = 1'b0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (select_q_peer == 3'(p)) begin
+        q_replay = frame_replay[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      event_tx_frame  <= 1'b0;
+      event_tx_replay <= 1'b0;
+    end else begin
+      event_tx_frame  <= select_taken && (select_q_kind == KIND_DATA) && !q_replay;
+      event_tx_replay <= select_taken && (select_q_kind == KIND_DATA) && q_replay;
+    end
+  end
+
+  // ==========================================================================
+  // Header insertion
+  // ==========================================================================
+
+  logic [47:0]  h_peer_mac;
+  logic         h_mode;
+  logic [7:0]   h_local_session;
+  logic [7:0]   h_remote_session;
+  logic [15:0]  h_credit;
+  logic [15:0]  h_balance;
+  logic [239:0] header;
+
+  always_comb begin
+    h_peer_mac       = '0;
+    h_mode           = 1'b0;
+    h_local_session  = '0;
+    h_remote_session = '0;
+    h_credit         = '0;
+    h_balance        = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (out_peer == 3'(p)) begin
+        h_peer_mac       = peer_mac[48*p +: 48];
+        h_mode           = peer_flit_mode[p];
+        h_local_session  = local_session[8*p +: 8];
+        h_remote_session = remote_session[8*p +: 8];
+        h_credit         = s2m_credit_count[16*p +: 16];
+        h_balance        = s2m_credit_balance[16*p +: 16];
+      end
+    end
+  end
+
+  // Byte b of the header is bits 8b+7 to 8b, addresses in network order
+  always_comb begin
+    header = '0;
+    for (int i = 0; i < 6; i++) begin
+      header[8*i +: 8]      = h_peer_mac[8*(5-i) +: 8];
+      header[8*(6+i) +: 8]  = local_mac[8*(5-i) +: 8];
+    end
+    header[8*12 +: 8] = 8'h88;
+    header[8*13 +: 8] = 8'hB5;
+    header[8*14 +: 8] = {2'b00, h_mode, out_context[16], 2'b00, out_kind};
+    header[8*15 +: 8] = {5'd0, out_peer};
+    header[8*16 +: 8] = {3'd0, (out_kind == KIND_DATA) ? out_flits : 5'd0};
+    header[8*17 +: 8] = h_local_session;
+    header[8*18 +: 16] = out_sequence;
+    header[8*20 +: 16] = out_context[15:0];
+    header[8*22 +: 16] = h_credit;
+    header[8*24 +: 16] = (out_kind == KIND_INIT) ? h_balance : 16'd0;
+    header[8*26 +: 8] = h_remote_session;
+  end
+
+  // Beat and segment sideband
+  logic [511:0] beat_data;
+  logic [7:0]   beat_sop;
+  logic [7:0]   beat_eop;
+  logic [23:0]  beat_empty;
+  logic [5:0]   end_byte;
+
+  always_comb begin
+    if (out_kind != KIND_DATA) begin
+      beat_data = {272'd0, header};
+      end_byte  = 6'd59;
+    end else begin
+      beat_data = out_first ? {out_data[511:240], header} : out_data;
+      end_byte  = h_mode ? 6'd29 : (6'd29 + {out_flits[3:0], 2'b00});
+    end
+    beat_sop   = {7'd0, out_first};
+    beat_eop   = '0;
+    beat_empty = '0;
+    if (out_last) begin
+      beat_eop[end_byte[5:3]]          = 1'b1;
+      beat_empty[3*end_byte[5:3] +: 3] = 3'd7 - end_byte[2:0];
+    end
+  end
+
+  // ==========================================================================
+  // Output register and two skid entries
+  // ==========================================================================
+
+  // Reads are issued against a registered hold, so a beat presented while
+  // mac_tx_ready falls still has an entry, and one entry more covers the beat
+  // already in the macro.
+  logic         o_valid;
+  logic         s1_valid;
+  logic         s2_valid;
+  logic [511:0] o_data;
+  logic [551:0] s1_entry;
+  logic [551:0] s2_entry;
+  logic [551:0] in_entry;
+  logic         pop;
+  logic         o_valid_next;
+  logic         s1_valid_next;
+  logic         s2_valid_next;
+  logic [1:0]   count_next;
+  logic         presented;
+
+  assign in_entry = {beat_empty, beat_eop, beat_sop, beat_data};
+  assign pop      = o_valid && mac_tx_ready;
+
+  always_comb begin
+    if (pop) begin
+      o_valid_next  = s1_valid || out_valid;
+      s1_valid_next = s2_valid || (out_valid && s1_valid);
+      s2_valid_next = out_valid && s2_valid;
+    end else begin
+      o_valid_next  = o_valid || out_valid;
+      s1_valid_next = s1_valid || (out_valid && o_valid);
+      s2_valid_next = s2_valid || (out_valid && s1_valid);
+    end
+    count_next = 2'(o_valid_next) + 2'(s1_valid_next) + 2'(s2_valid_next);
+    presented  = issue_valid && !read_hold;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      o_valid   <= 1'b0;
+      s1_valid  <= 1'b0;
+      s2_valid  <= 1'b0;
+      read_hold <= 1'b0;
+    end else begin
+      o_valid   <= o_valid_next;
+      s1_valid  <= s1_valid_next;
+      s2_valid  <= s2_valid_next;
+      read_hold <= (3'(count_next) + 3'(presented)) > 3'd2;
+    end
+  end
+
+  logic o_clock;
+  logic s1_clock;
+  logic s2_clock;
+  logic s1_load;
+  logic s2_load;
+
+  assign s1_load = pop ? (s2_valid || (s1_valid && out_valid)) : (o_valid && !s1_valid && out_valid);
+  assign s2_load = pop ? (s2_valid && out_valid) : (s1_valid && !s2_valid && out_valid);
+
+  ctb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (pop || !o_valid),
+    .test_enable (scan_en),
+    .gated_clk   (o_clock)
+  );
+
+  ctb_clock_gate u_skid1_gate (
+    .clk         (clk),
+    .enable      (s1_load),
+    .test_enable (scan_en),
+    .gated_clk   (s1_clock)
+  );
+
+  ctb_clock_gate u_skid2_gate (
+    .clk         (clk),
+    .enable      (s2_load),
+    .test_enable (scan_en),
+    .gated_clk   (s2_clock)
+  );
+
+  always_ff @(posedge o_clock) begin
+    o_data <= (pop && s1_valid) ? s1_entry[511:0] : beat_data;
+  end
+
+  always_ff @(posedge s1_clock) begin
+    s1_entry <= (pop && s2_valid) ? s2_entry : in_entry;
+  end
+
+  always_ff @(posedge s2_clock) begin
+    s2_entry <= in_entry;
+  end
+
+  // Sideband is reset so that it is never unknown
+  logic [39:0] o_sideband;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      o_sideband <= '0;
+    end else if (pop) begin
+      o_sideband <= s1_valid ? s1_entry[551:512] : (out_valid ? in_entry[551:512] : 40'd0);
+    end else if (!o_valid) begin
+      o_sideband <= out_valid ? in_entry[551:512] : 40'd0;
+    end
+  end
+
+  assign mac_tx_valid = o_valid;
+  assign mac_tx_data  = o_data;
+  assign mac_tx_sop   = o_sideband[7:0];
+  assign mac_tx_eop   = o_sideband[15:8];
+  assign mac_tx_empty = o_sideband[39:16];
+
+endmodule

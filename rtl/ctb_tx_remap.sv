@@ -1,0 +1,501 @@
+// ============================================================================
+// ctb_tx_remap.sv  West M2S input, opcode decode and tag remap
+// ============================================================================
+
+module ctb_tx_remap #(
+  parameter int PEERS = 4
+) (
+  input  logic               clk,
+  input  logic               reset_n,
+  input  logic               scan_en,
+
+  // West M2S port
+  input  logic               cxl_m2s_valid,
+  output logic               cxl_m2s_ready,
+  input  logic [511:0]       cxl_m2s_data,
+  input  logic [2:0]         cxl_m2s_peer,
+  input  logic               cxl_m2s_last,
+
+  // Configuration and link state
+  input  logic [PEERS-1:0]   peer_active,
+  input  logic [PEERS-1:0]   peer_flit_mode,
+  input  logic [15:0]        quiet_time,
+
+  // Tracker and free list
+  output logic               tracker_write_valid,
+  output logic [8:0]         tracker_write_tag,
+  output logic [63:0]        tracker_write_entry,
+  output logic [511:0]       tag_allocated,
+  output logic [15:0]        timestamp,
+  input  logic               tag_return_valid,
+  input  logic [8:0]         tag_return_tag,
+  input  logic               tag_quarantine_valid,
+  input  logic [8:0]         tag_quarantine_tag,
+  output logic               error_request_valid,
+  output logic [8:0]         error_request_tag,
+  input  logic               error_request_ready,
+  output logic               event_m2s_drop,
+
+  // Remapped bursts to the packer
+  output logic               remap_valid,
+  input  logic               remap_ready,
+  output logic [511:0]       remap_data,
+  output logic [2:0]         remap_peer,
+  output logic               remap_first,
+  output logic               remap_last
+);
+
+  // ==========================================================================
+  // Functions
+  // ==========================================================================
+
+  function automatic logic tracked_opcode(input logic channel, input logic [3:0] opcode);
+    if (!channel) begin
+      tracked_opcode = (opcode == 4'h0) || (opcode == 4'h1) || (opcode == 4'h2) ||
+                       (opcode == 4'h9) || (opcode == 4'hA);
+    end else begin
+      tracked_opcode = (opcode == 4'h1) || (opcode == 4'h2);
+    end
+  endfunction
+
+  function automatic logic [4:0] first_set_32(input logic [31:0] vector);
+    first_set_32 = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (vector[i]) begin
+        first_set_32 = 5'(i);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] first_set_16(input logic [15:0] vector);
+    first_set_16 = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (vector[i]) begin
+        first_set_16 = 4'(i);
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Input stage
+  // ==========================================================================
+
+  // Burst state at the port
+  logic        in_burst;
+  logic [4:0]  in_index;
+  logic        in_mode;
+  logic        in_discard;
+
+  logic        port_take;
+  logic        port_first;
+  logic [4:0]  port_index;
+  logic        port_mode;
+  logic        port_discard;
+  logic        port_has_header;
+  logic [3:0]  port_position;
+  logic [22:0] port_header;
+  logic        port_peer_active;
+  logic        port_peer_mode;
+
+  always_comb begin
+    port_peer_active = 1'b0;
+    port_peer_mode   = 1'b0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (cxl_m2s_peer == 3'(p)) begin
+        port_peer_active = peer_active[p];
+        port_peer_mode   = peer_flit_mode[p];
+      end
+    end
+  end
+
+  // Header word position of the arriving beat
+  always_comb begin
+    port_first   = !in_burst;
+    port_index   = in_burst ? in_index : 5'd0;
+    port_mode    = in_burst ? in_mode : port_peer_mode;
+    port_discard = in_burst ? in_discard : !port_peer_active;
+    if (!port_mode) begin
+      port_has_header = (port_index <= 5'd15) && !cxl_m2s_last;
+      port_position   = port_index[3:0];
+    end else begin
+      port_has_header = (port_index[1:0] == 2'b00) && (port_index <= 5'd16);
+      port_position   = 4'd0;
+    end
+    port_header = {cxl_m2s_data[32*port_position+16 +: 16],
+                   cxl_m2s_data[32*port_position+8 +: 5],
+                   cxl_m2s_data[32*port_position +: 2]};
+  end
+
+  // Two entries behind a registered ready
+  logic         main_valid;
+  logic [511:0] main_data;
+  logic [2:0]   main_peer;
+  logic         main_first;
+  logic         main_last;
+  logic         main_discard;
+  logic         main_has_header;
+  logic [3:0]   main_position;
+  logic [22:0]  main_word;
+
+  logic         skid_valid;
+  logic [511:0] skid_data;
+  logic [2:0]   skid_peer;
+  logic         skid_first;
+  logic         skid_last;
+  logic         skid_discard;
+  logic         skid_has_header;
+  logic [3:0]   skid_position;
+  logic [22:0]  skid_word;
+
+  logic         ready_q;
+  logic         main_pop;
+  logic         main_load;
+  logic         skid_next_valid;
+
+  assign cxl_m2s_ready = ready_q;
+  assign port_take     = cxl_m2s_valid && ready_q;
+  assign main_load     = !main_valid || main_pop;
+
+  always_comb begin
+    if (main_load) begin
+      skid_next_valid = skid_valid && port_take;
+    end else begin
+      skid_next_valid = skid_valid || port_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ready_q    <= 1'b0;
+      main_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_burst   <= 1'b0;
+      in_index   <= '0;
+      in_mode    <= 1'b0;
+      in_discard <= 1'b0;
+    end else begin
+      ready_q    <= !skid_next_valid;
+      skid_valid <= skid_next_valid;
+      if (main_load) begin
+        main_valid <= skid_valid || port_take;
+      end
+      if (port_take) begin
+        in_burst   <= !cxl_m2s_last;
+        in_mode    <= port_mode;
+        in_discard <= port_discard;
+        if (port_index != 5'd31) begin
+          in_index <= port_index + 5'd1;
+        end
+      end
+    end
+  end
+
+  // Entry data on gated clocks
+  logic main_clock;
+  logic skid_clock;
+
+  ctb_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load && (skid_valid || port_take)),
+    .test_enable (scan_en),
+    .gated_clk   (main_clock)
+  );
+
+  ctb_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (port_take && (skid_valid || !main_load)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  always_ff @(posedge main_clock) begin
+    if (skid_valid) begin
+      main_data       <= skid_data;
+      main_peer       <= skid_peer;
+      main_first      <= skid_first;
+      main_last       <= skid_last;
+      main_discard    <= skid_discard;
+      main_has_header <= skid_has_header;
+      main_position   <= skid_position;
+      main_word       <= skid_word;
+    end else begin
+      main_data       <= cxl_m2s_data;
+      main_peer       <= cxl_m2s_peer;
+      main_first      <= port_first;
+      main_last       <= cxl_m2s_last;
+      main_discard    <= port_discard;
+      main_has_header <= port_has_header;
+      main_position   <= port_position;
+      main_word       <= port_header;
+    end
+  end
+
+  always_ff @(posedge skid_clock) begin
+    skid_data       <= cxl_m2s_data;
+    skid_peer       <= cxl_m2s_peer;
+    skid_first      <= port_first;
+    skid_last       <= cxl_m2s_last;
+    skid_discard    <= port_discard;
+    skid_has_header <= port_has_header;
+    skid_position   <= port_position;
+    skid_word       <= port_header;
+  end
+
+  // ==========================================================================
+  // Tag state and prefetch
+  // ==========================================================================
+
+  // Two bits per tag: 00 free, 01 prefetched, 10 allocated, 11 quarantined
+  logic [511:0] tag_high;
+  logic [511:0] tag_low;
+  logic [511:0] tag_free;
+
+  assign tag_free      = ~tag_high & ~tag_low;
+  assign tag_allocated = tag_high & ~tag_low;
+
+  // Search stage 1, per group of 32 tags
+  logic [15:0]      group_any;
+  logic [15:0][4:0] group_index;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      group_any <= '0;
+    end else begin
+      for (int g = 0; g < 16; g++) begin
+        group_any[g] <= |tag_free[32*g +: 32];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 16; g++) begin
+      group_index[g] <= first_set_32(tag_free[32*g +: 32]);
+    end
+  end
+
+  // Search stage 2 skips the group picked one cycle earlier, whose stage 1
+  // result does not yet show that pick.
+  logic        last_pick_valid;
+  logic [3:0]  last_pick_group;
+  logic [15:0] pick_candidates;
+  logic [3:0]  pick_group;
+  logic [8:0]  pick_tag;
+  logic        pick;
+
+  // Prefetched tags
+  logic [3:0][8:0] prefetch_tag;
+  logic [1:0]  prefetch_head;
+  logic [1:0]  prefetch_tail;
+  logic [2:0]  prefetch_count;
+  logic        prefetch_pop;
+  logic [8:0]  allocate_tag;
+
+  always_comb begin
+    pick_candidates = group_any;
+    if (last_pick_valid) begin
+      pick_candidates[last_pick_group] = 1'b0;
+    end
+  end
+
+  assign pick_group   = first_set_16(pick_candidates);
+  assign pick_tag     = {pick_group, group_index[pick_group]};
+  assign pick         = (pick_candidates != 16'd0) && ((prefetch_count - 3'(prefetch_pop)) < 3'd4);
+  assign allocate_tag = prefetch_tag[prefetch_head];
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      last_pick_valid <= 1'b0;
+      last_pick_group <= '0;
+      prefetch_head   <= '0;
+      prefetch_tail   <= '0;
+      prefetch_count  <= '0;
+    end else begin
+      last_pick_valid <= pick;
+      last_pick_group <= pick_group;
+      if (pick) begin
+        prefetch_tail <= prefetch_tail + 2'd1;
+      end
+      if (prefetch_pop) begin
+        prefetch_head <= prefetch_head + 2'd1;
+      end
+      prefetch_count <= prefetch_count + 3'(pick) - 3'(prefetch_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick) begin
+      prefetch_tag[prefetch_tail] <= pick_tag;
+    end
+  end
+
+  // Quarantine timer, restarted by every quarantined tag
+  logic [23:0] quarantine_timer;
+  logic        quarantine_active;
+  logic        quarantine_release;
+
+  assign quarantine_release = quarantine_active && !tag_quarantine_valid && (quarantine_timer == 24'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quarantine_timer  <= '0;
+      quarantine_active <= 1'b0;
+    end else if (tag_quarantine_valid) begin
+      quarantine_timer  <= {quiet_time, 8'd0};
+      quarantine_active <= 1'b1;
+    end else if (quarantine_release) begin
+      quarantine_active <= 1'b0;
+    end else if (quarantine_active) begin
+      quarantine_timer <= quarantine_timer - 24'd1;
+    end
+  end
+
+  // Tag state update from one-hot events
+  logic         allocate;
+  logic [511:0] pick_onehot;
+  logic [511:0] allocate_onehot;
+  logic [511:0] quarantine_onehot;
+  logic [511:0] return_onehot;
+  logic [511:0] released;
+
+  assign pick_onehot       = {511'd0, pick} << pick_tag;
+  assign allocate_onehot   = {511'd0, allocate} << allocate_tag;
+  assign quarantine_onehot = ({511'd0, tag_quarantine_valid} << tag_quarantine_tag) & tag_allocated;
+  assign return_onehot     = ({511'd0, tag_return_valid} << tag_return_tag) & tag_allocated & ~quarantine_onehot;
+  assign released          = quarantine_release ? (tag_high & tag_low) : 512'd0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tag_high <= '0;
+      tag_low  <= '0;
+    end else begin
+      tag_low  <= (tag_low | pick_onehot | quarantine_onehot) & ~allocate_onehot & ~released;
+      tag_high <= (tag_high | allocate_onehot) & ~return_onehot & ~released;
+    end
+  end
+
+  // Time stamp
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      timestamp <= '0;
+    end else begin
+      timestamp <= timestamp + 16'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Allocate and rewrite stage
+  // ==========================================================================
+
+  logic        tracked;
+  logic        tag_ok;
+  logic        error_space;
+  logic        output_space;
+  logic        stage_take;
+  logic [511:0] rewritten;
+
+  assign tracked      = main_valid && main_has_header && main_word[0] && !main_word[1] &&
+                        tracked_opcode(main_word[6], main_word[5:2]);
+  assign tag_ok       = !tracked || (prefetch_count != 3'd0);
+  assign output_space = !remap_valid || remap_ready;
+  assign stage_take   = main_valid && tag_ok &&
+                        (main_discard ? (!tracked || error_space) : output_space);
+  assign main_pop     = stage_take;
+  assign allocate     = stage_take && tracked;
+  assign prefetch_pop = allocate;
+
+  // Local tag in bits 8:0 of the tag field
+  always_comb begin
+    rewritten = main_data;
+    for (int k = 0; k < 16; k++) begin
+      if (tracked && (main_position == 4'(k))) begin
+        rewritten[32*k+16 +: 16] = {7'd0, allocate_tag};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      remap_valid <= 1'b0;
+    end else if (output_space) begin
+      remap_valid <= stage_take && !main_discard;
+    end
+  end
+
+  logic output_clock;
+
+  ctb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_space && stage_take && !main_discard),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge output_clock) begin
+    remap_data  <= rewritten;
+    remap_peer  <= main_peer;
+    remap_first <= main_first;
+    remap_last  <= main_last;
+  end
+
+  // Tracker write
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tracker_write_valid <= 1'b0;
+      tracker_write_tag   <= '0;
+      tracker_write_entry <= '0;
+      event_m2s_drop      <= 1'b0;
+    end else begin
+      tracker_write_valid <= allocate;
+      event_m2s_drop      <= stage_take && main_discard && main_first;
+      if (allocate) begin
+        tracker_write_tag   <= allocate_tag;
+        tracker_write_entry <= {24'd0, timestamp, main_word[6:2], main_peer, main_word[22:7]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Error requests
+  // ==========================================================================
+
+  // The push waits one cycle so that the tracker entry is written first.
+  logic        error_push;
+  logic [8:0]  error_push_tag;
+  logic [3:0][8:0] error_tag;
+  logic [1:0]  error_head;
+  logic [1:0]  error_tail;
+  logic [2:0]  error_count;
+  logic        error_pop;
+
+  assign error_space         = (error_count + 3'(error_push)) < 3'd4;
+  assign error_request_valid = (error_count != 3'd0);
+  assign error_request_tag   = error_tag[error_head];
+  assign error_pop           = error_request_valid && error_request_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      error_push     <= 1'b0;
+      error_push_tag <= '0;
+      error_head     <= '0;
+      error_tail     <= '0;
+      error_count    <= '0;
+    end else begin
+      error_push     <= allocate && main_discard;
+      error_push_tag <= allocate_tag;
+      if (error_push) begin
+        error_tail <= error_tail + 2'd1;
+      end
+      if (error_pop) begin
+        error_head <= error_head + 2'd1;
+      end
+      error_count <= error_count + 3'(error_push) - 3'(error_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (error_push) begin
+      error_tag[error_tail] <= error_push_tag;
+    end
+  end
+
+endmodule
