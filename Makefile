@@ -27,13 +27,33 @@ export CTB_SCAN_SWAP   ?= flow/scan_swap.tcl
 export CTB_SCAN_STITCH ?= flow/scan_stitch.tcl
 PYTHON_EXE             ?= python3
 
-OPENROAD := openroad -threads 4 -no_init -exit
+# PEERS for synthesis, empty for the RTL default
+PEERS            ?= 2
+export CTB_PEERS := $(PEERS)
+
+# OpenROAD threads of each stage
+THREADS ?= 8
+
+OPENROAD := openroad -threads $(THREADS) -no_init -exit
+
+# One OpenROAD stage, its log written line by line, with the log's tail
+# shown when the stage fails
+define openroad_stage
+	@echo "$(1): openroad -threads $(THREADS) flow/$(1).tcl"
+	@stdbuf -oL -eL $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+endef
 YOSYS    := yosys
 STAMPS   := $(CTB_BUILD)/stamps
 LOGS     := $(CTB_BUILD)/logs
 REPORTS  := $(CTB_BUILD)/reports
 
 FLOW_SETTINGS := flow/config.tcl
+
+# Hash of the settings that a stage reads: the common sections of the
+# configuration and the stage's own, found by their ruled titles
+settings_hash = $(shell awk -v want='$(1)' \
+  'prev ~ /^# -+$$/ && /^\# / {title = substr($$0, 3)} {prev = $$0} title ~ "^(Design|Libraries|" want ")" {print}' \
+  $(FLOW_SETTINGS) | sha256sum | cut -c1-16)
 
 # Hashes of the prerequisites and of the settings given as $(1)
 define content_stamp
@@ -56,8 +76,8 @@ place:        $(CTB_BUILD)/7_place.odb $(CTB_BUILD)/7_place.png
 # 1 Synthesis
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/1_synth: $(CTB_RTL) flow/1_synth.tcl $(FLOW_SETTINGS) FORCE
-	$(call content_stamp,$(CTB_RTL))
+$(STAMPS)/1_synth: $(CTB_RTL) flow/1_synth.tcl FORCE
+	$(call content_stamp,$(CTB_RTL) PEERS=$(CTB_PEERS) $(call settings_hash,1 Synthesis))
 
 $(CTB_BUILD)/1_synth.v: $(STAMPS)/1_synth
 	$(YOSYS) -c flow/1_synth.tcl -q -l $(LOGS)/1_synth.log
@@ -66,78 +86,140 @@ $(CTB_BUILD)/1_synth.v: $(STAMPS)/1_synth
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/2_floorplan: $(CTB_BUILD)/1_synth.v flow/2_floorplan.tcl scripts/floorplan_plan.tcl \
-                       $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/2_floorplan: $(CTB_BUILD)/1_synth.v flow/2_floorplan.tcl scripts/floorplan_plan.tcl FORCE
+	$(call content_stamp,$(call settings_hash,2 Floorplan))
 
 $(CTB_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
-	$(OPENROAD) -log $(LOGS)/2_floorplan.log flow/2_floorplan.tcl > /dev/null
+	$(call openroad_stage,2_floorplan)
 
 # ----------------------------------------------------------------------------
 # 3 Scan flop swap
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/3_scan_swap: $(CTB_BUILD)/2_floorplan.odb flow/3_scan_swap.tcl $(CTB_SCAN_SWAP) \
-                       $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/3_scan_swap: $(CTB_BUILD)/2_floorplan.odb flow/3_scan_swap.tcl $(CTB_SCAN_SWAP) FORCE
+	$(call content_stamp,$(call settings_hash,3 Scan))
 
 $(CTB_BUILD)/3_scan_swap.odb: $(STAMPS)/3_scan_swap
-	$(OPENROAD) -log $(LOGS)/3_scan_swap.log flow/3_scan_swap.tcl > /dev/null
+	$(call openroad_stage,3_scan_swap)
 
 # ----------------------------------------------------------------------------
 # 4 Power grid
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/4_pdn: $(CTB_BUILD)/3_scan_swap.odb flow/4_pdn.tcl $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/4_pdn: $(CTB_BUILD)/3_scan_swap.odb flow/4_pdn.tcl FORCE
+	$(call content_stamp,$(call settings_hash,2 Floorplan|4 Power grid))
 
 $(CTB_BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
-	$(OPENROAD) -log $(LOGS)/4_pdn.log flow/4_pdn.tcl > /dev/null
+	$(call openroad_stage,4_pdn)
 
 # ----------------------------------------------------------------------------
 # 5 Global placement
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb flow/5_gpl.tcl flow/load_timing.tcl $(CTB_SDC) \
-                 $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb flow/5_gpl.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5-7 Placement))
 
 $(CTB_BUILD)/5_gpl.odb: $(STAMPS)/5_gpl
-	$(OPENROAD) -log $(LOGS)/5_gpl.log flow/5_gpl.tcl > /dev/null
+	$(call openroad_stage,5_gpl)
 
 # ----------------------------------------------------------------------------
 # 6 Scan chain stitching
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/6_scan_stitch: $(CTB_BUILD)/5_gpl.odb flow/6_scan_stitch.tcl $(CTB_SCAN_STITCH) \
-                         $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/6_scan_stitch: $(CTB_BUILD)/5_gpl.odb flow/6_scan_stitch.tcl $(CTB_SCAN_STITCH) FORCE
+	$(call content_stamp,$(call settings_hash,6 Scan))
 
 $(CTB_BUILD)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch
-	$(OPENROAD) -log $(LOGS)/6_scan_stitch.log flow/6_scan_stitch.tcl > /dev/null
+	$(call openroad_stage,6_scan_stitch)
 
 # ----------------------------------------------------------------------------
 # 7 Detailed placement and repair
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/7_place: $(CTB_BUILD)/6_scan_stitch.odb flow/7_place.tcl flow/load_timing.tcl $(CTB_SDC) \
-                   $(FLOW_SETTINGS) FORCE
-	$(call content_stamp)
+$(STAMPS)/7_place: $(CTB_BUILD)/6_scan_stitch.odb flow/7_place.tcl flow/load_timing.tcl flow/reports.tcl \
+                   $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5-7 Placement))
 
 $(CTB_BUILD)/7_place.odb: $(STAMPS)/7_place
-	$(OPENROAD) -log $(LOGS)/7_place.log flow/7_place.tcl > /dev/null
+	$(call openroad_stage,7_place)
 
 $(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/7_place.def $@
 
 # ----------------------------------------------------------------------------
-# Continuous integration
+# Checks of the placed design
 # ----------------------------------------------------------------------------
+
+.PHONY: floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early
+
+CHECKS := $(CTB_BUILD)/checks
 
 # Placement, failing on what the tools report: unconstrained endpoints, SDC
 # names that match nothing, illegal macros and unconnected supplies
 ci-place: place
 	tclsh scripts/check_place_reports.tcl $(CTB_BUILD)
 
+# Floorplan and scan targets of the plan, on the placed database
+FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/7_place.odb \
+  --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/floorplan
+
+floorplan-check: place
+	$(FLOORPLAN_CHECK)
+
+# A -bad target spoils its check's input as the case in tests/cases/ says.
+# It exits 1 only when the check fails exactly the items that the case
+# names, so that it is seen to fail, and 0 when the check misses the fault
+# or cannot run.
+floorplan-check-bad: place
+	@if $(FLOORPLAN_CHECK) --test tests/cases/floorplan_bad.toml; then \
+	  echo "floorplan-check-bad: the check failed on the bad floorplan, as it must"; exit 1; \
+	else \
+	  echo "floorplan-check-bad: the check did not fail as the case expects"; exit 0; \
+	fi
+
+# Shift simulation through every chain of the placed netlist
+SCAN_SHIFT_CHECK := scripts/scan_shift_check --netlist $(CTB_BUILD)/7_place.v \
+  --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/scan_shift
+
+scan-shift-check: place
+	$(SCAN_SHIFT_CHECK)
+
+scan-shift-check-bad: place
+	@if $(SCAN_SHIFT_CHECK) --test tests/cases/scan_chain_broken.toml; then \
+	  echo "scan-shift-check-bad: the check failed on the broken chain, as it must"; exit 1; \
+	else \
+	  echo "scan-shift-check-bad: the check did not fail as the case expects"; exit 0; \
+	fi
+
+slvt-share: place
+	scripts/slvt_share $(CTB_BUILD)/7_place.odb
+
+# Constraints and taps in every mode and corner, before routing
+early: place
+	signoff run signoff/ctb.toml -j 4 --early $(CTB_BUILD)/7_place.odb --out build/signoff/ctb_early
+
 clean-flow:
 	rm -rf $(CTB_BUILD)
+
+# ============================================================================
+# Documents and continuous integration
+# ============================================================================
+
+DOCUMENTS := doc/specification.rst doc/interface.rst doc/design_review.rst doc/verification.rst \
+             doc/integration.rst README.rst
+
+# Each document must build without a docutils warning.
+RST2HTML ?= $(shell command -v rst2html || command -v rst2html.py)
+
+.PHONY: documents ci
+documents:
+	@mkdir -p build/doc
+	@test -n "$(RST2HTML)" || { echo "rst2html not found"; exit 1; }
+	@for document in $(DOCUMENTS); do \
+	  $(RST2HTML) --halt=warning --report=warning $$document build/doc/$$(basename $$document .rst).html \
+	    || { echo "document failed: $$document"; exit 1; }; \
+	done
+	@echo "documents built: $(words $(DOCUMENTS))"
+
+ci:
+	scripts/ci_checks

@@ -27,11 +27,13 @@ The design is flat, with one level named ``ctb``, built in ASAP7 at 1.0 GHz with
 standard-cell instances and 16 SRAM macros. The kit-update ECO is a second sign-off
 configuration, ``ctb_eco``, built on the routed ``ctb`` database.
 
-The parameter ``PEERS`` sets the number of peers, from 2 to 8, and 4 is planned. It scales the
-per-peer state (open-frame residue, sequence and credit state, token buckets and registers),
-which moves the size more than anything else. It is set after the first synthesis to the value
-whose cell count comes nearest 50,000. Peer numbers are carried in 3 bits at every value of
-``PEERS``.
+The parameter ``PEERS`` sets the number of peers, from 2 to 8. It scales the per-peer state
+(open-frame residue, sequence and credit state, token buckets and registers), which moves the
+size more than anything else. It is set to the value whose cell count at the first synthesis
+comes nearest 50,000, which is 2. The counts for each value tried are in the run record of the
+first synthesis. At 2 peers the first synthesis gives about 89,000 standard cells, well above
+the 50,000 of the plan, so the cell count is an open item. Peer numbers are carried in 3 bits at
+every value of ``PEERS``.
 
 Units
 -----
@@ -206,15 +208,16 @@ beat, so it occupies 18 beats (1,152 bytes), and 34 bytes of its last beat stay 
 line it takes 1,142 byte times with the frame check, the preamble and the inter-frame gap
 (4, 8 and 12 bytes), which is 22.84 ns at 400 Gb/s.
 
-With four peers the open frames take up to 4 x 18 = 72 beats, which leaves 952 beats, or 52
-whole frames (936 beats). Page rounding at the head of each chain costs at most 3 beats per
-peer and leaves the count at 52. These 52 frames cover a round trip of 52 x 22.84 = 1,187.7 ns.
+With two peers (``PEERS`` = 2) the open frames take up to 2 x 18 = 36 beats, which leaves 988
+beats, or 54 whole frames (972 beats). Page rounding at the head of each chain costs at most 3
+beats per peer and leaves the count at 54. These 54 frames cover a round trip of
+54 x 22.84 = 1,233.4 ns. With four peers the same count gives 52 frames and 1,187.7 ns.
 
-A round trip of 1.3 us needs 57 frames in flight (1,300 / 22.84 = 56.9), or 57 x 18 + 72 =
-1,098 beats with the open frames. The buffer is therefore 74 beats (19 pages) short and covers
-1.19 us, which is 0.11 us (8.6%) less than the 1.3 us that the requirements state. At a round
-trip of 1.3 us, a peer that has all the traffic is held to 1,187.7 / 1,300 = 91% of 400 Gb/s
-while it waits for acknowledgments.
+A round trip of 1.3 us needs 57 frames in flight (1,300 / 22.84 = 56.9), or 57 x 18 + 36 =
+1,062 beats with the open frames. The buffer is therefore 38 beats (10 pages) short and covers
+1.23 us, which is 0.07 us (5.1%) less than the 1.3 us that the requirements state. At a round
+trip of 1.3 us, a peer that has all the traffic is held to 1,233.4 / 1,300 = 95% of 400 Gb/s
+while it waits for acknowledgments. This shortfall is an open item.
 
 The table below gives the coverage for the cases that verification measures. The last row
 shows that the reset value of ``PAGE_CAP`` (128 pages, 512 beats) limits a single peer to about
@@ -224,8 +227,8 @@ half the buffer.
 Case                                        Beats     Frame        Frames      Round trip
                                             free      (beats, ns)  in flight   covered
 =========================================== ========= ============ =========== ==============
-Four peers, 16 flits of 68 bytes            952       18, 22.84    52          1.19 us
-Four peers, 5 flits of 256 bytes            940       21, 26.68    44          1.17 us
+Two peers, 16 flits of 68 bytes             988       18, 22.84    54          1.23 us
+Two peers, 5 flits of 256 bytes             982       21, 26.68    46          1.23 us
 One peer at ``PAGE_CAP`` 128, 68-byte flits 494       18, 22.84    27          0.62 us
 =========================================== ========= ============ =========== ==============
 

@@ -20,9 +20,14 @@ foreach lib [concat $synth_libs $macro_libs] {
   read_liberty -overwrite -setattr liberty_cell -lib $lib
 }
 
-# RTL
+# RTL. read_slang elaborates at read time, where chparam can no longer
+# reach the top, so a PEERS override is passed as a top-level parameter.
+set top_parameters {}
+if {[info exists ::env(CTB_PEERS)] && $::env(CTB_PEERS) ne ""} {
+  lappend top_parameters -G PEERS=$::env(CTB_PEERS)
+}
 read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design_name \
-  {*}$::env(CTB_RTL)
+  {*}$top_parameters {*}$::env(CTB_RTL)
 setattr -unset init
 hierarchy -check -top $design_name
 

@@ -40,7 +40,7 @@ proc macro_site_key {group name} {
       }
     }
     tracker {
-      if {[regexp {u_tracker([0-3])[./]} $name -> index]} {
+      if {[regexp {g_tracker\\?\[([0-3])\\?\]} $name -> index]} {
         return tracker$index
       }
     }

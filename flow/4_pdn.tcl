@@ -42,9 +42,11 @@ pdngen
 set_layer_rc -layer M8 -resistance $m8_resistance
 set_layer_rc -layer M9 -resistance $m9_resistance
 set report [open $report_dir/4_power_grid.txt w]
+set problems 0
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $report_dir/4_power_grid_$net.rpt} message]} {
     puts $report "$net: FAILED $message"
+    incr problems
   } else {
     puts $report "$net: connected"
   }
@@ -64,5 +66,8 @@ foreach inst [$block getInsts] {
 }
 puts $report "Unconnected supply pins: $unconnected"
 close $report
+if {$problems > 0 || $unconnected > 0} {
+  error "power grid: $problems nets failed the grid check, $unconnected supply pins unconnected, see $report_dir/4_power_grid.txt"
+}
 
 write_db $build_dir/4_pdn.odb

@@ -16,8 +16,6 @@ set report_dir   $build_dir/reports
 set log_dir      $build_dir/logs
 file mkdir $report_dir $log_dir
 
-set flow_threads 4
-
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -70,10 +68,12 @@ foreach corner $corner_names {
 set synth_period_ps 1000
 set synth_libs      [stdcell_libs SS $vt_primary]
 
-# DFFHQx4 has no scan twin, so flops must map to DFFHQN (scan twin SDFH).
-# Scan flops and clock gates come only from the scan stage and the RTL.
-# HB cells are hold buffers and too slow for logic.
-set synth_dont_use {DFFHQx4_* DFFLQx4_* SDF* ICG* HB*}
+# Flops map to DFFHQN only, whose scan twin is SDFH. DFFHQx4, the
+# falling-edge flops, the asynchronous set-reset flop and the latches have
+# no twin that the scan swap can use. Scan flops and clock gates come only
+# from the scan stage and the RTL. HB cells are hold buffers, too slow for
+# logic. The xp33 drives stay usable.
+set synth_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* HB*}
 
 # ----------------------------------------------------------------------------
 # 2 Floorplan
@@ -119,16 +119,19 @@ set macro_halo     1.08
 
 # Region of each unit's cells (share of the unit's area per region).
 # Units found in the netlist but absent here go to region_default.
+# The replay unit's bank registers sit in the channels, its page tables and
+# per-peer state in the margins over and under the banks. Half the scheduler
+# joins the register file in the south margin, which holds its settings.
 set region_units {
   west      {u_tx_remap 1.0 u_rx_restore 1.0 u_scheduler 0.5}
   middle    {u_rx_unpacker 1.0 u_tx_packer 1.0 u_rx_writer 0.3}
   frame_channel {u_rx_writer 0.3}
-  channel_a {u_replay 0.4}
-  channel_b {u_replay 0.4}
-  north     {u_passthrough 0.5 u_replay 0.1}
-  south     {u_passthrough 0.5 u_replay 0.1 u_csr 1.0 u_ring_node 1.0 ctb 1.0
-             u_reset_sync 1.0 u_ring_reset_sync 1.0}
-  east      {u_tx_framer 1.0 u_rx_writer 0.4 u_scheduler 0.5}
+  channel_a {u_replay 0.3}
+  channel_b {u_replay 0.3}
+  north     {u_passthrough 0.5 u_replay 0.15}
+  south     {u_passthrough 0.5 u_replay 0.25 u_csr 1.0 u_ring_node 1.0 u_scheduler 0.5
+             ctb 1.0 u_reset_sync 1.0 u_ring_reset_sync 1.0}
+  east      {u_tx_framer 1.0 u_rx_writer 0.4}
 }
 set region_default middle
 
@@ -178,13 +181,24 @@ set m9_resistance 8.9e-3
 # 5-7 Placement and repair
 # ----------------------------------------------------------------------------
 
-set signal_layers   M2-M7
-set clock_layers    M4-M7
-set place_density   0.62
-set place_padding   0
-set timing_corner   SS
-set ocv_derate      0.05
-set macro_derate    0.10
-set setup_margin    0.0
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set timing_corner    SS
 set clock_wire_layer M5
-set max_slvt_share  0.28
+
+# Global placement
+set place_density    0.62
+set place_padding    0
+set place_timing_driven    0
+set place_timing_overflows {64 29}
+
+# Repair. The xp33 drives stay usable. The HB delay cells are left to hold
+# repair after the clock tree.
+set place_dont_use   {HB* DFFHQx4_* DFFLQx4_*}
+set port_buffer      BUFx2_ASAP7_75t_L
+set slew_margin      20
+set cap_margin       20
+set setup_margin     0.0
+set repair_tns_percent     100
+set repair_max_passes      10
+set repair_max_utilization 70

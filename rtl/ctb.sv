@@ -3,7 +3,7 @@
 // ============================================================================
 
 module ctb #(
-  parameter int PEERS = 4
+  parameter int PEERS = 2
 ) (
   // Clocks and resets
   input  logic                 clk,

@@ -51,7 +51,9 @@ module ctb_rx_unpacker #(
 
   // Pipeline hold from the restore unit
   input  logic                 pipeline_hold,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                 pipeline_hold_next,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Merged west beat and its tag
   output logic                 merge_valid,
@@ -72,8 +74,8 @@ module ctb_rx_unpacker #(
     logic [2:0] shift;
     logic       mode;
     logic [2:0] peer;
-    logic [4:0] west_beats;
-    logic [4:0] payload_beats;
+    logic [4:0] west_last;
+    logic       flush;
     logic       skip;
   } descriptor_t;
 
@@ -81,13 +83,13 @@ module ctb_rx_unpacker #(
   // Sequence and session check
   // ==========================================================================
 
-  logic [7:0]   active_table;
-  logic [63:0]  local_table;
-  logic [63:0]  remote_table;
-  logic [127:0] expected_table;
-  logic [15:0]  expected [PEERS];
+  logic [7:0]       active_table;
+  logic [63:0]      local_table;
+  logic [63:0]      remote_table;
+  logic [127:0]     expected_table;
+  logic [15:0]      expected [PEERS];
   logic [PEERS-1:0] nak_sent;
-  logic [7:0]   nak_table;
+  logic [7:0]       nak_table;
 
   always_comb begin
     expected_table = '0;
@@ -106,6 +108,7 @@ module ctb_rx_unpacker #(
   logic check_data;
   logic check_ack;
   logic check_init;
+  logic check_origin;
   logic check_accept;
   logic check_report;
   logic check_drop;
@@ -124,6 +127,10 @@ module ctb_rx_unpacker #(
   assign check_nak         = rx_header_valid && check_data && check_link && !check_in_sequence
                           && !nak_table[rx_header_peer];
 
+  // A repeated initialization frame of the recorded session while Up is
+  // ignored, so only other initialization frames set the origin.
+  assign check_origin      = rx_header_valid && check_init && !check_link;
+
   for (genvar p = 0; p < PEERS; p++) begin : g_peer
     logic this_peer;
 
@@ -134,7 +141,7 @@ module ctb_rx_unpacker #(
         expected[p] <= '0;
         nak_sent[p] <= 1'b0;
       end else if (this_peer) begin
-        if (rx_header_valid && check_init) begin
+        if (check_origin) begin
           expected[p] <= rx_header_sequence;
           nak_sent[p] <= 1'b0;
         end else if (check_accept) begin
@@ -173,25 +180,48 @@ module ctb_rx_unpacker #(
   // Descriptor of the checked frame
   // ==========================================================================
 
-  // The payload starts at byte (8s + 30) mod 64, which is 8 * shift + 6
+  // The payload starts at byte (8s + 30) mod 64, which is 8 * shift + 6 of
+  // its first beat. A payload of 256-byte flits always takes one buffer beat
+  // more than its west beats. A payload of n 68-byte flits takes as many
+  // buffer beats as west beats when 4n + 8 * shift + 6 is at most 64, and its
+  // last west beat is then flushed without a read.
+  descriptor_t checked;
+  logic [6:0]  checked_tail;
+  logic        checked_short;
+
+  assign checked.first     = frame_start_pointer + 8'(frame_start_segment >= 3'd5);
+  assign checked.shift     = frame_start_segment + 3'd3;
+  assign checked.mode      = frame_flit_mode;
+  assign checked.peer      = rx_header_peer;
+  assign checked.west_last = frame_flit_mode ? {frame_flit_count[2:0] - 3'd1, 2'd3} : frame_flit_count;
+  assign checked_tail      = {frame_flit_count, 2'd0} + {1'b0, checked.shift, 3'd6};
+  assign checked_short     = !frame_flit_mode && checked_tail <= 7'd64;
+  assign checked.flush     = checked_short;
+  assign checked.skip      = !check_accept;
+
   descriptor_t incoming;
   logic        incoming_valid;
-  logic [10:0] incoming_bytes;
 
-  assign incoming_valid           = rx_header_valid && check_data;
-  assign incoming.first           = frame_start_pointer + 8'(frame_start_segment >= 3'd5);
-  assign incoming.shift           = frame_start_segment + 3'd3;
-  assign incoming.mode            = frame_flit_mode;
-  assign incoming.peer            = rx_header_peer;
-  assign incoming.west_beats      = frame_flit_mode ? {frame_flit_count[2:0], 2'd0} : frame_flit_count + 5'd1;
-  assign incoming_bytes           = frame_flit_mode ? {frame_flit_count[2:0], 8'd0} : 11'(frame_flit_count) * 11'd68;
-  assign incoming.payload_beats   = 5'((incoming_bytes + 11'({incoming.shift, 3'd6}) + 11'd63) >> 6);
-  assign incoming.skip            = !check_accept;
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      incoming_valid <= 1'b0;
+    end else begin
+      incoming_valid <= rx_header_valid && check_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_header_valid && check_data) begin
+      incoming <= checked;
+    end
+  end
 
   // ==========================================================================
   // Descriptor queue
   // ==========================================================================
 
+  // A frame committed in this cycle reaches the queue three cycles later,
+  // with two more frames ahead of it in the check and descriptor registers.
   descriptor_t queue [DEPTH];
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
@@ -203,7 +233,7 @@ module ctb_rx_unpacker #(
 
   assign queue_any       = queue_count != 5'd0;
   assign head            = queue[queue_head];
-  assign descriptor_room = queue_count <= 5'(DEPTH - 2);
+  assign descriptor_room = queue_count <= 5'(DEPTH - 3);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -232,11 +262,14 @@ module ctb_rx_unpacker #(
   // ==========================================================================
 
   // Each slot reads at most one beat and emits at most one west beat. West
-  // beat k merges payload beats k and k+1. When a frame's payload fits its
-  // west beats, its last west beat is flushed from the previous beat alone,
-  // in the slot that reads the next frame's first beat where possible.
+  // beat k merges payload beats k and k+1, in the slot that reads beat k+1.
+  // When a frame's payload ends in its last west beat's own buffer beat, that
+  // west beat is flushed alone, in the slot that reads the next frame's first
+  // beat where possible. A first beat shared with the frame read last is
+  // still in the merge stage and is not read again.
   logic        current_active;
   descriptor_t current;
+  logic [7:0]  current_last;
   logic [7:0]  current_address;
   logic [4:0]  current_left;
   logic [4:0]  current_emit;
@@ -249,52 +282,56 @@ module ctb_rx_unpacker #(
 
   descriptor_t next_frame;
   logic        next_valid;
-  logic        skip_pop;
-  logic        drop_direct;
 
   assign next_frame = queue_any ? head : incoming;
-  assign next_valid = queue_any ? !head.skip : incoming_valid && check_accept;
 
-  descriptor_t effective;
-  logic        effective_valid;
-  logic [7:0]  effective_address;
-  logic [4:0]  effective_left;
-  logic [4:0]  effective_emit;
-  logic        reuse_first;
+  // Reads after the first one, and the frame's last buffer beat
+  logic [4:0] next_more;
+  logic [7:0] next_last;
 
-  assign effective         = current_active ? current : next_frame;
-  assign effective_valid   = current_active || next_valid;
-  assign effective_address = current_active ? current_address : next_frame.first;
-  assign effective_left    = current_active ? current_left : next_frame.payload_beats;
-  assign effective_emit    = current_active ? current_emit : 5'd0;
+  assign next_more = next_frame.west_last + 5'(!next_frame.flush);
+  assign next_last = next_frame.first + 8'(next_more);
+  assign next_valid = queue_any ? !head.skip : incoming_valid && !incoming.skip;
 
-  // A first beat shared with the frame read last is still in the merge stage
-  assign reuse_first = !current_active && last_read_valid && next_frame.first == last_read_pointer;
-
+  logic       reuse_first;
   logic       slot_first;
   logic       slot_continue;
-  logic       slot_exists;
   logic       slot_frame;
+  logic       slot_exists;
   logic [7:0] slot_address;
   logic [4:0] slot_left;
+  logic [4:0] slot_emit;
   logic       slot_last_read;
+  logic       slot_emit_last;
+  logic       slot_flit;
+  descriptor_t slot;
 
-  assign slot_first     = effective_valid && !current_active && !reuse_first;
-  assign slot_continue  = effective_valid && !slot_first && !flush_pending;
+  assign reuse_first    = last_read_valid && next_frame.first == last_read_pointer;
+  assign slot_first     = !current_active && next_valid && !reuse_first;
+  assign slot_continue  = !flush_pending && (current_active || (next_valid && reuse_first));
   assign slot_frame     = slot_first || slot_continue;
   assign slot_exists    = slot_frame || flush_pending;
-  assign slot_address   = reuse_first ? effective_address + 8'd1 : effective_address;
-  assign slot_left      = (reuse_first ? effective_left - 5'd1 : effective_left) - 5'd1;
+  assign slot           = current_active ? current : next_frame;
+
+  always_comb begin
+    if (current_active) begin
+      slot_address = current_address;
+      slot_left    = current_left;
+      slot_emit    = current_emit;
+    end else if (reuse_first) begin
+      slot_address = next_frame.first + 8'd1;
+      slot_left    = next_more - 5'd1;
+      slot_emit    = 5'd0;
+    end else begin
+      slot_address = next_frame.first;
+      slot_left    = next_more;
+      slot_emit    = 5'd0;
+    end
+  end
+
   assign slot_last_read = slot_left == 5'd0;
-
-  // Emitted west beat
-  logic [4:0] emit_index;
-  logic       emit_last;
-  logic       emit_flit;
-
-  assign emit_index = effective_emit;
-  assign emit_last  = emit_index == effective.west_beats - 5'd1;
-  assign emit_flit  = effective.mode ? emit_index[1:0] == 2'd0 : !emit_last;
+  assign slot_emit_last = slot_emit == slot.west_last;
+  assign slot_flit      = slot.mode ? slot_emit[1:0] == 2'd0 : !slot_emit_last;
 
   // Read slot stage
   logic       a_valid;
@@ -308,19 +345,19 @@ module ctb_rx_unpacker #(
   logic [3:0] a_word;
   logic       a_done;
   logic       a_advance;
-  logic       a_clear;
   logic       issue;
   logic       issue_frame;
 
-  assign a_done      = a_valid && (!a_read || frame_read_taken) && !pipeline_hold_next;
+  // The hold is a register of the restore unit. A read issued in the cycle
+  // before the hold rises lands in the second capture register.
+  assign a_done      = a_valid && (!a_read || frame_read_taken) && !pipeline_hold;
   assign a_advance   = !a_valid || a_done;
-  assign a_clear     = a_advance;
   assign issue       = a_advance && slot_exists;
   assign issue_frame = a_advance && slot_frame;
 
   assign frame_read_request = a_valid && a_read;
   assign frame_read_address = a_address;
-  assign frame_read_cancel  = pipeline_hold_next;
+  assign frame_read_cancel  = pipeline_hold;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -343,53 +380,43 @@ module ctb_rx_unpacker #(
         a_word  <= '0;
       end else begin
         a_emit  <= !slot_first;
-        a_shift <= effective.shift;
-        a_last  <= emit_last;
-        a_peer  <= effective.peer;
-        a_flit  <= emit_flit;
-        a_word  <= effective.mode ? 4'd0 : emit_index[3:0];
+        a_shift <= slot.shift;
+        a_last  <= slot_emit_last;
+        a_peer  <= slot.peer;
+        a_flit  <= slot_flit;
+        a_word  <= slot.mode ? 4'd0 : slot_emit[3:0];
       end
     end
   end
 
   // Skipped frames free their beats in order, once no read is waiting
-  assign skip_pop    = !current_active && queue_any && head.skip && a_clear;
-  assign drop_direct = incoming_valid && !check_accept && !queue_any && !current_active && a_clear;
+  logic skip_pop;
+  logic skip_direct;
+
+  assign skip_pop    = !current_active && queue_any && head.skip && a_advance;
+  assign skip_direct = !current_active && !queue_any && incoming_valid && incoming.skip && a_advance;
   assign queue_pop   = skip_pop || (issue_frame && !current_active && queue_any);
-  assign queue_push  = incoming_valid && !drop_direct && !(issue_frame && !current_active && !queue_any);
-
-  logic [7:0] effective_end;
-  logic [7:0] head_end;
-  logic [7:0] incoming_last;
-
-  assign effective_end = effective.first + 8'(effective.payload_beats) - 8'd1;
-  assign head_end      = head.first + 8'(head.payload_beats) - 8'd1;
-  assign incoming_last = incoming.first + 8'(incoming.payload_beats) - 8'd1;
+  assign queue_push  = incoming_valid && !skip_direct && !(issue_frame && !current_active && !queue_any);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      current_active    <= 1'b0;
-      flush_pending     <= 1'b0;
-      last_read_valid   <= 1'b0;
-      free_pointer      <= 8'hFF;
+      current_active  <= 1'b0;
+      flush_pending   <= 1'b0;
+      last_read_valid <= 1'b0;
+      free_pointer    <= 8'hFF;
     end else begin
       if (issue && flush_pending) begin
         flush_pending <= 1'b0;
       end
       if (issue_frame) begin
         last_read_valid <= 1'b1;
+        current_active  <= !slot_last_read;
         if (slot_last_read) begin
-          current_active <= 1'b0;
-          free_pointer   <= effective_end;
-          flush_pending  <= effective.payload_beats == effective.west_beats;
-        end else begin
-          current_active <= 1'b1;
+          free_pointer  <= current_active ? current_last : next_last;
+          flush_pending <= slot.flush;
         end
-      end else if (skip_pop) begin
-        free_pointer    <= head_end;
-        last_read_valid <= 1'b0;
-      end else if (drop_direct) begin
-        free_pointer    <= incoming_last;
+      end else if (skip_pop || skip_direct) begin
+        free_pointer    <= next_last;
         last_read_valid <= 1'b0;
       end
     end
@@ -397,13 +424,14 @@ module ctb_rx_unpacker #(
 
   always_ff @(posedge clk) begin
     if (issue_frame) begin
-      current           <= effective;
+      current           <= slot;
+      current_last      <= current_active ? current_last : next_last;
       current_address   <= slot_address + 8'd1;
-      current_left      <= slot_left;
-      current_emit      <= slot_first ? 5'd0 : effective_emit + 5'd1;
+      current_left      <= slot_left - 5'd1;
+      current_emit      <= slot_first ? 5'd0 : slot_emit + 5'd1;
       last_read_pointer <= slot_address;
-      flush_shift       <= effective.shift;
-      flush_peer        <= effective.peer;
+      flush_shift       <= slot.shift;
+      flush_peer        <= slot.peer;
     end
   end
 
@@ -413,15 +441,19 @@ module ctb_rx_unpacker #(
   // Macro read and capture
   // ==========================================================================
 
+  typedef struct packed {
+    logic       read;
+    logic       emit;
+    logic [2:0] shift;
+    logic       last;
+    logic [2:0] peer;
+    logic       flit;
+    logic [3:0] word;
+  } slot_info_t;
+
   logic       r1_valid;
-  logic       r1_read;
   logic       r1_bank;
-  logic       r1_emit;
-  logic [2:0] r1_shift;
-  logic       r1_last;
-  logic [2:0] r1_peer;
-  logic       r1_flit;
-  logic [3:0] r1_word;
+  slot_info_t r1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -432,57 +464,74 @@ module ctb_rx_unpacker #(
   end
 
   always_ff @(posedge clk) begin
-    r1_read  <= a_read;
-    r1_bank  <= a_address[0];
-    r1_emit  <= a_emit;
-    r1_shift <= a_shift;
-    r1_last  <= a_last;
-    r1_peer  <= a_peer;
-    r1_flit  <= a_flit;
-    r1_word  <= a_word;
+    r1_bank <= a_address[0];
+    r1      <= '{read: a_read, emit: a_emit, shift: a_shift, last: a_last,
+                 peer: a_peer, flit: a_flit, word: a_word};
   end
 
-  // A read is issued only when the stages behind it will move, so the capture
-  // register never has to hold a beat against a new one.
+  // The capture stage moves with the stages behind it. A slot that arrives
+  // while they hold waits in the second capture register, which the read
+  // stage cannot fill again before the hold falls.
   logic         c_valid;
-  logic         c_read;
-  logic         c_emit;
-  logic [2:0]   c_shift;
-  logic         c_last;
-  logic [2:0]   c_peer;
-  logic         c_flit;
-  logic [3:0]   c_word;
+  slot_info_t   c;
   logic [511:0] c_data;
+  logic         c2_valid;
+  slot_info_t   c2;
+  logic [511:0] c2_data;
+  logic [511:0] read_beat;
+  logic         c_load;
+  logic         c_load_data;
+  logic         c2_load;
   logic         c_clock;
+  logic         c2_clock;
+
+  assign read_beat   = r1_bank ? frame_read_data_odd : frame_read_data_even;
+  assign c_load      = !pipeline_hold;
+  assign c_load_data = c_load && (c2_valid ? c2.read : r1_valid && r1.read);
+  assign c2_load     = pipeline_hold && r1_valid;
 
   ctb_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (r1_valid && r1_read),
+    .enable      (c_load_data),
     .test_enable (scan_en),
     .gated_clk   (c_clock)
   );
 
+  ctb_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (c2_load && r1.read),
+    .test_enable (scan_en),
+    .gated_clk   (c2_clock)
+  );
+
   always_ff @(posedge c_clock) begin
-    c_data <= r1_bank ? frame_read_data_odd : frame_read_data_even;
+    c_data <= c2_valid ? c2_data : read_beat;
+  end
+
+  always_ff @(posedge c2_clock) begin
+    c2_data <= read_beat;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      c_valid <= 1'b0;
-    end else if (!pipeline_hold) begin
-      c_valid <= r1_valid;
+      c_valid  <= 1'b0;
+      c2_valid <= 1'b0;
+    end else begin
+      if (c_load) begin
+        c_valid  <= c2_valid || r1_valid;
+        c2_valid <= 1'b0;
+      end else if (c2_load) begin
+        c2_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!pipeline_hold) begin
-      c_read  <= r1_read;
-      c_emit  <= r1_emit;
-      c_shift <= r1_shift;
-      c_last  <= r1_last;
-      c_peer  <= r1_peer;
-      c_flit  <= r1_flit;
-      c_word  <= r1_word;
+    if (c_load) begin
+      c <= c2_valid ? c2 : r1;
+    end
+    if (c2_load) begin
+      c2 <= r1;
     end
   end
 
@@ -500,7 +549,7 @@ module ctb_rx_unpacker #(
   logic          m_clock;
 
   assign pair_window = {c_data, p_data};
-  assign merged      = 512'(pair_window >> (64 * c_shift));
+  assign merged      = 512'(pair_window >> (64 * c.shift));
 
   // Flit header word of the merged beat: H in its byte 0, the tag in bytes 2 and 3
   logic [16:0] header_word [32];
@@ -515,19 +564,19 @@ module ctb_rx_unpacker #(
     end
   end
 
-  assign header_position = {1'b0, c_shift, 1'b0} + {1'b0, c_word};
+  assign header_position = {1'b0, c.shift, 1'b0} + {1'b0, c.word};
   assign header_selected = header_word[header_position];
 
   ctb_clock_gate u_previous_gate (
     .clk         (clk),
-    .enable      (c_valid && c_read && !pipeline_hold),
+    .enable      (c_valid && c.read && !pipeline_hold),
     .test_enable (scan_en),
     .gated_clk   (p_clock)
   );
 
   ctb_clock_gate u_merge_gate (
     .clk         (clk),
-    .enable      (c_valid && c_emit && !pipeline_hold),
+    .enable      (c_valid && c.emit && !pipeline_hold),
     .test_enable (scan_en),
     .gated_clk   (m_clock)
   );
@@ -546,17 +595,17 @@ module ctb_rx_unpacker #(
       merge_valid <= 1'b0;
       tag_valid   <= 1'b0;
     end else if (!pipeline_hold) begin
-      merge_valid <= c_valid && c_emit;
-      tag_valid   <= c_valid && c_emit && c_flit && header_selected[0];
+      merge_valid <= c_valid && c.emit;
+      tag_valid   <= c_valid && c.emit && c.flit && header_selected[0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!pipeline_hold) begin
-      merge_last       <= c_last;
-      merge_peer       <= c_peer;
-      merge_flit_start <= c_flit;
-      merge_word       <= c_word;
+      merge_last       <= c.last;
+      merge_peer       <= c.peer;
+      merge_flit_start <= c.flit;
+      merge_word       <= c.word;
       tag_value        <= header_selected[16:1];
     end
   end

@@ -114,7 +114,7 @@ module ctb_rx_writer #(
     logic known_kind;
     logic count_fits;
     logic mode_matches;
-    known_peer   = check.peer < 3'(PEERS);
+    known_peer   = {1'b0, check.peer} < 4'(PEERS);
     known_kind   = check.kind <= 4'd2;
     count_fits   = check.count != 5'd0 && (check.mode ? check.count <= 5'd5 : check.count <= 5'd16);
     mode_matches = modes[check.peer] == check.mode;

@@ -156,7 +156,6 @@ module ctb_scheduler #(
     logic        begin_init;
     logic        go_up;
     logic        peer_reset;
-    logic        answer_init;
     logic        accept_credit;
 
     // Owed credit update, one cycle behind the header decisions
@@ -207,8 +206,7 @@ module ctb_scheduler #(
     assign disable_now   = !peer_enable[p] && (state != STATE_DISABLED);
     assign begin_init    = peer_enable[p] && (state == STATE_QUIET) && quiet_expired;
     assign go_up         = peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match;
-    assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !(session_match && echo_match);
-    assign answer_init   = peer_enable[p] && (state == STATE_UP) && hit && decide_init && session_match && echo_match && (since_init >= retry_timeout[16*p +: 16]);
+    assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !session_match;
     assign accept_credit = peer_enable[p] && (state == STATE_UP) && hit && decide_flow && session_match && echo_match;
 
     always_ff @(posedge clk) begin
@@ -270,14 +268,16 @@ module ctb_scheduler #(
     assign local_session[8*p +: 8]  = session;
     assign remote_session[8*p +: 8] = recorded_session;
 
-    // Initialization frames
+    // Initialization frames, sent only while Initializing. A repeated
+    // initialization frame of the recorded session is ignored while Up, because
+    // answering it would restart the peer's credit origin a second time.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         init_send[p] <= 1'b0;
         since_init   <= 16'hFFFF;
       end else begin
         init_send[p] <= 1'b0;
-        if (begin_init || peer_reset || go_up || answer_init) begin
+        if (begin_init || peer_reset) begin
           init_send[p] <= 1'b1;
           since_init   <= 16'd1;
         end else if (state == STATE_INITIALIZING && since_init >= retry_timeout[16*p +: 16]) begin

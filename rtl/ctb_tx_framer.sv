@@ -83,6 +83,8 @@ module ctb_tx_framer #(
 
   logic [PEERS-1:0] init_pending;
   logic [PEERS-1:0] nak_pending;
+  logic [PEERS-1:0] active_seen;
+  logic [PEERS-1:0] up_pending;
   logic [PEERS-1:0][15:0] ack_sent;
   logic [PEERS-1:0][15:0] credit_sent;
   logic [PEERS-1:0][15:0] quiet_timer;
@@ -102,12 +104,12 @@ module ctb_tx_framer #(
     for (int p = 0; p < PEERS; p++) begin
       taken_peer[p]  = select_taken && (select_q_peer == 3'(p));
       ack_due[p]     = peer_active[p] &&
-                       (nak_pending[p] ||
+                       (nak_pending[p] || up_pending[p] ||
                         (((rx_expected_sequence[16*p +: 16] != ack_sent[p]) ||
                           (s2m_credit_count[16*p +: 16] != credit_sent[p])) &&
                          (quiet_timer[p] >= {8'd0, ack_delay})) ||
                         (quiet_timer[p] >= retry_timeout[16*p +: 16]));
-      want_init[p]   = init_pending[p] && !taken_peer[p];
+      want_init[p]   = init_pending[p] && !peer_active[p] && !taken_peer[p];
       want_ack[p]    = ack_due[p] && !taken_peer[p];
       want_replay[p] = peer_active[p] && frame_ready[p] && frame_replay[p] && !taken_peer[p];
       want_new[p]    = peer_active[p] && frame_ready[p] && !frame_replay[p] && !taken_peer[p];
@@ -189,30 +191,51 @@ module ctb_tx_framer #(
     case (select_q_kind)
       KIND_DATA: select_valid = select_q_valid && q_ok && q_active && q_ready;
       KIND_ACK:  select_valid = select_q_valid && q_ok && q_active;
-      default:   select_valid = select_q_valid && q_ok;
+      default:   select_valid = select_q_valid && q_ok && !q_active;
     endcase
   end
 
   // Request state
+  // The first frame after a peer moves to Up is an acknowledgment frame, which
+  // carries the peer's session in its echoed session field. An initialization
+  // frame still pending then is dropped, because the peer would take it as a
+  // new origin.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       init_pending <= '0;
       nak_pending  <= '0;
+      active_seen  <= '0;
+      up_pending   <= '0;
       for (int p = 0; p < PEERS; p++) begin
         ack_sent[p]    <= '0;
         credit_sent[p] <= '0;
         quiet_timer[p] <= '0;
       end
     end else begin
+      active_seen <= peer_active;
       for (int p = 0; p < PEERS; p++) begin
-        if (taken_peer[p]) begin
+        if (!peer_active[p]) begin
+          up_pending[p] <= 1'b0;
+        end else if (!active_seen[p]) begin
+          up_pending[p] <= 1'b1;
+        end else if (taken_peer[p]) begin
+          up_pending[p] <= 1'b0;
+        end
+
+        if (peer_active[p]) begin
+          init_pending[p] <= 1'b0;
+        end else if (taken_peer[p]) begin
           init_pending[p] <= init_send[p] || (init_pending[p] && (select_q_kind != KIND_INIT));
+        end else begin
+          init_pending[p] <= init_pending[p] || init_send[p];
+        end
+
+        if (taken_peer[p]) begin
           nak_pending[p]  <= 1'b0;
           ack_sent[p]     <= rx_expected_sequence[16*p +: 16];
           credit_sent[p]  <= s2m_credit_count[16*p +: 16];
           quiet_timer[p]  <= '0;
         end else begin
-          init_pending[p] <= init_pending[p] || init_send[p];
           nak_pending[p]  <= nak_pending[p] || rx_nak_request[p];
           if (quiet_timer[p] != 16'hFFFF) begin
             quiet_timer[p] <= quiet_timer[p] + 16'd1;

@@ -93,7 +93,7 @@ module ctb_tx_remap #(
   logic        port_discard;
   logic        port_has_header;
   logic [3:0]  port_position;
-  logic [22:0] port_header;
+  logic [21:0] port_header;
   logic        port_peer_active;
   logic        port_peer_mode;
 
@@ -123,7 +123,7 @@ module ctb_tx_remap #(
     end
     port_header = {cxl_m2s_data[32*port_position+16 +: 16],
                    cxl_m2s_data[32*port_position+8 +: 5],
-                   cxl_m2s_data[32*port_position +: 2]};
+                   cxl_m2s_data[32*port_position]};
   end
 
   // Two entries behind a registered ready
@@ -135,7 +135,7 @@ module ctb_tx_remap #(
   logic         main_discard;
   logic         main_has_header;
   logic [3:0]   main_position;
-  logic [22:0]  main_word;
+  logic [21:0]  main_word;
 
   logic         skid_valid;
   logic [511:0] skid_data;
@@ -145,7 +145,7 @@ module ctb_tx_remap #(
   logic         skid_discard;
   logic         skid_has_header;
   logic [3:0]   skid_position;
-  logic [22:0]  skid_word;
+  logic [21:0]  skid_word;
 
   logic         ready_q;
   logic         main_pop;
@@ -393,8 +393,8 @@ module ctb_tx_remap #(
   logic        stage_take;
   logic [511:0] rewritten;
 
-  assign tracked      = main_valid && main_has_header && main_word[0] && !main_word[1] &&
-                        tracked_opcode(main_word[6], main_word[5:2]);
+  assign tracked      = main_valid && main_has_header && main_word[0] &&
+                        tracked_opcode(main_word[5], main_word[4:1]);
   assign tag_ok       = !tracked || (prefetch_count != 3'd0);
   assign output_space = !remap_valid || remap_ready;
   assign stage_take   = main_valid && tag_ok &&
@@ -449,7 +449,7 @@ module ctb_tx_remap #(
       event_m2s_drop      <= stage_take && main_discard && main_first;
       if (allocate) begin
         tracker_write_tag   <= allocate_tag;
-        tracker_write_entry <= {24'd0, timestamp, main_word[6:2], main_peer, main_word[22:7]};
+        tracker_write_entry <= {24'd0, timestamp, main_word[5:1], main_peer, main_word[21:6]};
       end
     end
   end

@@ -262,12 +262,21 @@ proc layout_for {core_height} {
     set channel($region) $width
   }
 
-  # Free width to west, middle and east in proportion to their cells
+  # Free width to west, middle and east, so that the three reach one
+  # utilization. Each region's spare is the area its macro columns leave
+  # free (above and below them) less their keep-outs.
+  set replay_keepout [expr {$macro_halo * (2.0 * $replay_pitch + 2.0 * $macro_halo)}]
   if {$frame_columns == 1} {
     set frame_block_width $frame_width
+    set frame_keepout [expr {($frame_width + 2.0 * $macro_halo) * (4.0 * $frame_pitch + 2.0 * $macro_halo)}]
   } else {
     set frame_block_width [expr {2.0 * $frame_width + $channel(frame_channel)}]
+    set frame_keepout [expr {2.0 * ($frame_width + 2.0 * $macro_halo) * (2.0 * $frame_pitch + 2.0 * $macro_halo)}]
   }
+  set tracker_keepout [expr {($tracker_width + 2.0 * $macro_halo) * (4.0 * $tracker_pitch + 2.0 * $macro_halo)}]
+  set spare(west)   [expr {$tracker_width * $core_height - $tracker_keepout}]
+  set spare(middle) [expr {$frame_block_width * $core_height - $frame_keepout - $replay_keepout}]
+  set spare(east)   [expr {-$replay_keepout}]
   set replay_block_width [expr {4.0 * $replay_width + $channel(channel_a) + $channel(channel_b)}]
   set fixed_width [expr {$tracker_width + $tracker_gap + $frame_block_width + $replay_block_width}]
   set free_width [expr {$core_width - $fixed_width}]
@@ -276,14 +285,38 @@ proc layout_for {core_height} {
     set free_width 0.0
   }
   set flexible [expr {[dict get $cells west] + [dict get $cells middle] + [dict get $cells east]}]
-  set west_width   [snap_down [expr {$free_width * [dict get $cells west]   / $flexible}] $macro_pitch_x]
-  set middle_width [snap_down [expr {$free_width * [dict get $cells middle] / $flexible}] $macro_pitch_x]
+  set flexible_free [expr {$free_width * $core_height + $spare(west) + $spare(middle) + $spare(east)}]
+  foreach region {west middle} {
+    set flexible_width($region) [snap_down [expr {max(0.0,
+      ([dict get $cells $region] * $flexible_free / $flexible - $spare($region)) / $core_height)}] $macro_pitch_x]
+  }
+  set west_width   $flexible_width(west)
+  set middle_width $flexible_width(middle)
 
-  # Replay rows split the spare height between north and south by their cells
+  # Replay rows split the spare height between north and south. Of the two
+  # grid steps around the split by cells, the one with the lower fuller
+  # margin is taken.
   set spare_height [expr {$core_height - 2.0 * $replay_pitch}]
   set north [dict get $cells north]
   set south [dict get $cells south]
-  set replay_bottom [snap_near [expr {$spare_height * $south / ($north + $south)}] $macro_pitch_y]
+  set split [expr {$spare_height * $south / ($north + $south)}]
+  set replay_bottom {}
+  set best_load 0.0
+  foreach candidate [list [snap_down $split $macro_pitch_y] [snap_up $split $macro_pitch_y]] {
+    set north_height [expr {$spare_height - $candidate - $macro_halo}]
+    set south_height [expr {$candidate - $macro_halo}]
+    if {$north_height <= 0 || $south_height <= 0} {
+      continue
+    }
+    set load [expr {max($north / $north_height, $south / $south_height)}]
+    if {$replay_bottom eq "" || $load < $best_load} {
+      set replay_bottom $candidate
+      set best_load $load
+    }
+  }
+  if {$replay_bottom eq ""} {
+    set replay_bottom [snap_near $split $macro_pitch_y]
+  }
   set replay_top    [expr {$replay_bottom + 2.0 * $replay_pitch}]
 
   # Macro sites: key -> {x y orientation}, lower left in core coordinates

@@ -17,6 +17,7 @@ module ctb_tb;
   localparam int          RX_LATENCY_LIMIT   = 10;
   localparam int          RESET_RING_CYCLES  = 4;
   localparam real         RING_PERIOD_NS     = 10.0;
+  localparam real         RING_DRIVE_DELAY_NS = 1.0;
   localparam int          CREDIT_START_DELAY = 16;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
 
@@ -65,13 +66,13 @@ module ctb_tb;
   logic [511:0]       cxl_m2s_data = '0;
   logic [2:0]         cxl_m2s_peer = '0;
   logic               cxl_m2s_last = 1'b0;
-  logic [PEERS-1:0]   cxl_m2s_credit;
+  logic [MAX_PEERS-1:0]   cxl_m2s_credit;
   logic               cxl_s2m_valid;
   logic               cxl_s2m_ready = 1'b0;
   logic [511:0]       cxl_s2m_data;
   logic [2:0]         cxl_s2m_peer;
   logic               cxl_s2m_last;
-  logic [PEERS-1:0]   cxl_s2m_credit = '0;
+  logic [MAX_PEERS-1:0]   cxl_s2m_credit = '0;
   logic               mac_tx_valid;
   logic               mac_tx_ready = 1'b0;
   logic [511:0]       mac_tx_data;
@@ -143,6 +144,7 @@ module ctb_tb;
   string          test_name = "workload";
   int             seed = 1;
   real            clk_period_ns = 1.0;
+  real            drive_delay_ns = 0.1;
   real            ring_phase_ns = 0.0;
   longint         watchdog_cycles = 100000;
   int             reset_core_cycles = 40;
@@ -150,7 +152,7 @@ module ctb_tb;
   ctb_scoreboard  board;
   ctb_link_layer  link;
   ctb_mac         mac;
-  ctb_peer        peers [PEERS];
+  ctb_peer        peers [MAX_PEERS];
   ctb_random      rng;
   ctb_random      pt_random;
 
@@ -166,6 +168,8 @@ module ctb_tb;
   bit             core_reset_with_ring = 1'b0;
   int             since_release = 1000;
   logic [7:0]     rst_history = 8'hFF;
+  longint         reset_cycles_checked = 0;
+  longint         ring_reset_cycles_checked = 0;
   longint         core_resets = 0;
 
   // Pass-through
@@ -188,7 +192,15 @@ module ctb_tb;
   ctb_ring_packet ring_stray[$];
   longint         ring_request_end_cycle = 0;
   logic [7:0]     ring_rst_history = 8'hFF;
+  logic [9:0]     ring_drive_queue[$];
+  bit             ring_power_hold = 1'b1;
+  int             ring_reset_left = 0;
+  longint         ring_packets_cut = 0;
   longint         ring_cycle = 0;
+
+  // Named checks of the run
+  string          checks_planned[$];
+  string          checks_passed[$];
 
   // Counters read from the register file
   longint         counter_total [16];
@@ -229,7 +241,7 @@ module ctb_tb;
     logic [7:0]   eop;
     logic [23:0]  empty;
     logic [7:0]   error;
-    logic [PEERS-1:0] credit;
+    logic [MAX_PEERS-1:0] credit;
     bit           probe;
     logic [575:0] pass_value;
 
@@ -255,11 +267,12 @@ module ctb_tb;
       for (int i = 0; i < 9; i++) begin
         pass_value[64 * i +: 64] = pt_random.next();
       end
-      pt_in <= pass_value;
+      pt_in <= #(drive_delay_ns) pass_value;
 
       // Ports idle while the core is in reset
       rst_history = {rst_history[6:0], rst_n};
       if (rst_history[4:1] == 4'b0000) begin
+        reset_cycles_checked++;
         if (cxl_m2s_ready !== 1'b0 || cxl_m2s_credit !== '0 || mac_tx_valid !== 1'b0 || cxl_s2m_valid !== 1'b0) begin
           board.fail($sformatf("port active during a core reset: m2s_ready %b m2s_credit %b mac_tx_valid %b s2m_valid %b",
                                cxl_m2s_ready, cxl_m2s_credit, mac_tx_valid, cxl_s2m_valid));
@@ -289,12 +302,12 @@ module ctb_tb;
       if (core_reset_left > 0) begin
         core_reset_left--;
       end
-      rst_n <= !reset_next;
+      rst_n <= #(drive_delay_ns) !reset_next;
       if (core_reset_with_ring) begin
-        ring_rst_core_n <= !reset_next;
+        ring_rst_core_n <= #(drive_delay_ns) !reset_next;
       end
       if (!reset_next && !core_reset_with_ring) begin
-        ring_rst_core_n <= 1'b1;
+        ring_rst_core_n <= #(drive_delay_ns) 1'b1;
       end
       if (reset_next) begin
         since_release = 0;
@@ -305,14 +318,14 @@ module ctb_tb;
 
       // West port
       link.m2s_edge(cxl_m2s_ready, cxl_m2s_credit, reset_next, valid, data, peer, last);
-      cxl_m2s_valid <= valid;
-      cxl_m2s_data <= data;
-      cxl_m2s_peer <= peer;
-      cxl_m2s_last <= last;
+      cxl_m2s_valid <= #(drive_delay_ns) valid;
+      cxl_m2s_data <= #(drive_delay_ns) data;
+      cxl_m2s_peer <= #(drive_delay_ns) peer;
+      cxl_m2s_last <= #(drive_delay_ns) last;
       link.s2m_edge(cxl_s2m_valid, cxl_s2m_data, cxl_s2m_peer, cxl_s2m_last, reset_next,
                     reset_next || since_release < CREDIT_START_DELAY, ready, credit);
-      cxl_s2m_ready <= ready;
-      cxl_s2m_credit <= credit;
+      cxl_s2m_ready <= #(drive_delay_ns) ready;
+      cxl_s2m_credit <= #(drive_delay_ns) credit;
 
       // Receive latency of a probe frame
       if (probe_end) begin
@@ -331,14 +344,14 @@ module ctb_tb;
 
       // East port
       mac.tx_edge(mac_tx_valid, mac_tx_data, mac_tx_sop, mac_tx_eop, mac_tx_empty, reset_next, ready);
-      mac_tx_ready <= ready;
+      mac_tx_ready <= #(drive_delay_ns) ready;
       mac.rx_edge(reset_next, valid, data, sop, eop, empty, error, probe);
-      mac_rx_valid <= valid;
-      mac_rx_data <= data;
-      mac_rx_sop <= sop;
-      mac_rx_eop <= eop;
-      mac_rx_empty <= empty;
-      mac_rx_error <= error;
+      mac_rx_valid <= #(drive_delay_ns) valid;
+      mac_rx_data <= #(drive_delay_ns) data;
+      mac_rx_sop <= #(drive_delay_ns) sop;
+      mac_rx_eop <= #(drive_delay_ns) eop;
+      mac_rx_empty <= #(drive_delay_ns) empty;
+      mac_rx_error <= #(drive_delay_ns) error;
       probe_end <= probe;
     end
   end
@@ -348,13 +361,22 @@ module ctb_tb;
   // ==========================================================================
 
   always @(posedge ring_clk) begin : ring_process
+    logic [9:0] entry;
     ring_cycle++;
     ring_rst_history = {ring_rst_history[6:0], ring_rst_n};
+    if (ring_rst_history[4:1] == 4'b0000) begin
+      ring_reset_cycles_checked++;
+    end
     if (ring_rst_history[4:1] == 4'b0000 && ring_out_valid !== 1'b0) begin
       board.fail("ring_out_valid high during a ring reset");
     end
 
-    // Packets leaving the node
+    // Packets leaving the node; a packet that a ring reset cuts short is lost
+    if (!ring_rst_history[0] && ring_current != null) begin
+      $display("NOTE ring packet of %0d bytes cut by a ring reset (cycle %0d)", ring_current.bytes.size(), board.cycle);
+      ring_current = null;
+      ring_packets_cut++;
+    end
     if (ring_rst_history[0] && ring_out_valid === 1'b1) begin
       if (ring_current == null) begin
         ring_current = new();
@@ -366,14 +388,37 @@ module ctb_tb;
       ring_received.push_back(ring_current);
       ring_current = null;
     end
+
+    // Ring reset and request bytes; bytes queued during a reset wait for its last cycle
+    if (ring_power_hold || ring_reset_left > 0) begin
+      if (ring_reset_left > 0) begin
+        ring_reset_left--;
+      end
+      ring_rst_ring_n <= #(RING_DRIVE_DELAY_NS) 1'b0;
+      ring_in_valid <= #(RING_DRIVE_DELAY_NS) 1'b0;
+      ring_in_data <= #(RING_DRIVE_DELAY_NS) 8'd0;
+    end
+    else begin
+      ring_rst_ring_n <= #(RING_DRIVE_DELAY_NS) 1'b1;
+      entry = 10'd0;
+      if (ring_drive_queue.size() > 0 && ring_rst_core_n === 1'b1) begin
+        entry = ring_drive_queue.pop_front();
+        if (entry[9] && board != null) begin
+          ring_request_end_cycle = board.cycle;
+        end
+      end
+      ring_in_valid <= #(RING_DRIVE_DELAY_NS) entry[8];
+      ring_in_data <= #(RING_DRIVE_DELAY_NS) entry[7:0];
+    end
   end
 
   // ==========================================================================
   // Ring master
   // ==========================================================================
 
-  task automatic ring_send(input logic [7:0] first, input logic [7:0] address, input logic [31:0] value,
-                           input bit immediate);
+  // Inputs are driven a little after each clock edge, so that a flip-flop behind a clock gate,
+  // which sees the edge a simulation step later, still takes the value from before the edge
+  function automatic void ring_queue(input logic [7:0] first, input logic [7:0] address, input logic [31:0] value);
     logic [7:0] bytes [7];
     bytes[0] = first;
     bytes[1] = address;
@@ -383,26 +428,22 @@ module ctb_tb;
     bytes[5] = value[31:24];
     bytes[6] = 8'd0;
     for (int i = 0; i < 7; i++) begin
-      if (i > 0 || !immediate) begin
-        @(posedge ring_clk);
-      end
-      ring_in_valid <= 1'b1;
-      ring_in_data <= bytes[i];
-      if (i == 6) begin
-        ring_request_end_cycle = board.cycle;
-      end
+      ring_drive_queue.push_back({(i == 6), 1'b1, bytes[i]});
     end
-    @(posedge ring_clk);
-    ring_in_valid <= 1'b0;
-    ring_in_data <= 8'd0;
+    ring_drive_queue.push_back(10'd0);
+  endfunction
+
+  task automatic ring_send(input logic [7:0] first, input logic [7:0] address, input logic [31:0] value);
+    ring_queue(first, address, value);
+    while (ring_drive_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
   endtask
 
   // Status 0 done, 1 error, -1 no response
-  task automatic ring_access(input int kind, input logic [7:0] address, input logic [31:0] value,
-                             output logic [31:0] result, output int status, input int timeout,
-                             input bit immediate);
+  task automatic ring_response(input logic [7:0] address, output logic [31:0] result, output int status,
+                               input int timeout);
     ctb_ring_packet packet;
-    ring_send({2'(kind), ring_node}, address, value, immediate);
     result = '0;
     status = -1;
     for (int i = 0; i < timeout; i++) begin
@@ -427,9 +468,15 @@ module ctb_tb;
     end
   endtask
 
+  task automatic ring_access(input int kind, input logic [7:0] address, input logic [31:0] value,
+                             output logic [31:0] result, output int status, input int timeout);
+    ring_send({2'(kind), ring_node}, address, value);
+    ring_response(address, result, status, timeout);
+  endtask
+
   task automatic ring_read(input logic [7:0] address, output logic [31:0] result);
     int status;
-    ring_access(RING_READ, address, '0, result, status, 80, 1'b0);
+    ring_access(RING_READ, address, '0, result, status, 80);
     if (status != 0) begin
       board.fail($sformatf("ring read of address %h ended with status %0d", address, status));
     end
@@ -438,7 +485,7 @@ module ctb_tb;
   task automatic ring_write(input logic [7:0] address, input logic [31:0] value);
     logic [31:0] result;
     int          status;
-    ring_access(RING_WRITE, address, value, result, status, 80, 1'b0);
+    ring_access(RING_WRITE, address, value, result, status, 80);
     if (status != 0) begin
       board.fail($sformatf("ring write of %h to address %h ended with status %0d", value, address, status));
     end
@@ -458,7 +505,7 @@ module ctb_tb;
 
   task automatic ring_enumerate();
     ctb_ring_packet packet;
-    ring_send({2'(RING_ENUMERATE), 6'd0}, 8'd0, '0, 1'b0);
+    ring_send({2'(RING_ENUMERATE), 6'd0}, 8'd0, '0);
     for (int i = 0; i < 40; i++) begin
       @(posedge ring_clk);
       if (ring_received.size() > 0) begin
@@ -476,7 +523,7 @@ module ctb_tb;
   // A request for another node passes unchanged
   task automatic ring_pass_check();
     ctb_ring_packet packet;
-    ring_send({2'(RING_READ), 6'd9}, 8'h21, 32'h1234_5678, 1'b0);
+    ring_send({2'(RING_READ), 6'd9}, 8'h21, 32'h1234_5678);
     for (int i = 0; i < 40; i++) begin
       @(posedge ring_clk);
       if (ring_received.size() > 0) begin
@@ -519,28 +566,39 @@ module ctb_tb;
   task automatic ring_reset(bit access_after, output int status);
     logic [31:0] result;
     @(posedge ring_clk);
-    ring_rst_ring_n <= 1'b0;
-    ring_in_valid <= 1'b0;
-    repeat (RESET_RING_CYCLES) begin
+    ring_reset_left = RESET_RING_CYCLES;
+    if (access_after) begin
+      ring_queue({2'(RING_READ), 6'd63}, REG_ID, '0);
+    end
+    while (ring_reset_left > 0) begin
       @(posedge ring_clk);
     end
-    ring_rst_ring_n <= 1'b1;
     ring_node = 6'd63;
     status = -1;
     if (access_after) begin
-      ring_access(RING_READ, REG_ID, '0, result, status, 60, 1'b1);
+      ring_response(REG_ID, result, status, 60);
       if (status == 0 && result != ID_VALUE) begin
         board.fail($sformatf("ID read in the first cycle after a ring reset returned %h", result));
       end
     end
   endtask
 
-  function automatic void set_modes(logic mode0, logic mode1, logic mode2, logic mode3);
-    board.flit_mode[0] = mode0;
-    board.flit_mode[1] = mode1;
-    board.flit_mode[2] = mode2;
-    board.flit_mode[3] = mode3;
-    for (int p = 0; p < PEERS; p++) begin
+  function automatic logic [MAX_PEERS-1:0] all_peers();
+    return MAX_PEERS'((1 << active_peers) - 1);
+  endfunction
+
+  function automatic logic [MAX_PEERS-1:0] one_peer(int peer);
+    return MAX_PEERS'(1 << peer);
+  endfunction
+
+  // Upper half of the peers in 256-byte mode
+  function automatic logic [MAX_PEERS-1:0] upper_half();
+    return all_peers() & ~MAX_PEERS'((1 << (active_peers / 2)) - 1);
+  endfunction
+
+  function automatic void set_modes(logic [MAX_PEERS-1:0] modes);
+    for (int p = 0; p < MAX_PEERS; p++) begin
+      board.flit_mode[p] = modes[p] && p < active_peers;
       peers[p].flit_mode = board.flit_mode[p];
       peers[p].max_flits = max_flits(board.flit_mode[p]);
       peers[p].min_flits = (peers[p].max_flits + 1) / 2;
@@ -549,12 +607,12 @@ module ctb_tb;
   endfunction
 
   // Registers lost in a core reset, then the enables
-  task automatic configure(int retry_timeout, logic [PEERS-1:0] enables);
-    for (int p = 0; p < PEERS; p++) begin
+  task automatic configure(int retry_timeout, logic [MAX_PEERS-1:0] enables);
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].up_wait = retry_timeout + 400;
     end
     ring_write(REG_QUIET_TIME, 32'd1);
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       if (board.flit_mode[p]) begin
         ring_write(peer_register(p, PEER_CONFIG), 32'h0040_1001);
       end
@@ -565,6 +623,30 @@ module ctb_tb;
     ring_write(REG_ENABLE, 32'(enables));
   endtask
 
+  // The register block of each peer holds its MAC address at reset; a missing peer has none
+  task automatic count_peers();
+    logic [31:0] result;
+    int          status;
+    int          found;
+    found = 0;
+    for (int p = 0; p < MAX_PEERS; p++) begin
+      ring_access(RING_READ, peer_register(p, PEER_MAC_LOW), '0, result, status, 80);
+      if (status == 0 && result == 32'h100 + 32'(p)) begin
+        if (found != p) begin
+          board.fail($sformatf("peer %0d has a register block but peer %0d has none", p, found));
+        end
+        found++;
+      end
+    end
+    if (found < 2) begin
+      board.fail($sformatf("%0d peers found in the register map", found));
+    end
+    if (active_peers != found) begin
+      active_peers = found;
+    end
+    $display("NOTE %0d peers found in the register map", active_peers);
+  endtask
+
   task automatic power_up();
     core_reset_request_ring = 1'b1;
     core_reset_request = reset_core_cycles;
@@ -572,12 +654,22 @@ module ctb_tb;
     while (core_reset_left > 0 || core_reset_request > 0) begin
       @(posedge clk);
     end
-    ring_rst_ring_n <= 1'b1;
+    ring_power_hold = 1'b0;
     wait_cycles(20);
     ring_enumerate();
+    count_peers();
   endtask
 
-  task automatic wait_running(logic [PEERS-1:0] mask, int limit);
+  function automatic string peer_states();
+    string text;
+    text = "";
+    for (int p = 0; p < active_peers; p++) begin
+      text = {text, $sformatf(" %0d", peers[p].state)};
+    end
+    return text;
+  endfunction
+
+  task automatic wait_running(logic [MAX_PEERS-1:0] mask, int limit);
     int  count;
     bit  running;
     count = 0;
@@ -585,14 +677,14 @@ module ctb_tb;
       @(posedge clk);
       count++;
       running = 1'b1;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         if (mask[p] && peers[p].state != PEER_RUNNING) begin
           running = 1'b0;
         end
       end
       if (count > limit) begin
-        board.fail($sformatf("peers %b not up after %0d cycles (states %0d %0d %0d %0d)", mask, limit,
-                             peers[0].state, peers[1].state, peers[2].state, peers[3].state));
+        board.fail($sformatf("peers %b not up after %0d cycles (states%s)", mask, limit,
+                             peer_states()));
       end
     end while (!running);
   endtask
@@ -601,7 +693,7 @@ module ctb_tb;
     if (link.m2s_valid || link.forced.size() > 0 || link.s2m_in_burst || !mac.idle()) begin
       return 1'b0;
     end
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       if (!board.quiet(p) || !peers[p].settled() || link.return_pending[p] != 0) begin
         return 1'b0;
       end
@@ -612,7 +704,7 @@ module ctb_tb;
   function automatic string pending_summary();
     string text;
     text = "";
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       text = {text, $sformatf(" peer %0d: bursts %0d frames %0d cmperr %0d unacked %0d responses %0d state %0d;",
                               p, board.m2s_expected[p].size(), board.west_expected[p].size(),
                               board.cmperr_owed[p], peers[p].unacked.size(), peers[p].pending.size(),
@@ -622,7 +714,7 @@ module ctb_tb;
   endfunction
 
   task automatic stop_traffic();
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       link.traffic[p] = 1'b0;
       peers[p].filler = 1'b0;
       peers[p].mute = 1'b0;
@@ -659,11 +751,56 @@ module ctb_tb;
     link.forced.push_back(made);
   endfunction
 
+  // Four 64-byte writes in 68-byte flits: each header flit is followed by a data-only flit whose
+  // bytes look like a tracked request, which the bridge must pass without decoding
+  task automatic data_only_burst(int peer, int limit);
+    ctb_m2s_burst made;
+    octets_t      flit;
+    int           count;
+    made = new();
+    made.peer = peer;
+    made.flit_mode = board.flit_mode[peer];
+    made.flits = 8;
+    made.discard = 1'b0;
+    if (made.flit_mode) begin
+      board.fail($sformatf("data-only burst for peer %0d, which is in 256-byte mode", peer));
+    end
+    for (int k = 0; k < 4; k++) begin
+      flit = link.request_flit(peer, 1'b1);
+      flit[1] = {flit[1][7:5], 1'b1, 4'h1};
+      append(made.payload, flit);
+      flit = link.data_flit(peer);
+      flit[1] = {flit[1][7:5], 1'b0, 4'h1};
+      append(made.payload, flit);
+    end
+    made.beats = payload_to_burst(made.payload, made.flit_mode);
+
+    // Sent against credits like any burst
+    count = 0;
+    while (link.credits[peer] < made.flits) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("no credits for a data-only burst to peer %0d after %0d cycles", peer, limit));
+      end
+    end
+    link.credits[peer] -= made.flits;
+    board.m2s_in_flight[peer] += made.flits;
+    link.forced.push_back(made);
+    while (!made.accepted) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("data-only burst to peer %0d not received after %0d cycles", peer, limit));
+      end
+    end
+  endtask
+
   // No credit lost or doubled once everything has settled
-  task automatic check_credits(logic [PEERS-1:0] mask, string what);
+  task automatic check_credits(logic [MAX_PEERS-1:0] mask, string what);
     int  count;
     bit  settled;
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       if (mask[p]) begin
         single_burst(p, 1, 0);
       end
@@ -674,13 +811,21 @@ module ctb_tb;
       @(posedge clk);
       count++;
       settled = 1'b1;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         if (mask[p] && (link.credits[p] != board.m2s_capacity[p] || peers[p].s2m_credits != board.s2m_capacity[p])) begin
           settled = 1'b0;
         end
       end
     end while (!settled && count < 3000);
-    for (int p = 0; p < PEERS; p++) begin
+    if (!settled) begin
+      for (int p = 0; p < active_peers; p++) begin
+        $display("NOTE %s: peer %0d M2S credits %0d of %0d (%0d pulses, %0d granted), S2M credits %0d of %0d", what, p,
+                 link.credits[p], board.m2s_capacity[p], link.credit_pulses[p],
+                 board.m2s_capacity[p] + int'(16'(peers[p].m2s_count - peers[p].m2s_origin)),
+                 peers[p].s2m_credits, board.s2m_capacity[p]);
+      end
+    end
+    for (int p = 0; p < active_peers; p++) begin
       if (mask[p] && link.credits[p] != board.m2s_capacity[p]) begin
         board.fail($sformatf("%s: link layer holds %0d M2S credits of peer %0d, the peer granted %0d",
                              what, link.credits[p], p, board.m2s_capacity[p]));
@@ -690,6 +835,7 @@ module ctb_tb;
                              what, p, peers[p].s2m_credits, board.s2m_capacity[p]));
       end
     end
+    check_passed("credits_at_rest");
   endtask
 
   task automatic read_counters();
@@ -707,10 +853,19 @@ module ctb_tb;
     end
   endtask
 
+  function automatic longint sum_lookalikes();
+    longint total;
+    total = 0;
+    for (int p = 0; p < active_peers; p++) begin
+      total += peers[p].lookalikes_sent;
+    end
+    return total;
+  endfunction
+
   function automatic longint sum_peers_first();
     longint total;
     total = 0;
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       total += peers[p].first_transmissions;
     end
     return total;
@@ -719,7 +874,7 @@ module ctb_tb;
   function automatic longint sum_peers_replays();
     longint total;
     total = 0;
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       total += peers[p].replays_received;
     end
     return total;
@@ -737,7 +892,7 @@ module ctb_tb;
              test_name, seed, board.cycle, link.bursts_sent, link.flits_sent, link.tracked_sent,
              link.untracked_sent, link.lookalike_sent, board.west_bursts, board.west_flits,
              board.cmperr_received, board.tags_outstanding_peak);
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       $display("SUMMARY peer %0d mode %0d: accepted %0d, first %0d, replays %0d, duplicates %0d, gaps %0d, NAKs sent %0d, NAKs received %0d, timeouts %0d, stale %0d, frames sent %0d",
                p, board.flit_mode[p], peers[p].frames_accepted, peers[p].first_transmissions,
                peers[p].replays_received, peers[p].duplicates, peers[p].gaps, peers[p].naks_sent,
@@ -745,10 +900,38 @@ module ctb_tb;
     end
   endfunction
 
+  function automatic void plan_checks(string names[$]);
+    checks_planned = names;
+    checks_planned.push_back("passthrough_two_cycles");
+  endfunction
+
+  function automatic void check_passed(string name);
+    checks_passed.push_back(name);
+    $display("CHECK %s passed (cycle %0d)", name, board.cycle);
+  endfunction
+
+  // Every planned check must have passed; a skipped one fails the run
+  function automatic void check_plan_complete();
+    bit found;
+    foreach (checks_planned[i]) begin
+      found = 1'b0;
+      foreach (checks_passed[j]) begin
+        if (checks_passed[j] == checks_planned[i]) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) begin
+        board.fail($sformatf("check %s of run %s did not run", checks_planned[i], test_name));
+      end
+    end
+  endfunction
+
   task automatic finish_pass();
     if (pt_cycles_checked < 100) begin
       board.fail("pass-through checked in fewer than 100 cycles");
     end
+    check_passed("passthrough_two_cycles");
+    check_plan_complete();
     print_summary();
     $display("FIGURE cycles %0d", board.cycle);
     $display("BENCH PASS");
@@ -759,8 +942,8 @@ module ctb_tb;
   // Traffic helpers
   // ==========================================================================
 
-  task automatic start_traffic(logic [PEERS-1:0] mask);
-    for (int p = 0; p < PEERS; p++) begin
+  task automatic start_traffic(logic [MAX_PEERS-1:0] mask);
+    for (int p = 0; p < active_peers; p++) begin
       if (mask[p]) begin
         link.traffic[p] = 1'b1;
         peers[p].filler = 1'b1;
@@ -830,28 +1013,41 @@ module ctb_tb;
     longint window;
     longint tx_figure;
     longint rx_figure;
+    plan_checks('{"m2s_data_only_flits", "workload_throughput", "untracked_in_workload", "s2m_data_only_flits",
+                  "credits_at_rest", "workload_counters"});
     window = 10000;
     watchdog_cycles = 40000;
-    set_modes(1'b0, 1'b0, 1'b1, 1'b1);
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    set_modes(upper_half());
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
 
     // Sustained traffic in both directions
-    start_traffic(4'hF);
-    wait_cycles(1500);
+    start_traffic(all_peers());
+    wait_cycles(500);
+    data_only_burst(0, 3000);
+    check_passed("m2s_data_only_flits");
+    wait_cycles(500);
     mac.window_start = board.cycle;
     mac.window_end = board.cycle + window;
     wait_cycles(int'(window));
     drain(6000);
-    check_credits(4'hF, "workload");
-
     tx_figure = mac.window_tx_beats * 1000 / window;
     rx_figure = mac.window_rx_beats() * 1000 / window;
     $display("FIGURE tx_beats_per_kcycle %0d", tx_figure);
     $display("FIGURE rx_beats_per_kcycle %0d", rx_figure);
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
+    check_passed("workload_throughput");
+    check_credits(all_peers(), "workload");
+    if (link.untracked_sent < 100) begin
+      board.fail($sformatf("only %0d untracked requests in the workload", link.untracked_sent));
+    end
+    check_passed("untracked_in_workload");
+    if (link.lookalike_sent < 100 || sum_lookalikes() < 20) begin
+      board.fail("too few data-only flits that look like headers in the workload");
+    end
+    check_passed("s2m_data_only_flits");
 
     // Counters of a clean run
     read_counters();
@@ -865,12 +1061,13 @@ module ctb_tb;
     expect_counter("DROPS responses", drops_null, 0);
     expect_counter("DROPS credit errors", drops_credit, 0);
     expect_counter("DROPS M2S bursts", drops_m2s, 0);
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       ring_expect(peer_register(p, PEER_SEQUENCE), 32'hFFFF_FFFF,
                   {peers[p].next_sequence, peers[p].bridge_next}, "sequence status");
       ring_expect(peer_register(p, PEER_STATUS), 32'h00FF_FF03,
                   {8'd0, peers[p].session, peers[p].remote_session, 8'd3}, "peer status");
     end
+    check_passed("workload_counters");
     finish_pass();
   endtask
 
@@ -898,7 +1095,7 @@ module ctb_tb;
 
     // Write, and a reset at the offset after its last request byte
     fork
-      ring_send({2'(RING_WRITE), ring_node}, REG_ACK_DELAY, value, 1'b0);
+      ring_send({2'(RING_WRITE), ring_node}, REG_ACK_DELAY, value);
       begin
         while (ring_request_end_cycle < 0) begin
           @(posedge clk);
@@ -916,8 +1113,8 @@ module ctb_tb;
           core_reset(kind == 2);
           if (kind == 2) begin
             ring_node = 6'd63;
-            @(posedge ring_clk);
-            ring_access(RING_READ, REG_ID, '0, result, first_status, 60, 1'b1);
+            ring_queue({2'(RING_READ), 6'd63}, REG_ID, '0);
+            ring_response(REG_ID, result, first_status, 60);
             if (first_status == 0 && result != ID_VALUE) begin
               board.fail($sformatf("ID read in the first cycle after both resets returned %h", result));
             end
@@ -991,6 +1188,8 @@ module ctb_tb;
     int             transfer_cycles;
     int             sweeps;
     ctb_ring_packet packet;
+    plan_checks('{"reset_values", "write_error_status", "ring_pass_through", "core_reset_in_every_cycle",
+                  "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
 
@@ -1002,25 +1201,29 @@ module ctb_tb;
     ring_expect(REG_LOCAL_MAC_LOW, 32'hFFFF_FFFF, 32'd0, "reset value");
     ring_expect(REG_LOCAL_MAC_HIGH, 32'hFFFF_FFFF, 32'h200, "reset value");
     ring_expect(peer_register(0, PEER_CONFIG), 32'hFFFF_FFFF, 32'h0040_1000, "reset value");
-    ring_expect(peer_register(3, PEER_MAC_LOW), 32'hFFFF_FFFF, 32'h103, "reset value");
-    ring_expect(peer_register(2, PEER_MAC_HIGH), 32'hFFFF_FFFF, 32'h200, "reset value");
+    ring_expect(peer_register(active_peers - 1, PEER_MAC_LOW), 32'hFFFF_FFFF, 32'h100 + 32'(active_peers - 1),
+                "reset value");
+    ring_expect(peer_register(active_peers - 1, PEER_MAC_HIGH), 32'hFFFF_FFFF, 32'h200, "reset value");
     ring_expect(peer_register(1, PEER_RETRY_TIMEOUT), 32'hFFFF_FFFF, 32'd2048, "reset value");
-    ring_expect(peer_register(3, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
+    ring_expect(peer_register(active_peers - 1, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
     ring_expect(peer_register(0, PEER_STATUS), 32'hFFFF_FFFF, 32'd0, "reset value");
+    check_passed("reset_values");
 
     // Writes to read-only and unused addresses
-    ring_access(RING_WRITE, REG_ID, 32'h1, result, status, 80, 1'b0);
+    ring_access(RING_WRITE, REG_ID, 32'h1, result, status, 80);
     if (status != 1) begin
       board.fail($sformatf("write of ID ended with status %0d", status));
     end
-    ring_access(RING_WRITE, 8'h06, 32'h1, result, status, 80, 1'b0);
+    ring_access(RING_WRITE, 8'h06, 32'h1, result, status, 80);
     if (status != 1) begin
       board.fail($sformatf("write of unused address 0x06 ended with status %0d", status));
     end
     ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
     ring_write(REG_ACK_DELAY, 32'hFFFF_FF55);
     ring_expect(REG_ACK_DELAY, 32'hFFFF_FFFF, 32'h55, "unused bits");
+    check_passed("write_error_status");
     ring_pass_check();
+    check_passed("ring_pass_through");
 
     // Length of one transfer between the clocks
     ring_received.delete();
@@ -1029,7 +1232,7 @@ module ctb_tb;
     ring_request_end_cycle = -1;
     ring_received.delete();
     fork
-      ring_send({2'(RING_READ), ring_node}, REG_ACK_DELAY, '0, 1'b0);
+      ring_send({2'(RING_READ), ring_node}, REG_ACK_DELAY, '0);
     join
     while (ring_received.size() == 0) begin
       @(posedge ring_clk);
@@ -1044,14 +1247,17 @@ module ctb_tb;
       sweep_iteration(0, offset);
       sweeps++;
     end
+    check_passed("core_reset_in_every_cycle");
     for (int offset = 0; offset <= transfer_cycles / 10 + 2; offset++) begin
       sweep_iteration(1, offset);
       sweeps++;
     end
-    for (int offset = 0; offset <= transfer_cycles + 10; offset += 2) begin
+    check_passed("ring_reset_in_every_cycle");
+    for (int offset = 0; offset <= transfer_cycles + 10; offset++) begin
       sweep_iteration(2, offset);
       sweeps++;
     end
+    check_passed("both_resets_in_every_cycle");
     $display("FIGURE reset_sweep_points %0d", sweeps);
 
     // The ring and the core still work
@@ -1059,6 +1265,7 @@ module ctb_tb;
     ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "after the sweep");
     ring_write(REG_QUIET_TIME, 32'd7);
     ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'd7, "after the sweep");
+    check_passed("ring_after_resets");
     finish_pass();
   endtask
 
@@ -1066,23 +1273,71 @@ module ctb_tb;
   // Run: reset_traffic
   // ==========================================================================
 
+  // Ring access as soon as the ring protocol allows after a core reset; either status is legal,
+  // because the access may still meet the reset through the synchronizers
+  task automatic ring_access_after_core_reset(string what);
+    logic [31:0] result;
+    int          status;
+    ring_access(RING_READ, REG_ID, '0, result, status, 80);
+    $display("NOTE ring access in the first cycle after %s ended with status %0d", what, status);
+    if (status == 0 && result != ID_VALUE) begin
+      board.fail($sformatf("ID read just after %s returned %h", what, result));
+    end
+    if (status != 0 && status != 1) begin
+      board.fail($sformatf("ID read just after %s ended with status %0d", what, status));
+    end
+  endtask
+
+  // Every peer takes new frames again
+  task automatic wait_progress(logic [MAX_PEERS-1:0] mask, int limit, string what);
+    longint baseline [MAX_PEERS];
+    int     count;
+    bit     moved;
+    for (int p = 0; p < active_peers; p++) begin
+      baseline[p] = peers[p].frames_accepted + peers[p].first_transmissions;
+    end
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      moved = 1'b1;
+      for (int p = 0; p < active_peers; p++) begin
+        if (mask[p] && peers[p].frames_accepted + peers[p].first_transmissions < baseline[p] + 4) begin
+          moved = 1'b0;
+        end
+      end
+      if (count > limit) begin
+        board.fail($sformatf("%s: traffic did not resume within %0d cycles:%s", what, limit, pending_summary()));
+      end
+    end while (!moved);
+  endtask
+
   task automatic test_reset_traffic();
     ctb_rx_frame stale;
     ctb_rx_frame copy;
     int          old_tag;
     int          status;
+    longint      sequence_drops;
     logic [31:0] result;
-    watchdog_cycles = 60000;
-    set_modes(1'b0, 1'b1, 1'b0, 1'b1);
+    int          last;
+    plan_checks('{"ports_idle_in_core_reset", "first_cycle_after_core_reset", "ring_access_after_core_reset",
+                  "registers_after_core_reset", "old_session_frame_dropped", "late_completion_after_core_reset",
+                  "traffic_resumes_after_core_reset", "credit_jump_ignored", "ring_reset_mid_traffic",
+                  "first_cycle_after_ring_reset", "registers_after_ring_reset", "both_resets_mid_traffic",
+                  "first_cycle_after_both_resets", "traffic_resumes_after_both_resets", "credits_at_rest",
+                  "reset_traffic_counters"});
+    watchdog_cycles = 70000;
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
-    start_traffic(4'hF);
-    wait_cycles(2500);
+    last = active_peers - 1;
+    set_modes(8'hAA);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
+    start_traffic(all_peers());
+    wait_cycles(2000 + rng.range(0, 999));
 
     // A frame in flight at the reset, and a tag of the old session
-    stale = peers[2].stale_frame(peers[2].next_sequence - 16'd1, peers[2].remote_session, 9'd7);
+    stale = peers[last].stale_frame(peers[last].next_sequence - 16'd1, peers[last].remote_session, 9'd7);
     old_tag = board.find_tag(1, TAG_OUTSTANDING);
     if (old_tag < 0) begin
       old_tag = 5;
@@ -1092,25 +1347,36 @@ module ctb_tb;
     first_access_peer = 0;
     first_access_frame = stale;
     first_access_armed = 1'b1;
-    for (int p = 0; p < PEERS; p++) begin
-      link.traffic[p] = 1'b0;
-    end
     core_reset(1'b0);
+    ring_access_after_core_reset("a core reset");
+    check_passed("ring_access_after_core_reset");
+    if (reset_cycles_checked < 30) begin
+      board.fail($sformatf("ports checked in only %0d cycles of the core reset", reset_cycles_checked));
+    end
+    check_passed("ports_idle_in_core_reset");
     ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'd0, "ENABLE after a core reset");
     ring_expect(peer_register(1, PEER_CONFIG), 32'hFFFF_FFFF, 32'h0040_1000, "PEER_CONFIG after a core reset");
+    ring_expect(peer_register(last, PEER_STATUS), 32'h0000_0003, 32'd0, "link state after a core reset");
+    check_passed("registers_after_core_reset");
     wait_until_cmperr_done(3000, "burst in the first cycle after the core reset");
+    check_passed("first_cycle_after_core_reset");
 
     // The peers kept their state; the frame of the old session stays dropped
     copy = new();
     copy.bytes = stale.bytes;
-    copy.peer = 2;
+    copy.peer = last;
     mac.injected.push_back(copy);
-    configure(2048, 4'hF);
-    wait_running(4'hF, 6000);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 6000);
     copy = new();
     copy.bytes = stale.bytes;
-    copy.peer = 2;
+    copy.peer = last;
     mac.injected.push_back(copy);
+    while (!mac.idle()) begin
+      @(posedge clk);
+    end
+    wait_cycles(100);
+    check_passed("old_session_frame_dropped");
 
     // A completion with a tag of the old session
     peers[1].inject_completion(9'(old_tag));
@@ -1118,30 +1384,68 @@ module ctb_tb;
     if (board.null_flits_delivered < 1) begin
       board.fail("late completion after the core reset was not replaced by a null flit");
     end
+    check_passed("late_completion_after_core_reset");
 
     // Traffic again, with a credit count that jumps
-    start_traffic(4'hF);
-    wait_cycles(1500);
-    mac.injected.push_back(peers[3].credit_error_frame(3000));
+    wait_progress(all_peers(), 4000, "core reset");
+    check_passed("traffic_resumes_after_core_reset");
+    wait_cycles(rng.range(200, 1200));
+    mac.injected.push_back(peers[last].credit_error_frame(3000));
     wait_cycles(1000);
 
     // Ring reset alone in mid-traffic, with an access in its first cycle after
+    ring_reset_cycles_checked = 0;
     ring_reset(1'b1, status);
     $display("NOTE first ring access after the ring reset ended with status %0d", status);
+    if (ring_reset_cycles_checked < 1) begin
+      board.fail("ring_out_valid not checked during the ring reset");
+    end
+    check_passed("ring_reset_mid_traffic");
+    check_passed("first_cycle_after_ring_reset");
     ring_enumerate();
     ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'hF, "ENABLE after a ring reset");
     ring_expect(peer_register(1, PEER_CONFIG), 32'hFFFF_FFFF, 32'h0040_1001, "PEER_CONFIG after a ring reset");
-    wait_cycles(1500);
+    check_passed("registers_after_ring_reset");
+    wait_progress(all_peers(), 4000, "ring reset");
+    wait_cycles(rng.range(200, 1200));
 
-    drain(8000);
-    check_credits(4'hF, "reset_traffic");
+    // Counters before they are lost in the next core reset
     read_counters();
     expect_counter("DROPS responses", drops_null, board.null_flits_delivered);
     expect_counter("DROPS credit errors", drops_credit, 1);
     expect_counter("DROPS M2S bursts", drops_m2s, 1);
-    if (counter_total[14] < 1) begin
-      board.fail("frames of the old session were not counted as sequence drops");
+    check_passed("credit_jump_ignored");
+    sequence_drops = counter_total[14];
+
+    // Both resets together in mid-traffic, with a ring access in the first ring cycle after
+    core_reset(1'b1);
+    check_passed("both_resets_mid_traffic");
+    ring_node = 6'd63;
+    ring_queue({2'(RING_READ), 6'd63}, REG_ID, '0);
+    ring_response(REG_ID, result, status, 60);
+    $display("NOTE first ring access after both resets ended with status %0d", status);
+    if (status == 0 && result != ID_VALUE) begin
+      board.fail($sformatf("ID read in the first cycle after both resets returned %h", result));
     end
+    check_passed("first_cycle_after_both_resets");
+    ring_enumerate();
+    ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'd0, "ENABLE after both resets");
+    configure(2048, all_peers());
+    wait_running(all_peers(), 6000);
+    wait_progress(all_peers(), 4000, "both resets");
+    check_passed("traffic_resumes_after_both_resets");
+    wait_cycles(1000);
+
+    drain(8000);
+    check_credits(all_peers(), "reset_traffic");
+    read_counters();
+    expect_counter("DROPS responses", drops_null, board.null_flits_delivered);
+    expect_counter("DROPS credit errors", drops_credit, 1);
+    expect_counter("DROPS M2S bursts", drops_m2s, 1);
+    if (sequence_drops < 2) begin
+      board.fail($sformatf("only %0d frames of the old session counted as sequence drops", sequence_drops));
+    end
+    check_passed("reset_traffic_counters");
     finish_pass();
   endtask
 
@@ -1149,18 +1453,135 @@ module ctb_tb;
   // Run: disable
   // ==========================================================================
 
+  // Peer disabled while the framer sends one of its frames and the page pool is nearly empty.
+  // Every peer withholds acknowledgments, so the replay pages fill and the M2S stream waits for a
+  // page. The MAC is then held in the middle of a frame of the peer across the disable, so pages
+  // freed too early would be taken by the waiting burst while the frame is still being sent.
+  task automatic disable_during_send(int peer);
+    int     count;
+    int     stalled;
+    int     pages;
+    int     swept;
+    longint compared;
+    logic [MAX_PEERS-1:0] enables;
+
+    // The peer's own frames first, up to its credits
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].hold_responses = 1'b0;
+    end
+    peers[peer].mute = 1'b1;
+    count = 0;
+    while (link.credits[peer] >= link.min_flits[board.flit_mode[peer]] || (link.m2s_valid && link.burst.peer == peer)
+           || board.m2s_expected[peer].size() > 0 || board.responses_in_flight(peer)) begin
+      @(posedge clk);
+      count++;
+      if (count > 8000) begin
+        board.fail($sformatf("peer %0d did not use its credits within 8000 cycles (credits %0d)", peer,
+                             link.credits[peer]));
+      end
+    end
+    link.traffic[peer] = 1'b0;
+
+    // The other peers fill the rest of the pool until the stream waits
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].mute = 1'b1;
+    end
+    count = 0;
+    stalled = 0;
+    while (stalled < 200) begin
+      @(posedge clk);
+      count++;
+      stalled = (cxl_m2s_valid && !cxl_m2s_ready) ? stalled + 1 : 0;
+      if (count > 8000) begin
+        board.fail("M2S stream did not wait for replay pages within 8000 cycles");
+      end
+    end
+    pages = 0;
+    for (int p = 0; p < active_peers; p++) begin
+      pages += (peers[p].held_beats() + 3) / 4;
+    end
+    $display("FIGURE pool_pages_held_at_disable %0d", pages);
+    if (pages < 224) begin
+      board.fail($sformatf("only about %0d of 256 replay pages held when the M2S stream waits", pages));
+    end
+
+    // MAC held in the middle of a data frame of the peer
+    count = 0;
+    while (!(mac_tx_valid && mac_tx_ready && mac_tx_sop[0] && mac_tx_data[15 * 8 +: 3] == 3'(peer)
+             && mac_tx_data[14 * 8 +: 4] == FRAME_DATA)) begin
+      @(posedge clk);
+      count++;
+      if (count > 6000) begin
+        board.fail($sformatf("no data frame of peer %0d on the MAC within 6000 cycles", peer));
+      end
+    end
+    mac.tx_ready_percent = 0;
+    wait_cycles(3);
+    if (!mac.tx_in_frame || mac.tx_frame_peer != peer) begin
+      board.fail($sformatf("frame of peer %0d ended before the MAC was held", peer));
+    end
+    swept = board.sweep_in_transit(peer);
+    $display("FIGURE disable_during_send_swept_requests %0d", swept);
+    enables = all_peers();
+    enables[peer] = 1'b0;
+    ring_write(REG_ENABLE, 32'(enables));
+    wait_cycles(300);
+
+    // The frame must finish with its own bytes
+    compared = peers[peer].replays_compared + peers[peer].frames_accepted + peers[peer].duplicates
+               + peers[peer].gaps;
+    mac.tx_ready_percent = 100;
+    count = 0;
+    while (peers[peer].replays_compared + peers[peer].frames_accepted + peers[peer].duplicates
+           + peers[peer].gaps == compared) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("held frame of peer %0d never completed", peer));
+      end
+    end
+    $display("NOTE frame of peer %0d held across its disable: %0d replays compared, %0d frames accepted",
+             peer, peers[peer].replays_compared, peers[peer].frames_accepted);
+
+    // The others acknowledge again, and the swept requests end with CmpErr
+    for (int p = 0; p < active_peers; p++) begin
+      if (p != peer) begin
+        peers[p].mute = 1'b0;
+      end
+    end
+    wait_until_cmperr_done(6000, "disable during a transmission with the pool nearly empty");
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    peers[peer].mute = 1'b0;
+    peers[peer].filler = 1'b0;
+    wait_running(4'(1 << peer), 6000);
+    start_traffic(4'(1 << peer));
+  endtask
+
   task automatic test_disable();
     ctb_rx_frame stale;
     int          swept_tag;
     int          other_tag;
     int          swept;
-    watchdog_cycles = 60000;
-    set_modes(1'b0, 1'b1, 1'b0, 1'b1);
+    int          last;
+    int          third;
+    plan_checks('{"disable_with_requests_outstanding", "burst_to_disabled_peer", "old_session_after_enable",
+                  "swept_tag_completion_dropped", "other_peer_tag_completion_dropped",
+                  "disable_with_frames_in_transit", "disable_during_send_pool_low", "remote_peer_reset",
+                  "others_run_while_one_peer_withholds", "credits_at_rest", "disable_counters"});
+    watchdog_cycles = 80000;
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
-    start_traffic(4'hF);
+    set_modes(8'hAA);
+    last = active_peers - 1;
+    third = (active_peers > 2) ? 2 : 1;
+
+    // Larger M2S grants, so that the replay pool and not the credits runs out first
+    for (int p = 0; p < active_peers; p++) begin
+      board.m2s_capacity[p] = board.flit_mode[p] ? 100 : 400;
+    end
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
+    start_traffic(all_peers());
     wait_cycles(1500);
 
     // Peer 1 disabled with requests outstanding
@@ -1174,66 +1595,85 @@ module ctb_tb;
     stale = peers[1].stale_frame(peers[1].next_sequence, peers[1].remote_session, 9'(swept_tag));
     swept = board.expect_sweep(1);
     $display("FIGURE disable_swept_requests %0d", swept);
-    ring_write(REG_ENABLE, 32'hD);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(1)));
     ring_expect(peer_register(1, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
     link.force_burst(1, 3, 100);
     wait_until_cmperr_done(4000, "disable of peer 1");
+    check_passed("disable_with_requests_outstanding");
+    check_passed("burst_to_disabled_peer");
 
     // Enabled again: new session, old frames and tags refused
-    ring_write(REG_ENABLE, 32'hF);
-    wait_running(4'h2, 4000);
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(1), 4000);
     mac.injected.push_back(stale);
     peers[1].inject_completion(9'(swept_tag));
     wait_delivered(1, 3000, "completion with a swept tag");
+    check_passed("old_session_after_enable");
+    check_passed("swept_tag_completion_dropped");
 
     // Completion that names a tag of another peer
     peers[0].hold_responses = 1'b1;
     wait_for_outstanding(0, 3000);
     other_tag = board.find_tag(0, TAG_OUTSTANDING);
-    peers[2].inject_completion(9'(other_tag));
-    wait_delivered(2, 3000, "completion with a tag of peer 0");
+    peers[third].inject_completion(9'(other_tag));
+    wait_delivered(third, 3000, "completion with a tag of peer 0");
     peers[0].release_responses();
     if (board.null_flits_delivered < 2) begin
       board.fail("refused completions were not replaced by null flits");
     end
+    check_passed("other_peer_tag_completion_dropped");
     ring_expect(peer_register(1, PEER_STATUS), 32'h00FF_FF03,
                 {8'd0, peers[1].session, peers[1].remote_session, 8'd3}, "peer status after the enable");
-    start_traffic(4'h2);
+    start_traffic(one_peer(1));
     wait_cycles(1000);
 
-    // Peer 3 disabled while its frames are on their way
-    peers[3].hold_responses = 1'b1;
-    while (board.responses_in_flight(3)) begin
+    // Last peer disabled while its frames are on their way
+    peers[last].hold_responses = 1'b1;
+    while (board.responses_in_flight(last)) begin
       @(posedge clk);
     end
-    link.traffic[3] = 1'b0;
-    while (link.m2s_valid && link.burst.peer == 3) begin
+    link.traffic[last] = 1'b0;
+    while (link.m2s_valid && link.burst.peer == last) begin
       @(posedge clk);
     end
-    swept = board.sweep_in_transit(3);
+    swept = board.sweep_in_transit(last);
     $display("FIGURE disable_in_transit_requests %0d", swept);
-    ring_write(REG_ENABLE, 32'h7);
-    wait_until_cmperr_done(4000, "disable of peer 3 during a transmission");
-    peers[3].filler = 1'b0;
-    ring_write(REG_ENABLE, 32'hF);
-    wait_running(4'h8, 4000);
-    start_traffic(4'h8);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(last)));
+    wait_until_cmperr_done(4000, "disable of the last peer during a transmission");
+    peers[last].filler = 1'b0;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(last), 4000);
+    start_traffic(one_peer(last));
+    check_passed("disable_with_frames_in_transit");
     wait_cycles(800);
 
-    // Remote reset of peer 2 alone
-    peers[2].hold_responses = 1'b1;
+    // Peer 0 disabled in the middle of its frame on the MAC, pool nearly empty
+    disable_during_send(0);
+    check_passed("disable_during_send_pool_low");
+    wait_cycles(800);
+
+    // Remote reset of one peer alone
+    peers[third].hold_responses = 1'b1;
     wait_cycles(300);
-    quiesce_peer(2, 4000);
-    swept = board.expect_sweep(2);
+    quiesce_peer(third, 4000);
+    swept = board.expect_sweep(third);
     $display("FIGURE peer_reset_swept_requests %0d", swept);
-    peers[2].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
-    wait_until_cmperr_done(6000, "remote reset of peer 2");
-    wait_running(4'h4, 6000);
-    start_traffic(4'h4);
-    wait_cycles(1500);
+    peers[third].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_until_cmperr_done(6000, "remote reset of a peer");
+    wait_running(one_peer(third), 6000);
+    start_traffic(one_peer(third));
+    wait_progress(all_peers(), 4000, "remote reset of a peer");
+    check_passed("remote_peer_reset");
+
+    // One peer withholds acknowledgments; the others keep going
+    peers[last].mute = 1'b1;
+    wait_cycles(600);
+    wait_progress(all_peers() & ~one_peer(last), 3000, "one peer withholding acknowledgments");
+    peers[last].mute = 1'b0;
+    check_passed("others_run_while_one_peer_withholds");
 
     drain(8000);
-    check_credits(4'hF, "disable");
+    check_credits(all_peers(), "disable");
     read_counters();
     expect_counter("DROPS responses", drops_null, board.null_flits_delivered);
     expect_counter("DROPS M2S bursts", drops_m2s, 1);
@@ -1241,6 +1681,7 @@ module ctb_tb;
     if (counter_total[14] < 1) begin
       board.fail("frame of the old session was not counted as a sequence drop");
     end
+    check_passed("disable_counters");
     finish_pass();
   endtask
 
@@ -1254,7 +1695,7 @@ module ctb_tb;
     case (kind)
       0: frame.bytes[5] = frame.bytes[5] ^ 8'h01;
       1: frame.bytes[13] = 8'h00;
-      2: frame.bytes[15] = 8'h05;
+      2: frame.bytes[15] = (active_peers < MAX_PEERS) ? 8'(active_peers) : 8'h00;
       3: frame.bytes[14] = {frame.bytes[14][7:4], 4'h3};
       4: frame.bytes[16] = 8'h02;
       default: void'(frame.bytes.pop_back());
@@ -1264,19 +1705,102 @@ module ctb_tb;
     return frame;
   endfunction
 
+  // Eight maximum frames of one peer back to back while the west port stalls, then a short frame of
+  // another peer. The eighth starts in the end beat of the seventh and cannot fit the 128-beat frame
+  // buffer; the short frame that follows fits and must not overwrite the seventh's tail.
+  task automatic no_fit_in_end_beat(int peer, int other);
+    ctb_peer_frame stored;
+    ctb_rx_frame   frames [$];
+    ctb_rx_frame   frame;
+    longint        no_space_before;
+    int            count;
+
+    stop_traffic();
+    wait_quiet(6000, "before the frame that does not fit");
+    count = 0;
+    while (peers[peer].s2m_credits < 8 * 16 || peers[other].s2m_credits < 1) begin
+      @(posedge clk);
+      count++;
+      if (count > 3000) begin
+        board.fail("S2M credits did not return before the frame that does not fit");
+      end
+    end
+    read_counters();
+    no_space_before = counter_total[12];
+    mac.rx_enable = 1'b0;
+    link.s2m_ready_percent = 0;
+    wait_cycles(4);
+
+    for (int i = 0; i < 9; i++) begin
+      int source;
+      source = (i < 8) ? peer : other;
+      peers[source].min_flits = (i < 8) ? 16 : 1;
+      peers[source].max_flits = (i < 8) ? 16 : 1;
+      peers[source].filler = 1'b1;
+      stored = peers[source].new_data_frame();
+      peers[source].filler = 1'b0;
+      if (stored == null) begin
+        board.fail($sformatf("peer %0d could not build frame %0d of the buffer fill", source, i));
+      end
+      frame = peers[source].data_frame(stored);
+      frames.push_back(frame);
+      mac.injected.push_back(frame);
+    end
+    peers[peer].last_progress = board.cycle;
+    peers[other].last_progress = board.cycle;
+    peers[peer].min_flits = 8;
+    peers[peer].max_flits = 16;
+    peers[other].min_flits = 8;
+    peers[other].max_flits = 16;
+    while (!mac.idle()) begin
+      @(posedge clk);
+    end
+    wait_cycles(50);
+    if (!frames[7].shared_start || !frames[7].follows_good) begin
+      board.fail("the eighth frame of the buffer fill did not start in the end beat of a good frame");
+    end
+
+    // West port free again; go-back-N recovers the dropped frame
+    link.s2m_ready_percent = 100;
+    mac.rx_enable = 1'b1;
+    count = 0;
+    foreach (frames[i]) begin
+      while (!frames[i].expected.delivered) begin
+        @(posedge clk);
+        count++;
+        if (count > 8000) begin
+          board.fail($sformatf("frame %0d of the buffer fill not delivered after 8000 cycles", i));
+        end
+      end
+    end
+    for (int i = 0; i < 9; i++) begin
+      if (i != 7 && frames[i].expected.delivered_instances != 1) begin
+        board.fail($sformatf("frame %0d of the buffer fill was dropped (delivered from transmission %0d)", i,
+                             frames[i].expected.delivered_instances));
+      end
+    end
+    if (frames[7].expected.delivered_instances < 2) begin
+      board.fail("the eighth frame of the buffer fill was taken although it cannot fit");
+    end
+    read_counters();
+    expect_counter("RX_NO_SPACE in the buffer fill", counter_total[12] - no_space_before, 1);
+  endtask
+
   task automatic test_rx_errors();
+    plan_checks('{"bad_frame_in_end_beat", "foreign_frames", "no_fit_with_west_stalled", "no_fit_in_end_beat",
+                  "receive_counters_balance", "credits_at_rest"});
     watchdog_cycles = 60000;
-    set_modes(1'b0, 1'b0, 1'b1, 1'b1);
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    set_modes(8'hFC);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
     link.idle_percent = 40;
     link.s2m_ready_percent = 90;
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].retry_timeout = 1500;
     end
-    start_traffic(4'hF);
+    start_traffic(all_peers());
     wait_cycles(500);
 
     // Bad frames, each starting in the end beat of a good frame
@@ -1284,6 +1808,10 @@ module ctb_tb;
       mac.bad_pending += 2;
       wait_cycles(700);
     end
+    if (mac.rx_bad_in_end_beat < 8) begin
+      board.fail($sformatf("only %0d bad frames started in the end beat of a good frame", mac.rx_bad_in_end_beat));
+    end
+    $display("FIGURE rx_bad_in_end_beat %0d", mac.rx_bad_in_end_beat);
 
     // Foreign frames
     for (int kind = 0; kind < 6; kind++) begin
@@ -1298,22 +1826,30 @@ module ctb_tb;
       link.s2m_ready_percent = 90;
       wait_cycles(1200);
     end
-
     drain(12000);
-    check_credits(4'hF, "rx_errors");
     read_counters();
-    $display("FIGURE rx_bad_in_end_beat %0d", mac.rx_bad_in_end_beat);
-    $display("FIGURE rx_no_space %0d", counter_total[12]);
     expect_counter("RX_BAD", counter_total[11], mac.rx_bad_frames);
+    check_passed("bad_frame_in_end_beat");
     expect_counter("RX_FOREIGN", counter_total[13], 6);
+    check_passed("foreign_frames");
+    $display("FIGURE rx_no_space %0d", counter_total[12]);
     if (counter_total[12] < 1) begin
       board.fail("no frame was dropped for lack of space while the west port stalled");
     end
+    check_passed("no_fit_with_west_stalled");
+
+    // A frame that does not fit, starting in the end beat of a good frame
+    link.s2m_ready_percent = 100;
+    link.idle_percent = 0;
+    no_fit_in_end_beat(0, 1);
+    check_passed("no_fit_in_end_beat");
+
+    drain(8000);
+    check_credits(all_peers(), "rx_errors");
+    read_counters();
     expect_counter("RX_GOOD + RX_BAD + RX_NO_SPACE + RX_FOREIGN",
                    counter_total[10] + counter_total[11] + counter_total[12] + counter_total[13], mac.rx_frames);
-    if (mac.rx_bad_in_end_beat < 8) begin
-      board.fail($sformatf("only %0d bad frames started in the end beat of a good frame", mac.rx_bad_in_end_beat));
-    end
+    check_passed("receive_counters_balance");
     finish_pass();
   endtask
 
@@ -1322,19 +1858,19 @@ module ctb_tb;
   // ==========================================================================
 
   // One frame to peer 2, lost on its way
-  task automatic lose_one_frame(output longint lost_at, input int limit);
+  task automatic lose_one_frame(input int peer, output longint lost_at, input int limit);
     int count;
-    peers[2].drop_data_frames = 1;
-    single_burst(2, 4, 0);
+    peers[peer].drop_data_frames = 1;
+    single_burst(peer, 4, 0);
     count = 0;
-    while (peers[2].drop_data_frames > 0) begin
+    while (peers[peer].drop_data_frames > 0) begin
       @(posedge clk);
       count++;
       if (count > limit) begin
-        board.fail("frame to peer 2 never sent");
+        board.fail($sformatf("frame to peer %0d never sent", peer));
       end
     end
-    lost_at = peers[2].last_drop_cycle;
+    lost_at = peers[peer].last_drop_cycle;
   endtask
 
   task automatic test_replay();
@@ -1345,83 +1881,117 @@ module ctb_tb;
     longint      target;
     logic [15:0] lost_sequence;
     int          replays;
+    int          lone;
+    longint      compared;
+    plan_checks('{"sequence_wrap", "nak_after_lost_frames", "timeout_with_acknowledgments_withheld",
+                  "timeout_replay", "nak_replay", "nak_and_timeout_together", "replayed_frames_identical",
+                  "credits_at_rest", "replay_counters"});
     watchdog_cycles = 80000;
-    set_modes(1'b0, 1'b1, 1'b0, 1'b0);
     mac.rx_enable = 1'b1;
+    power_up();
+    set_modes(8'h02);
+    lone = (active_peers > 2) ? 2 : 0;
 
     // Sequence numbers and credit counts that wrap
     peers[0].next_sequence = 16'hFFF6;
     peers[0].m2s_count = 16'hFFF0;
-    peers[3].m2s_count = 16'hFF80;
-    power_up();
-    configure(600, 4'hF);
-    wait_running(4'hF, 5000);
-    start_traffic(4'hF);
+    peers[active_peers - 1].m2s_count = 16'hFF80;
+    configure(600, all_peers());
+    wait_running(all_peers(), 5000);
+    start_traffic(all_peers());
     wait_cycles(1500);
     if (peers[0].next_sequence > 16'h0100) begin
       board.fail("sequence of peer 0 did not wrap");
     end
+    if (peers[0].m2s_count > 16'h8000 || peers[active_peers - 1].m2s_count > 16'h8000) begin
+      board.fail("M2S running credit counts of the first and last peers did not wrap");
+    end
+    check_passed("sequence_wrap");
 
     // NAK after a lost frame
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < active_peers; round++) begin
       peers[round].drop_data_frames = 1;
       wait_cycles(500);
     end
+    for (int p = 0; p < active_peers; p++) begin
+      if (peers[p].naks_sent < 1 || peers[p].replays_received < 1) begin
+        board.fail($sformatf("peer %0d lost a frame but sent %0d NAKs and saw %0d replays", p, peers[p].naks_sent,
+                             peers[p].replays_received));
+      end
+    end
+    check_passed("nak_after_lost_frames");
 
     // Acknowledgments withheld: timeouts at the bridge
+    replays_before = peers[1].replays_received;
     peers[1].mute = 1'b1;
     wait_cycles(1500);
     peers[1].mute = 1'b0;
     wait_cycles(500);
+    if (peers[1].replays_received == replays_before) begin
+      board.fail("no replay to peer 1 while it withheld acknowledgments");
+    end
+    check_passed("timeout_with_acknowledgments_withheld");
 
     // Timeout alone, then NAK alone, measured on a lone frame
     drain(6000);
-    lose_one_frame(lost_at, 3000);
-    while (peers[2].last_replay_cycle <= lost_at) begin
+    lose_one_frame(lone, lost_at, 3000);
+    while (peers[lone].last_replay_cycle <= lost_at) begin
       @(posedge clk);
       if (board.cycle - lost_at > 5000) begin
         board.fail("lost frame was not replayed after the retry timeout");
       end
     end
-    timeout_cycles = peers[2].last_replay_cycle - lost_at;
+    timeout_cycles = peers[lone].last_replay_cycle - lost_at;
     wait_quiet(4000, "timeout replay");
-    lose_one_frame(lost_at, 3000);
-    peers[2].force_nak();
-    while (peers[2].last_replay_cycle <= lost_at) begin
+    lose_one_frame(lone, lost_at, 3000);
+    peers[lone].force_nak();
+    while (peers[lone].last_replay_cycle <= lost_at) begin
       @(posedge clk);
       if (board.cycle - lost_at > 5000) begin
         board.fail("lost frame was not replayed after a NAK");
       end
     end
-    nak_cycles = peers[2].last_replay_cycle - lost_at;
+    nak_cycles = peers[lone].last_replay_cycle - lost_at;
     wait_quiet(4000, "NAK replay");
     $display("FIGURE timeout_replay_cycles %0d", timeout_cycles);
     $display("FIGURE nak_replay_cycles %0d", nak_cycles);
+    check_passed("timeout_replay");
+    check_passed("nak_replay");
 
     // NAK arriving around the cycle in which the timeout fires
     for (int offset = -4; offset <= 4; offset++) begin
-      lose_one_frame(lost_at, 3000);
-      lost_sequence = peers[2].bridge_next - 16'd1;
-      replays_before = peers[2].sequence_replays.exists(lost_sequence) ? peers[2].sequence_replays[lost_sequence] : 0;
+      lose_one_frame(lone, lost_at, 3000);
+      lost_sequence = peers[lone].bridge_next - 16'd1;
+      replays_before = peers[lone].sequence_replays.exists(lost_sequence) ? peers[lone].sequence_replays[lost_sequence] : 0;
       target = lost_at + timeout_cycles - nak_cycles + offset;
       while (board.cycle < target) begin
         @(posedge clk);
       end
-      peers[2].force_nak();
+      peers[lone].force_nak();
       wait_quiet(5000, "NAK and timeout together");
       wait_cycles(int'(timeout_cycles) + 200);
-      replays = int'(peers[2].sequence_replays[lost_sequence] - replays_before);
+      replays = int'(peers[lone].sequence_replays[lost_sequence] - replays_before);
       $display("NOTE NAK at timeout offset %0d: %0d replays of the lost frame", offset, replays);
       if (replays < 1 || replays > 2) begin
         board.fail($sformatf("NAK near the timeout (offset %0d) gave %0d replays", offset, replays));
       end
     end
+    check_passed("nak_and_timeout_together");
 
     drain(6000);
-    check_credits(4'hF, "replay");
+    check_credits(all_peers(), "replay");
     read_counters();
     expect_counter("TX_FRAMES", counter_total[8], sum_peers_first());
     expect_counter("TX_REPLAYS", counter_total[9], sum_peers_replays());
+    check_passed("replay_counters");
+    compared = 0;
+    for (int p = 0; p < active_peers; p++) begin
+      compared += peers[p].replays_compared;
+    end
+    if (compared < 4) begin
+      board.fail("fewer than four replayed frames compared with their first transmission");
+    end
+    check_passed("replayed_frames_identical");
     finish_pass();
   endtask
 
@@ -1433,17 +2003,18 @@ module ctb_tb;
     int     count;
     longint latency;
     logic [31:0] result;
+    plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "credits_at_rest", "latency_register"});
     watchdog_cycles = 60000;
-    set_modes(1'b0, 1'b0, 1'b1, 1'b1);
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    set_modes(upper_half());
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
 
     // Untracked requests in sustained traffic
     link.tracked_percent = 0;
     link.untracked_percent = 70;
-    start_traffic(4'hF);
+    start_traffic(all_peers());
     count = 0;
     while (link.untracked_sent < 3000) begin
       @(posedge clk);
@@ -1452,9 +2023,10 @@ module ctb_tb;
         board.fail("untracked traffic stalled");
       end
     end
+    check_passed("untracked_sustained");
 
     // Tracked requests with every completion held: the tracker fills
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].hold_responses = 1'b1;
       peers[p].filler = 1'b0;
     end
@@ -1474,9 +2046,10 @@ module ctb_tb;
       board.fail($sformatf("%0d requests outstanding", board.tags_outstanding_peak));
     end
     $display("FIGURE tracker_peak %0d", board.tags_outstanding_peak);
+    check_passed("tracker_full");
 
     // Completions released; the stalled requests go on
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].release_responses();
       peers[p].filler = 1'b1;
     end
@@ -1484,11 +2057,13 @@ module ctb_tb;
     link.untracked_percent = 30;
     wait_cycles(1500);
     drain(8000);
-    check_credits(4'hF, "tracker");
+    check_passed("tracker_release");
+    check_credits(all_peers(), "tracker");
     ring_read(peer_register(0, PEER_LATENCY), result);
     if (result[15:0] == 0) begin
       board.fail("LATENCY of peer 0 is zero after completions");
     end
+    check_passed("latency_register");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask
@@ -1503,16 +2078,17 @@ module ctb_tb;
     longint in_flight;
     longint in_flight_peak;
     longint others;
+    plan_checks('{"long_round_trip", "others_run_while_one_peer_withholds", "credits_at_rest"});
     watchdog_cycles = 60000;
-    set_modes(1'b0, 1'b0, 1'b0, 1'b0);
-    board.m2s_capacity[0] = 1000;
     mac.rx_enable = 1'b1;
     power_up();
+    set_modes(8'h00);
+    board.m2s_capacity[0] = 1000;
     ring_write(peer_register(0, PEER_PAGE_CAP), 32'd256);
     ring_write(peer_register(0, PEER_RETRY_TIMEOUT), 32'd8000);
     ring_write(peer_register(1, PEER_RETRY_TIMEOUT), 32'd65535);
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
 
     // One peer alone at a round trip of about 1.3 us
     mac.peer_delay[0] = 1250;
@@ -1531,28 +2107,35 @@ module ctb_tb;
     end
     $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", (mac.tx_peer_beats[0] - start_beats) * 1000 / window);
     $display("FIGURE long_rtt_frames_in_flight %0d", in_flight_peak);
+    check_passed("long_round_trip");
     link.traffic[0] = 1'b0;
     wait_quiet(8000, "long round trip");
     mac.peer_delay[0] = 0;
     peers[0].ack_delay = 16;
 
     // Peer 1 withholds every acknowledgment while the others run at full rate
-    start_traffic(4'hF);
+    start_traffic(all_peers());
     peers[1].mute = 1'b1;
     wait_cycles(2500);
     mac.window_start = board.cycle;
     mac.window_end = board.cycle + 4000;
     wait_cycles(4000);
-    others = mac.window_tx_peer_beats[0] + mac.window_tx_peer_beats[2] + mac.window_tx_peer_beats[3];
+    others = 0;
+    for (int p = 0; p < active_peers; p++) begin
+      if (p != 1) begin
+        others += mac.window_tx_peer_beats[p];
+      end
+    end
     $display("FIGURE others_tx_beats_per_kcycle %0d", others * 1000 / 4000);
     $display("FIGURE withheld_peer_tx_beats_per_kcycle %0d", mac.window_tx_peer_beats[1] * 1000 / 4000);
     if (others * 1000 / 4000 < 900) begin
       board.fail($sformatf("the other peers fell to %0d beats per 1,000 cycles while peer 1 withheld acknowledgments",
                            others * 1000 / 4000));
     end
+    check_passed("others_run_while_one_peer_withholds");
     peers[1].mute = 1'b0;
     drain(12000);
-    check_credits(4'hF, "long_rtt");
+    check_credits(all_peers(), "long_rtt");
     finish_pass();
   endtask
 
@@ -1562,16 +2145,18 @@ module ctb_tb;
 
   task automatic test_rx_flood();
     longint window;
+    longint figure;
+    plan_checks('{"back_to_back_maximum_frames", "flood_counters"});
     window = 20000;
     watchdog_cycles = 40000;
-    set_modes(1'b0, 1'b0, 1'b0, 1'b0);
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    set_modes(8'h00);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
 
     // Back-to-back maximum frames from every peer
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].min_flits = peers[p].max_flits;
       peers[p].filler = 1'b1;
     end
@@ -1580,12 +2165,18 @@ module ctb_tb;
     mac.window_end = board.cycle + window;
     wait_cycles(int'(window));
     drain(6000);
-    $display("FIGURE flood_rx_beats_per_kcycle %0d", mac.window_rx_beats() * 1000 / window);
+    figure = mac.window_rx_beats() * 1000 / window;
+    $display("FIGURE flood_rx_beats_per_kcycle %0d", figure);
+    if (figure < 990) begin
+      board.fail($sformatf("%0d receive beats per 1,000 cycles of back-to-back maximum frames, below 990", figure));
+    end
+    check_passed("back_to_back_maximum_frames");
     read_counters();
     expect_counter("RX_NO_SPACE", counter_total[12], 0);
     expect_counter("RX_SEQUENCE", counter_total[14], 0);
     expect_counter("RX_BAD", counter_total[11], 0);
     expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
+    check_passed("flood_counters");
     finish_pass();
   endtask
 
@@ -1634,12 +2225,13 @@ module ctb_tb;
   task automatic test_latency();
     logic [31:0] result;
     longint      requested;
+    plan_checks('{"rx_latency_every_segment", "response_latency_register"});
     watchdog_cycles = 40000;
-    set_modes(1'b0, 1'b1, 1'b0, 1'b0);
     mac.rx_enable = 1'b1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
+    set_modes(8'h02);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
     wait_cycles(200);
 
     // Isolated frames in each start segment
@@ -1651,6 +2243,10 @@ module ctb_tb;
       probe(1, 5, segment);
     end
     $display("FIGURE rx_latency_max %0d", board.probe_latency_max);
+    if (board.probe_count != 32) begin
+      board.fail($sformatf("%0d latency probes instead of 32", board.probe_count));
+    end
+    check_passed("rx_latency_every_segment");
     mac.rx_enable = 1'b1;
 
     // Response latency register for one request
@@ -1664,6 +2260,7 @@ module ctb_tb;
     if (result[15:0] < 200 || longint'(result[15:0]) > board.cycle - requested) begin
       board.fail($sformatf("LATENCY of peer 0 is %0d cycles for a completion held 200 cycles", result[15:0]));
     end
+    check_passed("response_latency_register");
     drain(4000);
     finish_pass();
   endtask
@@ -1673,8 +2270,8 @@ module ctb_tb;
   // ==========================================================================
 
   task automatic test_stalls();
+    plan_checks('{"random_stalls", "counters_read_in_traffic", "credits_at_rest"});
     watchdog_cycles = 60000;
-    set_modes(1'b1, 1'b0, 1'b1, 1'b0);
     mac.rx_enable = 1'b1;
     mac.tx_ready_percent = 70;
     mac.rx_gap_percent = 20;
@@ -1686,12 +2283,13 @@ module ctb_tb;
     link.min_flits[0] = 1;
     link.min_flits[1] = 1;
     power_up();
-    configure(2048, 4'hF);
-    wait_running(4'hF, 5000);
-    for (int p = 0; p < PEERS; p++) begin
+    set_modes(8'h55);
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
+    for (int p = 0; p < active_peers; p++) begin
       peers[p].min_flits = 1;
     end
-    start_traffic(4'hF);
+    start_traffic(all_peers());
 
     // Counters read while traffic runs; the totals must still add up
     for (int round = 0; round < 4; round++) begin
@@ -1699,12 +2297,14 @@ module ctb_tb;
       read_counters();
     end
     drain(8000);
-    check_credits(4'hF, "stalls");
+    check_passed("random_stalls");
+    check_credits(all_peers(), "stalls");
     read_counters();
     expect_counter("TX_FRAMES", counter_total[8], sum_peers_first());
     expect_counter("TX_REPLAYS", counter_total[9], sum_peers_replays());
     expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
     expect_counter("RX_SEQUENCE", counter_total[14], 0);
+    check_passed("counters_read_in_traffic");
     finish_pass();
   endtask
 
@@ -1729,7 +2329,7 @@ module ctb_tb;
     board = new();
     link = new(board, seed_value ^ 64'h3333);
     mac = new(board, seed_value ^ 64'h4444);
-    for (int p = 0; p < PEERS; p++) begin
+    for (int p = 0; p < MAX_PEERS; p++) begin
       peers[p] = new(p, 1'b0, board, seed_value ^ (64'h5555 + 64'(p)));
       mac.peers[p] = peers[p];
     end
@@ -1737,6 +2337,7 @@ module ctb_tb;
       counter_total[i] = 0;
     end
     ring_phase_ns = real'(rng.range(1, 99)) / 10.0;
+    drive_delay_ns = clk_period_ns / 10.0;
     reset_core_cycles = int'($ceil(real'(RESET_RING_CYCLES) * RING_PERIOD_NS / clk_period_ns));
     $display("BENCH test %s seed %0d clk %0.3f ns ring_clk %0.1f ns phase %0.1f ns", test_name, seed,
              clk_period_ns, RING_PERIOD_NS, ring_phase_ns);

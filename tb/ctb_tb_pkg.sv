@@ -6,7 +6,10 @@ package ctb_tb_pkg;
 
   import ctb_model_pkg::*;
 
-  localparam int PEERS = 4;
+  localparam int MAX_PEERS = 8;
+
+  // Peers of the design, read from its register map at power-up
+  int active_peers = 4;
 
   typedef enum int {
     TAG_FREE,
@@ -82,6 +85,7 @@ package ctb_tb_pkg;
     int           flits;
     bit           discard;
     bit           swept;
+    bit           accepted;
     longint       start_cycle;
     octets_t      payload;
     logic [511:0] beats[$];
@@ -95,6 +99,7 @@ package ctb_tb_pkg;
     logic [15:0] original_tags[$];
     int          null_flits;
     int          instances;
+    int          delivered_instances;
     bit          delivered;
     longint      first_beat_cycle;
   endclass
@@ -113,6 +118,8 @@ package ctb_tb_pkg;
     bit            probe;
     bit            data;
     int            start_segment = -1;
+    bit            shared_start;
+    bit            follows_good;
     ctb_west_burst expected;
     longint        end_cycle;
   endclass
@@ -136,9 +143,9 @@ package ctb_tb_pkg;
   class ctb_scoreboard;
     longint        cycle;
     logic [47:0]   local_mac;
-    logic          flit_mode [PEERS];
-    int            m2s_capacity [PEERS];
-    int            s2m_capacity [PEERS];
+    logic          flit_mode [MAX_PEERS];
+    int            m2s_capacity [MAX_PEERS];
+    int            s2m_capacity [MAX_PEERS];
 
     // Local tags as the bench has seen them
     tag_state_t    tag_state [TRACKER_ENTRIES];
@@ -148,13 +155,13 @@ package ctb_tb_pkg;
     int            tags_outstanding_peak;
 
     // Expected traffic per peer
-    ctb_m2s_burst  m2s_expected [PEERS][$];
-    ctb_west_burst west_expected [PEERS][$];
+    ctb_m2s_burst  m2s_expected [MAX_PEERS][$];
+    ctb_west_burst west_expected [MAX_PEERS][$];
     int            cmperr_expected [int];
-    int            cmperr_owed [PEERS];
-    int            m2s_in_flight [PEERS];
-    int            s2m_in_flight [PEERS];
-    bit            zero_m2s_credits [PEERS];
+    int            cmperr_owed [MAX_PEERS];
+    int            m2s_in_flight [MAX_PEERS];
+    int            s2m_in_flight [MAX_PEERS];
+    bit            zero_m2s_credits [MAX_PEERS];
 
     // Statistics
     longint        west_bursts;
@@ -168,7 +175,7 @@ package ctb_tb_pkg;
     function new();
       cycle = 0;
       local_mac = 48'h0200_0000_0000;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < MAX_PEERS; p++) begin
         flit_mode[p] = 1'b0;
         m2s_capacity[p] = 256;
         s2m_capacity[p] = 512;
@@ -316,7 +323,7 @@ package ctb_tb_pkg;
     function int cmperr_pending();
       int total;
       total = 0;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         total += cmperr_owed[p];
       end
       return total;
@@ -345,7 +352,7 @@ package ctb_tb_pkg;
       ctb_west_burst head;
       logic [15:0]   tag;
 
-      if (peer >= PEERS) begin
+      if (peer >= active_peers) begin
         fail($sformatf("west burst for peer %0d", peer));
       end
       flits = burst_flits(flit_mode[peer], beats.size());
@@ -368,6 +375,7 @@ package ctb_tb_pkg;
             end
           end
           head.delivered = 1'b1;
+          head.delivered_instances = head.instances;
           head.first_beat_cycle = first_cycle;
           null_flits_delivered += head.null_flits;
           s2m_in_flight[peer] -= flits;
@@ -418,7 +426,7 @@ package ctb_tb_pkg;
         tag_state[t] = TAG_FREE;
       end
       tags_outstanding = 0;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         m2s_expected[p].delete();
         west_expected[p].delete();
         cmperr_owed[p] = 0;
@@ -471,10 +479,12 @@ package ctb_tb_pkg;
     bit             nak_done;
     logic [15:0]    nak_value;
     logic [15:0]    m2s_count;
+    logic [15:0]    m2s_origin;
     bit             ack_due;
     longint         ack_due_since;
     logic [15:0]    bridge_next;
     bit             bridge_next_known;
+    logic [15:0]    ack_sent;
 
     // Transmit half, frames to the bridge
     logic [15:0]    next_sequence;
@@ -486,6 +496,7 @@ package ctb_tb_pkg;
     longint         last_sent;
     longint         init_sent;
     ctb_response    pending[$];
+    octets_t        accepted_payload [logic [15:0]];
 
     // Statistics
     longint         frames_accepted;
@@ -504,6 +515,8 @@ package ctb_tb_pkg;
     longint         last_drop_cycle;
     longint         last_replay_cycle;
     longint         accepted_at_last_send;
+    longint         replays_compared;
+    longint         lookalikes_sent;
 
     function new(int index, logic flit_mode, ctb_scoreboard board, logic [63:0] seed);
       this.index = index;
@@ -524,6 +537,11 @@ package ctb_tb_pkg;
       up_wait = 2400;
       state = PEER_IDLE;
       session = random.octet();
+
+      // Zero is the echo of a bridge that has forgotten the peer
+      if (session == 8'd0) begin
+        session = 8'h5A;
+      end
       remote_session = 8'd0;
       init_due = 1'b0;
       expected = 16'd0;
@@ -535,6 +553,7 @@ package ctb_tb_pkg;
       ack_due_since = 0;
       bridge_next = 16'd0;
       bridge_next_known = 1'b0;
+      ack_sent = 16'd0;
       next_sequence = 16'(random.range(0, 65535));
       resend = 0;
       s2m_credits = 0;
@@ -557,6 +576,8 @@ package ctb_tb_pkg;
       last_drop_cycle = 0;
       last_replay_cycle = 0;
       accepted_at_last_send = 0;
+      replays_compared = 0;
+      lookalikes_sent = 0;
     endfunction
 
     function void force_nak();
@@ -592,7 +613,7 @@ package ctb_tb_pkg;
     function void restart(logic [15:0] sequence_origin, logic [15:0] credit_origin);
       sender_restart();
       pending.delete();
-      session = session + 8'd1;
+      session = (session == 8'hFF) ? 8'd1 : session + 8'd1;
       next_sequence = sequence_origin;
       m2s_count = credit_origin;
       s2m_credits = 0;
@@ -684,6 +705,16 @@ package ctb_tb_pkg;
       if (header.nak) begin
         fail("initialization frame with the NAK flag");
       end
+
+      // A repeated frame of the recorded session that already echoes this peer's session is not a
+      // restart: the bridge has taken this peer's own initialization frame and may have released credits
+      if (state != PEER_IDLE && header.session == remote_session && header.echo_session == session) begin
+        if (state == PEER_INITIALIZING) begin
+          state = PEER_RUNNING;
+          last_progress = board.cycle;
+        end
+        return;
+      end
       foreach (board.m2s_expected[index][i]) begin
         if (!board.m2s_expected[index][i].swept) begin
           fail($sformatf("%0d bursts still expected when the bridge starts a session",
@@ -697,7 +728,9 @@ package ctb_tb_pkg;
       end
       sender_restart();
       pending.delete();
+      accepted_payload.delete();
       expected = header.sequence_number;
+      ack_sent = header.sequence_number;
       bridge_next = header.sequence_number;
       bridge_next_known = 1'b1;
       s2m_seen = header.credit_count;
@@ -764,6 +797,7 @@ package ctb_tb_pkg;
         end
         else begin
           duplicates++;
+          compare_replay(header, bytes);
           if (!ack_due) begin
             ack_due_since = board.cycle;
           end
@@ -816,6 +850,8 @@ package ctb_tb_pkg;
         end
       end
 
+      burst.accepted = 1'b1;
+      store_payload(header.sequence_number, bytes);
       expected = expected + 16'd1;
       nak_done = 1'b0;
       if (!ack_due) begin
@@ -825,6 +861,38 @@ package ctb_tb_pkg;
       m2s_count = m2s_count + 16'(burst.flits);
       board.m2s_in_flight[index] -= burst.flits;
       frames_accepted++;
+    endfunction
+
+    // A frame sent again must carry exactly the bytes of its first transmission
+    function void store_payload(logic [15:0] sequence_number, octets_t bytes);
+      octets_t payload;
+      for (int i = HEADER_BYTES - 14; i < bytes.size(); i++) begin
+        payload.push_back(bytes[i]);
+      end
+      accepted_payload[sequence_number] = payload;
+      if (accepted_payload.exists(sequence_number - 16'd256)) begin
+        accepted_payload.delete(sequence_number - 16'd256);
+      end
+    endfunction
+
+    function void compare_replay(tunnel_header_t header, octets_t bytes);
+      octets_t stored;
+      if (!accepted_payload.exists(header.sequence_number)) begin
+        return;
+      end
+      stored = accepted_payload[header.sequence_number];
+      if (bytes.size() != stored.size() + HEADER_BYTES - 14) begin
+        fail($sformatf("replay of frame %h is %0d bytes long, its first transmission %0d", header.sequence_number,
+                       bytes.size(), stored.size() + HEADER_BYTES - 14));
+      end
+      // Bytes 16 onwards of the frame, except the sequence, acknowledgment, credit and session fields
+      for (int i = 0; i < stored.size(); i++) begin
+        if ((i < 2 || i >= 14) && bytes[HEADER_BYTES - 14 + i] !== stored[i]) begin
+          fail($sformatf("replay of frame %h differs from its first transmission at byte %0d: %h, expected %h",
+                         header.sequence_number, HEADER_BYTES - 14 + i, bytes[HEADER_BYTES - 14 + i], stored[i]));
+        end
+      end
+      replays_compared++;
     endfunction
 
     function void add_response(logic [8:0] local_tag, logic channel, logic [3:0] opcode);
@@ -885,6 +953,7 @@ package ctb_tb_pkg;
       header.session = session;
       header.sequence_number = 16'd0;
       header.acknowledgment = expected;
+      ack_sent = expected;
       header.credit_count = m2s_count;
       header.credit_balance = 16'd0;
       header.echo_session = remote_session;
@@ -901,6 +970,7 @@ package ctb_tb_pkg;
       if (frame_type == FRAME_INIT) begin
         header.sequence_number = next_sequence;
         header.credit_balance = 16'(board.m2s_capacity[index]);
+        m2s_origin = m2s_count;
       end
       frame = new();
       frame.bytes = build_frame(header, none);
@@ -953,6 +1023,7 @@ package ctb_tb_pkg;
       if (random.chance(30)) begin
         bytes[1] = {3'(random.range(0, 7)), 5'h10};
         bytes[3] = 8'(random.range(0, 1));
+        lookalikes_sent++;
       end
       return bytes;
     endfunction
@@ -1140,6 +1211,23 @@ package ctb_tb_pkg;
       return frame;
     endfunction
 
+    // Replay beats that the bridge must still hold for this peer
+    function int held_beats();
+      int          beats;
+      logic [15:0] sequence_number;
+      beats = 0;
+      foreach (board.m2s_expected[index][i]) begin
+        beats += frame_beats(data_frame_bytes(board.m2s_expected[index][i].flit_mode,
+                                              board.m2s_expected[index][i].flits));
+      end
+      for (sequence_number = ack_sent; sequence_number != expected; sequence_number++) begin
+        if (accepted_payload.exists(sequence_number)) begin
+          beats += frame_beats(accepted_payload[sequence_number].size() + HEADER_BYTES - 14);
+        end
+      end
+      return beats;
+    endfunction
+
     function bit settled();
       return unacked.size() == 0 && pending.size() == 0 && !ack_due && !nak_pending && !init_due;
     endfunction
@@ -1154,7 +1242,7 @@ package ctb_tb_pkg;
     ctb_random      random;
 
     // Behaviour
-    bit             traffic [PEERS];
+    bit             traffic [MAX_PEERS];
     int             min_flits [2];
     int             max_flits [2];
     int             tracked_percent;
@@ -1163,8 +1251,9 @@ package ctb_tb_pkg;
     int             s2m_ready_percent;
 
     // M2S
-    int             credits [PEERS];
-    logic [15:0]    next_tag [PEERS];
+    int             credits [MAX_PEERS];
+    longint         credit_pulses [MAX_PEERS];
+    logic [15:0]    next_tag [MAX_PEERS];
     bit             m2s_valid;
     ctb_m2s_burst   burst;
     int             beat_index;
@@ -1181,7 +1270,7 @@ package ctb_tb_pkg;
     logic [511:0]   s2m_last_data;
     logic [2:0]     s2m_last_peer;
     bit             s2m_last_last;
-    int             return_pending [PEERS];
+    int             return_pending [MAX_PEERS];
 
     // Statistics
     longint         bursts_sent;
@@ -1189,15 +1278,16 @@ package ctb_tb_pkg;
     longint         tracked_sent;
     longint         untracked_sent;
     longint         lookalike_sent;
-    longint         peer_flits [PEERS];
+    longint         peer_flits [MAX_PEERS];
     longint         s2m_beats_taken;
 
     function new(ctb_scoreboard board, logic [63:0] seed);
       this.board = board;
       random = new(seed);
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < MAX_PEERS; p++) begin
         traffic[p] = 1'b0;
         credits[p] = 0;
+        credit_pulses[p] = 0;
         next_tag[p] = 16'(random.range(0, 65535));
         return_pending[p] = 0;
         peer_flits[p] = 0;
@@ -1324,8 +1414,8 @@ package ctb_tb_pkg;
       int peer;
       int mode;
       int flits;
-      for (int i = 0; i < PEERS; i++) begin
-        peer = (next_peer + i) % PEERS;
+      for (int i = 0; i < active_peers; i++) begin
+        peer = (next_peer + i) % active_peers;
         if (!traffic[peer]) begin
           continue;
         end
@@ -1337,7 +1427,7 @@ package ctb_tb_pkg;
         if (flits < min_flits[mode] || flits < 1) begin
           continue;
         end
-        next_peer = (peer + 1) % PEERS;
+        next_peer = (peer + 1) % active_peers;
         credits[peer] -= flits;
         board.m2s_in_flight[peer] += flits;
         return make_burst(peer, flits, tracked_percent, untracked_percent);
@@ -1345,16 +1435,19 @@ package ctb_tb_pkg;
       return null;
     endfunction
 
-    function void m2s_edge(input bit ready, input logic [PEERS-1:0] credit, input bit in_reset,
+    function void m2s_edge(input bit ready, input logic [MAX_PEERS-1:0] credit, input bit in_reset,
                            output bit valid, output logic [511:0] data, output logic [2:0] peer,
                            output bit last);
       logic [31:0] word;
-      for (int p = 0; p < PEERS; p++) begin
-        if (credit[p]) begin
+      for (int p = 0; p < active_peers; p++) begin
+        // Pulses of the cycles in which the reset takes hold belong to the old session
+        if (credit[p] && !in_reset) begin
           credits[p]++;
+          credit_pulses[p]++;
         end
         if (board.zero_m2s_credits[p]) begin
           credits[p] = 0;
+          credit_pulses[p] = 0;
           board.zero_m2s_credits[p] = 1'b0;
         end
         if (credits[p] + board.m2s_in_flight[p] > board.m2s_capacity[p]) begin
@@ -1423,7 +1516,17 @@ package ctb_tb_pkg;
 
     function void s2m_edge(input bit valid, input logic [511:0] data, input logic [2:0] peer,
                            input bit last, input bit in_reset, input bit credit_hold,
-                           output bit ready, output logic [PEERS-1:0] credit);
+                           output bit ready, output logic [MAX_PEERS-1:0] credit);
+      // Beats of the cycles in which a core reset takes hold are not checked
+      if (in_reset) begin
+        s2m_in_burst = 1'b0;
+        s2m_stalled = 1'b0;
+        credit = '0;
+        s2m_ready = random.chance(s2m_ready_percent);
+        ready = s2m_ready;
+        return;
+      end
+
       // Held while not taken
       if (s2m_stalled) begin
         if (!valid || data !== s2m_last_data || peer !== s2m_last_peer || last !== s2m_last_last) begin
@@ -1464,7 +1567,8 @@ package ctb_tb_pkg;
       end
 
       // Credits for every flit taken, one pulse per peer and cycle
-      for (int p = 0; p < PEERS; p++) begin
+      credit = '0;
+      for (int p = 0; p < active_peers; p++) begin
         credit[p] = 1'b0;
         if (!credit_hold && return_pending[p] > 0) begin
           credit[p] = 1'b1;
@@ -1482,7 +1586,7 @@ package ctb_tb_pkg;
       end
       s2m_in_burst = 1'b0;
       s2m_stalled = 1'b0;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         credits[p] = 0;
         return_pending[p] = board.s2m_capacity[p];
       end
@@ -1496,7 +1600,7 @@ package ctb_tb_pkg;
   class ctb_mac;
     ctb_scoreboard  board;
     ctb_random      random;
-    ctb_peer        peers [PEERS];
+    ctb_peer        peers [MAX_PEERS];
 
     // Transmit side, frames from the bridge
     int             tx_ready_percent;
@@ -1508,9 +1612,9 @@ package ctb_tb_pkg;
     logic [511:0]   tx_last_data;
     logic [7:0]     tx_last_sop;
     logic [7:0]     tx_last_eop;
-    int             peer_delay [PEERS];
-    longint         delayed_due [PEERS][$];
-    octets_t        delayed_frame [PEERS][$];
+    int             peer_delay [MAX_PEERS];
+    longint         delayed_due [MAX_PEERS][$];
+    octets_t        delayed_frame [MAX_PEERS][$];
 
     // Receive side, frames to the bridge
     bit             rx_enable;
@@ -1526,8 +1630,8 @@ package ctb_tb_pkg;
     // Counts
     longint         tx_beats;
     longint         tx_frames;
-    longint         tx_peer_beats [PEERS];
-    longint         tx_data_frames [PEERS];
+    longint         tx_peer_beats [MAX_PEERS];
+    longint         tx_data_frames [MAX_PEERS];
     longint         rx_beats;
     longint         rx_frames;
     longint         rx_bad_frames;
@@ -1536,7 +1640,7 @@ package ctb_tb_pkg;
     longint         window_start;
     longint         window_end;
     longint         window_tx_beats;
-    longint         window_tx_peer_beats [PEERS];
+    longint         window_tx_peer_beats [MAX_PEERS];
     ctb_rx_frame    window_first[$];
     ctb_rx_frame    window_second[$];
 
@@ -1565,7 +1669,7 @@ package ctb_tb_pkg;
       window_start = 64'h7FFF_FFFF_FFFF_FFFF;
       window_end = 64'h7FFF_FFFF_FFFF_FFFF;
       window_tx_beats = 0;
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < MAX_PEERS; p++) begin
         peer_delay[p] = 0;
         tx_peer_beats[p] = 0;
         tx_data_frames[p] = 0;
@@ -1584,7 +1688,7 @@ package ctb_tb_pkg;
     function void deliver(octets_t bytes);
       string          error;
       tunnel_header_t header;
-      error = transmit_frame_error(bytes, board.local_mac, PEERS);
+      error = transmit_frame_error(bytes, board.local_mac, active_peers);
       if (error != "") begin
         board.fail($sformatf("transmit frame: %s", error));
       end
@@ -1611,13 +1715,22 @@ package ctb_tb_pkg;
       int count;
 
       // Long round trips
-      for (int p = 0; p < PEERS; p++) begin
+      for (int p = 0; p < active_peers; p++) begin
         while (delayed_due[p].size() > 0 && delayed_due[p][0] <= board.cycle) begin
           octets_t bytes;
           bytes = delayed_frame[p].pop_front();
           void'(delayed_due[p].pop_front());
           peers[p].receive(bytes);
         end
+      end
+
+      // Beats of the cycles in which a core reset takes hold are not checked
+      if (in_reset) begin
+        tx_in_frame = 1'b0;
+        tx_stalled = 1'b0;
+        tx_ready = random.chance(tx_ready_percent);
+        ready = tx_ready;
+        return;
       end
 
       if (tx_stalled && (!valid || data !== tx_last_data || sop !== tx_last_sop || eop !== tx_last_eop)) begin
@@ -1644,7 +1757,7 @@ package ctb_tb_pkg;
         else if (sop != 0) begin
           board.fail($sformatf("sop %b inside a transmit frame", sop));
         end
-        if (tx_frame_peer < PEERS) begin
+        if (tx_frame_peer < active_peers) begin
           tx_peer_beats[tx_frame_peer]++;
           if (in_window()) begin
             window_tx_peer_beats[tx_frame_peer]++;
@@ -1701,11 +1814,11 @@ package ctb_tb_pkg;
       if (!rx_enable) begin
         return null;
       end
-      for (int i = 0; i < PEERS; i++) begin
-        peer = (next_peer + i) % PEERS;
+      for (int i = 0; i < active_peers; i++) begin
+        peer = (next_peer + i) % active_peers;
         frame = peers[peer].transmit();
         if (frame != null) begin
-          next_peer = (peer + 1) % PEERS;
+          next_peer = (peer + 1) % active_peers;
           return frame;
         end
       end
@@ -1713,6 +1826,8 @@ package ctb_tb_pkg;
     endfunction
 
     function void start_frame(ctb_rx_frame frame, bit in_end_beat);
+      frame.shared_start = in_end_beat;
+      frame.follows_good = last_frame_good;
       rx_current = frame;
       rx_position = 0;
       rx_frames++;

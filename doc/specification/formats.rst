@@ -96,7 +96,9 @@ Opcode table
 
 The M2S messages are listed below with the tracked or untracked class that decides whether
 a request takes a local tag. A tracked request gets exactly one completion, an S2M message
-that carries its tag. An untracked request keeps its own tag and takes no tracker entry.
+that carries its tag. An untracked request keeps its own tag and takes no tracker entry. The
+class depends only on ``H``, the channel and the opcode. The bridge does not decode ``N`` in an
+M2S flit, so a flit with ``H`` at 1 is a request whatever its ``N`` bit holds.
 
 ======= ======= ============== ===========
 Channel Opcode  Message        Class

@@ -26,6 +26,12 @@ state and again every retry timeout. The peer moves to Up when an initialization
 it echoes the local session number. Every frame that the bridge sends carries the peer's
 session number as last seen, in the echoed session field.
 
+The bridge sends initialization frames only while Initializing. When the peer moves to Up,
+the bridge sends an acknowledgment frame at once, which echoes the peer's session and tells
+the peer that the bridge is Up. An initialization frame that is still waiting for the framer
+when the peer moves to Up is not sent, because the peer would take it as a new origin and
+restart its credits.
+
 An initialization frame from a peer that is Up and whose session number differs from the
 one recorded means that the peer was reset. The bridge then flushes the peer, increments the
 local session number and returns to Initializing. A repeated initialization frame of the

@@ -1,44 +1,62 @@
 -- ============================================================================
--- gbn.m  Go-back-N exchange between the bridge and one peer
+-- gbn.m  Go-back-N link protocol between two ends
 -- ============================================================================
 
+-- End 0 is the bridge and end 1 its peer. Both run the link protocol of the
+-- specification, so they share one set of rules. A data frame carries one
+-- flit, which takes one credit of the receiver. New data frames come from
+-- one end only, since the two directions use the same rules and meet only
+-- in the acknowledgment and credit fields that every frame carries.
+
 const
-  SEQUENCE_MODULUS : 4;
-  WINDOW           : 3;
+  WINDOW           : 2;
+  SEQUENCE_MODULUS : 3;
+  CREDIT_LIMIT     : 2;
+  CREDIT_MODULUS   : 4;
+  SESSION_MODULUS  : 8;
   CHANNEL_DEPTH    : 2;
-  CREDIT_LIMIT     : 3;
-  SESSION_COUNT    : 2;
-  DATA_TO_PEER     : 1;
-  DATA_TO_BRIDGE   : 1;
   EVENT_LIMIT      : 2;
+  EPOCH_LIMIT      : 7;
+  DATA_SENDER      : 0;
+
+  -- Protocol rules that the model found necessary. Each one set to false
+  -- gives the link protocol as it stood before the rule was added.
+  SETTLED_QUIET        : false;
+  ECHO_SHOWS_RESTART   : false;
+  ANSWER_REPEATED_INIT : false;
+  ACK_ON_CREDIT        : false;
+  IDLE_REFRESH         : false;
+  BALANCE_OF_PENDING   : false;
 
 type
-  sequence_t   : 0..SEQUENCE_MODULUS-1;
-  session_t    : 0..SESSION_COUNT-1;
-  phase_t      : 0..2;
-  credit_t     : 0..CREDIT_LIMIT;
-  generation_t : 0..EVENT_LIMIT;
-  depth_t      : 0..CHANNEL_DEPTH;
-  event_t      : 0..EVENT_LIMIT;
+  end_t      : 0..1;
+  sequence_t : 0..SEQUENCE_MODULUS-1;
+  item_t     : 0..2*SEQUENCE_MODULUS-1;
+  credit_t   : 0..CREDIT_LIMIT;
+  count_t    : 0..CREDIT_MODULUS-1;
+  session_t  : 0..SESSION_MODULUS-1;
+  epoch_t    : 0..EPOCH_LIMIT;
+  depth_t    : 0..CHANNEL_DEPTH;
+  event_t    : 0..EVENT_LIMIT;
 
-  kind_t   : enum { INIT, RESTART, DATA, ACK_ONLY };
-  colour_t : enum { WHITE, RED, BLUE };
-  nak_t  : enum { NAK_IDLE, NAK_PENDING, NAK_SENT };
+  link_state_t : enum { DISABLED, QUIET, INITIALIZING, UP };
+  kind_t       : enum { DATA, ACK, INIT };
+  nak_state_t  : enum { NAK_IDLE, NAK_PENDING, NAK_SENT };
 
-  bridge_state_t : enum { B_DISABLED, B_QUIET, B_INIT, B_RUN };
-  peer_state_t   : enum { P_QUIET, P_NO_SESSION, P_INIT_SENT, P_RUN };
-
-  -- Fields colour and generation are ghost state for the checks only.
+  -- Fields item, epoch and stale are checker state, never read by the
+  -- protocol. Item is the sequence number with one more bit.
   frame_t : record
-    kind       : kind_t;
-    sequence   : sequence_t;
-    ack        : sequence_t;
-    nak        : boolean;
-    credit     : sequence_t;
-    free       : credit_t;
-    session    : session_t;
-    colour     : colour_t;
-    generation : generation_t;
+    kind     : kind_t;
+    sequence : sequence_t;
+    ack      : sequence_t;
+    nak      : boolean;
+    credit   : count_t;
+    balance  : credit_t;
+    session  : session_t;
+    echo     : session_t;
+    item     : item_t;
+    epoch    : epoch_t;
+    stale    : array [end_t] of boolean;
   end;
 
   channel_t : record
@@ -46,82 +64,100 @@ type
     slot  : array [0..CHANNEL_DEPTH-1] of frame_t;
   end;
 
-  -- One end of the exchange. The transmit half holds the replay window,
-  -- the receive half the expected sequence and the local credit pool.
-  link_t : record
-    next        : sequence_t;
-    oldest      : sequence_t;
-    resend      : sequence_t;
-    payload     : array [sequence_t] of colour_t;
-    marked      : phase_t;
-    credits     : credit_t;
-    credit_seen : sequence_t;
+  end_state_t : record
+    state          : link_state_t;
+    local_session  : session_t;
+    remote_session : session_t;
 
-    expected     : sequence_t;
-    nak          : nak_t;
-    seen         : phase_t;
-    stored       : credit_t;
-    credit_count : sequence_t;
-    report       : boolean;
+    -- transmit, kept with one more bit than the sequence number
+    next   : item_t;
+    oldest : item_t;
+    resend : item_t;
+    owed   : credit_t;
+    seen   : count_t;
 
-    generation : generation_t;
+    -- receive
+    expected    : item_t;
+    nak         : nak_state_t;
+    ack_pending : boolean;
+
+    -- own credit grant, flits accepted and flits at the consumer
+    running   : count_t;
+    pending   : credit_t;
+    held      : credit_t;
+
+    -- checker state
+    epoch        : epoch_t;
+    remote_epoch : epoch_t;
   end;
 
 var
-  bridge_state   : bridge_state_t;
-  bridge_session : session_t;
-  bridge_opened  : boolean;
-  bridge         : link_t;
-
-  peer_state : peer_state_t;
-  peer_echo  : session_t;
-  peer       : link_t;
-
-  to_peer   : channel_t;
-  to_bridge : channel_t;
-
-  events : event_t;
+  node    : array [end_t] of end_state_t;
+  channel : array [end_t] of channel_t;
+  events  : event_t;
 
 -- ============================================================================
--- Helpers
+-- Arithmetic
 -- ============================================================================
 
-function Distance(first : sequence_t; last : sequence_t) : sequence_t;
+function ItemDistance(first : item_t; last : item_t) : item_t;
+begin
+  return (last + 2*SEQUENCE_MODULUS - first) % (2*SEQUENCE_MODULUS);
+end;
+
+function ItemNext(value : item_t) : item_t;
+begin
+  return (value + 1) % (2*SEQUENCE_MODULUS);
+end;
+
+function Sequence(value : item_t) : sequence_t;
+begin
+  return value % SEQUENCE_MODULUS;
+end;
+
+function SequenceDistance(first : sequence_t; last : sequence_t) : sequence_t;
 begin
   return (last + SEQUENCE_MODULUS - first) % SEQUENCE_MODULUS;
 end;
 
-function Successor(value : sequence_t) : sequence_t;
+function CountDistance(first : count_t; last : count_t) : count_t;
 begin
-  return (value + 1) % SEQUENCE_MODULUS;
+  return (last + CREDIT_MODULUS - first) % CREDIT_MODULUS;
 end;
 
-procedure Push(var channel : channel_t; frame : frame_t);
+function Other(e : end_t) : end_t;
 begin
-  assert channel.count < CHANNEL_DEPTH "channel overflow";
-  channel.slot[channel.count] := frame;
-  channel.count := channel.count + 1;
+  return 1 - e;
 end;
 
-procedure Remove(var channel : channel_t; position : depth_t);
+-- ============================================================================
+-- Channels
+-- ============================================================================
+
+procedure Push(var queue : channel_t; frame : frame_t);
+begin
+  assert queue.count < CHANNEL_DEPTH "channel overflow";
+  queue.slot[queue.count] := frame;
+  queue.count := queue.count + 1;
+end;
+
+procedure Remove(var queue : channel_t; position : depth_t);
 begin
   for i := 0 to CHANNEL_DEPTH - 2 do
-    if i >= position & i + 1 < channel.count then
-      channel.slot[i] := channel.slot[i + 1];
+    if i >= position & i + 1 < queue.count then
+      queue.slot[i] := queue.slot[i + 1];
     end;
   end;
-  undefine channel.slot[channel.count - 1];
-  channel.count := channel.count - 1;
+  undefine queue.slot[queue.count - 1];
+  queue.count := queue.count - 1;
 end;
 
-function HasInit(channel : channel_t; session : session_t; any : boolean) : boolean;
+function HoldsStale(queue : channel_t; e : end_t) : boolean;
 begin
   for i := 0 to CHANNEL_DEPTH - 1 do
-    if i < channel.count then
-      if channel.slot[i].kind = INIT then
-        if any | channel.slot[i].session = session then
-          return true;
-        end;
+    if i < queue.count then
+      if queue.slot[i].stale[e] then
+        return true;
       end;
     end;
   end;
@@ -129,549 +165,434 @@ begin
 end;
 
 -- ============================================================================
--- Go-back-N engine, the same at both ends
+-- Frames
 -- ============================================================================
 
-function CanSendNew(link : link_t; stream : boolean) : boolean;
-begin
-  return stream
-       & link.resend = link.next
-       & Distance(link.oldest, link.next) < WINDOW
-       & link.credits > 0;
-end;
-
-function HasData(link : link_t; stream : boolean) : boolean;
-begin
-  return link.resend != link.next | CanSendNew(link, stream);
-end;
-
-procedure SenderRestart(var link : link_t);
-begin
-  link.oldest := link.next;
-  link.resend := link.next;
-  undefine link.payload;
-  link.marked := 0;
-  link.credits := 0;
-  undefine link.credit_seen;
-end;
-
-procedure ReceiverRestart(var link : link_t);
-begin
-  undefine link.expected;
-  link.nak := NAK_IDLE;
-  link.seen := 0;
-  link.report := false;
-end;
-
-procedure ClearLink(var link : link_t);
-begin
-  link.next := 0;
-  SenderRestart(link);
-  ReceiverRestart(link);
-  link.stored := 0;
-  link.credit_count := 0;
-  undefine link.generation;
-end;
-
--- Ack, NAK flag and credit count are written when the frame is sent,
--- so a replayed frame carries current values.
-procedure Header(var frame : frame_t; var link : link_t; session : session_t);
-begin
-  frame.ack := link.expected;
-  frame.nak := link.nak = NAK_PENDING;
-  if link.nak = NAK_PENDING then
-    link.nak := NAK_SENT;
-  end;
-  frame.credit := link.credit_count;
-  frame.session := session;
-  frame.generation := link.generation;
-  link.report := false;
-end;
-
--- Items are data independent, so one red and one later blue item among
--- white ones show loss, repetition and reordering of an endless stream.
-function MayMark(link : link_t; colour : colour_t) : boolean;
-begin
-  return colour = WHITE
-       | (colour = RED & link.marked = 0)
-       | (colour = BLUE & link.marked = 1);
-end;
-
-procedure SendData(var link : link_t; var channel : channel_t; session : session_t;
-                   colour : colour_t);
-var frame : frame_t;
+-- Every frame carries the acknowledgment, the running credit count and the
+-- sessions at the time it is sent.
+procedure Header(var frame : frame_t; e : end_t; kind : kind_t);
 begin
   undefine frame;
+  frame.kind := kind;
+  frame.ack := Sequence(node[e].expected);
+  frame.nak := node[e].nak = NAK_PENDING;
+  frame.credit := node[e].running;
+  frame.session := node[e].local_session;
+  frame.echo := node[e].remote_session;
+  frame.epoch := node[e].epoch;
+  frame.stale[0] := false;
+  frame.stale[1] := false;
+  if node[e].nak = NAK_PENDING then
+    node[e].nak := NAK_SENT;
+  end;
+  node[e].ack_pending := false;
+end;
 
-  -- new item takes a credit
-  if link.resend = link.next then
-    link.payload[link.next] := colour;
-    if colour != WHITE then
-      link.marked := link.marked + 1;
+-- The running count less the flits forwarded is the capacity less the
+-- flits held at the consumer. The balance must also count flits accepted
+-- but not yet forwarded as occupied.
+function Balance(e : end_t) : credit_t;
+var free : credit_t;
+begin
+  free := CREDIT_LIMIT - node[e].held;
+  if BALANCE_OF_PENDING then
+    assert free >= node[e].pending "pending flits beyond the balance";
+    free := free - node[e].pending;
+  end;
+  assert free <= CREDIT_LIMIT "balance beyond the capacity";
+  return free;
+end;
+
+procedure SendInit(e : end_t);
+var frame : frame_t;
+begin
+  Header(frame, e, INIT);
+  frame.sequence := Sequence(node[e].next);
+  frame.item := node[e].next;
+  frame.balance := Balance(e);
+  Push(channel[e], frame);
+end;
+
+procedure SendData(e : end_t);
+var frame : frame_t;
+begin
+  Header(frame, e, DATA);
+  frame.sequence := Sequence(node[e].resend);
+  frame.item := node[e].resend;
+  node[e].resend := ItemNext(node[e].resend);
+  Push(channel[e], frame);
+end;
+
+procedure SendAck(e : end_t);
+var frame : frame_t;
+begin
+  Header(frame, e, ACK);
+  Push(channel[e], frame);
+end;
+
+-- ============================================================================
+-- Link state changes
+-- ============================================================================
+
+-- Unacknowledged frames are dropped, and the other end's session and
+-- origin are forgotten. Flits already accepted still leave through the
+-- consumer.
+procedure Flush(e : end_t);
+begin
+  node[e].remote_session := 0;
+  node[e].oldest := node[e].next;
+  node[e].resend := node[e].next;
+  node[e].owed := 0;
+  undefine node[e].seen;
+  node[e].nak := NAK_IDLE;
+  node[e].ack_pending := false;
+end;
+
+-- Session 0 is the reset value and never a session, and the model has
+-- too few session numbers for a wrap to be meaningful.
+procedure StartSession(e : end_t);
+begin
+  assert node[e].local_session < SESSION_MODULUS - 1 "session range too small for the model";
+  node[e].local_session := node[e].local_session + 1;
+  assert node[e].epoch < EPOCH_LIMIT "epoch range too small for the model";
+  node[e].epoch := node[e].epoch + 1;
+  node[e].state := INITIALIZING;
+end;
+
+-- Every frame in flight is marked, and the quiet time ends only after all
+-- of them have arrived or been lost.
+procedure StartQuiet(e : end_t);
+begin
+  for d : end_t do
+    for i := 0 to CHANNEL_DEPTH - 1 do
+      if i < channel[d].count then
+        channel[d].slot[i].stale[e] := true;
+      end;
     end;
-    link.credits := link.credits - 1;
-    link.next := Successor(link.next);
   end;
-
-  frame.kind := DATA;
-  frame.sequence := link.resend;
-  frame.colour := link.payload[link.resend];
-  Header(frame, link, session);
-  link.resend := Successor(link.resend);
-  Push(channel, frame);
 end;
 
-procedure SendAckOnly(var link : link_t; var channel : channel_t; session : session_t);
-var frame : frame_t;
+procedure TakeOrigin(e : end_t; frame : frame_t);
 begin
-  undefine frame;
-  frame.kind := ACK_ONLY;
-  Header(frame, link, session);
-  Push(channel, frame);
+  node[e].remote_session := frame.session;
+  node[e].expected := frame.item;
+  node[e].nak := NAK_IDLE;
+  node[e].owed := frame.balance;
+  node[e].seen := frame.credit;
+  node[e].remote_epoch := frame.epoch;
 end;
 
-procedure SendInit(var link : link_t; var channel : channel_t; session : session_t);
-var frame : frame_t;
-begin
-  undefine frame;
-  frame.kind := INIT;
-  frame.sequence := link.next;
-  frame.credit := link.credit_count;
-  frame.free := CREDIT_LIMIT - link.stored;
-  frame.session := session;
-  frame.generation := link.generation;
-  Push(channel, frame);
-end;
+-- ============================================================================
+-- Receive
+-- ============================================================================
 
-procedure TakeOrigin(var link : link_t; frame : frame_t);
-begin
-  link.expected := frame.sequence;
-  link.credits := frame.free;
-  link.credit_seen := frame.credit;
-end;
-
-procedure Receive(var link : link_t; frame : frame_t);
+procedure AcceptAck(e : end_t; frame : frame_t);
 var
-  held       : sequence_t;
-  acked      : sequence_t;
-  difference : sequence_t;
+  released    : sequence_t;
+  outstanding : item_t;
+  difference  : count_t;
 begin
-  -- acknowledgment frees frames in order
-  held := Distance(link.oldest, link.next);
-  acked := Distance(link.oldest, frame.ack);
-  assert acked <= held "acknowledgment outside the window";
-  if Distance(link.oldest, link.resend) < acked then
-    link.resend := frame.ack;
-  end;
-  while link.oldest != frame.ack do
-    undefine link.payload[link.oldest];
-    link.oldest := Successor(link.oldest);
+  -- acknowledgment releases frames in order
+  released := SequenceDistance(Sequence(node[e].oldest), frame.ack);
+  outstanding := ItemDistance(node[e].oldest, node[e].next);
+  assert released <= outstanding "acknowledgment outside the unacknowledged range";
+  for i := 1 to WINDOW do
+    if i <= released then
+      if node[e].resend = node[e].oldest then
+        node[e].resend := ItemNext(node[e].resend);
+      end;
+      node[e].oldest := ItemNext(node[e].oldest);
+    end;
   end;
 
-  -- NAK replays from the oldest unacknowledged frame
+  -- NAK replays from the acknowledgment
   if frame.nak then
-    link.resend := link.oldest;
+    node[e].resend := node[e].oldest;
   end;
 
   -- running credit count
-  difference := Distance(link.credit_seen, frame.credit);
-  assert difference <= CREDIT_LIMIT - link.credits "credit difference beyond the outstanding credits";
-  link.credits := link.credits + difference;
-  link.credit_seen := frame.credit;
+  difference := CountDistance(node[e].seen, frame.credit);
+  assert difference <= CREDIT_LIMIT "credit difference out of range";
+  assert node[e].owed + difference <= CREDIT_LIMIT "owed credits beyond the capacity";
+  node[e].owed := node[e].owed + difference;
+  node[e].seen := frame.credit;
+end;
 
-  -- payload
-  if frame.kind = DATA then
-    if frame.sequence = link.expected then
-      assert frame.generation = link.generation "frame of an old session accepted";
-      assert link.stored < CREDIT_LIMIT "item beyond the receiver's credits";
-      switch frame.colour
-      case RED:
-        assert link.seen = 0 "red item repeated";
-        link.seen := 1;
-      case BLUE:
-        assert link.seen = 1 "blue item before red";
-        link.seen := 2;
-      else
-      end;
-      link.stored := link.stored + 1;
-      link.expected := Successor(link.expected);
-      link.nak := NAK_IDLE;
-      link.report := true;
-    else
-      if link.nak = NAK_IDLE then
-        link.nak := NAK_PENDING;
-      end;
-      link.report := true;
+procedure AcceptData(e : end_t; frame : frame_t);
+begin
+  if frame.sequence = Sequence(node[e].expected) then
+    assert frame.epoch = node[e].remote_epoch "frame of an earlier session accepted";
+    assert frame.item = node[e].expected "frame of another wrap accepted";
+    assert node[e].pending + node[e].held < CREDIT_LIMIT "flit beyond the receiver's credits";
+    node[e].pending := node[e].pending + 1;
+    node[e].expected := ItemNext(node[e].expected);
+    node[e].nak := NAK_IDLE;
+    node[e].ack_pending := true;
+  else
+    if node[e].nak = NAK_IDLE then
+      node[e].nak := NAK_PENDING;
     end;
   end;
 end;
 
--- ============================================================================
--- Bridge sessions
--- ============================================================================
-
-procedure NextGeneration();
+procedure AcceptFrame(e : end_t; frame : frame_t);
 begin
-  assert bridge.generation < EVENT_LIMIT "generation range too small";
-  bridge.generation := bridge.generation + 1;
+  AcceptAck(e, frame);
+  if frame.kind = DATA then
+    AcceptData(e, frame);
+  end;
 end;
 
--- A session number is used again only if its session never opened, so a
--- late init echoing it is still a valid answer.
-procedure StartSession();
+procedure Receive(e : end_t; frame : frame_t);
+var in_session : boolean;
 begin
-  if bridge_opened then
-    bridge_session := (bridge_session + 1) % SESSION_COUNT;
+  in_session := frame.session = node[e].remote_session
+              & frame.echo = node[e].local_session;
+
+  switch node[e].state
+  case DISABLED, QUIET:
+    -- nothing is taken
+
+  case INITIALIZING:
+    if frame.kind = INIT then
+      TakeOrigin(e, frame);
+      if frame.echo = node[e].local_session then
+        node[e].state := UP;
+      end;
+    elsif ANSWER_REPEATED_INIT & in_session then
+      -- the answer to a repeated initialization frame
+      node[e].state := UP;
+      AcceptFrame(e, frame);
+    end;
+
+  case UP:
+    if frame.kind = INIT then
+      if frame.session != node[e].remote_session
+         | (ECHO_SHOWS_RESTART & frame.echo != node[e].local_session) then
+        -- the other end was reset or disabled
+        Flush(e);
+        StartSession(e);
+        TakeOrigin(e, frame);
+      elsif ANSWER_REPEATED_INIT then
+        -- the other end is still initializing
+        node[e].ack_pending := true;
+      end;
+    elsif in_session then
+      AcceptFrame(e, frame);
+    end;
   end;
-  bridge_opened := false;
-  SenderRestart(bridge);
-  ReceiverRestart(bridge);
-  NextGeneration();
-  bridge_state := B_INIT;
 end;
 
--- A side with nothing to send repeats its ack and credit count on a refresh
--- timer. The model fires it only when the other side lacks the values, since
--- a repeat of known values changes nothing there.
-function PeerWaits() : boolean;
+-- The quiet time outlasts the other end's retry limit, so at its end the
+-- other end is idle or has given up its session, and none of its frames
+-- is in flight.
+function Settled(e : end_t) : boolean;
 begin
-  if peer_state = P_INIT_SENT then
-    return true;
-  end;
-  if peer_state != P_RUN | peer.generation != bridge.generation then
-    return false;
-  end;
-  return peer.oldest != bridge.expected | peer.credit_seen != bridge.credit_count;
-end;
-
-function BridgeWaits() : boolean;
-begin
-  if bridge_state != B_RUN | peer.generation != bridge.generation then
-    return false;
-  end;
-  return bridge.oldest != peer.expected | bridge.credit_seen != peer.credit_count;
+  return channel[e].count = 0
+       & !(node[e].state = INITIALIZING & node[e].remote_session != 0)
+       & !(node[e].state = UP & node[e].oldest != node[e].next);
 end;
 
 -- ============================================================================
 -- Start state
 -- ============================================================================
 
-startstate "bridge enabled, peer without a session"
+startstate "both ends enabled after reset"
 begin
-  undefine bridge;
-  ClearLink(bridge);
-  bridge.generation := 0;
-  bridge_session := 0;
-  bridge_opened := false;
-  bridge_state := B_INIT;
+  undefine node;
+  for e : end_t do
+    node[e].state := QUIET;
+    node[e].local_session := 0;
+    node[e].remote_session := 0;
+    node[e].next := 0;
+    node[e].oldest := 0;
+    node[e].resend := 0;
+    node[e].owed := 0;
+    node[e].nak := NAK_IDLE;
+    node[e].ack_pending := false;
+    node[e].running := CREDIT_LIMIT;
+    node[e].pending := 0;
+    node[e].held := 0;
+    node[e].expected := 0;
+    node[e].epoch := 0;
+  end;
 
-  undefine peer;
-  ClearLink(peer);
-  undefine peer_echo;
-  peer_state := P_NO_SESSION;
-
-  undefine to_peer;
-  to_peer.count := 0;
-  undefine to_bridge;
-  to_bridge.count := 0;
+  undefine channel;
+  for e : end_t do
+    channel[e].count := 0;
+  end;
 
   events := 0;
 end;
 
 -- ============================================================================
--- Bridge rules
+-- Rules of each end
 -- ============================================================================
 
-rule "bridge sends init"
-  bridge_state = B_INIT & to_peer.count < CHANNEL_DEPTH
-==>
-begin
-  SendInit(bridge, to_peer, bridge_session);
-end;
+ruleset e : end_t do
 
-ruleset colour : colour_t do
-  rule "bridge sends new item"
-    bridge_state = B_RUN & to_peer.count < CHANNEL_DEPTH
-    & CanSendNew(bridge, DATA_TO_PEER = 1) & MayMark(bridge, colour)
+  rule "quiet time ends"
+    node[e].state = QUIET
+    & !HoldsStale(channel[0], e) & !HoldsStale(channel[1], e)
+    & (!SETTLED_QUIET | Settled(Other(e)))
   ==>
   begin
-    SendData(bridge, to_peer, bridge_session, colour);
+    StartSession(e);
   end;
-end;
 
-rule "bridge replays a frame"
-  bridge_state = B_RUN & to_peer.count < CHANNEL_DEPTH & bridge.resend != bridge.next
-==>
-begin
-  SendData(bridge, to_peer, bridge_session, WHITE);
-end;
-
-rule "bridge sends ack-only frame"
-  bridge_state = B_RUN & to_peer.count < CHANNEL_DEPTH & !HasData(bridge, DATA_TO_PEER = 1)
-  & (bridge.report | (to_peer.count = 0 & PeerWaits()))
-==>
-begin
-  SendAckOnly(bridge, to_peer, bridge_session);
-end;
-
-rule "bridge retry timeout"
-  bridge_state = B_RUN & bridge.oldest != bridge.next & bridge.resend != bridge.oldest
-==>
-begin
-  bridge.resend := bridge.oldest;
-end;
-
-rule "bridge west port takes an item"
-  bridge.stored > 0
-==>
-begin
-  bridge.stored := bridge.stored - 1;
-  bridge.credit_count := Successor(bridge.credit_count);
-  bridge.report := true;
-end;
-
-rule "bridge receives"
-  to_bridge.count > 0
-==>
-var frame : frame_t;
-begin
-  frame := to_bridge.slot[0];
-  Remove(to_bridge, 0);
-
-  switch bridge_state
-  case B_DISABLED, B_QUIET:
-    -- discarded
-
-  case B_INIT:
-    -- only the peer's init echoing this session opens it
-    if frame.kind = INIT then
-      if frame.session = bridge_session then
-        TakeOrigin(bridge, frame);
-        bridge.report := true;
-        bridge_opened := true;
-        bridge_state := B_RUN;
-      end;
-    end;
-
-  case B_RUN:
-    switch frame.kind
-    case INIT:
-      assert frame.session = bridge_session "init of another session while running";
-      assert frame.sequence = bridge.expected "repeated init moves the origin";
-      bridge.report := true;
-    case RESTART:
-      StartSession();
-    case DATA, ACK_ONLY:
-      assert frame.session = bridge_session "frame of another session while running";
-      Receive(bridge, frame);
-    end;
-  end;
-end;
-
--- ============================================================================
--- Bridge resets and enables
--- ============================================================================
-
-rule "bridge disables the peer"
-  events < EVENT_LIMIT & (bridge_state = B_INIT | bridge_state = B_RUN)
-==>
-begin
-  SenderRestart(bridge);
-  ReceiverRestart(bridge);
-  bridge_state := B_DISABLED;
-  events := events + 1;
-end;
-
-rule "bridge enables the peer"
-  bridge_state = B_DISABLED
-==>
-begin
-  StartSession();
-end;
-
-rule "bridge core reset"
-  events < EVENT_LIMIT & bridge_state != B_QUIET
-==>
-var generation : generation_t;
-begin
-  generation := bridge.generation;
-  ClearLink(bridge);
-  bridge.generation := generation;
-  bridge_session := 0;
-  bridge_opened := false;
-  bridge_state := B_QUIET;
-  events := events + 1;
-end;
-
--- The quiet time after a core reset outlasts the peer's retry limit and
--- every frame in flight, so no frame of the bridge's old session and no
--- init of the peer's old session remains.
-rule "bridge quiet time ends"
-  bridge_state = B_QUIET & to_peer.count = 0
-  & peer_state != P_INIT_SENT & !HasInit(to_bridge, 0, true)
-==>
-begin
-  NextGeneration();
-  bridge_state := B_INIT;
-end;
-
--- ============================================================================
--- Peer rules
--- ============================================================================
-
-rule "peer sends restart request"
-  peer_state = P_NO_SESSION & to_bridge.count < CHANNEL_DEPTH
-==>
-var frame : frame_t;
-begin
-  undefine frame;
-  frame.kind := RESTART;
-  Push(to_bridge, frame);
-end;
-
-rule "peer sends init"
-  peer_state = P_INIT_SENT & to_bridge.count < CHANNEL_DEPTH
-==>
-begin
-  SendInit(peer, to_bridge, peer_echo);
-end;
-
-ruleset colour : colour_t do
-  rule "peer sends new item"
-    peer_state = P_RUN & to_bridge.count < CHANNEL_DEPTH
-    & CanSendNew(peer, DATA_TO_BRIDGE = 1) & MayMark(peer, colour)
+  rule "initialization frame sent"
+    node[e].state = INITIALIZING & channel[e].count < CHANNEL_DEPTH
   ==>
   begin
-    SendData(peer, to_bridge, peer_echo, colour);
+    SendInit(e);
   end;
-end;
 
-rule "peer replays a frame"
-  peer_state = P_RUN & to_bridge.count < CHANNEL_DEPTH & peer.resend != peer.next
-==>
-begin
-  SendData(peer, to_bridge, peer_echo, WHITE);
-end;
+  rule "new data frame sent"
+    e = DATA_SENDER
+    & node[e].state = UP & channel[e].count < CHANNEL_DEPTH
+    & node[e].resend = node[e].next
+    & ItemDistance(node[e].oldest, node[e].next) < WINDOW
+    & node[e].owed > 0
+  ==>
+  begin
+    node[e].owed := node[e].owed - 1;
+    node[e].next := ItemNext(node[e].next);
+    SendData(e);
+  end;
 
-rule "peer sends ack-only frame"
-  peer_state = P_RUN & to_bridge.count < CHANNEL_DEPTH & !HasData(peer, DATA_TO_BRIDGE = 1)
-  & (peer.report | (to_bridge.count = 0 & BridgeWaits()))
-==>
-begin
-  SendAckOnly(peer, to_bridge, peer_echo);
-end;
+  rule "data frame sent again"
+    node[e].state = UP & channel[e].count < CHANNEL_DEPTH
+    & node[e].resend != node[e].next
+  ==>
+  begin
+    SendData(e);
+  end;
 
-rule "peer retry timeout"
-  peer_state = P_RUN & peer.oldest != peer.next & peer.resend != peer.oldest
-==>
-begin
-  peer.resend := peer.oldest;
-end;
+  rule "acknowledgment frame sent"
+    node[e].state = UP & channel[e].count < CHANNEL_DEPTH
+    & (node[e].ack_pending | node[e].nak = NAK_PENDING)
+  ==>
+  begin
+    SendAck(e);
+  end;
 
-rule "peer memory takes an item"
-  peer.stored > 0
-==>
-begin
-  peer.stored := peer.stored - 1;
-  peer.credit_count := Successor(peer.credit_count);
-  peer.report := true;
-end;
+  -- An idle end repeats its acknowledgment and credit count every retry
+  -- timeout. The model sends the repeat only when the other end lacks one
+  -- of the values, because otherwise it changes nothing there.
+  rule "idle refresh sent"
+    IDLE_REFRESH
+    & node[e].state = UP & channel[e].count = 0
+    & node[Other(e)].state = UP
+    & (node[Other(e)].seen != node[e].running
+       | Sequence(node[Other(e)].oldest) != Sequence(node[e].expected))
+  ==>
+  begin
+    SendAck(e);
+  end;
 
-rule "peer receives"
-  to_peer.count > 0
-==>
-var frame : frame_t;
-begin
-  frame := to_peer.slot[0];
-  Remove(to_peer, 0);
+  rule "retry timeout"
+    node[e].state = UP
+    & node[e].oldest != node[e].next & node[e].resend != node[e].oldest
+  ==>
+  begin
+    node[e].resend := node[e].oldest;
+  end;
 
-  switch frame.kind
-  case INIT:
-    -- every init starts the peer's side of a session
-    if peer_state = P_QUIET then
-      return;
-    end;
-    SenderRestart(peer);
-    ReceiverRestart(peer);
-    TakeOrigin(peer, frame);
-    peer.generation := frame.generation;
-    peer_echo := frame.session;
-    peer_state := P_INIT_SENT;
+  rule "frame received"
+    channel[Other(e)].count > 0
+  ==>
+  var frame : frame_t;
+  begin
+    frame := channel[Other(e)].slot[0];
+    Remove(channel[Other(e)], 0);
+    Receive(e, frame);
+  end;
 
-  case RESTART:
-    assert false "restart request sent by the bridge";
+  rule "flit forwarded to the consumer"
+    node[e].pending > 0
+  ==>
+  begin
+    node[e].pending := node[e].pending - 1;
+    node[e].held := node[e].held + 1;
+  end;
 
-  case DATA, ACK_ONLY:
-    switch peer_state
-    case P_QUIET, P_NO_SESSION:
-      -- discarded
-    case P_INIT_SENT:
-      assert frame.session = peer_echo "frame of another session before run";
-      peer.generation := frame.generation;
-      peer_state := P_RUN;
-      Receive(peer, frame);
-    case P_RUN:
-      assert frame.session = peer_echo "frame of another session while running";
-      Receive(peer, frame);
+  rule "consumer returns a credit"
+    node[e].held > 0
+  ==>
+  begin
+    node[e].held := node[e].held - 1;
+    node[e].running := (node[e].running + 1) % CREDIT_MODULUS;
+    if ACK_ON_CREDIT & node[e].state = UP then
+      node[e].ack_pending := true;
     end;
   end;
-end;
 
-rule "peer reset"
-  events < EVENT_LIMIT & peer_state != P_QUIET
-==>
-begin
-  ClearLink(peer);
-  undefine peer_echo;
-  peer_state := P_QUIET;
-  events := events + 1;
-end;
-
--- The peer's quiet time outlasts every frame it sent before the reset and
--- every init of a session that the bridge opened with its old answer.
-rule "peer quiet time ends"
-  peer_state = P_QUIET & to_bridge.count = 0
-  & !(bridge_opened & HasInit(to_peer, bridge_session, false))
-==>
-begin
-  peer_state := P_NO_SESSION;
-end;
-
--- The retry limit ends a session that makes no progress. It always fires
--- while the bridge is quiet, so it is not counted there.
-rule "peer retry limit"
-  (events < EVENT_LIMIT | bridge_state = B_QUIET)
-  & (peer_state = P_INIT_SENT | (peer_state = P_RUN & peer.oldest != peer.next))
-==>
-begin
-  SenderRestart(peer);
-  ReceiverRestart(peer);
-  undefine peer.generation;
-  undefine peer_echo;
-  peer_state := P_NO_SESSION;
-  if bridge_state != B_QUIET then
+  rule "enable bit cleared"
+    events < EVENT_LIMIT & node[e].state != DISABLED
+  ==>
+  begin
+    Flush(e);
+    node[e].state := DISABLED;
+    StartQuiet(e);
     events := events + 1;
   end;
-end;
 
--- ============================================================================
--- Channel faults
--- ============================================================================
-
-ruleset position : 0..CHANNEL_DEPTH-1 do
-  rule "frame to the peer lost"
-    position < to_peer.count
+  rule "enable bit set"
+    node[e].state = DISABLED
   ==>
   begin
-    Remove(to_peer, position);
+    node[e].state := QUIET;
   end;
 
-  rule "frame to the bridge lost"
-    position < to_bridge.count
+  -- The consumer restarts with the end, and its reset grants the full
+  -- capacity again.
+  -- A reset in the first session that changed nothing the other end holds
+  -- restarts the same session number with the same origin, so that session
+  -- keeps its epoch.
+  rule "core reset"
+    events < EVENT_LIMIT
   ==>
   begin
-    Remove(to_bridge, position);
+    if node[e].local_session = 1 & node[e].next = 0
+       & node[e].running = CREDIT_LIMIT
+       & node[e].pending = 0 & node[e].held = 0 then
+      node[e].epoch := node[e].epoch - 1;
+    end;
+    Flush(e);
+    node[e].state := DISABLED;
+    node[e].local_session := 0;
+    node[e].next := 0;
+    node[e].oldest := 0;
+    node[e].resend := 0;
+    node[e].expected := 0;
+    node[e].running := CREDIT_LIMIT;
+    node[e].pending := 0;
+    node[e].held := 0;
+    undefine node[e].remote_epoch;
+    StartQuiet(e);
+    events := events + 1;
   end;
+
+  -- The model lets the retry limit end a session only while the other end
+  -- is silent, which is the case the quiet time relies on.
+  rule "retry limit"
+    SETTLED_QUIET
+    & (node[Other(e)].state = DISABLED | node[Other(e)].state = QUIET)
+    & ((node[e].state = INITIALIZING & node[e].remote_session != 0)
+       | (node[e].state = UP & node[e].oldest != node[e].next))
+  ==>
+  begin
+    Flush(e);
+    StartSession(e);
+  end;
+
+  rule "frame lost"
+    channel[e].count > 0
+  ==>
+  begin
+    Remove(channel[e], 0);
+  end;
+
 end;
 
 -- ============================================================================
@@ -679,14 +600,22 @@ end;
 -- ============================================================================
 
 invariant "window within the modulus"
-  Distance(bridge.oldest, bridge.next) <= WINDOW
-  & Distance(peer.oldest, peer.next) <= WINDOW;
+  forall e : end_t do
+    ItemDistance(node[e].oldest, node[e].next) <= WINDOW
+    & ItemDistance(node[e].oldest, node[e].resend) <= ItemDistance(node[e].oldest, node[e].next)
+  end;
 
-invariant "credits within the receiver's capacity"
-  bridge.credits + peer.stored <= CREDIT_LIMIT
-  | bridge_state != B_RUN | peer_state = P_NO_SESSION;
+-- Frames released by the sender were accepted by the receiver.
+invariant "released frames were accepted"
+  forall e : end_t do
+    (node[e].state = UP & node[Other(e)].state = UP
+     & node[Other(e)].remote_epoch = node[e].epoch)
+    ->
+    ItemDistance(node[e].oldest, node[Other(e)].expected)
+      <= ItemDistance(node[e].oldest, node[e].next)
+  end;
 
-liveness "marked items delivered"
-  bridge_state = B_RUN & peer_state = P_RUN
-  & (bridge.seen = 2 | DATA_TO_BRIDGE = 0)
-  & (peer.seen = 2 | DATA_TO_PEER = 0);
+liveness "link up, every frame acknowledged and every credit returned"
+  forall e : end_t do
+    node[e].state = UP & node[e].oldest = node[e].next & node[e].owed = CREDIT_LIMIT
+  end;

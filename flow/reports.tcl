@@ -1,0 +1,119 @@
+# ============================================================================
+# reports.tcl  Timing and legality reports shared by the stages
+# ============================================================================
+
+# Slack, worst paths and design size of a stage, plus one summary line in
+# metrics.txt for the run table
+proc report_stage_timing {name} {
+  global report_dir
+  set file $report_dir/${name}_timing.txt
+  set setup_wns [sta::worst_slack -max]
+  set hold_wns  [sta::worst_slack -min]
+  set setup_tns [sta::total_negative_slack -max]
+  tee -file $file -quiet {
+    puts [format "Setup WNS %10.1f ps" $setup_wns]
+    puts [format "Setup TNS %10.1f ps" $setup_tns]
+    puts [format "Hold WNS  %10.1f ps" $hold_wns]
+    report_design_area
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+      -fields {fanout cap slew} -digits 1
+    report_checks -path_delay min -group_path_count 3 -digits 1
+  }
+  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set slvt 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^TAPCELL} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set metrics [open $report_dir/metrics.txt a]
+  puts $metrics [format "%-20s setup_wns_ps %8.1f setup_tns_ps %12.1f hold_wns_ps %8.1f cells %7d cell_area_um2 %9.1f slvt_pct %5.2f" \
+    $name $setup_wns $setup_tns $hold_wns $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $metrics
+}
+
+# Unconstrained endpoints, macro legality, placement legality and supply
+# connections, each in a report that the flow's check reads
+proc report_placed_checks {name} {
+  global report_dir
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+    > $report_dir/${name}_check_setup.txt
+
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set report [open $report_dir/${name}_macros.txt w]
+  set problems 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name_of [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+      puts $report "ILLEGAL orientation [$inst getOrient]: $name_of"
+      incr problems
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      puts $report "ILLEGAL placement status [$inst getPlacementStatus]: $name_of"
+      incr problems
+    }
+    foreach edge [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      if {$edge % $grid != 0} {
+        puts $report "ILLEGAL off the manufacturing grid: $name_of"
+        incr problems
+        break
+      }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts $report "ILLEGAL outside the core: $name_of"
+      incr problems
+    }
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst &&
+          [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        puts $report "ILLEGAL overlap: $name_of [$other getName]"
+        incr problems
+      }
+    }
+  }
+  puts $report "Macros: [llength $macros]"
+  puts $report "Macro problems: $problems"
+  close $report
+
+  set report [open $report_dir/${name}_supplies.txt w]
+  set unconnected 0
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        puts $report "Unconnected supply pin: [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  puts $report "Unplaced instances: $unplaced"
+  puts $report "Unconnected supply pins: $unconnected"
+  close $report
+}
