@@ -223,3 +223,55 @@ documents:
 
 ci:
 	scripts/ci_checks
+
+# ============================================================================
+# Protocol models
+# ============================================================================
+
+# The Murphi models run outside CI and need rumur (apt package rumur). Each
+# verifier uses two threads, and -mcx16 gives its seen set the double-word
+# compare-and-swap.
+MODEL_BUILD := build/model
+MODELS      := gbn replay
+MODEL_CASES := $(sort $(wildcard tests/cases/murphi/*.sed))
+RUMUR       := rumur --threads 2 --deadlock-detection stuck --pack-state off
+
+# Verifier of model $(1) from source $(2), log in $(MODEL_BUILD)/$(1).log
+define model_run
+	rumur --version >/dev/null
+	$(RUMUR) --output $(MODEL_BUILD)/$(1).c $(2) > $(MODEL_BUILD)/$(1).rumur.log 2>&1
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/$(1) $(MODEL_BUILD)/$(1).c -lpthread
+	start=$$(date +%s.%N); \
+	  $(MODEL_BUILD)/$(1) > $(MODEL_BUILD)/$(1).log 2>&1 || true; \
+	  echo "$$(date +%s.%N) - $$start" | bc > $(MODEL_BUILD)/$(1).seconds
+endef
+
+.PHONY: model
+model:
+	@mkdir -p $(MODEL_BUILD)
+	@for name in $(MODELS); do \
+	  $(MAKE) --no-print-directory model-run NAME=$$name SOURCE=model/murphi/$$name.m; \
+	  states=$$(grep -E '^\s+[0-9]+ states,' $(MODEL_BUILD)/$$name.log | tail -1 | awk '{print $$1}'); \
+	  seconds=$$(cat $(MODEL_BUILD)/$$name.seconds); \
+	  if grep -q 'No error found' $(MODEL_BUILD)/$$name.log; then \
+	    printf 'model %-8s pass  %10s states  %6.1f s\n' $$name $$states $$seconds; \
+	  else \
+	    printf 'model %-8s FAIL  see %s\n' $$name $(MODEL_BUILD)/$$name.log; exit 1; \
+	  fi; \
+	done
+	@for case in $(MODEL_CASES); do \
+	  name=$$(basename $$case .sed); base=$${name%%_*}; \
+	  sed -f $$case model/murphi/$$base.m > $(MODEL_BUILD)/$$name.m; \
+	  cmp -s model/murphi/$$base.m $(MODEL_BUILD)/$$name.m && { echo "case $$name changes nothing"; exit 1; }; \
+	  $(MAKE) --no-print-directory model-run NAME=$$name SOURCE=$(MODEL_BUILD)/$$name.m; \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  if grep -qF "$$expect" $(MODEL_BUILD)/$$name.log; then \
+	    printf 'case  %-34s fails as expected: %s\n' $$name "$$expect"; \
+	  else \
+	    printf 'case  %-34s FAIL  expected "%s", see %s\n' $$name "$$expect" $(MODEL_BUILD)/$$name.log; exit 1; \
+	  fi; \
+	done
+
+.PHONY: model-run
+model-run:
+	@$(call model_run,$(NAME),$(SOURCE))

@@ -57,7 +57,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=resets",
+      "+test=reset_traffic",
+      "+test=disable",
+      "+test=rx_errors",
+      "+test=replay",
+      "+test=tracker",
+      "+test=long_rtt",
+      "+test=rx_flood",
+      "+test=latency",
+      "+test=stalls"
     ]
   },
   "spec": "doc/specification.rst",

@@ -250,6 +250,13 @@ fit is dropped and counted in the same way, and go-back-N recovers it. The reade
 shared by two frames once, so it consumes the buffer at one beat per cycle across frame
 boundaries and never falls behind back-to-back frames.
 
+The unpacker queues a descriptor of each committed data frame (first payload beat, payload
+offset, flit mode, peer and west beat count) in a queue of 16 entries. A frame that fails the
+sequence or session check is queued as well, so that its beats are freed in order. Three more
+frames can be in the writer's commit register and the unpacker's check and descriptor
+registers, so the writer commits a data frame only while at most 13 descriptors are queued. A
+data frame that finds no room is dropped and counted as one that does not fit.
+
 Tracker
 -------
 
@@ -301,6 +308,18 @@ given in `Receive latency at the ports`_, for every start segment.
 
 The tag rewrite register drives ``cxl_s2m_*`` directly. A skid register is loaded only while
 ``cxl_s2m_ready`` is low, so it is off the normal path.
+
+Before cycle 0 a frame passes two registers of its own. The writer registers the commit of the
+frame's end beat, and in the next cycle the unpacker checks the sequence and session and
+registers the frame's descriptor, from which the read sequencer issues the first read address.
+These registers, with the MAC input register, make up the receive latency at the ports given in
+`Receive latency at the ports`_.
+
+The stages from the capture register to the tag rewrite register hold together while the skid
+register is full. The hold is itself a register, so ``cxl_s2m_ready`` reaches only the output
+and skid registers. The read stage stops on the same hold, which is one cycle late for it, so
+a beat whose read was issued in the last cycle before the hold rose waits in a second capture
+register and moves on when the hold falls.
 
 Transmit path
 -------------

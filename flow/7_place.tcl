@@ -9,8 +9,11 @@ source [file dirname [info script]]/load_timing.tcl
 source [file dirname [info script]]/reports.tcl
 
 set_dont_use $place_dont_use
+
+# The scan enable tree is built before any parasitics are estimated, since
+# each buffer would otherwise estimate the whole net again.
+source [file dirname [info script]]/scan_enable_tree.tcl
 estimate_parasitics -placement
-report_stage_timing 7_place_start
 
 # ----------------------------------------------------------------------------
 # Electrical repair

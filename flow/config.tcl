@@ -196,6 +196,8 @@ set place_timing_overflows {64 29}
 # repair after the clock tree.
 set place_dont_use   {HB* DFFHQx4_* DFFLQx4_*}
 set port_buffer      BUFx2_ASAP7_75t_L
+set scan_enable_buffer BUFx4_ASAP7_75t_L
+set scan_enable_fanout 24
 set slew_margin      20
 set cap_margin       20
 set setup_margin     0.0

@@ -10,16 +10,13 @@ proc report_stage_timing {name} {
   set setup_wns [sta::worst_slack -max]
   set hold_wns  [sta::worst_slack -min]
   set setup_tns [sta::total_negative_slack -max]
-  tee -file $file -quiet {
-    puts [format "Setup WNS %10.1f ps" $setup_wns]
-    puts [format "Setup TNS %10.1f ps" $setup_tns]
-    puts [format "Hold WNS  %10.1f ps" $hold_wns]
-    report_design_area
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
-      -fields {fanout cap slew} -digits 1
-    report_checks -path_delay min -group_path_count 3 -digits 1
-  }
-  tee -file $file -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  sta::redirect_file_begin $file
+  report_design_area
+  report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1
+  report_checks -path_delay min -group_path_count 3 -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  sta::redirect_file_end
 
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -37,6 +34,15 @@ proc report_stage_timing {name} {
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
+  set summary [open $report_dir/${name}_summary.txt w]
+  puts $summary [format "Setup WNS (ps)      %10.1f" $setup_wns]
+  puts $summary [format "Setup TNS (ps)      %10.1f" $setup_tns]
+  puts $summary [format "Hold WNS (ps)       %10.1f" $hold_wns]
+  puts $summary [format "Cells               %10d" $cells]
+  puts $summary [format "Cell area (um2)     %10.1f" $area]
+  puts $summary [format "SLVT share (%%)      %10.2f" [expr {100.0 * $slvt / max($cells, 1)}]]
+  close $summary
+
   set metrics [open $report_dir/metrics.txt a]
   puts $metrics [format "%-20s setup_wns_ps %8.1f setup_tns_ps %12.1f hold_wns_ps %8.1f cells %7d cell_area_um2 %9.1f slvt_pct %5.2f" \
     $name $setup_wns $setup_tns $hold_wns $cells $area [expr {100.0 * $slvt / max($cells, 1)}]]

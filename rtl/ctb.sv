@@ -98,6 +98,7 @@ module ctb #(
   logic [4:0]          pack_flits;
   logic                pack_ready;
   logic [PEERS-1:0]    replay_room;
+  logic [PEERS-1:0]    flush_busy;
   logic [PEERS*16-1:0] tx_next_sequence;
   logic [PEERS-1:0]    frame_ready;
   logic [PEERS-1:0]    frame_replay;
@@ -275,6 +276,7 @@ module ctb #(
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
     .replay_room      (replay_room),
+    .flush_busy       (flush_busy),
     .tx_next_sequence (tx_next_sequence),
     .frame_ready      (frame_ready),
     .frame_replay     (frame_replay),
@@ -480,11 +482,14 @@ module ctb #(
     .rx_header_valid    (rx_header_valid),
     .rx_header_peer     (rx_header_peer),
     .rx_header_type     (rx_header_type),
+    .rx_header_sequence (rx_header_sequence),
     .rx_header_credit   (rx_header_credit),
     .rx_header_balance  (rx_header_balance),
     .rx_header_session  (rx_header_session),
     .rx_header_echo     (rx_header_echo),
+    .rx_expected_sequence (rx_expected_sequence),
     .replay_room        (replay_room),
+    .flush_busy         (flush_busy),
     .cxl_s2m_credit     (cxl_s2m_credit),
     .sweep_response     (sweep_response),
     .rx_flit_forwarded  (rx_flit_forwarded),

@@ -33,6 +33,7 @@ module ctb_replay #(
 
   // Status
   output logic [PEERS-1:0]     replay_room,
+  output logic [PEERS-1:0]     flush_busy,
   output logic [PEERS*16-1:0]  tx_next_sequence,
 
   // Frame selection by the framer
@@ -169,6 +170,8 @@ module ctb_replay #(
       tx_next_sequence[16*p +: 16] = next_sequence[p];
     end
   end
+
+  assign flush_busy = flush_pending;
 
   // ==========================================================================
   // Free page pool
@@ -391,11 +394,13 @@ module ctb_replay #(
   end
 
   // Port A of the next-page table belongs to a possible pop, else to the walker.
+  // A first beat held by the window limit does not reserve it, because only the
+  // walker can open the window again.
   logic port_a_reserved;
   logic flush_op;
   logic [2:0] flush_peer;
 
-  assign port_a_reserved = wreg_valid && w_need_page && w_pop_allowed;
+  assign port_a_reserved = wreg_valid && w_need_page && w_pop_allowed && !(wreg_first && w_window_full);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -222,24 +222,27 @@ module ctb_rx_unpacker #(
 
   // A frame committed in this cycle reaches the queue three cycles later,
   // with two more frames ahead of it in the check and descriptor registers.
+  // The room flag is a register, so the writer sees no logic of this unit.
   descriptor_t queue [DEPTH];
   logic [3:0]  queue_head;
   logic [3:0]  queue_tail;
   logic [4:0]  queue_count;
+  logic [4:0]  queue_count_next;
   logic        queue_push;
   logic        queue_pop;
   descriptor_t head;
   logic        queue_any;
 
-  assign queue_any       = queue_count != 5'd0;
-  assign head            = queue[queue_head];
-  assign descriptor_room = queue_count <= 5'(DEPTH - 3);
+  assign queue_any        = queue_count != 5'd0;
+  assign head             = queue[queue_head];
+  assign queue_count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      queue_head  <= '0;
-      queue_tail  <= '0;
-      queue_count <= '0;
+      queue_head      <= '0;
+      queue_tail      <= '0;
+      queue_count     <= '0;
+      descriptor_room <= 1'b1;
     end else begin
       if (queue_push) begin
         queue_tail <= queue_tail + 4'd1;
@@ -247,7 +250,8 @@ module ctb_rx_unpacker #(
       if (queue_pop) begin
         queue_head <= queue_head + 4'd1;
       end
-      queue_count <= queue_count + 5'(queue_push) - 5'(queue_pop);
+      queue_count     <= queue_count_next;
+      descriptor_room <= queue_count_next <= 5'(DEPTH - 3);
     end
   end
 

@@ -19,13 +19,16 @@ module ctb_scheduler #(
   input  logic                rx_header_valid,
   input  logic [2:0]          rx_header_peer,
   input  logic [3:0]          rx_header_type,
+  input  logic [15:0]         rx_header_sequence,
   input  logic [15:0]         rx_header_credit,
   input  logic [15:0]         rx_header_balance,
   input  logic [7:0]          rx_header_session,
   input  logic [7:0]          rx_header_echo,
+  input  logic [PEERS*16-1:0] rx_expected_sequence,
 
   // Credit sources
   input  logic [PEERS-1:0]    replay_room,
+  input  logic [PEERS-1:0]    flush_busy,
   input  logic [PEERS-1:0]    cxl_s2m_credit,
   input  logic [PEERS-1:0]    sweep_response,
   input  logic [PEERS-1:0]    rx_flit_forwarded,
@@ -62,6 +65,8 @@ module ctb_scheduler #(
   logic [15:0] header_balance;
   logic [7:0]  header_session;
   logic [7:0]  header_echo;
+  logic        header_in_sequence;
+  logic [15:0] expected_now;
 
   // Header under decision, one cycle later, with its differences precomputed
   logic        decide_init;
@@ -77,23 +82,37 @@ module ctb_scheduler #(
 
   logic [PEERS-1:0] credit_error;
 
+  // Sequence check of a data frame, against the same expected number that the
+  // unpacker compares in this cycle. Only a data frame in sequence is accepted,
+  // so a replayed frame with an older running count moves no credit.
+  always_comb begin
+    expected_now = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (rx_header_peer == 3'(p)) begin
+        expected_now = rx_expected_sequence[16*p +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      header_valid   <= 1'b0;
-      header_peer    <= 3'd0;
-      header_type    <= 4'd0;
-      header_credit  <= 16'd0;
-      header_balance <= 16'd0;
-      header_session <= 8'd0;
-      header_echo    <= 8'd0;
+      header_valid       <= 1'b0;
+      header_peer        <= 3'd0;
+      header_type        <= 4'd0;
+      header_credit      <= 16'd0;
+      header_balance     <= 16'd0;
+      header_session     <= 8'd0;
+      header_echo        <= 8'd0;
+      header_in_sequence <= 1'b0;
     end else begin
-      header_valid   <= rx_header_valid;
-      header_peer    <= rx_header_peer;
-      header_type    <= rx_header_type;
-      header_credit  <= rx_header_credit;
-      header_balance <= rx_header_balance;
-      header_session <= rx_header_session;
-      header_echo    <= rx_header_echo;
+      header_valid       <= rx_header_valid;
+      header_peer        <= rx_header_peer;
+      header_type        <= rx_header_type;
+      header_credit      <= rx_header_credit;
+      header_balance     <= rx_header_balance;
+      header_session     <= rx_header_session;
+      header_echo        <= rx_header_echo;
+      header_in_sequence <= (rx_header_sequence == expected_now);
     end
   end
 
@@ -114,7 +133,7 @@ module ctb_scheduler #(
       previous_ok         <= 1'b0;
     end else begin
       decide_init         <= (header_type == FRAME_INIT);
-      decide_flow         <= (header_type == FRAME_DATA) || (header_type == FRAME_ACK);
+      decide_flow         <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
       decide_credit       <= header_credit;
       decide_balance      <= header_balance[10:0];
       decide_session      <= header_session;
@@ -131,6 +150,8 @@ module ctb_scheduler #(
     logic        quiet_start;
     logic        quiet_expired;
     logic [15:0] since_init;
+    logic        flushing;
+    logic [1:0]  flush_wait;
     logic [7:0]  session;
     logic [7:0]  session_next;
     logic [7:0]  recorded_session;
@@ -204,8 +225,8 @@ module ctb_scheduler #(
 
     // Link state transitions
     assign disable_now   = !peer_enable[p] && (state != STATE_DISABLED);
-    assign begin_init    = peer_enable[p] && (state == STATE_QUIET) && quiet_expired;
-    assign go_up         = peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match;
+    assign begin_init    = peer_enable[p] && (state == STATE_QUIET) && quiet_expired && !flushing;
+    assign go_up         = peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match && !flushing;
     assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !session_match;
     assign accept_credit = peer_enable[p] && (state == STATE_UP) && hit && decide_flow && session_match && echo_match;
 
@@ -234,6 +255,24 @@ module ctb_scheduler #(
     end
 
     assign link_state[2*p +: 2] = state;
+
+    // Flush in progress
+    // A flushed peer stays out of Up until the replay buffer and the tracker
+    // sweep are done with it, so that no new request of the peer meets the old
+    // session's sweep. The wait covers the cycles before the units report it.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        flushing   <= 1'b0;
+        flush_wait <= 2'd0;
+      end else if (disable_now || peer_reset) begin
+        flushing   <= 1'b1;
+        flush_wait <= 2'd3;
+      end else if (flush_wait != 2'd0) begin
+        flush_wait <= flush_wait - 2'd1;
+      end else if (!flush_busy[p]) begin
+        flushing   <= 1'b0;
+      end
+    end
 
     // Quiet timer
     always_ff @(posedge clk) begin
@@ -277,10 +316,12 @@ module ctb_scheduler #(
         since_init   <= 16'hFFFF;
       end else begin
         init_send[p] <= 1'b0;
-        if (begin_init || peer_reset) begin
+        if (begin_init) begin
           init_send[p] <= 1'b1;
           since_init   <= 16'd1;
-        end else if (state == STATE_INITIALIZING && since_init >= retry_timeout[16*p +: 16]) begin
+        end else if (peer_reset) begin
+          since_init   <= 16'hFFFF;
+        end else if (state == STATE_INITIALIZING && !flushing && since_init >= retry_timeout[16*p +: 16]) begin
           init_send[p] <= 1'b1;
           since_init   <= 16'd1;
         end else if (since_init != 16'hFFFF) begin

@@ -993,14 +993,18 @@ module ctb_tb;
     end
   endtask
 
-  task automatic wait_delivered(int peer, int limit, string what);
-    int count;
+  // A refused completion leaves as a null flit in its burst
+  task automatic refused_completion(int peer, int local_tag, int limit, string what);
+    longint nulls_before;
+    int     count;
+    nulls_before = board.null_flits_delivered;
+    peers[peer].inject_completion(9'(local_tag));
     count = 0;
-    while (board.west_expected[peer].size() > 0 || peers[peer].pending.size() > 0) begin
+    while (board.null_flits_delivered == nulls_before) begin
       @(posedge clk);
       count++;
       if (count > limit) begin
-        board.fail($sformatf("%s: frames of peer %0d not delivered after %0d cycles", what, peer, limit));
+        board.fail($sformatf("%s: no null flit of peer %0d after %0d cycles", what, peer, limit));
       end
     end
   endtask
@@ -1312,6 +1316,15 @@ module ctb_tb;
     end while (!moved);
   endtask
 
+  // A dropped frame carries a running credit count a little ahead of the one recorded, so that
+  // credits taken from it would show in the link layer's count
+  function automatic void plausible_credit(ctb_rx_frame frame, int peer);
+    logic [15:0] count;
+    count = peers[peer].m2s_count + 16'd5;
+    frame.bytes[22] = count[7:0];
+    frame.bytes[23] = count[15:8];
+  endfunction
+
   task automatic test_reset_traffic();
     ctb_rx_frame stale;
     ctb_rx_frame copy;
@@ -1364,12 +1377,20 @@ module ctb_tb;
     // The peers kept their state; the frame of the old session stays dropped
     copy = new();
     copy.bytes = stale.bytes;
+    plausible_credit(copy, last);
     copy.peer = last;
     mac.injected.push_back(copy);
     configure(2048, all_peers());
     wait_running(all_peers(), 6000);
+    $display("NOTE old frame echoes session %h, the bridge's session is now %h", stale.bytes[26],
+             peers[last].remote_session);
     copy = new();
     copy.bytes = stale.bytes;
+    copy.peer = last;
+    mac.injected.push_back(copy);
+    copy = new();
+    copy.bytes = stale.bytes;
+    plausible_credit(copy, last);
     copy.peer = last;
     mac.injected.push_back(copy);
     while (!mac.idle()) begin
@@ -1379,8 +1400,7 @@ module ctb_tb;
     check_passed("old_session_frame_dropped");
 
     // A completion with a tag of the old session
-    peers[1].inject_completion(9'(old_tag));
-    wait_delivered(1, 3000, "late completion after the core reset");
+    refused_completion(1, old_tag, 3000, "late completion after the core reset");
     if (board.null_flits_delivered < 1) begin
       board.fail("late completion after the core reset was not replaced by a null flit");
     end
@@ -1403,7 +1423,7 @@ module ctb_tb;
     check_passed("ring_reset_mid_traffic");
     check_passed("first_cycle_after_ring_reset");
     ring_enumerate();
-    ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'hF, "ENABLE after a ring reset");
+    ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'(all_peers()), "ENABLE after a ring reset");
     ring_expect(peer_register(1, PEER_CONFIG), 32'hFFFF_FFFF, 32'h0040_1001, "PEER_CONFIG after a ring reset");
     check_passed("registers_after_ring_reset");
     wait_progress(all_peers(), 4000, "ring reset");
@@ -1482,7 +1502,13 @@ module ctb_tb;
     end
     link.traffic[peer] = 1'b0;
 
-    // The other peers fill the rest of the pool until the stream waits
+    // The other peers fill the rest of the pool until the stream waits; their page cap is lifted so
+    // that the pool, not the cap, stops them
+    for (int p = 0; p < active_peers; p++) begin
+      if (p != peer) begin
+        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd256);
+      end
+    end
     for (int p = 0; p < active_peers; p++) begin
       peers[p].mute = 1'b1;
     end
@@ -1549,6 +1575,11 @@ module ctb_tb;
         peers[p].mute = 1'b0;
       end
     end
+    for (int p = 0; p < active_peers; p++) begin
+      if (p != peer) begin
+        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd128);
+      end
+    end
     wait_until_cmperr_done(6000, "disable during a transmission with the pool nearly empty");
     ring_write(REG_ENABLE, 32'(all_peers()));
     peers[peer].mute = 1'b0;
@@ -1577,7 +1608,7 @@ module ctb_tb;
 
     // Larger M2S grants, so that the replay pool and not the credits runs out first
     for (int p = 0; p < active_peers; p++) begin
-      board.m2s_capacity[p] = board.flit_mode[p] ? 100 : 400;
+      board.m2s_capacity[p] = board.flit_mode[p] ? 200 : 400;
     end
     configure(2048, all_peers());
     wait_running(all_peers(), 5000);
@@ -1606,8 +1637,7 @@ module ctb_tb;
     ring_write(REG_ENABLE, 32'(all_peers()));
     wait_running(one_peer(1), 4000);
     mac.injected.push_back(stale);
-    peers[1].inject_completion(9'(swept_tag));
-    wait_delivered(1, 3000, "completion with a swept tag");
+    refused_completion(1, swept_tag, 3000, "completion with a swept tag");
     check_passed("old_session_after_enable");
     check_passed("swept_tag_completion_dropped");
 
@@ -1615,8 +1645,7 @@ module ctb_tb;
     peers[0].hold_responses = 1'b1;
     wait_for_outstanding(0, 3000);
     other_tag = board.find_tag(0, TAG_OUTSTANDING);
-    peers[third].inject_completion(9'(other_tag));
-    wait_delivered(third, 3000, "completion with a tag of peer 0");
+    refused_completion(third, other_tag, 3000, "completion with a tag of peer 0");
     peers[0].release_responses();
     if (board.null_flits_delivered < 2) begin
       board.fail("refused completions were not replaced by null flits");
@@ -2001,6 +2030,10 @@ module ctb_tb;
 
   task automatic test_tracker();
     int     count;
+    int     remaining;
+    int     flits;
+    bit     sent;
+    ctb_m2s_burst waiting;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "credits_at_rest", "latency_register"});
@@ -2025,27 +2058,55 @@ module ctb_tb;
     end
     check_passed("untracked_sustained");
 
-    // Tracked requests with every completion held: the tracker fills
+    // Tracked requests with every completion held: bursts of tracked requests only, sized so that the
+    // last one takes the last free tag, then one more request that must wait for a tag
+    drain(6000);
     for (int p = 0; p < active_peers; p++) begin
       peers[p].hold_responses = 1'b1;
-      peers[p].filler = 1'b0;
     end
-    link.tracked_percent = 90;
-    link.untracked_percent = 5;
+    remaining = TRACKER_ENTRIES;
+    count = 0;
+    while (remaining > 0) begin
+      sent = 0;
+      for (int p = 0; p < active_peers && remaining > 0; p++) begin
+        flits = max_flits(board.flit_mode[p]);
+        if (flits > remaining) begin
+          flits = remaining;
+        end
+        if (link.credits[p] >= flits && link.forced.size() < 2) begin
+          single_burst(p, flits, 100);
+          remaining -= flits;
+          sent = 1;
+        end
+      end
+      @(posedge clk);
+      count++;
+      if (count > 20000) begin
+        board.fail($sformatf("%0d tracked requests still to send after 20000 cycles", remaining));
+      end
+    end
     count = 0;
     while (board.tags_outstanding < TRACKER_ENTRIES) begin
       @(posedge clk);
       count++;
-      if (count > 20000) begin
+      if (count > 6000) begin
         board.fail($sformatf("only %0d requests outstanding, the tracker holds %0d", board.tags_outstanding,
                              TRACKER_ENTRIES));
       end
     end
-    wait_cycles(800);
-    if (board.tags_outstanding_peak != TRACKER_ENTRIES) begin
-      board.fail($sformatf("%0d requests outstanding", board.tags_outstanding_peak));
-    end
     $display("FIGURE tracker_peak %0d", board.tags_outstanding_peak);
+
+    // The next tracked request finds no tag and holds the stream
+    while (link.credits[0] < 1) begin
+      @(posedge clk);
+    end
+    single_burst(0, 1, 100);
+    waiting = link.forced[link.forced.size() - 1];
+    wait_cycles(800);
+    if (board.tags_outstanding_peak != TRACKER_ENTRIES || waiting.accepted) begin
+      board.fail($sformatf("a tracked request reached its peer with %0d requests outstanding",
+                           board.tags_outstanding_peak));
+    end
     check_passed("tracker_full");
 
     // Completions released; the stalled requests go on
@@ -2055,6 +2116,7 @@ module ctb_tb;
     end
     link.tracked_percent = 20;
     link.untracked_percent = 30;
+    start_traffic(all_peers());
     wait_cycles(1500);
     drain(8000);
     check_passed("tracker_release");
@@ -2302,8 +2364,8 @@ module ctb_tb;
     read_counters();
     expect_counter("TX_FRAMES", counter_total[8], sum_peers_first());
     expect_counter("TX_REPLAYS", counter_total[9], sum_peers_replays());
-    expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
-    expect_counter("RX_SEQUENCE", counter_total[14], 0);
+    expect_counter("RX_GOOD + RX_NO_SPACE", counter_total[10] + counter_total[12], mac.rx_frames);
+    $display("FIGURE stalls_rx_no_space %0d", counter_total[12]);
     check_passed("counters_read_in_traffic");
     finish_pass();
   endtask

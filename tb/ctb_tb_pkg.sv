@@ -1457,7 +1457,7 @@ package ctb_tb_pkg;
       end
 
       // Beat taken
-      if (m2s_valid && ready) begin
+      if (m2s_valid && ready && !in_reset) begin
         beat_index++;
         if (beat_index == burst.beats.size()) begin
           m2s_valid = 1'b0;

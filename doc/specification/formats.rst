@@ -64,8 +64,9 @@ frame check.
 
 A received frame is taken as a tunnel frame only if its destination address equals the
 local MAC address, its Ethertype is 0x88B5, its peer number is below ``PEERS``, its frame
-type is 0, 1 or 2, and for a data frame its flit count and length agree with its flit mode.
-Any other frame is dropped and counted as foreign.
+type is 0, 1 or 2, and for a data frame its flit count and length agree with its flit mode
+and that flit mode is the one configured for the peer. A frame shorter than the 30 bytes of
+its headers is not a tunnel frame. Any other frame is dropped and counted as foreign.
 
 Flit layout
 ~~~~~~~~~~~

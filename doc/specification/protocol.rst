@@ -18,12 +18,22 @@ Up           Data frames flow in both directions.
 A core reset clears every enable bit and starts the quiet timer, so every peer stays out of
 the Up state for at least the quiet time after the reset. Setting an enable bit moves the
 peer to Quiet, and then to Initializing when the quiet timer has expired. Entering
-Initializing increments the peer's local session number modulo 256. Clearing an enable bit
-moves the peer to Disabled at once, flushes the peer and restarts the quiet timer.
+Initializing increments the peer's local session number, which runs from 1 to 255 and then
+wraps to 1. Session number 0 is the reset value and means that no session is known. Clearing
+an enable bit moves the peer to Disabled at once, flushes the peer and restarts the quiet
+timer.
+
+The quiet time must be at least 8 retry timeouts plus the longest round trip. When it ends,
+the peer has then given up any session that it held with the bridge before the reset or the
+disable (see the retry limit below), and no frame of that session is still in flight. Session
+numbers restart at 1 after a core reset, so without this rule a late frame from the peer that
+echoes the bridge's earlier session 1 would be taken as an answer to the new session 1.
 
 While Initializing, the bridge sends an initialization frame to the peer when it enters the
 state and again every retry timeout. The peer moves to Up when an initialization frame from
-it echoes the local session number. Every frame that the bridge sends carries the peer's
+it echoes the local session number. It also moves to Up when a data or acknowledgment frame
+from it carries the recorded session and echoes the local one, and that frame is then
+accepted. Every frame that the bridge sends carries the peer's
 session number as last seen, in the echoed session field.
 
 The bridge sends initialization frames only while Initializing. When the peer moves to Up,
@@ -32,12 +42,21 @@ the peer that the bridge is Up. An initialization frame that is still waiting fo
 when the peer moves to Up is not sent, because the peer would take it as a new origin and
 restart its credits.
 
-An initialization frame from a peer that is Up and whose session number differs from the
-one recorded means that the peer was reset. The bridge then flushes the peer, increments the
-local session number and returns to Initializing. A repeated initialization frame of the
-recorded session is ignored while Up.
+An initialization frame from a peer that is Up means that the peer was reset or disabled when
+its session number differs from the one recorded or its echoed session differs from the local
+one. The bridge then flushes the peer, increments the local session number, takes the frame
+as the peer's new origin and returns to Initializing. An initialization frame that carries the
+recorded session and echoes the local one comes from a peer that has not seen the bridge's
+acknowledgment frame, which may have been lost. The bridge answers it with another
+acknowledgment frame and changes nothing else.
 
-A flush of a peer frees its replay pages once the framer has finished any frame for that
+A retry limit ends a session that makes no progress. After 8 retry timeouts in a row without
+a released frame while Up, or without moving to Up while Initializing with a recorded peer
+session, the bridge flushes the peer, increments the local session number and returns to
+Initializing.
+
+A flush of a peer forgets the recorded peer session, which becomes 0, and drops every
+unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer has finished any frame for that
 peer and no beat for it remains in the packer or the write queue. It also sweeps the tracker,
 completing each outstanding request of the peer on the west port with a CmpErr message, and
 holds each swept tag off the free list for the quiet time.
@@ -49,6 +68,8 @@ An initialization frame carries the sender's next sequence number, its acknowled
 running credit count, its free credit balance and its session number. The receiver takes the
 sequence number as the next sequence number that it expects, the running credit count as the
 origin of later credit differences and the balance as the number of credits granted at once.
+An initialization frame that arrives while the peer is Up, carries the recorded session and
+echoes the local one is a repeat, and it changes none of these.
 A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
 number equals the recorded one and its echoed session equals the local one. Other frames are
 dropped and counted as sequence drops.
@@ -70,11 +91,20 @@ for the peer's retry timeout in cycles. A NAK and a timeout in the same cycle ca
 replay. An acknowledgment during a replay releases frames, and the replay continues with the
 first frame that is still unacknowledged.
 
+The framer advances the next frame to send when it selects a frame, so a NAK or a timeout
+during that frame moves the replay point and is not undone when the frame ends. A frame that
+the framer has started is sent to its end, even when an acknowledgment releases it on the way.
+The pages of a released frame return to the pool only after the framer has read the last beat
+that it needs from them, because an acknowledgment can release the very frame that is being
+sent again.
+
 In the other direction a data frame from a peer is accepted only if its sequence number is
 the one expected. Otherwise it is dropped, counted as a sequence drop, and a NAK is sent to
 the peer, at most once for each expected value. Every frame to a peer carries the next
-expected sequence number as its acknowledgment. When that value has changed and no frame has
-gone to the peer for the acknowledgment delay, an acknowledgment frame is sent.
+expected sequence number as its acknowledgment. When that value or the running credit count has changed and no frame has gone
+to the peer for the acknowledgment delay, an acknowledgment frame is sent. While Up, a peer to
+which no frame has gone for the retry timeout is also sent an acknowledgment frame, so that a
+lost acknowledgment or credit update is repeated even when nothing is unacknowledged.
 
 Credits
 ~~~~~~~
@@ -83,8 +113,11 @@ A credit is one flit buffer at the receiver. Credits travel as running counts mo
 a lost or replayed frame neither loses nor doubles a credit.
 
 M2S credits are granted by the peer. The difference between the running count of an accepted
-frame and the last one recorded is added to the peer's owed credits. A difference above 1,024
-is an error, is ignored and is counted. Owed credits are released to the link layer as pulses
+frame and the last one recorded is added to the peer's owed credits. An accepted frame is an
+acknowledgment frame that passes the session check, or a data frame that passes both the session
+and the sequence check. A replayed data frame carries the running count of its first
+transmission, so it is not taken. A difference above 1,024 is an error, is ignored and is
+counted. Owed credits are released to the link layer as pulses
 on ``cxl_m2s_credit``, at most one per peer and cycle, each taking one token from the peer's
 token bucket. The bucket gains ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No
 credit is released while the peer's replay space is below one maximum frame.
@@ -94,7 +127,8 @@ peer's running count. The link layer returns a credit for every flit that it rec
 including a null flit. A CmpErr message that the bridge generates was never sent by the peer,
 so the credit that the link layer returns for it is withheld from the running count. The free
 credit balance in an initialization frame is the running count less the flits forwarded to the
-west port for that peer.
+west port for that peer, less the flits of that peer that were accepted and have not yet been
+forwarded.
 
 A credit pulse and a flit of the same peer in the same cycle are both counted, and their order
 does not matter.

@@ -153,10 +153,14 @@ Receive latency at the ports
 
 The receive latency limit of 7 cycles counts from the cycle in which the frame buffer read
 address of a validated frame is registered to the cycle in which its first restored beat is
-valid on ``cxl_s2m_data``. At the ports this adds the MAC input register, the buffer write with
-the commit, and the descriptor issue. With the frame buffer otherwise empty and
-``cxl_s2m_ready`` high, the first beat of a data frame is therefore valid on the west port at
-most 10 cycles after the cycle in which the frame's end beat is on ``mac_rx``.
+valid on ``cxl_s2m_data``, and the receive path takes 6 of them. At the ports three registers
+come first. If the frame's end beat is on ``mac_rx`` in cycle 0, it is in the MAC input
+register in cycle 1, the write register of the frame buffer holds it with the commit in cycle
+2, and the descriptor register holds the checked frame in cycle 3. The first read address is
+registered in cycle 4. With the frame buffer otherwise empty and ``cxl_s2m_ready`` high, the
+first beat of a data frame is therefore valid on the west port 10 cycles after the cycle in
+which the frame's end beat is on ``mac_rx``, in every start segment and flit mode. The limit at
+the ports is 10 cycles.
 
 Resets
 ~~~~~~

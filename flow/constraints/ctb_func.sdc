@@ -124,7 +124,11 @@ set_output_delay {*}$ring_clock -min 0    [get_ports {scan_out[15]}]
 
 # The raw resets come from outside with no phase to either clock, and each is
 # sampled only by the first stage of its own domain's reset synchronizer.
-# The bound keeps that wire short, and a hold check has no meaning here.
+# Each is referred to its own domain's clock, so that the timer counts the
+# first stage as constrained, and the bound, not the period, limits the wire.
+# A hold check has no meaning here.
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$ring_clock 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

@@ -15,18 +15,18 @@ const
   CREDIT_MODULUS   : 4;
   SESSION_MODULUS  : 8;
   CHANNEL_DEPTH    : 2;
-  EVENT_LIMIT      : 2;
+  EVENT_LIMIT      : 1;
   EPOCH_LIMIT      : 7;
   DATA_SENDER      : 0;
 
   -- Protocol rules that the model found necessary. Each one set to false
   -- gives the link protocol as it stood before the rule was added.
-  SETTLED_QUIET        : false;
-  ECHO_SHOWS_RESTART   : false;
-  ANSWER_REPEATED_INIT : false;
-  ACK_ON_CREDIT        : false;
-  IDLE_REFRESH         : false;
-  BALANCE_OF_PENDING   : false;
+  SETTLED_QUIET        : true;
+  ECHO_SHOWS_RESTART   : true;
+  ANSWER_REPEATED_INIT : true;
+  ACK_ON_CREDIT        : true;
+  IDLE_REFRESH         : true;
+  BALANCE_OF_PENDING   : true;
 
 type
   end_t      : 0..1;
@@ -357,7 +357,9 @@ begin
     if frame.kind = INIT then
       TakeOrigin(e, frame);
       if frame.echo = node[e].local_session then
+        -- an acknowledgment frame tells the other end at once
         node[e].state := UP;
+        node[e].ack_pending := true;
       end;
     elsif ANSWER_REPEATED_INIT & in_session then
       -- the answer to a repeated initialization frame

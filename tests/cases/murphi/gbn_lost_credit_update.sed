@@ -1,0 +1,2 @@
+# expect: deadlock
+s/^\(  IDLE_REFRESH *: \)true;/\1false;/

@@ -1,0 +1,2 @@
+# expect: acknowledgment outside the unacknowledged range
+s/^\(  SETTLED_QUIET *: \)true;/\1false;/
