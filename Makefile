@@ -31,16 +31,19 @@ PYTHON_EXE             ?= python3
 PEERS            ?= 2
 export CTB_PEERS := $(PEERS)
 
-# OpenROAD threads of each stage
-THREADS ?= 8
+# OpenROAD threads of each stage. Repair updates the delays after every
+# change, and with several threads each update waits on workers that spin
+# between levels: on a shared machine repair_design then stalled for tens
+# of minutes where one thread took two, so the repair stage runs in one.
+THREADS        ?= 8
+REPAIR_THREADS ?= 1
 
-OPENROAD := openroad -threads $(THREADS) -no_init -exit
-
-# One OpenROAD stage, its log written line by line, with the log's tail
-# shown when the stage fails
+# One OpenROAD stage in $(2) threads, its log written line by line, with
+# the log's tail shown when the stage fails
 define openroad_stage
-	@echo "$(1): openroad -threads $(THREADS) flow/$(1).tcl"
-	@stdbuf -oL -eL $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
+	@echo "$(1): openroad -threads $(2) flow/$(1).tcl"
+	@stdbuf -oL -eL openroad -threads $(2) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 endef
 YOSYS    := yosys
 STAMPS   := $(CTB_BUILD)/stamps
@@ -90,7 +93,7 @@ $(STAMPS)/2_floorplan: $(CTB_BUILD)/1_synth.v flow/2_floorplan.tcl scripts/floor
 	$(call content_stamp,$(call settings_hash,2 Floorplan))
 
 $(CTB_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
-	$(call openroad_stage,2_floorplan)
+	$(call openroad_stage,2_floorplan,$(THREADS))
 
 # ----------------------------------------------------------------------------
 # 3 Scan flop swap
@@ -100,7 +103,7 @@ $(STAMPS)/3_scan_swap: $(CTB_BUILD)/2_floorplan.odb flow/3_scan_swap.tcl $(CTB_S
 	$(call content_stamp,$(call settings_hash,3 Scan))
 
 $(CTB_BUILD)/3_scan_swap.odb: $(STAMPS)/3_scan_swap
-	$(call openroad_stage,3_scan_swap)
+	$(call openroad_stage,3_scan_swap,$(THREADS))
 
 # ----------------------------------------------------------------------------
 # 4 Power grid
@@ -110,17 +113,17 @@ $(STAMPS)/4_pdn: $(CTB_BUILD)/3_scan_swap.odb flow/4_pdn.tcl FORCE
 	$(call content_stamp,$(call settings_hash,2 Floorplan|4 Power grid))
 
 $(CTB_BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
-	$(call openroad_stage,4_pdn)
+	$(call openroad_stage,4_pdn,$(THREADS))
 
 # ----------------------------------------------------------------------------
 # 5 Global placement
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb flow/5_gpl.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
-	$(call content_stamp,$(call settings_hash,5-7 Placement))
+	$(call content_stamp,$(call settings_hash,5 Global placement))
 
 $(CTB_BUILD)/5_gpl.odb: $(STAMPS)/5_gpl
-	$(call openroad_stage,5_gpl)
+	$(call openroad_stage,5_gpl,$(THREADS))
 
 # ----------------------------------------------------------------------------
 # 6 Scan chain stitching
@@ -130,18 +133,18 @@ $(STAMPS)/6_scan_stitch: $(CTB_BUILD)/5_gpl.odb flow/6_scan_stitch.tcl $(CTB_SCA
 	$(call content_stamp,$(call settings_hash,6 Scan))
 
 $(CTB_BUILD)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch
-	$(call openroad_stage,6_scan_stitch)
+	$(call openroad_stage,6_scan_stitch,$(THREADS))
 
 # ----------------------------------------------------------------------------
 # 7 Detailed placement and repair
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/7_place: $(CTB_BUILD)/6_scan_stitch.odb flow/7_place.tcl flow/load_timing.tcl flow/reports.tcl \
-                   $(CTB_SDC) FORCE
-	$(call content_stamp,$(call settings_hash,5-7 Placement))
+                   flow/scan_enable_tree.tcl $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|7 Placement))
 
 $(CTB_BUILD)/7_place.odb: $(STAMPS)/7_place
-	$(call openroad_stage,7_place)
+	$(call openroad_stage,7_place,$(REPAIR_THREADS))
 
 $(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/7_place.def $@

@@ -544,8 +544,12 @@ Verification
 
 The verification is planned in the Duboisia-CTB verification plan. A SystemVerilog reference
 model of the transfer functions comes with this specification, before the RTL. Two Murphi
-models check the go-back-N exchange with one peer and the replay pipeline, before
-``ctb_replay`` is written, and make runs them outside CI.
+models check the go-back-N exchange with one peer and the replay pipeline, and ``make model``
+runs them outside CI. The plan had them before ``ctb_replay``, but they were finished after its
+first RTL. The rules that they settled are in the link protocol, and the RTL follows them only
+as far as the list of open items states.
+
+.. include:: specification/protocol_model.rst
 
 The self-checking testbench ``ctb_tb`` drives the west and east ports and plays the link
 layer, the MAC and the peers. Its ``workload`` run sustains traffic to all peers and reports the

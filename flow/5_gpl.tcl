@@ -29,3 +29,4 @@ write_db $build_dir/5_gpl.odb
 set_false_path -from [get_ports scan_en]
 estimate_parasitics -placement
 report_stage_timing 5_gpl
+report_path_families 5_gpl

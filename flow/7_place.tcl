@@ -26,15 +26,20 @@ repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 
 detailed_placement
+write_db $build_dir/7_place_design.odb
 estimate_parasitics -placement
 report_stage_timing 7_place_design
+report_path_families 7_place_design
 
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 
+# Every timing update takes about a second here, and most violating
+# endpoints end on paths that the RTL must shorten, so the repair is bounded
+# by its iteration count.
 repair_timing -setup -setup_margin $setup_margin -max_utilization $repair_max_utilization \
-  -repair_tns $repair_tns_percent -max_passes $repair_max_passes
+  -repair_tns $repair_tns_percent -max_passes $repair_max_passes -max_iterations $repair_max_iterations
 
 detailed_placement
 optimize_mirroring
@@ -45,6 +50,7 @@ global_connect
 
 estimate_parasitics -placement
 report_stage_timing 7_place
+report_path_families 7_place
 
 # ----------------------------------------------------------------------------
 # Checks and outputs

@@ -178,22 +178,26 @@ set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
 # ----------------------------------------------------------------------------
-# 5-7 Placement and repair
+# 5 Global placement
 # ----------------------------------------------------------------------------
 
+# Timing of every placement stage
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set timing_corner    SS
 set clock_wire_layer M5
 
-# Global placement
 set place_density    0.62
 set place_padding    0
 set place_timing_driven    0
 set place_timing_overflows {64 29}
 
-# Repair. The xp33 drives stay usable. The HB delay cells are left to hold
-# repair after the clock tree.
+# ----------------------------------------------------------------------------
+# 7 Placement repair
+# ----------------------------------------------------------------------------
+
+# The xp33 drives stay usable. The HB delay cells are left to hold repair
+# after the clock tree.
 set place_dont_use   {HB* DFFHQx4_* DFFLQx4_*}
 set port_buffer      BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4_ASAP7_75t_L
@@ -201,6 +205,7 @@ set scan_enable_fanout 24
 set slew_margin      20
 set cap_margin       20
 set setup_margin     0.0
-set repair_tns_percent     100
+set repair_tns_percent     20
 set repair_max_passes      10
+set repair_max_iterations  400
 set repair_max_utilization 70

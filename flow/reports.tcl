@@ -123,3 +123,41 @@ proc report_placed_checks {name} {
   puts $report "Unconnected supply pins: $unconnected"
   close $report
 }
+
+# Worst path of each family of violating endpoints. A family is a start and
+# end register named alike once bus and array indices are taken off, so that
+# one line stands for a whole datapath.
+proc report_path_families {name {count 5000}} {
+  global report_dir
+  set families [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \
+                  -slack_max 0 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    set key [list [regsub -all {\[\d+\]} [regsub {/[A-Z]+$} $start ""] {[*]}] \
+                  [regsub -all {\[\d+\]} [regsub {/[A-Z]+$} $end ""] {[*]}]]
+    if {[dict exists $families $key]} {
+      dict with families $key {
+        incr endpoints
+      }
+      continue
+    }
+    set levels 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        incr levels
+      }
+    }
+    dict set families $key [dict create slack [get_property $path slack] levels $levels endpoints 1 \
+      start $start end $end]
+  }
+  set report [open $report_dir/${name}_families.txt w]
+  puts $report [format "%9s %6s %9s  %s" "Slack ps" Levels Endpoints "Start -> end (worst path)"]
+  dict for {key family} $families {
+    dict with family {
+      puts $report [format "%9.1f %6d %9d  %s -> %s" $slack $levels $endpoints $start $end]
+    }
+  }
+  close $report
+}

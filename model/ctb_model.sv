@@ -283,7 +283,7 @@ package ctb_model_pkg;
   endfunction
 
   // Receive filter: 1 when the bridge takes the frame as a tunnel frame
-  function automatic bit is_tunnel_frame(octets_t bytes, logic [47:0] local_mac, int peers);
+  function automatic bit is_tunnel_frame(octets_t bytes, logic [47:0] local_mac, int peers, logic [7:0] flit_modes);
     tunnel_header_t header;
     if (bytes.size() < HEADER_BYTES) begin
       return 1'b0;
@@ -296,6 +296,9 @@ package ctb_model_pkg;
       return 1'b0;
     end
     if (header.frame_type == FRAME_DATA) begin
+      if (header.flit_mode != flit_modes[header.peer]) begin
+        return 1'b0;
+      end
       if (header.flit_count < 1 || int'(header.flit_count) > max_flits(header.flit_mode)) begin
         return 1'b0;
       end

@@ -99,6 +99,8 @@ module ctb #(
   logic                pack_ready;
   logic [PEERS-1:0]    replay_room;
   logic [PEERS-1:0]    flush_busy;
+  logic [PEERS-1:0]    retry_limit;
+  logic [PEERS-1:0]    ack_send;
   logic [PEERS*16-1:0] tx_next_sequence;
   logic [PEERS-1:0]    frame_ready;
   logic [PEERS-1:0]    frame_replay;
@@ -277,6 +279,7 @@ module ctb #(
     .rx_ack_nak       (rx_ack_nak),
     .replay_room      (replay_room),
     .flush_busy       (flush_busy),
+    .retry_limit      (retry_limit),
     .tx_next_sequence (tx_next_sequence),
     .frame_ready      (frame_ready),
     .frame_replay     (frame_replay),
@@ -309,6 +312,7 @@ module ctb #(
     .retry_timeout        (retry_timeout),
     .peer_active          (peer_active),
     .init_send            (init_send),
+    .ack_send             (ack_send),
     .local_session        (local_session),
     .remote_session       (remote_session),
     .s2m_credit_count     (s2m_credit_count),
@@ -483,6 +487,7 @@ module ctb #(
     .rx_header_peer     (rx_header_peer),
     .rx_header_type     (rx_header_type),
     .rx_header_sequence (rx_header_sequence),
+    .rx_header_flits    (frame_flit_count),
     .rx_header_credit   (rx_header_credit),
     .rx_header_balance  (rx_header_balance),
     .rx_header_session  (rx_header_session),
@@ -490,12 +495,13 @@ module ctb #(
     .rx_expected_sequence (rx_expected_sequence),
     .replay_room        (replay_room),
     .flush_busy         (flush_busy),
+    .retry_limit        (retry_limit),
     .cxl_s2m_credit     (cxl_s2m_credit),
     .sweep_response     (sweep_response),
-    .rx_flit_forwarded  (rx_flit_forwarded),
     .peer_active        (peer_active),
     .peer_flush         (peer_flush),
     .init_send          (init_send),
+    .ack_send           (ack_send),
     .local_session      (local_session),
     .remote_session     (remote_session),
     .s2m_credit_count   (s2m_credit_count),

@@ -34,6 +34,7 @@ module ctb_replay #(
   // Status
   output logic [PEERS-1:0]     replay_room,
   output logic [PEERS-1:0]     flush_busy,
+  output logic [PEERS-1:0]     retry_limit,
   output logic [PEERS*16-1:0]  tx_next_sequence,
 
   // Frame selection by the framer
@@ -159,6 +160,7 @@ module ctb_replay #(
   // Acknowledgment and release
   logic [PEERS-1:0][15:0] oldest;
   logic [PEERS-1:0][15:0] retry_timer;
+  logic [PEERS-1:0][2:0]  retry_count;
   logic [PEERS-1:0][15:0] walk_sequence;
   logic [PEERS-1:0][7:0] walk_page;
   logic [PEERS-1:0][2:0] walk_offset;
@@ -916,6 +918,8 @@ module ctb_replay #(
         resync[p]            <= 1'b0;
         oldest[p]            <= '0;
         retry_timer[p]       <= '0;
+        retry_count[p]       <= '0;
+        retry_limit[p]       <= 1'b0;
         walk_sequence[p]     <= '0;
         walk_page[p]         <= '0;
         walk_offset[p]       <= '0;
@@ -1048,6 +1052,14 @@ module ctb_replay #(
           retry_timer[p] <= retry_timeout[16*p +: 16];
         end else begin
           retry_timer[p] <= retry_timer[p] - 16'd1;
+        end
+
+        // Retry limit, the eighth timeout in a row without a released frame
+        retry_limit[p] <= timer_fire && (retry_count[p] == 3'd7) && !flush_pending[p];
+        if (ack_release || flush_pending[p]) begin
+          retry_count[p] <= '0;
+        end else if (timer_fire) begin
+          retry_count[p] <= retry_count[p] + 3'd1;
         end
 
         // Replay start from the oldest unacknowledged frame

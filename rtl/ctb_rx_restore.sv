@@ -91,6 +91,10 @@ module ctb_rx_restore #(
   logic [9:0]  sweep_remaining;
   logic [8:0]  sweep_index;
   logic        sweep_active;
+  logic [511:0] sweep_pending;
+  logic        sweep_here;
+  logic        sweep_skip;
+  logic        sweep_step;
 
   logic        completion_read;
   logic        aux_free;
@@ -106,7 +110,10 @@ module ctb_rx_restore #(
   assign error_clash         = tracker_write_valid && tracker_write_tag == error_request_tag;
   assign error_request_ready = aux_free && !error_clash;
   assign error_go            = error_request_ready && error_request_valid;
-  assign sweep_go            = aux_free && !error_request_valid && sweep_active;
+  assign sweep_here          = sweep_pending[sweep_index];
+  assign sweep_go            = aux_free && !error_request_valid && sweep_active && sweep_here;
+  assign sweep_skip          = sweep_active && !sweep_here;
+  assign sweep_step          = sweep_go || sweep_skip;
   assign read_any            = completion_read || error_go || sweep_go;
 
   always_comb begin
@@ -302,14 +309,14 @@ module ctb_rx_restore #(
       sweep_index     <= '0;
       sweep_remaining <= '0;
     end else begin
-      if (sweep_go) begin
+      if (sweep_step) begin
         sweep_index <= sweep_index + 9'd1;
       end
       if (|peer_flush) begin
         sweep_mask      <= sweep_mask | peer_flush;
         sweep_remaining <= 10'd512;
       end else begin
-        if (sweep_go) begin
+        if (sweep_step) begin
           sweep_remaining <= sweep_remaining - 10'd1;
         end
         if (!sweep_active && !aux_busy) begin
@@ -319,13 +326,40 @@ module ctb_rx_restore #(
     end
   end
 
+  // Tags allocated when a flush arrives, and not allocated again since, are
+  // the ones the walk may complete. A peer can be Up again while the walk
+  // runs, and its new requests must not be swept. The walk steps over the
+  // other tags without a tracker read.
+  logic [511:0] sweep_pending_next;
+
+  always_comb begin
+    sweep_pending_next = sweep_pending;
+    if (tracker_write_valid) begin
+      sweep_pending_next[tracker_write_tag] = 1'b0;
+    end
+    if (sweep_step) begin
+      sweep_pending_next[sweep_index] = 1'b0;
+    end
+    if (|peer_flush) begin
+      sweep_pending_next = sweep_pending_next | tag_allocated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sweep_pending <= '0;
+    end else begin
+      sweep_pending <= sweep_pending_next;
+    end
+  end
+
   // Steal the read port after two cycles of waiting for it
   logic aux_wants;
   logic aux_blocked;
   logic aux_blocked_before;
   logic steal_next;
 
-  assign aux_wants   = !aux_busy && !pending_valid && (error_request_valid || sweep_active);
+  assign aux_wants   = !aux_busy && !pending_valid && (error_request_valid || (sweep_active && sweep_here));
   assign aux_blocked = aux_wants && completion_read;
   assign steal_next  = aux_blocked && aux_blocked_before;
 

@@ -20,6 +20,7 @@ module ctb_scheduler #(
   input  logic [2:0]          rx_header_peer,
   input  logic [3:0]          rx_header_type,
   input  logic [15:0]         rx_header_sequence,
+  input  logic [4:0]          rx_header_flits,
   input  logic [15:0]         rx_header_credit,
   input  logic [15:0]         rx_header_balance,
   input  logic [7:0]          rx_header_session,
@@ -29,14 +30,15 @@ module ctb_scheduler #(
   // Credit sources
   input  logic [PEERS-1:0]    replay_room,
   input  logic [PEERS-1:0]    flush_busy,
+  input  logic [PEERS-1:0]    retry_limit,
   input  logic [PEERS-1:0]    cxl_s2m_credit,
   input  logic [PEERS-1:0]    sweep_response,
-  input  logic [PEERS-1:0]    rx_flit_forwarded,
 
   // Link control
   output logic [PEERS-1:0]    peer_active,
   output logic [PEERS-1:0]    peer_flush,
   output logic [PEERS-1:0]    init_send,
+  output logic [PEERS-1:0]    ack_send,
   output logic [PEERS*8-1:0]  local_session,
   output logic [PEERS*8-1:0]  remote_session,
   output logic [PEERS*16-1:0] s2m_credit_count,
@@ -66,11 +68,14 @@ module ctb_scheduler #(
   logic [7:0]  header_session;
   logic [7:0]  header_echo;
   logic        header_in_sequence;
+  logic [4:0]  header_flits;
   logic [15:0] expected_now;
 
   // Header under decision, one cycle later, with its differences precomputed
   logic        decide_init;
   logic        decide_flow;
+  logic        decide_data;
+  logic [4:0]  decide_flits;
   logic [15:0] decide_credit;
   logic [10:0] decide_balance;
   logic [7:0]  decide_session;
@@ -104,6 +109,7 @@ module ctb_scheduler #(
       header_session     <= 8'd0;
       header_echo        <= 8'd0;
       header_in_sequence <= 1'b0;
+      header_flits       <= 5'd0;
     end else begin
       header_valid       <= rx_header_valid;
       header_peer        <= rx_header_peer;
@@ -113,6 +119,7 @@ module ctb_scheduler #(
       header_session     <= rx_header_session;
       header_echo        <= rx_header_echo;
       header_in_sequence <= (rx_header_sequence == expected_now);
+      header_flits       <= rx_header_flits;
     end
   end
 
@@ -124,6 +131,8 @@ module ctb_scheduler #(
     if (!reset_n) begin
       decide_init         <= 1'b0;
       decide_flow         <= 1'b0;
+      decide_data         <= 1'b0;
+      decide_flits        <= 5'd0;
       decide_credit       <= 16'd0;
       decide_balance      <= 11'd0;
       decide_session      <= 8'd0;
@@ -134,6 +143,8 @@ module ctb_scheduler #(
     end else begin
       decide_init         <= (header_type == FRAME_INIT);
       decide_flow         <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
+      decide_data         <= (header_type == FRAME_DATA) && header_in_sequence;
+      decide_flits        <= header_flits;
       decide_credit       <= header_credit;
       decide_balance      <= header_balance[10:0];
       decide_session      <= header_session;
@@ -177,7 +188,12 @@ module ctb_scheduler #(
     logic        begin_init;
     logic        go_up;
     logic        peer_reset;
+    logic        take_init;
+    logic        repeat_init;
+    logic        limit_now;
+    logic [3:0]  init_retries;
     logic        accept_credit;
+    logic        accept_data;
 
     // Owed credit update, one cycle behind the header decisions
     logic        owed_load;
@@ -192,10 +208,11 @@ module ctb_scheduler #(
     // S2M credits
     logic        s2m_credit_pulse;
     logic        sweep_pulse;
-    logic        forwarded_pulse;
     logic [9:0]  withheld;
     logic        withhold;
     logic        count_credit;
+    logic        accepted_pulse;
+    logic [4:0]  accepted_flits;
 
     // Difference precompute
     assign header_difference_origin = header_credit - credit_origin;
@@ -210,7 +227,7 @@ module ctb_scheduler #(
         hit               <= header_valid && (header_peer == 3'(p));
         difference_origin <= header_difference_origin[10:0];
         origin_ok         <= (header_difference_origin <= CREDIT_LIMIT);
-        origin_updated    <= go_up || (accept_credit && difference_ok);
+        origin_updated    <= take_init || (accept_credit && difference_ok);
       end
     end
 
@@ -226,9 +243,26 @@ module ctb_scheduler #(
     // Link state transitions
     assign disable_now   = !peer_enable[p] && (state != STATE_DISABLED);
     assign begin_init    = peer_enable[p] && (state == STATE_QUIET) && quiet_expired && !flushing;
-    assign go_up         = peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match && !flushing;
-    assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !session_match;
-    assign accept_credit = peer_enable[p] && (state == STATE_UP) && hit && decide_flow && session_match && echo_match;
+    // An initialization frame is taken as the peer's origin while Initializing.
+    // While Up, one of another session or another echo shows a restart of the
+    // peer, and a repeat of the recorded session is answered with an
+    // acknowledgment frame. An Initializing peer also moves to Up on an accepted
+    // frame of the recorded session that echoes the local one.
+    assign take_init     = peer_enable[p] && hit && decide_init && (state == STATE_INITIALIZING);
+    assign repeat_init   = peer_enable[p] && (state == STATE_UP) && hit && decide_init && session_match && echo_match;
+    assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !(session_match && echo_match);
+    assign accept_credit = peer_enable[p] && hit && decide_flow && session_match && echo_match &&
+                           ((state == STATE_UP) ||
+                            ((state == STATE_INITIALIZING) && !flushing && (recorded_session != 8'd0)));
+    assign accept_data   = peer_enable[p] && (state == STATE_UP) && hit && decide_data && session_match && echo_match;
+    assign go_up         = (peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match && !flushing) ||
+                           ((state == STATE_INITIALIZING) && accept_credit);
+
+    // Retry limit: eight timeouts without a released frame while Up, or eight
+    // initialization intervals without Up once a peer session is recorded
+    assign limit_now     = peer_enable[p] && !peer_reset && !go_up &&
+                           (((state == STATE_UP) && retry_limit[p]) ||
+                            ((state == STATE_INITIALIZING) && (init_retries == 4'd8)));
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -237,7 +271,7 @@ module ctb_scheduler #(
         state <= STATE_DISABLED;
       end else if (state == STATE_DISABLED && peer_enable[p]) begin
         state <= STATE_QUIET;
-      end else if (begin_init || peer_reset) begin
+      end else if (begin_init || peer_reset || limit_now) begin
         state <= STATE_INITIALIZING;
       end else if (go_up) begin
         state <= STATE_UP;
@@ -247,7 +281,7 @@ module ctb_scheduler #(
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         peer_active[p] <= 1'b0;
-      end else if (disable_now || peer_reset) begin
+      end else if (disable_now || peer_reset || limit_now) begin
         peer_active[p] <= 1'b0;
       end else if (go_up) begin
         peer_active[p] <= 1'b1;
@@ -264,7 +298,7 @@ module ctb_scheduler #(
       if (!reset_n) begin
         flushing   <= 1'b0;
         flush_wait <= 2'd0;
-      end else if (disable_now || peer_reset) begin
+      end else if (disable_now || peer_reset || limit_now) begin
         flushing   <= 1'b1;
         flush_wait <= 2'd3;
       end else if (flush_wait != 2'd0) begin
@@ -295,10 +329,12 @@ module ctb_scheduler #(
         session          <= 8'd0;
         recorded_session <= 8'd0;
       end else begin
-        if (begin_init || peer_reset) begin
+        if (begin_init || peer_reset || limit_now) begin
           session <= session_next;
         end
-        if (peer_enable[p] && (state == STATE_INITIALIZING || state == STATE_UP) && hit && decide_init) begin
+        if (disable_now || limit_now) begin
+          recorded_session <= 8'd0;
+        end else if (take_init || peer_reset) begin
           recorded_session <= decide_session;
         end
       end
@@ -307,23 +343,28 @@ module ctb_scheduler #(
     assign local_session[8*p +: 8]  = session;
     assign remote_session[8*p +: 8] = recorded_session;
 
-    // Initialization frames, sent only while Initializing. A repeated
-    // initialization frame of the recorded session is ignored while Up, because
-    // answering it would restart the peer's credit origin a second time.
+    // Initialization frames, sent only while Initializing. After a restart or
+    // a retry limit the first one waits for the end of the flush.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         init_send[p] <= 1'b0;
         since_init   <= 16'hFFFF;
+        init_retries <= 4'd0;
       end else begin
         init_send[p] <= 1'b0;
         if (begin_init) begin
           init_send[p] <= 1'b1;
           since_init   <= 16'd1;
-        end else if (peer_reset) begin
+          init_retries <= 4'd0;
+        end else if (peer_reset || limit_now) begin
           since_init   <= 16'hFFFF;
+          init_retries <= 4'd0;
         end else if (state == STATE_INITIALIZING && !flushing && since_init >= retry_timeout[16*p +: 16]) begin
           init_send[p] <= 1'b1;
           since_init   <= 16'd1;
+          if (recorded_session != 8'd0 && init_retries != 4'd8) begin
+            init_retries <= init_retries + 4'd1;
+          end
         end else if (since_init != 16'hFFFF) begin
           since_init   <= since_init + 16'd1;
         end
@@ -332,9 +373,17 @@ module ctb_scheduler #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
+        ack_send[p] <= 1'b0;
+      end else begin
+        ack_send[p] <= repeat_init;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
         peer_flush[p] <= 1'b0;
       end else begin
-        peer_flush[p] <= disable_now || peer_reset;
+        peer_flush[p] <= disable_now || peer_reset || limit_now;
       end
     end
 
@@ -348,11 +397,11 @@ module ctb_scheduler #(
         owed_amount     <= 11'd0;
         credit_error[p] <= 1'b0;
       end else begin
-        owed_load       <= go_up;
-        owed_clear      <= disable_now || peer_reset;
+        owed_load       <= take_init;
+        owed_clear      <= disable_now || limit_now || peer_reset;
         owed_add        <= accept_credit && difference_ok;
-        credit_error[p] <= (accept_credit && !difference_ok) || (go_up && !decide_balance_ok);
-        if (go_up) begin
+        credit_error[p] <= (accept_credit && !difference_ok) || (take_init && !decide_balance_ok);
+        if (take_init) begin
           credit_origin <= decide_credit;
           owed_amount   <= decide_balance_ok ? decide_balance : 11'd0;
         end else if (accept_credit && difference_ok) begin
@@ -422,11 +471,13 @@ module ctb_scheduler #(
       if (!reset_n) begin
         s2m_credit_pulse <= 1'b0;
         sweep_pulse      <= 1'b0;
-        forwarded_pulse  <= 1'b0;
+        accepted_pulse   <= 1'b0;
+        accepted_flits   <= 5'd0;
       end else begin
         s2m_credit_pulse <= cxl_s2m_credit[p];
         sweep_pulse      <= sweep_response[p];
-        forwarded_pulse  <= rx_flit_forwarded[p];
+        accepted_pulse   <= accept_data;
+        accepted_flits   <= decide_flits;
       end
     end
 
@@ -450,7 +501,8 @@ module ctb_scheduler #(
         s2m_credit_balance[16*p +: 16] <= 16'd0;
       end else begin
         s2m_credit_count[16*p +: 16]   <= s2m_credit_count[16*p +: 16] + {15'd0, count_credit};
-        s2m_credit_balance[16*p +: 16] <= s2m_credit_balance[16*p +: 16] + {15'd0, count_credit} - {15'd0, forwarded_pulse};
+        s2m_credit_balance[16*p +: 16] <= s2m_credit_balance[16*p +: 16] + {15'd0, count_credit} -
+                                          (accepted_pulse ? {11'd0, accepted_flits} : 16'd0);
       end
     end
   end

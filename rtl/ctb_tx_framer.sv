@@ -19,6 +19,7 @@ module ctb_tx_framer #(
   // Link control
   input  logic [PEERS-1:0]     peer_active,
   input  logic [PEERS-1:0]     init_send,
+  input  logic [PEERS-1:0]     ack_send,
   input  logic [PEERS*8-1:0]   local_session,
   input  logic [PEERS*8-1:0]   remote_session,
   input  logic [PEERS*16-1:0]  s2m_credit_count,
@@ -197,7 +198,8 @@ module ctb_tx_framer #(
 
   // Request state
   // The first frame after a peer moves to Up is an acknowledgment frame, which
-  // carries the peer's session in its echoed session field. An initialization
+  // carries the peer's session in its echoed session field, and so is the
+  // answer to a repeated initialization frame of the peer. An initialization
   // frame still pending then is dropped, because the peer would take it as a
   // new origin.
   always_ff @(posedge clk) begin
@@ -216,7 +218,7 @@ module ctb_tx_framer #(
       for (int p = 0; p < PEERS; p++) begin
         if (!peer_active[p]) begin
           up_pending[p] <= 1'b0;
-        end else if (!active_seen[p]) begin
+        end else if (!active_seen[p] || ack_send[p]) begin
           up_pending[p] <= 1'b1;
         end else if (taken_peer[p]) begin
           up_pending[p] <= 1'b0;
@@ -337,8 +339,15 @@ module ctb_tx_framer #(
     beat_eop   = '0;
     beat_empty = '0;
     if (out_last) begin
-      beat_eop[end_byte[5:3]]          = 1'b1;
-      beat_empty[3*end_byte[5:3] +: 3] = 3'd7 - end_byte[2:0];
+      beat_eop[end_byte[5:3]] = 1'b1;
+      // Segments are decoded one by one. Yosys turns a part-select written at
+      // a variable base into a negative shift, which netlist simulation reads
+      // as zero.
+      for (int segment = 0; segment < 8; segment++) begin
+        if (end_byte[5:3] == 3'(segment)) begin
+          beat_empty[3*segment +: 3] = 3'd7 - end_byte[2:0];
+        end
+      end
     end
   end
 

@@ -425,20 +425,20 @@ set a $aspect_ratio
 set b [expr {-2.0 * $core_margin * ($a + 1.0)}]
 set c [expr {4.0 * $core_margin * $core_margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-set target_height [snap_near [expr {$die_height - 2.0 * $core_margin}] $macro_pitch_y]
+set target_height [snap_near [expr {$die_height - 2.0 * $core_margin}] $row_height]
 
 set target_plan [layout_for $target_height]
 set plan $target_plan
 if {[llength $die_height_fixed] > 0} {
   set plan [layout_for [expr {$die_height_fixed - 2.0 * $core_margin}]]
 } elseif {$outline_policy eq "grow"} {
-  # Grow the outline a grid step at a time until the arrangement fits
+  # Grow the outline a row at a time until the arrangement fits
   set steps 0
   while {[llength [dict get $plan problems]] > 0} {
-    if {[incr steps] > 100} {
+    if {[incr steps] > 400} {
       error "no outline up to [dict get $plan core_height] um high fits: [dict get $plan problems]"
     }
-    set plan [layout_for [snap_near [expr {$target_height + $steps * $macro_pitch_y}] $macro_pitch_y]]
+    set plan [layout_for [snap_near [expr {$target_height + $steps * $row_height}] $row_height]]
   }
 }
 

@@ -38,46 +38,53 @@ def main():
     config.produce_routing = True
     config.produce_special_routing = True
 
-    layout = db.Layout()
-    layout.read(arguments.def_file, options)
-    top = layout.top_cell()
+    source = db.Layout()
+    source.read(arguments.def_file, options)
+    top = source.top_cell()
     if top is None:
         print(f"layout_image: {arguments.def_file} holds no cell")
         return 1
+
+    # A drawing of its own: die, macros, standard cells and the power mesh
+    drawing = db.Layout()
+    drawing.dbu = source.dbu
+    cell = drawing.create_cell("TOP")
+    layers = {name: drawing.layer(number, 0) for number, name in enumerate(["die", "cells", "macros", "mesh"], 1)}
+    cell.shapes(layers["die"]).insert(top.bbox())
+    for instance in top.each_inst():
+        child = source.cell(instance.cell_index)
+        kind = "macros" if child.name.startswith("fake") else "cells"
+        cell.shapes(layers[kind]).insert(instance.bbox())
+    for name in ("M8", "M9"):
+        index = source.find_layer(db.LayerInfo(name))
+        if index is not None:
+            for shape in top.begin_shapes_rec(index).each():
+                cell.shapes(layers["mesh"]).insert(shape.shape().bbox().transformed(shape.trans()))
 
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    index = view.load_layout(arguments.def_file, options, True)
+    index = view.show_layout(drawing, True)
     view.max_hier()
     view.clear_layers()
-
-    cellview = view.cellview(index)
-    for layer_index in cellview.layout().layer_indexes():
-        info = cellview.layout().get_info(layer_index)
-        name = info.name or ""
+    style = {
+        "die": (0x000000, 0xffffff, 1),
+        "cells": (0x6a8fc8, 0x6a8fc8, 0),
+        "macros": (0x404040, 0xc8a060, 0),
+        "mesh": (0x30a030, 0x30a030, 1),
+    }
+    for name, (frame, fill, dither) in style.items():
         props = lay.LayerPropertiesNode()
-        props.source = f"{info.to_s()}@{index + 1}"
-        if name == "OUTLINE":
-            props.frame_color = 0x707070
-            props.fill_color = 0xd8d8e8
-            props.dither_pattern = 1
-            props.width = 0
-        elif name.startswith("M8") or name.startswith("M9"):
-            props.frame_color = 0x3050c0
-            props.fill_color = 0x3050c0
-            props.dither_pattern = 5
-        elif "PIN" in name:
-            props.frame_color = 0xe03030
-            props.fill_color = 0xe03030
-            props.dither_pattern = 0
-        else:
-            continue
+        props.source_cellview = index
+        props.source_layer_index = layers[name]
+        props.frame_color = frame
+        props.fill_color = fill
+        props.dither_pattern = dither
         view.insert_layer(view.end_layers(), props)
 
     view.zoom_fit()
-    box = top.bbox().to_dtype(layout.dbu)
+    box = top.bbox().to_dtype(source.dbu)
     height = max(1, round(arguments.width * box.height() / max(box.width(), 1e-9)))
     view.save_image(arguments.png, arguments.width, height)
     print(f"layout_image: {arguments.png} ({arguments.width} x {height})")

@@ -840,6 +840,10 @@ module ctb_tb;
 
   task automatic read_counters();
     logic [31:0] value;
+    // Counters are read one by one, so no peer starts a frame of its own meanwhile
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].idle_refresh = 1'b0;
+    end
     for (int a = 8; a < 16; a++) begin
       ring_read(8'(a), value);
       if (a == int'(REG_DROPS)) begin
@@ -850,6 +854,9 @@ module ctb_tb;
       else begin
         counter_total[a] += longint'(value);
       end
+    end
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].idle_refresh = 1'b1;
     end
   endtask
 
@@ -977,6 +984,19 @@ module ctb_tb;
       count++;
       if (count > limit) begin
         board.fail($sformatf("peer %0d not quiet after %0d cycles:%s", peer, limit, pending_summary()));
+      end
+    end
+  endtask
+
+  // Credits of one peer back at their grant in both directions
+  task automatic wait_quiet_peer_credits(int peer, int limit);
+    int count;
+    count = 0;
+    while (link.credits[peer] != board.m2s_capacity[peer] || peers[peer].s2m_credits != board.s2m_capacity[peer]) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("credits of peer %0d not at rest after %0d cycles", peer, limit));
       end
     end
   endtask
@@ -1477,7 +1497,7 @@ module ctb_tb;
   // Every peer withholds acknowledgments, so the replay pages fill and the M2S stream waits for a
   // page. The MAC is then held in the middle of a frame of the peer across the disable, so pages
   // freed too early would be taken by the waiting burst while the frame is still being sent.
-  task automatic disable_during_send(int peer);
+  task automatic disable_during_send(int peer, bit acknowledge = 1'b0);
     int     count;
     int     stalled;
     int     pages;
@@ -1546,11 +1566,17 @@ module ctb_tb;
     if (!mac.tx_in_frame || mac.tx_frame_peer != peer) begin
       board.fail($sformatf("frame of peer %0d ended before the MAC was held", peer));
     end
-    swept = board.sweep_in_transit(peer);
-    $display("FIGURE disable_during_send_swept_requests %0d", swept);
-    enables = all_peers();
-    enables[peer] = 1'b0;
-    ring_write(REG_ENABLE, 32'(enables));
+    if (acknowledge) begin
+      // The peer acknowledges every frame it holds, the one on the MAC included
+      mac.injected.push_back(peers[peer].control_frame(FRAME_ACK, 1'b0));
+    end
+    else begin
+      swept = board.sweep_in_transit(peer);
+      $display("FIGURE disable_during_send_swept_requests %0d", swept);
+      enables = all_peers();
+      enables[peer] = 1'b0;
+      ring_write(REG_ENABLE, 32'(enables));
+    end
     wait_cycles(300);
 
     // The frame must finish with its own bytes
@@ -1566,8 +1592,9 @@ module ctb_tb;
         board.fail($sformatf("held frame of peer %0d never completed", peer));
       end
     end
-    $display("NOTE frame of peer %0d held across its disable: %0d replays compared, %0d frames accepted",
-             peer, peers[peer].replays_compared, peers[peer].frames_accepted);
+    $display("NOTE frame of peer %0d held across its %s: %0d replays compared, %0d frames accepted",
+             peer, acknowledge ? "acknowledgment" : "disable", peers[peer].replays_compared,
+             peers[peer].frames_accepted);
 
     // The others acknowledge again, and the swept requests end with CmpErr
     for (int p = 0; p < active_peers; p++) begin
@@ -1580,12 +1607,17 @@ module ctb_tb;
         ring_write(peer_register(p, PEER_PAGE_CAP), 32'd128);
       end
     end
+    if (acknowledge) begin
+      peers[peer].mute = 1'b0;
+      start_traffic(one_peer(peer));
+      return;
+    end
     wait_until_cmperr_done(6000, "disable during a transmission with the pool nearly empty");
     ring_write(REG_ENABLE, 32'(all_peers()));
     peers[peer].mute = 1'b0;
     peers[peer].filler = 1'b0;
-    wait_running(4'(1 << peer), 6000);
-    start_traffic(4'(1 << peer));
+    wait_running(one_peer(peer), 6000);
+    start_traffic(one_peer(peer));
   endtask
 
   task automatic test_disable();
@@ -1720,6 +1752,7 @@ module ctb_tb;
 
   function automatic ctb_rx_frame foreign_frame(int kind);
     ctb_rx_frame frame;
+    logic [7:0]  modes;
     frame = peers[0].stale_frame(16'd0, 8'd0, 9'd0);
     case (kind)
       0: frame.bytes[5] = frame.bytes[5] ^ 8'h01;
@@ -1727,10 +1760,22 @@ module ctb_tb;
       2: frame.bytes[15] = (active_peers < MAX_PEERS) ? 8'(active_peers) : 8'h00;
       3: frame.bytes[14] = {frame.bytes[14][7:4], 4'h3};
       4: frame.bytes[16] = 8'h02;
-      default: void'(frame.bytes.pop_back());
+      5: void'(frame.bytes.pop_back());
+      default: begin
+        // Well-formed data frame in the other flit mode than the one configured for the peer
+        peers[0].flit_mode = !board.flit_mode[0];
+        frame = peers[0].stale_frame(16'd0, 8'd0, 9'd0);
+        peers[0].flit_mode = board.flit_mode[0];
+      end
     endcase
     frame.expected = null;
     frame.data = 1'b0;
+    for (int p = 0; p < MAX_PEERS; p++) begin
+      modes[p] = board.flit_mode[p];
+    end
+    if (is_tunnel_frame(frame.bytes, board.local_mac, active_peers, modes)) begin
+      board.fail($sformatf("foreign frame of kind %0d passes the model's receive filter", kind));
+    end
     return frame;
   endfunction
 
@@ -1843,7 +1888,7 @@ module ctb_tb;
     $display("FIGURE rx_bad_in_end_beat %0d", mac.rx_bad_in_end_beat);
 
     // Foreign frames
-    for (int kind = 0; kind < 6; kind++) begin
+    for (int kind = 0; kind < 7; kind++) begin
       mac.injected.push_back(foreign_frame(kind));
       wait_cycles(100);
     end
@@ -1859,7 +1904,7 @@ module ctb_tb;
     read_counters();
     expect_counter("RX_BAD", counter_total[11], mac.rx_bad_frames);
     check_passed("bad_frame_in_end_beat");
-    expect_counter("RX_FOREIGN", counter_total[13], 6);
+    expect_counter("RX_FOREIGN", counter_total[13], 7);
     check_passed("foreign_frames");
     $display("FIGURE rx_no_space %0d", counter_total[12]);
     if (counter_total[12] < 1) begin
@@ -2371,6 +2416,169 @@ module ctb_tb;
   endtask
 
   // ==========================================================================
+  // Run: protocol
+  // ==========================================================================
+
+  function automatic logic [7:0] local_session(logic [31:0] status);
+    return status[15:8];
+  endfunction
+
+  task automatic test_protocol();
+    logic [31:0]   status_before;
+    logic [31:0]   status_after;
+    longint        acks;
+    int            count;
+    int            last;
+    int            swept;
+    ctb_peer_frame stored;
+    ctb_rx_frame   frame;
+    plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
+                  "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
+                  "flush_before_frame_end", "credits_at_rest"});
+    watchdog_cycles = 90000;
+    mac.rx_enable = 1'b1;
+    power_up();
+    set_modes(8'hAA);
+    last = active_peers - 1;
+    for (int p = 0; p < active_peers; p++) begin
+      board.m2s_capacity[p] = board.flit_mode[p] ? 200 : 400;
+    end
+    configure(2048, all_peers());
+    wait_running(all_peers(), 5000);
+    start_traffic(all_peers());
+    wait_cycles(1000);
+
+    // Repeated initialization frame of the current sessions: answered by an acknowledgment, no new origin
+    quiesce_peer(0, 4000);
+    ring_read(peer_register(0, PEER_STATUS), status_before);
+    acks = peers[0].acks_received;
+    mac.injected.push_back(peers[0].control_frame(FRAME_INIT, 1'b0));
+    count = 0;
+    while (peers[0].acks_received == acks) begin
+      @(posedge clk);
+      count++;
+      if (count > 400) begin
+        board.fail("repeated initialization frame not answered by an acknowledgment within 400 cycles");
+      end
+    end
+    ring_read(peer_register(0, PEER_STATUS), status_after);
+    if (status_after != status_before) begin
+      board.fail($sformatf("PEER_STATUS %h became %h after a repeated initialization frame", status_before,
+                           status_after));
+    end
+    start_traffic(one_peer(0));
+    wait_progress(all_peers(), 4000, "repeated initialization frame");
+    check_passed("repeated_init_ignored");
+
+    // Peer reset that keeps its session number and forgets the bridge's (echo 0)
+    peers[last].hold_responses = 1'b1;
+    wait_cycles(300);
+    quiesce_peer(last, 4000);
+    ring_read(peer_register(last, PEER_STATUS), status_before);
+    swept = board.expect_sweep(last);
+    $display("FIGURE same_session_swept_requests %0d", swept);
+    peers[last].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)), 1'b1);
+    wait_until_cmperr_done(6000, "peer reset with the same session");
+    wait_running(one_peer(last), 6000);
+    ring_read(peer_register(last, PEER_STATUS), status_after);
+    if (local_session(status_after) == local_session(status_before)) begin
+      board.fail($sformatf("local session of peer %0d stayed %h after the peer reset with the same session", last,
+                           local_session(status_after)));
+    end
+    start_traffic(one_peer(last));
+    wait_progress(all_peers(), 4000, "peer reset with the same session");
+    check_passed("reset_same_session");
+
+    // M2S credit update lost: the peer repeats its acknowledgment when idle
+    quiesce_peer(0, 4000);
+    wait_quiet_peer_credits(0, 4000);
+    peers[0].drop_own_acks = 1;
+    single_burst(0, 2, 0);
+    count = 0;
+    while (link.credits[0] != board.m2s_capacity[0] || peers[0].drop_own_acks > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[0].retry_timeout + 1000) begin
+        board.fail($sformatf("M2S credits of peer 0 not back %0d cycles after a lost credit update (%0d of %0d)",
+                             count, link.credits[0], board.m2s_capacity[0]));
+      end
+    end
+    $display("FIGURE lost_m2s_update_cycles %0d", count);
+    check_passed("lost_credit_update_m2s");
+
+    // S2M credit update lost: the bridge repeats its acknowledgment when idle
+    peers[0].min_flits = 2;
+    peers[0].max_flits = 2;
+    peers[0].filler = 1'b1;
+    stored = peers[0].new_data_frame();
+    peers[0].filler = 1'b0;
+    peers[0].min_flits = 8;
+    peers[0].max_flits = 16;
+    frame = peers[0].data_frame(stored);
+    mac.injected.push_back(frame);
+    count = 0;
+    while (!stored.expected.delivered || link.return_pending[0] > 0 || peers[0].unacked.size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 3000) begin
+        board.fail("frame of peer 0 for the lost S2M update not delivered");
+      end
+    end
+    peers[0].drop_acks = 1;
+    count = 0;
+    while (peers[0].s2m_credits != board.s2m_capacity[0] || peers[0].drop_acks > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 2048 + 1000) begin
+        board.fail($sformatf("S2M credits of peer 0 not back %0d cycles after a lost credit update (%0d of %0d)",
+                             count, peers[0].s2m_credits, board.s2m_capacity[0]));
+      end
+    end
+    $display("FIGURE lost_s2m_update_cycles %0d", count);
+    check_passed("lost_credit_update_s2m");
+
+    // Initialization balance while accepted flits wait for the west port
+    quiesce_peer(last, 4000);
+    link.s2m_ready_percent = 0;
+    for (int i = 0; i < 3; i++) begin
+      peers[last].min_flits = 1;
+      peers[last].max_flits = 1;
+      peers[last].filler = 1'b1;
+      stored = peers[last].new_data_frame();
+      peers[last].filler = 1'b0;
+      if (stored != null) begin
+        mac.injected.push_back(peers[last].data_frame(stored));
+      end
+    end
+    peers[last].min_flits = (max_flits(board.flit_mode[last]) + 1) / 2;
+    peers[last].max_flits = max_flits(board.flit_mode[last]);
+    wait_cycles(400);
+    swept = board.expect_sweep(last);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(last)));
+    wait_until_cmperr_done(4000, "disable with flits waiting for the west port");
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(last), 6000);
+    link.s2m_ready_percent = 100;
+    start_traffic(one_peer(last));
+    wait_progress(all_peers(), 4000, "enable with flits waiting for the west port");
+    check_passed("balance_of_pending_flits");
+
+    // Acknowledgment of the frame that the framer is sending again, pool nearly empty
+    disable_during_send(0, 1'b1);
+    wait_progress(all_peers(), 6000, "acknowledgment of the frame being sent");
+    check_passed("acknowledged_frame_read");
+
+    // Disable of the peer whose frame the framer is sending, pool nearly empty
+    disable_during_send(0, 1'b0);
+    wait_progress(all_peers(), 6000, "disable during a frame");
+    check_passed("flush_before_frame_end");
+
+    drain(8000);
+    check_credits(all_peers(), "protocol");
+    finish_pass();
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2430,6 +2638,7 @@ module ctb_tb;
       "rx_flood":     test_rx_flood();
       "latency":      test_latency();
       "stalls":       test_stalls();
+      "protocol":     test_protocol();
       default: begin
         $display("BENCH FAIL: unknown test %s", test_name);
         $fatal(1, "unknown test");

@@ -101,6 +101,7 @@ package ctb_tb_pkg;
     int          instances;
     int          delivered_instances;
     bit          delivered;
+    bit          optional;
     longint      first_beat_cycle;
   endclass
 
@@ -162,6 +163,7 @@ package ctb_tb_pkg;
     int            m2s_in_flight [MAX_PEERS];
     int            s2m_in_flight [MAX_PEERS];
     bit            zero_m2s_credits [MAX_PEERS];
+    int            link_unreturned [MAX_PEERS];
 
     // Statistics
     longint        west_bursts;
@@ -182,6 +184,7 @@ package ctb_tb_pkg;
         m2s_in_flight[p] = 0;
         s2m_in_flight[p] = 0;
         zero_m2s_credits[p] = 1'b0;
+        link_unreturned[p] = 0;
         cmperr_owed[p] = 0;
       end
       for (int t = 0; t < TRACKER_ENTRIES; t++) begin
@@ -363,6 +366,12 @@ package ctb_tb_pkg;
       west_bursts++;
       west_flits += flits;
 
+      // Frames that may have been lost in a new session are skipped when a later one arrives
+      while (west_expected[peer].size() > 1 && west_expected[peer][0].optional
+             && first_difference(payload, west_expected[peer][0].payload) >= 0) begin
+        void'(west_expected[peer].pop_front());
+      end
+
       // Next frame of the peer
       if (west_expected[peer].size() > 0) begin
         head = west_expected[peer][0];
@@ -378,7 +387,9 @@ package ctb_tb_pkg;
           head.delivered_instances = head.instances;
           head.first_beat_cycle = first_cycle;
           null_flits_delivered += head.null_flits;
-          s2m_in_flight[peer] -= flits;
+          if (!head.optional) begin
+            s2m_in_flight[peer] -= flits;
+          end
           void'(west_expected[peer].pop_front());
           return;
         end
@@ -438,8 +449,21 @@ package ctb_tb_pkg;
     endfunction
 
     function bit quiet(int peer);
-      return m2s_expected[peer].size() == 0 && west_expected[peer].size() == 0
-             && cmperr_owed[peer] == 0;
+      foreach (west_expected[peer][i]) begin
+        if (!west_expected[peer][i].optional) begin
+          return 1'b0;
+        end
+      end
+      return m2s_expected[peer].size() == 0 && cmperr_owed[peer] == 0;
+    endfunction
+
+    // Frames of an old session that never came
+    function void forget_optional(int peer);
+      for (int i = west_expected[peer].size() - 1; i >= 0; i--) begin
+        if (west_expected[peer][i].optional) begin
+          west_expected[peer].delete(i);
+        end
+      end
     endfunction
   endclass
 
@@ -517,6 +541,13 @@ package ctb_tb_pkg;
     longint         accepted_at_last_send;
     longint         replays_compared;
     longint         lookalikes_sent;
+    longint         acks_received;
+    longint         frames_lost;
+    longint         repeated_inits;
+    bit             deaf;
+    bit             idle_refresh;
+    int             drop_acks;
+    int             drop_own_acks;
 
     function new(int index, logic flit_mode, ctb_scoreboard board, logic [63:0] seed);
       this.index = index;
@@ -578,6 +609,13 @@ package ctb_tb_pkg;
       accepted_at_last_send = 0;
       replays_compared = 0;
       lookalikes_sent = 0;
+      acks_received = 0;
+      frames_lost = 0;
+      repeated_inits = 0;
+      deaf = 1'b0;
+      idle_refresh = 1'b1;
+      drop_acks = 0;
+      drop_own_acks = 0;
     endfunction
 
     function void force_nak();
@@ -598,7 +636,8 @@ package ctb_tb_pkg;
         if (!unacked[i].expected.delivered) begin
           for (int j = 0; j < board.west_expected[index].size(); j++) begin
             if (board.west_expected[index][j] == unacked[i].expected) begin
-              board.west_expected[index].delete(j);
+              // The bridge may have taken the frame before its new session, so it may still arrive
+              board.west_expected[index][j].optional = 1'b1;
               board.s2m_in_flight[index] -= unacked[i].flits;
               break;
             end
@@ -610,10 +649,13 @@ package ctb_tb_pkg;
     endfunction
 
     // The remote memory resets: new session, new sequence and credit origins
-    function void restart(logic [15:0] sequence_origin, logic [15:0] credit_origin);
+    function void restart(logic [15:0] sequence_origin, logic [15:0] credit_origin, bit keep_session = 1'b0);
       sender_restart();
       pending.delete();
-      session = (session == 8'hFF) ? 8'd1 : session + 8'd1;
+      if (!keep_session) begin
+        session = (session == 8'hFF) ? 8'd1 : session + 8'd1;
+      end
+      remote_session = 8'd0;
       next_sequence = sequence_origin;
       m2s_count = credit_origin;
       s2m_credits = 0;
@@ -637,6 +679,16 @@ package ctb_tb_pkg;
       end
 
       // Frames lost on the way
+      if (deaf || (header.frame_type == FRAME_ACK && drop_acks > 0)) begin
+        if (!deaf) begin
+          drop_acks--;
+        end
+        frames_lost++;
+        if (header.frame_type == FRAME_DATA) begin
+          note_bridge_sequence(header.sequence_number);
+        end
+        return;
+      end
       if (header.frame_type == FRAME_DATA && drop_data_frames > 0) begin
         drop_data_frames--;
         last_drop_cycle = board.cycle;
@@ -667,8 +719,16 @@ package ctb_tb_pkg;
             state = PEER_RUNNING;
             last_progress = board.cycle;
           end
-          take_acknowledgment(header);
-          take_credits(header);
+          if (header.frame_type == FRAME_ACK) begin
+            acks_received++;
+          end
+
+          // Acknowledgment and credits only from an accepted frame; a replayed data frame carries
+          // the running count of its first transmission
+          if (header.frame_type == FRAME_ACK || header.sequence_number == expected) begin
+            take_acknowledgment(header);
+            take_credits(header);
+          end
           if (header.frame_type == FRAME_DATA) begin
             take_data(header, bytes);
           end
@@ -700,7 +760,19 @@ package ctb_tb_pkg;
       end
     endfunction
 
+    function int unacked_undelivered_flits();
+      int flits;
+      flits = 0;
+      foreach (unacked[i]) begin
+        if (!unacked[i].expected.delivered && !unacked[i].expected.optional) begin
+          flits += unacked[i].flits;
+        end
+      end
+      return flits;
+    endfunction
+
     function void take_init(tunnel_header_t header);
+      int certain;
       init_frames_received++;
       if (header.nak) begin
         fail("initialization frame with the NAK flag");
@@ -713,6 +785,11 @@ package ctb_tb_pkg;
           state = PEER_RUNNING;
           last_progress = board.cycle;
         end
+        else begin
+          ack_due = 1'b1;
+          ack_due_since = board.cycle - ack_delay;
+        end
+        repeated_inits++;
         return;
       end
       foreach (board.m2s_expected[index][i]) begin
@@ -725,6 +802,14 @@ package ctb_tb_pkg;
       if (int'(header.credit_balance) > board.s2m_capacity[index]) begin
         fail($sformatf("initial S2M credit balance %0d above the link layer capacity %0d",
                        header.credit_balance, board.s2m_capacity[index]));
+      end
+
+      // The balance leaves out the flits that the link layer still holds and those that the bridge
+      // acknowledged but has not forwarded yet
+      certain = board.s2m_in_flight[index] - unacked_undelivered_flits();
+      if (int'(header.credit_balance) + board.link_unreturned[index] + certain > board.s2m_capacity[index]) begin
+        fail($sformatf("initial S2M credit balance %0d with %0d flits unreturned and %0d acknowledged flits not forwarded exceeds the link layer capacity %0d",
+                       header.credit_balance, board.link_unreturned[index], certain, board.s2m_capacity[index]));
       end
       sender_restart();
       pending.delete();
@@ -1124,6 +1209,7 @@ package ctb_tb_pkg;
     // Next frame for the MAC, or null
     function ctb_rx_frame transmit();
       ctb_peer_frame stored;
+      ctb_rx_frame   frame;
       if (mute) begin
         return null;
       end
@@ -1167,8 +1253,15 @@ package ctb_tb_pkg;
           return data_frame(stored);
         end
       end
-      if (ack_due && board.cycle - ack_due_since >= ack_delay) begin
-        return control_frame(FRAME_ACK, 1'b0);
+      // Acknowledgment when due, and one every retry timeout while idle so that a lost one is repeated
+      if ((ack_due && board.cycle - ack_due_since >= ack_delay)
+          || (idle_refresh && state == PEER_RUNNING && board.cycle - last_sent > retry_timeout)) begin
+        frame = control_frame(FRAME_ACK, 1'b0);
+        if (drop_own_acks > 0) begin
+          drop_own_acks--;
+          return null;
+        end
+        return frame;
       end
       return null;
     endfunction
@@ -1574,6 +1667,7 @@ package ctb_tb_pkg;
           credit[p] = 1'b1;
           return_pending[p]--;
         end
+        board.link_unreturned[p] = return_pending[p];
       end
       s2m_ready = random.chance(s2m_ready_percent);
       ready = s2m_ready;

@@ -101,8 +101,9 @@ sent again.
 In the other direction a data frame from a peer is accepted only if its sequence number is
 the one expected. Otherwise it is dropped, counted as a sequence drop, and a NAK is sent to
 the peer, at most once for each expected value. Every frame to a peer carries the next
-expected sequence number as its acknowledgment. When that value or the running credit count has changed and no frame has gone
-to the peer for the acknowledgment delay, an acknowledgment frame is sent. While Up, a peer to
+expected sequence number as its acknowledgment. When that value or the running credit count
+has changed and no frame has gone to the peer for the acknowledgment delay, an acknowledgment
+frame is sent. While Up, a peer to
 which no frame has gone for the retry timeout is also sent an acknowledgment frame, so that a
 lost acknowledgment or credit update is repeated even when nothing is unacknowledged.
 

@@ -11,15 +11,16 @@ model is sized at the smallest modulus and depth at which requests collide.
 Results
 ~~~~~~~
 
-The table below gives the result of ``make model`` on the project's build machine. A model
-passes when the verifier reports no error, which covers every assertion, every invariant, the
-deadlock check and the liveness property.
+The table below gives the result of ``make model`` on the project's build machine, with the
+wall-clock seconds of each verifier run on two threads. A model passes when the verifier
+reports no error, which covers every assertion, every invariant, the deadlock check and the
+liveness property. The whole target, with the failing copies below, took 10.5 minutes.
 
 ============== ================ ============= ===========
 Model          Result           States        Seconds
 ============== ================ ============= ===========
-``gbn.m``      No error found   6,628,305     @GBN_SECONDS@
-``replay.m``   No error found   328,473       @REPLAY_SECONDS@
+``gbn.m``      No error found   6,636,501     191
+``replay.m``   No error found   328,473       166
 ============== ================ ============= ===========
 
 Each rule that a model found necessary has a switch (a constant) in the model. ``make model``
@@ -144,10 +145,11 @@ error named is the one that ``make model`` requires of it.
        peer never moves to Up (liveness property violated, with no reset or disable).
      - A repeated initialization frame is answered with an acknowledgment frame, and an
        Initializing peer moves to Up on an acknowledgment or data frame of its session.
-   * - ``reset_peer_same_session``
-     - The peer is reset in its first session and comes back as session 1 again. Its
-       initialization frame carries the recorded session, so the bridge took it as a repeat
-       and stayed Up with the old origin.
+   * - ``reset_same_session``
+     - The bridge is reset while Up in its first session and comes back as session 1. Its
+       initialization frame carries the session that the peer recorded, so the peer takes it
+       for a repeat and stays Up with the old origin, and the link never comes up again
+       (liveness property violated). The same holds with the ends swapped.
      - An echoed session that differs from the local one also shows a reset or disable.
    * - ``lost_credit_update``
      - The peer returns both credits in an acknowledgment frame that is lost. The bridge has

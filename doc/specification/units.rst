@@ -48,6 +48,7 @@ Signal                  Width        Use
 ``peer_active``         PEERS        Peer is Up
 ``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep)
 ``init_send``           PEERS        Pulse, send one initialization frame to the peer
+``ack_send``            PEERS        Pulse, send one acknowledgment frame to the peer
 ``local_session``       PEERS*8      Local session number of each peer
 ``remote_session``      PEERS*8      Peer's session number as last recorded
 ``s2m_credit_count``    PEERS*16     S2M running credit count for frame headers
@@ -93,6 +94,8 @@ Transmit group outputs
 Signal                  Width        Use
 ======================= ============ ====================================================
 ``replay_room``         PEERS        The peer can store one more maximum frame
+``flush_busy``          PEERS        The peer's replay flush is in progress
+``retry_limit``         PEERS        Pulse, eighth retry timeout in a row without a released frame
 ``tx_next_sequence``    PEERS*16     Next sequence number of each peer (status)
 ======================= ============ ====================================================
 
