@@ -12,9 +12,12 @@ Structure
 ---------
 
 The self-checking testbench ``ctb_tb`` instantiates ``ctb`` once as ``dut`` with its default
-``PEERS`` of 4 and plays every party around it. It is written from the Duboisia-CTB
-specification and the Duboisia-CTB interface specification, and it reads nothing inside the
-design. The files are listed below.
+``PEERS`` and plays every party around it. It is written from the Duboisia-CTB specification and
+the Duboisia-CTB interface specification, and it reads nothing inside the design. It learns the
+number of peers at power-up from the register map, because the register block of every peer that
+exists holds its MAC address (``0x100 + p``) at reset. Its arrays and port connections are sized
+for 8 peers, so it runs unchanged at every value of ``PEERS`` from 2 to 8. The files are listed
+below.
 
 ============================ ===================================================================
 File                         Contents
@@ -29,9 +32,10 @@ File                         Contents
 
 The bench runs on ``clk`` at the period given by ``+period_ns`` (1.0 ns) and on ``ring_clk`` at
 10 ns, with a ring clock phase drawn from the seed. Every bench process samples the design's
-outputs on the rising edge and drives its inputs with non-blocking assignments on the same edge,
-so the bench behaves like a synchronous neighbour and needs no delays. All random choices come
-from the bench's own generator, seeded by ``+seed``, so a run repeats exactly on any simulator.
+outputs on the rising edge of its clock. It drives the design's inputs a tenth of the core period
+after the edge (1 ns after the ring clock edge), so that a flip-flop behind a clock gate, which sees
+the edge one simulation step later, still takes the value from before the edge. All random choices
+come from the bench's own generator, seeded by ``+seed``, so a run repeats exactly.
 
 Reference model
 ---------------
@@ -50,8 +54,8 @@ Restore                      A completion gets its original tag back, or becomes
                              (``N`` at 1, ``H`` at 0) when its tag is not allocated or its entry
                              names another peer
 Bursts and payloads          West beats to flit bytes and back, packed from byte 0
-Frames                       Tunnel header to bytes and back, control frame fill, receive filter,
-                             and the checks of a transmitted frame
+Frames                       Tunnel header to bytes and back, control frame fill, receive filter
+                             (flit mode included), and the checks of a transmitted frame
 ============================ ===================================================================
 
 Link layer
@@ -68,8 +72,10 @@ and every CmpErr can be matched. The bytes after the last flit of the final beat
 On ``cxl_s2m_*`` the link layer collects bursts, checks that the peer does not change inside a
 burst and that a stalled beat holds, and returns one credit pulse on ``cxl_s2m_credit`` for every
 flit that it takes, null flits and CmpErr messages included, at most one pulse per peer and cycle.
-After a core reset it grants its whole buffer again (512 flits per peer) and drops the M2S credits
-that it held.
+A core reset ends the bursts in progress. Beats and credit pulses of the cycles in which the reset
+takes hold are not checked, and the port is then checked idle. After a core reset the link layer
+grants its whole buffer again (512 flits per peer) and drops the M2S credits that it held, as it
+does when a peer's bridge session restarts.
 
 MAC and peers
 -------------
@@ -77,44 +83,56 @@ MAC and peers
 The MAC model takes ``mac_tx_*`` into frames. It checks that a frame starts in segment 0, that its
 beats are contiguous while ``mac_tx_ready`` is high, that a stalled beat holds, and that ``eop``
 is one-hot, and it derives the length from ``eop`` and ``empty``. Each frame is checked against
-the format (addresses, Ethertype, reserved bits, flit count against length, zero fill of control
-frames) and handed to the peer that it names, after a delay when a run models a long round trip.
+the format (addresses, Ethertype, reserved bits, flit count against length, flit mode of the peer,
+zero fill of control frames) and handed to the peer that it names, after a delay when a run models
+a long round trip.
 
 On ``mac_rx_*`` the MAC model sends the frames of the peers in 8-byte segments. By default frames
 follow back to back, so a frame starts in the segment after the end of the one before and the
 start segments take every value. Runs can add idle segments and beats, draw the start segment,
 place a frame in a given segment, or mark a frame bad at its end segment. A beat never holds more
-than one start and one end.
+than one start and one end. The model records for every frame whether it started in the end beat
+of a good data frame.
 
 Each remote peer runs its own side of the link protocol, as the specification gives it for the
 bridge.
 
-* It restarts its side on every initialization frame from the bridge, takes the sequence number,
-  running credit count and balance as its origin, and answers with its own initialization frame
-  that echoes the bridge's session.
+* It restarts its side on an initialization frame of a new bridge session, takes the sequence
+  number, running credit count and balance as its origin, and answers with its own initialization
+  frame. A repeated frame of the recorded session that echoes the peer means that the bridge is Up.
+  While Up, such a frame is answered with an acknowledgment frame.
+* It checks that the balance in the bridge's initialization frame leaves room for the flits that
+  the link layer still holds and for those that the bridge acknowledged and has not forwarded.
 * It accepts data and acknowledgment frames only with the recorded session and its own session
-  echoed. It accepts a data frame only in sequence, sends a NAK once for each expected value after
-  a gap, and acknowledges through every frame it sends or, after 16 idle cycles, through an
-  acknowledgment frame.
+  echoed, takes acknowledgments and credits only from accepted frames, accepts a data frame only in
+  sequence, and sends a NAK once for each expected value after a gap. It acknowledges through every
+  frame it sends, through an acknowledgment frame after 16 idle cycles, and through one every retry
+  timeout while idle.
+* It keeps a copy of every frame it accepts and checks that each replay of that frame carries the
+  same flit count, session and payload.
 * It keeps its frames until they are acknowledged, replays them on a NAK or after its own retry
   timeout, and sends new frames only against the S2M credits that the bridge advertises.
 * It grants M2S credits as a running count and returns each flit's credit as soon as it takes the
   flit.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
-  released by a run.
+  released by a run. A run can also make a peer withhold every frame, lose frames in either
+  direction, or reset with a new or the same session number.
 
 Checks
 ------
 
-The checks below run in every run. Any mismatch prints ``BENCH FAIL`` with the reason and the
-cycle and ends the run with ``$fatal``.
+The checks below run in every run. Any mismatch prints a line ``BENCH FAIL: reason (cycle N)``
+and ends the run with ``$fatal``. The two concurrent assertions print the same line before their
+``$error``.
 
 ================================ =================================================================
 Check                            Rule
 ================================ =================================================================
 M2S frame contents               Each data frame accepted by a peer carries the next burst sent to
-                                 that peer, flit for flit, with the tag rule of the model
+                                 that peer, flit for flit, with the tag rule of the model. A
+                                 data-only flit passes unchanged
+Replays                          A replayed frame equals its first transmission
 Local tags                       A local tag is never given to a second request while the first
                                  is outstanding
 S2M bursts                       Each west burst is the next frame of its peer, in order, with
@@ -127,29 +145,23 @@ M2S credits                      The credits held by the link layer plus the fli
 S2M credits                      The credits advertised to a peer plus its flits in flight never
                                  exceed the link layer's buffer, and no running count jumps by
                                  more than that buffer
-Credits at rest                  After traffic settles, the link layer holds exactly the M2S
-                                 credits that each peer granted and each peer exactly the S2M
-                                 credits that the link layer granted
-Transmit framing                 Start segment, contiguity, hold, ``eop`` and length
-Reset                            While ``rst_n`` is low, and in the first cycle after, the ports
-                                 accept and offer nothing; ``ring_out_valid`` is low in a ring reset
+Transmit framing                 Start segment, contiguity, hold, ``eop``, length and format
+Reset                            While ``rst_n`` has been low for 4 cycles, and in the first cycle
+                                 after it rises, the ports accept and offer nothing.
+                                 ``ring_out_valid`` is low in a ring reset
 Pass-through                     ``pt_out`` equals ``pt_in`` of exactly two cycles earlier, every
-                                 cycle
-Watchdog                         Each run ends within its own cycle limit
+                                 cycle, in reset too
+Watchdog                         Each run fails when it passes its own cycle limit
+Named checks                     Every named check that a run plans must pass before the run
+                                 prints ``BENCH PASS``; a skipped one fails the run
 ================================ =================================================================
 
-At the end of most runs the bench reads the event counters over the ring and compares them with
-its own counts.
-
-Assertions
-----------
-
-The bench carries two concurrent assertions. The first holds ``pt_out`` to ``$past(pt_in, 2)`` in
-every cycle after the first two. The second holds the receive latency of a probe frame, counted
-from the cycle in which its end beat is on ``mac_rx`` to the cycle in which its first restored
-beat is valid on ``cxl_s2m_data``, to at most 10 cycles, the limit that the specification gives at
-the ports. The same two rules are also checked procedurally, with the cycle and the frame
-reported.
+The two concurrent assertions hold ``pt_out`` to ``$past(pt_in, 2)`` and the receive latency of a
+probe frame, counted from the cycle in which its end beat is on ``mac_rx`` to the cycle in which
+its first restored beat is valid on ``cxl_s2m_data``, to at most 10 cycles, the limit that the
+specification gives at the ports. Each run prints ``CHECK name passed (cycle N)`` for every named
+check, and at the end of most runs the bench reads the event counters over the ring and compares
+them with its own counts.
 
 Runs
 ====
@@ -158,92 +170,209 @@ Run list
 --------
 
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
-sign-off command appends ``+period_ns=1.0``. The runs and what they cover are listed below,
-with the design review faults they answer.
+sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
+items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review.
+The cycle counts are those of seed 1 at ``PEERS`` = 2.
 
-=================== ======================================================================== ==============
-Run                 Content                                                                  Review faults
-=================== ======================================================================== ==============
-``workload``        Sustained traffic to and from all four peers (two with 68-byte and two   DR-1, DR-3,
-                    with 256-byte flits), frames from half the maximum to the maximum, link  DR-13
-                    layer offering every cycle, MAC and west always ready, back-to-back
-                    receive frames. Measures both throughput figures over 10,000 cycles,
-                    then drains and checks credits, counters and status registers
-``resets``          Reset values, error status of writes to read-only and unused addresses,  DR-6
-                    a packet for another node passing unchanged. Then minimum-length resets
-                    (40 ns) in every cycle of a register write between the clocks: core
-                    alone, ring alone and both together, each followed by an access in the
-                    first cycle after it where the ring protocol allows. After each reset
-                    the written register holds its reset value, the old value or the new
-                    one as the specification requires, and no access is repeated
-``reset_traffic``   Core reset alone in mid-traffic while the peers keep their state, an M2S DR-6, DR-7,
-                    burst and an old frame in the first cycle after it, old-session frames   DR-8, DR-12
-                    during the quiet time and after the link is up, a completion with a
-                    pre-reset tag, a credit count that jumps by 3,000, and a ring reset alone
-                    in mid-traffic with an access in its first cycle after
-``disable``         Peer disabled with requests outstanding (CmpErr for each), a burst to    DR-8, DR-12,
-                    the disabled peer, an old-session frame and a swept tag after the        DR-14, DR-15,
-                    enable, a completion that names another peer's tag, a disable while      DR-16
-                    frames to the peer are on their way, and a remote peer reset alone.
-                    Ends with the S2M and M2S credit check
-``rx_errors``       Bad frames, each starting in the end beat of a good frame, six kinds of  DR-9
-                    foreign frame, and frames that do not fit while the west port stalls
-                    for 400 cycles, three times, with go-back-N recovery and the receive
-                    counters balanced
-``replay``          Sequence numbers and credit counts that wrap, lost frames recovered by   DR-2
-                    NAK, acknowledgments withheld so that the bridge times out, and a NAK
-                    placed around the cycle in which the retry timeout fires
-``tracker``         3,000 untracked requests in sustained traffic, then 512 tracked          DR-3
-                    requests outstanding with the tracker full and the input stalled, then
-                    release and the latency register
-``long_rtt``        One peer alone at a round trip of about 1.3 us with 256 pages allowed,   DR-2, DR-17
-                    reporting its rate and frames in flight, then one peer withholding every
-                    acknowledgment while the other three must keep at least 900 beats per
-                    1,000 cycles
-``rx_flood``        Back-to-back frames of 16 flits of 68 bytes from all peers for 20,000    DR-4
-                    cycles, with no drop of any kind counted
-``latency``         Isolated frames of 1 and 16 flits of 68 bytes and 1 and 5 flits of 256   DR-5
-                    bytes in each of the eight start segments, receive latency of each, and
-                    the response latency register
-``stalls``          Random ``mac_tx_ready``, ``cxl_s2m_ready``, idle cycles on the west and  DR-13
-                    gaps with random start segments on ``mac_rx``, bursts from 1 flit, and
-                    counters read while traffic runs so that clear-on-read is exercised
-=================== ======================================================================== ==============
+=================== ============================================= ================ =========
+Run                 Named checks                                  Review items     Cycles
+=================== ============================================= ================ =========
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,332
+                    untracked_in_workload, s2m_data_only_flits,   DR-13
+                    credits_at_rest, workload_counters
+``resets``          reset_values, write_error_status,             DR-6             142,072
+                    ring_pass_through, core_reset_in_every_cycle,
+                    ring_reset_in_every_cycle,
+                    both_resets_in_every_cycle, ring_after_resets
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,612
+                    first_cycle_after_core_reset,                 DR-8, DR-12
+                    ring_access_after_core_reset,
+                    registers_after_core_reset,
+                    old_session_frame_dropped,
+                    late_completion_after_core_reset,
+                    traffic_resumes_after_core_reset,
+                    credit_jump_ignored, ring_reset_mid_traffic,
+                    first_cycle_after_ring_reset,
+                    registers_after_ring_reset,
+                    both_resets_mid_traffic,
+                    first_cycle_after_both_resets,
+                    traffic_resumes_after_both_resets,
+                    credits_at_rest, reset_traffic_counters
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,862
+                    burst_to_disabled_peer,                       DR-14, DR-15,
+                    old_session_after_enable,                     DR-16, DR-17
+                    swept_tag_completion_dropped,
+                    other_peer_tag_completion_dropped,
+                    disable_with_frames_in_transit,
+                    disable_during_send_pool_low,
+                    remote_peer_reset,
+                    others_run_while_one_peer_withholds,
+                    credits_at_rest, disable_counters
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             20,092
+                    no_fit_with_west_stalled, no_fit_in_end_beat,
+                    receive_counters_balance, credits_at_rest
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             23,162
+                    timeout_with_acknowledgments_withheld,
+                    timeout_replay, nak_replay,
+                    nak_and_timeout_together,
+                    replayed_frames_identical, credits_at_rest,
+                    replay_counters
+``tracker``         untracked_sustained, tracker_full,            DR-3             14,572
+                    tracker_release, credits_at_rest,
+                    latency_register
+``long_rtt``        long_round_trip,                              DR-2, DR-17      20,293
+                    others_run_while_one_peer_withholds,
+                    credits_at_rest
+``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
+``latency``         rx_latency_every_segment,                     DR-5             6,062
+                    response_latency_register
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            22,792
+                    credits_at_rest
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    fails
+                    lost_credit_update_m2s,                       protocol model
+                    lost_credit_update_s2m,                       cases
+                    balance_of_pending_flits,
+                    acknowledged_frame_read,
+                    flush_before_frame_end, credits_at_rest
+=================== ============================================= ================ =========
 
-DR-10 and DR-11 concern the floorplan and are covered by the flow, not the bench.
+Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
+covered by the flow, not the bench.
+
+Run contents
+------------
+
+``workload`` sustains traffic to and from every peer, the lower half of the peers in 68-byte
+mode and the upper half in 256-byte mode, with frames from half the maximum to the maximum, the
+link layer offering every cycle, the MAC and the west port always ready and back-to-back receive
+frames. It first sends four 64-byte writes in 68-byte flits, each header flit followed by a
+data-only flit that looks like a tracked request, and checks that they arrive unchanged. It
+measures both throughput figures over 10,000 cycles, then drains and checks credits, counters and
+status registers.
+
+``resets`` checks the reset values, the error status of writes to read-only and unused addresses
+and a packet for another node passing unchanged. It then applies resets of the minimum length
+(40 ns) in every cycle of a register write between the clocks: core alone in each of 81 core
+cycles, ring alone in each of 10 ring cycles and both together in each of 81 core cycles, each
+followed by an access in the first cycle after it that the ring protocol allows. After each reset
+the written register holds its reset value, the old value or the new one as the specification
+requires, and no access is repeated. A response packet that a ring reset cuts short is lost.
+
+``reset_traffic`` starts each reset at a random cycle of full traffic. A core reset alone comes
+while the peers keep their state, with an M2S burst and an old frame in the first cycle after it
+and a ring read as soon as the ring allows. Frames of the old session are sent during the quiet
+time and after the link is up (one with a plausible credit count, so that credits taken from it
+would show), a completion with a pre-reset tag must become a null flit, and an acknowledgment
+frame carries a credit count that jumps by 3,000. A ring reset alone and then both resets
+together follow in mid-traffic, each with an access in the first ring cycle after it.
+
+``disable`` disables a peer with requests outstanding (CmpErr for each), sends a burst to the
+disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
+another peer's tag. It disables the last peer while frames to it are on their way. It then fills
+the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
+256, and the M2S stream must wait for a page with about 256 pages held. The MAC is held in the
+middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
+bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
+others go on, and the S2M and M2S credit check.
+
+``rx_errors`` marks 8 frames bad at their end, each starting in the end beat of a good frame,
+sends seven kinds of foreign frame (address, Ethertype, peer number, frame type, flit count,
+length and flit mode), and stalls the west port for 400 cycles three times so that frames do not
+fit. It then sends eight maximum frames of one peer back to back with the west port stalled: the
+eighth starts in the end beat of the seventh and cannot fit the 128-beat buffer, and a short frame
+of another peer follows that fits. The seven and the short frame must arrive from their first
+transmission, the eighth only from its replay, and RX_NO_SPACE must rise by exactly one.
+
+``replay`` starts peer 0's sequence and two running credit counts near their wrap, loses one
+frame to every peer (NAK recovery), lets a peer withhold acknowledgments (timeout), measures the
+timeout and NAK replays of a lone frame, and places a NAK in each of nine cycles around the cycle
+in which the timeout fires.
+
+``tracker`` sends 3,000 untracked requests in sustained traffic, then holds every completion and
+sends bursts of tracked requests only, sized so that the last takes the 512th tag. One more tracked
+request must then wait, and go on after the completions are released.
+
+``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
+rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
+at least 900 beats per 1,000 cycles.
+
+``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
+and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
+
+``latency`` sends isolated frames of 1 and 16 flits of 68 bytes and of 1 and 5 flits of 256 bytes
+in each of the eight start segments and checks the receive latency of each, then the response
+latency register.
+
+``stalls`` runs random ``mac_tx_ready``, ``cxl_s2m_ready``, idle cycles on the west and gaps with
+random start segments on ``mac_rx``, bursts from 1 flit, and reads the counters while traffic runs
+so that clear-on-read is exercised. The west port is slower than ``mac_rx`` here, so frames that
+do not fit are expected and recovered.
+
+``protocol`` holds the cases found by the protocol models. A peer sends a repeated
+initialization frame of the current sessions, which must be answered by an acknowledgment frame
+without a new session. A peer resets keeping its session number but forgetting the bridge's, which
+must start a new session. An M2S credit update and then an S2M credit update are lost, and each
+must be repeated within one retry timeout plus the round trip. Flits wait for the west port across
+a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
+middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
+again while peer 0 is disabled.
 
 Figures
 -------
 
-The figures below are printed as ``FIGURE name value``. The sign-off command reads
-``cycles`` from every run and the two throughput figures of ``workload``.
+The figures below are printed as ``FIGURE name value``. The sign-off command reads ``cycles``
+from every run and the two throughput figures of ``workload``.
 
-================================== ============== ==========================================================
-Figure                             Run            Meaning
-================================== ============== ==========================================================
-``tx_beats_per_kcycle``            workload       MAC transmit beats per 1,000 cycles over the window
-``rx_beats_per_kcycle``            workload       MAC receive beats per 1,000 cycles whose frames all reached
-                                                  the west port in full from their only transmission
-``cycles``                         every run      Core cycles of the run
-``flood_rx_beats_per_kcycle``      rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
-``long_rtt_tx_beats_per_kcycle``   long_rtt       Transmit beats of the distant peer per 1,000 cycles
-``long_rtt_frames_in_flight``      long_rtt       Most frames to the distant peer not yet acknowledged
-``others_tx_beats_per_kcycle``     long_rtt       Transmit beats of the other three peers while one withholds
-``tracker_peak``                   tracker        Most tracked requests outstanding
-``rx_latency_max``                 latency        Worst receive latency at the ports, in cycles
-``ring_transfer_cycles``           resets         Core cycles from the last request byte to the response
-================================== ============== ==========================================================
+==================================== ============== ==========================================================
+Figure                               Run            Meaning
+==================================== ============== ==========================================================
+``tx_beats_per_kcycle``              workload       MAC transmit beats per 1,000 cycles over the window
+``rx_beats_per_kcycle``              workload       MAC receive beats per 1,000 cycles whose frames all reached
+                                                    the west port in full from their only transmission
+``cycles``                           every run      Core cycles of the run
+``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
+``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
+``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
+``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
+``tracker_peak``                     tracker        Most tracked requests outstanding
+``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
+``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
+``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
+                                                    stream waits for a page
+``stalls_rx_no_space``               stalls         Frames dropped for lack of space in the stalls run
+``lost_m2s_update_cycles``           protocol       Cycles until a lost M2S credit update is repeated
+``lost_s2m_update_cycles``           protocol       Cycles until a lost S2M credit update is repeated
+==================================== ============== ==========================================================
 
 Results
 -------
 
-The results of the last runs on the integrated RTL are given in the table below.
+The last runs, on the RTL of the integrated design with ``PEERS`` = 2 and seed 1, gave the results
+below. Each time is the wall time of one run in Verilator 5.046 on one thread. Together the twelve
+runs took 22.3 s, against the limit of 40 s. Seeds 2 and 3 gave the same results for the first
+eleven runs.
 
 =================== ========== ============ =======================================================
 Run                 Result     Time (s)     Figures
 =================== ========== ============ =======================================================
-(not yet run on the integrated RTL)
+``workload``        Pass       1.25         tx 999, rx 999 beats per 1,000 cycles
+``resets``          Pass       7.68         172 reset points, transfer 70 cycles
+``reset_traffic``   Pass       1.25
+``disable``         Pass       1.46         257 pages held at the disable
+``rx_errors``       Pass       1.33         8 bad frames in an end beat
+``replay``          Pass       1.72         timeout replay 604 cycles, NAK replay 16 cycles
+``tracker``         Pass       1.14         512 outstanding
+``long_rtt``        Pass       1.46         distant peer 501, frames in flight 64, others 999
+``rx_flood``        Pass       1.66         999 beats per 1,000 cycles
+``latency``         Pass       0.27         worst receive latency 10 cycles
+``stalls``          Pass       1.62
+``protocol``        Fail       1.32         balance_of_pending_flits: after the new session the
+                                            bridge expects a sequence 4 past the peer's next one
 =================== ========== ============ =======================================================
+
+The ``protocol`` run is a listed miss until the design meets the case. Its first four checks
+pass, and ``acknowledged_frame_read`` and ``flush_before_frame_end`` have not been reached in it
+yet (the same disable case passes in ``disable``).
 
 Commands
 ========
@@ -253,26 +382,35 @@ same way from ``design.json``.
 
 ::
 
-   verilator --binary --timing -j 4 --top-module ctb_tb -Mdir build/bench/obj \
-       model/ctb_model.sv tb/ctb_tb_pkg.sv tb/ctb_tb.sv rtl/*.sv model/macros/*.sv
+   verilator --binary --timing -Wno-fatal -j 4 --timescale 1ns/1ps --top-module ctb_tb \
+       -Mdir build/bench/obj -Irtl rtl/*.sv model/macros/*.sv model/ctb_model.sv \
+       tb/ctb_tb_pkg.sv tb/ctb_tb.sv
    build/bench/obj/Vctb_tb +test=workload +period_ns=1.0
+
+A local simulation also needs a model of the clock gate cell, ICGx1_ASAP7_75t_L, which the kit
+ships only with the RVT suffix.
 
 Limits of the bench
 ===================
 
 The items below are not covered, or only in part.
 
-* Only ``PEERS`` = 4 is simulated, because the bench may not override the parameter.
+* The case of the protocol models in which a late frame of the peer meets a bridge that restarted
+  at the same session number after a core reset is not run. It needs the retry limit of 8 in the
+  peer model and a quiet time of at least 8 retry timeouts plus the round trip, and the runs
+  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles.
+* The peer model does not give up a session after 8 retry timeouts.
+* Only ``PEERS`` = 2 has been simulated. The bench takes any value from 2 to 8 from the register
+  map, because it may not override the parameter.
 * The bridge's own transmit sequence numbers do not wrap, because that takes 65,536 frames to a
   peer. The receive sequence and both running credit counts do wrap.
 * Whether a NAK and a timeout in the same cycle give exactly one replay is not decided, because
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
-* The first frame that does not fit while the west port stalls is not forced to start in the end
-  beat of a good frame. The run arranges back-to-back frames so that most do.
 * The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised, because each modelled peer grants fewer credits than
-  its page cap holds.
+  out of replay space) is not exercised as its own case.
+* The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
+  The run reports the figure and sets no limit on it.
 * Scan shift and ``scan_out`` are not exercised.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
