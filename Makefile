@@ -27,14 +27,13 @@ export CTB_SCAN_SWAP   ?= flow/scan_swap.tcl
 export CTB_SCAN_STITCH ?= flow/scan_stitch.tcl
 PYTHON_EXE             ?= python3
 
-# PEERS for synthesis, empty for the RTL default
-PEERS            ?= 2
+# PEERS for synthesis, empty for the RTL default (2)
+PEERS            ?=
 export CTB_PEERS := $(PEERS)
 
-# OpenROAD threads of each stage. Repair updates the delays after every
-# change, and with several threads each update waits on workers that spin
-# between levels: on a shared machine repair_design then stalled for tens
-# of minutes where one thread took two, so the repair stage runs in one.
+# OpenROAD threads of each stage. Repair works one net or one path at a
+# time and ran as fast in one thread as in eight, so the repair stages take
+# one and leave the cores to global placement.
 THREADS        ?= 8
 REPAIR_THREADS ?= 1
 
@@ -65,7 +64,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan scan_swap pdn global_place scan_stitch place ci-place clean-flow
+.PHONY: synth floorplan scan_swap pdn global_place scan_stitch repair place ci-place clean-flow
 
 synth:        $(CTB_BUILD)/1_synth.v
 floorplan:    $(CTB_BUILD)/2_floorplan.odb
@@ -73,6 +72,7 @@ scan_swap:    $(CTB_BUILD)/3_scan_swap.odb
 pdn:          $(CTB_BUILD)/4_pdn.odb
 global_place: $(CTB_BUILD)/5_gpl.odb
 scan_stitch:  $(CTB_BUILD)/6_scan_stitch.odb
+repair:       $(CTB_BUILD)/7_repair.odb
 place:        $(CTB_BUILD)/7_place.odb $(CTB_BUILD)/7_place.png
 
 # ----------------------------------------------------------------------------
@@ -136,12 +136,19 @@ $(CTB_BUILD)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch
 	$(call openroad_stage,6_scan_stitch,$(THREADS))
 
 # ----------------------------------------------------------------------------
-# 7 Detailed placement and repair
+# 7 Electrical repair, then setup repair and detailed placement
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/7_place: $(CTB_BUILD)/6_scan_stitch.odb flow/7_place.tcl flow/load_timing.tcl flow/reports.tcl \
-                   flow/scan_enable_tree.tcl $(CTB_SDC) FORCE
-	$(call content_stamp,$(call settings_hash,5 Global placement|7 Placement))
+$(STAMPS)/7_repair: $(CTB_BUILD)/6_scan_stitch.odb flow/7_repair.tcl flow/load_timing.tcl flow/reports.tcl \
+                    flow/scan_enable_tree.tcl $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical))
+
+$(CTB_BUILD)/7_repair.odb: $(STAMPS)/7_repair
+	$(call openroad_stage,7_repair,$(REPAIR_THREADS))
+
+$(STAMPS)/7_place: $(CTB_BUILD)/7_repair.odb flow/7_place.tcl flow/load_timing.tcl flow/reports.tcl \
+                   $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup))
 
 $(CTB_BUILD)/7_place.odb: $(STAMPS)/7_place
 	$(call openroad_stage,7_place,$(REPAIR_THREADS))

@@ -196,6 +196,14 @@ because a MAC frame cannot pause. The write queue holds four beats and issues an
 whose bank is free, so at most one queued beat is ever blocked and no write cycle is lost. A
 frame is ready for transmission once all its beats are written.
 
+A beat enters the write queue only if no read waits on its bank, even a read that the framer
+holds while ``mac_tx_ready`` is low. The framer's hold therefore never reaches the write
+decision, and a write cycle can be lost only while the MAC stalls the transmit stream.
+
+The next-page table and the frame descriptors are written one cycle after the write decision,
+from registers. A read of an entry still in such a register takes the registered value, so the
+order of reads and writes is that of an immediate write.
+
 Replay coverage
 ---------------
 

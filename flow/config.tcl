@@ -193,7 +193,7 @@ set place_timing_driven    0
 set place_timing_overflows {64 29}
 
 # ----------------------------------------------------------------------------
-# 7 Placement repair
+# 7 Electrical repair
 # ----------------------------------------------------------------------------
 
 # The xp33 drives stay usable. The HB delay cells are left to hold repair
@@ -204,8 +204,17 @@ set scan_enable_buffer BUFx4_ASAP7_75t_L
 set scan_enable_fanout 24
 set slew_margin      20
 set cap_margin       20
+set buffer_gain      4.0
+
+# Legalization may move a cell this far (sites, rows). At the stock 500 and
+# 100 it left 15 cells unplaced in crowded spots beside the macros.
+set legalize_displacement {2000 400}
+
+# ----------------------------------------------------------------------------
+# 7 Setup repair
+# ----------------------------------------------------------------------------
+
 set setup_margin     0.0
 set repair_tns_percent     20
 set repair_max_passes      10
-set repair_max_iterations  400
-set repair_max_utilization 70
+set repair_max_iterations  3000

@@ -124,30 +124,30 @@ module ctb_csr #(
   logic [31:0]         read_value;
 
   function automatic logic [31:0] saturating_count32(input logic [31:0] value, input logic clear, input logic increment);
-    logic [31:0] base;
-    base = clear ? 32'd0 : value;
-    if (increment && base != 32'hFFFF_FFFF) begin
-      base = base + 32'd1;
+    logic [31:0] kept;
+    kept = value;
+    if (increment && value != 32'hFFFF_FFFF) begin
+      kept = value + 32'd1;
     end
-    return base;
+    return clear ? 32'(increment) : kept;
   endfunction
 
   function automatic logic [15:0] saturating_count16(input logic [15:0] value, input logic clear, input logic increment);
-    logic [15:0] base;
-    base = clear ? 16'd0 : value;
-    if (increment && base != 16'hFFFF) begin
-      base = base + 16'd1;
+    logic [15:0] kept;
+    kept = value;
+    if (increment && value != 16'hFFFF) begin
+      kept = value + 16'd1;
     end
-    return base;
+    return clear ? 16'(increment) : kept;
   endfunction
 
   function automatic logic [7:0] saturating_count8(input logic [7:0] value, input logic clear, input logic increment);
-    logic [7:0] base;
-    base = clear ? 8'd0 : value;
-    if (increment && base != 8'hFF) begin
-      base = base + 8'd1;
+    logic [7:0] kept;
+    kept = value;
+    if (increment && value != 8'hFF) begin
+      kept = value + 8'd1;
     end
-    return base;
+    return clear ? 8'(increment) : kept;
   endfunction
 
   // Crossings from the ring domain
@@ -377,7 +377,8 @@ module ctb_csr #(
 
   // Counters
   // A read clears in the cycle that it samples the count, and an event of that
-  // cycle is added after the clear, so it is kept for the next read.
+  // cycle is added after the clear, so it is kept for the next read. The sum
+  // is formed beside the clear, which selects last.
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     logic clear;
 

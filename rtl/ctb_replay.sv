@@ -89,12 +89,40 @@ module ctb_replay #(
   logic [7:0]  next_write_index;
   logic [7:0]  next_write_data;
 
+  // The table write is registered, so that its 256-way broadcast starts at a
+  // flip-flop. A read of the entry still waiting in this register takes the
+  // registered data, which keeps the table's order of reads and writes. The
+  // entries take index and data from a second copy without reset, so that the
+  // read bypass does not wait for the broadcast.
+  logic        table_write;
+  logic [7:0]  table_write_index;
+  logic [7:0]  table_write_data;
+  logic [7:0]  entry_write_index;
+  logic [7:0]  entry_write_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      table_write       <= 1'b0;
+      table_write_index <= '0;
+      table_write_data  <= '0;
+    end else begin
+      table_write       <= next_write;
+      table_write_index <= next_write_index;
+      table_write_data  <= next_write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_write_index <= next_write_index;
+    entry_write_data  <= next_write_data;
+  end
+
   for (genvar i = 0; i < 256; i++) begin : g_next
     logic entry_clock;
 
     ctb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (next_write && (next_write_index == 8'(i))),
+      .enable      (table_write && (entry_write_index == 8'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -102,24 +130,27 @@ module ctb_replay #(
     logic [7:0] entry;
 
     always_ff @(posedge entry_clock) begin
-      entry <= next_write_data;
+      entry <= entry_write_data;
     end
 
     assign next_page[i] = entry;
   end
+
 
   // Flit count of each frame, indexed by peer and sequence modulo 64
   logic [ENTRIES-1:0][4:0] descriptor;
   logic        descriptor_write;
   logic [$clog2(ENTRIES)-1:0] descriptor_write_index;
   logic [4:0]  descriptor_write_data;
+  logic [$clog2(ENTRIES)-1:0] descriptor_entry_index;
+  logic [4:0]  descriptor_entry_data;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_descriptor
     logic entry_clock;
 
     ctb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (descriptor_write && (descriptor_write_index == $clog2(ENTRIES)'(i))),
+      .enable      (descriptor_write && (descriptor_entry_index == $clog2(ENTRIES)'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clock)
     );
@@ -127,7 +158,7 @@ module ctb_replay #(
     logic [4:0] entry;
 
     always_ff @(posedge entry_clock) begin
-      entry <= descriptor_write_data;
+      entry <= descriptor_entry_data;
     end
 
     assign descriptor[i] = entry;
@@ -166,6 +197,7 @@ module ctb_replay #(
   logic [PEERS-1:0][2:0] walk_offset;
   logic [PEERS-1:0][4:0] walk_remain;
   logic [PEERS-1:0] walk_remain_valid;
+  logic [PEERS-1:0][6:0] frames_held;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
@@ -174,6 +206,56 @@ module ctb_replay #(
   end
 
   assign flush_busy = flush_pending;
+
+  // ==========================================================================
+  // Descriptor lookups
+  // ==========================================================================
+
+  // The descriptors of each peer's next frame to send and next frame to
+  // release are read one cycle ahead, which keeps the 128-way descriptor mux
+  // out of the issue and walker decisions. Each lookup keeps the sequence it
+  // was read for, and a decision waits while the two differ, which is only in
+  // the cycle after the sequence moved. A descriptor being written is taken
+  // from the write register.
+  logic [PEERS-1:0][4:0] send_flits;
+  logic [PEERS-1:0][4:0] send_left;
+  logic [PEERS-1:0][5:0] send_lookup;
+  logic [PEERS-1:0][4:0] walk_beats;
+  logic [PEERS-1:0][5:0] walk_lookup;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < PEERS; p++) begin
+        send_flits[p]  <= '0;
+        send_left[p]   <= '0;
+        send_lookup[p] <= '0;
+        walk_beats[p]  <= '0;
+        walk_lookup[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        logic [$clog2(ENTRIES)-1:0] send_index;
+        logic [$clog2(ENTRIES)-1:0] walk_index;
+        logic [4:0] send_read;
+        logic [4:0] walk_read;
+        send_index = entry_index(3'(p), send_sequence[p][5:0]);
+        walk_index = entry_index(3'(p), walk_sequence[p][5:0]);
+        send_read  = descriptor[send_index];
+        walk_read  = descriptor[walk_index];
+        if (descriptor_write && (descriptor_write_index == send_index)) begin
+          send_read = descriptor_write_data;
+        end
+        if (descriptor_write && (descriptor_write_index == walk_index)) begin
+          walk_read = descriptor_write_data;
+        end
+        send_flits[p]  <= send_read;
+        send_left[p]   <= frame_beats(send_read, peer_flit_mode[p]) - 5'd1;
+        send_lookup[p] <= send_sequence[p][5:0];
+        walk_beats[p]  <= frame_beats(walk_read, peer_flit_mode[p]);
+        walk_lookup[p] <= walk_sequence[p][5:0];
+      end
+    end
+  end
 
   // ==========================================================================
   // Free page pool
@@ -187,8 +269,8 @@ module ctb_replay #(
   logic [8:0]  free_count;
   logic [7:0]  pop_page;
   logic        pop_from_list;
+  logic        list_head_moved;
 
-  assign free_count    = (9'd256 - fresh_count) + list_count;
   assign pop_from_list = fresh_count[8];
   assign pop_page      = pop_from_list ? list_head : fresh_count[7:0];
 
@@ -207,11 +289,9 @@ module ctb_replay #(
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       logic [3:0]  reserve;
-      logic [6:0]  in_buffer;
       reserve        = reserve_total - 4'(peer_active[p] && chain_empty[p]);
       pop_allowed[p] = (free_count > 9'(reserve)) && (pages_held[p] < page_cap[9*p +: 9]);
-      in_buffer      = next_sequence[p][6:0] - walk_sequence[p][6:0];
-      window_full[p] = (in_buffer >= 7'd64);
+      window_full[p] = frames_held[p][6];
     end
   end
 
@@ -222,6 +302,7 @@ module ctb_replay #(
   logic         wreg_valid;
   logic [511:0] wreg_data;
   logic [2:0]   wreg_peer;
+  logic [PEERS-1:0] wreg_select;
   logic         wreg_first;
   logic         wreg_last;
   logic [4:0]   wreg_flits;
@@ -246,6 +327,7 @@ module ctb_replay #(
       wreg_valid  <= 1'b0;
       wskid_valid <= 1'b0;
       wreg_peer   <= '0;
+      wreg_select <= PEERS'(1);
       wreg_first  <= 1'b0;
       wreg_last   <= 1'b0;
     end else begin
@@ -254,10 +336,16 @@ module ctb_replay #(
         wskid_valid <= 1'b0;
         if (wskid_valid) begin
           wreg_peer  <= wskid_peer;
+          for (int p = 0; p < PEERS; p++) begin
+            wreg_select[p] <= (wskid_peer == 3'(p));
+          end
           wreg_first <= wskid_first;
           wreg_last  <= wskid_last;
         end else begin
           wreg_peer  <= pack_peer;
+          for (int p = 0; p < PEERS; p++) begin
+            wreg_select[p] <= (pack_peer == 3'(p));
+          end
           wreg_first <= pack_first;
           wreg_last  <= pack_last;
         end
@@ -303,6 +391,7 @@ module ctb_replay #(
   logic [3:0][2:0] slot_peer;
   logic [3:0][511:0] slot_data;
   logic [3:0]   slot_write;
+  logic [3:0]   slot_busy;
   logic [3:0]   read_on;
 
   // Issue register, declared here for the bank rule
@@ -323,11 +412,14 @@ module ctb_replay #(
   assign issue_valid   = i_valid;
   assign issue_present = i_valid && !read_hold;
 
-  // A read wins its bank, every other queued beat is written.
+  // A read wins its bank, every other queued beat is written. A new beat
+  // waits while a read is waiting on its bank's slot, even a held one, so
+  // that the framer's hold does not reach the write decision.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       read_on[b]    = issue_present && i_read && (i_bank == 2'(b));
       slot_write[b] = slot_valid[b] && !read_on[b];
+      slot_busy[b]  = slot_valid[b] && i_valid && i_read && (i_bank == 2'(b));
     end
   end
 
@@ -366,7 +458,7 @@ module ctb_replay #(
     w_window_full   = 1'b0;
     w_pop_allowed   = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
-      if (wreg_peer == 3'(p)) begin
+      if (wreg_select[p]) begin
         w_peer_ok       = 1'b1;
         w_active        = peer_active[p];
         w_flush         = flush_pending[p];
@@ -388,21 +480,22 @@ module ctb_replay #(
     w_row         = w_need_page ? pop_page : w_tail_page;
     w_block       = (wreg_first && w_window_full) ||
                     (w_need_page && !w_pop_allowed) ||
-                    (slot_valid[w_bank] && !slot_write[w_bank]);
+                    (w_need_page && pop_from_list && list_head_moved) ||
+                    slot_busy[w_bank];
     w_accept      = wreg_valid && !w_drop && !w_block;
     write_consume = wreg_valid && (w_drop || !w_block);
     w_pop         = w_accept && w_need_page;
     w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
   end
 
-  // Port A of the next-page table belongs to a possible pop, else to the walker.
-  // A first beat held by the window limit does not reserve it, because only the
-  // walker can open the window again.
-  logic port_a_reserved;
+  // The free list and the table write belong to a possible pop, else to a
+  // flush or the walker. A first beat held by the window limit does not
+  // reserve them, because only the walker can open the window again.
+  logic pool_reserved;
   logic flush_op;
   logic [2:0] flush_peer;
 
-  assign port_a_reserved = wreg_valid && w_need_page && w_pop_allowed && !(wreg_first && w_window_full);
+  assign pool_reserved = wreg_valid && w_need_page && w_pop_allowed && !(wreg_first && w_window_full);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -458,9 +551,26 @@ module ctb_replay #(
     assign slot_data[b] = entry;
   end
 
-  assign descriptor_write       = w_accept && wreg_last;
-  assign descriptor_write_index = entry_index(wreg_peer, w_sequence[5:0]);
-  assign descriptor_write_data  = wreg_flits;
+  // The descriptor is written one cycle after the last beat, no later than
+  // its frame can be committed. The lookups take it from this register in
+  // that cycle.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      descriptor_write       <= 1'b0;
+      descriptor_write_index <= '0;
+      descriptor_write_data  <= '0;
+    end else begin
+      descriptor_write       <= w_accept && wreg_last;
+      descriptor_write_index <= entry_index(wreg_peer, w_sequence[5:0]);
+      descriptor_write_data  <= wreg_flits;
+    end
+  end
+
+  // Second copy for the entries, as for the next-page table
+  always_ff @(posedge clk) begin
+    descriptor_entry_index <= entry_index(wreg_peer, w_sequence[5:0]);
+    descriptor_entry_data  <= wreg_flits;
+  end
 
   // ==========================================================================
   // Memory banks
@@ -515,37 +625,50 @@ module ctb_replay #(
   logic [2:0]  sel;
   logic        sel_ok;
   logic        sel_ready;
-  logic        sel_mode;
   logic [7:0]  sel_send_page;
   logic [2:0]  sel_send_offset;
   logic [15:0] sel_send_sequence;
   logic [15:0] sel_next_sequence;
   logic        chain_from_issue;
-  logic [7:0]  port_b_index;
-  logic [7:0]  port_b_data;
+  logic [7:0]  issue_next;
+  logic [7:0]  send_next;
   logic [7:0]  start_row;
   logic [1:0]  start_bank;
   logic [7:0]  follow_row;
   logic [1:0]  follow_bank;
   logic [4:0]  sel_flits;
-  logic [4:0]  sel_beats;
+  logic [4:0]  sel_left;
+  logic        sel_lookup_ok;
+  logic [7:0]  sel_send_after;
+  logic        sel_send_after_ok;
   logic [PEERS-1:0] issue_busy;
+  logic [PEERS-1:0][7:0] send_after;
+  logic [PEERS-1:0][7:0] send_after_page;
+  logic [7:0]  issue_after;
 
   assign sel = select_peer;
 
   always_comb begin
     sel_ok            = 1'b0;
     sel_ready         = 1'b0;
-    sel_mode          = 1'b0;
     sel_send_page     = '0;
     sel_send_offset   = '0;
     sel_send_sequence = '0;
     sel_next_sequence = '0;
+    sel_flits         = '0;
+    sel_left          = '0;
+    sel_lookup_ok     = 1'b0;
+    sel_send_after    = '0;
+    sel_send_after_ok = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
       if (sel == 3'(p)) begin
         sel_ok            = 1'b1;
+        sel_send_after    = send_after[p];
+        sel_send_after_ok = (send_after_page[p] == send_page[p]);
+        sel_flits         = send_flits[p];
+        sel_left          = send_left[p];
+        sel_lookup_ok     = (send_lookup[p] == send_sequence[p][5:0]);
         sel_ready         = frame_ready[p];
-        sel_mode          = peer_flit_mode[p];
         sel_send_page     = send_page[p];
         sel_send_offset   = send_offset[p];
         sel_send_sequence = send_sequence[p];
@@ -563,18 +686,47 @@ module ctb_replay #(
   assign continuing = i_valid && !i_last;
   assign boundary   = !i_valid || i_last;
   assign take       = !read_hold && boundary && select_valid && sel_ok &&
-                      ((select_kind != KIND_DATA) || sel_ready);
+                      ((select_kind != KIND_DATA) ||
+                       (sel_ready && sel_lookup_ok && (sel_send_after_ok || chain_from_issue)));
   assign take_data  = take && (select_kind == KIND_DATA);
   assign select_taken = take;
 
   // A frame that follows its own peer's frame starts right after that frame's last beat.
   assign chain_from_issue = i_valid && (i_kind == KIND_DATA) && (i_peer == sel);
-  assign port_b_index     = (continuing || chain_from_issue) ? i_row : sel_send_page;
-  assign port_b_data      = next_page[port_b_index];
+  // The page after each peer's send page and the page after the issue row
+  // are read one cycle ahead. A frame that starts from its send page waits
+  // one cycle after that page moved. The issue row needs its next page only
+  // at bank 3, at least three beats after a move to a new page, and a start
+  // at bank 3 takes the next page with it from the send page's read.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < PEERS; p++) begin
+        send_after[p]      <= '0;
+        send_after_page[p] <= '0;
+      end
+      issue_after <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        send_after[p]      <= (table_write && (table_write_index == send_page[p])) ? table_write_data :
+                              next_page[send_page[p]];
+        send_after_page[p] <= send_page[p];
+      end
+      if (take_data && !continuing && !chain_from_issue && (sel_send_offset != 3'd4)) begin
+        issue_after <= send_next;
+      end else begin
+        issue_after <= (table_write && (table_write_index == i_row)) ? table_write_data :
+                       next_page[i_row];
+      end
+    end
+  end
+
+  assign issue_next = (table_write && (table_write_index == i_row)) ? table_write_data : issue_after;
+  assign send_next  = (table_write && (table_write_index == sel_send_page)) ? table_write_data :
+                      sel_send_after;
 
   always_comb begin
     if (i_bank == 2'd3) begin
-      follow_row  = port_b_data;
+      follow_row  = issue_next;
       follow_bank = 2'd0;
     end else begin
       follow_row  = i_row;
@@ -584,7 +736,7 @@ module ctb_replay #(
       start_row  = follow_row;
       start_bank = follow_bank;
     end else if (sel_send_offset == 3'd4) begin
-      start_row  = port_b_data;
+      start_row  = send_next;
       start_bank = 2'd0;
     end else begin
       start_row  = sel_send_page;
@@ -592,8 +744,6 @@ module ctb_replay #(
     end
   end
 
-  assign sel_flits = descriptor[entry_index(sel, sel_send_sequence[5:0])];
-  assign sel_beats = frame_beats(sel_flits, sel_mode);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -626,8 +776,8 @@ module ctb_replay #(
           i_read     <= 1'b1;
           i_row      <= start_row;
           i_bank     <= start_bank;
-          i_last     <= (sel_beats == 5'd1);
-          i_left     <= sel_beats - 5'd1;
+          i_last     <= (sel_left == 5'd0);
+          i_left     <= sel_left;
           i_sequence <= sel_send_sequence;
           i_flits    <= sel_flits;
         end else begin
@@ -682,11 +832,12 @@ module ctb_replay #(
   // ==========================================================================
 
   logic [2:0]  walk_peer;
+  logic [PEERS-1:0] walk_select;
   logic [PEERS-1:0] dead_page;
   logic [PEERS-1:0] frame_work;
   logic [PEERS-1:0] walk_work;
-  logic [7:0]  port_a_index;
-  logic [7:0]  port_a_data;
+  logic [7:0]  list_next;
+  logic [7:0]  walk_next;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
@@ -697,47 +848,89 @@ module ctb_replay #(
     end
   end
 
+  logic [PEERS-1:0][7:0] walk_after;
+  logic [PEERS-1:0][7:0] walk_after_page;
+
   // The walker serves the peer chosen one cycle earlier.
   logic        w_sel_ok;
   logic [7:0]  w_sel_page;
   logic [2:0]  w_sel_offset;
-  logic [5:0]  w_sel_sequence;
+  logic [4:0]  w_sel_beats;
+  logic        w_sel_lookup_ok;
   logic [4:0]  w_sel_remain;
   logic        w_sel_remain_valid;
-  logic        w_sel_mode;
   logic        w_sel_dead;
   logic        w_sel_frame;
   logic [7:0]  w_sel_send_page;
+  logic [7:0]  w_sel_after;
+  logic        w_sel_after_ok;
 
   always_comb begin
     w_sel_ok           = 1'b0;
     w_sel_page         = '0;
     w_sel_offset       = '0;
-    w_sel_sequence     = '0;
+    w_sel_beats        = '0;
+    w_sel_lookup_ok    = 1'b0;
     w_sel_remain       = '0;
     w_sel_remain_valid = 1'b0;
-    w_sel_mode         = 1'b0;
     w_sel_dead         = 1'b0;
     w_sel_frame        = 1'b0;
     w_sel_send_page    = '0;
+    w_sel_after        = '0;
+    w_sel_after_ok     = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
-      if (walk_peer == 3'(p)) begin
+      if (walk_select[p]) begin
         w_sel_ok           = 1'b1;
         w_sel_page         = walk_page[p];
         w_sel_offset       = walk_offset[p];
-        w_sel_sequence     = walk_sequence[p][5:0];
+        w_sel_beats        = walk_beats[p];
+        w_sel_lookup_ok    = (walk_lookup[p] == walk_sequence[p][5:0]);
         w_sel_remain       = walk_remain[p];
         w_sel_remain_valid = walk_remain_valid[p];
-        w_sel_mode         = peer_flit_mode[p];
         w_sel_dead         = dead_page[p] && !flush_pending[p];
         w_sel_frame        = frame_work[p] && !flush_pending[p];
         w_sel_send_page    = send_page[p];
+        w_sel_after        = walk_after[p];
+        w_sel_after_ok     = (walk_after_page[p] == walk_page[p]);
       end
     end
   end
 
-  assign port_a_index = port_a_reserved ? list_head : w_sel_page;
-  assign port_a_data  = next_page[port_a_index];
+  // The pop and the walker read the table on ports of their own, so that the
+  // choice between them comes after the reads. The page after the list head
+  // is read one cycle ahead. A pop from the list waits one cycle after the
+  // head moved, and a table write still in its register is taken from there.
+  logic [7:0] list_after;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      list_after <= '0;
+    end else begin
+      list_after <= (table_write && (table_write_index == list_head)) ? table_write_data :
+                    next_page[list_head];
+    end
+  end
+
+  assign list_next = (table_write && (table_write_index == list_head)) ? table_write_data : list_after;
+  // The page after each peer's walk page is read one cycle ahead, and the
+  // read keeps the page that it was made for. The walker frees a page only
+  // once the two agree, which takes one cycle after the walk page moved.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int p = 0; p < PEERS; p++) begin
+        walk_after[p]      <= '0;
+        walk_after_page[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        walk_after[p]      <= (table_write && (table_write_index == walk_page[p])) ? table_write_data :
+                              next_page[walk_page[p]];
+        walk_after_page[p] <= walk_page[p];
+      end
+    end
+  end
+
+  assign walk_next = (table_write && (table_write_index == w_sel_page)) ? table_write_data : w_sel_after;
 
   // Next walker peer, round robin over peers with work
   logic [2:0] walk_peer_next;
@@ -773,7 +966,7 @@ module ctb_replay #(
         flush_peer = 3'(p);
       end
     end
-    flush_op = (flush_ready != '0) && !port_a_reserved;
+    flush_op = (flush_ready != '0) && !pool_reserved;
   end
 
   logic        walk_free;
@@ -781,10 +974,9 @@ module ctb_replay #(
   logic [4:0]  walk_length;
   logic [5:0]  walk_total;
 
-  assign walk_free   = w_sel_ok && w_sel_dead && !port_a_reserved && !flush_op;
-  assign walk_step   = w_sel_ok && w_sel_frame && !w_sel_dead;
-  assign walk_length = w_sel_remain_valid ? w_sel_remain :
-                       frame_beats(descriptor[entry_index(walk_peer, w_sel_sequence)], w_sel_mode);
+  assign walk_free   = w_sel_ok && w_sel_dead && w_sel_after_ok && !pool_reserved && !flush_op;
+  assign walk_step   = w_sel_ok && w_sel_frame && !w_sel_dead && (w_sel_remain_valid || w_sel_lookup_ok);
+  assign walk_length = w_sel_remain_valid ? w_sel_remain : w_sel_beats;
   assign walk_total  = 6'(w_sel_offset) + 6'(walk_length);
 
   // Flushed chain
@@ -837,12 +1029,21 @@ module ctb_replay #(
       list_head   <= '0;
       list_tail   <= '0;
       list_count  <= '0;
+      free_count  <= 9'd256;
       walk_peer   <= '0;
+      walk_select <= PEERS'(1);
+      list_head_moved <= 1'b0;
     end else begin
       walk_peer <= walk_peer_next;
+      list_head_moved <= (w_pop && pop_from_list) ||
+                         ((flush_chain || walk_free) && (list_count == 9'd0));
+      for (int p = 0; p < PEERS; p++) begin
+        walk_select[p] <= (walk_peer_next == 3'(p));
+      end
       if (w_pop) begin
+        free_count <= free_count - 9'd1;
         if (pop_from_list) begin
-          list_head  <= port_a_data;
+          list_head  <= list_next;
           list_count <= list_count - 9'd1;
         end else begin
           fresh_count <= fresh_count + 9'd1;
@@ -853,12 +1054,14 @@ module ctb_replay #(
         end
         list_tail  <= flush_tail;
         list_count <= list_count + flush_pages;
+        free_count <= free_count + flush_pages;
       end else if (walk_free) begin
         if (list_count == 9'd0) begin
           list_head <= w_sel_page;
         end
         list_tail  <= w_sel_page;
         list_count <= list_count + 9'd1;
+        free_count <= free_count + 9'd1;
       end
     end
   end
@@ -925,6 +1128,7 @@ module ctb_replay #(
         walk_offset[p]       <= '0;
         walk_remain[p]       <= '0;
         walk_remain_valid[p] <= 1'b0;
+        frames_held[p]       <= '0;
         replay_room[p]       <= 1'b0;
       end
     end else begin
@@ -943,6 +1147,7 @@ module ctb_replay #(
         logic        timer_reload;
         logic        timer_fire;
         logic        resync_set;
+        logic        resync_clear;
         logic        open_after;
         logic [3:0]  reserve;
         logic [8:0]  cap_left;
@@ -951,9 +1156,11 @@ module ctb_replay #(
         logic [4:0]  tail_free;
         logic [4:0]  beats_needed;
         logic [8:0]  pages_needed;
+        logic        frame_added;
+        logic        frame_released;
 
-        is_w     = (wreg_peer == 3'(p));
-        is_walk  = (walk_peer == 3'(p));
+        is_w     = wreg_select[p];
+        is_walk  = walk_select[p];
         is_ack   = ack_valid && (ack_peer == 3'(p)) && !flush_pending[p];
         is_flush = flush_op && (flush_peer == 3'(p));
 
@@ -1010,11 +1217,11 @@ module ctb_replay #(
         end
         // Walker
         if (walk_free && is_walk) begin
-          walk_page[p]   <= port_a_data;
+          walk_page[p]   <= walk_next;
           walk_offset[p] <= 3'd0;
           pages_held[p]  <= pages_held[p] - 9'd1;
           if (w_sel_send_page == w_sel_page) begin
-            send_page[p]   <= port_a_data;
+            send_page[p]   <= walk_next;
             send_offset[p] <= 3'd0;
           end
         end else if (walk_step && is_walk) begin
@@ -1027,6 +1234,15 @@ module ctb_replay #(
             walk_remain[p]       <= 5'(walk_total - 6'd4);
             walk_remain_valid[p] <= 1'b1;
           end
+        end
+
+        // Frames from the oldest unreleased one to the newest, at most 64
+        frame_added    = w_accept && is_w && wreg_first;
+        frame_released = walk_step && is_walk && (walk_total <= 6'd4);
+        if (frame_added && !frame_released) begin
+          frames_held[p] <= frames_held[p] + 7'd1;
+        end else if (frame_released && !frame_added) begin
+          frames_held[p] <= frames_held[p] - 7'd1;
         end
 
         // Start of the next frame after the last beat of a frame leaves the issue register
@@ -1062,15 +1278,21 @@ module ctb_replay #(
           retry_count[p] <= retry_count[p] + 3'd1;
         end
 
-        // Replay start from the oldest unacknowledged frame
-        if (resync_set) begin
-          resync[p] <= 1'b1;
-        end else if (resync[p] && !issue_busy[p] && (walk_sequence[p] == oldest[p]) &&
-                     !dead_page[p]) begin
-          resync[p]        <= 1'b0;
+        // Replay start from the oldest unacknowledged frame. The start is
+        // loaded even when a new replay request arrives in the same cycle,
+        // which keeps the acknowledgment check out of the load. The request
+        // keeps resync set, so the start is loaded again before it is used.
+        resync_clear = resync[p] && !issue_busy[p] && (walk_sequence[p] == oldest[p]) &&
+                       !dead_page[p];
+        if (resync_clear) begin
           send_sequence[p] <= oldest[p];
           send_page[p]     <= walk_page[p];
           send_offset[p]   <= walk_offset[p];
+        end
+        if (resync_set) begin
+          resync[p] <= 1'b1;
+        end else if (resync_clear) begin
+          resync[p] <= 1'b0;
         end
 
         // Flush
@@ -1091,6 +1313,7 @@ module ctb_replay #(
           oldest[p]            <= next_sequence[p];
           walk_sequence[p]     <= next_sequence[p];
           walk_remain_valid[p] <= 1'b0;
+          frames_held[p]       <= '0;
           resync[p]            <= 1'b0;
         end
 

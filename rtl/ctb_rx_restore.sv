@@ -57,6 +57,7 @@ module ctb_rx_restore #(
 
   // Tracker entry fields used here
   typedef struct packed {
+    logic [1:0]  epoch;
     logic [15:0] stamp;
     logic [2:0]  peer;
     logic [15:0] original;
@@ -91,10 +92,6 @@ module ctb_rx_restore #(
   logic [9:0]  sweep_remaining;
   logic [8:0]  sweep_index;
   logic        sweep_active;
-  logic [511:0] sweep_pending;
-  logic        sweep_here;
-  logic        sweep_skip;
-  logic        sweep_step;
 
   logic        completion_read;
   logic        aux_free;
@@ -110,10 +107,7 @@ module ctb_rx_restore #(
   assign error_clash         = tracker_write_valid && tracker_write_tag == error_request_tag;
   assign error_request_ready = aux_free && !error_clash;
   assign error_go            = error_request_ready && error_request_valid;
-  assign sweep_here          = sweep_pending[sweep_index];
-  assign sweep_go            = aux_free && !error_request_valid && sweep_active && sweep_here;
-  assign sweep_skip          = sweep_active && !sweep_here;
-  assign sweep_step          = sweep_go || sweep_skip;
+  assign sweep_go            = aux_free && !error_request_valid && sweep_active;
   assign read_any            = completion_read || error_go || sweep_go;
 
   always_comb begin
@@ -131,6 +125,34 @@ module ctb_rx_restore #(
   logic [63:0] tracker_data [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Flush epoch of each peer, stored in bits 41:40 of every entry written.
+  // The sweep completes only entries of an older epoch than their peer's, so
+  // a peer that is Up again before the walk ends keeps its new requests.
+  logic [1:0]  flush_epoch [PEERS];
+  logic [15:0] epoch_table;
+  logic [63:0] stored_entry;
+
+  always_comb begin
+    epoch_table = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      epoch_table[2*p +: 2] = flush_epoch[p];
+    end
+  end
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_epoch
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        flush_epoch[p] <= '0;
+      end else if (peer_flush[p]) begin
+        flush_epoch[p] <= flush_epoch[p] + 2'd1;
+      end
+    end
+  end
+
+  assign stored_entry = {tracker_write_entry[63:42],
+                         epoch_table[2*tracker_write_entry[18:16] +: 2],
+                         tracker_write_entry[39:0]};
+
   for (genvar i = 0; i < 4; i++) begin : g_tracker
     ctb_rf_tracker u_tracker (
       .clk           (clk),
@@ -139,7 +161,7 @@ module ctb_rx_restore #(
       .read_data     (tracker_data[i]),
       .write_enable  (tracker_write_valid && tracker_write_tag[8:7] == 2'(i)),
       .write_address (tracker_write_tag[6:0]),
-      .write_data    (tracker_write_entry)
+      .write_data    (stored_entry)
     );
   end
 
@@ -154,13 +176,22 @@ module ctb_rx_restore #(
         || (claim_valid && claim_tag == tag);
   endfunction
 
-  logic       read_ok;
+  // The completion and the other reads are checked apart, so the hold that
+  // chooses between them stays out of the allocation lookup.
+  logic       completion_ok;
+  logic [8:0] aux_read_tag;
+  logic       aux_read_ok;
   logic [1:0] read_select;
 
-  assign read_ok = tag_allocated[read_tag]
-                && !(tracker_write_valid && tracker_write_tag == read_tag)
-                && !freed(read_tag, tag_return_valid, tag_return_tag,
-                          tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+  assign aux_read_tag  = error_request_valid ? error_request_tag : sweep_index;
+  assign completion_ok = tag_allocated[tag_value[8:0]]
+                      && !(tracker_write_valid && tracker_write_tag == tag_value[8:0])
+                      && !freed(tag_value[8:0], tag_return_valid, tag_return_tag,
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+  assign aux_read_ok   = tag_allocated[aux_read_tag]
+                      && !(tracker_write_valid && tracker_write_tag == aux_read_tag)
+                      && !freed(aux_read_tag, tag_return_valid, tag_return_tag,
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
 
   always_ff @(posedge clk) begin
     if (read_any) begin
@@ -172,6 +203,7 @@ module ctb_rx_restore #(
   assign read_entry.original = tracker_data[read_select][15:0];
   assign read_entry.peer     = tracker_data[read_select][18:16];
   assign read_entry.stamp    = tracker_data[read_select][39:24];
+  assign read_entry.epoch    = tracker_data[read_select][41:40];
 
   // ==========================================================================
   // Tag rewrite stage
@@ -223,7 +255,7 @@ module ctb_rx_restore #(
       h_word       <= merge_word;
       h_completion <= tag_valid;
       h_tag        <= tag_value[8:0];
-      h_ok         <= read_ok && tag_value[15:9] == 7'd0;
+      h_ok         <= completion_ok && tag_value[15:9] == 7'd0;
     end
   end
 
@@ -286,7 +318,9 @@ module ctb_rx_restore #(
   assign aux_decline = freed(aux_tag, tag_return_valid, tag_return_tag,
                              tag_quarantine_valid, tag_quarantine_tag, 1'b0, 9'd0)
                     || (h_restore && h_tag == aux_tag);
-  assign aux_claim   = aux_busy && aux_ok && !aux_decline && (aux_error || sweep_table[read_entry.peer]);
+  assign aux_claim   = aux_busy && aux_ok && !aux_decline
+                    && (aux_error || (sweep_table[read_entry.peer]
+                                      && read_entry.epoch != epoch_table[2*read_entry.peer +: 2]));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -298,8 +332,8 @@ module ctb_rx_restore #(
 
   always_ff @(posedge clk) begin
     aux_error <= error_go;
-    aux_tag   <= read_tag;
-    aux_ok    <= read_ok;
+    aux_tag   <= aux_read_tag;
+    aux_ok    <= aux_read_ok;
   end
 
   // Each flush restarts a full walk that covers every peer being flushed
@@ -309,14 +343,14 @@ module ctb_rx_restore #(
       sweep_index     <= '0;
       sweep_remaining <= '0;
     end else begin
-      if (sweep_step) begin
+      if (sweep_go) begin
         sweep_index <= sweep_index + 9'd1;
       end
       if (|peer_flush) begin
         sweep_mask      <= sweep_mask | peer_flush;
         sweep_remaining <= 10'd512;
       end else begin
-        if (sweep_step) begin
+        if (sweep_go) begin
           sweep_remaining <= sweep_remaining - 10'd1;
         end
         if (!sweep_active && !aux_busy) begin
@@ -326,40 +360,13 @@ module ctb_rx_restore #(
     end
   end
 
-  // Tags allocated when a flush arrives, and not allocated again since, are
-  // the ones the walk may complete. A peer can be Up again while the walk
-  // runs, and its new requests must not be swept. The walk steps over the
-  // other tags without a tracker read.
-  logic [511:0] sweep_pending_next;
-
-  always_comb begin
-    sweep_pending_next = sweep_pending;
-    if (tracker_write_valid) begin
-      sweep_pending_next[tracker_write_tag] = 1'b0;
-    end
-    if (sweep_step) begin
-      sweep_pending_next[sweep_index] = 1'b0;
-    end
-    if (|peer_flush) begin
-      sweep_pending_next = sweep_pending_next | tag_allocated;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      sweep_pending <= '0;
-    end else begin
-      sweep_pending <= sweep_pending_next;
-    end
-  end
-
   // Steal the read port after two cycles of waiting for it
   logic aux_wants;
   logic aux_blocked;
   logic aux_blocked_before;
   logic steal_next;
 
-  assign aux_wants   = !aux_busy && !pending_valid && (error_request_valid || (sweep_active && sweep_here));
+  assign aux_wants   = !aux_busy && !pending_valid && (error_request_valid || sweep_active);
   assign aux_blocked = aux_wants && completion_read;
   assign steal_next  = aux_blocked && aux_blocked_before;
 

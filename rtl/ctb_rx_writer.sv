@@ -129,62 +129,116 @@ module ctb_rx_writer #(
   assign mode_table = 8'(peer_flit_mode);
 
   // ==========================================================================
+  // MAC input decode
+  // ==========================================================================
+
+  // The start and end segments, and the bytes of a header that completes in
+  // this beat, are selected ahead of the MAC input register. The commit
+  // decision then starts from registers, with no segment select in front of it.
+  logic [7:0] sop_valid;
+  logic [7:0] eop_valid;
+  logic [7:0] sop_first;
+  logic [2:0] start_segment_next;
+  logic [2:0] end_segment_next;
+
+  assign sop_valid = mac_rx_sop & {8{mac_rx_valid}};
+  assign eop_valid = mac_rx_eop & {8{mac_rx_valid}};
+
+  // One start per beat; if the MAC marks more, the highest segment is taken.
+  // The header select ignores mac_rx_valid, since an idle beat's header is not used.
+  always_comb begin
+    start_segment_next = '0;
+    end_segment_next   = '0;
+    for (int j = 0; j < 8; j++) begin
+      sop_first[j] = mac_rx_sop[j] && !(|(mac_rx_sop >> (j + 1)));
+      if (sop_valid[j]) begin
+        start_segment_next = 3'(j);
+      end
+      if (eop_valid[j]) begin
+        end_segment_next = 3'(j);
+      end
+    end
+  end
+
+  // Header of a frame that starts in segment 0 to 4 of this beat
+  logic [215:0] beat_window;
+
+  always_comb begin
+    beat_window = '0;
+    for (int j = 0; j < 5; j++) begin
+      beat_window = beat_window | (216'(mac_rx_data >> (64 * j)) & {216{sop_first[j]}});
+    end
+  end
+
+  // Header of a frame that started in segment 5 to 7 of the last valid beat
+  logic         in_valid;
+  logic [511:0] in_data;
+  logic [2:0]   in_start_high;
+  logic [2:0]   last_start_high;
+  logic [191:0] hold;
+  logic [191:0] previous_high;
+  logic [2:0]   previous_start_high;
+  logic [215:0] straddle_window;
+
+  assign previous_high       = in_valid ? in_data[511:320] : hold;
+  assign previous_start_high = in_valid ? in_start_high : last_start_high;
+
+  always_comb begin
+    straddle_window = '0;
+    for (int k = 0; k < 3; k++) begin
+      straddle_window = straddle_window
+                      | (216'({mac_rx_data, previous_high} >> (64 * k)) & {216{previous_start_high[k]}});
+    end
+  end
+
+  // ==========================================================================
   // MAC input registers
   // ==========================================================================
 
-  logic         in_valid;
-  logic [511:0] in_data;
-  logic [7:0]   in_sop;
-  logic [7:0]   in_eop;
-  logic [23:0]  in_empty;
-  logic [7:0]   in_error;
+  logic        start_here;
+  logic        end_here;
+  logic [2:0]  start_segment;
+  logic [2:0]  end_segment;
+  logic [2:0]  end_empty;
+  logic        end_error;
+  logic        single_beat;
+  header_t     in_beat_header;
+  header_t     straddle_header;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_valid <= 1'b0;
-      in_sop   <= '0;
-      in_eop   <= '0;
+      in_valid      <= 1'b0;
+      start_here    <= 1'b0;
+      end_here      <= 1'b0;
+      single_beat   <= 1'b0;
+      in_start_high <= '0;
     end else begin
-      in_valid <= mac_rx_valid;
-      in_sop   <= mac_rx_sop & {8{mac_rx_valid}};
-      in_eop   <= mac_rx_eop & {8{mac_rx_valid}};
+      in_valid      <= mac_rx_valid;
+      start_here    <= |sop_valid;
+      end_here      <= |eop_valid;
+      // A frame that starts and ends in one beat ends in a segment at or above its start
+      single_beat   <= |sop_valid && |eop_valid && end_segment_next >= start_segment_next;
+      in_start_high <= sop_first[7:5] & {3{mac_rx_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
-    in_data  <= mac_rx_data;
-    in_empty <= mac_rx_empty;
-    in_error <= mac_rx_error;
+    in_data         <= mac_rx_data;
+    start_segment   <= start_segment_next;
+    end_segment     <= end_segment_next;
+    end_empty       <= mac_rx_empty[3*end_segment_next +: 3];
+    end_error       <= |(mac_rx_error & eop_valid);
+    in_beat_header  <= header_from_bytes({beat_window[215:96], beat_window[47:0]});
+    straddle_header <= header_from_bytes({straddle_window[215:96], straddle_window[47:0]});
   end
 
-  // ==========================================================================
-  // Beat decode
-  // ==========================================================================
-
-  logic       start_here;
-  logic       end_here;
-  logic [2:0] start_segment;
-  logic [2:0] end_segment;
-  logic [2:0] end_empty;
-  logic       end_error;
-
-  always_comb begin
-    start_segment = '0;
-    end_segment   = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (in_sop[j]) begin
-        start_segment = 3'(j);
-      end
-      if (in_eop[j]) begin
-        end_segment = 3'(j);
-      end
+  // Segments 5 to 7 and the high start of the last valid beat
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      hold            <= in_data[511:320];
+      last_start_high <= in_start_high;
     end
   end
-
-  assign start_here = |in_sop;
-  assign end_here   = |in_eop;
-  assign end_empty  = in_empty[3*end_segment +: 3];
-  assign end_error  = |(in_error & in_eop);
 
   // ==========================================================================
   // Open frame state
@@ -193,6 +247,7 @@ module ctb_rx_writer #(
   logic       open;
   logic       open_storing;
   logic       open_header_done;
+  logic       open_header_ok;
   logic [2:0] open_segment;
   logic [7:0] open_pointer;
   logic [4:0] open_index;
@@ -203,50 +258,36 @@ module ctb_rx_writer #(
 
   logic [7:0]   write_pointer;
   logic [7:0]   commit_pointer;
-  logic [191:0] hold;
 
-  // Segments 5 to 7 of the last valid beat
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      hold <= in_data[511:320];
-    end
-  end
-
-  // A frame that starts and ends in one beat ends in a segment at or above its start
-  logic single_beat;
   logic close_open;
   logic end_open;
   logic abort_open;
   logic begin_frame;
+  logic header_now;
 
-  assign single_beat = start_here && end_here && end_segment >= start_segment;
   assign end_open    = open && end_here && !single_beat;
   assign abort_open  = open && start_here && !end_open;
   assign close_open  = end_open || abort_open;
   assign begin_frame = start_here && !single_beat;
+  assign header_now  = open && !open_header_done && in_valid;
 
   // ==========================================================================
-  // Header extraction
+  // Header checks
   // ==========================================================================
 
-  // A header that starts in segment 5 to 7 completes in the next valid beat
-  logic [703:0] straddle_window;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [215:0] straddle_bytes;
-  logic [215:0] in_beat_bytes;
-  /* verilator lint_on UNUSEDSIGNAL */
-  header_t      straddle_header;
-  header_t      in_beat_header;
-  logic [1:0]   straddle_shift;
-  logic         header_now;
+  // Each header source is checked on its own register, and the closing
+  // frame takes the result of its source.
+  logic beat_header_ok;
+  logic straddle_header_ok;
+  logic beat_runt;
+  logic straddle_runt;
+  logic [6:0] close_last_byte;
 
-  assign straddle_window = {in_data, hold};
-  assign straddle_shift  = 2'(open_segment - 3'd5);
-  assign straddle_bytes  = 216'(straddle_window >> (64 * straddle_shift));
-  assign in_beat_bytes   = 216'(in_data >> (64 * start_segment));
-  assign straddle_header = header_from_bytes({straddle_bytes[215:96], straddle_bytes[47:0]});
-  assign in_beat_header  = header_from_bytes({in_beat_bytes[215:96], in_beat_bytes[47:0]});
-  assign header_now      = open && !open_header_done && in_valid;
+  assign beat_header_ok     = header_valid(in_beat_header.check, local_mac, mode_table);
+  assign straddle_header_ok = header_valid(straddle_header.check, local_mac, mode_table);
+  assign close_last_byte    = {1'b0, end_segment, 3'd7} - 7'(end_empty);
+  assign beat_runt          = start_segment > 3'd4 || close_last_byte < 7'({start_segment, 3'd0}) + 7'd29;
+  assign straddle_runt      = close_last_byte + 7'd35 < 7'({open_segment, 3'd0});
 
   // Expected end of a data frame, counted from its start beat
   function automatic logic [10:0] data_end_offset(input logic [2:0] segment, input logic mode, input logic [4:0] count);
@@ -255,60 +296,51 @@ module ctb_rx_writer #(
     return 11'({segment, 3'd0}) + 11'd29 + payload;
   endfunction
 
+  logic [10:0] beat_end;
+  logic [10:0] straddle_end;
+
+  assign beat_end     = data_end_offset(start_segment, in_beat_header.check.mode, in_beat_header.check.count);
+  assign straddle_end = data_end_offset(open_segment, straddle_header.check.mode, straddle_header.check.count);
+
   // ==========================================================================
   // Commit decision
   // ==========================================================================
 
-  // The closing frame is the open one, or one that begins and ends in this beat
-  header_t    close_header;
-  logic       close_header_done;
-  logic       close_runt;
-  logic [6:0] close_last_byte;
-  logic [7:0] close_pointer;
-  logic [2:0] close_segment;
-
-  assign close_last_byte = {1'b0, end_segment, 3'd7} - 7'(end_empty);
-
-  always_comb begin
-    if (single_beat) begin
-      close_header      = in_beat_header;
-      close_segment     = start_segment;
-      close_runt        = start_segment > 3'd4 || close_last_byte < 7'({start_segment, 3'd0}) + 7'd29;
-      close_header_done = !close_runt;
-    end else begin
-      close_header      = header_now ? straddle_header : open_header;
-      close_segment     = open_segment;
-      close_runt        = header_now && close_last_byte + 7'd35 < 7'({open_segment, 3'd0});
-      close_header_done = open_header_done || (header_now && !close_runt);
-    end
-  end
-
-  logic close_any;
-  logic close_tunnel;
-  logic close_data;
-  logic close_length_ok;
-
-  assign close_any       = end_open || single_beat;
-  assign close_tunnel    = close_header_done && header_valid(close_header.check, local_mac, mode_table);
-  assign close_data      = close_header.check.kind == 4'd0;
-  assign close_length_ok = !close_data
-                        || (end_open && open_header_done
-                            && open_index == expect_index
-                            && end_segment == expect_segment
-                            && end_empty == expect_empty);
-
-  // Data frames only: the header is always known a beat before the end
+  logic length_matches;
   logic open_data_valid;
   logic commit_candidate;
 
-  assign open_data_valid  = open_header_done
-                         && open_header.check.kind == 4'd0
-                         && header_valid(open_header.check, local_mac, mode_table);
-  assign commit_candidate = end_open && !end_error && open_data_valid && open_storing
-                         && open_index == expect_index
+  assign length_matches   = open_index == expect_index
                          && end_segment == expect_segment
-                         && end_empty == expect_empty
-                         && descriptor_room;
+                         && end_empty == expect_empty;
+  assign open_data_valid  = open_header_done && open_header_ok && open_header.check.kind == 4'd0;
+  assign commit_candidate = end_open && !end_error && open_data_valid && open_storing
+                         && length_matches && descriptor_room;
+
+  // Header valid and, for a data frame, length matching. A data frame always
+  // has its header a beat before its end, so only the open header can pass.
+  logic close_any;
+  logic close_data;
+  logic close_accepted;
+  header_t close_header;
+
+  assign close_any = end_open || single_beat;
+
+  always_comb begin
+    if (single_beat) begin
+      close_header   = in_beat_header;
+      close_data     = in_beat_header.check.kind == 4'd0;
+      close_accepted = !beat_runt && beat_header_ok && !close_data;
+    end else if (header_now) begin
+      close_header   = straddle_header;
+      close_data     = straddle_header.check.kind == 4'd0;
+      close_accepted = !straddle_runt && straddle_header_ok && !close_data;
+    end else begin
+      close_header   = open_header;
+      close_data     = open_header.check.kind == 4'd0;
+      close_accepted = open_header_done && open_header_ok && (!close_data || length_matches);
+    end
+  end
 
   // ==========================================================================
   // Frame buffer write
@@ -316,26 +348,30 @@ module ctb_rx_writer #(
 
   // A frame that is dropped or carries no data rewinds to the commit pointer,
   // so the beat shared with a committed end stays and a new start lands there.
+  // The free pointer is the unpacker's, one beat behind the ring's last free beat.
+  logic       rewind;
   logic [7:0] base_pointer;
+  logic [7:0] base_next;
   logic       space_at_write;
   logic       space_at_commit;
   logic       space_ok;
   logic       keep_open;
   logic       want_write;
   logic       do_write;
+  logic       committed;
 
-  assign space_at_write  = !(8'(write_pointer - frame_free_pointer) == 8'd128);
-  assign space_at_commit = !(8'(commit_pointer - frame_free_pointer) == 8'd128);
-  assign base_pointer    = (close_open || single_beat) && !commit_candidate ? commit_pointer : write_pointer;
-  assign space_ok        = (close_open || single_beat) && !commit_candidate ? space_at_commit : space_at_write;
+  assign space_at_write  = write_pointer != {~frame_free_pointer[7], frame_free_pointer[6:0]};
+  assign space_at_commit = commit_pointer != {~frame_free_pointer[7], frame_free_pointer[6:0]};
+  assign rewind          = (close_open || single_beat) && !commit_candidate;
+  assign base_pointer    = rewind ? commit_pointer : write_pointer;
+  assign base_next       = rewind ? commit_pointer + 8'd1 : write_pointer + 8'd1;
+  assign space_ok        = rewind ? space_at_commit : space_at_write;
 
   assign keep_open  = open && open_storing && !close_open
                    && (!open_header_done || (open_data_valid && open_index <= expect_index));
   assign want_write = in_valid && (keep_open || commit_candidate || begin_frame);
   assign do_write   = want_write && space_ok;
-
-  logic committed;
-  assign committed = commit_candidate && space_ok;
+  assign committed  = commit_candidate && space_at_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -343,12 +379,12 @@ module ctb_rx_writer #(
       commit_pointer <= '0;
     end else begin
       if (do_write) begin
-        write_pointer <= base_pointer + 8'd1;
+        write_pointer <= base_next;
       end else if (close_open || single_beat) begin
         write_pointer <= commit_pointer;
       end
       if (committed) begin
-        commit_pointer <= base_pointer + 8'd1;
+        commit_pointer <= base_next;
       end
     end
   end
@@ -375,15 +411,10 @@ module ctb_rx_writer #(
   // Open frame update
   // ==========================================================================
 
-  logic       load_header;
-  header_t    load_header_value;
-  logic [2:0] load_segment;
-  logic [10:0] load_end;
+  // A header loaded for a frame that closes in the same beat is never used
+  logic load_header;
 
-  assign load_header       = (begin_frame && start_segment <= 3'd4) || (header_now && !close_open);
-  assign load_header_value = begin_frame ? in_beat_header : straddle_header;
-  assign load_segment      = begin_frame ? start_segment : open_segment;
-  assign load_end          = data_end_offset(load_segment, load_header_value.check.mode, load_header_value.check.count);
+  assign load_header = in_valid && (start_here || header_now);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -416,11 +447,20 @@ module ctb_rx_writer #(
   end
 
   always_ff @(posedge clk) begin
-    if (load_header && in_valid) begin
-      open_header    <= load_header_value;
-      expect_index   <= load_end[10:6];
-      expect_segment <= load_end[5:3];
-      expect_empty   <= ~load_end[2:0];
+    if (load_header) begin
+      if (start_here) begin
+        open_header    <= in_beat_header;
+        open_header_ok <= beat_header_ok;
+        expect_index   <= beat_end[10:6];
+        expect_segment <= beat_end[5:3];
+        expect_empty   <= ~beat_end[2:0];
+      end else begin
+        open_header    <= straddle_header;
+        open_header_ok <= straddle_header_ok;
+        expect_index   <= straddle_end[10:6];
+        expect_segment <= straddle_end[5:3];
+        expect_empty   <= ~straddle_end[2:0];
+      end
     end
   end
 
@@ -432,15 +472,12 @@ module ctb_rx_writer #(
   logic result_foreign;
   logic result_no_space;
   logic result_good;
-  logic close_no_space;
+  logic close_report;
 
-  assign close_no_space  = close_data && !committed;
   assign result_bad      = in_valid && ((close_any && end_error) || abort_open);
-  assign result_foreign  = in_valid && close_any && !end_error && !(close_tunnel && close_length_ok);
-  assign result_no_space = in_valid && close_any && !end_error && close_tunnel && close_length_ok && close_no_space;
-  assign result_good     = in_valid && close_any && !end_error && close_tunnel && close_length_ok && !close_no_space;
-
-  assign close_pointer = single_beat ? base_pointer : open_pointer;
+  assign result_foreign  = in_valid && close_any && !end_error && !close_accepted;
+  assign result_no_space = in_valid && close_any && !end_error && close_accepted && close_data && !committed;
+  assign result_good     = in_valid && close_any && !end_error && close_accepted && !(close_data && !committed);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -458,8 +495,12 @@ module ctb_rx_writer #(
     end
   end
 
+  // The fields are loaded at every frame end, so their enable stays off the
+  // commit decision. Both readers take them only with rx_header_valid.
+  assign close_report = in_valid && close_any;
+
   always_ff @(posedge clk) begin
-    if (result_good) begin
+    if (close_report) begin
       rx_header_peer      <= close_header.check.peer;
       rx_header_type      <= close_header.check.kind;
       rx_header_nak       <= close_header.report.nak;
@@ -469,8 +510,8 @@ module ctb_rx_writer #(
       rx_header_balance   <= close_header.report.balance;
       rx_header_session   <= close_header.report.session;
       rx_header_echo      <= close_header.report.echo;
-      frame_start_pointer <= close_pointer;
-      frame_start_segment <= close_segment;
+      frame_start_pointer <= open_pointer;
+      frame_start_segment <= open_segment;
       frame_flit_count    <= close_header.check.count;
       frame_flit_mode     <= close_header.check.mode;
     end

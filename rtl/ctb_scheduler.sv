@@ -160,7 +160,7 @@ module ctb_scheduler #(
     logic [23:0] quiet_remaining;
     logic        quiet_start;
     logic        quiet_expired;
-    logic [15:0] since_init;
+    logic [15:0] init_wait;
     logic        flushing;
     logic [1:0]  flush_wait;
     logic [7:0]  session;
@@ -172,6 +172,9 @@ module ctb_scheduler #(
     logic [12:0] tokens_keep;
     logic [12:0] tokens_take;
     logic [12:0] tokens_limit;
+    logic [12:0] rate_less_token;
+    logic signed [13:0] keep_bound;
+    logic signed [13:0] take_bound;
     logic        room;
 
     // Header decisions
@@ -332,9 +335,11 @@ module ctb_scheduler #(
         if (begin_init || peer_reset || limit_now) begin
           session <= session_next;
         end
-        if (disable_now || limit_now) begin
+        // A restart records no peer session, so that the origin comes from
+        // the peer's next initialization frame and not from an old session.
+        if (disable_now || limit_now || peer_reset) begin
           recorded_session <= 8'd0;
-        end else if (take_init || peer_reset) begin
+        end else if (take_init) begin
           recorded_session <= decide_session;
         end
       end
@@ -344,29 +349,31 @@ module ctb_scheduler #(
     assign remote_session[8*p +: 8] = recorded_session;
 
     // Initialization frames, sent only while Initializing. After a restart or
-    // a retry limit the first one waits for the end of the flush.
+    // a retry limit the first one waits for the end of the flush. The next one
+    // is due one retry timeout after the last, counted down to one so that
+    // the check is a test for zero in the upper bits.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         init_send[p] <= 1'b0;
-        since_init   <= 16'hFFFF;
+        init_wait    <= 16'd0;
         init_retries <= 4'd0;
       end else begin
         init_send[p] <= 1'b0;
         if (begin_init) begin
           init_send[p] <= 1'b1;
-          since_init   <= 16'd1;
+          init_wait    <= retry_timeout[16*p +: 16];
           init_retries <= 4'd0;
         end else if (peer_reset || limit_now) begin
-          since_init   <= 16'hFFFF;
+          init_wait    <= 16'd0;
           init_retries <= 4'd0;
-        end else if (state == STATE_INITIALIZING && !flushing && since_init >= retry_timeout[16*p +: 16]) begin
+        end else if (state == STATE_INITIALIZING && !flushing && (init_wait[15:1] == 15'd0)) begin
           init_send[p] <= 1'b1;
-          since_init   <= 16'd1;
+          init_wait    <= retry_timeout[16*p +: 16];
           if (recorded_session != 8'd0 && init_retries != 4'd8) begin
             init_retries <= init_retries + 4'd1;
           end
-        end else if (since_init != 16'hFFFF) begin
-          since_init   <= since_init + 16'd1;
+        end else if (init_wait != 16'd0) begin
+          init_wait    <= init_wait - 16'd1;
         end
       end
     end
@@ -451,18 +458,34 @@ module ctb_scheduler #(
       end
     end
 
-    // Token bucket in sixteenths of a token
-    assign tokens_keep  = tokens + {5'd0, bucket_rate[8*p +: 8]};
-    assign tokens_take  = tokens_keep - 13'd16;
+    // Token bucket in sixteenths of a token. The rate less one token and the
+    // fill levels above which each outcome meets the depth are registered from
+    // the settings, so that the sums and the depth checks run side by side.
+    // The settings change only while the peer is disabled.
     assign tokens_limit = {1'b0, bucket_size[8*p +: 8], 4'd0};
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rate_less_token <= 13'h1FF0;
+        keep_bound      <= '0;
+        take_bound      <= 14'sd16;
+      end else begin
+        rate_less_token <= {5'd0, bucket_rate[8*p +: 8]} - 13'd16;
+        keep_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]});
+        take_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]}) + 14'sd16;
+      end
+    end
+
+    assign tokens_keep  = tokens + {5'd0, bucket_rate[8*p +: 8]};
+    assign tokens_take  = tokens + rate_less_token;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         tokens <= 13'd0;
       end else if (release_now) begin
-        tokens <= (tokens_take > tokens_limit) ? tokens_limit : tokens_take;
+        tokens <= ($signed({1'b0, tokens}) > take_bound) ? tokens_limit : tokens_take;
       end else begin
-        tokens <= (tokens_keep > tokens_limit) ? tokens_limit : tokens_keep;
+        tokens <= ($signed({1'b0, tokens}) > keep_bound) ? tokens_limit : tokens_keep;
       end
     end
 

@@ -433,12 +433,15 @@ module ctb_tx_framer #(
     .gated_clk   (s2_clock)
   );
 
+  // A skid entry is full only while the entries ahead of it are, so the
+  // muxes below select on the skid state alone and mac_tx_ready reaches only
+  // the clock gates and the valid bits.
   always_ff @(posedge o_clock) begin
-    o_data <= (pop && s1_valid) ? s1_entry[511:0] : beat_data;
+    o_data <= s1_valid ? s1_entry[511:0] : beat_data;
   end
 
   always_ff @(posedge s1_clock) begin
-    s1_entry <= (pop && s2_valid) ? s2_entry : in_entry;
+    s1_entry <= s2_valid ? s2_entry : in_entry;
   end
 
   always_ff @(posedge s2_clock) begin
@@ -451,10 +454,8 @@ module ctb_tx_framer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       o_sideband <= '0;
-    end else if (pop) begin
+    end else if (pop || !o_valid) begin
       o_sideband <= s1_valid ? s1_entry[551:512] : (out_valid ? in_entry[551:512] : 40'd0);
-    end else if (!o_valid) begin
-      o_sideband <= out_valid ? in_entry[551:512] : 40'd0;
     end
   end
 

@@ -116,11 +116,12 @@ module ctb_tx_remap #(
     port_discard = in_burst ? in_discard : !port_peer_active;
     if (!port_mode) begin
       port_has_header = (port_index <= 5'd15) && !cxl_m2s_last;
-      port_position   = port_index[3:0];
     end else begin
       port_has_header = (port_index[1:0] == 2'b00) && (port_index <= 5'd16);
-      port_position   = 4'd0;
     end
+    // The first beat of a burst holds its header at word 0 in both modes, so
+    // the word select does not wait for the peer's mode.
+    port_position = (in_burst && !in_mode) ? in_index[3:0] : 4'd0;
     port_header = {cxl_m2s_data[32*port_position+16 +: 16],
                    cxl_m2s_data[32*port_position+8 +: 5],
                    cxl_m2s_data[32*port_position]};
@@ -299,7 +300,10 @@ module ctb_tx_remap #(
 
   assign pick_group   = first_set_16(pick_candidates);
   assign pick_tag     = {pick_group, group_index[pick_group]};
-  assign pick         = (pick_candidates != 16'd0) && ((prefetch_count - 3'(prefetch_pop)) < 3'd4);
+  // A pick waits for a free place in the queue without counting a pop of the
+  // same cycle, which keeps the allocation out of the search. Three queued
+  // tags still cover one allocation every cycle.
+  assign pick         = (pick_candidates != 16'd0) && (prefetch_count < 3'd4);
   assign allocate_tag = prefetch_tag[prefetch_head];
 
   always_ff @(posedge clk) begin
@@ -357,10 +361,16 @@ module ctb_tx_remap #(
   logic [511:0] return_onehot;
   logic [511:0] released;
 
-  assign pick_onehot       = {511'd0, pick} << pick_tag;
-  assign allocate_onehot   = {511'd0, allocate} << allocate_tag;
-  assign quarantine_onehot = ({511'd0, tag_quarantine_valid} << tag_quarantine_tag) & tag_allocated;
-  assign return_onehot     = ({511'd0, tag_return_valid} << tag_return_tag) & tag_allocated & ~quarantine_onehot;
+  // Each event's enable joins its tag decode at the last gate
+  always_comb begin
+    for (int t = 0; t < 512; t++) begin
+      pick_onehot[t]       = pick && (pick_tag == 9'(t));
+      allocate_onehot[t]   = allocate && (allocate_tag == 9'(t));
+      quarantine_onehot[t] = tag_quarantine_valid && (tag_quarantine_tag == 9'(t)) && tag_allocated[t];
+      return_onehot[t]     = tag_return_valid && (tag_return_tag == 9'(t)) && tag_allocated[t] &&
+                             !quarantine_onehot[t];
+    end
+  end
   assign released          = quarantine_release ? (tag_high & tag_low) : 512'd0;
 
   always_ff @(posedge clk) begin

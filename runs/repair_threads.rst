@@ -1,46 +1,50 @@
 ..
    ==========================================================================
-   repair_threads.rst  Placement repair in one thread
+   repair_threads.rst  Threads of the repair stages
    ==========================================================================
 
 =====================================================
-Run record: placement repair in one thread
+Run record: threads of the repair stages
 =====================================================
 
-1. Cause
-========
+1. Question
+===========
 
-With the scan enable tree in place, the placement stage started with
-``-threads 8`` still printed no repair progress after more than five
-minutes. Stack samples showed the main thread in
-``GraphDelayCalc::findDelays`` under ``RepairDesign::repairNet``, waiting
-in ``sched_yield`` while the seven workers each used 55 to 65% of a core.
-Repair updates the delays after every buffer, and every such update hands
-each level of the timing graph to the workers and waits for all of them.
-On the shared machine (load average 7 to 9 from other jobs) those waits
-took most of the time.
+The placement stage, started with ``-threads 8``, printed no progress of
+``repair_design`` for more than five minutes, and stack samples showed the
+main thread waiting in ``sched_yield`` inside ``GraphDelayCalc::findDelays``
+while seven workers each used 55 to 65% of a core. The runs were stopped on
+the suspicion that the workers' waits slowed every delay update.
 
-2. Fix
-======
+2. Test
+=======
 
-The same script in a session started with ``-threads 1`` repaired 91,000
-of 101,000 nets in about 90 s, against none in five minutes. The Makefile
-now starts the placement stage with ``REPAIR_THREADS`` (1), and every
-other OpenROAD stage with ``THREADS`` (8). Global placement, whose
-Nesterov loop is parallel, keeps its eight threads.
+The same script (scan enable tree, port buffers, ``repair_design
+-verbose``) was run on the same stitched database, once in a session
+started with ``-threads 1`` and once with ``-threads 8``. The table below
+gives the nets repaired by the time each session printed.
 
-The table below compares the two sessions on the same database.
+======================  ===================================
+Session                 Progress row after about 170 s
+======================  ===================================
+``-threads 1``          91,000 of 101,314 nets
+``-threads 8``          91,000 of 101,314 nets
+======================  ===================================
 
-======================  ===================  ===================
-Session                 Nets after 90 s      Worker load
-======================  ===================  ===================
-``-threads 8``          0 of 101,314         7 x 55 to 65%
-``-threads 1``          91,000 of 101,314    none
-======================  ===================  ===================
+The thread count made no difference. The stopped runs had printed nothing
+because ``repair_design`` prints its progress rows only with ``-verbose``,
+and the last 10,000 nets (register outputs and long port nets) take most
+of its nine minutes.
 
-3. Not checked
+3. Decision
+===========
+
+The repair stages run with ``REPAIR_THREADS`` (1), which costs nothing and
+leaves the cores to global placement and to other jobs. ``repair_design``
+runs with ``-verbose``, so that its log shows progress.
+
+4. Not checked
 ==============
 
-The eight-thread session was not run to its end, and the cause is taken
-from stack samples, not from a profile. A quiet machine may give other
-figures.
+Neither test session was run to its end, so only the first 91,000 nets
+were compared.

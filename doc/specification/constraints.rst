@@ -39,7 +39,8 @@ Resets and crossings
 ``rst_n`` and ``ring_rst_n`` have no phase relation to either clock, and each reaches only the
 first stage of its own ``ctb_reset_sync``. Each is bounded by a maximum delay of 1,000 ps from
 its pin, without clock latency and without a hold check, so that its synchronizer stays near
-the pin.
+the pin. Each also has an input delay of 0 on its own domain's clock, only so that the timer
+counts that first stage as a constrained endpoint. The bound, not the period, limits the path.
 
 Every path between ``clk`` and ``ring_clk`` is one of the crossings of `Clock domain
 crossings`_. Each is bounded by a maximum delay of 1,000 ps without clock latency and has no

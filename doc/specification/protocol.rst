@@ -44,8 +44,9 @@ restart its credits.
 
 An initialization frame from a peer that is Up means that the peer was reset or disabled when
 its session number differs from the one recorded or its echoed session differs from the local
-one. The bridge then flushes the peer, increments the local session number, takes the frame
-as the peer's new origin and returns to Initializing. An initialization frame that carries the
+one. The bridge then flushes the peer, increments the local session number and returns to
+Initializing. The flush forgets the recorded peer session, so the peer's next initialization
+frame gives the new origin. Taking the restart frame itself as the origin is not done. An initialization frame that carries the
 recorded session and echoes the local one comes from a peer that has not seen the bridge's
 acknowledgment frame, which may have been lost. The bridge answers it with another
 acknowledgment frame and changes nothing else.
@@ -60,6 +61,13 @@ unacknowledged frame and every owed credit. It frees the peer's replay pages onc
 peer and no beat for it remains in the packer or the write queue. It also sweeps the tracker,
 completing each outstanding request of the peer on the west port with a CmpErr message, and
 holds each swept tag off the free list for the quiet time.
+
+The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
+flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
+tracker entry written for the peer. The sweep walks all 512 entries and completes an entry of
+a flushed peer only if its epoch is older than the peer's, so a peer that is Up again before
+the walk ends keeps its new requests. A second flush while the walk runs restarts the walk
+and covers both peers.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -116,12 +124,13 @@ a lost or replayed frame neither loses nor doubles a credit.
 M2S credits are granted by the peer. The difference between the running count of an accepted
 frame and the last one recorded is added to the peer's owed credits. An accepted frame is an
 acknowledgment frame that passes the session check, or a data frame that passes both the session
-and the sequence check. A replayed data frame carries the running count of its first
-transmission, so it is not taken. A difference above 1,024 is an error, is ignored and is
-counted. Owed credits are released to the link layer as pulses
-on ``cxl_m2s_credit``, at most one per peer and cycle, each taking one token from the peer's
-token bucket. The bucket gains ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No
-credit is released while the peer's replay space is below one maximum frame.
+and the sequence check. Every frame carries the running count at the moment it is sent,
+replays included, so an accepted frame never carries a count older than one accepted before
+it. A difference above 1,024 is an error, is ignored and is counted.
+Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
+peer and cycle, each taking one token from the peer's token bucket. The bucket gains
+``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No credit is released while the
+peer's replay space is below one maximum frame.
 
 S2M credits are granted by the link layer as pulses on ``cxl_s2m_credit``, which add to the
 peer's running count. The link layer returns a credit for every flit that it receives,

@@ -14,19 +14,36 @@ Results
 The table below gives the result of ``make model`` on the project's build machine, with the
 wall-clock seconds of each verifier run on two threads. A model passes when the verifier
 reports no error, which covers every assertion, every invariant, the deadlock check and the
-liveness property. The whole target, with the failing copies below, took 10.5 minutes.
+liveness property. The figures are from one ``make model`` run of about 10 minutes, made after
+the restart rule and the replayed count were settled as `Open findings`_ describes.
 
-============== ================ ============= ===========
-Model          Result           States        Seconds
-============== ================ ============= ===========
-``gbn.m``      No error found   6,636,501     191
-``replay.m``   No error found   328,473       166
-============== ================ ============= ===========
+============== ================================ ============= ===========
+Model          Result                           States        Seconds
+============== ================================ ============= ===========
+``gbn.m``      No error found                   6,723,728     145
+``replay.m``   No error found                   328,473       134
+============== ================================ ============= ===========
 
 Each rule that a model found necessary has a switch (a constant) in the model. ``make model``
 also runs one copy of a model per file in ``tests/cases/murphi/``, with that switch turned
 off, and passes only when the copy fails with the error that the file names. The copies are
-listed in `Findings`_.
+listed in `Findings`_, and all seven failed with their errors. The copies of ``gbn.m`` also
+take the origin from the restart frame, because the open finding otherwise comes first in
+three of them.
+
+The runs below changed constants of ``gbn.m`` in a copy and used the same rumur options,
+compiler flags and two threads. They were made while ``REPLAY_FIRST_CREDIT`` was true and
+``RESTART_FORGETS_SESSION`` false, and they checked the candidate rules of the findings. The
+state count at an error depends on the order of the two threads.
+
+============================================= ================================ ============ =======
+Constants changed                             Result                           States       Seconds
+============================================= ================================ ============ =======
+``RESTART_TAKES_ORIGIN`` true                 No error found                   6,632,019    191
+``RESTART_FORGETS_SESSION`` true              No error found                   6,723,728    198
+``DATA_BOTH_WAYS`` true, ``EVENT_LIMIT`` 0    Credit difference out of range   15,701       0.1
+Same, ``REPLAY_FIRST_CREDIT`` false           Stopped at 600 s, undecided      40,060,000   600
+============================================= ================================ ============ =======
 
 Link protocol model
 ~~~~~~~~~~~~~~~~~~~
@@ -39,6 +56,28 @@ balance, the acknowledgment of a changed acknowledgment or credit count, and the
 refresh. Each end has a consumer that takes accepted flits in two steps (forwarded, then
 credited back), as the west port and the link layer do. The environment may lose any frame,
 time out at any time, and clear an enable bit or reset one end's core within the event limit.
+
+An end takes acknowledgments, NAKs and running credit counts only from accepted frames, as the
+Credits subsection defines them. These are the acknowledgment frames of the session and the
+data frames of the session that pass the sequence check. A data frame of the session out of
+sequence only makes the receiver send a NAK. A data frame that is sent again carries the
+running count of its first transmission. After a restart the model follows the RTL. It
+records the session and the sequence number of the restart frame and takes the credit origin
+and the balance from the next initialization frame. The constants below select the other
+rules.
+
+=========================== ======= ==========================================================
+Constant                    Value   Meaning when true
+=========================== ======= ==========================================================
+``REPLAY_FIRST_CREDIT``     false   A replay carries the running count of its first
+                                    transmission
+``RESTART_TAKES_ORIGIN``    false   The restart frame is the new origin, as the Link states
+                                    subsection gives it
+``RESTART_FORGETS_SESSION`` true    A restart records session 0 and takes the session and
+                                    the origin from the next initialization frame
+``DATA_BOTH_WAYS``          false   The peer sends new data frames as well
+=========================== ======= ==========================================================
+
 The model's parameters are given below.
 
 ==================== ======= ==============================================================
@@ -65,8 +104,15 @@ frame acknowledged and every credit returned (deadlock and livelock).
 The model leaves out the following:
 
 * New data frames come from the bridge only. The rules are the same at both ends, and data
-  from the peer would add only its own acknowledgments, which every frame already carries.
-  Data in both directions took more than five minutes and was cut.
+  from the peer would add only its own acknowledgments and credit counts. The bridge's running
+  count then never changes, so the count that a replayed data frame carries is checked only
+  with ``DATA_BOTH_WAYS`` set. Data in both directions took more than five minutes and was
+  cut from ``make model``.
+* The duration of a flush. The RTL keeps a flushed peer out of Up until the replay buffer and
+  the tracker sweep are done with it. Its first initialization frame of the new session waits
+  for the same end, and acknowledgment frames are sent only while Up, so no frame can echo the
+  new session during the flush and the other end cannot see the wait. The model flushes in
+  one step.
 * One enable bit clear or core reset per run. Two events took more than five minutes and
   were cut, so a reset during the recovery from another reset or disable is not checked.
 * Time. The quiet time, the retry limit and the retry timeout are rules that may fire in any
@@ -171,3 +217,45 @@ error named is the one that ``make model`` requires of it.
      - A peer is disabled while the framer is in its frame, and its pages return at once
        (the fault of the second review). The framer reads the next beat from a free page.
      - A flushed peer's pages return only after the framer has finished its frame.
+
+Open findings
+~~~~~~~~~~~~~
+
+The findings below came after the seven above. The first is settled by the rule that a
+restart records session 0, which the Link states subsection and the scheduler now follow. The
+second is settled by the rule that every frame carries the running count of the time it is
+sent, which the Credits subsection and the framer follow, but its check with data both ways
+did not finish. Neither is a bench case yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Failing case and error
+     - Candidate rule
+   * - ``restart_without_origin``
+     - The peer answers the bridge's initialization frame, and the bridge moves to Up. The
+       peer's enable bit is then cleared and set again. Its initialization frame of session 2
+       restarts the bridge, which records session 2 and waits for the next initialization
+       frame for the origin. The bridge's initialization frame of its new session echoes
+       session 2, so the peer moves to Up and sends an acknowledgment frame, not a further
+       initialization frame. The bridge accepts it, moves to Up and takes its running count
+       without an origin (read of undefined value). In the RTL the difference is taken
+       against the origin of the earlier session, and the peer's balance is never granted.
+     - Either the restart frame is the new origin, as the Link states subsection gives it
+       (``RESTART_TAKES_ORIGIN``), or a restart records session 0, so that the bridge's
+       initialization frames echo session 0 and the peer goes on sending initialization
+       frames until one is taken as the origin (``RESTART_FORGETS_SESSION``). Both pass.
+   * - ``replayed_credit_count``
+     - With data both ways, the peer sends data frame 0 with running count 2, which is lost.
+       It then accepts the bridge's data frame 0, returns its buffer and sends an
+       acknowledgment frame with count 3, which the bridge takes. The peer's replay of frame
+       0 carries count 2, passes the sequence check and gives a difference of 3 modulo 4
+       (credit difference out of range). With the modulus of 2^16 the difference is above
+       1,024, so a replay after a lost data frame counts a credit error whenever a later
+       count has been taken in between.
+     - Every frame carries the running count at the time it is sent, a replay included, as
+       the framer of the RTL inserts it (``REPLAY_FIRST_CREDIT`` false). With data both ways
+       and no event, this rule ran 600 s and 40 million states without an error and did not
+       finish, so it is not yet checked.

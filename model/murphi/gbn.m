@@ -5,8 +5,9 @@
 -- End 0 is the bridge and end 1 its peer. Both run the link protocol of the
 -- specification, so they share one set of rules. A data frame carries one
 -- flit, which takes one credit of the receiver. New data frames come from
--- one end only, since the two directions use the same rules and meet only
--- in the acknowledgment and credit fields that every frame carries.
+-- end 0 only unless DATA_BOTH_WAYS is set. Without it the running count of
+-- end 0 never changes, so the count that a replayed data frame carries is
+-- exercised only with data both ways.
 
 const
   WINDOW           : 2;
@@ -18,6 +19,7 @@ const
   EVENT_LIMIT      : 1;
   EPOCH_LIMIT      : 7;
   DATA_SENDER      : 0;
+  DATA_BOTH_WAYS   : false;
 
   -- Protocol rules that the model found necessary. Each one set to false
   -- gives the link protocol as it stood before the rule was added.
@@ -27,6 +29,18 @@ const
   ACK_ON_CREDIT        : true;
   IDLE_REFRESH         : true;
   BALANCE_OF_PENDING   : true;
+
+  -- A replayed data frame carries the running count of the time it is
+  -- sent, as the link protocol states and the framer inserts it. True gives
+  -- the count of its first transmission instead.
+  REPLAY_FIRST_CREDIT  : false;
+
+  -- Origin after a restart. The link protocol and the RTL record session 0,
+  -- as a flush does, and take the origin from the next initialization
+  -- frame. The alternatives take the origin from the restart frame itself,
+  -- or record the restart frame's session and wait for the origin.
+  RESTART_TAKES_ORIGIN    : false;
+  RESTART_FORGETS_SESSION : true;
 
 type
   end_t      : 0..1;
@@ -75,6 +89,7 @@ type
     resend : item_t;
     owed   : credit_t;
     seen   : count_t;
+    sent_credit : array [sequence_t] of count_t;
 
     -- receive
     expected    : item_t;
@@ -168,8 +183,8 @@ end;
 -- Frames
 -- ============================================================================
 
--- Every frame carries the acknowledgment, the running credit count and the
--- sessions at the time it is sent.
+-- Every frame carries the acknowledgment and the sessions at the time it
+-- is sent. A replay keeps the running count of the first transmission.
 procedure Header(var frame : frame_t; e : end_t; kind : kind_t);
 begin
   undefine frame;
@@ -217,6 +232,9 @@ procedure SendData(e : end_t);
 var frame : frame_t;
 begin
   Header(frame, e, DATA);
+  if REPLAY_FIRST_CREDIT then
+    frame.credit := node[e].sent_credit[Sequence(node[e].resend)];
+  end;
   frame.sequence := Sequence(node[e].resend);
   frame.item := node[e].resend;
   node[e].resend := ItemNext(node[e].resend);
@@ -244,6 +262,7 @@ begin
   node[e].resend := node[e].next;
   node[e].owed := 0;
   undefine node[e].seen;
+  undefine node[e].sent_credit;
   node[e].nak := NAK_IDLE;
   node[e].ack_pending := false;
 end;
@@ -301,6 +320,7 @@ begin
       if node[e].resend = node[e].oldest then
         node[e].resend := ItemNext(node[e].resend);
       end;
+      undefine node[e].sent_credit[Sequence(node[e].oldest)];
       node[e].oldest := ItemNext(node[e].oldest);
     end;
   end;
@@ -320,21 +340,17 @@ end;
 
 procedure AcceptData(e : end_t; frame : frame_t);
 begin
-  if frame.sequence = Sequence(node[e].expected) then
-    assert frame.epoch = node[e].remote_epoch "frame of an earlier session accepted";
-    assert frame.item = node[e].expected "frame of another wrap accepted";
-    assert node[e].pending + node[e].held < CREDIT_LIMIT "flit beyond the receiver's credits";
-    node[e].pending := node[e].pending + 1;
-    node[e].expected := ItemNext(node[e].expected);
-    node[e].nak := NAK_IDLE;
-    node[e].ack_pending := true;
-  else
-    if node[e].nak = NAK_IDLE then
-      node[e].nak := NAK_PENDING;
-    end;
-  end;
+  assert frame.epoch = node[e].remote_epoch "frame of an earlier session accepted";
+  assert frame.item = node[e].expected "frame of another wrap accepted";
+  assert node[e].pending + node[e].held < CREDIT_LIMIT "flit beyond the receiver's credits";
+  node[e].pending := node[e].pending + 1;
+  node[e].expected := ItemNext(node[e].expected);
+  node[e].nak := NAK_IDLE;
+  node[e].ack_pending := true;
 end;
 
+-- Acknowledgments and credits are taken only from accepted frames. A data
+-- frame out of sequence is dropped with everything it carries.
 procedure AcceptFrame(e : end_t; frame : frame_t);
 begin
   AcceptAck(e, frame);
@@ -344,10 +360,15 @@ begin
 end;
 
 procedure Receive(e : end_t; frame : frame_t);
-var in_session : boolean;
+var
+  in_session : boolean;
+  accepted   : boolean;
 begin
   in_session := frame.session = node[e].remote_session
               & frame.echo = node[e].local_session;
+  accepted := in_session
+            & (frame.kind = ACK
+               | (frame.kind = DATA & frame.sequence = Sequence(node[e].expected)));
 
   switch node[e].state
   case DISABLED, QUIET:
@@ -361,7 +382,7 @@ begin
         node[e].state := UP;
         node[e].ack_pending := true;
       end;
-    elsif ANSWER_REPEATED_INIT & in_session then
+    elsif ANSWER_REPEATED_INIT & accepted then
       -- the answer to a repeated initialization frame
       node[e].state := UP;
       AcceptFrame(e, frame);
@@ -374,13 +395,24 @@ begin
         -- the other end was reset or disabled
         Flush(e);
         StartSession(e);
-        TakeOrigin(e, frame);
+        if RESTART_TAKES_ORIGIN then
+          TakeOrigin(e, frame);
+        else
+          node[e].expected := frame.item;
+          if !RESTART_FORGETS_SESSION then
+            node[e].remote_session := frame.session;
+            node[e].remote_epoch := frame.epoch;
+          end;
+        end;
       elsif ANSWER_REPEATED_INIT then
         -- the other end is still initializing
         node[e].ack_pending := true;
       end;
-    elsif in_session then
+    elsif accepted then
       AcceptFrame(e, frame);
+    elsif in_session & frame.kind = DATA & node[e].nak = NAK_IDLE then
+      -- out of sequence, a NAK asks for a replay
+      node[e].nak := NAK_PENDING;
     end;
   end;
 end;
@@ -450,7 +482,7 @@ ruleset e : end_t do
   end;
 
   rule "new data frame sent"
-    e = DATA_SENDER
+    (e = DATA_SENDER | DATA_BOTH_WAYS)
     & node[e].state = UP & channel[e].count < CHANNEL_DEPTH
     & node[e].resend = node[e].next
     & ItemDistance(node[e].oldest, node[e].next) < WINDOW
@@ -458,6 +490,9 @@ ruleset e : end_t do
   ==>
   begin
     node[e].owed := node[e].owed - 1;
+    if REPLAY_FIRST_CREDIT then
+      node[e].sent_credit[Sequence(node[e].next)] := node[e].running;
+    end;
     node[e].next := ItemNext(node[e].next);
     SendData(e);
   end;

@@ -1,2 +1,5 @@
 # expect: flit beyond the receiver's credits
 s/^\(  BALANCE_OF_PENDING *: \)true;/\1false;/
+# The restart takes the origin from its own frame, so that the open finding
+# restart_without_origin does not come first.
+s/^\(  RESTART_TAKES_ORIGIN *: \)false;/\1true;/

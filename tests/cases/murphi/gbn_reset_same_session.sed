@@ -1,2 +1,5 @@
 # expect: liveness property "link up, every frame acknowledged and every credit returned" violated
 s/^\(  ECHO_SHOWS_RESTART *: \)true;/\1false;/
+# The restart takes the origin from its own frame, so that the open finding
+# restart_without_origin does not come first.
+s/^\(  RESTART_TAKES_ORIGIN *: \)false;/\1true;/

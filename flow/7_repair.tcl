@@ -1,0 +1,33 @@
+# ============================================================================
+# 7_repair.tcl  Scan enable tree, port buffers and electrical repair
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+set stage_input $build_dir/6_scan_stitch.odb
+source [file dirname [info script]]/load_timing.tcl
+source [file dirname [info script]]/reports.tcl
+
+set_dont_use $place_dont_use
+
+# The scan enable tree is built before any parasitics are estimated, since
+# each buffer would otherwise estimate the whole net again.
+source [file dirname [info script]]/scan_enable_tree.tcl
+estimate_parasitics -placement
+
+# Every switching port gets a buffer of its own
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+# Gain-based buffering builds a tree on each wide fanout. Without it the
+# repair strung up to 40 BUFx2 in a row on the 512-bit selects and the
+# table broadcasts, and took nine minutes instead of one and a half.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain -verbose
+repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
+
+detailed_placement -max_displacement $legalize_displacement
+global_connect
+write_db $build_dir/7_repair.odb
+
+estimate_parasitics -placement
+report_stage_timing 7_repair
+report_path_families 7_repair

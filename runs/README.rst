@@ -1,0 +1,45 @@
+..
+   ==========================================================================
+   README.rst  Table of the flow's runs
+   ==========================================================================
+
+====================
+Runs of the flow
+====================
+
+1. Runs
+=======
+
+Each run below was made with the flow in this repository, at ``PEERS`` = 2
+(the first synthesis runs aside). Timing is setup and hold at SS (0.63 V,
+100 C) with 5% OCV and the 30 ps and 8 ps uncertainties, ideal clocks and
+estimated placement parasitics, with the scan enable left free. Hold is
+therefore only indicative before the clock tree. Overflow is global
+placement's estimate (share of routing tiles over capacity, and its final
+weighted congestion). Area and cells count standard cells without taps and
+macros. The record column names the file with the cause, fix and figures.
+
+The table lists every run that decided something.
+
+=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
+Run                    Record           Stage reached         WNS ps     TNS ns      Hold ps   Overflow        Area um2   Cells
+=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
+peers 2, 4, 6, 8       peers            synthesis             n/a        n/a         n/a       n/a             10,419 *   89,399 *
+floorplan first        floorplan        floorplan (44.8%)     n/a        n/a         n/a       n/a             n/a        n/a
+gpl timing-driven      scan_enable      global place, stop    n/a        n/a         n/a       n/a             n/a        n/a
+place, 8 threads       repair_threads   electrical, stopped   n/a        n/a         n/a       n/a             n/a        n/a
+place first            place_first      setup repair, error   -613.0     -296.8      n/a       6.09%, 1.20     n/a        n/a
+repair, no gain        buffer_gain      electrical repair     -1388.3    -2,138.8    11.1      5.79%, 1.19     14,256     110,093
+repair, gain 4         buffer_gain      electrical repair     -1128.9    -1,124.4    1.6       5.79%, 1.19     15,656     106,809
+RUN2_PLACE_ROW
+FINAL_ROW
+=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
+
+\* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
+
+2. Not run
+==========
+
+No run has reached the clock tree or routing, so no figure above rests on a
+built tree, extracted parasitics or a routed design. The macros have only a
+typical view, so every figure that passes through them is an estimate.
