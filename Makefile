@@ -44,6 +44,7 @@ define openroad_stage
 	@stdbuf -oL -eL openroad -threads $(2) -no_init -exit flow/$(1).tcl > $(LOGS)/$(1).log 2>&1 \
 	  || { tail -n 20 $(LOGS)/$(1).log; exit 1; }
 endef
+
 YOSYS    := yosys
 STAMPS   := $(CTB_BUILD)/stamps
 LOGS     := $(CTB_BUILD)/logs
@@ -160,7 +161,7 @@ $(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py
 # Checks of the placed design
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early
+.PHONY: ci-place-bad floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early
 
 CHECKS := $(CTB_BUILD)/checks
 
@@ -168,6 +169,20 @@ CHECKS := $(CTB_BUILD)/checks
 # names that match nothing, illegal macros and unconnected supplies
 ci-place: place
 	tclsh scripts/check_place_reports.tcl $(CTB_BUILD)
+
+# The same check on reports that hold one fault of each kind. It exits 1
+# only when the check fails on all four, as the other -bad targets do.
+ci-place-bad:
+	@mkdir -p $(CHECKS)
+	@tclsh scripts/check_place_reports.tcl tests/cases/place_reports_bad > $(CHECKS)/place_reports_bad.txt || true
+	@cat $(CHECKS)/place_reports_bad.txt
+	@if grep -q "^FAIL check_setup" $(CHECKS)/place_reports_bad.txt && grep -q "^FAIL 7_place: .*not found" $(CHECKS)/place_reports_bad.txt \
+	    && grep -q "^FAIL macro: ILLEGAL" $(CHECKS)/place_reports_bad.txt && grep -q "supply pins unconnected" $(CHECKS)/place_reports_bad.txt \
+	    && grep -q "check_place_reports: FAIL" $(CHECKS)/place_reports_bad.txt; then \
+	  echo "ci-place-bad: the check failed on every fault of the bad reports, as it must"; exit 1; \
+	else \
+	  echo "ci-place-bad: the check missed a fault of the bad reports"; exit 0; \
+	fi
 
 # Floorplan and scan targets of the plan, on the placed database
 FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/7_place.odb \

@@ -200,9 +200,13 @@ A beat enters the write queue only if no read waits on its bank, even a read tha
 holds while ``mac_tx_ready`` is low. The framer's hold therefore never reaches the write
 decision, and a write cycle can be lost only while the MAC stalls the transmit stream.
 
-The next-page table and the frame descriptors are written one cycle after the write decision,
-from registers. A read of an entry still in such a register takes the registered value, so the
-order of reads and writes is that of an immediate write.
+The next-page table and the flit count of each frame are written one cycle after the write
+decision, from registers. A read of an entry still in such a register takes the registered value,
+so the order of reads and writes is that of an immediate write. The next page after the free list
+head, after each peer's oldest page and after the page being read, and the flit count of each
+peer's oldest and next-to-send frames, are read one cycle ahead into registers. A pop from the
+free list, a page release and a frame start wait one cycle after the page or frame that they need
+has moved, which never delays a beat within a frame.
 
 Replay coverage
 ---------------
@@ -322,6 +326,13 @@ frame's end beat, and in the next cycle the unpacker checks the sequence and ses
 registers the frame's descriptor, from which the read sequencer issues the first read address.
 These registers, with the MAC input register, make up the receive latency at the ports given in
 `Receive latency at the ports`_.
+
+The MAC input register holds the beat together with its start and end segments and the bytes of
+any tunnel header that completes in it, which are selected from ``mac_rx_*`` ahead of the
+register. The writer checks a header from that register and keeps the result with the open
+frame, so the commit decision at a data frame's end beat starts from registers only. A header
+is therefore checked against the local MAC address and the peer's flit mode as they are when
+it arrives. Both change only while the peer is disabled.
 
 The stages from the capture register to the tag rewrite register hold together while the skid
 register is full. The hold is itself a register, so ``cxl_s2m_ready`` reaches only the output

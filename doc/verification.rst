@@ -134,7 +134,8 @@ M2S frame contents               Each data frame accepted by a peer carries the 
                                  data-only flit passes unchanged
 Replays                          A replayed frame equals its first transmission
 Local tags                       A local tag is never given to a second request while the first
-                                 is outstanding
+                                 is outstanding, and a tag swept by a flush is not given out again
+                                 within the quiet time after the bench asked for the flush
 S2M bursts                       Each west burst is the next frame of its peer, in order, with
                                  original tags restored and refused completions as null flits, or a
                                  one-flit CmpErr that the peer is owed
@@ -177,14 +178,15 @@ The cycle counts are those of seed 1 at ``PEERS`` = 2.
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,332
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,282
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
-``resets``          reset_values, write_error_status,             DR-6             142,072
+``resets``          reset_values, register_read_back,             DR-6             168,532
+                    write_error_status,
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,612
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,572
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -198,9 +200,10 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,862
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,742
                     burst_to_disabled_peer,                       DR-14, DR-15,
-                    old_session_after_enable,                     DR-16, DR-17
+                    cmperr_under_back_pressure,                   DR-16, DR-17
+                    old_session_after_enable,
                     swept_tag_completion_dropped,
                     other_peer_tag_completion_dropped,
                     disable_with_frames_in_transit,
@@ -208,25 +211,27 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             20,092
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             21,362
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             23,162
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
+                    acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3             14,572
-                    tracker_release, credits_at_rest,
-                    latency_register
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,293
+``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
+                    tracker_release, swept_tags_quarantined,
+                    credits_at_rest, latency_register
+``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
                     others_run_while_one_peer_withholds,
                     credits_at_rest
 ``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
-``latency``         rx_latency_every_segment,                     DR-5             6,062
+``latency``         initialization_frame_interval,                DR-5             8,912
+                    rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            22,792
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
                     credits_at_rest
 ``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    fails
                     lost_credit_update_m2s,                       protocol model
@@ -250,8 +255,13 @@ data-only flit that looks like a tracked request, and checks that they arrive un
 measures both throughput figures over 10,000 cycles, then drains and checks credits, counters and
 status registers.
 
-``resets`` checks the reset values, the error status of writes to read-only and unused addresses
-and a packet for another node passing unchanged. It then applies resets of the minimum length
+``resets`` checks the reset values, then writes every read-write register except ``ENABLE`` with
+all ones, with zeros, and with 0x5555_5555 and 0xAAAA_AAAA in turn, neighbouring registers taking
+opposite patterns. Each pattern goes to every register before any is read back, and each read must
+return the pattern within the register's fields and zeros elsewhere. ``ENABLE`` is left out because
+setting it starts a session with the peers, and every other run sets and clears it. The run then
+checks the error status of writes to read-only and unused addresses and a packet for another node
+passing unchanged. It then applies resets of the minimum length
 (40 ns) in every cycle of a register write between the clocks: core alone in each of 81 core
 cycles, ring alone in each of 10 ring cycles and both together in each of 81 core cycles, each
 followed by an access in the first cycle after it that the ring protocol allows. After each reset
@@ -266,8 +276,9 @@ would show), a completion with a pre-reset tag must become a null flit, and an a
 frame carries a credit count that jumps by 3,000. A ring reset alone and then both resets
 together follow in mid-traffic, each with an access in the first ring cycle after it.
 
-``disable`` disables a peer with requests outstanding (CmpErr for each), sends a burst to the
-disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
+``disable`` disables a peer with requests outstanding (CmpErr for each) while ``cxl_s2m_ready``
+is high in only 40% of the cycles, so that the first beat of at least four west bursts is held. It
+sends a burst to the disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
 another peer's tag. It disables the last peer while frames to it are on their way. It then fills
 the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
 256, and the M2S stream must wait for a page with about 256 pages held. The MAC is held in the
@@ -277,7 +288,8 @@ others go on, and the S2M and M2S credit check.
 
 ``rx_errors`` marks 8 frames bad at their end, each starting in the end beat of a good frame,
 sends seven kinds of foreign frame (address, Ethertype, peer number, frame type, flit count,
-length and flit mode), and stalls the west port for 400 cycles three times so that frames do not
+length and flit mode) and the frame one byte short again in every start segment, 15 in all, and
+stalls the west port for 400 cycles three times so that frames do not
 fit. It then sends eight maximum frames of one peer back to back with the west port stalled: the
 eighth starts in the end beat of the seventh and cannot fit the 128-beat buffer, and a short frame
 of another peer follows that fits. The seven and the short frame must arrive from their first
@@ -286,11 +298,22 @@ transmission, the eighth only from its replay, and RX_NO_SPACE must rise by exac
 ``replay`` starts peer 0's sequence and two running credit counts near their wrap, loses one
 frame to every peer (NAK recovery), lets a peer withhold acknowledgments (timeout), measures the
 timeout and NAK replays of a lone frame, and places a NAK in each of nine cycles around the cycle
-in which the timeout fires.
+in which the timeout fires. Last, the lone peer withholds every frame while the bridge sends it
+ten frames of 16 flits, and sends an acknowledgment of the first eight as soon as the timeout
+replay reaches it, which passes the frame on the line. That frame may finish, but no acknowledged
+frame may start on ``mac_tx`` more than 12 cycles after the acknowledgment frame ends on
+``mac_rx`` (3 cycles to the descriptor register of the receive path and 9 for the acknowledgment
+to reach the framer's next choice), and fewer than eight replays may have arrived by then. This
+runs for every peer, because each peer has its own replay state. That the replay then goes on
+with the ninth frame is not checked, because the peer acknowledges the last two frames before the
+bridge is due to send them again.
 
 ``tracker`` sends 3,000 untracked requests in sustained traffic, then holds every completion and
 sends bursts of tracked requests only, sized so that the last takes the 512th tag. One more tracked
-request must then wait, and go on after the completions are released.
+request must then wait, and go on after the completions are released. Peer 0 then takes all 512
+tags with its completions held and is disabled while peer 1 asks for tags, so that every tag is
+swept. No swept tag may reach peer 1 within the quiet time (256 cycles as the runs set it), and
+after the enable peer 0 must again hold all 512 tags at once.
 
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
 rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
@@ -299,7 +322,13 @@ at least 900 beats per 1,000 cycles.
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
 and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
 
-``latency`` sends isolated frames of 1 and 16 flits of 68 bytes and of 1 and 5 flits of 256 bytes
+``latency`` first keeps every peer deaf while it is Initializing, with a retry timeout of
+300 + 121p cycles for peer p, and requires six initialization frames to each peer, exactly one
+retry timeout apart at the MAC. An interval that ends within one cycle of another peer's
+initialization frame is not measured, because the framer sends one of the two a cycle later, and
+at least three must be measured for each peer. The bridge refuses a write of ``RETRY_TIMEOUT`` to an
+enabled peer, so these timeouts stay for the rest of the run. It then sends isolated frames of 1
+and 16 flits of 68 bytes and of 1 and 5 flits of 256 bytes
 in each of the eight start segments and checks the receive latency of each, then the response
 latency register.
 
@@ -347,25 +376,30 @@ Figure                               Run            Meaning
 Results
 -------
 
-The last runs, on the RTL of the integrated design with ``PEERS`` = 2 and seed 1, gave the results
-below. Each time is the wall time of one run in Verilator 5.046 on one thread. Together the twelve
-runs took 22.3 s, against the limit of 40 s. Seeds 2 and 3 gave the same results for the first
-eleven runs.
+The last runs, on the RTL of the working tree with ``PEERS`` = 2 and seed 1, gave the results
+below. Each time is the wall time of one run in Verilator 5.046 on one thread, on a shared
+machine. Together the first eleven runs took 19.1 s, and with the ``protocol`` run of the earlier
+measurement (1.3 s) the twelve stay near 20.4 s, against the limit of 40 s. Seeds 2 and 3 pass in
+``disable``, ``rx_errors``, ``replay``, ``tracker`` and ``latency``, and seed 2 in ``workload`` and
+``resets``. The ``protocol`` run and the other seeds were not run again after the checks of this
+revision were added.
 
 =================== ========== ============ =======================================================
 Run                 Result     Time (s)     Figures
 =================== ========== ============ =======================================================
-``workload``        Pass       1.25         tx 999, rx 999 beats per 1,000 cycles
-``resets``          Pass       7.68         172 reset points, transfer 70 cycles
-``reset_traffic``   Pass       1.25
-``disable``         Pass       1.46         257 pages held at the disable
-``rx_errors``       Pass       1.33         8 bad frames in an end beat
-``replay``          Pass       1.72         timeout replay 604 cycles, NAK replay 16 cycles
-``tracker``         Pass       1.14         512 outstanding
-``long_rtt``        Pass       1.46         distant peer 501, frames in flight 64, others 999
-``rx_flood``        Pass       1.66         999 beats per 1,000 cycles
-``latency``         Pass       0.27         worst receive latency 10 cycles
-``stalls``          Pass       1.62
+``workload``        Pass       1.38         tx 999, rx 999 beats per 1,000 cycles
+``resets``          Pass       8.36         172 reset points, transfer 70 cycles
+``reset_traffic``   Pass       0.86
+``disable``         Pass       0.96         254 pages held at the disable, 14 west bursts held
+                                            at their first beat during the sweep
+``rx_errors``       Pass       1.06         8 bad frames in an end beat
+``replay``          Pass       1.11         timeout replay 604 cycles, NAK replay 16 cycles,
+                                            2 replays before the acknowledgment takes effect
+``tracker``         Pass       1.17         512 outstanding, 512 tags swept and used again
+``long_rtt``        Pass       1.34         distant peer 490, frames in flight 64, others 999
+``rx_flood``        Pass       1.24         999 beats per 1,000 cycles
+``latency``         Pass       0.36         worst receive latency 10 cycles
+``stalls``          Pass       1.27
 ``protocol``        Fail       1.32         balance_of_pending_flits: after the new session the
                                             bridge expects a sequence 4 past the peer's next one
 =================== ========== ============ =======================================================
@@ -373,6 +407,49 @@ Run                 Result     Time (s)     Figures
 The ``protocol`` run is a listed miss until the design meets the case. Its first four checks
 pass, and ``acknowledged_frame_read`` and ``flush_before_frame_end`` have not been reached in it
 yet (the same disable case passes in ``disable``).
+
+Mutants
+-------
+
+The sign-off command's mutants check was run on the working tree as below, with the bench of this
+plan and the RTL of the last commit plus uncommitted timing changes in ``ctb_replay``,
+``ctb_rx_restore``, ``ctb_rx_unpacker`` and ``ctb_rx_writer``. It passed: 29 of the 30 mutants
+drawn over all modules and 18 of the 20 in control logic were caught, against the sign-off's 26
+and 14. Three mutants were replaced as proved to change no output, one of them the packer's
+``phase[1]`` stuck at 0 in the ``PHASE_PAD`` match, which matters only in the phase code 3 that no
+transition reaches.
+
+::
+
+   signoff run signoff/ctb.toml --only mutants --out /var/cache/ctb/mutants/run
+
+The survivors of that run are listed below.
+
+======================================= ==================================================================
+Mutant                                  Reason it survives
+======================================= ==================================================================
+``ctb_rx_writer`` line 184, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
+the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byte short shows it, and only
+                                        when it ends in the segment of the mutant. ``rx_errors`` now sends
+                                        that frame in every start segment, and the mutant still survives
+                                        it on a bench built from the draw. Why has not been found.
+``ctb_rx_restore`` line 389,            Not analysed yet.
+``completion_read`` stuck at 1 in the
+auxiliary read's block
+``ctb_scheduler`` line 248, peer 1's    Not analysed yet. It needs a peer that starts Initializing while
+``flushing`` stuck at 0 in              its flush is still running.
+``begin_init``
+======================================= ==================================================================
+
+The draw follows the RTL text, so the timing changes of the RTL moved it. The earlier draw left
+six survivors, and the checks ``register_read_back``, ``initialization_frame_interval``,
+``cmperr_under_back_pressure`` and ``swept_tags_quarantined`` were added for them. Each was run
+against its mutant on a bench built from that draw: the flit-mode bit of ``PEER_CONFIG`` stuck at 1,
+the initialization interval counter's bit 7 stuck at 0, the west output's skid take stuck at 1 and
+bit 505 of the tag quarantine stuck at 0 are all caught. The acknowledgment that passes the frame
+being replayed (``ack_distance[6:0] > send_distance`` stuck at 0) still survives
+``acknowledgment_during_replay``. In that case the replays reach the peer in the same cycles with
+and without the mutant, and where its effect shows at the ports has not been found.
 
 Commands
 ========
@@ -412,5 +489,12 @@ The items below are not covered, or only in part.
 * The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
   The run reports the figure and sets no limit on it.
 * Scan shift and ``scan_out`` are not exercised.
+* The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
+  ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
+  any peer is enabled, with the error status. The interface specification does not state this
+  rule, and no run checks it. The runs write those registers only while the peers are disabled.
+* No order between CmpErr messages and frames on the west port is checked. While another peer's
+  frames keep the west port busy, CmpErr messages of a swept peer can wait for thousands of cycles,
+  so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.

@@ -1,5 +1,5 @@
 # ============================================================================
-# 5_gpl.tcl  Timing-driven global placement
+# 5_gpl.tcl  Global placement and its timing report
 # ============================================================================
 
 source [file dirname [info script]]/config.tcl

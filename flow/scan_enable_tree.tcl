@@ -54,7 +54,7 @@ while {1} {
     set count [llength $group]
     insert_buffer -buffer_cell $scan_enable_buffer -net [get_nets $enable_net] -load_pins $pins \
       -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
-      -buffer_name scan_enable_l${level}_$index -net_name scan_enable_l${level}_$index
+      -buffer_name scan_enable_buffer_l${level}_$index -net_name scan_enable_l${level}_$index
     incr index
   }
   puts "scan_enable_tree: level $level, $index buffers"

@@ -639,11 +639,7 @@ module ctb_replay #(
   logic [4:0]  sel_flits;
   logic [4:0]  sel_left;
   logic        sel_lookup_ok;
-  logic [7:0]  sel_send_after;
-  logic        sel_send_after_ok;
   logic [PEERS-1:0] issue_busy;
-  logic [PEERS-1:0][7:0] send_after;
-  logic [PEERS-1:0][7:0] send_after_page;
   logic [7:0]  issue_after;
 
   assign sel = select_peer;
@@ -658,13 +654,9 @@ module ctb_replay #(
     sel_flits         = '0;
     sel_left          = '0;
     sel_lookup_ok     = 1'b0;
-    sel_send_after    = '0;
-    sel_send_after_ok = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
       if (sel == 3'(p)) begin
         sel_ok            = 1'b1;
-        sel_send_after    = send_after[p];
-        sel_send_after_ok = (send_after_page[p] == send_page[p]);
         sel_flits         = send_flits[p];
         sel_left          = send_left[p];
         sel_lookup_ok     = (send_lookup[p] == send_sequence[p][5:0]);
@@ -686,32 +678,22 @@ module ctb_replay #(
   assign continuing = i_valid && !i_last;
   assign boundary   = !i_valid || i_last;
   assign take       = !read_hold && boundary && select_valid && sel_ok &&
-                      ((select_kind != KIND_DATA) ||
-                       (sel_ready && sel_lookup_ok && (sel_send_after_ok || chain_from_issue)));
+                      ((select_kind != KIND_DATA) || (sel_ready && sel_lookup_ok));
   assign take_data  = take && (select_kind == KIND_DATA);
   assign select_taken = take;
 
   // A frame that follows its own peer's frame starts right after that frame's last beat.
   assign chain_from_issue = i_valid && (i_kind == KIND_DATA) && (i_peer == sel);
-  // The page after each peer's send page and the page after the issue row
-  // are read one cycle ahead. A frame that starts from its send page waits
-  // one cycle after that page moved. The issue row needs its next page only
-  // at bank 3, at least three beats after a move to a new page, and a start
-  // at bank 3 takes the next page with it from the send page's read.
+
+  // The page after the issue row is read one cycle ahead. The row needs its
+  // next page only at bank 3, at least three beats after a move to a new
+  // page, and a frame that starts at bank 3 of its send page takes the next
+  // page with it from the send page's read.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int p = 0; p < PEERS; p++) begin
-        send_after[p]      <= '0;
-        send_after_page[p] <= '0;
-      end
       issue_after <= '0;
     end else begin
-      for (int p = 0; p < PEERS; p++) begin
-        send_after[p]      <= (table_write && (table_write_index == send_page[p])) ? table_write_data :
-                              next_page[send_page[p]];
-        send_after_page[p] <= send_page[p];
-      end
-      if (take_data && !continuing && !chain_from_issue && (sel_send_offset != 3'd4)) begin
+      if (take_data && !chain_from_issue && (sel_send_offset != 3'd4)) begin
         issue_after <= send_next;
       end else begin
         issue_after <= (table_write && (table_write_index == i_row)) ? table_write_data :
@@ -722,7 +704,7 @@ module ctb_replay #(
 
   assign issue_next = (table_write && (table_write_index == i_row)) ? table_write_data : issue_after;
   assign send_next  = (table_write && (table_write_index == sel_send_page)) ? table_write_data :
-                      sel_send_after;
+                      next_page[sel_send_page];
 
   always_comb begin
     if (i_bank == 2'd3) begin

@@ -100,6 +100,9 @@ module ctb_rx_restore #(
   logic        sweep_go;
   logic        read_any;
   logic [8:0]  read_tag;
+  logic [8:0]  aux_read_tag;
+
+  assign aux_read_tag = error_request_valid ? error_request_tag : sweep_index;
 
   assign sweep_active        = sweep_remaining != 10'd0;
   assign completion_read     = merge_valid && tag_valid && !freeze;
@@ -110,13 +113,13 @@ module ctb_rx_restore #(
   assign sweep_go            = aux_free && !error_request_valid && sweep_active;
   assign read_any            = completion_read || error_go || sweep_go;
 
+  // An error request waits while it is valid, so the sweep reads only
+  // when none is, and the other read takes the error tag whenever there is one.
   always_comb begin
     if (completion_read) begin
       read_tag = tag_value[8:0];
-    end else if (error_go) begin
-      read_tag = error_request_tag;
     end else begin
-      read_tag = sweep_index;
+      read_tag = aux_read_tag;
     end
   end
 
@@ -179,11 +182,9 @@ module ctb_rx_restore #(
   // The completion and the other reads are checked apart, so the hold that
   // chooses between them stays out of the allocation lookup.
   logic       completion_ok;
-  logic [8:0] aux_read_tag;
   logic       aux_read_ok;
   logic [1:0] read_select;
 
-  assign aux_read_tag  = error_request_valid ? error_request_tag : sweep_index;
   assign completion_ok = tag_allocated[tag_value[8:0]]
                       && !(tracker_write_valid && tracker_write_tag == tag_value[8:0])
                       && !freed(tag_value[8:0], tag_return_valid, tag_return_tag,
@@ -266,7 +267,29 @@ module ctb_rx_restore #(
     h_entry_held <= h_entry;
   end
 
+  logic [PEERS-1:0] sweep_mask;
+  logic [7:0]       sweep_table;
+
+  assign sweep_table = 8'(sweep_mask);
+
+  // Checks on the read entry are made on each macro's output and then
+  // selected, to keep the macro read path short.
+  logic [3:0] peer_matches;
+  logic [3:0] sweep_claims;
+  logic       read_peer_match;
+  logic       read_sweep_claim;
+
+  for (genvar i = 0; i < 4; i++) begin : g_entry_check
+    assign peer_matches[i] = tracker_data[i][18:16] == h_peer;
+    assign sweep_claims[i] = sweep_table[tracker_data[i][18:16]]
+                          && tracker_data[i][41:40] != epoch_table[2*tracker_data[i][18:16] +: 2];
+  end
+
+  assign read_peer_match  = peer_matches[read_select];
+  assign read_sweep_claim = sweep_claims[read_select];
+
   logic h_kill_now;
+  logic h_peer_match;
   logic h_restore;
   logic h_drop;
   logic h_leave;
@@ -274,7 +297,8 @@ module ctb_rx_restore #(
   assign h_kill_now = h_killed
                    || freed(h_tag, tag_return_valid, tag_return_tag,
                             tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
-  assign h_restore  = h_valid && h_completion && h_ok && !h_kill_now && h_entry.peer == h_peer;
+  assign h_peer_match = h_fresh ? read_peer_match : h_entry_held.peer == h_peer;
+  assign h_restore  = h_valid && h_completion && h_ok && !h_kill_now && h_peer_match;
   assign h_drop     = h_valid && h_completion && !h_restore;
   assign h_leave    = h_valid && !freeze;
 
@@ -307,20 +331,15 @@ module ctb_rx_restore #(
   // Sweep and error requests
   // ==========================================================================
 
-  logic [PEERS-1:0] sweep_mask;
-  logic [7:0]       sweep_table;
   logic             aux_decline;
   logic             aux_claim;
-
-  assign sweep_table = 8'(sweep_mask);
 
   // A completion that will restore the same tag wins over a sweep or error
   assign aux_decline = freed(aux_tag, tag_return_valid, tag_return_tag,
                              tag_quarantine_valid, tag_quarantine_tag, 1'b0, 9'd0)
                     || (h_restore && h_tag == aux_tag);
   assign aux_claim   = aux_busy && aux_ok && !aux_decline
-                    && (aux_error || (sweep_table[read_entry.peer]
-                                      && read_entry.epoch != epoch_table[2*read_entry.peer +: 2]));
+                    && (aux_error || read_sweep_claim);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -555,6 +574,10 @@ module ctb_rx_restore #(
   logic take;
   assign take = o_valid && cxl_s2m_ready;
 
+  logic        latency_take;
+  logic [2:0]  latency_take_peer;
+  logic [15:0] latency_stamp;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_return_valid     <= 1'b0;
@@ -570,17 +593,35 @@ module ctb_rx_restore #(
       tag_return_tag       <= h_leave && h_restore ? h_tag : pending_tag;
       tag_quarantine_valid <= aux_claim && !aux_error;
       tag_quarantine_tag   <= aux_tag;
-      latency_valid        <= h_leave && h_restore;
+      latency_valid        <= latency_take;
       event_response_drop  <= h_leave && h_drop;
       rx_flit_forwarded    <= PEERS'(take && o_flit) << o_peer;
       sweep_response       <= PEERS'(take && o_error_first) << o_peer;
     end
   end
 
+  // The latency is reported a cycle after the restore, from the stamp held
+  // here. The time stamp has advanced by one by then, so the difference is
+  // taken as timestamp - stamp - 1, which is timestamp + ~stamp.
   always_ff @(posedge clk) begin
-    if (h_leave && h_restore) begin
-      latency_peer   <= h_peer;
-      latency_cycles <= timestamp - h_entry.stamp;
+    if (!reset_n) begin
+      latency_take <= 1'b0;
+    end else begin
+      latency_take <= h_leave && h_restore;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (h_leave) begin
+      latency_take_peer <= h_peer;
+      latency_stamp     <= h_entry.stamp;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (latency_take) begin
+      latency_peer   <= latency_take_peer;
+      latency_cycles <= timestamp + ~latency_stamp;
     end
   end
 

@@ -131,22 +131,28 @@ module ctb_rx_unpacker #(
   // ignored, so only other initialization frames set the origin.
   assign check_origin      = rx_header_valid && check_init && !check_link;
 
+  // The number after the expected one is kept in a register of its own, so
+  // an accepted frame moves the expected number without an adder behind the check.
   for (genvar p = 0; p < PEERS; p++) begin : g_peer
-    logic this_peer;
+    logic        this_peer;
+    logic [15:0] expected_after;
 
     assign this_peer = rx_header_peer == 3'(p);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        expected[p] <= '0;
-        nak_sent[p] <= 1'b0;
+        expected[p]    <= '0;
+        expected_after <= 16'd1;
+        nak_sent[p]    <= 1'b0;
       end else if (this_peer) begin
         if (check_origin) begin
-          expected[p] <= rx_header_sequence;
-          nak_sent[p] <= 1'b0;
+          expected[p]    <= rx_header_sequence;
+          expected_after <= rx_header_sequence + 16'd1;
+          nak_sent[p]    <= 1'b0;
         end else if (check_accept) begin
-          expected[p] <= expected[p] + 16'd1;
-          nak_sent[p] <= 1'b0;
+          expected[p]    <= expected_after;
+          expected_after <= expected_after + 16'd1;
+          nak_sent[p]    <= 1'b0;
         end else if (check_nak) begin
           nak_sent[p] <= 1'b1;
         end
@@ -168,8 +174,9 @@ module ctb_rx_unpacker #(
     end
   end
 
+  // The fields are taken only with rx_ack_valid, so they load on every header
   always_ff @(posedge clk) begin
-    if (check_report) begin
+    if (rx_header_valid) begin
       rx_ack_peer     <= rx_header_peer;
       rx_ack_sequence <= rx_header_ack;
       rx_ack_nak      <= rx_header_nak;
@@ -233,8 +240,6 @@ module ctb_rx_unpacker #(
   descriptor_t head;
   logic        queue_any;
 
-  assign queue_any        = queue_count != 5'd0;
-  assign head             = queue[queue_head];
   assign queue_count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -242,6 +247,7 @@ module ctb_rx_unpacker #(
       queue_head      <= '0;
       queue_tail      <= '0;
       queue_count     <= '0;
+      queue_any       <= 1'b0;
       descriptor_room <= 1'b1;
     end else begin
       if (queue_push) begin
@@ -251,13 +257,31 @@ module ctb_rx_unpacker #(
         queue_head <= queue_head + 4'd1;
       end
       queue_count     <= queue_count_next;
+      queue_any       <= queue_count_next != 5'd0;
       descriptor_room <= queue_count_next <= 5'(DEPTH - 3);
     end
   end
 
+  // A descriptor that is not pushed is written past the last entry, where
+  // nothing reads it, so the write needs no decision of the read sequencer.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (incoming_valid) begin
       queue[queue_tail] <= incoming;
+    end
+  end
+
+  // The head entry is held in a register of its own, so the read sequencer
+  // sees no queue select. After a pop it takes the next entry, or the one
+  // pushed in the same cycle when that is the only one left.
+  logic [3:0] queue_second;
+
+  assign queue_second = queue_head + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      head <= queue_count >= 5'd2 ? queue[queue_second] : incoming;
+    end else if (!queue_any && queue_push) begin
+      head <= incoming;
     end
   end
 

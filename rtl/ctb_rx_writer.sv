@@ -125,6 +125,17 @@ module ctb_rx_writer #(
         && (check.kind != 4'd0 || (count_fits && mode_matches));
   endfunction
 
+  // A header that completes in a frame's end beat can only pass as a control
+  // frame, so its check leaves out the flit count and mode.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic control_header_valid(input header_check_t check, input logic [47:0] mac);
+    return check.destination == mac
+        && check.ethertype == ETHERTYPE
+        && {1'b0, check.peer} < 4'(PEERS)
+        && (check.kind == 4'd1 || check.kind == 4'd2);
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   logic [7:0] mode_table;
   assign mode_table = 8'(peer_flit_mode);
 
@@ -144,19 +155,35 @@ module ctb_rx_writer #(
   assign sop_valid = mac_rx_sop & {8{mac_rx_valid}};
   assign eop_valid = mac_rx_eop & {8{mac_rx_valid}};
 
-  // One start per beat; if the MAC marks more, the highest segment is taken.
-  // The header select ignores mac_rx_valid, since an idle beat's header is not used.
+  // A beat holds at most one start and one end. Should the MAC mark more,
+  // the segment numbers take the highest. The selects below ignore
+  // mac_rx_valid, since nothing of an idle beat is used.
+  logic [7:0] sop_below;
+  logic [7:0] eop_first;
+
   always_comb begin
     start_segment_next = '0;
     end_segment_next   = '0;
     for (int j = 0; j < 8; j++) begin
       sop_first[j] = mac_rx_sop[j] && !(|(mac_rx_sop >> (j + 1)));
-      if (sop_valid[j]) begin
+      eop_first[j] = mac_rx_eop[j] && !(|(mac_rx_eop >> (j + 1)));
+      sop_below[j] = |(sop_first << (7 - j));
+      if (mac_rx_sop[j]) begin
         start_segment_next = 3'(j);
       end
-      if (eop_valid[j]) begin
+      if (mac_rx_eop[j]) begin
         end_segment_next = 3'(j);
       end
+    end
+  end
+
+  // Empty bytes of the end segment
+  logic [2:0] end_empty_next;
+
+  always_comb begin
+    end_empty_next = '0;
+    for (int j = 0; j < 8; j++) begin
+      end_empty_next = end_empty_next | (mac_rx_empty[3*j +: 3] & {3{eop_first[j]}});
     end
   end
 
@@ -166,7 +193,7 @@ module ctb_rx_writer #(
   always_comb begin
     beat_window = '0;
     for (int j = 0; j < 5; j++) begin
-      beat_window = beat_window | (216'(mac_rx_data >> (64 * j)) & {216{sop_first[j]}});
+      beat_window = beat_window | (216'(mac_rx_data >> (64 * j)) & {216{mac_rx_sop[j]}});
     end
   end
 
@@ -217,7 +244,7 @@ module ctb_rx_writer #(
       start_here    <= |sop_valid;
       end_here      <= |eop_valid;
       // A frame that starts and ends in one beat ends in a segment at or above its start
-      single_beat   <= |sop_valid && |eop_valid && end_segment_next >= start_segment_next;
+      single_beat   <= mac_rx_valid && |(eop_first & sop_below);
       in_start_high <= sop_first[7:5] & {3{mac_rx_valid}};
     end
   end
@@ -226,7 +253,7 @@ module ctb_rx_writer #(
     in_data         <= mac_rx_data;
     start_segment   <= start_segment_next;
     end_segment     <= end_segment_next;
-    end_empty       <= mac_rx_empty[3*end_segment_next +: 3];
+    end_empty       <= end_empty_next;
     end_error       <= |(mac_rx_error & eop_valid);
     in_beat_header  <= header_from_bytes({beat_window[215:96], beat_window[47:0]});
     straddle_header <= header_from_bytes({straddle_window[215:96], straddle_window[47:0]});
@@ -279,12 +306,16 @@ module ctb_rx_writer #(
   // frame takes the result of its source.
   logic beat_header_ok;
   logic straddle_header_ok;
+  logic beat_control_ok;
+  logic straddle_control_ok;
   logic beat_runt;
   logic straddle_runt;
   logic [6:0] close_last_byte;
 
   assign beat_header_ok     = header_valid(in_beat_header.check, local_mac, mode_table);
   assign straddle_header_ok = header_valid(straddle_header.check, local_mac, mode_table);
+  assign beat_control_ok     = control_header_valid(in_beat_header.check, local_mac);
+  assign straddle_control_ok = control_header_valid(straddle_header.check, local_mac);
   assign close_last_byte    = {1'b0, end_segment, 3'd7} - 7'(end_empty);
   assign beat_runt          = start_segment > 3'd4 || close_last_byte < 7'({start_segment, 3'd0}) + 7'd29;
   assign straddle_runt      = close_last_byte + 7'd35 < 7'({open_segment, 3'd0});
@@ -330,11 +361,11 @@ module ctb_rx_writer #(
     if (single_beat) begin
       close_header   = in_beat_header;
       close_data     = in_beat_header.check.kind == 4'd0;
-      close_accepted = !beat_runt && beat_header_ok && !close_data;
+      close_accepted = !beat_runt && beat_control_ok;
     end else if (header_now) begin
       close_header   = straddle_header;
       close_data     = straddle_header.check.kind == 4'd0;
-      close_accepted = !straddle_runt && straddle_header_ok && !close_data;
+      close_accepted = !straddle_runt && straddle_control_ok;
     end else begin
       close_header   = open_header;
       close_data     = open_header.check.kind == 4'd0;

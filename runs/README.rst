@@ -18,22 +18,25 @@ therefore only indicative before the clock tree. Overflow is global
 placement's estimate (share of routing tiles over capacity, and its final
 weighted congestion). Area and cells count standard cells without taps and
 macros. The record column names the file with the cause, fix and figures.
+The RTL changed between runs while its long paths were shortened, so two
+rows compare a flow change only where their record says that they share
+the RTL.
 
 The table lists every run that decided something.
 
-=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
-Run                    Record           Stage reached         WNS ps     TNS ns      Hold ps   Overflow        Area um2   Cells
-=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
-peers 2, 4, 6, 8       peers            synthesis             n/a        n/a         n/a       n/a             10,419 *   89,399 *
-floorplan first        floorplan        floorplan (44.8%)     n/a        n/a         n/a       n/a             n/a        n/a
-gpl timing-driven      scan_enable      global place, stop    n/a        n/a         n/a       n/a             n/a        n/a
-place, 8 threads       repair_threads   electrical, stopped   n/a        n/a         n/a       n/a             n/a        n/a
-place first            place_first      setup repair, error   -613.0     -296.8      n/a       6.09%, 1.20     n/a        n/a
-repair, no gain        buffer_gain      electrical repair     -1388.3    -2,138.8    11.1      5.79%, 1.19     14,256     110,093
-repair, gain 4         buffer_gain      electrical repair     -1128.9    -1,124.4    1.6       5.79%, 1.19     15,656     106,809
-RUN2_PLACE_ROW
-FINAL_ROW
-=====================  ===============  ====================  =========  ==========  ========  ==============  =========  =========
+==================  ==============  ===================  =======  ========  =======  ===========  ========  ========
+Run                 Record          Stage reached        WNS ps   TNS ns    Hold ps  Overflow     Area um2  Cells
+==================  ==============  ===================  =======  ========  =======  ===========  ========  ========
+peers 2, 4, 6, 8    peers           synthesis            n/a      n/a       n/a      n/a          10,419 *  89,399 *
+floorplan first     floorplan       floorplan (44.8%)    n/a      n/a       n/a      n/a          n/a       n/a
+gpl timing-driven   scan_enable     global place, stop   n/a      n/a       n/a      n/a          n/a       n/a
+place, 8 threads    repair_threads  electrical, stopped  n/a      n/a       n/a      n/a          n/a       n/a
+place first         place_first     setup repair, error  -613.0   -296.8    n/a      6.09%, 1.20  n/a       n/a
+repair, no gain     buffer_gain     electrical repair    -1388.3  -2,138.8  11.1     5.79%, 1.19  14,256    110,093
+repair, gain 4      buffer_gain     electrical repair    -1128.9  -1,124.4  1.6      5.79%, 1.19  15,656    106,809
+place, gain 4       buffer_gain     setup repair         -388.8   -147.0    n/a      5.79%, 1.19  n/a       n/a
+place, current RTL  place           placement            -732.0   -33.1     1.2      19.0%, 1.62  17,816    122,361
+==================  ==============  ===================  =======  ========  =======  ===========  ========  ========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
 

@@ -47,6 +47,12 @@ next-page table broadcast left the list of failing families. The cost is
 1,400 um2 of larger buffers, which takes the placed utilization from 61%
 to 67% of the free core area.
 
+The setup repair that followed on the same database (20% of the violating
+endpoints, at most 3,000 iterations) ended at a WNS of -388.8 ps and a TNS
+of -147.0 ns with 2,530 violating endpoints, by the tool's last line. That
+stage then stopped on a script that had been edited while it ran, and its
+database was not kept.
+
 3. Not checked
 ==============
 

@@ -46,8 +46,8 @@ PEERS   Run              Cells     Flops         Clock gates      Cell area um2
 
 The count grows by about 6,000 cells for every two peers. No value comes
 near 50,000, and the nearest is ``PEERS`` = 2. At 4 peers the count is
-above the 100,000-cell ceiling of the limits. The flow therefore
-synthesizes with ``PEERS`` = 2 until the RTL default is changed.
+above the 100,000-cell ceiling of the limits. ``PEERS`` = 2 was taken as
+the RTL default, and the flow's override was then dropped.
 
 The flops are concentrated in the replay unit, as the next table shows for
 ``PEERS`` = 4.

@@ -612,6 +612,7 @@ module ctb_tb;
       peers[p].up_wait = retry_timeout + 400;
     end
     ring_write(REG_QUIET_TIME, 32'd1);
+    board.quiet_cycles = 256;
     for (int p = 0; p < active_peers; p++) begin
       if (board.flit_mode[p]) begin
         ring_write(peer_register(p, PEER_CONFIG), 32'h0040_1001);
@@ -965,8 +966,8 @@ module ctb_tb;
       @(posedge clk);
       count++;
       if (count > limit) begin
-        board.fail($sformatf("%s: %0d CmpErr completions missing after %0d cycles", what,
-                             board.cmperr_pending(), limit));
+        board.fail($sformatf("%s: %0d CmpErr completions missing after %0d cycles:%s", what,
+                             board.cmperr_pending(), limit, pending_summary()));
       end
     end
   endtask
@@ -1206,13 +1207,77 @@ module ctb_tb;
     end
   endtask
 
+  // Every read-write register except ENABLE, with the mask of its fields and its reset value.
+  // ENABLE is left out because setting it starts a session with the peers.
+  task automatic register_list(output logic [7:0] addresses[$], output logic [31:0] masks[$],
+                               output logic [31:0] resets[$]);
+    addresses = '{REG_QUIET_TIME, REG_ACK_DELAY, REG_LOCAL_MAC_LOW, REG_LOCAL_MAC_HIGH};
+    masks = '{32'h0000_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF};
+    resets = '{32'd4, 32'd32, 32'h0000_0000, 32'h0000_0200};
+    for (int p = 0; p < active_peers; p++) begin
+      addresses.push_back(peer_register(p, PEER_CONFIG));
+      masks.push_back(32'h00FF_FF01);
+      resets.push_back(32'h0040_1000);
+      addresses.push_back(peer_register(p, PEER_MAC_LOW));
+      masks.push_back(32'hFFFF_FFFF);
+      resets.push_back(32'h100 + 32'(p));
+      addresses.push_back(peer_register(p, PEER_MAC_HIGH));
+      masks.push_back(32'h0000_FFFF);
+      resets.push_back(32'h200);
+      addresses.push_back(peer_register(p, PEER_RETRY_TIMEOUT));
+      masks.push_back(32'h0000_FFFF);
+      resets.push_back(32'd2048);
+      addresses.push_back(peer_register(p, PEER_PAGE_CAP));
+      masks.push_back(32'h0000_01FF);
+      resets.push_back(32'd128);
+    end
+  endtask
+
+  function automatic logic [31:0] read_back_pattern(int step, int index);
+    case (step)
+      0:       return 32'hFFFF_FFFF;
+      1:       return 32'h0000_0000;
+      2:       return (index % 2 == 0) ? 32'h5555_5555 : 32'hAAAA_AAAA;
+      default: return (index % 2 == 0) ? 32'hAAAA_AAAA : 32'h5555_5555;
+    endcase
+  endfunction
+
+  // Each pattern is written to every register before any is read back, and neighbouring
+  // registers get opposite patterns, so that a write that reaches another register shows
+  task automatic register_read_back();
+    logic [7:0]  addresses[$];
+    logic [31:0] masks[$];
+    logic [31:0] resets[$];
+    logic [31:0] value;
+    logic [31:0] result;
+    register_list(addresses, masks, resets);
+    for (int step = 0; step < 4; step++) begin
+      for (int r = 0; r < addresses.size(); r++) begin
+        value = read_back_pattern(step, r);
+        ring_write(addresses[r], value);
+      end
+      for (int r = 0; r < addresses.size(); r++) begin
+        value = read_back_pattern(step, r);
+        ring_read(addresses[r], result);
+        if (result != (value & masks[r])) begin
+          board.fail($sformatf("register %h reads %h after a write of %h, expected %h", addresses[r], result,
+                               value, value & masks[r]));
+        end
+      end
+    end
+    for (int r = 0; r < addresses.size(); r++) begin
+      ring_write(addresses[r], resets[r]);
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0]    result;
     int             status;
     int             transfer_cycles;
     int             sweeps;
     ctb_ring_packet packet;
-    plan_checks('{"reset_values", "write_error_status", "ring_pass_through", "core_reset_in_every_cycle",
+    plan_checks('{"reset_values", "register_read_back", "write_error_status", "ring_pass_through",
+                  "core_reset_in_every_cycle",
                   "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
@@ -1232,6 +1297,10 @@ module ctb_tb;
     ring_expect(peer_register(active_peers - 1, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
     ring_expect(peer_register(0, PEER_STATUS), 32'hFFFF_FFFF, 32'd0, "reset value");
     check_passed("reset_values");
+
+    // Read-write registers with alternating patterns
+    register_read_back();
+    check_passed("register_read_back");
 
     // Writes to read-only and unused addresses
     ring_access(RING_WRITE, REG_ID, 32'h1, result, status, 80);
@@ -1627,7 +1696,9 @@ module ctb_tb;
     int          swept;
     int          last;
     int          third;
-    plan_checks('{"disable_with_requests_outstanding", "burst_to_disabled_peer", "old_session_after_enable",
+    longint      held_before;
+    plan_checks('{"disable_with_requests_outstanding", "burst_to_disabled_peer", "cmperr_under_back_pressure",
+                  "old_session_after_enable",
                   "swept_tag_completion_dropped", "other_peer_tag_completion_dropped",
                   "disable_with_frames_in_transit", "disable_during_send_pool_low", "remote_peer_reset",
                   "others_run_while_one_peer_withholds", "credits_at_rest", "disable_counters"});
@@ -1658,12 +1729,23 @@ module ctb_tb;
     stale = peers[1].stale_frame(peers[1].next_sequence, peers[1].remote_session, 9'(swept_tag));
     swept = board.expect_sweep(1);
     $display("FIGURE disable_swept_requests %0d", swept);
+
+    // The CmpErr messages meet back-pressure on the west port
+    held_before = link.s2m_first_beats_held;
+    link.s2m_ready_percent = 40;
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(1)));
     ring_expect(peer_register(1, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
     link.force_burst(1, 3, 100);
-    wait_until_cmperr_done(4000, "disable of peer 1");
+    wait_until_cmperr_done(6000, "disable of peer 1");
+    link.s2m_ready_percent = 100;
+    $display("FIGURE disable_first_beats_held %0d", link.s2m_first_beats_held - held_before);
+    if (link.s2m_first_beats_held - held_before < 4) begin
+      board.fail($sformatf("only %0d west bursts started under back-pressure during the sweep",
+                           link.s2m_first_beats_held - held_before));
+    end
     check_passed("disable_with_requests_outstanding");
     check_passed("burst_to_disabled_peer");
+    check_passed("cmperr_under_back_pressure");
 
     // Enabled again: new session, old frames and tags refused
     ring_write(REG_ENABLE, 32'(all_peers()));
@@ -1861,6 +1943,7 @@ module ctb_tb;
   endtask
 
   task automatic test_rx_errors();
+    ctb_rx_frame short_frame;
     plan_checks('{"bad_frame_in_end_beat", "foreign_frames", "no_fit_with_west_stalled", "no_fit_in_end_beat",
                   "receive_counters_balance", "credits_at_rest"});
     watchdog_cycles = 60000;
@@ -1887,9 +1970,16 @@ module ctb_tb;
     end
     $display("FIGURE rx_bad_in_end_beat %0d", mac.rx_bad_in_end_beat);
 
-    // Foreign frames
+    // Foreign frames. The frame one byte short is sent in every start segment, so that its odd
+    // empty count arrives in every end segment.
     for (int kind = 0; kind < 7; kind++) begin
       mac.injected.push_back(foreign_frame(kind));
+      wait_cycles(100);
+    end
+    for (int segment = 0; segment < 8; segment++) begin
+      short_frame = foreign_frame(5);
+      short_frame.start_segment = segment;
+      mac.injected.push_back(short_frame);
       wait_cycles(100);
     end
 
@@ -1904,7 +1994,7 @@ module ctb_tb;
     read_counters();
     expect_counter("RX_BAD", counter_total[11], mac.rx_bad_frames);
     check_passed("bad_frame_in_end_beat");
-    expect_counter("RX_FOREIGN", counter_total[13], 7);
+    expect_counter("RX_FOREIGN", counter_total[13], 15);
     check_passed("foreign_frames");
     $display("FIGURE rx_no_space %0d", counter_total[12]);
     if (counter_total[12] < 1) begin
@@ -1947,6 +2037,87 @@ module ctb_tb;
     lost_at = peers[peer].last_drop_cycle;
   endtask
 
+  // A timeout replay of ten frames meets an acknowledgment of the first eight, which passes the
+  // frame on the line. That frame may finish, but no acknowledged frame may start more than 12
+  // cycles after the acknowledgment frame ends on mac_rx: 3 cycles to the descriptor register of
+  // the receive path and 9 for the acknowledgment to reach the framer's next choice. Every
+  // frame here has the maximum length and the MAC is always ready, so a replay started its
+  // maximum number of beats before it reached the peer.
+  task automatic acknowledgment_during_replay(int peer);
+    ctb_rx_frame acknowledgment;
+    logic [15:0] first;
+    logic [15:0] acknowledged;
+    longint      replays_before;
+    longint      limit_cycle;
+    int          logged;
+    int          beats;
+    int          early;
+    int          late;
+    int          count;
+    wait_quiet(4000, "before the replay");
+    peers[peer].mute = 1'b1;
+    first = peers[peer].bridge_next;
+    acknowledged = first + 16'd8;
+    for (int i = 0; i < 10; i++) begin
+      single_burst(peer, max_flits(board.flit_mode[peer]), 0);
+    end
+    count = 0;
+    while (board.m2s_expected[peer].size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 3000) begin
+        board.fail($sformatf("ten frames to peer %0d not received", peer));
+      end
+    end
+
+    // Timeout replay, then the acknowledgment
+    replays_before = peers[peer].replays_received;
+    logged = peers[peer].replay_cycles.size();
+    while (peers[peer].replays_received == replays_before) begin
+      @(posedge clk);
+      count++;
+      if (count > 6000) begin
+        board.fail($sformatf("no timeout replay to peer %0d", peer));
+      end
+    end
+    acknowledgment = peers[peer].partial_ack_frame(acknowledged);
+    mac.injected.push_back(acknowledgment);
+    while (acknowledgment.end_cycle <= 0) begin
+      @(posedge clk);
+    end
+    beats = frame_beats(data_frame_bytes(board.flit_mode[peer], max_flits(board.flit_mode[peer])));
+    limit_cycle = acknowledgment.end_cycle + 12 + beats;
+    while (board.cycle < limit_cycle) begin
+      @(posedge clk);
+    end
+    peers[peer].mute = 1'b0;
+    wait_quiet(4000, "acknowledgment during a replay");
+
+    // Replays seen before and after the limit
+    early = 0;
+    late = 0;
+    for (int i = logged; i < peers[peer].replay_cycles.size(); i++) begin
+      $display("NOTE peer %0d: replay of %h reached the peer at cycle %0d, acknowledgment of %h ended at cycle %0d",
+               peer, peers[peer].replay_sequences[i], peers[peer].replay_cycles[i], acknowledged,
+               acknowledgment.end_cycle);
+      if (peers[peer].replay_cycles[i] <= limit_cycle) begin
+        early++;
+      end
+      else if (sequence_distance(peers[peer].replay_sequences[i], acknowledged) > 0
+               && sequence_distance(peers[peer].replay_sequences[i], acknowledged) <= 10) begin
+        late++;
+      end
+    end
+    $display("FIGURE replays_before_acknowledgment_peer%0d %0d", peer, early);
+    if (early >= 8) begin
+      board.fail("the acknowledgment arrived after the replay had passed the acknowledged frames");
+    end
+    if (late > 0) begin
+      board.fail($sformatf("%0d acknowledged frames replayed to peer %0d more than %0d cycles after the acknowledgment",
+                           late, peer, limit_cycle - acknowledgment.end_cycle));
+    end
+  endtask
+
   task automatic test_replay();
     longint      lost_at;
     longint      timeout_cycles;
@@ -1958,7 +2129,8 @@ module ctb_tb;
     int          lone;
     longint      compared;
     plan_checks('{"sequence_wrap", "nak_after_lost_frames", "timeout_with_acknowledgments_withheld",
-                  "timeout_replay", "nak_replay", "nak_and_timeout_together", "replayed_frames_identical",
+                  "timeout_replay", "nak_replay", "nak_and_timeout_together", "acknowledgment_during_replay",
+                  "replayed_frames_identical",
                   "credits_at_rest", "replay_counters"});
     watchdog_cycles = 80000;
     mac.rx_enable = 1'b1;
@@ -2051,6 +2223,10 @@ module ctb_tb;
       end
     end
     check_passed("nak_and_timeout_together");
+    for (int p = 0; p < active_peers; p++) begin
+      acknowledgment_during_replay(p);
+    end
+    check_passed("acknowledgment_during_replay");
 
     drain(6000);
     check_credits(all_peers(), "replay");
@@ -2073,15 +2249,51 @@ module ctb_tb;
   // Run: tracker
   // ==========================================================================
 
+  // Tracked requests of one peer until the tracker holds every tag
+  task automatic fill_tracker(int peer, int limit, string what);
+    int remaining;
+    int flits;
+    int count;
+    peers[peer].hold_responses = 1'b1;
+    remaining = TRACKER_ENTRIES - board.tags_outstanding;
+    count = 0;
+    while (remaining > 0) begin
+      flits = max_flits(board.flit_mode[peer]);
+      if (flits > remaining) begin
+        flits = remaining;
+      end
+      if (link.credits[peer] >= flits && link.forced.size() < 2) begin
+        single_burst(peer, flits, 100);
+        remaining -= flits;
+      end
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("%s: %0d tracked requests still to send after %0d cycles", what, remaining, limit));
+      end
+    end
+    while (board.tags_outstanding < TRACKER_ENTRIES) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("%s: only %0d requests outstanding, the tracker holds %0d", what,
+                             board.tags_outstanding, TRACKER_ENTRIES));
+      end
+    end
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
     int     flits;
     bit     sent;
     ctb_m2s_burst waiting;
+    int     swept;
+    longint inits_before;
     longint latency;
     logic [31:0] result;
-    plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "credits_at_rest", "latency_register"});
+    plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
+                  "credits_at_rest", "latency_register"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2165,6 +2377,43 @@ module ctb_tb;
     wait_cycles(1500);
     drain(8000);
     check_passed("tracker_release");
+
+    // Every tag swept by a disable, while the other peer asks for tags: none may be given out
+    // within the quiet time, and each must be free again after it
+    fill_tracker(0, 8000, "first fill by peer 0");
+    quiesce_peer(0, 4000);
+    swept = board.expect_sweep(0);
+    link.tracked_percent = 50;
+    link.untracked_percent = 20;
+    start_traffic(one_peer(1));
+    peers[1].filler = 1'b0;
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(0)));
+    wait_until_cmperr_done(8000, "disable of peer 0 with the tracker full");
+    inits_before = peers[0].init_frames_received;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    while (peers[0].init_frames_received == inits_before) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail("no initialization frame to peer 0 after its enable");
+      end
+    end
+    wait_running(one_peer(0), 4000);
+    quiesce_peer(1, 4000);
+    count = 0;
+    while (board.tags_outstanding > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("%0d requests of peer 1 still outstanding", board.tags_outstanding));
+      end
+    end
+    fill_tracker(0, 8000, "second fill by peer 0");
+    $display("FIGURE quarantine_swept_tags %0d", swept);
+    peers[0].release_responses();
+    drain(8000);
+    check_passed("swept_tags_quarantined");
     check_credits(all_peers(), "tracker");
     ring_read(peer_register(0, PEER_LATENCY), result);
     if (result[15:0] == 0) begin
@@ -2329,16 +2578,84 @@ module ctb_tb;
     wait_cycles(60);
   endtask
 
+  function automatic bit init_frame_met(int peer, longint cycle);
+    for (int p = 0; p < active_peers; p++) begin
+      foreach (peers[p].init_cycles[i]) begin
+        if (p != peer && peers[p].init_cycles[i] >= cycle - 1 && peers[p].init_cycles[i] <= cycle + 1) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The peers stay deaf while the bridge is Initializing, so initialization frames repeat every
+  // retry timeout. Each peer gets its own timeout, above 256 cycles so that every low counter bit
+  // is needed to reach it. The design refuses a write of RETRY_TIMEOUT while the peer is enabled,
+  // so the timeouts stay for the rest of the run.
+  task automatic initialization_frame_interval();
+    int timeout [MAX_PEERS];
+    int count;
+    int checked;
+    bit enough;
+    for (int p = 0; p < active_peers; p++) begin
+      timeout[p] = 300 + 121 * p;
+      peers[p].deaf = 1'b1;
+      peers[p].init_cycles.delete();
+      ring_write(peer_register(p, PEER_RETRY_TIMEOUT), 32'(timeout[p]));
+    end
+    configure(2048, all_peers());
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      enough = 1'b1;
+      for (int p = 0; p < active_peers; p++) begin
+        if (peers[p].init_cycles.size() < 6) begin
+          enough = 1'b0;
+        end
+      end
+      if (count > 2000 + 6 * timeout[active_peers - 1]) begin
+        board.fail($sformatf("initialization frames not repeated: peer 0 saw %0d in %0d cycles",
+                             peers[0].init_cycles.size(), count));
+      end
+    end while (!enough);
+    // A frame that meets another peer's initialization frame on the MAC may leave a cycle late, so
+    // intervals next to such a meeting are not measured
+    for (int p = 0; p < active_peers; p++) begin
+      checked = 0;
+      for (int i = 1; i < peers[p].init_cycles.size(); i++) begin
+        if (init_frame_met(p, peers[p].init_cycles[i - 1]) || init_frame_met(p, peers[p].init_cycles[i])) begin
+          continue;
+        end
+        checked++;
+        if (peers[p].init_cycles[i] - peers[p].init_cycles[i - 1] != longint'(timeout[p])) begin
+          board.fail($sformatf("initialization frames to peer %0d %0d cycles apart, RETRY_TIMEOUT is %0d",
+                               p, peers[p].init_cycles[i] - peers[p].init_cycles[i - 1], timeout[p]));
+        end
+      end
+      if (checked < 3) begin
+        board.fail($sformatf("only %0d initialization frame intervals of peer %0d measured", checked, p));
+      end
+    end
+
+    // The peers hear the bridge again
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b0;
+    end
+    wait_running(all_peers(), 3000);
+  endtask
+
   task automatic test_latency();
     logic [31:0] result;
     longint      requested;
-    plan_checks('{"rx_latency_every_segment", "response_latency_register"});
+    plan_checks('{"initialization_frame_interval", "rx_latency_every_segment", "response_latency_register"});
     watchdog_cycles = 40000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h02);
-    configure(2048, all_peers());
-    wait_running(all_peers(), 5000);
+    initialization_frame_interval();
+    check_passed("initialization_frame_interval");
     wait_cycles(200);
 
     // Isolated frames in each start segment
@@ -2561,10 +2878,11 @@ module ctb_tb;
     wait_until_cmperr_done(4000, "disable with flits waiting for the west port");
     peers[last].hold_responses = 1'b0;
     start_traffic(one_peer(last));
-    wait_progress(all_peers(), 4000, "enable with flits waiting for the west port");
+    wait_progress(one_peer(last), 4000, "enable with flits waiting for the west port");
     check_passed("balance_of_pending_flits");
 
     // Acknowledgment of the frame that the framer is sending again, pool nearly empty
+    start_traffic(all_peers());
     disable_during_send(0, 1'b1);
     wait_progress(all_peers(), 6000, "acknowledgment of the frame being sent");
     check_passed("acknowledged_frame_read");

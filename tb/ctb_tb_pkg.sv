@@ -154,6 +154,8 @@ package ctb_tb_pkg;
     int            tag_peer [TRACKER_ENTRIES];
     int            tags_outstanding;
     int            tags_outstanding_peak;
+    longint        quarantine_end [TRACKER_ENTRIES];
+    int            quiet_cycles;
 
     // Expected traffic per peer
     ctb_m2s_burst  m2s_expected [MAX_PEERS][$];
@@ -191,7 +193,9 @@ package ctb_tb_pkg;
         tag_state[t] = TAG_FREE;
         tag_original[t] = '0;
         tag_peer[t] = 0;
+        quarantine_end[t] = 0;
       end
+      quiet_cycles = 0;
       tags_outstanding = 0;
       tags_outstanding_peak = 0;
       west_bursts = 0;
@@ -231,6 +235,11 @@ package ctb_tb_pkg;
         fail($sformatf("local tag %0d given to request %h of peer %0d while it still holds request %h of peer %0d",
                        local_tag, original, peer, tag_original[local_tag], tag_peer[local_tag]));
       end
+      // A swept tag stays off the free list for the quiet time after its sweep
+      if (cycle < quarantine_end[local_tag]) begin
+        fail($sformatf("swept local tag %0d given to request %h of peer %0d %0d cycles before the quiet time ends",
+                       local_tag, original, peer, quarantine_end[local_tag] - cycle));
+      end
       tag_state[local_tag] = TAG_OUTSTANDING;
       tag_original[local_tag] = original;
       tag_peer[local_tag] = peer;
@@ -264,6 +273,7 @@ package ctb_tb_pkg;
       for (int t = 0; t < TRACKER_ENTRIES; t++) begin
         if (tag_state[t] == TAG_OUTSTANDING && tag_peer[t] == peer) begin
           tag_state[t] = TAG_SWEPT;
+          quarantine_end[t] = cycle + longint'(quiet_cycles);
           tags_outstanding--;
           expect_cmperr(peer, tag_original[t]);
           swept++;
@@ -435,6 +445,7 @@ package ctb_tb_pkg;
     function void core_reset();
       for (int t = 0; t < TRACKER_ENTRIES; t++) begin
         tag_state[t] = TAG_FREE;
+        quarantine_end[t] = 0;
       end
       tags_outstanding = 0;
       for (int p = 0; p < active_peers; p++) begin
@@ -548,6 +559,10 @@ package ctb_tb_pkg;
     bit             idle_refresh;
     int             drop_acks;
     int             drop_own_acks;
+    longint         init_cycles[$];
+    longint         ack_frame_cycle;
+    longint         replay_cycles[$];
+    logic [15:0]    replay_sequences[$];
 
     function new(int index, logic flit_mode, ctb_scoreboard board, logic [63:0] seed);
       this.index = index;
@@ -616,6 +631,7 @@ package ctb_tb_pkg;
       idle_refresh = 1'b1;
       drop_acks = 0;
       drop_own_acks = 0;
+      ack_frame_cycle = 0;
     endfunction
 
     function void force_nak();
@@ -676,6 +692,9 @@ package ctb_tb_pkg;
       header = octets_to_header(bytes);
       if (header.destination != mac) begin
         fail($sformatf("frame to %h instead of %h", header.destination, mac));
+      end
+      if (header.frame_type == FRAME_INIT) begin
+        init_cycles.push_back(board.cycle);
       end
 
       // Frames lost on the way
@@ -748,6 +767,8 @@ package ctb_tb_pkg;
       else if (sequence_distance(sequence_number, bridge_next) <= SEQUENCE_WINDOW) begin
         replays_received++;
         last_replay_cycle = board.cycle;
+        replay_cycles.push_back(board.cycle);
+        replay_sequences.push_back(sequence_number);
         if (sequence_replays.exists(sequence_number)) begin
           sequence_replays[sequence_number]++;
         end
@@ -1261,6 +1282,7 @@ package ctb_tb_pkg;
           drop_own_acks--;
           return null;
         end
+        ack_frame_cycle = board.cycle;
         return frame;
       end
       return null;
@@ -1295,6 +1317,22 @@ package ctb_tb_pkg;
       octets_t        none;
       header = header_for(FRAME_ACK, 0);
       header.credit_count = m2s_count + 16'(jump);
+      frame = new();
+      frame.bytes = build_frame(header, none);
+      frame.peer = index;
+      frame.data = 1'b0;
+      frame.expected = null;
+      frames_sent++;
+      return frame;
+    endfunction
+
+    // Acknowledgment frame with a chosen value, below the peer's own
+    function ctb_rx_frame partial_ack_frame(logic [15:0] acknowledgment);
+      tunnel_header_t header;
+      ctb_rx_frame    frame;
+      octets_t        none;
+      header = header_for(FRAME_ACK, 0);
+      header.acknowledgment = acknowledgment;
       frame = new();
       frame.bytes = build_frame(header, none);
       frame.peer = index;
@@ -1373,6 +1411,7 @@ package ctb_tb_pkg;
     longint         lookalike_sent;
     longint         peer_flits [MAX_PEERS];
     longint         s2m_beats_taken;
+    longint         s2m_first_beats_held;
 
     function new(ctb_scoreboard board, logic [63:0] seed);
       this.board = board;
@@ -1405,6 +1444,7 @@ package ctb_tb_pkg;
       untracked_sent = 0;
       lookalike_sent = 0;
       s2m_beats_taken = 0;
+      s2m_first_beats_held = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1625,6 +1665,9 @@ package ctb_tb_pkg;
         if (!valid || data !== s2m_last_data || peer !== s2m_last_peer || last !== s2m_last_last) begin
           board.fail("S2M beat changed while cxl_s2m_ready was low");
         end
+      end
+      if (valid && !s2m_ready && !s2m_stalled && !s2m_in_burst) begin
+        s2m_first_beats_held++;
       end
       s2m_stalled = valid && !s2m_ready;
       s2m_last_data = data;

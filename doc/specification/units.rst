@@ -61,8 +61,10 @@ Receive group outputs
 ~~~~~~~~~~~~~~~~~~~~~
 
 The receive group reports each good tunnel frame once, when its end is committed, on the
-``rx_header`` signals below. It reports acknowledgments only from frames that pass the
-session check of the link protocol, on the ``rx_ack`` signals.
+``rx_header`` signals below. The fields are loaded at the end of every received frame, good
+or not, so they are valid only in the cycle in which ``rx_header_valid`` is high. It reports
+acknowledgments only from frames that pass the session check of the link protocol, on the
+``rx_ack`` signals.
 
 ========================= ============ ====================================================
 Signal                    Width        Use
