@@ -67,7 +67,8 @@
       "+test=long_rtt",
       "+test=rx_flood",
       "+test=latency",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=protocol"
     ]
   },
   "spec": "doc/specification.rst",
