@@ -233,7 +233,7 @@ Run                 Named checks                                  Review items  
                     response_latency_register
 ``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    fails
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    18,181
                     lost_credit_update_m2s,                       protocol model
                     lost_credit_update_s2m,                       cases
                     balance_of_pending_flits,
@@ -376,59 +376,48 @@ Figure                               Run            Meaning
 Results
 -------
 
-The last runs, on the RTL of the working tree with ``PEERS`` = 2 and seed 1, gave the results
-below. Each time is the wall time of one run in Verilator 5.046 on one thread, on a shared
-machine. Together the first eleven runs took 19.1 s, and with the ``protocol`` run of the earlier
-measurement (1.3 s) the twelve stay near 20.4 s, against the limit of 40 s. Seeds 2 and 3 pass in
-``disable``, ``rx_errors``, ``replay``, ``tracker`` and ``latency``, and seed 2 in ``workload`` and
-``resets``. The ``protocol`` run and the other seeds were not run again after the checks of this
-revision were added.
+The runs below were made on commit ``f392944`` with ``PEERS`` = 2 and seed 1. Each time is the
+wall time of one run in Verilator 5.046 on one thread, on a shared machine. Together the twelve
+runs took 21.1 s, against the limit of 40 s. All twelve runs also passed at seeds 2 and 3 on the
+same commit.
 
-=================== ========== ============ =======================================================
-Run                 Result     Time (s)     Figures
-=================== ========== ============ =======================================================
-``workload``        Pass       1.38         tx 999, rx 999 beats per 1,000 cycles
-``resets``          Pass       8.36         172 reset points, transfer 70 cycles
-``reset_traffic``   Pass       0.86
-``disable``         Pass       0.96         254 pages held at the disable, 14 west bursts held
-                                            at their first beat during the sweep
-``rx_errors``       Pass       1.06         8 bad frames in an end beat
-``replay``          Pass       1.11         timeout replay 604 cycles, NAK replay 16 cycles,
-                                            2 replays before the acknowledgment takes effect
-``tracker``         Pass       1.17         512 outstanding, 512 tags swept and used again
-``long_rtt``        Pass       1.34         distant peer 490, frames in flight 64, others 999
-``rx_flood``        Pass       1.24         999 beats per 1,000 cycles
-``latency``         Pass       0.36         worst receive latency 10 cycles
-``stalls``          Pass       1.27
-``protocol``        Fail       1.32         balance_of_pending_flits: after the new session the
-                                            bridge expects a sequence 4 past the peer's next one
-=================== ========== ============ =======================================================
-
-The ``protocol`` run is a listed miss until the design meets the case. Its first four checks
-pass, and ``acknowledged_frame_read`` and ``flush_before_frame_end`` have not been reached in it
-yet (the same disable case passes in ``disable``).
+=================== ========== ============ ============ ==========================================
+Run                 Result     Time (s)     Cycles       Figures
+=================== ========== ============ ============ ==========================================
+``workload``        Pass       0.87         16,282       tx 999, rx 999 beats per 1,000 cycles
+``resets``          Pass       7.67         168,532
+``reset_traffic``   Pass       0.82         16,572
+``disable``         Pass       0.87         17,742
+``rx_errors``       Pass       1.19         21,362
+``replay``          Pass       1.82         24,592
+``tracker``         Pass       2.12         18,742
+``long_rtt``        Pass       1.98         20,247
+``rx_flood``        Pass       1.19         24,272
+``latency``         Pass       0.44         8,912        worst receive latency 10 cycles
+``stalls``          Pass       1.17         23,302
+``protocol``        Pass       0.98         18,181
+=================== ========== ============ ============ ==========================================
 
 Mutants
 -------
 
-The sign-off command's mutants check was run on the working tree as below, with the bench of this
-plan and the RTL of the last commit plus uncommitted timing changes in ``ctb_replay``,
-``ctb_rx_restore``, ``ctb_rx_unpacker`` and ``ctb_rx_writer``. It passed: 29 of the 30 mutants
-drawn over all modules and 18 of the 20 in control logic were caught, against the sign-off's 26
-and 14. Three mutants were replaced as proved to change no output, one of them the packer's
-``phase[1]`` stuck at 0 in the ``PHASE_PAD`` match, which matters only in the phase code 3 that no
-transition reaches.
+The sign-off command's mutants check was run as below on a clean copy of commit ``7c3c3b1``
+together with the design, bench and lock groups. It passed: 29 of the 30 mutants drawn over all
+modules and 18 of the 20 in control logic were caught, against the sign-off's 26 and 14, in
+211 s. Mutants that were proved to change no output were replaced, among them the packer's
+``phase[1]`` stuck at 0 in the ``PHASE_PAD`` match, which matters only in the phase code 3 that
+no transition reaches.
 
 ::
 
-   signoff run signoff/ctb.toml --only mutants --out /var/cache/ctb/mutants/run
+   signoff run signoff/ctb.toml --only lock,design,bench,mutants --out build/signoff/function
 
 The survivors of that run are listed below.
 
 ======================================= ==================================================================
 Mutant                                  Reason it survives
 ======================================= ==================================================================
-``ctb_rx_writer`` line 184, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
+``ctb_rx_writer`` line 186, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
 the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byte short shows it, and only
                                         when it ends in the segment of the mutant. ``rx_errors`` now sends
                                         that frame in every start segment, and the mutant still survives

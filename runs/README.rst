@@ -35,7 +35,8 @@ place first         place_first     setup repair, error  -613.0   -296.8    n/a 
 repair, no gain     buffer_gain     electrical repair    -1388.3  -2,138.8  11.1     5.79%, 1.19  14,256    110,093
 repair, gain 4      buffer_gain     electrical repair    -1128.9  -1,124.4  1.6      5.79%, 1.19  15,656    106,809
 place, gain 4       buffer_gain     setup repair         -388.8   -147.0    n/a      5.79%, 1.19  n/a       n/a
-place, current RTL  place           placement            -732.0   -33.1     1.2      19.0%, 1.62  17,816    122,361
+place, RTL 00:17    place           placement            -732.0   -33.1     1.2      19.0%, 1.62  17,816    122,361
+place, 7c3c3b1      place           placement            -655.4   -60.4     1.3      16.8%        17,470    119,163
 ==================  ==============  ===================  =======  ========  =======  ===========  ========  ========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
