@@ -12,6 +12,11 @@ shown with a failing case, and its fix is part of the Duboisia-CTB specification
 High when it breaks function or a stated target, and Medium when it removes the margin on a
 target or needs a limit case to appear.
 
+DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come from a second
+reading of the plan against the requirements, in which each case was worked on paper. Each of
+those cases now has a directed bench check, and each check was run on the design as it stands
+(all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet.
+
 The table below gives each fault with its fix and the run that covers it.
 
 .. list-table::
@@ -108,8 +113,8 @@ The table below gives each fault with its fix and the run that covers it.
      - The floorplan is built from a table of area per region with no region above 60% before
        the clock tree, and the frame buffer is one column of four where the height allows. A
        conflict with 52% at 1.3 to 1 is shown with the table before RTL freeze.
-     - First floorplan run with its region table (record to be named), and the floorplan check
-       in CI
+     - The floorplan run record with its region table (``runs/floorplan.rst``), and the
+       floorplan check in CI
    * - DR-11
      - Utilization was taken before the scan flip-flop swap, which adds about 1,140 um2, so the
        placed design would sit near 59% and channel A near 57% before clock and hold buffers.
@@ -123,21 +128,23 @@ The table below gives each fault with its fix and the run that covers it.
      - High
      - Initialization frames carry session numbers. Data frames from a peer are accepted only
        after the peer echoes the local session, so frames of an earlier session are dropped.
-     - Bench runs ``reset_traffic`` and ``disable``
+     - Checks ``old_session_frame_dropped`` and ``late_completion_after_core_reset`` (run
+       ``reset_traffic``) and ``old_session_after_enable`` (run ``disable``)
    * - DR-13
      - A flit that carries only data (the data slots of a message that runs past its own flit)
        is decoded as a header, so its bytes are taken for a tag and rewritten.
      - High
      - The ``H`` bit of the flit header word marks a message header. A flit with ``H`` at 0
        passes unchanged in both directions and is never decoded.
-     - Bench runs ``workload`` and ``stalls``
+     - Checks ``m2s_data_only_flits`` and ``s2m_data_only_flits`` (run ``workload``)
    * - DR-14
      - Disabling a peer frees replay pages that the framer is still sending, so another peer's
        frame can overwrite a frame on the wire.
      - High
      - A flushed peer's pages return only after the framer has finished that peer's frame and
        no beat of the peer remains in the packer or the write queue.
-     - Bench run ``disable``
+     - Checks ``disable_during_send_pool_low`` (run ``disable``) and ``flush_before_frame_end``
+       (run ``protocol``)
    * - DR-15
      - S2M credits are lost when a peer is enabled again and whenever a response is dropped,
        so the peer's credit runs down until it stops.
@@ -145,14 +152,16 @@ The table below gives each fault with its fix and the run that covers it.
      - Initialization frames carry the free credit balance. A dropped response becomes a null
        flit, which the link layer still credits. The credits that the link layer returns for
        the bridge's own CmpErr messages are withheld from the peer.
-     - Bench run ``disable`` (credit check at its end)
+     - Checks ``credits_at_rest`` (every run), ``balance_of_pending_flits`` (run ``protocol``)
+       and ``swept_tag_completion_dropped`` (run ``disable``)
    * - DR-16
      - A reset of the remote peer alone leaves the requests that it acknowledged outstanding,
        and their tags are never returned.
      - High
      - A new remote session while the peer is Up flushes the peer (pages freed, tracker swept
        with CmpErr, tags held for the quiet time) and initializes the link again.
-     - Bench run ``disable``
+     - Checks ``remote_peer_reset`` (run ``disable``) and ``reset_same_session`` (run
+       ``protocol``)
    * - DR-17
      - A failed peer stops taking frames, and its bursts block the M2S stream that all peers
        share.

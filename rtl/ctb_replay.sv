@@ -79,6 +79,11 @@ module ctb_replay #(
     entry_index = $clog2(ENTRIES)'({peer, number});
   endfunction
 
+  // One-hot halves of a table index
+  function automatic logic [15:0] index_hot(input logic [3:0] half);
+    index_hot = 16'd1 << half;
+  endfunction
+
   // ==========================================================================
   // Storage
   // ==========================================================================
@@ -136,6 +141,18 @@ module ctb_replay #(
     assign next_page[i] = entry;
   end
 
+  // The read ports take the index as registered one-hot halves, so that no
+  // index decode and no wide select fanout lies between the index register
+  // and the entries.
+  function automatic logic [7:0] table_read(input logic [15:0] high, input logic [15:0] low);
+    table_read = '0;
+    for (int g = 0; g < 16; g++) begin
+      for (int m = 0; m < 16; m++) begin
+        table_read = table_read | ({8{high[g] && low[m]}} & next_page[16*g + m]);
+      end
+    end
+  endfunction
+
 
   // Flit count of each frame, indexed by peer and sequence modulo 64
   logic [ENTRIES-1:0][4:0] descriptor;
@@ -174,6 +191,7 @@ module ctb_replay #(
   logic [PEERS-1:0][2:0] tail_offset;
   logic [PEERS-1:0][8:0] pages_held;
   logic [PEERS-1:0][15:0] next_sequence;
+  logic [PEERS-1:0][15:0] next_sequence_after;
   logic [PEERS-1:0][15:0] committed;
   logic [PEERS-1:0] pending_valid;
   logic [PEERS-1:0][3:0] pending_mask;
@@ -185,6 +203,8 @@ module ctb_replay #(
   logic [PEERS-1:0][15:0] send_sequence;
   logic [PEERS-1:0][15:0] sent_high;
   logic [PEERS-1:0][7:0] send_page;
+  logic [PEERS-1:0][7:0] send_after;
+  logic [PEERS-1:0] send_after_ok;
   logic [PEERS-1:0][2:0] send_offset;
   logic [PEERS-1:0] resync;
 
@@ -194,6 +214,8 @@ module ctb_replay #(
   logic [PEERS-1:0][2:0]  retry_count;
   logic [PEERS-1:0][15:0] walk_sequence;
   logic [PEERS-1:0][7:0] walk_page;
+  logic [PEERS-1:0][15:0] walk_page_high;
+  logic [PEERS-1:0][15:0] walk_page_low;
   logic [PEERS-1:0][2:0] walk_offset;
   logic [PEERS-1:0][4:0] walk_remain;
   logic [PEERS-1:0] walk_remain_valid;
@@ -264,6 +286,8 @@ module ctb_replay #(
   // Pages never used since reset come from a counter, returned pages from a list.
   logic [8:0]  fresh_count;
   logic [7:0]  list_head;
+  logic [15:0] list_head_high;
+  logic [15:0] list_head_low;
   logic [7:0]  list_tail;
   logic [8:0]  list_count;
   logic [8:0]  free_count;
@@ -400,6 +424,8 @@ module ctb_replay #(
   logic         i_read;
   logic [1:0]   i_bank;
   logic [7:0]   i_row;
+  logic [15:0]  i_row_high;
+  logic [15:0]  i_row_low;
   logic [2:0]   i_peer;
   logic [1:0]   i_kind;
   logic         i_first;
@@ -440,6 +466,9 @@ module ctb_replay #(
   logic [7:0]  w_tail_page;
   logic [2:0]  w_tail_offset;
   logic [15:0] w_next_sequence;
+  logic [15:0] w_next_sequence_after;
+  logic [15:0] w_sequence_after;
+  logic [15:0] frame_sequence_after;
   logic        w_window_full;
   logic        w_pop_allowed;
   logic [15:0] frame_sequence;
@@ -455,6 +484,7 @@ module ctb_replay #(
     w_tail_page     = '0;
     w_tail_offset   = '0;
     w_next_sequence = '0;
+    w_next_sequence_after = '0;
     w_window_full   = 1'b0;
     w_pop_allowed   = 1'b0;
     for (int p = 0; p < PEERS; p++) begin
@@ -467,6 +497,7 @@ module ctb_replay #(
         w_tail_page     = tail_page[p];
         w_tail_offset   = tail_offset[p];
         w_next_sequence = next_sequence[p];
+        w_next_sequence_after = next_sequence_after[p];
         w_window_full   = window_full[p];
         w_pop_allowed   = pop_allowed[p];
       end
@@ -486,6 +517,7 @@ module ctb_replay #(
     write_consume = wreg_valid && (w_drop || !w_block);
     w_pop         = w_accept && w_need_page;
     w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
+    w_sequence_after = wreg_first ? w_next_sequence_after : frame_sequence_after;
   end
 
   // The free list and the table write belong to a possible pop, else to a
@@ -502,10 +534,12 @@ module ctb_replay #(
       frame_open     <= 1'b0;
       frame_peer     <= '0;
       frame_sequence <= '0;
+      frame_sequence_after <= 16'd1;
     end else if (w_accept) begin
       frame_open     <= !wreg_last;
       frame_peer     <= wreg_peer;
       frame_sequence <= w_sequence;
+      frame_sequence_after <= w_sequence_after;
     end else if (flush_op && (frame_peer == flush_peer)) begin
       frame_open <= 1'b0;
     end
@@ -641,6 +675,9 @@ module ctb_replay #(
   logic        sel_lookup_ok;
   logic [PEERS-1:0] issue_busy;
   logic [7:0]  issue_after;
+  logic [PEERS-1:0][7:0] send_next_peer;
+  logic [PEERS-1:0] start_ok;
+  logic        sel_start_ok;
 
   assign sel = select_peer;
 
@@ -654,18 +691,33 @@ module ctb_replay #(
     sel_flits         = '0;
     sel_left          = '0;
     sel_lookup_ok     = 1'b0;
+    sel_start_ok      = 1'b0;
+    send_next         = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (sel == 3'(p)) begin
         sel_ok            = 1'b1;
         sel_flits         = send_flits[p];
         sel_left          = send_left[p];
         sel_lookup_ok     = (send_lookup[p] == send_sequence[p][5:0]);
+        sel_start_ok      = start_ok[p];
+        send_next         = send_next_peer[p];
         sel_ready         = frame_ready[p];
         sel_send_page     = send_page[p];
         sel_send_offset   = send_offset[p];
         sel_send_sequence = send_sequence[p];
         sel_next_sequence = next_sequence[p];
       end
+    end
+  end
+
+  // The page after each peer's send page is kept in a register (send_after),
+  // so that no table read follows the framer's choice of peer. A frame that
+  // starts at bank 3 or on the next page waits until the register is known.
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      send_next_peer[p] = (table_write && (table_write_index == send_page[p])) ? table_write_data :
+                          send_after[p];
+      start_ok[p]       = send_after_ok[p] || (send_offset[p] < 3'd3);
     end
   end
 
@@ -678,7 +730,8 @@ module ctb_replay #(
   assign continuing = i_valid && !i_last;
   assign boundary   = !i_valid || i_last;
   assign take       = !read_hold && boundary && select_valid && sel_ok &&
-                      ((select_kind != KIND_DATA) || (sel_ready && sel_lookup_ok));
+                      ((select_kind != KIND_DATA) ||
+                       (sel_ready && sel_lookup_ok && (chain_from_issue || sel_start_ok)));
   assign take_data  = take && (select_kind == KIND_DATA);
   assign select_taken = take;
 
@@ -697,14 +750,12 @@ module ctb_replay #(
         issue_after <= send_next;
       end else begin
         issue_after <= (table_write && (table_write_index == i_row)) ? table_write_data :
-                       next_page[i_row];
+                       table_read(i_row_high, i_row_low);
       end
     end
   end
 
   assign issue_next = (table_write && (table_write_index == i_row)) ? table_write_data : issue_after;
-  assign send_next  = (table_write && (table_write_index == sel_send_page)) ? table_write_data :
-                      next_page[sel_send_page];
 
   always_comb begin
     if (i_bank == 2'd3) begin
@@ -733,6 +784,8 @@ module ctb_replay #(
       i_read     <= 1'b0;
       i_bank     <= '0;
       i_row      <= '0;
+      i_row_high <= 16'd1;
+      i_row_low  <= 16'd1;
       i_peer     <= '0;
       i_kind     <= '0;
       i_first    <= 1'b0;
@@ -744,6 +797,8 @@ module ctb_replay #(
     end else if (!read_hold) begin
       if (continuing) begin
         i_row   <= follow_row;
+        i_row_high <= index_hot(follow_row[7:4]);
+        i_row_low  <= index_hot(follow_row[3:0]);
         i_bank  <= follow_bank;
         i_first <= 1'b0;
         i_last  <= (i_left == 5'd1);
@@ -757,6 +812,8 @@ module ctb_replay #(
         if (take_data) begin
           i_read     <= 1'b1;
           i_row      <= start_row;
+          i_row_high <= index_hot(start_row[7:4]);
+          i_row_low  <= index_hot(start_row[3:0]);
           i_bank     <= start_bank;
           i_last     <= (sel_left == 5'd0);
           i_left     <= sel_left;
@@ -889,7 +946,7 @@ module ctb_replay #(
       list_after <= '0;
     end else begin
       list_after <= (table_write && (table_write_index == list_head)) ? table_write_data :
-                    next_page[list_head];
+                    table_read(list_head_high, list_head_low);
     end
   end
 
@@ -897,16 +954,18 @@ module ctb_replay #(
   // The page after each peer's walk page is read one cycle ahead, and the
   // read keeps the page that it was made for. The walker frees a page only
   // once the two agree, which takes one cycle after the walk page moved.
+  // The tag resets to a page other than walk_page's, because the entries
+  // have no reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int p = 0; p < PEERS; p++) begin
         walk_after[p]      <= '0;
-        walk_after_page[p] <= '0;
+        walk_after_page[p] <= 8'hff;
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
         walk_after[p]      <= (table_write && (table_write_index == walk_page[p])) ? table_write_data :
-                              next_page[walk_page[p]];
+                              table_read(walk_page_high[p], walk_page_low[p]);
         walk_after_page[p] <= walk_page[p];
       end
     end
@@ -1009,6 +1068,8 @@ module ctb_replay #(
     if (!reset_n) begin
       fresh_count <= '0;
       list_head   <= '0;
+      list_head_high <= 16'd1;
+      list_head_low  <= 16'd1;
       list_tail   <= '0;
       list_count  <= '0;
       free_count  <= 9'd256;
@@ -1026,6 +1087,8 @@ module ctb_replay #(
         free_count <= free_count - 9'd1;
         if (pop_from_list) begin
           list_head  <= list_next;
+          list_head_high <= index_hot(list_next[7:4]);
+          list_head_low  <= index_hot(list_next[3:0]);
           list_count <= list_count - 9'd1;
         end else begin
           fresh_count <= fresh_count + 9'd1;
@@ -1033,6 +1096,8 @@ module ctb_replay #(
       end else if (flush_chain) begin
         if (list_count == 9'd0) begin
           list_head <= flush_head;
+          list_head_high <= index_hot(flush_head[7:4]);
+          list_head_low  <= index_hot(flush_head[3:0]);
         end
         list_tail  <= flush_tail;
         list_count <= list_count + flush_pages;
@@ -1040,6 +1105,8 @@ module ctb_replay #(
       end else if (walk_free) begin
         if (list_count == 9'd0) begin
           list_head <= w_sel_page;
+          list_head_high <= index_hot(w_sel_page[7:4]);
+          list_head_low  <= index_hot(w_sel_page[3:0]);
         end
         list_tail  <= w_sel_page;
         list_count <= list_count + 9'd1;
@@ -1057,17 +1124,38 @@ module ctb_replay #(
   logic [15:0] ack_sequence;
   logic        ack_nak;
 
+  // The low seven bits of the distance from each peer's oldest frame are
+  // subtracted as the acknowledgment is registered. The oldest frame may
+  // move in that cycle, to the previous acknowledgment or by a flush to the
+  // next sequence, so those distances are registered as well and selected
+  // by where the oldest frame came from.
+  logic [PEERS-1:0][7:0] ack_low_kept;
+  logic [PEERS-1:0][7:0] ack_low_flushed;
+  logic [7:0]  ack_low_prior;
+  logic [PEERS-1:0] oldest_from_ack;
+  logic [PEERS-1:0] oldest_from_flush;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ack_valid    <= 1'b0;
-      ack_peer     <= '0;
-      ack_sequence <= '0;
-      ack_nak      <= 1'b0;
+      ack_valid     <= 1'b0;
+      ack_peer      <= '0;
+      ack_sequence  <= '0;
+      ack_nak       <= 1'b0;
+      ack_low_prior <= '0;
+      for (int p = 0; p < PEERS; p++) begin
+        ack_low_kept[p]    <= '0;
+        ack_low_flushed[p] <= '0;
+      end
     end else begin
-      ack_valid    <= rx_ack_valid;
-      ack_peer     <= rx_ack_peer;
-      ack_sequence <= rx_ack_sequence;
-      ack_nak      <= rx_ack_nak;
+      ack_valid     <= rx_ack_valid;
+      ack_peer      <= rx_ack_peer;
+      ack_sequence  <= rx_ack_sequence;
+      ack_nak       <= rx_ack_nak;
+      ack_low_prior <= {1'b0, rx_ack_sequence[6:0]} - {1'b0, ack_sequence[6:0]};
+      for (int p = 0; p < PEERS; p++) begin
+        ack_low_kept[p]    <= {1'b0, rx_ack_sequence[6:0]} - {1'b0, oldest[p][6:0]};
+        ack_low_flushed[p] <= {1'b0, rx_ack_sequence[6:0]} - {1'b0, next_sequence[p][6:0]};
+      end
     end
   end
 
@@ -1090,6 +1178,7 @@ module ctb_replay #(
         tail_offset[p]       <= '0;
         pages_held[p]        <= '0;
         next_sequence[p]     <= '0;
+        next_sequence_after[p] <= 16'd1;
         committed[p]         <= '0;
         pending_valid[p]     <= 1'b0;
         pending_mask[p]      <= '0;
@@ -1099,14 +1188,20 @@ module ctb_replay #(
         send_sequence[p]     <= '0;
         sent_high[p]         <= '0;
         send_page[p]         <= '0;
+        send_after[p]        <= '0;
+        send_after_ok[p]     <= 1'b0;
         send_offset[p]       <= '0;
         resync[p]            <= 1'b0;
         oldest[p]            <= '0;
+        oldest_from_ack[p]   <= 1'b0;
+        oldest_from_flush[p] <= 1'b0;
         retry_timer[p]       <= '0;
         retry_count[p]       <= '0;
         retry_limit[p]       <= 1'b0;
         walk_sequence[p]     <= '0;
         walk_page[p]         <= '0;
+        walk_page_high[p]    <= 16'd1;
+        walk_page_low[p]     <= 16'd1;
         walk_offset[p]       <= '0;
         walk_remain[p]       <= '0;
         walk_remain_valid[p] <= 1'b0;
@@ -1121,7 +1216,9 @@ module ctb_replay #(
         logic        is_flush;
         logic [3:0]  mask_after;
         logic [3:0]  mask_left;
-        logic [15:0] ack_distance;
+        logic [7:0]  ack_low;
+        logic        ack_high_ok;
+        logic [8:0]  oldest_high_after;
         logic [6:0]  outstanding;
         logic [6:0]  send_distance;
         logic        ack_in_range;
@@ -1146,6 +1243,16 @@ module ctb_replay #(
         is_ack   = ack_valid && (ack_peer == 3'(p)) && !flush_pending[p];
         is_flush = flush_op && (flush_peer == 3'(p));
 
+        // Page after the send page, from a table write to it or the walker's read
+        if (table_write && (table_write_index == send_page[p])) begin
+          send_after[p]    <= table_write_data;
+          send_after_ok[p] <= 1'b1;
+        end else if (!send_after_ok[p] && (send_page[p] == walk_page[p]) &&
+                     (walk_after_page[p] == walk_page[p])) begin
+          send_after[p]    <= walk_after[p];
+          send_after_ok[p] <= 1'b1;
+        end
+
         // Writer
         if (w_accept && is_w) begin
           if (w_need_page) begin
@@ -1155,15 +1262,19 @@ module ctb_replay #(
             pages_held[p]  <= pages_held[p] + 9'd1;
             if (chain_empty[p]) begin
               walk_page[p]   <= pop_page;
+              walk_page_high[p] <= index_hot(pop_page[7:4]);
+              walk_page_low[p]  <= index_hot(pop_page[3:0]);
               walk_offset[p] <= 3'd0;
               send_page[p]   <= pop_page;
               send_offset[p] <= 3'd0;
+              send_after_ok[p] <= 1'b0;
             end
           end else begin
             tail_offset[p] <= tail_offset[p] + 3'd1;
           end
           if (wreg_first) begin
-            next_sequence[p] <= next_sequence[p] + 16'd1;
+            next_sequence[p]       <= next_sequence_after[p];
+            next_sequence_after[p] <= next_sequence_after[p] + 16'd1;
           end
         end
 
@@ -1181,7 +1292,7 @@ module ctb_replay #(
         if (w_accept && is_w && wreg_last) begin
           pending_valid[p]    <= 1'b1;
           pending_mask[p]     <= mask_after;
-          pending_sequence[p] <= w_sequence + 16'd1;
+          pending_sequence[p] <= w_sequence_after;
         end else if (pending_valid[p]) begin
           pending_mask[p] <= mask_left;
           if (mask_left == 4'd0) begin
@@ -1200,11 +1311,14 @@ module ctb_replay #(
         // Walker
         if (walk_free && is_walk) begin
           walk_page[p]   <= walk_next;
+          walk_page_high[p] <= index_hot(walk_next[7:4]);
+          walk_page_low[p]  <= index_hot(walk_next[3:0]);
           walk_offset[p] <= 3'd0;
           pages_held[p]  <= pages_held[p] - 9'd1;
           if (w_sel_send_page == w_sel_page) begin
             send_page[p]   <= walk_next;
             send_offset[p] <= 3'd0;
+            send_after_ok[p] <= 1'b0;
           end
         end else if (walk_step && is_walk) begin
           if (walk_total <= 6'd4) begin
@@ -1231,21 +1345,32 @@ module ctb_replay #(
         if (!read_hold && i_valid && i_last && (i_kind == KIND_DATA) && (i_peer == 3'(p))) begin
           send_page[p]   <= i_row;
           send_offset[p] <= 3'(i_bank) + 3'd1;
+          // The issue row's read ahead holds this row's next page from bank 1 on.
+          send_after[p]    <= issue_next;
+          send_after_ok[p] <= (i_bank != 2'd0);
         end
 
         // Acknowledgment, NAK and retry timer
-        ack_distance  = ack_sequence - oldest[p];
+        // The distance from the oldest frame is split at bit 7, so that the
+        // range check compares the upper bits instead of subtracting them.
+        ack_low           = oldest_from_flush[p] ? ack_low_flushed[p] :
+                            oldest_from_ack[p]   ? ack_low_prior : ack_low_kept[p];
+        oldest_high_after = oldest[p][15:7] + 9'd1;
+        ack_high_ok       = ack_low[7] ? (ack_sequence[15:7] == oldest_high_after) :
+                                         (ack_sequence[15:7] == oldest[p][15:7]);
         outstanding   = sent_high[p][6:0] - oldest[p][6:0];
         send_distance = send_sequence[p][6:0] - oldest[p][6:0];
-        ack_in_range  = is_ack && (ack_distance[15:7] == '0) && (ack_distance[6:0] <= outstanding);
-        ack_release   = ack_in_range && (ack_distance != 16'd0);
+        ack_in_range  = is_ack && ack_high_ok && (ack_low[6:0] <= outstanding);
+        ack_release   = ack_in_range && (ack_sequence != oldest[p]);
         timer_reload  = ack_release || (ack_in_range && ack_nak) || (oldest[p] == sent_high[p]);
         timer_fire    = !timer_reload && (retry_timer[p] == 16'd0);
         resync_set    = (ack_in_range && ack_nak) || timer_fire ||
-                        (ack_in_range && (ack_distance[6:0] > send_distance));
+                        (ack_in_range && (ack_low[6:0] > send_distance));
         if (ack_in_range) begin
           oldest[p] <= ack_sequence;
         end
+        oldest_from_ack[p]   <= ack_in_range;
+        oldest_from_flush[p] <= is_flush && !peer_flush[p];
         if (timer_reload || timer_fire) begin
           retry_timer[p] <= retry_timeout[16*p +: 16];
         end else begin
@@ -1270,6 +1395,9 @@ module ctb_replay #(
           send_sequence[p] <= oldest[p];
           send_page[p]     <= walk_page[p];
           send_offset[p]   <= walk_offset[p];
+          send_after[p]    <= (table_write && (table_write_index == walk_page[p])) ? table_write_data :
+                              walk_after[p];
+          send_after_ok[p] <= (walk_after_page[p] == walk_page[p]);
         end
         if (resync_set) begin
           resync[p] <= 1'b1;
