@@ -204,7 +204,9 @@ The next-page table and the flit count of each frame are written one cycle after
 decision, from registers. A read of an entry still in such a register takes the registered value,
 so the order of reads and writes is that of an immediate write. The next page after the free list
 head, after each peer's oldest page and after the page being read, and the flit count of each
-peer's oldest and next-to-send frames, are read one cycle ahead into registers. A pop from the
+peer's oldest and next-to-send frames, are read one cycle ahead into registers. The page after
+each peer's send page is held in a register of that peer, which the read-aheads and every table
+write keep current, so the choice of the next peer to send never reads the table. A pop from the
 free list, a page release and a frame start wait one cycle after the page or frame that they need
 has moved, which never delays a beat within a frame.
 

@@ -401,12 +401,10 @@ Run                 Result     Time (s)     Cycles       Figures
 Mutants
 -------
 
-The sign-off command's mutants check was run as below on a clean copy of commit ``7c3c3b1``
-together with the design, bench and lock groups. It passed: 29 of the 30 mutants drawn over all
-modules and 18 of the 20 in control logic were caught, against the sign-off's 26 and 14, in
-211 s. Mutants that were proved to change no output were replaced, among them the packer's
-``phase[1]`` stuck at 0 in the ``PHASE_PAD`` match, which matters only in the phase code 3 that
-no transition reaches.
+The sign-off command's mutants check was run as below on a clean copy of commit ``2eb424f``
+together with the design, bench and lock groups. It passed: 28 of the 30 mutants drawn over all
+modules and 19 of the 20 in control logic were caught, against the sign-off's 26 and 14, in
+195 s. One mutant in each draw was replaced as proved to change no output.
 
 ::
 
@@ -419,15 +417,15 @@ Mutant                                  Reason it survives
 ======================================= ==================================================================
 ``ctb_rx_writer`` line 186, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
 the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byte short shows it, and only
-                                        when it ends in the segment of the mutant. ``rx_errors`` now sends
-                                        that frame in every start segment, and the mutant still survives
-                                        it on a bench built from the draw. Why has not been found.
+                                        when it ends in the segment of the mutant. ``rx_errors`` sends
+                                        that frame in every start segment, and the mutant still survives.
+                                        Why has not been found.
+``ctb_tx_packer`` line 107,             The phase code 3 that this match covers is never reached, so the
+``phase[1]`` stuck at 0 in the          mutant changes no output. An earlier draw proved it equivalent;
+``PHASE_PAD`` match                     in this draw the proof did not finish, so it counts as a survivor.
 ``ctb_rx_restore`` line 389,            Not analysed yet.
 ``completion_read`` stuck at 1 in the
 auxiliary read's block
-``ctb_scheduler`` line 248, peer 1's    Not analysed yet. It needs a peer that starts Initializing while
-``flushing`` stuck at 0 in              its flush is still running.
-``begin_init``
 ======================================= ==================================================================
 
 The draw follows the RTL text, so the timing changes of the RTL moved it. The earlier draw left

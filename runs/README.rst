@@ -37,6 +37,7 @@ repair, gain 4      buffer_gain     electrical repair    -1128.9  -1,124.4  1.6 
 place, gain 4       buffer_gain     setup repair         -388.8   -147.0    n/a      5.79%, 1.19  n/a       n/a
 place, RTL 00:17    place           placement            -732.0   -33.1     1.2      19.0%, 1.62  17,816    122,361
 place, 7c3c3b1      place           placement            -655.4   -60.4     1.3      16.8%        17,470    119,163
+place, 2eb424f      place           placement            -711.1   -20.5     1.4      6.72%        16,564    112,557
 ==================  ==============  ===================  =======  ========  =======  ===========  ========  ========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
