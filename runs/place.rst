@@ -84,7 +84,11 @@ endpoints, 14 exceptions).
 The bad cases of ``check_place_reports``, ``floorplan_check`` and
 ``scan_shift_check`` were seen to fail on earlier runs of this session, and
 ``make ci`` on a clean clone of commit ``fab3fda`` (RTL of ``7c3c3b1``)
-passed all seven of its checks in 16 minutes.
+passed all seven of its checks in 16 minutes, and on a clean clone of
+commit ``fd18f7a`` (RTL of ``2eb424f``), with an empty home folder, in 21
+minutes. That second run placed the design with the same figures as the
+run above (WNS -711.1 ps, TNS -20.5 ns, 112,557 cells), so the flow repeats
+exactly at its pinned thread counts.
 
 4. Not checked and weaknesses
 =============================
