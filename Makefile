@@ -158,10 +158,79 @@ $(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py
 	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/7_place.def $@
 
 # ----------------------------------------------------------------------------
+# 8 Clock trees and post-tree repair
+# ----------------------------------------------------------------------------
+
+.PHONY: cts global_route detailed_route final gds
+
+cts:            $(CTB_BUILD)/8_cts.odb
+global_route:   $(CTB_BUILD)/9_grt.odb
+detailed_route: $(CTB_BUILD)/10_drt.odb
+final:          $(CTB_BUILD)/final.odb
+gds:            $(CTB_BUILD)/final.gds
+
+CORNER_STAGE_INPUTS := flow/load_corners.tcl flow/reports.tcl $(CTB_SDC)
+
+$(STAMPS)/8_cts: $(CTB_BUILD)/7_place.odb flow/8_cts.tcl $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup|8 Clock))
+
+$(CTB_BUILD)/8_cts.odb: $(STAMPS)/8_cts
+	$(call openroad_stage,8_cts,$(REPAIR_THREADS))
+
+# ----------------------------------------------------------------------------
+# 9 Global route
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/9_grt: $(CTB_BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup|8 Clock|9 Global))
+
+$(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
+	$(call openroad_stage,9_grt,$(THREADS))
+
+# ----------------------------------------------------------------------------
+# 10 Detailed route
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl FORCE
+	$(call content_stamp,$(call settings_hash,10 Detailed))
+
+$(CTB_BUILD)/10_drt.odb: $(STAMPS)/10_drt
+	$(call openroad_stage,10_drt,$(THREADS))
+
+# ----------------------------------------------------------------------------
+# 11 Fill, final views and GDS
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/11_final: $(CTB_BUILD)/10_drt.odb flow/11_final.tcl $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,11 Fill))
+
+$(CTB_BUILD)/final.odb: $(STAMPS)/11_final
+	$(call openroad_stage,11_final,$(THREADS))
+
+# The kit's layer map comes with its KLayout technology, which finds the
+# LEF files relative to the DEF's folder. The macros have no layout, so
+# their cells stay empty in the stream.
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(ASAP7_DIR)/lef/fakeram7_256x256.lef \
+             $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
+GDS_CELLS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(CTB_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(CTB_BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ctb -rd in_def=$(CTB_BUILD)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.partial \
+	  -rd tech_file=$(CTB_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/12_gds.log 2>&1 || { tail -n 20 $(LOGS)/12_gds.log; exit 1; }
+	mv $@.partial $@
+
+# ----------------------------------------------------------------------------
 # Checks of the placed design
 # ----------------------------------------------------------------------------
 
-.PHONY: ci-place-bad floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early
+.PHONY: ci-place-bad floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early \
+        x-check x-check-bad
 
 CHECKS := $(CTB_BUILD)/checks
 
@@ -214,6 +283,19 @@ scan-shift-check-bad: place
 	  echo "scan-shift-check-bad: the check failed on the broken chain, as it must"; exit 1; \
 	else \
 	  echo "scan-shift-check-bad: the check did not fail as the case expects"; exit 0; \
+	fi
+
+# Four-state reset simulation of the placed netlist in Icarus
+X_CHECK := scripts/x_check --netlist $(CTB_BUILD)/7_place.v --work $(CHECKS)/x_check
+
+x-check: place
+	$(X_CHECK)
+
+x-check-bad: place
+	@if $(X_CHECK) --test tests/cases/x_check_bad.toml; then \
+	  echo "x-check-bad: the check failed on the valid register without reset, as it must"; exit 1; \
+	else \
+	  echo "x-check-bad: the check did not fail as the case expects"; exit 0; \
 	fi
 
 slvt-share: place

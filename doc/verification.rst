@@ -485,3 +485,107 @@ The items below are not covered, or only in part.
   so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
+
+Reset check of the netlist
+==========================
+
+Method
+------
+
+``scripts/x_check`` simulates a gate netlist of ``ctb`` in four-state logic in Icarus Verilog 13
+and checks that no control output is unknown after the reset. It reads the netlist that OpenROAD
+writes (``--netlist``, the placed netlist by default) and writes its bench, models and logs to
+``--work``. Icarus 12 is refused, because it leaves the delayed clock and data nets of the kit's
+flip-flop models undriven.
+
+The kit's standard-cell models exist only with the RVT suffix. The check copies them into the
+work folder once for each threshold flavor in the netlist, with the suffix changed, and takes the
+macros from ``model/macros``. Every cell master of the netlist must have a model, and every
+statement of the netlist must be a declaration, an assignment or an instance. A compiler message
+other than the known note on the kit's set-reset flip-flop, which the netlist does not use, fails
+the check.
+
+The bench runs ``clk`` at 1.0 ns and ``ring_clk`` at 10 ns with no edge of one clock on an edge of
+the other. Every input except the clocks is unknown for the first 20 core cycles. Both resets
+then go low together for the minimum length of 40 ns, and every other input takes the idle value
+given below. The resets rise together, and the bench runs 400 core cycles idle after them.
+
+=========================================================== ===========
+Inputs                                                      Value
+=========================================================== ===========
+``cxl_m2s_valid``, ``cxl_m2s_last``, ``cxl_m2s_peer``,      0
+``cxl_m2s_data``, ``cxl_s2m_credit``
+``cxl_s2m_ready``, ``mac_tx_ready``                         1
+``mac_rx_valid``, ``mac_rx_data``, ``mac_rx_sop``,          0
+``mac_rx_eop``, ``mac_rx_empty``, ``mac_rx_error``
+``pt_in``, ``ring_in_valid``, ``ring_in_data``              0
+``scan_en``, ``scan_in``                                    0
+=========================================================== ===========
+
+The outputs are sampled in the middle of every core cycle. The control outputs below have a
+meaning in every cycle, and a bit that is unknown or floating in any cycle fails the check. Those
+of the core are checked from the sample after the third ``clk`` edge of the reset, when the
+synchronized reset has cleared the core registers, and ``ring_out_valid`` from the sample after
+the third ``ring_clk`` edge. ``pt_out`` is a control output here, because it follows ``pt_in`` in
+every cycle. The data outputs ``cxl_s2m_data``, ``cxl_s2m_peer``, ``mac_tx_data``,
+``mac_tx_empty`` and ``ring_out_data`` are qualified by a valid, and ``scan_out`` has a meaning only
+in shift. Their unknown bits at the end are printed as information. Both port tables are kept in
+the script, and a port of the netlist that matches no line fails the check.
+
+=================================================================== ============
+Control outputs                                                     Clock
+=================================================================== ============
+``cxl_m2s_ready``, ``cxl_m2s_credit``                               ``clk``
+``cxl_s2m_valid``, ``cxl_s2m_last``                                 ``clk``
+``mac_tx_valid``, ``mac_tx_sop``, ``mac_tx_eop``                    ``clk``
+``pt_out``                                                          ``clk``
+``ring_out_valid``                                                  ``ring_clk``
+=================================================================== ============
+
+The check also fails when no control output is unknown before the reset, since the simulation
+then did not start from an unknown state, and when the number of samples differs from the plan.
+
+Fault case
+----------
+
+With ``--test`` the check applies the fault of a case file to a copy of the netlist and must find
+the named port unknown. ``tests/cases/x_check_bad.toml`` makes the register behind
+``cxl_s2m_valid`` take its own output, so that it keeps its power-up value as a valid register
+without reset would. The script also offers a floating input on a port's output buffer.
+
+Results
+-------
+
+The check was run on the placed netlist of commit ``2eb424f`` with ``PEERS`` = 2, and then with
+the fault case. The results are given below. Each run took 38 s to 58 s of wall time on one
+thread, with up to three runs sharing the machine.
+
+=================================== ===================================================================
+Item                                Result
+=================================== ===================================================================
+Cells                               120,163 instances of 195 masters, all modelled
+Cycles simulated                    460 core cycles, resets low in cycles 21 to 60
+First sample checked                Cycle 23 on ``clk``, cycle 46 on ``ring_clk``
+Outputs checked                     599 bits of 9 control ports, 262,339 bit samples
+Control bits unknown before reset   592
+First unknown control bit           None, so the check passes
+Data bits unknown at the end        ``cxl_s2m_data`` 512 of 512, ``mac_tx_data`` 512 of 512,
+                                    ``scan_out`` 14 of 16, the others none
+Fault case                          ``cxl_s2m_valid`` unknown from cycle 23, in all 438 samples, and
+                                    no other control output
+=================================== ===================================================================
+
+Limits of the reset check
+-------------------------
+
+The items below are not covered by the reset check.
+
+* The simulation has no delays. A register behind a clock gate sees its edge a few simulation
+  steps after the other registers, so a race between them can show a value one cycle early.
+* Only both resets together at the minimum length are applied. A reset of one domain alone, a
+  reset in mid-traffic and a reset longer than the minimum are not simulated on the netlist.
+* The inputs stay idle after the reset, so no transfer runs and data inputs are never unknown
+  after it.
+* The macro models drop a write whose enable is unknown instead of spoiling the memory.
+* The data outputs are counted, not judged. ``scan_out`` is not checked in functional mode.
+* Only the placed netlist, before the clock tree, has been simulated.

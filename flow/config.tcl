@@ -218,3 +218,56 @@ set setup_margin     0.0
 set repair_tns_percent     20
 set repair_max_passes      10
 set repair_max_iterations  3000
+
+# ----------------------------------------------------------------------------
+# 8 Clock tree
+# ----------------------------------------------------------------------------
+
+set repair_corners {SS FF}
+
+# Register tree. BUFx12f leaves on M5 estimates keep insertion near 300 ps.
+set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root_buffer  BUFx16f_ASAP7_75t_L
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+
+# Macro branch: the macros' clock pins arrive this far ahead of the mean
+# arrival at the registers (ps), through a trunk buffer and one buffer for
+# each group of macros that share a channel.
+set macro_clock_lead     50
+set macro_clock_buffer   BUFx12f_ASAP7_75t_L
+set macro_delay_buffer   BUFx4_ASAP7_75t_L
+set macro_clock_groups {
+  replay_a {*u_replay.u_bank0.* *u_replay.u_bank1.*}
+  replay_b {*u_replay.u_bank2.* *u_replay.u_bank3.*}
+  frame    {*u_rx_writer.u_bank_*}
+  tracker  {*u_rx_restore.g_tracker*}
+}
+
+# Hold repair margin (ps) and the cells it may use
+set hold_margin      10
+set hold_dont_use    {DFFHQx4_* DFFLQx4_*}
+set hold_buffer_percent 20
+
+# ----------------------------------------------------------------------------
+# 9 Global route
+# ----------------------------------------------------------------------------
+
+# Routing capacity kept back on each layer for the detailed router
+set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
+set congestion_iterations 100
+
+# ----------------------------------------------------------------------------
+# 10 Detailed route
+# ----------------------------------------------------------------------------
+
+set route_bottom_layer M1
+set route_top_layer    M7
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# 11 Fill and final views
+# ----------------------------------------------------------------------------
+
+set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}

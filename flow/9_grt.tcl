@@ -1,0 +1,45 @@
+# ============================================================================
+# 9_grt.tcl  Global route and repair on routed parasitics
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+set stage_input $build_dir/8_cts.odb
+set clock_tree_built 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/reports.tcl
+
+set_dont_use $place_dont_use
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+pin_access
+global_route -congestion_iterations $congestion_iterations \
+  -congestion_report_file $report_dir/9_grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_stage_timing 9_grt_start
+report_path_families 9_grt_start
+
+# Repairs on global-route parasitics, then the changed nets routed again
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
+  -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement -max_displacement $legalize_displacement
+global_route -end_incremental -congestion_report_file $report_dir/9_grt_congestion_repair.rpt
+global_connect
+
+# ASAP7 has no antenna rules, so the check below finds nothing by design.
+check_antennas -report_file $report_dir/9_grt_antenna.txt
+
+write_db $build_dir/9_grt.odb
+write_guides $build_dir/9_grt.guide
+
+estimate_parasitics -global_routing
+report_stage_timing 9_grt
+report_path_families 9_grt
