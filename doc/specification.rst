@@ -134,7 +134,10 @@ reset status synchronizer, which is clocked by the other clock.
   synchronized ring reset stays low for at least 30 ns, which is 30 ``clk`` cycles against the
   two that the core's status synchronizer needs.
 * Every core pipeline and handshake register with a reset is cleared on the first ``clk``
-  edge of the synchronized reset.
+  edge of the synchronized reset. The remap unit's tag table (1,024 state bits) is the one
+  exception. It clears from a registered copy of the reset, one edge later, so that the reset
+  does not fan out to every tag bit from one register. The table is clear long before the
+  39-cycle reset ends, and no port accepts a transfer until then.
 
 Clock domain crossings
 ----------------------
@@ -390,8 +393,16 @@ after the uncertainty, the derated setup and the variation.
 
 The macros take their clock from a separate branch that arrives about 50 ps ahead of the mean
 register clock. This gives the read paths about 50 ps more and the paths into the macros about
-50 ps less, and it covers the macros' hold without delay buffers. The exact figure is not
-measured yet and will be set here from the first clock tree run.
+50 ps less, and it covers the macros' hold without delay buffers.
+
+The flow takes the macros' clock pins off the clock net before the register tree is built, so
+that the tree builder balances only registers and clock gates. It then builds the branch from
+the clock port through a chain of delay buffers, a trunk buffer and one buffer for each group
+of macros that share a channel (replay banks 0 and 1, replay banks 2 and 3, the frame buffer,
+the tracker). The chain grows until the mean macro arrival at SS lies within 10 ps after the
+target of 50 ps ahead of the register mean. On the first clock tree (flow run on commit
+``2eb424f``) the register mean was 505.2 ps and the macros arrived at 455.9 ps, 49.3 ps ahead,
+with two delay buffers in the chain. The lead is therefore set at 50 ps.
 
 The receive rotator is six levels of byte multiplexers across 512 bits, and it must be placed
 compact. Timing is judged at placement, and long paths are fixed in the RTL while the placed

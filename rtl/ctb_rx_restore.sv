@@ -79,6 +79,11 @@ module ctb_rx_restore #(
   assign freeze        = s_valid || steal;
   assign pipeline_hold = freeze;
 
+  // A copy of the hold for the tracker read port, loaded in every cycle with
+  // the hold's next value, so the read enables do not share the hold's load
+  // towards the unpacker.
+  logic read_hold;
+
   // ==========================================================================
   // Tracker read port
   // ==========================================================================
@@ -105,13 +110,30 @@ module ctb_rx_restore #(
   assign aux_read_tag = error_request_valid ? error_request_tag : sweep_index;
 
   assign sweep_active        = sweep_remaining != 10'd0;
-  assign completion_read     = merge_valid && tag_valid && !freeze;
+  assign completion_read     = merge_valid && tag_valid && !read_hold;
   assign aux_free            = !aux_busy && !pending_valid && !completion_read;
   assign error_clash         = tracker_write_valid && tracker_write_tag == error_request_tag;
   assign error_request_ready = aux_free && !error_clash;
   assign error_go            = error_request_ready && error_request_valid;
   assign sweep_go            = aux_free && !error_request_valid && sweep_active;
   assign read_any            = completion_read || error_go || sweep_go;
+
+  // Bank enables, formed for a completion and for the other read side by
+  // side, with the completion's hold check selecting last
+  logic       aux_idle;
+  logic       aux_read_go;
+  logic [3:0] completion_bank;
+  logic [3:0] aux_bank;
+  logic [3:0] read_bank;
+
+  assign aux_idle    = !aux_busy && !pending_valid;
+  assign aux_read_go = aux_idle && (error_request_valid ? !error_clash : sweep_active);
+
+  for (genvar i = 0; i < 4; i++) begin : g_bank
+    assign completion_bank[i] = tag_value[8:7] == 2'(i);
+    assign aux_bank[i]        = aux_read_go && aux_read_tag[8:7] == 2'(i);
+    assign read_bank[i]       = completion_read ? completion_bank[i] : aux_bank[i];
+  end
 
   // An error request waits while it is valid, so the sweep reads only
   // when none is, and the other read takes the error tag whenever there is one.
@@ -159,7 +181,7 @@ module ctb_rx_restore #(
   for (genvar i = 0; i < 4; i++) begin : g_tracker
     ctb_rf_tracker u_tracker (
       .clk           (clk),
-      .read_enable   (read_any && read_tag[8:7] == 2'(i)),
+      .read_enable   (read_bank[i]),
       .read_address  (read_tag[6:0]),
       .read_data     (tracker_data[i]),
       .write_enable  (tracker_write_valid && tracker_write_tag[8:7] == 2'(i)),
@@ -179,9 +201,12 @@ module ctb_rx_restore #(
         || (claim_valid && claim_tag == tag);
   endfunction
 
-  // The completion and the other reads are checked apart, so the hold that
-  // chooses between them stays out of the allocation lookup.
+  // The completion, the error request and the sweep are each checked apart,
+  // so neither the hold nor the error request's valid steers a lookup index.
+  // An error request is read only when no tracker write meets its tag.
   logic       completion_ok;
+  logic       error_read_ok;
+  logic       sweep_read_ok;
   logic       aux_read_ok;
   logic [1:0] read_select;
 
@@ -189,10 +214,14 @@ module ctb_rx_restore #(
                       && !(tracker_write_valid && tracker_write_tag == tag_value[8:0])
                       && !freed(tag_value[8:0], tag_return_valid, tag_return_tag,
                                 tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
-  assign aux_read_ok   = tag_allocated[aux_read_tag]
-                      && !(tracker_write_valid && tracker_write_tag == aux_read_tag)
-                      && !freed(aux_read_tag, tag_return_valid, tag_return_tag,
+  assign error_read_ok = tag_allocated[error_request_tag]
+                      && !freed(error_request_tag, tag_return_valid, tag_return_tag,
                                 tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+  assign sweep_read_ok = tag_allocated[sweep_index]
+                      && !(tracker_write_valid && tracker_write_tag == sweep_index)
+                      && !freed(sweep_index, tag_return_valid, tag_return_tag,
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+  assign aux_read_ok   = error_request_valid ? error_read_ok : sweep_read_ok;
 
   always_ff @(posedge clk) begin
     if (read_any) begin
@@ -310,19 +339,33 @@ module ctb_rx_restore #(
     end
   end
 
-  // Restored tag, or a null flit in place of a completion that is not ours
+  // Restored tag, or a null flit in place of a completion that is not ours.
+  // The word selects are formed before the peer match joins them, so the
+  // match drives 32 word selects and not the rewrite of every bit.
   logic [511:0] rewritten;
+  logic         restore_base;
+  logic [15:0]  word_base;
+  logic [15:0]  word_completion;
+  logic [15:0]  word_restore;
+  logic [15:0]  word_drop;
+
+  assign restore_base = h_valid && h_completion && h_ok && !h_kill_now;
+
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    assign word_base[w]       = h_word == 4'(w) && restore_base;
+    assign word_completion[w] = h_word == 4'(w) && h_valid && h_completion;
+    assign word_restore[w]    = word_base[w] && h_peer_match;
+    assign word_drop[w]       = word_completion[w] && !word_restore[w];
+  end
 
   always_comb begin
     rewritten = h_data;
     for (int w = 0; w < 16; w++) begin
-      if (h_word == 4'(w)) begin
-        if (h_restore) begin
-          rewritten[32*w+16 +: 16] = h_entry.original;
-        end
-        if (h_drop) begin
-          rewritten[32*w +: 2] = 2'b10;
-        end
+      if (word_restore[w]) begin
+        rewritten[32*w+16 +: 16] = h_entry.original;
+      end
+      if (word_drop[w]) begin
+        rewritten[32*w +: 2] = 2'b10;
       end
     end
   end
@@ -491,6 +534,14 @@ module ctb_rx_restore #(
 
   assign pipeline_hold_next = s_valid_next || steal_next;
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_hold <= 1'b0;
+    end else begin
+      read_hold <= pipeline_hold_next;
+    end
+  end
+
   ctb_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (o_load),
@@ -581,23 +632,25 @@ module ctb_rx_restore #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tag_return_valid     <= 1'b0;
-      tag_return_tag       <= '0;
       tag_quarantine_valid <= 1'b0;
-      tag_quarantine_tag   <= '0;
       latency_valid        <= 1'b0;
       event_response_drop  <= 1'b0;
       rx_flit_forwarded    <= '0;
       sweep_response       <= '0;
     end else begin
       tag_return_valid     <= (h_leave && h_restore) || error_return;
-      tag_return_tag       <= h_leave && h_restore ? h_tag : pending_tag;
       tag_quarantine_valid <= aux_claim && !aux_error;
-      tag_quarantine_tag   <= aux_tag;
       latency_valid        <= latency_take;
       event_response_drop  <= h_leave && h_drop;
       rx_flit_forwarded    <= PEERS'(take && o_flit) << o_peer;
       sweep_response       <= PEERS'(take && o_error_first) << o_peer;
     end
+  end
+
+  // Taken only with their valid, so no reset
+  always_ff @(posedge clk) begin
+    tag_return_tag     <= h_leave && h_restore ? h_tag : pending_tag;
+    tag_quarantine_tag <= aux_tag;
   end
 
   // The latency is reported a cycle after the restore, from the stamp held

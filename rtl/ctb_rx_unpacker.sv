@@ -240,7 +240,27 @@ module ctb_rx_unpacker #(
   descriptor_t head;
   logic        queue_any;
 
-  assign queue_count_next = queue_count + 5'(queue_push) - 5'(queue_pop);
+  // The count, the room flag and the any flag are formed for a push alone, a
+  // pop alone and neither, and the push and pop of the sequencer select last.
+  logic [4:0] queue_count_up;
+  logic [4:0] queue_count_down;
+  logic       queue_up;
+  logic       queue_down;
+
+  assign queue_count_up   = queue_count + 5'd1;
+  assign queue_count_down = queue_count - 5'd1;
+  assign queue_up         = queue_push && !queue_pop;
+  assign queue_down       = queue_pop && !queue_push;
+
+  always_comb begin
+    if (queue_up) begin
+      queue_count_next = queue_count_up;
+    end else if (queue_down) begin
+      queue_count_next = queue_count_down;
+    end else begin
+      queue_count_next = queue_count;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -256,9 +276,17 @@ module ctb_rx_unpacker #(
       if (queue_pop) begin
         queue_head <= queue_head + 4'd1;
       end
-      queue_count     <= queue_count_next;
-      queue_any       <= queue_count_next != 5'd0;
-      descriptor_room <= queue_count_next <= 5'(DEPTH - 3);
+      queue_count <= queue_count_next;
+      if (queue_up) begin
+        queue_any       <= 1'b1;
+        descriptor_room <= queue_count <= 5'(DEPTH - 4);
+      end else if (queue_down) begin
+        queue_any       <= queue_count >= 5'd2;
+        descriptor_room <= queue_count <= 5'(DEPTH - 2);
+      end else begin
+        queue_any       <= queue_count != 5'd0;
+        descriptor_room <= queue_count <= 5'(DEPTH - 3);
+      end
     end
   end
 

@@ -99,28 +99,25 @@ module ctb_scheduler #(
     end
   end
 
+  // The header fields and the values formed from them are taken only with
+  // header_valid, or with hit one cycle later, so they have no reset.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      header_valid       <= 1'b0;
-      header_peer        <= 3'd0;
-      header_type        <= 4'd0;
-      header_credit      <= 16'd0;
-      header_balance     <= 16'd0;
-      header_session     <= 8'd0;
-      header_echo        <= 8'd0;
-      header_in_sequence <= 1'b0;
-      header_flits       <= 5'd0;
+      header_valid <= 1'b0;
     end else begin
-      header_valid       <= rx_header_valid;
-      header_peer        <= rx_header_peer;
-      header_type        <= rx_header_type;
-      header_credit      <= rx_header_credit;
-      header_balance     <= rx_header_balance;
-      header_session     <= rx_header_session;
-      header_echo        <= rx_header_echo;
-      header_in_sequence <= (rx_header_sequence == expected_now);
-      header_flits       <= rx_header_flits;
+      header_valid <= rx_header_valid;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    header_peer        <= rx_header_peer;
+    header_type        <= rx_header_type;
+    header_credit      <= rx_header_credit;
+    header_balance     <= rx_header_balance;
+    header_session     <= rx_header_session;
+    header_echo        <= rx_header_echo;
+    header_in_sequence <= (rx_header_sequence == expected_now);
+    header_flits       <= rx_header_flits;
   end
 
   // The difference to the header under decision is kept as well, because that
@@ -129,30 +126,25 @@ module ctb_scheduler #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      decide_init         <= 1'b0;
-      decide_flow         <= 1'b0;
-      decide_data         <= 1'b0;
-      decide_flits        <= 5'd0;
-      decide_credit       <= 16'd0;
-      decide_balance      <= 11'd0;
-      decide_session      <= 8'd0;
-      decide_echo         <= 8'd0;
-      decide_balance_ok   <= 1'b0;
-      difference_previous <= 11'd0;
-      previous_ok         <= 1'b0;
+      decide_init <= 1'b0;
+      decide_flow <= 1'b0;
+      decide_data <= 1'b0;
     end else begin
-      decide_init         <= (header_type == FRAME_INIT);
-      decide_flow         <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
-      decide_data         <= (header_type == FRAME_DATA) && header_in_sequence;
-      decide_flits        <= header_flits;
-      decide_credit       <= header_credit;
-      decide_balance      <= header_balance[10:0];
-      decide_session      <= header_session;
-      decide_echo         <= header_echo;
-      decide_balance_ok   <= (header_balance <= CREDIT_LIMIT);
-      difference_previous <= header_difference_previous[10:0];
-      previous_ok         <= (header_difference_previous <= CREDIT_LIMIT);
+      decide_init <= (header_type == FRAME_INIT);
+      decide_flow <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
+      decide_data <= (header_type == FRAME_DATA) && header_in_sequence;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_flits        <= header_flits;
+    decide_credit       <= header_credit;
+    decide_balance      <= header_balance[10:0];
+    decide_session      <= header_session;
+    decide_echo         <= header_echo;
+    decide_balance_ok   <= (header_balance <= CREDIT_LIMIT);
+    difference_previous <= header_difference_previous[10:0];
+    previous_ok         <= (header_difference_previous <= CREDIT_LIMIT);
   end
 
   for (genvar p = 0; p < PEERS; p++) begin : g_peer
@@ -222,16 +214,17 @@ module ctb_scheduler #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        hit               <= 1'b0;
-        difference_origin <= 11'd0;
-        origin_ok         <= 1'b0;
-        origin_updated    <= 1'b0;
+        hit            <= 1'b0;
+        origin_updated <= 1'b0;
       end else begin
-        hit               <= header_valid && (header_peer == 3'(p));
-        difference_origin <= header_difference_origin[10:0];
-        origin_ok         <= (header_difference_origin <= CREDIT_LIMIT);
-        origin_updated    <= take_init || (accept_credit && difference_ok);
+        hit            <= header_valid && (header_peer == 3'(p));
+        origin_updated <= take_init || (accept_credit && difference_ok);
       end
+    end
+
+    always_ff @(posedge clk) begin
+      difference_origin <= header_difference_origin[10:0];
+      origin_ok         <= (header_difference_origin <= CREDIT_LIMIT);
     end
 
     assign credit_difference = origin_updated ? difference_previous : difference_origin;
@@ -311,18 +304,25 @@ module ctb_scheduler #(
       end
     end
 
-    // Quiet timer
+    // Quiet timer. The count is loaded in the cycle after quiet_start and is
+    // read only once quiet_start is low, so it has no reset.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        quiet_start     <= 1'b1;
-        quiet_remaining <= 24'd0;
+        quiet_start <= 1'b1;
       end else if (disable_now) begin
-        quiet_start     <= 1'b1;
+        quiet_start <= 1'b1;
       end else if (quiet_start) begin
-        quiet_start     <= 1'b0;
-        quiet_remaining <= {quiet_time, 8'd0};
-      end else if (quiet_remaining != 24'd0) begin
-        quiet_remaining <= quiet_remaining - 24'd1;
+        quiet_start <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!disable_now) begin
+        if (quiet_start) begin
+          quiet_remaining <= {quiet_time, 8'd0};
+        end else if (quiet_remaining != 24'd0) begin
+          quiet_remaining <= quiet_remaining - 24'd1;
+        end
       end
     end
 
@@ -352,29 +352,34 @@ module ctb_scheduler #(
     // a retry limit the first one waits for the end of the flush. The next one
     // is due one retry timeout after the last, counted down to one so that
     // the check is a test for zero in the upper bits.
+    logic init_due;
+
+    assign init_due = state == STATE_INITIALIZING && !flushing && (init_wait[15:1] == 15'd0);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         init_send[p] <= 1'b0;
+      end else begin
+        init_send[p] <= begin_init || (!peer_reset && !limit_now && init_due);
+      end
+    end
+
+    // The wait and the retry count are set on every entry to Initializing
+    // and read only there, so they have no reset.
+    always_ff @(posedge clk) begin
+      if (begin_init) begin
+        init_wait    <= retry_timeout[16*p +: 16];
+        init_retries <= 4'd0;
+      end else if (peer_reset || limit_now) begin
         init_wait    <= 16'd0;
         init_retries <= 4'd0;
-      end else begin
-        init_send[p] <= 1'b0;
-        if (begin_init) begin
-          init_send[p] <= 1'b1;
-          init_wait    <= retry_timeout[16*p +: 16];
-          init_retries <= 4'd0;
-        end else if (peer_reset || limit_now) begin
-          init_wait    <= 16'd0;
-          init_retries <= 4'd0;
-        end else if (state == STATE_INITIALIZING && !flushing && (init_wait[15:1] == 15'd0)) begin
-          init_send[p] <= 1'b1;
-          init_wait    <= retry_timeout[16*p +: 16];
-          if (recorded_session != 8'd0 && init_retries != 4'd8) begin
-            init_retries <= init_retries + 4'd1;
-          end
-        end else if (init_wait != 16'd0) begin
-          init_wait    <= init_wait - 16'd1;
+      end else if (init_due) begin
+        init_wait    <= retry_timeout[16*p +: 16];
+        if (recorded_session != 8'd0 && init_retries != 4'd8) begin
+          init_retries <= init_retries + 4'd1;
         end
+      end else if (init_wait != 16'd0) begin
+        init_wait    <= init_wait - 16'd1;
       end
     end
 
@@ -398,23 +403,29 @@ module ctb_scheduler #(
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         credit_origin   <= 16'd0;
-        owed_load       <= 1'b0;
-        owed_clear      <= 1'b0;
-        owed_add        <= 1'b0;
-        owed_amount     <= 11'd0;
         credit_error[p] <= 1'b0;
       end else begin
-        owed_load       <= take_init;
-        owed_clear      <= disable_now || limit_now || peer_reset;
-        owed_add        <= accept_credit && difference_ok;
         credit_error[p] <= (accept_credit && !difference_ok) || (take_init && !decide_balance_ok);
-        if (take_init) begin
+        if (take_init || (accept_credit && difference_ok)) begin
           credit_origin <= decide_credit;
-          owed_amount   <= decide_balance_ok ? decide_balance : 11'd0;
-        end else if (accept_credit && difference_ok) begin
-          credit_origin <= decide_credit;
-          owed_amount   <= credit_difference;
         end
+      end
+    end
+
+    // The owed update flags have no reset: from the cleared link state they
+    // are low again one cycle into a reset, before owed itself leaves reset.
+    always_ff @(posedge clk) begin
+      owed_load  <= take_init;
+      owed_clear <= disable_now || limit_now || peer_reset;
+      owed_add   <= accept_credit && difference_ok;
+    end
+
+    // Taken only with owed_load or owed_add, so no reset
+    always_ff @(posedge clk) begin
+      if (take_init) begin
+        owed_amount <= decide_balance_ok ? decide_balance : 11'd0;
+      end else if (accept_credit && difference_ok) begin
+        owed_amount <= credit_difference;
       end
     end
 
@@ -464,16 +475,12 @@ module ctb_scheduler #(
     // The settings change only while the peer is disabled.
     assign tokens_limit = {1'b0, bucket_size[8*p +: 8], 4'd0};
 
+    // These follow the settings in every cycle, the settings' reset included,
+    // so they need no reset of their own.
     always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        rate_less_token <= 13'h1FF0;
-        keep_bound      <= '0;
-        take_bound      <= 14'sd16;
-      end else begin
-        rate_less_token <= {5'd0, bucket_rate[8*p +: 8]} - 13'd16;
-        keep_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]});
-        take_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]}) + 14'sd16;
-      end
+      rate_less_token <= {5'd0, bucket_rate[8*p +: 8]} - 13'd16;
+      keep_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]});
+      take_bound      <= $signed({1'b0, tokens_limit}) - $signed({6'd0, bucket_rate[8*p +: 8]}) + 14'sd16;
     end
 
     assign tokens_keep  = tokens + {5'd0, bucket_rate[8*p +: 8]};
@@ -495,13 +502,15 @@ module ctb_scheduler #(
         s2m_credit_pulse <= 1'b0;
         sweep_pulse      <= 1'b0;
         accepted_pulse   <= 1'b0;
-        accepted_flits   <= 5'd0;
       end else begin
         s2m_credit_pulse <= cxl_s2m_credit[p];
         sweep_pulse      <= sweep_response[p];
         accepted_pulse   <= accept_data;
-        accepted_flits   <= decide_flits;
       end
+    end
+
+    always_ff @(posedge clk) begin
+      accepted_flits <= decide_flits;
     end
 
     // The credit for a generated CmpErr is the first one returned at or after it

@@ -275,12 +275,17 @@ module ctb_tx_remap #(
   end
 
   // Search stage 2 skips the group picked one cycle earlier, whose stage 1
-  // result does not yet show that pick.
-  logic        last_pick_valid;
-  logic [3:0]  last_pick_group;
+  // result does not yet show that pick. The picked group is kept one-hot, and
+  // the tag state takes the pick as the group select ANDed with a decode of
+  // that group's index, so no encoded tag lies on the way to the tag state.
+  logic [15:0] last_pick_onehot;
   logic [15:0] pick_candidates;
+  logic [15:0] candidates_below;
+  logic [15:0] pick_select;
   logic [3:0]  pick_group;
+  logic [4:0]  pick_index;
   logic [8:0]  pick_tag;
+  logic        pick_room;
   logic        pick;
 
   // Prefetched tags
@@ -291,31 +296,40 @@ module ctb_tx_remap #(
   logic        prefetch_pop;
   logic [8:0]  allocate_tag;
 
+  assign pick_candidates = group_any & ~last_pick_onehot;
+
   always_comb begin
-    pick_candidates = group_any;
-    if (last_pick_valid) begin
-      pick_candidates[last_pick_group] = 1'b0;
+    for (int g = 0; g < 16; g++) begin
+      candidates_below[g] = (pick_candidates & ((16'd1 << g) - 16'd1)) != 16'd0;
     end
   end
 
-  assign pick_group   = first_set_16(pick_candidates);
-  assign pick_tag     = {pick_group, group_index[pick_group]};
   // A pick waits for a free place in the queue without counting a pop of the
   // same cycle, which keeps the allocation out of the search. Three queued
   // tags still cover one allocation every cycle.
-  assign pick         = (pick_candidates != 16'd0) && (prefetch_count < 3'd4);
+  assign pick_room    = prefetch_count < 3'd4;
+  assign pick_select  = pick_room ? (pick_candidates & ~candidates_below) : 16'd0;
+  assign pick         = pick_select != 16'd0;
+  assign pick_group   = first_set_16(pick_candidates);
+
+  always_comb begin
+    pick_index = '0;
+    for (int g = 0; g < 16; g++) begin
+      pick_index = pick_index | (pick_select[g] ? group_index[g] : 5'd0);
+    end
+  end
+
+  assign pick_tag     = {pick_group, pick_index};
   assign allocate_tag = prefetch_tag[prefetch_head];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      last_pick_valid <= 1'b0;
-      last_pick_group <= '0;
-      prefetch_head   <= '0;
-      prefetch_tail   <= '0;
-      prefetch_count  <= '0;
+      last_pick_onehot <= '0;
+      prefetch_head    <= '0;
+      prefetch_tail    <= '0;
+      prefetch_count   <= '0;
     end else begin
-      last_pick_valid <= pick;
-      last_pick_group <= pick_group;
+      last_pick_onehot <= pick_select;
       if (pick) begin
         prefetch_tail <= prefetch_tail + 2'd1;
       end
@@ -326,8 +340,10 @@ module ctb_tx_remap #(
     end
   end
 
+  // The slot at the tail is written whenever it is free, and only a pick
+  // counts it, so the write does not wait for the search.
   always_ff @(posedge clk) begin
-    if (pick) begin
+    if (pick_room) begin
       prefetch_tag[prefetch_tail] <= pick_tag;
     end
   end
@@ -341,13 +357,19 @@ module ctb_tx_remap #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      quarantine_timer  <= '0;
       quarantine_active <= 1'b0;
     end else if (tag_quarantine_valid) begin
-      quarantine_timer  <= {quiet_time, 8'd0};
       quarantine_active <= 1'b1;
     end else if (quarantine_release) begin
       quarantine_active <= 1'b0;
+    end
+  end
+
+  // Read only while quarantine_active, and loaded whenever that is set, so
+  // it has no reset and may run on past zero
+  always_ff @(posedge clk) begin
+    if (tag_quarantine_valid) begin
+      quarantine_timer <= {quiet_time, 8'd0};
     end else if (quarantine_active) begin
       quarantine_timer <= quarantine_timer - 24'd1;
     end
@@ -361,20 +383,46 @@ module ctb_tx_remap #(
   logic [511:0] return_onehot;
   logic [511:0] released;
 
+  // The allocation enable reaches the 16 group selects only, and each group
+  // select its 32 tags, so the enable is not spread over all 512 bits at once.
+  // The quarantine and the return are split the same way.
+  logic [15:0] allocate_group;
+  logic [15:0] quarantine_group;
+  logic [15:0] return_group;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      allocate_group[g]   = allocate && (allocate_tag[8:5] == 4'(g));
+      quarantine_group[g] = tag_quarantine_valid && (tag_quarantine_tag[8:5] == 4'(g));
+      return_group[g]     = tag_return_valid && (tag_return_tag[8:5] == 4'(g));
+    end
+  end
+
   // Each event's enable joins its tag decode at the last gate
   always_comb begin
     for (int t = 0; t < 512; t++) begin
-      pick_onehot[t]       = pick && (pick_tag == 9'(t));
-      allocate_onehot[t]   = allocate && (allocate_tag == 9'(t));
-      quarantine_onehot[t] = tag_quarantine_valid && (tag_quarantine_tag == 9'(t)) && tag_allocated[t];
-      return_onehot[t]     = tag_return_valid && (tag_return_tag == 9'(t)) && tag_allocated[t] &&
-                             !quarantine_onehot[t];
+      pick_onehot[t]       = pick_select[t/32] && (group_index[t/32] == 5'(t%32));
+      allocate_onehot[t]   = allocate_group[t/32] && (allocate_tag[4:0] == 5'(t%32));
+      quarantine_onehot[t] = quarantine_group[t/32] && (tag_quarantine_tag[4:0] == 5'(t%32)) &&
+                             tag_allocated[t];
+      return_onehot[t]     = return_group[t/32] && (tag_return_tag[4:0] == 5'(t%32)) &&
+                             tag_allocated[t] && !quarantine_onehot[t];
     end
   end
   assign released          = quarantine_release ? (tag_high & tag_low) : 512'd0;
 
+  // The 1,024 state bits clear from a local copy of the reset, one cycle
+  // behind reset_n, to keep them off the block's reset tree. Their readers
+  // are in reset meanwhile, and in the first cycle after a reset no event can
+  // change them, so the state after a reset is the same.
+  logic tag_clear;
+
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    tag_clear <= !reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_clear) begin
       tag_high <= '0;
       tag_low  <= '0;
     end else begin
@@ -451,17 +499,18 @@ module ctb_tx_remap #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       tracker_write_valid <= 1'b0;
-      tracker_write_tag   <= '0;
-      tracker_write_entry <= '0;
       event_m2s_drop      <= 1'b0;
     end else begin
       tracker_write_valid <= allocate;
       event_m2s_drop      <= stage_take && main_discard && main_first;
-      if (allocate) begin
-        tracker_write_tag   <= allocate_tag;
-        tracker_write_entry <= {24'd0, timestamp, main_word[5:1], main_peer, main_word[21:6]};
-      end
     end
+  end
+
+  // Taken only with tracker_write_valid, so they load in every cycle and
+  // have no reset
+  always_ff @(posedge clk) begin
+    tracker_write_tag   <= allocate_tag;
+    tracker_write_entry <= {24'd0, timestamp, main_word[5:1], main_peer, main_word[21:6]};
   end
 
   // ==========================================================================
@@ -469,42 +518,66 @@ module ctb_tx_remap #(
   // ==========================================================================
 
   // The push waits one cycle so that the tracker entry is written first.
+  // The entry at the head is also kept in a register of its own, so the tag
+  // offered to the restore unit needs no queue select.
   logic        error_push;
   logic [8:0]  error_push_tag;
   logic [3:0][8:0] error_tag;
   logic [1:0]  error_head;
   logic [1:0]  error_tail;
+  logic [1:0]  error_second;
   logic [2:0]  error_count;
+  logic [8:0]  error_front;
   logic        error_pop;
 
   assign error_space         = (error_count + 3'(error_push)) < 3'd4;
   assign error_request_valid = (error_count != 3'd0);
-  assign error_request_tag   = error_tag[error_head];
+  assign error_request_tag   = error_front;
   assign error_pop           = error_request_valid && error_request_ready;
+  assign error_second        = error_head + 2'd1;
+
+  // Count after this cycle, with and without a pop
+  logic [2:0] error_count_kept;
+  logic [2:0] error_count_popped;
+
+  assign error_count_kept   = error_count + 3'(error_push);
+  assign error_count_popped = error_count_kept - 3'd1;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      error_push     <= 1'b0;
-      error_push_tag <= '0;
-      error_head     <= '0;
-      error_tail     <= '0;
-      error_count    <= '0;
+      error_push  <= 1'b0;
+      error_head  <= '0;
+      error_tail  <= '0;
+      error_count <= '0;
     end else begin
-      error_push     <= allocate && main_discard;
-      error_push_tag <= allocate_tag;
+      error_push <= allocate && main_discard;
       if (error_push) begin
         error_tail <= error_tail + 2'd1;
       end
       if (error_pop) begin
         error_head <= error_head + 2'd1;
       end
-      error_count <= error_count + 3'(error_push) - 3'(error_pop);
+      error_count <= error_pop ? error_count_popped : error_count_kept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    error_push_tag <= allocate_tag;
   end
 
   always_ff @(posedge clk) begin
     if (error_push) begin
       error_tag[error_tail] <= error_push_tag;
+    end
+  end
+
+  // Head register: the next entry after a pop, or the pushed tag when it
+  // becomes the head
+  always_ff @(posedge clk) begin
+    if (error_pop) begin
+      error_front <= error_count >= 3'd2 ? error_tag[error_second] : error_push_tag;
+    end else if (error_count == 3'd0) begin
+      error_front <= error_push_tag;
     end
   end
 
