@@ -234,6 +234,10 @@ $(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
 
 CHECKS := $(CTB_BUILD)/checks
 
+# The checks below read the placed design, or the final one with STAGE=final
+STAGE        ?= 7_place
+STAGE_TARGET := $(if $(filter final,$(STAGE)),gds,place)
+
 # Placement, failing on what the tools report: unconstrained endpoints, SDC
 # names that match nothing, illegal macros and unconnected supplies
 ci-place: place
@@ -254,10 +258,10 @@ ci-place-bad:
 	fi
 
 # Floorplan and scan targets of the plan, on the placed database
-FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/7_place.odb \
+FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/$(STAGE).odb \
   --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/floorplan
 
-floorplan-check: place
+floorplan-check: $(STAGE_TARGET)
 	$(FLOORPLAN_CHECK)
 
 # A -bad target spoils its check's input as the case in tests/cases/ says.
@@ -272,10 +276,10 @@ floorplan-check-bad: place
 	fi
 
 # Shift simulation through every chain of the placed netlist
-SCAN_SHIFT_CHECK := scripts/scan_shift_check --netlist $(CTB_BUILD)/7_place.v \
+SCAN_SHIFT_CHECK := scripts/scan_shift_check --netlist $(CTB_BUILD)/$(STAGE).v \
   --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/scan_shift
 
-scan-shift-check: place
+scan-shift-check: $(STAGE_TARGET)
 	$(SCAN_SHIFT_CHECK)
 
 scan-shift-check-bad: place
@@ -286,9 +290,9 @@ scan-shift-check-bad: place
 	fi
 
 # Four-state reset simulation of the placed netlist in Icarus
-X_CHECK := scripts/x_check --netlist $(CTB_BUILD)/7_place.v --work $(CHECKS)/x_check
+X_CHECK := scripts/x_check --netlist $(CTB_BUILD)/$(STAGE).v --work $(CHECKS)/x_check
 
-x-check: place
+x-check: $(STAGE_TARGET)
 	$(X_CHECK)
 
 x-check-bad: place
@@ -298,12 +302,22 @@ x-check-bad: place
 	  echo "x-check-bad: the check did not fail as the case expects"; exit 0; \
 	fi
 
-slvt-share: place
-	scripts/slvt_share $(CTB_BUILD)/7_place.odb
+slvt-share: $(STAGE_TARGET)
+	scripts/slvt_share $(CTB_BUILD)/$(STAGE).odb
 
 # Constraints and taps in every mode and corner, before routing
 early: place
 	signoff run signoff/ctb.toml -j 4 --early $(CTB_BUILD)/7_place.odb --out build/signoff/ctb_early
+
+# The whole sign-off on the final layout, in both modes
+.PHONY: signoff signoff-run
+signoff-run: gds
+	signoff run signoff/ctb.toml -j 8 --out build/signoff/ctb
+
+# A clean checkout rebuilt to GDS, the sign-off and the project's own checks
+# of the final layout
+signoff:
+	scripts/ci_checks signoff
 
 clean-flow:
 	rm -rf $(CTB_BUILD)

@@ -9,8 +9,8 @@ set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl
 
-detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
-  -droute_end_iter $route_end_iteration -output_drc $report_dir/10_drt_violations.rpt \
+# The routing layers come from set_routing_layers in the loading script.
+detailed_route -droute_end_iter $route_end_iteration -output_drc $report_dir/10_drt_violations.rpt \
   -drc_report_iter_step 8 -verbose 1
 
 write_db $build_dir/10_drt.odb

@@ -38,7 +38,8 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # Register trees of clk and ring_clk
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -repair_clock_nets
+  -sink_clustering_max_diameter $cts_cluster_diameter $cts_obstruction_option \
+  -apply_ndr $cts_ndr -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -159,6 +160,10 @@ while {$arrival < $target - 10 && $delays < 20} {
   puts [format "macro branch: %d delay buffers, macros %.1f ps" $delays $arrival]
 }
 detailed_placement -max_displacement $legalize_displacement
+write_db $build_dir/8_cts_tree.odb
+if {[info exists ::env(CTB_TREE_ONLY)]} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair with the tree in place

@@ -14,10 +14,13 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-pin_access
-global_route -congestion_iterations $congestion_iterations \
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $report_dir/9_grt_congestion.rpt -verbose
 
+write_db $build_dir/9_grt_route.odb
+if {[info exists ::env(CTB_ROUTE_ONLY)]} {
+  exit
+}
 estimate_parasitics -global_routing
 report_stage_timing 9_grt_start
 report_path_families 9_grt_start

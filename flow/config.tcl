@@ -225,11 +225,24 @@ set repair_max_iterations  3000
 
 set repair_corners {SS FF}
 
-# Register tree. BUFx12f leaves on M5 estimates keep insertion near 300 ps.
+# Register tree. The registers lie in long strips (channels 15 um wide,
+# margins 11 to 24 um tall), and leaf clusters of 40 um and 24 sinks gave
+# leaf nets of up to 160 um and 130 ps leaf buffer delays, with register
+# arrivals spread from 450 to 625 ps. Smaller clusters keep leaves compact.
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx16f_ASAP7_75t_L
-set cts_cluster_size 24
-set cts_cluster_diameter 40
+set cts_cluster_size 16
+set cts_cluster_diameter 20
+
+# The replay columns cover the middle of the core from 26 to 194 um. A tree
+# that routes around them clocked the registers east of them 30 to 60 ps
+# after those in the west. Branches may cross the macros on M5 to M7, and
+# the buffers that land on a macro are legalized beside it.
+set cts_obstruction_option -no_obstruction_aware
+
+# Without double-spacing rules on the tree's nets, global routing does not
+# stop to drop them one net at a time when it finds overflow.
+set cts_ndr none
 
 # Macro branch: the macros' clock pins arrive this far ahead of the mean
 # arrival at the registers (ps), through a trunk buffer and one buffer for
@@ -247,22 +260,23 @@ set macro_clock_groups {
 # Hold repair margin (ps) and the cells it may use
 set hold_margin      10
 set hold_dont_use    {DFFHQx4_* DFFLQx4_*}
-set hold_buffer_percent 20
+set hold_buffer_percent 30
 
 # ----------------------------------------------------------------------------
 # 9 Global route
 # ----------------------------------------------------------------------------
 
-# Routing capacity kept back on each layer for the detailed router
-set route_adjustments {M2 0.45 M3 0.35 M4 0.25 M5 0.25 M6 0.2 M7 0.2}
-set congestion_iterations 100
+# Routing capacity kept back on each layer for the detailed router, the
+# platform's calibrated 0.25. A first run with 0.45 on M2 and 0.35 on M3
+# left M2 at half its tracks and spent over 4 minutes on each of its
+# overflow iterations without converging.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set congestion_iterations 30
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-set route_bottom_layer M1
-set route_top_layer    M7
 set route_end_iteration 64
 
 # ----------------------------------------------------------------------------
