@@ -117,7 +117,9 @@ bridge.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
-  direction, or reset with a new or the same session number.
+  direction, or reset with a new or the same session number. A peer that withholds every frame
+  sends no replay either, so before a run waits for the responses of such a peer to reach the west
+  port, it stops the peer's new frames and waits until the bridge has acknowledged all of them.
 
 Checks
 ------

@@ -1418,6 +1418,7 @@ module ctb_tb;
     ctb_rx_frame stale;
     ctb_rx_frame copy;
     int          old_tag;
+    int          count;
     int          status;
     longint      sequence_drops;
     logic [31:0] result;
@@ -1488,8 +1489,23 @@ module ctb_tb;
     wait_cycles(100);
     check_passed("old_session_frame_dropped");
 
-    // A completion with a tag of the old session
+    // A completion with a tag of the old session. Peer 1's requests stop first, because the bridge may
+    // give that tag to a new request of peer 1 that the peer has not seen yet, and would then rightly
+    // restore the completion.
+    link.traffic[1] = 1'b0;
+    count = 0;
+    while ((link.m2s_valid && link.burst.peer == 1) || board.m2s_expected[1].size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 3000) begin
+        board.fail("requests of peer 1 still on their way after 3000 cycles");
+      end
+    end
+    while (board.tag_state[old_tag] == TAG_OUTSTANDING && board.tag_peer[old_tag] == 1) begin
+      old_tag = (old_tag + 1) % TRACKER_ENTRIES;
+    end
     refused_completion(1, old_tag, 3000, "late completion after the core reset");
+    link.traffic[1] = 1'b1;
     if (board.null_flits_delivered < 1) begin
       board.fail("late completion after the core reset was not replaced by a null flit");
     end
@@ -1571,14 +1587,36 @@ module ctb_tb;
     int     stalled;
     int     pages;
     int     swept;
+    bit     filler;
     longint compared;
     logic [MAX_PEERS-1:0] enables;
 
-    // The peer's own frames first, up to its credits
-    for (int p = 0; p < active_peers; p++) begin
-      peers[p].hold_responses = 1'b0;
+    // Peer's frames acknowledged before it falls silent. A silent peer sends no replay either, so a
+    // frame of it that the bridge dropped would keep its responses from the west port for good.
+    filler = peers[peer].filler;
+    peers[peer].filler = 1'b0;
+    peers[peer].hold_responses = 1'b1;
+    count = 0;
+    while (peers[peer].unacked.size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 8000) begin
+        board.fail($sformatf("peer %0d still has %0d frames unacknowledged after 8000 cycles", peer,
+                             peers[peer].unacked.size()));
+      end
     end
     peers[peer].mute = 1'b1;
+    peers[peer].filler = filler;
+    for (int p = 0; p < active_peers; p++) begin
+      if (p == peer) begin
+        peers[p].release_responses();
+      end
+      else begin
+        peers[p].hold_responses = 1'b0;
+      end
+    end
+
+    // The peer's own frames first, up to its credits
     count = 0;
     while (link.credits[peer] >= link.min_flits[board.flit_mode[peer]] || (link.m2s_valid && link.burst.peer == peer)
            || board.m2s_expected[peer].size() > 0 || board.responses_in_flight(peer)) begin
@@ -2720,7 +2758,11 @@ module ctb_tb;
       wait_cycles(1500);
       read_counters();
     end
-    drain(8000);
+
+    // The west port stays slow in the drain, so a replay can meet a full frame buffer again. The
+    // bridge sends one NAK for each expected value, and each such loss costs the peer a retry
+    // timeout of 3,000 cycles.
+    drain(20000);
     check_passed("random_stalls");
     check_credits(all_peers(), "stalls");
     read_counters();
