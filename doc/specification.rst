@@ -205,13 +205,34 @@ decision, and a write cycle can be lost only while the MAC stalls the transmit s
 
 The next-page table and the flit count of each frame are written one cycle after the write
 decision, from registers. A read of an entry still in such a register takes the registered value,
-so the order of reads and writes is that of an immediate write. The next page after the free list
-head, after each peer's oldest page and after the page being read, and the flit count of each
-peer's oldest and next-to-send frames, are read one cycle ahead into registers. The page after
-each peer's send page is held in a register of that peer, which the read-aheads and every table
-write keep current, so the choice of the next peer to send never reads the table. A pop from the
-free list, a page release and a frame start wait one cycle after the page or frame that they need
-has moved, which never delays a beat within a frame.
+so the order of reads and writes is that of an immediate write. The flit counts of each peer's
+oldest and next-to-send frames are read one cycle ahead into registers.
+
+The next page after the free list head, after each peer's oldest page and after the page being
+read are read two cycles ahead, in two registered stages. The first stage selects one entry in
+each group of 16 by the low four bits of the page number, and the second selects the group by the
+high four bits. A table write in the cycle of the first stage is kept beside the group registers,
+and one in the cycle of the second stage is taken directly, so the result is the entry as written
+by the end of the second stage. The page after each peer's send page is held in a register of that
+peer, which the read-aheads and every table write keep current, so the choice of the next peer to
+send never reads the table.
+
+A pop from the free list and a page release wait two cycles after the page that they need has
+moved. A frame start waits one cycle after the frame that it needs has moved. A frame that starts
+at the third or fourth beat of its send page, or on the next page, also waits until the page after
+the send page is known. That page is known once its table entry is written, two cycles after the
+oldest page moved when the send page is the oldest page, and at the end of the frame before when
+that frame ended one beat or more after it moved onto the send page. None of these waits delays a
+beat within a frame, because a frame reaches the last beat of a page three cycles after it moved
+onto the page.
+
+The framer chooses a peer from two flags of each peer, a frame ready to send and a frame to be
+sent again, which come from registers. Each flag is computed from the next values of the
+sequences that it compares, so it holds the value of the current cycle and adds no wait. A
+pending request to replay from the oldest frame masks the ready flag after its register. That
+request is dropped while a flush of its peer is pending, because the flush restarts the peer's
+sequences and its frames are not offered until the flush is done. The framer makes its next
+choice both with and without the peer that it has just handed over, and the take selects one.
 
 Replay coverage
 ---------------
@@ -438,7 +459,7 @@ Outline and utilization
 
 The outline is a rectangle with a width-to-height ratio of 1.3 to 1, and the pass-through bus
 crosses its height. Utilization is the standard-cell area after the scan flip-flop swap over
-the core area left free by the macros, and it starts at 52%. The macros cover 29,692 um2:
+the core area left free by the macros. It started at 52% and is now 40%, as given below. The macros cover 29,692 um2:
 
    8 x 2,793 + 4 x 1,556.1 + 4 x 280.9 = 22,344 + 6,224.4 + 1,123.6 = 29,692 um2
 
@@ -446,6 +467,12 @@ With an estimated 9,100 um2 of cells after the scan swap, 52% gives a free area 
 and a core of about 47,200 um2, or about 248 x 191 um. The replay macros then cover 47% of the
 core and all macros 63%. The outline is recomputed from the first synthesis and frozen at RTL
 freeze.
+
+The first global route, on the clock tree of commit ``2eb424f`` at 52%, used 84.7% of the
+derated routing tracks and left 621,142 tracks over capacity, most of them in the east strip
+beside the MAC pins, in the north margin and at the mouths of the replay channels. The target
+utilization is therefore 40%. Because the macros fix most of the core, this enlarges the die
+by only about 13% (to about 287 x 221 um), and the east strip widens from 13.8 to 17.7 um.
 
 Because the macros cover about two thirds of the core, the floorplan is built from a table of
 area per region (each channel, strip and margin, with the cells that it holds), not from the

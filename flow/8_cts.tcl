@@ -185,8 +185,7 @@ detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations \
-  -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose

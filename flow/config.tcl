@@ -79,7 +79,10 @@ set synth_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* HB*}
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 
-set target_utilization 0.52
+# The plan starts at 52%. Global routing of the first tree at 52% used
+# 84.7% of the derated tracks with 621,142 overflowed tracks (runs/route.rst),
+# so the outline was recomputed at 40% before RTL freeze.
+set target_utilization 0.40
 
 # Outline: computed at the target utilization. Where the macro arrangement
 # does not fit that, "grow" enlarges it until it does and the region table
@@ -277,7 +280,7 @@ set congestion_iterations 30
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-set route_end_iteration 64
+set route_end_iteration 24
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

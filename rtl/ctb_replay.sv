@@ -141,17 +141,23 @@ module ctb_replay #(
     assign next_page[i] = entry;
   end
 
-  // The read ports take the index as registered one-hot halves, so that no
-  // index decode and no wide select fanout lies between the index register
-  // and the entries.
-  function automatic logic [7:0] table_read(input logic [15:0] high, input logic [15:0] low);
-    table_read = '0;
-    for (int g = 0; g < 16; g++) begin
-      for (int m = 0; m < 16; m++) begin
-        table_read = table_read | ({8{high[g] && low[m]}} & next_page[16*g + m]);
-      end
-    end
-  endfunction
+  // Read ports of the free list head, the issue row and each peer's walk
+  // page. Each port takes its index as registered one-hot halves, so that
+  // no index decode lies between the index register and the entries.
+  localparam int READS      = PEERS + 2;
+  localparam int READ_LIST  = 0;
+  localparam int READ_ISSUE = 1;
+  localparam int READ_WALK  = 2;
+
+  logic [READS-1:0][7:0]       read_index;
+  logic [READS-1:0][15:0]      read_high;
+  logic [READS-1:0][15:0]      read_low;
+  logic [READS-1:0][15:0][7:0] read_group;
+  logic [READS-1:0][7:0]       read_row;
+  logic [READS-1:0][15:0]      read_row_high;
+  logic [READS-1:0]            read_hit;
+  logic [7:0]                  read_hit_data;
+  logic [READS-1:0][7:0]       read_result;
 
 
   // Flit count of each frame, indexed by peer and sequence modulo 64
@@ -210,7 +216,9 @@ module ctb_replay #(
 
   // Acknowledgment and release
   logic [PEERS-1:0][15:0] oldest;
+  logic [PEERS-1:0][8:0]  oldest_high_after;
   logic [PEERS-1:0][15:0] retry_timer;
+  logic [PEERS-1:0]       retry_timer_zero;
   logic [PEERS-1:0][2:0]  retry_count;
   logic [PEERS-1:0][15:0] walk_sequence;
   logic [PEERS-1:0][7:0] walk_page;
@@ -294,6 +302,7 @@ module ctb_replay #(
   logic [7:0]  pop_page;
   logic        pop_from_list;
   logic        list_head_moved;
+  logic        list_head_wait;
 
   assign pop_from_list = fresh_count[8];
   assign pop_page      = pop_from_list ? list_head : fresh_count[7:0];
@@ -511,7 +520,7 @@ module ctb_replay #(
     w_row         = w_need_page ? pop_page : w_tail_page;
     w_block       = (wreg_first && w_window_full) ||
                     (w_need_page && !w_pop_allowed) ||
-                    (w_need_page && pop_from_list && list_head_moved) ||
+                    (w_need_page && pop_from_list && list_head_wait) ||
                     slot_busy[w_bank];
     w_accept      = wreg_valid && !w_drop && !w_block;
     write_consume = wreg_valid && (w_drop || !w_block);
@@ -678,6 +687,7 @@ module ctb_replay #(
   logic [PEERS-1:0][7:0] send_next_peer;
   logic [PEERS-1:0] start_ok;
   logic        sel_start_ok;
+  logic        sel_after_ok;
 
   assign sel = select_peer;
 
@@ -692,6 +702,7 @@ module ctb_replay #(
     sel_left          = '0;
     sel_lookup_ok     = 1'b0;
     sel_start_ok      = 1'b0;
+    sel_after_ok      = 1'b0;
     send_next         = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (sel == 3'(p)) begin
@@ -700,6 +711,7 @@ module ctb_replay #(
         sel_left          = send_left[p];
         sel_lookup_ok     = (send_lookup[p] == send_sequence[p][5:0]);
         sel_start_ok      = start_ok[p];
+        sel_after_ok      = send_after_ok[p];
         send_next         = send_next_peer[p];
         sel_ready         = frame_ready[p];
         sel_send_page     = send_page[p];
@@ -712,18 +724,31 @@ module ctb_replay #(
 
   // The page after each peer's send page is kept in a register (send_after),
   // so that no table read follows the framer's choice of peer. A frame that
-  // starts at bank 3 or on the next page waits until the register is known.
+  // starts at bank 2 or 3 or on the next page waits until the register is
+  // known, because the issue row's own read takes two cycles.
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       send_next_peer[p] = (table_write && (table_write_index == send_page[p])) ? table_write_data :
                           send_after[p];
-      start_ok[p]       = send_after_ok[p] || (send_offset[p] < 3'd3);
+      start_ok[p]       = send_after_ok[p] || (send_offset[p] < 3'd2);
     end
   end
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       issue_busy[p] = i_valid && (i_kind == KIND_DATA) && (i_peer == 3'(p));
+    end
+  end
+
+  // The take of a data frame per peer, with no mux over the peers, for the
+  // sender state
+  logic [PEERS-1:0] take_peer;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      take_peer[p] = !read_hold && boundary && select_valid && (select_kind == KIND_DATA) &&
+                     (sel == 3'(p)) && frame_ready[p] && (send_lookup[p] == send_sequence[p][5:0]) &&
+                     (issue_busy[p] || start_ok[p]);
     end
   end
 
@@ -738,24 +763,37 @@ module ctb_replay #(
   // A frame that follows its own peer's frame starts right after that frame's last beat.
   assign chain_from_issue = i_valid && (i_kind == KIND_DATA) && (i_peer == sel);
 
-  // The page after the issue row is read one cycle ahead. The row needs its
+  // The page after the issue row is read two cycles ahead. The row needs its
   // next page only at bank 3, at least three beats after a move to a new
-  // page, and a frame that starts at bank 3 of its send page takes the next
-  // page with it from the send page's read.
+  // page. A frame that starts at bank 2 or 3 of its send page takes the next
+  // page with it from the send page's register, and keeps it while the read
+  // of the new row is on its way.
+  logic [7:0] issue_after_row;
+  logic       issue_after_known;
+  logic       issue_after_ok;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      issue_after <= '0;
+      issue_after       <= '0;
+      issue_after_row   <= '0;
+      issue_after_known <= 1'b0;
     end else begin
       if (take_data && !chain_from_issue && (sel_send_offset != 3'd4)) begin
-        issue_after <= send_next;
-      end else begin
-        issue_after <= (table_write && (table_write_index == i_row)) ? table_write_data :
-                       table_read(i_row_high, i_row_low);
+        issue_after       <= send_next;
+        issue_after_row   <= sel_send_page;
+        issue_after_known <= sel_after_ok;
+      end else if (read_row[READ_ISSUE] == i_row) begin
+        issue_after       <= read_result[READ_ISSUE];
+        issue_after_row   <= read_row[READ_ISSUE];
+        issue_after_known <= 1'b1;
+      end else if (table_write && (table_write_index == issue_after_row)) begin
+        issue_after     <= table_write_data;
       end
     end
   end
 
-  assign issue_next = (table_write && (table_write_index == i_row)) ? table_write_data : issue_after;
+  assign issue_next     = (table_write && (table_write_index == i_row)) ? table_write_data : issue_after;
+  assign issue_after_ok = issue_after_known && (issue_after_row == i_row);
 
   always_comb begin
     if (i_bank == 2'd3) begin
@@ -803,32 +841,35 @@ module ctb_replay #(
         i_first <= 1'b0;
         i_last  <= (i_left == 5'd1);
         i_left  <= i_left - 5'd1;
-      end else if (take) begin
-        i_valid   <= 1'b1;
-        i_peer    <= sel;
-        i_kind    <= select_kind;
-        i_first   <= 1'b1;
-        i_context <= select_context;
-        if (take_data) begin
-          i_read     <= 1'b1;
-          i_row      <= start_row;
-          i_row_high <= index_hot(start_row[7:4]);
-          i_row_low  <= index_hot(start_row[3:0]);
-          i_bank     <= start_bank;
-          i_last     <= (sel_left == 5'd0);
-          i_left     <= sel_left;
-          i_sequence <= sel_send_sequence;
-          i_flits    <= sel_flits;
-        end else begin
-          i_read     <= 1'b0;
-          i_last     <= 1'b1;
-          i_left     <= '0;
-          i_sequence <= sel_next_sequence;
-          i_flits    <= '0;
-        end
       end else begin
-        i_valid <= 1'b0;
-        i_read  <= 1'b0;
+        // Context and sequence load at every boundary, so that the take
+        // decision does not reach them. They are read only with i_valid.
+        i_context  <= select_context;
+        i_sequence <= (select_kind == KIND_DATA) ? sel_send_sequence : sel_next_sequence;
+        if (take) begin
+          i_valid   <= 1'b1;
+          i_peer    <= sel;
+          i_kind    <= select_kind;
+          i_first   <= 1'b1;
+          if (take_data) begin
+            i_read     <= 1'b1;
+            i_row      <= start_row;
+            i_row_high <= index_hot(start_row[7:4]);
+            i_row_low  <= index_hot(start_row[3:0]);
+            i_bank     <= start_bank;
+            i_last     <= (sel_left == 5'd0);
+            i_left     <= sel_left;
+            i_flits    <= sel_flits;
+          end else begin
+            i_read     <= 1'b0;
+            i_last     <= 1'b1;
+            i_left     <= '0;
+            i_flits    <= '0;
+          end
+        end else begin
+          i_valid <= 1'b0;
+          i_read  <= 1'b0;
+        end
       end
     end
   end
@@ -935,27 +976,92 @@ module ctb_replay #(
     end
   end
 
+  // Next-page table reads in two registered stages. The first stage takes
+  // the entry of each group of 16 by the low half, the second the group by
+  // the high half. A table write in the first stage's cycle is kept as a
+  // hit, and one in the second stage's cycle is taken directly, so that the
+  // result is the entry as written by the end of the second stage.
+  always_comb begin
+    read_index[READ_LIST]  = list_head;
+    read_high[READ_LIST]   = list_head_high;
+    read_low[READ_LIST]    = list_head_low;
+    read_index[READ_ISSUE] = i_row;
+    read_high[READ_ISSUE]  = i_row_high;
+    read_low[READ_ISSUE]   = i_row_low;
+    for (int p = 0; p < PEERS; p++) begin
+      read_index[READ_WALK + p] = walk_page[p];
+      read_high[READ_WALK + p]  = walk_page_high[p];
+      read_low[READ_WALK + p]   = walk_page_low[p];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < READS; r++) begin
+      for (int g = 0; g < 16; g++) begin
+        logic [7:0] member;
+        member = '0;
+        for (int m = 0; m < 16; m++) begin
+          member = member | ({8{read_low[r][m]}} & next_page[16*g + m]);
+        end
+        read_group[r][g] <= member;
+      end
+    end
+    read_hit_data <= table_write_data;
+  end
+
+  // The row tags reset to a page other than walk_page's, because the entries
+  // have no reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      for (int r = 0; r < READS; r++) begin
+        read_row[r]      <= 8'hff;
+        read_row_high[r] <= index_hot(4'hf);
+        read_hit[r]      <= 1'b0;
+      end
+    end else begin
+      for (int r = 0; r < READS; r++) begin
+        read_row[r]      <= read_index[r];
+        read_row_high[r] <= read_high[r];
+        read_hit[r]      <= table_write && (table_write_index == read_index[r]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < READS; r++) begin
+      logic [7:0] member;
+      member = '0;
+      for (int g = 0; g < 16; g++) begin
+        member = member | ({8{read_row_high[r][g]}} & read_group[r][g]);
+      end
+      if (table_write && (table_write_index == read_row[r])) begin
+        read_result[r] = table_write_data;
+      end else if (read_hit[r]) begin
+        read_result[r] = read_hit_data;
+      end else begin
+        read_result[r] = member;
+      end
+    end
+  end
+
   // The pop and the walker read the table on ports of their own, so that the
-  // choice between them comes after the reads. The page after the list head
-  // is read one cycle ahead. A pop from the list waits one cycle after the
-  // head moved, and a table write still in its register is taken from there.
+  // choice between them comes after the reads. A pop from the list waits two
+  // cycles after the head moved, and a table write still in its register is
+  // taken from there.
   logic [7:0] list_after;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       list_after <= '0;
     end else begin
-      list_after <= (table_write && (table_write_index == list_head)) ? table_write_data :
-                    table_read(list_head_high, list_head_low);
+      list_after <= read_result[READ_LIST];
     end
   end
 
   assign list_next = (table_write && (table_write_index == list_head)) ? table_write_data : list_after;
-  // The page after each peer's walk page is read one cycle ahead, and the
+  // The page after each peer's walk page is read two cycles ahead, and the
   // read keeps the page that it was made for. The walker frees a page only
-  // once the two agree, which takes one cycle after the walk page moved.
-  // The tag resets to a page other than walk_page's, because the entries
-  // have no reset.
+  // once the two agree, which takes two cycles after the walk page moved.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int p = 0; p < PEERS; p++) begin
@@ -964,9 +1070,8 @@ module ctb_replay #(
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
-        walk_after[p]      <= (table_write && (table_write_index == walk_page[p])) ? table_write_data :
-                              table_read(walk_page_high[p], walk_page_low[p]);
-        walk_after_page[p] <= walk_page[p];
+        walk_after[p]      <= read_result[READ_WALK + p];
+        walk_after_page[p] <= read_row[READ_WALK + p];
       end
     end
   end
@@ -1076,10 +1181,13 @@ module ctb_replay #(
       walk_peer   <= '0;
       walk_select <= PEERS'(1);
       list_head_moved <= 1'b0;
+      list_head_wait  <= 1'b0;
     end else begin
       walk_peer <= walk_peer_next;
       list_head_moved <= (w_pop && pop_from_list) ||
                          ((flush_chain || walk_free) && (list_count == 9'd0));
+      list_head_wait  <= (w_pop && pop_from_list) ||
+                         ((flush_chain || walk_free) && (list_count == 9'd0)) || list_head_moved;
       for (int p = 0; p < PEERS; p++) begin
         walk_select[p] <= (walk_peer_next == 3'(p));
       end
@@ -1163,12 +1271,12 @@ module ctb_replay #(
   // Per-peer state update
   // ==========================================================================
 
-  always_comb begin
-    for (int p = 0; p < PEERS; p++) begin
-      frame_ready[p]  = !resync[p] && !flush_pending[p] && (send_sequence[p] != committed[p]);
-      frame_replay[p] = (send_sequence[p] != sent_high[p]);
-    end
-  end
+  // A frame waits to be sent, and no replay request holds it back. The
+  // request is applied after its register, which keeps the acknowledgment
+  // logic out of the framer's choice.
+  logic [PEERS-1:0] frame_waiting;
+
+  assign frame_ready = frame_waiting & ~resync;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1193,9 +1301,11 @@ module ctb_replay #(
         send_offset[p]       <= '0;
         resync[p]            <= 1'b0;
         oldest[p]            <= '0;
+        oldest_high_after[p] <= 9'd1;
         oldest_from_ack[p]   <= 1'b0;
         oldest_from_flush[p] <= 1'b0;
         retry_timer[p]       <= '0;
+        retry_timer_zero[p]  <= 1'b1;
         retry_count[p]       <= '0;
         retry_limit[p]       <= 1'b0;
         walk_sequence[p]     <= '0;
@@ -1207,6 +1317,8 @@ module ctb_replay #(
         walk_remain_valid[p] <= 1'b0;
         frames_held[p]       <= '0;
         replay_room[p]       <= 1'b0;
+        frame_waiting[p]     <= 1'b0;
+        frame_replay[p]      <= 1'b0;
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
@@ -1218,7 +1330,6 @@ module ctb_replay #(
         logic [3:0]  mask_left;
         logic [7:0]  ack_low;
         logic        ack_high_ok;
-        logic [8:0]  oldest_high_after;
         logic [6:0]  outstanding;
         logic [6:0]  send_distance;
         logic        ack_in_range;
@@ -1229,14 +1340,17 @@ module ctb_replay #(
         logic        resync_clear;
         logic        open_after;
         logic [3:0]  reserve;
-        logic [8:0]  cap_left;
-        logic [8:0]  pool_left;
-        logic [8:0]  may_take;
         logic [4:0]  tail_free;
         logic [4:0]  beats_needed;
         logic [8:0]  pages_needed;
         logic        frame_added;
         logic        frame_released;
+        logic        commit_now;
+        logic        taken;
+        logic [15:0] send_kept;
+        logic [15:0] send_taken;
+        logic        ready_kept;
+        logic        ready_taken;
 
         is_w     = wreg_select[p];
         is_walk  = walk_select[p];
@@ -1302,7 +1416,7 @@ module ctb_replay #(
         end
 
         // Sender
-        if (take_data && (sel == 3'(p))) begin
+        if (take_peer[p]) begin
           send_sequence[p] <= send_sequence[p] + 16'd1;
           if (send_sequence[p] == sent_high[p]) begin
             sent_high[p] <= sent_high[p] + 16'd1;
@@ -1345,9 +1459,15 @@ module ctb_replay #(
         if (!read_hold && i_valid && i_last && (i_kind == KIND_DATA) && (i_peer == 3'(p))) begin
           send_page[p]   <= i_row;
           send_offset[p] <= 3'(i_bank) + 3'd1;
-          // The issue row's read ahead holds this row's next page from bank 1 on.
-          send_after[p]    <= issue_next;
-          send_after_ok[p] <= (i_bank != 2'd0);
+          // The issue row's next page, from its read if that is in the second
+          // stage, else from the register if that holds this row
+          if (read_row[READ_ISSUE] == i_row) begin
+            send_after[p]    <= read_result[READ_ISSUE];
+            send_after_ok[p] <= 1'b1;
+          end else begin
+            send_after[p]    <= issue_next;
+            send_after_ok[p] <= issue_after_ok;
+          end
         end
 
         // Acknowledgment, NAK and retry timer
@@ -1355,26 +1475,28 @@ module ctb_replay #(
         // range check compares the upper bits instead of subtracting them.
         ack_low           = oldest_from_flush[p] ? ack_low_flushed[p] :
                             oldest_from_ack[p]   ? ack_low_prior : ack_low_kept[p];
-        oldest_high_after = oldest[p][15:7] + 9'd1;
-        ack_high_ok       = ack_low[7] ? (ack_sequence[15:7] == oldest_high_after) :
+        ack_high_ok       = ack_low[7] ? (ack_sequence[15:7] == oldest_high_after[p]) :
                                          (ack_sequence[15:7] == oldest[p][15:7]);
         outstanding   = sent_high[p][6:0] - oldest[p][6:0];
         send_distance = send_sequence[p][6:0] - oldest[p][6:0];
         ack_in_range  = is_ack && ack_high_ok && (ack_low[6:0] <= outstanding);
         ack_release   = ack_in_range && (ack_sequence != oldest[p]);
         timer_reload  = ack_release || (ack_in_range && ack_nak) || (oldest[p] == sent_high[p]);
-        timer_fire    = !timer_reload && (retry_timer[p] == 16'd0);
+        timer_fire    = !timer_reload && retry_timer_zero[p];
         resync_set    = (ack_in_range && ack_nak) || timer_fire ||
                         (ack_in_range && (ack_low[6:0] > send_distance));
         if (ack_in_range) begin
           oldest[p] <= ack_sequence;
+          oldest_high_after[p] <= ack_sequence[15:7] + 9'd1;
         end
         oldest_from_ack[p]   <= ack_in_range;
         oldest_from_flush[p] <= is_flush && !peer_flush[p];
         if (timer_reload || timer_fire) begin
-          retry_timer[p] <= retry_timeout[16*p +: 16];
+          retry_timer[p]      <= retry_timeout[16*p +: 16];
+          retry_timer_zero[p] <= (retry_timeout[16*p +: 16] == 16'd0);
         end else begin
-          retry_timer[p] <= retry_timer[p] - 16'd1;
+          retry_timer[p]      <= retry_timer[p] - 16'd1;
+          retry_timer_zero[p] <= (retry_timer[p] == 16'd1);
         end
 
         // Retry limit, the eighth timeout in a row without a released frame
@@ -1399,7 +1521,11 @@ module ctb_replay #(
                               walk_after[p];
           send_after_ok[p] <= (walk_after_page[p] == walk_page[p]);
         end
-        if (resync_set) begin
+        // A pending flush clears the request, which keeps the flush choice
+        // out of it. The frame state is unused until the flush is done.
+        if (flush_pending[p]) begin
+          resync[p] <= 1'b0;
+        end else if (resync_set) begin
           resync[p] <= 1'b1;
         end else if (resync_clear) begin
           resync[p] <= 1'b0;
@@ -1421,21 +1547,38 @@ module ctb_replay #(
           send_sequence[p]     <= next_sequence[p];
           sent_high[p]         <= next_sequence[p];
           oldest[p]            <= next_sequence[p];
+          oldest_high_after[p] <= next_sequence[p][15:7] + 9'd1;
           walk_sequence[p]     <= next_sequence[p];
           walk_remain_valid[p] <= 1'b0;
           frames_held[p]       <= '0;
-          resync[p]            <= 1'b0;
         end
 
-        // Room for one more frame of the largest size
+        // Frame state for the framer, registered from the next sequences so
+        // that the framer's choice starts at flip-flops. A taken data frame
+        // means no replay request and no flush for its peer, so the late
+        // take only selects between two comparisons. frame_replay is clear
+        // while a flush is pending, when frame_ready is clear too.
+        commit_now   = !(w_accept && is_w && wreg_last) && pending_valid[p] && (mask_left == 4'd0);
+        taken        = take_peer[p];
+        send_kept    = resync_clear ? oldest[p] : send_sequence[p];
+        send_taken   = send_sequence[p] + 16'd1;
+        ready_kept   = commit_now ? (send_kept != pending_sequence[p]) : (send_kept != committed[p]);
+        ready_taken  = commit_now ? (send_taken != pending_sequence[p]) : (send_taken != committed[p]);
+        frame_waiting[p] <= !peer_flush[p] && !flush_pending[p] && (taken ? ready_taken : ready_kept);
+        frame_replay[p] <= !flush_pending[p] &&
+                           (taken ? ((send_sequence[p] != sent_high[p]) && (send_taken != sent_high[p])) :
+                                    (send_kept != sent_high[p]));
+
+        // Room for one more frame of the largest size, within the cap and
+        // above the reserve. A frame needs at least four pages, so both
+        // limits are compared as sums, with no difference and no minimum.
         reserve      = reserve_total - 4'(peer_active[p] && chain_empty[p]);
-        cap_left     = (pages_held[p] < page_cap[9*p +: 9]) ? (page_cap[9*p +: 9] - pages_held[p]) : 9'd0;
-        pool_left    = (free_count > 9'(reserve)) ? (free_count - 9'(reserve)) : 9'd0;
-        may_take     = (cap_left < pool_left) ? cap_left : pool_left;
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
         beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
         pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};
-        replay_room[p] <= (may_take >= pages_needed) && !window_full[p];
+        replay_room[p] <= ({1'b0, pages_held[p]} + {1'b0, pages_needed} <= {1'b0, page_cap[9*p +: 9]}) &&
+                          ({1'b0, free_count} >= 10'(reserve) + {1'b0, pages_needed}) &&
+                          !window_full[p];
       end
     end
   end

@@ -100,20 +100,22 @@ module ctb_tx_framer #(
   logic [PEERS-1:0] want_ack;
   logic [PEERS-1:0] want_replay;
   logic [PEERS-1:0] want_new;
+  logic [PEERS-1:0] other_peer;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       taken_peer[p]  = select_taken && (select_q_peer == 3'(p));
+      other_peer[p]  = (select_q_peer != 3'(p));
       ack_due[p]     = peer_active[p] &&
                        (nak_pending[p] || up_pending[p] ||
                         (((rx_expected_sequence[16*p +: 16] != ack_sent[p]) ||
                           (s2m_credit_count[16*p +: 16] != credit_sent[p])) &&
                          (quiet_timer[p] >= {8'd0, ack_delay})) ||
                         (quiet_timer[p] >= retry_timeout[16*p +: 16]));
-      want_init[p]   = init_pending[p] && !peer_active[p] && !taken_peer[p];
-      want_ack[p]    = ack_due[p] && !taken_peer[p];
-      want_replay[p] = peer_active[p] && frame_ready[p] && frame_replay[p] && !taken_peer[p];
-      want_new[p]    = peer_active[p] && frame_ready[p] && !frame_replay[p] && !taken_peer[p];
+      want_init[p]   = init_pending[p] && !peer_active[p];
+      want_ack[p]    = ack_due[p];
+      want_replay[p] = peer_active[p] && frame_ready[p] && frame_replay[p];
+      want_new[p]    = peer_active[p] && frame_ready[p] && !frame_replay[p];
     end
   end
 
@@ -122,27 +124,37 @@ module ctb_tx_framer #(
   // ==========================================================================
 
   logic [2:0]  pointer;
-  logic        select_next_valid;
-  logic [2:0]  select_next_peer;
-  logic [1:0]  select_next_kind;
+
+  function automatic logic [5:0] choose(input logic [PEERS-1:0] init, input logic [PEERS-1:0] ack,
+                                        input logic [PEERS-1:0] replay, input logic [PEERS-1:0] fresh,
+                                        input logic [2:0] start);
+    if (init != '0) begin
+      choose = {1'b1, round_robin(init, start), KIND_INIT};
+    end else if (ack != '0) begin
+      choose = {1'b1, round_robin(ack, start), KIND_ACK};
+    end else if (replay != '0) begin
+      choose = {1'b1, round_robin(replay, start), KIND_DATA};
+    end else if (fresh != '0) begin
+      choose = {1'b1, round_robin(fresh, start), KIND_DATA};
+    end else begin
+      choose = {1'b0, 3'd0, KIND_DATA};
+    end
+  endfunction
+
+  // A peer just taken is not chosen again in the next cycle. Both choices
+  // are made before the take is known, which keeps the take to the last
+  // mux.
+  logic [5:0] choice_kept;
+  logic [5:0] choice_taken;
+  logic       select_next_valid;
+  logic [2:0] select_next_peer;
+  logic [1:0] select_next_kind;
 
   always_comb begin
-    select_next_valid = 1'b1;
-    select_next_peer  = '0;
-    select_next_kind  = KIND_DATA;
-    if (want_init != '0) begin
-      select_next_peer = round_robin(want_init, pointer);
-      select_next_kind = KIND_INIT;
-    end else if (want_ack != '0) begin
-      select_next_peer = round_robin(want_ack, pointer);
-      select_next_kind = KIND_ACK;
-    end else if (want_replay != '0) begin
-      select_next_peer = round_robin(want_replay, pointer);
-    end else if (want_new != '0) begin
-      select_next_peer = round_robin(want_new, pointer);
-    end else begin
-      select_next_valid = 1'b0;
-    end
+    choice_kept  = choose(want_init, want_ack, want_replay, want_new, pointer);
+    choice_taken = choose(want_init & other_peer, want_ack & other_peer, want_replay & other_peer,
+                          want_new & other_peer, pointer);
+    {select_next_valid, select_next_peer, select_next_kind} = select_taken ? choice_taken : choice_kept;
   end
 
   always_ff @(posedge clk) begin

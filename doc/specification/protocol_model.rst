@@ -15,13 +15,14 @@ The table below gives the result of ``make model`` on the project's build machin
 wall-clock seconds of each verifier run on two threads. A model passes when the verifier
 reports no error, which covers every assertion, every invariant, the deadlock check and the
 liveness property. The figures are from one ``make model`` run of about 10 minutes, made after
-the restart rule and the replayed count were settled as `Open findings`_ describes.
+the restart rule and the replayed count were settled as `Open findings`_ describes and after
+the read-ahead waits of the replay buffer were added to ``replay.m``.
 
 ============== ================================ ============= ===========
 Model          Result                           States        Seconds
 ============== ================================ ============= ===========
-``gbn.m``      No error found                   6,723,728     145
-``replay.m``   No error found                   328,473       134
+``gbn.m``      No error found                   6,723,728     139
+``replay.m``   No error found                   557,298       237
 ============== ================================ ============= ===========
 
 Each rule that a model found necessary has a switch (a constant) in the model. ``make model``
@@ -134,7 +135,16 @@ bypasses are those that this specification states: the read wins a bank conflict
 queue issues its oldest beat whose bank is free, a frame is ready once all its beats are
 written, a frame is started only with room for a maximum frame, the packer stalls at the frame
 limit, at the page cap and when the pool is down to the other peers' reserve, and a flushed
-peer's pages wait for the framer and the write queue. The model's parameters are given below.
+peer's pages wait for the framer and the write queue. The waits of the read-aheads are
+modelled as stated in the replay buffer section. A pop waits two cycles after the free list
+head moved, a page release waits two cycles after the peer's oldest page moved, and a frame
+start waits one cycle after the peer's next frame moved. Returned pages join the tail of the
+free list, so the head moves only on a pop or when the list was empty. The model reads the
+next-page table directly, which is what a read-ahead with its write bypass returns once its
+wait is over. The wait of a frame start for the page after its send page is covered by the
+MAC ready level, which already lets the model hold any frame start for any number of cycles.
+The model has no counter of pages never used since reset, so its first pops wait as well.
+The model's parameters are given below.
 
 ==================== ======= ==============================================================
 Parameter            Value   Meaning

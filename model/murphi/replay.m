@@ -7,6 +7,9 @@
 -- buffer, the page tables and the go-back-N state are scaled down, and the
 -- checker state records the owner of every beat written.
 
+-- The next-page table is read directly, which is what the read-aheads
+-- with their write bypass return once their waits are over.
+
 const
   PEERS          : 2;
   PAGES          : 3;
@@ -95,11 +98,21 @@ type
 
   event_t : enum { NO_EVENT, ACK, NAK, TIMEOUT, DISABLE, ENABLE };
 
+  peer_flags_t : array [peer_t] of boolean;
+
 var
   peer      : array [peer_t] of peer_state_t;
   next_page : array [page_t] of page_t;
   free_head : page_t;
+  free_tail : page_t;
   free_count : pages_t;
+
+  -- Waits of the read-aheads: cycles that a pop from the free list and a
+  -- release of each peer's oldest page still wait after their page moved,
+  -- and whether each peer's next frame moved in the last cycle
+  pop_wait     : 0..2;
+  release_wait : array [peer_t] of 0..2;
+  start_wait   : array [peer_t] of boolean;
   queue      : array [0..QUEUE_DEPTH-1] of queue_entry_t;
   queue_count : depth_t;
   framer     : framer_t;
@@ -228,16 +241,20 @@ procedure TakePage(p : peer_t);
 var page : page_t;
 begin
   assert MayTakePage(p) "page taken beyond the cap or the reserve";
+  assert pop_wait = 0 "page popped before the read of the list head";
   page := free_head;
   free_count := free_count - 1;
   if free_count = 0 then
     undefine free_head;
+    undefine free_tail;
   else
     free_head := next_page[page];
   end;
+  pop_wait := 2;
   undefine next_page[page];
   if peer[p].pages = 0 then
     peer[p].head := page;
+    release_wait[p] := 2;
   else
     next_page[peer[p].tail] := page;
   end;
@@ -248,15 +265,19 @@ begin
 end;
 
 
+-- A returned page goes to the tail of the free list, and the head moves
+-- only when the list was empty.
 procedure ReturnPage(page : page_t);
 begin
   undefine memory[page];
+  undefine next_page[page];
   if free_count = 0 then
-    undefine next_page[page];
+    free_head := page;
+    pop_wait := 2;
   else
-    next_page[page] := free_head;
+    next_page[free_tail] := page;
   end;
-  free_head := page;
+  free_tail := page;
   free_count := free_count + 1;
 end;
 
@@ -271,6 +292,7 @@ begin
     undefine peer[p].write;
   else
     peer[p].head := next_page[page];
+    release_wait[p] := 2;
   end;
   ReturnPage(page);
 end;
@@ -310,7 +332,9 @@ end;
 
 -- Every page before the oldest unacknowledged frame goes back to the pool.
 -- With no frame held, only a tail page with room for the next beat stays.
-procedure ReleasePages(p : peer_t);
+-- A page is released only when the oldest page has not moved in the last
+-- two cycles, so at most one page a cycle.
+procedure ReleasePages(p : peer_t; settled : boolean);
 var
   keep : page_t;
   done : boolean;
@@ -328,6 +352,8 @@ begin
       if !isundefined(keep) & peer[p].head = keep then
         done := true;
       elsif READ_HOLDS_PAGE & ReadHolds(p, peer[p].head) then
+        done := true;
+      elsif !settled | release_wait[p] != 0 then
         done := true;
       else
         ReturnHead(p);
@@ -355,6 +381,7 @@ begin
     peer[p].send := peer[p].oldest;
     peer[p].sent := peer[p].oldest;
     peer[p].flushing := false;
+    start_wait[p] := true;
   end;
 end;
 
@@ -385,6 +412,12 @@ begin
     end;
     last_page := page;
     free_count := free_count + 1;
+  end;
+  free_tail := last_page;
+  pop_wait := 0;
+  for p : peer_t do
+    release_wait[p] := 0;
+    start_wait[p] := false;
   end;
   undefine queue;
   queue_count := 0;
@@ -488,20 +521,22 @@ begin
   end;
 end;
 
--- Framer: replays first, then round robin from the last peer served
-procedure Select();
+-- Framer: replays first, then round robin from the last peer served. A
+-- peer whose next frame moved in the last cycle, or in this one by a link
+-- event, waits for the read of that frame's length.
+procedure Select(moved : peer_flags_t);
 var chosen : peer_t;
     found  : boolean;
 begin
   found := false;
   for p : peer_t do
-    if !found & Replaying(p) then
+    if !found & Replaying(p) & !moved[p] then
       chosen := p;
       found := true;
     end;
   end;
   for i := 1 to PEERS do
-    if !found & Waiting((last_peer + i) % PEERS) then
+    if !found & Waiting((last_peer + i) % PEERS) & !moved[(last_peer + i) % PEERS] then
       chosen := (last_peer + i) % PEERS;
       found := true;
     end;
@@ -519,6 +554,7 @@ begin
       peer[chosen].sent := FrameAdd(peer[chosen].sent, 1);
     end;
     peer[chosen].send := FrameAdd(peer[chosen].send, 1);
+    start_wait[chosen] := true;
     last_peer := chosen;
   end;
 end;
@@ -543,14 +579,14 @@ begin
   end;
 end;
 
-procedure Framer(ready : boolean; var read_bank : bank_t);
+procedure Framer(ready : boolean; moved : peer_flags_t; var read_bank : bank_t);
 begin
   undefine read_bank;
   if !ready then
     return;
   end;
   if !framer.busy then
-    Select();
+    Select(moved);
   end;
   if framer.busy then
     ReadBeat(read_bank);
@@ -615,7 +651,7 @@ begin
       return false;
     end;
   end;
-  return !NeedsPage(p) | MayTakePage(p);
+  return !NeedsPage(p) | (MayTakePage(p) & pop_wait = 0);
 end;
 
 procedure PackerBeat(p : peer_t; last : boolean);
@@ -663,16 +699,36 @@ do
     & (!beat | BeatAllowed(beat_peer, last))
   ==>
   var read_bank : bank_t;
+      moved     : peer_flags_t;
+      releasing : peer_flags_t;
+      send_was  : frame_t;
   begin
+    -- waits count down at the start of the cycle
+    if pop_wait > 0 then
+      pop_wait := pop_wait - 1;
+    end;
+    for p : peer_t do
+      releasing[p] := release_wait[p] = 0;
+      if release_wait[p] > 0 then
+        release_wait[p] := release_wait[p] - 1;
+      end;
+      moved[p] := start_wait[p];
+      start_wait[p] := false;
+    end;
+
     -- the packer input is sampled at the start of the cycle
+    send_was := peer[event_peer].send;
     LinkEvent(event, event_peer, count);
-    Framer(ready, read_bank);
+    if peer[event_peer].send != send_was then
+      moved[event_peer] := true;
+    end;
+    Framer(ready, moved, read_bank);
     WriteQueue(read_bank);
     if beat then
       PackerBeat(beat_peer, last);
     end;
     for p : peer_t do
-      ReleasePages(p);
+      ReleasePages(p, releasing[p]);
       FinishFlush(p);
     end;
   end;

@@ -1,0 +1,71 @@
+..
+   ==========================================================================
+   route.rst  First global route and the outline that followed
+   ==========================================================================
+
+==========================================
+Run record: first global route at 52%
+==========================================
+
+1. Run
+======
+
+Stage ``9_grt`` routed the clock tree database of ``runs/cts.rst`` (second
+tree, commit ``2eb424f``, 136,627 cells after hold repair) on M2 to M7 at the
+platform's adjustment of 0.25, with five overflow iterations and the
+congestion allowed, so that the report is written. OpenROAD ran at 4
+threads. The clock nets' double-spacing rules were taken off first, since an
+earlier run with them spent its time dropping them one net at a time.
+
+2. Result
+=========
+
+The router's final report on that run is below::
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2        630945   587692      93.14%        21 /  2 / 148987
+   M3        903946   834385      92.30%         2 / 36 / 123166
+   M4        710469   695620      97.91%        18 /  2 / 147329
+   M5        973079   767526      78.88%         2 / 13 /  63943
+   M6        971145   902170      92.90%        12 /  2 / 101305
+   M7        973494   583272      59.92%         2 / 15 /  36412
+   Total    5163078  4370665      84.65%        57 / 70 / 621142
+   Total wirelength: 2859574 um, routed nets 140286, runtime 00:09:27
+
+The overflow, summed over tiles of 15 um, is worst in the east strip beside
+the MAC pins (up to 6,414 in one tile, from 0 to 75 um in height), next in
+the north margin over the replay columns (up to 2,649), and at the mouths of
+the first replay channel (up to 2,473). The east strip is 13.8 um wide and
+holds the framer and 40% of the frame writer, whose 512-bit buses meet the
+MAC ports there. The first run with 0.45 on M2 and 0.35 on M3 had spent
+about 2 minutes on each of its overflow iterations and was stopped at the
+sixth of 30.
+
+3. Fix
+======
+
+No router setting removes an overflow of 12% of all tracks. The target
+utilization was recomputed at 40%. Since the macros fix most of the core,
+the die grows from 269.946 x 207.630 um to about 287 x 221 um (13% more
+area), and the east strip widens to 17.7 um. On the ``2eb424f`` replay RTL
+with the new remap and restore units, global placement's overflow estimate
+fell from 6.72% of the tiles to 2.47%.
+
+=================================  ===================  ===================
+Figure                             52%                  40%
+=================================  ===================  ===================
+Die                                269.946 x 207.630    286.794 x 220.590
+East strip width                   13.8 um              17.7 um
+Global placement overflow          6.72% of tiles       2.47% of tiles
+Global route usage, overflow       84.65%, 621,142      see ``runs/README.rst``
+=================================  ===================  ===================
+
+4. Not checked
+==============
+
+The 40% run of this table was placed only; its global route is in the run
+table once it is made. The channels between the replay columns keep their
+least width (14.7 um with keep-outs) at 59.7% utilization, and their mouths
+were not widened. A detailed route of the 52% database was started and
+stopped during pin access after 25 minutes, so no detailed routing figure
+exists for it.
