@@ -350,6 +350,8 @@ The tag rewrite register drives ``cxl_s2m_*`` directly. A skid register is loade
 Before cycle 0 a frame passes two registers of its own. The writer registers the commit of the
 frame's end beat, and in the next cycle the unpacker checks the sequence and session and
 registers the frame's descriptor, from which the read sequencer issues the first read address.
+The same check decides whether the scheduler counts the frame's flits against the peer's S2M
+credit balance, as given in `Receive group outputs`_.
 These registers, with the MAC input register, make up the receive latency at the ports given in
 `Receive latency at the ports`_.
 

@@ -274,13 +274,18 @@ set hold_buffer_percent 30
 # left M2 at half its tracks and spent over 4 minutes on each of its
 # overflow iterations without converging.
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set congestion_iterations 30
+set congestion_iterations 5
+
+# Repair on global-route parasitics. The first full pass leaves it out to
+# reach detailed routing, since each overflow iteration took 2 minutes.
+set route_repair 0
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-set route_end_iteration 24
+# The first full pass stops after ten passes and reports what is left.
+set route_end_iteration 10
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

@@ -149,6 +149,7 @@ module ctb #(
   logic                rx_ack_nak;
   logic [PEERS*16-1:0] rx_expected_sequence;
   logic [PEERS-1:0]    rx_nak_request;
+  logic                rx_data_accepted;
   logic                event_rx_sequence;
   logic [7:0]          frame_free_pointer;
   logic                descriptor_room;
@@ -412,6 +413,7 @@ module ctb #(
     .rx_ack_nak           (rx_ack_nak),
     .rx_expected_sequence (rx_expected_sequence),
     .rx_nak_request       (rx_nak_request),
+    .rx_data_accepted     (rx_data_accepted),
     .event_rx_sequence    (event_rx_sequence),
     .frame_free_pointer   (frame_free_pointer),
     .descriptor_room      (descriptor_room),
@@ -493,6 +495,7 @@ module ctb #(
     .rx_header_session  (rx_header_session),
     .rx_header_echo     (rx_header_echo),
     .rx_expected_sequence (rx_expected_sequence),
+    .rx_data_accepted   (rx_data_accepted),
     .replay_room        (replay_room),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),

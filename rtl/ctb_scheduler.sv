@@ -26,6 +26,7 @@ module ctb_scheduler #(
   input  logic [7:0]          rx_header_session,
   input  logic [7:0]          rx_header_echo,
   input  logic [PEERS*16-1:0] rx_expected_sequence,
+  input  logic                rx_data_accepted,
 
   // Credit sources
   input  logic [PEERS-1:0]    replay_room,
@@ -74,7 +75,7 @@ module ctb_scheduler #(
   // Header under decision, one cycle later, with its differences precomputed
   logic        decide_init;
   logic        decide_flow;
-  logic        decide_data;
+  logic        decide_accepted;
   logic [4:0]  decide_flits;
   logic [15:0] decide_credit;
   logic [10:0] decide_balance;
@@ -126,13 +127,13 @@ module ctb_scheduler #(
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      decide_init <= 1'b0;
-      decide_flow <= 1'b0;
-      decide_data <= 1'b0;
+      decide_init     <= 1'b0;
+      decide_flow     <= 1'b0;
+      decide_accepted <= 1'b0;
     end else begin
-      decide_init <= (header_type == FRAME_INIT);
-      decide_flow <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
-      decide_data <= (header_type == FRAME_DATA) && header_in_sequence;
+      decide_init     <= (header_type == FRAME_INIT);
+      decide_flow     <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
+      decide_accepted <= rx_data_accepted;
     end
   end
 
@@ -250,7 +251,10 @@ module ctb_scheduler #(
     assign accept_credit = peer_enable[p] && hit && decide_flow && session_match && echo_match &&
                            ((state == STATE_UP) ||
                             ((state == STATE_INITIALIZING) && !flushing && (recorded_session != 8'd0)));
-    assign accept_data   = peer_enable[p] && (state == STATE_UP) && hit && decide_data && session_match && echo_match;
+    // The unpacker's accept of a data frame, not this unit's link state,
+    // decides whether its flits count, because the link state may change
+    // in the cycles between the two checks.
+    assign accept_data   = hit && decide_accepted;
     assign go_up         = (peer_enable[p] && (state == STATE_INITIALIZING) && hit && decide_init && echo_match && !flushing) ||
                            ((state == STATE_INITIALIZING) && accept_credit);
 

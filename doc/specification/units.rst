@@ -66,6 +66,13 @@ or not, so they are valid only in the cycle in which ``rx_header_valid`` is high
 acknowledgments only from frames that pass the session check of the link protocol, on the
 ``rx_ack`` signals.
 
+``ctb_rx_unpacker`` alone decides whether a data frame is accepted. It checks the frame in the
+cycle in which ``rx_header_valid`` is high, against the link state, the sessions and the
+expected sequence number as they are in that cycle, and it raises ``rx_data_accepted`` in the
+next cycle for a frame that it accepts. ``ctb_scheduler`` subtracts the frame's flits from the
+peer's S2M free credit balance on that pulse, whatever the link state is by then, so that the
+balance counts exactly the frames that leave on the west port.
+
 ========================= ============ ====================================================
 Signal                    Width        Use
 ========================= ============ ====================================================
@@ -85,6 +92,7 @@ Signal                    Width        Use
 ``rx_ack_nak``            1            Its NAK flag
 ``rx_expected_sequence``  PEERS*16     Next sequence number expected from each peer
 ``rx_nak_request``        PEERS        Pulse, send a NAK to the peer
+``rx_data_accepted``      1            Pulse, the previous cycle's data frame was accepted
 ``rx_flit_forwarded``     PEERS        Pulse, one flit of the peer left on the west port
 ``sweep_response``        PEERS        Pulse, one CmpErr message of the peer left on the west port
 ========================= ============ ====================================================
