@@ -15,7 +15,8 @@ target or needs a limit case to appear.
 DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come from a second
 reading of the plan against the requirements, in which each case was worked on paper. Each of
 those cases now has a directed bench check, and each check was run on the design as it stands
-(all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet.
+(all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet. DR-18 was found
+by the bench's ``disable`` run at seeds other than the sign-off's, and its check is that run.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -173,3 +174,12 @@ The table below gives each fault with its fix and the run that covers it.
        acknowledgments free pages. This part of the case is not closed.
      - Bench runs ``long_rtt`` and ``disable`` for the closed part. The open part is not
        exercised by any run
+   * - DR-18
+     - A peer disabled in the cycle in which a data frame's header arrives lets the receive
+       unpacker forward the frame while the scheduler does not count its flits, so the S2M
+       credit balance rises above the link layer's 512.
+     - High
+     - The unpacker alone decides whether a frame is accepted, and the scheduler subtracts the
+       frame's flits on its registered decision whatever the peer state is by then.
+     - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
+       seeds 1 to 23

@@ -217,6 +217,11 @@ by the end of the second stage. The page after each peer's send page is held in 
 peer, which the read-aheads and every table write keep current, so the choice of the next peer to
 send never reads the table.
 
+The write of a beat is decided for each peer, and the peer of the write register selects one
+decision at the end. While the free list is empty, its head follows the page that a flush or a
+release in the same cycle would return, because no pop can take a page from an empty list. The
+head therefore waits only for the pop decision. Neither arrangement moves any event by a cycle.
+
 A pop from the free list and a page release wait two cycles after the page that they need has
 moved. A frame start waits one cycle after the frame that it needs has moved. A frame that starts
 at the third or fourth beat of its send page, or on the next page, also waits until the page after

@@ -307,23 +307,33 @@ module ctb_replay #(
   assign pop_from_list = fresh_count[8];
   assign pop_page      = pop_from_list ? list_head : fresh_count[7:0];
 
-  // One page held back for every other Up peer that holds no page
-  logic [3:0]  reserve_total;
+  // One page held back for every other Up peer that holds no page. The pool
+  // is compared with each possible reserve from its register alone, and the
+  // link state of the peers only picks one of the results.
+  logic [PEERS-1:0][3:0] reserve_other;
+  logic [PEERS-1:0] free_above;
   logic [PEERS-1:0] pop_allowed;
   logic [PEERS-1:0] window_full;
 
   always_comb begin
-    reserve_total = '0;
-    for (int p = 0; p < PEERS; p++) begin
-      reserve_total = reserve_total + 4'(peer_active[p] && chain_empty[p]);
+    for (int k = 0; k < PEERS; k++) begin
+      free_above[k] = (free_count > 9'(k));
     end
-  end
-
-  always_comb begin
     for (int p = 0; p < PEERS; p++) begin
-      logic [3:0]  reserve;
-      reserve        = reserve_total - 4'(peer_active[p] && chain_empty[p]);
-      pop_allowed[p] = (free_count > 9'(reserve)) && (pages_held[p] < page_cap[9*p +: 9]);
+      logic free_ok;
+      reserve_other[p] = '0;
+      for (int q = 0; q < PEERS; q++) begin
+        if (q != p) begin
+          reserve_other[p] = reserve_other[p] + 4'(peer_active[q] && chain_empty[q]);
+        end
+      end
+      free_ok = 1'b0;
+      for (int k = 0; k < PEERS; k++) begin
+        if (reserve_other[p] == 4'(k)) begin
+          free_ok = free_above[k];
+        end
+      end
+      pop_allowed[p] = free_ok && (pages_held[p] < page_cap[9*p +: 9]);
       window_full[p] = frames_held[p][6];
     end
   end
@@ -421,7 +431,7 @@ module ctb_replay #(
   // Bank slots of the write queue, one per bank
   logic [3:0] slot_valid;
   logic [3:0][7:0] slot_row;
-  logic [3:0][2:0] slot_peer;
+  logic [3:0][PEERS-1:0] slot_select;
   logic [3:0][511:0] slot_data;
   logic [3:0]   slot_write;
   logic [3:0]   slot_busy;
@@ -522,12 +532,39 @@ module ctb_replay #(
                     (w_need_page && !w_pop_allowed) ||
                     (w_need_page && pop_from_list && list_head_wait) ||
                     slot_busy[w_bank];
-    w_accept      = wreg_valid && !w_drop && !w_block;
     write_consume = wreg_valid && (w_drop || !w_block);
-    w_pop         = w_accept && w_need_page;
     w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
     w_sequence_after = wreg_first ? w_next_sequence_after : frame_sequence_after;
   end
+
+  // The accept, the pop and the pool reservation are decided for every peer
+  // and then selected by wreg_select, so that the write register's peer and
+  // the link state stay off the long paths into the free list and walker.
+  logic [PEERS-1:0] peer_need_page;
+  logic [PEERS-1:0] peer_accept;
+  logic [PEERS-1:0] peer_reserve;
+  logic [PEERS-1:0] write_peer;
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      logic [1:0] bank;
+      logic       held;
+      logic       drop;
+      logic       block;
+      peer_need_page[p] = chain_empty[p] || (tail_offset[p] == 3'd4);
+      bank              = peer_need_page[p] ? 2'd0 : tail_offset[p][1:0];
+      held              = wreg_first && window_full[p];
+      drop              = flush_pending[p] || drop_burst[p] || (wreg_first && !peer_active[p]);
+      block             = held || (peer_need_page[p] && !pop_allowed[p]) ||
+                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy[bank];
+      peer_accept[p]    = !drop && !block;
+      peer_reserve[p]   = peer_need_page[p] && pop_allowed[p] && !held;
+      write_peer[p]     = wreg_valid && wreg_select[p] && peer_accept[p];
+    end
+  end
+
+  assign w_accept = (write_peer != '0);
+  assign w_pop    = ((write_peer & peer_need_page) != '0);
 
   // The free list and the table write belong to a possible pop, else to a
   // flush or the walker. A first beat held by the window limit does not
@@ -536,7 +573,7 @@ module ctb_replay #(
   logic flush_op;
   logic [2:0] flush_peer;
 
-  assign pool_reserved = wreg_valid && w_need_page && w_pop_allowed && !(wreg_first && w_window_full);
+  assign pool_reserved = wreg_valid && ((wreg_select & peer_reserve) != '0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -560,14 +597,14 @@ module ctb_replay #(
       for (int b = 0; b < 4; b++) begin
         slot_valid[b] <= 1'b0;
         slot_row[b]   <= '0;
-        slot_peer[b]  <= '0;
+        slot_select[b] <= PEERS'(1);
       end
     end else begin
       for (int b = 0; b < 4; b++) begin
         if (w_accept && (w_bank == 2'(b))) begin
           slot_valid[b] <= 1'b1;
           slot_row[b]   <= w_row;
-          slot_peer[b]  <= wreg_peer;
+          slot_select[b] <= wreg_select;
         end else if (slot_write[b]) begin
           slot_valid[b] <= 1'b0;
         end
@@ -734,12 +771,6 @@ module ctb_replay #(
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PEERS; p++) begin
-      issue_busy[p] = i_valid && (i_kind == KIND_DATA) && (i_peer == 3'(p));
-    end
-  end
-
   // The take of a data frame per peer, with no mux over the peers, for the
   // sender state
   logic [PEERS-1:0] take_peer;
@@ -749,6 +780,17 @@ module ctb_replay #(
       take_peer[p] = !read_hold && boundary && select_valid && (select_kind == KIND_DATA) &&
                      (sel == 3'(p)) && frame_ready[p] && (send_lookup[p] == send_sequence[p][5:0]) &&
                      (issue_busy[p] || start_ok[p]);
+    end
+  end
+
+  // Data frame in the issue register, one flag per peer. It follows the
+  // take at every frame boundary, and thus equals a decode of i_valid,
+  // i_kind and i_peer without their fanout.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_busy <= '0;
+    end else if (!read_hold && boundary) begin
+      issue_busy <= take_peer;
     end
   end
 
@@ -917,7 +959,6 @@ module ctb_replay #(
   logic [PEERS-1:0] frame_work;
   logic [PEERS-1:0] walk_work;
   logic [7:0]  list_next;
-  logic [7:0]  walk_next;
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
@@ -941,9 +982,8 @@ module ctb_replay #(
   logic        w_sel_remain_valid;
   logic        w_sel_dead;
   logic        w_sel_frame;
-  logic [7:0]  w_sel_send_page;
-  logic [7:0]  w_sel_after;
-  logic        w_sel_after_ok;
+  logic [15:0] w_sel_page_high;
+  logic [15:0] w_sel_page_low;
 
   always_comb begin
     w_sel_ok           = 1'b0;
@@ -955,9 +995,8 @@ module ctb_replay #(
     w_sel_remain_valid = 1'b0;
     w_sel_dead         = 1'b0;
     w_sel_frame        = 1'b0;
-    w_sel_send_page    = '0;
-    w_sel_after        = '0;
-    w_sel_after_ok     = 1'b0;
+    w_sel_page_high    = '0;
+    w_sel_page_low     = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (walk_select[p]) begin
         w_sel_ok           = 1'b1;
@@ -969,9 +1008,8 @@ module ctb_replay #(
         w_sel_remain_valid = walk_remain_valid[p];
         w_sel_dead         = dead_page[p] && !flush_pending[p];
         w_sel_frame        = frame_work[p] && !flush_pending[p];
-        w_sel_send_page    = send_page[p];
-        w_sel_after        = walk_after[p];
-        w_sel_after_ok     = (walk_after_page[p] == walk_page[p]);
+        w_sel_page_high    = walk_page_high[p];
+        w_sel_page_low     = walk_page_low[p];
       end
     end
   end
@@ -1076,8 +1114,6 @@ module ctb_replay #(
     end
   end
 
-  assign walk_next = (table_write && (table_write_index == w_sel_page)) ? table_write_data : w_sel_after;
-
   // Next walker peer, round robin over peers with work
   logic [2:0] walk_peer_next;
 
@@ -1100,7 +1136,7 @@ module ctb_replay #(
       logic slots_clear;
       slots_clear = 1'b1;
       for (int b = 0; b < 4; b++) begin
-        if (slot_valid[b] && (slot_peer[b] == 3'(p))) begin
+        if (slot_valid[b] && slot_select[b][p]) begin
           slots_clear = 1'b0;
         end
       end
@@ -1120,7 +1156,24 @@ module ctb_replay #(
   logic [4:0]  walk_length;
   logic [5:0]  walk_total;
 
-  assign walk_free   = w_sel_ok && w_sel_dead && w_sel_after_ok && !pool_reserved && !flush_op;
+  // A page release for each peer, so that the walker's own page waits only
+  // for pool_reserved. A ready flush takes the cycle whether or not it goes.
+  logic        flush_any;
+  logic [PEERS-1:0] walk_release;
+  logic [PEERS-1:0][7:0] walk_next_peer;
+
+  assign flush_any = (flush_ready != '0);
+
+  always_comb begin
+    for (int p = 0; p < PEERS; p++) begin
+      walk_release[p]   = walk_select[p] && dead_page[p] && !flush_pending[p] &&
+                          (walk_after_page[p] == walk_page[p]) && !flush_any && !pool_reserved;
+      walk_next_peer[p] = (table_write && (table_write_index == walk_page[p])) ? table_write_data :
+                          walk_after[p];
+    end
+  end
+
+  assign walk_free   = (walk_release != '0);
   assign walk_step   = w_sel_ok && w_sel_frame && !w_sel_dead && (w_sel_remain_valid || w_sel_lookup_ok);
   assign walk_length = w_sel_remain_valid ? w_sel_remain : w_sel_beats;
   assign walk_total  = 6'(w_sel_offset) + 6'(walk_length);
@@ -1142,6 +1195,24 @@ module ctb_replay #(
         flush_head  = walk_page[p];
         flush_tail  = tail_page[p];
         flush_pages = pages_held[p];
+      end
+    end
+  end
+
+  // Page that a flush or a release would return, the flush first
+  logic [7:0]  return_page;
+  logic [15:0] return_page_high;
+  logic [15:0] return_page_low;
+
+  always_comb begin
+    return_page      = w_sel_page;
+    return_page_high = w_sel_page_high;
+    return_page_low  = w_sel_page_low;
+    for (int p = PEERS - 1; p >= 0; p--) begin
+      if (flush_ready[p]) begin
+        return_page      = walk_page[p];
+        return_page_high = walk_page_high[p];
+        return_page_low  = walk_page_low[p];
       end
     end
   end
@@ -1191,31 +1262,31 @@ module ctb_replay #(
       for (int p = 0; p < PEERS; p++) begin
         walk_select[p] <= (walk_peer_next == 3'(p));
       end
+      // The head is unused while the list is empty, so it then follows the
+      // page that a return in this cycle would bring. Its update thus waits
+      // for the pop decision only, as a pop from an empty list finds no
+      // free page.
+      if (list_count == 9'd0) begin
+        list_head      <= return_page;
+        list_head_high <= return_page_high;
+        list_head_low  <= return_page_low;
+      end else if (w_pop && pop_from_list) begin
+        list_head      <= list_next;
+        list_head_high <= index_hot(list_next[7:4]);
+        list_head_low  <= index_hot(list_next[3:0]);
+      end
       if (w_pop) begin
         free_count <= free_count - 9'd1;
         if (pop_from_list) begin
-          list_head  <= list_next;
-          list_head_high <= index_hot(list_next[7:4]);
-          list_head_low  <= index_hot(list_next[3:0]);
           list_count <= list_count - 9'd1;
         end else begin
           fresh_count <= fresh_count + 9'd1;
         end
       end else if (flush_chain) begin
-        if (list_count == 9'd0) begin
-          list_head <= flush_head;
-          list_head_high <= index_hot(flush_head[7:4]);
-          list_head_low  <= index_hot(flush_head[3:0]);
-        end
         list_tail  <= flush_tail;
         list_count <= list_count + flush_pages;
         free_count <= free_count + flush_pages;
       end else if (walk_free) begin
-        if (list_count == 9'd0) begin
-          list_head <= w_sel_page;
-          list_head_high <= index_hot(w_sel_page[7:4]);
-          list_head_low  <= index_hot(w_sel_page[3:0]);
-        end
         list_tail  <= w_sel_page;
         list_count <= list_count + 9'd1;
         free_count <= free_count + 9'd1;
@@ -1368,8 +1439,8 @@ module ctb_replay #(
         end
 
         // Writer
-        if (w_accept && is_w) begin
-          if (w_need_page) begin
+        if (write_peer[p]) begin
+          if (peer_need_page[p]) begin
             chain_empty[p] <= 1'b0;
             tail_page[p]   <= pop_page;
             tail_offset[p] <= 3'd1;
@@ -1399,11 +1470,11 @@ module ctb_replay #(
 
         // Commit once every queued beat of the frame is written
         for (int b = 0; b < 4; b++) begin
-          mask_after[b] = (slot_valid[b] && !slot_write[b] && (slot_peer[b] == 3'(p))) ||
-                          (w_accept && is_w && (w_bank == 2'(b)));
+          mask_after[b] = (slot_valid[b] && !slot_write[b] && slot_select[b][p]) ||
+                          (write_peer[p] && (w_bank == 2'(b)));
         end
         mask_left = pending_mask[p] & ~slot_write;
-        if (w_accept && is_w && wreg_last) begin
+        if (write_peer[p] && wreg_last) begin
           pending_valid[p]    <= 1'b1;
           pending_mask[p]     <= mask_after;
           pending_sequence[p] <= w_sequence_after;
@@ -1423,14 +1494,14 @@ module ctb_replay #(
           end
         end
         // Walker
-        if (walk_free && is_walk) begin
-          walk_page[p]   <= walk_next;
-          walk_page_high[p] <= index_hot(walk_next[7:4]);
-          walk_page_low[p]  <= index_hot(walk_next[3:0]);
+        if (walk_release[p]) begin
+          walk_page[p]   <= walk_next_peer[p];
+          walk_page_high[p] <= index_hot(walk_next_peer[p][7:4]);
+          walk_page_low[p]  <= index_hot(walk_next_peer[p][3:0]);
           walk_offset[p] <= 3'd0;
           pages_held[p]  <= pages_held[p] - 9'd1;
-          if (w_sel_send_page == w_sel_page) begin
-            send_page[p]   <= walk_next;
+          if (send_page[p] == walk_page[p]) begin
+            send_page[p]   <= walk_next_peer[p];
             send_offset[p] <= 3'd0;
             send_after_ok[p] <= 1'b0;
           end
@@ -1447,7 +1518,7 @@ module ctb_replay #(
         end
 
         // Frames from the oldest unreleased one to the newest, at most 64
-        frame_added    = w_accept && is_w && wreg_first;
+        frame_added    = write_peer[p] && wreg_first;
         frame_released = walk_step && is_walk && (walk_total <= 6'd4);
         if (frame_added && !frame_released) begin
           frames_held[p] <= frames_held[p] + 7'd1;
@@ -1532,7 +1603,7 @@ module ctb_replay #(
         end
 
         // Flush
-        open_after = (w_accept && is_w) ? !wreg_last : (frame_open && (frame_peer == 3'(p)));
+        open_after = write_peer[p] ? !wreg_last : (frame_open && (frame_peer == 3'(p)));
         if (peer_flush[p]) begin
           flush_pending[p] <= 1'b1;
           if (open_after) begin
@@ -1558,7 +1629,7 @@ module ctb_replay #(
         // means no replay request and no flush for its peer, so the late
         // take only selects between two comparisons. frame_replay is clear
         // while a flush is pending, when frame_ready is clear too.
-        commit_now   = !(w_accept && is_w && wreg_last) && pending_valid[p] && (mask_left == 4'd0);
+        commit_now   = !(write_peer[p] && wreg_last) && pending_valid[p] && (mask_left == 4'd0);
         taken        = take_peer[p];
         send_kept    = resync_clear ? oldest[p] : send_sequence[p];
         send_taken   = send_sequence[p] + 16'd1;
@@ -1572,7 +1643,7 @@ module ctb_replay #(
         // Room for one more frame of the largest size, within the cap and
         // above the reserve. A frame needs at least four pages, so both
         // limits are compared as sums, with no difference and no minimum.
-        reserve      = reserve_total - 4'(peer_active[p] && chain_empty[p]);
+        reserve      = reserve_other[p];
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
         beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
         pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};

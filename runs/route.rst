@@ -51,20 +51,43 @@ area), and the east strip widens to 17.7 um. On the ``2eb424f`` replay RTL
 with the new remap and restore units, global placement's overflow estimate
 fell from 6.72% of the tiles to 2.47%.
 
+The full pass on commit ``84a57f2`` (``runs/final.rst``) then routed at
+40%, with the same router settings, 135,268 cells after hold repair and five
+overflow iterations. Its report is below::
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2        840418   489260      58.22%         7 /  1 /  26668
+   M3       1169543   798227      68.25%         1 /  7 /  14911
+   M4        918764   619031      67.38%         8 /  1 /  38787
+   M5       1181769   803281      67.97%         1 /  6 /  18961
+   M6       1104818   828085      74.95%        11 /  1 /  57411
+   M7       1110158   626231      56.41%         1 /  6 /  12604
+   Total    6325470  4164115      65.83%        29 / 22 / 169342
+   Total wirelength: 2750085 um, routed nets 138888, runtime 00:10:16
+
 =================================  ===================  ===================
-Figure                             52%                  40%
+Figure                             52% (``2eb424f``)    40% (``84a57f2``)
 =================================  ===================  ===================
-Die                                269.946 x 207.630    286.794 x 220.590
+Die (um)                           269.946 x 207.630    286.794 x 220.590
 East strip width                   13.8 um              17.7 um
-Global placement overflow          6.72% of tiles       2.47% of tiles
-Global route usage, overflow       84.65%, 621,142      see ``runs/README.rst``
+Global placement overflow          6.72% of tiles       2.79% of tiles
+Global route usage                 84.65%               65.83%
+Global route overflow (tracks)     621,142              169,342
+Worst 15 um tile                   6,414 (east strip)   1,806 (channel A)
 =================================  ===================  ===================
+
+At 40% the east strip and the north margin are nearly clear. What is left
+lies in the two channels between the replay columns, over their whole
+height (up to 1,806 in a tile of channel A, between 120 and 165 um, and up
+to 887 in channel B). Each channel is 14.7 um wide with its keep-outs, holds
+30% of the replay unit at 59.7% and faces the pins of four macros. The next
+fix is wider channels (``channel_width``), which the region table allows at
+the cost of die width.
 
 4. Not checked
 ==============
 
-The 40% run of this table was placed only; its global route is in the run
-table once it is made. The channels between the replay columns keep their
+The channels between the replay columns keep their
 least width (14.7 um with keep-outs) at 59.7% utilization, and their mouths
 were not widened. A detailed route of the 52% database was started and
 stopped during pin access after 25 minutes, so no detailed routing figure
