@@ -88,7 +88,8 @@ set target_utilization 0.40
 # does not fit that, "grow" enlarges it until it does and the region table
 # shows both. A die height here (um) overrides both once the outline is frozen.
 set outline_policy     grow
-set die_height_fixed   {}
+# Frozen at RTL freeze (README, section 1): die 287.820 x 221.400 um.
+set die_height_fixed   221.400
 set aspect_ratio       1.3
 set region_limit       0.60
 set core_margin        2.16

@@ -84,6 +84,15 @@ module ctb_replay #(
     index_hot = 16'd1 << half;
   endfunction
 
+  // The register file sits far from the replay unit, so each page cap is
+  // used from a local copy one cycle after the register changes. The cap is
+  // a setting, and the extra cycle only delays a write's effect.
+  logic [PEERS*9-1:0] page_cap_local;
+
+  always_ff @(posedge clk) begin
+    page_cap_local <= page_cap;
+  end
+
   // ==========================================================================
   // Storage
   // ==========================================================================
@@ -333,7 +342,7 @@ module ctb_replay #(
           free_ok = free_above[k];
         end
       end
-      pop_allowed[p] = free_ok && (pages_held[p] < page_cap[9*p +: 9]);
+      pop_allowed[p] = free_ok && (pages_held[p] < page_cap_local[9*p +: 9]);
       window_full[p] = frames_held[p][6];
     end
   end
@@ -1647,7 +1656,7 @@ module ctb_replay #(
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
         beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
         pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};
-        replay_room[p] <= ({1'b0, pages_held[p]} + {1'b0, pages_needed} <= {1'b0, page_cap[9*p +: 9]}) &&
+        replay_room[p] <= ({1'b0, pages_held[p]} + {1'b0, pages_needed} <= {1'b0, page_cap_local[9*p +: 9]}) &&
                           ({1'b0, free_count} >= 10'(reserve) + {1'b0, pages_needed}) &&
                           !window_full[p];
       end
