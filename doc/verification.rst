@@ -378,39 +378,41 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made on commit ``f392944`` with ``PEERS`` = 2 and seed 1. Each time is the
-wall time of one run in Verilator 5.046 on one thread, on a shared machine. Together the twelve
-runs took 21.1 s, against the limit of 40 s. All twelve runs also passed at seeds 2 and 3 on the
-same commit.
+The runs below were made by the sign-off's bench group on commit ``1a8f19e`` with ``PEERS`` = 2
+and seed 1. The sign-off gave 19.1 s of simulation for the twelve runs together, against the
+limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
+replay RTL of ``ad12be4``, with the logs of all 36 runs equal to those of ``84a57f2``, and the
+``disable`` run passed at seeds 1 to 23 on the RTL of ``c373580``.
 
-=================== ========== ============ ============ ==========================================
-Run                 Result     Time (s)     Cycles       Figures
-=================== ========== ============ ============ ==========================================
-``workload``        Pass       0.87         16,282       tx 999, rx 999 beats per 1,000 cycles
-``resets``          Pass       7.67         168,532
-``reset_traffic``   Pass       0.82         16,572
-``disable``         Pass       0.87         17,742
-``rx_errors``       Pass       1.19         21,362
-``replay``          Pass       1.82         24,592
-``tracker``         Pass       2.12         18,742
-``long_rtt``        Pass       1.98         20,247
-``rx_flood``        Pass       1.19         24,272
-``latency``         Pass       0.44         8,912        worst receive latency 10 cycles
-``stalls``          Pass       1.17         23,302
-``protocol``        Pass       0.98         18,181
-=================== ========== ============ ============ ==========================================
+=================== ========== ============ ==========================================
+Run                 Result     Cycles       Figures
+=================== ========== ============ ==========================================
+``workload``        Pass       16,182       tx 996, rx 999 beats per 1,000 cycles
+``resets``          Pass       168,532
+``reset_traffic``   Pass       16,612
+``disable``         Pass       18,002
+``rx_errors``       Pass       21,142
+``replay``          Pass       24,652
+``tracker``         Pass       18,972
+``long_rtt``        Pass       20,256       tx 460 beats per 1,000 cycles
+``rx_flood``        Pass       24,272       rx 999 beats per 1,000 cycles
+``latency``         Pass       8,912        worst receive latency 10 cycles
+``stalls``          Pass       23,032
+``protocol``        Pass       18,119
+=================== ========== ============ ==========================================
 
 Mutants
 -------
 
-The sign-off command's mutants check was run as below on a clean copy of commit ``2eb424f``
-together with the design, bench and lock groups. It passed: 28 of the 30 mutants drawn over all
-modules and 19 of the 20 in control logic were caught, against the sign-off's 26 and 14, in
-195 s. One mutant in each draw was replaced as proved to change no output.
+The sign-off command's coverage and mutants checks were run as below on commit ``1a8f19e``
+together with the design, bench and lock groups. Coverage reached 99.2% of lines and 96.9% of
+branches. The mutants check passed: 27 of the 30 mutants drawn over all modules and all 20 in
+control logic were caught, against the sign-off's 26 and 14. One control mutant was replaced as
+proved to change no output.
 
 ::
 
-   signoff run signoff/ctb.toml --only lock,design,bench,mutants --out build/signoff/function
+   signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 The survivors of that run are listed below.
 
@@ -425,9 +427,9 @@ the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byt
 ``ctb_tx_packer`` line 107,             The phase code 3 that this match covers is never reached, so the
 ``phase[1]`` stuck at 0 in the          mutant changes no output. An earlier draw proved it equivalent;
 ``PHASE_PAD`` match                     in this draw the proof did not finish, so it counts as a survivor.
-``ctb_rx_restore`` line 389,            Not analysed yet.
-``completion_read`` stuck at 1 in the
-auxiliary read's block
+``ctb_rx_restore`` line 221,            The compare guards a sweep read against a tracker write of the
+``sweep_index[5]`` inverted in          same tag in the same cycle. No run makes a sweep read a tag in the
+``tracker_write_tag == sweep_index``    cycle in which its entry is written. A directed case is needed.
 ======================================= ==================================================================
 
 The draw follows the RTL text, so the timing changes of the RTL moved it. The earlier draw left

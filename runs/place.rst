@@ -10,13 +10,13 @@ Run record: placed design
 1. Run
 ======
 
-``make ci-place`` ran every stage from synthesis to placement on commit
-``2eb424f`` (``PEERS`` = 2, its default), with OpenROAD pinned at 8 threads
-from the floorplan to scan stitching and at 1 thread for the two repair
-stages, and then the placement report check. The flow took about 10
-minutes of wall time. The placed database is ``build/ctb/7_place.odb``,
-and its picture is ``runs/place.png`` (macros in brown, standard cells in
-blue).
+``make place`` ran every stage from synthesis to placement on commit
+``1a8f19e`` (``PEERS`` = 2, its default, outline frozen at 287.820 x
+221.400 um), with OpenROAD pinned at 4 threads from the floorplan to scan
+stitching and at 1 thread for the two repair stages. The placement report
+check, the floorplan check, the SLVT share, the four-state reset simulation
+and the early sign-off then ran on the placed database. The picture is
+``runs/place.png`` (macros in brown, standard cells in blue).
 
 .. image:: place.png
    :width: 400
@@ -24,76 +24,64 @@ blue).
 2. Cause and fix
 ================
 
-On commit ``7c3c3b1`` the worst paths read the replay unit's 256-entry
-next-page table and used the result in the same cycle. The placed path
-report showed two costs on them. The index register of each read drove
-about 2,055 gate inputs through a buffer tree of about 700 ps, and the
-framer's choice of peer was followed by a table read in the same cycle.
+On commit ``2eb424f`` the worst paths gathered the replay unit's 256-entry
+next-page table into one register in one cycle (-711.1 ps). The placer
+spreads the 2,048 table flip-flops over about 240 um of the north margin, so
+two thirds of those paths were wire buffers. Four changes followed, each
+judged by a placed run.
 
-Commit ``2eb424f`` holds the page after each peer's send page in a
-register of that peer, so the peer choice reads no table, and gives each
-remaining read a registered one-hot index (fanout of one index flop about
-70). The replay unit fell from about 38,700 to 32,400 cells. The table
-below gives both runs.
+* Commit ``84a57f2`` reads the table in two registered stages (a select
+  within each group of 16 entries, then the group), and registers the frame
+  flags that the framer's peer choice reads. A pop and a page release now
+  wait two cycles after their page moved (specification, Replay buffer).
+  The remap, restore, unpacker and scheduler paths were shortened in
+  ``34dbd12`` without a change of cycle behaviour. The outline moved to 40%
+  utilization after the first global route (``runs/route.rst``).
+* Commit ``ad12be4`` makes the write decision for each peer and picks it
+  last, so the scheduler's peer state no longer reaches the free-list head
+  through the whole decision.
+* Commit ``1a8f19e`` gives the replay unit a local copy of each page cap,
+  whose register sits across the die.
 
-==============================  ======================  ======================
-Figure                          ``7c3c3b1``             ``2eb424f``
-==============================  ======================  ======================
-Die                             272.754 x 209.790 um    269.946 x 207.630 um
-Standard cells, synthesis       100,869                 94,694
-Standard cells, placed          119,163                 112,557
-Cell area, placed               17,470 um2              16,564 um2
-Utilization after scan swap     51.9% (plan 52%)        51.7% (plan 52%)
-Setup WNS                       -655.4 ps               -711.1 ps
-Setup TNS                       -60.4 ns                -20.5 ns
-Hold WNS (ideal clocks)         +1.3 ps                 +1.4 ps
-SLVT share                      4.17% (limit 28%)       4.88% (limit 28%)
-Global placement overflow       16.8% of tiles          6.72% of tiles
-==============================  ======================  ======================
+==============================  ================  ================  ================  ================
+Figure                          ``2eb424f``       ``84a57f2``       ``ad12be4``       ``1a8f19e``
+==============================  ================  ================  ================  ================
+Die (um)                        269.946 x         287.820 x         287.820 x         287.820 x
+                                207.630           221.400           221.400           221.400
+Utilization after scan swap     51.7% (52%)       39.9% (40%)       40.0% (40%)       40.0% (40%)
+Standard cells, synthesis       94,694            n/a               n/a               93,427
+Standard cells, placed          112,557           108,826           109,107           108,438
+Cell area, placed (um2)         16,564            16,524            16,408            16,370
+Setup WNS                       -711.1 ps         -126.0 ps         -97.9 ps          -8.9 ps
+Setup TNS                       -20.5 ns          -0.42 ns          -0.75 ns          -0.017 ns
+Hold WNS (ideal clocks)         +1.4 ps           +1.2 ps           +1.1 ps           +1.0 ps
+SLVT share                      4.88%             1.90%             2.92%             2.10%
+Global placement overflow       6.72% of tiles    2.79% of tiles    n/a               1.68% of tiles
+==============================  ================  ================  ================  ================
 
-TNS fell to a third, the overflow estimate to 6.7% of the tiles and the
-cells by 6,600, but the worst slack grew by 56 ps. The worst families on
-``2eb424f`` are these (slack in ps, cells on the path with buffers,
-endpoints)::
+The three families that still miss on ``1a8f19e`` are these (slack in ps,
+cells on the path with buffers, endpoints)::
 
-   -711.1  48  13  u_replay.walk_page_low[26] -> u_replay.walk_after[13]
-   -693.1  48   8  u_replay.list_head_low[11] -> u_replay.list_after[4]
-   -473.9  43   3  u_replay.walk_page_high[11] -> u_replay.walk_after[5]
-   -453.8  42   1  u_replay.i_row_high[0] -> u_replay.issue_after[0]
-   -441.1  43   7  u_replay.i_row_low[5] -> u_replay.issue_after[3]
-    -96.0  18  27  u_tx_framer.read_hold -> u_replay.committed[18]
+   -8.9  22  2  u_replay.walk_sequence[3] -> u_replay.walk_sequence[25]
+   -2.8  25  1  u_replay.send_sequence[1] -> u_replay.send_left[3]
+   -2.5  22  1  u_replay.walk_page[10] -> u_replay.frame_replay[1]
 
-What is left in the first five is the gather of the 2,048 table bits into
-one 8-bit register in one cycle, spread over the placed table. A read in
-two registered stages would remove it, but it makes a page release and a
-pop wait two cycles after their page moves, where the specification now
-states one. That change is not made.
+The placed slack at SS, -8.9 ps, is within the target of -50 ps. Runs of
+nearly the same RTL moved by up to 250 ps on single paths whose wires the
+placer laid differently, so one run is not a margin.
 
 3. Checks
 =========
 
-On the ``2eb424f`` database ``check_place_reports`` passed (no
-unconstrained endpoint, no constraint name that matches nothing, 16 legal
-macros, every supply pin connected, every cell placed).
-``floorplan_check`` passed all eight items, with 16 chains of 1,355 to
-1,356 registers on ``clk`` and 109 on ``ring_clk``. ``slvt_share`` passed
-at 4.88%. The sign-off's size check passed at 94,694 cells (bar 150,000).
-The early sign-off run gave SIGNOFF PARTIAL with lock, placement,
-constrained, exceptions and sdc passed and none failed (92,726 timed
-endpoints, 14 exceptions).
-The bad cases of ``check_place_reports``, ``floorplan_check`` and
-``scan_shift_check`` were seen to fail on earlier runs of this session, and
-``make ci`` on a clean clone of commit ``fab3fda`` (RTL of ``7c3c3b1``)
-passed all seven of its checks in 16 minutes, and on a clean clone of
-commit ``fd18f7a`` (RTL of ``2eb424f``), with an empty home folder, in 21
-minutes. That second run placed the design with the same figures as the
-run above (WNS -711.1 ps, TNS -20.5 ns, 112,557 cells), so the flow repeats
-exactly at its pinned thread counts.
+Scan stitching built 16 chains, 15 of 1,401 or 1,402 ``clk`` registers and
+one of 109 ``ring_clk`` registers. The results of the checks on this
+database are in ``runs/README.rst`` and section 5 of the README, which name
+the early sign-off's verdict.
 
 4. Not checked and weaknesses
 =============================
 
 The cell count is nearly twice the plan's 50,000. The setup repair is
-bounded (20% of the violating endpoints, 3,000 iterations), so TNS is not
-the flow's best. No global route was completed on either run. Hold, the
-clock tree, routing and extraction are not reached.
+bounded (20% of the violating endpoints, 3,000 iterations). This placement
+was not taken through the clock tree or routing: the full pass of
+``runs/final.rst`` ran on ``84a57f2``.
