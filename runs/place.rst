@@ -74,9 +74,20 @@ placer laid differently, so one run is not a margin.
 =========
 
 Scan stitching built 16 chains, 15 of 1,401 or 1,402 ``clk`` registers and
-one of 109 ``ring_clk`` registers. The results of the checks on this
-database are in ``runs/README.rst`` and section 5 of the README, which name
-the early sign-off's verdict.
+one of 109 ``ring_clk`` registers. The checks below ran on this database.
+
+=================================  ==============================================================
+Check                              Result
+=================================  ==============================================================
+``check_place_reports``            Pass: no unconstrained endpoint, no unmatched name, 16 legal
+                                   macros, every supply pin connected
+``floorplan_check``                Pass, 8 items: 40.0% after the scan swap (51.4% placed),
+                                   ratio 1.3000, chains 1,401 to 1,402 and 109
+``slvt_share``                     Pass: 2,272 of 108,438 instances (2.10%, limit 28%)
+``x_check``                        Pass: no control output unknown after the resets
+``signoff run --early``            SIGNOFF PARTIAL, 5 groups passed and none failed (95,462 timed
+                                   endpoints, 14 exceptions)
+=================================  ==============================================================
 
 4. Not checked and weaknesses
 =============================
