@@ -225,7 +225,8 @@ Run                 Named checks                                  Review items  
                     replay_counters
 ``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
                     tracker_release, swept_tags_quarantined,
-                    credits_at_rest, latency_register
+                    credits_at_rest, latency_register,
+                    sweep_meets_allocation
 ``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
                     others_run_while_one_peer_withholds,
                     credits_at_rest
@@ -316,6 +317,15 @@ request must then wait, and go on after the completions are released. Peer 0 the
 tags with its completions held and is disabled while peer 1 asks for tags, so that every tag is
 swept. No swept tag may reach peer 1 within the quiet time (256 cycles as the runs set it), and
 after the enable peer 0 must again hold all 512 tags at once.
+
+The run ends with eight rounds in which a new tracker entry is written in the cycle that the sweep
+reads its tag. In each round peer 1 takes 32 tags and frees them, so that the low tags hold its
+entries, and is then disabled. Peer 0 sends 64 tracked requests with its completions held,
+starting 70 to 84 cycles after the disable's ring write begins, and takes the low tags from the
+bottom up at about the pace of the walk. The old entry under each new tag belongs to the flushed
+peer and an older epoch, so a sweep that read it would complete peer 0's new request as a CmpErr of
+peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's 64 completions
+must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
 
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
 rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
@@ -421,15 +431,26 @@ Mutant                                  Reason it survives
 ======================================= ==================================================================
 ``ctb_rx_writer`` line 186, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
 the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byte short shows it, and only
-                                        when it ends in the segment of the mutant. ``rx_errors`` sends
-                                        that frame in every start segment, and the mutant still survives.
-                                        Why has not been found.
+                                        when it ends in the segment of the mutant, segment 4 in this draw.
+                                        There the short frame passes the length check and RX_FOREIGN
+                                        counts one frame too few. ``rx_errors`` asks for the short frame
+                                        in every start segment, but the MAC model takes its start segment
+                                        only when the frame opens an empty beat. Picked to follow another
+                                        frame in that frame's end beat, it starts in the next segment, so
+                                        the end segments that the run reaches are not known in advance.
+                                        This was found by reading the MAC model and is not yet confirmed by
+                                        a trace. A copy of the RTL with bit 0 stuck at 0 in all eight
+                                        segments is caught (RX_FOREIGN 6 against 15). The fix, which keeps
+                                        a frame that has a start segment for the next empty beat, is not
+                                        yet made.
 ``ctb_tx_packer`` line 107,             The phase code 3 that this match covers is never reached, so the
 ``phase[1]`` stuck at 0 in the          mutant changes no output. An earlier draw proved it equivalent;
 ``PHASE_PAD`` match                     in this draw the proof did not finish, so it counts as a survivor.
 ``ctb_rx_restore`` line 221,            The compare guards a sweep read against a tracker write of the
-``sweep_index[5]`` inverted in          same tag in the same cycle. No run makes a sweep read a tag in the
-``tracker_write_tag == sweep_index``    cycle in which its entry is written. A directed case is needed.
+``sweep_index[5]`` inverted in          same tag in the same cycle. No run of that draw made a sweep read
+``tracker_write_tag == sweep_index``    a tag in the cycle in which its entry is written. The check
+                                        ``sweep_meets_allocation`` of ``tracker`` was added for it and
+                                        catches it (see below).
 ======================================= ==================================================================
 
 The draw follows the RTL text, so the timing changes of the RTL moved it. The earlier draw left
@@ -441,6 +462,17 @@ bit 505 of the tag quarantine stuck at 0 are all caught. The acknowledgment that
 being replayed (``ack_distance[6:0] > send_distance`` stuck at 0) still survives
 ``acknowledgment_during_replay``. In that case the replays reach the peer in the same cycles with
 and without the mutant, and where its effect shows at the ports has not been found.
+
+The check ``sweep_meets_allocation`` was run on a bench built with Verilator against a copy of the
+RTL in which ``sweep_index[5]`` is inverted in the compare of line 221. ``tracker`` fails at seeds 1
+to 3, each time on a CmpErr of peer 1 that no request is owed. A copy of the RTL that displays each
+such cycle showed the sweep reading a tag in the cycle of its write 14, 10 and 10 times in the runs
+at seeds 1, 2 and 3. On the unmodified RTL all twelve runs pass at seeds 1 to 3, and ``tracker``
+now takes about 34,600 cycles. The sign-off command above, run again with these checks on the same
+RTL, passed the design, bench, coverage and mutants groups: 16.2 s of simulation for the twelve
+runs, 99.2% of lines and 96.9% of branches, and 28 of the 30 mutants drawn over all modules and all
+20 in control logic caught. The ``ctb_rx_restore`` mutant is caught by ``tracker``, and the other
+two survivors stand as listed.
 
 Commands
 ========

@@ -2287,6 +2287,15 @@ module ctb_tb;
   // Run: tracker
   // ==========================================================================
 
+  // Tags that peer 1 leaves behind, tags that peer 0 takes, and the start of peer 0's requests
+  // after the disable's ring write begins. The flush reaches the tracker about 110 cycles after
+  // that, and the starts of the rounds, 70 to 84 cycles, step across the phases in which peer 0's
+  // new tags meet the walk's reads.
+  localparam int SWEEP_TAGS     = 32;
+  localparam int SWEEP_NEW_TAGS = 64;
+  localparam int SWEEP_FIRST    = 70;
+  localparam int SWEEP_ROUNDS   = 8;
+
   // Tracked requests of one peer until the tracker holds every tag
   task automatic fill_tracker(int peer, int limit, string what);
     int remaining;
@@ -2320,6 +2329,53 @@ module ctb_tb;
     end
   endtask
 
+  // Peer 1 leaves its entries in the low tags and is flushed, while held requests of peer 0 take
+  // those tags from the bottom up at about the walk's pace. A new entry written in the cycle that
+  // the walk reads its tag must not be completed from the old entry, which belongs to the flushed
+  // peer and an older epoch.
+  task automatic sweep_meets_allocation(int rounds);
+    int  start;
+    for (int round = 0; round < rounds; round++) begin
+      // Low tags written by peer 1, then freed
+      peers[1].hold_responses = 1'b1;
+      for (int sent = 0; sent < SWEEP_TAGS; sent += 4) begin
+        while (link.credits[1] < 4 || link.forced.size() >= 2) begin
+          @(posedge clk);
+        end
+        single_burst(1, 4, 100);
+      end
+      while (board.tags_outstanding < SWEEP_TAGS) begin
+        @(posedge clk);
+      end
+      peers[1].release_responses();
+      drain(6000);
+
+      // Peer 0 allocates while peer 1 is flushed
+      peers[0].hold_responses = 1'b1;
+      start = SWEEP_FIRST + 2 * round;
+      fork
+        ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(1)));
+        begin
+          wait_cycles(start);
+          for (int sent = 0; sent < SWEEP_NEW_TAGS; sent += 16) begin
+            while (link.credits[0] < 16 || link.forced.size() >= 2) begin
+              @(posedge clk);
+            end
+            single_burst(0, 16, 100);
+          end
+        end
+      join
+      while (board.tags_outstanding < SWEEP_NEW_TAGS) begin
+        @(posedge clk);
+      end
+      wait_cycles(1200);
+      peers[0].release_responses();
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(1), 6000);
+      drain(6000);
+    end
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -2331,7 +2387,7 @@ module ctb_tb;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
-                  "credits_at_rest", "latency_register"});
+                  "credits_at_rest", "latency_register", "sweep_meets_allocation"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2458,6 +2514,8 @@ module ctb_tb;
       board.fail("LATENCY of peer 0 is zero after completions");
     end
     check_passed("latency_register");
+    sweep_meets_allocation(SWEEP_ROUNDS);
+    check_passed("sweep_meets_allocation");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask
