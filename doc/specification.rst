@@ -481,6 +481,11 @@ beside the MAC pins, in the north margin and at the mouths of the replay channel
 utilization is therefore 40%. Because the macros fix most of the core, this enlarges the die
 by only about 13% (to about 287 x 221 um), and the east strip widens from 13.8 to 17.7 um.
 
+The RTL froze at commit ``1a8f19e``, and the outline froze with it. The frozen die is 287.820 x
+221.400 um (63,723 um2, ratio 1.300 to 1), with the core 2.16 um inside each die edge (283.500 x
+217.080 um). The flow holds the die height fixed at 221.400 um, so later RTL changes keep the
+outline.
+
 Because the macros cover about two thirds of the core, the floorplan is built from a table of
 area per region (each channel, strip and margin, with the cells that it holds), not from the
 total alone. No region is planned above 60% before the clock tree and repair. If no

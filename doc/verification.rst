@@ -468,11 +468,12 @@ RTL in which ``sweep_index[5]`` is inverted in the compare of line 221. ``tracke
 to 3, each time on a CmpErr of peer 1 that no request is owed. A copy of the RTL that displays each
 such cycle showed the sweep reading a tag in the cycle of its write 14, 10 and 10 times in the runs
 at seeds 1, 2 and 3. On the unmodified RTL all twelve runs pass at seeds 1 to 3, and ``tracker``
-now takes about 34,600 cycles. The sign-off command above, run again with these checks on the same
-RTL, passed the design, bench, coverage and mutants groups: 16.2 s of simulation for the twelve
-runs, 99.2% of lines and 96.9% of branches, and 28 of the 30 mutants drawn over all modules and all
-20 in control logic caught. The ``ctb_rx_restore`` mutant is caught by ``tracker``, and the other
-two survivors stand as listed.
+now takes about 34,600 cycles. The sign-off command above, run again with these checks on commit
+``7db0377``, passed the lock, design, bench, coverage and mutants groups: 17.2 s of simulation for
+the twelve runs, 99.2% of lines and 96.9% of branches, and 29 of the 30 mutants drawn over all
+modules (one set aside by the sign-off) and all 20 in control logic caught. The
+``ctb_rx_restore`` mutant is caught by ``tracker``, and the ``ctb_rx_writer`` survivor stands as
+listed.
 
 Commands
 ========

@@ -285,8 +285,10 @@ set route_repair 0
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-# The first full pass stops after ten passes and reports what is left.
-set route_end_iteration 10
+# The first full pass stops after the router's first pass and reports what
+# is left. At 40% with 169,342 overflowed tracks that pass took about an hour
+# on 8 threads, and ten passes would not end within the session.
+set route_end_iteration 1
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views
