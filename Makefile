@@ -220,10 +220,10 @@ $(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
 	  --output $(CTB_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(CTB_BUILD)
 	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ctb -rd in_def=$(CTB_BUILD)/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$@.partial \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CTB_BUILD)/final_partial.gds \
 	  -rd tech_file=$(CTB_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/12_gds.log 2>&1 || { tail -n 20 $(LOGS)/12_gds.log; exit 1; }
-	mv $@.partial $@
+	mv $(CTB_BUILD)/final_partial.gds $@
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

@@ -64,7 +64,7 @@ proc connect_pin {inst pin net} {
 
 # One buffer at the clock pins of each group, fed by a trunk buffer at the
 # groups' centre
-set trunk_net [odb::dbNet_create $block macro_clock_trunk]
+set trunk_net [odb::dbNet_create $block macro_clock_trunk_net]
 $trunk_net setSigType CLOCK
 set group_points {}
 foreach {group patterns} $macro_clock_groups {
@@ -89,7 +89,7 @@ foreach {group patterns} $macro_clock_groups {
   }
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
-  set net [odb::dbNet_create $block macro_clock_$group]
+  set net [odb::dbNet_create $block macro_clock_net_$group]
   $net setSigType CLOCK
   set buffer [new_buffer macro_clock_buffer_$group $macro_clock_buffer $x $y]
   connect_pin $buffer A $trunk_net
@@ -108,7 +108,7 @@ foreach point $group_points {
 }
 set trunk_x [expr {$sum_x / [llength $group_points]}]
 set trunk_y [expr {$sum_y / [llength $group_points]}]
-set trunk_in [odb::dbNet_create $block macro_clock_root]
+set trunk_in [odb::dbNet_create $block macro_clock_root_net]
 $trunk_in setSigType CLOCK
 set trunk [new_buffer macro_clock_trunk $macro_clock_buffer $trunk_x $trunk_y]
 connect_pin $trunk A $trunk_in

@@ -294,5 +294,11 @@ set route_end_iteration 1
 # 11 Fill and final views
 # ----------------------------------------------------------------------------
 
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# The SLVT cells sit on their own implant, so each flavour needs its own
+# fillers (DPL-0050 without them).
+set filler_cells {}
+foreach flavour {L SL} {
+  foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${master}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,158 @@
+..
+   ==========================================================================
+   final.rst  First full pass to GDS and its sign-off
+   ==========================================================================
+
+====================================
+Run record: first full pass to GDS
+====================================
+
+1. Run
+======
+
+``make gds`` took commit ``84a57f2`` (``PEERS`` = 2, 40% utilization, die
+287.820 x 221.400 um) from synthesis through placement, the clock tree,
+global and detailed routing, fill and the GDS stream, with OpenROAD pinned
+at 8 threads for the placement, routing and fill stages and at 1 thread for
+the repair stages. The global route ran with the stage settings of commit
+``c373580`` (five overflow iterations, no repair on routed parasitics), and
+the detailed route stopped after the router's first pass. The sign-off then
+ran on the final database and GDS in both modes. This is the dirty first
+pass that the plan asks for: its purpose is to find what closure needs.
+
+The picture of the final layout is ``runs/final.png`` (macros in brown,
+standard cells and fill in blue).
+
+.. image:: final.png
+   :width: 400
+
+2. Clock tree
+=============
+
+The register tree is the fourth tree of ``runs/cts.rst`` (leaf clusters of
+16 sinks and 20 um, branches over the macros, no double-spacing rules). The
+macro branch needed four delay buffers. With three the macros arrived at
+450.8 ps, more than 10 ps before the target, and the fourth brought them to
+474.9 ps against a register mean of 518.4 ps, a lead of 43.5 ps instead of
+the specification's 50 ps.
+
+==========================  =================  =================  =================
+Figure                      Tree built         After setup        After hold
+==========================  =================  =================  =================
+Setup WNS                   -498.7 ps          -160.8 ps          -601.5 ps
+Setup TNS                   -26.3 ns           -0.53 ns           -44.8 ns
+Setup endpoints failing     650                8                  n/a
+Hold WNS                    -134.5 ps          n/a                -103.3 ps
+Hold endpoints failing      14,659             n/a                n/a
+Cells                       112,962            n/a                135,268
+==========================  =================  =================  =================
+
+The worst setup paths before the repair were clock-gate enables
+(``u_tx_framer.u_skid1_gate`` at -498.7 ps): a gate sits high in the tree, so
+its enable has the time from the register mean to the gate's own, earlier
+clock less. Setup repair brought the design to -160.8 ps over eight
+endpoints. Hold repair then inserted 14,104 buffers (3.4% more area) and
+left -106.6 ps, and setup fell to -601.5 ps on paths in the scheduler
+(``g_peer[0].withheld`` to ``s2m_credit_count``) that had not missed before.
+The legalization after hold repair may move a cell up to 2,000 sites and 400
+rows, and the inserted buffers crowded the regions with the most scan
+inputs, so the likely cause is cells moved away from their neighbours. This
+was not traced.
+
+3. Global route
+===============
+
+The global route is in ``runs/route.rst``: 65.83% of the derated tracks in
+use and 169,342 tracks over capacity after five iterations, nearly all in
+the two channels between the replay columns. Timing on the global-route
+parasitics fell to WNS -682.0 ps, TNS -318.5 ns and hold WNS -240.9 ps.
+
+The detailed route ran two passes of the router (0 and 1) on 8 threads.
+After pass 0 (41 minutes) it reported 414,164 violations, mostly
+end-of-line keep-outs, shorts and cut spacing on M2 to M6::
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl        0      0      0      0  10391      0  17061      0  10904      0    964      0
+   EOL              0   8529      0   7809      0   5722      0   3748      0   1553      0    279
+   Metal Spacing  567   6150      0   6939      0   6477      0   7632      0   3149      0    325
+   Short            0  30837   2401  26797    656  22687   2716  16190   2917  20493    173    650
+   eolKeepOut       0  38340      0  28198      0  33871      0  43941      0  17492      0    939
+   Total wire length = 2428614 um, vias 2150090
+
+Pass 1 (46 minutes) left 287,389, and the router stopped there as set
+(1 hour 28 minutes for the stage)::
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl        0      0      0      0   6838      0   8032      0   7653      0   2670      0
+   EOL              0   5623      0   6849      0   6136      0   4114      0   1575      0    608
+   Metal Spacing  503   4174      0   5858      0   5115      0   3820      0   2732      0    641
+   Short            0  19672   1918  18099    506  14136    613   8672    709  25970    314   1340
+   eolKeepOut       0  24084      0  23310      0  32889      0  22770      0  16687      0   2199
+   Total wire length = 2432397 um
+
+The routed database is therefore not a clean layout: it has over 100,000
+shorts. The fill stage first stopped on ``DPL-0050`` (no filler for the
+SLVT implant), and the SLVT fillers and decaps were added to the list.
+
+4. Sign-off
+===========
+
+The fill stage placed SLVT and LVT fillers and decaps (229,376 cells with
+them, 29,500.6 um2), extracted the routed wires with OpenRCX and timed them
+at SS and FF: setup WNS +111.4 ps and hold WNS -99.4 ps by the flow's own
+report. With over 100,000 shorts in the wiring these figures describe no
+real layout, and the sign-off's own extraction was not completed.
+
+The sign-off ran on the final database and GDS of this pass, from a
+checkout of commit ``84a57f2`` that shares the build folder, in five runs
+side by side so that the quick groups report first. The function groups
+(lock, design, bench, coverage, mutants, size) ran before it on the same
+commit and passed, and their figures are recorded in ``runs/signoff.csv``
+(``--record``). The layout runs gave the results below by the time this
+record was written.
+
+==========================  ==========  ============================================================
+Group                       Result      Reason
+==========================  ==========  ============================================================
+placement                   pass        every instance placed legally, taps as the kit needs
+macros                      pass        16 macros inside the die, no overlap, on the grid
+grid                        pass        every supply pin on a supply net in one piece
+antenna                     pass        the kit has no antenna rules
+structure, crossings        open        Yosys stops reading ``final.v``: a net and a buffer of the
+                                        macro branch share the name ``macro_clock_trunk``
+equiv, rtl                  open        the same name clash in ``final.v``
+gatesim                     open        12 of 13 items pass (the synthesized netlist passes the
+                                        bench); the final netlist stops on the same name clash
+timing groups               not ended   corners, parasitics, slack, clocks, electrical, sdc,
+                                        constrained and exceptions were running
+power, ir                   not ended   running
+drc, lvs                    not ended   running on the 269 MB GDS
+==========================  ==========  ============================================================
+
+The name clash is the flow's: ``8_cts.tcl`` named the trunk buffer and the
+net it drives alike, which OpenDB allows and Verilog does not. The nets of
+the macro branch now carry a ``_net`` suffix, for the next pass.
+
+5. What closure needs
+=====================
+
+The pass shows four things that closure needs, in this order.
+
+* Routing room in the replay channels. Each channel is 14.7 um wide with
+  its keep-outs, holds 30% of the replay unit and faces the pins of four
+  macros. The global route must end with no overflow before a detailed route
+  is worth its hour. The region table allows wider channels
+  (``channel_width``) at the cost of die width, which the frozen outline now
+  holds, so the channel contents (the bank write and read registers) must
+  shrink or move to the margins instead.
+* A tree with less skew. Register arrivals spread about 70 ps between the
+  5th and 95th percentiles, and the pass-through and east registers sit up
+  to 100 ps after the mean. That makes 14,000 to 19,000 hold buffers, leaves
+  the pass-through inputs short of hold, and fails the sign-off's rule for
+  port registers (30 ps or 5% of the period from the mean).
+* Hold repair that keeps setup. The legalization after it moved cells far
+  enough to turn -160.8 ps into -601.5 ps. A smaller displacement bound and
+  repair after a better tree are the next steps.
+* Clock-gate enables. A gate high in the tree gives its enable less than a
+  cycle (-498.7 ps before repair on ``u_tx_framer.u_skid1_gate``). Gates can
+  be cloned per leaf cluster, or their enables registered a cycle earlier.
