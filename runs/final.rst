@@ -123,10 +123,18 @@ structure, crossings        open        Yosys stops reading ``final.v``: a net a
 equiv, rtl                  open        the same name clash in ``final.v``
 gatesim                     open        12 of 13 items pass (the synthesized netlist passes the
                                         bench); the final netlist stops on the same name clash
-timing groups               not ended   corners, parasitics, slack, clocks, electrical, sdc,
-                                        constrained and exceptions were running
-power, ir                   not ended   running
-drc, lvs                    not ended   running on the 269 MB GDS
+corners                     pass        slow and fast corners in every mode, one set of RC rules
+slack                       open        setup -1.114 ns at func SS (4,480 of 46,038 endpoints),
+                                        -0.472 ns at TT, -0.252 ns at FF; hold -0.296 ns at SS and
+                                        -0.282 ns at FF, in both modes
+electrical                  open        3,882 pins over the slew limit at func SS (worst 1.02 ns
+                                        against 0.32 ns), 34 over capacitance
+parasitics                  open        ``macro_clock_trunk`` has no parasitics (the name clash)
+clocks, sdc, constrained,   not ended   running when the session closed
+exceptions
+power, ir                   open        the same name clash in ``final.v``
+lvs                         open        2,171 shorts traced in the GDS, VDD to VSS among them
+drc                         not ended   running on the 269 MB GDS
 ==========================  ==========  ============================================================
 
 The name clash is the flow's: ``8_cts.tcl`` named the trunk buffer and the
