@@ -90,9 +90,11 @@ a long round trip.
 On ``mac_rx_*`` the MAC model sends the frames of the peers in 8-byte segments. By default frames
 follow back to back, so a frame starts in the segment after the end of the one before and the
 start segments take every value. Runs can add idle segments and beats, draw the start segment,
-place a frame in a given segment, or mark a frame bad at its end segment. A beat never holds more
-than one start and one end. The model records for every frame whether it started in the end beat
-of a good data frame.
+place a frame in a given segment, or mark a frame bad at its end segment. A frame placed in a given
+segment is never started in the end beat of the frame before it. It waits for the next beat that
+opens with no frame, so that it starts in the segment asked for. A beat never holds more than one
+start and one end. The model records for every frame the segments in which it started and ended,
+and whether it started in the end beat of a good data frame.
 
 Each remote peer runs its own side of the link protocol, as the specification gives it for the
 bridge.
@@ -213,7 +215,8 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             21,362
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,982
+                    short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
 ``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
@@ -289,14 +292,19 @@ middle of a data frame of peer 0 while peer 0 is disabled, and the frame must fi
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
 
-``rx_errors`` marks 8 frames bad at their end, each starting in the end beat of a good frame,
-sends seven kinds of foreign frame (address, Ethertype, peer number, frame type, flit count,
-length and flit mode) and the frame one byte short again in every start segment, 15 in all, and
-stalls the west port for 400 cycles three times so that frames do not
-fit. It then sends eight maximum frames of one peer back to back with the west port stalled: the
-eighth starts in the end beat of the seventh and cannot fit the 128-beat buffer, and a short frame
-of another peer follows that fits. The seven and the short frame must arrive from their first
-transmission, the eighth only from its replay, and RX_NO_SPACE must rise by exactly one.
+``rx_errors`` marks 8 frames bad at their end, each starting in the end beat of a good frame, and
+sends seven kinds of foreign frame (address, Ethertype, peer number, frame type, flit count, length
+and flit mode). Every tunnel frame leaves an even number of unused bytes in its end segment, so
+only the frame one byte short (empty count 7) exercises bit 0 of an end segment's ``mac_rx_empty``
+field. The run therefore sends that frame eight more times, placed so that it ends once in each
+segment from 0 to 7. The check ``short_frame_in_every_end_segment`` requires each of the eight to
+start and end in the planned segments and RX_FOREIGN, read over the ring after each one, to have
+counted exactly that frame. RX_FOREIGN must total 15 at the end. The run then stalls the west port
+for 400 cycles three times so that frames do not fit. It then sends eight maximum frames of one
+peer back to back with the west port stalled: the eighth starts in the end beat of the seventh and
+cannot fit the 128-beat buffer, and a short frame of another peer follows that fits. The seven and
+the short frame must arrive from their first transmission, the eighth only from its replay, and
+RX_NO_SPACE must rise by exactly one.
 
 ``replay`` starts peer 0's sequence and two running credit counts near their wrap, loses one
 frame to every peer (NAK recovery), lets a peer withhold acknowledgments (timeout), measures the
@@ -429,20 +437,6 @@ The survivors of that run are listed below.
 ======================================= ==================================================================
 Mutant                                  Reason it survives
 ======================================= ==================================================================
-``ctb_rx_writer`` line 186, bit 0 of    Every tunnel frame has an even number of unused bytes in its end
-the end segment's ``empty`` stuck at 0  segment, so only a foreign frame one byte short shows it, and only
-                                        when it ends in the segment of the mutant, segment 4 in this draw.
-                                        There the short frame passes the length check and RX_FOREIGN
-                                        counts one frame too few. ``rx_errors`` asks for the short frame
-                                        in every start segment, but the MAC model takes its start segment
-                                        only when the frame opens an empty beat. Picked to follow another
-                                        frame in that frame's end beat, it starts in the next segment, so
-                                        the end segments that the run reaches are not known in advance.
-                                        This was found by reading the MAC model and is not yet confirmed by
-                                        a trace. A copy of the RTL with bit 0 stuck at 0 in all eight
-                                        segments is caught (RX_FOREIGN 6 against 15). The fix, which keeps
-                                        a frame that has a start segment for the next empty beat, is not
-                                        yet made.
 ``ctb_tx_packer`` line 107,             The phase code 3 that this match covers is never reached, so the
 ``phase[1]`` stuck at 0 in the          mutant changes no output. An earlier draw proved it equivalent;
 ``PHASE_PAD`` match                     in this draw the proof did not finish, so it counts as a survivor.
@@ -472,8 +466,37 @@ now takes about 34,600 cycles. The sign-off command above, run again with these 
 ``7db0377``, passed the lock, design, bench, coverage and mutants groups: 17.2 s of simulation for
 the twelve runs, 99.2% of lines and 96.9% of branches, and 29 of the 30 mutants drawn over all
 modules (one set aside by the sign-off) and all 20 in control logic caught. The
-``ctb_rx_restore`` mutant is caught by ``tracker``, and the ``ctb_rx_writer`` survivor stands as
-listed.
+``ctb_rx_restore`` mutant is caught by ``tracker``.
+
+A third survivor of the run on ``1a8f19e``, in ``ctb_rx_writer`` at line 186, held bit 0 of the
+``empty`` field of end segment 4 at 0. Every tunnel frame leaves an even number of unused bytes in
+its end segment, so only a foreign frame one byte short shows the mutant, and only when it ends in
+segment 4. There the short frame reads one byte longer, passes the length check and is not counted
+by RX_FOREIGN. ``rx_errors`` asked for the short frame in every start segment, but the MAC model
+then took a frame's start segment only when the frame opened an empty beat. A frame that followed
+another in that frame's end beat started in the next segment instead. A scratch copy of the RTL
+that printed every end segment with an odd ``empty`` count, with the mutant in segment 4, confirmed
+this. The bench passed on it at seeds 1 to 3, and the nine short frames of the run ended in
+segments 7, 0, 3, 5, 6, 3, 0, 5, 0, then 5, 7, 3, 2, 7, 3, 1, 1, 7, then 5, 0, 5, 6, 7, 1, 2, 3, 0,
+and never in segment 4. A frame of 97 bytes ends four segments after its start, so it reaches
+segment 4 only from segment 0, which needs a beat that opens with no frame.
+
+The MAC model now keeps a frame that asks for a start segment for the next empty beat, and
+``rx_errors`` gained the check ``short_frame_in_every_end_segment``. It was run on a bench built
+with Verilator against scratch copies of the RTL with bit 0 stuck at 0 in one end segment at a
+time, segments 0 to 7, at seeds 1 to 3. All 24 runs fail, each on the RX_FOREIGN reading of the
+short frame that ends in the mutant's segment, and the same bench passes on the unmodified RTL.
+On the unmodified RTL all twelve runs pass at seeds 1 to 3. The logs of the other eleven runs at
+those seeds are the same as with the bench before the change, and ``rx_errors`` now takes 22,982
+cycles at seed 1.
+
+The sign-off command above was then run again on the RTL of commit ``2ef8cd3`` with this bench.
+It passed the design, bench, coverage and mutants groups. The lock group had nothing to compare in
+that checkout and was not judged. The twelve runs took 17.4 s of simulation, and coverage reached
+99.2% of lines and 96.9% of branches. All 30 mutants drawn over all modules were caught, one of
+them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame ending in segment 4.
+The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
+in control logic were caught, after one more was replaced as proved to change no output.
 
 Commands
 ========

@@ -1982,8 +1982,12 @@ module ctb_tb;
 
   task automatic test_rx_errors();
     ctb_rx_frame short_frame;
-    plan_checks('{"bad_frame_in_end_beat", "foreign_frames", "no_fit_with_west_stalled", "no_fit_in_end_beat",
-                  "receive_counters_balance", "credits_at_rest"});
+    logic [31:0] value;
+    int          end_offset;
+    int          count;
+    plan_checks('{"bad_frame_in_end_beat", "foreign_frames", "short_frame_in_every_end_segment",
+                  "no_fit_with_west_stalled", "no_fit_in_end_beat", "receive_counters_balance",
+                  "credits_at_rest"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2008,18 +2012,45 @@ module ctb_tb;
     end
     $display("FIGURE rx_bad_in_end_beat %0d", mac.rx_bad_in_end_beat);
 
-    // Foreign frames. The frame one byte short is sent in every start segment, so that its odd
-    // empty count arrives in every end segment.
+    // Foreign frames
     for (int kind = 0; kind < 7; kind++) begin
       mac.injected.push_back(foreign_frame(kind));
       wait_cycles(100);
     end
+
+    // Only a frame one byte short has an odd empty count, and each end segment reads its own
+    // empty field. The frame is therefore placed to end in each segment in turn, and RX_FOREIGN
+    // is read after each one.
+    ring_read(REG_RX_FOREIGN, value);
+    counter_total[REG_RX_FOREIGN] += longint'(value);
     for (int segment = 0; segment < 8; segment++) begin
       short_frame = foreign_frame(5);
-      short_frame.start_segment = segment;
+      end_offset = (short_frame.bytes.size() - 1) / 8;
+      short_frame.start_segment = (segment - end_offset % 8 + 8) % 8;
       mac.injected.push_back(short_frame);
-      wait_cycles(100);
+      count = 0;
+      while (short_frame.end_segment < 0) begin
+        @(posedge clk);
+        count++;
+        if (count > 1000) begin
+          board.fail($sformatf("frame one byte short for end segment %0d not sent after 1000 cycles", segment));
+        end
+      end
+      if (short_frame.placed_start_segment != short_frame.start_segment || short_frame.end_segment != segment) begin
+        board.fail($sformatf("frame one byte short placed in segments %0d to %0d instead of %0d to %0d",
+                             short_frame.placed_start_segment, short_frame.end_segment,
+                             short_frame.start_segment, segment));
+      end
+      wait_cycles(20);
+      ring_read(REG_RX_FOREIGN, value);
+      counter_total[REG_RX_FOREIGN] += longint'(value);
+      if (value != 1) begin
+        board.fail($sformatf("RX_FOREIGN counted %0d frames for the frame one byte short ending in segment %0d",
+                             value, segment));
+      end
+      wait_cycles(50);
     end
+    check_passed("short_frame_in_every_end_segment");
 
     // Frames that do not fit while the west port stalls
     for (int round = 0; round < 3; round++) begin

@@ -119,6 +119,8 @@ package ctb_tb_pkg;
     bit            probe;
     bit            data;
     int            start_segment = -1;
+    int            placed_start_segment = -1;
+    int            end_segment = -1;
     bit            shared_start;
     bit            follows_good;
     ctb_west_burst expected;
@@ -1962,7 +1964,13 @@ package ctb_tb_pkg;
       return null;
     endfunction
 
-    function void start_frame(ctb_rx_frame frame, bit in_end_beat);
+    // A frame that asks for a start segment waits for an empty beat, so that it is placed there
+    function bit placed_frame_waiting();
+      return injected.size() > 0 && injected[0].start_segment >= 0;
+    endfunction
+
+    function void start_frame(ctb_rx_frame frame, bit in_end_beat, int segment);
+      frame.placed_start_segment = segment;
       frame.shared_start = in_end_beat;
       frame.follows_good = last_frame_good;
       rx_current = frame;
@@ -2015,7 +2023,7 @@ package ctb_tb_pkg;
         if (rx_current.start_segment >= 0) begin
           segment = rx_current.start_segment;
         end
-        start_frame(rx_current, 1'b0);
+        start_frame(rx_current, 1'b0, segment);
         sop[segment] = 1'b1;
         started = 1'b1;
       end
@@ -2038,6 +2046,7 @@ package ctb_tb_pkg;
           eop[segment] = 1'b1;
           empty[3 * segment +: 3] = 3'(8 - take);
           error[segment] = rx_current.bad;
+          rx_current.end_segment = segment;
           rx_current.end_cycle = board.cycle + 1;
           probe_end = rx_current.probe;
           last_frame_good = !rx_current.bad && rx_current.data;
@@ -2045,11 +2054,11 @@ package ctb_tb_pkg;
           segment++;
 
           // Back to back: the next frame may start in this beat
-          if (!started && segment < 8 && !random.chance(rx_gap_percent)) begin
+          if (!started && segment < 8 && !random.chance(rx_gap_percent) && !placed_frame_waiting()) begin
             rx_current = pick_frame();
             if (rx_current != null) begin
               rx_frames_ended_mid_beat++;
-              start_frame(rx_current, 1'b1);
+              start_frame(rx_current, 1'b1, segment);
               sop[segment] = 1'b1;
               started = 1'b1;
               second = rx_current;
