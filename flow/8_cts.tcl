@@ -39,6 +39,7 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter $cts_obstruction_option \
+  -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -apply_ndr $cts_ndr -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -186,6 +187,14 @@ estimate_parasitics -placement
 
 set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
+report_stage_timing 8_cts_hold
+
+# Hold buffers land beside the pins they serve, and legalizing them moves
+# their neighbours, so setup is repaired once more.
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose

@@ -238,6 +238,13 @@ set cts_root_buffer  BUFx16f_ASAP7_75t_L
 set cts_cluster_size 16
 set cts_cluster_diameter 20
 
+# The tree builder treats the 404 clock gates as macro sinks and by default
+# clusters them four at a time over 168 um. Clusters of eight within 40 um
+# cut the mean register arrival at SS from 507 to 461 ps and the spread
+# between the 5th and 95th percentiles from 80 to 61 ps (runs/cts.rst).
+set cts_gate_cluster_size 8
+set cts_gate_cluster_diameter 40
+
 # The replay columns cover the middle of the core from 26 to 194 um. A tree
 # that routes around them clocked the registers east of them 30 to 60 ps
 # after those in the west. Branches may cross the macros on M5 to M7, and
@@ -270,25 +277,33 @@ set hold_buffer_percent 30
 # 9 Global route
 # ----------------------------------------------------------------------------
 
-# Routing capacity kept back on each layer for the detailed router, the
-# platform's calibrated 0.25. A first run with 0.45 on M2 and 0.35 on M3
-# left M2 at half its tracks and spent over 4 minutes on each of its
-# overflow iterations without converging.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Routing capacity kept back on each layer for the detailed router. The
+# platform's 0.25 everywhere left 53,525 overflowed tracks on the placed
+# design, nearly all of them horizontal over the replay columns, where M6 is
+# the only signal layer that crosses a macro. M4 to M7 carry no standard-cell pins, so
+# they keep back less (runs/route.rst). A first run with 0.45 on M2 and 0.35
+# on M3 left M2 at half its tracks and did not converge.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set congestion_iterations 5
 
-# Repair on global-route parasitics. The first full pass leaves it out to
-# reach detailed routing, since each overflow iteration took 2 minutes.
-set route_repair 0
+# Repair on global-route parasitics, then an incremental route
+set route_repair 1
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-# The first full pass stops after the router's first pass and reports what
-# is left. At 40% with 169,342 overflowed tracks that pass took about an hour
-# on 8 threads, and ten passes would not end within the session.
-set route_end_iteration 1
+# The router stops after this many passes and reports what is left, which
+# the ECO stage repairs. Six passes fit the session that the second full
+# pass ran in (runs/final.rst).
+set route_end_iteration 6
+
+# ----------------------------------------------------------------------------
+# 10 ECO on the routed design
+# ----------------------------------------------------------------------------
+
+# Hold margin of the repair on extracted parasitics (ps)
+set eco_hold_margin 2
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

@@ -103,3 +103,87 @@ trees. The hold repair's result shows that the flow cannot close hold with
 this skew, and the tree, not the repair, must change. The run used the
 commit ``2eb424f`` RTL, whose setup misses up to 711 ps at placement, so the
 setup figures above say little about the tree.
+
+5. Trees of the second pass
+===========================
+
+The second pass starts from the placed database of commit ``1a8f19e`` (the
+frozen RTL, placed by the flow of commit ``2d67805``). Each tree below was
+built by a scratch copy of the stage's tree step with OpenROAD pinned at 2
+threads, and its arrivals read at SS and FF from the rising clock latency of
+all 21,018 ``clk`` registers. Figures are relative to the mean of each
+corner. Port registers are the 4,116 registers that an input port reaches
+or that drive an output port, found from the timing paths of the ``cxl``,
+``mac`` and ``pt`` ports.
+
+=================================  ========  ==============  ============  ==================
+Tree                               Mean SS   5th, 95th pct   Least, most   Port registers SS
+=================================  ========  ==============  ============  ==================
+Tree 4 of the first pass           507.2     -34.2, +46.1    -53.2, +69.2  -39.2 to +52.5
+Clustering left to the builder     521.7     -45.3, +51.1    -76.6, +71.5  -50.3 to +57.8
+Clock gates in 8 within 40 um      461.0     -24.9, +36.2    -53.9, +59.0  -48.9 to +42.5
+Clock gates in 4 within 30 um      493.6     -38.1, +41.2    -61.7, +89.7  -47.8 to +43.6
+Gates 8 in 40 um, leaves 20, 25    465.3     -29.3, +44.2    -67.5, +84.7  -31.4 to +56.5
+Gates 8 in 40 um, no BUFx4         463.8     -29.0, +41.1    -64.2, +65.3  -41.8 to +47.1
+Clock gates in 16 within 60 um     481.9     -34.9, +39.1    -68.6, +61.9  -46.0 to +45.5
+=================================  ========  ==============  ============  ==================
+
+The tree builder treats the 404 clock gates as macro sinks and clusters
+them four at a time within 168 um by default. Clusters of eight within
+40 um cut the mean by 46 ps and the spread between the 5th and 95th
+percentiles from 80 to 61 ps, and the flow now uses them. The option
+``-balance_levels`` changed nothing. On that tree the ungated registers
+(8,274) sit 13.8 ps after the mean with a 95th percentile of +50.5 ps, and
+the gated ones 8.9 ps before it. The port registers keep their offsets by
+group. The pass-through registers sit about 30 ps after the mean and the
+``rx_writer`` input registers up to 42 ps after it, both on the ungated
+tree. The framer's output and the remap's skid registers, on gated trees,
+sit 22 to 26 ps before it.
+
+6. Repair on the second pass
+============================
+
+The full stage ran on that placement with the gate clusters above, OpenROAD
+at 1 thread. The macro branch measured 467.2 ps at the registers and
+383.9 ps at the macros. One delay buffer, driving the long trunk wire,
+moved the macros to 442.9 ps, a lead of 24.3 ps against 50. Setup repair
+met setup at the placement's parasitics (+0.3 ps). Hold repair found 12,506
+endpoints, the worst -105.1 ps at the ``mac`` inputs, and stopped with
+-72.6 ps left at the replay macros' write data pins. Legalizing its cells
+moved others by 149,000 um in total (46.4 um at most) and lengthened the
+wires by 10%, so setup fell to -350.3 ps. The stage now repairs setup once
+more after hold, which brought it back to -59.6 ps.
+
+=========================  ===============  ===============  ===============
+Figure                     Tree built       After hold       End of stage
+=========================  ===============  ===============  ===============
+Setup WNS                  -234.7 ps        -350.3 ps        -59.6 ps
+Setup TNS                  -10.5 ns         -40.6 ns         -0.7 ns
+Hold WNS                   -105.1 ps        -72.1 ps         -74.8 ps
+Cells                      112,468          131,063          131,076
+=========================  ===============  ===============  ===============
+
+A trial of the same stage placed the delay buffers ahead of the chain head
+and kept the count nearest the target. It reached a lead of 53.8 ps at SS,
+and hold repair at a 5 ps margin found 9,662 endpoints. Its legalization,
+though, moved cells by 540,000 um and lengthened the wires by 28%, and
+setup fell to -773.9 ps, of which the second setup repair left -231.6 ps.
+That trial is not in the flow.
+
+The trial's worst macro hold path shows why the lead does not hold at FF.
+The branch's delay is mostly wire. At FF the trunk buffer takes 111 ps and
+the group buffer 99 ps to reach the macros' clock pins, which then arrive
+at 310.8 ps while a replay register that writes them is clocked at
+249.6 ps. The path misses hold by 74.8 ps against the macro's 50 ps hold
+time, though the branch leads by 53.8 ps at SS. The branch needs a buffer at
+each macro and repeaters on the trunk, so that cells and not wires set its
+delay, and a lead measured at FF as well as SS.
+
+7. Not checked and weaknesses of the second pass
+================================================
+
+The hold repair reports far fewer buffers than the cells that it adds
+(7,762 reported, 18,595 cells added on the second pass), which was not
+traced. The macro branch fix above was found after the second pass had
+left this stage and is not built. The port registers' distance from the
+mean was read on the trial trees only, not on the tree of the pass.

@@ -92,3 +92,71 @@ least width (14.7 um with keep-outs) at 59.7% utilization, and their mouths
 were not widened. A detailed route of the 52% database was started and
 stopped during pin access after 25 minutes, so no detailed routing figure
 exists for it.
+
+===============================================
+Run record: routing capacity of the second pass
+===============================================
+
+5. Runs
+=======
+
+Global routing was judged on placed databases before any tree, by a
+scratch copy of the stage's first route (five overflow iterations,
+congestion allowed) with OpenROAD at 3 or 4 threads. The placed database of
+commit ``1a8f19e`` served as the base. Two more were placed with wider
+channels between the replay columns (``channel_width`` 18 um in place of
+12) and with a lower placement density (0.52 in place of 0.62). The die
+stays 287.820 x 221.400 um in all of them.
+
+6. Cause and fix
+================
+
+On the base, 19,881 of the 23,405 overflowed tracks in the report were
+horizontal, and nearly all of them lay over the replay columns, most over
+the double column of banks 1 and 2. The macros block M1 to M4, so M6 is the
+only signal layer that crosses a column from west to east, and the
+transmit and receive buses and the replay read data all cross there. Wider
+channels did not help. They narrowed the west, middle and east regions,
+and overflow rose. A lower density helped a little and cost placed setup
+slack. Keeping back less of M4 to M7 for the detailed router helped most.
+These layers carry no standard-cell pins, and the platform's 0.25 is sized
+for pin access. The flow now keeps back 0.15 of M4 and M5 and 0.10 of M6
+and M7, and the channel width and density stay as frozen.
+
+====================  =======  =======  ===========  ============  ==========
+Placement             Channel  Density  Adjustments  Overflow      Setup WNS
+====================  =======  =======  ===========  ============  ==========
+Base (``1a8f19e``)    12 um    0.62     0.25         62,603        -8.9 ps
+Wide channels         18 um    0.62     0.25         81,277        -86.8 ps
+Wide, sparse          18 um    0.52     0.25         53,525        -61.0 ps
+Wide, sparse          18 um    0.52     lowered      6,742         -61.0 ps
+Base (``1a8f19e``)    12 um    0.62     lowered      5,632         -8.9 ps
+====================  =======  =======  ===========  ============  ==========
+
+A placement at 12 um and density 0.52 came to -73.2 ps of setup and was
+not routed.
+
+7. Second pass
+==============
+
+The stage then routed the clock tree database of ``runs/cts.rst``, section
+6 (131,076 cells, 18,608 more than at placement), at 8 threads. The
+overflow rose from 5,632 tracks on the placed design to 41,033. The report
+follows::
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2        840200   377984      44.99%         7 /  1 /   6670
+   M3       1169543   656698      56.15%         1 / 10 /   3813
+   M4       1022061   482504      47.21%         8 /  2 /   8606
+   M5       1338778   697020      52.06%         1 /  8 /   3433
+   M6       1440470   846857      58.79%         8 /  1 /  16310
+   M7       1454654   485107      33.35%         1 /  8 /   2201
+   Total    7265706  3546170      48.81%        26 / 30 /  41033
+   Total wirelength: 2328701 um, routed nets 134652, runtime 00:05:24
+
+Over tiles of 30 um, the worst tile (7,747 tracks) lies at the north end of
+the second replay channel, between 210 and 240 um across and 180 and 210 um
+up, and the rest along both replay channels. The hold buffers at the replay
+macros' write data pins (``runs/cts.rst``, section 6) sit in those
+channels. The next fix is the macro branch of that record, which removes
+most of them.
