@@ -424,13 +424,20 @@ register clock. This gives the read paths about 50 ps more and the paths into th
 50 ps less, and it covers the macros' hold without delay buffers.
 
 The flow takes the macros' clock pins off the clock net before the register tree is built, so
-that the tree builder balances only registers and clock gates. It then builds the branch from
-the clock port through a chain of delay buffers, a trunk buffer and one buffer for each group
-of macros that share a channel (replay banks 0 and 1, replay banks 2 and 3, the frame buffer,
-the tracker). The chain grows until the mean macro arrival at SS lies within 10 ps after the
-target of 50 ps ahead of the register mean. On the first clock tree (flow run on commit
-``2eb424f``) the register mean was 505.2 ps and the macros arrived at 455.9 ps, 49.3 ps ahead,
-with two delay buffers in the chain. The lead is therefore set at 50 ps.
+that the tree builder balances only registers and clock gates. It then builds the branch from a
+head buffer beside the clock port. Each group of macros that share a channel (replay banks 0 and
+1, replay banks 2 and 3, the frame buffer, the tracker) gets a chain of repeaters from the head,
+a group buffer at the group's centre and a leaf buffer at each macro clock pin. The repeaters
+stand at most 60 um apart, and every chain has the same number of them. Cells rather than wires
+then set the branch's delay, so that the lead follows the register tree from SS to FF. Delay
+buffers ahead of the head move the macros later until one more would take the lead below 50 ps
+at SS or at FF.
+
+The first branch had one buffer for each group and one trunk buffer, and wires set most of its
+delay. On the frozen placement it led by 53.8 ps at SS, but at FF its macros were clocked 61 ps
+after a register that writes them, and the macros' write data pins missed hold by up to 75 ps
+(``runs/cts.rst``). With the repeater chains, the same placement gives a lead of 57.9 ps at SS
+and 62.3 ps at FF with one delay buffer.
 
 The receive rotator is six levels of byte multiplexers across 512 bits, and it must be placed
 compact. Timing is judged at placement, and long paths are fixed in the RTL while the placed

@@ -63,11 +63,28 @@ proc connect_pin {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
-# One buffer at the clock pins of each group, fed by a trunk buffer at the
-# groups' centre
-set trunk_net [odb::dbNet_create $block macro_clock_trunk_net]
-$trunk_net setSigType CLOCK
-set group_points {}
+proc new_net {name} {
+  global block
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The branch starts at a head buffer beside the clock port. Each group of
+# macros that share a channel gets a repeater chain from the head, a group
+# buffer at the group's centre and one leaf buffer at each macro clock pin.
+# Every chain has the same number of repeaters, so that cells rather than
+# wires set the branch's delay and it follows the registers across corners.
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu + 2.0}]
+set chain_head [new_buffer macro_clock_delay_0 $macro_clock_buffer $port_x $port_y]
+connect_pin $chain_head A $core_clock_net
+set root_net [new_net macro_clock_root_net]
+connect_pin $chain_head Y $root_net
+
+set groups {}
+set longest 0.0
 foreach {group patterns} $macro_clock_groups {
   set pins {}
   foreach iterm $macro_clock_pins {
@@ -90,35 +107,55 @@ foreach {group patterns} $macro_clock_groups {
   }
   set x [expr {$sum_x / [llength $pins]}]
   set y [expr {$sum_y / [llength $pins]}]
-  set net [odb::dbNet_create $block macro_clock_net_$group]
-  $net setSigType CLOCK
-  set buffer [new_buffer macro_clock_buffer_$group $macro_clock_buffer $x $y]
-  connect_pin $buffer A $trunk_net
-  connect_pin $buffer Y $net
-  foreach iterm $pins {
-    $iterm connect $net
-  }
-  lappend group_points [list $x $y]
-  puts [format "macro clock group %-8s %2d pins, buffer at %.1f %.1f" $group [llength $pins] $x $y]
+  set longest [expr {max($longest, abs($x - $port_x) + abs($y - $port_y))}]
+  lappend groups [list $group $pins $x $y]
 }
-set sum_x 0.0
-set sum_y 0.0
-foreach point $group_points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set trunk_x [expr {$sum_x / [llength $group_points]}]
-set trunk_y [expr {$sum_y / [llength $group_points]}]
-set trunk_in [odb::dbNet_create $block macro_clock_root_net]
-$trunk_in setSigType CLOCK
-set trunk [new_buffer macro_clock_trunk $macro_clock_buffer $trunk_x $trunk_y]
-connect_pin $trunk A $trunk_in
-connect_pin $trunk Y $trunk_net
+set repeaters [expr {int(ceil($longest / $macro_clock_repeater_spacing))}]
 
-# The branch starts at the clock port through a chain of delay buffers,
-# lengthened until the macros arrive the lead ahead of the register mean
-# at the slow corner.
-proc macro_arrival {} {
+foreach entry $groups {
+  lassign $entry group pins x y
+
+  # Repeater chain from the head
+  set net $root_net
+  for {set k 1} {$k <= $repeaters} {incr k} {
+    set fraction [expr {double($k) / ($repeaters + 1)}]
+    set repeater [new_buffer macro_clock_repeater_${group}_$k $macro_clock_repeater \
+      [expr {$port_x + ($x - $port_x) * $fraction}] [expr {$port_y + ($y - $port_y) * $fraction}]]
+    connect_pin $repeater A $net
+    set net [new_net macro_clock_repeater_net_${group}_$k]
+    connect_pin $repeater Y $net
+  }
+  set buffer [new_buffer macro_clock_buffer_$group $macro_clock_buffer $x $y]
+  connect_pin $buffer A $net
+  set group_net [new_net macro_clock_net_$group]
+  connect_pin $buffer Y $group_net
+
+  # Leaf buffer just outside the macro edge that holds the pin
+  set leaf 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set macro_box [[$iterm getInst] getBBox]
+    set macro_x [expr {([$macro_box xMin] + [$macro_box xMax]) / 2.0 / $dbu}]
+    set side [expr {$pin_x < $macro_x ? -1.0 : 1.0}]
+    incr leaf
+    set leaf_buffer [new_buffer macro_clock_leaf_${group}_$leaf $macro_clock_leaf_buffer \
+      [expr {$pin_x + $side * ($macro_halo + 1.0)}] $pin_y]
+    connect_pin $leaf_buffer A $group_net
+    set leaf_net [new_net macro_clock_leaf_net_${group}_$leaf]
+    connect_pin $leaf_buffer Y $leaf_net
+    $iterm connect $leaf_net
+  }
+  puts [format "macro clock group %-8s %2d pins, %d repeaters, buffer at %.1f %.1f" \
+    $group [llength $pins] $repeaters $x $y]
+}
+
+# The macros' hold time is covered by the branch's lead over the register
+# mean, and the lead is smallest at FF, where the registers' own delay
+# shrinks most. Delay buffers go in ahead of the head until one more would
+# take the lead at some corner below the target.
+proc macro_arrival {corner} {
   global macro_clock_pins
   # Arrivals are searched only on demand
   sta::worst_slack_cmd max
@@ -126,39 +163,55 @@ proc macro_arrival {} {
   foreach iterm $macro_clock_pins {
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set total [expr {$total + [dict get $arrival clk SS]}]
+    set total [expr {$total + [dict get $arrival clk $corner]}]
   }
   return [sta::time_sta_ui [expr {$total / [llength $macro_clock_pins]}]]
 }
 
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu + 2.0}]
-set chain_head [new_buffer macro_clock_delay_0 $macro_clock_buffer $port_x $port_y]
-connect_pin $chain_head A $core_clock_net
-connect_pin $chain_head Y $trunk_in
+proc macro_leads {} {
+  global repair_corners
+  set leads {}
+  foreach corner $repair_corners {
+    dict set leads $corner [expr {[mean_clock_arrival clk $corner] - [macro_arrival $corner]}]
+  }
+  return $leads
+}
 
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
-set register_mean [mean_clock_arrival clk SS]
-set target [expr {$register_mean - $macro_clock_lead}]
-set arrival [macro_arrival]
-puts [format "macro branch: register mean %.1f ps, target %.1f ps, macros %.1f ps" $register_mean $target $arrival]
+set leads [macro_leads]
+puts "macro branch: leads $leads ps"
+set steps [dict create]
+foreach corner $repair_corners {
+  dict set steps $corner 0.0
+}
 set delays 0
-while {$arrival < $target - 10 && $delays < 20} {
+set first $chain_head
+while {$delays < 30} {
+  set room 1
+  dict for {corner lead} $leads {
+    if {$lead - [dict get $steps $corner] < $macro_clock_lead} {
+      set room 0
+    }
+  }
+  if {!$room} {
+    break
+  }
   incr delays
-  set previous [$block findInst macro_clock_delay_[expr {$delays - 1}]]
-  set out_net [[$previous findITerm Y] getNet]
-  set mid_net [odb::dbNet_create $block macro_clock_delay_net_$delays]
-  $mid_net setSigType CLOCK
+  set mid_net [new_net macro_clock_delay_net_$delays]
   set delay [new_buffer macro_clock_delay_$delays $macro_delay_buffer $port_x [expr {$port_y + 0.27 * $delays}]]
-  [$previous findITerm Y] disconnect
-  connect_pin $previous Y $mid_net
-  connect_pin $delay A $mid_net
-  connect_pin $delay Y $out_net
+  [$first findITerm A] disconnect
+  connect_pin $first A $mid_net
+  connect_pin $delay A $core_clock_net
+  connect_pin $delay Y $mid_net
+  set first $delay
   estimate_parasitics -placement
-  set arrival [macro_arrival]
-  puts [format "macro branch: %d delay buffers, macros %.1f ps" $delays $arrival]
+  set previous $leads
+  set leads [macro_leads]
+  dict for {corner lead} $leads {
+    dict set steps $corner [expr {[dict get $previous $corner] - $lead}]
+  }
+  puts "macro branch: $delays delay buffers, leads $leads ps"
 }
 detailed_placement -max_displacement $legalize_displacement
 write_db $build_dir/8_cts_tree.odb
@@ -185,8 +238,9 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
-set_dont_use $hold_dont_use
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use $hold_cells
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 report_stage_timing 8_cts_hold

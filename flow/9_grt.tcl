@@ -30,8 +30,9 @@ if {$route_repair} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
     -max_passes $repair_max_passes -max_iterations $repair_max_iterations
-  set_dont_use $hold_dont_use
+  unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_displacement
   global_route -end_incremental -congestion_report_file $report_dir/9_grt_congestion_repair.rpt

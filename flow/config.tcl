@@ -255,11 +255,18 @@ set cts_obstruction_option -no_obstruction_aware
 # stop to drop them one net at a time when it finds overflow.
 set cts_ndr none
 
-# Macro branch: the macros' clock pins arrive this far ahead of the mean
-# arrival at the registers (ps), through a trunk buffer and one buffer for
-# each group of macros that share a channel.
+# Macro branch: the macros' clock pins arrive at least this far ahead of
+# the mean arrival at the registers (ps) at every repair corner, which
+# covers the macros' 50 ps hold time. The branch is a repeater chain for
+# each group of macros that share a channel, a group buffer and a leaf
+# buffer at each macro clock pin. With one buffer for a group and one trunk
+# buffer, wires set most of its delay, and a lead of 53.8 ps at SS became a
+# delay of 61 ps after a writing register at FF (runs/cts.rst).
 set macro_clock_lead     50
 set macro_clock_buffer   BUFx12f_ASAP7_75t_L
+set macro_clock_repeater BUFx8_ASAP7_75t_L
+set macro_clock_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_clock_repeater_spacing 60
 set macro_delay_buffer   BUFx4_ASAP7_75t_L
 set macro_clock_groups {
   replay_a {*u_replay.u_bank0.* *u_replay.u_bank1.*}
@@ -268,9 +275,13 @@ set macro_clock_groups {
   tracker  {*u_rx_restore.g_tracker*}
 }
 
-# Hold repair margin (ps) and the cells it may use
-set hold_margin      10
-set hold_dont_use    {DFFHQx4_* DFFLQx4_*}
+# Hold repair margin (ps) and the cells it may use. The constraints carry
+# 8 ps of hold uncertainty besides. The delay cells are barred elsewhere
+# and freed for hold repair only. While they stayed barred, the second
+# pass's hold repair strung 20,166 BUFx2 cells, and legalizing them broke
+# setup and overflowed global routing (runs/cts.rst).
+set hold_margin      5
+set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
 
 # ----------------------------------------------------------------------------
@@ -286,24 +297,19 @@ set hold_buffer_percent 30
 set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
 set congestion_iterations 5
 
-# Repair on global-route parasitics, then an incremental route
-set route_repair 1
+# Repair on global-route parasitics, then an incremental route. On the
+# second pass, repair_design on global-route parasitics had not finished
+# its first iteration over 136,092 nets after 25 minutes, where it takes
+# 1.3 minutes at placement, so the pass left it to the ECO stage.
+set route_repair 0
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-# The router stops after this many passes and reports what is left, which
-# the ECO stage repairs. Six passes fit the session that the second full
-# pass ran in (runs/final.rst).
+# The router stops after this many passes and reports what is left. Six
+# passes fit the session that the second full pass ran in (runs/final.rst).
 set route_end_iteration 6
-
-# ----------------------------------------------------------------------------
-# 10 ECO on the routed design
-# ----------------------------------------------------------------------------
-
-# Hold margin of the repair on extracted parasitics (ps)
-set eco_hold_margin 2
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

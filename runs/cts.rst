@@ -179,11 +179,54 @@ time, though the branch leads by 53.8 ps at SS. The branch needs a buffer at
 each macro and repeaters on the trunk, so that cells and not wires set its
 delay, and a lead measured at FF as well as SS.
 
-7. Not checked and weaknesses of the second pass
+7. Macro branch with repeater chains
+===================================
+
+The branch was rebuilt from a head buffer beside the clock port, with a
+chain of six BUFx8 repeaters from the head to each group (at most 60 um
+apart), a BUFx12f group buffer and a BUFx4 leaf buffer at each of the 20
+macro clock pins. Delay buffers ahead of the head now stop when one more
+would take the lead below 50 ps at SS or at FF. On the frozen placement,
+with the tree of section 5, the stage's log reads::
+
+   macro branch: leads SS 91.33246677309057 FF 80.91990773902123 ps
+   macro branch: 1 delay buffers, leads SS 57.89513590439867 FF 62.29832094900411 ps
+
+The lead now holds at FF, where the first branch trailed a writing
+register by 61 ps.
+
+8. Hold repair with delay cells
+================================
+
+The flow barred the HB delay cells from placement on, and the hold repair's
+own list of barred cells added to that list rather than replacing it. Every
+hold buffer of the second pass was therefore a BUFx2. The repair reports
+7,762 buffers, but 18,586 cells carry its name, and with the repeater
+branch it placed 20,166 BUFx2 cells. Most of them stand in the second
+replay channel, beside the east and west ports and under the north margin.
+Their legalization moved other cells by 540,000 um in total and took setup
+from +0.5 to -408.4 ps, and global routing on that database overflowed
+211,255 tracks, most of them at the north end of the second replay channel.
+
+The delay cells are now freed for hold repair only. With them, on the same
+placement and tree, hold repair added 10,000 fewer cells and legalization
+moved cells by 92,854 um. The table compares the stage's end figures.
+
+===========================  =================  =================  =================
+Figure                       Second pass        Repeater branch    Delay cells
+===========================  =================  =================  =================
+Macro lead SS, FF            24.3 ps, n/a       57.9, 62.3 ps      57.9, 62.3 ps
+Hold endpoints before        12,506             9,069              9,069
+Cells after the stage        131,076            132,881            122,552
+Setup WNS after hold         -350.3 ps          -408.4 ps          -184.6 ps
+Setup WNS, end of stage      -59.6 ps           -161.9 ps          -7.5 ps
+Setup TNS, end of stage      -0.7 ns            -1.4 ns            -0.02 ns
+Hold WNS, end of stage       -74.8 ps           -37.8 ps           -27.9 ps
+===========================  =================  =================  =================
+
+9. Not checked and weaknesses of the second pass
 ================================================
 
-The hold repair reports far fewer buffers than the cells that it adds
-(7,762 reported, 18,595 cells added on the second pass), which was not
-traced. The macro branch fix above was found after the second pass had
-left this stage and is not built. The port registers' distance from the
+The hold repair's buffer count counts something other than cells, which
+was not traced. The port registers' distance from the
 mean was read on the trial trees only, not on the tree of the pass.

@@ -158,5 +158,19 @@ Over tiles of 30 um, the worst tile (7,747 tracks) lies at the north end of
 the second replay channel, between 210 and 240 um across and 180 and 210 um
 up, and the rest along both replay channels. The hold buffers at the replay
 macros' write data pins (``runs/cts.rst``, section 6) sit in those
-channels. The next fix is the macro branch of that record, which removes
-most of them.
+channels. The detailed router started on this database at 14 threads and
+did not converge, so it was stopped in its fourth pass. The first three
+passes took 15, 19 and 19 minutes and ended as below::
+
+   [INFO DRT-0199]   Number of violations = 232825.
+   [INFO DRT-0199]   Number of violations = 194437.
+   [INFO DRT-0199]   Number of violations = 203513.
+
+The clock stage was then run again with the repeater branch and the delay
+cells of ``runs/cts.rst``, sections 7 and 8. On that database (122,552
+cells) the global route left 31,890 tracks over capacity after five
+iterations, against 41,033 before, with a total wirelength of 2,241,726 um
+against 2,328,701 um. The worst 30 um tile (8,801 tracks) is still the north
+end of the second replay channel. A run with thirty overflow iterations was
+stopped in its eleventh after 22 minutes, since each iteration took 1.5 to
+2.5 minutes on one thread, and the pass went on with five.

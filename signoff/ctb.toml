@@ -124,3 +124,15 @@ reason = "request and response words are held stable while their level crosses, 
 scheme = "synchroniser"
 from   = ["u_reset_sync.reset_out_n*", "u_ring_reset_sync.reset_out_n*"]
 reason = "each domain's synchronized reset enters the other domain through a ctb_sync"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Transmit frame boundaries that the frame format fixes
+[[allow]]
+what   = "constant_output"
+names  = ["mac_tx_sop[1]", "mac_tx_sop[2]", "mac_tx_sop[3]", "mac_tx_sop[4]", "mac_tx_sop[5]",
+          "mac_tx_sop[6]", "mac_tx_sop[7]", "mac_tx_empty[0]", "mac_tx_empty[3]", "mac_tx_empty[6]",
+          "mac_tx_empty[9]", "mac_tx_empty[12]", "mac_tx_empty[15]", "mac_tx_empty[18]", "mac_tx_empty[21]"]
+reason = "a transmitted frame always starts in segment 0, and its 30 header bytes and whole flits leave an even number of unused bytes in its end segment (specification, Frame and flit formats)"
