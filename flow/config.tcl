@@ -307,9 +307,11 @@ set route_repair 0
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-# The router stops after this many passes and reports what is left. Six
-# passes fit the session that the second full pass ran in (runs/final.rst).
-set route_end_iteration 6
+# The router stops after this many passes and reports what is left. While
+# global routing still overflows, later passes do not converge (232,825,
+# 194,437 and 203,513 violations after the first three on the second pass,
+# runs/route.rst), so the pass stops after two.
+set route_end_iteration 2
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

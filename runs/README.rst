@@ -49,6 +49,14 @@ route 40%, 84a57f2  final           global route         -682.0     -318.5     -
 final, 84a57f2      final           GDS                  +111.4     0.0        -99.4       n/a          287,389    29,501 f    229,376 f  
 place, ad12be4      place           placement            -97.9      -0.75      1.1         n/a          n/a        16,408      109,107
 place, 1a8f19e      place           placement            -8.9       -0.017     1.0         1.68%        n/a        16,370      108,438 
+place wide, sparse  route           placement            -61.0      -0.37      1.3         3.35%        n/a        16,540      109,812
+place, lower M4-M7  route           global route, trial  n/a        n/a        n/a         5,632 trk    n/a        16,370      108,438
+tree, 1a8f19e       cts             clock tree, repair   -59.6      -0.69      -74.8       n/a          n/a        18,504      131,076
+route, 1a8f19e      route           detailed, stopped    n/a        n/a        n/a         41,033 trk   203,513    18,504      131,076
+tree repeaters      cts             clock tree, repair   -161.9     -1.39      -37.8       n/a          n/a        18,640      132,881
+route repeaters     route           global route         n/a        n/a        n/a         211,255 trk  n/a        18,640      132,881
+tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
+route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -228,5 +228,7 @@ Hold WNS, end of stage       -74.8 ps           -37.8 ps           -27.9 ps
 ================================================
 
 The hold repair's buffer count counts something other than cells, which
-was not traced. The port registers' distance from the
-mean was read on the trial trees only, not on the tree of the pass.
+was not traced. On the tree of the pass, read on the placement's
+parasitics, the 4,116 port registers lie between -48.2 and +44.1 ps of the
+mean at SS (1,377 of them beyond 30 ps) and between -31.1 and +33.8 ps at
+FF. The routed figures are the sign-off's (``runs/final.rst``).

@@ -164,3 +164,20 @@ The pass shows four things that closure needs, in this order.
 * Clock-gate enables. A gate high in the tree gives its enable less than a
   cycle (-498.7 ps before repair on ``u_tx_framer.u_skid1_gate``). Gates can
   be cloned per leaf cluster, or their enables registered a cycle earlier.
+
+=====================================
+Run record: second full pass to GDS
+=====================================
+
+6. Run
+======
+
+The second pass ran on the frozen RTL of commit ``1a8f19e``, from the
+placed database that ``make ci`` built on commit ``2d67805`` (setup WNS
+-8.9 ps at SS). The clock stage, global route, detailed route and fill ran
+with the flow of this record's commit, OpenROAD pinned at 1 thread for the
+clock stage, 4 threads for the global route and 14 for the detailed route.
+Two earlier attempts of this pass are recorded in ``runs/cts.rst``,
+sections 6 to 8, and ``runs/route.rst``, section 7. The first was stopped in
+detailed routing, and the second was clocked again after its hold repair
+was found to use no delay cells.
