@@ -307,10 +307,10 @@ set route_repair 0
 # 10 Detailed route
 # ----------------------------------------------------------------------------
 
-# The router stops after this many passes and reports what is left. While
-# global routing still overflows, later passes do not converge (232,825,
-# 194,437 and 203,513 violations after the first three on the second pass,
-# runs/route.rst), so the pass stops after two.
+# The router's passes count from 0, and it stops after the pass numbered
+# here and reports what is left. While global routing still overflows,
+# later passes do not converge (232,825, 194,437 and 203,513 violations
+# after passes 0 to 2 on the second pass, runs/route.rst).
 set route_end_iteration 2
 
 # ----------------------------------------------------------------------------

@@ -57,18 +57,23 @@ tree repeaters      cts             clock tree, repair   -161.9     -1.39      -
 route repeaters     route           global route         n/a        n/a        n/a         211,255 trk  n/a        18,640      132,881
 tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
 route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
+final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
 
-f With fillers and decaps. The final row's timing is the flow's own, on OpenRCX
-parasitics of wiring with over 100,000 shorts (``runs/final.rst``).
+f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own timing on
+OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f19e`` the
+sign-off's (``runs/final.rst``).
 
 2. Not run
 ==========
 
-One pass (commit ``84a57f2``) reached GDS, but its detailed route stopped
-with 287,389 violations, so no figure above rests on a clean routed design.
-The sign-off's timing, power, IR, DRC and LVS groups on that pass did not
-end within the session. The macros have only a typical view, so every
-figure that passes through them is an estimate.
+Two passes reached GDS. The first (commit ``84a57f2``) stopped its detailed
+route with 287,389 violations. The second, on the frozen RTL, stopped after
+three router passes with 178,954, so no routed figure above rests on a
+clean layout. Its last row gives the sign-off's timing on its own
+extraction, and ``signoff.csv`` holds the figures that
+``signoff run signoff/ctb.toml --record`` wrote for that run. The macros
+have only a typical view, so every figure that passes through them is an
+estimate.

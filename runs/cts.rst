@@ -180,7 +180,7 @@ each macro and repeaters on the trunk, so that cells and not wires set its
 delay, and a lead measured at FF as well as SS.
 
 7. Macro branch with repeater chains
-===================================
+====================================
 
 The branch was rebuilt from a head buffer beside the clock port, with a
 chain of six BUFx8 repeaters from the head to each group (at most 60 um

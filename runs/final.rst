@@ -181,3 +181,133 @@ Two earlier attempts of this pass are recorded in ``runs/cts.rst``,
 sections 6 to 8, and ``runs/route.rst``, section 7. The first was stopped in
 detailed routing, and the second was clocked again after its hold repair
 was found to use no delay cells.
+
+7. Clock stage
+==============
+
+The register tree clusters the clock gates eight at a time within 40 um,
+and the macros hang on the repeater branch of ``runs/cts.rst``, section 7.
+The stage's log reads::
+
+   macro branch: leads SS 91.33246677309057 FF 80.91990773902123 ps
+   macro branch: 1 delay buffers, leads SS 57.89513590439867 FF 62.29832094900411 ps
+
+Setup repair met setup on the placement's parasitics. Hold repair, with the
+delay cells freed, found 9,069 endpoints and left -30.0 ps on
+``u_rx_writer.end_empty[0]``. Setup fell to -184.6 ps after its
+legalization, and the second setup repair brought it back. The table gives
+the stage's figures at SS for setup and at SS and FF for hold.
+
+==========================  =================  =================  =================
+Figure                      Tree built         After hold         End of stage
+==========================  =================  =================  =================
+Setup WNS                   see section 6      -184.6 ps          -7.5 ps
+Setup TNS                   of runs/cts.rst    -8.57 ns           -0.020 ns
+Hold WNS                                       -25.9 ps           -27.9 ps
+Cells                       112,468            122,579            122,552
+==========================  =================  =================  =================
+
+8. Routing
+==========
+
+Global routing kept back 0.25 of M2 and M3, 0.15 of M4 and M5 and 0.10 of
+M6 and M7, with five overflow iterations and no repair. It left 31,890
+tracks over capacity::
+
+   Layer   Resource   Demand    Usage (%)   Max H / Max V / Total Overflow
+   M2        840150   373218      44.42%         7 /  1 /   6654
+   M3       1169543   644146      55.08%         1 /  9 /   4321
+   M4       1022061   467703      45.76%         7 /  1 /   4868
+   M5       1338778   676574      50.54%         1 /  7 /   3344
+   M6       1440470   801725      55.66%         7 /  1 /  10837
+   M7       1454654   455850      31.34%         1 /  6 /   1866
+   Total    7265656  3419216      47.06%        24 / 25 /  31890
+   Total wirelength: 2241726 um
+
+The worst 30 um tile (8,801 tracks) is the north end of the second replay
+channel, between 210 and 240 um across and 180 and 210 um up. The nets of
+the overflowed tiles there are mostly the replay unit's: the slot entries,
+the next-page table's 256 clock gates and their clock nets, the write data
+and the scan enable tree. The next-page table (2,048 flip-flops behind 256
+clock gates) is placed in the north margin, which is 16 um tall, above the
+channel whose mouth also carries the channel's own traffic.
+
+The detailed route ran three router passes (0 to 2) on 14 threads in 57
+minutes and ended with 178,954 violations, after 211,381 and 172,027::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   4622      0   5416      0   2333      0   1054      0
+   EOL                  0   4432      0   4193      0   3924      0   2107      0    867      0    331
+   Metal Spacing      383   3261      0   3758      0   2908      0   1955      0   1034      0    336
+   Short                0  16888   1477  13513    368  11629    458   5249    250   8454    191    630
+   eolKeepOut           0  18750      0  15045      0  23870      0  11816      0   6053      0   1062
+   Total wire length = 1994379 um.
+   Total number of vias = 1767693.
+
+The fill stage placed LVT and SLVT fillers and decaps (224,797 cells with
+them, 29,500.6 um2), and the GDS is 220 MB.
+
+9. Sign-off
+===========
+
+``signoff run signoff/ctb.toml -j 12 --record`` ran on the final database
+and GDS of this pass in both modes, from a checkout of commit ``ff09790``
+that shares the build folder, and every group ended (44 minutes). It wrote
+``runs/signoff.csv``. Its verdict is SIGNOFF FAIL with 21 groups passed. The
+table below gives each group that did not pass.
+
+==========================  ==========  ============================================================
+Group                       Result      Figures
+==========================  ==========  ============================================================
+slack                       open        setup -0.706 ns at func SS (2,774 of 46,072 endpoints),
+                                        -0.396 ns at TT, -0.214 ns at FF, worst from
+                                        ``u_replay.d_bank[0]`` to ``u_tx_framer.o_data``; hold
+                                        -0.086 ns at SS and -0.079 ns at FF (1,286 endpoints), worst
+                                        from ``mac_rx_sop[6]``; shift mode meets setup (+0.156 ns)
+clocks                      fail        port registers up to 96.8 ps from the mean at func SS
+                                        (1,550 of 4,140 over 50 ps), 84.4 ps at TT, 78.8 ps at FF;
+                                        clock-pin slew 109.7 ps at TT on 2 pins (at most 60 ps)
+electrical                  open        2,054 pins over the slew limit at func SS (worst 1.08 ns on
+                                        the replay next-page table), 49 over capacitance
+ir                          fail        static drop 6.48% on VDD (45.4 mV) and 5.47% on VSS,
+                                        against 3%
+routing                     open        39 of 43 checker items fail, 93,318 markers
+lvs                         open        1,373 shorts, VDD to VSS among them
+drc                         open        10,795 markers in 13 judged rules on 134 of 667 windows
+record                      fail        the pending row of the first pass's record had to go; the
+                                        run wrote 44 figures
+==========================  ==========  ============================================================
+
+The groups that passed include structure (with the 15 constant frame
+outputs listed), equiv, rtl, gatesim (24 items, the final netlist too),
+crossings, parasitics, power (214.8 mW, of which 144.4 mW is the macros'),
+sdc, constrained, exceptions, corners, placement, macros and grid. The
+project's own checks of the final layout, ``make floorplan-check``,
+``scan-shift-check``, ``x-check`` and ``slvt-share`` with ``STAGE=final``,
+all passed: 40.0% utilization after the scan swap, 16 chains shifting
+(1,401 to 1,402 registers on ``clk``, 109 on ``ring_clk``), no control
+output unknown after reset, and 2.70% SLVT.
+
+Against the first pass, setup at SS improved from -1.114 to -0.706 ns, hold
+from -0.296 to -0.086 ns, slew misses from 3,882 to 2,054 pins and LVS
+shorts from 2,171 to 1,373. The lock group was judged here through a link
+to the locked limits beside the checkout.
+
+10. What closure needs
+======================
+
+* Routing room at the north end of the second replay channel. The
+  next-page table of the replay unit (2,048 flip-flops behind 256 clock
+  gates) sits in the 16 um north margin above that channel's mouth. It needs
+  a region of its own in the 32 um south margin, or the margins need to
+  swap heights, before global routing can end without overflow.
+* A clean detailed route, then a repair on extracted parasitics. The
+  router does not converge while global routing overflows, and the slew,
+  setup and hold misses above sit on wires with shorts. A post-route ECO
+  stage was drafted but not run: its legalization with every older cell
+  locked had not ended after 20 minutes on the first pass's database.
+* Port registers near the mean. The ``rx_writer`` input registers sit on
+  the late end of the ungated register tree (up to 97 ps after the mean at
+  SS). They need a branch of their own, or the early gated trees need delay.
+* A denser power grid. The first IR figure of the project is 6.48%, twice
+  the limit, with the worst drop east of the replay columns.

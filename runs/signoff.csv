@@ -22,7 +22,7 @@ ctb,bench_ring_transfer_cycles,70
 ctb,bench_rx_bad_in_end_beat,8
 ctb,bench_rx_beats_per_kcycle,999
 ctb,bench_rx_latency_max,10
-ctb,bench_rx_no_space,108
+ctb,bench_rx_no_space,92
 ctb,bench_same_session_swept_requests,9
 ctb,bench_stalls_rx_no_space,55
 ctb,bench_timeout_replay_cycles,604
@@ -30,4 +30,16 @@ ctb,bench_tracker_peak,512
 ctb,bench_tx_beats_per_kcycle,996
 ctb,bench_untracked_requests,592
 ctb,bench_withheld_peer_tx_beats_per_kcycle,0
-ctb,synth_cells,93381
+ctb,cell_area_um2,18174.8
+ctb,core_area_um2,61542.2
+ctb,die_area_um2,63723.3
+ctb,excepted_endpoints,320
+ctb,exceptions,14
+ctb,hold_slack_ns,-0.08583
+ctb,max_delays_ns,1
+ctb,period_ns,1
+ctb,power_mw,214.772
+ctb,setup_slack_ns,-0.706114
+ctb,synth_cells,93427
+ctb,timed_endpoints,95462
+ctb,wire_length_um,1.99438e+06
