@@ -293,6 +293,13 @@ from -0.296 to -0.086 ns, slew misses from 3,882 to 2,054 pins and LVS
 shorts from 2,171 to 1,373. The lock group was judged here through a link
 to the locked limits beside the checkout.
 
+With the pending rows of the clocks and IR figures added and the first
+pass's record row removed (commit ``8e3b760``), the same command ran again
+on the same layout at 6 cores in 48 minutes. Its verdict is SIGNOFF OPEN:
+21 groups pass, and routing, ir, drc, lvs, slack, clocks and electrical
+are open, each with the figures above. That run wrote ``runs/signoff.csv``
+again.
+
 10. What closure needs
 ======================
 
