@@ -154,8 +154,11 @@ $(STAMPS)/7_place: $(CTB_BUILD)/7_repair.odb flow/7_place.tcl flow/load_timing.t
 $(CTB_BUILD)/7_place.odb: $(STAMPS)/7_place
 	$(call openroad_stage,7_place,$(REPAIR_THREADS))
 
-$(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py
-	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/7_place.def $@
+# Cells coloured by unit, each cell taking the unit of the nearest named
+# register through signal nets
+$(CTB_BUILD)/7_place.png: $(CTB_BUILD)/7_place.odb scripts/layout_image.py scripts/unit_map.py
+	openroad -python -no_init -exit scripts/unit_map.py $(CTB_BUILD)/7_place.odb $(CTB_BUILD)/7_place_units.txt
+	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/7_place.def $@ --units $(CTB_BUILD)/7_place_units.txt
 
 # ----------------------------------------------------------------------------
 # 8 Clock trees and post-tree repair
@@ -167,7 +170,7 @@ cts:            $(CTB_BUILD)/8_cts.odb
 global_route:   $(CTB_BUILD)/9_grt.odb
 detailed_route: $(CTB_BUILD)/10_drt.odb
 final:          $(CTB_BUILD)/final.odb
-gds:            $(CTB_BUILD)/final.gds
+gds:            $(CTB_BUILD)/final.gds $(CTB_BUILD)/final.png
 
 CORNER_STAGE_INPUTS := flow/load_corners.tcl flow/reports.tcl $(CTB_SDC)
 
@@ -224,6 +227,10 @@ $(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
 	  -rd tech_file=$(CTB_BUILD)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/12_gds.log 2>&1 || { tail -n 20 $(LOGS)/12_gds.log; exit 1; }
 	mv $(CTB_BUILD)/final_partial.gds $@
+
+$(CTB_BUILD)/final.png: $(CTB_BUILD)/final.odb scripts/layout_image.py scripts/unit_map.py
+	openroad -python -no_init -exit scripts/unit_map.py $(CTB_BUILD)/final.odb $(CTB_BUILD)/final_units.txt
+	$(PYTHON_EXE) scripts/layout_image.py $(CTB_BUILD)/final.def $@ --units $(CTB_BUILD)/final_units.txt --wires
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design

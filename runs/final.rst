@@ -20,8 +20,27 @@ the detailed route stopped after the router's first pass. The sign-off then
 ran on the final database and GDS in both modes. This is the dirty first
 pass that the plan asks for: its purpose is to find what closure needs.
 
-The picture of the final layout is ``runs/final.png`` (macros in brown,
-standard cells and fill in blue).
+The picture of the final layout is ``runs/final.png``, drawn by ``make gds`` with
+``scripts/layout_image.py``. Macros are tan and each unit's cells have their own colour. A
+logic cell takes the unit of the nearest named register through its signal nets
+(``scripts/unit_map.py``). The signal wiring of M2 to M7 darkens each pixel by its metal share,
+and fill cells and the power grid are left out. The colours are listed below.
+
+=================== ==================
+Unit                Colour
+=================== ==================
+``u_tx_remap``      blue
+``u_tx_packer``     cyan
+``u_replay``        green
+``u_tx_framer``     violet
+``u_rx_writer``     orange
+``u_rx_unpacker``   red
+``u_rx_restore``    brown
+``u_scheduler``     pink
+``u_csr``, ring     olive
+``u_passthrough``   grey
+clock buffers       black
+=================== ==================
 
 .. image:: final.png
    :width: 400
