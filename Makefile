@@ -230,7 +230,7 @@ $(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: ci-place-bad floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early \
-        x-check x-check-bad
+        x-check x-check-bad ir-estimate
 
 CHECKS := $(CTB_BUILD)/checks
 
@@ -288,6 +288,18 @@ scan-shift-check-bad: place
 	else \
 	  echo "scan-shift-check-bad: the check did not fail as the case expects"; exit 0; \
 	fi
+
+# Static drop of the placed design, fed at its M9 pins, with the instance
+# power of an earlier routed run's sign-off (cells that it lacked draw its
+# mean density). It reports figures and judges nothing.
+IR_POWER ?= build/signoff/ctb/power/instances.tsv
+
+ir-estimate: $(STAGE_TARGET)
+	@mkdir -p $(CHECKS)/ir
+	IR_DATABASE=$(CTB_BUILD)/$(STAGE).odb IR_POWER=$(IR_POWER) IR_WORK=$(CHECKS)/ir \
+	  openroad -threads 1 -no_init -exit scripts/ir_estimate.tcl > $(LOGS)/ir_estimate.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/ir_estimate.log; exit 1; }
+	@cat $(CHECKS)/ir/ir_estimate.txt
 
 # Four-state reset simulation of the placed netlist in Icarus
 X_CHECK := scripts/x_check --netlist $(CTB_BUILD)/$(STAGE).v --work $(CHECKS)/x_check

@@ -152,9 +152,23 @@ give them.
 8 Power
 =======
 
-The supply pins are on the M8 and M9 mesh, which carries power only. The static IR drop inside
-the block is at most 3% on each rail, counted from the block's supply pins, so the chip's own
-drop to those pins adds to it. The IR analysis assumes the macro powers below at 1 GHz.
+The block has one supply, VDD at 0.7 V, and its ground VSS. Both come in only on M9. Every M9
+strap of the block is a supply pin, 1.6 um wide and as tall as the core, and the pins of one
+net repeat every 10.8 um with each VSS pin 3.2 um to the west of a VDD pin. M8 and M9 carry
+power only and hold no signal wire.
+
+Chip integration connects every pin along its length. The chip's grid on the layer above M9
+crosses the block's pins with straps at a pitch of at most 21.6 um, with a via array at every
+crossing of a pin of its own net. Pins that are left unconnected still count, since the
+block's figure assumes each net fed over all of its pins.
+
+The static IR drop inside the block is at most 3% on each rail, counted from the block's
+supply pins, so the chip's own drop to those pins adds to it. The drop along a pin between two
+of the chip's straps belongs to the chip's share. At the 21.6 um pitch it is at most 2.7 mV at
+the block's densest point. The block's own drop at its last measurement is given in the
+specification (Floorplan, Routing layers and power grid).
+
+The IR analysis assumes the macro powers below at 1 GHz, added to each macro's own power.
 
 ====================== ======= ============= =============
 Macro                  Count   Each (mW)     Total (mW)
@@ -164,9 +178,9 @@ fakeram7_64x256        4       4             16
 fakeregfile_128x64     4       2             8
 ====================== ======= ============= =============
 
-The standard-cell power and the total power of the block are not measured yet. The bench's
-workload run will give the activity, and the power analysis on the routed database will give
-the figures.
+On the second full pass the bench's workload run gave 214.8 mW at TT for the whole block,
+144.4 mW of it in the macros with the figures above included, so each rail carries about
+307 mA.
 
 9 Hand-off views
 ================

@@ -550,21 +550,137 @@ South      ``pt_out``, ``ring_in_*``, ``ring_out_*``, ``clk``, ``rst_n``, ``ring
 Routing layers and power grid
 -----------------------------
 
-Signals route on M1 to M7. M8 and M9 carry power only. The power grid is built from the layers
-below.
+Signals route on M1 to M7. M8 and M9 carry power only. The power grid is built from the
+straps below. Each is a VDD and a VSS strap at the spacing given, repeated at the pitch.
 
-========== ==============================================================
-Layer      Use
-========== ==============================================================
-M1, M2     Standard-cell rails
-M3, M6     Straps
-M5         Straps over each macro's supply pins
-M8, M9     Mesh that carries power only and forms the block's supply pins
-========== ==============================================================
+======= ============================================= ============ ============ ============
+Layer   Use                                           Width (um)   Pitch (um)   Spacing (um)
+======= ============================================= ============ ============ ============
+M1, M2  Rails on every row boundary                   0.018        0.27         n/a
+M3      Straps over the standard-cell rows            0.090        2.7          0.36
+M5      Straps over each macro's M4 supply pins       0.120        2.16         0.24
+M6      Straps                                        0.288        10.8         0.448
+M7      Straps                                        0.544        10.8         0.544
+M8      Mesh that carries power only                  1.6          10.8         1.6
+M9      Mesh that carries power only, supply pins     1.6          10.8         1.6
+======= ============================================= ============ ============ ============
 
-The static IR drop is at most 3% on each rail (VDD and VSS). It is analysed with the macro
-powers given in `Memories`_, 88 mW for the 16 macros at 1 GHz, and the standard-cell power
-from the activity of the bench's workload run. The standard-cell power is not measured yet.
+The core straps stop 0.54 um from each macro, half the placement halo, so that the rail on
+top of the last row beside a macro still meets an M3 strap.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The static IR drop is at most 3% on each rail (VDD and VSS), which is 21 mV of the 0.7 V
+supply at TT, counted from the block's supply pins. It is analysed at the power of the bench's
+workload run on the routed netlist at TT, with the macro powers given in `Memories`_ added to
+each macro's own. On the second full pass this power was 214.8 mW, of which 144.4 mW were in
+the macros (56.4 mW of their own and the 88 mW added) and 70.4 mW in the standard cells, so
+each rail carries 307 mA. Averaged over the core the cells draw 1.6 uA/um2, and 3.2 uA/um2
+over the area that the macros leave free. The densest 10.8 um squares draw 14.1 uA/um2 in
+channel A and 9.0 uA/um2 in the east strip. The grid is sized for 17 uA/um2, a fifth above
+that peak, because the outline at 52% puts the same power on 12% less area.
+
+The second pass's grid had M3 straps at 5.4 um, M6 at 10.8 um, M7 to M9 at 21.6 um and 13
+supply pin shapes per net. It dropped 45.4 mV on VDD, in the east strip, and 38.3 mV on VSS.
+The table below gives how much of that VDD drop went away when the resistance of one group
+of layers was set near zero, in one analysis each of the second pass's routed database.
+
+================================= ====================
+Layers shorted                    Drop removed (mV)
+================================= ====================
+M6                                15.4
+M3                                11.7
+M7                                6.8
+V3 to V5 (M3 to M6 via stacks)    4.3
+M1, M2 and V1 (rails)             3.9
+M8                                2.3
+M4 and M5                         1.8
+V2                                0.6
+V6, V7 or V8                      0.5 at most
+================================= ====================
+
+The drop therefore lay in the straps below M8 and followed the local current density. The
+mesh and the pins added little.
+
+Grid sizing
+~~~~~~~~~~~
+
+A strap of sheet resistance R, width w and pitch p, fed from both ends by the layer above at a
+span s, drops j p s\ :sup:`2` R / (8 w) at its middle under a uniform current density j. The
+table below applies this at j = 17 uA/um2 with the sheet resistances of the sign-off's
+analysis, for the second pass's grid and for this one. The span of M3 is the M6 pitch, that of
+M6 the M7 pitch and that of M7 the M8 pitch.
+
+====== ============ ============ ============== ============== ==============
+Layer  R (ohm/sq)   Width (um)   Pitch (um)     Span (um)      Drop (mV)
+====== ============ ============ ============== ============== ==============
+M3     0.654        0.090        5.4 to 2.7     10.8           9.7 to 4.9
+M6     0.380        0.288        10.8           21.6 to 10.8   14.1 to 3.5
+M7     0.401        0.544        21.6 to 10.8   21.6 to 10.8   15.8 to 2.0
+====== ============ ============ ============== ============== ==============
+
+The rule takes the peak density over a whole span, so it overstates the long spans of the
+second pass (15.8 mV on M7 against the 6.8 mV measured). M7, M8 and M9 at 10.8 um take the
+largest share away without a further M6 strap, and M8 and M9 cost no signal track. Each M9
+strap lies within about 4 um of an M7 strap of its net and M8 crosses M7 every 10.8 um, so M7
+carries current for at most 5.4 um and M8 for about 4 um. Halving the M3 pitch also halves
+the span of the rails. The rails, V2 and the via stacks are left at the share that the
+analysis gives them (5.8 mV together on the grid with M3 at 5.4 um), because a few large
+cells rather than a uniform density set it.
+
+On the second pass's placed database this grid drops 16.4 mV (2.34%) on each rail (power
+grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the outline at 52%.
+
+The straps cross one another with the via arrays below at every crossing of a VDD or a VSS
+pair. Via arrays above M6 use a cut pitch wider than the default, since the default breaks
+the spacing rules of V6 and V7 and the metal rules at V8.
+
+======================== ================================================ =============
+Connection               Array at each crossing                           Cut pitch (um)
+======================== ================================================ =============
+M1 to M2                 Cuts along the whole rail                        default
+M2 to M3                 1 x 2 cuts                                       default
+M3 to M6                 Stack of 5 V3, 5 V4 and 2 V5 cuts                default
+M4 pins to M5 (macros)   1 x 2 cuts                                       default
+M5 to M6 (macros)        1 x 2 cuts                                       default
+M6 to M7                 4 x 7 cuts                                       0.078
+M7 to M8                 21 x 7 cuts                                      0.078
+M8 to M9                 14 x 14 cuts                                     0.114
+======================== ================================================ =============
+
+No strap is added over the replay macros. Their supply pins sat at 11 to 13 mV on the second
+pass, below the cells beside them, and shorting M4 and M5 removed 1.8 mV. M7 to M9 at 10.8 um
+now cross each replay macro at least three times per net.
+
+Supply pins
+~~~~~~~~~~~
+
+Every M9 strap is a supply pin, 1.6 um wide over the full core height. The block has one pin
+shape per net every 10.8 um (26 per net on the second pass's outline). Chip integration
+connects each pin along its length from its own grid on the layer above M9, with straps that
+cross the block's pins at a pitch of at most 21.6 um and a via array at every crossing. The
+sign-off feeds each net over the full length of its pins, so the drop along a pin between two
+such crossings, at most 2.7 mV at the densest point (0.401 ohm/sq over 1.6 um, 184 uA per um
+of pin, 21.6 um apart), falls in the chip's share of the drop, not the block's.
+
+Cost in routing tracks
+~~~~~~~~~~~~~~~~~~~~~~
+
+A strap takes the tracks within its width and one spacing on each side. The table below gives
+the share of each signal layer's tracks that the straps take.
+
+====== ====================================== ==================== ====================
+Layer  Where                                  Second pass          This grid
+====== ====================================== ==================== ====================
+M3     Over the standard-cell rows            8 of 150 (5.3%)      8 of 75 (10.7%)
+M6     Everywhere, over the replay columns    12 of 169 (7.1%)     12 of 169 (7.1%)
+M7     Everywhere, over the replay columns    20 of 338 (5.9%)     20 of 169 (11.9%)
+====== ====================================== ==================== ====================
+
+M6, the only horizontal signal layer over the replay columns, keeps its tracks. M4 and M5
+lose a pad at each M3 to M6 via stack, twice as many as before, over the standard-cell rows
+only.
 
 Region area table
 -----------------

@@ -30,7 +30,7 @@ foreach {lower upper pitch} $pdn_cut_pitch {
 # Macro grid: M5 straps across the macros' M4 supply pins, joined to M6
 lassign $pdn_macro_strap layer width spacing pitch offset
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $pdn_macro_halo]
 add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
   -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
@@ -65,6 +65,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "Unconnected supply pins: $unconnected"
+
+# Supply pin shapes that chip integration connects
+foreach net {VDD VSS} {
+  set shapes 0
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      incr shapes [llength [$pin getBoxes]]
+    }
+  }
+  puts $report "$net pin shapes on $pdn_pin_layers: $shapes"
+}
 close $report
 if {$problems > 0 || $unconnected > 0} {
   error "power grid: $problems nets failed the grid check, $unconnected supply pins unconnected, see $report_dir/4_power_grid.txt"

@@ -159,19 +159,28 @@ set tap_spacing 25
 # ----------------------------------------------------------------------------
 
 # Straps as layer, width, spacing between the VDD and VSS strap, pitch and
-# offset (um). M3 and M6 carry the rails up, M7 joins M6 to the M8 and M9
-# mesh, which carries power only and forms the block's supply pins. M5 straps
-# the macros' M4 supply pins.
+# offset (um), as the specification derives them (Floorplan, Routing layers
+# and power grid). M3 and M6 carry the rails up, M7 joins M6 to the M8 and
+# M9 mesh, which carries power only and forms the block's supply pins. M5
+# straps the macros' M4 supply pins. The M6 straps keep the second pass's
+# count, because M6 is the only horizontal signal layer over the replay
+# columns.
 set pdn_rail_width 0.018
 set pdn_straps {
-  M3 0.090 0.36  5.4  1.0
+  M3 0.090 0.36  2.7  1.0
   M6 0.288 0.448 10.8 2.0
-  M7 0.544 0.544 21.6 2.0
-  M8 1.6   1.6   21.6 4.0
-  M9 1.6   1.6   21.6 4.0
+  M7 0.544 0.544 10.8 2.0
+  M8 1.6   1.6   10.8 4.0
+  M9 1.6   1.6   10.8 4.0
 }
 set pdn_macro_strap {M5 0.12 0.24 2.16 0.6}
 set pdn_pin_layers {M9}
+
+# The core straps stop this far from each macro (um). At the placement halo
+# (1.08) the M3 straps stopped at the foot of the last row beside a macro,
+# so the rail on top of that row had no via and its cells drew current along
+# it, 24.6 mV at a clock buffer under replay bank 1 (power grid run record).
+set pdn_macro_halo 0.54
 
 # Via arrays at the default cut pitch break the spacing rules of V6 and V7
 # (45 nm wanted, 34 nm drawn) and the metal checks at V8.
@@ -180,6 +189,16 @@ set pdn_cut_pitch {M6 M7 0.078 M7 M8 0.078 M8 M9 0.114}
 # The kit's M8 and M9 have no resistance; extraction rule values
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# Static drop estimate before routing: the supply at TT (V) and the sheet
+# and cut resistances that the sign-off's analysis applies (ohm per square,
+# ohm per cut)
+set ir_supply 0.7
+set ir_resistance {
+  M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2  M4 0.487  V4 11.8
+  M5 0.463  V5 11.8  M6 0.380  V6 8.2   M7 0.401  V7 8.2   M8 0.401  V8 6.3
+  M9 0.401
+}
 
 # ----------------------------------------------------------------------------
 # 5 Global placement

@@ -1,0 +1,123 @@
+..
+   ==========================================================================
+   power_grid.rst  Power grid sized against the static drop
+   ==========================================================================
+
+==========================
+Run record: power grid
+==========================
+
+1. Cause
+========
+
+The sign-off of the second pass (frozen RTL ``1a8f19e``, die 287.820 x 221.400 um) measured a
+static drop of 45.4 mV (6.48%) on VDD and 38.3 mV (5.47%) on VSS against 3%, at 214.8 mW
+fed over 13 M9 pin shapes per net::
+
+   Net              : VDD
+   Total power      : 2.15e-01 W
+   Worstcase IR drop: 4.54e-02 V
+   Percentage drop  : 6.48 %
+
+The worst VDD point was a buffer at (269.2, 96.4) in the east strip and the worst VSS point an
+input buffer at (146.7, 218.7) in the north margin. The analysis was run again on the routed
+database with the sign-off's sources and instance power, once for each group of layers with
+its resistance divided by 10,000. The worst VDD drop fell as follows.
+
+================================= ============== ==============
+Layers shorted                    Worst (mV)     Removed (mV)
+================================= ============== ==============
+none                              45.4           0
+M6                                30.0           15.4
+M3                                33.7           11.7
+M7                                38.6           6.8
+V3, V4 and V5                     41.1           4.3
+M1, M2 and V1                     41.5           3.9
+M8                                43.1           2.3
+M4 and M5                         43.6           1.8
+V2                                44.8           0.6
+V6                                44.9           0.5
+V7                                44.9           0.5
+V8                                45.2           0.2
+================================= ============== ==============
+
+The drop lay in the straps below M8 and followed the density of the cells: M6 spans of 21.6 um
+between M7 straps and M3 spans of 10.8 um between M6 straps, under up to 14.1 uA/um2 in
+channel A and 9.0 uA/um2 in the east strip (10.8 um squares, against 1.6 uA/um2 over the
+core). The pins and the M8 and M9 mesh were not the cause, and the replay macros' own supply
+pins sat at 11 to 13 mV.
+
+2. Fix
+======
+
+Each candidate grid was built by the flow's grid commands on the second pass's clock-tree
+database (``8_cts.odb``, placed, not routed), after its own grid was removed, and analysed with
+the sign-off's sheet resistances, sources and instance power. The table gives the worst drop
+of each.
+
+======================================================== ============ ============
+Grid                                                     VDD (mV)     VSS (mV)
+======================================================== ============ ============
+Second pass (M3 0.09 at 5.4, M7 to M9 at 21.6)           45.9         38.5
+A: M7, M8 and M9 at 10.8, M3 0.162 at 5.4                18.7         26.8
+B: as A, M3 0.234 at 5.4                                 17.0         not run
+C: as A, M7 0.288 at 5.4                                 19.4         not run
+D: as A, M3 0.09 at 2.7                                  16.5         24.6
+E: as D, an M6 pair beside the replay columns' ends      15.7         23.5
+F: as D, core straps 0.54 um from the macros             16.4         16.4
+======================================================== ============ ============
+
+Grid A took M6 from a 21.6 um to a 10.8 um span with no new M6 strap. The layer analysis
+repeated on A left the rails (4.3 mV) and M3 (4.9 mV) as the largest shares at channel A, so
+D halved the M3 pitch, which also halves the span of the rails. A narrower M7 at a finer pitch
+(C) was worse than A. Wider M3 straps at 5.4 um (B) gained less than D at a lower track cost
+per strap but left the rails' span.
+
+On VSS the worst point of A and D was a clock buffer at (190.4, 33.5), in the last row under
+replay bank 1, 23 mV below its neighbours one row lower. The core straps stopped at the macro
+grid's halo of 1.08 um, which is the foot of that row, so the rail on top of it met no M3
+strap and its cells drew current along the rail. An M6 pair beside the macros (E) did not
+reach that rail. With the core straps stopped 0.54 um from the macros (F) the rail has its
+vias and the VSS drop equals the VDD drop. Grid F is the one in the flow.
+
+3. Result
+=========
+
+The flow's power grid stage (``flow/4_pdn.tcl`` with the settings of this change) was run on
+the second pass's clock-tree database with its grid removed, and ``scripts/ir_estimate.tcl``
+(``make ir-estimate``) analysed the result with the instance power of the second pass's
+sign-off. The same script on the unchanged clock-tree database gives the figure before::
+
+   cells        70.4 mW (0 cells at the mean density of 3.88 uW/um2)
+   macros       144.4 mW
+   VDD   26 pin shapes, worst drop 16.4 mV (2.34%) at input2209 at (150.6060, 218.9700)
+   VSS   26 pin shapes, worst drop 16.4 mV (2.34%) at input2206 at (150.4440, 218.7000)
+
+=================================== ==================== ====================
+Figure                              Second pass grid     This grid
+=================================== ==================== ====================
+Supply pin shapes per net           13                   26
+VDD worst drop, placed (mV)         45.9 (6.56%)         16.4 (2.34%)
+VSS worst drop, placed (mV)         38.5 (5.50%)         16.4 (2.34%)
+VDD worst drop, routed sign-off     45.4 (6.48%)         not run
+VSS worst drop, routed sign-off     38.3 (5.47%)         not run
+M6 tracks taken per 10.8 um         12 of 169            12 of 169
+M7 tracks taken per 10.8 um         10 of 169            20 of 169
+M3 tracks taken per 2.7 um          4 of 75              8 of 75
+=================================== ==================== ====================
+
+The worst point is now the row of pass-through input buffers along the north edge, above
+channel A. The grid stage was also run on the 52% floorplan of the closure (die about
+270.3 x 207.9 um, floorplan database of 15:09 without placement): both nets pass the grid
+check with every supply pin connected, and the nets have 24 (VDD) and 25 (VSS) pin shapes.
+
+4. Not done
+===========
+
+The drop was not measured on the 52% outline, which had no placement yet, nor on a routed
+layout, so ``ctb:ir`` stays open. The analysis above runs on a clock-tree database whose
+instance power comes from the routed second pass. It gives no wire or via of the signal
+routing, and the sign-off feeds each net over the full length of its M9 pins, so the chip's
+drop to those pins is not in any figure here. The extra M3 and M7 straps were not routed, so
+their cost in overflow is the track count above and no more. No check of current density was
+made, since the kit gives no limit.
