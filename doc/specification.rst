@@ -625,9 +625,9 @@ second pass (15.8 mV on M7 against the 6.8 mV measured). M7, M8 and M9 at 10.8 u
 largest share away without a further M6 strap, and M8 and M9 cost no signal track. Each M9
 strap lies within about 4 um of an M7 strap of its net and M8 crosses M7 every 10.8 um, so M7
 carries current for at most 5.4 um and M8 for about 4 um. Halving the M3 pitch also halves
-the span of the rails. The rails, V2 and the via stacks are left at the share that the
-analysis gives them (5.8 mV together on the grid with M3 at 5.4 um), because a few large
-cells rather than a uniform density set it.
+the span of the rails. The rule is not applied to the rails, V2 and the via stacks. The
+analysis gave them 5.8 mV together on this grid with M3 at 5.4 um, before the M3 pitch was
+halved.
 
 On the second pass's placed database this grid drops 16.4 mV (2.34%) on each rail (power
 grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the outline at 52%.
@@ -657,12 +657,15 @@ Supply pins
 ~~~~~~~~~~~
 
 Every M9 strap is a supply pin, 1.6 um wide over the full core height. The block has one pin
-shape per net every 10.8 um (26 per net on the second pass's outline). Chip integration
+shape per net every 10.8 um (26 per net on the second pass's outline, 24 for VDD and 25 for
+VSS on the outline at 52%). Chip integration
 connects each pin along its length from its own grid on the layer above M9, with straps that
 cross the block's pins at a pitch of at most 21.6 um and a via array at every crossing. The
 sign-off feeds each net over the full length of its pins, so the drop along a pin between two
 such crossings, at most 2.7 mV at the densest point (0.401 ohm/sq over 1.6 um, 184 uA per um
-of pin, 21.6 um apart), falls in the chip's share of the drop, not the block's.
+of pin, 21.6 um apart), falls in the chip's share of the drop, not the block's. Fed only at
+1.6 um squares every 21.6 um along each pin, the second pass's placed database drops 18.1 mV
+on VDD with this grid, against 16.4 mV when fed over the whole pins.
 
 Cost in routing tracks
 ~~~~~~~~~~~~~~~~~~~~~~

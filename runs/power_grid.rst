@@ -107,7 +107,10 @@ M3 tracks taken per 2.7 um          4 of 75              8 of 75
 =================================== ==================== ====================
 
 The worst point is now the row of pass-through input buffers along the north edge, above
-channel A. The grid stage was also run on the 52% floorplan of the closure (die about
+channel A. Fed only at 1.6 um squares every 21.6 um along each M9 pin, as chip integration
+connects them at its widest pitch, grid F drops 18.1 mV (2.58%) on VDD at the east edge of
+channel A. That run was made like those of section 2, and its extra 1.7 mV lies in the chip's
+share. The grid stage was also run on the 52% floorplan of the closure (die about
 270.3 x 207.9 um, floorplan database of 15:09 without placement): both nets pass the grid
 check with every supply pin connected, and the nets have 24 (VDD) and 25 (VSS) pin shapes.
 
@@ -115,7 +118,11 @@ check with every supply pin connected, and the nets have 24 (VDD) and 25 (VSS) p
 ===========
 
 The drop was not measured on the 52% outline, which had no placement yet, nor on a routed
-layout, so ``ctb:ir`` stays open. The analysis above runs on a clock-tree database whose
+layout, so ``ctb:ir`` stays open. The sign-off's ir group was tried on the placed database
+with the new grid (``signoff run --only ir`` on a copy of the configuration whose layout is
+that database). It cannot serve before routing: its power run needs extracted parasitics and
+stopped with ``extraction found no routed net`` after 413 s, so the figures above come from
+the project's own script. The analysis above runs on a clock-tree database whose
 instance power comes from the routed second pass. It gives no wire or via of the signal
 routing, and the sign-off feeds each net over the full length of its M9 pins, so the chip's
 drop to those pins is not in any figure here. The extra M3 and M7 straps were not routed, so
