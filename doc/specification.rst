@@ -629,8 +629,10 @@ the span of the rails. The rule is not applied to the rails, V2 and the via stac
 analysis gave them 5.8 mV together on this grid with M3 at 5.4 um, before the M3 pitch was
 halved.
 
-On the second pass's placed database this grid drops 16.4 mV (2.34%) on each rail (power
-grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the outline at 52%.
+On the second pass's database after the clock tree this grid drops 16.4 mV (2.34%) on each
+rail (power grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the
+outline at 52%. On its placed database before the tree the estimate reads 18.8 mV, since the
+tree's power is then spread over the placed cells.
 
 The straps cross one another with the via arrays below at every crossing of a VDD or a VSS
 pair. Via arrays above M6 use a cut pitch wider than the default, since the default breaks

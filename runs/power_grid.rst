@@ -86,9 +86,10 @@ vias and the VSS drop equals the VDD drop. Grid F is the one in the flow.
 The flow's power grid stage (``flow/4_pdn.tcl`` with the settings of this change) was run on
 the second pass's clock-tree database with its grid removed, and ``scripts/ir_estimate.tcl``
 (``make ir-estimate``) analysed the result with the instance power of the second pass's
-sign-off. The same script on the unchanged clock-tree database gives the figure before::
+sign-off, which gave the lines below. The same script on the unchanged clock-tree database
+gives the figures before in the table::
 
-   cells        70.4 mW (0 cells at the mean density of 3.88 uW/um2)
+   cells        70.4 mW (0 cells at the mean density of 3.88 uW/um2, scaled by 1.000)
    macros       144.4 mW
    VDD   26 pin shapes, worst drop 16.4 mV (2.34%) at input2209 at (150.6060, 218.9700)
    VSS   26 pin shapes, worst drop 16.4 mV (2.34%) at input2206 at (150.4440, 218.7000)
@@ -97,14 +98,25 @@ sign-off. The same script on the unchanged clock-tree database gives the figure 
 Figure                              Second pass grid     This grid
 =================================== ==================== ====================
 Supply pin shapes per net           13                   26
-VDD worst drop, placed (mV)         45.9 (6.56%)         16.4 (2.34%)
-VSS worst drop, placed (mV)         38.5 (5.50%)         16.4 (2.34%)
+VDD worst drop, tree stage (mV)     45.9 (6.56%)         16.4 (2.34%)
+VSS worst drop, tree stage (mV)     38.5 (5.50%)         16.4 (2.34%)
+VDD worst drop, placement (mV)      not run              18.8 (2.69%)
+VSS worst drop, placement (mV)      not run              18.8 (2.68%)
 VDD worst drop, routed sign-off     45.4 (6.48%)         not run
 VSS worst drop, routed sign-off     38.3 (5.47%)         not run
 M6 tracks taken per 10.8 um         12 of 169            12 of 169
 M7 tracks taken per 10.8 um         10 of 169            20 of 169
 M3 tracks taken per 2.7 um          4 of 75              8 of 75
 =================================== ==================== ====================
+
+The placement rows come from the second pass's placed database (``7_place.odb``), run the
+same way. It lacks the clock tree and the hold buffers, so the script spreads their power
+(a scale of 1.265 on every cell) over the cells in proportion to each cell's own. That reads
+2.4 mV above the tree stage, because the big input buffers at the north edge take a share of
+the clock power that they do not draw, so the figure at placement errs high::
+
+   cells        70.4 mW (5 cells at the mean density of 3.40 uW/um2, scaled by 1.265)
+   VDD   26 pin shapes, worst drop 18.8 mV (2.69%) at input2209 at (150.6060, 218.9700)
 
 The worst point is now the row of pass-through input buffers along the north edge, above
 channel A. Fed only at 1.6 um squares every 21.6 um along each M9 pin, as chip integration

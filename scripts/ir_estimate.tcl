@@ -34,9 +34,13 @@ close $limits
 set table [open $power_table]
 gets $table
 set watts [dict create]
+set table_cell_watts 0.0
 while {[gets $table line] >= 0} {
   lassign [split $line \t] name cell internal switching leakage total
   dict set watts $name $total
+  if {![dict exists $macro_mw $cell]} {
+    set table_cell_watts [expr {$table_cell_watts + $total}]
+  }
 }
 close $table
 
@@ -60,8 +64,17 @@ foreach inst [$block getInsts] {
   }
 }
 set density [expr {$listed_watts / $listed_area}]
+set unlisted_area 0.0
+foreach {inst area} $unlisted {
+  set unlisted_area [expr {$unlisted_area + $area}]
+}
 
-set cell_watts  $listed_watts
+# Before the clock tree the database lacks the tree and the hold buffers.
+# Their power is spread over the placed cells in proportion to each cell's
+# own, so that the cells draw the routed run's total.
+set placed_watts [expr {$listed_watts + $density * $unlisted_area}]
+set scale [expr {max(1.0, $table_cell_watts / $placed_watts)}]
+
 set macro_watts 0.0
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -71,21 +84,23 @@ foreach inst [$block getInsts] {
     if {[dict exists $macro_mw $master_name]} {
       set power [expr {$power + [dict get $macro_mw $master_name] / 1000.0}]
       set macro_watts [expr {$macro_watts + $power}]
+    } else {
+      set power [expr {$power * $scale}]
     }
     psm::set_inst_power $inst [sta::cmd_scene] $power
   }
 }
 foreach {inst area} $unlisted {
-  psm::set_inst_power $inst [sta::cmd_scene] [expr {$density * $area}]
-  set cell_watts [expr {$cell_watts + $density * $area}]
+  psm::set_inst_power $inst [sta::cmd_scene] [expr {$density * $area * $scale}]
 }
+set cell_watts [expr {$placed_watts * $scale}]
 
 # Drop of each net, fed at its block pins
 set report [open $work_dir/ir_estimate.txt w]
 puts $report "database     $database"
 puts $report "power        $power_table"
-puts $report [format "cells        %.1f mW (%d cells at the mean density of %.2f uW/um2)" \
-  [expr {$cell_watts * 1e3}] [expr {[llength $unlisted] / 2}] [expr {$density * 1e6}]]
+puts $report [format "cells        %.1f mW (%d cells at the mean density of %.2f uW/um2, scaled by %.3f)" \
+  [expr {$cell_watts * 1e3}] [expr {[llength $unlisted] / 2}] [expr {$density * 1e6}] $scale]
 puts $report [format "macros       %.1f mW" [expr {$macro_watts * 1e3}]]
 foreach net {VDD VSS} {
   set pins 0
