@@ -632,7 +632,8 @@ halved.
 On the second pass's database after the clock tree this grid drops 16.4 mV (2.34%) on each
 rail (power grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the
 outline at 52%. On its placed database before the tree the estimate reads 18.8 mV, since the
-tree's power is then spread over the placed cells.
+tree's power is then spread over the placed cells. On a placement of the outline at 52% it
+reads 17.7 mV on VDD and 18.6 mV (2.66%) on VSS.
 
 The straps cross one another with the via arrays below at every crossing of a VDD or a VSS
 pair. Via arrays above M6 use a cut pitch wider than the default, since the default breaks

@@ -122,15 +122,22 @@ The worst point is now the row of pass-through input buffers along the north edg
 channel A. Fed only at 1.6 um squares every 21.6 um along each M9 pin, as chip integration
 connects them at its widest pitch, grid F drops 18.1 mV (2.58%) on VDD at the east edge of
 channel A. That run was made like those of section 2, and its extra 1.7 mV lies in the chip's
-share. The grid stage was also run on the 52% floorplan of the closure (die about
-270.3 x 207.9 um, floorplan database of 15:09 without placement): both nets pass the grid
-check with every supply pin connected, and the nets have 24 (VDD) and 25 (VSS) pin shapes.
+share.
+
+The grid stage was also run on a placed database of the closure's outline at 52% (die about
+270.3 x 207.9 um, a floorplan still in progress, its own grid removed). Both nets pass the
+grid check with every supply pin connected, with 24 (VDD) and 25 (VSS) pin shapes. The
+estimate there, with the second pass's instance power and 938 cells at the mean density::
+
+   cells        70.4 mW (938 cells at the mean density of 3.43 uW/um2, scaled by 1.249)
+   VDD   24 pin shapes, worst drop 17.7 mV (2.53%) at input2357 at (117.8550, 205.4700)
+   VSS   25 pin shapes, worst drop 18.6 mV (2.66%) at input2359 at (117.8550, 205.2000)
 
 4. Not done
 ===========
 
-The drop was not measured on the 52% outline, which had no placement yet, nor on a routed
-layout, so ``ctb:ir`` stays open. The sign-off's ir group was tried on the placed database
+The drop was measured on the 52% outline only at placement, on an arrangement that may still
+change, and not on a routed layout, so ``ctb:ir`` stays open. The sign-off's ir group was tried on the placed database
 with the new grid (``signoff run --only ir`` on a copy of the configuration whose layout is
 that database). It cannot serve before routing: its power run needs extracted parasitics and
 stopped with ``extraction found no routed net`` after 413 s, so the figures above come from
