@@ -566,7 +566,10 @@ M9      Mesh that carries power only, supply pins     1.6          10.8         
 ======= ============================================= ============ ============ ============
 
 The core straps stop 0.54 um from each macro, half the placement halo, so that the rail on
-top of the last row beside a macro still meets an M3 strap.
+top of the last row beside a macro still meets an M3 strap. The M6 pairs count from the south
+edge of the core, so the rows under the north edge can lie most of a pitch above the last
+pair. One more M6 pair therefore runs along the north edge, its upper strap one row inside
+the core, wherever the last regular pair lies more than a quarter pitch below it.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -629,11 +632,18 @@ the span of the rails. The rule is not applied to the rails, V2 and the via stac
 analysis gave them 5.8 mV together on this grid with M3 at 5.4 um, before the M3 pitch was
 halved.
 
-On the second pass's database after the clock tree this grid drops 16.4 mV (2.34%) on each
-rail (power grid run record, section 3), which leaves 4.6 mV (22%) of the limit for the
-outline at 52%. On its placed database before the tree the estimate reads 18.8 mV, since the
-tree's power is then spread over the placed cells. On a placement of the outline at 52% it
-reads 17.7 mV on VDD and 18.6 mV (2.66%) on VSS.
+The table below gives the worst drop of this grid (power grid run record, section 3). Before
+the clock tree the estimate spreads the tree's power over the placed cells, so it reads high.
+
+========================================== ================== ==================
+Database                                   VDD                VSS
+========================================== ================== ==================
+Second pass, after the clock tree          15.7 mV (2.24%)    12.5 mV (1.79%)
+Second pass, placed                        18.4 mV (2.63%)    13.6 mV (1.94%)
+Outline at 52%, placed                     15.1 mV (2.15%)    13.1 mV (1.88%)
+========================================== ================== ==================
+
+After the tree this leaves 5.3 mV (25%) of the limit.
 
 The straps cross one another with the via arrays below at every crossing of a VDD or a VSS
 pair. Via arrays above M6 use a cut pitch wider than the default, since the default breaks
@@ -667,8 +677,8 @@ cross the block's pins at a pitch of at most 21.6 um and a via array at every cr
 sign-off feeds each net over the full length of its pins, so the drop along a pin between two
 such crossings, at most 2.7 mV at the densest point (0.401 ohm/sq over 1.6 um, 184 uA per um
 of pin, 21.6 um apart), falls in the chip's share of the drop, not the block's. Fed only at
-1.6 um squares every 21.6 um along each pin, the second pass's placed database drops 18.1 mV
-on VDD with this grid, against 16.4 mV when fed over the whole pins.
+1.6 um squares every 21.6 um along each pin, the second pass's database after the clock tree
+drops 18.1 mV on VDD with this grid, against 15.7 mV when fed over the whole pins.
 
 Cost in routing tracks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -680,11 +690,13 @@ the share of each signal layer's tracks that the straps take.
 Layer  Where                                  Second pass          This grid
 ====== ====================================== ==================== ====================
 M3     Over the standard-cell rows            8 of 150 (5.3%)      8 of 75 (10.7%)
-M6     Everywhere, over the replay columns    12 of 169 (7.1%)     12 of 169 (7.1%)
+M6     Everywhere, over the replay columns    12 of 169 (7.1%)     12 of 169 (7.1%) *
 M7     Everywhere, over the replay columns    20 of 338 (5.9%)     20 of 169 (11.9%)
 ====== ====================================== ==================== ====================
 
-M6, the only horizontal signal layer over the replay columns, keeps its tracks. M4 and M5
+\* One more pair of 12 tracks along the north edge, in the margin above the replay columns.
+
+M6, the only horizontal signal layer over the replay columns, keeps its tracks there. M4 and M5
 lose a pad at each M3 to M6 via stack, twice as many as before, over the standard-cell rows
 only.
 

@@ -20,6 +20,22 @@ foreach {layer width spacing pitch offset} $pdn_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset -extend_to_core_ring
 }
+# M6 pair along the north core edge. The regular pairs count from the south
+# edge, so the rows under the north edge may lie most of a pitch above the
+# last pair, and the pass-through input buffers there set the worst drop.
+set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / 1000.0}]
+foreach {layer width spacing pitch offset} $pdn_straps {
+  if {$layer ne "M6"} {
+    continue
+  }
+  set last [expr {$offset + $pitch * floor(($core_height - $offset - 2 * $width - $spacing) / $pitch)}]
+  set edge [expr {$core_height - $row_height - $spacing - 1.5 * $width}]
+  if {$edge - $last > $pitch / 4} {
+    add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch \
+      -offset $edge -number_of_straps 1 -extend_to_core_ring
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}

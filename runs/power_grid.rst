@@ -65,6 +65,7 @@ C: as A, M7 0.288 at 5.4                                 19.4         not run
 D: as A, M3 0.09 at 2.7                                  16.5         24.6
 E: as D, an M6 pair beside the replay columns' ends      15.7         23.5
 F: as D, core straps 0.54 um from the macros             16.4         16.4
+G: as F, an M6 pair along the north core edge            15.7         12.5
 ======================================================== ============ ============
 
 Grid A took M6 from a 21.6 um to a 10.8 um span with no new M6 strap. The layer analysis
@@ -78,7 +79,12 @@ replay bank 1, 23 mV below its neighbours one row lower. The core straps stopped
 grid's halo of 1.08 um, which is the foot of that row, so the rail on top of it met no M3
 strap and its cells drew current along the rail. An M6 pair beside the macros (E) did not
 reach that rail. With the core straps stopped 0.54 um from the macros (F) the rail has its
-vias and the VSS drop equals the VDD drop. Grid F is the one in the flow.
+vias and the VSS drop equals the VDD drop.
+
+The worst point of F was then the row of pass-through input buffers under the north edge,
+8.9 um above the last M6 pair, which the pairs counted from the south edge leave there. G adds
+a pair one row inside the north edge. Grid G is the one in the flow, and G's figures come from
+the flow's own scripts (section 3).
 
 3. Result
 =========
@@ -91,20 +97,20 @@ gives the figures before in the table::
 
    cells        70.4 mW (0 cells at the mean density of 3.88 uW/um2, scaled by 1.000)
    macros       144.4 mW
-   VDD   26 pin shapes, worst drop 16.4 mV (2.34%) at input2209 at (150.6060, 218.9700)
-   VSS   26 pin shapes, worst drop 16.4 mV (2.34%) at input2206 at (150.4440, 218.7000)
+   VDD   26 pin shapes, worst drop 15.7 mV (2.24%) at wire14236 at (151.1460, 141.2100)
+   VSS   26 pin shapes, worst drop 12.5 mV (1.79%) at u_rx_restore.g_tracker\[0\].u_tracker.u_macro at (40.9000, 161.2800)
 
 =================================== ==================== ====================
 Figure                              Second pass grid     This grid
 =================================== ==================== ====================
 Supply pin shapes per net           13                   26
-VDD worst drop, tree stage (mV)     45.9 (6.56%)         16.4 (2.34%)
-VSS worst drop, tree stage (mV)     38.5 (5.50%)         16.4 (2.34%)
-VDD worst drop, placement (mV)      not run              18.8 (2.69%)
-VSS worst drop, placement (mV)      not run              18.8 (2.68%)
+VDD worst drop, tree stage (mV)     45.9 (6.56%)         15.7 (2.24%)
+VSS worst drop, tree stage (mV)     38.5 (5.50%)         12.5 (1.79%)
+VDD worst drop, placement (mV)      not run              18.4 (2.63%)
+VSS worst drop, placement (mV)      not run              13.6 (1.94%)
 VDD worst drop, routed sign-off     45.4 (6.48%)         not run
 VSS worst drop, routed sign-off     38.3 (5.47%)         not run
-M6 tracks taken per 10.8 um         12 of 169            12 of 169
+M6 tracks taken per 10.8 um         12 of 169            12 of 169, and 12 on the north edge
 M7 tracks taken per 10.8 um         10 of 169            20 of 169
 M3 tracks taken per 2.7 um          4 of 75              8 of 75
 =================================== ==================== ====================
@@ -112,17 +118,17 @@ M3 tracks taken per 2.7 um          4 of 75              8 of 75
 The placement rows come from the second pass's placed database (``7_place.odb``), run the
 same way. It lacks the clock tree and the hold buffers, so the script spreads their power
 (a scale of 1.265 on every cell) over the cells in proportion to each cell's own. That reads
-2.4 mV above the tree stage, because the big input buffers at the north edge take a share of
-the clock power that they do not draw, so the figure at placement errs high::
+2.7 mV above the tree stage at the same point, because the cells of channel A then take a
+share of the clock power that they do not draw, so the figure at placement errs high::
 
    cells        70.4 mW (5 cells at the mean density of 3.40 uW/um2, scaled by 1.265)
-   VDD   26 pin shapes, worst drop 18.8 mV (2.69%) at input2209 at (150.6060, 218.9700)
+   VDD   26 pin shapes, worst drop 18.4 mV (2.63%) at wire14236 at (151.1460, 141.2100)
 
-The worst point is now the row of pass-through input buffers along the north edge, above
-channel A. Fed only at 1.6 um squares every 21.6 um along each M9 pin, as chip integration
-connects them at its widest pitch, grid F drops 18.1 mV (2.58%) on VDD at the east edge of
-channel A. That run was made like those of section 2, and its extra 1.7 mV lies in the chip's
-share.
+The worst VDD point is now at the east edge of channel A, beside replay bank 1, and the worst
+VSS point a tracker macro. Fed only at 1.6 um squares every 21.6 um along each M9 pin, as chip
+integration connects them at its widest pitch, grid G drops 18.1 mV (2.58%) on VDD. That run
+was made like those of section 2 on the database of grid G, and its extra 2.4 mV lies in the
+chip's share.
 
 The grid stage was also run on a placed database of the closure's outline at 52% (die about
 270.3 x 207.9 um, a floorplan still in progress, its own grid removed). Both nets pass the
@@ -130,8 +136,11 @@ grid check with every supply pin connected, with 24 (VDD) and 25 (VSS) pin shape
 estimate there, with the second pass's instance power and 938 cells at the mean density::
 
    cells        70.4 mW (938 cells at the mean density of 3.43 uW/um2, scaled by 1.249)
-   VDD   24 pin shapes, worst drop 17.7 mV (2.53%) at input2357 at (117.8550, 205.4700)
-   VSS   25 pin shapes, worst drop 18.6 mV (2.66%) at input2359 at (117.8550, 205.2000)
+   VDD   24 pin shapes, worst drop 15.1 mV (2.15%) at u_rx_restore.g_tracker\[1\].u_tracker.u_macro at (32.2600, 120.6240)
+   VSS   25 pin shapes, worst drop 13.1 mV (1.88%) at u_rx_restore.g_tracker\[2\].u_tracker.u_macro at (32.2600, 85.6800)
+
+Grid F read 17.7 mV (VDD) and 18.6 mV (VSS) there, at the input buffers under the north
+edge.
 
 4. Not done
 ===========
