@@ -20,6 +20,7 @@ foreach {layer width spacing pitch offset} $pdn_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset -extend_to_core_ring
 }
+
 # M6 pair along the north core edge. The regular pairs count from the south
 # edge, so the rows under the north edge may lie most of a pitch above the
 # last pair, and the pass-through input buffers there set the worst drop.
