@@ -20,6 +20,23 @@ foreach {layer width spacing pitch offset} $pdn_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing \
     -pitch $pitch -offset $offset -extend_to_core_ring
 }
+
+# M6 pair along the north core edge. The regular pairs count from the south
+# edge, so the rows under the north edge may lie most of a pitch above the
+# last pair, and the pass-through input buffers there set the worst drop.
+set core_height [expr {[[[ord::get_db_block] getCoreArea] dy] / 1000.0}]
+foreach {layer width spacing pitch offset} $pdn_straps {
+  if {$layer ne "M6"} {
+    continue
+  }
+  set last [expr {$offset + $pitch * floor(($core_height - $offset - 2 * $width - $spacing) / $pitch)}]
+  set edge [expr {$core_height - $row_height - $spacing - 1.5 * $width}]
+  if {$edge - $last > $pitch / 4} {
+    add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch \
+      -offset $edge -number_of_straps 1 -extend_to_core_ring
+  }
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}
@@ -30,7 +47,7 @@ foreach {lower upper pitch} $pdn_cut_pitch {
 # Macro grid: M5 straps across the macros' M4 supply pins, joined to M6
 lassign $pdn_macro_strap layer width spacing pitch offset
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 $pdn_macro_halo]
 add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
   -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
@@ -65,6 +82,17 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "Unconnected supply pins: $unconnected"
+
+# Supply pin shapes that chip integration connects
+foreach net {VDD VSS} {
+  set shapes 0
+  foreach port [[$block findNet $net] getBTerms] {
+    foreach pin [$port getBPins] {
+      incr shapes [llength [$pin getBoxes]]
+    }
+  }
+  puts $report "$net pin shapes on $pdn_pin_layers: $shapes"
+}
 close $report
 if {$problems > 0 || $unconnected > 0} {
   error "power grid: $problems nets failed the grid check, $unconnected supply pins unconnected, see $report_dir/4_power_grid.txt"
