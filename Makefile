@@ -323,6 +323,99 @@ clean-flow:
 	rm -rf $(CTB_BUILD)
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of one routed database in build/views/VIEW_NAME. VIEW_DB is the
+# folder that holds its final.odb and final.gds, and VIEW_RC and VIEW_RULES
+# are the layer RC script and extraction rules of its kit. The defaults give
+# the frozen database on the installed kit. Each OpenROAD session times one
+# mode at one corner, and make -j 2 runs two of them at a time.
+VIEW_NAME    ?= ctb
+VIEW_DB      ?= $(CTB_BUILD)
+VIEW_RC      ?= $(ASAP7_DIR)/setRC.tcl
+VIEW_RULES   ?= $(ASAP7_DIR)/rcx_patterns.rules
+VIEW_THREADS ?= 1
+VIEW_DIR     := build/views/$(VIEW_NAME)
+VIEW_WORK    := $(VIEW_DIR)/work
+VIEW_CORNERS := SS TT FF
+VIEW_ENV      = VIEW_DIR=$(VIEW_DIR) VIEW_DB=$(VIEW_DB) VIEW_RC=$(VIEW_RC) VIEW_RULES=$(VIEW_RULES)
+VIEW_SESSION  = stdbuf -oL -eL openroad -threads $(VIEW_THREADS) -no_init -exit
+VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ctb_$(corner).spef)
+VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ctb_$(corner).lib)
+VIEW_FILES   := $(VIEW_DIR)/ctb.gds $(VIEW_DIR)/ctb.lef $(VIEW_DIR)/ctb.v $(VIEW_DIR)/ctb_power.v $(VIEW_SPEFS) \
+                $(VIEW_LIBS) $(VIEW_LIBS:.lib=_min.lib) $(VIEW_DIR)/ctb_func.sdc $(VIEW_DIR)/ctb_shift.sdc
+VIEW_TIMINGS := $(foreach mode,func shift model,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+view_arrivals = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arrival_$(1)_$(corner).txt)
+view_liberty  = scripts/views_liberty $(1) --corner $(2) --netlist $(VIEW_DIR)/ctb.v --work $(VIEW_WORK)/liberty_$(1)_$(2)
+
+.PHONY: views views-check-bad
+.SECONDARY: $(VIEW_TIMINGS:%=$(VIEW_WORK)/arrival_%.txt) $(VIEW_TIMINGS:%=$(VIEW_WORK)/ports_%.txt) \
+            $(VIEW_CORNERS:%=$(VIEW_WORK)/ctb_%_nominal.lib)
+views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_WORK)/ports_func_%.txt)
+	$(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds
+	$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,check,$(corner)) --sdc $(VIEW_DIR)/ctb_func.sdc \
+	  --ports $(VIEW_WORK)/ports_func_$(corner).txt --liberty $(VIEW_DIR)/ctb_$(corner).lib \
+	  --liberty-min $(VIEW_DIR)/ctb_$(corner)_min.lib;)
+
+$(VIEW_WORK)/stamp: $(VIEW_DB)/final.odb $(VIEW_DB)/final.gds $(VIEW_RC) $(VIEW_RULES) FORCE
+	$(call content_stamp,$(VIEW_DB) $(call settings_hash,Hand-off))
+
+$(VIEW_DIR)/ctb.gds: $(VIEW_WORK)/stamp
+	cp $(VIEW_DB)/final.gds $@
+
+# Netlists, LEF and the one extraction that serves every corner
+$(VIEW_DIR)/ctb.lef $(VIEW_DIR)/ctb.v $(VIEW_DIR)/ctb_power.v $(VIEW_SPEFS) &: $(VIEW_WORK)/stamp flow/views_layout.tcl
+	$(VIEW_ENV) $(VIEW_SESSION) flow/views_layout.tcl > $(VIEW_WORK)/layout.log 2>&1 || { tail -n 20 $(VIEW_WORK)/layout.log; exit 1; }
+
+# Port timing in mode and corner $* (func_SS and so on) with the flow's
+# constraints, from which the stand-alone constraints take their numbers
+$(VIEW_WORK)/arrival_%.txt $(VIEW_WORK)/ports_%.txt: $(VIEW_SPEFS) flow/views_timing.tcl $(wildcard flow/constraints/ctb_*.sdc)
+	$(VIEW_ENV) VIEW_TIMING=$* VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=flow/constraints/ctb_$(firstword $(subst _, ,$*)).sdc \
+	  $(VIEW_SESSION) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -n 20 $(VIEW_WORK)/timing_$*.log; exit 1; }
+
+$(VIEW_DIR)/ctb_%.sdc: flow/constraints/ctb_%.sdc scripts/views_sdc $(call view_arrivals,%)
+	scripts/views_sdc --mode $* --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.txt,$^)
+
+# Timing model at corner $* from the functional constraints less their
+# driving cell, in which the abstract is then fitted to the block's port slack
+$(VIEW_WORK)/model.sdc: flow/constraints/ctb_func.sdc
+	mkdir -p $(@D)
+	grep -q '^set_driving_cell' $<
+	sed '/^set_driving_cell/d' $< > $@
+
+$(VIEW_WORK)/ctb_%_nominal.lib $(VIEW_WORK)/arrival_model_%.txt $(VIEW_WORK)/ports_model_%.txt: \
+    $(VIEW_SPEFS) flow/views_timing.tcl $(VIEW_WORK)/model.sdc
+	$(VIEW_ENV) VIEW_TIMING=model_$* VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_MODEL=$(VIEW_WORK)/ctb_$*_nominal.lib \
+	  $(VIEW_SESSION) flow/views_timing.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -n 20 $(VIEW_WORK)/model_$*.log; exit 1; }
+
+$(VIEW_WORK)/model_alone.sdc: $(VIEW_WORK)/model.sdc scripts/views_sdc $(call view_arrivals,model)
+	scripts/views_sdc --mode func --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.txt,$^)
+
+$(VIEW_LIBS): $(VIEW_DIR)/ctb_%.lib: $(VIEW_WORK)/ctb_%_nominal.lib $(VIEW_WORK)/model_alone.sdc scripts/views_liberty
+	$(call view_liberty,fit,$*) --sdc $(VIEW_WORK)/model_alone.sdc --ports $(VIEW_WORK)/ports_model_$*.txt \
+	  --nominal $< --out $@ --out-min $(VIEW_DIR)/ctb_$*_min.lib
+
+$(VIEW_DIR)/ctb_%_min.lib: $(VIEW_DIR)/ctb_%.lib ;
+
+# The ECO database's views, on the updated kit's layer RC and extraction
+# rules, which the kit update and ECO stages build
+.PHONY: views-eco
+views-eco: kit-update
+	$(MAKE) views VIEW_NAME=ctb_eco VIEW_DB=$(ECO_BUILD) VIEW_RC=$(KIT_BUILD)/setRC.tcl VIEW_RULES=$(KIT_BUILD)/rcx_patterns.rules
+
+# Each check on its spoiled case: exits 1 only when both fail as the cases
+# in tests/cases/ expect
+views-check-bad: $(VIEW_FILES) $(VIEW_WORK)/ports_func_SS.txt
+	@if $(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds --test tests/cases/lef_bad.toml \
+	    && $(call view_liberty,check,SS) --sdc $(VIEW_DIR)/ctb_func.sdc --ports $(VIEW_WORK)/ports_func_SS.txt \
+	      --liberty $(VIEW_DIR)/ctb_SS.lib --liberty-min $(VIEW_DIR)/ctb_SS_min.lib --test tests/cases/liberty_bad.toml; then \
+	  echo "views-check-bad: the LEF and Liberty checks failed on their spoiled views, as they must"; exit 1; \
+	else \
+	  echo "views-check-bad: a check did not fail as its case expects"; exit 0; \
+	fi
+
+# ============================================================================
 # Documents and continuous integration
 # ============================================================================
 

@@ -7,21 +7,28 @@ Duboisia-CTB integration notes
 
 Duboisia-CTB (module ``ctb``) is the CXL.mem-over-Ethernet tunnel bridge. The chip holds four
 instances, one for each 400GbE port. Each instance connects the CXL link layer on its west edge
-to the MAC client of its port on its east edge and serves up to four remote memory peers. The
-block is delivered hardened, as one flat level, with the views listed in section 9.
+to the MAC client of its port on its east edge and serves the remote memory peers that its
+parameter sets. The block is delivered hardened, as one flat level, with the views listed in
+section 9.
 
 The block has one parameter, given below. It is fixed in the hardened views.
 
-=========== ======= ======= ===========================================================
-Parameter   Range   Planned Effect
-=========== ======= ======= ===========================================================
-``PEERS``   2 to 8  4       Number of peers, and the width of ``cxl_m2s_credit`` and
-                            ``cxl_s2m_credit``
-=========== ======= ======= ===========================================================
+=========== ======= ========= ===========================================================
+Parameter   Range   Delivered Effect
+=========== ======= ========= ===========================================================
+``PEERS``   2 to 8  2         Number of peers, and the width of ``cxl_m2s_credit`` and
+                              ``cxl_s2m_credit``
+=========== ======= ========= ===========================================================
 
-The value is set after the first synthesis to the one whose cell count comes nearest 50,000
-instances. That synthesis has not been run yet, so the delivered value is not decided. Peer
-numbers on ``cxl_m2s_peer`` and ``cxl_s2m_peer`` are 3 bits wide at every value.
+The value was set after the first synthesis to the one whose cell count comes nearest 50,000
+instances (``runs/peers.rst``). Peer numbers on ``cxl_m2s_peer`` and ``cxl_s2m_peer`` are
+3 bits wide at every value.
+
+The views of section 9 are built from the best routed database so far, the second full pass
+on the frozen RTL (``runs/final.rst``). That layout is not signed off. Its routing, DRC, LVS,
+slack, clock, electrical and IR items are open in ``signoff/pending``, so every timing figure
+below describes a layout with router violations and serves to show the views and their
+checks, not the final block.
 
 The ports, the register ring protocol and the registers are specified in the Duboisia-CTB
 interface specification. The design itself is described in the Duboisia-CTB specification.
@@ -42,8 +49,24 @@ Port           Functional mode        Scan shift mode
 ``ring_clk``   100 MHz                100 MHz
 ============== ====================== ======================
 
-The insertion delay of the block's clock trees is not measured yet. The first clock tree run
-will give it, and the Liberty abstract carries it.
+Each clock reaches the registers through the block's own tree. The table below gives the
+insertion delay from the clock pin as the Liberty abstracts carry it (nominal, rising edge,
+earliest and latest sink), and the mean arrival at the registers with the 5% variation of the
+constraints. Both come from the views run on the second pass (``runs/views.rst``), with an
+ideal edge at the clock pin.
+
+========= =========== ===================== ===================== =====================
+Clock     Figure      SS (ps)               TT (ps)               FF (ps)
+========= =========== ===================== ===================== =====================
+clk       Insertion   326 to 602            240 to 488            191 to 423
+clk       Mean        465                   365                   308
+ring_clk  Insertion   83 to 106             67 to 88              58 to 78
+ring_clk  Mean        90                    73                    63
+========= =========== ===================== ===================== =====================
+
+The insertion is the spread of arrival over the clock sinks that ``write_timing_model`` counts,
+earliest to latest. The chip balances its own tree to the mean arrival, since every port budget
+of section 6 counts from it.
 
 2.2 Resets
 ----------
@@ -92,8 +115,9 @@ registers in section 2.1.
 4 Pins
 ======
 
-The ports are placed on the edges below. Signals use M1 to M7. Pin layers and positions are
-set by the floorplan run and given in the LEF abstract.
+The ports are placed on the edges below. Signals use M1 to M7. The west and east pins are on
+M4 and the north and south pins on M5, each 0.024 um wide and 0.084 um deep at the die edge.
+Their positions are given in the LEF abstract.
 
 ========== ========================================================================================
 Edge       Ports
@@ -112,6 +136,25 @@ A neighbor's 576-bit bus enters on ``pt_in`` at the north edge and leaves on ``p
 south edge. ``pt_out`` equals ``pt_in`` delayed by exactly two ``clk`` cycles, with no reset and
 no enable, so the bus keeps its latency through either reset. The two register stages sit in
 the north and south margins of the block, and each edge has a budget of 450 ps.
+
+The pass-through arcs of the Liberty abstracts are given below, from the clock pin with an ideal
+edge, the output delays at 5.76 fF. The setup constraint is negative because the registers
+are clocked after the clock pin by the insertion delay, and the hold constraint is large for
+the same reason. The chip meets them by balancing its tree to the mean arrival.
+
+============================= ===================== ===================== =====================
+Arc                           SS (ps)               TT (ps)               FF (ps)
+============================= ===================== ===================== =====================
+``pt_in`` setup               -373 to -182          -293 to -128          -251 to -97
+``pt_in`` hold                275 to 471            199 to 371            160 to 316
+``pt_out`` delay, maximum     564 to 753            429 to 588            353 to 493
+``pt_out`` delay, minimum     493 to 660            376 to 515            309 to 433
+============================= ===================== ===================== =====================
+
+On the second pass the block's own timing within the budgets gives ``pt_in`` a hold slack of
+-62.8 ps at SS and -45.1 ps at FF, and ``pt_out`` a hold slack of 49.0 ps and 15.3 ps. Setup
+has at least 186 ps at every corner. The hold miss at ``pt_in`` is part of the open hold
+item of that layout.
 
 6 Timing at the ports
 =====================
@@ -133,6 +176,18 @@ Ports                            Clock          Period    Budget (in and out)
 Every input is characterized as driven by BUFx2_ASAP7_75t_L, and every output as loaded by
 5 fF.
 
+The stand-alone constraints of section 9 give these budgets as numbers. Each input delay is
+its budget plus the clock arrival at the register that the flow's constraints count from, and
+each output delay is its budget less that arrival, late for the maximum and early for the
+minimum. The arrival depends on the corner, so the constraints hold a table of it for SS, TT
+and FF and select one by the Tcl variable ``ctb_corner``.
+
+The Liberty abstracts carry the block's 5% variation and the macros' 10%, so the chip sets a
+derate of 1.0 on the block's instance. For hold at the outputs the chip reads the abstract for
+minimum delays beside the one for maximum delays (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``). With the maximum abstract alone, hold at the outputs is optimistic by
+up to 118 ps at SS.
+
 7 Scan
 ======
 
@@ -146,15 +201,40 @@ In shift mode every scan port has a budget of 4 ns, in and out, on the clock of 
 functional mode the scan ports of chains 0 to 14 have 400 ps on ``clk`` and those of chain 15
 have 4 ns on ``ring_clk``. The functional ports keep the budgets of section 6 in shift mode.
 
-The chain lengths are not measured yet. The scan stitching run after global placement will
-give them.
+The chains are stitched by location after global placement and keep their order through the
+ECO. Their lengths on the second pass are given below.
+
+=========== ============= ==================
+Chains      Clock         Registers each
+=========== ============= ==================
+0 to 2      ``clk``       1,402
+3 to 14     ``clk``       1,401
+15          ``ring_clk``  109
+=========== ============= ==================
+
+The 21,127 scan registers take 1,402 shift cycles to load every chain.
 
 8 Power
 =======
 
-The supply pins are on the M8 and M9 mesh, which carries power only. The static IR drop inside
-the block is at most 3% on each rail, counted from the block's supply pins, so the chip's own
-drop to those pins adds to it. The IR analysis assumes the macro powers below at 1 GHz.
+8.1 Supply connection
+---------------------
+
+The block has one supply, VDD, and one ground, VSS, with no switched or secondary rail. Both are
+pins on the M8 and M9 mesh, which carries power only. On the second pass each net has 13 M9
+straps, 1.6 um wide at a pitch of 21.6 um, that run the height of the core (2.151 to 219.249
+um), and 10 M8 straps of the same width and pitch across its width. The chip connects to the M9
+straps from above and may also land on the M8 straps where they are open. The LEF abstract
+gives every strap of both layers as a pin shape of its net.
+
+8.2 IR budget
+-------------
+
+The static IR drop inside the block is at most 3% on each rail, counted from the block's M9
+supply pins, which is 21 mV at the typical corner's 0.7 V. The chip's own drop to those pins
+adds to it, so the chip keeps its share of the supply budget to the pins. The IR analysis
+assumes the macro powers below at 1 GHz, on top of the standard-cell power of the bench's
+workload run (214.8 mW at TT on the second pass).
 
 ====================== ======= ============= =============
 Macro                  Count   Each (mW)     Total (mW)
@@ -164,27 +244,110 @@ fakeram7_64x256        4       4             16
 fakeregfile_128x64     4       2             8
 ====================== ======= ============= =============
 
-The standard-cell power and the total power of the block are not measured yet. The bench's
-workload run will give the activity, and the power analysis on the routed database will give
-the figures.
+On the second pass the drop is 6.48% on VDD and 5.47% on VSS with every M9 pin shape as a
+source, against the 3%. That grid was sized before any drop was measured, and the item stays
+open in ``signoff/pending``.
 
 9 Hand-off views
 ================
 
-make builds the views below from a clean checkout, for the frozen database (sign-off
-configuration ``ctb``, installed kit) and for the ECO database (configuration ``ctb_eco``,
-updated kit). The ECO database is the one to integrate once it passes sign-off.
+9.1 Views
+---------
 
-============== ============================================================================
-View           Contents
-============== ============================================================================
-GDS            Layout of the block with its macros
-LEF            Abstract with outline, pins and blockages
-Liberty        Timing abstract of the block at its ports
-Netlist        Gate-level Verilog, scan included
-SPEF           Parasitics extracted from the routed database
-SDC            Constraints of the ``func`` and ``shift`` modes
-============== ============================================================================
+``make views`` builds the views of the frozen database in ``build/views/ctb/`` and checks them,
+and ``make views-eco`` builds those of the ECO database in ``build/views/ctb_eco/`` in the same
+way, with the updated kit's layer RC and extraction rules. The ECO database is the one to
+integrate once it passes sign-off. Every view file is listed below.
 
-The handover also carries a one-page summary of the ECO's changes. None of the views has been
-built yet.
+======================= ================================================================
+File                    Contents
+======================= ================================================================
+``ctb.gds``             Layout of the block, the GDS stream of the final database
+``ctb.v``               Gate-level netlist with scan, without supply pins, fill, decap or
+                        tap cells
+``ctb_power.v``         Gate-level netlist with supply pins and every physical cell
+``ctb.lef``             Abstract: outline, signal pins, supply pins on M8 and M9,
+                        obstructions on M1 to M7 and their vias over the whole outline
+``ctb_SS.lib`` and so   Liberty abstract at SS, TT and FF for maximum delays (library
+on                      ``ctb_SS`` and so on, cell ``ctb``)
+``ctb_SS_min.lib`` and  Liberty abstract at SS, TT and FF for minimum delays, which differs
+so on                   only in the clock-to-output arcs
+``ctb_SS.spef`` and so  Parasitics of every signal net at SS, TT and FF
+on
+``ctb_func.sdc``,       Stand-alone constraints of the ``func`` and ``shift`` modes
+``ctb_shift.sdc``
+======================= ================================================================
+
+9.2 How the views are made
+--------------------------
+
+Every view is made from the routed database (``final.odb``) and its GDS by the scripts named
+below, with OpenROAD in one thread and one corner a session.
+
+* The GDS is the stream that ``make gds`` writes. It is copied unchanged.
+* ``flow/views_layout.tcl`` writes both netlists with ``write_verilog`` and writes the LEF from
+  the database: the signal pins from the block terminals, the supply pins from the M8 and M9
+  straps of each supply net, and one obstruction of the whole outline on each of M1 to M7 and
+  V1 to V6. It then extracts the parasitics with OpenRCX. The kit has one set of extraction
+  rules, so the three SPEF files are one extraction, and they equal the sign-off's own.
+* ``flow/views_timing.tcl`` times the block at each corner in each mode with the flow's
+  constraints. It records the clock arrival from which the port budgets count and the setup
+  and hold slack at every port.
+* ``scripts/views_sdc`` writes each stand-alone SDC from the flow's constraints of its mode. It
+  replaces the port budgets' reference to the mean-arrival register by the arrival of each
+  corner as a number (section 6), propagates the clocks without the flow's switch and keeps
+  every other line. It stops on any line that it does not convert.
+* The same timing script, on the functional constraints without ``set_driving_cell``, writes
+  a nominal model at each corner with ``write_timing_model``. That command leaves the
+  constraints' derates out, so its arcs miss the block's 5% variation, and a port's slack
+  through it was up to 56 ps (setup) and 79 ps (hold) better than the block's at SS. ``scripts/views_liberty fit`` times the model in a top that holds
+  only the block, with the same constraints, and moves each port's arcs by the difference
+  between its slack there and in the block: the input constraints in both abstracts, the output
+  delays by the setup difference in the maximum abstract and by the hold difference in the
+  minimum one. The raw resets keep the model's arcs, since their bound ignores the clock
+  latency.
+
+9.3 Checks
+----------
+
+``make views`` ends with the two checks below, and ``make views-check-bad`` runs each on a
+spoiled copy of its view, which must fail. The results are those of the views run on the
+second pass (``runs/views.rst``).
+
+========================== ========================================================== ==================================
+Check                      Method                                                     Result
+========================== ========================================================== ==================================
+LEF against the GDS        ``scripts/lef_check`` reads the GDS with KLayout. The LEF  Pass: 3,362 signal pins and 2
+                           size equals the die, every signal pin shape equals a GDS   supply pins against 3,388 GDS pin
+                           pin shape that carries its name and the reverse, every M9  shapes
+                           supply shape is a GDS pin shape, every supply shape lies
+                           on metal of its own net as traced through M8, V8 and M9
+                           from the labels, M1 to M7 are obstructed over the outline
+                           and M8 and M9 are not
+LEF check, spoiled         ``tests/cases/lef_bad.toml``: one pin one track off, one   Fails signal_pins, gds_pins,
+                           M8 strap on the other supply, M6 left open                 supply_pins and obstructions
+Liberty against the block  ``scripts/views_liberty check`` times the abstracts in a   Pass at SS, TT and FF: largest
+                           top that holds only the block, in OpenSTA with the stand-  difference 7.8 ps (setup) and 5.9
+                           alone functional constraints, and compares the setup and   ps (hold) at SS
+                           hold slack at every port with the block's own timing in
+                           the flow's constraints, within 10 ps
+Liberty check, spoiled     ``tests/cases/liberty_bad.toml``: one input's setup        Fails setup and hold
+                           constraint and one output's delay 20 ps to the optimistic
+                           side
+========================== ========================================================== ==================================
+
+The Liberty check compares the abstracts with the timing that the fit started from, so it shows
+that the views read back as the block is timed, with the stand-alone constraints and a driving
+cell that the fit did not see. It is not an independent characterization. Its 10 ps allow for
+the abstract's arcs, which do not follow the slew at the clock pin.
+
+9.4 Not covered
+---------------
+
+* The shift mode's stand-alone constraints are made as the functional ones are, but no check
+  times the block with them. The functional ones are checked only through the Liberty check.
+* The Liberty abstracts model the functional mode only. The raw resets keep nominal arcs, and
+  the chip bounds them as the constraints do (Duboisia-CTB specification, Constraints).
+* The netlists, the SPEF and the GDS are written by the tools without a check of their own
+  here. The sign-off reads the same database for LVS, DRC and its extraction.
+* The ECO views have not been built, since the ECO database does not exist yet.
