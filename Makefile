@@ -345,17 +345,19 @@ VIEW_SPEFS   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ctb_$(corner).spef)
 VIEW_LIBS    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/ctb_$(corner).lib)
 VIEW_FILES   := $(VIEW_DIR)/ctb.gds $(VIEW_DIR)/ctb.lef $(VIEW_DIR)/ctb.v $(VIEW_DIR)/ctb_power.v $(VIEW_SPEFS) \
                 $(VIEW_LIBS) $(VIEW_LIBS:.lib=_min.lib) $(VIEW_DIR)/ctb_func.sdc $(VIEW_DIR)/ctb_shift.sdc
-VIEW_TIMINGS := $(foreach mode,func shift model,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
-view_arrivals = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/arrival_$(1)_$(corner).txt)
+VIEW_TIMINGS := $(foreach mode,flow_func flow_shift model,$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+view_arrivals = $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/$(1)_$(corner).arrival)
 view_liberty  = scripts/views_liberty $(1) --corner $(2) --netlist $(VIEW_DIR)/ctb.v --work $(VIEW_WORK)/liberty_$(1)_$(2)
 
 .PHONY: views views-check-bad
-.SECONDARY: $(VIEW_TIMINGS:%=$(VIEW_WORK)/arrival_%.txt) $(VIEW_TIMINGS:%=$(VIEW_WORK)/ports_%.txt) \
-            $(VIEW_CORNERS:%=$(VIEW_WORK)/ctb_%_nominal.lib)
-views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_WORK)/ports_func_%.txt)
+.SECONDARY: $(VIEW_TIMINGS:%=$(VIEW_WORK)/%.arrival) $(VIEW_TIMINGS:%=$(VIEW_WORK)/%.ports) \
+            $(VIEW_CORNERS:%=$(VIEW_WORK)/ctb_%_nominal.lib) $(VIEW_WORK)/alone_func.sdc $(VIEW_WORK)/alone_shift.sdc
+views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_WORK)/flow_func_%.ports) $(VIEW_WORK)/alone_func_SS.ports \
+       $(VIEW_WORK)/alone_shift_SS.ports
 	$(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds
+	$(foreach mode,func shift,scripts/views_sdc compare $(VIEW_WORK)/alone_$(mode)_SS.ports $(VIEW_WORK)/flow_$(mode)_SS.ports;)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,check,$(corner)) --sdc $(VIEW_DIR)/ctb_func.sdc \
-	  --ports $(VIEW_WORK)/ports_func_$(corner).txt --liberty $(VIEW_DIR)/ctb_$(corner).lib \
+	  --ports $(VIEW_WORK)/flow_func_$(corner).ports --liberty $(VIEW_DIR)/ctb_$(corner).lib \
 	  --liberty-min $(VIEW_DIR)/ctb_$(corner)_min.lib;)
 
 $(VIEW_WORK)/stamp: $(VIEW_DB)/final.odb $(VIEW_DB)/final.gds $(VIEW_RC) $(VIEW_RULES) FORCE
@@ -370,12 +372,24 @@ $(VIEW_DIR)/ctb.lef $(VIEW_DIR)/ctb.v $(VIEW_DIR)/ctb_power.v $(VIEW_SPEFS) &: $
 
 # Port timing in mode and corner $* (func_SS and so on) with the flow's
 # constraints, from which the stand-alone constraints take their numbers
-$(VIEW_WORK)/arrival_%.txt $(VIEW_WORK)/ports_%.txt: $(VIEW_SPEFS) flow/views_timing.tcl $(wildcard flow/constraints/ctb_*.sdc)
-	$(VIEW_ENV) VIEW_TIMING=$* VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=flow/constraints/ctb_$(firstword $(subst _, ,$*)).sdc \
+$(VIEW_WORK)/flow_%.arrival $(VIEW_WORK)/flow_%.ports: $(VIEW_SPEFS) flow/views_timing.tcl $(wildcard flow/constraints/ctb_*.sdc)
+	$(VIEW_ENV) VIEW_TIMING=flow_$* VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=flow/constraints/ctb_$(firstword $(subst _, ,$*)).sdc \
 	  $(VIEW_SESSION) flow/views_timing.tcl > $(VIEW_WORK)/timing_$*.log 2>&1 || { tail -n 20 $(VIEW_WORK)/timing_$*.log; exit 1; }
 
-$(VIEW_DIR)/ctb_%.sdc: flow/constraints/ctb_%.sdc scripts/views_sdc $(call view_arrivals,%)
-	scripts/views_sdc --mode $* --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.txt,$^)
+$(VIEW_DIR)/ctb_%.sdc: flow/constraints/ctb_%.sdc scripts/views_sdc $(call view_arrivals,flow_%)
+	scripts/views_sdc write --mode $* --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.arrival,$^)
+
+# The stand-alone constraints timed at SS, where every port's slack must
+# equal that in the flow's constraints, and a spoiled copy, where it must not
+$(VIEW_WORK)/alone_%.sdc: $(VIEW_DIR)/ctb_%.sdc
+	cp $< $@
+
+$(VIEW_WORK)/alone_spoiled.sdc: $(VIEW_DIR)/ctb_func.sdc tests/cases/sdc_bad.toml scripts/views_sdc
+	scripts/views_sdc spoil --case tests/cases/sdc_bad.toml --sdc $< --out $@
+
+$(VIEW_WORK)/alone_%_SS.ports: $(VIEW_WORK)/alone_%.sdc $(VIEW_SPEFS) flow/views_timing.tcl
+	$(VIEW_ENV) VIEW_TIMING=alone_$*_SS VIEW_CORNER=SS VIEW_SDC=$< \
+	  $(VIEW_SESSION) flow/views_timing.tcl > $(VIEW_WORK)/alone_$*.log 2>&1 || { tail -n 20 $(VIEW_WORK)/alone_$*.log; exit 1; }
 
 # Timing model at corner $* from the functional constraints less their
 # driving cell, in which the abstract is then fitted to the block's port slack
@@ -384,16 +398,16 @@ $(VIEW_WORK)/model.sdc: flow/constraints/ctb_func.sdc
 	grep -q '^set_driving_cell' $<
 	sed '/^set_driving_cell/d' $< > $@
 
-$(VIEW_WORK)/ctb_%_nominal.lib $(VIEW_WORK)/arrival_model_%.txt $(VIEW_WORK)/ports_model_%.txt: \
+$(VIEW_WORK)/ctb_%_nominal.lib $(VIEW_WORK)/model_%.arrival $(VIEW_WORK)/model_%.ports: \
     $(VIEW_SPEFS) flow/views_timing.tcl $(VIEW_WORK)/model.sdc
 	$(VIEW_ENV) VIEW_TIMING=model_$* VIEW_CORNER=$* VIEW_SDC=$(VIEW_WORK)/model.sdc VIEW_MODEL=$(VIEW_WORK)/ctb_$*_nominal.lib \
 	  $(VIEW_SESSION) flow/views_timing.tcl > $(VIEW_WORK)/model_$*.log 2>&1 || { tail -n 20 $(VIEW_WORK)/model_$*.log; exit 1; }
 
 $(VIEW_WORK)/model_alone.sdc: $(VIEW_WORK)/model.sdc scripts/views_sdc $(call view_arrivals,model)
-	scripts/views_sdc --mode func --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.txt,$^)
+	scripts/views_sdc write --mode func --sdc $< --database $(VIEW_DB) --out $@ --arrivals $(filter %.arrival,$^)
 
 $(VIEW_LIBS): $(VIEW_DIR)/ctb_%.lib: $(VIEW_WORK)/ctb_%_nominal.lib $(VIEW_WORK)/model_alone.sdc scripts/views_liberty
-	$(call view_liberty,fit,$*) --sdc $(VIEW_WORK)/model_alone.sdc --ports $(VIEW_WORK)/ports_model_$*.txt \
+	$(call view_liberty,fit,$*) --sdc $(VIEW_WORK)/model_alone.sdc --ports $(VIEW_WORK)/model_$*.ports \
 	  --nominal $< --out $@ --out-min $(VIEW_DIR)/ctb_$*_min.lib
 
 $(VIEW_DIR)/ctb_%_min.lib: $(VIEW_DIR)/ctb_%.lib ;
@@ -404,13 +418,14 @@ $(VIEW_DIR)/ctb_%_min.lib: $(VIEW_DIR)/ctb_%.lib ;
 views-eco: kit-update
 	$(MAKE) views VIEW_NAME=ctb_eco VIEW_DB=$(ECO_BUILD) VIEW_RC=$(KIT_BUILD)/setRC.tcl VIEW_RULES=$(KIT_BUILD)/rcx_patterns.rules
 
-# Each check on its spoiled case: exits 1 only when both fail as the cases
-# in tests/cases/ expect
-views-check-bad: $(VIEW_FILES) $(VIEW_WORK)/ports_func_SS.txt
+# Each check on its spoiled case: exits 1 only when all three fail as the
+# cases in tests/cases/ expect
+views-check-bad: $(VIEW_FILES) $(VIEW_WORK)/flow_func_SS.ports $(VIEW_WORK)/alone_spoiled_SS.ports
 	@if $(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds --test tests/cases/lef_bad.toml \
-	    && $(call view_liberty,check,SS) --sdc $(VIEW_DIR)/ctb_func.sdc --ports $(VIEW_WORK)/ports_func_SS.txt \
-	      --liberty $(VIEW_DIR)/ctb_SS.lib --liberty-min $(VIEW_DIR)/ctb_SS_min.lib --test tests/cases/liberty_bad.toml; then \
-	  echo "views-check-bad: the LEF and Liberty checks failed on their spoiled views, as they must"; exit 1; \
+	    && $(call view_liberty,check,SS) --sdc $(VIEW_DIR)/ctb_func.sdc --ports $(VIEW_WORK)/flow_func_SS.ports \
+	      --liberty $(VIEW_DIR)/ctb_SS.lib --liberty-min $(VIEW_DIR)/ctb_SS_min.lib --test tests/cases/liberty_bad.toml \
+	    && { scripts/views_sdc compare $(VIEW_WORK)/alone_spoiled_SS.ports $(VIEW_WORK)/flow_func_SS.ports; test $$? -eq 1; }; then \
+	  echo "views-check-bad: the LEF, Liberty and SDC checks failed on their spoiled views, as they must"; exit 1; \
 	else \
 	  echo "views-check-bad: a check did not fail as its case expects"; exit 0; \
 	fi

@@ -310,7 +310,7 @@ below, with OpenROAD in one thread and one corner a session.
 9.3 Checks
 ----------
 
-``make views`` ends with the two checks below, and ``make views-check-bad`` runs each on a
+``make views`` ends with the three checks below, and ``make views-check-bad`` runs each on a
 spoiled copy of its view, which must fail. The results are those of the views run on the
 second pass (``runs/views.rst``).
 
@@ -327,13 +327,18 @@ LEF against the GDS        ``scripts/lef_check`` reads the GDS with KLayout. The
 LEF check, spoiled         ``tests/cases/lef_bad.toml``: one pin one track off, one   Fails signal_pins, gds_pins,
                            M8 strap on the other supply, M6 left open                 supply_pins and obstructions
 Liberty against the block  ``scripts/views_liberty check`` times the abstracts in a   Pass at SS, TT and FF: largest
-                           top that holds only the block, in OpenSTA with the stand-  difference 7.8 ps (setup) and 5.9
-                           alone functional constraints, and compares the setup and   ps (hold) at SS
-                           hold slack at every port with the block's own timing in
-                           the flow's constraints, within 10 ps
+                           top that holds only the block, in OpenSTA with the         difference 7.8 ps (setup) and 5.9
+                           stand-alone functional constraints, and compares the setup ps (hold) at SS
+                           and hold slack at every port with the block's own timing
+                           in the flow's constraints, within 10 ps
 Liberty check, spoiled     ``tests/cases/liberty_bad.toml``: one input's setup        Fails setup and hold
                            constraint and one output's delay 20 ps to the optimistic
                            side
+SDC against the flow's     ``scripts/views_sdc compare``: the block timed at SS with  Pass in both modes: every port's
+                           each stand-alone SDC gives every port the setup and hold   slack within 0.005 ps
+                           slack that it has with the flow's constraints
+SDC check, spoiled         ``tests/cases/sdc_bad.toml``: the late arrival of ``clk``  Fails at 3,323 ports
+                           at SS 10 ps too large
 ========================== ========================================================== ==================================
 
 The Liberty check compares the abstracts with the timing that the fit started from, so it shows
@@ -344,8 +349,8 @@ the abstract's arcs, which do not follow the slew at the clock pin.
 9.4 Not covered
 ---------------
 
-* The shift mode's stand-alone constraints are made as the functional ones are, but no check
-  times the block with them. The functional ones are checked only through the Liberty check.
+* The stand-alone constraints are compared with the flow's at SS only. At TT and FF their
+  numbers come from the same timing runs but are not timed again.
 * The Liberty abstracts model the functional mode only. The raw resets keep nominal arcs, and
   the chip bounds them as the constraints do (Duboisia-CTB specification, Constraints).
 * The netlists, the SPEF and the GDS are written by the tools without a check of their own

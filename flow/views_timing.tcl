@@ -48,7 +48,7 @@ set sample_ports {
   clk      {cxl_m2s_valid cxl_m2s_ready}
   ring_clk {ring_in_valid ring_out_valid}
 }
-set out [open $view_dir/work/arrival_$name.txt w]
+set out [open $view_dir/work/$name.arrival w]
 dict for {clock ports} $sample_ports {
   lassign $ports input output
   puts $out [format "%-9s input_late %9.3f input_early %9.3f output_late %9.3f output_early %9.3f" $clock \
@@ -61,7 +61,7 @@ close $out
 # Slack at every port
 # ----------------------------------------------------------------------------
 
-set out [open $view_dir/work/ports_$name.txt w]
+set out [open $view_dir/work/$name.ports w]
 foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} [get_ports *]] {
   puts $out [format "%-24s %s %12.3f %12.3f" [get_full_name $port] [get_property $port direction] \
     [get_property $port slack_max] [get_property $port slack_min]]

@@ -13,8 +13,8 @@ Run record: hand-off views, second pass
 ``make -j 2 views VIEW_DB=<folder>`` built the hand-off views of the second
 full pass's routed database (frozen RTL ``1a8f19e``, ``runs/final.rst``),
 with OpenROAD in one thread a session. The ten timing and layout sessions
-took 14 minutes, two at a time. The LEF and Liberty checks then passed, and
-``make views-check-bad`` saw both fail on their spoiled cases. That layout
+took 14 minutes, two at a time. The LEF, Liberty and SDC checks then
+passed, and ``make views-check-bad`` saw each fail on its spoiled case. That layout
 is not signed off, so the figures below show the views and their checks,
 not the final block.
 
@@ -80,7 +80,10 @@ the sign-off's own extraction of the same database, its header aside.
 5. Not checked
 ==============
 
-The shift mode's stand-alone constraints were timed by no run. The ECO
+The stand-alone constraints were timed again at SS only, where every
+port's slack in both modes equalled that in the flow's constraints within
+0.005 ps, and a copy with the late ``clk`` arrival 10 ps too large moved
+3,323 ports. TT and FF were not timed with them. The ECO
 views were not built, since no ECO database exists yet. A trial of the
 layout step on the frozen database with the updated kit's layer RC and
 extraction rules raised the total capacitance of the first 2,001 nets of
