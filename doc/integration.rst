@@ -137,8 +137,8 @@ south edge. ``pt_out`` equals ``pt_in`` delayed by exactly two ``clk`` cycles, w
 no enable, so the bus keeps its latency through either reset. The two register stages sit in
 the north and south margins of the block, and each edge has a budget of 450 ps.
 
-The pass-through arcs of the Liberty abstracts are given below, from the clock pin with an ideal
-edge, the output delays at 5.76 fF. The setup constraint is negative because the registers
+The pass-through arcs of the Liberty abstracts of the views run (``runs/views.rst``) are given
+below, from the clock pin with an ideal edge, the output delays at 5.76 fF. The setup constraint is negative because the registers
 are clocked after the clock pin by the insertion delay, and the hold constraint is large for
 the same reason. The chip meets them by balancing its tree to the mean arrival.
 
@@ -202,7 +202,7 @@ functional mode the scan ports of chains 0 to 14 have 400 ps on ``clk`` and thos
 have 4 ns on ``ring_clk``. The functional ports keep the budgets of section 6 in shift mode.
 
 The chains are stitched by location after global placement and keep their order through the
-ECO. Their lengths on the second pass are given below.
+ECO. Their lengths on the second pass (``runs/final.rst``) are given below.
 
 =========== ============= ==================
 Chains      Clock         Registers each
@@ -234,7 +234,7 @@ The static IR drop inside the block is at most 3% on each rail, counted from the
 supply pins, which is 21 mV at the typical corner's 0.7 V. The chip's own drop to those pins
 adds to it, so the chip keeps its share of the supply budget to the pins. The IR analysis
 assumes the macro powers below at 1 GHz, on top of the standard-cell power of the bench's
-workload run (214.8 mW at TT on the second pass).
+workload run (214.8 mW at TT on the second pass, ``runs/signoff.csv``).
 
 ====================== ======= ============= =============
 Macro                  Count   Each (mW)     Total (mW)
@@ -244,9 +244,9 @@ fakeram7_64x256        4       4             16
 fakeregfile_128x64     4       2             8
 ====================== ======= ============= =============
 
-On the second pass the drop is 6.48% on VDD and 5.47% on VSS with every M9 pin shape as a
-source, against the 3%. That grid was sized before any drop was measured, and the item stays
-open in ``signoff/pending``.
+On the second pass (``runs/final.rst``) the drop is 6.48% on VDD and 5.47% on VSS with every
+M9 pin shape as a source, against the 3%. That grid was sized before any drop was measured, and
+the item stays open in ``signoff/pending``.
 
 9 Hand-off views
 ================
@@ -300,12 +300,12 @@ below, with OpenROAD in one thread and one corner a session.
 * The same timing script, on the functional constraints without ``set_driving_cell``, writes
   a nominal model at each corner with ``write_timing_model``. That command leaves the
   constraints' derates out, so its arcs miss the block's 5% variation, and a port's slack
-  through it was up to 56 ps (setup) and 79 ps (hold) better than the block's at SS. ``scripts/views_liberty fit`` times the model in a top that holds
-  only the block, with the same constraints, and moves each port's arcs by the difference
-  between its slack there and in the block: the input constraints in both abstracts, the output
-  delays by the setup difference in the maximum abstract and by the hold difference in the
-  minimum one. The raw resets keep the model's arcs, since their bound ignores the clock
-  latency.
+  through it was up to 56 ps (setup) and 79 ps (hold) better than the block's at SS.
+  ``scripts/views_liberty fit`` times the model in a top that holds only the block, with the
+  same constraints, and moves each port's arcs by the difference between its slack there and
+  in the block: the input constraints in both abstracts, the output delays by the setup
+  difference in the maximum abstract and by the hold difference in the minimum one. The raw
+  resets keep the model's arcs, since their bound ignores the clock latency.
 
 9.3 Checks
 ----------

@@ -73,7 +73,8 @@ foreach term [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 
 # Supply pins: every strap of the net on M8 and M9, where the chip's grid
 # lands, whether or not the database made it a terminal shape
-foreach net [lsort -unique $supply_nets] {
+foreach name [lsort -unique [lmap net $supply_nets {$net getName}]] {
+  set net [$block findNet $name]
   puts $lef "  PIN [$net getName]"
   puts $lef "    DIRECTION INOUT ;"
   puts $lef "    USE [$net getSigType] ;"
