@@ -223,9 +223,9 @@ The 21,127 scan registers take 1,402 shift cycles to load every chain.
 The block has one supply, VDD, and one ground, VSS, with no switched or secondary rail. Both are
 pins on the M8 and M9 mesh, which carries power only. On the second pass each net has 13 M9
 straps, 1.6 um wide at a pitch of 21.6 um, that run the height of the core (2.151 to 219.249
-um), and 10 M8 straps of the same width and pitch across its width. The chip connects to the M9
-straps from above and may also land on the M8 straps where they are open. The LEF abstract
-gives every strap of both layers as a pin shape of its net.
+um), and 10 M8 straps of the same width and pitch across its width. The chip joins its own grid
+to these straps on M8 and M9, the kit's top metal layers. The LEF abstract gives every strap of
+both layers as a pin shape of its net.
 
 8.2 IR budget
 -------------

@@ -12,9 +12,12 @@ Run record: hand-off views, second pass
 
 ``make -j 2 views VIEW_DB=<folder>`` built the hand-off views of the second
 full pass's routed database (frozen RTL ``1a8f19e``, ``runs/final.rst``),
-with OpenROAD in one thread a session. The ten timing and layout sessions
-took 14 minutes, two at a time. The LEF, Liberty and SDC checks then
-passed, and ``make views-check-bad`` saw each fail on its spoiled case. That layout
+with OpenROAD in one thread a session. From an empty view folder its twelve
+layout and timing sessions took 13 minutes, two at a time. The LEF,
+Liberty and SDC checks then passed, and ``make views-check-bad`` saw each
+fail on its spoiled case. A second build from an empty folder gave the
+same netlists, SPEF, Liberty and SDC files byte for byte. The LEF's two
+supply pins had come out in either order, and are now sorted by name. That layout
 is not signed off, so the figures below show the views and their checks,
 not the final block.
 
