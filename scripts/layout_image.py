@@ -105,7 +105,7 @@ def main():
     if arguments.units:
         for line in Path(arguments.units).read_text().splitlines():
             name, unit = line.split()
-            units[name] = unit
+            units[name.replace("\\", "")] = unit
 
     sizes = master_sizes(round(1 / source.dbu))
     cells = {unit: db.Region() for unit in UNIT_COLOURS}
