@@ -341,6 +341,27 @@ signoff:
 clean-flow:
 	rm -rf $(CTB_BUILD)
 
+# ----------------------------------------------------------------------------
+# Receive latency of the RTL
+# ----------------------------------------------------------------------------
+
+.PHONY: latency-probe latency-probe-bad
+
+# From the first frame buffer read to the first west beat, timed by a probe
+# bound into ctb during the bench's latency run. The probe reads nets inside
+# ctb, so it runs on the RTL alone.
+LATENCY_PROBE := scripts/latency_probe --work $(CHECKS)/latency_probe
+
+latency-probe:
+	$(LATENCY_PROBE)
+
+latency-probe-bad:
+	@if $(LATENCY_PROBE) --test tests/cases/latency_probe_bad.toml; then \
+	  echo "latency-probe-bad: the probe failed every start segment at the case's limit, as it must"; exit 1; \
+	else \
+	  echo "latency-probe-bad: the probe did not fail as the case expects"; exit 0; \
+	fi
+
 # ============================================================================
 # Documents and continuous integration
 # ============================================================================

@@ -70,7 +70,8 @@ The table below gives each fault with its fix and the run that covers it.
      - Medium
      - The tag rewrite register drives the west port, and the skid register is loaded only
        while ``cxl_s2m_ready`` is low. The worst case is 6 cycles.
-     - Bench run ``latency`` (every start segment)
+     - Bench run ``latency`` (every start segment, at the ports) and ``make latency-probe``
+       (6 cycles from the first frame buffer read)
    * - DR-6
      - With a toggle handshake, a reset of one domain returns its toggle to 0, which the other
        domain takes as a new request or response. A ring reset during a write makes the core

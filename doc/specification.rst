@@ -347,7 +347,9 @@ byte 0. For a frame that starts in segment ``s`` it starts at byte (8s + 30) mod
 beat is read one cycle after the first, so every stage from the rotate on runs one cycle later,
 and the first restored beat is valid on ``cxl_s2m_data`` 6 cycles after the first read address
 is registered. The limit is 7 cycles. The bench checks the corresponding limit at the ports,
-given in `Receive latency at the ports`_, for every start segment.
+given in `Receive latency at the ports`_, for every start segment. A probe bound into ``ctb``
+measures the 7-cycle limit itself in every start segment and flit mode, as the Duboisia-CTB
+verification plan gives in its section Receive latency probe.
 
 The tag rewrite register drives ``cxl_s2m_*`` directly. A skid register is loaded only while
 ``cxl_s2m_ready`` is low, so it is off the normal path.

@@ -164,9 +164,10 @@ Named checks                     Every named check that a run plans must pass be
 The two concurrent assertions hold ``pt_out`` to ``$past(pt_in, 2)`` and the receive latency of a
 probe frame, counted from the cycle in which its end beat is on ``mac_rx`` to the cycle in which
 its first restored beat is valid on ``cxl_s2m_data``, to at most 10 cycles, the limit that the
-specification gives at the ports. Each run prints ``CHECK name passed (cycle N)`` for every named
-check, and at the end of most runs the bench reads the event counters over the ring and compares
-them with its own counts.
+specification gives at the ports. The specification's own limit of 7 cycles from the first frame
+buffer read is measured by the probe of `Receive latency probe`_. Each run prints
+``CHECK name passed (cycle N)`` for every named check, and at the end of most runs the bench
+reads the event counters over the ring and compares them with its own counts.
 
 Runs
 ====
@@ -349,8 +350,9 @@ initialization frame is not measured, because the framer sends one of the two a 
 at least three must be measured for each peer. The bridge refuses a write of ``RETRY_TIMEOUT`` to an
 enabled peer, so these timeouts stay for the rest of the run. It then sends isolated frames of 1
 and 16 flits of 68 bytes and of 1 and 5 flits of 256 bytes
-in each of the eight start segments and checks the receive latency of each, then the response
-latency register.
+in each of the eight start segments and checks the receive latency of each at the ports, then the
+response latency register. The probe of `Receive latency probe`_ times the same frames from their
+first frame buffer read.
 
 ``stalls`` runs random ``mac_tx_ready``, ``cxl_s2m_ready``, idle cycles on the west and gaps with
 random start segments on ``mac_rx``, bursts from 1 flit, and reads the counters while traffic runs
@@ -385,6 +387,8 @@ Figure                               Run            Meaning
 ``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
 ``tracker_peak``                     tracker        Most tracked requests outstanding
 ``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
+``rx_read_latency_max``              latency        Worst receive latency from the first frame buffer read, in
+                                                    cycles, printed by ``make latency-probe``
 ``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
 ``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
                                                     stream waits for a page
@@ -545,6 +549,92 @@ The items below are not covered, or only in part.
   so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
+
+Receive latency probe
+=====================
+
+Method
+------
+
+The specification's receive latency counts from the cycle in which the frame buffer read
+address of a validated frame is registered to the cycle in which its first restored beat is
+valid on ``cxl_s2m_data``, with a limit of 7 cycles. The bench sees only the ports, so it checks
+the corresponding limit of 10 cycles from the end beat on ``mac_rx``. ``make latency-probe``
+measures the specification's own interval. ``scripts/latency_probe`` builds the bench of
+``design.json`` in Verilator, as the sign-off's bench group does, with ``tb/ctb_latency_probe.sv``
+added, runs ``+test=latency`` with ``+period_ns=1.0`` and judges what the probe prints. The probe
+is bound into ``ctb`` and reads nets of ``ctb`` between its units, so it runs on the RTL only and
+is not part of the bench that the sign-off simulates on the netlists.
+
+The probe takes a data frame as validated when ``rx_data_accepted`` follows its commit on
+``rx_header_valid``, and records its peer, flit mode, flit count and start segment
+(``frame_start_segment``). A read request on the frame buffer after at least 16 cycles with no
+read request and no valid beat on ``cxl_s2m_valid`` opens a measurement for the oldest validated
+frame not yet read, since the read sequencer takes frames in order. A beat read from the frame
+buffer reaches ``cxl_s2m_valid`` within 6 cycles unless the west port holds the path, and a held
+beat keeps ``cxl_s2m_valid`` high, so after 16 such cycles the receive path is empty and nothing
+contends with the frame. Its first read is the first cycle with ``frame_read_request`` and
+``frame_read_taken`` high and ``frame_read_cancel`` low, and the latency runs from there to the
+first cycle with ``cxl_s2m_valid`` high. The probe prints one line per measured frame with the
+cycles between request and grant, and reports an error when that beat names another peer, when a
+beat comes before the first read, or when a request finds no validated frame.
+
+The script prints the frames of each start segment and flit mode with their worst request wait
+and their smallest and largest latency, and the figure ``rx_read_latency_max``. It fails when a
+row is above 7 cycles, and also when a row has no frame, when the bench run does not end with
+``BENCH PASS``, when the probe reports an error or leaves a frame open, when a probe line does not
+parse, or when the build or the run fails or times out. The bench is built with ``-O0`` on two
+threads, and the build is skipped when the command and the content of every source are
+unchanged.
+
+Fault case
+----------
+
+With ``--test`` the script runs with the limit of a case file and must fail every row.
+``tests/cases/latency_probe_bad.toml`` gives a limit of 5 cycles, one below the depth of the
+receive path. ``make latency-probe-bad`` exits 1 only when all 16 rows fail, as the other
+``-bad`` targets do, and both targets run in ``make ci``.
+
+The probe was also run once on a scratch copy of the RTL in which the merge and tag registers
+reach ``ctb_rx_restore`` through two more registers, with the bench's limit at the ports raised
+from 10 to 20 cycles in that copy alone so that the run could finish. Every row then failed at
+8 cycles.
+
+Results
+-------
+
+``make latency-probe`` was run on the RTL and bench of commit ``82dadfe`` with the probe of this
+section and ``PEERS`` = 2. The build took 45 s on two threads and the run 3 s. The probe measured the 32 isolated frames of
+the ``latency`` run and the response frame that follows them, each 6 cycles from its first read
+to its first west beat with no wait for the read grant. The rows are given below.
+
+============= ============== ======== ============== ==============
+Start segment Flit size      Frames   Request wait   Latency
+============= ============== ======== ============== ==============
+0             68 bytes       3        0              6
+0             256 bytes      2        0              6
+1 to 7        68 bytes       2 each   0              6
+1 to 7        256 bytes      2 each   0              6
+============= ============== ======== ============== ==============
+
+The figure ``rx_read_latency_max`` is 6 cycles against the limit of 7. The fault case failed all
+16 rows at its limit of 5 cycles.
+
+Limits of the probe
+-------------------
+
+The items below are not covered by the probe.
+
+* Only frames that reach an empty receive path are measured, because the specification's limit
+  holds without contention. Frames that follow another frame closely, as in ``workload`` and
+  ``rx_flood``, are not timed, and only the ``latency`` run is probed.
+* Every measured frame is assumed to give a west beat. A frame that gave none would be matched
+  with the next frame's first beat and show a long latency. The probe reports this as an error
+  when the two frames belong to different peers, but not within one peer.
+* No isolated frame of the run starts in the frame buffer beat in which the frame before it ended,
+  so the case in which the first beat is not read again is not measured.
+* The probe reads nets inside ``ctb`` and runs only on the RTL. The netlists are held to the limit
+  at the ports by the bench.
 
 Reset check of the netlist
 ==========================
