@@ -186,22 +186,43 @@ $(STAMPS)/9_grt: $(CTB_BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_STAGE_INPUTS) FO
 
 $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 	$(call openroad_stage,9_grt,$(THREADS))
+	tclsh scripts/check_route_overflow.tcl $(LOGS)/9_grt.log
 
 # ----------------------------------------------------------------------------
-# 10 Detailed route
+# 10 Detailed route and post-route repair
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl FORCE
+# Each fails unless the router ends with no violation, and keeps its
+# database under a working name then.
+.PHONY: post_route route-overflow-check-bad
+post_route: $(CTB_BUILD)/10_post_route.odb
+
+$(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,10 Detailed))
 
 $(CTB_BUILD)/10_drt.odb: $(STAMPS)/10_drt
 	$(call openroad_stage,10_drt,$(THREADS))
 
+$(STAMPS)/10_post_route: $(CTB_BUILD)/10_drt.odb flow/10_post_route.tcl $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,7 Electrical|7 Setup|8 Clock|9 Global|10 Detailed|10 Post-route))
+
+$(CTB_BUILD)/10_post_route.odb: $(STAMPS)/10_post_route
+	$(call openroad_stage,10_post_route,$(THREADS))
+
+# The overflow check on a log with overflow left. It exits 1 only when the
+# check fails, as the other -bad targets do.
+route-overflow-check-bad:
+	@if tclsh scripts/check_route_overflow.tcl tests/cases/route_overflow_bad.log; then \
+	  echo "route-overflow-check-bad: the check passed a route with overflow"; exit 0; \
+	else \
+	  echo "route-overflow-check-bad: the check failed on the overflow, as it must"; exit 1; \
+	fi
+
 # ----------------------------------------------------------------------------
 # 11 Fill, final views and GDS
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/11_final: $(CTB_BUILD)/10_drt.odb flow/11_final.tcl $(CORNER_STAGE_INPUTS) FORCE
+$(STAMPS)/11_final: $(CTB_BUILD)/10_post_route.odb flow/11_final.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,11 Fill))
 
 $(CTB_BUILD)/final.odb: $(STAMPS)/11_final

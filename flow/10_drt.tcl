@@ -9,8 +9,21 @@ set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl
 
+# A trial run may stop the router earlier than the setting.
+set end_iteration $route_end_iteration
+if {[info exists ::env(CTB_ROUTE_END_ITERATION)]} {
+  set end_iteration $::env(CTB_ROUTE_END_ITERATION)
+}
+
 # The routing layers come from set_routing_layers in the loading script.
-detailed_route -droute_end_iter $route_end_iteration -output_drc $report_dir/10_drt_violations.rpt \
+detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/10_drt_violations.rpt \
   -drc_report_iter_step 8 -verbose 1
 
-write_db $build_dir/10_drt.odb
+# The router's own count. On the second pass the marker file held 53,081
+# entries where the router counted 178,954, so the file is not counted.
+set violations [detailed_route_num_drvs]
+set report [open $report_dir/10_drt_drc.txt w]
+puts $report "Router violations    $violations"
+close $report
+
+save_clean_route 10_drt $violations

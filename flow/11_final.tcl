@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/config.tcl
 
-set stage_input $build_dir/10_drt.odb
+set stage_input $build_dir/10_post_route.odb
 set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl

@@ -308,10 +308,33 @@ set route_repair 0
 # ----------------------------------------------------------------------------
 
 # The router's passes count from 0, and it stops after the pass numbered
-# here and reports what is left. While global routing still overflows,
-# later passes do not converge (232,825, 194,437 and 203,513 violations
-# after passes 0 to 2 on the second pass, runs/route.rst).
-set route_end_iteration 2
+# here. The stage fails unless the route ends with no violation, so the
+# router keeps its own limit of 64 passes. Global routing must end without
+# overflow before it starts: with overflow left, passes 0 to 2 on the frozen
+# RTL ended at 232,825, 194,437 and 203,513 violations (runs/route.rst).
+set route_end_iteration 64
+
+# ----------------------------------------------------------------------------
+# 10 Post-route repair
+# ----------------------------------------------------------------------------
+
+# Setup repair on extracted parasitics is bounded like the placement stage's.
+# Hold repair may add buffers for at most this share of the instances:
+# every added cell is legalized among locked neighbours and routed again.
+set post_route_tns_percent        20
+set post_route_max_passes         5
+set post_route_max_iterations     1000
+set post_route_hold_buffer_percent 2
+
+# Legalization limit (um, x and y) for new and resized cells. The other
+# cells are locked, and a limit of the whole die let a failing cell search
+# every site; 20 by 5 um left 10 of 245 upsized cells unplaced on the second
+# pass's layout (runs/post_route.rst).
+set post_route_displacement {100 25}
+
+# A legalized cell that moved farther than this (um) is counted in the
+# stage's report, since its repair was judged at the old place.
+set post_route_far_move 10
 
 # ----------------------------------------------------------------------------
 # 11 Fill and final views

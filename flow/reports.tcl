@@ -161,3 +161,15 @@ proc report_path_families {name {count 5000}} {
   }
   close $report
 }
+
+# Database of a routing stage, kept under the stage's name only when the
+# router left no violation. Otherwise it stays under a working name for
+# inspection and the stage fails.
+proc save_clean_route {name violations} {
+  global build_dir
+  write_db $build_dir/${name}_routed.odb
+  if {$violations > 0} {
+    error "$name: detailed route ended with $violations violations"
+  }
+  file rename -force $build_dir/${name}_routed.odb $build_dir/$name.odb
+}

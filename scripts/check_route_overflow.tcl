@@ -1,0 +1,54 @@
+# ============================================================================
+# check_route_overflow.tcl  Global route must end without overflow
+# ============================================================================
+
+# Reads the last final congestion table of a global route log. A missing
+# log or table, an unparsed total line, an overflow above zero or the
+# router's own congestion warning or error fails.
+
+set log [lindex $argv 0]
+if {$log eq "" || ![file exists $log]} {
+  puts "check_route_overflow: FAIL, no log '$log'"
+  exit 1
+}
+set channel [open $log]
+set lines [split [read $channel] \n]
+close $channel
+
+set table_start -1
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  if {[string match {*GRT-0096*Final congestion report*} [lindex $lines $i]]} {
+    set table_start $i
+  }
+}
+set failures {}
+if {$table_start < 0} {
+  lappend failures "no final congestion report in $log"
+} else {
+  set total ""
+  foreach line [lrange $lines $table_start end] {
+    if {[string match Total* $line]} {
+      set total $line
+      break
+    }
+  }
+  if {![regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $total -> overflow]} {
+    lappend failures "unparsed total line '$total'"
+  } elseif {$overflow > 0} {
+    lappend failures "$overflow tracks over capacity: $total"
+  }
+}
+foreach line $lines {
+  if {[regexp {GRT-011[56]} $line]} {
+    lappend failures $line
+  }
+}
+
+if {$failures ne {}} {
+  foreach failure $failures {
+    puts "FAIL $failure"
+  }
+  puts "check_route_overflow: FAIL"
+  exit 1
+}
+puts "check_route_overflow: PASS, total overflow 0 in $log"
