@@ -121,20 +121,38 @@ if {$moved > 0} {
   error "post-route: legalization moved $moved locked cells"
 }
 
-# Cells that the legalizer took far from where repair put them
+# Cells that the legalizer took far from where repair put them, and how
+# many of those repair had put on a macro
 set dbu [$block getDbUnitsPerMicron]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set far 0
+set far_from_macro 0
 set farthest 0.0
 dict for {inst before} $unlocked_before {
   lassign $before x y
   lassign [$inst getLocation] now_x now_y
   set distance [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
   set farthest [expr {max($farthest, $distance)}]
-  if {$distance > $post_route_far_move} {
-    incr far
+  if {$distance <= $post_route_far_move} {
+    continue
+  }
+  incr far
+  foreach box $macro_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x >= $x_min && $x < $x_max && $y >= $y_min && $y < $y_max} {
+      incr far_from_macro
+      break
+    }
   }
 }
-puts [format "post-route: %d cells moved over %.0f um, farthest %.1f um" $far $post_route_far_move $farthest]
+puts [format "post-route: %d cells moved over %.0f um (%d of them from a macro), farthest %.1f um" \
+  $far $post_route_far_move $far_from_macro $farthest]
 elapsed "legalized"
 
 # The wires of every net whose pins changed or moved are removed, so that
@@ -180,7 +198,7 @@ puts "post-route: [dict size $changed] nets changed, $wires_removed routed wires
 # default) and drops -allow_congestion, so this one fails on any overflow
 # left after the global route stage's number of iterations.
 global_route -end_incremental -congestion_iterations $congestion_iterations \
-  -congestion_report_file $report_dir/10_post_route_congestion.rpt
+  -congestion_report_file $report_dir/10_post_route_congestion.rpt -verbose
 global_connect
 elapsed "incremental global route"
 
@@ -237,7 +255,8 @@ puts $report "Cells resized        $resized"
 puts $report "Cells Vt swapped     $vt_swapped"
 puts $report "Cells removed        $removed"
 puts $report "Nets rerouted        [dict size $changed]"
-puts $report [format "Cells moved over %.0f um  %d (farthest %.1f um)" $post_route_far_move $far $farthest]
+puts $report [format "Cells moved over %.0f um  %d, %d of them from a macro, farthest %.1f um" \
+  $post_route_far_move $far $far_from_macro $farthest]
 puts $report "Router violations    $violations"
 close $report
 

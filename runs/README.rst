@@ -58,13 +58,16 @@ route repeaters     route           global route         n/a        n/a        n
 tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
 route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
 final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
+post-route trial    post_route      global route, stop   -706.1     -384.0     -101.6      stopped      n/a        18,175      122,552
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
 
 f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own timing on
 OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f19e`` the
-sign-off's (``runs/final.rst``).
+sign-off's (``runs/final.rst``). The row ``post-route trial`` gives the post-route
+stage's figures at its start, on OpenRCX parasitics of the second pass's wiring. That
+trial was stopped in its incremental global route (``runs/post_route.rst``).
 
 2. Not run
 ==========
