@@ -158,7 +158,16 @@ router's warning taken out, and failed on a missing log.
   count of 3 (2 for ``10_drt``) failed the stage and kept the working
   database, a count of 0 kept the final one, a stand-in DRT-1231 that named
   a cell and a net had their wires removed before the second call, and five
-  buffers put on a macro were counted as moved from it.
+  buffers put on a macro were counted as moved from it. A second extraction
+  in one session was tried apart on the same database: after one net's wire
+  was removed it took 62 s and wrote one net fewer (126,127) than the first.
+* The router's fixed cost was measured apart. A session that ran only
+  ``detailed_route`` on the second pass's routed database, with no change
+  and at 3 threads, spent 31 minutes in pin access (1,166 unique cells, then
+  over 50,000 cell groups) and was stopped before routing began. The second
+  pass's own route took 6.1 minutes for the same step at 14 threads. Every
+  incremental route of this design pays that cost first, however small the
+  change.
 * No clean layout exists yet to show that the incremental global route
   ends without overflow after the repairs. On a layout that overflows the
   stage fails by design.
