@@ -90,11 +90,14 @@ $(CTB_BUILD)/1_synth.v: $(STAMPS)/1_synth
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/2_floorplan: $(CTB_BUILD)/1_synth.v flow/2_floorplan.tcl scripts/floorplan_plan.tcl FORCE
+$(STAMPS)/2_floorplan: $(CTB_BUILD)/1_synth.v flow/2_floorplan.tcl scripts/floorplan_plan.tcl scripts/cell_owner.tcl FORCE
 	$(call content_stamp,$(call settings_hash,2 Floorplan))
 
 $(CTB_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan
 	$(call openroad_stage,2_floorplan,$(THREADS))
+
+# The region of every cell, for the fences of global placement
+$(CTB_BUILD)/floorplan_fences.txt: $(CTB_BUILD)/2_floorplan.odb
 
 # ----------------------------------------------------------------------------
 # 3 Scan flop swap
@@ -120,7 +123,7 @@ $(CTB_BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
 # 5 Global placement
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb flow/5_gpl.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
+$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb $(CTB_BUILD)/floorplan_fences.txt flow/5_gpl.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement))
 
 $(CTB_BUILD)/5_gpl.odb: $(STAMPS)/5_gpl
@@ -259,7 +262,8 @@ ci-place-bad:
 
 # Floorplan and scan targets of the plan, on the placed database
 FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/$(STAGE).odb \
-  --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/floorplan
+  --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(CTB_BUILD)/scan_chains.txt \
+  --fences $(CTB_BUILD)/floorplan_fences.txt --work $(CHECKS)/floorplan
 
 floorplan-check: $(STAGE_TARGET)
 	$(FLOORPLAN_CHECK)
@@ -274,6 +278,26 @@ floorplan-check-bad: place
 	else \
 	  echo "floorplan-check-bad: the check did not fail as the case expects"; exit 0; \
 	fi
+
+# Cut-line table of the replay block on the placed database: nets across
+# each cut against the open M4 to M7 tracks (specification, Floorplan)
+.PHONY: cut-budget
+cut-budget: $(REPORTS)/cut_budget.txt
+
+$(REPORTS)/cut_budget.txt: $(CTB_BUILD)/7_place.odb scripts/cut_budget.tcl
+	openroad -threads 1 -no_init -exit scripts/cut_budget.tcl > $(LOGS)/cut_budget.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/cut_budget.log; exit 1; }
+
+# Global route of the placed design before any clock tree, with the
+# stage's settings, and a map of its overflow, for judging floorplans
+.PHONY: route-placed
+route-placed: $(REPORTS)/route_placed.png
+
+$(REPORTS)/route_placed.png: $(CTB_BUILD)/7_place.odb scripts/route_placed.tcl scripts/congestion_image.py
+	openroad -threads 1 -no_init -exit scripts/route_placed.tcl > $(LOGS)/route_placed.log 2>&1 \
+	  || { tail -n 20 $(LOGS)/route_placed.log; exit 1; }
+	$(PYTHON_EXE) scripts/congestion_image.py $(REPORTS)/route_placed_congestion.rpt $(REPORTS)/2_macros.txt $@ \
+	  --die $$(awk '/^Die [0-9]/ {print $$2, $$4; exit}' $(CTB_BUILD)/floorplan_regions.txt)
 
 # Shift simulation through every chain of the placed netlist
 SCAN_SHIFT_CHECK := scripts/scan_shift_check --netlist $(CTB_BUILD)/$(STAGE).v \

@@ -473,30 +473,26 @@ Outline and utilization
 
 The outline is a rectangle with a width-to-height ratio of 1.3 to 1, and the pass-through bus
 crosses its height. Utilization is the standard-cell area after the scan flip-flop swap over
-the core area left free by the macros. It started at 52% and is now 40%, as given below. The macros cover 29,692 um2:
+the core area left free by the macros, and the target is 52%. The macros cover 29,692 um2:
 
    8 x 2,793 + 4 x 1,556.1 + 4 x 280.9 = 22,344 + 6,224.4 + 1,123.6 = 29,692 um2
 
-With an estimated 9,100 um2 of cells after the scan swap, 52% gives a free area of 17,500 um2
-and a core of about 47,200 um2, or about 248 x 191 um. The replay macros then cover 47% of the
-core and all macros 63%. The outline is recomputed from the first synthesis and frozen at RTL
-freeze.
+The frozen netlist (commit ``1a8f19e``) has 12,743 um2 of cells after the scan swap. At 52%
+the core is 29,692 + 12,743 / 0.52 = 54,198 um2. With the core 2.16 um inside each die edge
+and the core height on the row grid, the die is 270.270 x 207.900 um (56,189 um2, ratio 1.300
+to 1) and the core 265.950 x 203.580 um. This outline is fixed. The flow holds the die height
+at 207.900 um, so later RTL changes keep it, and the die area is at most 56,300 um2.
 
-The first global route, on the clock tree of commit ``2eb424f`` at 52%, used 84.7% of the
-derated routing tracks and left 621,142 tracks over capacity, most of them in the east strip
-beside the MAC pins, in the north margin and at the mouths of the replay channels. The target
-utilization is therefore 40%. Because the macros fix most of the core, this enlarges the die
-by only about 13% (to about 287 x 221 um), and the east strip widens from 13.8 to 17.7 um.
-
-The RTL froze at commit ``1a8f19e``, and the outline froze with it. The frozen die is 287.820 x
-221.400 um (63,723 um2, ratio 1.300 to 1), with the core 2.16 um inside each die edge (283.500 x
-217.080 um). The flow holds the die height fixed at 221.400 um, so later RTL changes keep the
-outline.
+The outline was first frozen at 40% (287.820 x 221.400 um), after a global route at 52% on
+pre-freeze RTL left 621,142 tracks over capacity. That route ran after a clock tree with about
+14,000 hold buffers and at -711 ps of placed slack, and no arrangement on the frozen netlist
+had been shown to miss 52%, so the outline returns to 52% with the region table and the cut
+budget below.
 
 Because the macros cover about two thirds of the core, the floorplan is built from a table of
 area per region (each channel, strip and margin, with the cells that it holds), not from the
-total alone. No region is planned above 60% before the clock tree and repair. If no
-arrangement meets 52% at 1.3 to 1, that is shown with the region table before RTL freeze.
+total alone. No region is planned above 60% before the clock tree and repair. The table is
+checked against the placed design by the project's floorplan check.
 
 Arrangement
 -----------
@@ -507,7 +503,7 @@ pin side.
 
 ::
 
-    north: pt_in over the replay columns, stage-1 registers in the top margin
+    north: pt_in over the replay columns, replay page tables and pass-through stage 1
    +-----------+----+-----------+-------------------------------------+--------+
    | cxl pins  | F0>| unpacker, | R0>|chA|<R1   R2>|chB|<R3           | tx     |
    | tx remap  | F1>| fb write  |                                     | framer |
@@ -515,7 +511,7 @@ pin side.
    | T0-T3     | F3>| packer    | R4>|   |<R5   R6>|   |<R7           | input  |
    | restore   |    |           |                                     | stages |
    +-----------+----+-----------+-------------------------------------+--------+
-    south: pt_out, ring node, csr, clk and scan pins, stage-2 registers in the bottom margin
+    south: pt_out, ring node, csr, receive write staging, pass-through stage 2
 
 Each replay column is one bank of two macros stacked, with bytes 0 to 31 in the upper macro.
 Its pins are all on one side, on M4, and face a channel (A or B) that holds that bank's write
@@ -524,13 +520,80 @@ the unpacker, the tracker and the west output, so the receive rotator feeds the 
 tens of microns instead of the block width. This column fits only if the core is at least about
 189 um tall.
 
-The MAC receive data crosses the block to the west on M6 over the replay columns, through
-pipeline registers in the channels, where added latency costs nothing. The pass-through bus
-crosses the replay columns on M5 and M7 between its stage-1 registers in the north margin and
-its stage-2 registers in the south margin.
+The MAC receive data crosses the block to the west from the frame writer's input registers in
+the east strip to its write staging registers in the south margin and on to the frame buffer.
+Over the replay columns only M6 runs east to west, since the macros block M1 to M4 and M5 and
+M7 run north to south. The pass-through bus crosses the replay columns on M5 and M7 between its
+stage-1 registers in the north margin and its stage-2 registers in the south margin.
 
 Macros are placed flush with their neighbours or with a channel of at least 10 um, in R0 or MY
 orientation only, by a script that finds them by instance name.
+
+Regions
+-------
+
+Every standard cell is planned in one region: the west, middle and east strips, the channels A
+and B, and the north and south margins over and under the replay columns. A cell belongs to the
+register or macro that it feeds, found by a backward walk from every register and macro input,
+and that owner's name decides its region by the rules below, in order. Cells that reach no
+register take the owner of their driver.
+
+=================================== ============ ===================================================
+Owner                               Region       Reason
+=================================== ============ ===================================================
+Replay write slots 0 and 1          Channel A    Drive the write pins of banks 0 and 1
+Logic at the pins of banks 0 and 1  Channel A    Address and enable of those banks
+Replay write register and skid      Channel A    Feed all four slots, nearest the packer
+Credit scheduler                    Channel A    Spare area, since the margins are full at 52%
+Replay write slots 2 and 3          Channel B    Drive the write pins of banks 2 and 3
+Logic at the pins of banks 2 and 3  Channel B    Address and enable of those banks
+Other replay logic                  Channel B    Issue, walker, page lists and timers
+Replay page tables                  North        Next-page table (2,048 flip-flops behind 256 clock
+                                                 gates), its read groups, frame descriptors
+Pass-through stage 1                North        At the ``pt_in`` pins
+Frame writer staging                South        Write data, hold and previous-beat registers
+Pass-through stage 2                South        At the ``pt_out`` pins
+CSR, ring node and resets           South        At the ring and reset pins
+Frame writer input registers        East         At the ``mac_rx_*`` pins
+Framer                              East         At the ``mac_tx_*`` pins
+Remap and restore                   West         At the ``cxl_*`` pins and the tracker
+Unpacker, packer                    Middle       Beside the frame buffer
+Other frame writer logic            Middle       Header parse and frame buffer write
+=================================== ============ ===================================================
+
+Global placement fences the cells of the north margin in it, so that the page tables spread
+over the margin instead of crowding one channel mouth. The fences are taken off before repair.
+The other regions are planned but not fenced, because fences in the 168 um tall channels
+spread the replay control along them. The floorplan check compares the placed design with the
+plan: in each region, the synthesized cells placed there, at their size before repair, may take
+at most 60% of the area that the macros and their keep-outs leave free.
+
+Cut budget
+----------
+
+The macros block M1 to M4, so a net that crosses a replay column from west to east has M6
+alone, and one that crosses it from north to south has M5 and M7. The arrangement is therefore
+also checked with cut lines across the replay block. Each vertical cut stands at the middle of a
+replay column or channel and each horizontal cut at the middle of a macro row. For each cut the
+budget counts two figures from the placed netlist.
+
+* Whole cut: the nets with pins on both sides, against the open M4 to M7 tracks across the
+  whole core.
+* Over the block: the nets with pins on both sides and every pin within the block's span along
+  the cut, against the open tracks within that span (on a vertical cut, the M6 tracks over the
+  macros).
+
+A track is open where no supply wire or macro obstruction, widened by the layer's spacing and
+half its width, covers it at the cut. M1 to M3 serve the cells' own pins and wiring and are not
+counted. Every cut is planned at no more than 70% on both figures.
+
+Three 512-bit buses cross the double column of banks 1 and 2 at macro height in any order of
+the banks: the replay write data to the slots of channel B, channel A's read data to the
+framer, and the MAC receive data to the frame writer. Against the 2,454 open M6 tracks over
+the macros they take 63% before any other net. The first level of the replay read multiplexer
+already sits in each channel, so about 512 read nets cross, not 1,024. The budget is met only
+if nearly every other net (page table reads, walker and list control, register settings)
+crosses elsewhere or stays on one side.
 
 Pins
 ----
@@ -569,10 +632,49 @@ from the activity of the bench's workload run. The standard-cell power is not me
 Region area table
 -----------------
 
-This table is generated by the floorplan run, which writes it to
-``build/ctb/floorplan_regions.txt`` and keeps it in that run's record in ``runs/``. It gives the
-area of each channel, strip and margin, the cells planned in it and its utilization. The
-floorplan run has not been made yet, so the table is not filled in.
+The floorplan stage writes this table from the netlist to ``floorplan_regions.txt`` in its build
+folder. On the frozen netlist at 52% it reads as below (rectangles in core coordinates, the core
+starting 2.16 um inside the die).
+
+============== ============================== ========= ========= ====== =====================================
+Region         Rectangle (um)                 Free um2  Cells um2 Util   Units
+============== ============================== ========= ========= ====== =====================================
+West           0 to 32.83, 0 to 203.58        5,082.1   3,015.6   59.3%  Remap, restore
+Middle         32.83 to 86.40, 0 to 203.58    3,881.6   2,289.0   59.0%  Unpacker, packer, 48% of frame writer
+Channel A      119.65 to 136.08, 12.96 to     2,400.1   1,398.3   58.3%  Scheduler, 21% of replay
+               181.44
+Channel B      202.59 to 220.32, 12.96 to     2,618.4   1,569.9   60.0%  36% of replay
+               181.44
+North          86.40 to 253.57, 181.44 to     3,584.0   2,065.4   57.6%  43% of replay (page tables), 45% of
+               203.58                                                    pass-through
+South          86.40 to 253.57, 0 to 12.96    2,015.9   1,088.0   54.0%  55% of pass-through, 32% of frame
+                                                                         writer, CSR, ring node, resets
+East           253.57 to 265.95, 0 to 203.58  2,334.2   1,317.0   56.4%  Framer, 20% of frame writer
+============== ============================== ========= ========= ====== =====================================
+
+Cut-line table
+--------------
+
+The cut budget of the placed design at 52%, with the page tables fenced in the north margin,
+is given below (``make cut-budget``, run record ``runs/floorplan.rst``). Cuts v1 to v6 are
+vertical, from west to east, and h1 and h2 horizontal, from south to north.
+
+===== ====================== ======== ====== ====== ====== ====== ====== =====================================
+Cut   Position               At (um)  Nets   Tracks Use    Block  Tracks Use over the block
+===== ====================== ======== ====== ====== ====== ====== ====== =====================================
+v1    Bank 0                 105.19   1,998  3,701  54.0%  1,139  2,454  46.4%
+v2    Channel A              130.03   4,623  7,203  64.2%  3,001  5,955  50.4%
+v3    Bank 1                 154.87   3,614  3,701  97.6%  1,958  2,454  79.8%, over
+v4    Bank 2                 188.13   3,753  3,701  101.4% 1,958  2,454  79.8%, over
+v5    Channel B              213.62   4,897  7,203  68.0%  3,242  5,955  54.4%
+v6    Bank 3                 239.10   2,557  3,701  69.1%  1,416  2,454  57.7%
+h1    Lower macro row        57.12    3,805  8,804  43.2%  1,383  5,451  25.4%
+h2    Upper macro row        141.36   2,726  8,804  31.0%  1,061  5,451  19.5%
+===== ====================== ======== ====== ====== ====== ====== ====== =====================================
+
+The cuts over banks 1 and 2 are over the 70% limit on both figures. The three buses of the Cut
+budget section take 1,536 of the 1,958 nets there, and the rest are page table reads, walker and
+list control and register settings. This is open.
 
 Kit update and ECO
 ==================

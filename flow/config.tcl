@@ -79,22 +79,26 @@ set synth_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* HB*}
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 
-# The plan starts at 52%. Global routing of the first tree at 52% used
-# 84.7% of the derated tracks with 621,142 overflowed tracks (runs/route.rst),
-# so the outline was recomputed at 40% before RTL freeze.
-set target_utilization 0.40
+# The specification's 52%. The outline was at 40% from the first global
+# route (runs/route.rst) until the closure floorplan (runs/floorplan.rst).
+set target_utilization 0.52
 
 # Outline: computed at the target utilization. Where the macro arrangement
 # does not fit that, "grow" enlarges it until it does and the region table
 # shows both. A die height here (um) overrides both once the outline is frozen.
 set outline_policy     grow
-# Frozen at RTL freeze (README, section 1): die 287.820 x 221.400 um.
-set die_height_fixed   221.400
+# Fixed at 52% of the frozen netlist (README, section 1): die 270.270 x
+# 207.900 um.
+set die_height_fixed   207.900
 set aspect_ratio       1.3
 set region_limit       0.60
 set core_margin        2.16
 set site_width         0.054
 set row_height         0.270
+
+# Share of the open M4 to M7 tracks that the nets across a cut of the
+# replay block may take (specification, Floorplan)
+set cut_limit 0.70
 
 # Scan swap estimate: every DFFHQNxN becomes the SDFHxN of its drive
 set scan_swap_pairs {
@@ -121,21 +125,32 @@ set channel_width  12.0
 set tracker_gap    0.0
 set macro_halo     1.08
 
-# Region of each unit's cells (share of the unit's area per region).
-# Units found in the netlist but absent here go to region_default.
-# The replay unit's bank registers sit in the channels, its page tables and
-# per-peer state in the margins over and under the banks. Half the scheduler
-# joins the register file in the south margin, which holds its settings.
+# Region of every cell, by the register or macro that it feeds (its
+# owner). The first rule whose expression matches the owner's name decides,
+# else the owner's unit, else region_default (specification, Regions).
+# Each channel holds the write slots of its two banks and the logic at their
+# macro pins, the first also the write register and its skid and the credit
+# scheduler (the margins are full at 52%), the second the rest of the replay
+# unit. The north margin holds the replay unit's page tables (next-page
+# table, its read groups, frame descriptors) and the first pass-through
+# stage. The frame writer's input registers sit in the east strip, its write
+# staging in the south margin with the second pass-through stage and the
+# settings.
+set region_rules {
+  channel_a {{^u_replay\.g_slot\\?\[[01]\\?\]} {^u_replay\.u_bank[01]\.} {^u_replay\.w(reg|skid)_data}}
+  channel_b {{^u_replay\.g_slot\\?\[[23]\\?\]} {^u_replay\.u_bank[23]\.}}
+  north     {{^u_replay\.g_next} {^u_replay\.read_group} {^u_replay\.g_descriptor}
+             {^u_passthrough\.stage_first}}
+  south     {{^u_rx_writer\.(write_data|hold|previous)}}
+  east      {{^u_rx_writer\.in_data}}
+}
 set region_units {
-  west      {u_tx_remap 1.0 u_rx_restore 1.0 u_scheduler 0.5}
-  middle    {u_rx_unpacker 1.0 u_tx_packer 1.0 u_rx_writer 0.3}
-  frame_channel {u_rx_writer 0.3}
-  channel_a {u_replay 0.3}
-  channel_b {u_replay 0.3}
-  north     {u_passthrough 0.5 u_replay 0.15}
-  south     {u_passthrough 0.5 u_replay 0.25 u_csr 1.0 u_ring_node 1.0 u_scheduler 0.5
-             ctb 1.0 u_reset_sync 1.0 u_ring_reset_sync 1.0}
-  east      {u_tx_framer 1.0 u_rx_writer 0.4}
+  west      {u_tx_remap u_rx_restore}
+  middle    {u_rx_unpacker u_tx_packer u_rx_writer}
+  channel_a {u_scheduler}
+  channel_b {u_replay}
+  south     {u_passthrough u_csr u_ring_node ctb u_reset_sync u_ring_reset_sync}
+  east      {u_tx_framer}
 }
 set region_default middle
 
@@ -190,6 +205,13 @@ set signal_layers    M2-M7
 set clock_layers     M4-M7
 set timing_corner    SS
 set clock_wire_layer M5
+
+# Regions of the floorplan's table whose cells global placement fences in.
+# Only the replay unit's page tables and the first pass-through stage are
+# fenced, in the north margin. Fences on the channels and strips too spread
+# the replay control along the 168 um channels: -319.9 ps placed and 288,715
+# tracks over capacity in global routing (runs/floorplan.rst).
+set fenced_regions {north}
 
 set place_density    0.62
 set place_padding    0
@@ -288,13 +310,13 @@ set hold_buffer_percent 30
 # 9 Global route
 # ----------------------------------------------------------------------------
 
-# Routing capacity kept back on each layer for the detailed router. The
-# platform's 0.25 everywhere left 53,525 overflowed tracks on the placed
-# design, nearly all of them horizontal over the replay columns, where M6 is
-# the only signal layer that crosses a macro. M4 to M7 carry no standard-cell pins, so
-# they keep back less (runs/route.rst). A first run with 0.45 on M2 and 0.35
-# on M3 left M2 at half its tracks and did not converge.
-set route_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.10 M7 0.10}
+# Routing capacity kept back on each layer for the detailed router: the
+# platform's 0.25 on every layer. The second pass kept back only 0.15 of M4
+# and M5 and 0.10 of M6 and M7, which cut the reported overflow, but the
+# detailed router then did not converge (178,954 violations after three
+# passes): the demand was hidden, not reduced (runs/route.rst). The
+# floorplan's cut budget now keeps the crossing demand within the tracks.
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 5
 
 # Repair on global-route parasitics, then an incremental route. On the

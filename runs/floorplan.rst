@@ -85,3 +85,120 @@ Fullest region             60% (channel)       59.6% (west)
 The shares of each unit per region are a plan, not fences: the placer
 spreads cells freely, and no check compares the placed cells of a unit
 with its region. The outline follows the netlist and is not yet frozen.
+
+=====================================================
+Run record: closure floorplan at 52% on ``1a8f19e``
+=====================================================
+
+5. Runs
+=======
+
+The frozen netlist (93,427 cells, 12,743 um2 after the scan swap) was
+floorplanned again at 52%. Each candidate was built with ``make place``
+(global placement at 3 or 4 threads, repair and setup repair at 1) and then
+globally routed before any clock tree by ``scripts/route_placed.tcl``
+(``make route-placed``, one thread, five overflow iterations, congestion
+allowed). Every layer keeps back the platform's 0.25 of its tracks. The
+cut budget comes from ``scripts/cut_budget.tcl`` (``make cut-budget``) on
+the placed database, and the congestion pictures from
+``scripts/congestion_image.py``, which draws the overflow of the router's
+congestion report in 3 um bins over the macros.
+
+The outline at 52% is 270.270 x 207.900 um (56,189 um2, 1.300 to 1) with
+the core 265.950 x 203.580 um. The first run (free) kept the region shares
+of the second pass. The others plan every cell by the register or macro
+that it feeds (the region rules of the specification's Regions section), and
+differ only in which regions global placement fences.
+
+6. Cause
+========
+
+The cut budget of the free run shows where the demand is::
+
+   Cut  Kind   At (um)  Nets  Tracks   Use  Block Tracks   Use
+   v3   macro   156.16  3464    3701 93.6%   2081   2454 84.8%
+   v4   macro   189.43  3583    3701 96.8%   2081   2454 84.8%
+
+Over the double column of banks 1 and 2, 2,081 nets have every pin within
+the macro rows' height, against the 2,454 M6 tracks left there after the
+straps. A listing of those nets by owner gave 535 read nets into the
+framer's capture register, 519 write nets into the slots of channel B,
+about 500 receive nets of the frame writer, 131 from the page table's read
+groups and 56 from the next-page table, and the rest walker, list and bank
+control. The three 512-bit buses cross there in any order of the banks,
+since channel A's banks are read east of it and channel B's written west of
+it, and they alone take 63% of the tracks. The global route agrees: 11,537
+of the 27,787 overflowed tracks of the congestion report lie over the
+double column, and 5,245 more in the middle strip.
+
+7. Candidates
+=============
+
+Fences on every region (all) kept each unit in its strip, but the replay
+read multiplexer belongs to the framer's capture register and was fenced in
+the east strip, so all 2,048 read nets crossed the bank 3 column. Global
+placement ended with a weighted congestion of 1.59 and repair inserted
+10,480 buffers; the run was stopped in detailed placement.
+
+Fences on the channels and the north margin (channels) spread the replay
+control (issue, walker, timers) along channel B, which is 17.7 um wide and
+168 um tall. Placed setup came to -319.9 ps (``retry_timer``,
+``send_sequence``), and global routing left 288,715 tracks over capacity.
+
+A fence on the north margin alone (tables) holds the page tables and the
+first pass-through stage there and leaves the rest free. The page tables
+now fill the margin (97% of their area inside it) instead of crowding the
+mouth of channel B. The walker reads the 256-entry next-page table in one
+cycle (``walk_page`` to ``frame_replay``, 25 levels), and with the table
+spread over 143 um of margin that path is -263.3 ps. Global routing left
+97,729 tracks over capacity::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        637340   381757      59.90%      8 /  1 / 14263
+   M3        909461   625732      68.80%      1 /  7 /  3560
+   M4        718068   474781      66.12%      7 /  1 / 49595
+   M5        976418   539537      55.26%      1 /  6 /  2201
+   M6        974720   699754      71.79%      8 /  1 / 26847
+   M7        974583   270411      27.75%      1 /  8 /  1263
+   Total    5190590  2991972      57.64%     26 / 24 / 97729
+
+Of the 26,781 tracks of its congestion report, 16,106 are horizontal over
+the double column, where the budget still reads 79.8%.
+
+==============================  ============  ============  ============  ============
+Figure                          Free          All fenced    Channels      Tables
+==============================  ============  ============  ============  ============
+Placed setup WNS at SS          -44.1 ps      stopped       -319.9 ps     -263.3 ps
+Placed setup TNS                -0.28 ns      stopped       -45.70 ns     -1.72 ns
+Cells, placed                   109,157       stopped       108,545       108,725
+Weighted congestion (gpl)       1.17          1.59          1.34          1.25
+Global route overflow (tracks)  106,926       not routed    288,715       97,729
+M6 overflow (tracks)            52,617        not routed    106,754       26,847
+Double column, over the block   84.8%         not counted   66.5%         79.8%
+Double column, whole cut        96.8%         not counted   112.2%        101.4%
+==============================  ============  ============  ============  ============
+
+The free run used the second pass's margin split (north 11.3 um, south
+23.8 um), the others the split of the new region table (north 22.1 um,
+south 13.0 um), so the free and tables columns differ in both.
+
+``runs/floorplan_route_free.png`` and ``runs/floorplan_route_tables.png``
+are the congestion pictures of the free and tables runs.
+
+8. Result and what is open
+==========================
+
+The flow now plans every cell by region rule, fences the north margin only,
+and keeps back 0.25 of every routing layer. The fixed outline meets 52% at
+1.3 to 1 within 56,300 um2, and every region is planned at 60% or less (the
+region table of the specification). The following targets are missed and
+stay open.
+
+* No arrangement tried brings the double column under 70%, and no placed
+  global route came near zero overflow.
+* Placed setup with the tables fenced is -263.3 ps against -50 ps.
+* The floorplan check's region item fails on the tables run: channel B at
+  60.3%, the east strip at 61.6%, the south margin at 61.3% and the west
+  strip at 62.4%, counted at the cells' size before repair. Global
+  placement's target density is 0.62, above the region limit.
+* No clock tree, detailed route or IR analysis was run on the new outline.

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Sourced by the floorplan stage after link_design. It sets the dict
-# floorplan (outline, macro sites, pin segments) and writes the region
-# table to $build_dir/floorplan_regions.txt.
+# floorplan (outline, macro sites, pin segments), writes the region table
+# to $build_dir/floorplan_regions.txt and the region of every cell, for the
+# fences of global placement, to $build_dir/floorplan_fences.txt.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -66,87 +67,28 @@ foreach {plain scan} $scan_swap_pairs {
   dict set swap_delta $plain [expr {$scan_area - $plain_area}]
 }
 
-# Registers, clock gates and macros name their unit. Each logic cell joins
-# the unit of the first register or macro found behind it in its fanout,
-# by a backward walk from every register and macro input.
-set unit_cells [dict create]
-set macro_area 0.0
+source [file dirname [info script]]/cell_owner.tcl
+set owner [cell_owners $block]
 set flop_count 0
-set swap_area  0.0
-set queue {}
-set owner [dict create]
+set swap_area 0.0
+set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
-  set name [$inst getName]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-    dict set owner $name [unit_of $name]
-    lappend queue $inst
-  } elseif {[is_register $master_name]} {
-    dict set owner $name [unit_of $name]
-    lappend queue $inst
-    if {[dict exists $swap_delta $master_name]} {
-      incr flop_count
-      set swap_area [expr {$swap_area + [dict get $swap_delta $master_name]}]
-    }
   }
-}
-
-while {[llength $queue] > 0} {
-  set next {}
-  foreach inst $queue {
-    set unit [dict get $owner [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      set source [$driver getInst]
-      set source_name [$source getName]
-      if {[dict exists $owner $source_name]} {
-        continue
-      }
-      dict set owner $source_name $unit
-      lappend next $source
-    }
-  }
-  set queue $next
-}
-
-# Cells that reach no register (such as output inverters) join the unit
-# that drives them.
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $owner $name]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} {
-        continue
-      }
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [dict exists $owner [[$driver getInst] getName]]} {
-        dict set owner $name [dict get $owner [[$driver getInst] getName]]
-        set changed 1
-        break
-      }
-    }
+  if {[is_register $master_name] && [dict exists $swap_delta $master_name]} {
+    incr flop_count
+    set swap_area [expr {$swap_area + [dict get $swap_delta $master_name]}]
   }
 }
 
 set cell_area 0.0
 set cell_count 0
+set cell_region [dict create]
+set region_unit_area [dict create]
+set unit_cells [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -159,10 +101,15 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [dict get $swap_delta $master_name]}]
   }
   if {[dict exists $owner $name]} {
-    set unit [dict get $owner $name]
+    set unit [unit_of [dict get $owner $name]]
+    set region [owner_region [dict get $owner $name]]
   } else {
     set unit unattributed
+    set region $region_default
   }
+  dict set cell_region $name $region
+  dict set region_unit_area $region $unit \
+    [expr {([dict exists $region_unit_area $region $unit] ? [dict get $region_unit_area $region $unit] : 0.0) + $area}]
   dict update unit_cells $unit entry {
     if {![info exists entry]} {
       set entry {0 0.0}
@@ -180,26 +127,21 @@ foreach inst [$block getInsts] {
 
 set region_cells [dict create]
 set region_members [dict create]
-set assigned [dict create]
-foreach {region shares} $region_units {
+foreach region {west middle frame_channel channel_a channel_b north south east} {
   dict set region_cells $region 0.0
   dict set region_members $region {}
-  foreach {unit share} $shares {
-    dict set assigned $unit 1
-    if {![dict exists $unit_cells $unit]} {
-      continue
-    }
-    set area [expr {$share * [lindex [dict get $unit_cells $unit] 1]}]
-    dict set region_cells $region [expr {[dict get $region_cells $region] + $area}]
+}
+dict for {region units} $region_unit_area {
+  if {![dict exists $region_cells $region]} {
+    error "region $region of the region rules is not in the layout"
+  }
+  set total 0.0
+  dict for {unit area} $units {
+    set total [expr {$total + $area}]
+    set share [expr {$area / [lindex [dict get $unit_cells $unit] 1]}]
     dict lappend region_members $region [format "%s %.0f%%" $unit [expr {100.0 * $share}]]
   }
-}
-dict for {unit entry} $unit_cells {
-  if {![dict exists $assigned $unit]} {
-    set area [lindex $entry 1]
-    dict set region_cells $region_default [expr {[dict get $region_cells $region_default] + $area}]
-    dict lappend region_members $region_default "$unit (unlisted)"
-  }
+  dict set region_cells $region $total
 }
 
 # ----------------------------------------------------------------------------
@@ -501,6 +443,27 @@ if {$plan ne $target_plan} {
   write_plan $report "As built" $plan
 }
 close $report
+
+# Fences for global placement: each region's rectangle in die coordinates
+# and the region of every cell
+set fences [open $build_dir/floorplan_fences.txt w]
+dict for {region rect} [dict get $plan rects] {
+  lassign $rect x0 y0 x1 y1
+  puts $fences [list region $region [expr {$x0 + $core_margin}] [expr {$y0 + $core_margin}] \
+    [expr {$x1 + $core_margin}] [expr {$y1 + $core_margin}]]
+}
+if {[dict get $plan frame_columns] == 1} {
+  set merged_regions [list frame_channel $frame_channel_fallback]
+} else {
+  set merged_regions {}
+}
+dict for {name region} $cell_region {
+  if {[dict exists $merged_regions $region]} {
+    set region [dict get $merged_regions $region]
+  }
+  puts $fences [list cell $region $name]
+}
+close $fences
 
 set floorplan [dict create \
   die  [list 0 0 [expr {[dict get $plan core_width] + 2.0 * $core_margin}] \
