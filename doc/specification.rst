@@ -561,11 +561,12 @@ Unpacker, packer                    Middle       Beside the frame buffer
 Other frame writer logic            Middle       Header parse and frame buffer write
 =================================== ============ ===================================================
 
-Global placement fences the cells of the north margin in it, so that the page tables spread
-over the margin instead of crowding one channel mouth. The fences are taken off before repair.
-The other regions are planned but not fenced, because fences in the 168 um tall channels
-spread the replay control along them. The floorplan check compares the placed design with the
-plan: in each region, the synthesized cells placed there, at their size before repair, may take
+Global placement fences the cells that a rule places in the north margin, so that the page
+tables spread over the margin instead of crowding one channel mouth. The fences are taken off
+before repair. The other regions are planned but not fenced. A fence keeps every other cell out
+of its rectangle, and fences on the 168 um tall channels either spread the replay control along
+them or pushed it out of them, at over 300 ps of placed setup slack (``runs/floorplan.rst``).
+The floorplan check compares the placed design with the plan: in each region, the synthesized cells placed there, at their size before repair, may take
 at most 60% of the area that the macros and their keep-outs leave free.
 
 Cut budget

@@ -18,8 +18,8 @@ set place_options {}
 if {$place_timing_driven} {
   lappend place_options -timing_driven -timing_driven_net_reweight_overflow $place_timing_overflows
 }
-# Each cell is fenced in its region of the floorplan's table for global
-# placement only. The fences are removed before repair, whose new buffers
+# Each cell that a region rule places is fenced in its region of the
+# floorplan's table, for global placement only. The fences are removed before repair, whose new buffers
 # belong to no region and must be free to land anywhere.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -28,7 +28,7 @@ set fence_groups {}
 set fenced 0
 while {[gets $fence_file line] >= 0} {
   lassign $line kind region a b c d
-  if {[lsearch -exact $fenced_regions $region] < 0} {
+  if {[lsearch -exact $fenced_regions $region] < 0 || ($kind eq "cell" && $b eq "free")} {
     continue
   }
   if {$kind eq "region"} {

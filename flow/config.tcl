@@ -207,10 +207,12 @@ set timing_corner    SS
 set clock_wire_layer M5
 
 # Regions of the floorplan's table whose cells global placement fences in.
-# Only the replay unit's page tables and the first pass-through stage are
-# fenced, in the north margin. Fences on the channels and strips too spread
-# the replay control along the 168 um channels: -319.9 ps placed and 288,715
-# tracks over capacity in global routing (runs/floorplan.rst).
+# Only cells that a region rule places are fenced, and only in the north
+# margin (the replay unit's page tables and the first pass-through stage).
+# A fence keeps all other cells out of its rectangle. Fences on the channels
+# with the replay control planned in them spread it along the 168 um
+# channel (-319.9 ps placed, 288,715 tracks over in global routing), and
+# with it left free pushed it out of them (-360.7 ps), runs/floorplan.rst.
 set fenced_regions {north}
 
 set place_density    0.62

@@ -58,6 +58,13 @@ route repeaters     route           global route         n/a        n/a        n
 tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
 route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
 final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
+place 52%, free     floorplan       global route, trial  -44.1      -0.28      1.2         106,926 trk  n/a        16,459      109,157
+place 52%, fenced   floorplan       repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
+place 52%, channel  floorplan       global route, trial  -319.9     -45.70     2.1         288,715 trk  n/a        16,666      108,545
+place 52%, tables   floorplan       global route, trial  -263.3     -1.72      1.1         97,729 trk   n/a        16,352      108,725
+place 52%, 0.60     floorplan       placement            -340.5     -1.88      1.2         n/a          n/a        16,336      108,707
+place 52%, rules    floorplan       placement            -360.7     -62.66     1.4         n/a          n/a        16,608      108,319
+place 52%, read     floorplan       global route, trial  -333.6     -1.10      1.1         114,027 trk  n/a        16,223      107,541
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

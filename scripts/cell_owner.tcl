@@ -70,12 +70,9 @@ proc cell_owners {block} {
 # else the region of its unit, else the default region
 proc owner_region {owner_name} {
   global region_rules region_units region_default
-  foreach {region expressions} $region_rules {
-    foreach expression $expressions {
-      if {[regexp -- $expression $owner_name]} {
-        return $region
-      }
-    }
+  set region [owner_rule_region $owner_name]
+  if {$region ne ""} {
+    return $region
   }
   set unit $::design_name
   regexp {^([^./]+)[./]} $owner_name -> unit
@@ -85,4 +82,16 @@ proc owner_region {owner_name} {
     }
   }
   return $region_default
+}
+
+# Region of the first rule that matches an owner, or "" where none does
+proc owner_rule_region {owner_name} {
+  foreach {region expressions} $::region_rules {
+    foreach expression $expressions {
+      if {[regexp -- $expression $owner_name]} {
+        return $region
+      }
+    }
+  }
+  return ""
 }

@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
 set cell_area 0.0
 set cell_count 0
 set cell_region [dict create]
+set cell_by_rule [dict create]
 set region_unit_area [dict create]
 set unit_cells [dict create]
 foreach inst [$block getInsts] {
@@ -103,6 +104,9 @@ foreach inst [$block getInsts] {
   if {[dict exists $owner $name]} {
     set unit [unit_of [dict get $owner $name]]
     set region [owner_region [dict get $owner $name]]
+    if {[owner_rule_region [dict get $owner $name]] ne ""} {
+      dict set cell_by_rule $name 1
+    }
   } else {
     set unit unattributed
     set region $region_default
@@ -445,7 +449,8 @@ if {$plan ne $target_plan} {
 close $report
 
 # Fences for global placement: each region's rectangle in die coordinates
-# and the region of every cell
+# and the region of every cell. Cells planned by their unit alone, not by
+# a rule, are marked free and are never fenced.
 set fences [open $build_dir/floorplan_fences.txt w]
 dict for {region rect} [dict get $plan rects] {
   lassign $rect x0 y0 x1 y1
@@ -461,7 +466,11 @@ dict for {name region} $cell_region {
   if {[dict exists $merged_regions $region]} {
     set region [dict get $merged_regions $region]
   }
-  puts $fences [list cell $region $name]
+  if {[dict exists $cell_by_rule $name]} {
+    puts $fences [list cell $region $name]
+  } else {
+    puts $fences [list cell $region $name free]
+  }
 }
 close $fences
 
