@@ -30,8 +30,14 @@ source $platform_dir/openRoad/make_tracks.tcl
 proc macro_site_key {group name} {
   switch $group {
     replay {
+      # Columns hold halves, not banks: a bit of the low half meets only the
+      # low halves of the other banks, so each channel serves one half of all
+      # four banks and only 256 bits of write and read data cross between
+      # the channels. Even banks take the upper row.
       if {[regexp {u_bank([0-3])[./].*u_(low|high)$} $name -> bank half]} {
-        return replay${bank}_$half
+        set column [expr {($half eq "high" ? 2 : 0) + ($bank >= 2 ? 1 : 0)}]
+        set row [expr {$bank % 2 == 0 ? "low" : "high"}]
+        return replay${column}_$row
       }
     }
     frame {
