@@ -128,17 +128,18 @@ set macro_halo     1.08
 # Region of every cell, by the register or macro that it feeds (its
 # owner). The first rule whose expression matches the owner's name decides,
 # else the owner's unit, else region_default (specification, Regions).
-# Each channel holds the write slots of its two banks and the logic at their
-# macro pins, the first also the write register and its skid and the credit
-# scheduler (the margins are full at 52%), the second the rest of the replay
-# unit. The north margin holds the replay unit's page tables (next-page
-# table, its read groups, frame descriptors) and the first pass-through
-# stage. The frame writer's input registers sit in the east strip, its write
-# staging in the south margin with the second pass-through stage and the
-# settings.
+# Channel A holds the low halves (bytes 0 to 31) of the four write slots
+# and the logic at the low macros' pins, channel B the high halves. Channel
+# A also takes the write register, its skid and the credit scheduler (the
+# margins are full at 52%), channel B the rest of the replay unit. The north
+# margin holds the replay unit's page tables (next-page table, its read
+# groups, frame descriptors) and the first pass-through stage. The frame
+# writer's input registers sit in the east strip, its write staging in the
+# south margin with the second pass-through stage and the settings.
 set region_rules {
-  channel_a {{^u_replay\.g_slot\\?\[[01]\\?\]} {^u_replay\.u_bank[01]\.} {^u_replay\.w(reg|skid)_data}}
-  channel_b {{^u_replay\.g_slot\\?\[[23]\\?\]} {^u_replay\.u_bank[23]\.}}
+  channel_a {{^u_replay\.g_slot\\?\[[0-3]\\?\]\.entry\\?\[([0-9]|[1-9][0-9]|1[0-9][0-9]|2[0-4][0-9]|25[0-5])\\?\]}
+             {^u_replay\.u_bank[0-3]\.u_low} {^u_replay\.w(reg|skid)_data}}
+  channel_b {{^u_replay\.g_slot} {^u_replay\.u_bank[0-3]\.u_high}}
   north     {{^u_replay\.g_next} {^u_replay\.read_group} {^u_replay\.g_descriptor}
              {^u_passthrough\.stage_first}}
   south     {{^u_rx_writer\.(write_data|hold|previous)}}
@@ -312,8 +313,8 @@ set macro_clock_leaf_buffer BUFx4_ASAP7_75t_L
 set macro_clock_repeater_spacing 60
 set macro_delay_buffer   BUFx4_ASAP7_75t_L
 set macro_clock_groups {
-  replay_a {*u_replay.u_bank0.* *u_replay.u_bank1.*}
-  replay_b {*u_replay.u_bank2.* *u_replay.u_bank3.*}
+  replay_a {*u_replay.u_bank?.u_low*}
+  replay_b {*u_replay.u_bank?.u_high*}
   frame    {*u_rx_writer.u_bank_*}
   tracker  {*u_rx_restore.g_tracker*}
 }
