@@ -190,9 +190,21 @@ $(CTB_BUILD)/8_cts.odb: $(STAMPS)/8_cts
 $(STAMPS)/9_grt: $(CTB_BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup|8 Clock|9 Global))
 
+# Route gates. By default global routing must end without overflow and each
+# detailed route without violations, or the stage fails. ROUTE_GATE=0 lets
+# a layout that is not closed go on to the end, so that it can be judged,
+# and ROUTE_END_ITERATION then bounds the router's passes. The checks of
+# make signoff fail on the overflow and the violations all the same.
+ROUTE_GATE          ?= 1
+ROUTE_END_ITERATION ?=
+export CTB_ROUTE_GATE := $(ROUTE_GATE)
+ifneq ($(ROUTE_END_ITERATION),)
+export CTB_ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
+endif
+
 $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 	$(call openroad_stage,9_grt,$(THREADS))
-	tclsh scripts/check_route_overflow.tcl $(LOGS)/9_grt.log
+	tclsh scripts/check_route_overflow.tcl $(LOGS)/9_grt.log || test "$(ROUTE_GATE)" = 0
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route and post-route repair

@@ -197,7 +197,11 @@ puts "post-route: [dict size $changed] nets changed, $wires_removed routed wires
 # Every call of global_route sets the overflow iterations again (50 by
 # default) and drops -allow_congestion, so this one fails on any overflow
 # left after the global route stage's number of iterations.
-global_route -end_incremental -congestion_iterations $congestion_iterations \
+set congestion_options {}
+if {[route_gate_off]} {
+  lappend congestion_options -allow_congestion
+}
+global_route -end_incremental -congestion_iterations $congestion_iterations {*}$congestion_options \
   -congestion_report_file $report_dir/10_post_route_congestion.rpt -verbose
 global_connect
 elapsed "incremental global route"

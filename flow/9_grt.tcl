@@ -14,7 +14,12 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
+# Overflow stops the router (GRT-0116) unless the route gate is off
+set congestion_options {}
+if {[route_gate_off]} {
+  lappend congestion_options -allow_congestion
+}
+global_route -congestion_iterations $congestion_iterations {*}$congestion_options \
   -congestion_report_file $report_dir/9_grt_congestion.rpt -verbose
 
 write_db $build_dir/9_grt_route.odb

@@ -165,11 +165,19 @@ proc report_path_families {name {count 5000}} {
 # Database of a routing stage, kept under the stage's name only when the
 # router left no violation. Otherwise it stays under a working name for
 # inspection and the stage fails.
+# Route gate of the Makefile (ROUTE_GATE)
+proc route_gate_off {} {
+  return [expr {[info exists ::env(CTB_ROUTE_GATE)] && $::env(CTB_ROUTE_GATE) eq "0"}]
+}
+
 proc save_clean_route {name violations} {
   global build_dir
   write_db $build_dir/${name}_routed.odb
   if {$violations > 0} {
-    error "$name: detailed route ended with $violations violations"
+    if {![route_gate_off]} {
+      error "$name: detailed route ended with $violations violations"
+    }
+    puts "$name: detailed route ended with $violations violations, kept with the route gate off"
   }
   file rename -force $build_dir/${name}_routed.odb $build_dir/$name.odb
 }
