@@ -31,9 +31,12 @@ The parameter ``PEERS`` sets the number of peers, from 2 to 8. It scales the per
 (open-frame residue, sequence and credit state, token buckets and registers), which moves the
 size more than anything else. It is set to the value whose cell count at the first synthesis
 comes nearest 50,000, which is 2. The counts for each value tried are in the run record of the
-first synthesis. At 2 peers the first synthesis gives about 89,000 standard cells, well above
-the 50,000 of the plan, so the cell count is an open item. Peer numbers are carried in 3 bits at
-every value of ``PEERS``.
+first synthesis. At 2 peers the first synthesis gives about 89,000 standard cells. The
+requirements' 50,000 was an estimate made before any RTL, and the smallest ``PEERS`` already
+exceeds it, because the replay unit's page tables, the 512-bit rotators and the tag tracker's
+free list are fixed in size whatever the peer count. The planned size is therefore the frozen
+netlist's 93,427 cells at synthesis, about 122,500 after the clock tree and repair, and the
+floorplan is sized from it. Peer numbers are carried in 3 bits at every value of ``PEERS``.
 
 Units
 -----
