@@ -15,8 +15,15 @@ target or needs a limit case to appear.
 DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come from a second
 reading of the plan against the requirements, in which each case was worked on paper. Each of
 those cases now has a directed bench check, and each check was run on the design as it stands
-(all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet. DR-18 was found
-by the bench's ``disable`` run at seeds other than the sign-off's, and its check is that run.
+(all pass on commit ``7c3c3b1``). DR-18 was found by the bench's ``disable`` run at seeds other
+than the sign-off's, and its check is that run. DR-19 to DR-22 are faults of the frozen RTL,
+found by reading it against the specification and the protocol models. DR-23 is the part of
+DR-17 that its first fix left open, DR-24 the cause of the distant peer's low rate in
+``long_rtt``, and DR-25 a second decision on received frames that DR-18 left in the
+scheduler. Each fault except DR-24 was written as a bench check that failed on the RTL before
+its fix, and the verification plan gives the failing output. With the changes for DR-19 to DR-25 merged
+(commit ``6210f61``), the twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to
+23.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -167,14 +174,10 @@ The table below gives each fault with its fix and the run that covers it.
    * - DR-17
      - A failed peer stops taking frames, and its bursts block the M2S stream that all peers
        share.
-     - High, partly closed
+     - High
      - A burst for a peer that is not Up is accepted and discarded, and its tracked requests
-       are completed with CmpErr. Credits are released only while the peer has replay room for
-       a maximum frame. Credits released before the room ran out can still fill the replay
-       space of a slow peer that is Up, and its next burst then holds the shared stream until
-       acknowledgments free pages. This part of the case is not closed.
-     - Bench runs ``long_rtt`` and ``disable`` for the closed part. The open part is not
-       exercised by any run
+       are completed with CmpErr. The case of a slow peer that is Up is DR-23.
+     - Bench runs ``long_rtt`` and ``disable``
    * - DR-18
      - A peer disabled in the cycle in which a data frame's header arrives lets the receive
        unpacker forward the frame while the scheduler does not count its flits, so the S2M
@@ -184,3 +187,93 @@ The table below gives each fault with its fix and the run that covers it.
        frame's flits on its registered decision whatever the peer state is by then.
      - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
        seeds 1 to 23
+   * - DR-19
+     - The reset values break the quiet-time rule of the link protocol. ``QUIET_TIME`` resets to
+       4 units (1,024 cycles), while 8 retry timeouts at the reset value of 2,048 cycles plus the
+       round trip of 1,300 cycles take 17,684 cycles. A peer enabled after a core reset is sent
+       an initialization frame of session 1 while a late frame of the peer's old session 1 can
+       still arrive and be taken as its answer.
+     - High
+     - ``QUIET_TIME`` resets to 70 units (17,920 cycles). The interface specification states
+       that the timer is loaded when it starts, so a later write applies at the next start.
+     - Check ``quiet_time_at_reset`` (run ``resets``)
+   * - DR-20
+     - A peer flushed while one of its M2S bursts is in progress loses the tags of the burst's
+       later tracked requests. They are allocated after the flush with the new flush epoch, so
+       the sweep leaves them, and the replay buffer drops their beats, so no completion ever
+       comes. The burst's first beat had classed it as a burst of a peer that is Up.
+     - High
+     - The tag remap completes with CmpErr every tracked request that it allocates while the
+       peer is not Up, and every one of a burst from the peer's flush to the burst's last beat,
+       also when the peer is Up again before the burst ends.
+     - Check ``flush_in_mid_burst`` (run ``tracker``)
+   * - DR-21
+     - A data frame of the recorded session that echoes the local one moves an Initializing
+       peer to Up, but the receive unpacker drops it because the peer is not Up in the cycle of
+       its check. The frame is counted as a sequence drop and reaches the west port only from
+       the peer's replay after a NAK or a retry timeout, against the link protocol section.
+     - Medium
+     - The unpacker accepts data and acknowledgment frames of the recorded session while a peer
+       session other than 0 is recorded, which covers the Initializing state after the peer's
+       first initialization frame. NAKs and the origin taken from initialization frames still
+       depend on the Up state.
+     - Check ``up_on_data_frame`` (run ``protocol``)
+   * - DR-22
+     - A CmpErr message waits at a burst boundary whenever the first beat of the next burst
+       is in the west output's skid register, which a stall of ``cxl_s2m_ready`` in the cycle of
+       a burst's last beat puts there. A link layer that stalls on the last beat of every burst
+       holds CmpErr messages back for as long as other peers' frames keep coming, and with them
+       the tracker sweep and the error completions of refused bursts. The interface gave no
+       order between CmpErr messages and frames.
+     - Medium
+     - A ready CmpErr message goes at the next burst boundary ahead of a first beat held in the
+       skid register. The interface specification states the order.
+     - Check ``cmperr_between_bursts`` (run ``rx_flood``)
+   * - DR-23
+     - Credits were released while the peer had replay room for one maximum frame, so a link
+       layer could gather hundreds of them while the peer was idle. When that peer then stops
+       acknowledging, its bursts fill its replay space and the next one holds the M2S stream
+       that every peer shares. In ``long_rtt`` at seed 1 (check ``slow_peer_credits_in_hand``,
+       cycle 28,934), peer 1 used 248 credits in hand within a cap of 24 pages, and the stream
+       waited for all 3,000 cycles of the window.
+     - High
+     - Each released credit reserves the most beats that its flit can take (2 for 68-byte and 5
+       for 256-byte flits), within the peer's cap and the pool, and a written frame returns its
+       share. At most 64 beats are reserved for one peer, and its other owed credits wait in
+       the bridge. The reservation costs up to 7 frames of replay coverage (1.07 us instead of
+       1.23 us). A ``PAGE_CAP`` lowered below what a peer holds and a window filled by short
+       bursts can still make a burst wait, and both are stated in the specification. The replay
+       unit keeps the reservation beside the space that it checks and gives the scheduler one
+       room bit per peer, with a margin of three credits. With the reservation in the scheduler,
+       62 bits of space state crossed to it and the replay's table control moved across two
+       bank columns, so that placed setup at SS fell to -127.5 ps. It is -6.2 ps with the
+       reservation in the replay unit (placed design run record, section 5).
+     - Check ``slow_peer_credits_in_hand`` (run ``long_rtt``), and the pool fill of run
+       ``disable``, in which the stream may never wait
+   * - DR-24
+     - The distant peer of ``long_rtt`` reached 460 beats per 1,000 cycles against the 95% of
+       line rate that the replay coverage derived. Its acknowledgments returned 1,254 cycles
+       after each frame, as the run intends, but its frames held 8 flits: while its 64-frame
+       window was full the bridge released no credits, so the link layer model started each
+       burst as soon as it held its minimum of 8. 64 frames of 9.3 beats cover far less than
+       the buffer, and the coverage had assumed that the window never binds.
+     - Medium
+     - The specification derives where the window binds (frames under 12 flits of 68 bytes)
+       and the rate that ``long_rtt`` must reach in frames of 16 flits at the bench's own round
+       trip and MAC rate (665 beats per 1,000 cycles). The run now sends bursts of 16 flits
+       and requires that rate. The window, and the stop of credits while it is full, are
+       unchanged.
+     - Check ``long_round_trip`` (run ``long_rtt``)
+   * - DR-25
+     - The scheduler judged a data or acknowledgment frame for its M2S credits and the move to
+       Up on its own, two cycles after the receive unpacker, from the link state and sessions
+       of that later cycle. An acknowledgment frame of the recorded session that echoes the
+       local one, from a peer that is Initializing, moved the peer to Up and gave its credits,
+       while the unpacker dropped it and counted it as a sequence drop (run ``protocol``, check
+       ``one_accept_decision``, cycles 17,022, 17,117 and 17,102 at seeds 1 to 3).
+     - Medium
+     - The unpacker's registered decision (``rx_flow_accepted``) alone moves credits and the
+       link state. The scheduler keeps only its guard against a flush in between, which clears
+       both anyway. Whether such a frame is accepted at all is the rule of the link protocol.
+       With the rule of DR-21 it is accepted, and the peer goes Up with no sequence drop.
+     - Check ``one_accept_decision`` (run ``protocol``)

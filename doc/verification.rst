@@ -67,7 +67,8 @@ flits of one peer in its flit mode, and its length is drawn between half the max
 maximum unless a run asks otherwise. Each flit is a tracked request, an untracked or reserved
 request, or a data-only flit (``H`` at 0). About a third of the data-only flits carry the bytes of
 a tracked request header. Tracked requests carry unique original tags, so that every completion
-and every CmpErr can be matched. The bytes after the last flit of the final beat are random.
+and every CmpErr can be matched. The bytes after the last flit of the final beat are random. A
+run can hold a burst before a chosen beat and release it later.
 
 On ``cxl_s2m_*`` the link layer collects bursts, checks that the peer does not change inside a
 burst and that a stalled beat holds, and returns one credit pulse on ``cxl_s2m_credit`` for every
@@ -115,11 +116,13 @@ bridge.
 * It keeps its frames until they are acknowledged, replays them on a NAK or after its own retry
   timeout, and sends new frames only against the S2M credits that the bridge advertises.
 * It grants M2S credits as a running count and returns each flit's credit as soon as it takes the
-  flit.
+  flit. Its grant is 248 flits of 68 bytes or 64 flits of 256 bytes unless a run sets another,
+  so that at rest the replay space reserved for the credits of two peers fits the pool.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
-  direction, or reset with a new or the same session number. A peer that withholds every frame
+  direction, lose its own next initialization frame, or reset with a new or the same session
+  number. A peer that withholds every frame
   sends no replay either, so before a run waits for the responses of such a peer to reach the west
   port, it stops the peer's new frames and waits until the bridge has acknowledged all of them.
 
@@ -146,7 +149,10 @@ S2M bursts                       Each west burst is the next frame of its peer, 
 CmpErr                           Every request swept by a disable or a remote reset, and every
                                  tracked request in a refused burst, gets exactly one CmpErr
 M2S credits                      The credits held by the link layer plus the flits in flight never
-                                 exceed what the peer granted
+                                 exceed what the peer granted. At rest (``credits_at_rest``) the
+                                 link layer holds every credit granted, or, where the replay space
+                                 reserved for them runs out first, within three credits and the pool
+                                 margin of the space that the specification allows
 S2M credits                      The credits advertised to a peer plus its flits in flight never
                                  exceed the link layer's buffer, and no running count jumps by
                                  more than that buffer
@@ -177,21 +183,22 @@ Run list
 
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
-items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review.
-The cycle counts are those of seed 1 at ``PEERS`` = 2.
+items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
+DR-18 was found by the ``disable`` run, and DR-19 to DR-25 are faults of the frozen RTL and
+bench found later. The cycle counts are those of seed 1 at ``PEERS`` = 2 on commit ``6210f61``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,282
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,692
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
-``resets``          reset_values, register_read_back,             DR-6             168,532
-                    write_error_status,
+``resets``          reset_values, quiet_time_at_reset,            DR-6, DR-19      182,352
+                    register_read_back, write_error_status,
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,572
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,872
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -205,10 +212,10 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,742
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     15,582
                     burst_to_disabled_peer,                       DR-14, DR-15,
-                    cmperr_under_back_pressure,                   DR-16, DR-17
-                    old_session_after_enable,
+                    cmperr_under_back_pressure,                   DR-16, DR-17,
+                    old_session_after_enable,                     DR-23
                     swept_tag_completion_dropped,
                     other_peer_tag_completion_dropped,
                     disable_with_frames_in_transit,
@@ -216,36 +223,39 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,982
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,502
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             25,082
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
                     acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,837
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
-                    sweep_meets_allocation
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
-                    others_run_while_one_peer_withholds,
+                    sweep_meets_allocation, flush_in_mid_burst
+``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,779
+                    others_run_while_one_peer_withholds,          DR-23, DR-24
+                    slow_peer_credits_in_hand,
                     credits_at_rest
-``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
-``latency``         initialization_frame_interval,                DR-5             8,912
+``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22      29,406
+                    cmperr_between_bursts
+``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            21,522
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    18,181
-                    lost_credit_update_m2s,                       protocol model
-                    lost_credit_update_s2m,                       cases
-                    balance_of_pending_flits,
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,212
+                    lost_credit_update_m2s,                       DR-21, DR-25,
+                    lost_credit_update_s2m,                       protocol model
+                    balance_of_pending_flits,                     cases
                     acknowledged_frame_read,
-                    flush_before_frame_end, credits_at_rest
+                    flush_before_frame_end, up_on_data_frame,
+                    one_accept_decision, credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -253,6 +263,11 @@ covered by the flow, not the bench.
 
 Run contents
 ------------
+
+Every run but ``resets`` writes ``QUIET_TIME`` with 1 (256 cycles), then sets and clears the
+enables once before it writes the other registers and sets the enables for good. The quiet
+timer of the power-up reset runs from the reset value of 17,920 cycles, and a write of
+``QUIET_TIME`` applies only at a timer's next start, which the disable gives.
 
 ``workload`` sustains traffic to and from every peer, the lower half of the peers in 68-byte
 mode and the upper half in 256-byte mode, with frames from half the maximum to the maximum, the
@@ -275,6 +290,12 @@ followed by an access in the first cycle after it that the ring protocol allows.
 the written register holds its reset value, the old value or the new one as the specification
 requires, and no access is repeated. A response packet that a ring reset cuts short is lost.
 
+Between the reset values and the read-back, ``quiet_time_at_reset`` reads ``QUIET_TIME`` and
+``RETRY_TIMEOUT`` at their reset values, makes every peer deaf and mute, and sets every enable.
+The first initialization frame to any peer must come no earlier than 8 retry timeouts plus the
+longest round trip of 1,300 cycles after the power-up reset ended, and the enables are then
+cleared again.
+
 ``reset_traffic`` starts each reset at a random cycle of full traffic. A core reset alone comes
 while the peers keep their state, with an M2S burst and an old frame in the first cycle after it
 and a ring read as soon as the ring allows. Frames of the old session are sent during the quiet
@@ -288,7 +309,8 @@ is high in only 40% of the cycles, so that the first beat of at least four west 
 sends a burst to the disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
 another peer's tag. It disables the last peer while frames to it are on their way. It then fills
 the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
-256, and the M2S stream must wait for a page with about 256 pages held. The MAC is held in the
+256, and the bridge must hold back their credits with at least 224 pages held, while the M2S
+stream never waits more than 64 cycles for the replay buffer. The MAC is held in the
 middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
@@ -336,12 +358,27 @@ peer and an older epoch, so a sweep that read it would complete peer 0's new req
 peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's 64 completions
 must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
 
-``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
-rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
-at least 900 beats per 1,000 cycles.
+Last, ``flush_in_mid_burst`` holds a burst of 16 tracked requests of peer 0 after 8 of its 17
+beats and disables peer 0. The burst is released once while the peer is disabled and, in a
+second round, after the peer is Up again in a new session. Every request of the burst is owed
+exactly one CmpErr from the disable on, whether its tag was allocated before the flush or
+after it.
+
+``long_rtt`` gives peer 0 a round trip of about 1.3 us (its frames reach it 1,250 cycles after
+they leave) with 256 pages allowed, in bursts of 16 flits as in the specification's replay
+coverage, and requires at least 665 beats per 1,000 cycles, the figure derived there. Peer 1
+then withholds every acknowledgment while the others must keep at least 900 beats per 1,000
+cycles. Last, peer 1 runs within a page cap of 24, then idles while its link layer gathers
+every credit that the bridge releases, and then withholds every frame while both peers send.
+Peer 0 must keep at least 900 beats per 1,000 cycles over 3,000 cycles, and the M2S stream
+must never wait more than 64 cycles, so no burst of peer 1 may wait for replay space.
 
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
-and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
+and requires at least 990 receive beats per 1,000 cycles with no drop of any kind. It then
+disables the last peer and sends it three refused bursts of 16 tracked requests while the other
+peers keep sending maximum frames back to back and ``cxl_s2m_ready`` is high in 40% of the
+cycles. The check ``cmperr_between_bursts`` allows at most one burst of another peer to end
+between two of the 48 CmpErr messages.
 
 ``latency`` first keeps every peer deaf while it is Initializing, with a retry timeout of
 300 + 121p cycles for peer p, and requires six initialization frames to each peer, exactly one
@@ -364,9 +401,25 @@ initialization frame of the current sessions, which must be answered by an ackno
 without a new session. A peer resets keeping its session number but forgetting the bridge's, which
 must start a new session. An M2S credit update and then an S2M credit update are lost, and each
 must be repeated within one retry timeout plus the round trip. Flits wait for the west port across
-a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
+a disable and enable, and the new balance must leave room for them. The MAC is then held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
 again while peer 0 is disabled.
+
+The check ``up_on_data_frame`` disables and enables the last peer while it is mute. After the
+bridge's initialization frame of the new session has reached the peer, the bench sends an
+initialization frame of the peer that echoes session 0, as one sent before the peer saw the new
+session, so the bridge records the peer's session and stays Initializing (read back from
+``PEER_STATUS``). The peer's answer to the bridge is then lost, and the peer goes Up on the
+bridge's next initialization frame. Its first data frame moves the bridge to Up and must reach
+the west port from its first transmission.
+
+Last, ``one_accept_decision`` disables and enables the last peer again while its model hears
+nothing, so that the bridge stays Initializing. An initialization frame of the peer that echoes
+the bridge's earlier session records the peer's session without a move to Up, and an
+acknowledgment frame of that session that echoes the local one follows. The check requires one
+outcome of the two units: the peer Up and no sequence drop counted, or the peer still
+Initializing and one sequence drop. Under the rule of ``up_on_data_frame`` the frame is
+accepted, and the run prints which outcome it saw.
 
 Figures
 -------
@@ -382,8 +435,15 @@ Figure                               Run            Meaning
                                                     the west port in full from their only transmission
 ``cycles``                           every run      Core cycles of the run
 ``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
+``cmperr_refused_requests``          rx_flood       CmpErr messages owed for the refused bursts
+``cmperr_most_bursts_between``       rx_flood       Most bursts of other peers that end between two of them
+``reset_quiet_cycles``               resets         Cycles from the end of the power-up reset to the first
+                                                    initialization frame at the reset values
 ``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
 ``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
+``slow_peer_credits``                long_rtt       M2S credits of peer 1 in the link layer before it withholds
+``slow_peer_m2s_wait``               long_rtt       Longest wait of the M2S stream while peer 1 withholds
+``slow_peer_other_beats``            long_rtt       Transmit beats of peer 0 per 1,000 cycles meanwhile
 ``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
 ``tracker_peak``                     tracker        Most tracked requests outstanding
 ``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
@@ -391,7 +451,7 @@ Figure                               Run            Meaning
                                                     cycles, printed by ``make latency-probe``
 ``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
 ``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
-                                                    stream waits for a page
+                                                    stream stops for lack of credits
 ``stalls_rx_no_space``               stalls         Frames dropped for lack of space in the stalls run
 ``lost_m2s_update_cycles``           protocol       Cycles until a lost M2S credit update is repeated
 ``lost_s2m_update_cycles``           protocol       Cycles until a lost S2M credit update is repeated
@@ -400,28 +460,47 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``1a8f19e`` with ``PEERS`` = 2
-and seed 1. The sign-off gave 19.1 s of simulation for the twelve runs together, against the
-limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
-replay RTL of ``ad12be4``, with the logs of all 36 runs equal to those of ``84a57f2``, and the
-``disable`` run passed at seeds 1 to 23 on the RTL of ``c373580``.
+The runs below were made by the sign-off's bench group on commit ``6210f61`` with ``PEERS`` = 2
+and seed 1, in the sign-off run given under `Mutants`_. The twelve runs took 20.1 s of
+simulation together, against the limit of 40 s, with three runs at a time on a shared machine.
+All twelve runs also passed at seeds 2 and 3 on the same commit, run by hand from the
+sign-off's Verilator build of the bench with ``+test=NAME +seed=N +period_ns=1``, and the
+``disable`` run passed at every seed from 1 to 23, among them seeds 6, 17, 21 and 22, at which
+it had failed before the merge (see `Fault cases`_).
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
 =================== ========== ============ ==========================================
-``workload``        Pass       16,182       tx 996, rx 999 beats per 1,000 cycles
-``resets``          Pass       168,532
-``reset_traffic``   Pass       16,612
-``disable``         Pass       18,002
-``rx_errors``       Pass       21,142
-``replay``          Pass       24,652
-``tracker``         Pass       18,972
-``long_rtt``        Pass       20,256       tx 460 beats per 1,000 cycles
-``rx_flood``        Pass       24,272       rx 999 beats per 1,000 cycles
-``latency``         Pass       8,912        worst receive latency 10 cycles
-``stalls``          Pass       23,032
-``protocol``        Pass       18,119
+``workload``        Pass       16,692       tx 996, rx 999 beats per 1,000 cycles
+``resets``          Pass       182,352      first initialization frame 17,931 cycles
+                                            after the reset
+``reset_traffic``   Pass       17,872
+``disable``         Pass       15,582       247 pages held when the stream stops
+``rx_errors``       Pass       23,502
+``replay``          Pass       25,082
+``tracker``         Pass       36,837
+``long_rtt``        Pass       29,779       tx 711 beats per 1,000 cycles (at least 665)
+                                            with 52 frames in flight, slow peer: 32
+                                            credits in hand, longest M2S wait 1 cycle,
+                                            peer 0 at 999
+``rx_flood``        Pass       29,406       rx 999 beats per 1,000 cycles, at most 1
+                                            burst between two CmpErr messages
+``latency``         Pass       9,332        worst receive latency 10 cycles
+``stalls``          Pass       21,522
+``protocol``        Pass       21,212       ``one_accept_decision``: peer Up, no
+                                            sequence drop
 =================== ========== ============ ==========================================
+
+At seeds 2 and 3 the table's figures of ``workload``, ``resets``, ``rx_flood`` and ``protocol``
+were the same as at seed 1, and ``disable`` held 251 and 254 pages when the stream stopped.
+``long_rtt`` gave 712 and 711 beats per 1,000 cycles with 52 frames in flight, and the slow
+peer's figures were the same as at seed 1.
+
+The cycle counts differ from those of ``1a8f19e`` because every run now sets and clears the
+enables once more in its configuration (about 410 cycles in ``workload``, see Run contents),
+``resets``, ``tracker``, ``long_rtt``, ``rx_flood`` and ``protocol`` run new checks, and
+released credits now reserve replay space. How much each of these adds to each run was not
+traced.
 
 Mutants
 -------
@@ -502,6 +581,104 @@ them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame 
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
 
+Before the merge, the same command was run on each of the two changes to the frozen RTL. On
+commit ``218759e`` (DR-19 to DR-22, with ``-j 2``) coverage reached 99.5% of lines and 97.3% of
+branches, and 30 of 30 mutants over all modules and 19 of 20 in control logic were caught. On
+commit ``585aa05`` (DR-23 to DR-25) coverage reached 99.2% and 96.8%, and 28 of 30 and 19 of 20
+were caught. Both runs passed the lock, design, bench, coverage and mutants groups.
+
+The command was then run on the merged commit ``6210f61`` as below, and it passed the lock,
+design, bench, coverage and mutants groups.
+
+::
+
+   signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff_fn -j 3
+
+Coverage reached 99.5% of lines (2,424 of 2,437) and 97.2% of branches (881 of 906). Among the
+branches not reached are the pool space clamped at zero in ``ctb_replay`` and a reservation
+return larger than the reservation in the cycle of a release in ``ctb_scheduler``, two
+saturations of the credit reservation. All 30 mutants drawn over all modules were caught, after
+the ``ctb_tx_packer`` line 107 mutant (``phase[1]`` stuck at 0) was replaced as proved to change
+no output. The ``ctb_replay`` line 851 mutant (``issue_after_row[5]`` inverted), which survived
+on ``585aa05``, was drawn again and is caught by ``reset_traffic``. 19 of the 20 mutants in
+control logic were caught, after one more was replaced as proved to change no output. The
+survivor is listed below.
+
+======================================= ==================================================================
+Mutant                                  Effect and status
+======================================= ==================================================================
+``ctb_rx_restore`` line 432,            With the mutant, a sweep step or an error request that waited one
+``completion_read`` stuck at 1 in       cycle behind a completion read also takes the cycle after its own
+``aux_wants && completion_read``        read, which holds the restore pipeline for that cycle. Completions
+                                        then leave later while a sweep runs. The sign-off's mutant bench
+                                        with this mutant switched on passed all twelve runs at seed 1, and
+                                        five of them took other cycle counts: ``disable`` 20,572 against
+                                        15,582, ``protocol`` 22,241 against 21,212, ``stalls`` 22,002
+                                        against 21,522, ``reset_traffic`` 17,892 against 17,872 and
+                                        ``rx_errors`` 23,442 against 23,502. The mutant therefore changes
+                                        outputs, and the reason given on ``218759e``, that no run reaches
+                                        the case, does not hold. No check bounds the rate of completions
+                                        while a sweep runs, and no better test has been written yet (see
+                                        Limits of the bench).
+======================================= ==================================================================
+
+Fault cases
+-----------
+
+The checks ``quiet_time_at_reset``, ``flush_in_mid_burst``, ``up_on_data_frame`` and
+``cmperr_between_bursts`` were written for DR-19 to DR-22 of the design review before the RTL
+was changed. Each was run on a bench built with Verilator from the frozen RTL of commit
+``8ae1c7b`` and the bench of commit ``5c01321``, at seed 1. For the quiet-time check the bench's
+expected reset value of ``QUIET_TIME`` was set back to 4 in a scratch copy, because
+``reset_values``, which comes first in ``resets``, otherwise stops on the new value. The checks
+``slow_peer_credits_in_hand`` (DR-23) and ``one_accept_decision`` (DR-25) were run the same way
+against the RTL before their own fixes, the first on the frozen RTL of ``8ae1c7b`` and the second
+on ``5cb861f``, which holds the fix of DR-23. The failures are listed below.
+
+=============================== ============ ======================================================
+Check                           Run          Failure before the fix
+=============================== ============ ======================================================
+``quiet_time_at_reset``         ``resets``   First initialization frame 4,835 cycles after the
+                                             core reset against 17,684 (cycle 4,983)
+``flush_in_mid_burst``          ``tracker``  8 of 16 CmpErr completions missing 4,000 cycles after
+                                             the burst was released while the peer was disabled:
+                                             the requests allocated after the flush (cycle 39,153)
+``up_on_data_frame``            ``protocol`` First data frame of peer 1 delivered from its second
+                                             transmission (cycle 21,023)
+``cmperr_between_bursts``       ``rx_flood`` 4 bursts of peer 0 ended between two CmpErr messages
+                                             (cycle 26,327)
+``slow_peer_credits_in_hand``   ``long_rtt`` Peer 1's link layer held 248 credits within a cap of
+                                             24 pages, and the M2S stream waited for all 3,000
+                                             cycles of the window (cycle 28,934)
+``one_accept_decision``         ``protocol`` Peer moved Up while one sequence drop was counted, at
+                                             seeds 1 to 3 (cycles 17,022, 17,117 and 17,102)
+=============================== ============ ======================================================
+
+The frozen RTL loses a burst boundary only when a stall falls on the last beat of a burst while
+the next burst's first beat waits behind it, so ``cmperr_between_bursts`` depends on the draw.
+On the frozen RTL it failed at 9 of the seeds 1 to 10 and passed at seed 4. An earlier form with
+two refused bursts and ``cxl_s2m_ready`` high in 60% of the cycles failed at 6 of those seeds.
+
+DR-24 is not an RTL fault. Before ``long_rtt`` sent bursts of 16 flits, a copy of the bench that
+printed each frame of peer 0 on ``mac_tx`` and each acknowledgment on ``mac_rx`` showed
+acknowledgments reaching the bridge a median of 1,254 cycles after their frames, and 122 of the
+140 frames of the measured window holding 8 flits. On ``8ae1c7b`` the same run in bursts of 16
+flits reached 766 beats per 1,000 cycles with 56 frames in flight.
+
+The ``disable`` run failed at seeds 6, 17 and 21 on commit ``218759e``, which holds the fixes of
+DR-19 to DR-22 but not that of DR-23: the M2S stream waited in a burst of the peer that withholds
+acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic did not resume within
+3,000 cycles (``others_run_while_one_peer_withholds``). Before ``218759e`` it had also failed at
+seed 22, on the frozen RTL as well, on a CmpErr that the link layer model did not yet owe. That
+was a fault of the bench, which ``218759e`` fixed. On the merged commit ``6210f61`` the run
+passes at every seed from 1 to 23.
+
+The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry limit or a
+remote reset takes the same path in the tag remap but is not run in the middle of a burst.
+``tracker`` and ``protocol`` were also run at seeds 4 to 10 on ``218759e`` and passed, and
+``cmperr_between_bursts`` saw at most one burst between two CmpErr messages at seeds 1 to 10
+there. These seeds were not run on the merged commit.
+
 Commands
 ========
 
@@ -526,7 +703,8 @@ The items below are not covered, or only in part.
 * The case of the protocol models in which a late frame of the peer meets a bridge that restarted
   at the same session number after a core reset is not run. It needs the retry limit of 8 in the
   peer model and a quiet time of at least 8 retry timeouts plus the round trip, and the runs
-  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles.
+  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles. Only the reset
+  values are held to the rule (``quiet_time_at_reset``).
 * The peer model does not give up a session after 8 retry timeouts.
 * Only ``PEERS`` = 2 has been simulated. The bench takes any value from 2 to 8 from the register
   map, because it may not override the parameter.
@@ -535,18 +713,31 @@ The items below are not covered, or only in part.
 * Whether a NAK and a timeout in the same cycle give exactly one replay is not decided, because
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
-* The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised as its own case.
-* The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
-  The run reports the figure and sets no limit on it.
+* The two cases in which a burst can still wait for the replay buffer (a ``PAGE_CAP`` lowered
+  below what a peer holds and has reserved, and a peer that fills its 64-frame window with short
+  bursts) are not run.
+* ``long_rtt`` measures the distant peer in bursts of 16 flits only. With bursts of 8 to 16
+  flits the window binds first (460 beats per 1,000 cycles before this was analysed, see the
+  specification's replay coverage), and no run sets a limit for that case.
+* The MAC model takes one beat per cycle (512 Gb/s), not the 400 Gb/s of the line, so the
+  round trip of ``long_rtt`` is judged against the buffer at the bench's rate.
+* The control mutant of ``ctb_rx_restore`` line 432 survives (see `Mutants`_). It needs a check
+  of the completion rate while a sweep runs, and such a limit needs a rule in the
+  specification for how the tracker read port is shared between completions, the sweep and
+  error requests, which the specification does not give. By reading the RTL, a sweep or an
+  error request that has waited two cycles takes the port for one cycle, so a stream in which
+  every beat holds a completion loses up to one cycle in four while a sweep walks the tracker.
+  This cost was not measured, and whether it makes the frame buffer drop frames during a sweep
+  under a full completion stream was not run.
 * Scan shift and ``scan_out`` are not exercised.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
   any peer is enabled, with the error status. The interface specification does not state this
   rule, and no run checks it. The runs write those registers only while the peers are disabled.
-* No order between CmpErr messages and frames on the west port is checked. While another peer's
-  frames keep the west port busy, CmpErr messages of a swept peer can wait for thousands of cycles,
-  so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
+* The order between CmpErr messages and frames is checked for the error completions of refused
+  bursts (``cmperr_between_bursts``). For CmpErr messages of a sweep the bench cannot see when
+  each becomes ready, because the walk's position is inside the design, so only their count and
+  tags are checked.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
 

@@ -98,6 +98,7 @@ module ctb #(
   logic [4:0]          pack_flits;
   logic                pack_ready;
   logic [PEERS-1:0]    replay_room;
+  logic [PEERS-1:0]    reservation_clear;
   logic [PEERS-1:0]    flush_busy;
   logic [PEERS-1:0]    retry_limit;
   logic [PEERS-1:0]    ack_send;
@@ -150,6 +151,7 @@ module ctb #(
   logic [PEERS*16-1:0] rx_expected_sequence;
   logic [PEERS-1:0]    rx_nak_request;
   logic                rx_data_accepted;
+  logic                rx_flow_accepted;
   logic                event_rx_sequence;
   logic [7:0]          frame_free_pointer;
   logic                descriptor_room;
@@ -215,6 +217,7 @@ module ctb #(
     .cxl_m2s_peer         (cxl_m2s_peer),
     .cxl_m2s_last         (cxl_m2s_last),
     .peer_active          (peer_active),
+    .peer_flush           (peer_flush),
     .peer_flit_mode       (peer_flit_mode),
     .quiet_time           (quiet_time),
     .tracker_write_valid  (tracker_write_valid),
@@ -278,6 +281,8 @@ module ctb #(
     .rx_ack_peer      (rx_ack_peer),
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
+    .credit_released  (cxl_m2s_credit),
+    .reservation_clear (reservation_clear),
     .replay_room      (replay_room),
     .flush_busy       (flush_busy),
     .retry_limit      (retry_limit),
@@ -414,6 +419,7 @@ module ctb #(
     .rx_expected_sequence (rx_expected_sequence),
     .rx_nak_request       (rx_nak_request),
     .rx_data_accepted     (rx_data_accepted),
+    .rx_flow_accepted     (rx_flow_accepted),
     .event_rx_sequence    (event_rx_sequence),
     .frame_free_pointer   (frame_free_pointer),
     .descriptor_room      (descriptor_room),
@@ -488,14 +494,13 @@ module ctb #(
     .rx_header_valid    (rx_header_valid),
     .rx_header_peer     (rx_header_peer),
     .rx_header_type     (rx_header_type),
-    .rx_header_sequence (rx_header_sequence),
     .rx_header_flits    (frame_flit_count),
     .rx_header_credit   (rx_header_credit),
     .rx_header_balance  (rx_header_balance),
     .rx_header_session  (rx_header_session),
     .rx_header_echo     (rx_header_echo),
-    .rx_expected_sequence (rx_expected_sequence),
     .rx_data_accepted   (rx_data_accepted),
+    .rx_flow_accepted   (rx_flow_accepted),
     .replay_room        (replay_room),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),
@@ -511,6 +516,7 @@ module ctb #(
     .s2m_credit_balance (s2m_credit_balance),
     .link_state         (link_state),
     .cxl_m2s_credit     (cxl_m2s_credit),
+    .reservation_clear  (reservation_clear),
     .event_credit_error (event_credit_error)
   );
 

@@ -32,6 +32,8 @@ module ctb_replay #(
   input  logic                 rx_ack_nak,
 
   // Status
+  input  logic [PEERS-1:0]     credit_released,
+  input  logic [PEERS-1:0]     reservation_clear,
   output logic [PEERS-1:0]     replay_room,
   output logic [PEERS-1:0]     flush_busy,
   output logic [PEERS-1:0]     retry_limit,
@@ -574,6 +576,32 @@ module ctb_replay #(
 
   assign w_accept = (write_peer != '0);
   assign w_pop    = ((write_peer & peer_need_page) != '0);
+
+  // Reservation returned by a written frame: the most beats that each of its
+  // flits can take, 2 for 68-byte and 5 for 256-byte flits. It is delayed to
+  // the cycle in which the space registers first count the frame's last beat.
+  logic [PEERS-1:0]    window_open;
+  logic [PEERS*12-1:0] space_cap;
+  logic [PEERS*12-1:0] space_pool;
+  logic [PEERS*7-1:0]  credit_return;
+  logic [PEERS*7-1:0]  credit_return_written;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_return_written <= '0;
+      credit_return         <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (write_peer[p] && wreg_last) begin
+          credit_return_written[7*p +: 7] <= peer_flit_mode[p] ? ({wreg_flits, 2'b00} + 7'(wreg_flits)) :
+                                                                 {1'b0, wreg_flits, 1'b0};
+        end else begin
+          credit_return_written[7*p +: 7] <= 7'd0;
+        end
+      end
+      credit_return <= credit_return_written;
+    end
+  end
 
   // The free list and the table write belong to a possible pop, else to a
   // flush or the walker. A first beat held by the window limit does not
@@ -1396,7 +1424,9 @@ module ctb_replay #(
         walk_remain[p]       <= '0;
         walk_remain_valid[p] <= 1'b0;
         frames_held[p]       <= '0;
-        replay_room[p]       <= 1'b0;
+        window_open[p]       <= 1'b0;
+        space_cap[12*p +: 12]  <= '0;
+        space_pool[12*p +: 12] <= '0;
         frame_waiting[p]     <= 1'b0;
         frame_replay[p]      <= 1'b0;
       end
@@ -1421,8 +1451,8 @@ module ctb_replay #(
         logic        open_after;
         logic [3:0]  reserve;
         logic [4:0]  tail_free;
-        logic [4:0]  beats_needed;
-        logic [8:0]  pages_needed;
+        logic [12:0] cap_free;
+        logic [12:0] pool_free;
         logic        frame_added;
         logic        frame_released;
         logic        commit_now;
@@ -1649,16 +1679,81 @@ module ctb_replay #(
                            (taken ? ((send_sequence[p] != sent_high[p]) && (send_taken != sent_high[p])) :
                                     (send_kept != sent_high[p]));
 
-        // Room for one more frame of the largest size, within the cap and
-        // above the reserve. A frame needs at least four pages, so both
-        // limits are compared as sums, with no difference and no minimum.
+        // Beats free for the peer within its cap, and in the pool above the
+        // reserve, for the credit reservation. Each is zero when the cap or
+        // the reserve is above what is held.
         reserve      = reserve_other[p];
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
-        beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
-        pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};
-        replay_room[p] <= ({1'b0, pages_held[p]} + {1'b0, pages_needed} <= {1'b0, page_cap_local[9*p +: 9]}) &&
-                          ({1'b0, free_count} >= 10'(reserve) + {1'b0, pages_needed}) &&
-                          !window_full[p];
+        cap_free     = {2'b0, page_cap_local[9*p +: 9], 2'b00} + 13'(tail_free) - {2'b0, pages_held[p], 2'b00};
+        pool_free    = {2'b0, free_count, 2'b00} + 13'(tail_free) - {7'd0, reserve, 2'b00};
+        space_cap[12*p +: 12]  <= cap_free[12] ? 12'd0 : cap_free[11:0];
+        space_pool[12*p +: 12] <= pool_free[12] ? 12'd0 : pool_free[11:0];
+        window_open[p] <= !window_full[p];
+      end
+    end
+  end
+
+  // Replay beats reserved for released M2S credits. A credit reserves the
+  // most beats that its flit can take, so that every burst sent against
+  // released credits finds its space and never holds the shared M2S stream.
+  // A written frame returns its flits' share, and the scheduler's clear of
+  // the owed credits returns all of it. At most 64 beats are reserved per
+  // peer, so that credits held by an idle link layer keep little of the pool.
+  localparam logic [12:0] RESERVE_LIMIT = 13'd64;
+
+  logic [PEERS-1:0][11:0] reserved;
+  logic [12:0]            reserved_total;
+  logic [12:0]            reserved_margin;
+
+  // A credit is counted here one cycle after the scheduler releases it, and
+  // the room bit reaches the release one cycle after it is formed, so each
+  // peer can have three credits released that the total does not show yet.
+  always_comb begin
+    reserved_total  = '0;
+    reserved_margin = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      reserved_total  = reserved_total + {1'b0, reserved[p]};
+      reserved_margin = reserved_margin + (peer_flit_mode[p] ? 13'd15 : 13'd6);
+    end
+  end
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_reserve
+    logic [3:0]  credit_size;
+    logic [12:0] credit_margin;
+    logic [12:0] reserved_keep;
+    logic [12:0] reserved_take;
+    logic [12:0] reserved_returned;
+
+    assign credit_size       = peer_flit_mode[p] ? 4'd5 : 4'd2;
+    assign credit_margin     = peer_flit_mode[p] ? 13'd15 : 13'd6;
+    assign reserved_returned = {6'd0, credit_return[7*p +: 7]};
+    assign reserved_keep     = ({1'b0, reserved[p]} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} - reserved_returned;
+    assign reserved_take     = ({1'b0, reserved[p]} + {9'd0, credit_size} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} + {9'd0, credit_size} - reserved_returned;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reserved[p] <= '0;
+      end else if (reservation_clear[p]) begin
+        reserved[p] <= '0;
+      end else if (credit_released[p]) begin
+        reserved[p] <= reserved_take[11:0];
+      end else begin
+        reserved[p] <= reserved_keep[11:0];
+      end
+    end
+
+    // Room for this credit and the two not yet counted, within the limit,
+    // the cap and the pool
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        replay_room[p] <= 1'b0;
+      end else begin
+        replay_room[p] <= window_open[p] &&
+                          ({1'b0, reserved[p]} + credit_margin <= RESERVE_LIMIT) &&
+                          ({1'b0, reserved[p]} + credit_margin <= {1'b0, space_cap[12*p +: 12]}) &&
+                          (reserved_total + reserved_margin <= {1'b0, space_pool[12*p +: 12]});
       end
     end
   end

@@ -20,6 +20,8 @@ module ctb_tb;
   localparam real         RING_DRIVE_DELAY_NS = 1.0;
   localparam int          CREDIT_START_DELAY = 16;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
+  localparam int          QUIET_TIME_RESET   = 70;
+  localparam int          LONGEST_ROUND_TRIP = 1300;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_ENABLE         = 8'h01;
@@ -41,6 +43,12 @@ module ctb_tb;
   localparam logic [7:0] PEER_MAC_HIGH      = 8'h2;
   localparam logic [7:0] PEER_RETRY_TIMEOUT = 8'h3;
   localparam logic [7:0] PEER_PAGE_CAP      = 8'h4;
+
+  // Least rate of the distant peer in long_rtt (specification, Replay coverage)
+  localparam int LONG_RTT_BEATS_PER_KCYCLE = 665;
+
+  // Most replay beats that the bridge reserves for one peer's credits (specification, M2S credits)
+  localparam int CREDIT_RESERVE_BEATS = 64;
   localparam logic [7:0] PEER_STATUS        = 8'h5;
   localparam logic [7:0] PEER_LATENCY       = 8'h6;
   localparam logic [7:0] PEER_SEQUENCE      = 8'h7;
@@ -171,6 +179,7 @@ module ctb_tb;
   longint         reset_cycles_checked = 0;
   longint         ring_reset_cycles_checked = 0;
   longint         core_resets = 0;
+  longint         core_reset_end_cycle = 0;
 
   // Pass-through
   logic [575:0]   pt_seen_1 = '0;
@@ -602,7 +611,7 @@ module ctb_tb;
       peers[p].flit_mode = board.flit_mode[p];
       peers[p].max_flits = max_flits(board.flit_mode[p]);
       peers[p].min_flits = (peers[p].max_flits + 1) / 2;
-      board.m2s_capacity[p] = board.flit_mode[p] ? 64 : 256;
+      board.m2s_capacity[p] = board.flit_mode[p] ? 64 : 248;
     end
   endfunction
 
@@ -613,6 +622,11 @@ module ctb_tb;
     end
     ring_write(REG_QUIET_TIME, 32'd1);
     board.quiet_cycles = 256;
+
+    // The quiet timer started by the core reset runs from the reset value. A disable restarts it
+    // from the value just written.
+    ring_write(REG_ENABLE, 32'(enables));
+    ring_write(REG_ENABLE, 32'd0);
     for (int p = 0; p < active_peers; p++) begin
       if (board.flit_mode[p]) begin
         ring_write(peer_register(p, PEER_CONFIG), 32'h0040_1001);
@@ -655,7 +669,11 @@ module ctb_tb;
     while (core_reset_left > 0 || core_reset_request > 0) begin
       @(posedge clk);
     end
+    core_reset_end_cycle = board.cycle;
     ring_power_hold = 1'b0;
+    foreach (page_caps[p]) begin
+      page_caps[p] = 128;
+    end
     wait_cycles(20);
     ring_enumerate();
     count_peers();
@@ -710,6 +728,10 @@ module ctb_tb;
                               p, board.m2s_expected[p].size(), board.west_expected[p].size(),
                               board.cmperr_owed[p], peers[p].unacked.size(), peers[p].pending.size(),
                               peers[p].state)};
+    end
+    if (link.m2s_valid) begin
+      text = {text, $sformatf(" M2S burst of peer %0d at beat %0d of %0d, ready %0d;", link.burst.peer,
+                              link.beat_index, link.burst.beats.size(), cxl_m2s_ready)};
     end
     return text;
   endfunction
@@ -797,6 +819,39 @@ module ctb_tb;
     end
   endtask
 
+  // Page caps as the runs set them, for the credits that the bridge can reserve space for
+  int page_caps [MAX_PEERS];
+
+  task automatic set_page_cap(int peer, int pages);
+    ring_write(peer_register(peer, PEER_PAGE_CAP), 32'(pages));
+    page_caps[peer] = pages;
+  endtask
+
+  // M2S credits at rest: the link layer holds every credit that the peer granted, unless the replay
+  // space reserved for them (2 beats a credit of 68 bytes, 5 of 256 bytes) runs out first. It then
+  // holds what fits the cap or the pool, less the credits that the reservation keeps in hand.
+  function automatic bit credits_settled(int p);
+    int size;
+    int space;
+    int pool;
+    int margin;
+    if (link.credits[p] == board.m2s_capacity[p]) begin
+      return 1'b1;
+    end
+    size = board.flit_mode[p] ? 5 : 2;
+    pool = 1024 - 4 * (active_peers - 1);
+    margin = 0;
+    for (int q = 0; q < active_peers; q++) begin
+      margin += board.flit_mode[q] ? 15 : 6;
+      if (q != p) begin
+        pool -= (board.flit_mode[q] ? 5 : 2) * link.credits[q];
+      end
+    end
+    space = (4 * page_caps[p] < pool) ? 4 * page_caps[p] : pool;
+    space = (space < CREDIT_RESERVE_BEATS) ? space : CREDIT_RESERVE_BEATS;
+    return link.credits[p] < board.m2s_capacity[p] && size * link.credits[p] + margin + size >= space;
+  endfunction
+
   // No credit lost or doubled once everything has settled
   task automatic check_credits(logic [MAX_PEERS-1:0] mask, string what);
     int  count;
@@ -813,7 +868,7 @@ module ctb_tb;
       count++;
       settled = 1'b1;
       for (int p = 0; p < active_peers; p++) begin
-        if (mask[p] && (link.credits[p] != board.m2s_capacity[p] || peers[p].s2m_credits != board.s2m_capacity[p])) begin
+        if (mask[p] && (!credits_settled(p) || peers[p].s2m_credits != board.s2m_capacity[p])) begin
           settled = 1'b0;
         end
       end
@@ -827,7 +882,7 @@ module ctb_tb;
       end
     end
     for (int p = 0; p < active_peers; p++) begin
-      if (mask[p] && link.credits[p] != board.m2s_capacity[p]) begin
+      if (mask[p] && !credits_settled(p)) begin
         board.fail($sformatf("%s: link layer holds %0d M2S credits of peer %0d, the peer granted %0d",
                              what, link.credits[p], p, board.m2s_capacity[p]));
       end
@@ -993,7 +1048,7 @@ module ctb_tb;
   task automatic wait_quiet_peer_credits(int peer, int limit);
     int count;
     count = 0;
-    while (link.credits[peer] != board.m2s_capacity[peer] || peers[peer].s2m_credits != board.s2m_capacity[peer]) begin
+    while (!credits_settled(peer) || peers[peer].s2m_credits != board.s2m_capacity[peer]) begin
       @(posedge clk);
       count++;
       if (count > limit) begin
@@ -1213,7 +1268,7 @@ module ctb_tb;
                                output logic [31:0] resets[$]);
     addresses = '{REG_QUIET_TIME, REG_ACK_DELAY, REG_LOCAL_MAC_LOW, REG_LOCAL_MAC_HIGH};
     masks = '{32'h0000_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF};
-    resets = '{32'd4, 32'd32, 32'h0000_0000, 32'h0000_0200};
+    resets = '{32'(QUIET_TIME_RESET), 32'd32, 32'h0000_0000, 32'h0000_0200};
     for (int p = 0; p < active_peers; p++) begin
       addresses.push_back(peer_register(p, PEER_CONFIG));
       masks.push_back(32'h00FF_FF01);
@@ -1270,14 +1325,64 @@ module ctb_tb;
     end
   endtask
 
+  // With every register at its reset value, a peer enabled after a core reset gets no
+  // initialization frame before 8 retry timeouts plus the longest round trip have passed.
+  task automatic quiet_time_at_reset();
+    logic [31:0] quiet;
+    logic [31:0] retry;
+    longint      bound;
+    longint      first;
+    int          count;
+    bit          seen;
+    ring_read(REG_QUIET_TIME, quiet);
+    ring_read(peer_register(0, PEER_RETRY_TIMEOUT), retry);
+    bound = 8 * longint'(retry[15:0]) + longint'(LONGEST_ROUND_TRIP);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b1;
+      peers[p].mute = 1'b1;
+      peers[p].init_cycles.delete();
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      seen = 1'b1;
+      for (int p = 0; p < active_peers; p++) begin
+        if (peers[p].init_cycles.size() == 0) begin
+          seen = 1'b0;
+        end
+      end
+      if (count > int'(bound) + 4000) begin
+        board.fail($sformatf("no initialization frame to every peer %0d cycles after the enable", count));
+      end
+    end while (!seen);
+    first = peers[0].init_cycles[0];
+    for (int p = 1; p < active_peers; p++) begin
+      if (peers[p].init_cycles[0] < first) begin
+        first = peers[p].init_cycles[0];
+      end
+    end
+    $display("FIGURE reset_quiet_cycles %0d", first - core_reset_end_cycle);
+    if (first - core_reset_end_cycle < bound) begin
+      board.fail($sformatf("first initialization frame %0d cycles after the core reset, before 8 retry timeouts of %0d plus the round trip of %0d (QUIET_TIME %0d)",
+                           first - core_reset_end_cycle, retry[15:0], LONGEST_ROUND_TRIP, quiet[15:0]));
+    end
+    ring_write(REG_ENABLE, 32'd0);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b0;
+      peers[p].mute = 1'b0;
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0]    result;
     int             status;
     int             transfer_cycles;
     int             sweeps;
     ctb_ring_packet packet;
-    plan_checks('{"reset_values", "register_read_back", "write_error_status", "ring_pass_through",
-                  "core_reset_in_every_cycle",
+    plan_checks('{"reset_values", "quiet_time_at_reset", "register_read_back", "write_error_status",
+                  "ring_pass_through", "core_reset_in_every_cycle",
                   "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
@@ -1285,7 +1390,7 @@ module ctb_tb;
     // Reset values
     ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "reset value");
     ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'd0, "reset value");
-    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'd4, "reset value");
+    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'(QUIET_TIME_RESET), "reset value");
     ring_expect(REG_ACK_DELAY, 32'hFFFF_FFFF, 32'd32, "reset value");
     ring_expect(REG_LOCAL_MAC_LOW, 32'hFFFF_FFFF, 32'd0, "reset value");
     ring_expect(REG_LOCAL_MAC_HIGH, 32'hFFFF_FFFF, 32'h200, "reset value");
@@ -1297,6 +1402,10 @@ module ctb_tb;
     ring_expect(peer_register(active_peers - 1, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
     ring_expect(peer_register(0, PEER_STATUS), 32'hFFFF_FFFF, 32'd0, "reset value");
     check_passed("reset_values");
+
+    // Quiet time after a core reset with the reset values
+    quiet_time_at_reset();
+    check_passed("quiet_time_at_reset");
 
     // Read-write registers with alternating patterns
     register_read_back();
@@ -1585,6 +1694,7 @@ module ctb_tb;
   task automatic disable_during_send(int peer, bit acknowledge = 1'b0);
     int     count;
     int     stalled;
+    int     idle;
     int     pages;
     int     swept;
     bit     filler;
@@ -1629,11 +1739,12 @@ module ctb_tb;
     end
     link.traffic[peer] = 1'b0;
 
-    // The other peers fill the rest of the pool until the stream waits; their page cap is lifted so
-    // that the pool, not the cap, stops them
+    // The other peers fill the rest of the pool until the bridge holds back their credits; their page
+    // cap is lifted so that the pool, not the cap, stops them. Credits are released only against
+    // reserved space, so the M2S stream must never wait for a page.
     for (int p = 0; p < active_peers; p++) begin
       if (p != peer) begin
-        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd256);
+        set_page_cap(p, 256);
       end
     end
     for (int p = 0; p < active_peers; p++) begin
@@ -1641,12 +1752,17 @@ module ctb_tb;
     end
     count = 0;
     stalled = 0;
-    while (stalled < 200) begin
+    idle = 0;
+    while (idle < 200) begin
       @(posedge clk);
       count++;
+      idle = cxl_m2s_valid ? 0 : idle + 1;
       stalled = (cxl_m2s_valid && !cxl_m2s_ready) ? stalled + 1 : 0;
+      if (stalled > 64) begin
+        board.fail($sformatf("M2S stream waited %0d cycles with the replay pool nearly full", stalled));
+      end
       if (count > 8000) begin
-        board.fail("M2S stream did not wait for replay pages within 8000 cycles");
+        board.fail("M2S stream did not stop for lack of credits within 8000 cycles");
       end
     end
     pages = 0;
@@ -1655,7 +1771,7 @@ module ctb_tb;
     end
     $display("FIGURE pool_pages_held_at_disable %0d", pages);
     if (pages < 224) begin
-      board.fail($sformatf("only about %0d of 256 replay pages held when the M2S stream waits", pages));
+      board.fail($sformatf("only about %0d of 256 replay pages held when the M2S stream stops", pages));
     end
 
     // MAC held in the middle of a data frame of the peer
@@ -1711,7 +1827,7 @@ module ctb_tb;
     end
     for (int p = 0; p < active_peers; p++) begin
       if (p != peer) begin
-        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd128);
+        set_page_cap(p, 128);
       end
     end
     if (acknowledge) begin
@@ -2407,6 +2523,66 @@ module ctb_tb;
     end
   endtask
 
+  // The link layer holds a burst of tracked requests after half of its beats, and the peer is
+  // disabled. Every request of the burst, allocated before or after the flush, must get exactly
+  // one CmpErr, and the tags must all come back.
+  task automatic flush_in_mid_burst(int peer, bit enable_first);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    int           flits;
+    int           count;
+    quiesce_peer(peer, 4000);
+    flits = max_flits(board.flit_mode[peer]);
+    count = 0;
+    while (link.credits[peer] < flits || link.forced.size() > 0 || link.m2s_valid) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no M2S credits for a burst of peer %0d", peer));
+      end
+    end
+    made = link.make_burst(peer, flits, 100, 0);
+    link.credits[peer] -= flits;
+    board.m2s_in_flight[peer] += flits;
+    link.pause_beat = made.beats.size() / 2;
+    link.forced.push_back(made);
+    count = 0;
+    while (!(link.m2s_paused && link.burst == made)) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("burst of peer %0d not held at beat %0d", peer, link.pause_beat));
+      end
+    end
+    wait_cycles(40);
+
+    // Every tracked request of the burst is owed a CmpErr from here on
+    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                         made.payload[offset + 3]);
+      if (word_is_tracked_request(word)) begin
+        board.expect_cmperr(peer, word_tag(word));
+      end
+    end
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    if (enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+      ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the enable");
+    end
+    link.pause_beat = -1;
+    wait_until_cmperr_done(4000, $sformatf("flush of peer %0d in the middle of a burst, resumed %0s", peer,
+                                           enable_first ? "after the enable" : "while disabled"));
+    if (!enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+    end
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -2418,7 +2594,7 @@ module ctb_tb;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
-                  "credits_at_rest", "latency_register", "sweep_meets_allocation"});
+                  "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2547,6 +2723,13 @@ module ctb_tb;
     check_passed("latency_register");
     sweep_meets_allocation(SWEEP_ROUNDS);
     check_passed("sweep_meets_allocation");
+
+    // A burst held half-way while its peer is flushed, resumed while the peer is disabled and
+    // again after the peer is Up in a new session
+    flush_in_mid_burst(0, 1'b0);
+    flush_in_mid_burst(0, 1'b1);
+    drain(6000);
+    check_passed("flush_in_mid_burst");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask
@@ -2561,21 +2744,28 @@ module ctb_tb;
     longint in_flight;
     longint in_flight_peak;
     longint others;
-    plan_checks('{"long_round_trip", "others_run_while_one_peer_withholds", "credits_at_rest"});
+    longint rate;
+    int     banked;
+    int     stalled;
+    int     longest;
+    plan_checks('{"long_round_trip", "others_run_while_one_peer_withholds", "slow_peer_credits_in_hand",
+                  "credits_at_rest"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h00);
     board.m2s_capacity[0] = 1000;
-    ring_write(peer_register(0, PEER_PAGE_CAP), 32'd256);
+    set_page_cap(0, 256);
     ring_write(peer_register(0, PEER_RETRY_TIMEOUT), 32'd8000);
     ring_write(peer_register(1, PEER_RETRY_TIMEOUT), 32'd65535);
     configure(2048, all_peers());
     wait_running(all_peers(), 5000);
 
-    // One peer alone at a round trip of about 1.3 us
+    // One peer alone at a round trip of about 1.3 us, in frames of 16 flits as in the replay
+    // coverage of the specification, so that the buffer and not the 64-frame window binds
     mac.peer_delay[0] = 1250;
     peers[0].ack_delay = 4;
+    link.min_flits[0] = link.max_flits[0];
     link.traffic[0] = 1'b1;
     wait_cycles(3000);
     window = 5000;
@@ -2588,10 +2778,16 @@ module ctb_tb;
         in_flight_peak = in_flight;
       end
     end
-    $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", (mac.tx_peer_beats[0] - start_beats) * 1000 / window);
+    rate = (mac.tx_peer_beats[0] - start_beats) * 1000 / window;
+    $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", rate);
     $display("FIGURE long_rtt_frames_in_flight %0d", in_flight_peak);
+    if (rate < LONG_RTT_BEATS_PER_KCYCLE) begin
+      board.fail($sformatf("distant peer reached %0d beats per 1,000 cycles, below %0d", rate,
+                           LONG_RTT_BEATS_PER_KCYCLE));
+    end
     check_passed("long_round_trip");
     link.traffic[0] = 1'b0;
+    link.min_flits[0] = (link.max_flits[0] + 1) / 2;
     wait_quiet(8000, "long round trip");
     mac.peer_delay[0] = 0;
     peers[0].ack_delay = 16;
@@ -2618,6 +2814,46 @@ module ctb_tb;
     check_passed("others_run_while_one_peer_withholds");
     peers[1].mute = 1'b0;
     drain(12000);
+
+    // A slow peer with credits in hand. Peer 1 runs within a cap of 24 pages, then idles while its
+    // link layer gathers every credit that the bridge releases, then withholds every frame while both
+    // peers send. Each burst of peer 1 must find the replay space reserved for its credits, so that
+    // none holds the M2S stream that peer 0 shares.
+    set_page_cap(1, 24);
+    start_traffic(one_peer(1));
+    wait_cycles(3000);
+    drain(12000);
+    wait_cycles(1500);
+    banked = link.credits[1];
+    $display("FIGURE slow_peer_credits %0d", banked);
+    peers[1].mute = 1'b1;
+    start_traffic(all_peers());
+    wait_cycles(1000);
+    for (int p = 0; p < active_peers; p++) begin
+      mac.window_tx_peer_beats[p] = 0;
+    end
+    mac.window_start = board.cycle;
+    mac.window_end = board.cycle + 3000;
+    stalled = 0;
+    longest = 0;
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      stalled = (cxl_m2s_valid && !cxl_m2s_ready) ? stalled + 1 : 0;
+      if (stalled > longest) begin
+        longest = stalled;
+      end
+    end
+    rate = mac.window_tx_peer_beats[0] * 1000 / 3000;
+    $display("FIGURE slow_peer_m2s_wait %0d", longest);
+    $display("FIGURE slow_peer_other_beats %0d", rate);
+    if (rate < 900 || longest > 64) begin
+      board.fail($sformatf("peer 0 sent %0d beats per 1,000 cycles and the M2S stream waited up to %0d cycles after peer 1 used %0d credits held in hand",
+                           rate, longest, banked));
+    end
+    check_passed("slow_peer_credits_in_hand");
+    peers[1].mute = 1'b0;
+    set_page_cap(1, 128);
+    drain(12000);
     check_credits(all_peers(), "long_rtt");
     finish_pass();
   endtask
@@ -2626,12 +2862,88 @@ module ctb_tb;
   // Run: rx_flood
   // ==========================================================================
 
+  // The last peer is disabled and sent three refused bursts of tracked requests, while the other
+  // peers send maximum frames back to back and cxl_s2m_ready is high in 40% of the cycles. A
+  // CmpErr message that is ready waits only for the burst in progress, and the next one is ready
+  // a few cycles after it leaves, so at most one other burst may end between two of them.
+  task automatic cmperr_between_bursts(int peer);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    longint       last_cmperr;
+    longint       last_bursts;
+    longint       others;
+    longint       worst;
+    int           owed;
+    int           count;
+    bit           first;
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].min_flits = peers[p].max_flits;
+      peers[p].filler = (p != peer);
+    end
+    wait_cycles(300);
+    link.s2m_ready_percent = 40;
+    wait_cycles(200);
+
+    // The CmpErr messages may leave before the bursts end, so they are owed from here on
+    owed = 0;
+    for (int i = 0; i < 3; i++) begin
+      made = link.make_burst(peer, max_flits(board.flit_mode[peer]), 100, 0);
+      for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+        word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                           made.payload[offset + 3]);
+        if (word_is_tracked_request(word)) begin
+          board.expect_cmperr(peer, word_tag(word));
+          owed++;
+        end
+      end
+      made.discard = 1'b1;
+      made.errors_owed = 1'b1;
+      link.forced.push_back(made);
+    end
+    last_cmperr = board.cmperr_received;
+    last_bursts = board.west_bursts;
+    worst = 0;
+    first = 1'b1;
+    count = 0;
+    while (board.cmperr_owed[peer] > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 20000) begin
+        board.fail($sformatf("%0d of %0d CmpErr messages of peer %0d missing after 20000 cycles",
+                             board.cmperr_owed[peer], owed, peer));
+      end
+      if (board.cmperr_received != last_cmperr) begin
+        others = (board.west_bursts - last_bursts) - (board.cmperr_received - last_cmperr);
+        if (!first && others > worst) begin
+          worst = others;
+        end
+        first = 1'b0;
+        last_cmperr = board.cmperr_received;
+        last_bursts = board.west_bursts;
+      end
+    end
+    $display("FIGURE cmperr_refused_requests %0d", owed);
+    $display("FIGURE cmperr_most_bursts_between %0d", worst);
+    if (worst > 1) begin
+      board.fail($sformatf("%0d bursts of other peers ended between two CmpErr messages of peer %0d", worst, peer));
+    end
+    link.s2m_ready_percent = 100;
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].filler = 1'b0;
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    drain(8000);
+  endtask
+
   task automatic test_rx_flood();
     longint window;
     longint figure;
-    plan_checks('{"back_to_back_maximum_frames", "flood_counters"});
+    plan_checks('{"back_to_back_maximum_frames", "flood_counters", "cmperr_between_bursts"});
     window = 20000;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h00);
@@ -2660,6 +2972,10 @@ module ctb_tb;
     expect_counter("RX_BAD", counter_total[11], 0);
     expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
     check_passed("flood_counters");
+
+    // CmpErr messages of a flushed peer while the other peers' frames keep the west port busy
+    cmperr_between_bursts(active_peers - 1);
+    check_passed("cmperr_between_bursts");
     finish_pass();
   endtask
 
@@ -2871,6 +3187,160 @@ module ctb_tb;
     return status[15:8];
   endfunction
 
+  // The bridge takes an initialization frame of the peer that does not echo its new session, so it
+  // stays Initializing with the peer's session recorded. The peer's answer to the bridge's own
+  // initialization frame is lost, and the peer goes Up on the bridge's next one. The first data
+  // frame of the peer then moves the bridge to Up and must be accepted on its first transmission.
+  task automatic up_on_data_frame(int peer);
+    logic [31:0]   status;
+    logic [7:0]    echo;
+    longint        inits_before;
+    longint        sent_before;
+    int            count;
+    ctb_rx_frame   crossed;
+    ctb_west_burst first;
+    quiesce_peer(peer, 4000);
+    peers[peer].mute = 1'b1;
+    inits_before = peers[peer].init_frames_received;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    while (peers[peer].init_frames_received == inits_before || peers[peer].state != PEER_INITIALIZING) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no initialization frame to peer %0d after its enable", peer));
+      end
+    end
+
+    // Initialization frame of the peer sent before it saw the bridge's new session
+    echo = peers[peer].remote_session;
+    peers[peer].remote_session = 8'd0;
+    crossed = peers[peer].control_frame(FRAME_INIT, 1'b0);
+    peers[peer].remote_session = echo;
+    mac.injected.push_back(crossed);
+    wait_cycles(200);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
+      board.fail($sformatf("PEER_STATUS %h of peer %0d: not Initializing with session %h recorded", status, peer,
+                           peers[peer].session));
+    end
+
+    // The peer's answer is lost, and it goes Up on the bridge's next initialization frame
+    peers[peer].drop_own_inits = 1;
+    peers[peer].filler = 1'b1;
+    peers[peer].mute = 1'b0;
+    sent_before = peers[peer].data_frames_sent;
+    count = 0;
+    while (peers[peer].data_frames_sent == sent_before) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].up_wait + 1000) begin
+        board.fail($sformatf("peer %0d sent no data frame %0d cycles after its lost answer", peer, count));
+      end
+    end
+    first = peers[peer].unacked[0].expected;
+    count = 0;
+    while (!first.delivered) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].retry_timeout + 2000) begin
+        board.fail($sformatf("first data frame of peer %0d not delivered %0d cycles after it was sent", peer, count));
+      end
+    end
+    if (first.delivered_instances != 1) begin
+      board.fail($sformatf("first data frame of peer %0d, which moved the bridge to Up, arrived from transmission %0d",
+                           peer, first.delivered_instances));
+    end
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the first data frame");
+    start_traffic(one_peer(peer));
+    wait_progress(all_peers(), 4000, "data frame that moved the bridge to Up");
+  endtask
+
+  // PEER_STATUS read over the ring until the peer's link state is reached
+  task automatic wait_link_state(int peer, logic [1:0] state, int reads, output logic [31:0] status);
+    int count;
+    count = 0;
+    do begin
+      ring_read(peer_register(peer, PEER_STATUS), status);
+      count++;
+      if (count > reads) begin
+        board.fail($sformatf("peer %0d not in link state %0d after %0d reads (PEER_STATUS %h)", peer, state,
+                             reads, status));
+      end
+    end while (status[1:0] != state);
+  endtask
+
+  // Control frame of a peer on mac_rx, then PEER_STATUS once it has taken effect
+  task automatic inject_control(int peer, tunnel_header_t header, output logic [31:0] status);
+    ctb_rx_frame frame;
+    octets_t     none;
+    frame = new();
+    frame.bytes = build_frame(header, none);
+    frame.peer = peer;
+    mac.injected.push_back(frame);
+    wait_cycles(60);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+  endtask
+
+  // The bridge is Initializing with a recorded peer session that did not echo the local one, and
+  // an acknowledgment frame of that session echoing the local one arrives. The bridge either
+  // accepts it (Up, not a sequence drop) or drops it (still Initializing, one sequence drop).
+  // Credits and link state follow the receive check, so never both or neither.
+  task automatic one_accept_decision(int peer);
+    logic [31:0]    status;
+    logic [31:0]    drops;
+    logic [7:0]     local_session;
+    tunnel_header_t header;
+    int             swept;
+    bit             up;
+    string          outcome;
+    drain(8000);
+    peers[peer].mute = 1'b1;
+    peers[peer].deaf = 1'b1;
+    swept = board.expect_sweep(peer);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_link_state(peer, 2'd2, 40, status);
+    local_session = status[15:8];
+    ring_read(REG_RX_SEQUENCE, drops);
+
+    // The peer's initialization frame still echoes the bridge's previous session
+    header = peers[peer].header_for(FRAME_INIT, 0);
+    header.sequence_number = peers[peer].next_sequence;
+    header.credit_balance = 16'd0;
+    inject_control(peer, header, status);
+    if (status[1:0] != 2'd2 || status[23:16] != header.session) begin
+      board.fail($sformatf("peer %0d: PEER_STATUS %h after an initialization frame with another echo", peer, status));
+    end
+
+    header = peers[peer].header_for(FRAME_ACK, 0);
+    header.echo_session = local_session;
+    inject_control(peer, header, status);
+    ring_read(REG_RX_SEQUENCE, drops);
+    up = status[1:0] == 2'd3;
+    if (up) begin
+      outcome = "moved Up";
+    end
+    else begin
+      outcome = "stayed Initializing";
+    end
+    $display("NOTE acknowledgment frame of Initializing peer %0d: peer %s, %0d sequence drops", peer, outcome, drops);
+    if (up == (drops != 0)) begin
+      board.fail($sformatf("acknowledgment frame of Initializing peer %0d: peer %s and %0d sequence drops", peer,
+                           outcome, drops));
+    end
+
+    // A new session with the peer listening again
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    peers[peer].mute = 1'b0;
+    peers[peer].deaf = 1'b0;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_link_state(peer, 2'd3, 80, status);
+    wait_running(one_peer(peer), 6000);
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -2882,7 +3352,7 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "credits_at_rest"});
+                  "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2943,7 +3413,7 @@ module ctb_tb;
     peers[0].drop_own_acks = 1;
     single_burst(0, 2, 0);
     count = 0;
-    while (link.credits[0] != board.m2s_capacity[0] || peers[0].drop_own_acks > 0) begin
+    while (!credits_settled(0) || peers[0].drop_own_acks > 0) begin
       @(posedge clk);
       count++;
       if (count > peers[0].retry_timeout + 1000) begin
@@ -3022,6 +3492,14 @@ module ctb_tb;
     disable_during_send(0, 1'b0);
     wait_progress(all_peers(), 6000, "disable during a frame");
     check_passed("flush_before_frame_end");
+
+    // A data frame that moves an Initializing bridge to Up is accepted
+    up_on_data_frame(last);
+    check_passed("up_on_data_frame");
+
+    // One accept decision for a frame that can move an Initializing peer to Up
+    one_accept_decision(last);
+    check_passed("one_accept_decision");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

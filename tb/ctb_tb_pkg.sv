@@ -84,6 +84,7 @@ package ctb_tb_pkg;
     logic         flit_mode;
     int           flits;
     bit           discard;
+    bit           errors_owed;
     bit           swept;
     bit           accepted;
     longint       start_cycle;
@@ -561,6 +562,7 @@ package ctb_tb_pkg;
     bit             idle_refresh;
     int             drop_acks;
     int             drop_own_acks;
+    int             drop_own_inits;
     longint         init_cycles[$];
     longint         ack_frame_cycle;
     longint         replay_cycles[$];
@@ -633,6 +635,7 @@ package ctb_tb_pkg;
       idle_refresh = 1'b1;
       drop_acks = 0;
       drop_own_acks = 0;
+      drop_own_inits = 0;
       ack_frame_cycle = 0;
     endfunction
 
@@ -1248,7 +1251,13 @@ package ctb_tb_pkg;
       if (init_due) begin
         init_due = 1'b0;
         init_sent = board.cycle;
-        return control_frame(FRAME_INIT, 1'b0);
+        frame = control_frame(FRAME_INIT, 1'b0);
+        if (drop_own_inits > 0) begin
+          drop_own_inits--;
+          frames_lost++;
+          return null;
+        end
+        return frame;
       end
 
       // No new initialization frame for longer than the bridge's retry timeout: the bridge is up
@@ -1392,6 +1401,8 @@ package ctb_tb_pkg;
     int             beat_index;
     int             next_peer;
     ctb_m2s_burst   forced[$];
+    int             pause_beat;
+    bit             m2s_paused;
 
     // S2M
     bit             s2m_ready;
@@ -1436,6 +1447,8 @@ package ctb_tb_pkg;
       s2m_ready_percent = 100;
       m2s_valid = 1'b0;
       beat_index = 0;
+      pause_beat = -1;
+      m2s_paused = 1'b0;
       next_peer = 0;
       s2m_ready = 1'b1;
       s2m_in_burst = 1'b0;
@@ -1592,23 +1605,14 @@ package ctb_tb_pkg;
       end
 
       // Beat taken
-      if (m2s_valid && ready && !in_reset) begin
+      if (m2s_valid && !m2s_paused && ready && !in_reset) begin
         beat_index++;
         if (beat_index == burst.beats.size()) begin
           m2s_valid = 1'b0;
           bursts_sent++;
           flits_sent += burst.flits;
           peer_flits[burst.peer] += burst.flits;
-          if (burst.discard) begin
-            for (int offset = 0; offset < burst.payload.size(); offset += flit_bytes(burst.flit_mode)) begin
-              word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
-                                 burst.payload[offset + 3]);
-              if (word_is_tracked_request(word)) begin
-                board.expect_cmperr(burst.peer, word_tag(word));
-              end
-            end
-          end
-          else begin
+          if (!burst.discard) begin
             board.m2s_expected[burst.peer].push_back(burst);
           end
         end
@@ -1628,6 +1632,17 @@ package ctb_tb_pkg;
           burst.start_cycle = board.cycle;
           beat_index = 0;
           m2s_valid = 1'b1;
+
+          // The CmpErr of a refused request can leave before the burst's last beat is taken
+          for (int offset = 0; offset < burst.payload.size() && burst.discard && !burst.errors_owed;
+               offset += flit_bytes(burst.flit_mode)) begin
+            word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
+                               burst.payload[offset + 3]);
+            if (word_is_tracked_request(word)) begin
+              board.expect_cmperr(burst.peer, word_tag(word));
+            end
+          end
+          burst.errors_owed = burst.discard;
         end
         else if (!random.chance(idle_percent)) begin
           burst = choose_burst();
@@ -1639,7 +1654,9 @@ package ctb_tb_pkg;
         end
       end
 
-      valid = m2s_valid;
+      // A run may hold a burst before one of its beats
+      m2s_paused = m2s_valid && beat_index == pause_beat;
+      valid = m2s_valid && !m2s_paused;
       data = m2s_valid ? burst.beats[beat_index] : '0;
       peer = m2s_valid ? 3'(burst.peer) : 3'd0;
       last = m2s_valid && beat_index == burst.beats.size() - 1;

@@ -29,11 +29,22 @@ disable (see the retry limit below), and no frame of that session is still in fl
 numbers restart at 1 after a core reset, so without this rule a late frame from the peer that
 echoes the bridge's earlier session 1 would be taken as an answer to the new session 1.
 
+The reset values meet the rule on their own. ``QUIET_TIME`` resets to 70 units of 256 cycles
+(17,920 cycles), and 8 retry timeouts at the reset value of ``RETRY_TIMEOUT`` (2,048 cycles)
+plus the round trip of 1.3 us (1,300 cycles) take 17,684 cycles. Software that sets a longer
+retry timeout or expects a longer round trip must raise ``QUIET_TIME`` to match. Each peer's
+quiet timer is loaded from ``QUIET_TIME`` when it starts, after a core reset or when the
+peer's enable bit is cleared, so a write of ``QUIET_TIME`` takes effect at the next start.
+
 While Initializing, the bridge sends an initialization frame to the peer when it enters the
 state and again every retry timeout. The peer moves to Up when an initialization frame from
 it echoes the local session number. It also moves to Up when a data or acknowledgment frame
-from it carries the recorded session and echoes the local one, and that frame is then
-accepted. Every frame that the bridge sends carries the peer's
+from it carries the recorded session and echoes the local one. That frame is accepted as if
+the peer were Up already. A data frame in sequence leaves on the west port and its
+acknowledgment and credits are taken. A data frame out of sequence is dropped and counted,
+and no NAK is sent for it, because the peer is not Up when it is checked. This case arises when
+the peer's initialization frame that echoes the local session is lost after the bridge took
+an earlier one that did not. Every frame that the bridge sends carries the peer's
 session number as last seen, in the echoed session field.
 
 The bridge sends initialization frames only while Initializing. When the peer moves to Up,
@@ -57,10 +68,19 @@ session, the bridge flushes the peer, increments the local session number and re
 Initializing.
 
 A flush of a peer forgets the recorded peer session, which becomes 0, and drops every
-unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer has finished any frame for that
-peer and no beat for it remains in the packer or the write queue. It also sweeps the tracker,
-completing each outstanding request of the peer on the west port with a CmpErr message, and
-holds each swept tag off the free list for the quiet time.
+unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer
+has finished any frame for that peer and no beat for it remains in the packer or the write
+queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
+port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
+
+An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
+beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
+requests of its beats that reach the tag remap after the flush get a local tag and a tracker
+entry as usual and are then completed with a CmpErr message each, as are the requests of a
+burst that arrives while the peer is not Up. The same holds for a tracked request that reaches
+the tag remap while its peer is not Up. So each tracked request of such a burst is completed
+exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
+otherwise, even when the peer is Up again before the burst ends.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
 flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
@@ -68,6 +88,14 @@ tracker entry written for the peer. The sweep walks all 512 entries and complete
 a flushed peer only if its epoch is older than the peer's, so a peer that is Up again before
 the walk ends keeps its new requests. A second flush while the walk runs restarts the walk
 and covers both peers.
+
+A CmpErr message, from the sweep or from a tracked request of a dropped burst, is ready once
+its tracker entry has been read. It then waits only for the end of the west burst in progress
+and goes ahead of every burst that has not started, also when the first beat of the next burst
+is already held in the output skid register, so frames of other peers delay each CmpErr
+message by at most one burst. The error completions of a dropped burst wait in a queue, and
+the next one is ready a few cycles after one leaves, so at most one burst of other frames ends
+between two of them.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -124,13 +152,44 @@ a lost or replayed frame neither loses nor doubles a credit.
 M2S credits are granted by the peer. The difference between the running count of an accepted
 frame and the last one recorded is added to the peer's owed credits. An accepted frame is an
 acknowledgment frame that passes the session check, or a data frame that passes both the session
-and the sequence check. Every frame carries the running count at the moment it is sent,
-replays included, so an accepted frame never carries a count older than one accepted before
-it. A difference above 1,024 is an error, is ignored and is counted.
+and the sequence check. The receive unpacker decides once, at the frame's header, whether the
+frame is accepted, and the scheduler takes the frame's credits and any move to Up from that
+decision alone, two cycles later. A flush of the peer in those cycles clears the owed credits and
+the link state, so the frame's effect is then dropped. Every frame carries the running count at
+the moment it is sent, replays included, so an accepted frame never carries a count older than
+one accepted before it. A difference above 1,024 is an error, is ignored and is counted.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
-``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No credit is released while the
-peer's replay space is below one maximum frame.
+``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
+
+Each released credit reserves replay space for its flit, so that every burst sent against
+released credits finds its space and never holds the M2S stream that all peers share. A credit
+reserves the most beats that one flit can take in the buffer, which is the beat count of a frame
+of one flit: 2 beats for a 68-byte flit and 5 beats for a 256-byte flit. A frame of more flits
+takes fewer beats per flit. When the last beat of a frame is written, the frame returns the
+reservation of its flits, and a flush returns all of the peer's reservation, because the link
+layer drops the peer's M2S credits when the peer's session restarts. A credit is released only
+while all of the following hold.
+
+* The peer's reservation plus three more credits fits within its ``PAGE_CAP`` less the beats that
+  it holds, and within 64 beats.
+* The reservations of every peer plus three more credits of each fit within the free pool, less
+  one page for every other Up peer that holds no page.
+* The peer has fewer than 64 unacknowledged frames.
+
+``ctb_replay`` keeps the reservation beside the space that it checks, and ``ctb_scheduler``
+releases credits on the replay unit's room bit. Three more credits are allowed for because a
+release reaches the reservation count one cycle after its pulse on ``cxl_m2s_credit``, and the
+room bit reaches the release one cycle after it is formed. The 64-beat limit keeps the credits
+that an idle link layer holds from taking much of the pool from the other peers (32 credits of
+68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
+every credit that the peer granted only when they fit these limits.
+
+Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what
+a peer holds and has reserved takes effect at once, so a burst sent against credits released
+under the old cap can wait for acknowledgments. A peer whose link layer sends bursts of a few
+flits can reach the 64-frame window before its replay space, and its next burst then waits for
+an acknowledgment, because a credit reserves space and not a frame of the window.
 
 S2M credits are granted by the link layer as pulses on ``cxl_s2m_credit``, which add to the
 peer's running count. The link layer returns a credit for every flit that it receives,

@@ -46,7 +46,7 @@ Link control from the scheduler
 Signal                  Width        Use
 ======================= ============ ====================================================
 ``peer_active``         PEERS        Peer is Up
-``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep)
+``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep, burst in the remap)
 ``init_send``           PEERS        Pulse, send one initialization frame to the peer
 ``ack_send``            PEERS        Pulse, send one acknowledgment frame to the peer
 ``local_session``       PEERS*8      Local session number of each peer
@@ -54,7 +54,9 @@ Signal                  Width        Use
 ``s2m_credit_count``    PEERS*16     S2M running credit count for frame headers
 ``s2m_credit_balance``  PEERS*16     S2M free credit balance for initialization frames
 ``link_state``          PEERS*2      0 Disabled, 1 Quiet, 2 Initializing, 3 Up (status)
-``cxl_m2s_credit``      PEERS        The port
+``cxl_m2s_credit``      PEERS        The port, also the replay unit's count of reserved space
+``reservation_clear``   PEERS        Pulse, the owed credits are cleared, so the replay unit drops
+                                     the peer's reservation
 ======================= ============ ====================================================
 
 Receive group outputs
@@ -67,9 +69,11 @@ acknowledgments only from frames that pass the session check of the link protoco
 ``rx_ack`` signals.
 
 ``ctb_rx_unpacker`` alone decides whether a data frame is accepted. It checks the frame in the
-cycle in which ``rx_header_valid`` is high, against the link state, the sessions and the
-expected sequence number as they are in that cycle, and it raises ``rx_data_accepted`` in the
-next cycle for a frame that it accepts. ``ctb_scheduler`` subtracts the frame's flits from the
+cycle in which ``rx_header_valid`` is high, against the sessions and the expected sequence
+number as they are in that cycle, and it raises ``rx_data_accepted`` in the next cycle for a
+frame that it accepts. The sessions must match while the peer is Up, or while a peer session
+other than 0 is recorded, which is the Initializing state after the peer's first
+initialization frame. A NAK is requested only for a peer that is Up. ``ctb_scheduler`` subtracts the frame's flits from the
 peer's S2M free credit balance on that pulse, whatever the link state is by then, so that the
 balance counts exactly the frames that leave on the west port.
 
@@ -93,6 +97,8 @@ Signal                    Width        Use
 ``rx_expected_sequence``  PEERS*16     Next sequence number expected from each peer
 ``rx_nak_request``        PEERS        Pulse, send a NAK to the peer
 ``rx_data_accepted``      1            Pulse, the previous cycle's data frame was accepted
+``rx_flow_accepted``      1            Pulse, the previous cycle's data or acknowledgment frame was
+                                       accepted, so its credits count
 ``rx_flit_forwarded``     PEERS        Pulse, one flit of the peer left on the west port
 ``sweep_response``        PEERS        Pulse, one CmpErr message of the peer left on the west port
 ========================= ============ ====================================================
@@ -103,7 +109,7 @@ Transmit group outputs
 ======================= ============ ====================================================
 Signal                  Width        Use
 ======================= ============ ====================================================
-``replay_room``         PEERS        The peer can store one more maximum frame
+``replay_room``         PEERS        The peer's replay space and window allow one more M2S credit
 ``flush_busy``          PEERS        The peer's replay flush is in progress
 ``retry_limit``         PEERS        Pulse, eighth retry timeout in a row without a released frame
 ``tx_next_sequence``    PEERS*16     Next sequence number of each peer (status)
@@ -135,7 +141,10 @@ Signal                     Width  From      Use
 A tag returned and a tag allocated in the same cycle are both handled, and the returned tag
 may be the next one allocated. A tracked request in a burst for a peer that is not Up gets a
 local tag and a tracker entry as usual, and then an error request, so the link layer always
-sees its completion.
+sees its completion. So does a tracked request that reaches the allocation while its peer is
+not Up, and every tracked request of a burst from the first ``peer_flush`` pulse of its peer
+after the burst's first beat was allocated to the burst's last beat. A tracked request waits
+at the allocation while the error request queue of four entries is full.
 
 Events and status
 ~~~~~~~~~~~~~~~~~
