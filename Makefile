@@ -171,7 +171,7 @@ gds:            $(CTB_BUILD)/final.gds
 
 CORNER_STAGE_INPUTS := flow/load_corners.tcl flow/reports.tcl $(CTB_SDC)
 
-$(STAMPS)/8_cts: $(CTB_BUILD)/7_place.odb flow/8_cts.tcl $(CORNER_STAGE_INPUTS) FORCE
+$(STAMPS)/8_cts: $(CTB_BUILD)/7_place.odb flow/8_cts.tcl $(CTB_SCAN_STITCH) $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup|8 Clock))
 
 $(CTB_BUILD)/8_cts.odb: $(STAMPS)/8_cts
@@ -230,13 +230,15 @@ $(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
 # ----------------------------------------------------------------------------
 
 .PHONY: ci-place-bad floorplan-check floorplan-check-bad scan-shift-check scan-shift-check-bad slvt-share early \
-        x-check x-check-bad
+        x-check x-check-bad clock-slew-check clock-slew-check-bad
 
 CHECKS := $(CTB_BUILD)/checks
 
-# The checks below read the placed design, or the final one with STAGE=final
+# The checks below read the placed design, or the final one with STAGE=final.
+# The clock stage stitches the chains again, in leaf order.
 STAGE        ?= 7_place
 STAGE_TARGET := $(if $(filter final,$(STAGE)),gds,place)
+SCAN_CHAINS  := $(CTB_BUILD)/$(if $(filter final,$(STAGE)),8_cts_scan_chains.txt,scan_chains.txt)
 
 # Placement, failing on what the tools report: unconstrained endpoints, SDC
 # names that match nothing, illegal macros and unconnected supplies
@@ -259,7 +261,7 @@ ci-place-bad:
 
 # Floorplan and scan targets of the plan, on the placed database
 FLOORPLAN_CHECK := scripts/floorplan_check --placed $(CTB_BUILD)/$(STAGE).odb \
-  --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/floorplan
+  --scan $(CTB_BUILD)/3_scan_swap.odb --chains $(SCAN_CHAINS) --work $(CHECKS)/floorplan
 
 floorplan-check: $(STAGE_TARGET)
 	$(FLOORPLAN_CHECK)
@@ -277,7 +279,7 @@ floorplan-check-bad: place
 
 # Shift simulation through every chain of the placed netlist
 SCAN_SHIFT_CHECK := scripts/scan_shift_check --netlist $(CTB_BUILD)/$(STAGE).v \
-  --chains $(CTB_BUILD)/scan_chains.txt --work $(CHECKS)/scan_shift
+  --chains $(SCAN_CHAINS) --work $(CHECKS)/scan_shift
 
 scan-shift-check: $(STAGE_TARGET)
 	$(SCAN_SHIFT_CHECK)
@@ -300,6 +302,20 @@ x-check-bad: place
 	  echo "x-check-bad: the check failed on the valid register without reset, as it must"; exit 1; \
 	else \
 	  echo "x-check-bad: the check did not fail as the case expects"; exit 0; \
+	fi
+
+# Slew at every clock tree pin of the final layout, each corner and mode
+CLOCK_SLEW_CHECK := scripts/clock_slew_check --odb $(CTB_BUILD)/final.odb --spef $(CTB_BUILD)/final.spef \
+  --work $(CHECKS)/clock_slew
+
+clock-slew-check: gds
+	$(CLOCK_SLEW_CHECK)
+
+clock-slew-check-bad: gds
+	@if $(CLOCK_SLEW_CHECK) --test tests/cases/clock_slew_weak_leaf.toml; then \
+	  echo "clock-slew-check-bad: the check failed on the weak leaf buffer, as it must"; exit 1; \
+	else \
+	  echo "clock-slew-check-bad: the check did not fail as the case expects"; exit 0; \
 	fi
 
 slvt-share: $(STAGE_TARGET)

@@ -213,6 +213,150 @@ while {$delays < 30} {
   }
   puts "macro branch: $delays delay buffers, leads $leads ps"
 }
+
+# ----------------------------------------------------------------------------
+# Port registers balanced to the mean
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising clock at a pin (ps), midway between early and late
+proc clock_arrival_at {pin corner} {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [sta::time_sta_ui [dict get $arrival clk $corner]]
+}
+
+# Registers that a port reaches or that reach a port, by the leaf net that
+# clocks them
+proc port_register_leaves {} {
+  set inputs [get_ports -quiet {cxl_* mac_* pt_*} -filter "direction == input"]
+  set outputs [get_ports -quiet {cxl_* mac_* pt_*} -filter "direction == output"]
+  set instances {}
+  foreach inst [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                   [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || ![regexp {^(SDF|DFF)} [$cell name]]} continue
+    dict set instances [get_full_name $inst] [$inst find_pin CLK]
+  }
+  set leaves {}
+  dict for {name pin} $instances {
+    set net [$pin net]
+    if {$net eq "NULL"} continue
+    dict lappend leaves [get_full_name $net] $pin
+  }
+  return $leaves
+}
+
+# Offset of each leaf's port registers from the mean, by corner and worst
+proc leaf_offsets {leaves means} {
+  global repair_corners
+  set offsets {}
+  dict for {leaf pins} $leaves {
+    set worst 0.0
+    foreach corner $repair_corners {
+      set total 0.0
+      foreach pin $pins {
+        set total [expr {$total + [clock_arrival_at $pin $corner]}]
+      }
+      set offset [expr {$total / [llength $pins] - [dict get $means $corner]}]
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+      }
+      dict set offsets $leaf $corner $offset
+    }
+    dict set offsets $leaf worst $worst
+  }
+  return $offsets
+}
+
+# Mean register arrival at each repair corner
+proc register_means {} {
+  global repair_corners
+  set means {}
+  foreach corner $repair_corners {
+    dict set means $corner [mean_clock_arrival clk $corner]
+  }
+  return $means
+}
+
+# Spread of the port registers around the mean
+proc port_spread {leaves means} {
+  global repair_corners
+  set text ""
+  foreach corner $repair_corners {
+    set low 1e9
+    set high -1e9
+    set over 0
+    set count 0
+    dict for {leaf pins} $leaves {
+      foreach pin $pins {
+        set offset [expr {[clock_arrival_at $pin $corner] - [dict get $means $corner]}]
+        set low [expr {min($low, $offset)}]
+        set high [expr {max($high, $offset)}]
+        incr count
+        if {abs($offset) > 30} { incr over }
+      }
+    }
+    append text [format "%s %.1f to %+.1f ps (%d of %d beyond 30 ps) " $corner $low $high $over $count]
+  }
+  return $text
+}
+
+# Driver instance of an odb net
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# A leaf whose port registers are early by more than the band gets a delay
+# buffer ahead of its leaf buffer. Late leaves are left alone: moving their
+# leaf buffers, or their parents, up one level loaded the upper nets so much
+# that they arrived later still (clock tree run record, section 12).
+set leaves [port_register_leaves]
+set means [register_means]
+puts "port registers: [port_spread $leaves $means]"
+set offsets [leaf_offsets $leaves $means]
+set delayed 0
+dict for {leaf pins} $leaves {
+  if {[dict get $offsets $leaf worst] >= -$port_balance_band} {
+    continue
+  }
+  set leaf_buffer [net_driver [sta::sta_to_db_net [[lindex $pins 0] net]]]
+  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    continue
+  }
+  set input [$leaf_buffer findITerm A]
+  lassign [$leaf_buffer getLocation] x y
+  set delay [new_buffer port_balance_delay_$delayed $port_delay_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set delay_net [new_net port_balance_delay_net_$delayed]
+  connect_pin $delay A [$input getNet]
+  connect_pin $delay Y $delay_net
+  $input disconnect
+  $input connect $delay_net
+  incr delayed
+}
+estimate_parasitics -placement
+set means [register_means]
+puts "port registers after $delayed delay buffers: [port_spread $leaves $means]"
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf cluster
+# ----------------------------------------------------------------------------
+
+# Chains stitched by location before the tree join registers of different
+# leaf clusters, whose skew makes the shift paths miss hold. The chains are
+# stitched again in leaf order, which keeps their number, lengths and ports.
+set scan_order leaf
+set scan_chain_file $build_dir/8_cts_scan_chains.txt
+source $::env(CTB_SCAN_STITCH)
+
+# Chain ends now reach their scan ports, and chains cross between bands,
+# over wires that the placement's repair never saw
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
 detailed_placement -max_displacement $legalize_displacement
 write_db $build_dir/8_cts_tree.odb
 if {[info exists ::env(CTB_TREE_ONLY)]} {
@@ -238,10 +382,37 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
+# Hold misses by endpoint kind, before repair
+set scan_misses 0
+set hold_paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+foreach path $hold_paths {
+  if {[string match */SI [get_full_name [$path pin]]]} {
+    incr scan_misses
+  }
+}
+puts "hold misses before repair: [llength $hold_paths] endpoints, $scan_misses of them scan inputs"
+
+# The repair's summary counts only its last pass, so every pass is logged.
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent -verbose
 set_dont_use $hold_cells
-detailed_placement -max_displacement $legalize_displacement
+
+# Hold buffers are legalized within the tightest bound that places every
+# cell, so that they do not push setup-critical cells far. Where no bound
+# serves, the stage legalizes without one and says so.
+set legalized 0
+foreach bound $hold_displacements {
+  if {![catch {detailed_placement -max_displacement $bound} message]} {
+    puts "hold legalization within $bound um"
+    set legalized 1
+    break
+  }
+  puts "hold legalization within $bound um failed ($message)"
+}
+if {!$legalized} {
+  puts "hold legalization without a bound"
+  detailed_placement -max_displacement $legalize_displacement
+}
 estimate_parasitics -placement
 report_stage_timing 8_cts_hold
 

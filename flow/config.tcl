@@ -275,6 +275,11 @@ set macro_clock_groups {
   tracker  {*u_rx_restore.g_tracker*}
 }
 
+# Port registers: a leaf whose port registers arrive earlier than the mean
+# by more than this band (ps) at a repair corner gets a delay buffer.
+set port_balance_band 20
+set port_delay_buffer BUFx4_ASAP7_75t_L
+
 # Hold repair margin (ps) and the cells it may use. The constraints carry
 # 8 ps of hold uncertainty besides. The delay cells are barred elsewhere
 # and freed for hold repair only. While they stayed barred, the second
@@ -283,6 +288,12 @@ set macro_clock_groups {
 set hold_margin      5
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
+
+# Bounds (um, x and y) tried in turn for the legalization after hold
+# repair. Unbounded, it moved cells by up to 41.5 um and 92,854 um in
+# total and took setup from +0.5 to -184.6 ps. Within 10 um and 2 rows it
+# left 560 cells unplaced.
+set hold_displacements {{10 2} {20 4} {30 6}}
 
 # ----------------------------------------------------------------------------
 # 9 Global route

@@ -1,5 +1,5 @@
 # ============================================================================
-# scan_stitch.tcl  Stitch the 16 scan chains by placed location
+# scan_stitch.tcl  Stitch the 16 scan chains by location or leaf
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -15,9 +15,22 @@ if {![info exists scan_chain_file]} {
   set scan_chain_file build/ctb/scan_chains.txt
 }
 
+# Chains are stitched by location after global placement, and taken apart
+# and stitched again by leaf cluster once the clock tree is built
+if {![info exists scan_order]} {
+  set scan_order location
+}
+
 proc scan_stitch_error {message} {
   error "scan_stitch: $message"
 }
+
+if {$scan_order ni {location leaf}} {
+  scan_stitch_error "scan_order is $scan_order, not location or leaf"
+}
+
+# Band height of the leaf order's serpentine, in database units
+set scan_band_height [expr {20 * [$block getDbUnitsPerMicron]}]
 
 # The output pin that drives a net, or a block port for an input port
 proc scan_net_driver {net} {
@@ -179,6 +192,58 @@ proc scan_tie_load {port} {
   }
 }
 
+# The pin that leads from a chain's old tail register to its output port.
+# Where repair buffered the tail's net for functional loads too, it is the
+# pin on the last net that serves the port alone, so that moving it takes
+# no functional load with it.
+proc scan_tail_load {port} {
+  set load $port
+  set net [$port getNet]
+  while {1} {
+    if {$net eq "NULL"} {
+      scan_stitch_error "[$port getName] is unconnected"
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 2} {
+      return $load
+    }
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL" || [scan_is_port $driver]} {
+      scan_stitch_error "[$port getName] is driven by no cell"
+    }
+    set inst [$driver getInst]
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^SDFH} $cell]} {
+      return $load
+    }
+    if {![regexp {^(BUF|HB)} $cell]} {
+      scan_stitch_error "[$port getName] is driven by [$inst getName] ($cell), not by a chain's tail"
+    }
+    set load [$inst findITerm A]
+    set net [$load getNet]
+  }
+}
+
+# Buffers left driving nothing once scan inputs are taken off their nets
+proc scan_remove_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 1} {
+    set driver [scan_net_driver $net]
+    if {$driver eq "NULL" || [scan_is_port $driver]} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input ne "NULL" && [llength [$input getBTerms]]} {
+      return
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Registers by clock
 # ----------------------------------------------------------------------------
@@ -203,6 +268,7 @@ foreach inst [$block getInsts] {
   set ::scan_register_clock($name) $clock
   set instance($name) $inst
   set ::scan_position($name) [scan_centre $inst]
+  set scan_leaf_net($name) [$clock_net getName]
   lappend registers($clock) $name
 }
 
@@ -219,30 +285,80 @@ if {$ring_count == 0} {
 # Chains
 # ----------------------------------------------------------------------------
 
-# The clk registers are cut into vertical strips of equal count, west to east,
-# so that each chain stays local and the lengths differ by one at most.
-set by_x {}
-foreach name $registers(clk) {
-  lappend by_x [list $name {*}$::scan_position($name)]
+# Registers in one order for each clock. By location, the clk registers
+# are cut into vertical strips of equal count, west to east, so that each
+# chain stays local. By leaf, each clock's leaf clusters are visited in a
+# serpentine over horizontal bands, a cluster's registers one after
+# another, so that neighbours in a chain share a leaf buffer and their hold
+# check sees no skew. A nearest-neighbour tour of the clusters ended in hops
+# of up to 200 um, which missed setup while the flow times the shift paths
+# at the functional clock.
+proc scan_leaf_order {names start} {
+  global scan_leaf_net scan_band_height
+  array set cluster {}
+  foreach name $names {
+    lappend cluster($scan_leaf_net($name)) $name
+  }
+  set centres {}
+  foreach key [lsort [array names cluster]] {
+    set sum_x 0
+    set sum_y 0
+    foreach name $cluster($key) {
+      lassign $::scan_position($name) x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $cluster($key)]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set band [expr {$y / $scan_band_height}]
+    lappend centres [list $key $band [expr {$band % 2 ? -$x : $x}]]
+  }
+  set order {}
+  foreach centre [lsort -integer -index 1 [lsort -integer -index 2 $centres]] {
+    set order [concat $order [scan_tour $cluster([lindex $centre 0]) $start]]
+    set start $::scan_position([lindex $order end])
+  }
+  return $order
 }
-set by_x [lsort -integer -index 1 [lsort -integer -index 2 $by_x]]
 
+if {$scan_order eq "location"} {
+  set by_x {}
+  foreach name $registers(clk) {
+    lappend by_x [list $name {*}$::scan_position($name)]
+  }
+  set clk_order [lmap entry [lsort -integer -index 1 [lsort -integer -index 2 $by_x]] { lindex $entry 0 }]
+  set ring_order $registers(ring_clk)
+} else {
+  set clk_order [scan_leaf_order $registers(clk) [scan_centre [scan_port $block scan_in 0]]]
+  set ring_order [scan_leaf_order $registers(ring_clk) [scan_centre [scan_port $block scan_in $ring_chain]]]
+}
+
+# Chain lengths differ by one at most
 set first 0
 for {set chain 0} {$chain < $core_chains} {incr chain} {
   set size [expr {$core_count / $core_chains + ($chain < $core_count % $core_chains)}]
-  set members($chain) {}
-  foreach entry [lrange $by_x $first [expr {$first + $size - 1}]] {
-    lappend members($chain) [lindex $entry 0]
-  }
+  set members($chain) [lrange $clk_order $first [expr {$first + $size - 1}]]
   set chain_clock($chain) clk
   incr first $size
 }
-set members($ring_chain) $registers(ring_clk)
+set members($ring_chain) $ring_order
 set chain_clock($ring_chain) ring_clk
 
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   set input_port [scan_port $block scan_in $chain]
-  set order [scan_tour $members($chain) [scan_chain_start $input_port $members($chain)]]
+  if {$scan_order eq "location"} {
+    set order [scan_tour $members($chain) [scan_chain_start $input_port $members($chain)]]
+  } else {
+    # Each chain starts at whichever end lies nearer its input pin
+    set order $members($chain)
+    lassign [scan_centre $input_port] port_x port_y
+    lassign $::scan_position([lindex $order 0]) head_x head_y
+    lassign $::scan_position([lindex $order end]) tail_x tail_y
+    if {abs($tail_x - $port_x) + abs($tail_y - $port_y) < abs($head_x - $port_x) + abs($head_y - $port_y)} {
+      set order [lreverse $order]
+    }
+  }
 
   # A synchronizer's first stage must feed only its second stage, so the
   # last register that samples nothing foreign moves to the tail.
@@ -261,6 +377,20 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
+
+# Chains of the earlier stitch taken apart: every scan input leaves its
+# net, and each scan output keeps the pin that leads to it from the old tail
+if {$scan_order eq "leaf"} {
+  for {set chain 0} {$chain <= $ring_chain} {incr chain} {
+    set tail_load($chain) [scan_tail_load [scan_port $block scan_out $chain]]
+  }
+  foreach name [concat $registers(clk) $registers(ring_clk)] {
+    set scan_input [$instance($name) findITerm SI]
+    set old_net [$scan_input getNet]
+    $scan_input disconnect
+    scan_remove_idle_buffers $old_net
+  }
+}
 
 set ties {}
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
@@ -293,9 +423,14 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
     }
   }
 
-  # Tail to scan_out, in place of the tie that held it low
+  # Tail to scan_out, in place of the tie that held it low or the old tail
   set output_port [scan_port $block scan_out $chain]
-  lassign [scan_tie_load $output_port] tie load
+  if {$scan_order eq "location"} {
+    lassign [scan_tie_load $output_port] tie load
+  } else {
+    set tie NULL
+    set load $tail_load($chain)
+  }
   set old_net [$load getNet]
   $load disconnect
   $load connect $net
@@ -339,4 +474,4 @@ set lengths {}
 for {set chain 0} {$chain <= $ring_chain} {incr chain} {
   lappend lengths [llength $chain_order($chain)]
 }
-puts "scan_stitch: $core_count clk and $ring_count ring_clk registers in 16 chains, lengths $lengths"
+puts "scan_stitch: $core_count clk and $ring_count ring_clk registers in 16 chains by $scan_order, lengths $lengths"
