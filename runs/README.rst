@@ -58,6 +58,8 @@ route repeaters     route           global route         n/a        n/a        n
 tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
 route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
 final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
+tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -31.6       n/a          n/a        17,865      119,530
+tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -232,3 +232,181 @@ was not traced. On the tree of the pass, read on the placement's
 parasitics, the 4,116 port registers lie between -48.2 and +44.1 ps of the
 mean at SS (1,377 of them beyond 30 ps) and between -31.1 and +33.8 ps at
 FF. The routed figures are the sign-off's (``runs/final.rst``).
+
+10. Third pass: runs A, B and C
+===============================
+
+The three runs below ran the full clock stage of commit ``3abf86f`` (run C)
+or its drafts (runs A and B) on the second pass's placed database (frozen
+RTL ``1a8f19e``), with OpenROAD at 1 thread. Each builds the same tree as
+section 8, so the tree figures of that section still hold: a mean register
+arrival of 462.4 ps at SS and 290.4 ps at FF before the port balance, and a
+macro branch that leads by 57.9 ps at SS and 62.3 ps at FF with one delay
+buffer. Run A stitched the chains again with a nearest-neighbour tour of the
+leaf clusters. Run B replaced the tour with a serpentine, started each chain
+at its end nearer the input pin and repaired the new scan wires. Run C adds
+the ladder of legalization bounds after hold repair.
+
+11. Scan chains in leaf order
+=============================
+
+On the second pass's tree, 12,104 of the 21,111 neighbour pairs in the
+chains sat on different leaf nets, because the chains were stitched by
+location before the tree existed. The shift path between two such registers
+carries their skew, and hold repair found 9,069 endpoints, thousands of them
+scan inputs. The clock stage now takes the chains apart once the tree is
+built and stitches them again in leaf order, with the registers of one leaf
+cluster one after another and the order cut into 15 chains of equal length
+on ``clk`` and one on ``ring_clk``. 19,140 pairs then share a leaf net.
+
+Run A visited the clusters nearest first. Its chain ends lay wherever the
+tour was cut, and the flow, which times the scan paths at the functional
+clock, found its worst setup paths there::
+
+   Startpoint: scan_in[8] (input port clocked by clk)
+   Endpoint: u_replay.g_next[106].entry[3]_reg
+        1   79.6   30.1   32.2  938.7 v input2775/Y (BUFx16f_ASAP7_75t_SL)
+                 1316.1  436.2 1374.9 v u_replay.g_next[106].entry[3]_reg/SI (SDFHx1_ASAP7_75t_L)
+                              -146.9   slack (VIOLATED)
+
+Run B visits the clusters in a serpentine over bands 20 um tall, starts each
+chain at its end nearer the ``scan_in`` pin and runs ``repair_design`` on
+the new wires, which inserted 79 buffers in 41 nets. The scan wire lengths
+between neighbours are given below, measured on the placed tree.
+
+==========================  ============  ============  ============  ===================
+Order                       Total um      Median um     Longest um    Pairs over 50 um
+==========================  ============  ============  ============  ===================
+Location (second pass)      32,396        1.0           153.0         17
+Leaf, nearest first (A)     47,416        1.2           207.1         11
+Leaf, serpentine (B, C)     53,056        1.2           95.1          18
+==========================  ============  ============  ============  ===================
+
+The scan shift check passed all 16 chains on a placed netlist stitched in
+the nearest-first leaf order, and again on the netlist that run B wrote
+after hold repair, with its new chain list. The floorplan check's chain item
+passed on run B's database (16 chains, 1,401 to 1,402 registers on ``clk``,
+109 on ``ring_clk``, each scan input driven by the previous register).
+
+12. Port registers
+==================
+
+The 4,116 port registers sit in 350 leaf groups. On the tree as built they
+lie between -48.9 and +42.5 ps of the mean at SS (1,199 beyond 30 ps) and
+between -31.6 and +32.2 ps at FF. Each group that is early by more than
+20 ps at either corner now gets a BUFx4 delay buffer ahead of its leaf
+buffer. The late groups (the pass-through's first stage in the north margin
+and the ``rx_writer`` input registers at the east edge, both on the ungated
+tree) were tried three ways on the same tree, with the results below. None
+helped, because each added load or wire above the leaf that cost more than
+the buffer it saved, so the flow keeps only the delay buffers.
+
+========================================================  ====================  ====================
+Change to the tree                                        SS (ps)               FF (ps)
+========================================================  ====================  ====================
+None                                                      -48.9 to +42.5        -31.6 to +32.2
+72 delay buffers on early leaves (in the flow)            -24.7 to +41.3        -18.0 to +31.6
+and 116 late leaf buffers moved to their parent's input   -24.4 to +40.9        -17.8 to +34.8
+and a second round of the same (90 more)                  -25.2 to +112.4       -20.8 to +97.7
+and 9 new BUFx12f from the grandparent's input net        -25.6 to +53.5        -18.4 to +35.8
+========================================================  ====================  ====================
+
+The late groups miss the stage's 20 ps band by up to 21 ps but stay within
+the sign-off's 50 ps on the placement's parasitics. The second pass's
+routed layout put them at up to 96.8 ps, on wiring with 178,954 router
+violations. The late groups remain open.
+
+13. Hold repair
+===============
+
+The hold repair's summary counts only its last pass. With ``-verbose`` its
+table restarts its buffer count at each pass, and the counts at the ends of
+the passes add up to the cells it leaves. Its cell names also number every
+buffer that it inserted, including those that a pass took out again. The
+counts of the three databases are given below.
+
+==============================  ==============  ==============  ==============
+Figure                          Second pass     Run A           Run B
+==============================  ==============  ==============  ==============
+Reported inserted buffers       116             2,776           29
+Passes in the verbose table     n/a             11              38
+Sum of the passes' counts       n/a             6,910           6,731
+Cells named hold                10,034          6,949           6,963
+Highest hold name number        25,145          22,020          22,151
+==============================  ==============  ==============  ==============
+
+The sum of the verbose rows falls short of the cells by up to nine a pass,
+because the table prints every tenth iteration. The earlier count of 7,762
+against 18,586 cells is the same effect.
+
+Legalization after hold repair moved cells by 92,854 um in the second pass
+(41.5 um at most). In run B, with fewer hold cells, it moved them by
+53,570 um (30.7 um at most). A bound of 10 um and 2 rows left 560 cells
+unplaced (DPL-0036), and run B fell back to no bound. Run C tried 10 um and
+2 rows, 20 um and 4 rows, and 30 um and 6 rows in turn, which left 611, 446
+and 327 cells unplaced, so it too legalized without a bound. The cells that
+the legalizer lists as unplaced in run C's three attempts are mostly replay
+slot registers (381), hold buffers (294) and next-page registers (84). Their density was not measured. The stage keeps the
+ladder and says in its log which bound served. Setup fell from +0.1 ps to -180.6 ps across hold repair
+and legalization in run B, against -184.6 ps in the second pass, and the
+setup repair after it brought it back to -1.1 ps. The bound therefore does
+not keep setup by itself.
+
+14. Clock gates
+===============
+
+On the database of run A, read with the placement's parasitics, the 20
+clock gates that drive 240 to 545 registers have their clock pins 123 to
+154 ps ahead of the mean at SS, and the least slack at their enable pins is
+7.8 ps (``u_replay.u_wskid_gate``). The 384 gates of the next-page and
+descriptor tables lead by 32 to 112 ps, and their enables have at least
+76.5 ps. The routed second pass showed an enable at -498.7 ps. Cloning the
+large gates to their leaf clusters is planned in the specification and was
+not done.
+
+15. Clock slew check
+====================
+
+The project's clock slew check measures the slew at every pin of the clock
+trees at SS, TT and FF in both modes on the final database with its SPEF,
+against 60 ps. On the second pass's final layout it fails at every corner,
+and its TT figures agree with the sign-off's 109.7 ps at two clock pins::
+
+   FAIL func  SS: 28769 pins (21551 clock pins), worst 206.5 ps at clkbuf_leaf_38_clk/A (buffer_input), 164 over 60 ps
+   FAIL func  TT: 28769 pins (21551 clock pins), worst 198.7 ps at clkbuf_leaf_38_clk/A (buffer_input), 83 over 60 ps
+   FAIL func  FF: 28769 pins (21551 clock pins), worst 197.1 ps at clkbuf_leaf_38_clk/A (buffer_input), 73 over 60 ps
+
+The shift mode gives the same figures. The worst pins are the inputs of
+leaf buffers on long upper nets, whose slew barely changes with the corner,
+so the wire and not the driver sets it. A first draft of the check stopped
+on the tree builder's dummy loads (CKINVDC cells), which it then did not
+know, and it now counts them as tree cells. Its bad case swaps the leaf
+buffer with the most loads (``clkbuf_leaf_0_clk_regs``, 17 loads) to
+HB1xp67, and the check found all 17 loads over the limit at TT. Each run of
+six sessions takes about 7 minutes on one thread.
+
+16. Results and what was not checked
+====================================
+
+The table compares the stage's figures on the placement's parasitics, at SS
+for setup and the worse of SS and FF for hold.
+
+===============================  ===============  ===============  ===============
+Figure                           Second pass      Run A            Run B
+===============================  ===============  ===============  ===============
+Hold endpoints before repair     9,069            5,704            5,739
+Setup WNS after hold             -184.6 ps        -215.0 ps        -180.6 ps
+Setup WNS, end of stage          -7.5 ps          -146.9 ps        -1.1 ps
+Setup TNS, end of stage          -0.020 ns        -0.296 ns        -0.003 ns
+Hold WNS, end of stage           -27.9 ps         -31.6 ps         -30.4 ps
+Cells after the stage            122,552          119,530          119,621
+Stage run time, 1 thread         about 14 min     958 s            998 s
+===============================  ===============  ===============  ===============
+
+The worst hold miss left is at the ``rx_writer`` input registers, the late
+port group of section 12, which hold repair cannot fix without breaking
+setup. The figures above rest on the placement's parasitics. No global or
+detailed route, and no sign-off, ran on these databases, so the routed
+port-register spread and the clock slew of the new tree are not known. The
+mean insertion (462 ps at SS) misses the specification's 350 ps. The clock
+gates were not cloned.
