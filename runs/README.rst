@@ -60,6 +60,7 @@ route delay cells   route           global route         n/a        n/a        n
 final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
 tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -31.6       n/a          n/a        17,865      119,530
 tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
+tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -391,21 +391,30 @@ six sessions takes about 7 minutes on one thread.
 The table compares the stage's figures on the placement's parasitics, at SS
 for setup and the worse of SS and FF for hold.
 
-===============================  ===============  ===============  ===============
-Figure                           Second pass      Run A            Run B
-===============================  ===============  ===============  ===============
-Hold endpoints before repair     9,069            5,704            5,739
-Setup WNS after hold             -184.6 ps        -215.0 ps        -180.6 ps
-Setup WNS, end of stage          -7.5 ps          -146.9 ps        -1.1 ps
-Setup TNS, end of stage          -0.020 ns        -0.296 ns        -0.003 ns
-Hold WNS, end of stage           -27.9 ps         -31.6 ps         -30.4 ps
-Cells after the stage            122,552          119,530          119,621
-Stage run time, 1 thread         about 14 min     958 s            998 s
-===============================  ===============  ===============  ===============
+===============================  ============  ============  ============  ============
+Figure                           Second pass   Run A         Run B         Run C
+===============================  ============  ============  ============  ============
+Hold endpoints before repair     9,069         5,704         5,739         5,739
+Setup WNS after hold             -184.6 ps     -215.0 ps     -180.6 ps     -160.2 ps
+Setup WNS, end of stage          -7.5 ps       -146.9 ps     -1.1 ps       -14.6 ps
+Setup TNS, end of stage          -0.020 ns     -0.296 ns     -0.003 ns     -0.037 ns
+Hold WNS, end of stage           -27.9 ps      -31.6 ps      -30.4 ps      -27.7 ps
+Cells after the stage            122,552       119,530       119,621       119,628
+Stage run time, 1 thread         about 14 min  958 s         998 s         1,143 s
+===============================  ============  ============  ============  ============
+
+Run C differs from run B only in the three failed bounded legalizations,
+which left cells partly moved before the unbounded one (37,923 um in total,
+31.3 um at most). It cost 145 s and gave 20 ps less setup loss across hold
+repair but 13.5 ps less setup at the end, so the bound gained nothing here.
 
 The worst hold miss left is at the ``rx_writer`` input registers, the late
-port group of section 12, which hold repair cannot fix without breaking
-setup. The figures above rest on the placement's parasitics. No global or
+port group of section 12. In run C, ``mac_rx_empty[9]`` reaches
+``u_rx_writer.end_empty[0]_reg`` at 320.3 ps at FF, while that register is
+clocked at 340.6 ps against 271.0 ps at the register that the port budgets
+refer to, and the path misses hold by 27.7 ps. Hold repair left it
+(RSZ-0064), and the same registers head the setup misses after hold
+repair, so the late group must be moved earlier in the tree to close it. The figures above rest on the placement's parasitics. No global or
 detailed route, and no sign-off, ran on these databases, so the routed
 port-register spread and the clock slew of the new tree are not known. The
 mean insertion (462 ps at SS) misses the specification's 350 ps. The clock
