@@ -179,40 +179,6 @@ proc macro_leads {} {
 
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
-set leads [macro_leads]
-puts "macro branch: leads $leads ps"
-set steps [dict create]
-foreach corner $repair_corners {
-  dict set steps $corner 0.0
-}
-set delays 0
-set first $chain_head
-while {$delays < 30} {
-  set room 1
-  dict for {corner lead} $leads {
-    if {$lead - [dict get $steps $corner] < $macro_clock_lead} {
-      set room 0
-    }
-  }
-  if {!$room} {
-    break
-  }
-  incr delays
-  set mid_net [new_net macro_clock_delay_net_$delays]
-  set delay [new_buffer macro_clock_delay_$delays $macro_delay_buffer $port_x [expr {$port_y + 0.27 * $delays}]]
-  [$first findITerm A] disconnect
-  connect_pin $first A $mid_net
-  connect_pin $delay A $core_clock_net
-  connect_pin $delay Y $mid_net
-  set first $delay
-  estimate_parasitics -placement
-  set previous $leads
-  set leads [macro_leads]
-  dict for {corner lead} $leads {
-    dict set steps $corner [expr {[dict get $previous $corner] - $lead}]
-  }
-  puts "macro branch: $delays delay buffers, leads $leads ps"
-}
 
 # ----------------------------------------------------------------------------
 # Port registers balanced to the mean
@@ -310,36 +276,162 @@ proc net_driver {net} {
   return NULL
 }
 
-# A leaf whose port registers are early by more than the band gets a delay
-# buffer ahead of its leaf buffer. Late leaves are left alone: moving their
-# leaf buffers, or their parents, up one level loaded the upper nets so much
-# that they arrived later still (clock tree run record, section 12).
 set leaves [port_register_leaves]
 set means [register_means]
 puts "port registers: [port_spread $leaves $means]"
-set offsets [leaf_offsets $leaves $means]
-set delayed 0
-dict for {leaf pins} $leaves {
-  if {[dict get $offsets $leaf worst] >= -$port_balance_band} {
-    continue
+
+# Latest port leaf and its offset
+proc latest_leaf {leaves offsets} {
+  set latest ""
+  set most -1e9
+  dict for {leaf pins} $leaves {
+    if {[dict get $offsets $leaf worst] > $most} {
+      set most [dict get $offsets $leaf worst]
+      set latest $leaf
+    }
   }
-  set leaf_buffer [net_driver [sta::sta_to_db_net [[lindex $pins 0] net]]]
-  if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    continue
-  }
-  set input [$leaf_buffer findITerm A]
-  lassign [$leaf_buffer getLocation] x y
-  set delay [new_buffer port_balance_delay_$delayed $port_delay_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set delay_net [new_net port_balance_delay_net_$delayed]
-  connect_pin $delay A [$input getNet]
-  connect_pin $delay Y $delay_net
-  $input disconnect
-  $input connect $delay_net
-  incr delayed
+  return [list $latest $most]
 }
-estimate_parasitics -placement
-set means [register_means]
+
+# The tree builder delays the ungated tree behind a chain of delay buffers
+# to match the gated trees, which left the ungated port registers up to
+# 41 ps late. While the latest port leaf is later than the band, the
+# nearest delay buffer above it is taken out of its chain.
+set trimmed 0
+set offsets [leaf_offsets $leaves $means]
+lassign [latest_leaf $leaves $offsets] latest most
+while {$most > $port_balance_band && $trimmed < $trunk_trim_limit} {
+  set inst [net_driver [sta::sta_to_db_net [[lindex [dict get $leaves $latest] 0] net]]]
+  set chain_buffer NULL
+  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm Y] getNet]
+    if {[string match $trunk_delay_pattern [$inst getName]] && [llength [$output getITerms]] == 2} {
+      set chain_buffer $inst
+      break
+    }
+    set inst [net_driver [[$inst findITerm A] getNet]]
+  }
+  if {$chain_buffer eq "NULL"} {
+    break
+  }
+  set input [[$chain_buffer findITerm A] getNet]
+  set output [[$chain_buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  puts "port registers: [$chain_buffer getName] taken out, latest leaf $latest at [format %+.1f $most] ps"
+  odb::dbInst_destroy $chain_buffer
+  odb::dbNet_destroy $output
+  incr trimmed
+  estimate_parasitics -placement
+  set means [register_means]
+  set offsets [leaf_offsets $leaves $means]
+  lassign [latest_leaf $leaves $offsets] latest most
+}
+puts "port registers after $trimmed delay buffers taken out: [port_spread $leaves $means]"
+
+# A leaf whose port registers are early by more than the band gets a delay
+# buffer ahead of its leaf buffer, in rounds. Late leaves are not moved up:
+# moving their leaf buffers, or their parents, up one level loaded the
+# upper nets so much that they arrived later still (clock tree run record,
+# section 12).
+set delayed 0
+for {set round 0} {$round < $port_delay_rounds} {incr round} {
+  set added 0
+  dict for {leaf pins} $leaves {
+    if {[dict get $offsets $leaf worst] >= -$port_balance_band} {
+      continue
+    }
+    set leaf_buffer [net_driver [sta::sta_to_db_net [[lindex $pins 0] net]]]
+    if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+      continue
+    }
+    set input [$leaf_buffer findITerm A]
+    lassign [$leaf_buffer getLocation] x y
+    set delay [new_buffer port_balance_delay_$delayed $port_delay_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set delay_net [new_net port_balance_delay_net_$delayed]
+    connect_pin $delay A [$input getNet]
+    connect_pin $delay Y $delay_net
+    $input disconnect
+    $input connect $delay_net
+    incr delayed
+    incr added
+  }
+  if {$added == 0} {
+    break
+  }
+  estimate_parasitics -placement
+  set means [register_means]
+  set offsets [leaf_offsets $leaves $means]
+}
 puts "port registers after $delayed delay buffers: [port_spread $leaves $means]"
+
+# ----------------------------------------------------------------------------
+# Macro branch lead
+# ----------------------------------------------------------------------------
+
+# The lead is set once the port balance has moved the register mean.
+set leads [macro_leads]
+puts "macro branch: leads $leads ps"
+set steps [dict create]
+foreach corner $repair_corners {
+  dict set steps $corner 0.0
+}
+set delays 0
+set first $chain_head
+while {$delays < 30} {
+  set room 1
+  dict for {corner lead} $leads {
+    if {$lead - [dict get $steps $corner] < $macro_clock_lead} {
+      set room 0
+    }
+  }
+  if {!$room} {
+    break
+  }
+  incr delays
+  set mid_net [new_net macro_clock_delay_net_$delays]
+  set delay [new_buffer macro_clock_delay_$delays $macro_delay_buffer $port_x [expr {$port_y + 0.27 * $delays}]]
+  [$first findITerm A] disconnect
+  connect_pin $first A $mid_net
+  connect_pin $delay A $core_clock_net
+  connect_pin $delay Y $mid_net
+  set first $delay
+  estimate_parasitics -placement
+  set previous $leads
+  set leads [macro_leads]
+  dict for {corner lead} $leads {
+    dict set steps $corner [expr {[dict get $previous $corner] - $lead}]
+  }
+  puts "macro branch: $delays delay buffers, leads $leads ps"
+
+  # The first step is not known ahead, so a buffer that took the lead
+  # below the target at some corner comes out again.
+  set short 0
+  dict for {corner lead} $leads {
+    if {$lead < $macro_clock_lead} {
+      set short 1
+    }
+  }
+  if {$short} {
+    foreach iterm [$mid_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $core_clock_net
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $mid_net
+    incr delays -1
+    estimate_parasitics -placement
+    set leads [macro_leads]
+    puts "macro branch: back to $delays delay buffers, leads $leads ps"
+    break
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains by leaf cluster

@@ -275,10 +275,15 @@ set macro_clock_groups {
   tracker  {*u_rx_restore.g_tracker*}
 }
 
-# Port registers: a leaf whose port registers arrive earlier than the mean
-# by more than this band (ps) at a repair corner gets a delay buffer.
-set port_balance_band 20
-set port_delay_buffer BUFx4_ASAP7_75t_L
+# Port registers: the tree builder's delay buffers above the latest port
+# leaf are taken out, at most the limit, while it is later than the mean
+# by more than the band (ps) at a repair corner, and then a leaf that is
+# earlier by more than the band gets a delay buffer, in up to two rounds.
+set port_balance_band   20
+set trunk_delay_pattern delaybuf_*
+set trunk_trim_limit    3
+set port_delay_buffer   BUFx4_ASAP7_75t_L
+set port_delay_rounds   2
 
 # Hold repair margin (ps) and the cells it may use. The constraints carry
 # 8 ps of hold uncertainty besides. The delay cells are barred elsewhere
