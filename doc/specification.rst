@@ -438,7 +438,10 @@ The first branch had one buffer for each group and one trunk buffer, and wires s
 delay. On the frozen placement it led by 53.8 ps at SS, but at FF its macros were clocked 61 ps
 after a register that writes them, and the macros' write data pins missed hold by up to 75 ps
 (``runs/cts.rst``). With the repeater chains, the same placement gives a lead of 57.9 ps at SS
-and 62.3 ps at FF with one delay buffer.
+and 62.3 ps at FF with one delay buffer. Once the port balance had moved the register mean
+9 to 13 ps earlier, that buffer took the lead to 44.7 ps at SS, so the branch now leads by
+78.1 ps at SS and 72.8 ps at FF with none, and the paths into the macros give up the
+difference.
 
 The receive rotator is six levels of byte multiplexers across 512 bits, and it must be placed
 compact. Timing is judged at placement, and long paths are fixed in the RTL while the placed
@@ -621,9 +624,10 @@ The insertion target is an estimate from the size of the core. A trunk from the 
 the farthest register runs about 350 um, which repeaters on M5 cover in about 120 ps at SS, and
 five levels of buffers and the leaf take about 200 ps more. A hold check between two registers
 whose clock paths part at the root then loses 10% of about 350 ps to variation (35 ps), against
-46 ps at the 462 ps that the tree builder gives on the frozen placement (clock tree run record,
-section 10). The ungated registers there sit behind seven or eight buffers, as many as a gated
-register behind the gate's branch and the gate's own tree together. The target is not met yet.
+45 ps at the 449 ps that the clock stage gives on the frozen placement (clock tree run record,
+section 17). The tree builder's own tree gave 462 ps, with the ungated registers behind a chain
+of four delay buffers that match them to the gated registers, and the stage takes two of those
+out. The target is not met yet.
 The macro branch's lead at SS and FF is given in `Macro paths`_.
 
 The slew limit of 60 ps is the sign-off's limit on clock pins at TT. It is held at every pin of
@@ -653,15 +657,20 @@ Port registers
 
 The registers that a ``cxl``, ``mac`` or ``pt`` port reaches, or that reach one of them, are
 grouped by the leaf net that clocks them. After the tree is built, the clock stage measures
-each group's mean arrival at SS and FF against the mean of all registers. A group that is early
-by more than 20 ps at either corner gets a BUFx4 delay buffer ahead of its leaf buffer.
+each group's mean arrival at SS and FF against the mean of all registers, and balances the
+groups in two steps.
 
-Late groups are not corrected. They are the pass-through's first-stage registers in the north
-margin and the ``rx_writer`` input registers at the east edge, on the ungated tree, which sit
-up to 41 ps after the mean at SS (clock tree run record, section 12). Moving their leaf
-buffers, or the buffers above them, up one level loaded the upper nets so much that they
-arrived later still. A shallower branch for these groups, or a shallower gated tree that lets
-the ungated tree lose a level, is open.
+The tree builder puts a chain of delay buffers above the ungated tree to match the gated
+trees, which leaves the ungated groups late (the pass-through's first stage in the north margin
+and the ``rx_writer`` input registers at the east edge, up to 42 ps after the mean at SS). While
+the latest group is later than 20 ps at either corner, the stage takes the nearest of those
+delay buffers above it out of the chain, at most three. Each one moves every ungated register
+earlier by about 11 ps at SS. A group that is then early by more than 20 ps gets a BUFx4 delay
+buffer ahead of its leaf buffer, in up to two rounds.
+
+Moving a late group's leaf buffer, or a buffer above it, up one level does not serve, because it
+loads the upper net so much that the group arrives later still (clock tree run record,
+section 12).
 
 Scan order
 ----------

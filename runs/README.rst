@@ -61,6 +61,7 @@ final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -
 tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -31.6       n/a          n/a        17,865      119,530
 tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
 tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628
+tree trunk trim F   cts             clock tree, repair   -13.0      -0.023     -16.9       n/a          n/a        17,570      116,597
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -419,3 +419,63 @@ detailed route, and no sign-off, ran on these databases, so the routed
 port-register spread and the clock slew of the new tree are not known. The
 mean insertion (462 ps at SS) misses the specification's 350 ps. The clock
 gates were not cloned.
+
+17. Ungated trunk trimmed: runs D, E and F
+==========================================
+
+The tree builder feeds the ungated tree through a chain of four BUFx16f
+delay buffers (``delaybuf_40_clk`` to ``delaybuf_43_clk``) beside the core
+centre, to match the depth of the gated trees. Every late port group sits on
+that tree. Taking the nearest of those buffers out of the chain moves all
+8,274 ungated registers earlier together, so no upper net gains load. On the
+tree of the second pass, each one moved the latest group about 11 ps closer
+to the mean at SS. The clock stage now takes them out while the latest port
+group is more than 20 ps late (at most three), and then delays the early
+groups in up to two rounds. The stage's log reads::
+
+   port registers: SS -48.9 to +42.5 ps (1199 of 4116 beyond 30 ps) FF -31.6 to +32.2 ps (108 of 4116 beyond 30 ps)
+   port registers: delaybuf_43_clk taken out, latest leaf clknet_leaf_291_clk_regs at +42.0 ps
+   port registers: delaybuf_42_clk taken out, latest leaf clknet_leaf_291_clk_regs at +31.0 ps
+   port registers after 2 delay buffers taken out: SS -71.0 to +20.5 ps (247 of 4116 beyond 30 ps) FF -45.0 to +18.8 ps (1 of 4116 beyond 30 ps)
+   port registers after 59 delay buffers: SS -22.6 to +33.7 ps (1 of 4116 beyond 30 ps) FF -17.3 to +18.1 ps (0 of 4116 beyond 30 ps)
+
+The mean register arrival fell from 462.4 to 449.2 ps at SS and from 290.4
+to 282.3 ps at FF. Run D set the macro branch's lead before this balance,
+so the lead shrank with the mean, and it was stopped. Run E set the lead
+after it, and its one delay buffer took the lead to 44.7 ps at SS and
+54.2 ps at FF, because the branch's loop assumed a first step of zero. It
+was stopped too. The loop now takes a buffer out again when it leaves the
+lead below 50 ps at some corner. Run F is the stage of commit ``3d335d6``,
+and its branch leads by 78.1 ps at SS and 72.8 ps at FF with no delay
+buffer.
+
+The table compares run F with the second pass and run C, on the placement's
+parasitics.
+
+===============================  ============  ============  ============
+Figure                           Second pass   Run C         Run F
+===============================  ============  ============  ============
+Mean register arrival SS, FF     462, 290 ps   462, 290 ps   449, 282 ps
+Port registers at SS             -48.9, +42.5  -24.7, +41.3  -22.6, +33.7
+Port registers at FF             -31.6, +32.2  -18.0, +31.6  -17.3, +18.1
+Macro lead at SS, FF             57.9, 62.3    57.9, 62.3    78.1, 72.8
+Hold endpoints before repair     9,069         5,739         4,410
+Setup WNS after hold             -184.6 ps     -160.2 ps     -64.1 ps
+Legalization after hold, total   92,854 um     37,923 um     9,342 um
+Setup WNS, end of stage          -7.5 ps       -14.6 ps      -13.0 ps
+Setup TNS, end of stage          -0.020 ns     -0.037 ns     -0.023 ns
+Hold WNS, end of stage           -27.9 ps      -27.7 ps      -16.9 ps
+Hold cells left                  10,034        n/a           3,957
+Cells after the stage            122,552       119,628       116,597
+Stage run time, 1 thread         about 14 min  1,143 s       863 s
+===============================  ============  ============  ============
+
+Hold endpoints are the repair's own count at its 5 ps margin. With fewer
+hold cells, legalization moved cells a tenth as far as in the second pass
+and setup fell to -64.1 ps instead of -184.6 ps across hold repair, which
+is what the bound was meant to give. The bounded attempts still failed,
+and the stage legalized without a bound. The worst hold miss left is still
+``mac_rx_empty[4]`` into ``u_rx_writer.end_empty[1]_reg`` (-16.9 ps at FF).
+The latest port group (+33.7 ps at SS) misses the stage's 20 ps band, and
+the larger macro lead takes about 20 ps from the paths into the macros,
+which was not examined further. No route or sign-off ran on run F.
