@@ -478,4 +478,5 @@ and the stage legalized without a bound. The worst hold miss left is still
 ``mac_rx_empty[4]`` into ``u_rx_writer.end_empty[1]_reg`` (-16.9 ps at FF).
 The latest port group (+33.7 ps at SS) misses the stage's 20 ps band, and
 the larger macro lead takes about 20 ps from the paths into the macros,
-which was not examined further. No route or sign-off ran on run F.
+which was not examined further. The scan shift check passed all 16 chains
+on run F's netlist with its chain list. No route or sign-off ran on run F.
