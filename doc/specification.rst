@@ -114,7 +114,8 @@ holds the ``ring_clk`` registers, so no chain mixes clocks. The scan ports are `
 ``scan_out[n]``. The RTL declares them and ties the outputs low until stitching. Flip-flops are
 swapped to scan flip-flops by an OpenROAD script after the floorplan, and the chains are
 stitched by location after global placement, because the kit's own scan replacement fails on
-this kit. No chain ends on the first stage of a synchronizer.
+this kit. Once the clock tree is built, the chains are stitched again in leaf order (section
+Clock tree). No chain ends on the first stage of a synchronizer.
 
 Resets
 ------
@@ -463,7 +464,10 @@ The first branch had one buffer for each group and one trunk buffer, and wires s
 delay. On the frozen placement it led by 53.8 ps at SS, but at FF its macros were clocked 61 ps
 after a register that writes them, and the macros' write data pins missed hold by up to 75 ps
 (``runs/cts.rst``). With the repeater chains, the same placement gives a lead of 57.9 ps at SS
-and 62.3 ps at FF with one delay buffer.
+and 62.3 ps at FF with one delay buffer. Once the port balance had moved the register mean
+9 to 13 ps earlier, that buffer took the lead to 44.7 ps at SS, so the branch now leads by
+78.1 ps at SS and 72.8 ps at FF with none, and the paths into the macros give up the
+difference.
 
 The receive rotator is six levels of byte multiplexers across 512 bits, and it must be placed
 compact. Timing is judged at placement, and long paths are fixed in the RTL while the placed
@@ -836,6 +840,111 @@ h2    Upper macro row        141.36   2,726  8,804  31.0%  1,061  5,451  19.5%
 The cuts over banks 1 and 2 are over the 70% limit on both figures. The three buses of the Cut
 budget section take 1,536 of the 1,958 nets there, and the rest are page table reads, walker and
 list control and register settings. This is open.
+
+Clock tree
+==========
+
+Structure
+---------
+
+The core clock enters at the ``clk`` pin on the south edge. The tree builder builds an H-tree
+over the registers and the clock gates, and each clock gate then drives a tree of its own. The
+first level of the H-tree splits the core into a west and an east half, and its trunk crosses
+the replay columns on M5 to M7 instead of routing around them. The macros hang on a separate
+branch (`Macro paths`_), and ``ring_clk`` has a small tree of its own. The settings are given
+below.
+
+=================================== =========================================================
+Item                                Setting
+=================================== =========================================================
+Root buffer                         BUFx16f_ASAP7_75t_L
+Tree buffers                        BUFx4, BUFx8 and BUFx12f, LVT
+Leaf clusters                       at most 16 registers within 20 um
+Clock gate clusters                 at most 8 gates within 40 um
+Clock wires in estimates            M5
+Clock layers in routing             M4 to M7
+=================================== =========================================================
+
+Targets
+-------
+
+The tree is held to the targets below. Each one is measured at SS on the database of the
+clock stage and again on the final layout.
+
+=================================== ================= ===========================================
+Item                                Target            Reason
+=================================== ================= ===========================================
+Mean register arrival at SS         350 ps at most    5% variation on the unshared part costs
+                                                      hold at register pairs
+Port registers from the mean        50 ps at most     Sign-off limit, 5% of the period, at SS
+                                                      and FF
+Port registers at the clock stage   20 ps at most     Margin for routing
+Macro branch lead at SS and FF      50 ps at least    Covers the macros' 50 ps hold
+Slew at every clock tree pin        60 ps at most     At every corner and mode
+=================================== ================= ===========================================
+
+The insertion target is an estimate from the size of the core. A trunk from the south edge to
+the farthest register runs about 350 um, which repeaters on M5 cover in about 120 ps at SS, and
+five levels of buffers and the leaf take about 200 ps more. A hold check between two registers
+whose clock paths part at the root then loses 10% of about 350 ps to variation (35 ps), against
+45 ps at the 449 ps that the clock stage gives on the frozen placement (clock tree run record,
+section 17). The tree builder's own tree gave 462 ps, with the ungated registers behind a chain
+of four delay buffers that match them to the gated registers, and the stage takes two of those
+out. The target is not met yet.
+The macro branch's lead at SS and FF is given in `Macro paths`_.
+
+The slew limit of 60 ps is the sign-off's limit on clock pins at TT. It is held at every pin of
+the tree (buffer and gate inputs and outputs, and every register, gate and macro clock pin), at
+SS, TT and FF, in both modes, so that the tree is built to meet it at the slow corner. The
+project's clock slew check measures it on the final layout with extracted parasitics.
+
+Clock gates
+-----------
+
+The tree builder clusters the 404 clock gates and puts them high in the tree, so a gate's clock
+pin arrives ahead of its registers by the depth of the gate's own tree. The enable of a gate is
+launched by registers clocked at the mean, so its path loses that lead. On the tree of the clock
+tree run record (section 14), the 20 gates with 240 to 545 registers lead the mean by
+123 to 154 ps at SS, and the least enable slack among them is 7.8 ps on the placement's
+parasitics. The 384 gates of the next-page and descriptor tables, with 8 or 5 registers, lead
+by 32 to 112 ps.
+
+Each gate that drives more than one leaf cluster is to be cloned into one gate for each leaf
+cluster, placed at the cluster and driven from the register tree, so that its clock pin
+arrives one leaf buffer ahead of its registers. Where the cycle table allows, the RTL can
+instead register a gate's enable one cycle earlier. Neither is done yet, and the enable paths
+stand in the sign-off's slack figure.
+
+Port registers
+--------------
+
+The registers that a ``cxl``, ``mac`` or ``pt`` port reaches, or that reach one of them, are
+grouped by the leaf net that clocks them. After the tree is built, the clock stage measures
+each group's mean arrival at SS and FF against the mean of all registers, and balances the
+groups in two steps.
+
+The tree builder puts a chain of delay buffers above the ungated tree to match the gated
+trees, which leaves the ungated groups late (the pass-through's first stage in the north margin
+and the ``rx_writer`` input registers at the east edge, up to 42 ps after the mean at SS). While
+the latest group is later than 20 ps at either corner, the stage takes the nearest of those
+delay buffers above it out of the chain, at most three. Each one moves every ungated register
+earlier by about 11 ps at SS. A group that is then early by more than 20 ps gets a BUFx4 delay
+buffer ahead of its leaf buffer, in up to two rounds.
+
+Moving a late group's leaf buffer, or a buffer above it, up one level does not serve, because it
+loads the upper net so much that the group arrives later still (clock tree run record,
+section 12).
+
+Scan order
+----------
+
+The chains are stitched by location after global placement, so that placement and repair see
+them. Once the tree is built, the clock stage takes them apart and stitches them again in leaf
+order. The leaf clusters of each clock are visited in a serpentine over horizontal bands 20 um
+tall, with the registers of one cluster one after another, and the order is cut into 15 chains
+of equal length on ``clk`` (1,401 or 1,402 registers) and one on ``ring_clk`` (109). Each chain
+starts at the end nearer its ``scan_in`` pin, and no chain ends on the first stage of a
+synchronizer. The chain list is written again for the checks of the final layout.
 
 Kit update and ECO
 ==================
