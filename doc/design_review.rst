@@ -17,6 +17,9 @@ reading of the plan against the requirements, in which each case was worked on p
 those cases now has a directed bench check, and each check was run on the design as it stands
 (all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet. DR-18 was found
 by the bench's ``disable`` run at seeds other than the sign-off's, and its check is that run.
+DR-19 to DR-22 are faults of the frozen RTL, found by reading it against the specification
+and the protocol models. Each was written as a bench check that failed on the frozen RTL
+before the RTL was changed, and the verification plan gives the failing output.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -183,3 +186,13 @@ The table below gives each fault with its fix and the run that covers it.
        frame's flits on its registered decision whatever the peer state is by then.
      - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
        seeds 1 to 23
+   * - DR-19
+     - The reset values break the quiet-time rule of the link protocol. ``QUIET_TIME`` resets to
+       4 units (1,024 cycles), while 8 retry timeouts at the reset value of 2,048 cycles plus the
+       round trip of 1,300 cycles take 17,684 cycles. A peer enabled after a core reset is sent
+       an initialization frame of session 1 while a late frame of the peer's old session 1 can
+       still arrive and be taken as its answer.
+     - High
+     - ``QUIET_TIME`` resets to 70 units (17,920 cycles). The interface specification states
+       that the timer is loaded when it starts, so a later write applies at the next start.
+     - Check ``quiet_time_at_reset`` (run ``resets``)

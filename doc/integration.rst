@@ -69,8 +69,11 @@ received MAC beats are ignored. During a ring reset ``ring_out_valid`` is low. T
 has no reset and keeps running.
 
 A core reset clears the ``ENABLE`` register, so every peer must be enabled again. No peer
-reaches the Up state within the quiet time after the reset (``QUIET_TIME``, 1,024 cycles at its
-reset value).
+reaches the Up state within the quiet time after the reset (``QUIET_TIME``, 17,920 cycles at its
+reset value). The timer is loaded at the reset. Software that sets a shorter retry timeout
+and knows a shorter round trip may write a shorter ``QUIET_TIME`` that still meets the
+quiet-time rule of the link protocol, and then set and clear each peer's enable bit once, which
+restarts the peer's timer from the new value.
 
 3 Register ring
 ===============

@@ -253,6 +253,11 @@ covered by the flow, not the bench.
 Run contents
 ------------
 
+Every run but ``resets`` writes ``QUIET_TIME`` with 1 (256 cycles), then sets and clears the
+enables once before it writes the other registers and sets the enables for good. The quiet
+timer of the power-up reset runs from the reset value of 17,920 cycles, and a write of
+``QUIET_TIME`` applies only at a timer's next start, which the disable gives.
+
 ``workload`` sustains traffic to and from every peer, the lower half of the peers in 68-byte
 mode and the upper half in 256-byte mode, with frames from half the maximum to the maximum, the
 link layer offering every cycle, the MAC and the west port always ready and back-to-back receive
@@ -273,6 +278,12 @@ cycles, ring alone in each of 10 ring cycles and both together in each of 81 cor
 followed by an access in the first cycle after it that the ring protocol allows. After each reset
 the written register holds its reset value, the old value or the new one as the specification
 requires, and no access is repeated. A response packet that a ring reset cuts short is lost.
+
+Between the reset values and the read-back, ``quiet_time_at_reset`` reads ``QUIET_TIME`` and
+``RETRY_TIMEOUT`` at their reset values, makes every peer deaf and mute, and sets every enable.
+The first initialization frame to any peer must come no earlier than 8 retry timeouts plus the
+longest round trip of 1,300 cycles after the power-up reset ended, and the enables are then
+cleared again.
 
 ``reset_traffic`` starts each reset at a random cycle of full traffic. A core reset alone comes
 while the peers keep their state, with an M2S burst and an old frame in the first cycle after it
@@ -522,7 +533,8 @@ The items below are not covered, or only in part.
 * The case of the protocol models in which a late frame of the peer meets a bridge that restarted
   at the same session number after a core reset is not run. It needs the retry limit of 8 in the
   peer model and a quiet time of at least 8 retry timeouts plus the round trip, and the runs
-  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles.
+  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles. Only the reset
+  values are held to the rule (``quiet_time_at_reset``).
 * The peer model does not give up a session after 8 retry timeouts.
 * Only ``PEERS`` = 2 has been simulated. The bench takes any value from 2 to 8 from the register
   map, because it may not override the parameter.

@@ -286,7 +286,9 @@ module ctb_csr #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       peer_enable <= '0;
-      quiet_time  <= 16'd4;
+      // 70 units of 256 cycles (17,920) cover 8 retry timeouts at the reset
+      // value of 2,048 plus the longest round trip of 1,300 cycles.
+      quiet_time  <= 16'd70;
       ack_delay   <= 8'd32;
       local_mac   <= 48'h0200_0000_0000;
     end else if (write_strobe) begin

@@ -20,6 +20,8 @@ module ctb_tb;
   localparam real         RING_DRIVE_DELAY_NS = 1.0;
   localparam int          CREDIT_START_DELAY = 16;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
+  localparam int          QUIET_TIME_RESET   = 70;
+  localparam int          LONGEST_ROUND_TRIP = 1300;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_ENABLE         = 8'h01;
@@ -171,6 +173,7 @@ module ctb_tb;
   longint         reset_cycles_checked = 0;
   longint         ring_reset_cycles_checked = 0;
   longint         core_resets = 0;
+  longint         core_reset_end_cycle = 0;
 
   // Pass-through
   logic [575:0]   pt_seen_1 = '0;
@@ -613,6 +616,11 @@ module ctb_tb;
     end
     ring_write(REG_QUIET_TIME, 32'd1);
     board.quiet_cycles = 256;
+
+    // The quiet timer started by the core reset runs from the reset value. A disable restarts it
+    // from the value just written.
+    ring_write(REG_ENABLE, 32'(enables));
+    ring_write(REG_ENABLE, 32'd0);
     for (int p = 0; p < active_peers; p++) begin
       if (board.flit_mode[p]) begin
         ring_write(peer_register(p, PEER_CONFIG), 32'h0040_1001);
@@ -655,6 +663,7 @@ module ctb_tb;
     while (core_reset_left > 0 || core_reset_request > 0) begin
       @(posedge clk);
     end
+    core_reset_end_cycle = board.cycle;
     ring_power_hold = 1'b0;
     wait_cycles(20);
     ring_enumerate();
@@ -1213,7 +1222,7 @@ module ctb_tb;
                                output logic [31:0] resets[$]);
     addresses = '{REG_QUIET_TIME, REG_ACK_DELAY, REG_LOCAL_MAC_LOW, REG_LOCAL_MAC_HIGH};
     masks = '{32'h0000_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF};
-    resets = '{32'd4, 32'd32, 32'h0000_0000, 32'h0000_0200};
+    resets = '{32'(QUIET_TIME_RESET), 32'd32, 32'h0000_0000, 32'h0000_0200};
     for (int p = 0; p < active_peers; p++) begin
       addresses.push_back(peer_register(p, PEER_CONFIG));
       masks.push_back(32'h00FF_FF01);
@@ -1270,14 +1279,64 @@ module ctb_tb;
     end
   endtask
 
+  // With every register at its reset value, a peer enabled after a core reset gets no
+  // initialization frame before 8 retry timeouts plus the longest round trip have passed.
+  task automatic quiet_time_at_reset();
+    logic [31:0] quiet;
+    logic [31:0] retry;
+    longint      bound;
+    longint      first;
+    int          count;
+    bit          seen;
+    ring_read(REG_QUIET_TIME, quiet);
+    ring_read(peer_register(0, PEER_RETRY_TIMEOUT), retry);
+    bound = 8 * longint'(retry[15:0]) + longint'(LONGEST_ROUND_TRIP);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b1;
+      peers[p].mute = 1'b1;
+      peers[p].init_cycles.delete();
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      seen = 1'b1;
+      for (int p = 0; p < active_peers; p++) begin
+        if (peers[p].init_cycles.size() == 0) begin
+          seen = 1'b0;
+        end
+      end
+      if (count > int'(bound) + 4000) begin
+        board.fail($sformatf("no initialization frame to every peer %0d cycles after the enable", count));
+      end
+    end while (!seen);
+    first = peers[0].init_cycles[0];
+    for (int p = 1; p < active_peers; p++) begin
+      if (peers[p].init_cycles[0] < first) begin
+        first = peers[p].init_cycles[0];
+      end
+    end
+    $display("FIGURE reset_quiet_cycles %0d", first - core_reset_end_cycle);
+    if (first - core_reset_end_cycle < bound) begin
+      board.fail($sformatf("first initialization frame %0d cycles after the core reset, before 8 retry timeouts of %0d plus the round trip of %0d (QUIET_TIME %0d)",
+                           first - core_reset_end_cycle, retry[15:0], LONGEST_ROUND_TRIP, quiet[15:0]));
+    end
+    ring_write(REG_ENABLE, 32'd0);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b0;
+      peers[p].mute = 1'b0;
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0]    result;
     int             status;
     int             transfer_cycles;
     int             sweeps;
     ctb_ring_packet packet;
-    plan_checks('{"reset_values", "register_read_back", "write_error_status", "ring_pass_through",
-                  "core_reset_in_every_cycle",
+    plan_checks('{"reset_values", "quiet_time_at_reset", "register_read_back", "write_error_status",
+                  "ring_pass_through", "core_reset_in_every_cycle",
                   "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
@@ -1285,7 +1344,7 @@ module ctb_tb;
     // Reset values
     ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "reset value");
     ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'd0, "reset value");
-    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'd4, "reset value");
+    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'(QUIET_TIME_RESET), "reset value");
     ring_expect(REG_ACK_DELAY, 32'hFFFF_FFFF, 32'd32, "reset value");
     ring_expect(REG_LOCAL_MAC_LOW, 32'hFFFF_FFFF, 32'd0, "reset value");
     ring_expect(REG_LOCAL_MAC_HIGH, 32'hFFFF_FFFF, 32'h200, "reset value");
@@ -1297,6 +1356,10 @@ module ctb_tb;
     ring_expect(peer_register(active_peers - 1, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
     ring_expect(peer_register(0, PEER_STATUS), 32'hFFFF_FFFF, 32'd0, "reset value");
     check_passed("reset_values");
+
+    // Quiet time after a core reset with the reset values
+    quiet_time_at_reset();
+    check_passed("quiet_time_at_reset");
 
     // Read-write registers with alternating patterns
     register_read_back();

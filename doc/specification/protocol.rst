@@ -29,6 +29,13 @@ disable (see the retry limit below), and no frame of that session is still in fl
 numbers restart at 1 after a core reset, so without this rule a late frame from the peer that
 echoes the bridge's earlier session 1 would be taken as an answer to the new session 1.
 
+The reset values meet the rule on their own. ``QUIET_TIME`` resets to 70 units of 256 cycles
+(17,920 cycles), and 8 retry timeouts at the reset value of ``RETRY_TIMEOUT`` (2,048 cycles)
+plus the round trip of 1.3 us (1,300 cycles) take 17,684 cycles. Software that sets a longer
+retry timeout or expects a longer round trip must raise ``QUIET_TIME`` to match. Each peer's
+quiet timer is loaded from ``QUIET_TIME`` when it starts, after a core reset or when the
+peer's enable bit is cleared, so a write of ``QUIET_TIME`` takes effect at the next start.
+
 While Initializing, the bridge sends an initialization frame to the peer when it enters the
 state and again every retry timeout. The peer moves to Up when an initialization frame from
 it echoes the local session number. It also moves to Up when a data or acknowledgment frame
