@@ -196,3 +196,13 @@ The table below gives each fault with its fix and the run that covers it.
      - ``QUIET_TIME`` resets to 70 units (17,920 cycles). The interface specification states
        that the timer is loaded when it starts, so a later write applies at the next start.
      - Check ``quiet_time_at_reset`` (run ``resets``)
+   * - DR-20
+     - A peer flushed while one of its M2S bursts is in progress loses the tags of the burst's
+       later tracked requests. They are allocated after the flush with the new flush epoch, so
+       the sweep leaves them, and the replay buffer drops their beats, so no completion ever
+       comes. The burst's first beat had classed it as a burst of a peer that is Up.
+     - High
+     - The tag remap completes with CmpErr every tracked request that it allocates while the
+       peer is not Up, and every one of a burst from the peer's flush to the burst's last beat,
+       also when the peer is Up again before the burst ends.
+     - Check ``flush_in_mid_burst`` (run ``tracker``)

@@ -67,7 +67,8 @@ flits of one peer in its flit mode, and its length is drawn between half the max
 maximum unless a run asks otherwise. Each flit is a tracked request, an untracked or reserved
 request, or a data-only flit (``H`` at 0). About a third of the data-only flits carry the bytes of
 a tracked request header. Tracked requests carry unique original tags, so that every completion
-and every CmpErr can be matched. The bytes after the last flit of the final beat are random.
+and every CmpErr can be matched. The bytes after the last flit of the final beat are random. A
+run can hold a burst before a chosen beat and release it later.
 
 On ``cxl_s2m_*`` the link layer collects bursts, checks that the peer does not change inside a
 burst and that a stalled beat holds, and returns one credit pulse on ``cxl_s2m_credit`` for every
@@ -345,6 +346,12 @@ bottom up at about the pace of the walk. The old entry under each new tag belong
 peer and an older epoch, so a sweep that read it would complete peer 0's new request as a CmpErr of
 peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's 64 completions
 must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
+
+Last, ``flush_in_mid_burst`` holds a burst of 16 tracked requests of peer 0 after 8 of its 17
+beats and disables peer 0. The burst is released once while the peer is disabled and, in a
+second round, after the peer is Up again in a new session. Every request of the burst is owed
+exactly one CmpErr from the disable on, whether its tag was allocated before the flush or
+after it.
 
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
 rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep

@@ -215,6 +215,7 @@ module ctb #(
     .cxl_m2s_peer         (cxl_m2s_peer),
     .cxl_m2s_last         (cxl_m2s_last),
     .peer_active          (peer_active),
+    .peer_flush           (peer_flush),
     .peer_flit_mode       (peer_flit_mode),
     .quiet_time           (quiet_time),
     .tracker_write_valid  (tracker_write_valid),

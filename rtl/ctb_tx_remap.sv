@@ -18,6 +18,7 @@ module ctb_tx_remap #(
 
   // Configuration and link state
   input  logic [PEERS-1:0]   peer_active,
+  input  logic [PEERS-1:0]   peer_flush,
   input  logic [PEERS-1:0]   peer_flit_mode,
   input  logic [15:0]        quiet_time,
 
@@ -451,12 +452,14 @@ module ctb_tx_remap #(
   logic        stage_take;
   logic [511:0] rewritten;
 
+  // A tracked request waits while the error queue is full, whether or not
+  // it is completed with an error, so the choice stays off the stage enable.
   assign tracked      = main_valid && main_has_header && main_word[0] &&
                         tracked_opcode(main_word[5], main_word[4:1]);
   assign tag_ok       = !tracked || (prefetch_count != 3'd0);
   assign output_space = !remap_valid || remap_ready;
-  assign stage_take   = main_valid && tag_ok &&
-                        (main_discard ? (!tracked || error_space) : output_space);
+  assign stage_take   = main_valid && tag_ok && (!tracked || error_space) &&
+                        (main_discard || output_space);
   assign main_pop     = stage_take;
   assign allocate     = stage_take && tracked;
   assign prefetch_pop = allocate;
@@ -493,6 +496,37 @@ module ctb_tx_remap #(
     remap_peer  <= main_peer;
     remap_first <= main_first;
     remap_last  <= main_last;
+  end
+
+  // Burst that lost its peer at this stage. A flush of the peer while one of
+  // its bursts is open here makes the replay drop the rest of that burst, and
+  // the tracker sweep does not complete entries written after the flush, so
+  // every tracked request allocated from then on to the burst's last beat is
+  // completed with an error. So is one allocated while its peer is not Up.
+  logic [7:0] active_table;
+  logic [7:0] flush_table;
+  logic       main_peer_active;
+  logic       main_peer_flush;
+  logic       stage_open;
+  logic       burst_lost;
+  logic       request_lost;
+
+  assign active_table     = 8'(peer_active);
+  assign flush_table      = 8'(peer_flush);
+  assign main_peer_active = active_table[main_peer];
+  assign main_peer_flush  = flush_table[main_peer];
+  assign request_lost     = main_discard || burst_lost || !main_peer_active;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stage_open <= 1'b0;
+      burst_lost <= 1'b0;
+    end else if (stage_take) begin
+      stage_open <= !main_last;
+      burst_lost <= !main_last && (burst_lost || !main_peer_active || main_peer_flush);
+    end else if (stage_open && main_peer_flush) begin
+      burst_lost <= 1'b1;
+    end
   end
 
   // Tracker write
@@ -550,7 +584,7 @@ module ctb_tx_remap #(
       error_tail  <= '0;
       error_count <= '0;
     end else begin
-      error_push <= allocate && main_discard;
+      error_push <= allocate && request_lost;
       if (error_push) begin
         error_tail <= error_tail + 2'd1;
       end

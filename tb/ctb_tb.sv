@@ -2470,6 +2470,66 @@ module ctb_tb;
     end
   endtask
 
+  // The link layer holds a burst of tracked requests after half of its beats, and the peer is
+  // disabled. Every request of the burst, allocated before or after the flush, must get exactly
+  // one CmpErr, and the tags must all come back.
+  task automatic flush_in_mid_burst(int peer, bit enable_first);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    int           flits;
+    int           count;
+    quiesce_peer(peer, 4000);
+    flits = max_flits(board.flit_mode[peer]);
+    count = 0;
+    while (link.credits[peer] < flits || link.forced.size() > 0 || link.m2s_valid) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no M2S credits for a burst of peer %0d", peer));
+      end
+    end
+    made = link.make_burst(peer, flits, 100, 0);
+    link.credits[peer] -= flits;
+    board.m2s_in_flight[peer] += flits;
+    link.pause_beat = made.beats.size() / 2;
+    link.forced.push_back(made);
+    count = 0;
+    while (!(link.m2s_paused && link.burst == made)) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("burst of peer %0d not held at beat %0d", peer, link.pause_beat));
+      end
+    end
+    wait_cycles(40);
+
+    // Every tracked request of the burst is owed a CmpErr from here on
+    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                         made.payload[offset + 3]);
+      if (word_is_tracked_request(word)) begin
+        board.expect_cmperr(peer, word_tag(word));
+      end
+    end
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    if (enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+      ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the enable");
+    end
+    link.pause_beat = -1;
+    wait_until_cmperr_done(4000, $sformatf("flush of peer %0d in the middle of a burst, resumed %0s", peer,
+                                           enable_first ? "after the enable" : "while disabled"));
+    if (!enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+    end
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -2481,7 +2541,7 @@ module ctb_tb;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
-                  "credits_at_rest", "latency_register", "sweep_meets_allocation"});
+                  "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2610,6 +2670,13 @@ module ctb_tb;
     check_passed("latency_register");
     sweep_meets_allocation(SWEEP_ROUNDS);
     check_passed("sweep_meets_allocation");
+
+    // A burst held half-way while its peer is flushed, resumed while the peer is disabled and
+    // again after the peer is Up in a new session
+    flush_in_mid_burst(0, 1'b0);
+    flush_in_mid_burst(0, 1'b1);
+    drain(6000);
+    check_passed("flush_in_mid_burst");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask

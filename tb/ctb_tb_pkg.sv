@@ -84,6 +84,7 @@ package ctb_tb_pkg;
     logic         flit_mode;
     int           flits;
     bit           discard;
+    bit           errors_owed;
     bit           swept;
     bit           accepted;
     longint       start_cycle;
@@ -1392,6 +1393,8 @@ package ctb_tb_pkg;
     int             beat_index;
     int             next_peer;
     ctb_m2s_burst   forced[$];
+    int             pause_beat;
+    bit             m2s_paused;
 
     // S2M
     bit             s2m_ready;
@@ -1436,6 +1439,8 @@ package ctb_tb_pkg;
       s2m_ready_percent = 100;
       m2s_valid = 1'b0;
       beat_index = 0;
+      pause_beat = -1;
+      m2s_paused = 1'b0;
       next_peer = 0;
       s2m_ready = 1'b1;
       s2m_in_burst = 1'b0;
@@ -1592,7 +1597,7 @@ package ctb_tb_pkg;
       end
 
       // Beat taken
-      if (m2s_valid && ready && !in_reset) begin
+      if (m2s_valid && !m2s_paused && ready && !in_reset) begin
         beat_index++;
         if (beat_index == burst.beats.size()) begin
           m2s_valid = 1'b0;
@@ -1600,7 +1605,9 @@ package ctb_tb_pkg;
           flits_sent += burst.flits;
           peer_flits[burst.peer] += burst.flits;
           if (burst.discard) begin
-            for (int offset = 0; offset < burst.payload.size(); offset += flit_bytes(burst.flit_mode)) begin
+            // A run that expects the CmpErr messages before the last beat has counted them
+            for (int offset = 0; offset < burst.payload.size() && !burst.errors_owed;
+                 offset += flit_bytes(burst.flit_mode)) begin
               word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
                                  burst.payload[offset + 3]);
               if (word_is_tracked_request(word)) begin
@@ -1639,7 +1646,9 @@ package ctb_tb_pkg;
         end
       end
 
-      valid = m2s_valid;
+      // A run may hold a burst before one of its beats
+      m2s_paused = m2s_valid && beat_index == pause_beat;
+      valid = m2s_valid && !m2s_paused;
       data = m2s_valid ? burst.beats[beat_index] : '0;
       peer = m2s_valid ? 3'(burst.peer) : 3'd0;
       last = m2s_valid && beat_index == burst.beats.size() - 1;

@@ -64,10 +64,18 @@ session, the bridge flushes the peer, increments the local session number and re
 Initializing.
 
 A flush of a peer forgets the recorded peer session, which becomes 0, and drops every
-unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer has finished any frame for that
-peer and no beat for it remains in the packer or the write queue. It also sweeps the tracker,
-completing each outstanding request of the peer on the west port with a CmpErr message, and
-holds each swept tag off the free list for the quiet time.
+unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer
+has finished any frame for that peer and no beat for it remains in the packer or the write
+queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
+port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
+
+An M2S burst of the peer that is in progress when the flush arrives is dropped from there to
+its last beat. The tracked requests of its beats that reach the tag remap after the flush get
+a local tag and a tracker entry as usual and are then completed with a CmpErr message each, as
+are the requests of a burst that arrives while the peer is not Up. The same holds for a
+tracked request that reaches the tag remap while its peer is not Up. So each tracked request
+of such a burst is completed exactly once, by the sweep if it was allocated before the flush
+and by its own CmpErr otherwise, even when the peer is Up again before the burst ends.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
 flush epoch of 2 bits, which every flush of the peer advances and which is stored in each

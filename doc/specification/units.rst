@@ -46,7 +46,7 @@ Link control from the scheduler
 Signal                  Width        Use
 ======================= ============ ====================================================
 ``peer_active``         PEERS        Peer is Up
-``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep)
+``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep, burst in the remap)
 ``init_send``           PEERS        Pulse, send one initialization frame to the peer
 ``ack_send``            PEERS        Pulse, send one acknowledgment frame to the peer
 ``local_session``       PEERS*8      Local session number of each peer
@@ -135,7 +135,10 @@ Signal                     Width  From      Use
 A tag returned and a tag allocated in the same cycle are both handled, and the returned tag
 may be the next one allocated. A tracked request in a burst for a peer that is not Up gets a
 local tag and a tracker entry as usual, and then an error request, so the link layer always
-sees its completion.
+sees its completion. So does a tracked request that reaches the allocation while its peer is
+not Up, and every tracked request of a burst from the first ``peer_flush`` pulse of its peer
+after the burst's first beat was allocated to the burst's last beat. A tracked request waits
+at the allocation while the error request queue of four entries is full.
 
 Events and status
 ~~~~~~~~~~~~~~~~~
