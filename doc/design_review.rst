@@ -206,3 +206,14 @@ The table below gives each fault with its fix and the run that covers it.
        peer is not Up, and every one of a burst from the peer's flush to the burst's last beat,
        also when the peer is Up again before the burst ends.
      - Check ``flush_in_mid_burst`` (run ``tracker``)
+   * - DR-21
+     - A data frame of the recorded session that echoes the local one moves an Initializing
+       peer to Up, but the receive unpacker drops it because the peer is not Up in the cycle of
+       its check. The frame is counted as a sequence drop and reaches the west port only from
+       the peer's replay after a NAK or a retry timeout, against the link protocol section.
+     - Medium
+     - The unpacker accepts data and acknowledgment frames of the recorded session while a peer
+       session other than 0 is recorded, which covers the Initializing state after the peer's
+       first initialization frame. NAKs and the origin taken from initialization frames still
+       depend on the Up state.
+     - Check ``up_on_data_frame`` (run ``protocol``)

@@ -120,7 +120,8 @@ bridge.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
-  direction, or reset with a new or the same session number. A peer that withholds every frame
+  direction, lose its own next initialization frame, or reset with a new or the same session
+  number. A peer that withholds every frame
   sends no replay either, so before a run waits for the responses of such a peer to reach the west
   port, it stops the peer's new frames and waits until the bridge has acknowledged all of them.
 
@@ -383,6 +384,14 @@ must be repeated within one retry timeout plus the round trip. Flits wait for th
 a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
 again while peer 0 is disabled.
+
+The check ``up_on_data_frame`` disables and enables the last peer while it is mute. After the
+bridge's initialization frame of the new session has reached the peer, the bench sends an
+initialization frame of the peer that echoes session 0, as one sent before the peer saw the new
+session, so the bridge records the peer's session and stays Initializing (read back from
+``PEER_STATUS``). The peer's answer to the bridge is then lost, and the peer goes Up on the
+bridge's next initialization frame. Its first data frame moves the bridge to Up and must reach
+the west port from its first transmission.
 
 Figures
 -------

@@ -104,6 +104,8 @@ module ctb_rx_unpacker #(
   assign local_table  = 64'(local_session);
   assign remote_table = 64'(remote_session);
 
+  logic check_sessions;
+  logic check_up;
   logic check_link;
   logic check_in_sequence;
   logic check_data;
@@ -118,19 +120,26 @@ module ctb_rx_unpacker #(
   assign check_data        = rx_header_type == 4'd0;
   assign check_ack         = rx_header_type == 4'd1;
   assign check_init        = rx_header_type == 4'd2;
-  assign check_link        = active_table[rx_header_peer]
-                          && remote_table[8*rx_header_peer +: 8] == rx_header_session
+  // A data or acknowledgment frame of the recorded session that echoes the
+  // local one is taken while the peer is Initializing as well, because it
+  // moves the peer to Up. A peer session is recorded only while the peer is
+  // Initializing or Up, and the local session of a flush is echoed by no
+  // frame before the flush ends, so no link state is needed here.
+  assign check_sessions    = remote_table[8*rx_header_peer +: 8] == rx_header_session
                           && local_table[8*rx_header_peer +: 8] == rx_header_echo;
+  assign check_up          = active_table[rx_header_peer] && check_sessions;
+  assign check_link        = check_sessions
+                          && (active_table[rx_header_peer] || remote_table[8*rx_header_peer +: 8] != 8'd0);
   assign check_in_sequence = expected_table[16*rx_header_peer +: 16] == rx_header_sequence;
   assign check_accept      = rx_header_valid && check_data && check_link && check_in_sequence;
   assign check_report      = rx_header_valid && (check_data || check_ack) && check_link;
   assign check_drop        = rx_header_valid && (check_data || check_ack) && !(check_link && (check_ack || check_in_sequence));
-  assign check_nak         = rx_header_valid && check_data && check_link && !check_in_sequence
+  assign check_nak         = rx_header_valid && check_data && check_up && !check_in_sequence
                           && !nak_table[rx_header_peer];
 
   // A repeated initialization frame of the recorded session while Up is
   // ignored, so only other initialization frames set the origin.
-  assign check_origin      = rx_header_valid && check_init && !check_link;
+  assign check_origin      = rx_header_valid && check_init && !check_up;
 
   // The number after the expected one is kept in a register of its own, so
   // an accepted frame moves the expected number without an adder behind the check.

@@ -3001,6 +3001,77 @@ module ctb_tb;
     return status[15:8];
   endfunction
 
+  // The bridge takes an initialization frame of the peer that does not echo its new session, so it
+  // stays Initializing with the peer's session recorded. The peer's answer to the bridge's own
+  // initialization frame is lost, and the peer goes Up on the bridge's next one. The first data
+  // frame of the peer then moves the bridge to Up and must be accepted on its first transmission.
+  task automatic up_on_data_frame(int peer);
+    logic [31:0]   status;
+    logic [7:0]    echo;
+    longint        inits_before;
+    longint        sent_before;
+    int            count;
+    ctb_rx_frame   crossed;
+    ctb_west_burst first;
+    quiesce_peer(peer, 4000);
+    peers[peer].mute = 1'b1;
+    inits_before = peers[peer].init_frames_received;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    while (peers[peer].init_frames_received == inits_before || peers[peer].state != PEER_INITIALIZING) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no initialization frame to peer %0d after its enable", peer));
+      end
+    end
+
+    // Initialization frame of the peer sent before it saw the bridge's new session
+    echo = peers[peer].remote_session;
+    peers[peer].remote_session = 8'd0;
+    crossed = peers[peer].control_frame(FRAME_INIT, 1'b0);
+    peers[peer].remote_session = echo;
+    mac.injected.push_back(crossed);
+    wait_cycles(200);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
+      board.fail($sformatf("PEER_STATUS %h of peer %0d: not Initializing with session %h recorded", status, peer,
+                           peers[peer].session));
+    end
+
+    // The peer's answer is lost, and it goes Up on the bridge's next initialization frame
+    peers[peer].drop_own_inits = 1;
+    peers[peer].filler = 1'b1;
+    peers[peer].mute = 1'b0;
+    sent_before = peers[peer].data_frames_sent;
+    count = 0;
+    while (peers[peer].data_frames_sent == sent_before) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].up_wait + 1000) begin
+        board.fail($sformatf("peer %0d sent no data frame %0d cycles after its lost answer", peer, count));
+      end
+    end
+    first = peers[peer].unacked[0].expected;
+    count = 0;
+    while (!first.delivered) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].retry_timeout + 2000) begin
+        board.fail($sformatf("first data frame of peer %0d not delivered %0d cycles after it was sent", peer, count));
+      end
+    end
+    if (first.delivered_instances != 1) begin
+      board.fail($sformatf("first data frame of peer %0d, which moved the bridge to Up, arrived from transmission %0d",
+                           peer, first.delivered_instances));
+    end
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the first data frame");
+    start_traffic(one_peer(peer));
+    wait_progress(all_peers(), 4000, "data frame that moved the bridge to Up");
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -3012,7 +3083,7 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "credits_at_rest"});
+                  "flush_before_frame_end", "up_on_data_frame", "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3152,6 +3223,10 @@ module ctb_tb;
     disable_during_send(0, 1'b0);
     wait_progress(all_peers(), 6000, "disable during a frame");
     check_passed("flush_before_frame_end");
+
+    // A data frame that moves an Initializing bridge to Up is accepted
+    up_on_data_frame(last);
+    check_passed("up_on_data_frame");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

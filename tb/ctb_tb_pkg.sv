@@ -562,6 +562,7 @@ package ctb_tb_pkg;
     bit             idle_refresh;
     int             drop_acks;
     int             drop_own_acks;
+    int             drop_own_inits;
     longint         init_cycles[$];
     longint         ack_frame_cycle;
     longint         replay_cycles[$];
@@ -634,6 +635,7 @@ package ctb_tb_pkg;
       idle_refresh = 1'b1;
       drop_acks = 0;
       drop_own_acks = 0;
+      drop_own_inits = 0;
       ack_frame_cycle = 0;
     endfunction
 
@@ -1249,7 +1251,13 @@ package ctb_tb_pkg;
       if (init_due) begin
         init_due = 1'b0;
         init_sent = board.cycle;
-        return control_frame(FRAME_INIT, 1'b0);
+        frame = control_frame(FRAME_INIT, 1'b0);
+        if (drop_own_inits > 0) begin
+          drop_own_inits--;
+          frames_lost++;
+          return null;
+        end
+        return frame;
       end
 
       // No new initialization frame for longer than the bridge's retry timeout: the bridge is up

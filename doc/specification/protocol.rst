@@ -39,8 +39,12 @@ peer's enable bit is cleared, so a write of ``QUIET_TIME`` takes effect at the n
 While Initializing, the bridge sends an initialization frame to the peer when it enters the
 state and again every retry timeout. The peer moves to Up when an initialization frame from
 it echoes the local session number. It also moves to Up when a data or acknowledgment frame
-from it carries the recorded session and echoes the local one, and that frame is then
-accepted. Every frame that the bridge sends carries the peer's
+from it carries the recorded session and echoes the local one. That frame is accepted as if
+the peer were Up already. A data frame in sequence leaves on the west port and its
+acknowledgment and credits are taken. A data frame out of sequence is dropped and counted,
+and no NAK is sent for it, because the peer is not Up when it is checked. This case arises when
+the peer's initialization frame that echoes the local session is lost after the bridge took
+an earlier one that did not. Every frame that the bridge sends carries the peer's
 session number as last seen, in the echoed session field.
 
 The bridge sends initialization frames only while Initializing. When the peer moves to Up,

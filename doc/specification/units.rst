@@ -67,9 +67,11 @@ acknowledgments only from frames that pass the session check of the link protoco
 ``rx_ack`` signals.
 
 ``ctb_rx_unpacker`` alone decides whether a data frame is accepted. It checks the frame in the
-cycle in which ``rx_header_valid`` is high, against the link state, the sessions and the
-expected sequence number as they are in that cycle, and it raises ``rx_data_accepted`` in the
-next cycle for a frame that it accepts. ``ctb_scheduler`` subtracts the frame's flits from the
+cycle in which ``rx_header_valid`` is high, against the sessions and the expected sequence
+number as they are in that cycle, and it raises ``rx_data_accepted`` in the next cycle for a
+frame that it accepts. The sessions must match while the peer is Up, or while a peer session
+other than 0 is recorded, which is the Initializing state after the peer's first
+initialization frame. A NAK is requested only for a peer that is Up. ``ctb_scheduler`` subtracts the frame's flits from the
 peer's S2M free credit balance on that pulse, whatever the link state is by then, so that the
 balance counts exactly the frames that leave on the west port.
 
