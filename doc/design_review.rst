@@ -217,3 +217,14 @@ The table below gives each fault with its fix and the run that covers it.
        first initialization frame. NAKs and the origin taken from initialization frames still
        depend on the Up state.
      - Check ``up_on_data_frame`` (run ``protocol``)
+   * - DR-22
+     - A CmpErr message waits at a burst boundary whenever the first beat of the next burst
+       is in the west output's skid register, which a stall of ``cxl_s2m_ready`` in the cycle of
+       a burst's last beat puts there. A link layer that stalls on the last beat of every burst
+       holds CmpErr messages back for as long as other peers' frames keep coming, and with them
+       the tracker sweep and the error completions of refused bursts. The interface gave no
+       order between CmpErr messages and frames.
+     - Medium
+     - A ready CmpErr message goes at the next burst boundary ahead of a first beat held in the
+       skid register. The interface specification states the order.
+     - Check ``cmperr_between_bursts`` (run ``rx_flood``)

@@ -359,7 +359,11 @@ rate and frames in flight. Peer 1 then withholds every acknowledgment while the 
 at least 900 beats per 1,000 cycles.
 
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
-and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
+and requires at least 990 receive beats per 1,000 cycles with no drop of any kind. It then
+disables the last peer and sends it three refused bursts of 16 tracked requests while the other
+peers keep sending maximum frames back to back and ``cxl_s2m_ready`` is high in 40% of the
+cycles. The check ``cmperr_between_bursts`` allows at most one burst of another peer to end
+between two of the 48 CmpErr messages.
 
 ``latency`` first keeps every peer deaf while it is Initializing, with a retry timeout of
 300 + 121p cycles for peer p, and requires six initialization frames to each peer, exactly one
@@ -568,9 +572,10 @@ The items below are not covered, or only in part.
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
   any peer is enabled, with the error status. The interface specification does not state this
   rule, and no run checks it. The runs write those registers only while the peers are disabled.
-* No order between CmpErr messages and frames on the west port is checked. While another peer's
-  frames keep the west port busy, CmpErr messages of a swept peer can wait for thousands of cycles,
-  so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
+* The order between CmpErr messages and frames is checked for the error completions of refused
+  bursts (``cmperr_between_bursts``). For CmpErr messages of a sweep the bench cannot see when
+  each becomes ready, because the walk's position is inside the design, so only their count and
+  tags are checked.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
 

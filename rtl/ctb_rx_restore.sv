@@ -461,7 +461,10 @@ module ctb_rx_restore #(
   logic        o_free;
 
   assign o_free       = !o_valid || cxl_s2m_ready;
-  assign insert_want  = pending_valid && !pending_sent && (insert_index != 2'd0 || (!burst_open && !s_valid));
+  // A CmpErr message goes at the first burst boundary, ahead of a first beat
+  // that waits in the skid register, so that back-to-back bursts that keep
+  // the skid register full cannot hold it back.
+  assign insert_want  = pending_valid && !pending_sent && (insert_index != 2'd0 || !burst_open);
   assign insert_go    = insert_want && o_free;
   assign insert_last  = insert_index == (pending_mode ? 2'd3 : 2'd1);
   assign error_return = pending_valid && pending_error && pending_sent && !(h_leave && h_restore);

@@ -2756,12 +2756,88 @@ module ctb_tb;
   // Run: rx_flood
   // ==========================================================================
 
+  // The last peer is disabled and sent three refused bursts of tracked requests, while the other
+  // peers send maximum frames back to back and cxl_s2m_ready is high in 40% of the cycles. A
+  // CmpErr message that is ready waits only for the burst in progress, and the next one is ready
+  // a few cycles after it leaves, so at most one other burst may end between two of them.
+  task automatic cmperr_between_bursts(int peer);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    longint       last_cmperr;
+    longint       last_bursts;
+    longint       others;
+    longint       worst;
+    int           owed;
+    int           count;
+    bit           first;
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].min_flits = peers[p].max_flits;
+      peers[p].filler = (p != peer);
+    end
+    wait_cycles(300);
+    link.s2m_ready_percent = 40;
+    wait_cycles(200);
+
+    // The CmpErr messages may leave before the bursts end, so they are owed from here on
+    owed = 0;
+    for (int i = 0; i < 3; i++) begin
+      made = link.make_burst(peer, max_flits(board.flit_mode[peer]), 100, 0);
+      for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+        word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                           made.payload[offset + 3]);
+        if (word_is_tracked_request(word)) begin
+          board.expect_cmperr(peer, word_tag(word));
+          owed++;
+        end
+      end
+      made.discard = 1'b1;
+      made.errors_owed = 1'b1;
+      link.forced.push_back(made);
+    end
+    last_cmperr = board.cmperr_received;
+    last_bursts = board.west_bursts;
+    worst = 0;
+    first = 1'b1;
+    count = 0;
+    while (board.cmperr_owed[peer] > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 20000) begin
+        board.fail($sformatf("%0d of %0d CmpErr messages of peer %0d missing after 20000 cycles",
+                             board.cmperr_owed[peer], owed, peer));
+      end
+      if (board.cmperr_received != last_cmperr) begin
+        others = (board.west_bursts - last_bursts) - (board.cmperr_received - last_cmperr);
+        if (!first && others > worst) begin
+          worst = others;
+        end
+        first = 1'b0;
+        last_cmperr = board.cmperr_received;
+        last_bursts = board.west_bursts;
+      end
+    end
+    $display("FIGURE cmperr_refused_requests %0d", owed);
+    $display("FIGURE cmperr_most_bursts_between %0d", worst);
+    if (worst > 1) begin
+      board.fail($sformatf("%0d bursts of other peers ended between two CmpErr messages of peer %0d", worst, peer));
+    end
+    link.s2m_ready_percent = 100;
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].filler = 1'b0;
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    drain(8000);
+  endtask
+
   task automatic test_rx_flood();
     longint window;
     longint figure;
-    plan_checks('{"back_to_back_maximum_frames", "flood_counters"});
+    plan_checks('{"back_to_back_maximum_frames", "flood_counters", "cmperr_between_bursts"});
     window = 20000;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h00);
@@ -2790,6 +2866,10 @@ module ctb_tb;
     expect_counter("RX_BAD", counter_total[11], 0);
     expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
     check_passed("flood_counters");
+
+    // CmpErr messages of a flushed peer while the other peers' frames keep the west port busy
+    cmperr_between_bursts(active_peers - 1);
+    check_passed("cmperr_between_bursts");
     finish_pass();
   endtask
 

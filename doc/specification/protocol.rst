@@ -88,6 +88,14 @@ a flushed peer only if its epoch is older than the peer's, so a peer that is Up 
 the walk ends keeps its new requests. A second flush while the walk runs restarts the walk
 and covers both peers.
 
+A CmpErr message, from the sweep or from a tracked request of a dropped burst, is ready once
+its tracker entry has been read. It then waits only for the end of the west burst in progress
+and goes ahead of every burst that has not started, also when the first beat of the next burst
+is already held in the output skid register, so frames of other peers delay each CmpErr
+message by at most one burst. The error completions of a dropped burst wait in a queue, and
+the next one is ready a few cycles after one leaves, so at most one burst of other frames ends
+between two of them.
+
 Initialization
 ~~~~~~~~~~~~~~
 
