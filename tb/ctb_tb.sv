@@ -720,6 +720,10 @@ module ctb_tb;
                               board.cmperr_owed[p], peers[p].unacked.size(), peers[p].pending.size(),
                               peers[p].state)};
     end
+    if (link.m2s_valid) begin
+      text = {text, $sformatf(" M2S burst of peer %0d at beat %0d of %0d, ready %0d;", link.burst.peer,
+                              link.beat_index, link.burst.beats.size(), cxl_m2s_ready)};
+    end
     return text;
   endfunction
 

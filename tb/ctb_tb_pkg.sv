@@ -1612,18 +1612,7 @@ package ctb_tb_pkg;
           bursts_sent++;
           flits_sent += burst.flits;
           peer_flits[burst.peer] += burst.flits;
-          if (burst.discard) begin
-            // A run that expects the CmpErr messages before the last beat has counted them
-            for (int offset = 0; offset < burst.payload.size() && !burst.errors_owed;
-                 offset += flit_bytes(burst.flit_mode)) begin
-              word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
-                                 burst.payload[offset + 3]);
-              if (word_is_tracked_request(word)) begin
-                board.expect_cmperr(burst.peer, word_tag(word));
-              end
-            end
-          end
-          else begin
+          if (!burst.discard) begin
             board.m2s_expected[burst.peer].push_back(burst);
           end
         end
@@ -1643,6 +1632,17 @@ package ctb_tb_pkg;
           burst.start_cycle = board.cycle;
           beat_index = 0;
           m2s_valid = 1'b1;
+
+          // The CmpErr of a refused request can leave before the burst's last beat is taken
+          for (int offset = 0; offset < burst.payload.size() && burst.discard && !burst.errors_owed;
+               offset += flit_bytes(burst.flit_mode)) begin
+            word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
+                               burst.payload[offset + 3]);
+            if (word_is_tracked_request(word)) begin
+              board.expect_cmperr(burst.peer, word_tag(word));
+            end
+          end
+          burst.errors_owed = burst.discard;
         end
         else if (!random.chance(idle_percent)) begin
           burst = choose_burst();
