@@ -178,21 +178,22 @@ Run list
 
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
-items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review.
-The cycle counts are those of seed 1 at ``PEERS`` = 2.
+items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
+and DR-19 to DR-22 the faults of the frozen RTL. The cycle counts are those of seed 1 at
+``PEERS`` = 2 on commit ``218759e``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,282
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,692
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
-``resets``          reset_values, register_read_back,             DR-6             168,532
-                    write_error_status,
+``resets``          reset_values, quiet_time_at_reset,            DR-6, DR-19      182,352
+                    register_read_back, write_error_status,
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,572
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,932
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -206,7 +207,7 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,742
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     18,162
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17
                     old_session_after_enable,
@@ -217,36 +218,38 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,982
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,822
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             25,082
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
                     acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,327
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
-                    sweep_meets_allocation
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
+                    sweep_meets_allocation, flush_in_mid_burst
+``long_rtt``        long_round_trip,                              DR-2, DR-17      20,671
                     others_run_while_one_peer_withholds,
                     credits_at_rest
-``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
-``latency``         initialization_frame_interval,                DR-5             8,912
+``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22      29,406
+                    cmperr_between_bursts
+``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            22,692
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    18,181
-                    lost_credit_update_m2s,                       protocol model
-                    lost_credit_update_s2m,                       cases
-                    balance_of_pending_flits,
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,512
+                    lost_credit_update_m2s,                       DR-21,
+                    lost_credit_update_s2m,                       protocol model
+                    balance_of_pending_flits,                     cases
                     acknowledged_frame_read,
-                    flush_before_frame_end, credits_at_rest
+                    flush_before_frame_end, up_on_data_frame,
+                    credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -427,28 +430,37 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``1a8f19e`` with ``PEERS`` = 2
-and seed 1. The sign-off gave 19.1 s of simulation for the twelve runs together, against the
+The runs below were made by the sign-off's bench group on commit ``218759e`` with ``PEERS`` = 2
+and seed 1. The sign-off gave 17.3 s of simulation for the twelve runs together, against the
 limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
-replay RTL of ``ad12be4``, with the logs of all 36 runs equal to those of ``84a57f2``, and the
-``disable`` run passed at seeds 1 to 23 on the RTL of ``c373580``.
+same commit, on a local Verilator build made as the sign-off makes it. The ``disable`` run passed
+at seeds 1 to 23 on the RTL of ``c373580``. On ``218759e`` it fails at seeds 6, 17 and 21 of 1 to
+23, which are listed misses (see Limits of the bench).
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
 =================== ========== ============ ==========================================
-``workload``        Pass       16,182       tx 996, rx 999 beats per 1,000 cycles
-``resets``          Pass       168,532
-``reset_traffic``   Pass       16,612
-``disable``         Pass       18,002
-``rx_errors``       Pass       21,142
-``replay``          Pass       24,652
-``tracker``         Pass       18,972
-``long_rtt``        Pass       20,256       tx 460 beats per 1,000 cycles
-``rx_flood``        Pass       24,272       rx 999 beats per 1,000 cycles
-``latency``         Pass       8,912        worst receive latency 10 cycles
-``stalls``          Pass       23,032
-``protocol``        Pass       18,119
+``workload``        Pass       16,692       tx 996, rx 999 beats per 1,000 cycles
+``resets``          Pass       182,352      first initialization frame 17,931 cycles
+                                            after the reset
+``reset_traffic``   Pass       17,932
+``disable``         Pass       18,162
+``rx_errors``       Pass       23,822
+``replay``          Pass       25,082
+``tracker``         Pass       36,327
+``long_rtt``        Pass       20,671       tx 482 beats per 1,000 cycles
+``rx_flood``        Pass       29,406       rx 999 beats per 1,000 cycles, at most 1
+                                            burst between two CmpErr messages
+``latency``         Pass       9,332        worst receive latency 10 cycles
+``stalls``          Pass       22,692
+``protocol``        Pass       21,512
 =================== ========== ============ ==========================================
+
+The cycle counts rose from those of ``1a8f19e`` because every run now sets and clears the
+enables once more in its configuration (about 410 cycles in ``workload``, see Run contents), and
+``resets``, ``tracker``, ``rx_flood`` and ``protocol`` run the new checks. ``long_rtt`` gave 482
+beats per 1,000 cycles against 460 on ``1a8f19e``. That change was not traced, and no limit
+applies to the figure.
 
 Mutants
 -------
@@ -529,6 +541,63 @@ them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame 
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
 
+The same sign-off command, with ``-j 2`` and ``--out build/signoff_fn``, was run on commit
+``218759e`` after the changes for DR-19 to DR-22. It passed the lock, design, bench, coverage and
+mutants groups. Coverage reached 99.5% of lines and 97.3% of branches. All 30 mutants drawn over
+all modules were caught after the ``ctb_tx_packer`` line 107 mutant was replaced as proved to
+change no output, and 19 of the 20 in control logic were caught after one more was replaced the
+same way. The survivor is listed below.
+
+======================================= ==================================================================
+Mutant                                  Reason it survives
+======================================= ==================================================================
+``ctb_rx_restore`` line 432,            The mutant steals the tracker read port whenever the sweep or an
+``completion_read`` stuck at 1 in       error request has waited two cycles, whether or not a completion
+``aux_wants && completion_read``        holds the port. Without a completion read either one reads at once
+                                        and is busy in the next cycle, so it waits two cycles only while an
+                                        error request's tag is being written to the tracker. That tag is
+                                        allocated and queued, so it is never written again before its
+                                        CmpErr, and no run can reach the case. The proof did not finish,
+                                        so the sign-off counts it as a survivor. No test was added.
+======================================= ==================================================================
+
+Faults of the frozen RTL
+------------------------
+
+The checks ``quiet_time_at_reset``, ``flush_in_mid_burst``, ``up_on_data_frame`` and
+``cmperr_between_bursts`` were written for DR-19 to DR-22 of the design review before the RTL
+was changed. Each was run on a bench built with Verilator from the frozen RTL of commit
+``8ae1c7b`` and the bench of commit ``5c01321``, at seed 1, and failed as listed below. For the quiet-time check
+the bench's expected reset value of ``QUIET_TIME`` was set back to 4 in a scratch copy, because
+``reset_values``, which comes first in ``resets``, otherwise stops on the new value.
+
+=========================== ============ ==========================================================
+Check                       Run          Failure on the frozen RTL
+=========================== ============ ==========================================================
+``quiet_time_at_reset``     ``resets``   First initialization frame 4,835 cycles after the core
+                                         reset against 17,684 (cycle 4,983)
+``flush_in_mid_burst``      ``tracker``  8 of 16 CmpErr completions missing 4,000 cycles after the
+                                         burst was released while the peer was disabled: the
+                                         requests allocated after the flush (cycle 39,153)
+``up_on_data_frame``        ``protocol`` First data frame of peer 1 delivered from its second
+                                         transmission (cycle 21,023)
+``cmperr_between_bursts``   ``rx_flood`` 4 bursts of peer 0 ended between two CmpErr messages
+                                         (cycle 26,327)
+=========================== ============ ==========================================================
+
+The frozen RTL loses a burst boundary only when a stall falls on the last beat of a burst while
+the next burst's first beat waits behind it, so ``cmperr_between_bursts`` depends on the draw.
+On the frozen RTL it failed at 9 of the seeds 1 to 10 and passed at seed 4. An earlier form with
+two refused bursts and ``cxl_s2m_ready`` high in 60% of the cycles failed at 6 of those seeds.
+
+With the fixes, on commit ``218759e``, all twelve runs pass at seeds 1, 2 and 3 on a local
+Verilator build made as the sign-off command makes it. ``quiet_time_at_reset`` sees the first
+initialization frame 17,931 cycles after the reset at each of those seeds, against the bound
+of 17,684. ``cmperr_between_bursts`` sees at most one burst between two of its 48 CmpErr
+messages at seeds 1 to 10, and ``tracker`` and ``protocol`` also pass at seeds 4 to 10. The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry
+limit or a remote reset takes the same path in the tag remap but is not run in the middle of a
+burst.
+
 Commands
 ========
 
@@ -564,7 +633,12 @@ The items below are not covered, or only in part.
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
 * The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised as its own case.
+  out of replay space) is not exercised as its own case. On commit ``218759e`` the ``disable`` run
+  meets it at seeds 6, 17 and 21: the M2S stream waits in a burst of the peer that withholds
+  acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic does not resume
+  within 3,000 cycles (``others_run_while_one_peer_withholds``). The same bench on the frozen RTL
+  passes at those seeds. Its runs reach that phase at other cycles, and why they then escape the
+  case was not traced. Seed 1, which the sign-off runs, passes.
 * The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
   The run reports the figure and sets no limit on it.
 * Scan shift and ``scan_out`` are not exercised.

@@ -73,13 +73,14 @@ has finished any frame for that peer and no beat for it remains in the packer or
 queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
 port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
 
-An M2S burst of the peer that is in progress when the flush arrives is dropped from there to
-its last beat. The tracked requests of its beats that reach the tag remap after the flush get
-a local tag and a tracker entry as usual and are then completed with a CmpErr message each, as
-are the requests of a burst that arrives while the peer is not Up. The same holds for a
-tracked request that reaches the tag remap while its peer is not Up. So each tracked request
-of such a burst is completed exactly once, by the sweep if it was allocated before the flush
-and by its own CmpErr otherwise, even when the peer is Up again before the burst ends.
+An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
+beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
+requests of its beats that reach the tag remap after the flush get a local tag and a tracker
+entry as usual and are then completed with a CmpErr message each, as are the requests of a
+burst that arrives while the peer is not Up. The same holds for a tracked request that reaches
+the tag remap while its peer is not Up. So each tracked request of such a burst is completed
+exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
+otherwise, even when the peer is Up again before the burst ends.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
 flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
