@@ -17,6 +17,9 @@ reading of the plan against the requirements, in which each case was worked on p
 those cases now has a directed bench check, and each check was run on the design as it stands
 (all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet. DR-18 was found
 by the bench's ``disable`` run at seeds other than the sign-off's, and its check is that run.
+DR-19 to DR-22 are faults of the frozen RTL, found by reading it against the specification
+and the protocol models. Each was written as a bench check that failed on the frozen RTL
+before the RTL was changed, and the verification plan gives the failing output.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -184,3 +187,45 @@ The table below gives each fault with its fix and the run that covers it.
        frame's flits on its registered decision whatever the peer state is by then.
      - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
        seeds 1 to 23
+   * - DR-19
+     - The reset values break the quiet-time rule of the link protocol. ``QUIET_TIME`` resets to
+       4 units (1,024 cycles), while 8 retry timeouts at the reset value of 2,048 cycles plus the
+       round trip of 1,300 cycles take 17,684 cycles. A peer enabled after a core reset is sent
+       an initialization frame of session 1 while a late frame of the peer's old session 1 can
+       still arrive and be taken as its answer.
+     - High
+     - ``QUIET_TIME`` resets to 70 units (17,920 cycles). The interface specification states
+       that the timer is loaded when it starts, so a later write applies at the next start.
+     - Check ``quiet_time_at_reset`` (run ``resets``)
+   * - DR-20
+     - A peer flushed while one of its M2S bursts is in progress loses the tags of the burst's
+       later tracked requests. They are allocated after the flush with the new flush epoch, so
+       the sweep leaves them, and the replay buffer drops their beats, so no completion ever
+       comes. The burst's first beat had classed it as a burst of a peer that is Up.
+     - High
+     - The tag remap completes with CmpErr every tracked request that it allocates while the
+       peer is not Up, and every one of a burst from the peer's flush to the burst's last beat,
+       also when the peer is Up again before the burst ends.
+     - Check ``flush_in_mid_burst`` (run ``tracker``)
+   * - DR-21
+     - A data frame of the recorded session that echoes the local one moves an Initializing
+       peer to Up, but the receive unpacker drops it because the peer is not Up in the cycle of
+       its check. The frame is counted as a sequence drop and reaches the west port only from
+       the peer's replay after a NAK or a retry timeout, against the link protocol section.
+     - Medium
+     - The unpacker accepts data and acknowledgment frames of the recorded session while a peer
+       session other than 0 is recorded, which covers the Initializing state after the peer's
+       first initialization frame. NAKs and the origin taken from initialization frames still
+       depend on the Up state.
+     - Check ``up_on_data_frame`` (run ``protocol``)
+   * - DR-22
+     - A CmpErr message waits at a burst boundary whenever the first beat of the next burst
+       is in the west output's skid register, which a stall of ``cxl_s2m_ready`` in the cycle of
+       a burst's last beat puts there. A link layer that stalls on the last beat of every burst
+       holds CmpErr messages back for as long as other peers' frames keep coming, and with them
+       the tracker sweep and the error completions of refused bursts. The interface gave no
+       order between CmpErr messages and frames.
+     - Medium
+     - A ready CmpErr message goes at the next burst boundary ahead of a first beat held in the
+       skid register. The interface specification states the order.
+     - Check ``cmperr_between_bursts`` (run ``rx_flood``)

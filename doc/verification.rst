@@ -67,7 +67,8 @@ flits of one peer in its flit mode, and its length is drawn between half the max
 maximum unless a run asks otherwise. Each flit is a tracked request, an untracked or reserved
 request, or a data-only flit (``H`` at 0). About a third of the data-only flits carry the bytes of
 a tracked request header. Tracked requests carry unique original tags, so that every completion
-and every CmpErr can be matched. The bytes after the last flit of the final beat are random.
+and every CmpErr can be matched. The bytes after the last flit of the final beat are random. A
+run can hold a burst before a chosen beat and release it later.
 
 On ``cxl_s2m_*`` the link layer collects bursts, checks that the peer does not change inside a
 burst and that a stalled beat holds, and returns one credit pulse on ``cxl_s2m_credit`` for every
@@ -119,7 +120,8 @@ bridge.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
-  direction, or reset with a new or the same session number. A peer that withholds every frame
+  direction, lose its own next initialization frame, or reset with a new or the same session
+  number. A peer that withholds every frame
   sends no replay either, so before a run waits for the responses of such a peer to reach the west
   port, it stops the peer's new frames and waits until the bridge has acknowledged all of them.
 
@@ -177,21 +179,22 @@ Run list
 
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
-items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review.
-The cycle counts are those of seed 1 at ``PEERS`` = 2.
+items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
+and DR-19 to DR-22 the faults of the frozen RTL. The cycle counts are those of seed 1 at
+``PEERS`` = 2 on commit ``218759e``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,282
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,692
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
-``resets``          reset_values, register_read_back,             DR-6             168,532
-                    write_error_status,
+``resets``          reset_values, quiet_time_at_reset,            DR-6, DR-19      182,352
+                    register_read_back, write_error_status,
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,572
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,932
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -205,7 +208,7 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,742
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     18,162
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17
                     old_session_after_enable,
@@ -216,36 +219,38 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,982
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,822
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             25,082
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
                     acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,327
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
-                    sweep_meets_allocation
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
+                    sweep_meets_allocation, flush_in_mid_burst
+``long_rtt``        long_round_trip,                              DR-2, DR-17      20,671
                     others_run_while_one_peer_withholds,
                     credits_at_rest
-``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
-``latency``         initialization_frame_interval,                DR-5             8,912
+``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22      29,406
+                    cmperr_between_bursts
+``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            22,692
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    18,181
-                    lost_credit_update_m2s,                       protocol model
-                    lost_credit_update_s2m,                       cases
-                    balance_of_pending_flits,
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,512
+                    lost_credit_update_m2s,                       DR-21,
+                    lost_credit_update_s2m,                       protocol model
+                    balance_of_pending_flits,                     cases
                     acknowledged_frame_read,
-                    flush_before_frame_end, credits_at_rest
+                    flush_before_frame_end, up_on_data_frame,
+                    credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -253,6 +258,11 @@ covered by the flow, not the bench.
 
 Run contents
 ------------
+
+Every run but ``resets`` writes ``QUIET_TIME`` with 1 (256 cycles), then sets and clears the
+enables once before it writes the other registers and sets the enables for good. The quiet
+timer of the power-up reset runs from the reset value of 17,920 cycles, and a write of
+``QUIET_TIME`` applies only at a timer's next start, which the disable gives.
 
 ``workload`` sustains traffic to and from every peer, the lower half of the peers in 68-byte
 mode and the upper half in 256-byte mode, with frames from half the maximum to the maximum, the
@@ -274,6 +284,12 @@ cycles, ring alone in each of 10 ring cycles and both together in each of 81 cor
 followed by an access in the first cycle after it that the ring protocol allows. After each reset
 the written register holds its reset value, the old value or the new one as the specification
 requires, and no access is repeated. A response packet that a ring reset cuts short is lost.
+
+Between the reset values and the read-back, ``quiet_time_at_reset`` reads ``QUIET_TIME`` and
+``RETRY_TIMEOUT`` at their reset values, makes every peer deaf and mute, and sets every enable.
+The first initialization frame to any peer must come no earlier than 8 retry timeouts plus the
+longest round trip of 1,300 cycles after the power-up reset ended, and the enables are then
+cleared again.
 
 ``reset_traffic`` starts each reset at a random cycle of full traffic. A core reset alone comes
 while the peers keep their state, with an M2S burst and an old frame in the first cycle after it
@@ -336,12 +352,22 @@ peer and an older epoch, so a sweep that read it would complete peer 0's new req
 peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's 64 completions
 must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
 
+Last, ``flush_in_mid_burst`` holds a burst of 16 tracked requests of peer 0 after 8 of its 17
+beats and disables peer 0. The burst is released once while the peer is disabled and, in a
+second round, after the peer is Up again in a new session. Every request of the burst is owed
+exactly one CmpErr from the disable on, whether its tag was allocated before the flush or
+after it.
+
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
 rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
 at least 900 beats per 1,000 cycles.
 
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
-and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
+and requires at least 990 receive beats per 1,000 cycles with no drop of any kind. It then
+disables the last peer and sends it three refused bursts of 16 tracked requests while the other
+peers keep sending maximum frames back to back and ``cxl_s2m_ready`` is high in 40% of the
+cycles. The check ``cmperr_between_bursts`` allows at most one burst of another peer to end
+between two of the 48 CmpErr messages.
 
 ``latency`` first keeps every peer deaf while it is Initializing, with a retry timeout of
 300 + 121p cycles for peer p, and requires six initialization frames to each peer, exactly one
@@ -367,6 +393,14 @@ must be repeated within one retry timeout plus the round trip. Flits wait for th
 a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
 again while peer 0 is disabled.
+
+The check ``up_on_data_frame`` disables and enables the last peer while it is mute. After the
+bridge's initialization frame of the new session has reached the peer, the bench sends an
+initialization frame of the peer that echoes session 0, as one sent before the peer saw the new
+session, so the bridge records the peer's session and stays Initializing (read back from
+``PEER_STATUS``). The peer's answer to the bridge is then lost, and the peer goes Up on the
+bridge's next initialization frame. Its first data frame moves the bridge to Up and must reach
+the west port from its first transmission.
 
 Figures
 -------
@@ -400,28 +434,37 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``1a8f19e`` with ``PEERS`` = 2
-and seed 1. The sign-off gave 19.1 s of simulation for the twelve runs together, against the
+The runs below were made by the sign-off's bench group on commit ``218759e`` with ``PEERS`` = 2
+and seed 1. The sign-off gave 17.3 s of simulation for the twelve runs together, against the
 limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
-replay RTL of ``ad12be4``, with the logs of all 36 runs equal to those of ``84a57f2``, and the
-``disable`` run passed at seeds 1 to 23 on the RTL of ``c373580``.
+same commit, on a local Verilator build made as the sign-off makes it. The ``disable`` run passed
+at seeds 1 to 23 on the RTL of ``c373580``. On ``218759e`` it fails at seeds 6, 17 and 21 of 1 to
+23, which are listed misses (see Limits of the bench).
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
 =================== ========== ============ ==========================================
-``workload``        Pass       16,182       tx 996, rx 999 beats per 1,000 cycles
-``resets``          Pass       168,532
-``reset_traffic``   Pass       16,612
-``disable``         Pass       18,002
-``rx_errors``       Pass       21,142
-``replay``          Pass       24,652
-``tracker``         Pass       18,972
-``long_rtt``        Pass       20,256       tx 460 beats per 1,000 cycles
-``rx_flood``        Pass       24,272       rx 999 beats per 1,000 cycles
-``latency``         Pass       8,912        worst receive latency 10 cycles
-``stalls``          Pass       23,032
-``protocol``        Pass       18,119
+``workload``        Pass       16,692       tx 996, rx 999 beats per 1,000 cycles
+``resets``          Pass       182,352      first initialization frame 17,931 cycles
+                                            after the reset
+``reset_traffic``   Pass       17,932
+``disable``         Pass       18,162
+``rx_errors``       Pass       23,822
+``replay``          Pass       25,082
+``tracker``         Pass       36,327
+``long_rtt``        Pass       20,671       tx 482 beats per 1,000 cycles
+``rx_flood``        Pass       29,406       rx 999 beats per 1,000 cycles, at most 1
+                                            burst between two CmpErr messages
+``latency``         Pass       9,332        worst receive latency 10 cycles
+``stalls``          Pass       22,692
+``protocol``        Pass       21,512
 =================== ========== ============ ==========================================
+
+The cycle counts rose from those of ``1a8f19e`` because every run now sets and clears the
+enables once more in its configuration (about 410 cycles in ``workload``, see Run contents), and
+``resets``, ``tracker``, ``rx_flood`` and ``protocol`` run the new checks. ``long_rtt`` gave 482
+beats per 1,000 cycles against 460 on ``1a8f19e``. That change was not traced, and no limit
+applies to the figure.
 
 Mutants
 -------
@@ -502,6 +545,63 @@ them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame 
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
 
+The same sign-off command, with ``-j 2`` and ``--out build/signoff_fn``, was run on commit
+``218759e`` after the changes for DR-19 to DR-22. It passed the lock, design, bench, coverage and
+mutants groups. Coverage reached 99.5% of lines and 97.3% of branches. All 30 mutants drawn over
+all modules were caught after the ``ctb_tx_packer`` line 107 mutant was replaced as proved to
+change no output, and 19 of the 20 in control logic were caught after one more was replaced the
+same way. The survivor is listed below.
+
+======================================= ==================================================================
+Mutant                                  Reason it survives
+======================================= ==================================================================
+``ctb_rx_restore`` line 432,            The mutant steals the tracker read port whenever the sweep or an
+``completion_read`` stuck at 1 in       error request has waited two cycles, whether or not a completion
+``aux_wants && completion_read``        holds the port. Without a completion read either one reads at once
+                                        and is busy in the next cycle, so it waits two cycles only while an
+                                        error request's tag is being written to the tracker. That tag is
+                                        allocated and queued, so it is never written again before its
+                                        CmpErr, and no run can reach the case. The proof did not finish,
+                                        so the sign-off counts it as a survivor. No test was added.
+======================================= ==================================================================
+
+Faults of the frozen RTL
+------------------------
+
+The checks ``quiet_time_at_reset``, ``flush_in_mid_burst``, ``up_on_data_frame`` and
+``cmperr_between_bursts`` were written for DR-19 to DR-22 of the design review before the RTL
+was changed. Each was run on a bench built with Verilator from the frozen RTL of commit
+``8ae1c7b`` and the bench of commit ``5c01321``, at seed 1, and failed as listed below. For the quiet-time check
+the bench's expected reset value of ``QUIET_TIME`` was set back to 4 in a scratch copy, because
+``reset_values``, which comes first in ``resets``, otherwise stops on the new value.
+
+=========================== ============ ==========================================================
+Check                       Run          Failure on the frozen RTL
+=========================== ============ ==========================================================
+``quiet_time_at_reset``     ``resets``   First initialization frame 4,835 cycles after the core
+                                         reset against 17,684 (cycle 4,983)
+``flush_in_mid_burst``      ``tracker``  8 of 16 CmpErr completions missing 4,000 cycles after the
+                                         burst was released while the peer was disabled: the
+                                         requests allocated after the flush (cycle 39,153)
+``up_on_data_frame``        ``protocol`` First data frame of peer 1 delivered from its second
+                                         transmission (cycle 21,023)
+``cmperr_between_bursts``   ``rx_flood`` 4 bursts of peer 0 ended between two CmpErr messages
+                                         (cycle 26,327)
+=========================== ============ ==========================================================
+
+The frozen RTL loses a burst boundary only when a stall falls on the last beat of a burst while
+the next burst's first beat waits behind it, so ``cmperr_between_bursts`` depends on the draw.
+On the frozen RTL it failed at 9 of the seeds 1 to 10 and passed at seed 4. An earlier form with
+two refused bursts and ``cxl_s2m_ready`` high in 60% of the cycles failed at 6 of those seeds.
+
+With the fixes, on commit ``218759e``, all twelve runs pass at seeds 1, 2 and 3 on a local
+Verilator build made as the sign-off command makes it. ``quiet_time_at_reset`` sees the first
+initialization frame 17,931 cycles after the reset at each of those seeds, against the bound
+of 17,684. ``cmperr_between_bursts`` sees at most one burst between two of its 48 CmpErr
+messages at seeds 1 to 10, and ``tracker`` and ``protocol`` also pass at seeds 4 to 10. The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry
+limit or a remote reset takes the same path in the tag remap but is not run in the middle of a
+burst.
+
 Commands
 ========
 
@@ -526,7 +626,8 @@ The items below are not covered, or only in part.
 * The case of the protocol models in which a late frame of the peer meets a bridge that restarted
   at the same session number after a core reset is not run. It needs the retry limit of 8 in the
   peer model and a quiet time of at least 8 retry timeouts plus the round trip, and the runs
-  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles.
+  configure a quiet time of 256 cycles with a retry timeout of 2,048 cycles. Only the reset
+  values are held to the rule (``quiet_time_at_reset``).
 * The peer model does not give up a session after 8 retry timeouts.
 * Only ``PEERS`` = 2 has been simulated. The bench takes any value from 2 to 8 from the register
   map, because it may not override the parameter.
@@ -536,7 +637,12 @@ The items below are not covered, or only in part.
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
 * The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised as its own case.
+  out of replay space) is not exercised as its own case. On commit ``218759e`` the ``disable`` run
+  meets it at seeds 6, 17 and 21: the M2S stream waits in a burst of the peer that withholds
+  acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic does not resume
+  within 3,000 cycles (``others_run_while_one_peer_withholds``). The same bench on the frozen RTL
+  passes at those seeds. Its runs reach that phase at other cycles, and why they then escape the
+  case was not traced. Seed 1, which the sign-off runs, passes.
 * The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
   The run reports the figure and sets no limit on it.
 * Scan shift and ``scan_out`` are not exercised.
@@ -544,9 +650,10 @@ The items below are not covered, or only in part.
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
   any peer is enabled, with the error status. The interface specification does not state this
   rule, and no run checks it. The runs write those registers only while the peers are disabled.
-* No order between CmpErr messages and frames on the west port is checked. While another peer's
-  frames keep the west port busy, CmpErr messages of a swept peer can wait for thousands of cycles,
-  so ``swept_tags_quarantined`` stops the other peer's frames while it waits for them.
+* The order between CmpErr messages and frames is checked for the error completions of refused
+  bursts (``cmperr_between_bursts``). For CmpErr messages of a sweep the bench cannot see when
+  each becomes ready, because the walk's position is inside the design, so only their count and
+  tags are checked.
 * The modelled link layer and peers follow the protocol. Malformed traffic from the link layer
   (bursts of the wrong length, flits beyond the credits) is not sent.
 

@@ -20,6 +20,8 @@ module ctb_tb;
   localparam real         RING_DRIVE_DELAY_NS = 1.0;
   localparam int          CREDIT_START_DELAY = 16;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
+  localparam int          QUIET_TIME_RESET   = 70;
+  localparam int          LONGEST_ROUND_TRIP = 1300;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_ENABLE         = 8'h01;
@@ -171,6 +173,7 @@ module ctb_tb;
   longint         reset_cycles_checked = 0;
   longint         ring_reset_cycles_checked = 0;
   longint         core_resets = 0;
+  longint         core_reset_end_cycle = 0;
 
   // Pass-through
   logic [575:0]   pt_seen_1 = '0;
@@ -613,6 +616,11 @@ module ctb_tb;
     end
     ring_write(REG_QUIET_TIME, 32'd1);
     board.quiet_cycles = 256;
+
+    // The quiet timer started by the core reset runs from the reset value. A disable restarts it
+    // from the value just written.
+    ring_write(REG_ENABLE, 32'(enables));
+    ring_write(REG_ENABLE, 32'd0);
     for (int p = 0; p < active_peers; p++) begin
       if (board.flit_mode[p]) begin
         ring_write(peer_register(p, PEER_CONFIG), 32'h0040_1001);
@@ -655,6 +663,7 @@ module ctb_tb;
     while (core_reset_left > 0 || core_reset_request > 0) begin
       @(posedge clk);
     end
+    core_reset_end_cycle = board.cycle;
     ring_power_hold = 1'b0;
     wait_cycles(20);
     ring_enumerate();
@@ -710,6 +719,10 @@ module ctb_tb;
                               p, board.m2s_expected[p].size(), board.west_expected[p].size(),
                               board.cmperr_owed[p], peers[p].unacked.size(), peers[p].pending.size(),
                               peers[p].state)};
+    end
+    if (link.m2s_valid) begin
+      text = {text, $sformatf(" M2S burst of peer %0d at beat %0d of %0d, ready %0d;", link.burst.peer,
+                              link.beat_index, link.burst.beats.size(), cxl_m2s_ready)};
     end
     return text;
   endfunction
@@ -1213,7 +1226,7 @@ module ctb_tb;
                                output logic [31:0] resets[$]);
     addresses = '{REG_QUIET_TIME, REG_ACK_DELAY, REG_LOCAL_MAC_LOW, REG_LOCAL_MAC_HIGH};
     masks = '{32'h0000_FFFF, 32'h0000_00FF, 32'hFFFF_FFFF, 32'h0000_FFFF};
-    resets = '{32'd4, 32'd32, 32'h0000_0000, 32'h0000_0200};
+    resets = '{32'(QUIET_TIME_RESET), 32'd32, 32'h0000_0000, 32'h0000_0200};
     for (int p = 0; p < active_peers; p++) begin
       addresses.push_back(peer_register(p, PEER_CONFIG));
       masks.push_back(32'h00FF_FF01);
@@ -1270,14 +1283,64 @@ module ctb_tb;
     end
   endtask
 
+  // With every register at its reset value, a peer enabled after a core reset gets no
+  // initialization frame before 8 retry timeouts plus the longest round trip have passed.
+  task automatic quiet_time_at_reset();
+    logic [31:0] quiet;
+    logic [31:0] retry;
+    longint      bound;
+    longint      first;
+    int          count;
+    bit          seen;
+    ring_read(REG_QUIET_TIME, quiet);
+    ring_read(peer_register(0, PEER_RETRY_TIMEOUT), retry);
+    bound = 8 * longint'(retry[15:0]) + longint'(LONGEST_ROUND_TRIP);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b1;
+      peers[p].mute = 1'b1;
+      peers[p].init_cycles.delete();
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    do begin
+      @(posedge clk);
+      count++;
+      seen = 1'b1;
+      for (int p = 0; p < active_peers; p++) begin
+        if (peers[p].init_cycles.size() == 0) begin
+          seen = 1'b0;
+        end
+      end
+      if (count > int'(bound) + 4000) begin
+        board.fail($sformatf("no initialization frame to every peer %0d cycles after the enable", count));
+      end
+    end while (!seen);
+    first = peers[0].init_cycles[0];
+    for (int p = 1; p < active_peers; p++) begin
+      if (peers[p].init_cycles[0] < first) begin
+        first = peers[p].init_cycles[0];
+      end
+    end
+    $display("FIGURE reset_quiet_cycles %0d", first - core_reset_end_cycle);
+    if (first - core_reset_end_cycle < bound) begin
+      board.fail($sformatf("first initialization frame %0d cycles after the core reset, before 8 retry timeouts of %0d plus the round trip of %0d (QUIET_TIME %0d)",
+                           first - core_reset_end_cycle, retry[15:0], LONGEST_ROUND_TRIP, quiet[15:0]));
+    end
+    ring_write(REG_ENABLE, 32'd0);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].deaf = 1'b0;
+      peers[p].mute = 1'b0;
+    end
+  endtask
+
   task automatic test_resets();
     logic [31:0]    result;
     int             status;
     int             transfer_cycles;
     int             sweeps;
     ctb_ring_packet packet;
-    plan_checks('{"reset_values", "register_read_back", "write_error_status", "ring_pass_through",
-                  "core_reset_in_every_cycle",
+    plan_checks('{"reset_values", "quiet_time_at_reset", "register_read_back", "write_error_status",
+                  "ring_pass_through", "core_reset_in_every_cycle",
                   "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
@@ -1285,7 +1348,7 @@ module ctb_tb;
     // Reset values
     ring_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "reset value");
     ring_expect(REG_ENABLE, 32'hFFFF_FFFF, 32'd0, "reset value");
-    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'd4, "reset value");
+    ring_expect(REG_QUIET_TIME, 32'hFFFF_FFFF, 32'(QUIET_TIME_RESET), "reset value");
     ring_expect(REG_ACK_DELAY, 32'hFFFF_FFFF, 32'd32, "reset value");
     ring_expect(REG_LOCAL_MAC_LOW, 32'hFFFF_FFFF, 32'd0, "reset value");
     ring_expect(REG_LOCAL_MAC_HIGH, 32'hFFFF_FFFF, 32'h200, "reset value");
@@ -1297,6 +1360,10 @@ module ctb_tb;
     ring_expect(peer_register(active_peers - 1, PEER_PAGE_CAP), 32'hFFFF_FFFF, 32'd128, "reset value");
     ring_expect(peer_register(0, PEER_STATUS), 32'hFFFF_FFFF, 32'd0, "reset value");
     check_passed("reset_values");
+
+    // Quiet time after a core reset with the reset values
+    quiet_time_at_reset();
+    check_passed("quiet_time_at_reset");
 
     // Read-write registers with alternating patterns
     register_read_back();
@@ -2407,6 +2474,66 @@ module ctb_tb;
     end
   endtask
 
+  // The link layer holds a burst of tracked requests after half of its beats, and the peer is
+  // disabled. Every request of the burst, allocated before or after the flush, must get exactly
+  // one CmpErr, and the tags must all come back.
+  task automatic flush_in_mid_burst(int peer, bit enable_first);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    int           flits;
+    int           count;
+    quiesce_peer(peer, 4000);
+    flits = max_flits(board.flit_mode[peer]);
+    count = 0;
+    while (link.credits[peer] < flits || link.forced.size() > 0 || link.m2s_valid) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no M2S credits for a burst of peer %0d", peer));
+      end
+    end
+    made = link.make_burst(peer, flits, 100, 0);
+    link.credits[peer] -= flits;
+    board.m2s_in_flight[peer] += flits;
+    link.pause_beat = made.beats.size() / 2;
+    link.forced.push_back(made);
+    count = 0;
+    while (!(link.m2s_paused && link.burst == made)) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("burst of peer %0d not held at beat %0d", peer, link.pause_beat));
+      end
+    end
+    wait_cycles(40);
+
+    // Every tracked request of the burst is owed a CmpErr from here on
+    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                         made.payload[offset + 3]);
+      if (word_is_tracked_request(word)) begin
+        board.expect_cmperr(peer, word_tag(word));
+      end
+    end
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    if (enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+      ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the enable");
+    end
+    link.pause_beat = -1;
+    wait_until_cmperr_done(4000, $sformatf("flush of peer %0d in the middle of a burst, resumed %0s", peer,
+                                           enable_first ? "after the enable" : "while disabled"));
+    if (!enable_first) begin
+      ring_write(REG_ENABLE, 32'(all_peers()));
+      wait_running(one_peer(peer), 6000);
+    end
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -2418,7 +2545,7 @@ module ctb_tb;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
-                  "credits_at_rest", "latency_register", "sweep_meets_allocation"});
+                  "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2547,6 +2674,13 @@ module ctb_tb;
     check_passed("latency_register");
     sweep_meets_allocation(SWEEP_ROUNDS);
     check_passed("sweep_meets_allocation");
+
+    // A burst held half-way while its peer is flushed, resumed while the peer is disabled and
+    // again after the peer is Up in a new session
+    flush_in_mid_burst(0, 1'b0);
+    flush_in_mid_burst(0, 1'b1);
+    drain(6000);
+    check_passed("flush_in_mid_burst");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask
@@ -2626,12 +2760,88 @@ module ctb_tb;
   // Run: rx_flood
   // ==========================================================================
 
+  // The last peer is disabled and sent three refused bursts of tracked requests, while the other
+  // peers send maximum frames back to back and cxl_s2m_ready is high in 40% of the cycles. A
+  // CmpErr message that is ready waits only for the burst in progress, and the next one is ready
+  // a few cycles after it leaves, so at most one other burst may end between two of them.
+  task automatic cmperr_between_bursts(int peer);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    longint       last_cmperr;
+    longint       last_bursts;
+    longint       others;
+    longint       worst;
+    int           owed;
+    int           count;
+    bit           first;
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].min_flits = peers[p].max_flits;
+      peers[p].filler = (p != peer);
+    end
+    wait_cycles(300);
+    link.s2m_ready_percent = 40;
+    wait_cycles(200);
+
+    // The CmpErr messages may leave before the bursts end, so they are owed from here on
+    owed = 0;
+    for (int i = 0; i < 3; i++) begin
+      made = link.make_burst(peer, max_flits(board.flit_mode[peer]), 100, 0);
+      for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+        word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                           made.payload[offset + 3]);
+        if (word_is_tracked_request(word)) begin
+          board.expect_cmperr(peer, word_tag(word));
+          owed++;
+        end
+      end
+      made.discard = 1'b1;
+      made.errors_owed = 1'b1;
+      link.forced.push_back(made);
+    end
+    last_cmperr = board.cmperr_received;
+    last_bursts = board.west_bursts;
+    worst = 0;
+    first = 1'b1;
+    count = 0;
+    while (board.cmperr_owed[peer] > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 20000) begin
+        board.fail($sformatf("%0d of %0d CmpErr messages of peer %0d missing after 20000 cycles",
+                             board.cmperr_owed[peer], owed, peer));
+      end
+      if (board.cmperr_received != last_cmperr) begin
+        others = (board.west_bursts - last_bursts) - (board.cmperr_received - last_cmperr);
+        if (!first && others > worst) begin
+          worst = others;
+        end
+        first = 1'b0;
+        last_cmperr = board.cmperr_received;
+        last_bursts = board.west_bursts;
+      end
+    end
+    $display("FIGURE cmperr_refused_requests %0d", owed);
+    $display("FIGURE cmperr_most_bursts_between %0d", worst);
+    if (worst > 1) begin
+      board.fail($sformatf("%0d bursts of other peers ended between two CmpErr messages of peer %0d", worst, peer));
+    end
+    link.s2m_ready_percent = 100;
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].filler = 1'b0;
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    drain(8000);
+  endtask
+
   task automatic test_rx_flood();
     longint window;
     longint figure;
-    plan_checks('{"back_to_back_maximum_frames", "flood_counters"});
+    plan_checks('{"back_to_back_maximum_frames", "flood_counters", "cmperr_between_bursts"});
     window = 20000;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h00);
@@ -2660,6 +2870,10 @@ module ctb_tb;
     expect_counter("RX_BAD", counter_total[11], 0);
     expect_counter("RX_GOOD", counter_total[10], mac.rx_frames);
     check_passed("flood_counters");
+
+    // CmpErr messages of a flushed peer while the other peers' frames keep the west port busy
+    cmperr_between_bursts(active_peers - 1);
+    check_passed("cmperr_between_bursts");
     finish_pass();
   endtask
 
@@ -2871,6 +3085,77 @@ module ctb_tb;
     return status[15:8];
   endfunction
 
+  // The bridge takes an initialization frame of the peer that does not echo its new session, so it
+  // stays Initializing with the peer's session recorded. The peer's answer to the bridge's own
+  // initialization frame is lost, and the peer goes Up on the bridge's next one. The first data
+  // frame of the peer then moves the bridge to Up and must be accepted on its first transmission.
+  task automatic up_on_data_frame(int peer);
+    logic [31:0]   status;
+    logic [7:0]    echo;
+    longint        inits_before;
+    longint        sent_before;
+    int            count;
+    ctb_rx_frame   crossed;
+    ctb_west_burst first;
+    quiesce_peer(peer, 4000);
+    peers[peer].mute = 1'b1;
+    inits_before = peers[peer].init_frames_received;
+    void'(board.expect_sweep(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    count = 0;
+    while (peers[peer].init_frames_received == inits_before || peers[peer].state != PEER_INITIALIZING) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("no initialization frame to peer %0d after its enable", peer));
+      end
+    end
+
+    // Initialization frame of the peer sent before it saw the bridge's new session
+    echo = peers[peer].remote_session;
+    peers[peer].remote_session = 8'd0;
+    crossed = peers[peer].control_frame(FRAME_INIT, 1'b0);
+    peers[peer].remote_session = echo;
+    mac.injected.push_back(crossed);
+    wait_cycles(200);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
+      board.fail($sformatf("PEER_STATUS %h of peer %0d: not Initializing with session %h recorded", status, peer,
+                           peers[peer].session));
+    end
+
+    // The peer's answer is lost, and it goes Up on the bridge's next initialization frame
+    peers[peer].drop_own_inits = 1;
+    peers[peer].filler = 1'b1;
+    peers[peer].mute = 1'b0;
+    sent_before = peers[peer].data_frames_sent;
+    count = 0;
+    while (peers[peer].data_frames_sent == sent_before) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].up_wait + 1000) begin
+        board.fail($sformatf("peer %0d sent no data frame %0d cycles after its lost answer", peer, count));
+      end
+    end
+    first = peers[peer].unacked[0].expected;
+    count = 0;
+    while (!first.delivered) begin
+      @(posedge clk);
+      count++;
+      if (count > peers[peer].retry_timeout + 2000) begin
+        board.fail($sformatf("first data frame of peer %0d not delivered %0d cycles after it was sent", peer, count));
+      end
+    end
+    if (first.delivered_instances != 1) begin
+      board.fail($sformatf("first data frame of peer %0d, which moved the bridge to Up, arrived from transmission %0d",
+                           peer, first.delivered_instances));
+    end
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the first data frame");
+    start_traffic(one_peer(peer));
+    wait_progress(all_peers(), 4000, "data frame that moved the bridge to Up");
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -2882,7 +3167,7 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "credits_at_rest"});
+                  "flush_before_frame_end", "up_on_data_frame", "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3022,6 +3307,10 @@ module ctb_tb;
     disable_during_send(0, 1'b0);
     wait_progress(all_peers(), 6000, "disable during a frame");
     check_passed("flush_before_frame_end");
+
+    // A data frame that moves an Initializing bridge to Up is accepted
+    up_on_data_frame(last);
+    check_passed("up_on_data_frame");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

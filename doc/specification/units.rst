@@ -46,7 +46,7 @@ Link control from the scheduler
 Signal                  Width        Use
 ======================= ============ ====================================================
 ``peer_active``         PEERS        Peer is Up
-``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep)
+``peer_flush``          PEERS        Pulse, flush the peer (replay pages, tracker sweep, burst in the remap)
 ``init_send``           PEERS        Pulse, send one initialization frame to the peer
 ``ack_send``            PEERS        Pulse, send one acknowledgment frame to the peer
 ``local_session``       PEERS*8      Local session number of each peer
@@ -67,9 +67,11 @@ acknowledgments only from frames that pass the session check of the link protoco
 ``rx_ack`` signals.
 
 ``ctb_rx_unpacker`` alone decides whether a data frame is accepted. It checks the frame in the
-cycle in which ``rx_header_valid`` is high, against the link state, the sessions and the
-expected sequence number as they are in that cycle, and it raises ``rx_data_accepted`` in the
-next cycle for a frame that it accepts. ``ctb_scheduler`` subtracts the frame's flits from the
+cycle in which ``rx_header_valid`` is high, against the sessions and the expected sequence
+number as they are in that cycle, and it raises ``rx_data_accepted`` in the next cycle for a
+frame that it accepts. The sessions must match while the peer is Up, or while a peer session
+other than 0 is recorded, which is the Initializing state after the peer's first
+initialization frame. A NAK is requested only for a peer that is Up. ``ctb_scheduler`` subtracts the frame's flits from the
 peer's S2M free credit balance on that pulse, whatever the link state is by then, so that the
 balance counts exactly the frames that leave on the west port.
 
@@ -135,7 +137,10 @@ Signal                     Width  From      Use
 A tag returned and a tag allocated in the same cycle are both handled, and the returned tag
 may be the next one allocated. A tracked request in a burst for a peer that is not Up gets a
 local tag and a tracker entry as usual, and then an error request, so the link layer always
-sees its completion.
+sees its completion. So does a tracked request that reaches the allocation while its peer is
+not Up, and every tracked request of a burst from the first ``peer_flush`` pulse of its peer
+after the burst's first beat was allocated to the burst's last beat. A tracked request waits
+at the allocation while the error request queue of four entries is full.
 
 Events and status
 ~~~~~~~~~~~~~~~~~
