@@ -15,8 +15,9 @@ target or needs a limit case to appear.
 DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come from a second
 reading of the plan against the requirements, in which each case was worked on paper. Each of
 those cases now has a directed bench check, and each check was run on the design as it stands
-(all pass on commit ``7c3c3b1``). The open part of DR-17 has no check yet. DR-18 was found
-by the bench's ``disable`` run at seeds other than the sign-off's, and its check is that run.
+(all pass on commit ``7c3c3b1``). DR-18 was found by the bench's ``disable`` run at seeds other
+than the sign-off's, and its check is that run. DR-19 is the part of DR-17 that its first fix
+left open, shown with a failing bench case before its fix.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -166,14 +167,10 @@ The table below gives each fault with its fix and the run that covers it.
    * - DR-17
      - A failed peer stops taking frames, and its bursts block the M2S stream that all peers
        share.
-     - High, partly closed
+     - High
      - A burst for a peer that is not Up is accepted and discarded, and its tracked requests
-       are completed with CmpErr. Credits are released only while the peer has replay room for
-       a maximum frame. Credits released before the room ran out can still fill the replay
-       space of a slow peer that is Up, and its next burst then holds the shared stream until
-       acknowledgments free pages. This part of the case is not closed.
-     - Bench runs ``long_rtt`` and ``disable`` for the closed part. The open part is not
-       exercised by any run
+       are completed with CmpErr. The case of a slow peer that is Up is DR-19.
+     - Bench runs ``long_rtt`` and ``disable``
    * - DR-18
      - A peer disabled in the cycle in which a data frame's header arrives lets the receive
        unpacker forward the frame while the scheduler does not count its flits, so the S2M
@@ -183,3 +180,19 @@ The table below gives each fault with its fix and the run that covers it.
        frame's flits on its registered decision whatever the peer state is by then.
      - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
        seeds 1 to 23
+   * - DR-19
+     - Credits were released while the peer had replay room for one maximum frame, so a link
+       layer could gather hundreds of them while the peer was idle. When that peer then stops
+       acknowledging, its bursts fill its replay space and the next one holds the M2S stream
+       that every peer shares. In ``long_rtt`` at seed 1 (check ``slow_peer_credits_in_hand``,
+       cycle 28,934), peer 1 used 248 credits in hand within a cap of 24 pages, and the stream
+       waited for all 3,000 cycles of the window.
+     - High
+     - Each released credit reserves the most beats that its flit can take (2 for 68-byte and 5
+       for 256-byte flits), within the peer's cap and the pool, and a written frame returns its
+       share. At most 64 beats are reserved for one peer, and its other owed credits wait in
+       the bridge. The reservation costs up to 7 frames of replay coverage (1.07 us instead of
+       1.23 us). A ``PAGE_CAP`` lowered below what a peer holds and a window filled by short
+       bursts can still make a burst wait, and both are stated in the specification.
+     - Check ``slow_peer_credits_in_hand`` (run ``long_rtt``), and the pool fill of run
+       ``disable``, in which the stream may never wait

@@ -251,16 +251,24 @@ beat, so it occupies 18 beats (1,152 bytes), and 34 bytes of its last beat stay 
 line it takes 1,142 byte times with the frame check, the preamble and the inter-frame gap
 (4, 8 and 12 bytes), which is 22.84 ns at 400 Gb/s.
 
-With two peers (``PEERS`` = 2) the open frames take up to 2 x 18 = 36 beats, which leaves 988
-beats, or 54 whole frames (972 beats). Page rounding at the head of each chain costs at most 3
-beats per peer and leaves the count at 54. These 54 frames cover a round trip of
-54 x 22.84 = 1,233.4 ns. With four peers the same count gives 52 frames and 1,187.7 ns.
+Each peer can also hold up to 64 beats reserved for the M2S credits that it has released and
+whose frames are not yet written (`Credits`_), and a frame's reservation is returned only when
+its last beat is written. With two peers (``PEERS`` = 2) the open frames and the reservations
+therefore take up to 2 x (18 + 64) = 164 beats, which leaves 860 beats, or 47 whole frames
+(846 beats). Page rounding at the head of each chain costs at most 3 beats per peer and leaves
+the count at 47. These 47 frames cover a round trip of 47 x 22.84 = 1,073.5 ns. With four peers
+the same count gives 38 frames and 867.9 ns. Before credits reserved space the count was 54
+frames (1.23 us), so the reservation costs 7 frames of coverage in the worst case. A peer that
+sends without pause holds far less than its 64 beats (about 20 in the ``long_rtt`` run).
 
-A round trip of 1.3 us needs 57 frames in flight (1,300 / 22.84 = 56.9), or 57 x 18 + 36 =
-1,062 beats with the open frames. The buffer is therefore 38 beats (10 pages) short and covers
-1.23 us, which is 0.07 us (5.1%) less than the 1.3 us that the requirements state. At a round
-trip of 1.3 us, a peer that has all the traffic is held to 1,233.4 / 1,300 = 95% of 400 Gb/s
-while it waits for acknowledgments. This shortfall is an open item.
+A round trip of 1.3 us needs 57 frames in flight (1,300 / 22.84 = 56.9), or 57 x 18 + 164 =
+1,190 beats with the open frames and the reservations. The buffer is therefore 166 beats short
+and covers 1.07 us, which is 0.23 us (17%) less than the 1.3 us that the requirements state. At
+a round trip of 1.3 us, a peer that has all the traffic is held to 1,073.5 / 1,300 = 83% of
+400 Gb/s while it waits for acknowledgments. This shortfall is an open item.
+
+The limit of 64 unacknowledged frames per peer in the link protocol lies above every count in
+the table, so the buffer space is the binding limit.
 
 The table below gives the coverage for the cases that verification measures. The last row
 shows that the reset value of ``PAGE_CAP`` (128 pages, 512 beats) limits a single peer to about
@@ -270,13 +278,11 @@ half the buffer.
 Case                                        Beats     Frame        Frames      Round trip
                                             free      (beats, ns)  in flight   covered
 =========================================== ========= ============ =========== ==============
-Two peers, 16 flits of 68 bytes             988       18, 22.84    54          1.23 us
-Two peers, 5 flits of 256 bytes             982       21, 26.68    46          1.23 us
-One peer at ``PAGE_CAP`` 128, 68-byte flits 494       18, 22.84    27          0.62 us
+Two peers, 16 flits of 68 bytes             860       18, 22.84    47          1.07 us
+Two peers, 5 flits of 256 bytes             854       21, 26.68    40          1.07 us
+One peer at ``PAGE_CAP`` 128, 68-byte flits 430       18, 22.84    23          0.53 us
+One peer alone, the other idle and Up       874       18, 22.84    48          1.10 us
 =========================================== ========= ============ =========== ==============
-
-The limit of 64 unacknowledged frames per peer in the link protocol lies above every count in
-the table, so the buffer space is the binding limit.
 
 Frame buffer
 ------------

@@ -115,7 +115,8 @@ bridge.
 * It keeps its frames until they are acknowledged, replays them on a NAK or after its own retry
   timeout, and sends new frames only against the S2M credits that the bridge advertises.
 * It grants M2S credits as a running count and returns each flit's credit as soon as it takes the
-  flit.
+  flit. Its grant is 248 flits of 68 bytes or 64 flits of 256 bytes unless a run sets another,
+  so that at rest the replay space reserved for the credits of two peers fits the pool.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
@@ -146,7 +147,10 @@ S2M bursts                       Each west burst is the next frame of its peer, 
 CmpErr                           Every request swept by a disable or a remote reset, and every
                                  tracked request in a refused burst, gets exactly one CmpErr
 M2S credits                      The credits held by the link layer plus the flits in flight never
-                                 exceed what the peer granted
+                                 exceed what the peer granted. At rest (``credits_at_rest``) the
+                                 link layer holds every credit granted, or, where the replay space
+                                 reserved for them runs out first, within two credits and the pool
+                                 margin of the space that the specification allows
 S2M credits                      The credits advertised to a peer plus its flits in flight never
                                  exceed the link layer's buffer, and no running count jumps by
                                  more than that buffer
@@ -230,8 +234,9 @@ Run                 Named checks                                  Review items  
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
                     sweep_meets_allocation
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,247
-                    others_run_while_one_peer_withholds,
+``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,339
+                    others_run_while_one_peer_withholds,          DR-19
+                    slow_peer_credits_in_hand,
                     credits_at_rest
 ``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
 ``latency``         initialization_frame_interval,                DR-5             8,912
@@ -287,7 +292,8 @@ is high in only 40% of the cycles, so that the first beat of at least four west 
 sends a burst to the disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
 another peer's tag. It disables the last peer while frames to it are on their way. It then fills
 the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
-256, and the M2S stream must wait for a page with about 256 pages held. The MAC is held in the
+256, and the bridge must hold back their credits with at least 224 pages held, while the M2S
+stream never waits more than 64 cycles for the replay buffer. The MAC is held in the
 middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
@@ -336,8 +342,11 @@ peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's
 must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
 
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
-rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
-at least 900 beats per 1,000 cycles.
+rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep at least 900 beats per 1,000
+cycles. Last, peer 1 runs within a page cap of 24, then idles while its link layer gathers
+every credit that the bridge releases, and then withholds every frame while both peers send.
+Peer 0 must keep at least 900 beats per 1,000 cycles over 3,000 cycles, and the M2S stream
+must never wait more than 64 cycles, so no burst of peer 1 may wait for replay space.
 
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
 and requires at least 990 receive beats per 1,000 cycles with no drop of any kind.
@@ -382,12 +391,15 @@ Figure                               Run            Meaning
 ``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
 ``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
 ``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
+``slow_peer_credits``                long_rtt       M2S credits of peer 1 in the link layer before it withholds
+``slow_peer_m2s_wait``               long_rtt       Longest wait of the M2S stream while peer 1 withholds
+``slow_peer_other_beats``            long_rtt       Transmit beats of peer 0 per 1,000 cycles meanwhile
 ``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
 ``tracker_peak``                     tracker        Most tracked requests outstanding
 ``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
 ``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
 ``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
-                                                    stream waits for a page
+                                                    stream stops for lack of credits
 ``stalls_rx_no_space``               stalls         Frames dropped for lack of space in the stalls run
 ``lost_m2s_update_cycles``           protocol       Cycles until a lost M2S credit update is repeated
 ``lost_s2m_update_cycles``           protocol       Cycles until a lost S2M credit update is repeated
@@ -531,8 +543,9 @@ The items below are not covered, or only in part.
 * Whether a NAK and a timeout in the same cycle give exactly one replay is not decided, because
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
-* The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised as its own case.
+* The two cases in which a burst can still wait for the replay buffer (a ``PAGE_CAP`` lowered
+  below what a peer holds and has reserved, and a peer that fills its 64-frame window with short
+  bursts) are not run.
 * The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
   The run reports the figure and sets no limit on it.
 * Scan shift and ``scan_out`` are not exercised.

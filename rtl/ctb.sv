@@ -97,7 +97,10 @@ module ctb #(
   logic                pack_last;
   logic [4:0]          pack_flits;
   logic                pack_ready;
-  logic [PEERS-1:0]    replay_room;
+  logic [PEERS-1:0]    window_open;
+  logic [PEERS*12-1:0] space_cap;
+  logic [PEERS*12-1:0] space_pool;
+  logic [PEERS*7-1:0]  credit_return;
   logic [PEERS-1:0]    flush_busy;
   logic [PEERS-1:0]    retry_limit;
   logic [PEERS-1:0]    ack_send;
@@ -278,7 +281,10 @@ module ctb #(
     .rx_ack_peer      (rx_ack_peer),
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
-    .replay_room      (replay_room),
+    .window_open      (window_open),
+    .space_cap        (space_cap),
+    .space_pool       (space_pool),
+    .credit_return    (credit_return),
     .flush_busy       (flush_busy),
     .retry_limit      (retry_limit),
     .tx_next_sequence (tx_next_sequence),
@@ -496,7 +502,11 @@ module ctb #(
     .rx_header_echo     (rx_header_echo),
     .rx_expected_sequence (rx_expected_sequence),
     .rx_data_accepted   (rx_data_accepted),
-    .replay_room        (replay_room),
+    .peer_flit_mode     (peer_flit_mode),
+    .window_open        (window_open),
+    .space_cap          (space_cap),
+    .space_pool         (space_pool),
+    .credit_return      (credit_return),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),
     .cxl_s2m_credit     (cxl_s2m_credit),

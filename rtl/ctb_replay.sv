@@ -32,7 +32,10 @@ module ctb_replay #(
   input  logic                 rx_ack_nak,
 
   // Status
-  output logic [PEERS-1:0]     replay_room,
+  output logic [PEERS-1:0]     window_open,
+  output logic [PEERS*12-1:0]  space_cap,
+  output logic [PEERS*12-1:0]  space_pool,
+  output logic [PEERS*7-1:0]   credit_return,
   output logic [PEERS-1:0]     flush_busy,
   output logic [PEERS-1:0]     retry_limit,
   output logic [PEERS*16-1:0]  tx_next_sequence,
@@ -574,6 +577,28 @@ module ctb_replay #(
 
   assign w_accept = (write_peer != '0);
   assign w_pop    = ((write_peer & peer_need_page) != '0);
+
+  // Reservation returned by a written frame: the most beats that each of its
+  // flits can take, 2 for 68-byte and 5 for 256-byte flits. It is delayed to
+  // the cycle in which the space outputs first count the frame's last beat.
+  logic [PEERS*7-1:0] credit_return_written;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit_return_written <= '0;
+      credit_return         <= '0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        if (write_peer[p] && wreg_last) begin
+          credit_return_written[7*p +: 7] <= peer_flit_mode[p] ? ({wreg_flits, 2'b00} + 7'(wreg_flits)) :
+                                                                 {1'b0, wreg_flits, 1'b0};
+        end else begin
+          credit_return_written[7*p +: 7] <= 7'd0;
+        end
+      end
+      credit_return <= credit_return_written;
+    end
+  end
 
   // The free list and the table write belong to a possible pop, else to a
   // flush or the walker. A first beat held by the window limit does not
@@ -1396,7 +1421,9 @@ module ctb_replay #(
         walk_remain[p]       <= '0;
         walk_remain_valid[p] <= 1'b0;
         frames_held[p]       <= '0;
-        replay_room[p]       <= 1'b0;
+        window_open[p]       <= 1'b0;
+        space_cap[12*p +: 12]  <= '0;
+        space_pool[12*p +: 12] <= '0;
         frame_waiting[p]     <= 1'b0;
         frame_replay[p]      <= 1'b0;
       end
@@ -1421,8 +1448,8 @@ module ctb_replay #(
         logic        open_after;
         logic [3:0]  reserve;
         logic [4:0]  tail_free;
-        logic [4:0]  beats_needed;
-        logic [8:0]  pages_needed;
+        logic [12:0] cap_free;
+        logic [12:0] pool_free;
         logic        frame_added;
         logic        frame_released;
         logic        commit_now;
@@ -1649,16 +1676,16 @@ module ctb_replay #(
                            (taken ? ((send_sequence[p] != sent_high[p]) && (send_taken != sent_high[p])) :
                                     (send_kept != sent_high[p]));
 
-        // Room for one more frame of the largest size, within the cap and
-        // above the reserve. A frame needs at least four pages, so both
-        // limits are compared as sums, with no difference and no minimum.
+        // Beats free for the peer within its cap, and in the pool above the
+        // reserve, for the scheduler's credit reservation. Each is zero when
+        // the cap or the reserve is above what is held.
         reserve      = reserve_other[p];
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
-        beats_needed = (peer_flit_mode[p] ? 5'd21 : 5'd18) - tail_free;
-        pages_needed = {6'd0, 3'((beats_needed + 5'd3) >> 2)};
-        replay_room[p] <= ({1'b0, pages_held[p]} + {1'b0, pages_needed} <= {1'b0, page_cap_local[9*p +: 9]}) &&
-                          ({1'b0, free_count} >= 10'(reserve) + {1'b0, pages_needed}) &&
-                          !window_full[p];
+        cap_free     = {2'b0, page_cap_local[9*p +: 9], 2'b00} + 13'(tail_free) - {2'b0, pages_held[p], 2'b00};
+        pool_free    = {2'b0, free_count, 2'b00} + 13'(tail_free) - {7'd0, reserve, 2'b00};
+        space_cap[12*p +: 12]  <= cap_free[12] ? 12'd0 : cap_free[11:0];
+        space_pool[12*p +: 12] <= pool_free[12] ? 12'd0 : pool_free[11:0];
+        window_open[p] <= !window_full[p];
       end
     end
   end

@@ -41,6 +41,9 @@ module ctb_tb;
   localparam logic [7:0] PEER_MAC_HIGH      = 8'h2;
   localparam logic [7:0] PEER_RETRY_TIMEOUT = 8'h3;
   localparam logic [7:0] PEER_PAGE_CAP      = 8'h4;
+
+  // Most replay beats that the bridge reserves for one peer's credits (specification, M2S credits)
+  localparam int CREDIT_RESERVE_BEATS = 64;
   localparam logic [7:0] PEER_STATUS        = 8'h5;
   localparam logic [7:0] PEER_LATENCY       = 8'h6;
   localparam logic [7:0] PEER_SEQUENCE      = 8'h7;
@@ -602,7 +605,7 @@ module ctb_tb;
       peers[p].flit_mode = board.flit_mode[p];
       peers[p].max_flits = max_flits(board.flit_mode[p]);
       peers[p].min_flits = (peers[p].max_flits + 1) / 2;
-      board.m2s_capacity[p] = board.flit_mode[p] ? 64 : 256;
+      board.m2s_capacity[p] = board.flit_mode[p] ? 64 : 248;
     end
   endfunction
 
@@ -656,6 +659,9 @@ module ctb_tb;
       @(posedge clk);
     end
     ring_power_hold = 1'b0;
+    foreach (page_caps[p]) begin
+      page_caps[p] = 128;
+    end
     wait_cycles(20);
     ring_enumerate();
     count_peers();
@@ -797,6 +803,39 @@ module ctb_tb;
     end
   endtask
 
+  // Page caps as the runs set them, for the credits that the bridge can reserve space for
+  int page_caps [MAX_PEERS];
+
+  task automatic set_page_cap(int peer, int pages);
+    ring_write(peer_register(peer, PEER_PAGE_CAP), 32'(pages));
+    page_caps[peer] = pages;
+  endtask
+
+  // M2S credits at rest: the link layer holds every credit that the peer granted, unless the replay
+  // space reserved for them (2 beats a credit of 68 bytes, 5 of 256 bytes) runs out first. It then
+  // holds what fits the cap or the pool, less the credits that the reservation keeps in hand.
+  function automatic bit credits_settled(int p);
+    int size;
+    int space;
+    int pool;
+    int margin;
+    if (link.credits[p] == board.m2s_capacity[p]) begin
+      return 1'b1;
+    end
+    size = board.flit_mode[p] ? 5 : 2;
+    pool = 1024 - 4 * (active_peers - 1);
+    margin = 0;
+    for (int q = 0; q < active_peers; q++) begin
+      margin += board.flit_mode[q] ? 10 : 4;
+      if (q != p) begin
+        pool -= (board.flit_mode[q] ? 5 : 2) * link.credits[q];
+      end
+    end
+    space = (4 * page_caps[p] < pool) ? 4 * page_caps[p] : pool;
+    space = (space < CREDIT_RESERVE_BEATS) ? space : CREDIT_RESERVE_BEATS;
+    return link.credits[p] < board.m2s_capacity[p] && size * link.credits[p] + margin + size >= space;
+  endfunction
+
   // No credit lost or doubled once everything has settled
   task automatic check_credits(logic [MAX_PEERS-1:0] mask, string what);
     int  count;
@@ -813,7 +852,7 @@ module ctb_tb;
       count++;
       settled = 1'b1;
       for (int p = 0; p < active_peers; p++) begin
-        if (mask[p] && (link.credits[p] != board.m2s_capacity[p] || peers[p].s2m_credits != board.s2m_capacity[p])) begin
+        if (mask[p] && (!credits_settled(p) || peers[p].s2m_credits != board.s2m_capacity[p])) begin
           settled = 1'b0;
         end
       end
@@ -827,7 +866,7 @@ module ctb_tb;
       end
     end
     for (int p = 0; p < active_peers; p++) begin
-      if (mask[p] && link.credits[p] != board.m2s_capacity[p]) begin
+      if (mask[p] && !credits_settled(p)) begin
         board.fail($sformatf("%s: link layer holds %0d M2S credits of peer %0d, the peer granted %0d",
                              what, link.credits[p], p, board.m2s_capacity[p]));
       end
@@ -993,7 +1032,7 @@ module ctb_tb;
   task automatic wait_quiet_peer_credits(int peer, int limit);
     int count;
     count = 0;
-    while (link.credits[peer] != board.m2s_capacity[peer] || peers[peer].s2m_credits != board.s2m_capacity[peer]) begin
+    while (!credits_settled(peer) || peers[peer].s2m_credits != board.s2m_capacity[peer]) begin
       @(posedge clk);
       count++;
       if (count > limit) begin
@@ -1585,6 +1624,7 @@ module ctb_tb;
   task automatic disable_during_send(int peer, bit acknowledge = 1'b0);
     int     count;
     int     stalled;
+    int     idle;
     int     pages;
     int     swept;
     bit     filler;
@@ -1629,11 +1669,12 @@ module ctb_tb;
     end
     link.traffic[peer] = 1'b0;
 
-    // The other peers fill the rest of the pool until the stream waits; their page cap is lifted so
-    // that the pool, not the cap, stops them
+    // The other peers fill the rest of the pool until the bridge holds back their credits; their page
+    // cap is lifted so that the pool, not the cap, stops them. Credits are released only against
+    // reserved space, so the M2S stream must never wait for a page.
     for (int p = 0; p < active_peers; p++) begin
       if (p != peer) begin
-        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd256);
+        set_page_cap(p, 256);
       end
     end
     for (int p = 0; p < active_peers; p++) begin
@@ -1641,12 +1682,17 @@ module ctb_tb;
     end
     count = 0;
     stalled = 0;
-    while (stalled < 200) begin
+    idle = 0;
+    while (idle < 200) begin
       @(posedge clk);
       count++;
+      idle = cxl_m2s_valid ? 0 : idle + 1;
       stalled = (cxl_m2s_valid && !cxl_m2s_ready) ? stalled + 1 : 0;
+      if (stalled > 64) begin
+        board.fail($sformatf("M2S stream waited %0d cycles with the replay pool nearly full", stalled));
+      end
       if (count > 8000) begin
-        board.fail("M2S stream did not wait for replay pages within 8000 cycles");
+        board.fail("M2S stream did not stop for lack of credits within 8000 cycles");
       end
     end
     pages = 0;
@@ -1655,7 +1701,7 @@ module ctb_tb;
     end
     $display("FIGURE pool_pages_held_at_disable %0d", pages);
     if (pages < 224) begin
-      board.fail($sformatf("only about %0d of 256 replay pages held when the M2S stream waits", pages));
+      board.fail($sformatf("only about %0d of 256 replay pages held when the M2S stream stops", pages));
     end
 
     // MAC held in the middle of a data frame of the peer
@@ -1711,7 +1757,7 @@ module ctb_tb;
     end
     for (int p = 0; p < active_peers; p++) begin
       if (p != peer) begin
-        ring_write(peer_register(p, PEER_PAGE_CAP), 32'd128);
+        set_page_cap(p, 128);
       end
     end
     if (acknowledge) begin
@@ -2561,13 +2607,18 @@ module ctb_tb;
     longint in_flight;
     longint in_flight_peak;
     longint others;
-    plan_checks('{"long_round_trip", "others_run_while_one_peer_withholds", "credits_at_rest"});
+    longint rate;
+    int     banked;
+    int     stalled;
+    int     longest;
+    plan_checks('{"long_round_trip", "others_run_while_one_peer_withholds", "slow_peer_credits_in_hand",
+                  "credits_at_rest"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(8'h00);
     board.m2s_capacity[0] = 1000;
-    ring_write(peer_register(0, PEER_PAGE_CAP), 32'd256);
+    set_page_cap(0, 256);
     ring_write(peer_register(0, PEER_RETRY_TIMEOUT), 32'd8000);
     ring_write(peer_register(1, PEER_RETRY_TIMEOUT), 32'd65535);
     configure(2048, all_peers());
@@ -2588,7 +2639,8 @@ module ctb_tb;
         in_flight_peak = in_flight;
       end
     end
-    $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", (mac.tx_peer_beats[0] - start_beats) * 1000 / window);
+    rate = (mac.tx_peer_beats[0] - start_beats) * 1000 / window;
+    $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", rate);
     $display("FIGURE long_rtt_frames_in_flight %0d", in_flight_peak);
     check_passed("long_round_trip");
     link.traffic[0] = 1'b0;
@@ -2617,6 +2669,46 @@ module ctb_tb;
     end
     check_passed("others_run_while_one_peer_withholds");
     peers[1].mute = 1'b0;
+    drain(12000);
+
+    // A slow peer with credits in hand. Peer 1 runs within a cap of 24 pages, then idles while its
+    // link layer gathers every credit that the bridge releases, then withholds every frame while both
+    // peers send. Each burst of peer 1 must find the replay space reserved for its credits, so that
+    // none holds the M2S stream that peer 0 shares.
+    set_page_cap(1, 24);
+    start_traffic(one_peer(1));
+    wait_cycles(3000);
+    drain(12000);
+    wait_cycles(1500);
+    banked = link.credits[1];
+    $display("FIGURE slow_peer_credits %0d", banked);
+    peers[1].mute = 1'b1;
+    start_traffic(all_peers());
+    wait_cycles(1000);
+    for (int p = 0; p < active_peers; p++) begin
+      mac.window_tx_peer_beats[p] = 0;
+    end
+    mac.window_start = board.cycle;
+    mac.window_end = board.cycle + 3000;
+    stalled = 0;
+    longest = 0;
+    for (int i = 0; i < 3000; i++) begin
+      @(posedge clk);
+      stalled = (cxl_m2s_valid && !cxl_m2s_ready) ? stalled + 1 : 0;
+      if (stalled > longest) begin
+        longest = stalled;
+      end
+    end
+    rate = mac.window_tx_peer_beats[0] * 1000 / 3000;
+    $display("FIGURE slow_peer_m2s_wait %0d", longest);
+    $display("FIGURE slow_peer_other_beats %0d", rate);
+    if (rate < 900 || longest > 64) begin
+      board.fail($sformatf("peer 0 sent %0d beats per 1,000 cycles and the M2S stream waited up to %0d cycles after peer 1 used %0d credits held in hand",
+                           rate, longest, banked));
+    end
+    check_passed("slow_peer_credits_in_hand");
+    peers[1].mute = 1'b0;
+    set_page_cap(1, 128);
     drain(12000);
     check_credits(all_peers(), "long_rtt");
     finish_pass();
@@ -2943,7 +3035,7 @@ module ctb_tb;
     peers[0].drop_own_acks = 1;
     single_burst(0, 2, 0);
     count = 0;
-    while (link.credits[0] != board.m2s_capacity[0] || peers[0].drop_own_acks > 0) begin
+    while (!credits_settled(0) || peers[0].drop_own_acks > 0) begin
       @(posedge clk);
       count++;
       if (count > peers[0].retry_timeout + 1000) begin

@@ -129,8 +129,34 @@ replays included, so an accepted frame never carries a count older than one acce
 it. A difference above 1,024 is an error, is ignored and is counted.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
-``bucket_rate / 16`` tokens a cycle up to ``bucket_size``. No credit is released while the
-peer's replay space is below one maximum frame.
+``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
+
+Each released credit reserves replay space for its flit, so that every burst sent against
+released credits finds its space and never holds the M2S stream that all peers share. A credit
+reserves the most beats that one flit can take in the buffer, which is the beat count of a frame
+of one flit: 2 beats for a 68-byte flit and 5 beats for a 256-byte flit. A frame of more flits
+takes fewer beats per flit. When the last beat of a frame is written, the frame returns the
+reservation of its flits, and a flush returns all of the peer's reservation, because the link
+layer drops the peer's M2S credits when the peer's session restarts. A credit is released only
+while all of the following hold.
+
+* The peer's reservation plus two more credits fits within its ``PAGE_CAP`` less the beats that
+  it holds, and within 64 beats.
+* The reservations of every peer plus two more credits of each fit within the free pool, less
+  one page for every other Up peer that holds no page.
+* The peer has fewer than 64 unacknowledged frames.
+
+Two more credits are allowed for because a release reaches the reservation count one cycle
+after the check that allowed it. The 64-beat limit keeps the credits that an idle link layer
+holds from taking much of the pool from the other peers (32 credits of 68 bytes or 12 of 256
+bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
+every credit that the peer granted only when they fit these limits.
+
+Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what
+a peer holds and has reserved takes effect at once, so a burst sent against credits released
+under the old cap can wait for acknowledgments. A peer whose link layer sends bursts of a few
+flits can reach the 64-frame window before its replay space, and its next burst then waits for
+an acknowledgment, because a credit reserves space and not a frame of the window.
 
 S2M credits are granted by the link layer as pulses on ``cxl_s2m_credit``, which add to the
 peer's running count. The link layer returns a credit for every flit that it receives,

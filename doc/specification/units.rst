@@ -103,7 +103,10 @@ Transmit group outputs
 ======================= ============ ====================================================
 Signal                  Width        Use
 ======================= ============ ====================================================
-``replay_room``         PEERS        The peer can store one more maximum frame
+``window_open``         PEERS        The peer has fewer than 64 unacknowledged frames
+``space_cap``           PEERS*12     Beats free for the peer within its page cap
+``space_pool``          PEERS*12     Beats free in the pool above the other peers' reserve
+``credit_return``       PEERS*7      Reservation returned by the peer's written frame, in beats
 ``flush_busy``          PEERS        The peer's replay flush is in progress
 ``retry_limit``         PEERS        Pulse, eighth retry timeout in a row without a released frame
 ``tx_next_sequence``    PEERS*16     Next sequence number of each peer (status)
