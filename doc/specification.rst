@@ -267,8 +267,15 @@ and covers 1.07 us, which is 0.23 us (17%) less than the 1.3 us that the require
 a round trip of 1.3 us, a peer that has all the traffic is held to 1,073.5 / 1,300 = 83% of
 400 Gb/s while it waits for acknowledgments. This shortfall is an open item.
 
-The limit of 64 unacknowledged frames per peer in the link protocol lies above every count in
-the table, so the buffer space is the binding limit.
+The limit of 64 unacknowledged frames per peer binds before the buffer when frames are short.
+At the 864 beats that a peer alone can have in flight, 64 frames fill them only with frames of
+at least 13.5 beats, which is 12 flits of 68 bytes. A peer whose window is full gets no more
+credits until an acknowledgment releases a frame, so a link layer that starts a burst as soon
+as it holds credits then sends short bursts, and the window binds harder. With bursts of 8 to
+16 flits and a link layer that starts with 8, the frames of the ``long_rtt`` run before this
+analysis held 8 flits (9.3 beats), and 64 of them per 1,280-cycle round trip gave 460 beats per
+1,000 cycles. The replay buffer covers the round trip as derived here only for frames of at
+least 12 flits of 68 bytes.
 
 The table below gives the coverage for the cases that verification measures. The last row
 shows that the reset value of ``PAGE_CAP`` (128 pages, 512 beats) limits a single peer to about
@@ -283,6 +290,14 @@ Two peers, 5 flits of 256 bytes             854       21, 26.68    40          1
 One peer at ``PAGE_CAP`` 128, 68-byte flits 430       18, 22.84    23          0.53 us
 One peer alone, the other idle and Up       874       18, 22.84    48          1.10 us
 =========================================== ========= ============ =========== ==============
+
+The ``long_rtt`` run measures the last case in the bench, where the MAC takes one beat per
+cycle (512 Gb/s) and the distant peer's frames reach it 1,250 cycles after they leave. A frame
+then holds its pages for its 18 beats on the MAC, the 1,250 cycles, the peer's acknowledgment
+delay (4 cycles), the acknowledgment frame and the receive path to the replay unit, and the
+two cycles before a page is released, which is at most 1,300 cycles. The 864 beats of 48
+frames per 1,300 cycles give at least 665 beats per 1,000 cycles, and the run requires that
+figure of the distant peer, in frames of 16 flits.
 
 Frame buffer
 ------------

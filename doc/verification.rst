@@ -235,7 +235,7 @@ Run                 Named checks                                  Review items  
                     credits_at_rest, latency_register,
                     sweep_meets_allocation
 ``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,339
-                    others_run_while_one_peer_withholds,          DR-19
+                    others_run_while_one_peer_withholds,          DR-19, DR-20
                     slow_peer_credits_in_hand,
                     credits_at_rest
 ``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
@@ -341,8 +341,10 @@ peer and an older epoch, so a sweep that read it would complete peer 0's new req
 peer 1. The scoreboard fails on any CmpErr that no request is owed, and peer 0's 64 completions
 must come back with their own tags. Peer 1 is enabled again and must be Up before the next round.
 
-``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
-rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep at least 900 beats per 1,000
+``long_rtt`` gives peer 0 a round trip of about 1.3 us (its frames reach it 1,250 cycles after
+they leave) with 256 pages allowed, in bursts of 16 flits as in the specification's replay
+coverage, and requires at least 665 beats per 1,000 cycles, the figure derived there. Peer 1
+then withholds every acknowledgment while the others must keep at least 900 beats per 1,000
 cycles. Last, peer 1 runs within a page cap of 24, then idles while its link layer gathers
 every credit that the bridge releases, and then withholds every frame while both peers send.
 Peer 0 must keep at least 900 beats per 1,000 cycles over 3,000 cycles, and the M2S stream
@@ -546,8 +548,11 @@ The items below are not covered, or only in part.
 * The two cases in which a burst can still wait for the replay buffer (a ``PAGE_CAP`` lowered
   below what a peer holds and has reserved, and a peer that fills its 64-frame window with short
   bursts) are not run.
-* The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
-  The run reports the figure and sets no limit on it.
+* ``long_rtt`` measures the distant peer in bursts of 16 flits only. With bursts of 8 to 16
+  flits the window binds first (460 beats per 1,000 cycles before this was analysed, see the
+  specification's replay coverage), and no run sets a limit for that case.
+* The MAC model takes one beat per cycle (512 Gb/s), not the 400 Gb/s of the line, so the
+  round trip of ``long_rtt`` is judged against the buffer at the bench's rate.
 * Scan shift and ``scan_out`` are not exercised.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while

@@ -42,6 +42,9 @@ module ctb_tb;
   localparam logic [7:0] PEER_RETRY_TIMEOUT = 8'h3;
   localparam logic [7:0] PEER_PAGE_CAP      = 8'h4;
 
+  // Least rate of the distant peer in long_rtt (specification, Replay coverage)
+  localparam int LONG_RTT_BEATS_PER_KCYCLE = 665;
+
   // Most replay beats that the bridge reserves for one peer's credits (specification, M2S credits)
   localparam int CREDIT_RESERVE_BEATS = 64;
   localparam logic [7:0] PEER_STATUS        = 8'h5;
@@ -2624,9 +2627,11 @@ module ctb_tb;
     configure(2048, all_peers());
     wait_running(all_peers(), 5000);
 
-    // One peer alone at a round trip of about 1.3 us
+    // One peer alone at a round trip of about 1.3 us, in frames of 16 flits as in the replay
+    // coverage of the specification, so that the buffer and not the 64-frame window binds
     mac.peer_delay[0] = 1250;
     peers[0].ack_delay = 4;
+    link.min_flits[0] = link.max_flits[0];
     link.traffic[0] = 1'b1;
     wait_cycles(3000);
     window = 5000;
@@ -2642,8 +2647,13 @@ module ctb_tb;
     rate = (mac.tx_peer_beats[0] - start_beats) * 1000 / window;
     $display("FIGURE long_rtt_tx_beats_per_kcycle %0d", rate);
     $display("FIGURE long_rtt_frames_in_flight %0d", in_flight_peak);
+    if (rate < LONG_RTT_BEATS_PER_KCYCLE) begin
+      board.fail($sformatf("distant peer reached %0d beats per 1,000 cycles, below %0d", rate,
+                           LONG_RTT_BEATS_PER_KCYCLE));
+    end
     check_passed("long_round_trip");
     link.traffic[0] = 1'b0;
+    link.min_flits[0] = (link.max_flits[0] + 1) / 2;
     wait_quiet(8000, "long round trip");
     mac.peer_delay[0] = 0;
     peers[0].ack_delay = 16;
