@@ -17,8 +17,9 @@ reading of the plan against the requirements, in which each case was worked on p
 those cases now has a directed bench check, and each check was run on the design as it stands
 (all pass on commit ``7c3c3b1``). DR-18 was found by the bench's ``disable`` run at seeds other
 than the sign-off's, and its check is that run. DR-19 is the part of DR-17 that its first fix
-left open, and DR-20 the cause of the distant peer's low rate in ``long_rtt``. Each was shown
-with a failing bench case before its fix.
+left open, DR-20 the cause of the distant peer's low rate in ``long_rtt``, and DR-21 a second
+decision on received frames that DR-18 left in the scheduler. DR-19 and DR-21 were shown with a
+failing bench case before their fix.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -211,3 +212,15 @@ The table below gives each fault with its fix and the run that covers it.
        and requires that rate. The window, and the stop of credits while it is full, are
        unchanged.
      - Check ``long_round_trip`` (run ``long_rtt``)
+   * - DR-21
+     - The scheduler judged a data or acknowledgment frame for its M2S credits and the move to
+       Up on its own, two cycles after the receive unpacker, from the link state and sessions
+       of that later cycle. An acknowledgment frame of the recorded session that echoes the
+       local one, from a peer that is Initializing, moved the peer to Up and gave its credits,
+       while the unpacker dropped it and counted it as a sequence drop (run ``protocol``, check
+       ``one_accept_decision``, cycles 17,022, 17,117 and 17,102 at seeds 1 to 3).
+     - Medium
+     - The unpacker's registered decision (``rx_flow_accepted``) alone moves credits and the
+       link state. The scheduler keeps only its guard against a flush in between, which clears
+       both anyway. Whether such a frame is accepted at all is the rule of the link protocol.
+     - Check ``one_accept_decision`` (run ``protocol``)

@@ -180,8 +180,8 @@ Run list
 
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
-items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review.
-The cycle counts are those of seed 1 at ``PEERS`` = 2.
+items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second
+review, and DR-18 to DR-21 were found later. The cycle counts are those of seed 1 at ``PEERS`` = 2.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -244,12 +244,13 @@ Run                 Named checks                                  Review items  
                     response_latency_register
 ``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    18,181
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    17,691
                     lost_credit_update_m2s,                       protocol model
-                    lost_credit_update_s2m,                       cases
+                    lost_credit_update_s2m,                       cases, DR-21
                     balance_of_pending_flits,
                     acknowledged_frame_read,
-                    flush_before_frame_end, credits_at_rest
+                    flush_before_frame_end,
+                    one_accept_decision, credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -373,9 +374,14 @@ initialization frame of the current sessions, which must be answered by an ackno
 without a new session. A peer resets keeping its session number but forgetting the bridge's, which
 must start a new session. An M2S credit update and then an S2M credit update are lost, and each
 must be repeated within one retry timeout plus the round trip. Flits wait for the west port across
-a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
+a disable and enable, and the new balance must leave room for them. The MAC is then held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
-again while peer 0 is disabled.
+again while peer 0 is disabled. Last, the last peer is disabled and enabled while its model hears
+nothing, so that the bridge stays Initializing. An initialization frame of the peer that echoes
+the bridge's earlier session records the peer's session without a move to Up, and an
+acknowledgment frame of that session that echoes the local one follows. The check
+``one_accept_decision`` requires one outcome: the peer Up and no sequence drop counted, or the
+peer still Initializing and one sequence drop.
 
 Figures
 -------

@@ -153,6 +153,7 @@ module ctb #(
   logic [PEERS*16-1:0] rx_expected_sequence;
   logic [PEERS-1:0]    rx_nak_request;
   logic                rx_data_accepted;
+  logic                rx_flow_accepted;
   logic                event_rx_sequence;
   logic [7:0]          frame_free_pointer;
   logic                descriptor_room;
@@ -420,6 +421,7 @@ module ctb #(
     .rx_expected_sequence (rx_expected_sequence),
     .rx_nak_request       (rx_nak_request),
     .rx_data_accepted     (rx_data_accepted),
+    .rx_flow_accepted     (rx_flow_accepted),
     .event_rx_sequence    (event_rx_sequence),
     .frame_free_pointer   (frame_free_pointer),
     .descriptor_room      (descriptor_room),
@@ -494,14 +496,13 @@ module ctb #(
     .rx_header_valid    (rx_header_valid),
     .rx_header_peer     (rx_header_peer),
     .rx_header_type     (rx_header_type),
-    .rx_header_sequence (rx_header_sequence),
     .rx_header_flits    (frame_flit_count),
     .rx_header_credit   (rx_header_credit),
     .rx_header_balance  (rx_header_balance),
     .rx_header_session  (rx_header_session),
     .rx_header_echo     (rx_header_echo),
-    .rx_expected_sequence (rx_expected_sequence),
     .rx_data_accepted   (rx_data_accepted),
+    .rx_flow_accepted   (rx_flow_accepted),
     .peer_flit_mode     (peer_flit_mode),
     .window_open        (window_open),
     .space_cap          (space_cap),

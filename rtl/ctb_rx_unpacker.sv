@@ -36,6 +36,7 @@ module ctb_rx_unpacker #(
   output logic [PEERS*16-1:0]  rx_expected_sequence,
   output logic [PEERS-1:0]     rx_nak_request,
   output logic                 rx_data_accepted,
+  output logic                 rx_flow_accepted,
   output logic                 event_rx_sequence,
 
   // Ring space to the writer
@@ -163,18 +164,21 @@ module ctb_rx_unpacker #(
     assign rx_expected_sequence[16*p +: 16] = expected[p];
   end
 
-  // The scheduler counts a frame's flits against the S2M balance on this
-  // decision alone, so that the balance covers exactly the forwarded frames.
+  // The scheduler counts a frame's flits against the S2M balance, and takes
+  // its M2S credits and the move to Up, on these decisions alone, so that
+  // both units treat every frame alike.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rx_ack_valid      <= 1'b0;
       rx_nak_request    <= '0;
       rx_data_accepted  <= 1'b0;
+      rx_flow_accepted  <= 1'b0;
       event_rx_sequence <= 1'b0;
     end else begin
       rx_ack_valid      <= check_report;
       rx_nak_request    <= PEERS'(check_nak) << rx_header_peer;
       rx_data_accepted  <= check_accept;
+      rx_flow_accepted  <= check_report && (check_ack || check_in_sequence);
       event_rx_sequence <= check_drop;
     end
   end

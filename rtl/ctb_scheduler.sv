@@ -19,14 +19,13 @@ module ctb_scheduler #(
   input  logic                rx_header_valid,
   input  logic [2:0]          rx_header_peer,
   input  logic [3:0]          rx_header_type,
-  input  logic [15:0]         rx_header_sequence,
   input  logic [4:0]          rx_header_flits,
   input  logic [15:0]         rx_header_credit,
   input  logic [15:0]         rx_header_balance,
   input  logic [7:0]          rx_header_session,
   input  logic [7:0]          rx_header_echo,
-  input  logic [PEERS*16-1:0] rx_expected_sequence,
   input  logic                rx_data_accepted,
+  input  logic                rx_flow_accepted,
 
   // Credit sources
   input  logic [PEERS-1:0]    peer_flit_mode,
@@ -58,8 +57,6 @@ module ctb_scheduler #(
   localparam logic [1:0] STATE_INITIALIZING = 2'd2;
   localparam logic [1:0] STATE_UP           = 2'd3;
 
-  localparam logic [3:0] FRAME_DATA = 4'd0;
-  localparam logic [3:0] FRAME_ACK  = 4'd1;
   localparam logic [3:0] FRAME_INIT = 4'd2;
 
   localparam logic [15:0] CREDIT_LIMIT = 16'd1024;
@@ -77,9 +74,7 @@ module ctb_scheduler #(
   logic [15:0] header_balance;
   logic [7:0]  header_session;
   logic [7:0]  header_echo;
-  logic        header_in_sequence;
   logic [4:0]  header_flits;
-  logic [15:0] expected_now;
 
   // Header under decision, one cycle later, with its differences precomputed
   logic        decide_init;
@@ -113,18 +108,6 @@ module ctb_scheduler #(
     end
   end
 
-  // Sequence check of a data frame, against the same expected number that the
-  // unpacker compares in this cycle. Only a data frame in sequence is accepted,
-  // so a replayed frame with an older running count moves no credit.
-  always_comb begin
-    expected_now = '0;
-    for (int p = 0; p < PEERS; p++) begin
-      if (rx_header_peer == 3'(p)) begin
-        expected_now = rx_expected_sequence[16*p +: 16];
-      end
-    end
-  end
-
   // The header fields and the values formed from them are taken only with
   // header_valid, or with hit one cycle later, so they have no reset.
   always_ff @(posedge clk) begin
@@ -142,7 +125,6 @@ module ctb_scheduler #(
     header_balance     <= rx_header_balance;
     header_session     <= rx_header_session;
     header_echo        <= rx_header_echo;
-    header_in_sequence <= (rx_header_sequence == expected_now);
     header_flits       <= rx_header_flits;
   end
 
@@ -157,7 +139,7 @@ module ctb_scheduler #(
       decide_accepted <= 1'b0;
     end else begin
       decide_init     <= (header_type == FRAME_INIT);
-      decide_flow     <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
+      decide_flow     <= rx_flow_accepted;
       decide_accepted <= rx_data_accepted;
     end
   end
@@ -273,9 +255,12 @@ module ctb_scheduler #(
     assign take_init     = peer_enable[p] && hit && decide_init && (state == STATE_INITIALIZING);
     assign repeat_init   = peer_enable[p] && (state == STATE_UP) && hit && decide_init && session_match && echo_match;
     assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !(session_match && echo_match);
-    assign accept_credit = peer_enable[p] && hit && decide_flow && session_match && echo_match &&
-                           ((state == STATE_UP) ||
-                            ((state == STATE_INITIALIZING) && !flushing && (recorded_session != 8'd0)));
+    // The unpacker accepts a data or acknowledgment frame once, at its header,
+    // from the sessions, the sequence and the link state. Its decision alone
+    // moves credits and the link state here, unless a flush of the peer came
+    // in between, which clears both anyway.
+    assign accept_credit = peer_enable[p] && hit && decide_flow &&
+                           ((state == STATE_UP) || ((state == STATE_INITIALIZING) && !flushing));
     // The unpacker's accept of a data frame, not this unit's link state,
     // decides whether its flits count, because the link state may change
     // in the cycles between the two checks.

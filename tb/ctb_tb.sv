@@ -2973,6 +2973,89 @@ module ctb_tb;
     return status[15:8];
   endfunction
 
+  // PEER_STATUS read over the ring until the peer's link state is reached
+  task automatic wait_link_state(int peer, logic [1:0] state, int reads, output logic [31:0] status);
+    int count;
+    count = 0;
+    do begin
+      ring_read(peer_register(peer, PEER_STATUS), status);
+      count++;
+      if (count > reads) begin
+        board.fail($sformatf("peer %0d not in link state %0d after %0d reads (PEER_STATUS %h)", peer, state,
+                             reads, status));
+      end
+    end while (status[1:0] != state);
+  endtask
+
+  // Control frame of a peer on mac_rx, then PEER_STATUS once it has taken effect
+  task automatic inject_control(int peer, tunnel_header_t header, output logic [31:0] status);
+    ctb_rx_frame frame;
+    octets_t     none;
+    frame = new();
+    frame.bytes = build_frame(header, none);
+    frame.peer = peer;
+    mac.injected.push_back(frame);
+    wait_cycles(60);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+  endtask
+
+  // The bridge is Initializing with a recorded peer session that did not echo the local one, and
+  // an acknowledgment frame of that session echoing the local one arrives. The bridge either
+  // accepts it (Up, not a sequence drop) or drops it (still Initializing, one sequence drop).
+  // Credits and link state follow the receive check, so never both or neither.
+  task automatic one_accept_decision(int peer);
+    logic [31:0]    status;
+    logic [31:0]    drops;
+    logic [7:0]     local_session;
+    tunnel_header_t header;
+    int             swept;
+    bit             up;
+    string          outcome;
+    drain(8000);
+    peers[peer].mute = 1'b1;
+    peers[peer].deaf = 1'b1;
+    swept = board.expect_sweep(peer);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_link_state(peer, 2'd2, 40, status);
+    local_session = status[15:8];
+    ring_read(REG_RX_SEQUENCE, drops);
+
+    // The peer's initialization frame still echoes the bridge's previous session
+    header = peers[peer].header_for(FRAME_INIT, 0);
+    header.sequence_number = peers[peer].next_sequence;
+    header.credit_balance = 16'd0;
+    inject_control(peer, header, status);
+    if (status[1:0] != 2'd2 || status[23:16] != header.session) begin
+      board.fail($sformatf("peer %0d: PEER_STATUS %h after an initialization frame with another echo", peer, status));
+    end
+
+    header = peers[peer].header_for(FRAME_ACK, 0);
+    header.echo_session = local_session;
+    inject_control(peer, header, status);
+    ring_read(REG_RX_SEQUENCE, drops);
+    up = status[1:0] == 2'd3;
+    if (up) begin
+      outcome = "moved Up";
+    end
+    else begin
+      outcome = "stayed Initializing";
+    end
+    $display("NOTE acknowledgment frame of Initializing peer %0d: peer %s, %0d sequence drops", peer, outcome, drops);
+    if (up == (drops != 0)) begin
+      board.fail($sformatf("acknowledgment frame of Initializing peer %0d: peer %s and %0d sequence drops", peer,
+                           outcome, drops));
+    end
+
+    // A new session with the peer listening again
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    peers[peer].mute = 1'b0;
+    peers[peer].deaf = 1'b0;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_link_state(peer, 2'd3, 80, status);
+    wait_running(one_peer(peer), 6000);
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -2984,7 +3067,7 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "credits_at_rest"});
+                  "flush_before_frame_end", "one_accept_decision", "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3124,6 +3207,10 @@ module ctb_tb;
     disable_during_send(0, 1'b0);
     wait_progress(all_peers(), 6000, "disable during a frame");
     check_passed("flush_before_frame_end");
+
+    // One accept decision for a frame that can move an Initializing peer to Up
+    one_accept_decision(last);
+    check_passed("one_accept_decision");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

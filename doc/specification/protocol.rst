@@ -124,7 +124,10 @@ a lost or replayed frame neither loses nor doubles a credit.
 M2S credits are granted by the peer. The difference between the running count of an accepted
 frame and the last one recorded is added to the peer's owed credits. An accepted frame is an
 acknowledgment frame that passes the session check, or a data frame that passes both the session
-and the sequence check. Every frame carries the running count at the moment it is sent,
+and the sequence check. The receive unpacker decides once, at the frame's header, whether the
+frame is accepted, and the scheduler takes the frame's credits and any move to Up from that
+decision alone, two cycles later. A flush of the peer in those cycles clears the owed credits and
+the link state, so the frame's effect is then dropped. Every frame carries the running count at the moment it is sent,
 replays included, so an accepted frame never carries a count older than one accepted before
 it. A difference above 1,024 is an error, is ignored and is counted.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per

@@ -93,6 +93,8 @@ Signal                    Width        Use
 ``rx_expected_sequence``  PEERS*16     Next sequence number expected from each peer
 ``rx_nak_request``        PEERS        Pulse, send a NAK to the peer
 ``rx_data_accepted``      1            Pulse, the previous cycle's data frame was accepted
+``rx_flow_accepted``      1            Pulse, the previous cycle's data or acknowledgment frame was
+                                       accepted, so its credits count
 ``rx_flit_forwarded``     PEERS        Pulse, one flit of the peer left on the west port
 ``sweep_response``        PEERS        Pulse, one CmpErr message of the peer left on the west port
 ========================= ============ ====================================================
