@@ -186,7 +186,7 @@ review, and DR-18 to DR-21 were found later. The cycle counts are those of seed 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,282
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,172
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
 ``resets``          reset_values, register_read_back,             DR-6             168,532
@@ -194,7 +194,7 @@ Run                 Named checks                                  Review items  
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,572
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      16,622
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -208,7 +208,7 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,742
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     17,572
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17
                     old_session_after_enable,
@@ -219,18 +219,18 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,982
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             22,872
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,592
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             24,632
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
                     acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3             18,742
+``tracker``         untracked_sustained, tracker_full,            DR-3             34,983
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
                     sweep_meets_allocation
@@ -242,7 +242,7 @@ Run                 Named checks                                  Review items  
 ``latency``         initialization_frame_interval,                DR-5             8,912
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            23,302
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            21,982
                     credits_at_rest
 ``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    17,691
                     lost_credit_update_m2s,                       protocol model
@@ -416,28 +416,42 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``1a8f19e`` with ``PEERS`` = 2
-and seed 1. The sign-off gave 19.1 s of simulation for the twelve runs together, against the
-limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
-replay RTL of ``ad12be4``, with the logs of all 36 runs equal to those of ``84a57f2``, and the
-``disable`` run passed at seeds 1 to 23 on the RTL of ``c373580``.
+The runs below were made by the sign-off's bench group on commit ``585aa05`` with ``PEERS`` = 2
+and seed 1 (``signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants``). The
+twelve runs took 11.7 s of simulation together, against the limit of 40 s. All twelve runs also
+passed at seeds 2 and 3 on the same RTL, run by hand from a Verilator build of the commands
+below. The distant peer of ``long_rtt`` reached 713, 712 and 712 beats per 1,000 cycles at seeds
+1 to 3, with 52 frames in flight.
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
 =================== ========== ============ ==========================================
-``workload``        Pass       16,182       tx 996, rx 999 beats per 1,000 cycles
+``workload``        Pass       16,172       tx 996, rx 999 beats per 1,000 cycles
 ``resets``          Pass       168,532
-``reset_traffic``   Pass       16,612
-``disable``         Pass       18,002
-``rx_errors``       Pass       21,142
-``replay``          Pass       24,652
-``tracker``         Pass       18,972
-``long_rtt``        Pass       20,256       tx 460 beats per 1,000 cycles
+``reset_traffic``   Pass       16,622
+``disable``         Pass       17,572       252 pages held when the stream stops
+``rx_errors``       Pass       22,872
+``replay``          Pass       24,632
+``tracker``         Pass       34,983
+``long_rtt``        Pass       29,339       tx 713 beats per 1,000 cycles (at least 665),
+                                            slow peer: 32 credits in hand, longest M2S
+                                            wait 1 cycle, peer 0 at 999
 ``rx_flood``        Pass       24,272       rx 999 beats per 1,000 cycles
 ``latency``         Pass       8,912        worst receive latency 10 cycles
-``stalls``          Pass       23,032
-``protocol``        Pass       18,119
+``stalls``          Pass       21,982
+``protocol``        Pass       17,691
 =================== ========== ============ ==========================================
+
+Each new check was run against the RTL before its fix, on a bench built the same way.
+``slow_peer_credits_in_hand`` failed on commit ``8ae1c7b`` at seed 1 (cycle 28,934): peer 1's
+link layer held 248 credits within a cap of 24 pages, and the M2S stream waited for all 3,000
+cycles of the window. ``one_accept_decision`` failed on commit ``5cb861f`` at seeds 1 to 3
+(cycles 17,022, 17,117 and 17,102): the peer moved Up and one sequence drop was counted. Before
+``long_rtt`` sent bursts of 16 flits, a copy of the bench that printed each frame of peer 0 on
+``mac_tx`` and each acknowledgment on ``mac_rx`` showed acknowledgments reaching the bridge a
+median of 1,254 cycles after their frames, and 122 of the 140 frames of the measured window
+holding 8 flits. On ``8ae1c7b`` the same run in bursts of 16 flits reached 766 beats per 1,000
+cycles with 56 frames in flight.
 
 Mutants
 -------
@@ -517,6 +531,33 @@ that checkout and was not judged. The twelve runs took 17.4 s of simulation, and
 them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame ending in segment 4.
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
+
+The same command was run on commit ``585aa05``, after the credit reservation (DR-19), the
+``long_rtt`` change (DR-20) and the single accept decision (DR-21). It passed the lock, design,
+bench, coverage and mutants groups. Coverage reached 99.2% of lines and 96.8% of branches. Of the
+new branches, two saturations are never reached: the pool space clamped at zero in
+``ctb_replay`` and a reservation return larger than the reservation in the cycle of a release in
+``ctb_scheduler``. 28 of the 30 mutants drawn over all modules and 19 of the 20 in control logic
+were caught, one control mutant being replaced as proved to change no output. The survivors are
+listed below, with reasons found by reading the RTL, not by simulating the mutants. No better
+test was written for them in this change.
+
+======================================= ==================================================================
+Mutant                                  Reason it survives
+======================================= ==================================================================
+``ctb_replay`` line 851,                The register holds the row whose next page ``issue_after`` keeps.
+``issue_after_row[5]`` inverted         With the bit inverted the next page is never taken as known, so a
+                                        frame that starts late in its send page waits for the walker,
+                                        which costs cycles but no data. A wrong page follows only when a
+                                        table write links the row while the framer still reads it and
+                                        the next frame of the same peer then crosses onto the new page.
+                                        No run makes that order, and the wait changes no checked figure.
+``ctb_tx_packer`` line 107,             The phase code 3 is never reached, as in the earlier draws.
+``phase[1]`` stuck at 0
+``ctb_rx_restore`` line 432,            The sweep then takes the read port after two cycles of wanting
+``completion_read`` stuck at 1 in       it even when no completion reads, which delays a completion by a
+``aux_blocked``                         cycle at most. No check measures that delay.
+======================================= ==================================================================
 
 Commands
 ========
