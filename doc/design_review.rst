@@ -16,9 +16,9 @@ DR-1 to DR-11 come from the first review of the plan. DR-12 to DR-17 come from a
 reading of the plan against the requirements, in which each case was worked on paper. Each of
 those cases now has a directed bench check, and each check was run on the design as it stands
 (all pass on commit ``7c3c3b1``). DR-18 was found by the bench's ``disable`` run at seeds other
-than the sign-off's, and its check is that run. DR-19 is the part of DR-17 that its first fix
-left open, DR-20 the cause of the distant peer's low rate in ``long_rtt``, and DR-21 a second
-decision on received frames that DR-18 left in the scheduler. DR-19 and DR-21 were shown with a
+than the sign-off's, and its check is that run. DR-23 is the part of DR-17 that its first fix
+left open, DR-24 the cause of the distant peer's low rate in ``long_rtt``, and DR-25 a second
+decision on received frames that DR-18 left in the scheduler. DR-23 and DR-25 were shown with a
 failing bench case before their fix.
 
 The table below gives each fault with its fix and the run that covers it.
@@ -171,7 +171,7 @@ The table below gives each fault with its fix and the run that covers it.
        share.
      - High
      - A burst for a peer that is not Up is accepted and discarded, and its tracked requests
-       are completed with CmpErr. The case of a slow peer that is Up is DR-19.
+       are completed with CmpErr. The case of a slow peer that is Up is DR-23.
      - Bench runs ``long_rtt`` and ``disable``
    * - DR-18
      - A peer disabled in the cycle in which a data frame's header arrives lets the receive
@@ -182,7 +182,7 @@ The table below gives each fault with its fix and the run that covers it.
        frame's flits on its registered decision whatever the peer state is by then.
      - Bench run ``disable`` at seeds 9, 16 and 18 (failed before the fix), run by hand with
        seeds 1 to 23
-   * - DR-19
+   * - DR-23
      - Credits were released while the peer had replay room for one maximum frame, so a link
        layer could gather hundreds of them while the peer was idle. When that peer then stops
        acknowledging, its bursts fill its replay space and the next one holds the M2S stream
@@ -198,7 +198,7 @@ The table below gives each fault with its fix and the run that covers it.
        bursts can still make a burst wait, and both are stated in the specification.
      - Check ``slow_peer_credits_in_hand`` (run ``long_rtt``), and the pool fill of run
        ``disable``, in which the stream may never wait
-   * - DR-20
+   * - DR-24
      - The distant peer of ``long_rtt`` reached 460 beats per 1,000 cycles against the 95% of
        line rate that the replay coverage derived. Its acknowledgments returned 1,254 cycles
        after each frame, as the run intends, but its frames held 8 flits: while its 64-frame
@@ -212,7 +212,7 @@ The table below gives each fault with its fix and the run that covers it.
        and requires that rate. The window, and the stop of credits while it is full, are
        unchanged.
      - Check ``long_round_trip`` (run ``long_rtt``)
-   * - DR-21
+   * - DR-25
      - The scheduler judged a data or acknowledgment frame for its M2S credits and the move to
        Up on its own, two cycles after the receive unpacker, from the link state and sessions
        of that later cycle. An acknowledgment frame of the recorded session that echoes the

@@ -181,7 +181,8 @@ Run list
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
 items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second
-review, and DR-18 to DR-21 were found later. The cycle counts are those of seed 1 at ``PEERS`` = 2.
+review, and those from DR-18 on were found later. The cycle counts are those of seed 1 at
+``PEERS`` = 2.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -235,7 +236,7 @@ Run                 Named checks                                  Review items  
                     credits_at_rest, latency_register,
                     sweep_meets_allocation
 ``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,339
-                    others_run_while_one_peer_withholds,          DR-19, DR-20
+                    others_run_while_one_peer_withholds,          DR-23, DR-24
                     slow_peer_credits_in_hand,
                     credits_at_rest
 ``rx_flood``        back_to_back_maximum_frames, flood_counters   DR-4             24,272
@@ -246,7 +247,7 @@ Run                 Named checks                                  Review items  
                     credits_at_rest
 ``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    17,691
                     lost_credit_update_m2s,                       protocol model
-                    lost_credit_update_s2m,                       cases, DR-21
+                    lost_credit_update_s2m,                       cases, DR-25
                     balance_of_pending_flits,
                     acknowledged_frame_read,
                     flush_before_frame_end,
@@ -532,8 +533,8 @@ them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame 
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
 
-The same command was run on commit ``585aa05``, after the credit reservation (DR-19), the
-``long_rtt`` change (DR-20) and the single accept decision (DR-21). It passed the lock, design,
+The same command was run on commit ``585aa05``, after the credit reservation (DR-23), the
+``long_rtt`` change (DR-24) and the single accept decision (DR-25). It passed the lock, design,
 bench, coverage and mutants groups. Coverage reached 99.2% of lines and 96.8% of branches. Of the
 new branches, two saturations are never reached: the pool space clamped at zero in
 ``ctb_replay`` and a reservation return larger than the reservation in the cycle of a release in
