@@ -116,7 +116,8 @@ bridge.
 * It keeps its frames until they are acknowledged, replays them on a NAK or after its own retry
   timeout, and sends new frames only against the S2M credits that the bridge advertises.
 * It grants M2S credits as a running count and returns each flit's credit as soon as it takes the
-  flit.
+  flit. Its grant is 248 flits of 68 bytes or 64 flits of 256 bytes unless a run sets another,
+  so that at rest the replay space reserved for the credits of two peers fits the pool.
 * It answers each tracked request with one completion that carries the local tag: MemData and a
   data flit for MemRd and MemRdData, a Cmp for the others. Responses can be delayed, held or
   released by a run. A run can also make a peer withhold every frame, lose frames in either
@@ -148,7 +149,10 @@ S2M bursts                       Each west burst is the next frame of its peer, 
 CmpErr                           Every request swept by a disable or a remote reset, and every
                                  tracked request in a refused burst, gets exactly one CmpErr
 M2S credits                      The credits held by the link layer plus the flits in flight never
-                                 exceed what the peer granted
+                                 exceed what the peer granted. At rest (``credits_at_rest``) the
+                                 link layer holds every credit granted, or, where the replay space
+                                 reserved for them runs out first, within two credits and the pool
+                                 margin of the space that the specification allows
 S2M credits                      The credits advertised to a peer plus its flits in flight never
                                  exceed the link layer's buffer, and no running count jumps by
                                  more than that buffer
@@ -304,7 +308,8 @@ is high in only 40% of the cycles, so that the first beat of at least four west 
 sends a burst to the disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
 another peer's tag. It disables the last peer while frames to it are on their way. It then fills
 the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
-256, and the M2S stream must wait for a page with about 256 pages held. The MAC is held in the
+256, and the bridge must hold back their credits with at least 224 pages held, while the M2S
+stream never waits more than 64 cycles for the replay buffer. The MAC is held in the
 middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
@@ -390,9 +395,14 @@ initialization frame of the current sessions, which must be answered by an ackno
 without a new session. A peer resets keeping its session number but forgetting the bridge's, which
 must start a new session. An M2S credit update and then an S2M credit update are lost, and each
 must be repeated within one retry timeout plus the round trip. Flits wait for the west port across
-a disable and enable, and the new balance must leave room for them. Finally the MAC is held in the
+a disable and enable, and the new balance must leave room for them. The MAC is then held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
-again while peer 0 is disabled.
+again while peer 0 is disabled. Last, the last peer is disabled and enabled while its model hears
+nothing, so that the bridge stays Initializing. An initialization frame of the peer that echoes
+the bridge's earlier session records the peer's session without a move to Up, and an
+acknowledgment frame of that session that echoes the local one follows. The check
+``one_accept_decision`` requires one outcome: the peer Up and no sequence drop counted, or the
+peer still Initializing and one sequence drop.
 
 The check ``up_on_data_frame`` disables and enables the last peer while it is mute. After the
 bridge's initialization frame of the new session has reached the peer, the bench sends an
@@ -418,6 +428,9 @@ Figure                               Run            Meaning
 ``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
 ``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
 ``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
+``slow_peer_credits``                long_rtt       M2S credits of peer 1 in the link layer before it withholds
+``slow_peer_m2s_wait``               long_rtt       Longest wait of the M2S stream while peer 1 withholds
+``slow_peer_other_beats``            long_rtt       Transmit beats of peer 0 per 1,000 cycles meanwhile
 ``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
 ``tracker_peak``                     tracker        Most tracked requests outstanding
 ``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
@@ -425,7 +438,7 @@ Figure                               Run            Meaning
                                                     cycles, printed by ``make latency-probe``
 ``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
 ``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
-                                                    stream waits for a page
+                                                    stream stops for lack of credits
 ``stalls_rx_no_space``               stalls         Frames dropped for lack of space in the stalls run
 ``lost_m2s_update_cycles``           protocol       Cycles until a lost M2S credit update is repeated
 ``lost_s2m_update_cycles``           protocol       Cycles until a lost S2M credit update is repeated
@@ -458,14 +471,7 @@ Run                 Result     Cycles       Figures
 ``latency``         Pass       9,332        worst receive latency 10 cycles
 ``stalls``          Pass       22,692
 ``protocol``        Pass       21,512
-=================== ========== ============ ==========================================
-
-The cycle counts rose from those of ``1a8f19e`` because every run now sets and clears the
-enables once more in its configuration (about 410 cycles in ``workload``, see Run contents), and
-``resets``, ``tracker``, ``rx_flood`` and ``protocol`` run the new checks. ``long_rtt`` gave 482
-beats per 1,000 cycles against 460 on ``1a8f19e``. That change was not traced, and no limit
-applies to the figure.
-
+=================== ========== ============ ===================================
 Mutants
 -------
 
@@ -563,46 +569,7 @@ Mutant                                  Reason it survives
                                         allocated and queued, so it is never written again before its
                                         CmpErr, and no run can reach the case. The proof did not finish,
                                         so the sign-off counts it as a survivor. No test was added.
-======================================= ==================================================================
-
-Faults of the frozen RTL
-------------------------
-
-The checks ``quiet_time_at_reset``, ``flush_in_mid_burst``, ``up_on_data_frame`` and
-``cmperr_between_bursts`` were written for DR-19 to DR-22 of the design review before the RTL
-was changed. Each was run on a bench built with Verilator from the frozen RTL of commit
-``8ae1c7b`` and the bench of commit ``5c01321``, at seed 1, and failed as listed below. For the quiet-time check
-the bench's expected reset value of ``QUIET_TIME`` was set back to 4 in a scratch copy, because
-``reset_values``, which comes first in ``resets``, otherwise stops on the new value.
-
-=========================== ============ ==========================================================
-Check                       Run          Failure on the frozen RTL
-=========================== ============ ==========================================================
-``quiet_time_at_reset``     ``resets``   First initialization frame 4,835 cycles after the core
-                                         reset against 17,684 (cycle 4,983)
-``flush_in_mid_burst``      ``tracker``  8 of 16 CmpErr completions missing 4,000 cycles after the
-                                         burst was released while the peer was disabled: the
-                                         requests allocated after the flush (cycle 39,153)
-``up_on_data_frame``        ``protocol`` First data frame of peer 1 delivered from its second
-                                         transmission (cycle 21,023)
-``cmperr_between_bursts``   ``rx_flood`` 4 bursts of peer 0 ended between two CmpErr messages
-                                         (cycle 26,327)
-=========================== ============ ==========================================================
-
-The frozen RTL loses a burst boundary only when a stall falls on the last beat of a burst while
-the next burst's first beat waits behind it, so ``cmperr_between_bursts`` depends on the draw.
-On the frozen RTL it failed at 9 of the seeds 1 to 10 and passed at seed 4. An earlier form with
-two refused bursts and ``cxl_s2m_ready`` high in 60% of the cycles failed at 6 of those seeds.
-
-With the fixes, on commit ``218759e``, all twelve runs pass at seeds 1, 2 and 3 on a local
-Verilator build made as the sign-off command makes it. ``quiet_time_at_reset`` sees the first
-initialization frame 17,931 cycles after the reset at each of those seeds, against the bound
-of 17,684. ``cmperr_between_bursts`` sees at most one burst between two of its 48 CmpErr
-messages at seeds 1 to 10, and ``tracker`` and ``protocol`` also pass at seeds 4 to 10. The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry
-limit or a remote reset takes the same path in the tag remap but is not run in the middle of a
-burst.
-
-Commands
+======================================= ===========================================================Commands
 ========
 
 The bench is built and run from the project's root as below. The sign-off command builds it the

@@ -97,7 +97,10 @@ module ctb #(
   logic                pack_last;
   logic [4:0]          pack_flits;
   logic                pack_ready;
-  logic [PEERS-1:0]    replay_room;
+  logic [PEERS-1:0]    window_open;
+  logic [PEERS*12-1:0] space_cap;
+  logic [PEERS*12-1:0] space_pool;
+  logic [PEERS*7-1:0]  credit_return;
   logic [PEERS-1:0]    flush_busy;
   logic [PEERS-1:0]    retry_limit;
   logic [PEERS-1:0]    ack_send;
@@ -150,6 +153,7 @@ module ctb #(
   logic [PEERS*16-1:0] rx_expected_sequence;
   logic [PEERS-1:0]    rx_nak_request;
   logic                rx_data_accepted;
+  logic                rx_flow_accepted;
   logic                event_rx_sequence;
   logic [7:0]          frame_free_pointer;
   logic                descriptor_room;
@@ -279,7 +283,10 @@ module ctb #(
     .rx_ack_peer      (rx_ack_peer),
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
-    .replay_room      (replay_room),
+    .window_open      (window_open),
+    .space_cap        (space_cap),
+    .space_pool       (space_pool),
+    .credit_return    (credit_return),
     .flush_busy       (flush_busy),
     .retry_limit      (retry_limit),
     .tx_next_sequence (tx_next_sequence),
@@ -415,6 +422,7 @@ module ctb #(
     .rx_expected_sequence (rx_expected_sequence),
     .rx_nak_request       (rx_nak_request),
     .rx_data_accepted     (rx_data_accepted),
+    .rx_flow_accepted     (rx_flow_accepted),
     .event_rx_sequence    (event_rx_sequence),
     .frame_free_pointer   (frame_free_pointer),
     .descriptor_room      (descriptor_room),
@@ -489,15 +497,18 @@ module ctb #(
     .rx_header_valid    (rx_header_valid),
     .rx_header_peer     (rx_header_peer),
     .rx_header_type     (rx_header_type),
-    .rx_header_sequence (rx_header_sequence),
     .rx_header_flits    (frame_flit_count),
     .rx_header_credit   (rx_header_credit),
     .rx_header_balance  (rx_header_balance),
     .rx_header_session  (rx_header_session),
     .rx_header_echo     (rx_header_echo),
-    .rx_expected_sequence (rx_expected_sequence),
     .rx_data_accepted   (rx_data_accepted),
-    .replay_room        (replay_room),
+    .rx_flow_accepted   (rx_flow_accepted),
+    .peer_flit_mode     (peer_flit_mode),
+    .window_open        (window_open),
+    .space_cap          (space_cap),
+    .space_pool         (space_pool),
+    .credit_return      (credit_return),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),
     .cxl_s2m_credit     (cxl_s2m_credit),

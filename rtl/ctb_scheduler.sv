@@ -19,17 +19,20 @@ module ctb_scheduler #(
   input  logic                rx_header_valid,
   input  logic [2:0]          rx_header_peer,
   input  logic [3:0]          rx_header_type,
-  input  logic [15:0]         rx_header_sequence,
   input  logic [4:0]          rx_header_flits,
   input  logic [15:0]         rx_header_credit,
   input  logic [15:0]         rx_header_balance,
   input  logic [7:0]          rx_header_session,
   input  logic [7:0]          rx_header_echo,
-  input  logic [PEERS*16-1:0] rx_expected_sequence,
   input  logic                rx_data_accepted,
+  input  logic                rx_flow_accepted,
 
   // Credit sources
-  input  logic [PEERS-1:0]    replay_room,
+  input  logic [PEERS-1:0]    peer_flit_mode,
+  input  logic [PEERS-1:0]    window_open,
+  input  logic [PEERS*12-1:0] space_cap,
+  input  logic [PEERS*12-1:0] space_pool,
+  input  logic [PEERS*7-1:0]  credit_return,
   input  logic [PEERS-1:0]    flush_busy,
   input  logic [PEERS-1:0]    retry_limit,
   input  logic [PEERS-1:0]    cxl_s2m_credit,
@@ -54,11 +57,14 @@ module ctb_scheduler #(
   localparam logic [1:0] STATE_INITIALIZING = 2'd2;
   localparam logic [1:0] STATE_UP           = 2'd3;
 
-  localparam logic [3:0] FRAME_DATA = 4'd0;
-  localparam logic [3:0] FRAME_ACK  = 4'd1;
   localparam logic [3:0] FRAME_INIT = 4'd2;
 
   localparam logic [15:0] CREDIT_LIMIT = 16'd1024;
+
+  // Most replay beats reserved for one peer's released credits. The rest of
+  // its owed credits wait here, so that credits held by an idle link layer
+  // keep little of the pool from the other peers.
+  localparam logic [12:0] RESERVE_LIMIT = 13'd64;
 
   // Header input register
   logic        header_valid;
@@ -68,9 +74,7 @@ module ctb_scheduler #(
   logic [15:0] header_balance;
   logic [7:0]  header_session;
   logic [7:0]  header_echo;
-  logic        header_in_sequence;
   logic [4:0]  header_flits;
-  logic [15:0] expected_now;
 
   // Header under decision, one cycle later, with its differences precomputed
   logic        decide_init;
@@ -88,15 +92,19 @@ module ctb_scheduler #(
 
   logic [PEERS-1:0] credit_error;
 
-  // Sequence check of a data frame, against the same expected number that the
-  // unpacker compares in this cycle. Only a data frame in sequence is accepted,
-  // so a replayed frame with an older running count moves no credit.
+  // Replay beats reserved for the M2S credits of every peer
+  logic [PEERS-1:0][11:0] reserved;
+  logic [12:0]            reserved_total;
+  logic [12:0]            reserved_margin;
+
+  // Each peer can release one credit in this cycle and one in the next
+  // before its reservation shows in the total.
   always_comb begin
-    expected_now = '0;
+    reserved_total  = '0;
+    reserved_margin = '0;
     for (int p = 0; p < PEERS; p++) begin
-      if (rx_header_peer == 3'(p)) begin
-        expected_now = rx_expected_sequence[16*p +: 16];
-      end
+      reserved_total  = reserved_total + {1'b0, reserved[p]};
+      reserved_margin = reserved_margin + (peer_flit_mode[p] ? 13'd10 : 13'd4);
     end
   end
 
@@ -117,7 +125,6 @@ module ctb_scheduler #(
     header_balance     <= rx_header_balance;
     header_session     <= rx_header_session;
     header_echo        <= rx_header_echo;
-    header_in_sequence <= (rx_header_sequence == expected_now);
     header_flits       <= rx_header_flits;
   end
 
@@ -132,7 +139,7 @@ module ctb_scheduler #(
       decide_accepted <= 1'b0;
     end else begin
       decide_init     <= (header_type == FRAME_INIT);
-      decide_flow     <= ((header_type == FRAME_DATA) && header_in_sequence) || (header_type == FRAME_ACK);
+      decide_flow     <= rx_flow_accepted;
       decide_accepted <= rx_data_accepted;
     end
   end
@@ -248,9 +255,12 @@ module ctb_scheduler #(
     assign take_init     = peer_enable[p] && hit && decide_init && (state == STATE_INITIALIZING);
     assign repeat_init   = peer_enable[p] && (state == STATE_UP) && hit && decide_init && session_match && echo_match;
     assign peer_reset    = peer_enable[p] && (state == STATE_UP) && hit && decide_init && !(session_match && echo_match);
-    assign accept_credit = peer_enable[p] && hit && decide_flow && session_match && echo_match &&
-                           ((state == STATE_UP) ||
-                            ((state == STATE_INITIALIZING) && !flushing && (recorded_session != 8'd0)));
+    // The unpacker accepts a data or acknowledgment frame once, at its header,
+    // from the sessions, the sequence and the link state. Its decision alone
+    // moves credits and the link state here, unless a flush of the peer came
+    // in between, which clears both anyway.
+    assign accept_credit = peer_enable[p] && hit && decide_flow &&
+                           ((state == STATE_UP) || ((state == STATE_INITIALIZING) && !flushing));
     // The unpacker's accept of a data frame, not this unit's link state,
     // decides whether its flits count, because the link state may change
     // in the cycles between the two checks.
@@ -433,12 +443,47 @@ module ctb_scheduler #(
       end
     end
 
-    // Owed credits and their release
+    // Replay space reserved for released credits. A credit reserves the
+    // most beats that its flit can take, so that every burst sent against
+    // released credits finds its space and never holds the shared M2S
+    // stream. A written frame returns its flits' share, and a flush returns
+    // all of it, because the link layer drops the peer's credits when the
+    // session restarts.
+    // Both outcomes of a release are formed in parallel and selected last.
+    logic [3:0]  credit_size;
+    logic [12:0] reserved_keep;
+    logic [12:0] reserved_take;
+    logic [12:0] reserved_returned;
+
+    assign credit_size       = peer_flit_mode[p] ? 4'd5 : 4'd2;
+    assign reserved_returned = {6'd0, credit_return[7*p +: 7]};
+    assign reserved_keep     = ({1'b0, reserved[p]} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} - reserved_returned;
+    assign reserved_take     = ({1'b0, reserved[p]} + {9'd0, credit_size} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} + {9'd0, credit_size} - reserved_returned;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reserved[p] <= '0;
+      end else if (owed_clear) begin
+        reserved[p] <= '0;
+      end else if (release_now) begin
+        reserved[p] <= reserved_take[11:0];
+      end else begin
+        reserved[p] <= reserved_keep[11:0];
+      end
+    end
+
+    // Owed credits are released only while the reservation leaves room for
+    // this credit and the next one, within the cap and in the pool.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         room <= 1'b0;
       end else begin
-        room <= replay_room[p];
+        room <= window_open[p] &&
+                ({1'b0, reserved[p]} + {8'd0, credit_size, 1'b0} <= RESERVE_LIMIT) &&
+                ({1'b0, reserved[p]} + {8'd0, credit_size, 1'b0} <= {1'b0, space_cap[12*p +: 12]}) &&
+                (reserved_total + reserved_margin <= {1'b0, space_pool[12*p +: 12]});
       end
     end
 
