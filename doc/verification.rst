@@ -184,8 +184,8 @@ Run list
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
 items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
-and DR-19 to DR-22 the faults of the frozen RTL. The cycle counts are those of seed 1 at
-``PEERS`` = 2 on commit ``218759e``.
+DR-18 was found by the ``disable`` run, and DR-19 to DR-25 are faults of the frozen RTL and
+bench found later. The cycle counts are those of seed 1 at ``PEERS`` = 2 on commit ``6210f61``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -198,7 +198,7 @@ Run                 Named checks                                  Review items  
                     ring_pass_through, core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,932
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,872
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -212,10 +212,10 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     18,162
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     15,582
                     burst_to_disabled_peer,                       DR-14, DR-15,
-                    cmperr_under_back_pressure,                   DR-16, DR-17
-                    old_session_after_enable,
+                    cmperr_under_back_pressure,                   DR-16, DR-17,
+                    old_session_after_enable,                     DR-23
                     swept_tag_completion_dropped,
                     other_peer_tag_completion_dropped,
                     disable_with_frames_in_transit,
@@ -223,7 +223,7 @@ Run                 Named checks                                  Review items  
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
                     credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,822
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,502
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
@@ -234,27 +234,28 @@ Run                 Named checks                                  Review items  
                     acknowledgment_during_replay,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,327
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,837
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
                     sweep_meets_allocation, flush_in_mid_burst
-``long_rtt``        long_round_trip,                              DR-2, DR-17      20,671
-                    others_run_while_one_peer_withholds,
+``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,779
+                    others_run_while_one_peer_withholds,          DR-23, DR-24
+                    slow_peer_credits_in_hand,
                     credits_at_rest
 ``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22      29,406
                     cmperr_between_bursts
 ``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            22,692
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            21,522
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,512
-                    lost_credit_update_m2s,                       DR-21,
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,212
+                    lost_credit_update_m2s,                       DR-21, DR-25,
                     lost_credit_update_s2m,                       protocol model
                     balance_of_pending_flits,                     cases
                     acknowledged_frame_read,
                     flush_before_frame_end, up_on_data_frame,
-                    credits_at_rest
+                    one_accept_decision, credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -363,9 +364,14 @@ second round, after the peer is Up again in a new session. Every request of the 
 exactly one CmpErr from the disable on, whether its tag was allocated before the flush or
 after it.
 
-``long_rtt`` gives peer 0 a round trip of about 1.3 us with 256 pages allowed and reports its
-rate and frames in flight. Peer 1 then withholds every acknowledgment while the others must keep
-at least 900 beats per 1,000 cycles.
+``long_rtt`` gives peer 0 a round trip of about 1.3 us (its frames reach it 1,250 cycles after
+they leave) with 256 pages allowed, in bursts of 16 flits as in the specification's replay
+coverage, and requires at least 665 beats per 1,000 cycles, the figure derived there. Peer 1
+then withholds every acknowledgment while the others must keep at least 900 beats per 1,000
+cycles. Last, peer 1 runs within a page cap of 24, then idles while its link layer gathers
+every credit that the bridge releases, and then withholds every frame while both peers send.
+Peer 0 must keep at least 900 beats per 1,000 cycles over 3,000 cycles, and the M2S stream
+must never wait more than 64 cycles, so no burst of peer 1 may wait for replay space.
 
 ``rx_flood`` sends back-to-back frames of 16 flits of 68 bytes from every peer for 20,000 cycles
 and requires at least 990 receive beats per 1,000 cycles with no drop of any kind. It then
@@ -397,12 +403,7 @@ must start a new session. An M2S credit update and then an S2M credit update are
 must be repeated within one retry timeout plus the round trip. Flits wait for the west port across
 a disable and enable, and the new balance must leave room for them. The MAC is then held in the
 middle of a frame of peer 0 with the pool nearly empty while peer 0 acknowledges that frame, and
-again while peer 0 is disabled. Last, the last peer is disabled and enabled while its model hears
-nothing, so that the bridge stays Initializing. An initialization frame of the peer that echoes
-the bridge's earlier session records the peer's session without a move to Up, and an
-acknowledgment frame of that session that echoes the local one follows. The check
-``one_accept_decision`` requires one outcome: the peer Up and no sequence drop counted, or the
-peer still Initializing and one sequence drop.
+again while peer 0 is disabled.
 
 The check ``up_on_data_frame`` disables and enables the last peer while it is mute. After the
 bridge's initialization frame of the new session has reached the peer, the bench sends an
@@ -411,6 +412,14 @@ session, so the bridge records the peer's session and stays Initializing (read b
 ``PEER_STATUS``). The peer's answer to the bridge is then lost, and the peer goes Up on the
 bridge's next initialization frame. Its first data frame moves the bridge to Up and must reach
 the west port from its first transmission.
+
+Last, ``one_accept_decision`` disables and enables the last peer again while its model hears
+nothing, so that the bridge stays Initializing. An initialization frame of the peer that echoes
+the bridge's earlier session records the peer's session without a move to Up, and an
+acknowledgment frame of that session that echoes the local one follows. The check requires one
+outcome of the two units: the peer Up and no sequence drop counted, or the peer still
+Initializing and one sequence drop. Under the rule of ``up_on_data_frame`` the frame is
+accepted, and the run prints which outcome it saw.
 
 Figures
 -------
@@ -426,6 +435,10 @@ Figure                               Run            Meaning
                                                     the west port in full from their only transmission
 ``cycles``                           every run      Core cycles of the run
 ``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
+``cmperr_refused_requests``          rx_flood       CmpErr messages owed for the refused bursts
+``cmperr_most_bursts_between``       rx_flood       Most bursts of other peers that end between two of them
+``reset_quiet_cycles``               resets         Cycles from the end of the power-up reset to the first
+                                                    initialization frame at the reset values
 ``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
 ``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
 ``slow_peer_credits``                long_rtt       M2S credits of peer 1 in the link layer before it withholds
@@ -447,12 +460,13 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``218759e`` with ``PEERS`` = 2
-and seed 1. The sign-off gave 17.3 s of simulation for the twelve runs together, against the
-limit of 40 s; per-run times were not kept. All twelve runs also passed at seeds 2 and 3 on the
-same commit, on a local Verilator build made as the sign-off makes it. The ``disable`` run passed
-at seeds 1 to 23 on the RTL of ``c373580``. On ``218759e`` it fails at seeds 6, 17 and 21 of 1 to
-23, which are listed misses (see Limits of the bench).
+The runs below were made by the sign-off's bench group on commit ``6210f61`` with ``PEERS`` = 2
+and seed 1, in the sign-off run given under `Mutants`_. The twelve runs took 20.1 s of
+simulation together, against the limit of 40 s, with three runs at a time on a shared machine.
+All twelve runs also passed at seeds 2 and 3 on the same commit, run by hand from the
+sign-off's Verilator build of the bench with ``+test=NAME +seed=N +period_ns=1``, and the
+``disable`` run passed at every seed from 1 to 23, among them seeds 6, 17, 21 and 22, at which
+it had failed before the merge (see `Fault cases`_).
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
@@ -460,18 +474,34 @@ Run                 Result     Cycles       Figures
 ``workload``        Pass       16,692       tx 996, rx 999 beats per 1,000 cycles
 ``resets``          Pass       182,352      first initialization frame 17,931 cycles
                                             after the reset
-``reset_traffic``   Pass       17,932
-``disable``         Pass       18,162
-``rx_errors``       Pass       23,822
+``reset_traffic``   Pass       17,872
+``disable``         Pass       15,582       247 pages held when the stream stops
+``rx_errors``       Pass       23,502
 ``replay``          Pass       25,082
-``tracker``         Pass       36,327
-``long_rtt``        Pass       20,671       tx 482 beats per 1,000 cycles
+``tracker``         Pass       36,837
+``long_rtt``        Pass       29,779       tx 711 beats per 1,000 cycles (at least 665)
+                                            with 52 frames in flight, slow peer: 32
+                                            credits in hand, longest M2S wait 1 cycle,
+                                            peer 0 at 999
 ``rx_flood``        Pass       29,406       rx 999 beats per 1,000 cycles, at most 1
                                             burst between two CmpErr messages
 ``latency``         Pass       9,332        worst receive latency 10 cycles
-``stalls``          Pass       22,692
-``protocol``        Pass       21,512
-=================== ========== ============ ===================================
+``stalls``          Pass       21,522
+``protocol``        Pass       21,212       ``one_accept_decision``: peer Up, no
+                                            sequence drop
+=================== ========== ============ ==========================================
+
+At seeds 2 and 3 the table's figures of ``workload``, ``resets``, ``rx_flood`` and ``protocol``
+were the same as at seed 1, and ``disable`` held 251 and 254 pages when the stream stopped.
+``long_rtt`` gave 712 and 711 beats per 1,000 cycles with 52 frames in flight, and the slow
+peer's figures were the same as at seed 1.
+
+The cycle counts differ from those of ``1a8f19e`` because every run now sets and clears the
+enables once more in its configuration (about 410 cycles in ``workload``, see Run contents),
+``resets``, ``tracker``, ``long_rtt``, ``rx_flood`` and ``protocol`` run new checks, and
+released credits now reserve replay space. How much each of these adds to each run was not
+traced.
+
 Mutants
 -------
 
@@ -551,25 +581,105 @@ them ``ctb_rx_writer`` line 186, which ``rx_errors`` catches on the short frame 
 The ``ctb_tx_packer`` mutant at line 107 was set aside by the sign-off and redrawn. All 20 mutants
 in control logic were caught, after one more was replaced as proved to change no output.
 
-The same sign-off command, with ``-j 2`` and ``--out build/signoff_fn``, was run on commit
-``218759e`` after the changes for DR-19 to DR-22. It passed the lock, design, bench, coverage and
-mutants groups. Coverage reached 99.5% of lines and 97.3% of branches. All 30 mutants drawn over
-all modules were caught after the ``ctb_tx_packer`` line 107 mutant was replaced as proved to
-change no output, and 19 of the 20 in control logic were caught after one more was replaced the
-same way. The survivor is listed below.
+Before the merge, the same command was run on each of the two changes to the frozen RTL. On
+commit ``218759e`` (DR-19 to DR-22, with ``-j 2``) coverage reached 99.5% of lines and 97.3% of
+branches, and 30 of 30 mutants over all modules and 19 of 20 in control logic were caught. On
+commit ``585aa05`` (DR-23 to DR-25) coverage reached 99.2% and 96.8%, and 28 of 30 and 19 of 20
+were caught. Both runs passed the lock, design, bench, coverage and mutants groups.
+
+The command was then run on the merged commit ``6210f61`` as below, and it passed the lock,
+design, bench, coverage and mutants groups.
+
+::
+
+   signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff_fn -j 3
+
+Coverage reached 99.5% of lines (2,424 of 2,437) and 97.2% of branches (881 of 906). Among the
+branches not reached are the pool space clamped at zero in ``ctb_replay`` and a reservation
+return larger than the reservation in the cycle of a release in ``ctb_scheduler``, two
+saturations of the credit reservation. All 30 mutants drawn over all modules were caught, after
+the ``ctb_tx_packer`` line 107 mutant (``phase[1]`` stuck at 0) was replaced as proved to change
+no output. The ``ctb_replay`` line 851 mutant (``issue_after_row[5]`` inverted), which survived
+on ``585aa05``, was drawn again and is caught by ``reset_traffic``. 19 of the 20 mutants in
+control logic were caught, after one more was replaced as proved to change no output. The
+survivor is listed below.
 
 ======================================= ==================================================================
-Mutant                                  Reason it survives
+Mutant                                  Effect and status
 ======================================= ==================================================================
-``ctb_rx_restore`` line 432,            The mutant steals the tracker read port whenever the sweep or an
-``completion_read`` stuck at 1 in       error request has waited two cycles, whether or not a completion
-``aux_wants && completion_read``        holds the port. Without a completion read either one reads at once
-                                        and is busy in the next cycle, so it waits two cycles only while an
-                                        error request's tag is being written to the tracker. That tag is
-                                        allocated and queued, so it is never written again before its
-                                        CmpErr, and no run can reach the case. The proof did not finish,
-                                        so the sign-off counts it as a survivor. No test was added.
-======================================= ===========================================================Commands
+``ctb_rx_restore`` line 432,            With the mutant, a sweep step or an error request that waited one
+``completion_read`` stuck at 1 in       cycle behind a completion read also takes the cycle after its own
+``aux_wants && completion_read``        read, which holds the restore pipeline for that cycle. Completions
+                                        then leave later while a sweep runs. The sign-off's mutant bench
+                                        with this mutant switched on passed all twelve runs at seed 1, and
+                                        five of them took other cycle counts: ``disable`` 20,572 against
+                                        15,582, ``protocol`` 22,241 against 21,212, ``stalls`` 22,002
+                                        against 21,522, ``reset_traffic`` 17,892 against 17,872 and
+                                        ``rx_errors`` 23,442 against 23,502. The mutant therefore changes
+                                        outputs, and the reason given on ``218759e``, that no run reaches
+                                        the case, does not hold. No check bounds the rate of completions
+                                        while a sweep runs, and no better test has been written yet (see
+                                        Limits of the bench).
+======================================= ==================================================================
+
+Fault cases
+-----------
+
+The checks ``quiet_time_at_reset``, ``flush_in_mid_burst``, ``up_on_data_frame`` and
+``cmperr_between_bursts`` were written for DR-19 to DR-22 of the design review before the RTL
+was changed. Each was run on a bench built with Verilator from the frozen RTL of commit
+``8ae1c7b`` and the bench of commit ``5c01321``, at seed 1. For the quiet-time check the bench's
+expected reset value of ``QUIET_TIME`` was set back to 4 in a scratch copy, because
+``reset_values``, which comes first in ``resets``, otherwise stops on the new value. The checks
+``slow_peer_credits_in_hand`` (DR-23) and ``one_accept_decision`` (DR-25) were run the same way
+against the RTL before their own fixes, the first on the frozen RTL of ``8ae1c7b`` and the second
+on ``5cb861f``, which holds the fix of DR-23. The failures are listed below.
+
+=============================== ============ ======================================================
+Check                           Run          Failure before the fix
+=============================== ============ ======================================================
+``quiet_time_at_reset``         ``resets``   First initialization frame 4,835 cycles after the
+                                             core reset against 17,684 (cycle 4,983)
+``flush_in_mid_burst``          ``tracker``  8 of 16 CmpErr completions missing 4,000 cycles after
+                                             the burst was released while the peer was disabled:
+                                             the requests allocated after the flush (cycle 39,153)
+``up_on_data_frame``            ``protocol`` First data frame of peer 1 delivered from its second
+                                             transmission (cycle 21,023)
+``cmperr_between_bursts``       ``rx_flood`` 4 bursts of peer 0 ended between two CmpErr messages
+                                             (cycle 26,327)
+``slow_peer_credits_in_hand``   ``long_rtt`` Peer 1's link layer held 248 credits within a cap of
+                                             24 pages, and the M2S stream waited for all 3,000
+                                             cycles of the window (cycle 28,934)
+``one_accept_decision``         ``protocol`` Peer moved Up while one sequence drop was counted, at
+                                             seeds 1 to 3 (cycles 17,022, 17,117 and 17,102)
+=============================== ============ ======================================================
+
+The frozen RTL loses a burst boundary only when a stall falls on the last beat of a burst while
+the next burst's first beat waits behind it, so ``cmperr_between_bursts`` depends on the draw.
+On the frozen RTL it failed at 9 of the seeds 1 to 10 and passed at seed 4. An earlier form with
+two refused bursts and ``cxl_s2m_ready`` high in 60% of the cycles failed at 6 of those seeds.
+
+DR-24 is not an RTL fault. Before ``long_rtt`` sent bursts of 16 flits, a copy of the bench that
+printed each frame of peer 0 on ``mac_tx`` and each acknowledgment on ``mac_rx`` showed
+acknowledgments reaching the bridge a median of 1,254 cycles after their frames, and 122 of the
+140 frames of the measured window holding 8 flits. On ``8ae1c7b`` the same run in bursts of 16
+flits reached 766 beats per 1,000 cycles with 56 frames in flight.
+
+The ``disable`` run failed at seeds 6, 17 and 21 on commit ``218759e``, which holds the fixes of
+DR-19 to DR-22 but not that of DR-23: the M2S stream waited in a burst of the peer that withholds
+acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic did not resume within
+3,000 cycles (``others_run_while_one_peer_withholds``). Before ``218759e`` it had also failed at
+seed 22, on the frozen RTL as well, on a CmpErr that the link layer model did not yet owe. That
+was a fault of the bench, which ``218759e`` fixed. On the merged commit ``6210f61`` the run
+passes at every seed from 1 to 23.
+
+The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry limit or a
+remote reset takes the same path in the tag remap but is not run in the middle of a burst.
+``tracker`` and ``protocol`` were also run at seeds 4 to 10 on ``218759e`` and passed, and
+``cmperr_between_bursts`` saw at most one burst between two CmpErr messages at seeds 1 to 10
+there. These seeds were not run on the merged commit.
+
+Commands
 ========
 
 The bench is built and run from the project's root as below. The sign-off command builds it the
@@ -603,15 +713,22 @@ The items below are not covered, or only in part.
 * Whether a NAK and a timeout in the same cycle give exactly one replay is not decided, because
   the bench cannot see the cycle in which the timer fires. The run places the NAK over nine cycles
   around the measured firing time and accepts one or two replays.
-* The part of DR-17 that the design review leaves open (credits released before a slow peer ran
-  out of replay space) is not exercised as its own case. On commit ``218759e`` the ``disable`` run
-  meets it at seeds 6, 17 and 21: the M2S stream waits in a burst of the peer that withholds
-  acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic does not resume
-  within 3,000 cycles (``others_run_while_one_peer_withholds``). The same bench on the frozen RTL
-  passes at those seeds. Its runs reach that phase at other cycles, and why they then escape the
-  case was not traced. Seed 1, which the sign-off runs, passes.
-* The distant peer of ``long_rtt`` reaches 501 beats per 1,000 cycles with 64 frames in flight.
-  The run reports the figure and sets no limit on it.
+* The two cases in which a burst can still wait for the replay buffer (a ``PAGE_CAP`` lowered
+  below what a peer holds and has reserved, and a peer that fills its 64-frame window with short
+  bursts) are not run.
+* ``long_rtt`` measures the distant peer in bursts of 16 flits only. With bursts of 8 to 16
+  flits the window binds first (460 beats per 1,000 cycles before this was analysed, see the
+  specification's replay coverage), and no run sets a limit for that case.
+* The MAC model takes one beat per cycle (512 Gb/s), not the 400 Gb/s of the line, so the
+  round trip of ``long_rtt`` is judged against the buffer at the bench's rate.
+* The control mutant of ``ctb_rx_restore`` line 432 survives (see `Mutants`_). It needs a check
+  of the completion rate while a sweep runs, and such a limit needs a rule in the
+  specification for how the tracker read port is shared between completions, the sweep and
+  error requests, which the specification does not give. By reading the RTL, a sweep or an
+  error request that has waited two cycles takes the port for one cycle, so a stream in which
+  every beat holds a completion loses up to one cycle in four while a sweep walks the tracker.
+  This cost was not measured, and whether it makes the frame buffer drop frames during a sweep
+  under a full completion stream was not run.
 * Scan shift and ``scan_out`` are not exercised.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
