@@ -20,8 +20,10 @@ than the sign-off's, and its check is that run. DR-19 to DR-22 are faults of the
 found by reading it against the specification and the protocol models. DR-23 is the part of
 DR-17 that its first fix left open, DR-24 the cause of the distant peer's low rate in
 ``long_rtt``, and DR-25 a second decision on received frames that DR-18 left in the
-scheduler. Each fault was written as a bench check that failed on the frozen RTL before the
-RTL was changed, except DR-24, and the verification plan gives the failing output.
+scheduler. Each fault except DR-24 was written as a bench check that failed on the RTL before
+its fix, and the verification plan gives the failing output. With the changes for DR-19 to DR-25 merged
+(commit ``6210f61``), the twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to
+23.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -268,4 +270,5 @@ The table below gives each fault with its fix and the run that covers it.
      - The unpacker's registered decision (``rx_flow_accepted``) alone moves credits and the
        link state. The scheduler keeps only its guard against a flush in between, which clears
        both anyway. Whether such a frame is accepted at all is the rule of the link protocol.
+       With the rule of DR-21 it is accepted, and the peer goes Up with no sequence drop.
      - Check ``one_accept_decision`` (run ``protocol``)

@@ -155,9 +155,9 @@ acknowledgment frame that passes the session check, or a data frame that passes 
 and the sequence check. The receive unpacker decides once, at the frame's header, whether the
 frame is accepted, and the scheduler takes the frame's credits and any move to Up from that
 decision alone, two cycles later. A flush of the peer in those cycles clears the owed credits and
-the link state, so the frame's effect is then dropped. Every frame carries the running count at the moment it is sent,
-replays included, so an accepted frame never carries a count older than one accepted before
-it. A difference above 1,024 is an error, is ignored and is counted.
+the link state, so the frame's effect is then dropped. Every frame carries the running count at
+the moment it is sent, replays included, so an accepted frame never carries a count older than
+one accepted before it. A difference above 1,024 is an error, is ignored and is counted.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
 ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
