@@ -49,7 +49,7 @@ Unit                Function                                                    
                     the 30-byte header, frame close
 ``ctb_replay``      Page pool, per-peer page chains, per-peer go-back-N state     8 x fakeram7_256x256,
                     (next sequence, oldest unacknowledged, retry timer), bank     next-page table
-                    arbitration
+                    arbitration, space reserved for released M2S credits
 ``ctb_tx_framer``   Frame selection (replays first, then round robin), Ethernet   None
                     and tunnel header insertion, MAC segments, acknowledgment and
                     initialization frames

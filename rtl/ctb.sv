@@ -97,10 +97,8 @@ module ctb #(
   logic                pack_last;
   logic [4:0]          pack_flits;
   logic                pack_ready;
-  logic [PEERS-1:0]    window_open;
-  logic [PEERS*12-1:0] space_cap;
-  logic [PEERS*12-1:0] space_pool;
-  logic [PEERS*7-1:0]  credit_return;
+  logic [PEERS-1:0]    replay_room;
+  logic [PEERS-1:0]    reservation_clear;
   logic [PEERS-1:0]    flush_busy;
   logic [PEERS-1:0]    retry_limit;
   logic [PEERS-1:0]    ack_send;
@@ -283,10 +281,9 @@ module ctb #(
     .rx_ack_peer      (rx_ack_peer),
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
-    .window_open      (window_open),
-    .space_cap        (space_cap),
-    .space_pool       (space_pool),
-    .credit_return    (credit_return),
+    .credit_released  (cxl_m2s_credit),
+    .reservation_clear (reservation_clear),
+    .replay_room      (replay_room),
     .flush_busy       (flush_busy),
     .retry_limit      (retry_limit),
     .tx_next_sequence (tx_next_sequence),
@@ -504,11 +501,7 @@ module ctb #(
     .rx_header_echo     (rx_header_echo),
     .rx_data_accepted   (rx_data_accepted),
     .rx_flow_accepted   (rx_flow_accepted),
-    .peer_flit_mode     (peer_flit_mode),
-    .window_open        (window_open),
-    .space_cap          (space_cap),
-    .space_pool         (space_pool),
-    .credit_return      (credit_return),
+    .replay_room        (replay_room),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),
     .cxl_s2m_credit     (cxl_s2m_credit),
@@ -523,6 +516,7 @@ module ctb #(
     .s2m_credit_balance (s2m_credit_balance),
     .link_state         (link_state),
     .cxl_m2s_credit     (cxl_m2s_credit),
+    .reservation_clear  (reservation_clear),
     .event_credit_error (event_credit_error)
   );
 

@@ -32,10 +32,9 @@ module ctb_replay #(
   input  logic                 rx_ack_nak,
 
   // Status
-  output logic [PEERS-1:0]     window_open,
-  output logic [PEERS*12-1:0]  space_cap,
-  output logic [PEERS*12-1:0]  space_pool,
-  output logic [PEERS*7-1:0]   credit_return,
+  input  logic [PEERS-1:0]     credit_released,
+  input  logic [PEERS-1:0]     reservation_clear,
+  output logic [PEERS-1:0]     replay_room,
   output logic [PEERS-1:0]     flush_busy,
   output logic [PEERS-1:0]     retry_limit,
   output logic [PEERS*16-1:0]  tx_next_sequence,
@@ -580,8 +579,12 @@ module ctb_replay #(
 
   // Reservation returned by a written frame: the most beats that each of its
   // flits can take, 2 for 68-byte and 5 for 256-byte flits. It is delayed to
-  // the cycle in which the space outputs first count the frame's last beat.
-  logic [PEERS*7-1:0] credit_return_written;
+  // the cycle in which the space registers first count the frame's last beat.
+  logic [PEERS-1:0]    window_open;
+  logic [PEERS*12-1:0] space_cap;
+  logic [PEERS*12-1:0] space_pool;
+  logic [PEERS*7-1:0]  credit_return;
+  logic [PEERS*7-1:0]  credit_return_written;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -1677,8 +1680,8 @@ module ctb_replay #(
                                     (send_kept != sent_high[p]));
 
         // Beats free for the peer within its cap, and in the pool above the
-        // reserve, for the scheduler's credit reservation. Each is zero when
-        // the cap or the reserve is above what is held.
+        // reserve, for the credit reservation. Each is zero when the cap or
+        // the reserve is above what is held.
         reserve      = reserve_other[p];
         tail_free    = chain_empty[p] ? 5'd0 : (5'd4 - 5'(tail_offset[p]));
         cap_free     = {2'b0, page_cap_local[9*p +: 9], 2'b00} + 13'(tail_free) - {2'b0, pages_held[p], 2'b00};
@@ -1686,6 +1689,71 @@ module ctb_replay #(
         space_cap[12*p +: 12]  <= cap_free[12] ? 12'd0 : cap_free[11:0];
         space_pool[12*p +: 12] <= pool_free[12] ? 12'd0 : pool_free[11:0];
         window_open[p] <= !window_full[p];
+      end
+    end
+  end
+
+  // Replay beats reserved for released M2S credits. A credit reserves the
+  // most beats that its flit can take, so that every burst sent against
+  // released credits finds its space and never holds the shared M2S stream.
+  // A written frame returns its flits' share, and the scheduler's clear of
+  // the owed credits returns all of it. At most 64 beats are reserved per
+  // peer, so that credits held by an idle link layer keep little of the pool.
+  localparam logic [12:0] RESERVE_LIMIT = 13'd64;
+
+  logic [PEERS-1:0][11:0] reserved;
+  logic [12:0]            reserved_total;
+  logic [12:0]            reserved_margin;
+
+  // A credit is counted here one cycle after the scheduler releases it, and
+  // the room bit reaches the release one cycle after it is formed, so each
+  // peer can have three credits released that the total does not show yet.
+  always_comb begin
+    reserved_total  = '0;
+    reserved_margin = '0;
+    for (int p = 0; p < PEERS; p++) begin
+      reserved_total  = reserved_total + {1'b0, reserved[p]};
+      reserved_margin = reserved_margin + (peer_flit_mode[p] ? 13'd15 : 13'd6);
+    end
+  end
+
+  for (genvar p = 0; p < PEERS; p++) begin : g_reserve
+    logic [3:0]  credit_size;
+    logic [12:0] credit_margin;
+    logic [12:0] reserved_keep;
+    logic [12:0] reserved_take;
+    logic [12:0] reserved_returned;
+
+    assign credit_size       = peer_flit_mode[p] ? 4'd5 : 4'd2;
+    assign credit_margin     = peer_flit_mode[p] ? 13'd15 : 13'd6;
+    assign reserved_returned = {6'd0, credit_return[7*p +: 7]};
+    assign reserved_keep     = ({1'b0, reserved[p]} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} - reserved_returned;
+    assign reserved_take     = ({1'b0, reserved[p]} + {9'd0, credit_size} <= reserved_returned) ? 13'd0 :
+                               {1'b0, reserved[p]} + {9'd0, credit_size} - reserved_returned;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        reserved[p] <= '0;
+      end else if (reservation_clear[p]) begin
+        reserved[p] <= '0;
+      end else if (credit_released[p]) begin
+        reserved[p] <= reserved_take[11:0];
+      end else begin
+        reserved[p] <= reserved_keep[11:0];
+      end
+    end
+
+    // Room for this credit and the two not yet counted, within the limit,
+    // the cap and the pool
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        replay_room[p] <= 1'b0;
+      end else begin
+        replay_room[p] <= window_open[p] &&
+                          ({1'b0, reserved[p]} + credit_margin <= RESERVE_LIMIT) &&
+                          ({1'b0, reserved[p]} + credit_margin <= {1'b0, space_cap[12*p +: 12]}) &&
+                          (reserved_total + reserved_margin <= {1'b0, space_pool[12*p +: 12]});
       end
     end
   end

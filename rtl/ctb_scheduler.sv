@@ -28,11 +28,7 @@ module ctb_scheduler #(
   input  logic                rx_flow_accepted,
 
   // Credit sources
-  input  logic [PEERS-1:0]    peer_flit_mode,
-  input  logic [PEERS-1:0]    window_open,
-  input  logic [PEERS*12-1:0] space_cap,
-  input  logic [PEERS*12-1:0] space_pool,
-  input  logic [PEERS*7-1:0]  credit_return,
+  input  logic [PEERS-1:0]    replay_room,
   input  logic [PEERS-1:0]    flush_busy,
   input  logic [PEERS-1:0]    retry_limit,
   input  logic [PEERS-1:0]    cxl_s2m_credit,
@@ -49,6 +45,7 @@ module ctb_scheduler #(
   output logic [PEERS*16-1:0] s2m_credit_balance,
   output logic [PEERS*2-1:0]  link_state,
   output logic [PEERS-1:0]    cxl_m2s_credit,
+  output logic [PEERS-1:0]    reservation_clear,
   output logic                event_credit_error
 );
 
@@ -60,11 +57,6 @@ module ctb_scheduler #(
   localparam logic [3:0] FRAME_INIT = 4'd2;
 
   localparam logic [15:0] CREDIT_LIMIT = 16'd1024;
-
-  // Most replay beats reserved for one peer's released credits. The rest of
-  // its owed credits wait here, so that credits held by an idle link layer
-  // keep little of the pool from the other peers.
-  localparam logic [12:0] RESERVE_LIMIT = 13'd64;
 
   // Header input register
   logic        header_valid;
@@ -91,22 +83,6 @@ module ctb_scheduler #(
   logic [15:0] header_difference_previous;
 
   logic [PEERS-1:0] credit_error;
-
-  // Replay beats reserved for the M2S credits of every peer
-  logic [PEERS-1:0][11:0] reserved;
-  logic [12:0]            reserved_total;
-  logic [12:0]            reserved_margin;
-
-  // Each peer can release one credit in this cycle and one in the next
-  // before its reservation shows in the total.
-  always_comb begin
-    reserved_total  = '0;
-    reserved_margin = '0;
-    for (int p = 0; p < PEERS; p++) begin
-      reserved_total  = reserved_total + {1'b0, reserved[p]};
-      reserved_margin = reserved_margin + (peer_flit_mode[p] ? 13'd10 : 13'd4);
-    end
-  end
 
   // The header fields and the values formed from them are taken only with
   // header_valid, or with hit one cycle later, so they have no reset.
@@ -443,49 +419,12 @@ module ctb_scheduler #(
       end
     end
 
-    // Replay space reserved for released credits. A credit reserves the
-    // most beats that its flit can take, so that every burst sent against
-    // released credits finds its space and never holds the shared M2S
-    // stream. A written frame returns its flits' share, and a flush returns
-    // all of it, because the link layer drops the peer's credits when the
+    // Owed credits are released only while the replay unit has room for the
+    // credit. The replay unit keeps the reservation, and a cleared owed count
+    // clears it, because the link layer drops the peer's credits when the
     // session restarts.
-    // Both outcomes of a release are formed in parallel and selected last.
-    logic [3:0]  credit_size;
-    logic [12:0] reserved_keep;
-    logic [12:0] reserved_take;
-    logic [12:0] reserved_returned;
-
-    assign credit_size       = peer_flit_mode[p] ? 4'd5 : 4'd2;
-    assign reserved_returned = {6'd0, credit_return[7*p +: 7]};
-    assign reserved_keep     = ({1'b0, reserved[p]} <= reserved_returned) ? 13'd0 :
-                               {1'b0, reserved[p]} - reserved_returned;
-    assign reserved_take     = ({1'b0, reserved[p]} + {9'd0, credit_size} <= reserved_returned) ? 13'd0 :
-                               {1'b0, reserved[p]} + {9'd0, credit_size} - reserved_returned;
-
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        reserved[p] <= '0;
-      end else if (owed_clear) begin
-        reserved[p] <= '0;
-      end else if (release_now) begin
-        reserved[p] <= reserved_take[11:0];
-      end else begin
-        reserved[p] <= reserved_keep[11:0];
-      end
-    end
-
-    // Owed credits are released only while the reservation leaves room for
-    // this credit and the next one, within the cap and in the pool.
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        room <= 1'b0;
-      end else begin
-        room <= window_open[p] &&
-                ({1'b0, reserved[p]} + {8'd0, credit_size, 1'b0} <= RESERVE_LIMIT) &&
-                ({1'b0, reserved[p]} + {8'd0, credit_size, 1'b0} <= {1'b0, space_cap[12*p +: 12]}) &&
-                (reserved_total + reserved_margin <= {1'b0, space_pool[12*p +: 12]});
-      end
-    end
+    assign room                 = replay_room[p];
+    assign reservation_clear[p] = owed_clear;
 
     // Both outcomes of a release are summed in parallel and selected last,
     // because the release decision itself is a long path.

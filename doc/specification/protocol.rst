@@ -171,16 +171,18 @@ reservation of its flits, and a flush returns all of the peer's reservation, bec
 layer drops the peer's M2S credits when the peer's session restarts. A credit is released only
 while all of the following hold.
 
-* The peer's reservation plus two more credits fits within its ``PAGE_CAP`` less the beats that
+* The peer's reservation plus three more credits fits within its ``PAGE_CAP`` less the beats that
   it holds, and within 64 beats.
-* The reservations of every peer plus two more credits of each fit within the free pool, less
+* The reservations of every peer plus three more credits of each fit within the free pool, less
   one page for every other Up peer that holds no page.
 * The peer has fewer than 64 unacknowledged frames.
 
-Two more credits are allowed for because a release reaches the reservation count one cycle
-after the check that allowed it. The 64-beat limit keeps the credits that an idle link layer
-holds from taking much of the pool from the other peers (32 credits of 68 bytes or 12 of 256
-bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
+``ctb_replay`` keeps the reservation beside the space that it checks, and ``ctb_scheduler``
+releases credits on the replay unit's room bit. Three more credits are allowed for because a
+release reaches the reservation count one cycle after its pulse on ``cxl_m2s_credit``, and the
+room bit reaches the release one cycle after it is formed. The 64-beat limit keeps the credits
+that an idle link layer holds from taking much of the pool from the other peers (32 credits of
+68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
 every credit that the peer granted only when they fit these limits.
 
 Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what

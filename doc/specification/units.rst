@@ -54,7 +54,9 @@ Signal                  Width        Use
 ``s2m_credit_count``    PEERS*16     S2M running credit count for frame headers
 ``s2m_credit_balance``  PEERS*16     S2M free credit balance for initialization frames
 ``link_state``          PEERS*2      0 Disabled, 1 Quiet, 2 Initializing, 3 Up (status)
-``cxl_m2s_credit``      PEERS        The port
+``cxl_m2s_credit``      PEERS        The port, also the replay unit's count of reserved space
+``reservation_clear``   PEERS        Pulse, the owed credits are cleared, so the replay unit drops
+                                     the peer's reservation
 ======================= ============ ====================================================
 
 Receive group outputs
@@ -107,10 +109,7 @@ Transmit group outputs
 ======================= ============ ====================================================
 Signal                  Width        Use
 ======================= ============ ====================================================
-``window_open``         PEERS        The peer has fewer than 64 unacknowledged frames
-``space_cap``           PEERS*12     Beats free for the peer within its page cap
-``space_pool``          PEERS*12     Beats free in the pool above the other peers' reserve
-``credit_return``       PEERS*7      Reservation returned by the peer's written frame, in beats
+``replay_room``         PEERS        The peer's replay space and window allow one more M2S credit
 ``flush_busy``          PEERS        The peer's replay flush is in progress
 ``retry_limit``         PEERS        Pulse, eighth retry timeout in a row without a released frame
 ``tx_next_sequence``    PEERS*16     Next sequence number of each peer (status)
