@@ -240,7 +240,12 @@ The table below gives each fault with its fix and the run that covers it.
        share. At most 64 beats are reserved for one peer, and its other owed credits wait in
        the bridge. The reservation costs up to 7 frames of replay coverage (1.07 us instead of
        1.23 us). A ``PAGE_CAP`` lowered below what a peer holds and a window filled by short
-       bursts can still make a burst wait, and both are stated in the specification.
+       bursts can still make a burst wait, and both are stated in the specification. The replay
+       unit keeps the reservation beside the space that it checks and gives the scheduler one
+       room bit per peer, with a margin of three credits. With the reservation in the scheduler,
+       62 bits of space state crossed to it and the replay's table control moved across two
+       bank columns, so that placed setup at SS fell to -127.5 ps. It is -6.2 ps with the
+       reservation in the replay unit (placed design run record, section 5).
      - Check ``slow_peer_credits_in_hand`` (run ``long_rtt``), and the pool fill of run
        ``disable``, in which the stream may never wait
    * - DR-24

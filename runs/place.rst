@@ -96,3 +96,58 @@ The cell count is nearly twice the plan's 50,000. The setup repair is
 bounded (20% of the violating endpoints, 3,000 iterations). This placement
 was not taken through the clock tree or routing: the full pass of
 ``runs/final.rst`` ran on ``84a57f2``.
+
+5. Credit reservation of DR-23
+==============================
+
+``make place THREADS=2`` ran on three commits with this flow and outline:
+``8ae1c7b`` before DR-23, ``4d6bc26`` with the reservation in the scheduler,
+and ``79d971b`` with the reservation in the replay unit. The first two ran in
+another build folder, the third in this branch's.
+
+On ``4d6bc26`` four families missed, all replay walker and table paths that
+pass through none of the new logic. The worst, ``walk_page[14]`` to
+``walk_page_low[0]``, crossed from the channel west of bank 1 (x = 145 um)
+to the channel east of bank 2 (x = 221 um) five times, and ended in eight
+wire buffers. The 97 table control registers (``i_row``, ``read_row``,
+``list_head``, ``list_tail``, ``fresh_count``, ``table_write_index``,
+``walk_after_page`` and ``issue_after_row``) had moved from a mean x of
+149 um to 221 um, while the scheduler's 24 reservation registers sat in the
+west channel at y = 70 um, 40 um north of the rest of the scheduler. The
+reservation read 62 bits of space state (``window_open``, ``space_cap``,
+``space_pool``, ``credit_return``) from the replay unit.
+
+Commit ``79d971b`` keeps the reservation counters and the room check in the
+replay unit, which counts the registered ``cxl_m2s_credit`` pulses and sends
+one room bit per peer, as before DR-23. The crossing is 3 bits per peer. The
+table control registers return to a mean x of 145 um.
+
+==============================  ================  ================  ================
+Figure                          ``8ae1c7b``       ``4d6bc26``       ``79d971b``
+==============================  ================  ================  ================
+Standard cells, synthesis       93,427            94,852            94,678
+Standard cells, placed          108,438           110,356           110,275
+Setup WNS, stage 7_repair       -263.3 ps         -421.8 ps         -373.6 ps
+Setup WNS, placed               -8.9 ps           -127.5 ps         -6.2 ps
+Setup TNS, placed               -17.2 ps          -437.4 ps         -14.0 ps
+Hold WNS (ideal clocks)         +1.0 ps           +1.2 ps           +1.2 ps
+SLVT share                      2.10%             2.77%             2.39%
+==============================  ================  ================  ================
+
+The families that still miss on ``79d971b`` are these (slack in ps, cells
+on the path with buffers, endpoints)::
+
+   -6.2  13  1  u_tx_framer.select_q_peer[0] -> u_replay.i_last
+   -5.5  32  1  u_replay.flush_pending[1] -> u_replay.retry_limit[1]
+   -2.4  18  1  u_replay.i_peer[0] -> u_replay.i_row_low[4]
+
+The placement report check, the floorplan check (40.3% after the scan
+swap, 52.0% placed, 16 chains), the SLVT share (2,634 of 110,275
+instances), the four-state reset simulation and the early sign-off (5 groups
+passed, 95,870 timed endpoints, 14 exceptions) pass on ``79d971b``. The
+sign-off's lock, design, bench and mutants groups pass on the same RTL (all
+16 bench items, 49 mutants caught, 2 proved equivalent and one survivor in
+the restore unit's ``completion_read``, which is not in the moved logic). No
+mutant was drawn in the moved logic. One run is not a margin (section 2), and
+the cause above is read from the placed positions, not proved by a placement
+of the old RTL with the reservation registers fixed.
