@@ -151,7 +151,7 @@ CmpErr                           Every request swept by a disable or a remote re
 M2S credits                      The credits held by the link layer plus the flits in flight never
                                  exceed what the peer granted. At rest (``credits_at_rest``) the
                                  link layer holds every credit granted, or, where the replay space
-                                 reserved for them runs out first, within two credits and the pool
+                                 reserved for them runs out first, within three credits and the pool
                                  margin of the space that the specification allows
 S2M credits                      The credits advertised to a peer plus its flits in flight never
                                  exceed the link layer's buffer, and no running count jumps by

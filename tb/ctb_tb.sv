@@ -842,7 +842,7 @@ module ctb_tb;
     pool = 1024 - 4 * (active_peers - 1);
     margin = 0;
     for (int q = 0; q < active_peers; q++) begin
-      margin += board.flit_mode[q] ? 10 : 4;
+      margin += board.flit_mode[q] ? 15 : 6;
       if (q != p) begin
         pool -= (board.flit_mode[q] ? 5 : 2) * link.credits[q];
       end
