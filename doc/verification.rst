@@ -725,10 +725,16 @@ The items below are not covered, or only in part.
   of the completion rate while a sweep runs, and such a limit needs a rule in the
   specification for how the tracker read port is shared between completions, the sweep and
   error requests, which the specification does not give. By reading the RTL, a sweep or an
-  error request that has waited two cycles takes the port for one cycle, so a stream in which
-  every beat holds a completion loses up to one cycle in four while a sweep walks the tracker.
-  This cost was not measured, and whether it makes the frame buffer drop frames during a sweep
-  under a full completion stream was not run.
+  error request that has waited two cycles takes the port for one cycle and holds the restore
+  pipeline for it. A scratch copy of the bench, not kept, measured the cost on ``6210f61`` at
+  seed 1. Peer 0 held 512 tracked requests of 68-byte flits and released their completions,
+  once alone and once together with a disable of peer 1, which holds no request but starts a
+  walk of all 512 entries. Alone, the completions reached the west port at about 975 beats per
+  1,000 cycles. With the walk they reached it at about 490 beats per 1,000 cycles over the first
+  800 cycles and dropped no frame. In an earlier form of the copy, which read no counters
+  between the two phases and so started the second one sooner, the frame buffer dropped 5
+  frames for lack of space during the walk. The specification sets no receive rate during a
+  sweep, so this is listed as a weakness and not as a fault.
 * Scan shift and ``scan_out`` are not exercised.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
