@@ -21,9 +21,9 @@ found by reading it against the specification and the protocol models. DR-23 is 
 DR-17 that its first fix left open, DR-24 the cause of the distant peer's low rate in
 ``long_rtt``, and DR-25 a second decision on received frames that DR-18 left in the
 scheduler. Each fault except DR-24 was written as a bench check that failed on the RTL before
-its fix, and the verification plan gives the failing output. With the changes for DR-19 to DR-25 merged
-(commit ``6210f61``), the twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to
-23.
+its fix, and the verification plan gives the failing output. With the changes for DR-19 to
+DR-25 merged and the reservation of DR-23 moved into the replay unit (commit ``f4a9029``), the
+twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to 23.
 
 The table below gives each fault with its fix and the run that covers it.
 

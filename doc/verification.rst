@@ -185,7 +185,7 @@ Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (defa
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
 items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
 DR-18 was found by the ``disable`` run, and DR-19 to DR-25 are faults of the frozen RTL and
-bench found later. The cycle counts are those of seed 1 at ``PEERS`` = 2 on commit ``6210f61``.
+bench found later. The cycle counts are those of seed 1 at ``PEERS`` = 2 on commit ``f4a9029``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -212,7 +212,7 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     15,582
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     15,472
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17,
                     old_session_after_enable,                     DR-23
@@ -238,7 +238,7 @@ Run                 Named checks                                  Review items  
                     tracker_release, swept_tags_quarantined,
                     credits_at_rest, latency_register,
                     sweep_meets_allocation, flush_in_mid_burst
-``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,779
+``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,749
                     others_run_while_one_peer_withholds,          DR-23, DR-24
                     slow_peer_credits_in_hand,
                     credits_at_rest
@@ -247,9 +247,9 @@ Run                 Named checks                                  Review items  
 ``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            21,522
+``stalls``          random_stalls, counters_read_in_traffic,      DR-13            20,552
                     credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,212
+``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,151
                     lost_credit_update_m2s,                       DR-21, DR-25,
                     lost_credit_update_s2m,                       protocol model
                     balance_of_pending_flits,                     cases
@@ -460,9 +460,11 @@ Figure                               Run            Meaning
 Results
 -------
 
-The runs below were made by the sign-off's bench group on commit ``6210f61`` with ``PEERS`` = 2
-and seed 1, in the sign-off run given under `Mutants`_. The twelve runs took 20.1 s of
-simulation together, against the limit of 40 s, with three runs at a time on a shared machine.
+The runs below were made by the sign-off's bench group on commit ``f4a9029`` with ``PEERS`` = 2
+and seed 1, in the sign-off run given under `Mutants`_. That commit holds both changes to the
+frozen RTL and the credit reservation moved into the replay unit (DR-23). The twelve runs took
+13.7 s of simulation together, against the limit of 40 s, with three runs at a time on a shared
+machine.
 All twelve runs also passed at seeds 2 and 3 on the same commit, run by hand from the
 sign-off's Verilator build of the bench with ``+test=NAME +seed=N +period_ns=1``, and the
 ``disable`` run passed at every seed from 1 to 23, among them seeds 6, 17, 21 and 22, at which
@@ -475,26 +477,28 @@ Run                 Result     Cycles       Figures
 ``resets``          Pass       182,352      first initialization frame 17,931 cycles
                                             after the reset
 ``reset_traffic``   Pass       17,872
-``disable``         Pass       15,582       247 pages held when the stream stops
+``disable``         Pass       15,472       247 pages held when the stream stops
 ``rx_errors``       Pass       23,502
 ``replay``          Pass       25,082
 ``tracker``         Pass       36,837
-``long_rtt``        Pass       29,779       tx 711 beats per 1,000 cycles (at least 665)
+``long_rtt``        Pass       29,749       tx 709 beats per 1,000 cycles (at least 665)
                                             with 52 frames in flight, slow peer: 32
                                             credits in hand, longest M2S wait 1 cycle,
                                             peer 0 at 999
 ``rx_flood``        Pass       29,406       rx 999 beats per 1,000 cycles, at most 1
                                             burst between two CmpErr messages
 ``latency``         Pass       9,332        worst receive latency 10 cycles
-``stalls``          Pass       21,522
-``protocol``        Pass       21,212       ``one_accept_decision``: peer Up, no
+``stalls``          Pass       20,552
+``protocol``        Pass       21,151       ``one_accept_decision``: peer Up, no
                                             sequence drop
 =================== ========== ============ ==========================================
 
 At seeds 2 and 3 the table's figures of ``workload``, ``resets``, ``rx_flood`` and ``protocol``
 were the same as at seed 1, and ``disable`` held 251 and 254 pages when the stream stopped.
-``long_rtt`` gave 712 and 711 beats per 1,000 cycles with 52 frames in flight, and the slow
-peer's figures were the same as at seed 1.
+``long_rtt`` gave 708 beats per 1,000 cycles at both seeds with 52 frames in flight, and the
+slow peer held 31 and 32 credits, with the same other figures as at seed 1. The merge commit
+``6210f61``, before the reservation moved, gave the same results at seeds 1 to 3 and in
+``disable`` at seeds 1 to 23, with ``long_rtt`` at 711, 712 and 711 beats per 1,000 cycles.
 
 The cycle counts differ from those of ``1a8f19e`` because every run now sets and clears the
 enables once more in its configuration (about 410 cycles in ``workload``, see Run contents),
@@ -587,22 +591,34 @@ branches, and 30 of 30 mutants over all modules and 19 of 20 in control logic we
 commit ``585aa05`` (DR-23 to DR-25) coverage reached 99.2% and 96.8%, and 28 of 30 and 19 of 20
 were caught. Both runs passed the lock, design, bench, coverage and mutants groups.
 
-The command was then run on the merged commit ``6210f61`` as below, and it passed the lock,
-design, bench, coverage and mutants groups.
+The command was then run on the merge commit ``6210f61`` and again on ``f4a9029``, which moves
+the credit reservation into the replay unit, as below. Both runs passed the lock, design,
+bench, coverage and mutants groups.
 
 ::
 
    signoff run signoff/ctb.toml --only lock,design,bench,coverage,mutants --out build/signoff_fn -j 3
 
-Coverage reached 99.5% of lines (2,424 of 2,437) and 97.2% of branches (881 of 906). Among the
-branches not reached are the pool space clamped at zero in ``ctb_replay`` and a reservation
-return larger than the reservation in the cycle of a release in ``ctb_scheduler``, two
-saturations of the credit reservation. All 30 mutants drawn over all modules were caught, after
-the ``ctb_tx_packer`` line 107 mutant (``phase[1]`` stuck at 0) was replaced as proved to change
-no output. The ``ctb_replay`` line 851 mutant (``issue_after_row[5]`` inverted), which survived
-on ``585aa05``, was drawn again and is caught by ``reset_traffic``. 19 of the 20 mutants in
-control logic were caught, after one more was replaced as proved to change no output. The
-survivor is listed below.
+The second run wrote to ``build/signoff_fn_head``. The table below gives both runs.
+
+=============================== ======================== ========================
+Item                            ``6210f61``              ``f4a9029``
+=============================== ======================== ========================
+Simulation of the twelve runs   20.1 s                   13.7 s
+Lines covered                   99.5% (2,424 of 2,437)   99.5% (2,426 of 2,439)
+Branches covered                97.2% (881 of 906)       97.1% (882 of 908)
+Mutants caught, all modules     30 of 30                 29 of 30
+Mutants caught, control logic   19 of 20                 19 of 20
+=============================== ======================== ========================
+
+Among the branches not reached are two saturations of the credit reservation, the pool space
+clamped at zero in ``ctb_replay`` and a reservation return larger than the reservation in the
+cycle of a release. In both runs one control mutant in ``ctb_tx_packer`` was replaced as proved
+to change no output. The ``ctb_tx_packer`` line 107 mutant (``phase[1]`` stuck at 0) was proved
+to change no output on ``6210f61`` and replaced, while on ``f4a9029`` its proof did not finish
+and it counts as a survivor. The ``ctb_replay`` line 851 mutant (``issue_after_row[5]``
+inverted), which survived on ``585aa05``, was drawn on ``6210f61`` and caught by
+``reset_traffic``, and was not drawn on ``f4a9029``. The survivors are listed below.
 
 ======================================= ==================================================================
 Mutant                                  Effect and status
@@ -610,16 +626,20 @@ Mutant                                  Effect and status
 ``ctb_rx_restore`` line 432,            With the mutant, a sweep step or an error request that waited one
 ``completion_read`` stuck at 1 in       cycle behind a completion read also takes the cycle after its own
 ``aux_wants && completion_read``        read, which holds the restore pipeline for that cycle. Completions
-                                        then leave later while a sweep runs. The sign-off's mutant bench
-                                        with this mutant switched on passed all twelve runs at seed 1, and
-                                        five of them took other cycle counts: ``disable`` 20,572 against
-                                        15,582, ``protocol`` 22,241 against 21,212, ``stalls`` 22,002
-                                        against 21,522, ``reset_traffic`` 17,892 against 17,872 and
-                                        ``rx_errors`` 23,442 against 23,502. The mutant therefore changes
-                                        outputs, and the reason given on ``218759e``, that no run reaches
-                                        the case, does not hold. No check bounds the rate of completions
-                                        while a sweep runs, and no better test has been written yet (see
-                                        Limits of the bench).
+(both runs)                             then leave later while a sweep runs. The sign-off's mutant bench of
+                                        ``f4a9029`` with this mutant switched on passed all twelve runs at
+                                        seed 1, and five of them took other cycle counts: ``disable``
+                                        20,752 against 15,472, ``protocol`` 22,171 against 21,151,
+                                        ``stalls`` 26,062 against 20,552, ``reset_traffic`` 17,892
+                                        against 17,872 and ``rx_errors`` 23,442 against 23,502. The
+                                        mutant therefore changes outputs, and the reason given on
+                                        ``218759e``, that no run reaches the case, does not hold. No
+                                        check bounds the rate of completions while a sweep runs, and no
+                                        better test has been written yet (see Limits of the bench).
+``ctb_tx_packer`` line 107,             The phase code 3 that this match covers is never reached, so the
+``phase[1]`` stuck at 0 in the          mutant changes no output. The proofs of the ``218759e`` and
+``PHASE_PAD`` match (``f4a9029``)       ``6210f61`` runs showed this, and in this run the proof did not
+                                        finish.
 ======================================= ==================================================================
 
 Fault cases
@@ -670,8 +690,8 @@ DR-19 to DR-22 but not that of DR-23: the M2S stream waited in a burst of the pe
 acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic did not resume within
 3,000 cycles (``others_run_while_one_peer_withholds``). Before ``218759e`` it had also failed at
 seed 22, on the frozen RTL as well, on a CmpErr that the link layer model did not yet owe. That
-was a fault of the bench, which ``218759e`` fixed. On the merged commit ``6210f61`` the run
-passes at every seed from 1 to 23.
+was a fault of the bench, which ``218759e`` fixed. On the merge commit ``6210f61`` and on
+``f4a9029`` the run passes at every seed from 1 to 23.
 
 The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry limit or a
 remote reset takes the same path in the tag remap but is not run in the middle of a burst.
