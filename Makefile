@@ -58,11 +58,13 @@ settings_hash = $(shell awk -v want='$(1)' \
   'prev ~ /^# -+$$/ && /^\# / {title = substr($$0, 3)} {prev = $$0} title ~ "^(Design|Libraries|" want ")" {print}' \
   $(FLOW_SETTINGS) | sha256sum | cut -c1-16)
 
-# Hashes of the prerequisites and of the settings given as $(1)
+# Hashes of the prerequisites and of the settings given as $(1). The new
+# hashes go to a file of the shell's own, since make signoff checks a
+# stamp from several makes at once.
 define content_stamp
 	@mkdir -p $(@D) $(LOGS)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.$$$$.new; { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan scan_swap pdn global_place scan_stitch repair place ci-place clean-flow
