@@ -277,3 +277,223 @@ The table below gives each fault with its fix and the run that covers it.
        both anyway. Whether such a frame is accepted at all is the rule of the link protocol.
        With the rule of DR-21 it is accepted, and the peer goes Up with no sequence drop.
      - Check ``one_accept_decision`` (run ``protocol``)
+
+2 Closure review of floorplan, power grid and clock tree
+========================================================
+
+The closure changes to the floorplan, the power grid and the clock tree were reviewed against
+the requirements and the Duboisia-CTB specification at commit ``aea9c48``. The flow scripts,
+the RTL and the run records were not read. The changes are the outline at 52% with its region
+table and cut budget, the replay columns that hold bank halves, the power grid sized against
+the 3% static drop, and the clock tree plan. Each case was worked by hand from the
+specification's own figures, and no tool was run. Track counts use the pitches that the
+specification's track figures imply (36 nm on M3, 48 nm on M4 and M5, 64 nm on M6 and M7).
+Figures at FF that the specification does not give (insertion delay, clock-to-output and hold
+times) are estimates and are marked so.
+
+The arrangement of bank halves is not yet in the specification (CR-1). Its cases were worked
+from its description, in which channel A holds the low halves (bytes 0 to 31) of all four banks
+and channel B the high halves. Severity follows section 1. Low marks a statement that is stale
+or unproven while no target is at risk, and None marks a case that worked out as the
+specification states.
+
+The table below gives each case with the change asked for and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - CR-1
+     - The specification does not describe the bank halves. Its section Arrangement still
+       makes each replay column one bank with bytes 0 to 31 in the upper macro, its region
+       rules give channel A the write slots and pin logic of banks 0 and 1, its macro branch
+       groups are banks 0 and 1 and banks 2 and 3, and the Cut budget counts 512 bits of
+       replay write data to channel B and 512 bits of read data from channel A. The floorplan
+       check compares the placed design with these rules, so the plan and the arrangement
+       under review disagree.
+     - High
+     - Rewrite the Arrangement, the region rules (low halves of every slot and the pin logic
+       of the low-half macros in channel A, high halves in channel B, each bank's address and
+       enables in both), the macro branch groups by channel, the Cut budget paragraph and the
+       cut labels (by column, not by bank), and recount the region and cut-line tables on the
+       new arrangement.
+     - None yet. ``make cut-budget`` and the floorplan check after the rewrite
+   * - CR-2
+     - A read of bank r and a write of bank w (w not r) in one cycle use the low halves of r
+       and w in channel A and their high halves in channel B, which are four different
+       single-port macros with one access each. Because a bank's two halves are always
+       accessed together, the rule that the read wins and the write queue issues to a free
+       bank is unchanged. This holds only if both halves of a queued beat issue in the same
+       cycle from one decision. That decision sits with the issue logic in channel B, so about
+       40 address and enable nets cross the double column, with 865 - 78 = 787 ps for a path
+       into a macro.
+     - None
+     - Consistent. State in the Replay buffer section that both halves of a beat take one issue
+       decision and one address.
+     - Equivalence of the placed netlist in the sign-off run, since the RTL is unchanged
+   * - CR-3
+     - Cut v3 (bank 1 column) with bank halves. The buses across the double column become 256
+       bits of write data to channel B, 256 bits of channel A's read data and the 512-bit MAC
+       receive bus, so 512 fewer nets cross. Over the block this gives 1,958 - 512 = 1,446 of
+       2,454 tracks (58.9%), within 70%. The whole cut gives 3,614 - 512 = 3,102 of 3,701
+       (83.8%), 511 nets over 70%, and v4 gives 3,241 of 3,701 (87.6%), 650 over. The 1,656 and
+       1,795 nets that have a pin outside the block's span face 1,247 open tracks in the
+       margins. The table also gives the three buses 1,536 of the 1,958 nets over the block,
+       which cannot hold while the MAC receive bus passes through the write staging in the
+       south margin, outside the block's span.
+     - High
+     - Count by owner the nets that cross v3 and v4 with a pin in a margin (page table reads
+       from the north margin, MAC receive staging in the south margin, register settings) and
+       move their owners so that each crosses once or stays on one side. Recount the bus split
+       from the netlist. Until the whole cut is within 70%, keep it in the open items with
+       this arithmetic.
+     - None yet. ``make cut-budget``
+   * - CR-4
+     - Horizontal cuts against the new grid. The Cut-line table's tracks reproduce only with
+       the second pass's M7 straps at 21.6 um. M5 across the core gives 4,894 open tracks (8
+       of 45 lost over every macro at the cut) and M7 gives 3,909, together 8,803 against the
+       table's 8,804. With M7 straps at 10.8 um M7 gives 3,663, so a horizontal cut has 8,557
+       open tracks, and 5,293 over the block instead of 5,451. h1 then reads 44.5% and 26.1%,
+       and h2 31.9% and 20.0%. The Cost in routing tracks table also omits M5 over the macros
+       (17.8%) and the M4 and M5 pads of the doubled M3 to M6 via stacks.
+     - Low
+     - Recount the cut-line table on the grid of the specification and name the grid in its
+       introduction. Add rows for M5 over the macros and for the M4 and M5 pads to the cost
+       table. The cuts stay within 70% either way.
+     - None yet. ``make cut-budget``
+   * - CR-5
+     - Cells added after synthesis. The region table holds the 12,743 um2 of synthesized cells
+       at 54% to 60% of the free area (58.1% over its 21,916 um2, channel B at 60.0%). The
+       specification expects about 122,500 cells after the clock tree and repair against
+       93,427 at synthesis. If the 29,000 added cells average 0.09 um2 (a small buffer, an
+       estimate), they add about 2,600 um2, which takes the regions to about 70% on average
+       and channel B to about 72%. The specification has no hold repair plan and gives no
+       region for the hold cells, which CR-9 places mostly at the port registers in the strips
+       and margins.
+     - Medium
+     - Add a hold repair section (paths repaired, cell types, expected count and region) and
+       a column of placed cells after the clock tree and repair to the region table, held to a
+       stated limit in every region.
+     - None yet. Floorplan check on the repaired placement
+   * - CR-6
+     - Current density for the grid. The specification scales the peak of the second pass by
+       the core area (12% less), but the cells' current spreads over the area that the macros
+       leave free, which falls from 31,850 to 24,450 um2. Their mean density then rises from
+       3.16 to 4.11 uA/um2 (30%), and the channel A peak scaled in the same way is 18.4 uA/um2,
+       8% above the 17 uA/um2 that sizes the grid. By the strap rule M3, M6 and M7 then drop
+       11.2 mV instead of 10.4 mV. The 5.3 mV left after the tree is a figure of the second
+       pass's outline at 40%, and no database of the outline at 52% after the tree has been
+       analysed.
+     - Low
+     - Correct the ratio and the sizing density. Report the drop of the outline at 52% after
+       the tree and on the routed database at its own workload power.
+     - None yet. Static IR drop of the sign-off run
+   * - CR-7
+     - Grid drop estimate. The rule j p s\ :sup:`2` R / (8 w) at 17 uA/um2 gives 4.9 and 9.7 mV
+       on M3, 3.5 and 14.1 mV on M6 and 2.0 and 15.8 mV on M7, as stated. 214.8 mW at 0.7 V is
+       307 mA per rail, the requirements' macro powers add 88 mW, and the drop along a supply
+       pin is 2.7 mV. M3, M6 and M7 with the 5.8 mV of rails and vias sum to about 16 mV, in
+       line with the 15.1 mV measured on the placed outline at 52%. Adding the requirements'
+       macro power to the macros' own is more than the requirements ask and errs safe.
+     - None
+     - Consistent.
+     - Static IR drop of the sign-off run
+   * - CR-8
+     - Port setup with the stated spread. A capture register 50 ps early, 5% off a clock path
+       of about 400 ps (20 ps) and a setup of 30 ps leave 470, 370 and 420 ps for the pin path
+       of the west, east and pass-through inputs. A launch register 50 ps late, 25 ps of
+       derate and 60 ps of clock-to-output leave 435, 335 and 385 ps for the outputs.
+     - None
+     - Consistent.
+     - Port budgets and skew of the sign-off run
+   * - CR-9
+     - Port hold at a minimum delay of 0 ns referred to the mean. An input register late by d
+       needs a pin path of at least d + 8 ps + its hold time + 5% of its clock path at FF. At
+       the clock stage's 20 ps and an FF insertion of about 250 ps (an estimate) that is about
+       41 ps plus the hold time, against 10 to 20 ps of BUFx2 drive and wire for a register
+       at its pin. An output register early by d needs the same of its clock-to-output and
+       wire, and its clock-to-output is about 20 to 25 ps at FF (an estimate). The balance to
+       the mean permits late inputs and early outputs, and the specification gives no hold
+       budget at the ports.
+     - Medium
+     - Add a hold column to the Port budgets table with the minimum pin path at FF, and
+       balance input groups between the mean and 50 ps early and output groups between the
+       mean and 50 ps late, which costs no setup (CR-8). Count the delay cells that remain in
+       the region table (CR-5).
+     - None yet. Hold of the sign-off run at FF
+   * - CR-10
+     - Macro branch lead. The hold slack at a macro input is the lead plus the path's
+       clock-to-output and wire less its variation, less the 50 ps hold and the 8 ps
+       uncertainty. A lead of 50 ps therefore covers the hold only where the path gives 8 ps.
+       In the first branch's figures a write pin clocked 61 ps after its register missed by
+       75 ps at FF, so that path gave 44 ps and needs a lead of 14 ps. At the stated 72.8 ps
+       lead at FF it holds 59 ps. Paths into the macros keep 865 - 78 = 787 ps and read paths
+       about 728 ps. A read path's hold keeps about 80 ps at a derated access of 196 ps. With
+       bank halves the two groups are still the four macros of each channel.
+     - Low
+     - Consistent in the figures. State the derivation with the 8 ps uncertainty and the
+       variation, as a lead of at least 58 ps minus the least path margin.
+     - Hold and setup of the sign-off run at SS and FF
+   * - CR-11
+     - Clock gate enables. The 20 gates of 240 to 545 registers lead the mean by 123 to 154 ps,
+       and their least enable slack is 7.8 ps on placement parasitics. Routing and the kit
+       update (15% more capacitance on M2 to M5) add wire delay to those paths. Cloning one
+       gate per leaf cluster of at most 16 registers makes 300 to 680 gates, and each enable
+       then needs a buffer tree that takes back part of the gain. The same gate depth accounts
+       for much of the 449 ps insertion against the 350 ps target.
+     - Medium
+     - Clone the gates or register their enables one cycle earlier before the next routed
+       run, and state the clone count and the enable tree's delay against the lead that it
+       removes. Keep the enable paths in the open items until then.
+     - None yet. Setup of the sign-off run
+   * - CR-12
+     - Insertion target and the floorplan of the clock figures. The trunk estimate holds on the
+       outline at 52% (135 + 208 = 343 um from the middle of the south edge). The 449 ps
+       insertion, the 78.1 and 72.8 ps lead, the gate leads and the 42 ps late port groups are
+       given for the frozen placement, which the specification does not tie to the outline at
+       52% with bank halves. At 449 ps a register pair that parts at the root loses 45 ps of
+       hold against the 35 ps planned.
+     - Low
+     - Name the outline of every clock figure and measure them again on the outline at 52%
+       with bank halves. State how the 350 ps target is to be reached or replace it with the
+       measured figure and its hold cost.
+     - None yet. Clock stage figures at SS and FF
+   * - CR-13
+     - Scan restitching. 15 chains of 1,401 or 1,402 registers hold 21,016 to 21,029
+       ``clk`` registers, balanced within one, and the ``ring_clk`` chain of 109 is short
+       because no chain mixes clocks. A load takes 1,402 shifts (14.0 us at 100 MHz). With
+       each chain started at the end nearer its ``scan_in`` pin, the last register of a chain
+       can lie across the core from ``scan_out``, and in functional mode that path has about
+       440 ps of the west budget against about 160 ps of wire across the die.
+     - None
+     - Consistent.
+     - Scan shift check through every chain
+   * - CR-14
+     - Chain ends on a synchronizer. Each domain has three first stages (request level, ring
+       reset status and the ``rst_n`` reset synchronizer on ``clk``, and acknowledge level,
+       core reset status and the ``ring_rst_n`` reset synchronizer on ``ring_clk``). Moving a
+       cut of chains 0 to 14 by one register to avoid one makes a chain of 1,400 or 1,403,
+       and the end of chain 15 is fixed by the rule that each chain starts nearer its
+       ``scan_in`` pin. The specification states the rule but not how it is kept.
+     - Low
+     - State the method, such as swapping the stage with a neighbour of the same leaf cluster,
+       which keeps the lengths and the leaf order. Have the chain check fail on a first stage
+       at a chain end.
+     - None yet. Scan shift check
+   * - CR-15
+     - Outline at 52%. The core of 265.950 x 203.580 um is 54,142 um2 against 54,198 um2
+       derived, so utilization is 52.1%, and the next row up (771 rows) gives 51.9%. The ratio
+       is 1.300, the strip, column and channel widths add up to the core width, the frame
+       buffer column (187.2 um) fits, the channels are 16.43 and 17.73 um wide, and every
+       region's utilization recomputes as stated. The specification calls the outline fixed
+       and also lets later RTL changes keep only its height within 56,300 um2, which allows a
+       width of 270.80 um and a ratio of 1.303.
+     - Low
+     - State one outline. Either fix the width, so that later RTL fits the outline at some
+       other utilization, or give the range of width that the sign-off limits accept.
+     - Floorplan check
