@@ -543,9 +543,15 @@ pin side.
    +-----------+----+-----------+-------------------------------------+--------+
     south: pt_out, ring node, csr, receive write staging, pass-through stage 2
 
-Each replay column is one bank of two macros stacked, with bytes 0 to 31 in the upper macro.
-Its pins are all on one side, on M4, and face a channel (A or B) that holds that bank's write
-and read registers. The frame buffer is one column of four macros (187.2 um) in the west beside
+Each replay column holds one half of two banks, two macros stacked. The column west of
+channel A holds the low halves (bytes 0 to 31) of banks 0 and 1, the column east of it the low
+halves of banks 2 and 3, and the two columns around channel B hold the high halves (bytes 32 to
+63) in the same order, even banks in the upper row. A bit of one half meets only the same half
+of the other banks, in the slot registers, the macros and the read multiplexer, so channel A
+holds the low halves of all four write slots and the low read multiplexer, and channel B the
+high ones. Both halves of a beat are written and read by one issue decision, so a read and a
+write in one cycle still use different banks and four different macros. The macros' pins are
+all on one side, on M4, and face their channel. The frame buffer is one column of four macros (187.2 um) in the west beside
 the unpacker, the tracker and the west output, so the receive rotator feeds the tracker over
 tens of microns instead of the block width. This column fits only if the core is at least about
 189 um tall.
@@ -618,13 +624,14 @@ A track is open where no supply wire or macro obstruction, widened by the layer'
 half its width, covers it at the cut. M1 to M3 serve the cells' own pins and wiring and are not
 counted. Every cut is planned at no more than 70% on both figures.
 
-Three 512-bit buses cross the double column of banks 1 and 2 at macro height in any order of
-the banks: the replay write data to the slots of channel B, channel A's read data to the
-framer, and the MAC receive data to the frame writer. Against the 2,454 open M6 tracks over
-the macros they take 63% before any other net. The first level of the replay read multiplexer
-already sits in each channel, so about 512 read nets cross, not 1,024. The budget is met only
-if nearly every other net (page table reads, walker and list control, register settings)
-crosses elsewhere or stays on one side.
+With one bank in each column, three 512-bit buses crossed the double column at macro height in
+any order of the banks: the replay write data to the slots of channel B, channel A's read data
+to the framer, and the MAC receive data to the frame writer, 63% of the 2,454 open M6 tracks
+over the macros before any other net. With the columns holding bank halves, only the high half
+of the write data (256 nets) and the low half of the read data (256 nets) cross the double
+column, besides the MAC receive data where it runs over the block and about 40 bank row and
+enable nets. The budget is met only if the other nets (page table reads, walker and list
+control, register settings) cross elsewhere or stay on one side.
 
 Pins
 ----
