@@ -216,14 +216,19 @@ GDS_LEFS  := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(ASAP7_DIR)/lef/asap7sc7
              $(ASAP7_DIR)/lef/fakeram7_64x256.lef $(ASAP7_DIR)/lef/fakeregfile_128x64.lef
 GDS_CELLS := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
+# GDS of the final DEF in folder $(1), log $(2)
+define stream_gds
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
-	  --output $(CTB_BUILD)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(CTB_BUILD)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ctb -rd in_def=$(CTB_BUILD)/final.def \
-	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(CTB_BUILD)/final_partial.gds \
-	  -rd tech_file=$(CTB_BUILD)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/12_gds.log 2>&1 || { tail -n 20 $(LOGS)/12_gds.log; exit 1; }
-	mv $(CTB_BUILD)/final_partial.gds $@
+	  --output $(1)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ctb -rd in_def=$(1)/final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file="" -rd out_file=$(1)/final_partial.gds \
+	  -rd tech_file=$(1)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+	mv $(1)/final_partial.gds $(1)/final.gds
+endef
+
+$(CTB_BUILD)/final.gds: $(CTB_BUILD)/final.odb
+	$(call stream_gds,$(CTB_BUILD),$(LOGS)/12_gds.log)
 
 # ----------------------------------------------------------------------------
 # Checks of the placed design
@@ -321,6 +326,101 @@ signoff:
 
 clean-flow:
 	rm -rf $(CTB_BUILD)
+
+# ============================================================================
+# Kit update and ECO
+# ============================================================================
+
+# The ECO starts from the frozen flow's final database and builds in a
+# folder of its own beside it. The kit update writes its files beside both.
+BUILD_ROOT := $(patsubst %/,%,$(dir $(CTB_BUILD)))
+KIT_BUILD  ?= $(BUILD_ROOT)/kit_update
+ECO_BUILD  ?= $(BUILD_ROOT)/ctb_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS   := $(ECO_BUILD)/logs
+ECO_ENV    := CTB_BUILD=$(ECO_BUILD) CTB_FROZEN=$(CTB_BUILD) CTB_KIT=$(KIT_BUILD)
+KIT_INPUTS := $(ASAP7_DIR)/setRC.tcl $(ASAP7_DIR)/rcx_patterns.rules $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*)
+ECO_INPUTS := $(CTB_BUILD)/final.odb $(KIT_BUILD)/dont_use.tcl $(CORNER_STAGE_INPUTS)
+ECO_SETTINGS = 5 Global placement|7 Electrical|7 Setup|8 Clock|12 Kit update|12 ECO
+
+define eco_stage
+	@echo "$(1): openroad -threads $(2) flow/$(1).tcl"
+	@mkdir -p $(ECO_LOGS)
+	@$(ECO_ENV) stdbuf -oL -eL openroad -threads $(2) -no_init -exit flow/$(1).tcl > $(ECO_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/$(1).log; exit 1; }
+endef
+
+.PHONY: kit-update kit-update-check kit-update-check-bad eco eco-route eco-final eco-gds banned-count banned-count-bad \
+        signoff-eco-run scan-shift-eco slvt-share-eco
+
+kit-update: $(KIT_BUILD)/dont_use.tcl
+eco:        $(ECO_BUILD)/12_eco.odb
+eco-route:  $(ECO_BUILD)/13_eco_route.odb
+eco-final:  $(ECO_BUILD)/final.odb
+eco-gds:    $(ECO_BUILD)/final.gds
+
+$(KIT_BUILD)/stamp: flow/kit_update.tcl $(KIT_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,12 Kit update))
+
+$(KIT_BUILD)/dont_use.tcl: $(KIT_BUILD)/stamp
+	tclsh flow/kit_update.tcl $(KIT_BUILD)
+
+# The generated files against the installed kit, and the same check on a
+# spoiled copy, which must fail
+kit-update-check: kit-update
+	scripts/kit_update_check --updated $(KIT_BUILD)
+
+kit-update-check-bad: kit-update
+	@if scripts/kit_update_check --updated $(KIT_BUILD) --test tests/cases/kit_update_bad.toml --work $(KIT_BUILD)/bad; then \
+	  echo "kit-update-check-bad: the check failed on the spoiled kit, as it must"; exit 1; \
+	else \
+	  echo "kit-update-check-bad: the check did not fail as the case expects"; exit 0; \
+	fi
+
+$(ECO_STAMPS)/12_eco: $(ECO_INPUTS) flow/12_eco.tcl FORCE
+	$(call content_stamp,$(call settings_hash,$(ECO_SETTINGS)))
+
+$(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/12_eco
+	$(call eco_stage,12_eco,$(REPAIR_THREADS))
+
+$(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl flow/load_corners.tcl $(CTB_SDC) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock))
+
+$(ECO_BUILD)/13_eco_route.odb: $(ECO_STAMPS)/13_eco_route
+	$(call eco_stage,13_eco_route,$(THREADS))
+
+$(ECO_STAMPS)/14_eco_final: $(ECO_BUILD)/13_eco_route.odb flow/14_eco_final.tcl $(KIT_BUILD)/dont_use.tcl \
+                            $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|11 Fill|12 Kit update))
+
+$(ECO_BUILD)/final.odb: $(ECO_STAMPS)/14_eco_final
+	$(call eco_stage,14_eco_final,$(THREADS))
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
+	$(call stream_gds,$(ECO_BUILD),$(ECO_LOGS)/15_eco_gds.log)
+
+# Banned instances left in the ECO netlist, and the same count on a netlist
+# that holds one, which must fail
+banned-count: eco-final
+	scripts/banned_count --banned $(KIT_BUILD)/banned_cells.txt $(ECO_BUILD)/final.v
+
+banned-count-bad: kit-update
+	@if scripts/banned_count --banned $(KIT_BUILD)/banned_cells.txt tests/cases/banned_instance.v; then \
+	  echo "banned-count-bad: the count passed a netlist with a banned instance"; exit 0; \
+	else \
+	  echo "banned-count-bad: the count failed on the banned instance, as it must"; exit 1; \
+	fi
+
+# The ECO's sign-off and its scan shift simulation
+signoff-eco-run: eco-gds
+	signoff run signoff/ctb_eco.toml -j 8 --out build/signoff/ctb_eco
+
+scan-shift-eco: eco-final
+	scripts/scan_shift_check --netlist $(ECO_BUILD)/final.v --chains $(CTB_BUILD)/scan_chains.txt \
+	  --work $(ECO_BUILD)/checks/scan_shift
+
+slvt-share-eco: eco-final
+	scripts/slvt_share $(ECO_BUILD)/final.odb
 
 # ============================================================================
 # Documents and continuous integration

@@ -592,13 +592,25 @@ AOI and OAI cells of 5 or more inputs  Banned, in every Vt flavour
 Wire capacitance, M2 to M5             Scaled by 1.15
 Wire capacitance, M6 and M7            Scaled by 1.10
 Wire capacitance, M1, M8 and M9        Unchanged
+Signal and clock wire averages         Capacitance scaled by 1.15
 Resistance, every layer                Unchanged
 ====================================== =====================================================
 
 The inputs of a cell are counted from its Liberty input pins. In the installed kit the rule
 selects 34 cells in each of the four Vt flavours (suffixes ``_L``, ``_R``, ``_SL`` and
 ``_SRAM``), 136 in all: the 30 cells of xp33 drive, and AOI221x1, AOI221xp5, AOI322xp5 and
-OAI221xp5.
+OAI221xp5. A2O1A1O1Ixp25 has five inputs but is no AOI or OAI cell, and stays allowed. The
+banned cells are added to the frozen flow's don't-use list (the HB delay cells, which only hold
+repair may use, DFFHQx4 and DFFLQx4).
+
+The layer RC file of the kit also gives one signal and one clock wire RC for all layers, which
+the tools use before a net has a route. Those two take the larger factor, 1.15. In the
+extraction rules the capacitance columns of every table of a wire on M2 to M7 are scaled by
+that layer's factor. The tables of resistance are left as they are.
+
+``make kit-update`` writes the don't-use list, the layer RC and the extraction rules, and
+``make kit-update-check`` compares them with the installed kit against the table above. That
+check is seen to fail on a spoiled copy by ``make kit-update-check-bad``.
 
 The frozen flow uses the installed kit's cells, xp drives included, so the ECO has real
 instances to remove.
@@ -610,6 +622,31 @@ The ECO runs as a script on the routed frozen database. It removes every banned 
 repairs timing under the updated RC, and it keeps the macros, pins, outline and scan chains
 where they are. The frozen RTL and scripts stay as they are, so make rebuilds the frozen
 database. Any RTL or test change is a patch in ``eco/`` that make applies to a copy.
+
+A banned cell is replaced in place by an allowed drive of the same function and pins where the
+kit has one. The others are split into two allowed cells, as the table below gives. The main
+cell keeps the old instance's name and output net, and the helper cell is named after it with
+the suffix ``_eco_helper``.
+
+============== ================================== ==========================================
+Banned cell    Main cell                          Helper cell
+============== ================================== ==========================================
+OAI221xp5      OAI21xp5, B from the helper        OA21x2 of B1, B2 and C
+AOI221xp5      AOI21xp5, B from the helper        AO21x1 of B1, B2 and C
+AOI221x1       AOI21x1, B from the helper         AO21x1 of B1, B2 and C
+A2O1A1Ixp33    NAND2xp5 of the helper and C       AO21x1 of A1, A2 and B
+AOI311xp33     AOI31xp67, B from the helper       OR2x2 of B and C
+OAI311xp33     OAI31xp67, B from the helper       AND2x2 of B1 and C1
+AOI32xp33      AOI22xp5, A1 from the helper       AND2x2 of A1 and A2
+OAI32xp33      OAI22xp5, A1 from the helper       OR2x2 of A1 and A2
+============== ================================== ==========================================
+
+The ECO then times the design on wires extracted with the updated rules at SS and FF, and
+repairs slew, capacitance, setup and hold with the updated don't-use list. Cells that the
+repair adds take the prefix ``eco_``. Only new and changed cells are legalized, with every other
+cell locked. A net keeps its wires unless one of its cells moved, or a new master's pin does not
+cover every shape of the old pin. The other nets are routed again, globally and in detail. The
+ECO database's netlist must hold no banned instance, which ``make banned-count`` checks.
 
 The frozen design signs off in configuration ``ctb`` on the installed kit. The ECO database
 signs off in the second configuration ``ctb_eco`` on the updated kit, with the same limits, the

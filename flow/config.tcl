@@ -325,3 +325,64 @@ foreach flavour {L SL} {
     lappend filler_cells ${master}_ASAP7_75t_$flavour
   }
 }
+
+# ----------------------------------------------------------------------------
+# 12 Kit update
+# ----------------------------------------------------------------------------
+
+# The update bans every cell of the weakest drive and every AOI and OAI cell
+# with this many Liberty input pins or more, in each Vt flavour, and scales
+# wire capacitance per layer. Resistance and the other layers stay.
+set kit_flavours        {LVT RVT SLVT SRAM}
+set kit_banned_drive    xp33
+set kit_banned_families {AOI OAI}
+set kit_banned_inputs   5
+set kit_cap_scale       {M2 1.15 M3 1.15 M4 1.15 M5 1.15 M6 1.10 M7 1.10}
+
+# The layer RC file also gives one signal and one clock wire RC for all
+# layers, used before routing. It takes the larger factor.
+set kit_average_cap_scale 1.15
+
+# ----------------------------------------------------------------------------
+# 12 ECO
+# ----------------------------------------------------------------------------
+
+# Banned cell (without its flavour suffix) and the allowed cell of the same
+# function and pins that replaces it in place
+set eco_resize {
+  INVxp33     INVxp67
+  NAND2xp33   NAND2xp5
+  NOR2xp33    NOR2xp67
+  NAND3xp33   NAND3x1
+  NOR3xp33    NOR3x1
+  AOI21xp33   AOI21xp5
+  OAI21xp33   OAI21xp5
+  AOI22xp33   AOI22xp5
+  OAI22xp33   OAI22xp5
+  AOI31xp33   AOI31xp67
+  OAI31xp33   OAI31xp67
+  O2A1O1Ixp33 O2A1O1Ixp5
+}
+
+# Banned cell with no allowed drive of its function: an inverting cell
+# that drives the old output, fed by a helper cell for some of the old
+# inputs. Each entry gives the main cell with its pins taken from old pins
+# (or "helper" for the helper's output), then the helper cell likewise.
+set eco_split {
+  OAI221xp5   {OAI21xp5  {A1 A1 A2 A2 B helper}          OA21x2 {A1 B1 A2 B2 B C}}
+  AOI221xp5   {AOI21xp5  {A1 A1 A2 A2 B helper}          AO21x1 {A1 B1 A2 B2 B C}}
+  AOI221x1    {AOI21x1   {A1 A1 A2 A2 B helper}          AO21x1 {A1 B1 A2 B2 B C}}
+  A2O1A1Ixp33 {NAND2xp5  {A helper B C}                  AO21x1 {A1 A1 A2 A2 B B}}
+  AOI311xp33  {AOI31xp67 {A1 A1 A2 A2 A3 A3 B helper}    OR2x2  {A B B C}}
+  OAI311xp33  {OAI31xp67 {A1 A1 A2 A2 A3 A3 B helper}    AND2x2 {A B1 B C1}}
+  AOI32xp33   {AOI22xp5  {A1 helper A2 A3 B1 B1 B2 B2}   AND2x2 {A A1 B A2}}
+  OAI32xp33   {OAI22xp5  {A1 helper A2 A3 B1 B1 B2 B2}   OR2x2  {A A1 B A2}}
+}
+
+# Hold margin of the ECO's repair (ps), as in the clock stage
+set eco_hold_margin 5
+
+# Legalization of the ECO's cells may move one this far (um, x and y).
+# The legalizer takes microns, so the placement stages' setting searches
+# the whole die for a cell that finds no room nearby.
+set eco_legalize_displacement {100 25}

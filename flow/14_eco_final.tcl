@@ -1,0 +1,35 @@
+# ============================================================================
+# 14_eco_final.tcl  Filler cells and the ECO's final database and views
+# ============================================================================
+
+source [file dirname [info script]]/config.tcl
+
+set stage_input $build_dir/13_eco_route.odb
+set clock_tree_built 1
+source [file dirname [info script]]/load_corners.tcl
+source [file dirname [info script]]/reports.tcl
+
+set kit_dir $::env(CTB_KIT)
+source $kit_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db  $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+write_verilog -include_pwr_gnd $build_dir/final_power.v
+
+# Timing on wires extracted with the updated rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+foreach corner $repair_corners {
+  read_spef -corner $corner $build_dir/final.spef
+}
+report_stage_timing 14_eco_final
+report_path_families 14_eco_final
+report_clock_skew -setup > $report_dir/14_eco_final_skew.txt
+check_antennas -report_file $report_dir/14_eco_final_antenna.txt
