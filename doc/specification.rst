@@ -624,22 +624,24 @@ where they are. The frozen RTL and scripts stay as they are, so make rebuilds th
 database. Any RTL or test change is a patch in ``eco/`` that make applies to a copy.
 
 A banned cell is replaced in place by an allowed drive of the same function and pins where the
-kit has one. The others are split into two allowed cells, as the table below gives. The main
-cell keeps the old instance's name and output net, and the helper cell is named after it with
-the suffix ``_eco_helper``.
+kit has one. The others become the allowed cell of the complementary function on the same
+inputs, followed by an inverter that drives the old output net, as the table below gives. The
+complementary cell keeps the old instance's name, and the inverter (INVx1) is named after it
+with the suffix ``_eco_inverter``. Where the complementary cell has more inputs, the extra ones
+are tied to an input of the same group.
 
-============== ================================== ==========================================
-Banned cell    Main cell                          Helper cell
-============== ================================== ==========================================
-OAI221xp5      OAI21xp5, B from the helper        OA21x2 of B1, B2 and C
-AOI221xp5      AOI21xp5, B from the helper        AO21x1 of B1, B2 and C
-AOI221x1       AOI21x1, B from the helper         AO21x1 of B1, B2 and C
-A2O1A1Ixp33    NAND2xp5 of the helper and C       AO21x1 of A1, A2 and B
-AOI311xp33     AOI31xp67, B from the helper       OR2x2 of B and C
-OAI311xp33     OAI31xp67, B from the helper       AND2x2 of B1 and C1
-AOI32xp33      AOI22xp5, A1 from the helper       AND2x2 of A1 and A2
-OAI32xp33      OAI22xp5, A1 from the helper       OR2x2 of A1 and A2
-============== ================================== ==========================================
+============== ============== ================================================================
+Banned cell    Replacement    Inputs of the replacement
+============== ============== ================================================================
+OAI221xp5      OA221x2        as the banned cell
+AOI221xp5      AO221x1        as the banned cell
+AOI221x1       AO221x2        as the banned cell
+A2O1A1Ixp33    AO32x1         A1, A2 and C, then B and C
+AOI311xp33     AO331x1        A1, A2 and A3, then B three times, then C
+OAI311xp33     OA331x1        A1, A2 and A3, then B1 three times, then C1
+AOI32xp33      AO32x1         as the banned cell
+OAI32xp33      OA33x2         A1, A2 and A3, then B1, B2 and B2
+============== ============== ================================================================
 
 The ECO then times the design on wires extracted with the updated rules at SS and FF, and
 repairs slew, capacitance, setup and hold with the updated don't-use list. Cells that the

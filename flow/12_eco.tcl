@@ -88,11 +88,12 @@ proc connect_pin {inst pin net} {
   }
 }
 
-# One banned instance becomes a main cell under its own name, which drives
-# its old output, and a helper cell that feeds the main cell.
-proc split_instance {inst rule suffix} {
-  global block
-  lassign $rule main_cell main_pins helper_cell helper_pins
+# A banned instance with no allowed drive of its function becomes the cell
+# of the complementary function under its own name, and an inverter named
+# after it drives the old output net.
+proc complement_instance {inst rule suffix} {
+  global block eco_inverter
+  lassign $rule cell pins
   set name [$inst getName]
   set nets [dict create]
   foreach iterm [$inst getITerms] {
@@ -102,18 +103,16 @@ proc split_instance {inst rule suffix} {
   set orient   [$inst getOrient]
   odb::dbInst_destroy $inst
 
-  set main   [odb::dbInst_create $block [find_master $main_cell$suffix] $name]
-  set helper [odb::dbInst_create $block [find_master $helper_cell$suffix] ${name}_eco_helper]
-  set link   [odb::dbNet_create $block ${name}_eco_helper]
-  foreach {pin source} $main_pins {
-    connect_pin $main $pin [expr {$source eq "helper" ? $link : [dict get $nets $source]}]
+  set gate     [odb::dbInst_create $block [find_master $cell$suffix] $name]
+  set inverter [odb::dbInst_create $block [find_master $eco_inverter$suffix] ${name}_eco_inverter]
+  set link     [odb::dbNet_create $block ${name}_eco_complement]
+  foreach {pin source} $pins {
+    connect_pin $gate $pin [dict get $nets $source]
   }
-  connect_pin $main Y [dict get $nets Y]
-  foreach {pin source} $helper_pins {
-    connect_pin $helper $pin [dict get $nets $source]
-  }
-  connect_pin $helper Y $link
-  foreach cell [list $main $helper] {
+  connect_pin $gate Y $link
+  connect_pin $inverter A $link
+  connect_pin $inverter Y [dict get $nets Y]
+  foreach cell [list $gate $inverter] {
     $cell setOrient $orient
     $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
@@ -121,8 +120,8 @@ proc split_instance {inst rule suffix} {
 }
 
 step "replacing banned instances"
-set resized [dict create]
-set split   [dict create]
+set resized     [dict create]
+set complemented [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $banned $master_name]} {
@@ -134,19 +133,19 @@ foreach inst [$block getInsts] {
       error "ECO: $master_name could not be swapped at [$inst getName]"
     }
     dict incr resized $base
-  } elseif {[dict exists $eco_split $base]} {
-    split_instance $inst [dict get $eco_split $base] $suffix
-    dict incr split $base
+  } elseif {[dict exists $eco_complement $base]} {
+    complement_instance $inst [dict get $eco_complement $base] $suffix
+    dict incr complemented $base
   } else {
     error "ECO: no replacement for $master_name at [$inst getName]"
   }
 }
 global_connect
 dict for {cell count} $resized {
-  puts [format "ECO resized %-12s %6d" $cell $count]
+  puts [format "ECO resized      %-12s %6d" $cell $count]
 }
-dict for {cell count} $split {
-  puts [format "ECO split   %-12s %6d" $cell $count]
+dict for {cell count} $complemented {
+  puts [format "ECO complemented %-12s %6d" $cell $count]
 }
 
 # ----------------------------------------------------------------------------
@@ -174,25 +173,30 @@ set_dont_use $hold_cells
 # comparison with the frozen database can tell them from the frozen ones.
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $footprint $name] && ![string match *_eco_helper $name]} {
+  if {![dict exists $footprint $name] && ![string match *_eco_inverter $name]} {
     $inst rename eco_$name
   }
 }
 report_stage_timing 12_eco_repaired
+write_db $build_dir/12_eco_repaired.odb
 
 # ----------------------------------------------------------------------------
 # Legalization of new and changed cells
 # ----------------------------------------------------------------------------
 
-# Cells that kept their master and place are locked while the legalizer
-# runs, so only new and resized cells move and the others keep their wires.
+# Every cell that kept its place is locked while the legalizer runs, so
+# only new cells and cells that grew move. A cell whose new master is no
+# wider than the old one stays on its old sites, which were legal.
 step "legalization"
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $footprint $name]
-      && [dict get $footprint $name] eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $footprint $name] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  lassign [dict get $footprint $name] x y orient master
+  if {[list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]]
+      && [[$inst getMaster] getWidth] <= [[find_master $master] getWidth]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -364,20 +364,21 @@ set eco_resize {
   O2A1O1Ixp33 O2A1O1Ixp5
 }
 
-# Banned cell with no allowed drive of its function: an inverting cell
-# that drives the old output, fed by a helper cell for some of the old
-# inputs. Each entry gives the main cell with its pins taken from old pins
-# (or "helper" for the helper's output), then the helper cell likewise.
-set eco_split {
-  OAI221xp5   {OAI21xp5  {A1 A1 A2 A2 B helper}          OA21x2 {A1 B1 A2 B2 B C}}
-  AOI221xp5   {AOI21xp5  {A1 A1 A2 A2 B helper}          AO21x1 {A1 B1 A2 B2 B C}}
-  AOI221x1    {AOI21x1   {A1 A1 A2 A2 B helper}          AO21x1 {A1 B1 A2 B2 B C}}
-  A2O1A1Ixp33 {NAND2xp5  {A helper B C}                  AO21x1 {A1 A1 A2 A2 B B}}
-  AOI311xp33  {AOI31xp67 {A1 A1 A2 A2 A3 A3 B helper}    OR2x2  {A B B C}}
-  OAI311xp33  {OAI31xp67 {A1 A1 A2 A2 A3 A3 B helper}    AND2x2 {A B1 B C1}}
-  AOI32xp33   {AOI22xp5  {A1 helper A2 A3 B1 B1 B2 B2}   AND2x2 {A A1 B A2}}
-  OAI32xp33   {OAI22xp5  {A1 helper A2 A3 B1 B1 B2 B2}   OR2x2  {A A1 B A2}}
+# Banned cell with no allowed drive of its function: the allowed cell of
+# the complementary function, followed by an inverter that drives the old
+# output. Each entry gives that cell and its pins, each with the old pin
+# that feeds it. A pin that repeats an old pin ties two inputs together.
+set eco_complement {
+  OAI221xp5   {OA221x2 {A1 A1 A2 A2 B1 B1 B2 B2 C C}}
+  AOI221xp5   {AO221x1 {A1 A1 A2 A2 B1 B1 B2 B2 C C}}
+  AOI221x1    {AO221x2 {A1 A1 A2 A2 B1 B1 B2 B2 C C}}
+  A2O1A1Ixp33 {AO32x1  {A1 A1 A2 A2 A3 C B1 B B2 C}}
+  AOI311xp33  {AO331x1 {A1 A1 A2 A2 A3 A3 B1 B B2 B B3 B C C}}
+  OAI311xp33  {OA331x1 {A1 A1 A2 A2 A3 A3 B1 B1 B2 B1 B3 B1 C1 C1}}
+  AOI32xp33   {AO32x1  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2}}
+  OAI32xp33   {OA33x2  {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B2}}
 }
+set eco_inverter INVx1
 
 # Hold margin of the ECO's repair (ps), as in the clock stage
 set eco_hold_margin 5

@@ -36,15 +36,13 @@ rcx  = "build/kit_update/rcx_patterns.rules"
 # Against the routed frozen database
 # ----------------------------------------------------------------------------
 
-# The ECO replaces banned cells in place and adds repair cells. Resized
-# cells need no entry. A banned cell with no allowed drive of its own
-# function keeps its name as the main cell of a pair, and its helper cell
-# is named after it. Cells that the ECO's repair adds carry its prefix.
+# The ECO's changes are sizes, buffers and inverter pairs, which the logic
+# comparison allows, so no cell is listed as an exception. A banned cell
+# with no allowed drive of its own function becomes the cell of the
+# complementary function under its name, followed by a new inverter.
 [frozen]
-start  = "build/ctb/final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
-except = ["*_eco_helper", "eco_*"]
-reason = "*_eco_helper: the helper cell of a banned AOI221, OAI221, A2O1A1I, AOI311, OAI311, AOI32 or OAI32 cell, which the kit update leaves without an allowed drive of its function; eco_*: the cells that the ECO's setup, hold, slew and capacitance repair adds under the updated kit"
+start = "build/ctb/final.odb"
+keep  = ["ports", "pins", "pin_order", "outline", "logic", "clock_tree"]
 
 # Macros
 [[macro]]
