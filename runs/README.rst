@@ -58,6 +58,7 @@ route repeaters     route           global route         n/a        n/a        n
 tree delay cells    cts             clock tree, repair   -7.5       -0.020     -27.9       n/a          n/a        18,175      122,552
 route delay cells   route           global route         n/a        n/a        n/a         31,890 trk   n/a        18,175      122,552
 final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -85.8       31,890 trk   178,954    29,501 f    224,797 f
+eco trial, 1a8f19e  eco             ECO repair, legal.   -656.0 k   -250.6 k   -78.3 k     n/a          n/a        19,551      133,069
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -65,6 +66,9 @@ final, 1a8f19e      final           GDS, sign-off        -706.1     -376.3     -
 f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own timing on
 OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f19e`` the
 sign-off's (``runs/final.rst``).
+
+k Under the kit update, on the second pass wiring with the updated rules and the nets that the
+ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs/eco.rst``).
 
 2. Not run
 ==========
