@@ -26,9 +26,7 @@ source $kit_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $kit_dont_use
 
-set db    [ord::get_db]
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 # Filler cells would leave no room for the larger replacements. Stage 14
 # places them again.
@@ -59,6 +57,8 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [llength [$net getITerms]]
 }
 
+# From here on the global router records every cell and net that changes,
+# and the incremental route at the end routes only those nets again.
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
@@ -120,7 +120,7 @@ proc complement_instance {inst rule suffix} {
 }
 
 step "replacing banned instances"
-set resized     [dict create]
+set resized      [dict create]
 set complemented [dict create]
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -169,8 +169,8 @@ unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 set_dont_use $hold_cells
 
-# Cells that the repair added take the ECO's prefix, so that the sign-off's
-# comparison with the frozen database can tell them from the frozen ones.
+# Cells that the repair added take the ECO's prefix, which tells them from
+# the frozen design's own repair cells of the same kinds.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $footprint $name] && ![string match *_eco_inverter $name]} {
