@@ -70,6 +70,9 @@ inverter, the same comparison of the swapped database gave 0 changes for
 ports, pins, pin order, outline, logic and clock tree, with 4,746 cells
 added and 40,685 resized, so the configuration lists no exception.
 
+``scripts/scan_shift_check`` passed on that database's netlist through all
+16 chains.
+
 5. Timing and repair
 ====================
 
@@ -86,6 +89,22 @@ Hold WNS (ps)               -85.8           -104.8          -78.3
 Cells                       122,552         122,552         133,069
 Cell area (um2)             18,175          18,175          19,551
 ==========================  ==============  ==============  ===========
+
+The sign-off's timing group, run with the ECO's configuration on the
+frozen second pass layout, read the updated rules at every corner (its
+corners and parasitics checks passed) and gave the same setup figure as the
+flow. Its lines for the slow corner are below.
+
+::
+
+   fail setup/func/SS: -0.8648 ns (at least 0), u_replay.d_bank[0]_reg/QN to u_tx_framer.o_data[213]_reg/D; 3670 of 46072 endpoints miss
+   fail hold/func/SS: -0.08754 ns (at least 0), mac_rx_sop[6] to u_rx_writer.start_segment[0]_reg/D; 360 of 46070 endpoints miss
+   fail slew/func/SS: 2918 pins over; worst u_replay.g_next[126].entry[4]_reg/D 1.202 ns (at most 0.32)
+
+On the installed kit the same layout had 2,054 pins over the slew limit
+(``runs/final.rst``). Hold differs between the two: the flow times SS and FF
+in one session and reads -104.8 ps, where the sign-off reads -87.5 ps at SS
+and -81.4 ps at FF, one corner a session.
 
 ``repair_design`` added 1,973 buffers for 1,777 slew and 168 capacitance
 misses. Setup repair resized 3,211 cells (1,677 of them to SLVT) and cloned
