@@ -71,6 +71,7 @@ tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -
 tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
 tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628
 tree trunk trim F   cts             clock tree, repair   -13.0      -0.023     -16.9       n/a          n/a        17,570      116,597
+eco trial, 1a8f19e  eco             ECO repair, legal.   -656.0 k   -250.6 k   -78.3 k     n/a          n/a        19,551      133,069
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -80,6 +81,9 @@ OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f
 sign-off's (``runs/final.rst``). The row ``post-route trial`` gives the post-route
 stage's figures at its start, on OpenRCX parasitics of the second pass's wiring. That
 trial was stopped in its incremental global route (``runs/post_route.rst``).
+
+k Under the kit update, on the second pass wiring with the updated rules and the nets that the
+ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs/eco.rst``).
 
 2. Not run
 ==========
