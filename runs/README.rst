@@ -67,6 +67,8 @@ place 52%, tables   floorplan       global route, trial  -263.3     -1.72      1
 place 52%, 0.60     floorplan       placement            -340.5     -1.88      1.2         n/a          n/a        16,336      108,707
 place 52%, rules    floorplan       placement            -360.7     -62.66     1.4         n/a          n/a        16,608      108,319
 place 52%, read     floorplan       global route, trial  -333.6     -1.10      1.1         114,027 trk  n/a        16,223      107,541
+place 52%, halves   floorplan       global route, trial  -87.5      -0.50      n/a         121,442 trk  n/a        16,391      107,580
+place closure RTL   floorplan       global route, trial  -173.3     -1.11      n/a         186,296 trk  n/a        16,547      109,238
 tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -31.6       n/a          n/a        17,865      119,530
 tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
 tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628

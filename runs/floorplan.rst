@@ -223,3 +223,84 @@ stay open.
   strip at 62.4%, counted at the cells' size before repair. Global
   placement's target density is 0.62, above the region limit.
 * No clock tree, detailed route or IR analysis was run on the new outline.
+
+9. Bank halves
+==============
+
+The three buses over the double column come from placing one bank in each
+column. A bit of the low half of a beat meets only the low halves of the
+other banks, in the slot registers, the macros and the read multiplexer, so
+the columns can hold halves instead. Channel A then holds the low halves of
+all four banks and channel B the high halves, and only 256 bits of write
+data and 256 bits of read data cross between the channels. The macro site of
+each instance is chosen by half and bank in ``flow/2_floorplan.tcl``, and
+the region rules and the macro clock groups follow (``flow/config.tcl``).
+No RTL changes.
+
+The halves run is the tables run with this one change, on the frozen RTL
+``1a8f19e`` at 4 placement threads. Its cut budget is below.
+
+::
+
+   Cut        Kind     At (um)    Nets  Tracks     Use   Block  Tracks     Use
+   v1         macro     105.19    3014    3701   81.4%    1474    2454   60.1%
+   v3         macro     154.87    3590    3701   97.0%    1313    2454   53.5%
+   v4         macro     188.13    3106    3701   83.9%    1313    2454   53.5%
+   v6         macro     239.10    1985    3701   53.6%    1535    2454   62.6%
+
+The nets over the block at the double column fell from 1,958 to 1,313 and
+are within 70%, but the whole cut stays over, because about 1,900 replay
+nets cross it outside the block's span, most of them from the page tables
+in the north margin. The placed global route got worse, not better.
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        637870   394561      61.86%     10 /  1 / 26341
+   M4        718068   475648      66.24%      9 /  1 / 45151
+   M6        974720   711632      73.01%      9 /  1 / 39131
+   Total    5191120  3210773      61.85%     33 / 18 / 121442
+
+The horizontal overflow moved from the middle of the double column to the
+top macro rows and the north margin (x 100 to 200 um, y 160 to 200 um),
+and channel A overflows vertically (1,757 tracks in its 20 um bins), where
+the low halves of four slots and the low read multiplexer now meet. The
+picture is ``runs/floorplan_route_halves.png``.
+
+10. Closure RTL and the sized grid
+==================================
+
+The closure RTL (``0fa1591``) and the power grid sized against drop
+(``runs/power_grid.rst``) were placed on the halves floorplan at 8 threads.
+The flow's own run of ``make signoff`` on a clean clone gave the same
+placement to the last figure, so placement repeats at a fixed thread count.
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        633475   405398      64.00%     17 /  1 / 37957
+   M3        864968   668176      77.25%      2 / 68 / 25828
+   M4        711235   515070      72.42%     11 /  1 / 60943
+   M5        970336   611856      63.06%      2 / 26 / 16241
+   M6        971117   734597      75.64%     13 /  2 / 38439
+   M7        921856   384074      41.66%      2 / 14 /  6888
+   Total    5072987  3319171      65.43%     47 / 112 / 186296
+
+The grid's M3 straps at 2.7 um take 10.7% of M3 over the cell rows and its
+via stacks twice the M4 and M5 pads, and M3, M4, M5 and M7 overflow
+several times more than on the halves run. The drop and the routing
+capacity now pull against each other, and no grid between the two was
+tried. Placed setup is -173.3 ps (TNS -1.11 ns), worst on the replay unit's
+retry timer (``oldest`` to ``retry_timer_zero``, 38 levels) and on the
+synchronized reset's fanout (-109.4 ps). The cut table keeps v1, v3 and v4
+over 70% on the whole cut (71.0%, 97.8%, 88.1%) and every cut within 70%
+over the block (52.7% at the double column). The picture is
+``runs/floorplan_route_closure.png``.
+
+=================  ==========  =========  ===========  ===========  ===========
+Run                WNS ps      TNS ns     Overflow     Over block   Whole cut
+=================  ==========  =========  ===========  ===========  ===========
+Tables             -263.3      -1.72      97,729       79.8%        101.4%
+Halves             -87.5       -0.50      121,442      53.5%        97.0%
+Closure RTL, grid  -173.3      -1.11      186,296      52.7%        97.8%
+=================  ==========  =========  ===========  ===========  ===========
