@@ -145,6 +145,44 @@ if {$problems > 0} {
 # Rows, taps and keep-outs
 # ----------------------------------------------------------------------------
 
+# The routing channel through the inner replay columns holds no rows, so
+# that no cell lands there. tapcell does not cut rows at blockages, so each
+# row across it is replaced by its parts west and east of the channel.
+set dbu [$block getDbUnitsPerMicron]
+foreach split [dict get $floorplan splits] {
+  lassign $split x0 y0 x1 y1
+  set west [expr {round(($core_x + $x0 - $macro_halo) * $dbu)}]
+  set east [expr {round(($core_x + $x1 + $macro_halo) * $dbu)}]
+  set low  [expr {round(($core_y + $y0) * $dbu)}]
+  set high [expr {round(($core_y + $y1) * $dbu)}]
+  set removed 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $low || [$box yMin] >= $high || [$box xMax] <= $west || [$box xMin] >= $east} {
+      continue
+    }
+    lassign [$row getOrigin] origin_x origin_y
+    set spacing [$row getSpacing]
+    set west_sites [expr {($west - $origin_x) / $spacing}]
+    set east_start [expr {($east - $origin_x + $spacing - 1) / $spacing}]
+    set east_sites [expr {[$row getSiteCount] - $east_start}]
+    set name [$row getName]
+    set arguments [list [$row getSite] [$row getOrient] [$row getDirection]]
+    odb::dbRow_destroy $row
+    lassign $arguments site orient direction
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
+    }
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $spacing}] $origin_y \
+        $orient $direction $east_sites $spacing
+    }
+    incr removed
+  }
+  puts [format "Routing channel %.2f to %.2f um high: %d rows cut" \
+    [expr {$core_y + $y0}] [expr {$core_y + $y1}] $removed]
+}
+
 # tapcell cuts the rows around each macro by the halo, which is the keep-out
 tapcell \
   -distance $tap_spacing \

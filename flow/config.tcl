@@ -125,6 +125,14 @@ set channel_width  12.0
 set tracker_gap    0.0
 set macro_halo     1.08
 
+# East-west routing channel through the stacks of the two inner replay
+# columns, at mid-height (um, a multiple of the macro grid, 0 keeps the
+# stacks flush). Their lower macros move down and their upper macros up
+# into the margins, and the channel holds no rows. At 10.8 um the gap
+# between the macros is 11.04 um, the least grid step at or over the 10 um
+# channel of the specification (runs/floorplan.rst, section 9).
+set replay_split   0.0
+
 # Region of every cell, by the register or macro that it feeds (its
 # owner). The first rule whose expression matches the owner's name decides,
 # else the owner's unit, else region_default (specification, Regions).

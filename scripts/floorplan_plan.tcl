@@ -178,6 +178,7 @@ proc layout_for {core_height} {
   global channel_width tracker_gap macro_halo region_limit frame_channel_fallback
   global replay_width replay_height frame_width frame_height tracker_width tracker_height
   global replay_pitch frame_pitch tracker_pitch region_cells region_members macro_area
+  global replay_split
 
   set core_width [snap_near [expr {$aspect_ratio * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin}] $site_width]
   set problems {}
@@ -241,28 +242,42 @@ proc layout_for {core_height} {
 
   # Replay rows split the spare height between north and south. Of the two
   # grid steps around the split by cells, the one with the lower fuller
-  # margin is taken.
+  # margin is taken. The routing channel through the inner columns takes
+  # its height from both margins over those columns, in the grid steps
+  # that leave the fuller margin emptiest.
   set spare_height [expr {$core_height - 2.0 * $replay_pitch}]
   set north [dict get $cells north]
   set south [dict get $cells south]
   set split [expr {$spare_height * $south / ($north + $south)}]
+  set block_width [expr {4.0 * $replay_width + $channel(channel_a) + $channel(channel_b)}]
+  set inner_width [expr {2.0 * $replay_width + 2.0 * $macro_halo}]
   set replay_bottom {}
+  set split_south 0.0
   set best_load 0.0
   foreach candidate [list [snap_down $split $macro_pitch_y] [snap_up $split $macro_pitch_y]] {
     set north_height [expr {$spare_height - $candidate - $macro_halo}]
     set south_height [expr {$candidate - $macro_halo}]
-    if {$north_height <= 0 || $south_height <= 0} {
-      continue
-    }
-    set load [expr {max($north / $north_height, $south / $south_height)}]
-    if {$replay_bottom eq "" || $load < $best_load} {
-      set replay_bottom $candidate
-      set best_load $load
+    for {set step 0.0} {$step <= $replay_split + 1e-6} {set step [expr {$step + $macro_pitch_y}]} {
+      set north_free [expr {$block_width * $north_height - $inner_width * ($replay_split - $step)}]
+      set south_free [expr {$block_width * $south_height - $inner_width * $step}]
+      if {$north_height - ($replay_split - $step) <= 0 || $south_height - $step <= 0} {
+        continue
+      }
+      set load [expr {max($north / $north_free, $south / $south_free)}]
+      if {$replay_bottom eq "" || $load < $best_load} {
+        set replay_bottom $candidate
+        set split_south $step
+        set best_load $load
+      }
     }
   }
   if {$replay_bottom eq ""} {
+    if {$replay_split > 0} {
+      lappend problems [format "no margin heights leave room for a %.2f um routing channel" $replay_split]
+    }
     set replay_bottom [snap_near $split $macro_pitch_y]
   }
+  set split_north [expr {$replay_split - $split_south}]
   set replay_top    [expr {$replay_bottom + 2.0 * $replay_pitch}]
 
   # Macro sites: key -> {x y orientation}, lower left in core coordinates
@@ -294,10 +309,17 @@ proc layout_for {core_height} {
   lappend column_x [snap_up [expr {[lindex $column_x 0] + $replay_width + $channel(channel_a)}] $macro_pitch_x]
   lappend column_x [snap_up [expr {[lindex $column_x 1] + $replay_width}] $macro_pitch_x]
   lappend column_x [snap_up [expr {[lindex $column_x 2] + $replay_width + $channel(channel_b)}] $macro_pitch_x]
-  foreach bank {0 1 2 3} orientation {MY R0 MY R0} {
+  foreach bank {0 1 2 3} orientation {MY R0 MY R0} inner {0 1 1 0} {
     set x [lindex $column_x $bank]
-    dict set sites replay${bank}_low  [list $x [expr {$replay_bottom + $replay_pitch}] $orientation]
-    dict set sites replay${bank}_high [list $x $replay_bottom $orientation]
+    set below [expr {$inner ? $split_south : 0.0}]
+    set above [expr {$inner ? $split_north : 0.0}]
+    dict set sites replay${bank}_low  [list $x [expr {$replay_bottom + $replay_pitch + $above}] $orientation]
+    dict set sites replay${bank}_high [list $x [expr {$replay_bottom - $below}] $orientation]
+  }
+  set splits {}
+  if {$replay_split > 0} {
+    lappend splits [list [lindex $column_x 1] [expr {$replay_bottom - $split_south + $replay_height}] \
+      [expr {[lindex $column_x 2] + $replay_width}] [expr {$replay_bottom + $replay_pitch + $split_north}]]
   }
   set replay_x    [lindex $column_x 0]
   set replay_east [expr {[lindex $column_x 3] + $replay_width}]
@@ -357,6 +379,7 @@ proc layout_for {core_height} {
   return [dict create \
     core_width $core_width core_height $core_height frame_columns $frame_columns \
     sites $sites rects $rects rows $rows problems $problems \
+    splits $splits split_north $split_north split_south $split_south \
     replay_span [list $replay_x $replay_east] middle_span [list $frame_east $replay_x] \
     utilization [expr {[tcl::mathop::+ {*}[dict values $region_cells]] / ($core_area - $macro_area)}]]
 }
@@ -366,6 +389,10 @@ proc layout_for {core_height} {
 # ----------------------------------------------------------------------------
 
 # Core height at the target utilization for a die of the set aspect ratio
+if {abs($replay_split - [snap_near $replay_split $macro_pitch_y]) > 1e-6} {
+  error "replay_split $replay_split is not a multiple of the $macro_pitch_y um macro grid"
+}
+
 set core_target [expr {$macro_area + $cell_area / $target_utilization}]
 set a $aspect_ratio
 set b [expr {-2.0 * $core_margin * ($a + 1.0)}]
@@ -410,6 +437,11 @@ proc write_plan {channel title layout} {
       [format "%.2f %.2f %.2f %.2f" {*}$rect] $area $free $planned [expr {100.0 * $share}] $units]
   }
   puts $channel ""
+  foreach split [dict get $layout splits] {
+    puts $channel [format "Routing channel %.2f %.2f %.2f %.2f (um, core), no rows, %.2f um taken from the north margin and %.2f um from the south" \
+      {*}$split [dict get $layout split_north] [dict get $layout split_south]]
+    puts $channel ""
+  }
   if {[llength [dict get $layout problems]] == 0} {
     puts $channel "The arrangement fits."
   } else {
@@ -482,5 +514,6 @@ set floorplan [dict create \
   sites [dict get $plan sites] \
   regions [dict get $plan rects] \
   replay_span [dict get $plan replay_span] \
+  splits [dict get $plan splits] \
   middle_span [dict get $plan middle_span] \
   problems [dict get $plan problems]]
