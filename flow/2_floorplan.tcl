@@ -146,10 +146,11 @@ if {$problems > 0} {
 # ----------------------------------------------------------------------------
 
 # The routing channel through the inner replay columns holds no rows, so
-# that no cell lands there. tapcell does not cut rows at blockages, so each
-# row across it is replaced by its parts west and east of the channel.
+# that no cell lands there, unless it is set to keep them. tapcell does not
+# cut rows at blockages, so each row across it is replaced by its parts
+# west and east of the channel.
 set dbu [$block getDbUnitsPerMicron]
-foreach split [dict get $floorplan splits] {
+foreach split [expr {$replay_split_rows ? {} : [dict get $floorplan splits]}] {
   lassign $split x0 y0 x1 y1
   set west [expr {round(($core_x + $x0 - $macro_halo) * $dbu)}]
   set east [expr {round(($core_x + $x1 + $macro_halo) * $dbu)}]

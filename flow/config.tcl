@@ -126,12 +126,20 @@ set tracker_gap    0.0
 set macro_halo     1.08
 
 # East-west routing channel through the stacks of the two inner replay
-# columns, at mid-height (um, a multiple of the macro grid, 0 keeps the
+# columns, near mid-height (um, a multiple of the macro grid, 0 keeps the
 # stacks flush). Their lower macros move down and their upper macros up
 # into the margins, and the channel holds no rows. At 10.8 um the gap
 # between the macros is 11.04 um, the least grid step at or over the 10 um
-# channel of the specification (runs/floorplan.rst, section 9).
-set replay_split   0.0
+# channel of the specification. Every trial with the channel routed worse
+# than without it (run record "Routing channel through the replay block").
+set replay_split       0.0
+# Height that the channel takes from the north margin (um), the rest coming
+# from the south one, with the replay rows where they stand without a
+# channel. Left empty, both follow the margins' load, which thinned the
+# fenced north margin and nearly doubled the overflow.
+set replay_split_north 4.32
+# Rows in the channel (1), for comparison with the channel alone
+set replay_split_rows  0
 
 # Region of every cell, by the register or macro that it feeds (its
 # owner). The first rule whose expression matches the owner's name decides,

@@ -67,6 +67,11 @@ place 52%, tables   floorplan       global route, trial  -263.3     -1.72      1
 place 52%, 0.60     floorplan       placement            -340.5     -1.88      1.2         n/a          n/a        16,336      108,707
 place 52%, rules    floorplan       placement            -360.7     -62.66     1.4         n/a          n/a        16,608      108,319
 place 52%, read     floorplan       global route, trial  -333.6     -1.10      1.1         114,027 trk  n/a        16,223      107,541
+place 52%, no split floorplan       global route, trial  -173.3     -1.11      1.2         186,296 trk  n/a        16,547      109,238
+place 52%, split A  floorplan       global route, trial  -159.5     -8.57      1.1         345,686 trk  n/a        16,507      109,020
+place 52%, split B  floorplan       global route, trial  -241.9     -3.14      1.2         309,092 trk  n/a        16,543      109,284
+place 52%, split C  floorplan       global route, trial  -331.6     -7.29      1.1         223,459 trk  n/a        16,573      109,989
+place 52%, split D  floorplan       global route, trial  -168.6     -2.09      1.1         266,939 trk  n/a        16,580      109,673
 tree leaf order A   cts             clock tree, repair   -146.9     -0.30      -31.6       n/a          n/a        17,865      119,530
 tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -30.4       n/a          n/a        17,880      119,621
 tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628

@@ -223,3 +223,174 @@ stay open.
   strip at 62.4%, counted at the cells' size before repair. Global
   placement's target density is 0.62, above the region limit.
 * No clock tree, detailed route or IR analysis was run on the new outline.
+
+=====================================================
+Run record: routing channel through the replay block
+=====================================================
+
+9. Runs
+=======
+
+The committed floorplan (outline at 52%, bank halves by channel, north
+margin fenced) leaves three 512-bit buses and the replay control to cross
+the two inner replay columns, which stand flush. This record tries an
+east-west routing channel through both inner stacks near mid-height, set
+by ``replay_split`` in the floorplan settings. The two inner columns' lower
+macros move down and their upper macros up, into the margins, and the rows
+inside the channel are removed so that it holds wires only. The outer
+columns, the channels A and B and the outline stay as committed. At 10.8 um
+the gap between the inner macros is 11.04 um, the least step of the 2.16 um
+macro grid at or over the specification's 10 um channel, and 8.64 um would
+leave an 8.88 um gap, which is illegal.
+
+Each arrangement was built on the final RTL with ``make place``, then
+``make route-placed`` and ``make cut-budget`` on the same build. The runs
+differ in the share of the 10.8 um taken from the north margin
+(``replay_split_north``) and in whether the channel keeps its rows
+(``replay_split_rows``). In run A the share was left empty, so the planner
+took the arrangement with the lowest fuller margin. That moved the replay
+rows 2.16 um down and took all 10.8 um from the north margin. Runs B, C and
+D set the share to 0, 4.32 and 4.32 um, and run D sets the rows flag. Global
+placement ran at 2 threads for all runs but A (4 threads). The committed
+floorplan rebuilt at 2 threads gave the same placed timing, placement
+congestion and global route totals as the run at 8 threads that it is
+compared with, and run A repeated at 2 threads gave the same figures as at
+4 threads, so the runs compare directly.
+
+The channel costs the margins about 741 um2 (10.8 um over the inner
+columns and their keep-outs). The margins' planned utilization in each run
+follows.
+
+===========  ======================  ==============  ==============
+Run          Channel height from     North margin    South margin
+===========  ======================  ==============  ==============
+Committed    no channel              57.1%           53.4%
+A            north 10.8 um, rows     64.2%           65.0%
+             2.16 um lower
+B            south 10.8 um           57.1%           85.6%
+C            north 4.32, south 6.48  62.3%           69.0%
+D            as C, rows kept         62.3%           69.0%
+===========  ======================  ==============  ==============
+
+Every split arrangement plans at least one margin above 62%, beyond the
+60% of the specification's Regions section and beyond the 62% allowed for
+this trial. This is a deviation from the 60% rule. The region table of run C, the best of them, reads (core coordinates)::
+
+   Region     Rectangle (um, core)          Free     Cells    Util
+   channel_a  118.79 12.96 134.78 181.44   2338.9   1372.6   58.7%
+   channel_b  201.30 12.96 220.75 181.44   2921.2   1706.2   58.4%
+   north      85.54 181.44 254.00 203.58   3306.7   2061.4   62.3%
+   south      85.54 0.00 254.00 12.96      1573.8   1085.3   69.0%
+   Routing channel 134.78 90.48 201.30 101.52 (um, core), no rows,
+   4.32 um taken from the north margin and 6.48 um from the south
+
+The west, middle and east strips are unchanged at 60.4%, 60.3% and 58.6%.
+
+10. Cause
+=========
+
+The channel adds no track across the inner columns. The macros still
+cover 168 um of each inner column's height wherever the gap stands, so a
+vertical cut through them meets the same M4 and M6 tracks, only moved from
+the margins to mid-height. The cut budget shows this: the whole cut at the
+middle of the first inner column (v3) has 3,689 open tracks in the
+committed run and 3,679 to 3,689 in every split run. Its "over the block"
+figure counts the tracks within the replay rows' span, and that span grows
+with the channel, so it moves little either way::
+
+   Cut  Kind   At (um)  Nets  Tracks    Use  Block Tracks   Use   (committed)
+   v3   macro   153.57  3607    3689  97.8%   1293   2454 52.7%
+   Cut  Kind   At (um)  Nets  Tracks    Use  Block Tracks   Use   (run C)
+   v3   macro   153.57  3767    3689 102.1%   1488   2841 52.4%
+   v4   macro   186.83  3362    3689  91.1%   1488   2841 52.4%
+
+What the channel does cost is margin area and margin height over the inner
+columns. In run A the fenced north margin over the inner columns fell from
+22.4 um to 13.7 um of height. Global placement's routability loop ended
+the north group at a target density of 0.91 instead of 0.66, and the
+global route's horizontal overflow grew in the north margin and over the
+inner columns, while the channel itself stayed nearly free. The sums
+below come from ``scripts/congestion_by_region.py`` on the first 20,000
+overflowed tiles that the router's congestion report lists (the report
+holds no more), by where each tile's centre lies::
+
+   Where (horizontal overflow)   Committed     Run A     Run C
+   north margin                      8,677    21,132     9,241
+   over the inner columns            8,720    19,204     9,167
+   between the inner columns           183     1,017       592
+
+Run B kept the north margin whole and took the channel from the south
+margin, which carries almost no overflow in any run. That margin's cells
+(second pass-through stage, CSR, ring node, reset synchronizers, frame
+writer staging) are planned there at 85.6%, and the worst placed path
+became the reset fan-out (``reset_out_n`` to ``retry_timer_zero``,
+-241.9 ps). The report's sampled vertical overflow in the west strip rose
+from 6,748 to 43,518, and the cause of that rise was not traced. Run C
+split the cost between the margins and came closest to the committed
+route, but its wirelength is still 7.6% longer.
+
+Run D keeps the rows in the channel, with the margins of run C. Global
+placement put 3,414 cells into the channel, and the route came out worse
+than run C's (266,939 against 223,459 tracks), so an empty channel is not
+what costs the extra overflow. Its placed setup is near the committed
+run's, on the replay room update (``peer_flit_mode`` to ``replay_room``,
+-168.6 ps).
+
+11. Results
+===========
+
+The table below compares the runs. Timing is placed setup at SS, overflow
+the placed global route's total in tracks, wirelength its total in um, and
+the cut figures are those of cut v3.
+
+=========  ========  =======  =========  ===========  ============  ========  ========
+Run        WNS ps    TNS ns   gpl cong.  Overflow     Wirelength    v3 whole  v3 block
+=========  ========  =======  =========  ===========  ============  ========  ========
+Committed  -173.3    -1.11    1.43       186,296      2,180,531     97.8%     52.7%
+A          -159.5    -8.57    1.48       345,686      2,456,949     114.8%    51.6%
+B          -241.9    -3.14    1.28       309,092      2,450,755     100.9%    57.2%
+C          -331.6    -7.29    1.43       223,459      2,345,188     102.1%    52.4%
+D          -168.6    -2.09    1.39       266,939      2,415,130     106.1%    58.9%
+=========  ========  =======  =========  ===========  ============  ========  ========
+
+The layer table of the global route of run C, against the committed one::
+
+   Layer   Committed overflow   Run C overflow   Run C usage
+   M2                  37,957           46,759        68.00%
+   M3                  25,828           30,889        78.73%
+   M4                  60,943           67,430        76.62%
+   M5                  16,241           21,016        69.27%
+   M6                  38,439           48,513        80.21%
+   M7                   6,888            8,852        49.32%
+   Total              186,296          223,459        70.22%
+
+Placed setup in the split runs fails on the replay control
+(``flush_pending`` to ``retry_count``, ``retry_limit`` and ``resync``, 32
+to 41 levels) in runs A and C, and on the reset fan-out in run B. The
+committed run's worst path is the same retry timer (``oldest`` to
+``retry_timer_zero``, -173.3 ps).
+
+``runs/floorplan_route_split.png`` is the congestion picture of run C,
+drawn by ``scripts/congestion_image.py`` from its congestion report.
+
+12. Result and what is open
+===========================
+
+No split arrangement beats the committed floorplan: every one routes with
+more overflow and longer wiring, and none brings a cut under 70%. The
+committed arrangement stays, and ``replay_split`` stays 0 (the committed
+arrangement, checked to give the same region table, fences and macro
+sites as before the setting). A run with the channel is one setting away.
+
+* The whole cuts at the inner columns (v3, v4) stay over 70% in every run,
+  at 91% to 115% with the channel. The channel cannot change that within
+  this outline, since it moves tracks and adds none.
+* Splitting all four columns was not run. It would take about 1,820 um2
+  from the margins (168 um of block width), more than twice run A's cost.
+* Each arrangement was placed once. Repeats at other thread counts (the
+  committed floorplan at 2 and 8, run A at 2 and 4) gave the same figures,
+  but no other density or placement setting was tried.
+* The floorplan check's region item was not run on these builds. It would
+  fail on the margins of every split run, as planned above.
+* The congestion report lists only the first 20,000 overflowed tiles, so
+  the sums by area above are partial.

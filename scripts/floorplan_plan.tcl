@@ -178,7 +178,7 @@ proc layout_for {core_height} {
   global channel_width tracker_gap macro_halo region_limit frame_channel_fallback
   global replay_width replay_height frame_width frame_height tracker_width tracker_height
   global replay_pitch frame_pitch tracker_pitch region_cells region_members macro_area
-  global replay_split
+  global replay_split replay_split_north
 
   set core_width [snap_near [expr {$aspect_ratio * ($core_height + 2.0 * $core_margin) - 2.0 * $core_margin}] $site_width]
   set problems {}
@@ -243,8 +243,9 @@ proc layout_for {core_height} {
   # Replay rows split the spare height between north and south. Of the two
   # grid steps around the split by cells, the one with the lower fuller
   # margin is taken. The routing channel through the inner columns takes
-  # its height from both margins over those columns, in the grid steps
-  # that leave the fuller margin emptiest.
+  # its height from both margins over those columns: the set share from the
+  # north margin, or else the grid steps that leave the fuller margin
+  # emptiest, where the replay rows may move too.
   set spare_height [expr {$core_height - 2.0 * $replay_pitch}]
   set north [dict get $cells north]
   set south [dict get $cells south]
@@ -257,9 +258,21 @@ proc layout_for {core_height} {
   foreach candidate [list [snap_down $split $macro_pitch_y] [snap_up $split $macro_pitch_y]] {
     set north_height [expr {$spare_height - $candidate - $macro_halo}]
     set south_height [expr {$candidate - $macro_halo}]
-    for {set step 0.0} {$step <= $replay_split + 1e-6} {set step [expr {$step + $macro_pitch_y}]} {
-      set north_free [expr {$block_width * $north_height - $inner_width * ($replay_split - $step)}]
-      set south_free [expr {$block_width * $south_height - $inner_width * $step}]
+    set steps {}
+    if {$replay_split_north ne ""} {
+      set steps [list [expr {$replay_split - $replay_split_north}]]
+    } else {
+      for {set step 0.0} {$step <= $replay_split + 1e-6} {set step [expr {$step + $macro_pitch_y}]} {
+        lappend steps $step
+      }
+    }
+    foreach step $steps {
+      set north_free [expr {$block_width * $north_height}]
+      set south_free [expr {$block_width * $south_height}]
+      if {$replay_split_north eq ""} {
+        set north_free [expr {$north_free - $inner_width * ($replay_split - $step)}]
+        set south_free [expr {$south_free - $inner_width * $step}]
+      }
       if {$north_height - ($replay_split - $step) <= 0 || $south_height - $step <= 0} {
         continue
       }
@@ -388,11 +401,21 @@ proc layout_for {core_height} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Core height at the target utilization for a die of the set aspect ratio
-if {abs($replay_split - [snap_near $replay_split $macro_pitch_y]) > 1e-6} {
-  error "replay_split $replay_split is not a multiple of the $macro_pitch_y um macro grid"
+# Routing channel settings
+foreach {name value} [list replay_split $replay_split replay_split_north $replay_split_north] {
+  if {$value ne "" && abs($value - [snap_near $value $macro_pitch_y]) > 1e-6} {
+    error "$name $value is not a multiple of the $macro_pitch_y um macro grid"
+  }
+}
+# The north share applies only where there is a channel
+if {$replay_split == 0} {
+  set replay_split_north 0.0
+}
+if {$replay_split_north ne "" && ($replay_split_north < 0 || $replay_split_north > $replay_split + 1e-6)} {
+  error "replay_split_north $replay_split_north is outside 0 to replay_split ($replay_split)"
 }
 
+# Core height at the target utilization for a die of the set aspect ratio
 set core_target [expr {$macro_area + $cell_area / $target_utilization}]
 set a $aspect_ratio
 set b [expr {-2.0 * $core_margin * ($a + 1.0)}]
@@ -438,8 +461,9 @@ proc write_plan {channel title layout} {
   }
   puts $channel ""
   foreach split [dict get $layout splits] {
-    puts $channel [format "Routing channel %.2f %.2f %.2f %.2f (um, core), no rows, %.2f um taken from the north margin and %.2f um from the south" \
-      {*}$split [dict get $layout split_north] [dict get $layout split_south]]
+    puts $channel [format "Routing channel %.2f %.2f %.2f %.2f (um, core), %s, %.2f um taken from the north margin and %.2f um from the south" \
+      {*}$split [expr {$::replay_split_rows ? "rows kept" : "no rows"}] \
+      [dict get $layout split_north] [dict get $layout split_south]]
     puts $channel ""
   }
   if {[llength [dict get $layout problems]] == 0} {
