@@ -497,3 +497,14 @@ The table below gives each case with the change asked for and the check that cov
      - State one outline. Either fix the width, so that later RTL fits the outline at some
        other utilization, or give the range of width that the sign-off limits accept.
      - Floorplan check
+
+The review's items stand as follows on the closure run. CR-1 is closed: the specification's
+Arrangement and Cut budget sections describe the bank halves (commit ``ff61e3a``), although the
+region and cut-line tables were not recounted by column. CR-3 is confirmed by the cut budget of
+the placed closure design, whose whole cut at the double column is 97.8% against 70%
+(``runs/floorplan.rst``, section 10), and it stays open with ``design:cut_budget``. A third
+arrangement with an east-west channel through the inner columns was tried for CR-3 and routed
+worse (``runs/floorplan.rst``, sections 11 to 14). CR-2 is closed by the same rewrite, which
+states that both halves of a beat take one issue decision. CR-7, CR-8 and CR-13 worked out and
+need no change. CR-4 to CR-6, CR-9 to CR-12, CR-14 and CR-15 have no change yet and stay open as
+the table states.
