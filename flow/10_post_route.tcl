@@ -12,6 +12,22 @@ source [file dirname [info script]]/reports.tcl
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
 
+# With the route gate off the detailed route is passed on unrepaired. On
+# the closure layout, with 718,412 router violations left, the incremental
+# global route of the repairs had not ended after 25 minutes on one thread
+# (runs/final.rst), and repairs timed on such wiring are not worth routing.
+if {[route_gate_off]} {
+  file copy -force $build_dir/10_drt.odb $build_dir/10_post_route.odb
+  set drt_report [open $report_dir/10_drt_drc.txt]
+  set drt_counts [read $drt_report]
+  close $drt_report
+  set report [open $report_dir/10_post_route_drc.txt w]
+  puts $report "Repair and reroute   not run, route gate off"
+  puts -nonewline $report $drt_counts
+  close $report
+  exit
+}
+
 proc elapsed {label} {
   global stage_start
   puts [format "post-route: %-28s at %6.1f min" $label [expr {([clock seconds] - $stage_start) / 60.0}]]
