@@ -18,6 +18,8 @@ set block [ord::get_db_block]
 # (runs/final.rst), and repairs timed on such wiring are not worth routing.
 if {[route_gate_off]} {
   file copy -force $build_dir/10_drt.odb $build_dir/10_post_route.odb
+  # The copy keeps the source's date, which make would take as out of date.
+  file mtime $build_dir/10_post_route.odb [clock seconds]
   set drt_report [open $report_dir/10_drt_drc.txt]
   set drt_counts [read $drt_report]
   close $drt_report

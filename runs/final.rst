@@ -20,30 +20,9 @@ the detailed route stopped after the router's first pass. The sign-off then
 ran on the final database and GDS in both modes. This is the dirty first
 pass that the plan asks for: its purpose is to find what closure needs.
 
-The picture of the final layout is ``runs/final.png``, drawn by ``make gds`` with
-``scripts/layout_image.py``. Macros are tan and each unit's cells have their own colour. A
-logic cell takes the unit of the nearest named register through its signal nets
-(``scripts/unit_map.py``). The signal wiring of M2 to M7 darkens each pixel by its metal share,
-and fill cells and the power grid are left out. The colours are listed below.
+The picture of this pass's layout was replaced by that of the closure run
+(section 11).
 
-=================== ==================
-Unit                Colour
-=================== ==================
-``u_tx_remap``      blue
-``u_tx_packer``     cyan
-``u_replay``        green
-``u_tx_framer``     violet
-``u_rx_writer``     orange
-``u_rx_unpacker``   red
-``u_rx_restore``    brown
-``u_scheduler``     pink
-``u_csr``, ring     olive
-``u_passthrough``   grey
-clock buffers       black
-=================== ==================
-
-.. image:: final.png
-   :width: 400
 
 2. Clock tree
 =============
@@ -337,3 +316,115 @@ again.
   SS). They need a branch of their own, or the early gated trees need delay.
 * A denser power grid. The first IR figure of the project is 6.48%, twice
   the limit, with the worst drop east of the replay columns.
+
+=======================================================
+Run record: closure run on the 52% outline
+=======================================================
+
+11. Run
+=======
+
+``make gds`` and then ``make signoff`` ran on a clean clone of main with
+``ROUTE_GATE=0 ROUTE_END_ITERATION=0`` and an empty ``HOME``, from the
+closure RTL (``0fa1591``), the outline at 52% with bank halves
+(``runs/floorplan.rst``), the grid sized against drop
+(``runs/power_grid.rst``), the clock stage with leaf-order scan chains
+(``runs/cts.rst``) and the route gates. OpenROAD ran at 8 threads up to
+global routing and at 12 threads from the detailed route on, and at 1
+thread in the repair stages. The clone was brought forward to the
+commits below while the run went on, and make reran only what their
+changes touched.
+
+* ``b33f6d0`` and ``302809b`` changed the post-route stage, after it
+  aborted and after its incremental global route stalled (section 13).
+* ``b211b8a`` added the floorplan's ``replay_split`` setting, off by
+  default. Its floorplan and grid stages ran again and gave the same
+  databases, so placement and later stages did not rerun.
+
+The figures of this record and of the README come from the sign-off run of
+commit ``302809b``. The first detailed route ran at 8 threads with two
+passes and was stopped after ten minutes for time. It was started again at
+12 threads with one pass.
+
+The picture is ``runs/final.png``, drawn by ``make gds`` with
+``scripts/layout_image.py``. Macros are tan and each unit's cells have
+their own colour. A logic cell takes the unit of the nearest named register
+through its signal nets (``scripts/unit_map.py``). The signal wiring of M2
+to M7 darkens each pixel by its metal share, and fill cells and the power
+grid are left out. The colours are listed below.
+
+=================== ==================
+Unit                Colour
+=================== ==================
+``u_tx_remap``      blue
+``u_tx_packer``     cyan
+``u_replay``        green
+``u_tx_framer``     violet
+``u_rx_writer``     orange
+``u_rx_unpacker``   red
+``u_rx_restore``    brown
+``u_scheduler``     pink
+``u_csr``, ring     olive
+``u_passthrough``   grey
+clock buffers       black
+=================== ==================
+
+.. image:: final.png
+   :width: 400
+
+12. Stages
+==========
+
+The table below gives each stage's figures at SS from the flow's own
+reports. The stage times are wall-clock on a machine shared with other
+runs.
+
+=====================  ==========  ==========  ==========  ==========  ==========
+Stage                  Setup ps    TNS ns      Hold ps     Cells       Time
+=====================  ==========  ==========  ==========  ==========  ==========
+Placed                 -173.3      -1.11       +1.2        109,238     8 min
+Clock stage            -241.7      -2.87       -51.8       118,346     15 min
+Global route           -277.3      -16.53      -27.9       118,346     6 min
+Detailed route, RCX    -460.1      -82.66      -33.8       118,346     38 min
+=====================  ==========  ==========  ==========  ==========  ==========
+
+The detailed route row is the post-route stage's timing on the extracted
+wiring before its repair. Placed setup fails the -50 ps rule on the replay
+unit's retry timer (``oldest`` to ``retry_timer_zero``, 38 levels) and on
+the synchronized reset's fanout. After the tree the replay unit's frame
+descriptors lead (``g_descriptor`` to ``send_left``, -209.9 ps), and on
+routed wiring the same paths reach -460.1 ps.
+
+Global routing after the tree ends 309,189 tracks over capacity, against
+186,296 on the placed design, with the clock tree's and hold repair's
+9,108 cells added.
+
+::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        633473   456415      72.05%     20 /  1 / 71649
+   M3        864968   722963      83.58%      2 / 63 / 55421
+   M4        711235   578343      81.32%     17 /  1 / 87155
+   M5        970336   673226      69.38%      2 / 22 / 30041
+   M6        971117   782527      80.58%     15 /  1 / 50610
+   M7        921856   435891      47.28%      2 / 17 / 14313
+   Total    5072985  3649365      71.94%     58 / 105 / 309189
+
+The gate fails on it (``route-overflow`` in the checks below), and the
+route gate off carried the layout on. One pass of the detailed router took
+32 minutes at 12 threads and ended at 718,412 violations.
+
+13. Post-route stage
+====================
+
+The post-route stage ran twice on this layout and finished neither time.
+The first run aborted in setup repair's last-gasp phase, in odb's journal
+(``commitEco`` from ``repairSetup_LastGasp``, signal 6), after electrical
+repair. With that phase skipped (``b33f6d0``) the repairs finished in 4.3
+minutes (3,004 cells added, 732 resized, 1,186 Vt swaps, 117,614 cells
+locked, 996 moved more than 10 um). The incremental global route of the
+6,978 changed nets then ran for 25 minutes on one thread without ending
+and was stopped. With the route gate off the stage now passes the detailed
+route's database on unrepaired (``302809b``), which is what the sign-off
+below judged. The stage with the gate on, its default, is unchanged and
+has still not been seen to end on any layout.
