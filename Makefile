@@ -653,7 +653,7 @@ slvt-share-eco: eco-final
 # ============================================================================
 
 DOCUMENTS := doc/specification.rst doc/interface.rst doc/design_review.rst doc/verification.rst \
-             doc/integration.rst README.rst
+             doc/integration.rst doc/eco.rst README.rst
 
 # Each document must build without a docutils warning.
 RST2HTML ?= $(shell command -v rst2html || command -v rst2html.py)
