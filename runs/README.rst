@@ -78,6 +78,8 @@ tree leaf order B   cts             clock tree, repair   -1.1       -0.003     -
 tree leaf order C   cts             clock tree, repair   -14.6      -0.037     -27.7       n/a          n/a        17,881      119,628
 tree trunk trim F   cts             clock tree, repair   -13.0      -0.023     -16.9       n/a          n/a        17,570      116,597
 eco trial, 1a8f19e  eco             ECO repair, legal.   -656.0 k   -250.6 k   -78.3 k     n/a          n/a        19,551      133,069
+closure, 302809b    final           GDS, sign-off        -460.1     -69.57     -61.5       309,189 trk  718,412    17,863      118,346
+eco, 302809b        eco             ECO legalization     -322.6     -19.13     +5.0        n/a          n/a        19,240      127,064
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -150,3 +150,24 @@ route, fill, the ECO's GDS and its sign-off were not reached. The pin
 comparison that decides which wires stay was not exercised. The sign-off's
 timing group read the updated rules at every corner but could not extract
 the unrouted trial database (``ODB-0390``).
+
+8. ECO on the closure run
+=========================
+
+``make signoff`` ran the ECO chain on the closure run's routed database
+(``runs/final.rst``, section 11). It replaced all 40,063 banned instances
+(35,318 resized, 4,745 by a complementary cell and an inverter), added
+2,781 buffers for slew and capacitance and 1,186 hold cells, and brought
+setup at SS from -588.0 to -322.6 ps on the updated kit, with the changed
+nets on estimates. Legalization with 103,754 cells locked then failed.
+
+::
+
+   Diamond Move Success:          22849 ( 98.02%)
+   Rip-up and replace Failure:      426
+   Total Placement Failures:        471
+   [ERROR DPL-0036] Detailed placement failed.
+
+The failures fell from 4,603 on the second pass to 471, but the stage
+stops on any, so no ECO database was written. ``doc/eco.rst`` summarizes
+the figures.

@@ -428,3 +428,75 @@ and was stopped. With the route gate off the stage now passes the detailed
 route's database on unrepaired (``302809b``), which is what the sign-off
 below judged. The stage with the gate on, its default, is unchanged and
 has still not been seen to end on any layout.
+
+14. Sign-off and checks
+=======================
+
+``make signoff`` ran the frozen layout's sign-off, the ECO lane and the
+project's checks side by side. Its count line is below.
+
+::
+
+   10 passed, 3 open (listed in signoff/pending), 9 failed
+   failed: route-overflow route-violations signoff eco-gds signoff-eco
+           scan-shift-eco slvt-share-eco views-eco views
+
+The route checks failed unlisted because their pending rows were written
+after the run had read them. The sign-off's verdict was SIGNOFF FAIL with 21
+groups passing: ``ir`` failed only because its pending row from the second
+pass had nothing left to hold (the drop is now within 3%), and ``record``
+because ``runs/signoff.csv`` still held the second pass's figures. Routing,
+DRC, LVS, slack, clocks and electrical were open. The lines below are the
+sign-off's own.
+
+::
+
+   fail setup/func/SS: -0.46011 ns, u_replay.g_descriptor[44].entry[3]_reg/QN to u_replay.send_left[4]_reg/D; 973 of 46276 endpoints miss
+   fail hold/func/FF: -0.051964 ns, cxl_m2s_data[208] to u_tx_remap.skid_data[208]_reg/D; 349 of 46274 endpoints miss
+   fail port_skew/func/SS/clk: 0.067147 ns (at most 0.05), u_tx_remap.skid_data[208]_reg/CLK at 0.6176, mean 0.5504; 9 of 4144 port registers over
+   fail slew/func/TT: 140.9 ps (at most 60), u_replay.descriptor_entry_index[2]_reg/CLK; 18 of 21229 pins over
+   fail shorts: 2807 shorts: _007672_ to clk, mac_tx_data[424] to mac_tx_empty[0], VDD to VSS ...
+   Worstcase IR drop: 1.37e-02 V, Percentage drop: 1.95 % (VDD); 1.78 % (VSS)
+
+The table compares the second pass (``1a8f19e``, 40%) with the closure run
+(52%). Figures are the sign-off's at func SS unless stated.
+
+================================  ==================  ==================
+Figure                            Second pass         Closure run
+================================  ==================  ==================
+Die (um2)                         63,723              56,189
+Global route overflow (tracks)    31,890              309,189
+Router violations                 178,954 (3 passes)  718,412 (1 pass)
+Setup WNS                         -0.706 ns           -0.460 ns
+Hold WNS, SS                      -0.086 ns           -0.061 ns
+Port registers from the mean      96.8 ps             67.1 ps
+Clock-pin slew at TT              109.7 ps            140.9 ps
+Slew pins over                    2,054               1,290
+LVS shorts                        1,373               2,807
+Static IR drop, VDD               6.48%               1.95%
+Power at TT                       214.8 mW            216.6 mW
+================================  ==================  ==================
+
+The project's checks of the final layout passed the scan shift through all
+16 chains (15 of 1,408 and one of 109 registers), the four-state reset
+simulation, the SLVT share (4.01%) and the receive latency probe. The
+region areas (west 65.0%, south 64.2%, east 62.7%) and the clock tree slew
+(404 pins over 60 ps at SS, worst 231.0 ps) are open. The hand-off views
+were built, and their Liberty check failed setup at two ports by up to
+10.49 ps against a 10 ps tolerance, while the LEF and SDC checks passed.
+The ECO lane is recorded in ``doc/eco.rst``: its legalization failed on
+471 cells after 16 minutes, and every check of the ECO database failed for
+want of it.
+
+15. What failed or was not checked
+==================================
+
+* The detailed route ran one pass, so its violation count says little of
+  what more passes would reach. The sign-off's DRC ran on 118 of 588
+  windows.
+* The post-route repair did not run on the judged layout (section 13).
+* No ECO database exists, so the ECO's sign-off, views, scan shift and
+  banned count were not run on one.
+* ``make gds`` was brought forward through three commits during the run
+  (section 11). A ``make signoff`` from one commit without interruption
+  was not run.
