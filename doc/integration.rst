@@ -24,11 +24,15 @@ The value was set after the first synthesis to the one whose cell count comes ne
 instances (``runs/peers.rst``). Peer numbers on ``cxl_m2s_peer`` and ``cxl_s2m_peer`` are
 3 bits wide at every value.
 
-The views of section 9 are built from the best routed database so far, the second full pass
-on the frozen RTL (``runs/final.rst``). That layout is not signed off. Its routing, DRC, LVS,
-slack, clock, electrical and IR items are open in ``signoff/pending``, so every timing figure
-below describes a layout with router violations and serves to show the views and their
-checks, not the final block.
+The views of section 9 are built by ``make signoff`` from the routed database of the closure
+run on the 52% outline (``runs/final.rst``, section 11). That layout is not signed off. Its
+routing, DRC, LVS, slack, clock and electrical items are open in ``signoff/pending``. On it the
+LEF check and the stand-alone SDC check passed, and the Liberty check failed setup at two ports
+by up to 10.49 ps against its 10 ps tolerance (hold within 8.26 ps). The other timing figures
+and the chain lengths below still come from the views run on the second full pass
+(``runs/views.rst``) and were not refreshed. The closure run's chains are 15 of 1,408 registers
+on ``clk`` and one of 109 on ``ring_clk``. Every figure describes a layout with router
+violations and serves to show the views and their checks, not the final block.
 
 The ports, the register ring protocol and the registers are specified in the Duboisia-CTB
 interface specification. The design itself is described in the Duboisia-CTB specification.
