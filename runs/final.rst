@@ -488,6 +488,14 @@ The ECO lane is recorded in ``doc/eco.rst``: its legalization failed on
 471 cells after 16 minutes, and every check of the ECO database failed for
 want of it.
 
+``signoff run signoff/ctb.toml --record -j 12`` then ran on the same layout
+with the pending rows brought up to date (commit ``aabebac``). Its verdict
+is below, and it wrote ``runs/signoff.csv``.
+
+::
+
+   SIGNOFF OPEN ctb (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical
+
 15. What failed or was not checked
 ==================================
 
