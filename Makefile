@@ -567,7 +567,7 @@ ECO_LOGS   := $(ECO_BUILD)/logs
 ECO_ENV    := CTB_BUILD=$(ECO_BUILD) CTB_FROZEN=$(CTB_BUILD) CTB_KIT=$(KIT_BUILD)
 KIT_INPUTS := $(ASAP7_DIR)/setRC.tcl $(ASAP7_DIR)/rcx_patterns.rules $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*)
 ECO_INPUTS := $(CTB_BUILD)/final.odb $(KIT_BUILD)/dont_use.tcl $(CORNER_STAGE_INPUTS)
-ECO_SETTINGS = 5 Global placement|7 Electrical|7 Setup|8 Clock|12 Kit update|12 ECO
+ECO_SETTINGS = 5 Global placement|7 Electrical|7 Setup|8 Clock|9 Global route|12 Kit update|12 ECO
 
 define eco_stage
 	@echo "$(1): openroad -threads $(2) flow/$(1).tcl"
@@ -609,8 +609,8 @@ $(ECO_STAMPS)/12_eco: $(ECO_INPUTS) flow/12_eco.tcl FORCE
 $(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/12_eco
 	$(call eco_stage,12_eco,$(REPAIR_THREADS))
 
-$(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl flow/load_corners.tcl $(CTB_SDC) FORCE
-	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock))
+$(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl $(CORNER_STAGE_INPUTS) FORCE
+	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route))
 
 $(ECO_BUILD)/13_eco_route.odb: $(ECO_STAMPS)/13_eco_route
 	$(call eco_stage,13_eco_route,$(THREADS))

@@ -1027,9 +1027,14 @@ OAI32xp33      OA33x2         A1, A2 and A3, then B1, B2 and B2
 The ECO then times the design on wires extracted with the updated rules at SS and FF, and
 repairs slew, capacitance, setup and hold with the updated don't-use list. Cells that the
 repair adds take the prefix ``eco_``. Only new and changed cells are legalized, with every other
-cell locked. A net keeps its wires unless one of its cells moved, or a new master's pin does not
-cover every shape of the old pin. The other nets are routed again, globally and in detail. The
-ECO database's netlist must hold no banned instance, which ``make banned-count`` checks.
+cell locked, within 200 um across and 120 um along the columns of where the repair put them. A net
+keeps its wires unless one of its cells moved, or a new master's pin does not cover every shape of
+the old pin. The other nets are routed again, globally and in detail. The ECO database's netlist
+must hold no banned instance, which ``make banned-count`` checks.
+
+While the frozen layout is open (``ROUTE_GATE=0``), its wiring has router violations over an
+overflowed global route, and an incremental global route does not end on it. The ECO then routes
+every signal net again, globally and in detail, with the frozen flow's settings.
 
 The frozen design signs off in configuration ``ctb`` on the installed kit. The ECO database
 signs off in the second configuration ``ctb_eco`` on the updated kit, with the same limits, the

@@ -58,8 +58,12 @@ foreach net [$block getNets] {
 }
 
 # From here on the global router records every cell and net that changes,
-# and the incremental route at the end routes only those nets again.
-global_route -start_incremental
+# and the incremental route at the end routes only those nets again. With
+# the route gate off the frozen wiring is open, and stage 13_eco_route
+# routes every net again instead.
+if {![route_gate_off]} {
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Banned instances
@@ -311,8 +315,14 @@ close $changed_file
 # Global route of the changed nets
 # ----------------------------------------------------------------------------
 
-step "incremental global route"
-global_route -end_incremental -congestion_report_file $report_dir/12_eco_congestion.rpt
+# Every call of global_route sets the overflow iterations again (50 by
+# default), so this one gets the global route stage's count and fails on
+# any overflow left.
+if {![route_gate_off]} {
+  step "incremental global route"
+  global_route -end_incremental -congestion_iterations $congestion_iterations \
+    -congestion_report_file $report_dir/12_eco_congestion.rpt
+}
 
 write_db $build_dir/12_eco.odb
 step "done"

@@ -484,5 +484,10 @@ set eco_hold_margin 5
 
 # Legalization of the ECO's cells may move one this far (um, x and y).
 # The legalizer takes microns, so the placement stages' setting searches
-# the whole die for a cell that finds no room nearby.
-set eco_legalize_displacement {100 25}
+# the whole die for a cell that finds no room nearby. The closure layout's
+# north margin is 95 to 110% full once the replacements and repairs grow
+# their cells, so those must leave it for the channels below. At 100 by 25
+# um 471 cells found no site, at 100 by 60 um 144 and at 150 by 80 um 8.
+# At 200 by 120 um all 23,310 were placed, 6,199 of them over 10 um from
+# where the ECO put them and the farthest 146 um (runs/eco.rst).
+set eco_legalize_displacement {200 120}
