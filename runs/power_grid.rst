@@ -156,3 +156,127 @@ routing, and the sign-off feeds each net over the full length of its M9 pins, so
 drop to those pins is not in any figure here. The extra M3 and M7 straps were not routed, so
 their cost in overflow is the track count above and no more. No check of current density was
 made, since the kit gives no limit.
+
+
+5. Grid between
+===============
+
+On the closure floorplan the placed global route overflowed by 186,296
+tracks with grid G, against 121,442 on the halves run before grid G and the
+closure RTL (floorplan run record, section 10). The routed drop of the
+closure run then came to 1.95% on VDD and 1.78% on VSS against the
+specification's 3% per rail, so the grid had room to give tracks back. This
+trial keeps grid G and sets its M3 straps to 0.162 um at a 5.4 um pitch,
+the M3 line of the power grid settings being ``M3 0.162 0.36 5.4 1.0``.
+
+The width is grid A's, the one width at 5.4 um whose drop section 2 gives
+on both nets. A pair of 0.162 um straps takes 12 of the 150 M3 tracks in
+5.4 um (8.0%, against 10.7% for grid G), and one pair per 5.4 um halves the
+via stacks from M3 to M6, whose pads sit on M4 and M5. Grid B's 0.234 um
+would take 16 tracks, as many as grid G, and keep only the via saving.
+
+The trial was built by ``make place``, ``make route-placed`` and
+``make ir-estimate`` from the closure run's synthesized netlist, with
+OpenROAD at 4 threads in placement. Grid G was placed again the same way
+at 4 threads in place of the closure run's 8 and gave the closure run's
+placement to the last figure, so the closure run's placed figures serve as
+the before column. Both drop estimates use the instance power of the
+closure layout's sign-off, and the closure run's placed database was
+analysed by the same script. The trial's lines are below::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        633747   402385      63.49%     10 /  1 / 28414
+   M3        885038   654751      73.98%      1 / 11 / 13430
+   M4        716017   494035      69.00%     10 /  1 / 50732
+   M5        971368   613478      63.16%      2 /  8 / 10092
+   M6        971259   733293      75.50%     10 /  1 / 40188
+   M7        921856   389305      42.23%      2 /  5 /  3697
+   Total    5099285  3287247      64.46%     35 / 27 / 146553
+
+   cells        72.2 mW (798 cells at the mean density of 3.48 uW/um2, scaled by 1.254)
+   macros       144.4 mW
+   VDD   24 pin shapes, worst drop 16.0 mV (2.28%) at gain9320 at (69.2820, 78.0300)
+   VSS   25 pin shapes, worst drop 15.0 mV (2.14%) at _106044_ at (69.1740, 160.3800)
+
+The overflow fell by 21%, and on every layer but M6. The router's M3
+resource grew by only 20,070 tracks, while M2 lost 9,543 tracks of
+overflow with its resource nearly unchanged, so part of the gain comes from the
+placement, which global placement's routability loop changed with the grid
+(inflation of 13.87% against 11.65%). To separate the two, each placed
+database had its grid removed and the other grid built by the flow's grid
+commands, as in section 2, and was then routed by the script of
+``make route-placed`` and analysed by that of ``make ir-estimate``. The
+table below gives the overflow and the worst drop of the four pairs.
+
+======================  ====================  ====================
+Placement               Grid G                M3 at 5.4 um
+======================  ====================  ====================
+Overflow, closure run   186,296               182,662
+Overflow, trial         168,495               146,553
+VDD drop, closure run   15.4 mV (2.20%)       16.8 mV (2.40%)
+VDD drop, trial         12.8 mV (1.83%)       16.0 mV (2.28%)
+VSS drop, closure run   14.8 mV (2.11%)       15.1 mV (2.16%)
+VSS drop, trial         12.5 mV (1.78%)       15.0 mV (2.14%)
+======================  ====================  ====================
+
+On one placement the wider pitch saves 3,634 tracks (2.0%) on the closure
+run's and 21,942 (13.0%) on the trial's, and on one grid the trial's
+placement saves 17,801 and 36,109 tracks. Taken over both orders, the
+grid gives about 12,800 of the 39,743 tracks and the placement about
+27,000. The grid's saving changes sixfold between two placements, so one
+placement of each grid measures it poorly. The wider pitch costs 1.4 to
+3.2 mV on VDD on one placement, and every pair stays within 3%.
+
+Against the closure run, the sums by region of the first 20,000
+overflowed tiles (``scripts/congestion_by_region.py``) show the vertical
+overflow of the west strip falling from 6,748 to 464 tracks, of the middle region from
+10,112 to 8,591 and of channel A from 7,732 to 6,574. The horizontal
+overflow over the inner replay columns rose from 8,720 to 9,762 and that of
+the north margin fell from 8,677 to 6,847. What remains is mostly the
+east-west demand on M4 and M6 over the replay block and in the north
+margin, which the M3 pitch does not reach. The trial's congestion picture
+is ``runs/power_grid_route_between.png``, drawn by
+``scripts/congestion_image.py`` from its congestion report.
+
+Placed setup is worse by 26.4 ps on the same worst path as the closure run
+(``oldest`` to ``retry_timer_zero``), and the replay control's
+``flush_pending`` paths to ``retry_count`` and ``retry_limit`` follow at
+-183.5 to -171.5 ps, as in split runs A and C of the floorplan record. Both
+grids miss the -50 ps rule at placement. The worst VDD point moved from
+the east edge of channel A (135.3, 120.2) to the middle region beside the
+frame buffer column, 0.6 mV higher. On the closure layout the estimate at
+placement read 2.20% against the routed sign-off's 1.95%.
+
+The table below compares grid G of the closure run with this trial. Timing
+is placed setup at SS and the overflow that of the placed global route.
+
+================================  ====================  ====================
+Figure                            Grid G, closure run   M3 at 5.4 um
+================================  ====================  ====================
+M3 straps                         0.090 um at 2.7 um    0.162 um at 5.4 um
+M3 tracks taken per 5.4 um        16 of 150             12 of 150
+Setup WNS                         -173.3 ps             -199.7 ps
+Setup TNS                         -1.11 ns              -3.21 ns
+Cells                             109,238               109,695
+Overflow M2                       37,957                28,414
+Overflow M3                       25,828                13,430
+Overflow M4                       60,943                50,732
+Overflow M5                       16,241                10,092
+Overflow M6                       38,439                40,188
+Overflow M7                       6,888                 3,697
+Overflow total                    186,296               146,553
+Wirelength (um)                   2,180,531             2,165,559
+VDD drop at placement             15.4 mV (2.20%)       16.0 mV (2.28%)
+VSS drop at placement             14.8 mV (2.11%)       15.0 mV (2.14%)
+VDD drop, routed sign-off         1.95%                 not run
+VSS drop, routed sign-off         1.78%                 not run
+================================  ====================  ====================
+
+The flow's setting stays grid G. The trial built no clock tree and no
+route after one, and neither a detailed route nor the sign-off's drop
+analysis ran on it, so its routed drop is not known. Each grid was placed
+once, and the four cross pairs were built outside make, like the grids of
+section 2. The trial's drop estimate gives 798 cells that the closure layout
+lacks its mean power density, and no check of current density was made.
+The congestion sums by region are partial, because the report holds only
+the first 20,000 overflowed tiles.
