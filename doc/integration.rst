@@ -326,7 +326,8 @@ below, with OpenROAD in one thread and one corner a session.
 
 ``make views`` ends with the three checks below, and ``make views-check-bad`` runs each on a
 spoiled copy of its view, which must fail. The results are those of the views run on the
-second pass (``runs/views.rst``).
+second pass (``runs/views.rst``). The results on the closure run and on its ECO follow the
+table.
 
 ========================== ========================================================== ==================================
 Check                      Method                                                     Result
@@ -355,6 +356,23 @@ SDC check, spoiled         ``tests/cases/sdc_bad.toml``: the late arrival of ``c
                            at SS 10 ps too large
 ========================== ========================================================== ==================================
 
+The views of the closure run's frozen database (``make views`` in that run) and of its ECO
+database (``make views-eco`` at commit ``29392de``, ECO run record, section 10) gave the
+results below. Both databases carry router violations, so neither set of views is fit to
+integrate.
+
+========================== ====================================== ======================================
+Check                      Frozen database                        ECO database
+========================== ====================================== ======================================
+LEF against the GDS        Pass: 3,362 signal pins and 2 supply   Pass: 3,362 signal pins and 2 supply
+                           pins against 3,411 GDS pin shapes      pins against 3,411 GDS pin shapes
+SDC against the flow's     Pass in both modes at 3,364 ports      Pass in both modes at 3,364 ports
+Liberty against the block  Fails setup at 2 ports, by up to       Fails setup at 18 ports, by up to
+                           10.49 ps at ``mac_rx_data[288]``.      12.53 ps at ``mac_rx_empty[20]``, and
+                           Hold passes, largest difference        hold at 3 ports, by up to 10.65 ps at
+                           8.26 ps                                ``pt_in[423]``
+========================== ====================================== ======================================
+
 The Liberty check compares the abstracts with the timing that the fit started from, so it shows
 that the views read back as the block is timed, with the stand-alone constraints and a driving
 cell that the fit did not see. It is not an independent characterization. Its 10 ps allow for
@@ -369,4 +387,6 @@ the abstract's arcs, which do not follow the slew at the clock pin.
   the chip bounds them as the constraints do (Duboisia-CTB specification, Constraints).
 * The netlists, the SPEF and the GDS are written by the tools without a check of their own
   here. The sign-off reads the same database for LVS, DRC and its extraction.
-* The ECO views have not been built, since the ECO database does not exist yet.
+* The Liberty check fails on both databases, by up to 12.53 ps against its 10 ps. The cause
+  was not traced. The 10 ps allow for the slew at the clock pin, and on both layouts that slew
+  is far over the specification's limit.

@@ -81,6 +81,8 @@ eco trial, 1a8f19e  eco             ECO repair, legal.   -656.0 k   -250.6 k   -
 closure, 302809b    final           GDS, sign-off        -460.1     -69.57     -61.5       309,189 trk  718,412    17,863      118,346
 eco, 302809b        eco             ECO legalization     -322.6     -19.13     +5.0        n/a          n/a        19,240      127,064
 grid M3 at 5.4 um   power_grid      global route, trial  -199.7     -3.21      0.6         146,553 trk  n/a        16,580      109,695
+eco legal. window   eco             ECO legalization     n/a        n/a        n/a         n/a          n/a        n/a         127,064
+eco routed 29392de  eco             GDS, sign-off        -2099.4    -628.84    -39.8       667,059 trk  1,432,980  19,240      127,064
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -171,3 +171,136 @@ nets on estimates. Legalization with 103,754 cells locked then failed.
 The failures fell from 4,603 on the second pass to 471, but the stage
 stops on any, so no ECO database was written. ``doc/eco.rst`` summarizes
 the figures.
+
+9. Legalization window
+======================
+
+The legalizer places a cell within the window that its limit sets around
+where the repair put it, and fails the stage on any cell left without a
+site. On the closure layout the failures of section 8 lay in the north
+margin, 298 of the 471 of them OA221x2 cells of the replacement. The
+repaired checkpoint (``12_eco_repaired.odb``) was read again and its cell
+area summed in 20 um bins along the margin (rows above 185 um), against
+the frozen database without its fillers.
+
+::
+
+   x 100-120 cap   411.1 used   454.8  110.6%
+   x 200-220 cap   411.1 used   420.7  102.3%
+   x 220-240 cap   410.0 used   440.5  107.5%
+   x 240-260 cap   410.0 used   437.7  106.8%
+
+From 100 um to the east edge the margin held 3,083 um2 of cells in 3,293
+um2 of rows before the ECO (93.6%), and the ECO added 425 um2 there, two
+thirds of it the OA221x2 cells and inverters that replace OAI221xp5 (19
+sites for 7). Those cells cannot stay in the margin, and the nearest rows
+with room are in the channels 30 to 60 um below it. A limit of 25 um along
+the columns cannot reach them.
+
+The same checkpoint was legalized with the ECO's locking at three larger
+limits, OpenROAD at 2 threads. The table gives the outcome.
+
+==================  ============  ==============  ============  ============
+Limit (um)          Unplaced      Moved > 10 um   Farthest      Time
+==================  ============  ==============  ============  ============
+100 by 25           471           not counted     not counted   6 min
+100 by 60           144           6,337           154.0 um      9 min
+150 by 80           8             6,440           196.5 um      7 min
+200 by 120          0             6,199           146.0 um      7 min
+==================  ============  ==============  ============  ============
+
+The ECO's limit is now 200 by 120 um, the smallest of these that places
+every cell. The other cells stay locked, as the specification asks. The
+cost is that 6,199 cells land over 10 um from where the repair timed them
+and the wire length of the placement grows by 22%. A smaller replacement
+of OAI221xp5 (an OR2x2 into an OAI211xp5, 12 sites) would have added a
+third less area, but it is not a size, buffer or inverter pair, so the
+sign-off's logic comparison would need each such cell as an exception,
+and it was not tried.
+
+10. ECO on the closure run, routed
+==================================
+
+``make eco-gds`` with ``ROUTE_GATE=0 ROUTE_END_ITERATION=0`` and 12
+threads ran the chain on the closure run's routed database in the clean
+clone of that run, at commit ``29392de``. Replacement and repair gave the
+figures of section 8 again, to the last digit, and legalization placed all
+23,310 new and resized cells. The stage then removed the wires of the
+58,216 nets whose pins had changed or moved (49,498 of them routed).
+
+With the route gate off, ``13_eco_route`` removes the wires of every other
+signal net (72,448), routes globally with the frozen flow's settings and
+runs one detailed-route pass. An incremental global route of the ECO's
+nets is not attempted on this layout, since on the frozen layout one did
+not end in 25 minutes. The global route came out far worse than the
+frozen one, as the moved cells stretch their nets::
+
+   Layer   Resource   Demand   Usage (%)   Max H / Max V / Total Overflow
+   M2        633459   571604      90.24%     35 /  2 / 157700
+   M3        864968   859840      99.41%      1 / 84 / 145231
+   M4        711235   701633      98.65%     29 /  1 / 167812
+   M5        970336   802150      82.67%      3 / 29 / 74572
+   M6        971117   857777      88.33%     17 /  1 / 87000
+   M7        921856   589003      63.89%      2 / 18 / 34744
+   Total    5072971  4382007      86.38%     87 / 135 / 667059
+
+The detailed-route pass took 58 minutes at 12 threads and left 1,432,980
+violations. Fill, extraction with the updated rules and the GDS followed
+(``14_eco_final``, ``15_eco_gds``).
+
+==========================  ==================  ==================
+Figure                      Frozen (closure)    ECO
+==========================  ==================  ==================
+Cells, fillers aside        118,346             127,064
+Global route overflow       309,189 trk         667,059 trk
+Global route demand         3,649,365           4,382,007
+Router violations, 1 pass   718,412             1,432,980
+Setup WNS, flow, SS         see note            -2,099.4 ps
+==========================  ==================  ==================
+
+The flow's own final report of the frozen layout reads +149.7 ps of setup
+slack where its sign-off reads -460.1 ps. The cause of that gap was not
+traced, so the sign-off's figures below are the ones compared.
+
+``signoff run signoff/ctb_eco.toml --record -j 12`` then ran on the ECO
+database in the same clone. It took 105 minutes, most of it in two timing
+audits on one thread (30 minutes each, against 3 for the frozen layout).
+Its verdict was SIGNOFF FAIL with 23 groups passing, since the pending
+list had no rows for ``ctb_eco`` yet. The failed groups are routing, DRC,
+LVS, slack, clocks and electrical, now each a pending row. The frozen
+group passed, with no exception listed, and counted 8,718 cells added,
+41,449 resized, 14,051 moved, none removed and 126,081 nets rerouted. The
+record group wrote 50 figures to ``runs/signoff.csv``.
+
+::
+
+   FAIL  slack        22 of 30 items passed, 1856 s
+         fail setup/func/SS: -2.0994 ns (at least 0), u_replay.send_sequence[1]_reg/QN to u_replay.send_left[3]_reg/D; 2071 of 46276 endpoints miss, by 628.9 ns in all
+   PASS  frozen       6 of 6 items passed, 290 s
+   PASS  ir           2 of 2 items passed, 1482 s
+   SIGNOFF FAIL ctb_eco (not signed off): 23 passed; failed: routing, drc, lvs, slack, clocks, electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks of the ECO database gave the results below.
+
+=========================  ==========================================================
+Check                      Result
+=========================  ==========================================================
+``make banned-count``      Pass, no banned instance among 188,533 in the netlist
+``make scan-shift-eco``    Pass, 16 chains (15 of 1,408 registers and 1 of 109)
+``make slvt-share-eco``    Pass, 6.75% of 127,064 instances against 28%
+``make views-eco``         LEF and SDC checks pass, the Liberty check fails at 21 ports
+=========================  ==========================================================
+
+11. Not done
+============
+
+* The ECO database is not signed off and is not fit for hand-off. Its
+  wiring is worse than the frozen layout's on every routing figure, and
+  its setup at SS is -2.099 ns against -0.460 ns.
+* No repair ran on the routed ECO database, since the post-route stage
+  passes an open layout on unrepaired.
+* ``make signoff`` was not run again as one command at this commit. The
+  ECO chain, its sign-off and its checks ran one by one in the clone of
+  the closure run, whose frozen stages were up to date.
+* A replacement that grows the cells less (section 9) and room left in
+  the frozen floorplan for the ECO were not tried.
