@@ -503,8 +503,10 @@ is below, and it wrote ``runs/signoff.csv``.
   what more passes would reach. The sign-off's DRC ran on 118 of 588
   windows.
 * The post-route repair did not run on the judged layout (section 13).
-* No ECO database exists, so the ECO's sign-off, views, scan shift and
-  banned count were not run on one.
+* No ECO database existed in this run, so the ECO's sign-off, views, scan
+  shift and banned count were not run on one. A later ECO run on this
+  layout, with a larger legalization window, is recorded in
+  ``runs/eco.rst``, section 10.
 * ``make gds`` was brought forward through three commits during the run
   (section 11). A ``make signoff`` from one commit without interruption
   was not run.

@@ -87,7 +87,8 @@ The stand-alone constraints were timed again at SS only, where every
 port's slack in both modes equalled that in the flow's constraints within
 0.005 ps, and a copy with the late ``clk`` arrival 10 ps too large moved
 3,323 ports. TT and FF were not timed with them. The ECO
-views were not built, since no ECO database exists yet. A trial of the
+views were not built in this run, since no ECO database existed yet (the
+integration datasheet, section 9.3, gives those of the later ECO run). A trial of the
 layout step on the frozen database with the updated kit's layer RC and
 extraction rules raised the total capacitance of the first 2,001 nets of
 the SPEF by 10.3% to 16.0% (median 15.0%), so those files reach the
