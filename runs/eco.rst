@@ -299,8 +299,10 @@ Check                      Result
   its setup at SS is -2.099 ns against -0.460 ns.
 * No repair ran on the routed ECO database, since the post-route stage
   passes an open layout on unrepaired.
-* ``make signoff`` was not run again as one command at this commit. The
-  ECO chain, its sign-off and its checks ran one by one in the clone of
-  the closure run, whose frozen stages were up to date.
+* The ECO chain, its sign-off and its checks ran one by one in the clone
+  of the closure run, whose frozen stages were up to date. ``make signoff``
+  then ran as one command at ``b9cd9d3``. Its frozen lane gave SIGNOFF
+  OPEN for ``ctb`` with 23 groups passing, but its ECO lane had not ended
+  when this record was written, so no verdict of that lane is recorded.
 * A replacement that grows the cells less (section 9) and room left in
   the frozen floorplan for the ECO were not tried.
