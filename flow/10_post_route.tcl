@@ -36,15 +36,12 @@ proc elapsed {label} {
 }
 set stage_start [clock seconds]
 
-# Parasitics of the routed wires at every repair corner. The kit has one
-# set of extraction rules, so both corners read the same SPEF.
+# Parasitics of the routed wires
 proc extract_routed {spef} {
-  global platform_dir repair_corners
+  global platform_dir
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $spef
-  foreach corner $repair_corners {
-    read_spef -corner $corner $spef
-  }
+  read_routed_parasitics $spef
 }
 define_process_corner -ext_model_index 0 X
 extract_routed $build_dir/10_post_route_start.spef

@@ -19,10 +19,12 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 write_verilog -include_pwr_gnd $build_dir/final_power.v
 
-# Timing on extracted parasitics of the routed wires
+# Timing on extracted parasitics of the routed wires. The extraction fills
+# only the database, so the timer sees the wires once the SPEF is read.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_routed_parasitics $build_dir/final.spef
 report_stage_timing 11_final
 report_path_families 11_final
 report_clock_skew -setup > $report_dir/11_final_skew.txt

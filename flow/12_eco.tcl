@@ -40,9 +40,7 @@ step "extraction of the frozen wiring with the updated rules"
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/12_eco_start.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/12_eco_start.spef
-}
+read_routed_parasitics $build_dir/12_eco_start.spef
 report_stage_timing 12_eco_start
 report_path_families 12_eco_start
 

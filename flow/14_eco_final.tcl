@@ -26,9 +26,7 @@ write_verilog -include_pwr_gnd $build_dir/final_power.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_routed_parasitics $build_dir/final.spef
 report_stage_timing 14_eco_final
 report_path_families 14_eco_final
 report_clock_skew -setup > $report_dir/14_eco_final_skew.txt

@@ -460,12 +460,13 @@ if {[info exists ::env(CTB_TREE_ONLY)]} {
 # ----------------------------------------------------------------------------
 
 # Port budgets follow the tree: the constraints are read again with the
-# tree built, so that each budget counts from the mean register arrival.
+# tree built and its wires estimated, so that each budget counts from the
+# mean register arrival.
 set ::clock_tree_built 1
-read_sdc $::env(CTB_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+refer_ports_to_tree
 report_stage_timing 8_cts_start
 report_path_families 8_cts_start
 

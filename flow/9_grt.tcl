@@ -27,6 +27,7 @@ if {[info exists ::env(CTB_ROUTE_ONLY)]} {
   exit
 }
 estimate_parasitics -global_routing
+refer_ports_to_tree
 report_stage_timing 9_grt_start
 report_path_families 9_grt_start
 

@@ -19,3 +19,22 @@ read_sdc $::env(CTB_SDC)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port budgets count from the register nearest the mean clock arrival, and
+# the constraints pick that register when they are read. Read before any
+# parasitics on the closure layout, they took one that the extracted wiring
+# clocks 42 to 48 ps after the sign-off's choice, and every port check at SS
+# moved by as much. A stage therefore reads them again on its parasitics.
+proc refer_ports_to_tree {} {
+  read_sdc $::env(CTB_SDC)
+}
+
+# Extracted parasitics at every repair corner. The kit has one set of
+# extraction rules, so both corners read the same SPEF.
+proc read_routed_parasitics {spef} {
+  global repair_corners
+  foreach corner $repair_corners {
+    read_spef -corner $corner $spef
+  }
+  refer_ports_to_tree
+}
