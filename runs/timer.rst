@@ -128,6 +128,27 @@ from the sign-off's by 0.29 ns, from the two-corner port reference and
 the paths of the free scan enable. The split between them was not
 measured.
 
+The tree stage and the global route stage also ran with the fix, the tree
+stage on the closure run's placed database at 1 thread and the global
+route stage on its tree database at 3 threads with the route gate off.
+The table gives their start reports against the closure run's.
+
+=============================  ==============  ==============
+Figure                         Closure run     With the fix
+=============================  ==============  ==============
+Tree stage start, setup        -378.6 ps       -378.6 ps
+Tree stage start, hold         -92.0 ps        -92.0 ps
+Global route start, setup      -277.3 ps       -277.3 ps
+Global route start, TNS        -16.53 ns       -12.38 ns
+Global route start, hold       -27.9 ps        -46.1 ps
+=============================  ==============  ==============
+
+The tree stage's figures did not change, since an estimate of the tree's
+wires was already in place when it read the constraints before the fix. At the
+global route the worst hold is now a port path at SS
+(``mac_rx_data[72]`` to ``u_rx_writer.in_data[72]_reg``) instead of
+``u_replay.wskid_peer[0]_reg`` at FF.
+
 5. Share of the open wiring
 ===========================
 
@@ -173,10 +194,9 @@ are judged by.
 * No clean routed layout exists, so the agreement within about 10 ps at SS
   and FF on such a layout is not yet shown. On the closure layout it is
   within 1.6 ps at both corners.
-* The tree, global route, post-route and ECO stages were not run with the
-  fix. The post-route and ECO stages make the same calls as the final
-  stage, which ran. The reordered reads of the tree and global route
-  stages were not run.
+* The post-route and ECO stages were not run with the fix. They make the
+  same calls as the final stage, which ran. The tree stage was compared
+  at its start report only.
 * TT is timed by the sign-off but not by the flow. On this layout it is
   worst at neither setup (-44.6 ps) nor hold (-54.3 ps).
 * The capacitance scale of section 5 was measured on wiring with 718,412
