@@ -259,8 +259,9 @@ Setup WNS, flow, SS         see note            -2,099.4 ps
 ==========================  ==================  ==================
 
 The flow's own final report of the frozen layout reads +149.7 ps of setup
-slack where its sign-off reads -460.1 ps. The cause of that gap was not
-traced, so the sign-off's figures below are the ones compared.
+slack where its sign-off reads -460.1 ps. That report never read the SPEF
+that it wrote (``runs/timer.rst``), so the sign-off's figures below are
+the ones compared.
 
 ``signoff run signoff/ctb_eco.toml --record -j 12`` then ran on the ECO
 database in the same clone. It took 105 minutes, most of it in two timing

@@ -98,8 +98,10 @@ SLVT implant), and the SLVT fillers and decaps were added to the list.
 The fill stage placed SLVT and LVT fillers and decaps (229,376 cells with
 them, 29,500.6 um2), extracted the routed wires with OpenRCX and timed them
 at SS and FF: setup WNS +111.4 ps and hold WNS -99.4 ps by the flow's own
-report. With over 100,000 shorts in the wiring these figures describe no
-real layout, and the sign-off's own extraction was not completed.
+report. That report never read the SPEF that it wrote, so it timed pin
+loads alone (``runs/timer.rst``). With over 100,000 shorts in the wiring
+these figures describe no real layout, and the sign-off's own extraction
+was not completed.
 
 The sign-off ran on the final database and GDS of this pass, from a
 checkout of commit ``84a57f2`` that shares the build folder, in five runs
