@@ -124,9 +124,9 @@ Hold WNS, FF          -44.7 ps        -53.4 ps        -52.0 ps
 
 The FF figures come from the step sessions of section 3 (rows 0 and 2),
 since the stage reports the worst of both corners. The flow's TNS differs
-from the sign-off's by 0.29 ns, from the two-corner port reference and
-the paths of the free scan enable. The split between them was not
-measured.
+from the sign-off's by 0.29 ns. A one-corner session reads -69.58 ns with
+the scan enable free and -69.57 ns with it held, so the two-corner port
+reference accounts for 0.28 ns of it.
 
 The tree stage and the global route stage also ran with the fix, the tree
 stage on the closure run's placed database at 1 thread and the global
@@ -143,8 +143,15 @@ Global route start, TNS        -16.53 ns       -12.38 ns
 Global route start, hold       -27.9 ps        -46.1 ps
 =============================  ==============  ==============
 
-The tree stage's figures did not change, since an estimate of the tree's
-wires was already in place when it read the constraints before the fix. At the
+The tree stage's start report did not change, since an estimate of the
+tree's wires was already in place when it read the constraints before the
+fix. Its setup and hold repairs then made the same changes as in the
+closure run and in a second run of the unchanged stage. The three runs
+first differ in the legalization after hold repair, where the legalizer's
+moves differ between runs of one script on one database at 1 thread
+(265, 273 and 342 cells failed their first move). The stage's end setup
+therefore spreads over -241.7 ps (closure run), -231.2 ps (unchanged
+stage again) and -215.4 ps (with the fix), with hold -51.8 ps in all. At the
 global route the worst hold is now a port path at SS
 (``mac_rx_data[72]`` to ``u_rx_writer.in_data[72]_reg``) instead of
 ``u_replay.wskid_peer[0]_reg`` at FF.
@@ -195,8 +202,10 @@ are judged by.
   and FF on such a layout is not yet shown. On the closure layout it is
   within 1.6 ps at both corners.
 * The post-route and ECO stages were not run with the fix. They make the
-  same calls as the final stage, which ran. The tree stage was compared
-  at its start report only.
+  same calls as the final stage, which ran.
+* The legalization after the tree stage's hold repair did not repeat at 1
+  thread (section 4), so that stage's end figures carry a spread of at
+  least 26 ps that no setting here explains.
 * TT is timed by the sign-off but not by the flow. On this layout it is
   worst at neither setup (-44.6 ps) nor hold (-54.3 ps).
 * The capacitance scale of section 5 was measured on wiring with 718,412
