@@ -151,8 +151,9 @@ first differ in the legalization after hold repair, where the legalizer's
 moves differ between runs of one script on one database at 1 thread
 (265, 273 and 342 cells failed their first move). The stage's end setup
 therefore spreads over -241.7 ps (closure run), -231.2 ps (unchanged
-stage again) and -215.4 ps (with the fix), with hold -51.8 ps in all. At the
-global route the worst hold is now a port path at SS
+stage again) and -215.4 ps (with the fix), with hold -51.8 ps in all.
+
+At the global route the worst hold is now a port path at SS
 (``mac_rx_data[72]`` to ``u_rx_writer.in_data[72]_reg``) instead of
 ``u_replay.wskid_peer[0]_reg`` at FF.
 
@@ -161,9 +162,8 @@ global route the worst hold is now a port path at SS
 
 The shorts explain no part of the gap, since both timers read one and the
 same extraction. They also leave little mark on the extraction itself.
-The routed wires total 2,147,940 um against the global route's
-2,396,099 um, so the router shortened nets rather than taking them around
-congestion. Over all 121,946 nets the extraction gives a median 1.29 times
+The routed wires total 2,147,940 um, under the global route's
+2,396,099 um, so the open wiring carries no detours beyond the plan. Over all 121,946 nets the extraction gives a median 1.29 times
 the capacitance of the flow's placement estimate (10% of nets at 1.58 and
 over, 1,613 nets over twice and 13 over five times), 469.1 pF against
 337.9 pF in all. Along the worst path every stage's load is 1.0 to 1.45
