@@ -1,0 +1,246 @@
+..
+   ==========================================================================
+   growth.rst  Cells added and resized after synthesis
+   ==========================================================================
+
+==========================================
+Run record: cell growth after synthesis
+==========================================
+
+1. Runs
+=======
+
+The databases of the closure run (commit ``302809b``) were compared stage by stage with
+``scripts/cell_growth.tcl``, which lists the cells that a stage added, removed or resized, by
+kind, by the net they serve, by unit and by region of the floorplan. Each comparison was run
+as follows, with the closure build's fence file for the regions::
+
+   GROWTH_BEFORE=$CTB_BUILD/7_repair.odb GROWTH_AFTER=$CTB_BUILD/7_place.odb \
+   GROWTH_REGIONS=$CTB_BUILD/floorplan_fences.txt GROWTH_REPORT=growth.txt \
+     openroad -threads 1 -no_init -exit scripts/cell_growth.tcl
+
+Taps, end caps, fillers, decaps and macros are left out of every count. The script names each
+kind of added cell by the name that the tool or the flow gives it, and it stops on an added
+cell of no listed kind. On a copy of ``7_place.odb`` with one extra buffer named
+``unplanned_buffer_0`` it failed with ``1 added cells of no known kind``, on a database that
+does not exist with ``database ... cannot be read``, and on a fence file with a bare
+``region`` line with ``region line not read``.
+
+Two side runs repeated the repair and placement stages (``7_repair``, ``7_place``) on the
+closure run's stitched database at one thread, with the flow's settings and one change each
+(section 5). Their databases were not taken into the flow.
+
+2. Cause
+========
+
+After the scan swap the closure netlist holds 94,678 cells of 12,846.4 um2. The frozen netlist
+of ``1a8f19e`` held 93,427 cells of 12,743 um2, and the earlier figure of 40% growth compares
+the closure run's routed cells with that netlist. Measured on its own netlist the closure run
+grew by 25.0% in cells and 39.0% in area, all of it in the repair and clock stages. Global
+routing, the detailed route, the post-route stage and the final stage added and resized
+nothing. The table below gives each stage's change.
+
+=================  ========  =========  =======  ========  ===========  ========  ==========
+Stage database     Added     Added um2  Removed  Resized   Resized um2  Cells     Area um2
+=================  ========  =========  =======  ========  ===========  ========  ==========
+3_scan_swap                                                             94,678    12,846.4
+6_scan_stitch      0         0          0        0         0            94,678    12,846.4
+7_repair           14,515    2,188.5    2        39,554    +1,498.7     109,191   16,533.5
+7_place            90        10.4       43       1,426     +8.0         109,238   16,546.9
+8_cts_tree         4,539     843.3      8        85        +1.3         113,769   17,389.3
+8_cts              4,594     468.5      17       1,640     +7.2         118,346   17,862.7
+9_grt              0         0          0        0         0            118,346   17,862.7
+final              0         0          0        0         0            118,346   17,862.7
+=================  ========  =========  =======  ========  ===========  ========  ==========
+
+The 5,016.3 um2 of growth from ``3_scan_swap`` to ``8_cts`` has the causes below, largest first.
+
+=========================================================  ========  =========  =======
+Cause                                                      Cells     Area um2   Share
+=========================================================  ========  =========  =======
+Resized cells, mostly by the gain rule of repair_design    41,059    +1,510.7   30.1%
+Gain buffers                                               6,211     1,197.1    23.9%
+Clock trees, dummy loads, macro branch, port balance       4,190     795.1      15.9%
+Long-net buffers (wire, load_slew, rebuffer)               3,915     584.4      11.7%
+Hold cells                                                 4,562     465.6      9.3%
+Port buffers                                               3,344     342.0      6.8%
+Scan enable tree of the flow                               1,092     106.1      2.1%
+Tie cells                                                  361       15.8       0.3%
+=========================================================  ========  =========  =======
+
+The largest cause was not added cells but resized ones. Before it buffers, ``repair_design``
+with ``-buffer_gain`` sizes every driver up until its load is within the gain of its input
+capacitance. Its own summary counts only the 39 cells that its slew and capacitance repair
+resized (``[INFO RSZ-0039] Resized 39 instances``), while the databases differ in 39,554
+masters, 25,896 of them larger. The largest changes were these::
+
+   SDFHx1_L > SDFHx4_L          8743    +764.8
+   BUFx2_L  > BUFx6f_L          2792    +203.5
+   OAI21xp5_L > OAI21x1_L       1618     +70.8
+   INVx1_L  > INVx3_L           2298     +67.0
+
+The same gain rule put a BUFx24 under each of the 1,024 leaf buffers of the flow's own scan
+enable tree (448 um2), although that tree already limits each leaf to 24 loads. The scan enable
+trees therefore hold 2,186 cells and 580.3 um2. Of the other gain buffers, 1,968 sit on nets of
+5 to 16 loads that span at most 25 um.
+
+The tree stage gave each of the 384 clock gates of the replay page table (``g_next``, 8
+registers each) and the frame descriptors (``g_descriptor``, 5 registers each) a tree of three
+BUFx16f, 1,152 cells and 369.6 um2, and added 1,308 dummy loads (``clkload``, 102.8 um2).
+
+Hold repair added 4,562 cells, while its last line counts only its last pass (``Inserted 1798
+hold buffers``). Of these, 2,165 lie between an input port and its registers (west 915, north
+726, east 510, south 14), since every input's minimum delay is 0 ps from the mean clock
+arrival. Before the repair 524 of the 3,772 endpoints that missed hold were scan inputs.
+
+3. Where the cells sit
+======================
+
+The table below gives, for each region of the floorplan's table, the area of the cells kept
+from the scan netlist at their synthesized size, the area after the clock stage, and both
+against the free area of the region as built.
+
+===========  ========  ========  =========  ==========  ========
+Region       Free um2  Kept um2  Kept fill  After um2   After
+===========  ========  ========  =========  ==========  ========
+west         4,994.1   3,248.3   65.0%      4,292.6     86.0%
+middle       3,793.7   2,251.2   59.3%      3,012.4     79.4%
+channel_a    2,327.3   1,070.3   46.0%      1,621.3     69.7%
+channel_b    2,909.5   1,486.6   51.1%      2,142.4     73.6%
+north        3,612.7   2,076.6   57.5%      3,154.4     87.3%
+south        2,032.7   1,304.1   64.2%      1,647.4     81.0%
+east         2,246.3   1,408.8   62.7%      1,992.3     88.7%
+all          21,916.3  12,845.9  58.6%      17,862.8    81.5%
+===========  ========  ========  =========  ==========  ========
+
+The north margin took the most added area (781.5 um2, with 965 clock buffers and 1,332 hold
+cells), then the west strip (728.5 um2, with 1,245 hold cells). Every region grew by 16.8 to
+29.8 points of its free area.
+
+By unit (each cell counted in the unit of the register or macro that it feeds, as the floorplan
+places cells) the growth was as follows.
+
+=================  =========  =========  =======  ==========================================
+Unit               Scan um2   After um2  Growth   Largest added kinds (um2)
+=================  =========  =========  =======  ==========================================
+u_passthrough      470.4      910.2      93.5%    wire 141.7, ports 104.7, hold 75.9
+u_rx_writer        931.5      1,430.7    53.6%    gain 121.0, wire 102.7, input ports 64.8
+u_tx_packer        119.6      174.2      45.6%    hold 21.2, gain 7.8
+u_replay           4,468.1    6,265.1    40.2%    clock 441.4, gain 407.4, hold 188.4
+u_tx_framer        1,130.2    1,547.4    36.9%    gain 116.6, wire 83.2, output ports 47.3
+u_csr              455.6      601.2      32.0%    gain 56.7, wire 30.5
+u_rx_restore       1,108.2    1,462.2    31.9%    gain 136.6, output ports 45.2
+u_tx_remap         1,905.6    2,465.9    29.4%    gain 136.5, hold 100.3, input ports 74.4
+u_rx_unpacker      1,722.9    2,159.9    25.4%    gain 155.6, clock 35.7
+u_ring_node        69.5       82.0       18.0%    gain 4.6
+u_scheduler        461.8      534.9      15.8%    gain 23.5
+no owner           1.1        226.5      n/a      clock root tree and branches
+=================  =========  =========  =======  ==========================================
+
+Each unit also grew by the sizing of its own cells, from +82.4 um2 in ``u_passthrough`` to
++576.2 um2 in ``u_replay``. The two reset synchronizers (3.1 um2 after) are left out of the
+table.
+
+4. Settings and the cells they add
+==================================
+
+The table below names the setting of ``flow/config.tcl`` behind each kind of added cell.
+
+==========================================  ===============================  ====================
+Setting                                     Command                          Cells (um2)
+==========================================  ===============================  ====================
+``buffer_gain`` 4.0 (Electrical repair)     repair_design, gain sizing       26,048 larger (+1,510.7)
+``buffer_gain`` 4.0                         repair_design, gain buffers      6,211 (1,197.1)
+``slew_margin``, ``cap_margin`` 20          repair_design, long nets         3,795 (571.1)
+``port_buffer`` BUFx2                       buffer_ports                     3,344 (342.0)
+``scan_enable_buffer``, ``_fanout`` 24      scan enable tree                 1,092 (106.1)
+``repair_tns_percent`` 20 and the passes    repair_timing -setup             120 (13.3)
+``cts_root_buffer`` BUFx16f, ``cts_*``      clock_tree_synthesis             2,620 (649.9)
+none (the builder's default)                clock_tree_synthesis, dummies    1,308 (102.8)
+none (the builder's default)                clock_tree_synthesis, delays     60 (19.2)
+``macro_clock_*``                           macro branch                     50 (7.7)
+``port_balance_band`` 20, ``port_delay_*``  port register balance            152 (15.5)
+``hold_margin`` 5, ``hold_cells``           repair_timing -hold              4,562 (465.6)
+==========================================  ===============================  ====================
+
+The slew and capacitance margins act on the long nets. Of the 3,702 wire buffers, 1,266 sit on
+967 nets of one load over 100 um (the crossings between the strips and channels) and 707 on
+296 nets of 2 to 4 loads over 50 um. The flow sets no ``-max_wire_length``, so each wire buffer answers a
+slew or capacitance limit with the 20% margins. The repair found 1,718 slew and 86
+capacitance violations (``[INFO RSZ-0034]``, ``[INFO RSZ-0036]``).
+
+5. Side runs of the repair stage
+================================
+
+Run A kept the scan enable nets (``scan_en`` and the tree's ``scan_enable_l*``) from
+``repair_design`` with ``set_dont_touch``. Run B did the same and set the early sizing ratio to
+8 (``set_opt_config -set_early_sizing_cap_ratio 8``), which the repair reports as
+``[INFO RSZ-0145] Early cell sizing will use capacitance ratio of value 8``. The table compares
+them with the closure run after the placement stage, at SS on placement parasitics.
+
+======================  ============  ============  ============
+Figure                  Closure run   Run A         Run B
+======================  ============  ============  ============
+Cells                   109,238       108,145       107,086
+Cell area               16,546.9 um2  16,078.6 um2  15,213.3 um2
+Growth in area          28.8%         25.2%         18.4%
+Gain buffers            6,215         5,129         4,059
+Cells sized larger      25,920        25,921        15,227
+Setup WNS               -173.3 ps     -167.0 ps     -217.5 ps
+Setup TNS               -1.11 ns      -1.16 ns      -3.02 ns
+Hold WNS (ideal)        +1.2 ps       +1.2 ps       +11.1 ps
+======================  ============  ============  ============
+
+Run A removes 1,093 cells and 468 um2 at the same setup. Run B removes another 865 um2, but
+its placed setup is 50 ps worse than run A's and its violating sum 2.6 times larger, so the
+gain sizing partly buys setup on this RTL.
+
+6. Plan for the region table
+============================
+
+The floorplan rules of the architecture (section 7.3, rule 5) hold the growth after synthesis
+to about 15%, which on 12,846 um2 is about 1,930 um2 against the 5,016 um2 seen. The table
+gives, for each cause, the area seen and the area planned with the measure that holds it.
+
+==========================  =========  =========  ==============================================
+Cause                       Seen um2   Plan um2   Measure
+==========================  =========  =========  ==============================================
+Port buffers                342        342        At the pins, counted in the edge regions
+Scan enable tree            580        111        Tree kept from repair_design (run A)
+Clock tree                  795        323        No tree below a gate of 16 registers or fewer,
+                                                  no dummy loads
+Hold cells                  466        245        Hold budget at the ports (CR-9): input groups
+                                                  early, so the 2,165 port cells go
+Long-net buffers            584        584        Repeater and register sites of the crossing
+                                                  plan, counted in their regions
+Gain sizing and buffers     2,234      330        Wide selects, broadcasts and the reset
+                                                  fan-out as registered copies per region, then
+                                                  a higher early sizing ratio (run B) or none
+Ties                        16         16         
+Total                       5,016      1,951      15.2% of the scan netlist
+==========================  =========  =========  ==============================================
+
+The gain row holds what the other rows leave of the 5,016 um2. Every planned figure but the
+gain row rests on a measured figure or on a count of the cells that the measure removes. The
+gain row is a target. Run B alone leaves 1,360 um2 of gain sizing and buffers, which gives
+about 23% in total, and its setup is worse. The 15% therefore holds only once the RTL
+gives the wide fan-outs registered copies in each region, so that the gain rule has little
+left to size, and a placed run must show it.
+
+For each unit the region table is to carry three columns of area: the scan netlist, after
+repair, the tree and hold repair with the plan's growth, and after the ECO's 7.7%. The unit
+figures of section 3 give the growth seen. Units at the ports (``u_passthrough``,
+``u_rx_writer``, ``u_tx_remap``) carry their port buffers and the hold cells that remain,
+``u_replay`` the page table gates' registers without their trees, and every unit its share of
+the crossing plan's repeaters.
+
+7. Not checked
+==============
+
+Only the closure run's databases were read. The side runs stopped after the placement stage,
+so their clock trees, hold repair and routing were not run, and the plan's figures for the
+clock tree, the hold cells and the gain sizing with registered copies are estimates from the
+counts above, not measurements. No run removed the small trees below the clock gates or the
+dummy loads, and the hold budget at the ports was not tried. The region table's free areas come
+from the closure floorplan's table as built. The regions of candidate A differ, so its own table
+must be drawn again with these causes.
