@@ -31,6 +31,7 @@ set kinds {
   gain           {^gain[0-9]+$}                  {}
   wire           {^wire[0-9]+$}                  {}
   load_slew      {^load_slew[0-9]+$}             {}
+  max_length     {^max_length[0-9]+$}            {}
   rebuffer       {^rebuffer[0-9]+$}              {}
   split          {^split[0-9]+$}                 {}
   clone          {^clone[0-9]+$}                 {}
