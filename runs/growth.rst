@@ -26,9 +26,10 @@ cell of no listed kind. On a copy of ``7_place.odb`` with one extra buffer named
 does not exist with ``database ... cannot be read``, and on a fence file with a bare
 ``region`` line with ``region line not read``.
 
-Two side runs repeated the repair and placement stages (``7_repair``, ``7_place``) on the
-closure run's stitched database at one thread, with the flow's settings and one change each
-(section 5). Their databases were not taken into the flow.
+Four side runs were made at one thread each with the flow's settings and one change each
+(section 5). Runs A and B repeated the repair and placement stages (``7_repair``,
+``7_place``) on the closure run's stitched database, and runs C0 and C1 the clock stage
+(``8_cts``) on run A's placed database. Their databases were not taken into the flow.
 
 2. Cause
 ========
@@ -69,8 +70,8 @@ Tie cells                                                  361       15.8       
 =========================================================  ========  =========  =======
 
 The largest cause was not added cells but resized ones. Before it buffers, ``repair_design``
-with ``-buffer_gain`` sizes every driver up until its load is within the gain of its input
-capacitance. Its own summary counts only the 39 cells that its slew and capacitance repair
+with ``-buffer_gain`` sizes drivers up until the ratio of their load to their input
+capacitance is within a bound (its early sizing, at the tool's default ratio). Its own summary counts only the 39 cells that its slew and capacitance repair
 resized (``[INFO RSZ-0039] Resized 39 instances``), while the databases differ in 39,554
 masters, 25,896 of them larger. The largest changes were these::
 
@@ -195,6 +196,34 @@ Run A removes 1,093 cells and 468 um2 at the same setup. Run B removes another 8
 its placed setup is 50 ps worse than run A's and its violating sum 2.6 times larger, so the
 gain sizing partly buys setup on this RTL.
 
+Run C0 built the tree with the flow's settings on run A's placement. Run C1 also passed
+``-dont_use_dummy_load`` to ``clock_tree_synthesis`` and named the 384 gated nets of at most
+16 registers in ``set_cts_config -skip_nets``. The tree builder still built trees on those
+nets (405 clock nets reported and 1,234 BUFx16f, as in C0), so C1 differs from C0 only in the
+dummy loads. The table compares the clock stage of the three runs, at SS and FF on placement
+parasitics with propagated clocks.
+
+==============================  ============  ============  ============
+Figure                          Closure run   Run C0        Run C1
+==============================  ============  ============  ============
+Tree cells                      4,190         4,022         2,723
+Tree area                       795.1 um2     776.3 um2     672.8 um2
+Hold cells                      4,562         6,615         4,461
+Hold cells at input ports       2,165         2,447         1,836
+Cells after the clock stage     118,346       119,127       115,667
+Cell area                       17,862.7 um2  17,584.5 um2  17,259.2 um2
+Growth in area                  39.0%         36.9%         34.4%
+Setup WNS                       -241.7 ps     -141.2 ps     -149.1 ps
+Setup TNS                       -2.87 ns      -1.51 ns      -0.96 ns
+Hold WNS                        -51.8 ps      -20.5 ps      -11.0 ps
+==============================  ============  ============  ============
+
+Without dummy loads the tree lost 1,293 cells and 99.6 um2, and setup and hold stayed as
+close as the runs vary. The hold cells differ by 2,154 between C0 and C1, more than the dummy
+loads can explain, and by 2,053 between C0 and the closure run on nearly the same placement,
+so the hold count moves by about 2,000 cells from one tree to the next. One run of each does
+not separate the dummy loads' share of it.
+
 6. Plan for the region table
 ============================
 
@@ -207,8 +236,8 @@ Cause                       Seen um2   Plan um2   Measure
 ==========================  =========  =========  ==============================================
 Port buffers                342        342        At the pins, counted in the edge regions
 Scan enable tree            580        111        Tree kept from repair_design (run A)
-Clock tree                  795        323        No tree below a gate of 16 registers or fewer,
-                                                  no dummy loads
+Clock tree                  795        323        No tree below a gate of 16 registers or fewer
+                                                  (370 um2), no dummy loads (100 um2, run C1)
 Hold cells                  466        245        Hold budget at the ports (CR-9): input groups
                                                   early, so the 2,165 port cells go
 Long-net buffers            584        584        Repeater and register sites of the crossing
@@ -237,10 +266,13 @@ the crossing plan's repeaters.
 7. Not checked
 ==============
 
-Only the closure run's databases were read. The side runs stopped after the placement stage,
-so their clock trees, hold repair and routing were not run, and the plan's figures for the
-clock tree, the hold cells and the gain sizing with registered copies are estimates from the
-counts above, not measurements. No run removed the small trees below the clock gates or the
-dummy loads, and the hold budget at the ports was not tried. The region table's free areas come
+Only the closure run's databases and the side runs' were read. Runs A and B stopped after
+the placement stage and runs C0 and C1 after the clock stage, so none was routed. The plan's
+figures for the small gates' trees, the hold cells and the gain sizing with registered copies
+are estimates from the counts above, not measurements. ``set_cts_config -skip_nets`` did not
+keep the tree builder off the small gated nets, and no other way of removing their trees was
+tried. The hold budget at the ports was not tried, and the hold count varies by about 2,000
+cells between trees, so its planned figure carries that spread. Clock slew without the dummy
+loads was not measured. The region table's free areas come
 from the closure floorplan's table as built. The regions of candidate A differ, so its own table
 must be drawn again with these causes.
