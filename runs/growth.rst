@@ -26,10 +26,10 @@ cell of no listed kind. On a copy of ``7_place.odb`` with one extra buffer named
 does not exist with ``database ... cannot be read``, and on a fence file with a bare
 ``region`` line with ``region line not read``.
 
-Four side runs were made at one thread each with the flow's settings and one change each
-(section 5). Runs A and B repeated the repair and placement stages (``7_repair``,
-``7_place``) on the closure run's stitched database, and runs C0 and C1 the clock stage
-(``8_cts``) on run A's placed database. Their databases were not taken into the flow.
+Five side runs were made at one thread each with the flow's settings and the changes of
+section 5. Runs A and B repeated the repair and placement stages (``7_repair``, ``7_place``)
+on the closure run's stitched database, and runs C0, C1 and C2 the clock stage (``8_cts``) on
+run A's placed database. Their databases were not taken into the flow.
 
 2. Cause
 ========
@@ -70,10 +70,11 @@ Tie cells                                                  361       15.8       
 =========================================================  ========  =========  =======
 
 The largest cause was not added cells but resized ones. Before it buffers, ``repair_design``
-with ``-buffer_gain`` sizes drivers up until the ratio of their load to their input
-capacitance is within a bound (its early sizing, at the tool's default ratio). Its own summary counts only the 39 cells that its slew and capacitance repair
-resized (``[INFO RSZ-0039] Resized 39 instances``), while the databases differ in 39,554
-masters, 25,896 of them larger. The largest changes were these::
+with ``-buffer_gain`` sizes drivers up until the ratio of their load to their input capacitance
+is within a bound (its early sizing, at the tool's default ratio). Its own summary counts only
+the 39 cells that its slew and capacitance repair resized (``[INFO RSZ-0039] Resized 39
+instances``), while the databases differ in 39,554 masters, 25,896 of them larger. The largest
+changes were these::
 
    SDFHx1_L > SDFHx4_L          8743    +764.8
    BUFx2_L  > BUFx6f_L          2792    +203.5
@@ -147,9 +148,9 @@ table.
 
 The table below names the setting of ``flow/config.tcl`` behind each kind of added cell.
 
-==========================================  ===============================  ====================
+==========================================  ===============================  ========================
 Setting                                     Command                          Cells (um2)
-==========================================  ===============================  ====================
+==========================================  ===============================  ========================
 ``buffer_gain`` 4.0 (Electrical repair)     repair_design, gain sizing       26,048 larger (+1,510.7)
 ``buffer_gain`` 4.0                         repair_design, gain buffers      6,211 (1,197.1)
 ``slew_margin``, ``cap_margin`` 20          repair_design, long nets         3,795 (571.1)
@@ -162,16 +163,17 @@ none (the builder's default)                clock_tree_synthesis, delays     60 
 ``macro_clock_*``                           macro branch                     50 (7.7)
 ``port_balance_band`` 20, ``port_delay_*``  port register balance            152 (15.5)
 ``hold_margin`` 5, ``hold_cells``           repair_timing -hold              4,562 (465.6)
-==========================================  ===============================  ====================
+==========================================  ===============================  ========================
 
 The slew and capacitance margins act on the long nets. Of the 3,702 wire buffers, 1,266 sit on
-967 nets of one load over 100 um (the crossings between the strips and channels) and 707 on
-296 nets of 2 to 4 loads over 50 um. The flow sets no ``-max_wire_length``, so each wire buffer answers a
-slew or capacitance limit with the 20% margins. The repair found 1,718 slew and 86
-capacitance violations (``[INFO RSZ-0034]``, ``[INFO RSZ-0036]``).
+967 nets of one load over 100 um (the crossings between the strips and channels) and 707 on 296
+nets of 2 to 4 loads over 50 um. The flow sets no ``-max_wire_length``, and the tool's own
+length limit added a single buffer (``max_length``, in run C0's and C1's clock stage). The
+repair found 1,718 slew and 86 capacitance violations (``[INFO RSZ-0034]``,
+``[INFO RSZ-0036]``), which it meets with the 20% margins.
 
-5. Side runs of the repair stage
-================================
+5. Side runs
+============
 
 Run A kept the scan enable nets (``scan_en`` and the tree's ``scan_enable_l*``) from
 ``repair_design`` with ``set_dont_touch``. Run B did the same and set the early sizing ratio to
@@ -200,29 +202,40 @@ Run C0 built the tree with the flow's settings on run A's placement. Run C1 also
 ``-dont_use_dummy_load`` to ``clock_tree_synthesis`` and named the 384 gated nets of at most
 16 registers in ``set_cts_config -skip_nets``. The tree builder still built trees on those
 nets (405 clock nets reported and 1,234 BUFx16f, as in C0), so C1 differs from C0 only in the
-dummy loads. The table compares the clock stage of the three runs, at SS and FF on placement
-parasitics with propagated clocks.
+dummy loads. Run C2 is C1 with the 1,152 tree buffers below those 384 gates taken out right
+after the tree was built, each gate then driving its registers. The table compares the clock
+stage of the four runs, at SS and FF on placement parasitics with propagated clocks. The
+clock slew row was read at every register clock pin at SS in a separate session on the
+stage's database.
 
-==============================  ============  ============  ============
-Figure                          Closure run   Run C0        Run C1
-==============================  ============  ============  ============
-Tree cells                      4,190         4,022         2,723
-Tree area                       795.1 um2     776.3 um2     672.8 um2
-Hold cells                      4,562         6,615         4,461
-Hold cells at input ports       2,165         2,447         1,836
-Cells after the clock stage     118,346       119,127       115,667
-Cell area                       17,862.7 um2  17,584.5 um2  17,259.2 um2
-Growth in area                  39.0%         36.9%         34.4%
-Setup WNS                       -241.7 ps     -141.2 ps     -149.1 ps
-Setup TNS                       -2.87 ns      -1.51 ns      -0.96 ns
-Hold WNS                        -51.8 ps      -20.5 ps      -11.0 ps
-==============================  ============  ============  ============
+===========================  ============  ============  ============  ============
+Figure                       Closure run   Run C0        Run C1        Run C2
+===========================  ============  ============  ============  ============
+Tree cells                   4,190         4,022         2,723         1,563
+Tree area                    795.1 um2     776.3 um2     672.8 um2     302.4 um2
+Hold cells                   4,562         6,615         4,461         4,623
+Hold cells at input ports    2,165         2,447         1,836         2,099
+Cells after the clock stage  118,346       119,127       115,667       114,619
+Cell area                    17,862.7 um2  17,584.5 um2  17,259.2 um2  16,901.4 um2
+Growth in area               39.0%         36.9%         34.4%         31.6%
+Setup WNS                    -241.7 ps     -141.2 ps     -149.1 ps     -154.6 ps
+Setup TNS                    -2.87 ns      -1.51 ns      -0.96 ns      -0.54 ns
+Hold WNS                     -51.8 ps      -20.5 ps      -11.0 ps      -12.6 ps
+Register clock slew at SS    not read      not read      92.6 ps       272.0 ps
+Register pins over 60 ps     not read      not read      2             2,625
+===========================  ============  ============  ============  ============
 
 Without dummy loads the tree lost 1,293 cells and 99.6 um2, and setup and hold stayed as
 close as the runs vary. The hold cells differ by 2,154 between C0 and C1, more than the dummy
 loads can explain, and by 2,053 between C0 and the closure run on nearly the same placement,
 so the hold count moves by about 2,000 cells from one tree to the next. One run of each does
 not separate the dummy loads' share of it.
+
+Without the small gates' trees the tree took 370 um2 less at the same setup, but an ICGx1
+cannot drive its registers: 2,623 of the 2,688 register clock pins below those gates were
+over the specification's 60 ps, up to 272.0 ps. A gate of these needs one leaf buffer or a
+stronger gate, not three BUFx16f. One BUFx4 for each of the 384 gates would take 39 um2, which
+C2 does not include.
 
 6. Plan for the region table
 ============================
@@ -236,8 +249,10 @@ Cause                       Seen um2   Plan um2   Measure
 ==========================  =========  =========  ==============================================
 Port buffers                342        342        At the pins, counted in the edge regions
 Scan enable tree            580        111        Tree kept from repair_design (run A)
-Clock tree                  795        323        No tree below a gate of 16 registers or fewer
-                                                  (370 um2), no dummy loads (100 um2, run C1)
+Clock tree                  795        362        One leaf buffer below a gate of 16 registers
+                                                  or fewer in place of three BUFx16f (run C2
+                                                  and 39 um2 of leaf buffers), no dummy loads
+                                                  (run C1)
 Hold cells                  466        245        Hold budget at the ports (CR-9): input groups
                                                   early, so the 2,165 port cells go
 Long-net buffers            584        584        Repeater and register sites of the crossing
@@ -246,13 +261,13 @@ Gain sizing and buffers     2,234      330        Wide selects, broadcasts and t
                                                   fan-out as registered copies per region, then
                                                   a higher early sizing ratio (run B) or none
 Ties                        16         16         
-Total                       5,016      1,951      15.2% of the scan netlist
+Total                       5,016      1,990      15.5% of the scan netlist
 ==========================  =========  =========  ==============================================
 
 The gain row holds what the other rows leave of the 5,016 um2. Every planned figure but the
 gain row rests on a measured figure or on a count of the cells that the measure removes. The
 gain row is a target. Run B alone leaves 1,360 um2 of gain sizing and buffers, which gives
-about 23% in total, and its setup is worse. The 15% therefore holds only once the RTL
+about 23.5% in total, and its setup is worse. The 15% therefore holds only once the RTL
 gives the wide fan-outs registered copies in each region, so that the gain rule has little
 left to size, and a placed run must show it.
 
@@ -260,19 +275,20 @@ For each unit the region table is to carry three columns of area: the scan netli
 repair, the tree and hold repair with the plan's growth, and after the ECO's 7.7%. The unit
 figures of section 3 give the growth seen. Units at the ports (``u_passthrough``,
 ``u_rx_writer``, ``u_tx_remap``) carry their port buffers and the hold cells that remain,
-``u_replay`` the page table gates' registers without their trees, and every unit its share of
-the crossing plan's repeaters.
+``u_replay`` one leaf buffer for each page table and descriptor gate, and every unit its share
+of the crossing plan's repeaters.
 
 7. Not checked
 ==============
 
 Only the closure run's databases and the side runs' were read. Runs A and B stopped after
-the placement stage and runs C0 and C1 after the clock stage, so none was routed. The plan's
-figures for the small gates' trees, the hold cells and the gain sizing with registered copies
-are estimates from the counts above, not measurements. ``set_cts_config -skip_nets`` did not
-keep the tree builder off the small gated nets, and no other way of removing their trees was
-tried. The hold budget at the ports was not tried, and the hold count varies by about 2,000
-cells between trees, so its planned figure carries that spread. Clock slew without the dummy
-loads was not measured. The region table's free areas come
-from the closure floorplan's table as built. The regions of candidate A differ, so its own table
-must be drawn again with these causes.
+the placement stage and runs C0, C1 and C2 after the clock stage, so none was routed. The plan's
+figures for the small gates' leaf buffers, the hold cells and the gain sizing with registered
+copies are estimates from the counts above, not measurements. ``set_cts_config -skip_nets``
+did not keep the tree builder off the small gated nets. Run C2 took their trees out after the
+builder and broke the clock slew, and no run placed one leaf buffer or a stronger gate
+there. The hold budget at the ports was not tried, and the hold count varies by about 2,000
+cells between trees, so its planned figure carries that spread. Clock slew was read on
+placement parasitics at the register clock pins of runs C1 and C2 only, not at the tree's own
+pins. The region table's free areas come from the closure floorplan's table as built. The
+regions of candidate A differ, so its own table must be drawn again with these causes.
