@@ -26,10 +26,10 @@ cell of no listed kind. On a copy of ``7_place.odb`` with one extra buffer named
 does not exist with ``database ... cannot be read``, and on a fence file with a bare
 ``region`` line with ``region line not read``.
 
-Five side runs were made at one thread each with the flow's settings and the changes of
+Seven side runs were made at one thread each with the flow's settings and the changes of
 section 5. Runs A and B repeated the repair and placement stages (``7_repair``, ``7_place``)
-on the closure run's stitched database, and runs C0, C1 and C2 the clock stage (``8_cts``) on
-run A's placed database. Their databases were not taken into the flow.
+on the closure run's stitched database, and runs C0 to C4 the clock stage (``8_cts``) on run
+A's placed database. Their databases were not taken into the flow.
 
 2. Cause
 ========
@@ -168,7 +168,7 @@ none (the builder's default)                clock_tree_synthesis, delays     60 
 The slew and capacitance margins act on the long nets. Of the 3,702 wire buffers, 1,266 sit on
 967 nets of one load over 100 um (the crossings between the strips and channels) and 707 on 296
 nets of 2 to 4 loads over 50 um. The flow sets no ``-max_wire_length``, and the tool's own
-length limit added a single buffer (``max_length``, in run C0's and C1's clock stage). The
+length limit added a single buffer (``max_length``, in the clock stage of runs C0 to C2). The
 repair found 1,718 slew and 86 capacitance violations (``[INFO RSZ-0034]``,
 ``[INFO RSZ-0036]``), which it meets with the 20% margins.
 
@@ -203,27 +203,28 @@ Run C0 built the tree with the flow's settings on run A's placement. Run C1 also
 16 registers in ``set_cts_config -skip_nets``. The tree builder still built trees on those
 nets (405 clock nets reported and 1,234 BUFx16f, as in C0), so C1 differs from C0 only in the
 dummy loads. Run C2 is C1 with the 1,152 tree buffers below those 384 gates taken out right
-after the tree was built, each gate then driving its registers. The table compares the clock
-stage of the four runs, at SS and FF on placement parasitics with propagated clocks. The
-clock slew row was read at every register clock pin at SS in a separate session on the
+after the tree was built, each gate then driving its registers. Run C4 is C2 with one BUFx8
+leaf buffer for each of those gates, at the centre of its registers. The table compares the
+clock stage of the runs, at SS and FF on placement parasitics with propagated clocks. The
+clock slew rows were read at every register clock pin at SS in a separate session on the
 stage's database.
 
-===========================  ============  ============  ============  ============
-Figure                       Closure run   Run C0        Run C1        Run C2
-===========================  ============  ============  ============  ============
-Tree cells                   4,190         4,022         2,723         1,563
-Tree area                    795.1 um2     776.3 um2     672.8 um2     302.4 um2
-Hold cells                   4,562         6,615         4,461         4,623
-Hold cells at input ports    2,165         2,447         1,836         2,099
-Cells after the clock stage  118,346       119,127       115,667       114,619
-Cell area                    17,862.7 um2  17,584.5 um2  17,259.2 um2  16,901.4 um2
-Growth in area               39.0%         36.9%         34.4%         31.6%
-Setup WNS                    -241.7 ps     -141.2 ps     -149.1 ps     -154.6 ps
-Setup TNS                    -2.87 ns      -1.51 ns      -0.96 ns      -0.54 ns
-Hold WNS                     -51.8 ps      -20.5 ps      -11.0 ps      -12.6 ps
-Register clock slew at SS    not read      not read      92.6 ps       272.0 ps
-Register pins over 60 ps     not read      not read      2             2,625
-===========================  ============  ============  ============  ============
+===========================  ============  ============  ============  ============  ============
+Figure                       Closure run   Run C0        Run C1        Run C2        Run C4
+===========================  ============  ============  ============  ============  ============
+Tree cells                   4,190         4,022         2,723         1,563         1,946
+Tree area                    795.1 um2     776.3 um2     672.8 um2     302.4 um2     369.4 um2
+Hold cells                   4,562         6,615         4,461         4,623         4,787
+Hold cells at input ports    2,165         2,447         1,836         2,099         not read
+Cells after the clock stage  118,346       119,127       115,667       114,619       115,164
+Cell area                    17,862.7 um2  17,584.5 um2  17,259.2 um2  16,901.4 um2  16,987.0 um2
+Growth in area               39.0%         36.9%         34.4%         31.6%         32.2%
+Setup WNS                    -241.7 ps     -141.2 ps     -149.1 ps     -154.6 ps     -154.6 ps
+Setup TNS                    -2.87 ns      -1.51 ns      -0.96 ns      -0.54 ns      -0.72 ns
+Hold WNS                     -51.8 ps      -20.5 ps      -11.0 ps      -12.6 ps      -13.9 ps
+Register clock slew at SS    not read      not read      92.6 ps       272.0 ps      92.6 ps
+Register pins over 60 ps     not read      not read      2             2,625         2
+===========================  ============  ============  ============  ============  ============
 
 Without dummy loads the tree lost 1,293 cells and 99.6 um2, and setup and hold stayed as
 close as the runs vary. The hold cells differ by 2,154 between C0 and C1, more than the dummy
@@ -233,9 +234,10 @@ not separate the dummy loads' share of it.
 
 Without the small gates' trees the tree took 370 um2 less at the same setup, but an ICGx1
 cannot drive its registers: 2,623 of the 2,688 register clock pins below those gates were
-over the specification's 60 ps, up to 272.0 ps. A gate of these needs one leaf buffer or a
-stronger gate, not three BUFx16f. One BUFx4 for each of the 384 gates would take 39 um2, which
-C2 does not include.
+over the specification's 60 ps, up to 272.0 ps. With one BUFx4 leaf buffer for each gate (run
+C3, otherwise as C4) 170 of them stayed over, up to 83.8 ps. With one BUFx8 (run C4) the worst
+below those gates was 56.2 ps, the tree took 369.4 um2 against 776.3 um2 in C0, and setup
+stayed as in C1 and C2. The two pins over 60 ps in C1 and C4 lie elsewhere in the tree.
 
 6. Plan for the region table
 ============================
@@ -249,10 +251,9 @@ Cause                       Seen um2   Plan um2   Measure
 ==========================  =========  =========  ==============================================
 Port buffers                342        342        At the pins, counted in the edge regions
 Scan enable tree            580        111        Tree kept from repair_design (run A)
-Clock tree                  795        362        One leaf buffer below a gate of 16 registers
-                                                  or fewer in place of three BUFx16f (run C2
-                                                  and 39 um2 of leaf buffers), no dummy loads
-                                                  (run C1)
+Clock tree                  795        369        One BUFx8 below a gate of 16 registers or
+                                                  fewer in place of three BUFx16f, no dummy
+                                                  loads (run C4)
 Hold cells                  466        245        Hold budget at the ports (CR-9): input groups
                                                   early, so the 2,165 port cells go
 Long-net buffers            584        584        Repeater and register sites of the crossing
@@ -261,13 +262,13 @@ Gain sizing and buffers     2,234      330        Wide selects, broadcasts and t
                                                   fan-out as registered copies per region, then
                                                   a higher early sizing ratio (run B) or none
 Ties                        16         16         
-Total                       5,016      1,990      15.5% of the scan netlist
+Total                       5,016      1,997      15.5% of the scan netlist
 ==========================  =========  =========  ==============================================
 
 The gain row holds what the other rows leave of the 5,016 um2. Every planned figure but the
 gain row rests on a measured figure or on a count of the cells that the measure removes. The
 gain row is a target. Run B alone leaves 1,360 um2 of gain sizing and buffers, which gives
-about 23.5% in total, and its setup is worse. The 15% therefore holds only once the RTL
+about 24% in total, and its setup is worse. The 15% therefore holds only once the RTL
 gives the wide fan-outs registered copies in each region, so that the gain rule has little
 left to size, and a placed run must show it.
 
@@ -281,14 +282,16 @@ of the crossing plan's repeaters.
 7. Not checked
 ==============
 
-Only the closure run's databases and the side runs' were read. Runs A and B stopped after
-the placement stage and runs C0, C1 and C2 after the clock stage, so none was routed. The plan's
-figures for the small gates' leaf buffers, the hold cells and the gain sizing with registered
-copies are estimates from the counts above, not measurements. ``set_cts_config -skip_nets``
-did not keep the tree builder off the small gated nets. Run C2 took their trees out after the
-builder and broke the clock slew, and no run placed one leaf buffer or a stronger gate
-there. The hold budget at the ports was not tried, and the hold count varies by about 2,000
-cells between trees, so its planned figure carries that spread. Clock slew was read on
-placement parasitics at the register clock pins of runs C1 and C2 only, not at the tree's own
-pins. The region table's free areas come from the closure floorplan's table as built. The
-regions of candidate A differ, so its own table must be drawn again with these causes.
+Only the closure run's databases and the side runs' were read. Runs A and B stopped after the
+placement stage and runs C0 to C4 after the clock stage, so none was routed. The plan's figures
+for the hold cells and the gain sizing with registered copies are estimates from the counts
+above, not measurements. ``set_cts_config -skip_nets`` did not keep the tree builder off the
+small gated nets, so runs C2 to C4 changed the tree after the builder, and the builder's own
+balance did not see the change. A stronger clock gate in place of the leaf buffer was not
+tried. Run C3's and C4's leaf buffers carry a name of the side run, which the growth script
+does not list, so their hold cells were counted by name alone. The hold budget at the ports was
+not tried, and the hold count varies by about 2,000 cells between trees, so its planned figure
+carries that spread. Clock slew was read on placement parasitics at the register clock pins of
+runs C1 to C4 only, not at the tree's own pins. The region table's free areas come from the
+closure floorplan's table as built. The regions of candidate A differ, so its own table must be
+drawn again with these causes.
