@@ -4,6 +4,7 @@
     "rtl/ctb_sync.sv",
     "rtl/ctb_reset_sync.sv",
     "rtl/ctb_clock_gate.sv",
+    "rtl/ctb_copy_register.sv",
     "rtl/ctb_ram_replay.sv",
     "rtl/ctb_ram_frame.sv",
     "rtl/ctb_rf_tracker.sv",

@@ -211,7 +211,8 @@ module ctb_replay #(
   logic [PEERS-1:0][15:0] next_sequence_after;
   logic [PEERS-1:0][15:0] committed;
   logic [PEERS-1:0] pending_valid;
-  logic [PEERS-1:0][3:0] pending_mask;
+  logic [PEERS-1:0][3:0] pending_slot_mask;
+  logic [PEERS-1:0][3:0] pending_issue_mask;
   logic [PEERS-1:0][15:0] pending_sequence;
   logic [PEERS-1:0] drop_burst;
   logic [PEERS-1:0] flush_pending;
@@ -444,9 +445,15 @@ module ctb_replay #(
   logic [3:0][7:0] slot_row;
   logic [3:0][PEERS-1:0] slot_select;
   logic [3:0][511:0] slot_data;
-  logic [3:0]   slot_write;
+  logic [3:0]   slot_move;
   logic [3:0]   slot_busy;
+  logic [3:0]   read_near;
   logic [3:0]   read_on;
+
+  // Write issue entries, one per bank, between the slots and the macros
+  logic [3:0]   write_valid;
+  logic [3:0][PEERS-1:0] write_select;
+  logic [3:0]   bank_write;
 
   // Issue register, declared here for the bank rule
   logic         issue_present;
@@ -468,14 +475,19 @@ module ctb_replay #(
   assign issue_valid   = i_valid;
   assign issue_present = i_valid && !read_hold;
 
-  // A read wins its bank, every other queued beat is written. A new beat
-  // waits while a read is waiting on its bank's slot, even a held one, so
-  // that the framer's hold does not reach the write decision.
+  // A read wins its bank in the cycle in which the macro would be written,
+  // and every other issue entry is written. A slot moves to its issue entry
+  // when the entry is free or sure to be written, judged from the read in
+  // the issue register whether or not it is held, so that the framer's hold
+  // reaches only the macro enables. A new beat waits while its slot cannot
+  // move.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      read_near[b]  = i_valid && i_read && (i_bank == 2'(b));
       read_on[b]    = issue_present && i_read && (i_bank == 2'(b));
-      slot_write[b] = slot_valid[b] && !read_on[b];
-      slot_busy[b]  = slot_valid[b] && i_valid && i_read && (i_bank == 2'(b));
+      bank_write[b] = write_valid[b] && !read_on[b];
+      slot_move[b]  = slot_valid[b] && (!write_valid[b] || !read_near[b]);
+      slot_busy[b]  = slot_valid[b] && write_valid[b] && read_near[b];
     end
   end
 
@@ -642,7 +654,7 @@ module ctb_replay #(
           slot_valid[b] <= 1'b1;
           slot_row[b]   <= w_row;
           slot_select[b] <= wreg_select;
-        end else if (slot_write[b]) begin
+        end else if (slot_move[b]) begin
           slot_valid[b] <= 1'b0;
         end
       end
@@ -666,6 +678,79 @@ module ctb_replay #(
     end
 
     assign slot_data[b] = entry;
+  end
+
+  // Issue entries. Each macro row holds one half of every bank, so each half
+  // has its own copy of the write enables, rows and data, to be placed at
+  // its row's pin channels. The control copy (write_valid, write_select)
+  // stays with the commit and flush logic.
+  logic [3:0]       issue_low_write;
+  logic [3:0]       issue_high_write;
+  logic [3:0][7:0]  issue_low_row;
+  logic [3:0][7:0]  issue_high_row;
+  logic [3:0][255:0] issue_low_data;
+  logic [3:0][255:0] issue_high_data;
+  logic [3:0]       write_valid_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_valid_next[b] = reset_n && (slot_move[b] || (write_valid[b] && !bank_write[b]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid  <= '0;
+      write_select <= '0;
+    end else begin
+      write_valid <= write_valid_next;
+      for (int b = 0; b < 4; b++) begin
+        if (slot_move[b]) begin
+          write_select[b] <= slot_select[b];
+        end
+      end
+    end
+  end
+
+  ctb_copy_register #(.WIDTH(4)) u_issue_low_write (
+    .clk      (clk),
+    .data_in  (write_valid_next),
+    .data_out (issue_low_write)
+  );
+
+  ctb_copy_register #(.WIDTH(4)) u_issue_high_write (
+    .clk      (clk),
+    .data_in  (write_valid_next),
+    .data_out (issue_high_write)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_issue
+    logic issue_low_clock;
+    logic issue_high_clock;
+
+    ctb_clock_gate u_issue_low_gate (
+      .clk         (clk),
+      .enable      (slot_move[b]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_low_clock)
+    );
+
+    ctb_clock_gate u_issue_high_gate (
+      .clk         (clk),
+      .enable      (slot_move[b]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_high_clock)
+    );
+
+    always_ff @(posedge issue_low_clock) begin
+      issue_low_row[b]  <= slot_row[b];
+      issue_low_data[b] <= slot_data[b][255:0];
+    end
+
+    always_ff @(posedge issue_high_clock) begin
+      issue_high_row[b]  <= slot_row[b];
+      issue_high_data[b] <= slot_data[b][511:256];
+    end
   end
 
   // The descriptor is written one cycle after the last beat, no later than
@@ -696,39 +781,51 @@ module ctb_replay #(
   logic [3:0][511:0] bank_read_data;
 
   ctb_ram_replay u_bank0 (
-    .clk        (clk),
-    .enable     (read_on[0] || slot_write[0]),
-    .write      (slot_write[0]),
-    .address    (read_on[0] ? i_row : slot_row[0]),
-    .write_data (slot_data[0]),
-    .read_data  (bank_read_data[0])
+    .clk          (clk),
+    .low_enable   (read_on[0] || issue_low_write[0]),
+    .low_write    (issue_low_write[0] && !read_on[0]),
+    .low_address  (read_on[0] ? i_row : issue_low_row[0]),
+    .high_enable  (read_on[0] || issue_high_write[0]),
+    .high_write   (issue_high_write[0] && !read_on[0]),
+    .high_address (read_on[0] ? i_row : issue_high_row[0]),
+    .write_data   ({issue_high_data[0], issue_low_data[0]}),
+    .read_data    (bank_read_data[0])
   );
 
   ctb_ram_replay u_bank1 (
-    .clk        (clk),
-    .enable     (read_on[1] || slot_write[1]),
-    .write      (slot_write[1]),
-    .address    (read_on[1] ? i_row : slot_row[1]),
-    .write_data (slot_data[1]),
-    .read_data  (bank_read_data[1])
+    .clk          (clk),
+    .low_enable   (read_on[1] || issue_low_write[1]),
+    .low_write    (issue_low_write[1] && !read_on[1]),
+    .low_address  (read_on[1] ? i_row : issue_low_row[1]),
+    .high_enable  (read_on[1] || issue_high_write[1]),
+    .high_write   (issue_high_write[1] && !read_on[1]),
+    .high_address (read_on[1] ? i_row : issue_high_row[1]),
+    .write_data   ({issue_high_data[1], issue_low_data[1]}),
+    .read_data    (bank_read_data[1])
   );
 
   ctb_ram_replay u_bank2 (
-    .clk        (clk),
-    .enable     (read_on[2] || slot_write[2]),
-    .write      (slot_write[2]),
-    .address    (read_on[2] ? i_row : slot_row[2]),
-    .write_data (slot_data[2]),
-    .read_data  (bank_read_data[2])
+    .clk          (clk),
+    .low_enable   (read_on[2] || issue_low_write[2]),
+    .low_write    (issue_low_write[2] && !read_on[2]),
+    .low_address  (read_on[2] ? i_row : issue_low_row[2]),
+    .high_enable  (read_on[2] || issue_high_write[2]),
+    .high_write   (issue_high_write[2] && !read_on[2]),
+    .high_address (read_on[2] ? i_row : issue_high_row[2]),
+    .write_data   ({issue_high_data[2], issue_low_data[2]}),
+    .read_data    (bank_read_data[2])
   );
 
   ctb_ram_replay u_bank3 (
-    .clk        (clk),
-    .enable     (read_on[3] || slot_write[3]),
-    .write      (slot_write[3]),
-    .address    (read_on[3] ? i_row : slot_row[3]),
-    .write_data (slot_data[3]),
-    .read_data  (bank_read_data[3])
+    .clk          (clk),
+    .low_enable   (read_on[3] || issue_low_write[3]),
+    .low_write    (issue_low_write[3] && !read_on[3]),
+    .low_address  (read_on[3] ? i_row : issue_low_row[3]),
+    .high_enable  (read_on[3] || issue_high_write[3]),
+    .high_write   (issue_high_write[3] && !read_on[3]),
+    .high_address (read_on[3] ? i_row : issue_high_row[3]),
+    .write_data   ({issue_high_data[3], issue_low_data[3]}),
+    .read_data    (bank_read_data[3])
   );
 
   // ==========================================================================
@@ -1173,7 +1270,7 @@ module ctb_replay #(
       logic slots_clear;
       slots_clear = 1'b1;
       for (int b = 0; b < 4; b++) begin
-        if (slot_valid[b] && slot_select[b][p]) begin
+        if ((slot_valid[b] && slot_select[b][p]) || (write_valid[b] && write_select[b][p])) begin
           slots_clear = 1'b0;
         end
       end
@@ -1397,7 +1494,8 @@ module ctb_replay #(
         next_sequence_after[p] <= 16'd1;
         committed[p]         <= '0;
         pending_valid[p]     <= 1'b0;
-        pending_mask[p]      <= '0;
+        pending_slot_mask[p] <= '0;
+        pending_issue_mask[p] <= '0;
         pending_sequence[p]  <= '0;
         drop_burst[p]        <= 1'b0;
         flush_pending[p]     <= 1'b0;
@@ -1436,8 +1534,11 @@ module ctb_replay #(
         logic        is_walk;
         logic        is_ack;
         logic        is_flush;
-        logic [3:0]  mask_after;
-        logic [3:0]  mask_left;
+        logic [3:0]  slot_after;
+        logic [3:0]  issue_after;
+        logic [3:0]  slot_left;
+        logic [3:0]  issue_left;
+        logic        written;
         logic [7:0]  ack_low;
         logic        ack_high_ok;
         logic [6:0]  outstanding;
@@ -1507,19 +1608,27 @@ module ctb_replay #(
           drop_burst[p] <= !wreg_last;
         end
 
-        // Commit once every queued beat of the frame is written
+        // Commit once every queued beat of the frame is written to its macro.
+        // A bank can hold two of the peer's beats, one in its slot and one in
+        // its issue entry, so each place has its own mask.
         for (int b = 0; b < 4; b++) begin
-          mask_after[b] = (slot_valid[b] && !slot_write[b] && slot_select[b][p]) ||
-                          (write_peer[p] && (w_bank == 2'(b)));
+          slot_after[b]  = (slot_valid[b] && !slot_move[b] && slot_select[b][p]) ||
+                           (write_peer[p] && (w_bank == 2'(b)));
+          issue_after[b] = (write_valid[b] && !bank_write[b] && write_select[b][p]) ||
+                           (slot_move[b] && slot_select[b][p]);
         end
-        mask_left = pending_mask[p] & ~slot_write;
+        slot_left  = pending_slot_mask[p] & ~slot_move;
+        issue_left = (pending_issue_mask[p] & ~bank_write) | (pending_slot_mask[p] & slot_move);
+        written    = (slot_left == 4'd0) && (issue_left == 4'd0);
         if (write_peer[p] && wreg_last) begin
-          pending_valid[p]    <= 1'b1;
-          pending_mask[p]     <= mask_after;
-          pending_sequence[p] <= w_sequence_after;
+          pending_valid[p]      <= 1'b1;
+          pending_slot_mask[p]  <= slot_after;
+          pending_issue_mask[p] <= issue_after;
+          pending_sequence[p]   <= w_sequence_after;
         end else if (pending_valid[p]) begin
-          pending_mask[p] <= mask_left;
-          if (mask_left == 4'd0) begin
+          pending_slot_mask[p]  <= slot_left;
+          pending_issue_mask[p] <= issue_left;
+          if (written) begin
             committed[p]     <= pending_sequence[p];
             pending_valid[p] <= 1'b0;
           end
@@ -1668,7 +1777,7 @@ module ctb_replay #(
         // means no replay request and no flush for its peer, so the late
         // take only selects between two comparisons. frame_replay is clear
         // while a flush is pending, when frame_ready is clear too.
-        commit_now   = !(write_peer[p] && wreg_last) && pending_valid[p] && (mask_left == 4'd0);
+        commit_now   = !(write_peer[p] && wreg_last) && pending_valid[p] && written;
         taken        = take_peer[p];
         send_kept    = resync_clear ? oldest[p] : send_sequence[p];
         send_taken   = send_sequence[p] + 16'd1;
