@@ -254,11 +254,16 @@ module ctb_replay #(
   // ==========================================================================
 
   // The descriptors of each peer's next frame to send and next frame to
-  // release are read one cycle ahead, which keeps the 128-way descriptor mux
-  // out of the issue and walker decisions. Each lookup keeps the sequence it
-  // was read for, and a decision waits while the two differ, which is only in
-  // the cycle after the sequence moved. A descriptor being written is taken
-  // from the write register.
+  // release are read ahead, which keeps the 128-way descriptor mux out of
+  // the issue and walker decisions. Each lookup keeps the sequence it was
+  // read for, and a decision waits while the two differ. The walker's lookup
+  // takes one cycle. The sender's takes two, the read and then the beat
+  // count, so it waits two cycles after its sequence moved. A descriptor
+  // being written is taken from the write register. The sender's read can
+  // miss a write in its second cycle, which is harmless because a frame is
+  // ready no earlier than two cycles after its descriptor is written.
+  logic [PEERS-1:0][4:0] send_read_flits;
+  logic [PEERS-1:0][5:0] send_read_lookup;
   logic [PEERS-1:0][4:0] send_flits;
   logic [PEERS-1:0][4:0] send_left;
   logic [PEERS-1:0][5:0] send_lookup;
@@ -268,11 +273,13 @@ module ctb_replay #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int p = 0; p < PEERS; p++) begin
-        send_flits[p]  <= '0;
-        send_left[p]   <= '0;
-        send_lookup[p] <= '0;
-        walk_beats[p]  <= '0;
-        walk_lookup[p] <= '0;
+        send_read_flits[p]  <= '0;
+        send_read_lookup[p] <= '0;
+        send_flits[p]       <= '0;
+        send_left[p]        <= '0;
+        send_lookup[p]      <= '0;
+        walk_beats[p]       <= '0;
+        walk_lookup[p]      <= '0;
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
@@ -290,11 +297,13 @@ module ctb_replay #(
         if (descriptor_write && (descriptor_write_index == walk_index)) begin
           walk_read = descriptor_write_data;
         end
-        send_flits[p]  <= send_read;
-        send_left[p]   <= frame_beats(send_read, peer_flit_mode[p]) - 5'd1;
-        send_lookup[p] <= send_sequence[p][5:0];
-        walk_beats[p]  <= frame_beats(walk_read, peer_flit_mode[p]);
-        walk_lookup[p] <= walk_sequence[p][5:0];
+        send_read_flits[p]  <= send_read;
+        send_read_lookup[p] <= send_sequence[p][5:0];
+        send_flits[p]       <= send_read_flits[p];
+        send_left[p]        <= frame_beats(send_read_flits[p], peer_flit_mode[p]) - 5'd1;
+        send_lookup[p]      <= send_read_lookup[p];
+        walk_beats[p]       <= frame_beats(walk_read, peer_flit_mode[p]);
+        walk_lookup[p]      <= walk_sequence[p][5:0];
       end
     end
   end
