@@ -231,6 +231,9 @@ module ctb_replay #(
   logic [PEERS-1:0][8:0]  oldest_high_after;
   logic [PEERS-1:0][15:0] retry_timer;
   logic [PEERS-1:0]       retry_timer_zero;
+  logic [PEERS-1:0]       retry_reload;
+  logic [PEERS-1:0][15:0] reload_timeout;
+  logic [PEERS-1:0]       reload_zero;
   logic [PEERS-1:0][2:0]  retry_count;
   logic [PEERS-1:0][15:0] walk_sequence;
   logic [PEERS-1:0][7:0] walk_page;
@@ -248,6 +251,15 @@ module ctb_replay #(
   end
 
   assign flush_busy = flush_pending;
+
+  // Timeout of each peer as it was one cycle earlier, for a delayed reload
+  // of the retry timer
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PEERS; p++) begin
+      reload_timeout[p] <= retry_timeout[16*p +: 16];
+      reload_zero[p]    <= (retry_timeout[16*p +: 16] == 16'd0);
+    end
+  end
 
   // ==========================================================================
   // Descriptor lookups
@@ -1521,6 +1533,7 @@ module ctb_replay #(
         oldest_from_flush[p] <= 1'b0;
         retry_timer[p]       <= '0;
         retry_timer_zero[p]  <= 1'b1;
+        retry_reload[p]      <= 1'b0;
         retry_count[p]       <= '0;
         retry_limit[p]       <= 1'b0;
         walk_sequence[p]     <= '0;
@@ -1556,6 +1569,8 @@ module ctb_replay #(
         logic        ack_release;
         logic        timer_reload;
         logic        timer_fire;
+        logic [15:0] timer_now;
+        logic        timer_zero;
         logic        resync_set;
         logic        resync_clear;
         logic        open_after;
@@ -1710,7 +1725,9 @@ module ctb_replay #(
         ack_in_range  = is_ack && ack_high_ok && (ack_low[6:0] <= outstanding);
         ack_release   = ack_in_range && (ack_sequence != oldest[p]);
         timer_reload  = ack_release || (ack_in_range && ack_nak) || (oldest[p] == sent_high[p]);
-        timer_fire    = !timer_reload && retry_timer_zero[p];
+        timer_now     = retry_reload[p] ? reload_timeout[p] : retry_timer[p];
+        timer_zero    = retry_reload[p] ? reload_zero[p] : retry_timer_zero[p];
+        timer_fire    = !timer_reload && timer_zero;
         resync_set    = (ack_in_range && ack_nak) || timer_fire ||
                         (ack_in_range && (ack_low[6:0] > send_distance));
         if (ack_in_range) begin
@@ -1719,12 +1736,17 @@ module ctb_replay #(
         end
         oldest_from_ack[p]   <= ack_in_range;
         oldest_from_flush[p] <= is_flush && !peer_flush[p];
-        if (timer_reload || timer_fire) begin
+        // The timer counts as if it were not reloaded, and a reload is
+        // applied one cycle later from the timeout kept from its cycle. This
+        // keeps the acknowledgment check off the timer's 17 registers, and
+        // the timer seen by the fire is the same in every cycle.
+        retry_reload[p] <= timer_reload;
+        if (timer_zero) begin
           retry_timer[p]      <= retry_timeout[16*p +: 16];
           retry_timer_zero[p] <= (retry_timeout[16*p +: 16] == 16'd0);
         end else begin
-          retry_timer[p]      <= retry_timer[p] - 16'd1;
-          retry_timer_zero[p] <= (retry_timer[p] == 16'd1);
+          retry_timer[p]      <= timer_now - 16'd1;
+          retry_timer_zero[p] <= (timer_now == 16'd1);
         end
 
         // Retry limit, the eighth timeout in a row without a released frame

@@ -22,6 +22,7 @@ module ctb_tb;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
   localparam int          QUIET_TIME_RESET   = 70;
   localparam int          LONGEST_ROUND_TRIP = 1300;
+  localparam int          TIMEOUT_REPLAY_EXTRA = 5;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_ENABLE         = 8'h01;
@@ -2310,6 +2311,7 @@ module ctb_tb;
     longint      replays_before;
     longint      target;
     logic [15:0] lost_sequence;
+    logic [31:0] retry;
     int          replays;
     int          lone;
     longint      compared;
@@ -2373,6 +2375,11 @@ module ctb_tb;
       end
     end
     timeout_cycles = peers[lone].last_replay_cycle - lost_at;
+    ring_read(peer_register(lone, PEER_RETRY_TIMEOUT), retry);
+    if (timeout_cycles != longint'(retry[15:0]) + TIMEOUT_REPLAY_EXTRA) begin
+      board.fail($sformatf("timeout replay ended %0d cycles after the lost frame, RETRY_TIMEOUT %0d plus %0d expected",
+                           timeout_cycles, retry[15:0], TIMEOUT_REPLAY_EXTRA));
+    end
     wait_quiet(4000, "timeout replay");
     lose_one_frame(lone, lost_at, 3000);
     peers[lone].force_nak();
