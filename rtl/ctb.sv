@@ -75,6 +75,76 @@ module ctb #(
     .reset_out_n (ring_reset_n)
   );
 
+  // Core reset copies, one per unit. Each unit's registers take the reset
+  // from a copy of their own one cycle behind the synchronizer, so no single
+  // net reaches every register, and all units enter and leave reset together.
+  // The ring node's status synchronizer still takes the synchronizer's
+  // output, one cycle ahead of the copies and far ahead of its own two
+  // ring_clk stages.
+  logic reset_remap_n;
+  logic reset_packer_n;
+  logic reset_replay_n;
+  logic reset_framer_n;
+  logic reset_writer_n;
+  logic reset_unpacker_n;
+  logic reset_restore_n;
+  logic reset_scheduler_n;
+  logic reset_csr_n;
+
+  ctb_copy_register u_reset_remap (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_remap_n)
+  );
+
+  ctb_copy_register u_reset_packer (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_packer_n)
+  );
+
+  ctb_copy_register u_reset_replay (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_replay_n)
+  );
+
+  ctb_copy_register u_reset_framer (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_framer_n)
+  );
+
+  ctb_copy_register u_reset_writer (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_writer_n)
+  );
+
+  ctb_copy_register u_reset_unpacker (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_unpacker_n)
+  );
+
+  ctb_copy_register u_reset_restore (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_restore_n)
+  );
+
+  ctb_copy_register u_reset_scheduler (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_scheduler_n)
+  );
+
+  ctb_copy_register u_reset_csr (
+    .clk      (clk),
+    .data_in  (reset_n),
+    .data_out (reset_csr_n)
+  );
+
   // Signals between units
   logic                tracker_write_valid;
   logic [8:0]          tracker_write_tag;
@@ -209,7 +279,7 @@ module ctb #(
   // Transmit group
   ctb_tx_remap #(.PEERS(PEERS)) u_tx_remap (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_remap_n),
     .scan_en              (scan_en),
     .cxl_m2s_valid        (cxl_m2s_valid),
     .cxl_m2s_ready        (cxl_m2s_ready),
@@ -243,7 +313,7 @@ module ctb #(
 
   ctb_tx_packer #(.PEERS(PEERS)) u_tx_packer (
     .clk            (clk),
-    .reset_n        (reset_n),
+    .reset_n        (reset_packer_n),
     .scan_en        (scan_en),
     .peer_flit_mode (peer_flit_mode),
     .remap_valid    (remap_valid),
@@ -263,7 +333,7 @@ module ctb #(
 
   ctb_replay #(.PEERS(PEERS)) u_replay (
     .clk              (clk),
-    .reset_n          (reset_n),
+    .reset_n          (reset_replay_n),
     .scan_en          (scan_en),
     .pack_valid       (pack_valid),
     .pack_ready       (pack_ready),
@@ -309,7 +379,7 @@ module ctb #(
 
   ctb_tx_framer #(.PEERS(PEERS)) u_tx_framer (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_framer_n),
     .scan_en              (scan_en),
     .local_mac            (local_mac),
     .peer_mac             (peer_mac),
@@ -356,7 +426,7 @@ module ctb #(
   // Receive group
   ctb_rx_writer #(.PEERS(PEERS)) u_rx_writer (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_writer_n),
     .mac_rx_valid         (mac_rx_valid),
     .mac_rx_data          (mac_rx_data),
     .mac_rx_sop           (mac_rx_sop),
@@ -395,7 +465,7 @@ module ctb #(
 
   ctb_rx_unpacker #(.PEERS(PEERS)) u_rx_unpacker (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_unpacker_n),
     .scan_en              (scan_en),
     .peer_active          (peer_active),
     .local_session        (local_session),
@@ -443,7 +513,7 @@ module ctb #(
 
   ctb_rx_restore #(.PEERS(PEERS)) u_rx_restore (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_restore_n),
     .scan_en              (scan_en),
     .merge_valid          (merge_valid),
     .merge_data           (merge_data),
@@ -485,7 +555,7 @@ module ctb #(
   // Control group
   ctb_scheduler #(.PEERS(PEERS)) u_scheduler (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_n            (reset_scheduler_n),
     .peer_enable        (peer_enable),
     .quiet_time         (quiet_time),
     .retry_timeout      (retry_timeout),
@@ -522,7 +592,7 @@ module ctb #(
 
   ctb_csr #(.PEERS(PEERS)) u_csr (
     .clk                  (clk),
-    .reset_n              (reset_n),
+    .reset_n              (reset_csr_n),
     .ring_reset_n         (ring_reset_n),
     .request_level        (request_level),
     .request_write        (request_write),
