@@ -461,17 +461,19 @@ module ctb_replay #(
     wskid_flits <= pack_flits;
   end
 
-  // Bank slots of the write queue, one per bank
-  logic [3:0] slot_valid;
-  logic [3:0][7:0] slot_row;
-  logic [3:0][PEERS-1:0] slot_select;
-  logic [3:0][511:0] slot_data;
+  // Write slot, one beat between the write decision and the issue entries
+  logic         slot_valid;
+  logic [1:0]   slot_bank;
+  logic [7:0]   slot_row;
+  logic [PEERS-1:0] slot_select;
+  logic [511:0] slot_data;
+  logic [3:0]   slot_here;
   logic [3:0]   slot_move;
-  logic [3:0]   slot_busy;
+  logic         slot_busy;
   logic [3:0]   read_near;
   logic [3:0]   read_on;
 
-  // Write issue entries, one per bank, between the slots and the macros
+  // Write issue entries, one per bank, between the slot and the macros
   logic [3:0]   write_valid;
   logic [3:0][PEERS-1:0] write_select;
   logic [3:0]   bank_write;
@@ -497,19 +499,20 @@ module ctb_replay #(
   assign issue_present = i_valid && !read_hold;
 
   // A read wins its bank in the cycle in which the macro would be written,
-  // and every other issue entry is written. A slot moves to its issue entry
-  // when the entry is free or sure to be written, judged from the read in
-  // the issue register whether or not it is held, so that the framer's hold
-  // reaches only the macro enables. A new beat waits while its slot cannot
-  // move.
+  // and every other issue entry is written. The slot moves to its bank's
+  // issue entry when the entry is free or sure to be written, judged from
+  // the read in the issue register whether or not it is held, so that the
+  // framer's hold reaches only the macro enables. A new beat waits while the
+  // slot cannot move.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       read_near[b]  = i_valid && i_read && (i_bank == 2'(b));
       read_on[b]    = issue_present && i_read && (i_bank == 2'(b));
       bank_write[b] = write_valid[b] && !read_on[b];
-      slot_move[b]  = slot_valid[b] && (!write_valid[b] || !read_near[b]);
-      slot_busy[b]  = slot_valid[b] && write_valid[b] && read_near[b];
+      slot_here[b]  = slot_valid && (slot_bank == 2'(b));
+      slot_move[b]  = slot_here[b] && (!write_valid[b] || !read_near[b]);
     end
+    slot_busy = (slot_here & write_valid & read_near) != '0;
   end
 
   // Address of the beat in the write register
@@ -575,7 +578,7 @@ module ctb_replay #(
     w_block       = (wreg_first && w_window_full) ||
                     (w_need_page && !w_pop_allowed) ||
                     (w_need_page && pop_from_list && list_head_wait) ||
-                    slot_busy[w_bank];
+                    slot_busy;
     write_consume = wreg_valid && (w_drop || !w_block);
     w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
     w_sequence_after = wreg_first ? w_next_sequence_after : frame_sequence_after;
@@ -591,16 +594,14 @@ module ctb_replay #(
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
-      logic [1:0] bank;
       logic       held;
       logic       drop;
       logic       block;
       peer_need_page[p] = chain_empty[p] || (tail_offset[p] == 3'd4);
-      bank              = peer_need_page[p] ? 2'd0 : tail_offset[p][1:0];
       held              = wreg_first && window_full[p];
       drop              = flush_pending[p] || drop_burst[p] || (wreg_first && !peer_active[p]);
       block             = held || (peer_need_page[p] && !pop_allowed[p]) ||
-                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy[bank];
+                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy;
       peer_accept[p]    = !drop && !block;
       peer_reserve[p]   = peer_need_page[p] && pop_allowed[p] && !held;
       write_peer[p]     = wreg_valid && wreg_select[p] && peer_accept[p];
@@ -661,44 +662,34 @@ module ctb_replay #(
     end
   end
 
-  // Slots
+  // Slot
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int b = 0; b < 4; b++) begin
-        slot_valid[b] <= 1'b0;
-        slot_row[b]   <= '0;
-        slot_select[b] <= PEERS'(1);
-      end
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        if (w_accept && (w_bank == 2'(b))) begin
-          slot_valid[b] <= 1'b1;
-          slot_row[b]   <= w_row;
-          slot_select[b] <= wreg_select;
-        end else if (slot_move[b]) begin
-          slot_valid[b] <= 1'b0;
-        end
-      end
+      slot_valid  <= 1'b0;
+      slot_bank   <= '0;
+      slot_row    <= '0;
+      slot_select <= PEERS'(1);
+    end else if (w_accept) begin
+      slot_valid  <= 1'b1;
+      slot_bank   <= w_bank;
+      slot_row    <= w_row;
+      slot_select <= wreg_select;
+    end else if (slot_move != '0) begin
+      slot_valid <= 1'b0;
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_slot
-    logic slot_clock;
+  logic slot_clock;
 
-    ctb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (w_accept && (w_bank == 2'(b))),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clock)
-    );
+  ctb_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (w_accept),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
 
-    logic [511:0] entry;
-
-    always_ff @(posedge slot_clock) begin
-      entry <= wreg_data;
-    end
-
-    assign slot_data[b] = entry;
+  always_ff @(posedge slot_clock) begin
+    slot_data <= wreg_data;
   end
 
   // Issue entries. Each macro row holds one half of every bank, so each half
@@ -727,7 +718,7 @@ module ctb_replay #(
       write_valid <= write_valid_next;
       for (int b = 0; b < 4; b++) begin
         if (slot_move[b]) begin
-          write_select[b] <= slot_select[b];
+          write_select[b] <= slot_select;
         end
       end
     end
@@ -764,13 +755,13 @@ module ctb_replay #(
     );
 
     always_ff @(posedge issue_low_clock) begin
-      issue_low_row[b]  <= slot_row[b];
-      issue_low_data[b] <= slot_data[b][255:0];
+      issue_low_row[b]  <= slot_row;
+      issue_low_data[b] <= slot_data[255:0];
     end
 
     always_ff @(posedge issue_high_clock) begin
-      issue_high_row[b]  <= slot_row[b];
-      issue_high_data[b] <= slot_data[b][511:256];
+      issue_high_row[b]  <= slot_row;
+      issue_high_data[b] <= slot_data[511:256];
     end
   end
 
@@ -1291,7 +1282,7 @@ module ctb_replay #(
       logic slots_clear;
       slots_clear = 1'b1;
       for (int b = 0; b < 4; b++) begin
-        if ((slot_valid[b] && slot_select[b][p]) || (write_valid[b] && write_select[b][p])) begin
+        if ((slot_here[b] && slot_select[p]) || (write_valid[b] && write_select[b][p])) begin
           slots_clear = 1'b0;
         end
       end
@@ -1633,13 +1624,13 @@ module ctb_replay #(
         end
 
         // Commit once every queued beat of the frame is written to its macro.
-        // A bank can hold two of the peer's beats, one in its slot and one in
+        // A bank can hold two of the peer's beats, one in the slot and one in
         // its issue entry, so each place has its own mask.
         for (int b = 0; b < 4; b++) begin
-          slot_after[b]  = (slot_valid[b] && !slot_move[b] && slot_select[b][p]) ||
+          slot_after[b]  = (slot_here[b] && !slot_move[b] && slot_select[p]) ||
                            (write_peer[p] && (w_bank == 2'(b)));
           issue_after[b] = (write_valid[b] && !bank_write[b] && write_select[b][p]) ||
-                           (slot_move[b] && slot_select[b][p]);
+                           (slot_move[b] && slot_select[p]);
         end
         slot_left  = pending_slot_mask[p] & ~slot_move;
         issue_left = (pending_issue_mask[p] & ~bank_write) | (pending_slot_mask[p] & slot_move);
