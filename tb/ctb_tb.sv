@@ -3198,12 +3198,25 @@ module ctb_tb;
   // stays Initializing with the peer's session recorded. The peer's answer to the bridge's own
   // initialization frame is lost, and the peer goes Up on the bridge's next one. The first data
   // frame of the peer then moves the bridge to Up and must be accepted on its first transmission.
+  // An injected frame, after which the peer must still be Initializing with its session recorded
+  task automatic inject_while_initializing(int peer, ctb_rx_frame crossed, string what);
+    logic [31:0] status;
+    mac.injected.push_back(crossed);
+    wait_cycles(200);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
+      board.fail($sformatf("PEER_STATUS %h of peer %0d after %s: not Initializing with session %h recorded", status,
+                           peer, what, peers[peer].session));
+    end
+  endtask
+
   task automatic up_on_data_frame(int peer);
-    logic [31:0]   status;
     logic [7:0]    echo;
+    logic [15:0]   origin;
     longint        inits_before;
     longint        sent_before;
     int            count;
+    int            other;
     ctb_rx_frame   crossed;
     ctb_west_burst first;
     quiesce_peer(peer, 4000);
@@ -3226,13 +3239,20 @@ module ctb_tb;
     peers[peer].remote_session = 8'd0;
     crossed = peers[peer].control_frame(FRAME_INIT, 1'b0);
     peers[peer].remote_session = echo;
-    mac.injected.push_back(crossed);
-    wait_cycles(200);
-    ring_read(peer_register(peer, PEER_STATUS), status);
-    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
-      board.fail($sformatf("PEER_STATUS %h of peer %0d: not Initializing with session %h recorded", status, peer,
-                           peers[peer].session));
+    inject_while_initializing(peer, crossed, "its own initialization frame");
+
+    // A repeated initialization frame of another peer, which is Up, leaves this peer's origin
+    // alone. The other peer's model keeps its credit origin, since the bridge answers the repeat
+    // with an acknowledgment only.
+    other = (peer == 0) ? 1 : 0;
+    if (peers[other].session == peers[peer].session) begin
+      $display("NOTE peers %0d and %0d share session %h, so a wrong origin is not seen here", other, peer,
+               peers[peer].session);
     end
+    origin = peers[other].m2s_origin;
+    crossed = peers[other].control_frame(FRAME_INIT, 1'b0);
+    peers[other].m2s_origin = origin;
+    inject_while_initializing(peer, crossed, $sformatf("an initialization frame of peer %0d", other));
 
     // The peer's answer is lost, and it goes Up on the bridge's next initialization frame
     peers[peer].drop_own_inits = 1;
