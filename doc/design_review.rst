@@ -23,7 +23,11 @@ DR-17 that its first fix left open, DR-24 the cause of the distant peer's low ra
 scheduler. Each fault except DR-24 was written as a bench check that failed on the RTL before
 its fix, and the verification plan gives the failing output. With the changes for DR-19 to
 DR-25 merged and the reservation of DR-23 moved into the replay unit (commit ``f4a9029``), the
-twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to 23.
+twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to 23. DR-26 to DR-29 are
+long paths and a fan-out of the placed and routed closure design that the RTL must remove for
+the staggered arrangement of macro rows. Each change was shown failing first, either on a
+check that it adds or on a plausible fault of its new structure, as the verification plan
+gives.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -277,6 +281,52 @@ The table below gives each fault with its fix and the run that covers it.
        both anyway. Whether such a frame is accepted at all is the rule of the link protocol.
        With the rule of DR-21 it is accepted, and the peer goes Up with no sequence drop.
      - Check ``one_accept_decision`` (run ``protocol``)
+   * - DR-26
+     - In the staggered rows each macro row holds one half of all four replay banks, and its pin
+       channels lie 80 to 190 um from the replay control. The four write slots' 512 data bits,
+       rows and enables reached the macro pins from the control region in the cycle after the
+       write decision, and the enables waited for the read-wins decision of that cycle.
+     - Medium
+     - An issue entry for each bank in front of its macros, in two copies (``issue_low_*`` and
+       ``issue_high_*``), each with the write enables, the rows and its half of the data, placed
+       at its own row. The read-wins rule compares the read with the write in the cycle in which
+       the macro is written, a blocked entry is written in the next cycle, and a frame is
+       committed only once its last beat is in its macros. The entries hold a beat per bank, so
+       one write slot in front of them replaces the four bank slots. The stage is before the
+       replay write and adds nothing to the round trip covered.
+     - Bench run ``workload`` (figure ``tx_beats_per_kcycle``), every run's frame check
+   * - DR-27
+     - The path from ``oldest`` to ``retry_timer_zero`` in the replay unit had 38 logic levels
+       and -173.3 ps of placed setup slack at SS. The acknowledgment range check chose the
+       timer's reload for all 17 timer registers in its own cycle.
+     - Medium
+     - The reload is registered and applied one cycle later, from the timeout kept from its
+       own cycle, and the timer that the fire sees is corrected for it. The timer fires in the
+       same cycle as before.
+     - Check ``timeout_replay`` (run ``replay``), which requires the replay exactly
+       ``RETRY_TIMEOUT`` + 5 cycles after the lost frame
+   * - DR-28
+     - The flit count of each peer's next frame to send went through the 128-way descriptor
+       read and the beat count into ``send_left`` in one cycle, -460.1 ps of routed setup slack
+       at SS.
+     - Medium
+     - The read and the count are registered in two cycles, and the lookup's sequence moves
+       with the count. A frame start waits two cycles after its peer's next frame moved, which
+       costs one cycle between back-to-back frames of two beats of one peer and starts every
+       replay one cycle later. No stage lies between the replay read and the processing of an
+       acknowledgment, so the round trip covered is unchanged.
+     - Frame checks of runs ``stalls`` (frames of 1 flit upward under MAC stalls), ``replay``,
+       ``disable`` and ``protocol``
+   * - DR-29
+     - The synchronized core reset drove about 20,000 registers from one flip-flop, -109.4 ps
+       of setup slack at SS.
+     - Medium
+     - Each core unit takes its reset from its own registered copy, one cycle behind the
+       synchronizer, so every unit enters and leaves reset in the same cycle. The minimum
+       reset length of 40 ns is unchanged, and a register is now cleared on the fourth
+       ``clk`` edge with ``rst_n`` low instead of the third.
+     - Bench runs ``resets`` and ``reset_traffic``, four-state reset simulation with its core
+       start one ``clk`` edge later
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -69,19 +69,22 @@ Unit                Function                                                    
 ``ctb_passthrough`` Two register stages on the 576-bit bus                        1,152 flip-flops
 =================== ============================================================= ======================
 
-Every macro, clock gate and synchronizer sits behind a wrapper, listed below. The project
-keeps its own simulation model of each macro, because the kit ships only empty modules for the
-two RAMs and a model with other ports for the register file.
+Every macro, clock gate and synchronizer sits behind a wrapper, listed below, and so does every
+register copy that synthesis must keep apart from an equal register. The project keeps its own
+simulation model of each macro, because the kit ships only empty modules for the two RAMs and a
+model with other ports for the register file.
 
 ======================= ======================================================================
 Wrapper                 Contents
 ======================= ======================================================================
-``ctb_ram_replay``      One replay bank, two fakeram7_256x256 side by side (512 bits)
+``ctb_ram_replay``      One replay bank, two fakeram7_256x256 side by side (512 bits), each
+                        half with its own enable, write enable and address
 ``ctb_ram_frame``       One frame buffer bank, two fakeram7_64x256 side by side (512 bits)
 ``ctb_rf_tracker``      One fakeregfile_128x64 two-port register file
 ``ctb_clock_gate``      ICGx1_ASAP7_75t_L with its test enable on ``scan_en``
 ``ctb_sync``            Two-register level synchronizer
 ``ctb_reset_sync``      Two-register reset synchronizer of one domain
+``ctb_copy_register``   Kit flip-flops (DFFHQNx1_ASAP7_75t_L) holding a copy of a register
 ======================= ======================================================================
 
 Clocks, modes and resets
@@ -126,22 +129,34 @@ register that has a reset takes it synchronously. The pass-through registers hav
 No port accepts a transfer while the logic behind it is in reset. What a reset of one domain
 alone does is given in `Unit connections`_.
 
+The synchronized core reset drives only a registered copy for each core unit (``u_reset_remap``,
+``u_reset_packer``, ``u_reset_replay``, ``u_reset_framer``, ``u_reset_writer``,
+``u_reset_unpacker``, ``u_reset_restore``, ``u_reset_scheduler`` and ``u_reset_csr``), and each
+unit's registers take their reset from their own copy. No net therefore drives the reset of
+every core register, and each copy can be placed among its unit's registers. All copies are one
+``clk`` cycle behind the synchronizer, so every unit enters and leaves reset in the same cycle.
+The ring node's status synchronizer takes the synchronizer's output itself. It sees the core
+leave reset one ``clk`` cycle before the register file does, which its two ``ring_clk`` stages
+(at least 10 ns) cover.
+
 Each reset must be held low for at least 4 ``ring_clk`` cycles (40 ns). The length is set by
 the slower clock, because each domain's synchronized reset must be seen by the other domain's
 reset status synchronizer, which is clocked by the other clock.
 
-* A 40 ns pulse on ``rst_n`` holds the synchronized core reset low for at least 39 ``clk``
-  cycles. That interval holds at least three ``ring_clk`` rising edges, so the ring side's
-  two-register synchronizer takes the reset on at least two of them even if the first sample
-  is lost.
+* A 40 ns pulse on ``rst_n`` holds the synchronized core reset, and each unit's copy of it,
+  low for at least 39 ``clk`` cycles. That interval holds at least three ``ring_clk`` rising
+  edges, so the ring side's two-register synchronizer takes the reset on at least two of them
+  even if the first sample is lost.
 * A 40 ns pulse on ``ring_rst_n`` is sampled low on at least three ``ring_clk`` edges, so the
   synchronized ring reset stays low for at least 30 ns, which is 30 ``clk`` cycles against the
   two that the core's status synchronizer needs.
 * Every core pipeline and handshake register with a reset is cleared on the first ``clk``
-  edge of the synchronized reset. The remap unit's tag table (1,024 state bits) is the one
-  exception. It clears from a registered copy of the reset, one edge later, so that the reset
-  does not fan out to every tag bit from one register. The table is clear long before the
-  39-cycle reset ends, and no port accepts a transfer until then.
+  edge of its unit's copy of the reset. That is the fourth ``clk`` edge with ``rst_n`` low,
+  since the synchronizer takes two edges and the copy one. The remap unit's tag table
+  (1,024 state bits) is the one exception. It clears from a further registered copy of the
+  reset, one edge later, so that the reset does not fan out to every tag bit from one register.
+  The table is clear long before the 39-cycle reset ends, and no port accepts a transfer until
+  then.
 
 Clock domain crossings
 ----------------------
@@ -199,18 +214,39 @@ to the pool once every frame in it is acknowledged. A register caps the pages th
 hold (``PAGE_CAP``), and each peer keeps a small reserve.
 
 A read and a write proceed in each cycle on different banks. On a bank conflict the read wins,
-because a MAC frame cannot pause. The write queue holds four beats and issues any queued beat
-whose bank is free, so at most one queued beat is ever blocked and no write cycle is lost. A
-frame is ready for transmission once all its beats are written.
+because a MAC frame cannot pause. A beat that the write decision takes goes to a write slot,
+and from there to the issue entry of its bank, one entry per bank in a register stage placed at
+the macros. An issue entry is written to its macro in any cycle in which no read uses that bank,
+and the read-wins rule compares the read with the write in that cycle, the cycle in which the
+macro would be written. A blocked entry stays and is written in the next cycle. Because each
+bank has its own entry, a read blocks only the one entry of its bank, the other entries are
+written in the same cycle, and no write cycle is lost. A frame is ready for transmission once
+all its beats are written to their macros.
 
-A beat enters the write queue only if no read waits on its bank, even a read that the framer
-holds while ``mac_tx_ready`` is low. The framer's hold therefore never reaches the write
-decision, and a write cycle can be lost only while the MAC stalls the transmit stream.
+Each issue entry exists as two copies, one for the low halves (bytes 0 to 31) and one for the
+high halves (bytes 32 to 63) of the banks, because each macro row holds one half of every bank.
+Each copy holds the bank's write enable, row and its half of the data (``issue_low_*`` and
+``issue_high_*`` in ``ctb_replay``), so that it can be placed at its own row's pin channels. A
+third copy of the write enables, with the peer of each entry, stays with the commit logic. The
+issue stage adds one cycle between a beat's write decision and its macro write. It comes before
+the replay write, so it adds nothing to the round trip that the buffer covers.
+
+The slot moves to its bank's issue entry when the entry is empty, or when no read in the issue
+register uses the bank, whether or not the framer holds that read. A beat enters the slot only
+if the slot is empty or moves in that cycle. The framer's hold while ``mac_tx_ready`` is low
+therefore reaches only the macro enables, never a write decision. The slot waits only when its
+entry still holds a blocked beat of the same bank, which needs a change of peer on the write
+side onto the bank of the current read, and a write cycle can otherwise be lost only while the
+MAC stalls the transmit stream.
 
 The next-page table and the flit count of each frame are written one cycle after the write
 decision, from registers. A read of an entry still in such a register takes the registered value,
-so the order of reads and writes is that of an immediate write. The flit counts of each peer's
-oldest and next-to-send frames are read one cycle ahead into registers.
+so the order of reads and writes is that of an immediate write. The flit count of each peer's
+oldest frame is read one cycle ahead into a register. The flit count of its next frame to send
+is read two cycles ahead, first into a register and then into the beat count that the issue
+uses, so that the 128-way read and the count fall in different cycles. That read can miss a
+count written in its second cycle, which does no harm because a frame is ready no earlier than
+two cycles after its count is written (one for the issue stage and one for the commit).
 
 The next page after the free list head, after each peer's oldest page and after the page being
 read are read two cycles ahead, in two registered stages. The first stage selects one entry in
@@ -227,13 +263,15 @@ release in the same cycle would return, because no pop can take a page from an e
 head therefore waits only for the pop decision. Neither arrangement moves any event by a cycle.
 
 A pop from the free list and a page release wait two cycles after the page that they need has
-moved. A frame start waits one cycle after the frame that it needs has moved. A frame that starts
-at the third or fourth beat of its send page, or on the next page, also waits until the page after
+moved. A frame start waits two cycles after the peer's next frame to send has moved.
+Back-to-back frames of two beats to one peer therefore leave a gap of one cycle between them,
+and frames of three beats or more, or of alternating peers, leave none. A frame that starts at
+the third or fourth beat of its send page, or on the next page, also waits until the page after
 the send page is known. That page is known once its table entry is written, two cycles after the
 oldest page moved when the send page is the oldest page, and at the end of the frame before when
-that frame ended one beat or more after it moved onto the send page. None of these waits delays a
-beat within a frame, because a frame reaches the last beat of a page three cycles after it moved
-onto the page.
+that frame ended one beat or more after it moved onto the send page. None of these waits delays
+a beat within a frame, because a frame reaches the last beat of a page three cycles after it
+moved onto the page.
 
 The framer chooses a peer from two flags of each peer, a frame ready to send and a frame to be
 sent again, which come from registers. Each flag is computed from the next values of the
@@ -403,9 +441,23 @@ register and moves on when the hold falls.
 Transmit path
 -------------
 
-The transmit path is the input register, the remap, the rotate and merge, and the replay write
-queue, followed by the replay read, the header insertion and a skid register that drives
-``mac_tx_*``. Its depth is free, but it must sustain one beat per cycle.
+The transmit path is the input register, the remap, the rotate and merge, the replay write
+register, the write slot and the issue entries at the macro rows, followed by the replay read,
+the header insertion and a skid register that drives ``mac_tx_*``. Its depth is free, but it
+must sustain one beat per cycle. The stages before the replay write add nothing to the round
+trip that the replay buffer covers. A stage between the replay read and the processing of an
+acknowledgment would hold every frame one cycle longer and cost 1 ns of it, and there is none
+beyond those that `Replay coverage`_ counts.
+
+A timeout replay starts from the retry timer of its peer. The timer is reloaded with
+``RETRY_TIMEOUT`` in every cycle in which the peer has no frame outstanding, an acknowledgment
+releases a frame or a NAK arrives, and it fires ``RETRY_TIMEOUT`` + 1 cycles after its last
+reload. A reload is applied one cycle late from the timeout kept from its own cycle, and the
+timer that the fire sees is corrected for it, so the acknowledgment check does not reach the
+timer's registers and the fire comes in the same cycle as with an immediate reload. When the MAC
+is ready and no other frame waits, the last beat of a lone lost frame's replay leaves
+``mac_tx_data`` exactly ``RETRY_TIMEOUT`` + 5 cycles after the last beat of its first
+transmission.
 
 Pass-through
 ------------

@@ -642,6 +642,34 @@ Mutant                                  Effect and status
                                         finish.
 ======================================= ==================================================================
 
+The RTL changes for DR-26 to DR-29 were run through the bench, coverage and mutants groups of
+the same command, pinned to three cores, on the base commit ``49d7304``, on the first issue
+stage with four bank slots (``2af1805``), on one slot (``b811a17``) and on the bench check
+that followed (``e275bd8``). The table below gives the four runs.
+
+=============================== ============ ============ ============ ============
+Item                            ``49d7304``  ``2af1805``  ``b811a17``  ``e275bd8``
+=============================== ============ ============ ============ ============
+Simulation of the twelve runs   26.9 s       25.9 s       31.2 s       31.6 s
+Lines covered                   99.5%        99.5%        99.5%        99.5%
+Branches covered                97.1%        97.2%        97.3%        97.3%
+Mutants caught, all modules     29 of 30     30 of 30     29 of 30     30 of 30
+Mutants caught, control logic   19 of 20     19 of 20     19 of 20     19 of 20
+=============================== ============ ============ ============ ============
+
+On ``49d7304`` the ``ctb_tx_packer`` line 107 mutant was again a survivor whose proof did not
+finish, and on the three later runs it was proved to change no output. On ``b811a17`` the mutant
+``ctb_scheduler`` line 231 (``peer_enable[p] && hit`` stuck at 1 in ``take_init``) survived.
+It lets peer 1 take any initialization frame as its origin while it is Initializing, and the
+traffic of ``stalls`` had reached that case only by chance before the write slot changed.
+``up_on_data_frame`` (run ``protocol``) now injects a repeated initialization frame of the
+other peer, which is Up, while the bridge holds the peer Initializing with its session
+recorded, and reads ``PEER_STATUS`` again. With the mutant switched on in a scratch copy the
+run fails (``PEER_STATUS 009d0402 of peer 1 after an initialization frame of peer 0``, cycle
+17,112), and on ``e275bd8`` the mutant is caught. The ``ctb_rx_restore`` line 432 mutant
+above survives in all four runs. The twelve runs shared the three cores with other builds,
+so their simulation times are not comparable with the table above.
+
 Fault cases
 -----------
 
@@ -692,6 +720,45 @@ acknowledgments, with ``cxl_m2s_ready`` low, and the other peer's traffic did no
 seed 22, on the frozen RTL as well, on a CmpErr that the link layer model did not yet owe. That
 was a fault of the bench, which ``218759e`` fixed. On the merge commit ``6210f61`` and on
 ``f4a9029`` the run passes at every seed from 1 to 23.
+
+The RTL changes for DR-26 to DR-29 move long paths and a fan-out into separate cycles. DR-27
+adds a check to ``timeout_replay`` (run ``replay``): the replay of a lone lost frame must end
+on ``mac_tx`` exactly ``RETRY_TIMEOUT`` + 5 cycles after its first transmission ended, the
+figure that the specification gives. The other three changes are covered by the runs' frame
+checks. Each change was run against a plausible fault of its own new structure, built with
+Verilator from a scratch copy of the changed RTL with the fault and the bench of the same
+commit, at seed 1. The copies for DR-27 to DR-29 held the four bank slots of commit
+``2af1805``, and the copy for DR-26 the one slot of commit ``b811a17``. The failures are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Run
+     - Failure
+   * - DR-26: the slot's write decision registered into the issue entry, with no read-wins
+       check in the write cycle
+     - ``workload`` and eight more runs
+     - ``peer 0: frame 0001 flit 0 byte 0 is 12, expected f0`` (cycle 2,958). A write moved to
+       the next cycle met a read of its bank and took the read's row.
+   * - DR-27: a reload applied one cycle late without correcting the timer that the fire sees
+     - ``replay``
+     - ``timeout replay ended 606 cycles after the lost frame, RETRY_TIMEOUT 600 plus 5
+       expected`` (cycle 9,002). Every other run passes.
+   * - DR-28: the lookup's sequence registered with the read, one cycle ahead of its count
+     - ``stalls``, ``replay``, ``disable``, ``protocol``
+     - ``peer 1: data frame 0040 of 1 flits for a burst of 7 flits`` (cycle 4,276). A frame
+       start used the previous frame's count.
+   * - DR-29: the reset copy's kit flip-flop without its inverted input
+     - every run
+     - ``port active during a core reset: m2s_ready 1`` (cycle 5). Every unit is held in
+       reset while ``rst_n`` is high and leaves it while ``rst_n`` is low.
+
+A remap unit that takes the synchronized reset one cycle before the other units passes every
+run, so the bench does not see a skew of one cycle between units and cannot check that every
+unit leaves reset in the same cycle.
 
 The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry limit or a
 remote reset takes the same path in the tag remap but is not run in the middle of a burst.

@@ -83,9 +83,12 @@ eco, 302809b        eco             ECO legalization     -322.6     -19.13     +
 grid M3 at 5.4 um   power_grid      global route, trial  -199.7     -3.21      0.6         146,553 trk  n/a        16,580      109,695
 eco legal. window   eco             ECO legalization     n/a        n/a        n/a         n/a          n/a        n/a         127,064
 eco routed 29392de  eco             GDS, sign-off        -2099.4    -628.84    -39.8       667,059 trk  1,432,980  19,240      127,064
+rtl rows, b811a17   issue_stage     floorplan            n/a        n/a        n/a         n/a          n/a        13,120 s    96,126 s
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
+
+s At synthesis, with the area after the scan swap as the floorplan stage counts it.
 
 f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own timing on
 OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f19e`` the

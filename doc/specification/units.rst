@@ -4,12 +4,12 @@ Unit connections
 Conventions
 ~~~~~~~~~~~
 
-Every unit runs on ``clk`` and takes ``reset_n``, the synchronized core reset, which every
-register uses synchronously. Only ``ctb_ring_node`` and its side of the handshake run on
-``ring_clk`` with ``ring_reset_n``. Per-peer values are packed, so a field of ``W`` bits for
-peer ``p`` is bits ``W*p+W-1`` to ``W*p`` of a ``PEERS*W``-bit bus. A signal named as a pulse
-is high for one cycle for each event. Units that gate a clock use ``ctb_clock_gate`` with
-``scan_en`` on its test enable.
+Every unit runs on ``clk`` and takes ``reset_n``, its own registered copy of the synchronized
+core reset, which every register uses synchronously. Only ``ctb_ring_node`` and its side of the
+handshake run on ``ring_clk`` with ``ring_reset_n``. Per-peer values are packed, so a field of
+``W`` bits for peer ``p`` is bits ``W*p+W-1`` to ``W*p`` of a ``PEERS*W``-bit bus. A signal
+named as a pulse is high for one cycle for each event. Units that gate a clock use
+``ctb_clock_gate`` with ``scan_en`` on its test enable.
 
 The units fall into three groups. The transmit group is ``ctb_tx_remap``, ``ctb_tx_packer``,
 ``ctb_replay`` and ``ctb_tx_framer``. The receive group is ``ctb_rx_writer``,

@@ -1,0 +1,78 @@
+..
+   ==========================================================================
+   issue_stage.rst  Synthesis of the RTL changes for the macro rows
+   ==========================================================================
+
+=====================================================
+Run record: synthesis of the RTL changes for the rows
+=====================================================
+
+1. Cause
+========
+
+The staggered rows put each half of all four replay banks in one macro row, 80 to 190 um from
+the replay control, and the placed and routed closure design had three long paths and one
+fan-out that the RTL must remove (design review, DR-26 to DR-29). The changes are an issue
+entry per bank at each row in front of the replay write, a two-cycle descriptor lookup into
+``send_left``, a retry timer whose reload is applied one cycle late, and a registered copy of
+the core reset for each unit. This record gives what they cost at synthesis and why the
+write queue was cut to one slot.
+
+2. Runs
+=======
+
+Each run is the flow's synthesis and floorplan stages at ``PEERS`` = 2, on three threads.
+The floorplan stage counts the cells and the area after the scan swap::
+
+   make synth floorplan CTB_BUILD=/var/cache/ctb/rtl/build/ctb THREADS=3
+
+The first issue stage kept the four 512-bit bank slots of the write queue in front of the
+issue entries (commit ``2af1805``). The entries already hold a beat for every bank, so the
+bank slots only repeated that storage, and commit ``b811a17`` keeps one slot. The closure
+netlist (commit ``302809b``, with the RTL of this branch's base) is the reference.
+
+3. Results
+==========
+
+The table below gives the standard cells without the 16 macros. Flops are DFFHQNx1 before the
+scan swap.
+
+======================== ========== ========= ============ ============== ==============
+Netlist                  Cells      Flops     Clock gates  Area um2,      Area um2,
+                                                           before swap    after swap
+======================== ========== ========= ============ ============== ==============
+Closure, ``302809b``     94,678     21,229    404          10,792.3       12,846.4
+Four slots, ``2af1805``  99,365     23,437    412          11,549.8       13,764.9
+One slot, ``b811a17``    96,126     21,870    409          11,019.5       13,120.4
+======================== ========== ========= ============ ============== ==============
+
+With one slot the changes add 641 flops and 274.0 um2 (2.1%) after the swap. By the RTL, the
+issue entries hold 2,132 bits (2,048 of data, 64 of rows, 12 write enables in three copies and
+8 peer bits), the lookup 22, the timer 36 and the reset copies 9, and one slot in place of
+four saves 1,567. The replay unit grows from 30,573 to 31,844 cells
+and from 4,469.7 to 4,736.2 um2.
+
+The bench passes all twelve runs at seed 1 on both versions. The table below gives the
+figures that the changes move.
+
+============================== ========== ============ ==========
+Figure                         Closure    Four slots   One slot
+============================== ========== ============ ==========
+``tx_beats_per_kcycle``        996        998          997
+``timeout_replay_cycles``      604        605          605
+``nak_replay_cycles``          16         17           17
+============================== ========== ============ ==========
+
+The replay timings move by one cycle because a frame start waits two cycles for its descriptor
+lookup. With the timer change alone they stay at 604 and 16.
+
+4. Failed or not checked
+========================
+
+The four-state reset simulation (``scripts/x_check``) was run on the synthesized netlist of
+``b811a17``. It fails with 15 core control output bits unknown in its first sample (cycle 23),
+because a register is now cleared on the fourth ``clk`` edge with ``rst_n`` low and the check
+samples from the third. A copy of the check that starts one ``clk`` edge later passes with no
+unknown output, so the check's core start must move by one edge. The floorplan stage puts the
+nine reset copies into the middle region, because its unit map does not know their names yet.
+No placement or timing was run on these netlists.
