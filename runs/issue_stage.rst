@@ -73,6 +73,11 @@ The four-state reset simulation (``scripts/x_check``) was run on the synthesized
 ``b811a17``. It fails with 15 core control output bits unknown in its first sample (cycle 23),
 because a register is now cleared on the fourth ``clk`` edge with ``rst_n`` low and the check
 samples from the third. A copy of the check that starts one ``clk`` edge later passes with no
-unknown output, so the check's core start must move by one edge. The floorplan stage puts the
-nine reset copies into the middle region, because its unit map does not know their names yet.
-No placement or timing was run on these netlists.
+unknown output, so the check's core start must move by one edge. The receive latency probe
+(``scripts/latency_probe``) stops in its Verilator build, because it writes models only for the
+kit's clock gates and ``ctb_copy_register`` instantiates DFFHQNx1_ASAP7_75t_L. With a model of
+that flop added the probe passes, 6 cycles in every start segment and flit mode. Both checks
+stand in the pending list until their scripts change. The floorplan stage puts the nine reset
+copies into the middle region, because its unit map does not know their names yet. No
+placement or timing was run on these netlists, and ``make ci`` was not run, since its flow
+runs through placement on the floorplan that the staggered rows replace.
