@@ -211,7 +211,8 @@ module ctb_replay #(
   logic [PEERS-1:0][15:0] next_sequence_after;
   logic [PEERS-1:0][15:0] committed;
   logic [PEERS-1:0] pending_valid;
-  logic [PEERS-1:0][3:0] pending_mask;
+  logic [PEERS-1:0][3:0] pending_slot_mask;
+  logic [PEERS-1:0][3:0] pending_issue_mask;
   logic [PEERS-1:0][15:0] pending_sequence;
   logic [PEERS-1:0] drop_burst;
   logic [PEERS-1:0] flush_pending;
@@ -230,6 +231,9 @@ module ctb_replay #(
   logic [PEERS-1:0][8:0]  oldest_high_after;
   logic [PEERS-1:0][15:0] retry_timer;
   logic [PEERS-1:0]       retry_timer_zero;
+  logic [PEERS-1:0]       retry_reload;
+  logic [PEERS-1:0][15:0] reload_timeout;
+  logic [PEERS-1:0]       reload_zero;
   logic [PEERS-1:0][2:0]  retry_count;
   logic [PEERS-1:0][15:0] walk_sequence;
   logic [PEERS-1:0][7:0] walk_page;
@@ -248,16 +252,30 @@ module ctb_replay #(
 
   assign flush_busy = flush_pending;
 
+  // Timeout of each peer as it was one cycle earlier, for a delayed reload
+  // of the retry timer
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PEERS; p++) begin
+      reload_timeout[p] <= retry_timeout[16*p +: 16];
+      reload_zero[p]    <= (retry_timeout[16*p +: 16] == 16'd0);
+    end
+  end
+
   // ==========================================================================
   // Descriptor lookups
   // ==========================================================================
 
   // The descriptors of each peer's next frame to send and next frame to
-  // release are read one cycle ahead, which keeps the 128-way descriptor mux
-  // out of the issue and walker decisions. Each lookup keeps the sequence it
-  // was read for, and a decision waits while the two differ, which is only in
-  // the cycle after the sequence moved. A descriptor being written is taken
-  // from the write register.
+  // release are read ahead, which keeps the 128-way descriptor mux out of
+  // the issue and walker decisions. Each lookup keeps the sequence it was
+  // read for, and a decision waits while the two differ. The walker's lookup
+  // takes one cycle. The sender's takes two, the read and then the beat
+  // count, so it waits two cycles after its sequence moved. A descriptor
+  // being written is taken from the write register. The sender's read can
+  // miss a write in its second cycle, which is harmless because a frame is
+  // ready no earlier than two cycles after its descriptor is written.
+  logic [PEERS-1:0][4:0] send_read_flits;
+  logic [PEERS-1:0][5:0] send_read_lookup;
   logic [PEERS-1:0][4:0] send_flits;
   logic [PEERS-1:0][4:0] send_left;
   logic [PEERS-1:0][5:0] send_lookup;
@@ -267,11 +285,13 @@ module ctb_replay #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int p = 0; p < PEERS; p++) begin
-        send_flits[p]  <= '0;
-        send_left[p]   <= '0;
-        send_lookup[p] <= '0;
-        walk_beats[p]  <= '0;
-        walk_lookup[p] <= '0;
+        send_read_flits[p]  <= '0;
+        send_read_lookup[p] <= '0;
+        send_flits[p]       <= '0;
+        send_left[p]        <= '0;
+        send_lookup[p]      <= '0;
+        walk_beats[p]       <= '0;
+        walk_lookup[p]      <= '0;
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
@@ -289,11 +309,13 @@ module ctb_replay #(
         if (descriptor_write && (descriptor_write_index == walk_index)) begin
           walk_read = descriptor_write_data;
         end
-        send_flits[p]  <= send_read;
-        send_left[p]   <= frame_beats(send_read, peer_flit_mode[p]) - 5'd1;
-        send_lookup[p] <= send_sequence[p][5:0];
-        walk_beats[p]  <= frame_beats(walk_read, peer_flit_mode[p]);
-        walk_lookup[p] <= walk_sequence[p][5:0];
+        send_read_flits[p]  <= send_read;
+        send_read_lookup[p] <= send_sequence[p][5:0];
+        send_flits[p]       <= send_read_flits[p];
+        send_left[p]        <= frame_beats(send_read_flits[p], peer_flit_mode[p]) - 5'd1;
+        send_lookup[p]      <= send_read_lookup[p];
+        walk_beats[p]       <= frame_beats(walk_read, peer_flit_mode[p]);
+        walk_lookup[p]      <= walk_sequence[p][5:0];
       end
     end
   end
@@ -439,14 +461,22 @@ module ctb_replay #(
     wskid_flits <= pack_flits;
   end
 
-  // Bank slots of the write queue, one per bank
-  logic [3:0] slot_valid;
-  logic [3:0][7:0] slot_row;
-  logic [3:0][PEERS-1:0] slot_select;
-  logic [3:0][511:0] slot_data;
-  logic [3:0]   slot_write;
-  logic [3:0]   slot_busy;
+  // Write slot, one beat between the write decision and the issue entries
+  logic         slot_valid;
+  logic [1:0]   slot_bank;
+  logic [7:0]   slot_row;
+  logic [PEERS-1:0] slot_select;
+  logic [511:0] slot_data;
+  logic [3:0]   slot_here;
+  logic [3:0]   slot_move;
+  logic         slot_busy;
+  logic [3:0]   read_near;
   logic [3:0]   read_on;
+
+  // Write issue entries, one per bank, between the slot and the macros
+  logic [3:0]   write_valid;
+  logic [3:0][PEERS-1:0] write_select;
+  logic [3:0]   bank_write;
 
   // Issue register, declared here for the bank rule
   logic         issue_present;
@@ -468,15 +498,21 @@ module ctb_replay #(
   assign issue_valid   = i_valid;
   assign issue_present = i_valid && !read_hold;
 
-  // A read wins its bank, every other queued beat is written. A new beat
-  // waits while a read is waiting on its bank's slot, even a held one, so
-  // that the framer's hold does not reach the write decision.
+  // A read wins its bank in the cycle in which the macro would be written,
+  // and every other issue entry is written. The slot moves to its bank's
+  // issue entry when the entry is free or sure to be written, judged from
+  // the read in the issue register whether or not it is held, so that the
+  // framer's hold reaches only the macro enables. A new beat waits while the
+  // slot cannot move.
   always_comb begin
     for (int b = 0; b < 4; b++) begin
+      read_near[b]  = i_valid && i_read && (i_bank == 2'(b));
       read_on[b]    = issue_present && i_read && (i_bank == 2'(b));
-      slot_write[b] = slot_valid[b] && !read_on[b];
-      slot_busy[b]  = slot_valid[b] && i_valid && i_read && (i_bank == 2'(b));
+      bank_write[b] = write_valid[b] && !read_on[b];
+      slot_here[b]  = slot_valid && (slot_bank == 2'(b));
+      slot_move[b]  = slot_here[b] && (!write_valid[b] || !read_near[b]);
     end
+    slot_busy = (slot_here & write_valid & read_near) != '0;
   end
 
   // Address of the beat in the write register
@@ -542,7 +578,7 @@ module ctb_replay #(
     w_block       = (wreg_first && w_window_full) ||
                     (w_need_page && !w_pop_allowed) ||
                     (w_need_page && pop_from_list && list_head_wait) ||
-                    slot_busy[w_bank];
+                    slot_busy;
     write_consume = wreg_valid && (w_drop || !w_block);
     w_sequence    = wreg_first ? w_next_sequence : frame_sequence;
     w_sequence_after = wreg_first ? w_next_sequence_after : frame_sequence_after;
@@ -558,16 +594,14 @@ module ctb_replay #(
 
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
-      logic [1:0] bank;
       logic       held;
       logic       drop;
       logic       block;
       peer_need_page[p] = chain_empty[p] || (tail_offset[p] == 3'd4);
-      bank              = peer_need_page[p] ? 2'd0 : tail_offset[p][1:0];
       held              = wreg_first && window_full[p];
       drop              = flush_pending[p] || drop_burst[p] || (wreg_first && !peer_active[p]);
       block             = held || (peer_need_page[p] && !pop_allowed[p]) ||
-                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy[bank];
+                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy;
       peer_accept[p]    = !drop && !block;
       peer_reserve[p]   = peer_need_page[p] && pop_allowed[p] && !held;
       write_peer[p]     = wreg_valid && wreg_select[p] && peer_accept[p];
@@ -628,44 +662,107 @@ module ctb_replay #(
     end
   end
 
-  // Slots
+  // Slot
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      for (int b = 0; b < 4; b++) begin
-        slot_valid[b] <= 1'b0;
-        slot_row[b]   <= '0;
-        slot_select[b] <= PEERS'(1);
-      end
+      slot_valid  <= 1'b0;
+      slot_bank   <= '0;
+      slot_row    <= '0;
+      slot_select <= PEERS'(1);
+    end else if (w_accept) begin
+      slot_valid  <= 1'b1;
+      slot_bank   <= w_bank;
+      slot_row    <= w_row;
+      slot_select <= wreg_select;
+    end else if (slot_move != '0) begin
+      slot_valid <= 1'b0;
+    end
+  end
+
+  logic slot_clock;
+
+  ctb_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (w_accept),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clock)
+  );
+
+  always_ff @(posedge slot_clock) begin
+    slot_data <= wreg_data;
+  end
+
+  // Issue entries. Each macro row holds one half of every bank, so each half
+  // has its own copy of the write enables, rows and data, to be placed at
+  // its row's pin channels. The control copy (write_valid, write_select)
+  // stays with the commit and flush logic.
+  logic [3:0]       issue_low_write;
+  logic [3:0]       issue_high_write;
+  logic [3:0][7:0]  issue_low_row;
+  logic [3:0][7:0]  issue_high_row;
+  logic [3:0][255:0] issue_low_data;
+  logic [3:0][255:0] issue_high_data;
+  logic [3:0]       write_valid_next;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      write_valid_next[b] = reset_n && (slot_move[b] || (write_valid[b] && !bank_write[b]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_valid  <= '0;
+      write_select <= '0;
     end else begin
+      write_valid <= write_valid_next;
       for (int b = 0; b < 4; b++) begin
-        if (w_accept && (w_bank == 2'(b))) begin
-          slot_valid[b] <= 1'b1;
-          slot_row[b]   <= w_row;
-          slot_select[b] <= wreg_select;
-        end else if (slot_write[b]) begin
-          slot_valid[b] <= 1'b0;
+        if (slot_move[b]) begin
+          write_select[b] <= slot_select;
         end
       end
     end
   end
 
-  for (genvar b = 0; b < 4; b++) begin : g_slot
-    logic slot_clock;
+  ctb_copy_register #(.WIDTH(4)) u_issue_low_write (
+    .clk      (clk),
+    .data_in  (write_valid_next),
+    .data_out (issue_low_write)
+  );
 
-    ctb_clock_gate u_gate (
+  ctb_copy_register #(.WIDTH(4)) u_issue_high_write (
+    .clk      (clk),
+    .data_in  (write_valid_next),
+    .data_out (issue_high_write)
+  );
+
+  for (genvar b = 0; b < 4; b++) begin : g_issue
+    logic issue_low_clock;
+    logic issue_high_clock;
+
+    ctb_clock_gate u_issue_low_gate (
       .clk         (clk),
-      .enable      (w_accept && (w_bank == 2'(b))),
+      .enable      (slot_move[b]),
       .test_enable (scan_en),
-      .gated_clk   (slot_clock)
+      .gated_clk   (issue_low_clock)
     );
 
-    logic [511:0] entry;
+    ctb_clock_gate u_issue_high_gate (
+      .clk         (clk),
+      .enable      (slot_move[b]),
+      .test_enable (scan_en),
+      .gated_clk   (issue_high_clock)
+    );
 
-    always_ff @(posedge slot_clock) begin
-      entry <= wreg_data;
+    always_ff @(posedge issue_low_clock) begin
+      issue_low_row[b]  <= slot_row;
+      issue_low_data[b] <= slot_data[255:0];
     end
 
-    assign slot_data[b] = entry;
+    always_ff @(posedge issue_high_clock) begin
+      issue_high_row[b]  <= slot_row;
+      issue_high_data[b] <= slot_data[511:256];
+    end
   end
 
   // The descriptor is written one cycle after the last beat, no later than
@@ -696,39 +793,51 @@ module ctb_replay #(
   logic [3:0][511:0] bank_read_data;
 
   ctb_ram_replay u_bank0 (
-    .clk        (clk),
-    .enable     (read_on[0] || slot_write[0]),
-    .write      (slot_write[0]),
-    .address    (read_on[0] ? i_row : slot_row[0]),
-    .write_data (slot_data[0]),
-    .read_data  (bank_read_data[0])
+    .clk          (clk),
+    .low_enable   (read_on[0] || issue_low_write[0]),
+    .low_write    (issue_low_write[0] && !read_on[0]),
+    .low_address  (read_on[0] ? i_row : issue_low_row[0]),
+    .high_enable  (read_on[0] || issue_high_write[0]),
+    .high_write   (issue_high_write[0] && !read_on[0]),
+    .high_address (read_on[0] ? i_row : issue_high_row[0]),
+    .write_data   ({issue_high_data[0], issue_low_data[0]}),
+    .read_data    (bank_read_data[0])
   );
 
   ctb_ram_replay u_bank1 (
-    .clk        (clk),
-    .enable     (read_on[1] || slot_write[1]),
-    .write      (slot_write[1]),
-    .address    (read_on[1] ? i_row : slot_row[1]),
-    .write_data (slot_data[1]),
-    .read_data  (bank_read_data[1])
+    .clk          (clk),
+    .low_enable   (read_on[1] || issue_low_write[1]),
+    .low_write    (issue_low_write[1] && !read_on[1]),
+    .low_address  (read_on[1] ? i_row : issue_low_row[1]),
+    .high_enable  (read_on[1] || issue_high_write[1]),
+    .high_write   (issue_high_write[1] && !read_on[1]),
+    .high_address (read_on[1] ? i_row : issue_high_row[1]),
+    .write_data   ({issue_high_data[1], issue_low_data[1]}),
+    .read_data    (bank_read_data[1])
   );
 
   ctb_ram_replay u_bank2 (
-    .clk        (clk),
-    .enable     (read_on[2] || slot_write[2]),
-    .write      (slot_write[2]),
-    .address    (read_on[2] ? i_row : slot_row[2]),
-    .write_data (slot_data[2]),
-    .read_data  (bank_read_data[2])
+    .clk          (clk),
+    .low_enable   (read_on[2] || issue_low_write[2]),
+    .low_write    (issue_low_write[2] && !read_on[2]),
+    .low_address  (read_on[2] ? i_row : issue_low_row[2]),
+    .high_enable  (read_on[2] || issue_high_write[2]),
+    .high_write   (issue_high_write[2] && !read_on[2]),
+    .high_address (read_on[2] ? i_row : issue_high_row[2]),
+    .write_data   ({issue_high_data[2], issue_low_data[2]}),
+    .read_data    (bank_read_data[2])
   );
 
   ctb_ram_replay u_bank3 (
-    .clk        (clk),
-    .enable     (read_on[3] || slot_write[3]),
-    .write      (slot_write[3]),
-    .address    (read_on[3] ? i_row : slot_row[3]),
-    .write_data (slot_data[3]),
-    .read_data  (bank_read_data[3])
+    .clk          (clk),
+    .low_enable   (read_on[3] || issue_low_write[3]),
+    .low_write    (issue_low_write[3] && !read_on[3]),
+    .low_address  (read_on[3] ? i_row : issue_low_row[3]),
+    .high_enable  (read_on[3] || issue_high_write[3]),
+    .high_write   (issue_high_write[3] && !read_on[3]),
+    .high_address (read_on[3] ? i_row : issue_high_row[3]),
+    .write_data   ({issue_high_data[3], issue_low_data[3]}),
+    .read_data    (bank_read_data[3])
   );
 
   // ==========================================================================
@@ -1173,7 +1282,7 @@ module ctb_replay #(
       logic slots_clear;
       slots_clear = 1'b1;
       for (int b = 0; b < 4; b++) begin
-        if (slot_valid[b] && slot_select[b][p]) begin
+        if ((slot_here[b] && slot_select[p]) || (write_valid[b] && write_select[b][p])) begin
           slots_clear = 1'b0;
         end
       end
@@ -1397,7 +1506,8 @@ module ctb_replay #(
         next_sequence_after[p] <= 16'd1;
         committed[p]         <= '0;
         pending_valid[p]     <= 1'b0;
-        pending_mask[p]      <= '0;
+        pending_slot_mask[p] <= '0;
+        pending_issue_mask[p] <= '0;
         pending_sequence[p]  <= '0;
         drop_burst[p]        <= 1'b0;
         flush_pending[p]     <= 1'b0;
@@ -1414,6 +1524,7 @@ module ctb_replay #(
         oldest_from_flush[p] <= 1'b0;
         retry_timer[p]       <= '0;
         retry_timer_zero[p]  <= 1'b1;
+        retry_reload[p]      <= 1'b0;
         retry_count[p]       <= '0;
         retry_limit[p]       <= 1'b0;
         walk_sequence[p]     <= '0;
@@ -1436,8 +1547,11 @@ module ctb_replay #(
         logic        is_walk;
         logic        is_ack;
         logic        is_flush;
-        logic [3:0]  mask_after;
-        logic [3:0]  mask_left;
+        logic [3:0]  slot_after;
+        logic [3:0]  issue_after;
+        logic [3:0]  slot_left;
+        logic [3:0]  issue_left;
+        logic        written;
         logic [7:0]  ack_low;
         logic        ack_high_ok;
         logic [6:0]  outstanding;
@@ -1446,6 +1560,8 @@ module ctb_replay #(
         logic        ack_release;
         logic        timer_reload;
         logic        timer_fire;
+        logic [15:0] timer_now;
+        logic        timer_zero;
         logic        resync_set;
         logic        resync_clear;
         logic        open_after;
@@ -1507,19 +1623,27 @@ module ctb_replay #(
           drop_burst[p] <= !wreg_last;
         end
 
-        // Commit once every queued beat of the frame is written
+        // Commit once every queued beat of the frame is written to its macro.
+        // A bank can hold two of the peer's beats, one in the slot and one in
+        // its issue entry, so each place has its own mask.
         for (int b = 0; b < 4; b++) begin
-          mask_after[b] = (slot_valid[b] && !slot_write[b] && slot_select[b][p]) ||
-                          (write_peer[p] && (w_bank == 2'(b)));
+          slot_after[b]  = (slot_here[b] && !slot_move[b] && slot_select[p]) ||
+                           (write_peer[p] && (w_bank == 2'(b)));
+          issue_after[b] = (write_valid[b] && !bank_write[b] && write_select[b][p]) ||
+                           (slot_move[b] && slot_select[p]);
         end
-        mask_left = pending_mask[p] & ~slot_write;
+        slot_left  = pending_slot_mask[p] & ~slot_move;
+        issue_left = (pending_issue_mask[p] & ~bank_write) | (pending_slot_mask[p] & slot_move);
+        written    = (slot_left == 4'd0) && (issue_left == 4'd0);
         if (write_peer[p] && wreg_last) begin
-          pending_valid[p]    <= 1'b1;
-          pending_mask[p]     <= mask_after;
-          pending_sequence[p] <= w_sequence_after;
+          pending_valid[p]      <= 1'b1;
+          pending_slot_mask[p]  <= slot_after;
+          pending_issue_mask[p] <= issue_after;
+          pending_sequence[p]   <= w_sequence_after;
         end else if (pending_valid[p]) begin
-          pending_mask[p] <= mask_left;
-          if (mask_left == 4'd0) begin
+          pending_slot_mask[p]  <= slot_left;
+          pending_issue_mask[p] <= issue_left;
+          if (written) begin
             committed[p]     <= pending_sequence[p];
             pending_valid[p] <= 1'b0;
           end
@@ -1592,7 +1716,9 @@ module ctb_replay #(
         ack_in_range  = is_ack && ack_high_ok && (ack_low[6:0] <= outstanding);
         ack_release   = ack_in_range && (ack_sequence != oldest[p]);
         timer_reload  = ack_release || (ack_in_range && ack_nak) || (oldest[p] == sent_high[p]);
-        timer_fire    = !timer_reload && retry_timer_zero[p];
+        timer_now     = retry_reload[p] ? reload_timeout[p] : retry_timer[p];
+        timer_zero    = retry_reload[p] ? reload_zero[p] : retry_timer_zero[p];
+        timer_fire    = !timer_reload && timer_zero;
         resync_set    = (ack_in_range && ack_nak) || timer_fire ||
                         (ack_in_range && (ack_low[6:0] > send_distance));
         if (ack_in_range) begin
@@ -1601,12 +1727,17 @@ module ctb_replay #(
         end
         oldest_from_ack[p]   <= ack_in_range;
         oldest_from_flush[p] <= is_flush && !peer_flush[p];
-        if (timer_reload || timer_fire) begin
+        // The timer counts as if it were not reloaded, and a reload is
+        // applied one cycle later from the timeout kept from its cycle. This
+        // keeps the acknowledgment check off the timer's 17 registers, and
+        // the timer seen by the fire is the same in every cycle.
+        retry_reload[p] <= timer_reload;
+        if (timer_zero) begin
           retry_timer[p]      <= retry_timeout[16*p +: 16];
           retry_timer_zero[p] <= (retry_timeout[16*p +: 16] == 16'd0);
         end else begin
-          retry_timer[p]      <= retry_timer[p] - 16'd1;
-          retry_timer_zero[p] <= (retry_timer[p] == 16'd1);
+          retry_timer[p]      <= timer_now - 16'd1;
+          retry_timer_zero[p] <= (timer_now == 16'd1);
         end
 
         // Retry limit, the eighth timeout in a row without a released frame
@@ -1668,7 +1799,7 @@ module ctb_replay #(
         // means no replay request and no flush for its peer, so the late
         // take only selects between two comparisons. frame_replay is clear
         // while a flush is pending, when frame_ready is clear too.
-        commit_now   = !(write_peer[p] && wreg_last) && pending_valid[p] && (mask_left == 4'd0);
+        commit_now   = !(write_peer[p] && wreg_last) && pending_valid[p] && written;
         taken        = take_peer[p];
         send_kept    = resync_clear ? oldest[p] : send_sequence[p];
         send_taken   = send_sequence[p] + 16'd1;

@@ -22,6 +22,7 @@ module ctb_tb;
   localparam logic [31:0] ID_VALUE           = 32'h4354_4201;
   localparam int          QUIET_TIME_RESET   = 70;
   localparam int          LONGEST_ROUND_TRIP = 1300;
+  localparam int          TIMEOUT_REPLAY_EXTRA = 5;
 
   localparam logic [7:0] REG_ID             = 8'h00;
   localparam logic [7:0] REG_ENABLE         = 8'h01;
@@ -2310,6 +2311,7 @@ module ctb_tb;
     longint      replays_before;
     longint      target;
     logic [15:0] lost_sequence;
+    logic [31:0] retry;
     int          replays;
     int          lone;
     longint      compared;
@@ -2373,6 +2375,11 @@ module ctb_tb;
       end
     end
     timeout_cycles = peers[lone].last_replay_cycle - lost_at;
+    ring_read(peer_register(lone, PEER_RETRY_TIMEOUT), retry);
+    if (timeout_cycles != longint'(retry[15:0]) + TIMEOUT_REPLAY_EXTRA) begin
+      board.fail($sformatf("timeout replay ended %0d cycles after the lost frame, RETRY_TIMEOUT %0d plus %0d expected",
+                           timeout_cycles, retry[15:0], TIMEOUT_REPLAY_EXTRA));
+    end
     wait_quiet(4000, "timeout replay");
     lose_one_frame(lone, lost_at, 3000);
     peers[lone].force_nak();
@@ -3191,12 +3198,25 @@ module ctb_tb;
   // stays Initializing with the peer's session recorded. The peer's answer to the bridge's own
   // initialization frame is lost, and the peer goes Up on the bridge's next one. The first data
   // frame of the peer then moves the bridge to Up and must be accepted on its first transmission.
+  // An injected frame, after which the peer must still be Initializing with its session recorded
+  task automatic inject_while_initializing(int peer, ctb_rx_frame crossed, string what);
+    logic [31:0] status;
+    mac.injected.push_back(crossed);
+    wait_cycles(200);
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
+      board.fail($sformatf("PEER_STATUS %h of peer %0d after %s: not Initializing with session %h recorded", status,
+                           peer, what, peers[peer].session));
+    end
+  endtask
+
   task automatic up_on_data_frame(int peer);
-    logic [31:0]   status;
     logic [7:0]    echo;
+    logic [15:0]   origin;
     longint        inits_before;
     longint        sent_before;
     int            count;
+    int            other;
     ctb_rx_frame   crossed;
     ctb_west_burst first;
     quiesce_peer(peer, 4000);
@@ -3219,13 +3239,20 @@ module ctb_tb;
     peers[peer].remote_session = 8'd0;
     crossed = peers[peer].control_frame(FRAME_INIT, 1'b0);
     peers[peer].remote_session = echo;
-    mac.injected.push_back(crossed);
-    wait_cycles(200);
-    ring_read(peer_register(peer, PEER_STATUS), status);
-    if (status[1:0] != 2'd2 || status[23:16] != peers[peer].session) begin
-      board.fail($sformatf("PEER_STATUS %h of peer %0d: not Initializing with session %h recorded", status, peer,
-                           peers[peer].session));
+    inject_while_initializing(peer, crossed, "its own initialization frame");
+
+    // A repeated initialization frame of another peer, which is Up, leaves this peer's origin
+    // alone. The other peer's model keeps its credit origin, since the bridge answers the repeat
+    // with an acknowledgment only.
+    other = (peer == 0) ? 1 : 0;
+    if (peers[other].session == peers[peer].session) begin
+      $display("NOTE peers %0d and %0d share session %h, so a wrong origin is not seen here", other, peer,
+               peers[peer].session);
     end
+    origin = peers[other].m2s_origin;
+    crossed = peers[other].control_frame(FRAME_INIT, 1'b0);
+    peers[other].m2s_origin = origin;
+    inject_while_initializing(peer, crossed, $sformatf("an initialization frame of peer %0d", other));
 
     // The peer's answer is lost, and it goes Up on the bridge's next initialization frame
     peers[peer].drop_own_inits = 1;
