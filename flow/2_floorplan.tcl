@@ -30,14 +30,8 @@ source $platform_dir/openRoad/make_tracks.tcl
 proc macro_site_key {group name} {
   switch $group {
     replay {
-      # Columns hold halves, not banks: a bit of the low half meets only the
-      # low halves of the other banks, so each channel serves one half of all
-      # four banks and only 256 bits of write and read data cross between
-      # the channels. Even banks take the upper row.
       if {[regexp {u_bank([0-3])[./].*u_(low|high)$} $name -> bank half]} {
-        set column [expr {($half eq "high" ? 2 : 0) + ($bank >= 2 ? 1 : 0)}]
-        set row [expr {$bank % 2 == 0 ? "low" : "high"}]
-        return replay${column}_$row
+        return replay${bank}_$half
       }
     }
     frame {
@@ -145,45 +139,6 @@ if {$problems > 0} {
 # Rows, taps and keep-outs
 # ----------------------------------------------------------------------------
 
-# The routing channel through the inner replay columns holds no rows, so
-# that no cell lands there, unless it is set to keep them. tapcell does not
-# cut rows at blockages, so each row across it is replaced by its parts
-# west and east of the channel.
-set dbu [$block getDbUnitsPerMicron]
-foreach split [expr {$replay_split_rows ? {} : [dict get $floorplan splits]}] {
-  lassign $split x0 y0 x1 y1
-  set west [expr {round(($core_x + $x0 - $macro_halo) * $dbu)}]
-  set east [expr {round(($core_x + $x1 + $macro_halo) * $dbu)}]
-  set low  [expr {round(($core_y + $y0) * $dbu)}]
-  set high [expr {round(($core_y + $y1) * $dbu)}]
-  set removed 0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMax] <= $low || [$box yMin] >= $high || [$box xMax] <= $west || [$box xMin] >= $east} {
-      continue
-    }
-    lassign [$row getOrigin] origin_x origin_y
-    set spacing [$row getSpacing]
-    set west_sites [expr {($west - $origin_x) / $spacing}]
-    set east_start [expr {($east - $origin_x + $spacing - 1) / $spacing}]
-    set east_sites [expr {[$row getSiteCount] - $east_start}]
-    set name [$row getName]
-    set arguments [list [$row getSite] [$row getOrient] [$row getDirection]]
-    odb::dbRow_destroy $row
-    lassign $arguments site orient direction
-    if {$west_sites > 0} {
-      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $west_sites $spacing
-    }
-    if {$east_sites > 0} {
-      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $east_start * $spacing}] $origin_y \
-        $orient $direction $east_sites $spacing
-    }
-    incr removed
-  }
-  puts [format "Routing channel %.2f to %.2f um high: %d rows cut" \
-    [expr {$core_y + $y0}] [expr {$core_y + $y1}] $removed]
-}
-
 # tapcell cuts the rows around each macro by the halo, which is the keep-out
 tapcell \
   -distance $tap_spacing \
@@ -196,9 +151,19 @@ tapcell \
 # Pins
 # ----------------------------------------------------------------------------
 
+# A pattern is a glob, or a bus and a bit range such as pt_in[0:287]
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
+    if {[regexp {^(\w+)\[([0-9]+):([0-9]+)\]$} $pattern -> bus low high]} {
+      foreach port [get_ports $bus*] {
+        set name [get_full_name $port]
+        if {[regexp "^$bus\\\[(\[0-9\]+)\\\]\$" $name -> bit] && $bit >= $low && $bit <= $high} {
+          lappend names $name
+        }
+      }
+      continue
+    }
     foreach port [get_ports $pattern] {
       lappend names [get_full_name $port]
     }
@@ -209,24 +174,10 @@ proc port_names {patterns} {
   return $names
 }
 
-lassign [dict get $floorplan die] die_x0 die_y0 die_x1 die_y1
-lassign [dict get $floorplan replay_span] replay_x0 replay_x1
-set half_height [expr {$die_y1 / 2.0}]
-set replay_x0 [expr {$core_x + $replay_x0}]
-set replay_x1 [expr {$core_x + $replay_x1}]
-
-# West and east: requests on the upper half, responses on the lower half
-set_io_pin_constraint -region left:$half_height-$die_y1 -pin_names [port_names {cxl_m2s_*}]
-set_io_pin_constraint -region left:0-$half_height       -pin_names [port_names {cxl_s2m_*}]
-set_io_pin_constraint -region right:$half_height-$die_y1 -pin_names [port_names {mac_tx_*}]
-set_io_pin_constraint -region right:0-$half_height       -pin_names [port_names {mac_rx_*}]
-
-# North and south: the pass-through bus spans the replay columns, the ring,
-# clocks, resets and scan lie west of it.
-set_io_pin_constraint -region top:$replay_x0-$replay_x1    -pin_names [port_names $pins_north]
-set_io_pin_constraint -region bottom:$replay_x0-$replay_x1 -pin_names [port_names {pt_out*}]
-set_io_pin_constraint -region bottom:0-$replay_x0 \
-  -pin_names [port_names {ring_* clk rst_n scan_*}]
+# Each pin group keeps to its segment of the arrangement
+foreach {patterns edge from to} [dict get $floorplan pins] {
+  set_io_pin_constraint -region $edge:$from-$to -pin_names [port_names $patterns]
+}
 
 place_pins \
   -hor_layers $pin_layer_horizontal \
@@ -235,6 +186,7 @@ place_pins \
   -min_distance 2 -min_distance_in_tracks
 
 # Every port must lie on its planned edge
+lassign [dict get $floorplan die] die_x0 die_y0 die_x1 die_y1
 set pin_sides [dict create west $pins_west east $pins_east north $pins_north south $pins_south]
 set misplaced 0
 foreach bterm [$block getBTerms] {

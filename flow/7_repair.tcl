@@ -17,10 +17,18 @@ estimate_parasitics -placement
 
 # Every switching port gets a buffer of its own
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# The scan enable tree is already sized for its leaves. Left to repair, it
+# took a BUFx24 under every leaf (1,093 cells, 468 um2) at no gain in
+# placed setup (runs/growth.rst).
+set scan_enable_nets [get_nets -quiet {scan_en scan_enable_l*}]
+set_dont_touch $scan_enable_nets
+
 # Gain-based buffering builds a tree on each wide fanout. Without it the
 # repair strung up to 40 BUFx2 in a row on the 512-bit selects and the
 # table broadcasts, and took nine minutes instead of one and a half.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -buffer_gain $buffer_gain -verbose
+unset_dont_touch $scan_enable_nets
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 

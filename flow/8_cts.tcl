@@ -463,7 +463,7 @@ if {[info exists ::env(CTB_TREE_ONLY)]} {
 # tree built and its wires estimated, so that each budget counts from the
 # mean register arrival.
 set ::clock_tree_built 1
-source $platform_dir/setRC.tcl
+source_estimate_rc
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 refer_ports_to_tree

@@ -54,6 +54,25 @@ set stdcell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
   $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 
+# Wire capacitance of the placement and global-route estimates, scaled to
+# what extraction finds. On the closure layout the extracted wires had
+# 0.218 fF/um against the platform's 0.173, so repair saw about 250 ps less
+# than the routed layout on the worst path (runs/timer.rst).
+set estimate_capacitance_scale 1.26
+
+proc source_estimate_rc {} {
+  global platform_dir estimate_capacitance_scale
+  set file [open $platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  foreach line [split $text \n] {
+    if {[regexp {^(\s*set_(?:layer|wire)_rc\s.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+      set line "$head[format %.6E [expr {$value * $estimate_capacitance_scale}]]$tail"
+    }
+    eval $line
+  }
+}
+
 # Corner name -> Liberty files
 set corner_names {SS TT FF}
 set corner_libs [dict create]
@@ -79,22 +98,25 @@ set synth_dont_use {DFFHQx4_* DFFL* DFFASRHQN* DHL* DLL* SDF* ICG* HB*}
 # 2 Floorplan
 # ----------------------------------------------------------------------------
 
-# The specification's 52%. The outline was at 40% from the first global
-# route (runs/route.rst) until the closure floorplan (runs/floorplan.rst).
+# The specification's 52% sets the outline, which stays fixed: die 270.270
+# x 207.900 um, core 2.16 um inside each edge.
 set target_utilization 0.52
-
-# Outline: computed at the target utilization. Where the macro arrangement
-# does not fit that, "grow" enlarges it until it does and the region table
-# shows both. A die height here (um) overrides both once the outline is frozen.
-set outline_policy     grow
-# Fixed at 52% of the frozen netlist (README, section 1): die 270.270 x
-# 207.900 um.
-set die_height_fixed   207.900
 set aspect_ratio       1.3
-set region_limit       0.60
 set core_margin        2.16
+set die_size           {270.270 207.900}
 set site_width         0.054
 set row_height         0.270
+
+# Cells grow after synthesis in placement repair, the tree and hold repair
+# (planned 15%) and again in the kit-update ECO (7.7% measured). The region
+# table gives each region's fill at all three sizes, and no region may be
+# planned more than this many points above the average of the regions
+# outside the pin channels. The floorplan check holds each placed region's
+# synthesized cells to the limit.
+set growth_repair   0.15
+set growth_eco      0.077
+set region_spread   0.05
+set region_limit    0.70
 
 # Share of the open M4 to M7 tracks that the nets across a cut of the
 # replay block may take (specification, Floorplan)
@@ -115,65 +137,123 @@ set macro_groups {
 }
 
 # Macro grid: rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um,
-# sites (0.054 um) and M5 tracks every 0.432 um.
-set macro_pitch_x  0.432
-set macro_pitch_y  2.16
+# sites (0.054 um) and M5 tracks every 0.432 um. Every site below is on it.
+set macro_pitch_x 0.432
+set macro_pitch_y 2.16
+set macro_halo    1.08
 
-# Channel between facing macro pins, gap between tracker and frame column
-# backs (0 is flush), keep-out ring around every macro
-set channel_width  12.0
-set tracker_gap    0.0
-set macro_halo     1.08
+# Arrangement in use (specification, Floorplan)
+set arrangement staggered
 
-# East-west routing channel through the stacks of the two inner replay
-# columns, near mid-height (um, a multiple of the macro grid, 0 keeps the
-# stacks flush). Their lower macros move down and their upper macros up
-# into the margins, and the channel holds no rows. At 10.8 um the gap
-# between the macros is 11.04 um, the least grid step at or over the 10 um
-# channel of the specification. Every trial with the channel routed worse
-# than without it (run record "Routing channel through the replay block").
-set replay_split       0.0
-# Height that the channel takes from the north margin (um), the rest coming
-# from the south one, with the replay rows where they stand without a
-# channel. Left empty, both follow the margins' load, which thinned the
-# fenced north margin and nearly doubled the overflow.
-set replay_split_north 4.32
-# Rows in the channel (1), for comparison with the channel alone
-set replay_split_rows  0
+# Arrangements: macro sites (lower left in core coordinates, um, and
+# orientation), cell regions (core coordinates), the units and name rules
+# that plan cells into them, and pin segments (die coordinates along the
+# edge). A replay macro keeps its bank and half in its key. Face-to-face
+# pairs (MY with its pins east, R0 with its pins west) share a channel of at
+# least 12 um, and back-to-back neighbours stand flush.
+#
+# staggered: the low halves as a row along the north edge from the west,
+# the high halves along the south edge from the east. The south-west corner
+# takes the CXL pins, the trackers and the transmit and receive ends there,
+# the north-east corner the MAC pins, the frame buffer and the framer, and
+# the 49.7 um overlap of the rows the pass-through stages.
+#
+# aligned: both rows over one span from 43.2 um, with the 34.8 um corridor
+# between them and the frame buffer as one column east of them. The west
+# band takes the CXL side, the east band the MAC side, and the corridor the
+# replay control and the pass-through stages.
 
-# Region of every cell, by the register or macro that it feeds (its
-# owner). The first rule whose expression matches the owner's name decides,
-# else the owner's unit, else region_default (specification, Regions).
-# Channel A holds the low halves (bytes 0 to 31) of the four write slots
-# and the logic at the low macros' pins, channel B the high halves. Channel
-# A also takes the write register, its skid and the credit scheduler (the
-# margins are full at 52%), channel B the rest of the replay unit. The north
-# margin holds the replay unit's page tables (next-page table, its read
-# groups, frame descriptors) and the first pass-through stage. The frame
-# writer's input registers sit in the east strip, its write staging in the
-# south margin with the second pass-through stage and the settings.
-set region_rules {
-  channel_a {{^u_replay\.g_slot\\?\[[0-3]\\?\]\.entry\\?\[([0-9]|[1-9][0-9]|1[0-9][0-9]|2[0-4][0-9]|25[0-5])\\?\]}
-             {^u_replay\.u_bank[0-3]\.u_low} {^u_replay\.w(reg|skid)_data}}
-  channel_b {{^u_replay\.g_slot} {^u_replay\.u_bank[0-3]\.u_high}}
-  north     {{^u_replay\.g_next} {^u_replay\.read_group} {^u_replay\.g_descriptor}
-             {^u_passthrough\.stage_first}}
-  south     {{^u_rx_writer\.(write_data|hold|previous)}}
-  east      {{^u_rx_writer\.in_data}}
-}
-set region_units {
-  west      {u_tx_remap u_rx_restore}
-  middle    {u_rx_unpacker u_tx_packer u_rx_writer}
-  channel_a {u_scheduler}
-  channel_b {u_replay}
-  south     {u_passthrough u_csr u_ring_node ctb u_reset_sync u_ring_reset_sync}
-  east      {u_tx_framer}
-}
-set region_default middle
+# Each macro row's issue entries hold 256 bits a bank (bit 256 x bank + i),
+# so a channel takes the entries of the two banks whose macros face it.
+set issue_first {^u_replay\.issue_HALF_data\\?\[([0-9]|[1-9][0-9]|[1-4][0-9][0-9]|50[0-9]|51[01])\\?\]}
+set issue_first_gates {^u_replay\.(g_issue\\?\[[01]\\?\]\.u_issue_HALF|u_issue_HALF_write\.g_bit\\?\[[01]\\?\])}
+set issue_rest {^u_replay\.(issue_HALF|g_issue\\?\[[0-9]\\?\]\.u_issue_HALF|u_issue_HALF_write)}
+set channel_rules [list \
+  channel_1 [list {^u_replay\.u_bank[01]\.u_low} [string map {HALF low} $issue_first] \
+              [string map {HALF low} $issue_first_gates]] \
+  channel_2 [list {^u_replay\.u_bank[23]\.u_low} [string map {HALF low} $issue_rest]] \
+  channel_3 [list {^u_replay\.u_bank[01]\.u_high} [string map {HALF high} $issue_first] \
+              [string map {HALF high} $issue_first_gates]] \
+  channel_4 [list {^u_replay\.u_bank[23]\.u_high} [string map {HALF high} $issue_rest]]]
 
-# With the frame buffer as one column there is no frame channel, and its
-# cells join this region.
-set frame_channel_fallback middle
+set arrangements [dict create \
+  staggered [dict create \
+    sites {
+      replay0_low  {0.000   118.80 MY}  replay1_low  {45.360  118.80 R0}
+      replay2_low  {78.624  118.80 MY}  replay3_low  {124.416 118.80 R0}
+      replay0_high {108.000 0.00   MY}  replay1_high {153.360 0.00   R0}
+      replay2_high {186.624 0.00   MY}  replay3_high {232.416 0.00   R0}
+      frame_even_low  {157.680 155.52 MY}  frame_even_high {157.680 108.00 MY}
+      frame_odd_low   {206.928 155.52 R0}  frame_odd_high  {206.928 108.00 R0}
+      tracker0 {34.560 0.00 MY}  tracker1 {53.136 0.00 R0}
+      tracker2 {61.776 0.00 MY}  tracker3 {80.352 0.00 R0}
+    } \
+    regions {
+      south_west {0.000 0.00 108.000 118.80}
+      overlap    {108.000 84.00 157.680 118.80}
+      north_east {157.680 84.00 265.950 203.58}
+      channel_1  {33.250 118.80 45.360 203.58}
+      channel_2  {111.874 118.80 124.416 203.58}
+      channel_3  {141.250 0.00 153.360 84.00}
+      channel_4  {219.874 0.00 232.416 84.00}
+    } \
+    rules [list {*}$channel_rules \
+      overlap    {{^u_scheduler} {^u_reset_scheduler}} \
+      north_east {{^u_rx_writer} {^u_tx_framer} {^u_rx_unpacker} {^u_reset_(writer|framer|unpacker)}} \
+      south_west {{^u_tx_remap} {^u_rx_restore} {^u_tx_packer} {^u_replay} {^u_csr} {^u_ring_node} {^u_passthrough}}] \
+    units {} \
+    default south_west \
+    pins {
+      {cxl_m2s_*}                  left   61.56 120.96
+      {cxl_s2m_*}                  left    2.16  61.56
+      {mac_tx_*}                   right 146.00 205.74
+      {mac_rx_*}                   right  86.16 146.00
+      {pt_in[0:287]}               top     4.00  34.00
+      {pt_in[288:575]}             top    48.50  80.00
+      {pt_out*}                    bottom  4.00  90.00
+      {ring_* clk rst_n scan_*}    bottom 92.00 108.00
+    }] \
+  aligned [dict create \
+    sites {
+      replay0_low  {43.200  118.80 MY}  replay1_low  {88.560  118.80 R0}
+      replay2_low  {121.824 118.80 MY}  replay3_low  {167.616 118.80 R0}
+      replay0_high {43.200  0.00   MY}  replay1_high {88.560  0.00   R0}
+      replay2_high {121.824 0.00   MY}  replay3_high {167.616 0.00   R0}
+      frame_even_low  {200.880 149.04 MY}  frame_even_high {200.880 101.52 MY}
+      frame_odd_low   {200.880 54.00  MY}  frame_odd_high  {200.880 6.48   MY}
+      tracker0 {34.560 155.52 R0}  tracker1 {34.560 120.96 R0}
+      tracker2 {34.560 47.52  R0}  tracker3 {34.560 12.96  R0}
+    } \
+    regions {
+      west       {0.000 0.00 43.200 203.58}
+      corridor   {43.200 84.00 200.880 118.80}
+      east       {200.880 0.00 265.950 203.58}
+      channel_1  {76.450 118.80 88.560 203.58}
+      channel_2  {155.074 118.80 167.616 203.58}
+      channel_3  {76.450 0.00 88.560 84.00}
+      channel_4  {155.074 0.00 167.616 84.00}
+    } \
+    rules $channel_rules \
+    units {
+      east     {u_rx_writer u_tx_framer u_rx_unpacker}
+      corridor {u_replay u_passthrough u_scheduler}
+      west     {u_tx_remap u_rx_restore u_tx_packer u_csr u_ring_node
+                ctb u_reset_sync u_ring_reset_sync}
+    } \
+    default west \
+    pins {
+      {cxl_m2s_*}                  left  104.00 205.74
+      {cxl_s2m_*}                  left    2.16 104.00
+      {mac_tx_*}                   right 104.00 205.74
+      {mac_rx_*}                   right   2.16 104.00
+      {pt_in*}                     top    46.00 202.00
+      {pt_out*}                    bottom 46.00 202.00
+      {ring_* clk rst_n scan_*}    bottom  2.16  36.00
+    }]]
+
+set region_rules   [dict get $arrangements $arrangement rules]
+set region_units   [dict get $arrangements $arrangement units]
+set region_default [dict get $arrangements $arrangement default]
 
 # Pins by edge, as glob patterns
 set pin_layer_horizontal M4
@@ -243,13 +323,12 @@ set timing_corner    SS
 set clock_wire_layer M5
 
 # Regions of the floorplan's table whose cells global placement fences in.
-# Only cells that a region rule places are fenced, and only in the north
-# margin (the replay unit's page tables and the first pass-through stage).
-# A fence keeps all other cells out of its rectangle. Fences on the channels
-# with the replay control planned in them spread it along the 168 um
-# channel (-319.9 ps placed, 288,715 tracks over in global routing), and
-# with it left free pushed it out of them (-360.7 ps), runs/floorplan.rst.
-set fenced_regions {north}
+# Only cells that a region rule places are fenced. None are: fencing the
+# staggered arrangement's corners and channels packed the corners past the
+# placement density, global placement ended with 9.9% of its tiles over
+# capacity against 2.6% free, and legalization after repair had not ended
+# after 20 minutes (runs/arrangement.rst).
+set fenced_regions {}
 
 set place_density    0.62
 set place_padding    0

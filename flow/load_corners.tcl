@@ -16,7 +16,7 @@ set ::scan_enable_free 1
 set ::clock_tree_built $clock_tree_built
 read_sdc $::env(CTB_SDC)
 
-source $platform_dir/setRC.tcl
+source_estimate_rc
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

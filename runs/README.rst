@@ -84,15 +84,23 @@ grid M3 at 5.4 um   power_grid      global route, trial  -199.7     -3.21      0
 eco legal. window   eco             ECO legalization     n/a        n/a        n/a         n/a          n/a        n/a         127,064
 eco routed 29392de  eco             GDS, sign-off        -2099.4    -628.84    -39.8       667,059 trk  1,432,980  19,240      127,064
 rtl rows, b811a17   issue_stage     floorplan            n/a        n/a        n/a         n/a          n/a        13,120 s    96,126 s
+timer, 302809b      timer           final report, trial  -460.1     -69.86     -60.3       309,189 trk  718,412    17,863      118,346
+growth, 302809b     growth          clock tree, repair   -241.7     -2.87      -51.8       n/a          n/a        17,863      118,346
+repair, SE kept     growth          placement            -167.0     -1.16      1.2         n/a          n/a        16,079      108,145
+repair, sizing 8    growth          placement            -217.5     -3.02      11.1        n/a          n/a        15,213      107,086
+tree, SE kept       growth          clock tree, repair   -141.2     -1.51      -20.5       n/a          n/a        17,585      119,127
+tree, no dummies    growth          clock tree, repair   -149.1     -0.96      -11.0       n/a          n/a        17,259      115,667
+tree, no gate tree  growth          clock tree, repair   -154.6     -0.54      -12.6       n/a          n/a        16,901      114,619
+tree, BUFx8 leaves  growth          clock tree, repair   -154.6     -0.72      -13.9       n/a          n/a        16,987      115,164
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
 
 s At synthesis, with the area after the scan swap as the floorplan stage counts it.
 
-f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own timing on
-OpenRCX parasitics of wiring with over 100,000 shorts, and the row ``final, 1a8f19e`` the
-sign-off's (``runs/final.rst``). The row ``post-route trial`` gives the post-route
+f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own final report,
+which read no parasitics at all (the stage extracted them but never read them back,
+``runs/timer.rst``), and the row ``final, 1a8f19e`` the sign-off's (``runs/final.rst``). The row ``post-route trial`` gives the post-route
 stage's figures at its start, on OpenRCX parasitics of the second pass's wiring. That
 trial was stopped in its incremental global route (``runs/post_route.rst``).
 

@@ -70,14 +70,13 @@ lookup. With the timer change alone they stay at 604 and 16.
 ========================
 
 The four-state reset simulation (``scripts/x_check``) was run on the synthesized netlist of
-``b811a17``. It fails with 15 core control output bits unknown in its first sample (cycle 23),
+``b811a17``. It failed with 15 core control output bits unknown in its first sample (cycle 23),
 because a register is now cleared on the fourth ``clk`` edge with ``rst_n`` low and the check
-samples from the third. A copy of the check that starts one ``clk`` edge later passes with no
-unknown output, so the check's core start must move by one edge. The receive latency probe
-(``scripts/latency_probe``) stops in its Verilator build, because it writes models only for the
-kit's clock gates and ``ctb_copy_register`` instantiates DFFHQNx1_ASAP7_75t_L. With a model of
-that flop added the probe passes, 6 cycles in every start segment and flit mode. Both checks
-stand in the pending list until their scripts change. The floorplan stage puts the nine reset
-copies into the middle region, because its unit map does not know their names yet. No
+sampled from the third. Its core start now counts the reset copy's edge, and with it the check
+passes with no unknown output. The receive latency probe (``scripts/latency_probe``) stopped in
+its Verilator build, because it wrote models only for the kit's clock gates and
+``ctb_copy_register`` instantiates DFFHQNx1_ASAP7_75t_L. It now writes a model of every such
+flop too, and with it the probe passes at 6 cycles in every start segment and flit mode. The
+floorplan stage's region rules name the reset copies by their units. No
 placement or timing was run on these netlists, and ``make ci`` was not run, since its flow
 runs through placement on the floorplan that the staggered rows replace.

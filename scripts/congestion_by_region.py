@@ -8,21 +8,25 @@ import re
 import sys
 from pathlib import Path
 
-REGIONS = ("west", "middle", "channel_a", "channel_b", "north", "south", "east")
-
-
-def regions_as_built(path, margin):
-    """Region rectangles of the last table in the floorplan report, in die coordinates."""
-    text = Path(path).read_text()
-    table = text.split("As built")[-1]
+def regions_of(path):
+    """Region rectangles in die coordinates, from the floorplan stage's fence file."""
     rectangles = {}
-    for line in table.splitlines():
+    for line in Path(path).read_text().splitlines():
         fields = line.split()
-        if len(fields) >= 5 and fields[0] in REGIONS:
-            rectangles[fields[0]] = tuple(float(value) + margin for value in fields[1:5])
-    if set(rectangles) != set(REGIONS):
-        sys.exit(f"congestion_by_region: regions missing in {path}: {sorted(set(REGIONS) - set(rectangles))}")
+        if fields and fields[0] == "region":
+            if len(fields) != 6:
+                sys.exit(f"congestion_by_region: unparsed region line in {path}: {line}")
+            rectangles[fields[1]] = tuple(float(value) for value in fields[2:6])
+    if not rectangles:
+        sys.exit(f"congestion_by_region: no region in {path}")
     return rectangles
+
+
+def macro_label(name):
+    """Short label of a macro: replay bank and half, frame buffer or tracker."""
+    if found := re.search(r"u_replay\.u_bank(\d)\.u_(low|high)", name):
+        return f"replay{found.group(1)}_{found.group(2)}"
+    return "frame buffer" if "u_rx_writer" in name else "tracker"
 
 
 def replay_macros(path):
@@ -39,21 +43,14 @@ def replay_macros(path):
 def main():
     parser = argparse.ArgumentParser(description="Sum the overflow of a congestion report by region and direction.")
     parser.add_argument("report", help="congestion report of global_route")
-    parser.add_argument("regions", help="region table of the floorplan stage")
+    parser.add_argument("regions", help="fence file of the floorplan stage, with the region rectangles")
     parser.add_argument("macros", help="macro placement report of the floorplan stage")
-    parser.add_argument("--core-margin", type=float, default=2.16)
     arguments = parser.parse_args()
 
-    rectangles = regions_as_built(arguments.regions, arguments.core_margin)
+    rectangles = regions_of(arguments.regions)
     macros = replay_macros(arguments.macros)
-    replay = [box for name, box in macros if "u_replay" in name]
-    replay_x = sorted({box[0] for box in replay})
-    if len(replay_x) != 4:
-        sys.exit(f"congestion_by_region: {len(replay_x)} replay columns in {arguments.macros}, expected 4")
-    inner = (replay_x[1], max(box[2] for box in replay if box[0] == replay_x[2]))
 
-    # Each tile counts where its centre lies: over a macro, in a region, or
-    # between the inner replay columns (the routing channel, if any).
+    # Each tile counts where its centre lies: over a macro or in a region
     sums = {}
     tiles = 0
     kind = overflow = None
@@ -70,17 +67,13 @@ def main():
             place = "other"
             for name, box in macros:
                 if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
-                    column = "inner" if inner[0] <= box[0] < inner[1] and "u_replay" in name else "outer"
-                    place = f"over {column} replay" if "u_replay" in name else "over other macros"
+                    place = "over " + macro_label(name)
                     break
             else:
                 for name, box in rectangles.items():
                     if box[0] <= x <= box[2] and box[1] <= y <= box[3]:
                         place = name
                         break
-                else:
-                    if inner[0] <= x <= inner[1]:
-                        place = "between inner columns"
             sums[(place, kind)] = sums.get((place, kind), 0) + overflow
             tiles += 1
             kind = overflow = None

@@ -243,8 +243,10 @@ foreach net [$block getNets] {
   if {$driver eq ""} {
     set driver undriven
   }
+  regsub -all {\\?\[[0-9]+\\?\]} [$net getName] {} group
+  regsub -all {[0-9]+} $group {N} group
   lappend net_boxes [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
-    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $driver]
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys] $driver $group]
 }
 if {[llength $net_boxes] == 0} {
   error "cut budget: no signal nets in $database"
@@ -270,6 +272,7 @@ puts $report [format "%-10s %-6s %9s %7s %7s %7s %7s %7s %7s  %s" \
   Cut Kind "At (um)" Nets Tracks Use "Block" Tracks Use "Largest driver classes (nets)"]
 
 set over {}
+set group_lines {}
 foreach orientation {vertical horizontal} {
   if {$orientation eq "vertical"} {
     set cuts $vertical_cuts
@@ -290,8 +293,9 @@ foreach orientation {vertical horizontal} {
     set nets 0
     set bound 0
     set classes [dict create]
+    set groups [dict create]
     foreach entry $net_boxes {
-      lassign $entry x0 y0 x1 y1 driver
+      lassign $entry x0 y0 x1 y1 driver group
       if {$orientation eq "vertical"} {
         set crosses [expr {$x0 < $position && $position < $x1}]
         set inside  [expr {$y0 >= $span_low && $y1 <= $span_high}]
@@ -304,6 +308,7 @@ foreach orientation {vertical horizontal} {
       }
       incr nets
       dict incr classes $driver
+      dict incr groups $group
       if {$inside} {
         incr bound
       }
@@ -336,7 +341,18 @@ foreach orientation {vertical horizontal} {
     if {$whole_use > $cut_limit || $span_use > $cut_limit} {
       lappend over $label
     }
+    lappend group_lines [list $label [lrange [lsort -integer -decreasing -stride 2 -index 1 $groups] 0 31]]
   }
+}
+puts $report ""
+puts $report "Largest net groups across each cut (net name without bit indices, nets)"
+foreach line $group_lines {
+  lassign $line label groups
+  set names {}
+  foreach {group count} $groups {
+    lappend names "$group $count"
+  }
+  puts $report "$label: [join $names {, }]"
 }
 puts $report ""
 if {[llength $over] == 0} {
