@@ -571,134 +571,197 @@ pre-freeze RTL left 621,142 tracks over capacity. That route ran after a clock t
 had been shown to miss 52%, so the outline returns to 52% with the region table and the cut
 budget below.
 
-Because the macros cover about two thirds of the core, the floorplan is built from a table of
-area per region (each channel, strip and margin, with the cells that it holds), not from the
-total alone. No region is planned above 60% before the clock tree and repair. The table is
-checked against the placed design by the project's floorplan check.
+Because the macros cover 55% of the core, the floorplan is built from a table of area per
+region, not from the total alone. The outline fixes the average fill, and the arrangement
+controls its spread. No region outside the pin channels is planned more than 5 points above
+the average of those regions, at synthesis, after repair and after the ECO. The RTL changes of
+the macro rows (issue entries, one write slot, reset copies) took the netlist to 13,120.4 um2
+after the scan swap, so utilization in the fixed outline is 53.7%.
 
 Arrangement
 -----------
 
-The sketch below has west on the left and north at the top. F0 to F3 are the frame buffer
-macros, T0 to T3 the tracker macros and R0 to R7 the replay macros, and the arrows give the
-pin side.
+The four-column arrangement of the first floorplans (full-height replay columns with the cells
+in strips, pin channels and margins) ended global routing 97,729 to 345,686 tracks over
+capacity in every variant. The strips and margins were both the cells' only area and the only
+east-west routes past the columns, and each pin channel faced four macros and carried their
+buses 168 um north to south. The block therefore uses staggered macro rows. The sketch below
+has west on the left and north at the top. R0 to R7 are the replay macros (bank and half), F
+the frame buffer macros, T the tracker macros, and ``>`` or ``<`` marks the pin side.
 
 ::
 
-    north: pt_in over the replay columns, replay page tables and pass-through stage 1
-   +-----------+----+-----------+-------------------------------------+--------+
-   | cxl pins  | F0>| unpacker, | R0>|chA|<R1   R2>|chB|<R3           | tx     |
-   | tx remap  | F1>| fb write  |                                     | framer |
-   | tracker   | F2>| and read, |                                     | mac rx |
-   | T0-T3     | F3>| packer    | R4>|   |<R5   R6>|   |<R7           | input  |
-   | restore   |    |           |                                     | stages |
-   +-----------+----+-----------+-------------------------------------+--------+
-    south: pt_out, ring node, csr, receive write staging, pass-through stage 2
+    north edge: pt_in over R0 and R1
+   +------------------------------------------+------------------------------+
+   | R0L>| ch1 |<R1L  R2L>| ch2 |<R3L          | F even>| frame ch |<F odd | mac |
+   |  low halves of banks 0 to 3              |                        |     |
+   +----------------------------+             +------------------------+ pins|
+   |                            |  overlap    |   north-east corner          |
+   |  south-west corner         +-------------+------------------------------+
+   |  cxl pins, remap, restore, | R0H>| ch3 |<R1H  R2H>| ch4 |<R3H          |
+   |  packer, replay control,   |  high halves of banks 0 to 3             |
+   |  pass-through   T T  T T   |                                          |
+   +----------------------------+------------------------------------------+
+    south edge: pt_out, ring, clocks, resets and scan under the south-west corner
 
-Each replay column holds one half of two banks, two macros stacked. The column west of
-channel A holds the low halves (bytes 0 to 31) of banks 0 and 1, the column east of it the low
-halves of banks 2 and 3, and the two columns around channel B hold the high halves (bytes 32 to
-63) in the same order, even banks in the upper row. A bit of one half meets only the same half
-of the other banks, in the slot registers, the macros and the read multiplexer, so channel A
-holds the low halves of all four write slots and the low read multiplexer, and channel B the
-high ones. Both halves of a beat are written and read by one issue decision, so a read and a
-write in one cycle still use different banks and four different macros. The macros' pins are
-all on one side, on M4, and face their channel. The frame buffer is one column of four macros (187.2 um) in the west beside
-the unpacker, the tracker and the west output, so the receive rotator feeds the tracker over
-tens of microns instead of the block width. This column fits only if the core is at least about
-189 um tall.
+The low halves (bytes 0 to 31) of the four replay banks form a row along the north edge from
+the west, and the high halves (bytes 32 to 63) a row along the south edge from the east. Each
+row is two face-to-face pairs, bank 0 with bank 1 and bank 2 with bank 3, each pair facing a pin
+channel of 12.11 or 12.54 um, and the two pairs stand back to back. The rows overlap over
+49.68 um, and a gap of 34.80 um lies between them. The frame buffer is a block of two columns,
+the even bank west of a 16.0 um channel and the odd bank east of it, against the north edge in
+the north-east corner. The trackers stand along the south edge of the south-west corner as two
+face-to-face pairs with a 10.0 um channel each. All macros stand in R0 or MY, on the 0.432 um
+by 2.16 um macro grid, placed by instance name. Their sites are given below in core
+coordinates (lower left, um).
 
-The MAC receive data crosses the block to the west from the frame writer's input registers in
-the east strip to its write staging registers in the south margin and on to the frame buffer.
-Over the replay columns only M6 runs east to west, since the macros block M1 to M4 and M5 and
-M7 run north to south. The pass-through bus crosses the replay columns on M5 and M7 between its
-stage-1 registers in the north margin and its stage-2 registers in the south margin.
+=========================== ============ ============ ======= ==============================
+Macros                      x            y            Orient  Pins face
+=========================== ============ ============ ======= ==============================
+Replay bank 0, low half     0.000        118.80       MY      Channel 1
+Replay bank 1, low half     45.360       118.80       R0      Channel 1
+Replay bank 2, low half     78.624       118.80       MY      Channel 2
+Replay bank 3, low half     124.416      118.80       R0      Channel 2
+Replay bank 0, high half    108.000      0.00         MY      Channel 3
+Replay bank 1, high half    153.360      0.00         R0      Channel 3
+Replay bank 2, high half    186.624      0.00         MY      Channel 4
+Replay bank 3, high half    232.416      0.00         R0      Channel 4
+Frame even bank, low, high  157.680      155.52, 108  MY      Frame channel
+Frame odd bank, low, high   206.928      155.52, 108  R0      Frame channel
+Trackers 0 to 3             34.560 to    0.00         MY, R0  Tracker channels
+                            80.352                            
+=========================== ============ ============ ======= ==============================
 
-Macros are placed flush with their neighbours or with a channel of at least 10 um, in R0 or MY
-orientation only, by a script that finds them by instance name.
+The south-west corner (108.0 x 118.8 um) takes the CXL pins, remap, restore, the trackers,
+the packer, the replay control and the pass-through stages. The north-east corner (108.3 x
+119.6 um, half of it the frame buffer block) takes the MAC pins, the frame writer, the
+unpacker and the framer. The overlap between the rows holds the scheduler. Each pin channel
+holds the logic at its macros' pins, the issue entries of its two banks and their address and
+enable drivers, and opens at one end onto a corner or the overlap.
 
 Regions
 -------
 
-Every standard cell is planned in one region: the west, middle and east strips, the channels A
-and B, and the north and south margins over and under the replay columns. A cell belongs to the
-register or macro that it feeds, found by a backward walk from every register and macro input,
-and that owner's name decides its region by the rules below, in order. Cells that reach no
-register take the owner of their driver.
+Every standard cell is planned in one region. A cell belongs to the register or macro that it
+feeds, found by a backward walk from every register and macro input, and the owner's name
+decides its region by the rules below, in order. Cells that reach no register take the owner
+of their driver, and every other cell belongs to the south-west corner.
 
-=================================== ============ ===================================================
-Owner                               Region       Reason
-=================================== ============ ===================================================
-Replay write slots 0 and 1          Channel A    Drive the write pins of banks 0 and 1
-Logic at the pins of banks 0 and 1  Channel A    Address and enable of those banks
-Replay write register and skid      Channel A    Feed all four slots, nearest the packer
-Credit scheduler                    Channel A    Spare area, since the margins are full at 52%
-Replay write slots 2 and 3          Channel B    Drive the write pins of banks 2 and 3
-Logic at the pins of banks 2 and 3  Channel B    Address and enable of those banks
-Other replay logic                  Channel B    Issue, walker, page lists and timers
-Replay page tables                  North        Next-page table (2,048 flip-flops behind 256 clock
-                                                 gates), its read groups, frame descriptors
-Pass-through stage 1                North        At the ``pt_in`` pins
-Frame writer staging                South        Write data, hold and previous-beat registers
-Pass-through stage 2                South        At the ``pt_out`` pins
-CSR, ring node and resets           South        At the ring and reset pins
-Frame writer input registers        East         At the ``mac_rx_*`` pins
-Framer                              East         At the ``mac_tx_*`` pins
-Remap and restore                   West         At the ``cxl_*`` pins and the tracker
-Unpacker, packer                    Middle       Beside the frame buffer
-Other frame writer logic            Middle       Header parse and frame buffer write
-=================================== ============ ===================================================
+=================================== ============= ===================================================
+Owner                               Region        Reason
+=================================== ============= ===================================================
+Banks 0 and 1, low half             Channel 1     Issue entries, address and enable at their pins
+Banks 2 and 3, low half             Channel 2     As channel 1
+Banks 0 and 1, high half            Channel 3     As channel 1
+Banks 2 and 3, high half            Channel 4     As channel 1
+Scheduler                           Overlap       Between the CXL and MAC sides
+Frame writer, unpacker, framer      North-east    At the ``mac_*`` pins and the frame buffer
+Remap, restore, packer, replay      South-west    At the ``cxl_*`` pins and the trackers, where the
+control, CSR, ring node,                          write path enters the replay unit
+pass-through
+=================================== ============= ===================================================
 
-Global placement fences the cells that a rule places in the north margin, so that the page
-tables spread over the margin instead of crowding one channel mouth. The fences are taken off
-before repair. The other regions are planned but not fenced. A fence keeps every other cell out
-of its rectangle, and fences on the 168 um tall channels either spread the replay control along
-them or pushed it out of them, at over 300 ps of placed setup slack (``runs/floorplan.rst``).
-The floorplan check compares the placed design with the plan: in each region, the synthesized cells placed there, at their size before repair, may take
-at most 60% of the area that the macros and their keep-outs leave free.
+The region table below comes from the floorplan stage on the netlist of commit ``67de57f``
+(``make floorplan``, build report ``floorplan_regions.txt``). Free area is the region less the
+macros and their 1.08 um keep-outs. Fill is given at synthesis (after the scan swap), after
+15% growth in repair, tree and hold repair, and after the ECO's 7.7% more. The average outside
+the pin channels is 65.3% at synthesis, so the ceiling is 70.3%.
+
+============ ============================ ======== ======== ======== ======== ======== ========
+Region       Rectangle (um, core)         Free um2 Cells    Synth    Repair   ECO      Units
+============ ============================ ======== ======== ======== ======== ======== ========
+South-west   0.00 0.00 108.00 118.80      11,171.0 7,970.0  71.3%    82.0%    88.4%    see above
+Overlap      108.00 84.00 157.68 118.80   1,630.7  465.5    28.5%    32.8%    35.4%    scheduler
+North-east   157.68 84.00 265.95 203.58   5,918.4  3,787.1  64.0%    73.6%    79.3%    see above
+Channel 1    33.25 118.80 45.36 203.58    843.6    221.9    26.3%    30.3%    32.6%    replay
+Channel 2    111.87 118.80 124.42 203.58  880.2    224.5    25.5%    29.3%    31.6%    replay
+Channel 3    141.25 0.00 153.36 84.00     835.8    224.3    26.8%    30.9%    33.2%    replay
+Channel 4    219.87 0.00 232.42 84.00     872.1    227.1    26.0%    29.9%    32.3%    replay
+============ ============================ ======== ======== ======== ======== ======== ========
+
+The south-west corner is planned 1.0 point over the ceiling at synthesis. This is an open
+item, and moving the CSR (454 um2) to the overlap would bring it to 67.3%. Global placement
+runs without fences. With fences on every region the corners were packed past the placement
+density (``runs/arrangement.rst``), so the rules plan the fill but do not bind the placer,
+and the floorplan check compares the placed design with them.
+
+Crossing plan
+-------------
+
+The macros block M1 to M4. Over a macro row only M6 runs east to west and M5 and M7 north to
+south, and no repeater can stand there. The table below lists every bus or control group that
+crosses a macro row or the overlap between the rows, its width in nets, the layers it takes and
+the registers or buffers at its ends. A placed net that crosses a macro row and is not in the
+table is a placement fault.
+
+=========================== ====== ============================= ========================================
+Group                       Nets   Crosses on                    Registered or buffered at
+=========================== ====== ============================= ========================================
+``pt_in``                   576    North row over R0L and R1L,   Port pins, stage 1 in the south-west
+                                   M5 and M7, 84 um              corner
+``pt_out``                  576    None (south edge of the       Stage 2 in the south-west corner
+                                   south-west corner)
+Replay write, low half      256    Gap to channels 1 and 2       Write slot (south-west), issue entries
+                                                                 in channels 1 and 2
+Replay write, high half     256    Gap and overlap, M2, M4, M6   Write slot (south-west), issue entries
+                                                                 in channels 3 and 4
+Replay rows and enables     about  Gap and overlap               Issue entries of each channel
+                            40
+Replay read, low half       256    Gap and overlap to the        Macro outputs in channels 1 and 2,
+                                   north-east, M2, M4, M6        framer capture (north-east)
+Replay read, high half      256    Overlap to the north-east     Macro outputs in channels 3 and 4,
+                                                                 framer capture
+Receive beat to restore     about  Overlap and gap to the        Unpacker output register (north-east),
+                            560    south-west, M2, M4, M6        restore (south-west)
+Tag to the trackers         about  As the receive beat           Unpacker tag register, tracker read
+                            40                                   address
+Replay control to framer    about  Overlap, M2, M4, M6           Replay control (south-west), framer
+                            200                                  (north-east)
+Settings and credits        about  Overlap                       CSR (south-west), scheduler (overlap),
+                            250                                  framer and writer (north-east)
+=========================== ====== ============================= ========================================
+
+The east-west groups sum to about 1,900 nets. At the overlap the gap offers 725 M4 and 543 M6
+tracks and the rows about 2,300 open M6 tracks, 3,689 open M4 to M7 tracks across the whole
+cut by the cut budget. Each cut across the macros carries at most 70% of its open tracks.
 
 Cut budget
 ----------
 
-The macros block M1 to M4, so a net that crosses a replay column from west to east has M6
-alone, and one that crosses it from north to south has M5 and M7. The arrangement is therefore
-also checked with cut lines across the replay block. Each vertical cut stands at the middle of a
-replay column or channel and each horizontal cut at the middle of a macro row. For each cut the
-budget counts two figures from the placed netlist.
+The arrangement is also checked with cut lines across the replay macros. Each vertical cut
+stands at the middle of a replay macro or channel and each horizontal cut at the middle of a
+macro row or of the gap. For each cut the budget counts two figures from the placed netlist.
 
 * Whole cut: the nets with pins on both sides, against the open M4 to M7 tracks across the
   whole core.
-* Over the block: the nets with pins on both sides and every pin within the block's span along
-  the cut, against the open tracks within that span (on a vertical cut, the M6 tracks over the
-  macros).
+* Over the block: the nets with pins on both sides and every pin within the replay macros'
+  span along the cut, against the open tracks within that span.
 
 A track is open where no supply wire or macro obstruction, widened by the layer's spacing and
 half its width, covers it at the cut. M1 to M3 serve the cells' own pins and wiring and are not
-counted. Every cut is planned at no more than 70% on both figures.
-
-With one bank in each column, three 512-bit buses crossed the double column at macro height in
-any order of the banks: the replay write data to the slots of channel B, channel A's read data
-to the framer, and the MAC receive data to the frame writer, 63% of the 2,454 open M6 tracks
-over the macros before any other net. With the columns holding bank halves, only the high half
-of the write data (256 nets) and the low half of the read data (256 nets) cross the double
-column, besides the MAC receive data where it runs over the block and about 40 bank row and
-enable nets. The budget is met only if the other nets (page table reads, walker and list
-control, register settings) cross elsewhere or stay on one side.
+counted. Every cut is planned at no more than 70% on both figures. The budget also lists the
+largest groups of nets across each cut by name, with bit indices removed.
 
 Pins
 ----
 
-The ports are placed by edge as listed below.
+The ports are placed by edge and segment as listed below, in die coordinates along the edge.
 
-========== ========================================================================================
-Edge       Ports
-========== ========================================================================================
-West       ``cxl_*``
-East       ``mac_*``
-North      ``pt_in``
-South      ``pt_out``, ``ring_in_*``, ``ring_out_*``, ``clk``, ``rst_n``, ``ring_clk``,
-           ``ring_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-========== ========================================================================================
+=================================== ======== ==================
+Ports                               Edge     Segment (um)
+=================================== ======== ==================
+``cxl_m2s_*``                       West     61.56 to 120.96
+``cxl_s2m_*``                       West     2.16 to 61.56
+``mac_tx_*``                        East     146.00 to 205.74
+``mac_rx_*``                        East     86.16 to 146.00
+``pt_in[287:0]``                    North    4.00 to 34.00
+``pt_in[575:288]``                  North    48.50 to 80.00
+``pt_out``                          South    4.00 to 90.00
+``ring_*``, clocks, resets, scan    South    92.00 to 108.00
+=================================== ======== ==================
+
+The ``pt_in`` segments stand over the north row's first pair and leave channel 1 free, and
+the bus crosses the row on M5 and M7 to its first stage in the south-west corner.
 
 Routing layers and power grid
 -----------------------------

@@ -92,6 +92,12 @@ tree, SE kept       growth          clock tree, repair   -141.2     -1.51      -
 tree, no dummies    growth          clock tree, repair   -149.1     -0.96      -11.0       n/a          n/a        17,259      115,667
 tree, no gate tree  growth          clock tree, repair   -154.6     -0.54      -12.6       n/a          n/a        16,901      114,619
 tree, BUFx8 leaves  growth          clock tree, repair   -154.6     -0.72      -13.9       n/a          n/a        16,987      115,164
+A1 staggered, free  arrangement     global route, trial  -51.6      -0.22      n/a         25,063 trk   n/a        16,293      109,002
+B1 aligned, free    arrangement     global route, trial  -138.9     -1.39      n/a         170,644 trk  n/a        16,448      109,952
+A2 split pt pins    arrangement     global route, trial  -48.1      -0.66      n/a         35,629 trk   n/a        16,349      109,276
+A3 to A5 fenced     arrangement     repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
+A6 pt south-west    arrangement     global route, trial  -63.4      -0.70      n/a         18,541 trk   n/a        15,873      107,978
+A7 SE kept          arrangement     global route, trial  -72.6      -1.23      n/a         21,409 trk   n/a        15,822      107,894
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -39,15 +39,78 @@ every layer, before any clock tree.
 2. Results
 ==========
 
-The table below gives each run's placed figures and its global route.
+The table below gives each run's placed figures and its global route. Runs A3 to A5 were
+stopped in the legalization after repair and have no placed figures.
 
-======================  =========  ========  ========  ===========  =======  =========
-Run                     WNS ps     TNS ns    Cells     Area um2     GPL %    Overflow
-======================  =========  ========  ========  ===========  =======  =========
-A1 staggered, free      -51.6      -0.22     109,002   16,292.9     2.61     25,063
-B1 aligned, free        -138.9     -1.39     109,952   16,447.9     3.20     170,644
-A2 as A1, split pins    -48.1      -0.66     109,276   16,348.5     2.07     35,629
-======================  =========  ========  ========  ===========  =======  =========
+=========================  =========  ========  ========  ===========  =======  =========
+Run                        WNS ps     TNS ns    Cells     Area um2     GPL %    Overflow
+=========================  =========  ========  ========  ===========  =======  =========
+A1 staggered, free         -51.6      -0.22     109,002   16,292.9     2.61     25,063
+B1 aligned, free           -138.9     -1.39     109,952   16,447.9     3.20     170,644
+A2 as A1, split pins       -48.1      -0.66     109,276   16,348.5     2.07     35,629
+A3 fences, A1 pins         stopped    n/a       n/a       n/a          9.93     n/a
+A4 fences, split pins      stopped    n/a       n/a       n/a          9.41     n/a
+A5 fences, pass-through    stopped    n/a       n/a       n/a          n/a      n/a
+   south-west
+A6 free, pass-through      -63.4      -0.70     107,978   15,872.6     1.68     18,541
+   south-west, scan
+   enable kept
+A7 as A1, scan enable      -72.6      -1.23     107,894   15,821.6     2.63     21,409
+   kept
+=========================  =========  ========  ========  ===========  =======  =========
 
-GPL % is the share of placement tiles that global placement's routing
-estimate found over capacity at its end.
+GPL % is the share of placement tiles that global placement's routing estimate found over
+capacity at its end.
+
+3. Choice of topology
+=====================
+
+The staggered rows left 25,063 tracks over against 170,644 for the aligned rows on the same
+netlist and settings, and placed setup was 87 ps better. In the aligned rows the corridor
+between the rows carried the replay control and the whole east-west flow, and the east band
+beside the frame buffer column was 21 um wide. Its overflow lay in channel 4 (13,823 tracks,
+vertical), in the east band (10,284, vertical) and over the high row (22,725, horizontal).
+The staggered rows are the arrangement in use.
+
+4. Causes in the staggered rows
+===============================
+
+In A1 the overflow was horizontal over the replay macros next to the overlap of the rows
+(5,924 tracks over bank 0's high half, 3,195 over bank 2's low half, 2,230 over bank 3's low
+half), 1,370 in the overlap and 1,676 vertical in channels 2 and 3. The cut budget put the
+vertical cuts at 126.8 and 143.2 um (the overlap) at 84.1% and 77.0% of their open tracks.
+Left free, the placer stretched the receive unpacker over 36 to 255 um in x (10th to 90th
+percentile of its cells), the framer over 116 to 264 um, the pass-through over the full
+height of the overlap and into channels 2 and 3, and the replay control into three places
+(tables under the north row, descriptors and walker in the south-west corner, counters in the
+north-east corner). About 1,000 replay nets, 560 unpacker nets and 700 pass-through nets
+crossed the overlap.
+
+* Split pass-through pins (A2). Keeping ``pt_in`` off channel 2 and ``pt_out`` off channel 3
+  raised the overflow to 35,629, mostly vertical in channels 2 and 3 and horizontal over the
+  rows next to the overlap, since the stages still spread through the overlap.
+* Fences (A3 to A5). The first fenced run stopped at once with GPL-0301, since the regions
+  tile the core and left no room for the six cells that no rule places. With the default
+  region left unfenced, global placement ended with 9.9% of its tiles over capacity against
+  2.6% free, with no routability inflation, because the corners are planned at 64% to 71% of
+  their free area and the placement density is 0.62. Legalization after repair had not ended
+  after 20 minutes, with cells allowed 2,000 sites of displacement, and the runs were stopped.
+  Fences are off.
+* Scan enable kept from repair (A7 against A1). Electrical repair had put a BUFx24 under each
+  leaf of the flow's own scan enable tree. Kept from repair, the placed design had 1,108 fewer
+  cells and 471 um2 less area, and the overflow fell from 25,063 to 21,409 tracks. Setup moved
+  from -51.6 to -72.6 ps, within the spread of placements of one netlist.
+* Pass-through in the south-west corner (A6 against A7). With ``pt_in`` over the north row's
+  first pair, ``pt_out`` on the south edge under the south-west corner and the stages there,
+  the bus runs north to south through the corner, across its east-west flow, and leaves the
+  overlap to that flow. The overflow fell to 18,541 tracks, and the cuts at the overlap to
+  77.8% and 57.3%. The overflow left is horizontal over bank 1's and bank 0's low halves
+  (4,335 and 2,196), over bank 0's high half (4,136) and bank 2's low half (1,956), 1,671 in
+  the overlap and 995 vertical in channel 1.
+
+5. Not checked
+==============
+
+No run was globally routed after a clock tree or detailed-routed. The aligned rows were tried
+only without fences. The figures of this record come from the closure netlist, before the RTL
+changes of the macro rows.
