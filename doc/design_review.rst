@@ -558,3 +558,230 @@ worse (``runs/floorplan.rst``, sections 11 to 14). CR-2 is closed by the same re
 states that both halves of a beat take one issue decision. CR-7, CR-8 and CR-13 worked out and
 need no change. CR-4 to CR-6, CR-9 to CR-12, CR-14 and CR-15 have no change yet and stay open as
 the table states.
+
+3 Review of the staggered macro rows
+====================================
+
+The floorplan of staggered macro rows was reviewed against the requirements and the
+Duboisia-CTB specification at commit ``00ccc16``. The review covers the Floorplan sections
+Arrangement, Regions, Crossing plan, Cut budget, Pins, Routing layers and power grid, and the
+Clock tree section. The plan, the run records, the flow scripts, the RTL and the interface
+document were not read, and the earlier sections of this review only for their format.
+
+Each case was worked from the specification's own figures and the kit's data. Macro pin
+positions come from the kit's macro views, in which every replay pin faces the channel and keeps
+its height in R0 and MY. Track counts use pitches of 36 nm on M3, 48 nm on M4 and M5 and 64 nm on
+M6 and M7, less the power straps of the specification's track cost table, and ports stand at
+least two tracks apart on M4 (west and east) and M5 (north and south). Free areas were
+recomputed from the table of macro sites with 1.08 um keep-outs. Wire cases were timed with
+OpenSTA at SS on the kit's LVT cells and hand-written RC networks, with the kit's layer
+resistance (20.3, 19.3 and 11.9 ohm/um on M4, M5 and M6) and 0.2 fF/um scaled by 1.15 for the
+kit update. Those timings have no coupling and no placed load, so they are estimates. Port
+widths that the specification does not give were counted from the MAC segment format
+(``mac_rx_*`` 561 pins, ``mac_tx_*`` 554).
+
+Severity follows sections 1 and 2. The table below gives each case with the change asked for
+and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - FR-1
+     - East-west corridor. The south-west corner meets the east of the block through standard
+       cells only across the gap between the rows (y 84.0 to 118.8 um). Its north side is the
+       low row with the mouth of channel 1, and east of it below the gap stands R0H, over which a
+       net reaches only channel 3. The gap has 725 M4 and 543 M6 tracks (1,268), or 888 at the
+       70% plan. The groups that the crossing plan sends through the gap cross x = 108 um with
+       about 1,850 nets (256 low write data to channel 2, 256 high write data, about 30 rows and
+       enables, 256 low read data from channel 1, 560 receive beat, 40 tag, 200 replay control
+       and 250 settings), 146% of the tracks and 208% of the plan. The least that the data flow
+       needs, 512 transmit and 560 receive bits crossing once each, is 1,072 nets, 121% of the
+       plan. The crossing plan compares the groups with the 3,689 tracks of the whole cut (51%),
+       which include about 2,300 M6 tracks over the rows. A net from the south-west corner
+       reaches those only through a pin channel mouth (FR-2) and over 33 to 67 um of macro
+       without a repeater. The cut budget's cuts span both rows, so none of them
+       shows the gap alone.
+     - High
+     - Count the gap as a cut of its own against the 70% plan. Give each east-west group its
+       route (the gap, or M6 over a row with the channel that it enters and its spans without a
+       repeater), and change the arrangement so that about 1,000 nets cross outside the gap,
+       for example with a second standard-cell corridor between the CXL and MAC sides, or with
+       one 512-bit bus routed over a row between channels whose mouths are widened for it.
+     - None yet. Cut budget with a cut over the gap alone, placed global route overflow
+   * - FR-2
+     - Pin channel mouths. Each replay pin channel opens at one end and carries about 534 nets
+       through its mouth: 256 write data to the issue entries, 256 read data after the 2:1 bank
+       mux, and 22 address, enable and clock nets. At 12.11 um (channels 1 and 3) the mouth has
+       300 M3, 252 M5 and 167 M7 open tracks, so it is at 74% of 719, and at 127% of the 419 on
+       M5 and M7 that the cut budget counts. Channels 2 and 4 (12.54 um) give 72% and 123%. If
+       the bank mux stands outside the channel, 790 nets give 110% and 106%. The read pins (0.05
+       to 36.77 um up each macro) lie at the far end of channels 3 and 4, so the read data runs
+       47 to 84 um along the channel past the write data pins, and the address, enable and clock
+       pins of channels 1 and 2 (79.4 to 83.7 um up) lie 80 um from their mouth.
+     - Medium
+     - Place the bank mux at the read pins inside each channel and say so. Widen every replay
+       channel to at least 12.9 um, where 534 nets are 70% of the open tracks on M3, M5 and M7,
+       and count M3 at the mouths. Count each mouth as a cut.
+     - None yet. Cut budget with a cut at each channel mouth
+   * - FR-3
+     - Frame buffer channel. Each frame macro has 521 pins facing the 16.0 um channel, 256 read
+       outputs on every M4 track from 0.05 to 12.29 um up the macro and 256 write inputs from
+       19.54 to 31.78 um (20.9 pins per um). The channel opens only to the south (y 106.92 um).
+       The specification places neither the even and odd bank mux nor the capture register, and
+       the crossing plan gives the frame buffer no route. If every net leaves by the mouth, 512
+       read nets after the mux, 512 write nets and about 20 address, enable and clock nets meet
+       397 M3, 333 M5 and 220 M7 open tracks, 110% of 950 (189% of the 553 on M5 and M7), and
+       164% without the mux in the channel.
+     - Medium
+     - State the routes of the frame channel. The bank mux and the capture register stand at
+       the read pins inside the channel, and the write data comes from the frame writer over the
+       odd column on M6 (33.25 um without a repeater, 1,369 open M6 tracks over the block). The
+       mouth then carries about 532 nets, 56% of 950.
+     - None yet. Cut budget with a cut at the frame channel mouth
+   * - FR-4
+     - Fill after growth. The region table gives the south-west corner 82.0% after repair and
+       88.4% after the ECO. The ceilings, 5 points over the average outside the pin channels, are
+       80.1% and 85.9% there, so the corner is over by 2.0 and 2.5 points, besides the 1.0 point
+       at synthesis that the specification states. The 15% repair growth has no derivation in the
+       specification, whose own counts grow 31.1% from synthesis to the clock tree and repair
+       (93,427 to about 122,500 cells). If the area grows as the count does, the corner reaches
+       93.5% after repair and 100.8% after the ECO, and 88.2% and 95.0% with the CSR moved to
+       the overlap.
+     - High
+     - Derive each unit's growth from the closure run's cell area by stage and apply it by
+       region. Move about 600 um2 (the CSR and about 150 um2 of replay control) into the
+       overlap, which brings the corner to 66.0% and the overlap to 65.3% at synthesis. Give
+       each region an absolute ceiling after the ECO as well as the relative one.
+     - Floorplan check, placed density after repair and after the ECO
+   * - FR-5
+     - Macro clock branch. The branch has one group for replay banks 0 and 1 and one for banks
+       2 and 3, each with a group buffer at its centre. In the rows the clock pins of banks 0 and
+       1 stand at the far end of channel 1 (y 202.5 um) and at the mouth of channel 3 (y
+       83.7 um), 227 um apart, and the group's centre (93.3, 143.1) lies on R2L. The centre of
+       banks 2 and 3 (172.1, 143.1) lies on the even frame buffer macro. Neither group buffer
+       can be placed there, and the leaves into channels 1 and 2 run 84 um along the channel.
+     - Medium
+     - Make one group for each channel (channels 1 to 4, the frame channel and the tracker
+       channels), with its group buffer at that channel's clock pins, and keep the same number of
+       repeaters in every chain.
+     - Macro branch lead at SS and FF in the clock stage, hold at the macro pins in sign-off
+   * - FR-6
+     - Transmit hold into the replay enables. The framer's hold while ``mac_tx_ready`` is low
+       reaches the macro enables, and the specification does not say whether the hold is a
+       register. If it follows the pin, the path from the east edge (y 143.84 um and above) to
+       the enables of banks 0 and 1 at the far end of channel 1 (y 202.3 um) has 1,000 - 500 -
+       30 - 55 - 78 = 337 ps before variation. Through the gap it runs about 370 um, which takes
+       about 390 ps with BUFx4 every 60 um on M4 and about 180 ps with BUFx12f every 80 um on
+       M6. The shorter way on M6 over the frame buffer and the low row (about 230 um) has two
+       spans of 66.5 um without a repeater, and the crossing plan lists neither way.
+     - Low
+     - State that the hold is a register, as the receive hold is, or list the path in the
+       crossing plan with its route and its budget.
+     - Setup at SS in sign-off from ``mac_tx_ready`` to the replay macro enables
+   * - FR-7
+     - Clock insertion estimate. The 350 ps target allows 120 ps at SS for a 350 um trunk,
+       34 ps per 100 um. A repeated line timed at SS gives 59 ps per 100 um on M5 with BUFx12f
+       every 80 um (slew 54 ps) and 49 ps on M6, so the trunk takes 171 to 207 ps and the
+       estimate is 371 to 407 ps. In the rows the trunk from the ``clk`` pin (core x 89.8 to
+       105.8 um on the south edge) to the north-east corner runs about 370 um through the gap.
+     - Low
+     - Set the insertion estimate from the timed line, about 380 to 410 ps, and the hold
+       allowance for variation at 10% of it (38 to 41 ps).
+     - Clock stage and final layout, insertion at SS
+   * - FR-8
+     - Power grid density. The grid is sized for 17 uA/um2, a fifth above the second pass's
+       peak of 14.1 uA/um2 in channel A, which the outline at 52% raises to 16.0 uA/um2. At 52%
+       the column floorplan planned channel A at 58.3%, and the rows plan the south-west corner
+       at 71.3%, 1.22 times as full. At the same power per cell area the peak becomes
+       19.6 uA/um2, and 21.1 uA/um2 after the ECO's 7.7%. The sizing table's drops at 17 uA/um2
+       (4.9, 3.5 and 2.0 mV) and the 5.8 mV of the rails, V2 and the via stacks make 16.2 mV,
+       which scales to 18.7 mV and, after the ECO, 20.1 mV (96% of 21 mV). The closure run's
+       routed 13.7 mV, scaled the same way, gives 18.0 mV after the ECO.
+     - Medium
+     - Size the grid from the peak of the rows' placed design, and run the static analysis on
+       the ECO database as well.
+     - Sign-off ``ir`` on the frozen and the ECO databases
+   * - FR-9
+     - Pass-through output over the trackers. The crossing plan says that ``pt_out`` crosses
+       nothing, but its segment (core x 1.84 to 87.84 um) lies along the trackers (core x 34.56
+       to 88.71 um, y 0 to 33.6 um). About 220 of the 576 pins lie under tracker macros and about
+       130 under the two tracker channels, which face 420 tracker pins each. Those bits run 37 to
+       45 um over the trackers from stage 2 placed north of them. Timed at SS from DFFHQNx1,
+       38 and 45 um on M5 arrive 128 and 137 ps after the clock with a slew of 178 and 199 ps,
+       within the 520 ps left inside and the 320 ps slew limit, so only the plan is wrong.
+     - Low
+     - List ``pt_out`` over the trackers in the crossing plan, and place stage 2 of those bits
+       north of the trackers.
+     - Crossing check of the placed design
+   * - FR-10
+     - Region table against the sites. From the macro sites and keep-outs the overlap and the
+       four pin channels recompute within 1.2 um2, but the north-east corner has 6,112.5 um2
+       free against 5,918.4 um2 in the table. The 194.1 um2 is 2.01 um over the 96.48 um height
+       of the frame buffer block, as if its channel were 14 um wide. The south-west corner gives
+       11,208 to 11,266 um2 against 11,171.0 um2, depending on the tracker sites, of which only
+       the first and the last are given. Channels of 10.0 um put the inner two trackers off the
+       0.432 um macro grid.
+     - Low
+     - Give all four tracker sites and the frame channel width as placed, and write the region
+       table from the same sites.
+     - Floorplan check
+   * - FR-11
+     - Stale sections. The specification keeps the column floorplan in its Region area table and
+       Cut-line table sections (strips, channels A and B, cuts v1 to v6 over banks), in the clock
+       tree's Structure (a trunk across the replay columns) and Port registers (the pass-through's
+       first stage in the north margin), in Static IR drop (channel A and the east strip) and in
+       Cost in routing tracks (M6 over the replay columns). The grid table puts M5 straps over
+       each macro, and the text says that no strap is added over the replay macros. The
+       specification therefore holds two region tables, and it gives no cut-line table for the
+       rows.
+     - Low
+     - Remove the column tables and text, state the M5 straps once, and give the cut budget of
+       the placed rows.
+     - Floorplan check, cut budget
+
+The cases below were worked and found consistent with the specification.
+
+* Macro and core areas. The macros cover 29,692 um2 of a 54,142.1 um2 core, and
+  13,120.4 um2 of cells over the 24,450.1 um2 left give 53.7%. The region table's cells add up
+  to 13,120.4 um2, its fills recompute at synthesis, after 15% and after 7.7%, the average
+  outside the pin channels is 65.3%, and moving the CSR gives 67.3%.
+* Macro sites. Every x stands on the 0.432 um grid and every y on the 2.16 um grid, the
+  channels are 12.11, 12.54 and 16.0 um wide, the rows overlap over 49.68 um, the gap is
+  34.80 um, and the frame buffer block ends 1.26 um below the north edge of the core.
+* Pin segments at two tracks. ``cxl_m2s_*`` and ``cxl_s2m_*`` each have 618 places on M4 in
+  59.4 um, so each holds the 512-bit stream with up to 106 other pins. ``mac_tx_*`` has 554
+  pins on 622 places (89%), ``mac_rx_*`` 561 on 623 (90%), ``pt_in[287:0]`` 288 on 312 places
+  on M5 (92%) and ``pt_in[575:288]`` 288 on 328 (88%). ``pt_out`` has 576 pins on 895 places
+  (64%), and the ring, clock, reset and scan ports have 55 pins on 166 places (33%).
+* ``pt_in`` over the low row. Each 30 um segment has 514 open M5 tracks (the macro straps take
+  8 of 45) and 413 open M7 tracks for 288 nets (31%). From a BUFx2 at the pin, 88, 95 and
+  110 um of M5 to stage 1 arrive 65, 70 and 82 ps after the input delay, with a slew of 146,
+  159 and 187 ps at SS, against the 520 ps left inside and the 320 ps slew limit.
+* Pass-through latency. Both stages stand in the south-west corner, stage 1 under the low row
+  and stage 2 at the south edge, 75 to 115 um apart in standard cells, so two registers and no
+  more give the two cycles.
+* Replay read to the framer. The longest read, from the top of the read pins of channel 1 to
+  the framer in the north-east corner, is about 260 um. It takes 130 to 270 ps with repeaters
+  (49 to 105 ps per 100 um at SS) against about 650 ps for the bank mux and the wire, so no
+  stage follows the replay read. A stage there would cost 1 ns of the 1,073.5 ns covered
+  (0.1%).
+* Replay control and the issue entries. The third copy of the write enables stays with the
+  commit logic in the south-west corner, so the decision to move the slot needs no state from
+  the channels. The read's row, bank and enable reach the farthest issue entry (channel 4)
+  over about 210 um, against 787 ps into a macro after the variation, the derated setup and a
+  78 ps branch lead.
+* Hold at the macros. An issue entry drives its macro from the same channel, so with the
+  branch leading by at least 50 ps the hold slack is the clock-to-output time less 8 ps.
+* Receive latency. The tag path of cycle 2, from the capture register at the frame channel to
+  the register at the trackers, runs about 224 um through the gap and takes about 390 to
+  515 ps with the narrow rotator, so the receive path keeps its 6 cycles against the limit
+  of 7.
+* Straps over the replay macros. M7 at 10.8 um crosses each 33.25 um macro at least three
+  times per net, and the M5 straps take 8 of 45 M5 tracks over the macros, which the ``pt_in``
+  case above already counts.
