@@ -611,7 +611,8 @@ channel of 12.11 or 12.54 um, and the two pairs stand back to back. The rows ove
 49.68 um, and a gap of 34.80 um lies between them. The frame buffer is a block of two columns,
 the even bank west of a 16.0 um channel and the odd bank east of it, against the north edge in
 the north-east corner. The trackers stand along the south edge of the south-west corner as two
-face-to-face pairs with a 10.0 um channel each. All macros stand in R0 or MY, on the 0.432 um
+face-to-face pairs with a channel of 10.22 um each, the least step of the macro grid at or
+over 10 um. All macros stand in R0 or MY, on the 0.432 um
 by 2.16 um macro grid, placed by instance name. Their sites are given below in core
 coordinates (lower left, um).
 
@@ -628,8 +629,10 @@ Replay bank 2, high half    186.624      0.00         MY      Channel 4
 Replay bank 3, high half    232.416      0.00         R0      Channel 4
 Frame even bank, low, high  157.680      155.52, 108  MY      Frame channel
 Frame odd bank, low, high   206.928      155.52, 108  R0      Frame channel
-Trackers 0 to 3             34.560 to    0.00         MY, R0  Tracker channels
-                            80.352                            
+Trackers 0 and 1            34.560,      0.00         MY, R0  Tracker channel 1
+                            53.136
+Trackers 2 and 3            61.776,      0.00         MY, R0  Tracker channel 2
+                            80.352
 =========================== ============ ============ ======= ==============================
 
 The south-west corner (108.0 x 118.8 um) takes the CXL pins, remap, restore, the trackers,
@@ -699,8 +702,9 @@ Group                       Nets   Crosses on                    Registered or b
 =========================== ====== ============================= ========================================
 ``pt_in``                   576    North row over R0L and R1L,   Port pins, stage 1 in the south-west
                                    M5 and M7, 84 um              corner
-``pt_out``                  576    None (south edge of the       Stage 2 in the south-west corner
-                                   south-west corner)
+``pt_out``                  576    The tracker row, M5 and M7,   Stage 2 in the south-west corner,
+                                   33.6 um, for the pins under   port pins on the south edge
+                                   it
 Replay write, low half      256    Gap to channels 1 and 2       Write slot (south-west), issue entries
                                                                  in channels 1 and 2
 Replay write, high half     256    Gap and overlap, M2, M4, M6   Write slot (south-west), issue entries
@@ -908,13 +912,13 @@ the share of each signal layer's tracks that the straps take.
 Layer  Where                                  Second pass          This grid
 ====== ====================================== ==================== ====================
 M3     Over the standard-cell rows            8 of 150 (5.3%)      8 of 75 (10.7%)
-M6     Everywhere, over the replay columns    12 of 169 (7.1%)     12 of 169 (7.1%) *
-M7     Everywhere, over the replay columns    20 of 338 (5.9%)     20 of 169 (11.9%)
+M6     Everywhere, over the replay macros     12 of 169 (7.1%)     12 of 169 (7.1%) *
+M7     Everywhere, over the replay macros     20 of 338 (5.9%)     20 of 169 (11.9%)
 ====== ====================================== ==================== ====================
 
-\* One more pair of 12 tracks along the north edge, in the margin above the replay columns.
+\* One more pair of 12 tracks along the north edge, over the north macro row and the north-east corner.
 
-M6, the only horizontal signal layer over the replay columns, keeps its tracks there. M4 and M5
+M6, the only horizontal signal layer over the replay macros, keeps its tracks there. M4 and M5
 lose a pad at each M3 to M6 via stack, twice as many as before, over the standard-cell rows
 only.
 
