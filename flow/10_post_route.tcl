@@ -69,7 +69,8 @@ elapsed "electrical repair"
 # The last-gasp phase of setup repair aborted in odb's journal (commitEco)
 # inside the incremental route on the closure layout, so it is skipped here.
 repair_timing -setup -setup_margin $setup_margin -repair_tns $post_route_tns_percent \
-  -max_passes $post_route_max_passes -max_iterations $post_route_max_iterations -skip_last_gasp
+  -max_passes $post_route_max_passes -max_iterations $post_route_max_iterations -skip_last_gasp \
+  {*}$repair_setup_options
 elapsed "setup repair"
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $post_route_hold_buffer_percent

@@ -164,7 +164,8 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
 step "setup repair"
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
+  {*}$repair_setup_options
 
 step "hold repair"
 unset_dont_use $hold_cells

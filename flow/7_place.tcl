@@ -16,7 +16,8 @@ estimate_parasitics -placement
 # is bounded by its share of endpoints and its iteration count. The core
 # holds the macros, already 56% of it, so no utilization bound is given.
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
+  {*}$repair_setup_options
 
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring

@@ -471,7 +471,8 @@ report_stage_timing 8_cts_start
 report_path_families 8_cts_start
 
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
+  {*}$repair_setup_options
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
@@ -512,7 +513,8 @@ report_stage_timing 8_cts_hold
 # Hold buffers land beside the pins they serve, and legalizing them moves
 # their neighbours, so setup is repaired once more.
 repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-  -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+  -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
+  {*}$repair_setup_options
 detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose

@@ -35,7 +35,8 @@ report_path_families 9_grt_start
 if {$route_repair} {
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent \
-    -max_passes $repair_max_passes -max_iterations $repair_max_iterations
+    -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
+      {*}$repair_setup_options
   unset_dont_use $hold_cells
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells

@@ -362,6 +362,12 @@ set repair_tns_percent     20
 set repair_max_passes      10
 set repair_max_iterations  3000
 
+# Buffer removal in setup repair aborts in odb's journal (commitEco, an
+# empty journal stack) in the first pass on the staggered rows' placed
+# design, the same way at every run at one thread, so every setup repair
+# skips it. With it skipped the same repair ends normally.
+set repair_setup_options {-skip_buffer_removal}
+
 # ----------------------------------------------------------------------------
 # 8 Clock tree
 # ----------------------------------------------------------------------------
