@@ -922,52 +922,31 @@ M6, the only horizontal signal layer over the replay macros, keeps its tracks th
 lose a pad at each M3 to M6 via stack, twice as many as before, over the standard-cell rows
 only.
 
-Region area table
------------------
-
-The floorplan stage writes this table from the netlist to ``floorplan_regions.txt`` in its build
-folder. On the frozen netlist at 52% it reads as below (rectangles in core coordinates, the core
-starting 2.16 um inside the die).
-
-============== ============================== ========= ========= ====== =====================================
-Region         Rectangle (um)                 Free um2  Cells um2 Util   Units
-============== ============================== ========= ========= ====== =====================================
-West           0 to 32.83, 0 to 203.58        5,082.1   3,015.6   59.3%  Remap, restore
-Middle         32.83 to 86.40, 0 to 203.58    3,881.6   2,289.0   59.0%  Unpacker, packer, 48% of frame writer
-Channel A      119.65 to 136.08, 12.96 to     2,400.1   1,398.3   58.3%  Scheduler, 21% of replay
-               181.44
-Channel B      202.59 to 220.32, 12.96 to     2,618.4   1,569.9   60.0%  36% of replay
-               181.44
-North          86.40 to 253.57, 181.44 to     3,584.0   2,065.4   57.6%  43% of replay (page tables), 45% of
-               203.58                                                    pass-through
-South          86.40 to 253.57, 0 to 12.96    2,015.9   1,088.0   54.0%  55% of pass-through, 32% of frame
-                                                                         writer, CSR, ring node, resets
-East           253.57 to 265.95, 0 to 203.58  2,334.2   1,317.0   56.4%  Framer, 20% of frame writer
-============== ============================== ========= ========= ====== =====================================
-
 Cut-line table
 --------------
 
-The cut budget of the placed design at 52%, with the page tables fenced in the north margin,
-is given below (``make cut-budget``, run record ``runs/floorplan.rst``). Cuts v1 to v6 are
-vertical, from west to east, and h1 and h2 horizontal, from south to north.
+The cut budget of the placed design on the staggered rows is given below (``make cut-budget``
+on run M1, commit ``954efe7``, run record ``runs/arrangement.rst``). Cuts v1 to v10 are vertical,
+from west to east, at the middle of each replay macro and channel, and h1 to h3 horizontal, at
+the middle of the south row, the gap and the north row.
 
-===== ====================== ======== ====== ====== ====== ====== ====== =====================================
-Cut   Position               At (um)  Nets   Tracks Use    Block  Tracks Use over the block
-===== ====================== ======== ====== ====== ====== ====== ====== =====================================
-v1    Bank 0                 105.19   1,998  3,701  54.0%  1,139  2,454  46.4%
-v2    Channel A              130.03   4,623  7,203  64.2%  3,001  5,955  50.4%
-v3    Bank 1                 154.87   3,614  3,701  97.6%  1,958  2,454  79.8%, over
-v4    Bank 2                 188.13   3,753  3,701  101.4% 1,958  2,454  79.8%, over
-v5    Channel B              213.62   4,897  7,203  68.0%  3,242  5,955  54.4%
-v6    Bank 3                 239.10   2,557  3,701  69.1%  1,416  2,454  57.7%
-h1    Lower macro row        57.12    3,805  8,804  43.2%  1,383  5,451  25.4%
-h2    Upper macro row        141.36   2,726  8,804  31.0%  1,061  5,451  19.5%
-===== ====================== ======== ====== ====== ====== ====== ====== =====================================
+===== ======================== ======== ====== ====== ====== ======================================
+Cut   Position                 At (um)  Nets   Tracks Use    Largest driver classes
+===== ======================== ======== ====== ====== ====== ======================================
+v2    Channel 1                41.47    4,618  6,490  71.2%  replay 934, remap 823, restore 759
+v3    Bank 1, low half         64.14    3,361  4,739  70.9%  unpacker 970, replay 492
+v4    Bank 2, low half         97.41    3,931  5,440  72.3%  replay 2,583, unpacker 552
+v5    Bank 3 low, bank 0 high  126.78   2,805  3,689  76.0%  replay 1,681, unpacker 580, framer 385
+v6    Channel 3                143.20   2,148  3,689  58.2%  replay 1,016, unpacker 590
+v8    Frame buffer, bank 2     205.41   3,477  5,440  63.9%  frame writer 895, framer 761, CSR 503
+      high
+h2    Gap between the rows     103.56   5,224  9,208  56.7%  replay 1,579, unpacker 1,085
+h3    North row                162.96   4,654  8,480  54.9%  replay 1,757, framer 1,080
+===== ======================== ======== ====== ====== ====== ======================================
 
-The cuts over banks 1 and 2 are over the 70% limit on both figures. The three buses of the Cut
-budget section take 1,536 of the 1,958 nets there, and the rest are page table reads, walker and
-list control and register settings. This is open.
+Cuts v2 to v5 are over the 70% limit, v5 at the rows' overlap most. The rows not listed are
+within 65%. This is open, and the issue entries' and read buses of channel 1 and the replay
+control's spread between the corners are the main users (``runs/arrangement.rst``, section 5).
 
 Clock tree
 ==========

@@ -108,9 +108,55 @@ crossed the overlap.
   (4,335 and 2,196), over bank 0's high half (4,136) and bank 2's low half (1,956), 1,671 in
   the overlap and 995 vertical in channel 1.
 
-5. Not checked
+5. The RTL of the macro rows with the scaled estimate
+=====================================================
+
+Run M1 is the flow at commit ``954efe7``: the staggered rows of A6, the RTL with one write slot
+and the issue entries per bank and half (96,126 cells, 13,120.4 um2 after the scan swap,
+``runs/issue_stage.rst``), and the placement and global-route estimates' wire capacitance
+scaled by 1.26 to what extraction showed (``runs/timer.rst``). It was built with ``make
+route-placed cut-budget`` at 6 threads for global placement.
+
+With the scaled estimate the placed design reads what the routed one will. Electrical repair
+left -559.8 ps, and setup repair's first pass then aborted in odb's journal (``commitEco`` on
+an empty journal stack) at every run at one thread. With buffer removal skipped the same repair
+ended at -314.0 ps, and every setup repair of the flow now skips it. The placed figures read::
+
+   Setup WNS (ps)          -318.3
+   Setup TNS (ps)       -131354.8
+   Cells                   111886
+   Cell area (um2)        16807.6
+    -318.3     31       156  u_replay.d_bank[0]_reg/QN -> u_tx_framer.o_data[258]_reg/D
+    -143.9     30       183  u_replay.out_first_reg/QN -> u_tx_framer.o_data[60]_reg/D
+    -136.4     24         3  u_tx_framer.read_hold_reg/QN -> u_replay.send_offset[3]_reg/D
+    -121.8     29        11  u_scheduler.g_peer[0].recorded_session[7]_reg/QN -> ...session[5]_reg/D
+
+The worst families run from the replay's bank select and beat kind through the read multiplexer
+to the framer's output and skid registers, about 200 um from the north row's channels. Global
+routing of the placed design left 57,800 tracks over (M6 25,767, M4 12,968, M5 7,113), against
+18,541 for A6. The overflow moved to the north row's west pair: 10,771 horizontal and 1,810
+vertical tracks over bank 1's low half, 6,768 vertical and 1,777 horizontal over bank 0's low
+half, and 2,656 vertical in channel 1, where the ``pt_in`` bus descends beside a channel that
+now takes 512 issue entry bits from the write slot and sends out 512 read data bits. The cut
+at 97.4 um carries 72.3% of its tracks, 2,583 of its nets the replay unit's.
+
+The floorplan check passes every item but utilization (53.7% against 52% +- 1%, from the RTL's
+274 um2), and each region's synthesized cells as placed stay within 70% (55.6% to 63.4%).
+
+======================  =========  ==========  ========  ===========  =========
+Run                     WNS ps     TNS ns      Cells     Area um2     Overflow
+======================  =========  ==========  ========  ===========  =========
+A6, closure RTL         -63.4      -0.70       107,978   15,872.6     18,541
+M1, RTL of the rows,    -318.3     -131.35     111,886   16,807.6     57,800
+scaled estimate
+======================  =========  ==========  ========  ===========  =========
+
+The two changes were not separated, so the record does not say how much of the rise in overflow
+comes from the 3,908 cells that repair adds against the scaled estimate and how much from the
+issue entries' buses at the channels.
+
+6. Not checked
 ==============
 
 No run was globally routed after a clock tree or detailed-routed. The aligned rows were tried
-only without fences. The figures of this record come from the closure netlist, before the RTL
-changes of the macro rows.
+only without fences. Runs A1 to A7 and B1 use the closure netlist and the unscaled estimate.
