@@ -685,8 +685,8 @@ Channel 4    219.87 0.00 232.42 84.00     872.1    227.1    26.0%    29.9%    32
 The south-west corner is planned 1.0 point over the ceiling at synthesis. This is an open
 item, and moving the CSR (454 um2) to the overlap would bring it to 67.3%. Global placement
 runs without fences. With fences on every region the corners were packed past the placement
-density (``runs/arrangement.rst``), so the rules plan the fill but do not bind the placer,
-and the floorplan check compares the placed design with them.
+density (``runs/arrangement.rst``), so the rules plan the fill but do not bind the placer.
+The floorplan check holds each region's synthesized cells, as placed, to 70% of its free area.
 
 Crossing plan
 -------------
