@@ -3144,7 +3144,7 @@ module ctb_tb;
   // ==========================================================================
 
   task automatic test_stalls();
-    plan_checks('{"random_stalls", "counters_read_in_traffic", "credits_at_rest"});
+    plan_checks('{"ready_patterns", "random_stalls", "counters_read_in_traffic", "credits_at_rest"});
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
     mac.tx_ready_percent = 70;
@@ -3164,6 +3164,18 @@ module ctb_tb;
       peers[p].min_flits = 1;
     end
     start_traffic(all_peers());
+
+    // Every pattern of up to four ready cycles and four stall cycles, so that a stall meets each
+    // fill of the output entries with the beats still on their way from the replay macros
+    for (int high = 1; high <= 4; high++) begin
+      for (int low = 1; low <= 4; low++) begin
+        mac.tx_ready_high = high;
+        mac.tx_ready_low = low;
+        wait_cycles(300);
+      end
+    end
+    mac.tx_ready_high = 0;
+    check_passed("ready_patterns");
 
     // Counters read while traffic runs; the totals must still add up
     for (int round = 0; round < 4; round++) begin

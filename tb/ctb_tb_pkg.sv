@@ -1760,6 +1760,9 @@ package ctb_tb_pkg;
 
     // Transmit side, frames from the bridge
     int             tx_ready_percent;
+    int             tx_ready_high;
+    int             tx_ready_low;
+    int             tx_ready_phase;
     bit             tx_ready;
     bit             tx_in_frame;
     octets_t        tx_bytes;
@@ -1804,6 +1807,9 @@ package ctb_tb_pkg;
       this.board = board;
       random = new(seed);
       tx_ready_percent = 100;
+      tx_ready_high = 0;
+      tx_ready_low = 0;
+      tx_ready_phase = 0;
       tx_ready = 1'b1;
       tx_in_frame = 1'b0;
       tx_stalled = 1'b0;
@@ -1835,6 +1841,15 @@ package ctb_tb_pkg;
 
     function bit in_window();
       return board.cycle >= window_start && board.cycle < window_end;
+    endfunction
+
+    // Ready in a fixed pattern while tx_ready_high is set, else at random
+    function bit next_tx_ready();
+      if (tx_ready_high == 0) begin
+        return random.chance(tx_ready_percent);
+      end
+      tx_ready_phase = (tx_ready_phase + 1) % (tx_ready_high + tx_ready_low);
+      return tx_ready_phase < tx_ready_high;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1884,7 +1899,7 @@ package ctb_tb_pkg;
       if (in_reset) begin
         tx_in_frame = 1'b0;
         tx_stalled = 1'b0;
-        tx_ready = random.chance(tx_ready_percent);
+        tx_ready = next_tx_ready();
         ready = tx_ready;
         return;
       end
@@ -1953,7 +1968,7 @@ package ctb_tb_pkg;
         tx_in_frame = 1'b0;
         tx_stalled = 1'b0;
       end
-      tx_ready = random.chance(tx_ready_percent);
+      tx_ready = next_tx_ready();
       ready = tx_ready;
     endfunction
 
