@@ -50,7 +50,7 @@ module ctb_replay #(
   output logic                 issue_valid,
   input  logic                 read_hold,
 
-  // Beats to the framer, one cycle after the read
+  // Beats to the framer, two cycles after the read
   output logic                 out_valid,
   output logic [511:0]         out_data,
   output logic [2:0]           out_peer,
@@ -1063,37 +1063,52 @@ module ctb_replay #(
   end
 
   // Read data stage
-  logic        d_valid;
-  logic [1:0]  d_bank;
+  localparam int FIELDS = 3 + 2 + 1 + 1 + 16 + 5 + 17;
+
+  logic              d_valid;
+  logic [1:0]        d_bank;
+  logic [FIELDS-1:0] d_fields;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      d_valid      <= 1'b0;
-      d_bank       <= '0;
-      out_peer     <= '0;
-      out_kind     <= '0;
-      out_first    <= 1'b0;
-      out_last     <= 1'b0;
-      out_sequence <= '0;
-      out_flits    <= '0;
-      out_context  <= '0;
+      d_valid  <= 1'b0;
+      d_bank   <= '0;
+      d_fields <= '0;
     end else begin
       d_valid <= issue_present;
       if (issue_present) begin
-        d_bank       <= i_bank;
-        out_peer     <= i_peer;
-        out_kind     <= i_kind;
-        out_first    <= i_first;
-        out_last     <= i_last;
-        out_sequence <= i_sequence;
-        out_flits    <= i_flits;
-        out_context  <= i_context;
+        d_bank   <= i_bank;
+        d_fields <= {i_peer, i_kind, i_first, i_last, i_sequence, i_flits, i_context};
       end
     end
   end
 
-  assign out_valid = d_valid;
-  assign out_data  = bank_read_data[d_bank];
+  // Read stage
+  // The bank multiplexer output and the beat's fields are registered before
+  // they cross to the framer, so that the read data and the framer's select
+  // each have a cycle for the wire. The stage holds every frame one cycle
+  // longer, which the framer's hold and the replay coverage count.
+  logic              read_stage_valid;
+  logic [511:0]      read_stage_data;
+  logic [FIELDS-1:0] read_stage_fields;
+
+  always_ff @(posedge clk) begin
+    read_stage_data <= bank_read_data[d_bank];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_stage_valid  <= 1'b0;
+      read_stage_fields <= '0;
+    end else begin
+      read_stage_valid  <= d_valid;
+      read_stage_fields <= d_fields;
+    end
+  end
+
+  assign out_valid = read_stage_valid;
+  assign out_data  = read_stage_data;
+  assign {out_peer, out_kind, out_first, out_last, out_sequence, out_flits, out_context} = read_stage_fields;
 
   // ==========================================================================
   // Walker: frame release and page return

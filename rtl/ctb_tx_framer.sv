@@ -364,25 +364,29 @@ module ctb_tx_framer #(
   end
 
   // ==========================================================================
-  // Output register and two skid entries
+  // Output register and three skid entries
   // ==========================================================================
 
   // Reads are issued against a registered hold, so a beat presented while
-  // mac_tx_ready falls still has an entry, and one entry more covers the beat
-  // already in the macro.
+  // mac_tx_ready falls still has an entry, and two entries more cover the
+  // beats already in the macro and in the replay's read stage.
   logic         o_valid;
   logic         s1_valid;
   logic         s2_valid;
+  logic         s3_valid;
   logic [511:0] o_data;
   logic [551:0] s1_entry;
   logic [551:0] s2_entry;
+  logic [551:0] s3_entry;
   logic [551:0] in_entry;
   logic         pop;
   logic         o_valid_next;
   logic         s1_valid_next;
   logic         s2_valid_next;
-  logic [1:0]   count_next;
+  logic         s3_valid_next;
+  logic [2:0]   count_next;
   logic         presented;
+  logic         presented_before;
 
   assign in_entry = {beat_empty, beat_eop, beat_sop, beat_data};
   assign pop      = o_valid && mac_tx_ready;
@@ -391,38 +395,47 @@ module ctb_tx_framer #(
     if (pop) begin
       o_valid_next  = s1_valid || out_valid;
       s1_valid_next = s2_valid || (out_valid && s1_valid);
-      s2_valid_next = out_valid && s2_valid;
+      s2_valid_next = s3_valid || (out_valid && s2_valid);
+      s3_valid_next = out_valid && s3_valid;
     end else begin
       o_valid_next  = o_valid || out_valid;
       s1_valid_next = s1_valid || (out_valid && o_valid);
       s2_valid_next = s2_valid || (out_valid && s1_valid);
+      s3_valid_next = s3_valid || (out_valid && s2_valid);
     end
-    count_next = 2'(o_valid_next) + 2'(s1_valid_next) + 2'(s2_valid_next);
+    count_next = 3'(o_valid_next) + 3'(s1_valid_next) + 3'(s2_valid_next) + 3'(s3_valid_next);
     presented  = issue_valid && !read_hold;
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      o_valid   <= 1'b0;
-      s1_valid  <= 1'b0;
-      s2_valid  <= 1'b0;
-      read_hold <= 1'b0;
+      o_valid          <= 1'b0;
+      s1_valid         <= 1'b0;
+      s2_valid         <= 1'b0;
+      s3_valid         <= 1'b0;
+      presented_before <= 1'b0;
+      read_hold        <= 1'b0;
     end else begin
-      o_valid   <= o_valid_next;
-      s1_valid  <= s1_valid_next;
-      s2_valid  <= s2_valid_next;
-      read_hold <= (3'(count_next) + 3'(presented)) > 3'd2;
+      o_valid          <= o_valid_next;
+      s1_valid         <= s1_valid_next;
+      s2_valid         <= s2_valid_next;
+      s3_valid         <= s3_valid_next;
+      presented_before <= presented;
+      read_hold        <= (count_next + 3'(presented) + 3'(presented_before)) > 3'd3;
     end
   end
 
   logic o_clock;
   logic s1_clock;
   logic s2_clock;
+  logic s3_clock;
   logic s1_load;
   logic s2_load;
+  logic s3_load;
 
   assign s1_load = pop ? (s2_valid || (s1_valid && out_valid)) : (o_valid && !s1_valid && out_valid);
-  assign s2_load = pop ? (s2_valid && out_valid) : (s1_valid && !s2_valid && out_valid);
+  assign s2_load = pop ? (s3_valid || (s2_valid && out_valid)) : (s1_valid && !s2_valid && out_valid);
+  assign s3_load = pop ? (s3_valid && out_valid) : (s2_valid && !s3_valid && out_valid);
 
   ctb_clock_gate u_output_gate (
     .clk         (clk),
@@ -445,6 +458,13 @@ module ctb_tx_framer #(
     .gated_clk   (s2_clock)
   );
 
+  ctb_clock_gate u_skid3_gate (
+    .clk         (clk),
+    .enable      (s3_load),
+    .test_enable (scan_en),
+    .gated_clk   (s3_clock)
+  );
+
   // A skid entry is full only while the entries ahead of it are, so the
   // muxes below select on the skid state alone and mac_tx_ready reaches only
   // the clock gates and the valid bits.
@@ -457,7 +477,11 @@ module ctb_tx_framer #(
   end
 
   always_ff @(posedge s2_clock) begin
-    s2_entry <= in_entry;
+    s2_entry <= s3_valid ? s3_entry : in_entry;
+  end
+
+  always_ff @(posedge s3_clock) begin
+    s3_entry <= in_entry;
   end
 
   // Sideband is reset so that it is never unknown
