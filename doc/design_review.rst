@@ -25,9 +25,9 @@ its fix, and the verification plan gives the failing output. With the changes fo
 DR-25 merged and the reservation of DR-23 moved into the replay unit (commit ``f4a9029``), the
 twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to 23. DR-26 to DR-29 are
 long paths and a fan-out of the placed and routed closure design that the RTL must remove for
-the staggered arrangement of macro rows. Each change was shown failing first, either on a
-check that it adds or on a plausible fault of its new structure, as the verification plan
-gives.
+the staggered arrangement of macro rows, and DR-30 is a long path of the placed staggered
+rows. Each change was shown failing first, either on a check that it adds or on a plausible
+fault of its new structure, as the verification plan gives.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -327,6 +327,25 @@ The table below gives each fault with its fix and the run that covers it.
        ``clk`` edge with ``rst_n`` low instead of the third.
      - Bench runs ``resets`` and ``reset_traffic``, four-state reset simulation with its core
        start one ``clk`` edge later
+   * - DR-30
+     - On the staggered rows, with the placement estimate's wire capacitance scaled to what
+       extraction shows, placed setup at SS was -314 ps after repair on the transmit output
+       path. The read data of the north row crossed about 200 um to the framer in the cycle of
+       the macro read, and the beat's kind and first-beat flag fanned out to 512 multiplexer
+       bits over the same distance. Before repair the worst path was -559.8 ps, from
+       ``out_kind`` through select buffers across the die and a chain of ten wire buffers to
+       ``o_data``. The review of the staggered macro rows (section 3) had timed the read
+       data's wire alone and not the select's fan-out.
+     - Medium
+     - A read stage in the replay unit (``read_stage_*``) registers the bank multiplexer's
+       output and the beat's fields, so that the data and the select travel to the framer in
+       a cycle of their own. The framer gets a third skid entry for the beat in the stage,
+       and its hold counts the beats presented in the last two cycles. The stage lies between
+       the replay read and the processing of an acknowledgment, so it costs 1 ns of the round
+       trip covered (1,072.5 ns for two peers). Throughput and the timeout replay's
+       ``RETRY_TIMEOUT`` + 5 cycles are unchanged.
+     - Check ``ready_patterns`` (run ``stalls``), bench run ``workload`` (figure
+       ``tx_beats_per_kcycle``), check ``timeout_replay`` (run ``replay``)
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -298,16 +298,19 @@ whose frames are not yet written (`Credits`_), and a frame's reservation is retu
 its last beat is written. With two peers (``PEERS`` = 2) the open frames and the reservations
 therefore take up to 2 x (18 + 64) = 164 beats, which leaves 860 beats, or 47 whole frames
 (846 beats). Page rounding at the head of each chain costs at most 3 beats per peer and leaves
-the count at 47. These 47 frames cover a round trip of 47 x 22.84 = 1,073.5 ns. With four peers
-the same count gives 38 frames and 867.9 ns. Before credits reserved space the count was 54
-frames (1.23 us), so the reservation costs 7 frames of coverage in the worst case. A peer that
-sends without pause holds far less than its 64 beats (about 20 in the ``long_rtt`` run).
+the count at 47. These 47 frames take 47 x 22.84 = 1,073.5 ns on the line. The read stage
+holds every frame 1 ns longer (`Transmit path`_), so they cover a round trip of 1,072.5 ns.
+With four peers the same count gives 38 frames and 866.9 ns. Before credits reserved space the
+count was 54 frames (1.23 us), so the reservation costs 7 frames of coverage in the worst case.
+A peer that sends without pause holds far less than its 64 beats (about 20 in the ``long_rtt``
+run).
 
-A round trip of 1.3 us needs 57 frames in flight (1,300 / 22.84 = 56.9), or 57 x 18 + 164 =
-1,190 beats with the open frames and the reservations. The buffer is therefore 166 beats short
-and covers 1.07 us, which is 0.23 us (17%) less than the 1.3 us that the requirements state. At
-a round trip of 1.3 us, a peer that has all the traffic is held to 1,073.5 / 1,300 = 83% of
-400 Gb/s while it waits for acknowledgments. This shortfall is an open item.
+A round trip of 1.3 us needs 57 frames in flight (1,301 / 22.84 = 57.0 with the read stage),
+or 57 x 18 + 164 = 1,190 beats with the open frames and the reservations. The buffer is
+therefore 166 beats short and covers 1.07 us, which is 0.23 us (17.5%) less than the 1.3 us
+that the requirements state. At a round trip of 1.3 us, a peer that has all the traffic is
+held to 1,072.5 / 1,300 = 82.5% of 400 Gb/s while it waits for acknowledgments. This shortfall
+is an open item.
 
 The limit of 64 unacknowledged frames per peer binds before the buffer when frames are short.
 At the 864 beats that a peer alone can have in flight, 64 frames fill them only with frames of
@@ -319,9 +322,9 @@ analysis held 8 flits (9.3 beats), and 64 of them per 1,280-cycle round trip gav
 1,000 cycles. The replay buffer covers the round trip as derived here only for frames of at
 least 12 flits of 68 bytes.
 
-The table below gives the coverage for the cases that verification measures. The last row
-shows that the reset value of ``PAGE_CAP`` (128 pages, 512 beats) limits a single peer to about
-half the buffer.
+The table below gives the coverage for the cases that verification measures, each less the
+1 ns of the read stage. The third row shows that the reset value of ``PAGE_CAP`` (128 pages,
+512 beats) limits a single peer to about half the buffer.
 
 =========================================== ========= ============ =========== ==============
 Case                                        Beats     Frame        Frames      Round trip
@@ -329,17 +332,17 @@ Case                                        Beats     Frame        Frames      R
 =========================================== ========= ============ =========== ==============
 Two peers, 16 flits of 68 bytes             860       18, 22.84    47          1.07 us
 Two peers, 5 flits of 256 bytes             854       21, 26.68    40          1.07 us
-One peer at ``PAGE_CAP`` 128, 68-byte flits 430       18, 22.84    23          0.53 us
+One peer at ``PAGE_CAP`` 128, 68-byte flits 430       18, 22.84    23          0.52 us
 One peer alone, the other idle and Up       874       18, 22.84    48          1.10 us
 =========================================== ========= ============ =========== ==============
 
 The ``long_rtt`` run measures the last case in the bench, where the MAC takes one beat per
 cycle (512 Gb/s) and the distant peer's frames reach it 1,250 cycles after they leave. A frame
 then holds its pages for its 18 beats on the MAC, the 1,250 cycles, the peer's acknowledgment
-delay (4 cycles), the acknowledgment frame and the receive path to the replay unit, and the
-two cycles before a page is released, which is at most 1,300 cycles. The 864 beats of 48
-frames per 1,300 cycles give at least 665 beats per 1,000 cycles, and the run requires that
-figure of the distant peer, in frames of 16 flits.
+delay (4 cycles), the acknowledgment frame and the receive path to the replay unit, the read
+stage and the two cycles before a page is released, which is at most 1,300 cycles. The 864
+beats of 48 frames per 1,300 cycles give at least 665 beats per 1,000 cycles, and the run
+requires that figure of the distant peer, in frames of 16 flits.
 
 Frame buffer
 ------------
@@ -443,11 +446,25 @@ Transmit path
 
 The transmit path is the input register, the remap, the rotate and merge, the replay write
 register, the write slot and the issue entries at the macro rows, followed by the replay read,
-the header insertion and a skid register that drives ``mac_tx_*``. Its depth is free, but it
-must sustain one beat per cycle. The stages before the replay write add nothing to the round
-trip that the replay buffer covers. A stage between the replay read and the processing of an
-acknowledgment would hold every frame one cycle longer and cost 1 ns of it, and there is none
-beyond those that `Replay coverage`_ counts.
+the read stage, the header insertion and the output register that drives ``mac_tx_*``. Its
+depth is free, but it must sustain one beat per cycle. The stages before the replay write add
+nothing to the round trip that the replay buffer covers. A stage between the replay read and
+the processing of an acknowledgment holds every frame one cycle longer and costs 1 ns of it.
+The read stage is such a stage, and `Replay coverage`_ counts it.
+
+The read stage registers the bank multiplexer's output with the fields that travel with the
+beat (``read_stage_*`` in ``ctb_replay``). The read data of the north row would otherwise
+cross about 200 um to the framer in the north-east corner in the cycle of the macro read, and
+the beat's kind and first-beat flag would select the header into 512 multiplexer bits over the
+same distance. With the stage, the read data and the select each have a cycle of their own,
+and a beat reaches the framer two cycles after its read.
+
+The framer issues reads against a registered hold. A beat presented while ``mac_tx_ready``
+falls, the beat in the macro and the beat in the read stage all still arrive, so the output
+register has three skid entries behind it. The hold for the next cycle is raised when the
+entries that will be full then and the beats presented in this cycle and the cycle before
+number more than three. With the MAC ready, the output register alone is full and two beats
+are on their way, so reads continue in every cycle.
 
 A timeout replay starts from the retry timer of its peer. The timer is reloaded with
 ``RETRY_TIMEOUT`` in every cycle in which the peer has no frame outstanding, an acknowledgment
@@ -712,9 +729,9 @@ Replay write, high half     256    Gap and overlap, M2, M4, M6   Write slot (sou
 Replay rows and enables     about  Gap and overlap               Issue entries of each channel
                             40
 Replay read, low half       256    Gap and overlap to the        Macro outputs in channels 1 and 2,
-                                   north-east, M2, M4, M6        framer capture (north-east)
+                                   north-east, M2, M4, M6        read stage, framer (north-east)
 Replay read, high half      256    Overlap to the north-east     Macro outputs in channels 3 and 4,
-                                                                 framer capture
+                                                                 read stage, framer
 Receive beat to restore     about  Overlap and gap to the        Unpacker output register (north-east),
                             560    south-west, M2, M4, M6        restore (south-west)
 Tag to the trackers         about  As the receive beat           Unpacker tag register, tracker read

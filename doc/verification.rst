@@ -247,8 +247,8 @@ Run                 Named checks                                  Review items  
 ``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          random_stalls, counters_read_in_traffic,      DR-13            20,552
-                    credits_at_rest
+``stalls``          ready_patterns, random_stalls,                DR-13, DR-30     20,552
+                    counters_read_in_traffic, credits_at_rest
 ``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,151
                     lost_credit_update_m2s,                       DR-21, DR-25,
                     lost_credit_update_s2m,                       protocol model
@@ -759,6 +759,56 @@ below.
 A remap unit that takes the synchronized reset one cycle before the other units passes every
 run, so the bench does not see a skew of one cycle between units and cannot check that every
 unit leaves reset in the same cycle.
+
+The read stage of DR-30 adds the check ``ready_patterns`` to ``stalls``. Once traffic runs,
+``mac_tx_ready`` is held high for 1 to 4 cycles and low for 1 to 4 cycles, each of the 16
+patterns for 300 cycles, while the replay buffer holds a backlog, so that a stall meets every
+fill of the framer's output entries while beats are still on their way from the macros. The
+check was run against two plausible faults of the new structure, each a scratch copy of the RTL
+of commit ``dae302b`` with the fault and the bench of commit ``cca42a3``, built with Verilator,
+at seed 1. Both fail ``stalls`` in ``ready_patterns``, before ``random_stalls`` begins. The
+failures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Run
+     - Failure
+   * - DR-30: the read stage with the framer's two skid entries and its old hold
+     - ``stalls``, ``disable``, ``protocol``
+     - ``transmit frame: data frame of 734 bytes for 4 flits`` (cycle 3,532). A beat arrived
+       with every entry full and overwrote the last one.
+   * - DR-30: the third skid entry with a hold that leaves out the beat presented in the cycle
+       before
+     - ``stalls``, ``disable``, ``protocol``
+     - ``transmit frame: data frame of 990 bytes for 4 flits`` (cycle 3,508)
+
+``disable`` and ``protocol`` stall the MAC at random and fail too, at cycles 13,457 and 11,970
+for the first fault and 13,468 and 11,975 for the second. ``workload``, in which the MAC is
+always ready, passes with both. The bench with ``ready_patterns`` passes all twelve runs on the
+RTL before the stage (commit ``cca42a3``).
+
+The bench, coverage and mutants groups were run on commit ``dae302b``, pinned to three cores.
+The table below compares them with the figures of ``e275bd8``, whose RTL and bench are those
+before the stage.
+
+=============================== ============ ============
+Item                            ``e275bd8``  ``dae302b``
+=============================== ============ ============
+Lines covered                   99.5%        99.5%
+Branches covered                97.3%        97.2%
+Mutants caught, all modules     30 of 30     30 of 30
+Mutants caught, control logic   19 of 20     19 of 20
+=============================== ============ ============
+
+The ``ctb_rx_restore`` line 432 mutant survives again. Branch coverage falls by one branch, 893
+of 919 against 894. The ``else`` of ``if (pack_ready)`` in the packer's padding phase
+(``ctb_tx_packer`` line 150), a padding beat that waits for the replay write, was reached only
+in ``protocol``, for 30 cycles, and the stage moves that run's timing so that no run reaches it.
+With the bench of ``cca42a3`` on the RTL before the stage, coverage is 97.3% with the same
+branches missed as on ``e275bd8``.
 
 The check ``flush_in_mid_burst`` covers a burst cut by a disable. A flush by a retry limit or a
 remote reset takes the same path in the tag remap but is not run in the middle of a burst.

@@ -84,6 +84,7 @@ grid M3 at 5.4 um   power_grid      global route, trial  -199.7     -3.21      0
 eco legal. window   eco             ECO legalization     n/a        n/a        n/a         n/a          n/a        n/a         127,064
 eco routed 29392de  eco             GDS, sign-off        -2099.4    -628.84    -39.8       667,059 trk  1,432,980  19,240      127,064
 rtl rows, b811a17   issue_stage     floorplan            n/a        n/a        n/a         n/a          n/a        13,120 s    96,126 s
+rtl stage, dae302b  issue_stage     scan swap            n/a        n/a        n/a         n/a          n/a        13,625 s    99,182 s
 timer, 302809b      timer           final report, trial  -460.1     -69.86     -60.3       309,189 trk  718,412    17,863      118,346
 growth, 302809b     growth          clock tree, repair   -241.7     -2.87      -51.8       n/a          n/a        17,863      118,346
 repair, SE kept     growth          placement            -167.0     -1.16      1.2         n/a          n/a        16,079      108,145

@@ -80,3 +80,75 @@ flop too, and with it the probe passes at 6 cycles in every start segment and fl
 floorplan stage's region rules name the reset copies by their units. No
 placement or timing was run on these netlists, and ``make ci`` was not run, since its flow
 runs through placement on the floorplan that the staggered rows replace.
+
+5. Read stage on the transmit read path
+=======================================
+
+On the staggered rows, with the placement estimate's wire capacitance scaled by 1.26 to match
+extraction, placed setup at SS was -314 ps after repair on the transmit output path, and
+-559.8 ps before repair. The worst path ran from ``u_replay.out_kind[1]`` through select
+buffers across the die and ten wire buffers to ``u_tx_framer.o_data[500]``. The read data of
+the north row and the beat's kind and first-beat flag, which select the header into 512
+multiplexer bits, crossed about 200 um to the framer in the cycle of the macro read (design
+review, DR-30).
+
+A read stage in the replay unit (``read_stage_*``) now registers the bank multiplexer's output
+and the beat's fields, so that the data and the select each get a cycle for the wire. A beat
+reaches the framer two cycles after its read, so the framer has a third skid entry, and its
+registered hold counts the beats presented in the current and the previous cycle. The stage
+holds every frame one cycle longer before its acknowledgment is processed, which costs 1 ns of
+the round trip covered (1,072.5 ns for two peers, 866.9 ns for four). Under the region rules of the
+floorplan stage, which this change leaves as they are, the stage's registers and the bank
+multiplexer that feeds them fall to the south-west corner with the rest of ``u_replay``.
+
+The synthesis was run with the same command as the runs above, on three threads::
+
+   make synth floorplan scan_swap CTB_BUILD=/var/cache/ctb/rtl2/build/ctb THREADS=3
+
+The table below compares it with the RTL before the stage (commit ``13e8fab``, the same RTL as
+``b811a17``). Cells are counted on the scan-swapped database without taps and macros.
+
+======================== ========== ========= ============ ============== ==============
+Netlist                  Cells      Flops     Clock gates  Area um2,      Area um2,
+                                                           before swap    after swap
+======================== ========== ========= ============ ============== ==============
+Before, ``13e8fab``      96,126     21,870    409          11,019.5       13,120.4
+Read stage, ``dae302b``  99,182     22,967    410          11,444.2       13,625.0
+======================== ========== ========= ============ ============== ==============
+
+The stage adds 1,097 flops and 504.6 um2 (3.8%) after the swap. By the RTL it adds 1,110 bits,
+557 in the read stage (512 of data, the valid and 44 bits of fields), 552 in the third skid
+entry and one for the hold, and synthesis keeps 1,097 of them.
+
+The bench passes all twelve runs at seed 1 on both commits. The table below gives the figures
+that the stage moves, or that must stay.
+
+================================== ========== ============
+Figure                             Before     Read stage
+================================== ========== ============
+``tx_beats_per_kcycle``            997        997
+``timeout_replay_cycles``          605        605
+``nak_replay_cycles``              17         18
+``response_latency_cycles``        222        223
+``long_rtt_tx_beats_per_kcycle``   709        710
+================================== ========== ============
+
+The timeout replay stays at ``RETRY_TIMEOUT`` + 5 cycles, so the bench's expected count is
+unchanged. The retry timer runs from the lost frame's take, and its first transmission and its
+replay each pass the stage once. The NAK replay and the response latency each take one cycle
+more, because each includes one pass of a frame from its read to ``mac_tx`` after the event
+that it is measured from.
+
+The function groups of the sign-off were run on ``dae302b`` on three cores::
+
+   taskset -c 0-2 signoff run signoff/ctb.toml --only bench,coverage,mutants \
+       --out /var/cache/ctb/rtl2/signoff
+
+They pass with 99.5% of lines and 97.2% of branches covered and 30 of 30 and 19 of 20 mutants
+caught. Branch coverage was 97.3% before the stage. The one branch lost is a padding beat of
+the packer that waits for the replay write, which only ``protocol`` reached and which the
+stage's change of timing moves out of that run (verification plan, Fault cases).
+
+Not checked: placement and timing of the new netlist, the four-state reset simulation and
+``make ci``. The region rule that places ``read_stage_*`` between the rows and the framer is
+not written.
