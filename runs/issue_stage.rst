@@ -149,6 +149,7 @@ caught. Branch coverage was 97.3% before the stage. The one branch lost is a pad
 the packer that waits for the replay write, which only ``protocol`` reached and which the
 stage's change of timing moves out of that run (verification plan, Fault cases).
 
-Not checked: placement and timing of the new netlist, the four-state reset simulation and
-``make ci``. The region rule that places ``read_stage_*`` between the rows and the framer is
+The four-state reset simulation (``scripts/x_check``) passes on the synthesized netlist of
+``dae302b`` with no control output unknown. Not checked: placement and timing of the new
+netlist and ``make ci``. The region rule that places ``read_stage_*`` between the rows and the framer is
 not written.
