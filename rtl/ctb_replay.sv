@@ -1084,30 +1084,37 @@ module ctb_replay #(
   end
 
   // Read stage
-  // The bank multiplexer output and the beat's fields are registered before
-  // they cross to the framer, so that the read data and the framer's select
-  // each have a cycle for the wire. The stage holds every frame one cycle
-  // longer, which the framer's hold and the replay coverage count.
+  // The read data and the beat's fields are registered before they cross to
+  // the framer, so that the read data and the framer's select each have a
+  // cycle for the wire. The stage holds every frame one cycle longer, which
+  // the framer's hold and the replay coverage count. Each bank pair's macros
+  // face one pin channel in each macro row, so the pair's multiplexer and
+  // register stand there and only one word a pair leaves the channels; the
+  // choice between the pairs is made after the register.
   logic              read_stage_valid;
-  logic [511:0]      read_stage_data;
+  logic [1:0][511:0] read_stage_pair;
+  logic              read_stage_upper;
   logic [FIELDS-1:0] read_stage_fields;
 
   always_ff @(posedge clk) begin
-    read_stage_data <= bank_read_data[d_bank];
+    read_stage_pair[0] <= d_bank[0] ? bank_read_data[1] : bank_read_data[0];
+    read_stage_pair[1] <= d_bank[0] ? bank_read_data[3] : bank_read_data[2];
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_stage_valid  <= 1'b0;
+      read_stage_upper  <= 1'b0;
       read_stage_fields <= '0;
     end else begin
       read_stage_valid  <= d_valid;
+      read_stage_upper  <= d_bank[1];
       read_stage_fields <= d_fields;
     end
   end
 
   assign out_valid = read_stage_valid;
-  assign out_data  = read_stage_data;
+  assign out_data  = read_stage_upper ? read_stage_pair[1] : read_stage_pair[0];
   assign {out_peer, out_kind, out_first, out_last, out_sequence, out_flits, out_context} = read_stage_fields;
 
   // ==========================================================================
