@@ -452,12 +452,15 @@ nothing to the round trip that the replay buffer covers. A stage between the rep
 the processing of an acknowledgment holds every frame one cycle longer and costs 1 ns of it.
 The read stage is such a stage, and `Replay coverage`_ counts it.
 
-The read stage registers the bank multiplexer's output with the fields that travel with the
-beat (``read_stage_*`` in ``ctb_replay``). The read data of the north row would otherwise
-cross about 200 um to the framer in the north-east corner in the cycle of the macro read, and
-the beat's kind and first-beat flag would select the header into 512 multiplexer bits over the
+The read stage registers the read data with the fields that travel with the beat
+(``read_stage_*`` in ``ctb_replay``). The read data of the north row would otherwise cross
+about 200 um to the framer in the north-east corner in the cycle of the macro read, and the
+beat's kind and first-beat flag would select the header into 512 multiplexer bits over the
 same distance. With the stage, the read data and the select each have a cycle of their own,
-and a beat reaches the framer two cycles after its read.
+and a beat reaches the framer two cycles after its read. The stage holds one word for each
+bank pair (banks 0 and 1, banks 2 and 3), since each pair's macros face one pin channel in each
+macro row. The pair's multiplexer and register stand in those channels, so 256 read nets leave
+each channel instead of 512, and the choice between the pairs is made after the register.
 
 The framer issues reads against a registered hold. A beat presented while ``mac_tx_ready``
 falls, the beat in the macro and the beat in the read stage all still arrive, so the output
@@ -728,10 +731,10 @@ Replay write, high half     256    Gap and overlap, M2, M4, M6   Write slot (sou
                                                                  in channels 3 and 4
 Replay rows and enables     about  Gap and overlap               Issue entries of each channel
                             40
-Replay read, low half       256    Gap and overlap to the        Macro outputs in channels 1 and 2,
-                                   north-east, M2, M4, M6        read stage, framer (north-east)
-Replay read, high half      256    Overlap to the north-east     Macro outputs in channels 3 and 4,
-                                                                 read stage, framer
+Replay read, low half       512    Gap and overlap to the        Read stage of each pair in channels 1
+                                   north-east, M2, M4, M6        and 2, framer (north-east)
+Replay read, high half      512    Overlap to the north-east     Read stage of each pair in channels 3
+                                                                 and 4, framer
 Receive beat to restore     about  Overlap and gap to the        Unpacker output register (north-east),
                             560    south-west, M2, M4, M6        restore (south-west)
 Tag to the trackers         about  As the receive beat           Unpacker tag register, tracker read
@@ -742,7 +745,7 @@ Settings and credits        about  Overlap                       CSR (south-west
                             250                                  framer and writer (north-east)
 =========================== ====== ============================= ========================================
 
-The east-west groups sum to about 1,900 nets. At the overlap the gap offers 725 M4 and 543 M6
+The east-west groups sum to about 2,100 nets. At the overlap the gap offers 725 M4 and 543 M6
 tracks and the rows about 2,300 open M6 tracks, 3,689 open M4 to M7 tracks across the whole
 cut by the cut budget. Each cut across the macros carries at most 70% of its open tracks.
 
