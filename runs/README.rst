@@ -100,6 +100,8 @@ A3 to A5 fenced     arrangement     repair, stopped      n/a        n/a        n
 A6 pt south-west    arrangement     global route, trial  -63.4      -0.70      n/a         18,541 trk   n/a        15,873      107,978
 A7 SE kept          arrangement     global route, trial  -72.6      -1.23      n/a         21,409 trk   n/a        15,822      107,894
 M1 rows RTL, x1.26  arrangement     global route, trial  -318.3     -131.35    1.6         57,800 trk   n/a        16,808      111,886
+M2 pt north-east    arrangement     global route, trial  -1345.3    -140.69    n/a         93,758 trk   n/a        16,812      112,165
+M3 read stage       arrangement     global route, trial  -145.0     -24.02     1.4         109,845 trk  n/a        17,630      117,406
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -155,7 +155,41 @@ The two changes were not separated, so the record does not say how much of the r
 comes from the 3,908 cells that repair adds against the scaled estimate and how much from the
 issue entries' buses at the channels.
 
-6. Not checked
+6. Pass-through over the north-east corner
+==========================================
+
+Run M2 took the ``pt_in`` bus off the north row's west pair, where M1 left its worst vertical
+overflow, and over the frame buffer's two columns (``pt_in[287:0]`` at 160.5 to 192.5 um and
+``pt_in[575:288]`` at 209.5 to 241.5 um on the north edge), with ``pt_out`` on the south edge
+over the high halves of banks 2 and 3 and both stages planned in the north-east corner. Placed
+setup fell to -1,345.3 ps on the scheduler's credit counters, which the stages pushed apart,
+and the placed global route left 93,758 tracks over, 16,554 horizontal and 3,823 vertical over
+the frame buffer, 7,373 vertical in the north-east corner and 5,355 vertical in channel 4. The
+corner cannot take the pass-through beside the frame buffer, the framer and the MAC pins, and
+the bus stays in the south-west corner.
+
+7. Read stage
+=============
+
+Run M3 adds the read stage between the replay read and the framer, with a word per bank pair
+(``runs/issue_stage.rst``, section 5), on M1's settings. The netlist grew to 13,852.6 um2
+after the scan swap (56.7% of the free area). Placed setup improved from -318.3 to -145.0 ps,
+and the worst families now run from the stage's beat kind (``read_stage_fields[41]``) to the
+framer's output and skid registers, the header select fanning out to 512 bits::
+
+    -145.0     30       247  u_replay.read_stage_fields[41]_reg/QN -> u_tx_framer.o_data[257]_reg/D
+    -111.6     32       121  u_replay.read_stage_fields[41]_reg/QN -> u_tx_framer.s2_entry[93]_reg/D
+     -76.5     24         2  u_tx_framer.read_hold_reg/QN -> u_replay.frame_waiting[1]_reg/D
+
+The placed global route got worse, 109,845 tracks over against 57,800 (M6 46,776, M4 23,910),
+with 117,406 cells and 17,630.4 um2 placed (5,520 cells and 823 um2 more than M1). The cut
+at 172.2 um carries 99.1% of its tracks, 1,875 of its nets the replay unit's: without a fence
+the placer put the pair registers beside the framer, not at the channels, so the macro outputs
+cross the south row's east part. The overflow is 8,539 vertical over bank 0's low half, 3,931
+vertical in channel 1, 6,641 horizontal over the frame buffer and 5,154 over bank 1's high
+half.
+
+8. Not checked
 ==============
 
 No run was globally routed after a clock tree or detailed-routed. The aligned rows were tried
