@@ -156,7 +156,11 @@ set arrangement staggered
 # the high halves along the south edge from the east. The south-west corner
 # takes the CXL pins, the trackers and the transmit and receive ends there,
 # the north-east corner the MAC pins, the frame buffer and the framer, and
-# the 49.7 um overlap of the rows the pass-through stages.
+# the 54.0 um overlap of the rows the scheduler. Channel 1 is 16.4 um wide.
+# At 12.1 um, the channel and the two macros beside it held 18,036 of the
+# 44,954 tracks over capacity in the placed global route, and at 16.4 um
+# 7,595 of 31,970. The frame buffer stands 4.32 um further east to make the
+# room (runs/route_zero.rst).
 #
 # aligned: both rows over one span from 43.2 um, with the 34.8 um corridor
 # between them and the frame buffer as one column east of them. The west
@@ -179,21 +183,21 @@ set channel_rules [list \
 set arrangements [dict create \
   staggered [dict create \
     sites {
-      replay0_low  {0.000   118.80 MY}  replay1_low  {45.360  118.80 R0}
-      replay2_low  {78.624  118.80 MY}  replay3_low  {124.416 118.80 R0}
+      replay0_low  {0.000   118.80 MY}  replay1_low  {49.680  118.80 R0}
+      replay2_low  {82.944  118.80 MY}  replay3_low  {128.736 118.80 R0}
       replay0_high {108.000 0.00   MY}  replay1_high {153.360 0.00   R0}
       replay2_high {186.624 0.00   MY}  replay3_high {232.416 0.00   R0}
-      frame_even_low  {157.680 155.52 MY}  frame_even_high {157.680 108.00 MY}
-      frame_odd_low   {206.928 155.52 R0}  frame_odd_high  {206.928 108.00 R0}
+      frame_even_low  {162.000 155.52 MY}  frame_even_high {162.000 108.00 MY}
+      frame_odd_low   {211.248 155.52 R0}  frame_odd_high  {211.248 108.00 R0}
       tracker0 {34.560 0.00 MY}  tracker1 {53.136 0.00 R0}
       tracker2 {61.776 0.00 MY}  tracker3 {80.352 0.00 R0}
     } \
     regions {
       south_west {0.000 0.00 108.000 118.80}
-      overlap    {108.000 84.00 157.680 118.80}
-      north_east {157.680 84.00 265.950 203.58}
-      channel_1  {33.250 118.80 45.360 203.58}
-      channel_2  {111.874 118.80 124.416 203.58}
+      overlap    {108.000 84.00 162.000 118.80}
+      north_east {162.000 84.00 265.950 203.58}
+      channel_1  {33.250 118.80 49.680 203.58}
+      channel_2  {116.194 118.80 128.736 203.58}
       channel_3  {141.250 0.00 153.360 84.00}
       channel_4  {219.874 0.00 232.416 84.00}
     } \
