@@ -34,7 +34,7 @@ that commit, built to placement and routed with the floorplan's scripts::
 
    make place route-placed cut-budget CTB_BUILD=/var/cache/ctb/explore/<trial>/build/ctb THREADS=2
 
-Global placement ran at two threads, except in trials C, F, G and H (one thread), and the
+Global placement ran at two threads, except in trials C, F, G and I (one thread), and the
 repair stages at one. The base run is the commit itself. Its setup repair at placement
 stopped with an assertion in the database's journal (``odb::dbDatabase::commitEco`` under
 ``rsz::Resizer::journalEnd``, after the first iteration at -559.8 ps), and a build of the same
@@ -58,6 +58,7 @@ D     replay control less tables and write path fenced   -257.4    -62.13    111
       in the gap, x 100 to 176 um
 E     pass-through pins over the north-east corner       -673.8    -61.14    111,293  16,660.9  3.32   74,146    v3 87.6%
 F     channel 1 widened to 16.4 um                       -305.4    -28.02    111,371  16,706.5  2.16   31,970    v3 97.4%
+G     C and D together                                   -309.9    -38.25    111,617  16,724.7  1.66   50,064    v3 93.7%
 ====  =================================================  ========  ========  =======  ========  =====  ========  ===========
 
 r After electrical repair. The base run's setup repair did not finish.
@@ -74,6 +75,7 @@ C     3,983     2,140     8,877     5,780     21,170    3,319
 D     5,791     2,926     12,637    9,000     19,984    5,756
 E     15,366    5,495     22,503    5,220     22,968    2,594
 F     5,624     1,772     8,773     1,697     12,826    1,278
+G     5,171     2,922     10,926    7,801     18,290    4,954
 ====  ========  ========  ========  ========  ========  ========
 
 3. Trials
@@ -131,6 +133,11 @@ total to 31,970. The frame buffer took 4,200 (from 224, mostly horizontal) and t
 corner 2,524 (from 246, mostly vertical in the frame buffer's channel). The arrangement in the flow takes this
 change.
 
+G. Trials C and D together confirm D. The overlap's column cleared (bank 0's high half 7 tracks
+over capacity against 3,121 in the base, bank 2's low half 200 against 3,539, the cut at x 127
+um 53.5%), while channel 1 and its macros rose to 27,469, the cut at x 64 um was at 93.7%, and
+the total ended at 50,064.
+
 ``runs/route_zero_base.png`` and ``runs/route_zero_channel.png`` are the congestion pictures
 of the base run and of trial F, drawn by ``scripts/congestion_image.py`` from each run's
 congestion report.
@@ -145,5 +152,7 @@ change. The worst placed paths of most trials run from the replay unit's bank se
 (``d_bank``) and frame kind registers to the framer's ``o_data`` and ``s1_entry`` registers, 20
 to 31 levels through the read multiplexers, whose low half gathers the read data of channels 1
 and 2. The static drop (``make ir-estimate``) was not run, because the trial that changed the
-grid was not kept. The base run's setup repair at placement stops with the assertion above,
+grid was not kept. The floorplan check (``scripts/floorplan_check``) on trial F's placed
+database passes every item but utilization, which is 53.7% after the scan swap against the
+planned 52% on every arrangement of this netlist. The base run's setup repair at placement stops with the assertion above,
 and the flow's ``make place`` does not finish on this commit until that is resolved.
