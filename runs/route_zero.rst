@@ -59,6 +59,9 @@ D     replay control less tables and write path fenced   -257.4    -62.13    111
 E     pass-through pins over the north-east corner       -673.8    -61.14    111,293  16,660.9  3.32   74,146    v3 87.6%
 F     channel 1 widened to 16.4 um                       -305.4    -28.02    111,371  16,706.5  2.16   31,970    v3 97.4%
 G     C and D together                                   -309.9    -38.25    111,617  16,724.7  1.66   50,064    v3 93.7%
+H     pass-through pins over the overlap, both stages    -438.3    -165.93   112,456  16,711.2  5.95   235,635   v5 96.0%
+      fenced in the gap
+I     F and H together                                   -259.7    -91.63    111,561  16,630.3  6.10   118,183   v3 105.7%
 ====  =================================================  ========  ========  =======  ========  =====  ========  ===========
 
 r After electrical repair. The base run's setup repair did not finish.
@@ -76,6 +79,8 @@ D     5,791     2,926     12,637    9,000     19,984    5,756
 E     15,366    5,495     22,503    5,220     22,968    2,594
 F     5,624     1,772     8,773     1,697     12,826    1,278
 G     5,171     2,922     10,926    7,801     18,290    4,954
+H     50,887    34,494    55,775    21,638    61,017    11,824
+I     21,651    9,109     36,995    6,521     39,766    4,141
 ====  ========  ========  ========  ========  ========  ========
 
 3. Trials
@@ -138,6 +143,30 @@ over capacity against 3,121 in the base, bank 2's low half 200 against 3,539, th
 um 53.5%), while channel 1 and its macros rose to 27,469, the cut at x 64 um was at 93.7%, and
 the total ended at 50,064.
 
+H. Trial E showed that the first-stage registers go to the channel nearest the ``pt_in`` pins.
+In H the pins stand over the two macros on each side of the overlap, away from every channel
+(``pt_in`` at x 82 to 113 and 127.5 to 158.5 um over banks 2 and 3 of the north row, ``pt_out``
+at x 111 to 142.5 and 156.5 to 188 um under banks 0 and 1 of the south row), and both stages
+are fenced in a band of the gap between them (x 78.6 to 186.2 um, y 96.1 to 108.0 um, 37.7%
+full), so that the bus crosses each row straight on M5 and M7. Both stages stayed in the band (registers at y 100 to 110 um), and
+channel 1 and its macros held 197 tracks over capacity. The band kept 1,278 um2 of the gap from
+the other units, global placement ended with 5.95% of its tiles over capacity, and the overflow
+spread over the whole south-west corner (18,998 vertical), the channels of the south row and
+the north-east corner. The total was 235,635.
+
+I. Trials F and H together. Both stages stayed in the band (registers at y 99 to 110 um), and
+channel 1 and its macros held 1,773 tracks over capacity. The band kept 1,278 um2 of the gap
+from the other units, global placement ended with 6.10% of its tiles over capacity, and the
+overflow spread to the south-west corner's south-west part (6,703 vertical), under banks 0 and
+1 of the south row, and to the north-east corner's east strip, which F narrows to 17.1 um
+(4,751 vertical in the corner). The total was 118,183.
+
+Of the nine runs only F lowered the overflow, and the flow takes it. The others locate the rest
+of it. The pass-through bus with its first stage in the channel nearest its pins causes most of
+the north-west overflow (E), and the replay control across the overlap causes the column there
+(D and G). A fence that keeps other cells out of a large part of a corner or of the gap moves
+the overflow to where those cells go (A, B, D, H and I).
+
 ``runs/route_zero_base.png`` and ``runs/route_zero_channel.png`` are the congestion pictures
 of the base run and of trial F, drawn by ``scripts/congestion_image.py`` from each run's
 congestion report.
@@ -146,9 +175,8 @@ congestion report.
 ========================
 
 No trial reached zero overflow, and no placed setup came within 50 ps at SS (-190.7 to -673.8
-ps). Every placement was run once, and the placed setup of trials with the same floorplan
-varies by about 300 ps between placements, so a difference below that is not a result of the
-change. The worst placed paths of most trials run from the replay unit's bank select
+ps). Every placement was run once, and the worst paths of most trials lie outside what the
+trial changed, so differences in placed setup of that size are not put down to a change. The worst placed paths of most trials run from the replay unit's bank select
 (``d_bank``) and frame kind registers to the framer's ``o_data`` and ``s1_entry`` registers, 20
 to 31 levels through the read multiplexers, whose low half gathers the read data of channels 1
 and 2. The static drop (``make ir-estimate``) was not run, because the trial that changed the
