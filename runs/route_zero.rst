@@ -182,5 +182,7 @@ to 31 levels through the read multiplexers, whose low half gathers the read data
 and 2. The static drop (``make ir-estimate``) was not run, because the trial that changed the
 grid was not kept. The floorplan check (``scripts/floorplan_check``) on trial F's placed
 database passes every item but utilization, which is 53.7% after the scan swap against the
-planned 52% on every arrangement of this netlist. The base run's setup repair at placement stops with the assertion above,
+planned 52% on every arrangement of this netlist, and the placement check of ``make ci``
+(``scripts/check_place_reports.tcl``) passes on it. ``make ci`` itself was not run on this
+change. The base run's setup repair at placement stops with the assertion above,
 and the flow's ``make place`` does not finish on this commit until that is resolved.
