@@ -91,34 +91,33 @@ um2) was fenced in one rectangle at x 38.9 to 141.3 um and y 49.7 to 118.8 um (c
 full at synthesis, the corner's fill. The rectangle is the largest that holds it at that fill
 without covering a channel, so it spans the south-west corner's east half and the west part of
 the overlap. The fence kept the other south-west units out of that area, and they went to the
-corner's west strip and its south edge, and channel 3 took 5,343 vertical tracks over
-capacity. The cut at x 64 um rose to 4,972 nets (104.9%), 2,433 of them from the replay unit,
-and overflow rose to 100,457. The worst path, ``oldest`` to ``frame_replay`` inside the replay
-control, had 20 levels and -520.0 ps. The variant
-with the counters left free was not run, because the counters are 244.2 um2 of the 3,838.4
-and the cause lay in the fence's size.
+corner's west strip and its south edge, and channel 3 took 5,343 vertical tracks over capacity.
+The cut at x 64 um rose to 4,972 nets (104.9%), 2,433 of them from the replay unit, and
+overflow rose to 100,457. The worst path, ``oldest`` to ``frame_replay`` inside the replay
+control, had 20 levels and -520.0 ps. The variant with the counters left free was not run,
+because the counters are 244.2 um2 of the 3,838.4 and the cause lay in the fence's size.
 
 B. The 576 first-stage registers of the pass-through were fenced in a band 6.5 um tall under
 the ``pt_in`` pins (x 0 to 79.9 um, 47.7% full), so that the bus would cross the north row
 straight down. The second stage stayed at the ``pt_out`` pins on the south edge, so 576 nets
-ran about 100 um through the south-west corner, which took 13,789 vertical tracks over
-capacity there. Overflow rose to 168,862.
+ran about 100 um through the south-west corner, which took 13,789 vertical tracks over capacity
+there. Overflow rose to 168,862.
 
-C. The core's M6 pairs (0.288 um at 10.8 um) crossed the replay macros. A second macro grid
-for the replay macros draws its own M6 pairs, 0.160 um at 21.6 um, joined to M7, which takes
-the core pairs off the macros (8 and 9 shapes per net over bank 1's low half became 4). M6
+C. The core's M6 pairs (0.288 um at 10.8 um) crossed the replay macros. A second macro grid for
+the replay macros draws its own M6 pairs, 0.160 um at 21.6 um, joined to M7, which takes the
+core pairs off the macros (8 and 9 shapes per net over bank 1's low half became 4). M6
 resources rose by 2.1% (971,042 to 991,898 tracks). The route ended at 45,269, the same as the
-base within the spread between placements. When the one macro grid drew the narrow pairs
-over every macro, a tracker macro's VDD pins lost their connection (PSM-0069), since a macro
-8.4 um wide meets no M7 strap of its net, so only the replay macros get them. The change is not kept, and its static drop was not
-estimated.
+base within the spread between placements. When the one macro grid drew the narrow pairs over
+every macro, a tracker macro's VDD pins lost their connection (PSM-0069), since a macro 8.4 um
+wide meets no M7 strap of its net, so only the replay macros get them. The change is not kept,
+and its static drop was not estimated.
 
-D. The replay control without the next-page table, the read groups and the write path
-(1,510.8 um2) was fenced in the gap between the rows, x 99.8 to 176.3 um (65.4% full). The
-column over the overlap cleared (the cut at x 127 um fell to 2,126 nets, 57.6%), but the
-next-page table and the write path, left free, settled west of the fence (their registers at
-a median x of 63.5 and 41.5 um), where the cut at x 64 um reached 95.2% and the south-west
-corner's east part overflowed. Overflow was 56,094.
+D. The replay control without the next-page table, the read groups and the write path (1,510.8
+um2) was fenced in the gap between the rows, x 99.8 to 176.3 um (65.4% full). The column over
+the overlap cleared (the cut at x 127 um fell to 2,126 nets, 57.6%), but the next-page table
+and the write path, left free, settled west of the fence (their registers at a median x of 63.5
+and 41.5 um), where the cut at x 64 um reached 95.2% and the south-west corner's east part
+overflowed. Overflow was 56,094.
 
 E. The pass-through pins moved over the north-east corner (``pt_in`` on the north edge at x 162
 to 266 um, ``pt_out`` on the south edge at x 160 to 266 um) and its units to that corner's row
@@ -127,16 +126,16 @@ which shows that the pass-through bus caused most of the north-west overflow. Th
 moved to the frame buffer. The first-stage registers went to the top of the frame buffer's
 channel near the pins (median x 198.1 um, y 194.7 um), and 20,117 horizontal tracks over the
 frame buffer and 7,150 vertical in the corner were over capacity. Overflow was 74,146. The
-scheduler spread over the corner (x 190 to 244 um), and its credit count path reached -673.8
-ps with 12 to 23 fF on most of its 20 stages.
+scheduler spread over the corner (x 190 to 244 um), and its credit count path reached -673.8 ps
+with 12 to 23 fF on most of its 20 stages.
 
 F. Channel 1 was widened from 12.1 to 16.4 um. Banks 1 to 3 of the north row move 4.32 um east
 for channel 1 and the frame buffer the same, which narrows the north-east corner's east strip
 to 17.1 um and fills the corner to 70.0% at synthesis (from 64.0%). Channel 1 and its macros
 fell from 18,036 to 7,595 tracks over capacity, bank 2's low half from 3,539 to 443, and the
 total to 31,970. The frame buffer took 4,200 (from 224, mostly horizontal) and the north-east
-corner 2,524 (from 246, mostly vertical in the frame buffer's channel). The arrangement in the flow takes this
-change.
+corner 2,524 (from 246, mostly vertical in the frame buffer's channel). The arrangement in the
+flow takes this change.
 
 G. Trials C and D together confirm D. The overlap's column cleared (bank 0's high half 7 tracks
 over capacity against 3,121 in the base, bank 2's low half 200 against 3,539, the cut at x 127
@@ -148,11 +147,11 @@ In H the pins stand over the two macros on each side of the overlap, away from e
 (``pt_in`` at x 82 to 113 and 127.5 to 158.5 um over banks 2 and 3 of the north row, ``pt_out``
 at x 111 to 142.5 and 156.5 to 188 um under banks 0 and 1 of the south row), and both stages
 are fenced in a band of the gap between them (x 78.6 to 186.2 um, y 96.1 to 108.0 um, 37.7%
-full), so that the bus crosses each row straight on M5 and M7. Both stages stayed in the band (registers at y 100 to 110 um), and
-channel 1 and its macros held 197 tracks over capacity. The band kept 1,278 um2 of the gap from
-the other units, global placement ended with 5.95% of its tiles over capacity, and the overflow
-spread over the whole south-west corner (18,998 vertical), the channels of the south row and
-the north-east corner. The total was 235,635.
+full), so that the bus crosses each row straight on M5 and M7. Both stages stayed in the band
+(registers at y 100 to 110 um), and channel 1 and its macros held 197 tracks over capacity. The
+band kept 1,278 um2 of the gap from the other units, global placement ended with 5.95% of its
+tiles over capacity, and the overflow spread over the whole south-west corner (18,998
+vertical), the channels of the south row and the north-east corner. The total was 235,635.
 
 I. Trials F and H together. Both stages stayed in the band (registers at y 99 to 110 um), and
 channel 1 and its macros held 1,773 tracks over capacity. The band kept 1,278 um2 of the gap
@@ -176,13 +175,14 @@ congestion report.
 
 No trial reached zero overflow, and no placed setup came within 50 ps at SS (-190.7 to -673.8
 ps). Every placement was run once, and the worst paths of most trials lie outside what the
-trial changed, so differences in placed setup of that size are not put down to a change. The worst placed paths of most trials run from the replay unit's bank select
-(``d_bank``) and frame kind registers to the framer's ``o_data`` and ``s1_entry`` registers, 20
-to 31 levels through the read multiplexers, whose low half gathers the read data of channels 1
-and 2. The static drop (``make ir-estimate``) was not run, because the trial that changed the
-grid was not kept. The floorplan check (``scripts/floorplan_check``) on trial F's placed
-database passes every item but utilization, which is 53.7% after the scan swap against the
-planned 52% on every arrangement of this netlist, and the placement check of ``make ci``
+trial changed, so differences in placed setup of that size are not put down to a change. The
+worst placed paths of most trials run from the replay unit's bank select (``d_bank``) and frame
+kind registers to the framer's ``o_data`` and ``s1_entry`` registers, 20 to 31 levels through
+the read multiplexers, whose low half gathers the read data of channels 1 and 2. The static
+drop (``make ir-estimate``) was not run, because the trial that changed the grid was not kept.
+The floorplan check (``scripts/floorplan_check``) on trial F's placed database passes every
+item but utilization, which is 53.7% after the scan swap against the planned 52% on every
+arrangement of this netlist, and the placement check of ``make ci``
 (``scripts/check_place_reports.tcl``) passes on it. ``make ci`` itself was not run on this
-change. The base run's setup repair at placement stops with the assertion above,
-and the flow's ``make place`` does not finish on this commit until that is resolved.
+change. The base run's setup repair at placement stops with the assertion above, and the flow's
+``make place`` does not finish on this commit until that is resolved.
