@@ -11,6 +11,7 @@ source [file dirname [info script]]/reports.tcl
 
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Macro clock pins leave the clock net before the tree is built, so that
 # the tree builder balances only registers and clock gates. They join a
@@ -35,12 +36,189 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
-# Register trees of clk and ring_clk
+# ----------------------------------------------------------------------------
+# Clock gate clones
+# ----------------------------------------------------------------------------
+
+# A gate with many registers spreads them over a corner, and the tree below
+# it made its clock pin lead the mean by 123 to 154 ps, which its enable
+# path lost. Each gate is therefore cloned into one gate for each group of
+# nearby registers, placed at the group's centre and fed from the register
+# tree like a leaf buffer, with the same enable and test enable. A group
+# also ends at a diameter, because the registers of one gate can stand on
+# both sides of a macro row.
+proc register_groups {iterms size diameter} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set count [expr {([llength $iterms] + $size - 1) / $size}]
+  if {$count <= 1 && max($width, $height) <= $diameter} {
+    return [list $iterms]
+  }
+  set count [expr {max($count, 2)}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered {}
+  foreach iterm $iterms {
+    lappend ordered [list [lindex [[$iterm getInst] getLocation] $axis] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+
+  # Split where the first part holds half the groups, so that every group
+  # comes out near the size
+  set split [expr {[llength $ordered] * ($count / 2) / $count}]
+  set low {}
+  set high {}
+  foreach entry [lrange $ordered 0 [expr {$split - 1}]] {
+    lappend low [lindex $entry 1]
+  }
+  foreach entry [lrange $ordered $split end] {
+    lappend high [lindex $entry 1]
+  }
+  return [concat [register_groups $low $size $diameter] [register_groups $high $size $diameter]]
+}
+
+proc group_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $iterms])}] [expr {round($sum_y / [llength $iterms])}]]
+}
+
+proc clock_gates {} {
+  global block
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
+}
+
+# Buffers and gates below a clock net, and the register clock pins that
+# they reach
+proc tree_below {net} {
+  set cells {}
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB)} [$master getName]]} {
+          lappend cells $inst
+          lappend next [[$inst findITerm Y] getNet]
+        } elseif {[regexp {^ICG} [$master getName]]} {
+          lappend cells $inst
+          lappend next [[$inst findITerm GCLK] getNet]
+        } elseif {![$master isBlock]} {
+          lappend pins $iterm
+        }
+      }
+    }
+    set nets $next
+  }
+  return [list $cells $pins]
+}
+
+set cloned_gates 0
+set gate_clones 0
+foreach gate [clock_gates] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set groups [register_groups $sinks $gate_group_size [expr {round($gate_group_diameter * $dbu)}]]
+  if {[llength $groups] <= 1} {
+    continue
+  }
+  $gate setLocation {*}[group_centre [lindex $groups 0]]
+  set k 0
+  foreach group [lrange $groups 1 end] {
+    incr k
+    set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$k]
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block [$gated_net getName]_clone_$k]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    incr gate_clones
+  }
+  incr cloned_gates
+}
+puts "clock gates cloned: $cloned_gates gates into $gate_clones more"
+detailed_placement -max_displacement $legalize_displacement
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# Trees of clk and ring_clk
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter $cts_obstruction_option \
   -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
-  -apply_ndr $cts_ndr -repair_clock_nets
+  -apply_ndr $cts_ndr -repair_clock_nets -dont_use_dummy_load
+
+# The builder gives every gate a tree of two or three BUFx16f, which took
+# 1,152 cells and 370 um2 under the 384 page table and descriptor gates
+# alone. One leaf buffer at the centre of the gate's registers replaces it.
+# The ICGx1 cannot drive the registers itself within the slew limit.
+set flattened 0
+set removed 0
+foreach gate [clock_gates] {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  lassign [tree_below $gated_net] buffers sinks
+  if {[llength $sinks] > $gate_group_size} {
+    error "clock gate [$gate getName] drives [llength $sinks] registers after cloning"
+  }
+  incr flattened
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] gate_leaf_$flattened]
+  $leaf setLocation {*}[group_centre $sinks]
+  $leaf setPlacementStatus PLACED
+  set leaf_net [odb::dbNet_create $block gate_leaf_net_$flattened]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect $gated_net
+  [$leaf findITerm Y] connect $leaf_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  foreach buffer $buffers {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr removed
+  }
+}
+puts "clock gates: $removed tree buffers replaced by one leaf buffer under each of $flattened gates"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -49,7 +227,6 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
-set dbu [$block getDbUnitsPerMicron]
 
 proc new_buffer {name master x y} {
   global block dbu
@@ -63,12 +240,41 @@ proc connect_pin {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
+# A buffer taken out of the tree, its loads joined to its input net
+proc remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
 proc new_net {name} {
   global block
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   return $net
 }
+
+# The tree builder put the root of ring_clk in a replay channel about 90 um
+# from its pin, and the pin's own driver left 162 ps of slew there. A head
+# buffer beside the pin drives that wire instead.
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_head [new_buffer ring_clock_head $ring_clock_head_buffer \
+  [expr {([$ring_box xMin] + [$ring_box xMax]) / 2.0 / $dbu}] [expr {[$ring_box yMax] / double($dbu) + 2.0}]]
+set ring_net [$block findNet ring_clk]
+set ring_head_net [new_net ring_clock_head_net]
+foreach iterm [$ring_net getITerms] {
+  $iterm disconnect
+  $iterm connect $ring_head_net
+}
+connect_pin $ring_head A $ring_net
+connect_pin $ring_head Y $ring_head_net
 
 # The branch starts at a head buffer beside the clock port. Each group of
 # macros that share a channel gets a repeater chain from the head, a group
@@ -178,6 +384,31 @@ proc macro_leads {} {
 }
 
 detailed_placement -max_displacement $legalize_displacement
+
+# A gate and its leaf buffer in a full channel were legalized up to 64 um
+# apart, and the ICGx1 then drove that wire at up to 190 ps of slew. Such a
+# gate takes a stronger cell of the same function.
+proc size_far_gates {} {
+  global block dbu gate_leaf_reach gate_far_master
+  set sized 0
+  foreach gate [clock_gates] {
+    lassign [$gate getLocation] gate_x gate_y
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_leaf_reach * $dbu
+          && [[$gate getMaster] getName] ne $gate_far_master} {
+        $gate swapMaster [[ord::get_db] findMaster $gate_far_master]
+        incr sized
+      }
+    }
+  }
+  puts "clock gates: $sized gates farther than $gate_leaf_reach um from their leaf buffer sized to $gate_far_master"
+}
+size_far_gates
+detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -280,57 +511,92 @@ set leaves [port_register_leaves]
 set means [register_means]
 puts "port registers: [port_spread $leaves $means]"
 
-# Latest port leaf and its offset
-proc latest_leaf {leaves offsets} {
-  set latest ""
-  set most -1e9
-  dict for {leaf pins} $leaves {
-    if {[dict get $offsets $leaf worst] > $most} {
-      set most [dict get $offsets $leaf worst]
-      set latest $leaf
-    }
-  }
-  return [list $latest $most]
+# Register clock pins below a tree cell
+proc registers_below {inst} {
+  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
+  return [lindex [tree_below [[$inst findITerm $output] getNet]] 1]
 }
 
-# The tree builder delays the ungated tree behind a chain of delay buffers
-# to match the gated trees, which left the ungated port registers up to
-# 41 ps late. While the latest port leaf is later than the band, the
-# nearest delay buffer above it is taken out of its chain.
-set trimmed 0
-set offsets [leaf_offsets $leaves $means]
-lassign [latest_leaf $leaves $offsets] latest most
-while {$most > $port_balance_band && $trimmed < $trunk_trim_limit} {
-  set inst [net_driver [sta::sta_to_db_net [[lindex [dict get $leaves $latest] 0] net]]]
-  set chain_buffer NULL
-  while {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
-    set output [[$inst findITerm Y] getNet]
-    if {[string match $trunk_delay_pattern [$inst getName]] && [llength [$output getITerms]] == 2} {
-      set chain_buffer $inst
-      break
+# Offset of every register from the mean at each repair corner (ps), by
+# its clock pin
+proc register_offsets {} {
+  global repair_corners
+  lassign [::clock_arrival::measure clk] name pins means
+  set offsets {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    foreach corner $repair_corners {
+      dict set offsets $iterm $corner \
+        [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
     }
-    set inst [net_driver [[$inst findITerm A] getNet]]
   }
-  if {$chain_buffer eq "NULL"} {
+  return $offsets
+}
+
+# The tree builder matched the register tree and the gates' trees with
+# chains of delay buffers before the gates' trees were replaced by leaf
+# buffers, so some chains now hold their registers late. In each round,
+# every chain whose registers are later than the mean by more than the band
+# at both repair corners loses one buffer, latest first, unless a later
+# chain of the round already covers some of its registers.
+set trimmed 0
+for {set round 0} {$round < $trunk_trim_rounds} {incr round} {
+  set offsets [register_offsets]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match $trunk_delay_pattern [$inst getName]]} {
+      continue
+    }
+    if {[llength [[[$inst findITerm Y] getNet] getITerms]] != 2} {
+      continue
+    }
+    set below [registers_below $inst]
+    set late 1e9
+    foreach corner $repair_corners {
+      set total 0.0
+      set count 0
+      foreach iterm $below {
+        if {[dict exists $offsets $iterm]} {
+          set total [expr {$total + [dict get $offsets $iterm $corner]}]
+          incr count
+        }
+      }
+      set late [expr {$count ? min($late, $total / $count) : -1e9}]
+    }
+    if {$late > $trunk_trim_band} {
+      lappend candidates [list $late $inst $below]
+    }
+  }
+  set covered {}
+  set taken 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate late chain_buffer below
+    set overlap 0
+    foreach iterm $below {
+      if {[dict exists $covered $iterm]} {
+        set overlap 1
+        break
+      }
+    }
+    if {$overlap} {
+      continue
+    }
+    foreach iterm $below {
+      dict set covered $iterm 1
+    }
+    remove_buffer $chain_buffer
+    incr taken
+  }
+  if {$taken == 0} {
     break
   }
-  set input [[$chain_buffer findITerm A] getNet]
-  set output [[$chain_buffer findITerm Y] getNet]
-  foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  puts "port registers: [$chain_buffer getName] taken out, latest leaf $latest at [format %+.1f $most] ps"
-  odb::dbInst_destroy $chain_buffer
-  odb::dbNet_destroy $output
-  incr trimmed
+  incr trimmed $taken
+  puts [format "tree balance: round %d took out %d delay buffers, latest chain %+.1f ps from the mean" \
+    [expr {$round + 1}] $taken [lindex [lsort -real -decreasing -index 0 $candidates] 0 0]]
   estimate_parasitics -placement
-  set means [register_means]
-  set offsets [leaf_offsets $leaves $means]
-  lassign [latest_leaf $leaves $offsets] latest most
 }
+set means [register_means]
+set offsets [leaf_offsets $leaves $means]
 puts "port registers after $trimmed delay buffers taken out: [port_spread $leaves $means]"
 
 # A leaf whose port registers are early by more than the band gets a delay
@@ -417,14 +683,7 @@ while {$delays < 30} {
     }
   }
   if {$short} {
-    foreach iterm [$mid_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $core_clock_net
-      }
-    }
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $mid_net
+    remove_buffer $delay
     incr delays -1
     estimate_parasitics -placement
     set leads [macro_leads]
@@ -449,6 +708,8 @@ source $::env(CTB_SCAN_STITCH)
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 
+detailed_placement -max_displacement $legalize_displacement
+size_far_gates
 detailed_placement -max_displacement $legalize_displacement
 write_db $build_dir/8_cts_tree.odb
 if {[info exists ::env(CTB_TREE_ONLY)]} {

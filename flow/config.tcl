@@ -368,10 +368,10 @@ set repair_max_iterations  3000
 
 set repair_corners {SS FF}
 
-# Register tree. The registers lie in long strips (channels 15 um wide,
-# margins 11 to 24 um tall), and leaf clusters of 40 um and 24 sinks gave
-# leaf nets of up to 160 um and 130 ps leaf buffer delays, with register
-# arrivals spread from 450 to 625 ps. Smaller clusters keep leaves compact.
+# Register tree. Leaf clusters of at most 16 registers within 20 um keep
+# each leaf net inside one corner or pin channel. Clusters of 24 within
+# 40 um gave leaf nets of up to 160 um in the long strips of the column
+# arrangement (runs/cts.rst).
 set cts_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root_buffer  BUFx16f_ASAP7_75t_L
 set cts_cluster_size 16
@@ -384,27 +384,50 @@ set cts_cluster_diameter 20
 set cts_gate_cluster_size 8
 set cts_gate_cluster_diameter 40
 
-# The replay columns cover the middle of the core from 26 to 194 um. A tree
-# that routes around them clocked the registers east of them 30 to 60 ps
-# after those in the west. Branches may cross the macros on M5 to M7, and
-# the buffers that land on a macro are legalized beside it.
+# The root stands in the gap between the macro rows, and branches reach
+# the pin channels of both rows. They may cross a row on M5 to M7, and the
+# buffers that land on a macro are legalized beside it. A tree that routed
+# around the replay columns clocked the registers beyond them 30 to 60 ps
+# late (runs/cts.rst).
 set cts_obstruction_option -no_obstruction_aware
 
 # Without double-spacing rules on the tree's nets, global routing does not
 # stop to drop them one net at a time when it finds overflow.
 set cts_ndr none
 
+# Every clock gate is cloned into one gate for each group of at most the
+# size's registers within the diameter (um), and each gate drives its group
+# through one leaf buffer. The builder's own trees below the gates made a
+# gate lead the mean by up to 227 ps and set the insertion at 465 ps
+# (runs/cts_rows.rst).
+set gate_group_size     16
+set gate_group_diameter 20
+set gate_leaf_buffer    BUFx8_ASAP7_75t_L
+
+# A gate farther than the reach (um) from its leaf buffer after
+# legalization takes the stronger cell.
+set gate_leaf_reach 10
+set gate_far_master ICGx4_ASAP7_75t_L
+
+# The builder put the root of ring_clk in a replay channel about 90 um from
+# its pin, and the pin's driver saw that wire at 162 ps of slew. A head
+# buffer beside the pin drives it.
+set ring_clock_head_buffer BUFx12f_ASAP7_75t_L
+
 # Macro branch: the macros' clock pins arrive at least this far ahead of
 # the mean arrival at the registers (ps) at every repair corner, which
 # covers the macros' 50 ps hold time. The branch is a repeater chain for
-# each group of macros that share a channel, a group buffer and a leaf
-# buffer at each macro clock pin. With one buffer for a group and one trunk
-# buffer, wires set most of its delay, and a lead of 53.8 ps at SS became a
-# delay of 61 ps after a writing register at FF (runs/cts.rst).
+# each macro group (each replay row, the frame buffer, the trackers), a
+# group buffer and a leaf buffer at each macro clock pin. With one buffer
+# for a group and one trunk buffer, wires set most of its delay, and a lead
+# of 53.8 ps at SS became a delay of 61 ps after a writing register at FF
+# (runs/cts.rst). The leaf buffers of the low row's west pair are legalized
+# about 50 um below the full channel top, where a BUFx4 left 155 ps of slew
+# at the macro clock pins, so the leaves are BUFx8.
 set macro_clock_lead     50
 set macro_clock_buffer   BUFx12f_ASAP7_75t_L
 set macro_clock_repeater BUFx8_ASAP7_75t_L
-set macro_clock_leaf_buffer BUFx4_ASAP7_75t_L
+set macro_clock_leaf_buffer BUFx8_ASAP7_75t_L
 set macro_clock_repeater_spacing 60
 set macro_delay_buffer   BUFx4_ASAP7_75t_L
 set macro_clock_groups {
@@ -414,13 +437,15 @@ set macro_clock_groups {
   tracker  {*u_rx_restore.g_tracker*}
 }
 
-# Port registers: the tree builder's delay buffers above the latest port
-# leaf are taken out, at most the limit, while it is later than the mean
-# by more than the band (ps) at a repair corner, and then a leaf that is
-# earlier by more than the band gets a delay buffer, in up to two rounds.
-set port_balance_band   20
+# Tree balance and port registers. In each round, every chain of the
+# builder's delay buffers whose registers are later than the mean by more
+# than the trim band (ps) at both repair corners loses one buffer. Then a
+# port leaf that is earlier than the mean by more than the port band gets a
+# delay buffer, in up to two rounds.
+set trunk_trim_band     10
 set trunk_delay_pattern delaybuf_*
-set trunk_trim_limit    3
+set trunk_trim_rounds   6
+set port_balance_band   20
 set port_delay_buffer   BUFx4_ASAP7_75t_L
 set port_delay_rounds   2
 

@@ -39,6 +39,9 @@ set kinds {
   clock_load     {^clkload[0-9]+$}               {}
   clock_delay    {^delaybuf_[0-9]+_}              {}
   macro_branch   {^macro_clock_}                 {}
+  gate_clone     {_clone_[0-9]+$}                {^ICG}
+  gate_leaf      {^gate_leaf_[0-9]+$}            {}
+  ring_head      {^ring_clock_head$}             {}
   port_balance   {^port_balance_delay_[0-9]+$}   {}
   hold           {^hold[0-9]+$}                  {}
 }
@@ -351,7 +354,7 @@ dict for {root members} $trees {
 
   # Class by the root
   set member_kinds [lmap member $members {dict get $added_kind $member}]
-  set clock_tree [expr {[lsearch -regexp $member_kinds {^(clock_|macro_branch|port_balance)}] >= 0}]
+  set clock_tree [expr {[lsearch -regexp $member_kinds {^(clock_|macro_branch|port_balance|gate_|ring_head)}] >= 0}]
   set class ""
   lassign $root type root_name pin
   if {$type eq "port"} {
