@@ -504,22 +504,20 @@ register clock. This gives the read paths about 50 ps more and the paths into th
 
 The flow takes the macros' clock pins off the clock net before the register tree is built, so
 that the tree builder balances only registers and clock gates. It then builds the branch from a
-head buffer beside the clock port. Each group of macros that share a channel (replay banks 0 and
-1, replay banks 2 and 3, the frame buffer, the tracker) gets a chain of repeaters from the head,
-a group buffer at the group's centre and a leaf buffer at each macro clock pin. The repeaters
+head buffer beside the clock port. Each macro group (the low-half replay row, the high-half
+replay row, the frame buffer and the trackers) gets a chain of repeaters from the head, a group
+buffer at the group's centre and a BUFx8 leaf buffer at each macro clock pin. The repeaters
 stand at most 60 um apart, and every chain has the same number of them. Cells rather than wires
 then set the branch's delay, so that the lead follows the register tree from SS to FF. Delay
 buffers ahead of the head move the macros later until one more would take the lead below 50 ps
 at SS or at FF.
 
 The first branch had one buffer for each group and one trunk buffer, and wires set most of its
-delay. On the frozen placement it led by 53.8 ps at SS, but at FF its macros were clocked 61 ps
-after a register that writes them, and the macros' write data pins missed hold by up to 75 ps
-(``runs/cts.rst``). With the repeater chains, the same placement gives a lead of 57.9 ps at SS
-and 62.3 ps at FF with one delay buffer. Once the port balance had moved the register mean
-9 to 13 ps earlier, that buffer took the lead to 44.7 ps at SS, so the branch now leads by
-78.1 ps at SS and 72.8 ps at FF with none, and the paths into the macros give up the
-difference.
+delay. On the frozen placement of the column arrangement it led by 53.8 ps at SS, but at FF its
+macros were clocked 61 ps after a register that writes them, and the macros' write data pins
+missed hold by up to 75 ps (``runs/cts.rst``). With the repeater chains the lead follows the
+registers across the corners. On the staggered rows the branch leads the register mean by
+62.4 ps at SS and 52.4 ps at FF with one delay buffer, run T6 (``runs/cts_rows.rst``).
 
 The receive rotator is six levels of byte multiplexers across 512 bits, and it must be placed
 compact. Timing is judged at placement, and long paths are fixed in the RTL while the placed
@@ -908,93 +906,153 @@ Clock tree
 Structure
 ---------
 
-The core clock enters at the ``clk`` pin on the south edge. The tree builder builds an H-tree
-over the registers and the clock gates, and each clock gate then drives a tree of its own. The
-first level of the H-tree splits the core into a west and an east half, and its trunk crosses
-the replay columns on M5 to M7 instead of routing around them. The macros hang on a separate
-branch (`Macro paths`_), and ``ring_clk`` has a small tree of its own. The settings are given
-below.
+The registers of the staggered rows sit in the south-west and north-east corners, in the gap
+between the rows and in the four pin channels. The ``clk`` pin stands on the south edge at
+x 92 um, between the east end of the tracker row (x 90.9 um) and the west end of the high-half
+row (x 110.2 um), so the pin lies in the south-west corner's east margin. All die coordinates
+below are in um.
+
+The tree has a trunk and one root. The trunk runs north from the pin along the east side of the
+south-west corner into the gap between the rows. The root buffer stands in the gap at about
+(134, 103), about 145 um from the pin, and it reaches the farthest registers of both corners
+(near (2, 2) and (268, 205)) over about 235 um, so no half needs a delay to match the other.
+The first level of the tree splits the registers west and east of the root. The west half
+covers the south-west corner and the channels of the low-half row, and the east half the
+north-east corner and the channels of the high-half row, the gap carrying its wires past
+the rows. Branches may cross a macro row on M5 to M7, and a buffer that lands on a macro is
+legalized beside it.
+
+The tree builder builds the register tree and the tree to the clock gates, and joins them at
+the root with chains of delay buffers that match their depths. The clock stage then changes
+the tree as follows.
+
+* Clock gates are cloned (section `Clock gates`_), so that every gate is a sink of the tree
+  like a leaf buffer and drives at most 16 registers through one leaf buffer of its own.
+* A delay chain whose registers are then later than the mean by more than 10 ps at SS and at
+  FF loses one buffer at a time, at most 16 (section `Balance`_).
+* Clock wires longer than 60 um get repeaters, and ``ring_clk`` gets a head buffer beside its
+  pin, because the builder put the root of that small tree about 90 um from the pin.
+* The macros hang on a separate branch (`Macro paths`_), and the port registers are balanced
+  to the mean (section `Port registers`_).
+
+The settings are given below.
 
 =================================== =========================================================
 Item                                Setting
 =================================== =========================================================
 Root buffer                         BUFx16f_ASAP7_75t_L
 Tree buffers                        BUFx4, BUFx8 and BUFx12f, LVT
-Leaf clusters                       at most 16 registers within 20 um
+Leaf clusters                       at most 16 registers within 20 um, BUFx8
+Clock gate groups                   at most 16 registers within 20 um, one gate and one
+                                    BUFx8 leaf buffer each
 Clock gate clusters                 at most 8 gates within 40 um
+Dummy loads                         none
+Long clock wires                    repeaters above 60 um
 Clock wires in estimates            M5
 Clock layers in routing             M4 to M7
 =================================== =========================================================
 
-Targets
--------
+Insertion
+---------
 
-The tree is held to the targets below. Each one is measured at SS on the database of the
-clock stage and again on the final layout.
+The insertion target is 350 ps at SS. The trunk reaches the root in about 85 ps (two
+repeaters over 145 um). From the root a register lies at most about 235 um away, which the
+register tree covers in six levels of BUFx16f and BUFx12f on M5 (30 to 35 ps each with its
+wire) and the BUFx8 leaf buffer (about 40 ps), about 240 ps. A gated register passes a gate
+(about 25 ps) and the gate's leaf buffer in place of the last level and the leaf. The longest
+path without delay buffers is then about 85 + 240 = 325 ps, and the target leaves about 25 ps
+for matching the gated and ungated registers. A hold check between two registers whose clock
+paths part at the root loses 10% of the unshared path to variation, about 35 ps at 350 ps.
 
-=================================== ================= ===========================================
-Item                                Target            Reason
-=================================== ================= ===========================================
-Mean register arrival at SS         350 ps at most    5% variation on the unshared part costs
-                                                      hold at register pairs
-Port registers from the mean        50 ps at most     Sign-off limit, 5% of the period, at SS
-                                                      and FF
-Port registers at the clock stage   20 ps at most     Margin for routing
-Macro branch lead at SS and FF      50 ps at least    Covers the macros' 50 ps hold
-Slew at every clock tree pin        60 ps at most     At every corner and mode
-=================================== ================= ===========================================
-
-The insertion target is an estimate from the size of the core. A trunk from the south edge to
-the farthest register runs about 350 um, which repeaters on M5 cover in about 120 ps at SS, and
-five levels of buffers and the leaf take about 200 ps more. A hold check between two registers
-whose clock paths part at the root then loses 10% of about 350 ps to variation (35 ps), against
-45 ps at the 449 ps that the clock stage gives on the frozen placement (clock tree run record,
-section 17). The tree builder's own tree gave 462 ps, with the ungated registers behind a chain
-of four delay buffers that match them to the gated registers, and the stage takes two of those
-out. The target is not met yet.
-The macro branch's lead at SS and FF is given in `Macro paths`_.
-
-The slew limit of 60 ps is the sign-off's limit on clock pins at TT. It is held at every pin of
-the tree (buffer and gate inputs and outputs, and every register, gate and macro clock pin), at
-SS, TT and FF, in both modes, so that the tree is built to meet it at the slow corner. The
-project's clock slew check measures it on the final layout with extracted parasitics.
+On the staggered rows' placement the clock stage gives a mean register arrival of 390.0 ps at
+SS and 244.6 ps at FF, 21.2 ps below and 26.6 ps above the mean at the 5th and 95th
+percentiles (run T6 of ``runs/cts_rows.rst``, placement parasitics). The stage of the column
+arrangement gave 465.3 ps on the same placement. The 40 ps over the target are delay chains
+that match the two trees to each other and that the balance keeps, because neither tree's
+registers are then late against the mean: three BUFx16f (about 73 ps) above the register
+tree's root, and one or two on many gated branches (78 of the builder's 117 delay buffers in
+all).
 
 Clock gates
 -----------
 
-The tree builder clusters the 404 clock gates and puts them high in the tree, so a gate's clock
-pin arrives ahead of its registers by the depth of the gate's own tree. The enable of a gate is
-launched by registers clocked at the mean, so its path loses that lead. On the tree of the clock
-tree run record (section 14), the 20 gates with 240 to 545 registers lead the mean by
-123 to 154 ps at SS, and the least enable slack among them is 7.8 ps on the placement's
-parasitics. The 384 gates of the next-page and descriptor tables, with 8 or 5 registers, lead
-by 32 to 112 ps.
+The RTL has 404 clock gates, and placement repair clones four of them. The 20 gates of 240
+to 545 registers spread them over a corner or a channel, and the builder's tree below each
+made the gate's clock pin lead the mean by 123 to 154 ps, which its enable path lost. Every
+gate is therefore cloned. Its registers are split into groups of at most 16 within 20 um, by
+halving the group along its longer side, and each group gets its own gate at its centre, with
+the same enable and test enable. The 20 um bound matters because the registers of one gate
+can stand on both sides of a macro row. Each gate then drives one BUFx8 leaf buffer at the
+centre of its registers in place of the builder's tree of two or three BUFx16f, since an ICGx1
+cannot drive 16 clock pins within the slew limit. A gate that legalization leaves more than
+10 um from its leaf buffer takes ICGx4 in place of ICGx1, because in a full channel the two
+can end up tens of micrometres apart.
 
-Each gate that drives more than one leaf cluster is to be cloned into one gate for each leaf
-cluster, placed at the cluster and driven from the register tree, so that its clock pin
-arrives one leaf buffer ahead of its registers. Where the cycle table allows, the RTL can
-instead register a gate's enable one cycle earlier. Neither is done yet, and the enable paths
-stand in the sign-off's slack figure.
+On the staggered rows the 408 gates become 1,196, which drive 1 to 16 registers each, and 277
+of them take ICGx4 (run T6). Their clock pins lead the mean by 24 to 97 ps at SS, against 78
+to 226 ps for the 24 gates of more than 64 registers before. A cloned gate's enable now
+reaches every clone over the area of its registers (44 gates for the framer's output gate),
+and electrical repair buffers those nets as long wires. The enable of ``u_replay.u_wreg_gate``
+misses setup by 475.8 ps before the stage's setup repair, against 266.7 ps for the single
+gate. After the stage the least enable slack is -53.9 ps, against -61.7 ps with the builder's
+trees, on placement parasitics.
+
+Balance
+-------
+
+The tree builder matches the gate tree and the register tree with chains of delay buffers,
+but it does so before the gates' own trees are replaced by leaf buffers, so some chains then
+hold their registers late. After the macro branch is built, the stage measures every
+register's arrival at SS and FF. While the registers below some chain are later than the
+mean by more than 10 ps at both corners, one buffer of the latest chain is taken out, at
+most 16 buffers.
+
+Three rounds take out 39 of the 117 delay buffers, and the latest chain is then 17.5 ps late.
 
 Port registers
 --------------
 
 The registers that a ``cxl``, ``mac`` or ``pt`` port reaches, or that reach one of them, are
-grouped by the leaf net that clocks them. After the tree is built, the clock stage measures
-each group's mean arrival at SS and FF against the mean of all registers, and balances the
-groups in two steps.
+grouped by the leaf net that clocks them. After the balance, a group that is earlier than the
+mean by more than 20 ps at SS or FF gets a BUFx4 delay buffer ahead of its leaf buffer, in up
+to two rounds. The sign-off holds every port register within 50 ps of the mean at every
+corner.
 
-The tree builder puts a chain of delay buffers above the ungated tree to match the gated
-trees, which leaves the ungated groups late (the pass-through's first stage in the north margin
-and the ``rx_writer`` input registers at the east edge, up to 42 ps after the mean at SS). While
-the latest group is later than 20 ps at either corner, the stage takes the nearest of those
-delay buffers above it out of the chain, at most three. Each one moves every ungated register
-earlier by about 11 ps at SS. A group that is then early by more than 20 ps gets a BUFx4 delay
-buffer ahead of its leaf buffer, in up to two rounds.
+On the staggered rows nine groups take a delay buffer, and the port registers lie between
+-19.7 and +45.0 ps of the mean at SS and between -18.2 and +35.4 ps at FF once the stage has
+balanced them. The last legalization of the stage moves some gates again, and on the stage's
+tree database the latest group (the framer's output registers behind one cloned gate) is at
++65.7 ps at SS and +50.5 ps at FF.
 
-Moving a late group's leaf buffer, or a buffer above it, up one level does not serve, because it
-loads the upper net so much that the group arrives later still (clock tree run record,
-section 12).
+Targets
+-------
+
+The tree is held to the targets below, each measured at SS on the database of the clock
+stage with placement parasitics and again on the final layout.
+
+=================================== ================= ========================= ======================
+Item                                Target            Run T6, tree database     Reason
+=================================== ================= ========================= ======================
+Mean register arrival at SS         350 ps at most    390.0 ps                  Variation on the
+                                                                                unshared clock path
+                                                                                costs hold
+Port registers from the mean        50 ps at most     -20.8 to +65.7 ps at SS,  Sign-off limit, 5% of
+                                                      -18.2 to +50.5 ps at FF   the period
+Port registers at the balance       20 ps at most     -19.7 to +45.0 ps at SS   Margin for routing
+Macro branch lead at SS and FF      50 ps at least    62.4 ps at SS, 52.4 ps    Covers the macros'
+                                                      at FF                     50 ps hold
+Slew at every clock tree pin        60 ps at most     185 pins over at SS,      At every corner and
+                                                      worst 171.0 ps            mode
+=================================== ================= ========================= ======================
+
+The figures are on placement parasitics. The slew row is the project's clock slew check on a
+SPEF that the placement estimate wrote. Three targets are not met yet, and the run record
+names the pins and groups that miss them.
+
+The slew limit of 60 ps is the sign-off's limit on clock pins at TT. It is held at every pin of
+the tree (buffer and gate inputs and outputs, and every register, gate and macro clock pin), at
+SS, TT and FF, in both modes, so that the tree is built to meet it at the slow corner. The
+project's clock slew check measures it on the final layout with extracted parasitics.
 
 Scan order
 ----------
