@@ -929,9 +929,9 @@ the tree as follows.
 * Clock gates are cloned (section `Clock gates`_), so that every gate is a sink of the tree
   like a leaf buffer and drives at most 16 registers through one leaf buffer of its own.
 * A delay chain whose registers are then later than the mean by more than 10 ps at SS and at
-  FF loses one buffer at a time, at most 16 (section `Balance`_).
-* Clock wires longer than 60 um get repeaters, and ``ring_clk`` gets a head buffer beside its
-  pin, because the builder put the root of that small tree about 90 um from the pin.
+  FF loses one buffer in each round, in at most six rounds (section `Balance`_).
+* ``ring_clk`` gets a head buffer beside its pin, because the builder put the root of that
+  small tree about 90 um from the pin.
 * The macros hang on a separate branch (`Macro paths`_), and the port registers are balanced
   to the mean (section `Port registers`_).
 
@@ -946,8 +946,10 @@ Leaf clusters                       at most 16 registers within 20 um, BUFx8
 Clock gate groups                   at most 16 registers within 20 um, one gate and one
                                     BUFx8 leaf buffer each
 Clock gate clusters                 at most 8 gates within 40 um
+Gate farther than 10 um from its    ICGx4 in place of ICGx1
+leaf buffer
 Dummy loads                         none
-Long clock wires                    repeaters above 60 um
+Macro branch leaf buffers           BUFx8
 Clock wires in estimates            M5
 Clock layers in routing             M4 to M7
 =================================== =========================================================
@@ -978,7 +980,8 @@ Clock gates
 
 The RTL has 404 clock gates, and placement repair clones four of them. The 20 gates of 240
 to 545 registers spread them over a corner or a channel, and the builder's tree below each
-made the gate's clock pin lead the mean by 123 to 154 ps, which its enable path lost. Every
+made the gate's clock pin lead the mean by 123 to 154 ps on the column arrangement (clock tree
+run record, section 14), which its enable path lost. Every
 gate is therefore cloned. Its registers are split into groups of at most 16 within 20 um, by
 halving the group along its longer side, and each group gets its own gate at its centre, with
 the same enable and test enable. The 20 um bound matters because the registers of one gate
@@ -1003,11 +1006,13 @@ Balance
 The tree builder matches the gate tree and the register tree with chains of delay buffers,
 but it does so before the gates' own trees are replaced by leaf buffers, so some chains then
 hold their registers late. After the macro branch is built, the stage measures every
-register's arrival at SS and FF. While the registers below some chain are later than the
-mean by more than 10 ps at both corners, one buffer of the latest chain is taken out, at
-most 16 buffers.
+register's arrival at SS and FF. In each round, every chain whose registers are later than
+the mean by more than 10 ps at both corners loses one buffer, latest first and with no two
+chains above the same registers, and the arrivals are measured again. The stage stops after
+a round that finds no such chain, or after six rounds.
 
-Three rounds take out 39 of the 117 delay buffers, and the latest chain is then 17.5 ps late.
+On the staggered rows three rounds take out 39 of the builder's 117 delay buffers (19, 17 and
+3), and a fourth finds no chain more than 10 ps late (run T6).
 
 Port registers
 --------------
