@@ -102,11 +102,27 @@ A7 SE kept          arrangement     global route, trial  -72.6      -1.23      n
 M1 rows RTL, x1.26  arrangement     global route, trial  -318.3     -131.35    1.6         57,800 trk   n/a        16,808      111,886
 M2 pt north-east    arrangement     global route, trial  -1345.3    -140.69    n/a         93,758 trk   n/a        16,812      112,165
 M3 read stage       arrangement     global route, trial  -145.0     -24.02     1.4         109,845 trk  n/a        17,630      117,406
+rows base, 8829675  route_zero      setup repair, error  -559.8 r   -405.9 r   1.7         44,954 trk   n/a        16,737      111,737
+rows A, control     route_zero      global route, trial  -520.0     -33.12     1.7         100,457 trk  n/a        16,822      112,659
+rows B, stage 1     route_zero      global route, trial  -190.7     -77.70     1.4         168,862 trk  n/a        16,750      112,738
+rows C, M6 pairs    route_zero      global route, trial  -307.0     -87.01     1.4         45,269 trk   n/a        16,718      111,167
+rows D, core gap    route_zero      global route, trial  -257.4     -62.13     1.5         56,094 trk   n/a        16,727      111,584
+rows E, pins NE     route_zero      global route, trial  -673.8     -61.14     1.4         74,146 trk   n/a        16,661      111,293
+rows F, channel 1   route_zero      global route, trial  -305.4     -28.02     1.3         31,970 trk   n/a        16,707      111,371
+rows G, C and D     route_zero      global route, trial  -309.9     -38.25     1.5         50,064 trk   n/a        16,725      111,617
+rows H, pins gap    route_zero      global route, trial  -438.3     -165.93    1.4         235,635 trk  n/a        16,711      112,456
+rows I, F and H     route_zero      global route, trial  -259.7     -91.63     1.3         118,183 trk  n/a        16,630      111,561
+tree rows, base     cts_rows        clock tree, repair   -503.9     -57.63     -53.5       n/a          n/a        17,487      118,816
+tree rows, T5       cts_rows        clock tree, repair   -544.5     -33.00     -57.6       n/a          n/a        17,207      116,794
+tree rows, clones   cts_rows        clock tree, repair   -395.3     -26.68     -23.8       n/a          n/a        17,194      116,647
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
 
 s At synthesis, with the area after the scan swap as the floorplan stage counts it.
+
+r After electrical repair. Setup repair at placement stopped with an assertion in odb's journal
+(``runs/route_zero.rst``), which the flow now avoids by skipping buffer removal.
 
 f With fillers and decaps. The row ``final, 84a57f2`` gives the flow's own final report,
 which read no parasitics at all (the stage extracted them but never read them back,

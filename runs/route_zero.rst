@@ -184,5 +184,6 @@ The floorplan check (``scripts/floorplan_check``) on trial F's placed database p
 item but utilization, which is 53.7% after the scan swap against the planned 52% on every
 arrangement of this netlist, and the placement check of ``make ci``
 (``scripts/check_place_reports.tcl``) passes on it. ``make ci`` itself was not run on this
-change. The base run's setup repair at placement stops with the assertion above, and the flow's
-``make place`` does not finish on this commit until that is resolved.
+change. The base run's setup repair at placement stops with the assertion above. From commit
+``954efe7`` on, every setup repair of the flow skips buffer removal, and with it the same repair
+ends (``runs/arrangement.rst``, section 5).
