@@ -593,8 +593,8 @@ Because the macros cover 55% of the core, the floorplan is built from a table of
 region, not from the total alone. The outline fixes the average fill, and the arrangement
 controls its spread. No region outside the pin channels is planned more than 5 points above
 the average of those regions, at synthesis, after repair and after the ECO. The RTL changes of
-the macro rows (issue entries, one write slot, reset copies) took the netlist to 13,120.4 um2
-after the scan swap, so utilization in the fixed outline is 53.7%.
+the macro rows (issue entries, one write slot, reset copies) and the read stage took the netlist
+to 13,852.6 um2 after the scan swap, so utilization in the fixed outline is 56.7%.
 
 Arrangement
 -----------
@@ -625,9 +625,9 @@ the frame buffer macros, T the tracker macros, and ``>`` or ``<`` marks the pin 
 The low halves (bytes 0 to 31) of the four replay banks form a row along the north edge from
 the west, and the high halves (bytes 32 to 63) a row along the south edge from the east. Each
 row is two face-to-face pairs, bank 0 with bank 1 and bank 2 with bank 3, each pair facing a pin
-channel of 12.11 or 12.54 um, and the two pairs stand back to back. The rows overlap over
-49.68 um, and a gap of 34.80 um lies between them. The frame buffer is a block of two columns,
-the even bank west of a 16.0 um channel and the odd bank east of it, against the north edge in
+channel, and the two pairs stand back to back. Channel 1 is 16.43 um wide, channels 2 to 4
+12.54, 12.11 and 12.54 um. The rows overlap over 53.99 um, and a gap of 34.80 um lies between
+them. The frame buffer is a block of two columns, the even bank west of a 16.0 um channel and the odd bank east of it, against the north edge in
 the north-east corner. The trackers stand along the south edge of the south-west corner as two
 face-to-face pairs with a channel of 10.22 um each, the least step of the macro grid at or
 over 10 um. All macros stand in R0 or MY, on the 0.432 um
@@ -638,15 +638,15 @@ coordinates (lower left, um).
 Macros                      x            y            Orient  Pins face
 =========================== ============ ============ ======= ==============================
 Replay bank 0, low half     0.000        118.80       MY      Channel 1
-Replay bank 1, low half     45.360       118.80       R0      Channel 1
-Replay bank 2, low half     78.624       118.80       MY      Channel 2
-Replay bank 3, low half     124.416      118.80       R0      Channel 2
+Replay bank 1, low half     49.680       118.80       R0      Channel 1
+Replay bank 2, low half     82.944       118.80       MY      Channel 2
+Replay bank 3, low half     128.736      118.80       R0      Channel 2
 Replay bank 0, high half    108.000      0.00         MY      Channel 3
 Replay bank 1, high half    153.360      0.00         R0      Channel 3
 Replay bank 2, high half    186.624      0.00         MY      Channel 4
 Replay bank 3, high half    232.416      0.00         R0      Channel 4
-Frame even bank, low, high  157.680      155.52, 108  MY      Frame channel
-Frame odd bank, low, high   206.928      155.52, 108  R0      Frame channel
+Frame even bank, low, high  162.000      155.52, 108  MY      Frame channel
+Frame odd bank, low, high   211.248      155.52, 108  R0      Frame channel
 Trackers 0 and 1            34.560,      0.00         MY, R0  Tracker channel 1
                             53.136
 Trackers 2 and 3            61.776,      0.00         MY, R0  Tracker channel 2
@@ -682,28 +682,34 @@ control, CSR, ring node,                          write path enters the replay u
 pass-through
 =================================== ============= ===================================================
 
-The region table below comes from the floorplan stage on the netlist of commit ``67de57f``
-(``make floorplan``, build report ``floorplan_regions.txt``). Free area is the region less the
-macros and their 1.08 um keep-outs. Fill is given at synthesis (after the scan swap), after
-15% growth in repair, tree and hold repair, and after the ECO's 7.7% more. The average outside
-the pin channels is 65.3% at synthesis, so the ceiling is 70.3%.
+The region table below comes from the floorplan stage on the netlist with the read stage
+(``make floorplan``, build report ``floorplan_regions.txt``), 13,852.6 um2 after the scan swap,
+56.7% of the free area. Free area is the region less the macros and their 1.08 um keep-outs.
+Fill is given at synthesis (after the scan swap), after 15% growth in repair, tree and hold
+repair, and after the ECO's 7.7% more. The average outside the pin channels is 67.5% at
+synthesis, so the ceiling is 72.5%. Channel 1 was widened from 12.11 to 16.43 um, which took
+the placed global route of the issue entries' netlist from 44,954 to 31,970 tracks over
+(``runs/route_zero.rst``).
 
 ============ ============================ ======== ======== ======== ======== ======== ========
 Region       Rectangle (um, core)         Free um2 Cells    Synth    Repair   ECO      Units
 ============ ============================ ======== ======== ======== ======== ======== ========
-South-west   0.00 0.00 108.00 118.80      11,171.0 7,970.0  71.3%    82.0%    88.4%    see above
-Overlap      108.00 84.00 157.68 118.80   1,630.7  465.5    28.5%    32.8%    35.4%    scheduler
-North-east   157.68 84.00 265.95 203.58   5,918.4  3,787.1  64.0%    73.6%    79.3%    see above
-Channel 1    33.25 118.80 45.36 203.58    843.6    221.9    26.3%    30.3%    32.6%    replay
-Channel 2    111.87 118.80 124.42 203.58  880.2    224.5    25.5%    29.3%    31.6%    replay
-Channel 3    141.25 0.00 153.36 84.00     835.8    224.3    26.8%    30.9%    33.2%    replay
-Channel 4    219.87 0.00 232.42 84.00     872.1    227.1    26.0%    29.9%    32.3%    replay
+South-west   0.00 0.00 108.00 118.80      11,175.6 7,978.3  71.4%    82.1%    88.4%    see above
+Overlap      108.00 84.00 162.00 118.80   1,771.7  462.1    26.1%    30.0%    32.3%    scheduler
+North-east   162.00 84.00 265.95 203.58   5,406.5  3,945.8  73.0%    83.9%    90.4%    see above
+Channel 1    33.25 118.80 49.68 203.58    1,209.8  364.5    30.1%    34.6%    37.3%    replay
+Channel 2    116.19 118.80 128.74 203.58  880.2    366.9    41.7%    47.9%    51.6%    replay
+Channel 3    141.25 0.00 153.36 84.00     835.8    366.1    43.8%    50.4%    54.3%    replay
+Channel 4    219.87 0.00 232.42 84.00     872.1    369.0    42.3%    48.7%    52.4%    replay
 ============ ============================ ======== ======== ======== ======== ======== ========
 
-The south-west corner is planned 1.0 point over the ceiling at synthesis. This is an open
-item, and moving the CSR (454 um2) to the overlap would bring it to 67.3%. Global placement
-runs without fences. With fences on every region the corners were packed past the placement
-density (``runs/arrangement.rst``), so the rules plan the fill but do not bind the placer.
+The north-east corner is planned 0.5 points over its ceiling at synthesis, and both corners are
+over 82% after repair and over 88% after the ECO. This is open (review item FR-4). The RTL
+changes of the macro rows and the read stage took the netlist from 12,846.4 to 13,852.6 um2
+after the scan swap in the fixed outline. Global placement runs without fences. With fences
+on every region the corners were packed past the placement density, and with fences on the
+pin channels alone legalization after repair did not end either (``runs/arrangement.rst``), so
+the rules plan the fill but do not bind the placer.
 The floorplan check holds each region's synthesized cells, as placed, to 70% of its free area.
 
 Crossing plan

@@ -172,19 +172,27 @@ set arrangement staggered
 set issue_first {^u_replay\.issue_HALF_data\\?\[([0-9]|[1-9][0-9]|[1-4][0-9][0-9]|50[0-9]|51[01])\\?\]}
 set issue_first_gates {^u_replay\.(g_issue\\?\[[01]\\?\]\.u_issue_HALF|u_issue_HALF_write\.g_bit\\?\[[01]\\?\])}
 set issue_rest {^u_replay\.(issue_HALF|g_issue\\?\[[0-9]\\?\]\.u_issue_HALF|u_issue_HALF_write)}
-# The read stage holds a word a bank pair (pair 0 banks 0 and 1), its low
-# half at the pair's north channel and its high half at the south one.
-set read_low  {^u_replay\.read_stage_pair\\?\[PAIR\\?\]\\?\[([0-9]|[1-9][0-9]|1[0-9][0-9]|2[0-4][0-9]|25[0-5])\\?\]}
-set read_any  {^u_replay\.read_stage_pair\\?\[PAIR\\?\]}
+# The read stage holds a word a bank pair, flattened to 1,024 bits (pair 0
+# banks 0 and 1 in bits 0 to 511), its low half at the pair's north channel
+# and its high half at the south one.
+set read_range {
+  1 {([0-9]|[1-9][0-9]|1[0-9][0-9]|2[0-4][0-9]|25[0-5])}
+  3 {(25[6-9]|2[6-9][0-9]|[34][0-9][0-9]|50[0-9]|51[01])}
+  2 {(51[2-9]|5[2-9][0-9]|6[0-9][0-9]|7[0-5][0-9]|76[0-7])}
+  4 {(76[89]|7[7-9][0-9]|[89][0-9][0-9]|10[01][0-9]|102[0-3])}
+}
+proc read_stage_rule {channel} {
+  return "^u_replay\\.read_stage_pair\\\\?\\\[[dict get $::read_range $channel]\\\\?\\\]"
+}
 set channel_rules [list \
   channel_1 [list {^u_replay\.u_bank[01]\.u_low} [string map {HALF low} $issue_first] \
-              [string map {HALF low} $issue_first_gates] [string map {PAIR 0} $read_low]] \
+              [string map {HALF low} $issue_first_gates] [read_stage_rule 1]] \
   channel_2 [list {^u_replay\.u_bank[23]\.u_low} [string map {HALF low} $issue_rest] \
-              [string map {PAIR 1} $read_low]] \
+              [read_stage_rule 2]] \
   channel_3 [list {^u_replay\.u_bank[01]\.u_high} [string map {HALF high} $issue_first] \
-              [string map {HALF high} $issue_first_gates] [string map {PAIR 0} $read_any]] \
+              [string map {HALF high} $issue_first_gates] [read_stage_rule 3]] \
   channel_4 [list {^u_replay\.u_bank[23]\.u_high} [string map {HALF high} $issue_rest] \
-              [string map {PAIR 1} $read_any]]]
+              [read_stage_rule 4]]]
 
 set arrangements [dict create \
   staggered [dict create \

@@ -189,7 +189,16 @@ cross the south row's east part. The overflow is 8,539 vertical over bank 0's lo
 vertical in channel 1, 6,641 horizontal over the frame buffer and 5,154 over bank 1's high
 half.
 
-8. Not checked
+8. Fences on the pin channels
+=============================
+
+Run M4 fenced only the four pin channels, on M3's netlist, so that the issue entries, the read
+stage's pair words and the logic at the macro pins stay at their channels (4,872 cells), with
+every other cell kept out of the channels. Global placement ended with 4.72% of its tiles over
+capacity against 2.22% in M3. Legalization after electrical repair started at 07:52 and had not
+ended at 08:18, with cells allowed 2,000 sites of displacement, and the run was stopped.
+
+9. Not checked
 ==============
 
 No run was globally routed after a clock tree or detailed-routed. The aligned rows were tried
