@@ -578,6 +578,22 @@ states that both halves of a beat take one issue decision. CR-7, CR-8 and CR-13 
 need no change. CR-4 to CR-6, CR-9 to CR-12, CR-14 and CR-15 have no change yet and stay open as
 the table states.
 
+On the staggered macro rows the open items stand as follows. CR-4 is closed: the cut-line
+table of the rows is written by the cut budget from the grid as built (specification, Cut-line
+table, run M1). CR-5 stays open with new figures: placed area is 28.1% over the scan netlist in
+run M1 and 27.3% in run M3, and the closure run grew 39.0% up to the tree (``runs/growth.rst``),
+so the corners' planned fill after repair is optimistic (FR-4). CR-6 stays open: no drop was
+analysed on the rows, and FR-8 scales the peak density to 19.6 to 21.1 uA/um2 against the
+grid's 17. CR-9 stays open: no hold budget at the ports was tried. CR-10 stays open: on candidate
+A's placement the macro branch leads the register mean by 62.4 ps at SS and 52.4 ps at FF on
+average, but two low-row macros only by about 18 and 21 ps (``runs/cts_rows.rst``). CR-11 is
+answered by the clock stage, which clones every gate into groups of at most 16 registers within
+20 um (408 gates became 1,196), and stays open on its figure: the least enable slack after the
+stage is -53.9 ps against -61.7 ps before. CR-12 stays open: insertion at the 52% outline on the
+rows is 390.0 ps at SS against the 350 ps target. CR-14 has no change. CR-15 is restated: the
+outline is fixed, and the RTL changes of the macro rows and the read stage took utilization to
+56.7%, which the floorplan check's 52% +- 1% fails.
+
 3 Review of the staggered macro rows
 ====================================
 
