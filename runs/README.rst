@@ -103,6 +103,7 @@ M1 rows RTL, x1.26  arrangement     global route, trial  -318.3     -131.35    1
 M2 pt north-east    arrangement     global route, trial  -1345.3    -140.69    n/a         93,758 trk   n/a        16,812      112,165
 M3 read stage       arrangement     global route, trial  -145.0     -24.02     1.4         109,845 trk  n/a        17,630      117,406
 M4 channel fences   arrangement     repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
+M5 flow, 3e52eb5    arrangement     global route, trial  -263.2     -89.41     1.6         62,221 trk   n/a        17,489      116,499
 rows base, 8829675  route_zero      setup repair, error  -559.8 r   -405.9 r   1.7         44,954 trk   n/a        16,737      111,737
 rows A, control     route_zero      global route, trial  -520.0     -33.12     1.7         100,457 trk  n/a        16,822      112,659
 rows B, stage 1     route_zero      global route, trial  -190.7     -77.70     1.4         168,862 trk  n/a        16,750      112,738

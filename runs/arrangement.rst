@@ -198,8 +198,41 @@ every other cell kept out of the channels. Global placement ended with 4.72% of 
 capacity against 2.22% in M3. Legalization after electrical repair started at 07:52 and had not
 ended at 08:18, with cells allowed 2,000 sites of displacement, and the run was stopped.
 
-9. Not checked
-==============
+9. The committed flow
+=====================
+
+Run M5 is the flow at commit ``3e52eb5``, rebuilt from synthesis with ``make
+route-placed cut-budget`` at 4 threads: the read stage's netlist of M3 (13,852.6 um2 after the
+scan swap), channel 1 at 16.43 um with the north row's banks 1 to 3 and the frame buffer 4.32
+um further east (``runs/route_zero.rst``, trial F), no fences, the scaled estimate and the
+clock stage of ``runs/cts_rows.rst``, which this run does not reach. Its placed figures read::
+
+   Setup WNS (ps)           -263.2
+   Setup TNS (ps)         -89410.4
+   Cells                   116499
+   Cell area (um2)        17489.2
+    -263.2     22         4  u_scheduler.g_peer[1].withheld[0]_reg/QN -> u_scheduler.s2m_credit_count[30]_reg/D
+    -163.2     29       166  u_replay.read_stage_fields[41]_reg/QN -> u_tx_framer.s1_entry[99]_reg/D
+    -157.1     24       296  u_replay.read_stage_fields[41]_reg/QN -> u_tx_framer.o_data[256]_reg/D
+
+Global routing of the placed design left 62,221 tracks over (M6 20,755, M4 13,398, M2 9,136,
+M5 8,310). The north row's west pair and channel 1 still hold the most: 7,022 vertical and
+2,817 horizontal tracks over bank 0's low half, 6,528 horizontal and 2,065 vertical over bank
+1's low half, and 4,103 vertical in channel 1, where the ``pt_in`` bus comes down beside the
+channel's issue entries and read words. The south-west corner holds 2,722 horizontal and 3,248
+vertical tracks. The scheduler's credit path, -263.2 ps here against -121.8 ps in M1, is
+placement spread of one unit between runs, not a change of logic.
+
+.. image:: arrangement_place_m5.png
+   :width: 400
+   :alt: Placed cells of run M5 by unit, staggered macro rows
+
+.. image:: arrangement_route_m5.png
+   :width: 270
+   :alt: Overflow of run M5's placed global route by 3 um bin, macros in tan
+
+10. Not checked
+===============
 
 No run was globally routed after a clock tree or detailed-routed. The aligned rows were tried
 only without fences. Runs A1 to A7 and B1 use the closure netlist and the unscaled estimate.
