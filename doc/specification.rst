@@ -788,8 +788,9 @@ Ports                               Edge     Segment (um)
 ``ring_*``, clocks, resets, scan    South    92.00 to 108.00
 =================================== ======== ==================
 
-The ``pt_in`` segments stand over the north row's first pair and leave channel 1 free, and
-the bus crosses the row on M5 and M7 to its first stage in the south-west corner.
+The ``pt_in`` segments stand over the north row's first pair, and the bus crosses the row on
+M5 and M7 to its first stage in the south-west corner. Since channel 1 was widened to 16.43 um,
+the upper segment's first 3.3 um lie over the channel's east end.
 
 Routing layers and power grid
 -----------------------------
