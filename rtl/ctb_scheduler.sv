@@ -188,10 +188,13 @@ module ctb_scheduler #(
     logic        s2m_credit_pulse;
     logic        sweep_pulse;
     logic [9:0]  withheld;
+    logic        withheld_any;
     logic        withhold;
     logic        count_credit;
-    logic        accepted_pulse;
     logic [4:0]  accepted_flits;
+    logic [15:0] count_plus_one;
+    logic [15:0] balance_kept;
+    logic [15:0] balance_credit;
 
     // Difference precompute
     assign header_difference_origin = header_credit - credit_origin;
@@ -489,40 +492,54 @@ module ctb_scheduler #(
       if (!reset_n) begin
         s2m_credit_pulse <= 1'b0;
         sweep_pulse      <= 1'b0;
-        accepted_pulse   <= 1'b0;
       end else begin
         s2m_credit_pulse <= cxl_s2m_credit[p];
         sweep_pulse      <= sweep_response[p];
-        accepted_pulse   <= accept_data;
       end
     end
 
+    // Flits of an accepted data frame, zero in every other cycle
     always_ff @(posedge clk) begin
-      accepted_flits <= decide_flits;
+      if (!reset_n) begin
+        accepted_flits <= 5'd0;
+      end else begin
+        accepted_flits <= accept_data ? decide_flits : 5'd0;
+      end
     end
 
-    // The credit for a generated CmpErr is the first one returned at or after it
-    assign withhold     = sweep_pulse || (withheld != 10'd0);
+    // The credit for a generated CmpErr is the first one returned at or after it.
+    // withheld_any is withheld != 0, registered from the counter's next state,
+    // so that the count's increment does not wait for a compare of ten bits.
+    assign withhold     = sweep_pulse || withheld_any;
     assign count_credit = s2m_credit_pulse && !withhold;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        withheld <= 10'd0;
+        withheld     <= 10'd0;
+        withheld_any <= 1'b0;
       end else if (sweep_pulse && !s2m_credit_pulse && withheld != 10'h3FF) begin
-        withheld <= withheld + 10'd1;
+        withheld     <= withheld + 10'd1;
+        withheld_any <= 1'b1;
       end else if (!sweep_pulse && s2m_credit_pulse && withheld != 10'd0) begin
-        withheld <= withheld - 10'd1;
+        withheld     <= withheld - 10'd1;
+        withheld_any <= (withheld != 10'd1);
       end
     end
+
+    // Both outcomes of the credit are summed ahead of it
+    assign count_plus_one = s2m_credit_count[16*p +: 16] + 16'd1;
+    assign balance_kept   = s2m_credit_balance[16*p +: 16] - {11'd0, accepted_flits};
+    assign balance_credit = s2m_credit_balance[16*p +: 16] - {11'd0, accepted_flits} + 16'd1;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         s2m_credit_count[16*p +: 16]   <= 16'd0;
         s2m_credit_balance[16*p +: 16] <= 16'd0;
+      end else if (count_credit) begin
+        s2m_credit_count[16*p +: 16]   <= count_plus_one;
+        s2m_credit_balance[16*p +: 16] <= balance_credit;
       end else begin
-        s2m_credit_count[16*p +: 16]   <= s2m_credit_count[16*p +: 16] + {15'd0, count_credit};
-        s2m_credit_balance[16*p +: 16] <= s2m_credit_balance[16*p +: 16] + {15'd0, count_credit} -
-                                          (accepted_pulse ? {11'd0, accepted_flits} : 16'd0);
+        s2m_credit_balance[16*p +: 16] <= balance_kept;
       end
     end
   end
