@@ -186,6 +186,8 @@ module ctb #(
   logic [15:0]         out_sequence;
   logic [4:0]          out_flits;
   logic [16:0]         out_context;
+  logic [3:0]          out_header_lane;
+  logic [7:3]          out_data_lane;
   logic                select_valid;
   logic [2:0]          select_peer;
   logic [1:0]          select_kind;
@@ -374,7 +376,9 @@ module ctb #(
     .out_last         (out_last),
     .out_sequence     (out_sequence),
     .out_flits        (out_flits),
-    .out_context      (out_context)
+    .out_context      (out_context),
+    .out_header_lane  (out_header_lane),
+    .out_data_lane    (out_data_lane)
   );
 
   ctb_tx_framer #(.PEERS(PEERS)) u_tx_framer (
@@ -413,6 +417,8 @@ module ctb #(
     .out_sequence         (out_sequence),
     .out_flits            (out_flits),
     .out_context          (out_context),
+    .out_header_lane      (out_header_lane),
+    .out_data_lane        (out_data_lane),
     .mac_tx_valid         (mac_tx_valid),
     .mac_tx_ready         (mac_tx_ready),
     .mac_tx_data          (mac_tx_data),

@@ -59,7 +59,9 @@ module ctb_replay #(
   output logic                 out_last,
   output logic [15:0]          out_sequence,
   output logic [4:0]           out_flits,
-  output logic [16:0]          out_context
+  output logic [16:0]          out_context,
+  output logic [3:0]           out_header_lane,
+  output logic [7:3]           out_data_lane
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
@@ -1093,8 +1095,10 @@ module ctb_replay #(
   // choice between the pairs is made after the register.
   logic              read_stage_valid;
   logic [1:0][511:0] read_stage_pair;
-  logic              read_stage_upper;
+  logic [7:0]        read_stage_upper;
   logic [FIELDS-1:0] read_stage_fields;
+  logic [1:0]        d_kind;
+  logic              d_first;
 
   always_ff @(posedge clk) begin
     read_stage_pair[0] <= d_bank[0] ? bank_read_data[1] : bank_read_data[0];
@@ -1104,18 +1108,45 @@ module ctb_replay #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_stage_valid  <= 1'b0;
-      read_stage_upper  <= 1'b0;
       read_stage_fields <= '0;
     end else begin
       read_stage_valid  <= d_valid;
-      read_stage_upper  <= d_bank[1];
       read_stage_fields <= d_fields;
     end
   end
 
+  // Select copies, one for each 64-bit lane of the beat
+  // The pair choice and the framer's header and data selects would each
+  // drive 512 multiplexer bits spread over the framer. Each lane takes its
+  // own copy, loaded like read_stage_fields and equal to it from the second
+  // cycle of a reset on, since the fields it comes from are cleared then.
+  assign {d_kind, d_first} = d_fields[FIELDS-4 -: 3];
+
+  ctb_copy_register #(.WIDTH(8)) u_lane_upper (
+    .clk      (clk),
+    .data_in  ({8{d_bank[1]}}),
+    .data_out (read_stage_upper)
+  );
+
+  ctb_copy_register #(.WIDTH(4)) u_header_lane (
+    .clk      (clk),
+    .data_in  ({4{(d_kind != KIND_DATA) || d_first}}),
+    .data_out (out_header_lane)
+  );
+
+  ctb_copy_register #(.WIDTH(5)) u_data_lane (
+    .clk      (clk),
+    .data_in  ({5{d_kind == KIND_DATA}}),
+    .data_out (out_data_lane)
+  );
+
   assign out_valid = read_stage_valid;
-  assign out_data  = read_stage_upper ? read_stage_pair[1] : read_stage_pair[0];
   assign {out_peer, out_kind, out_first, out_last, out_sequence, out_flits, out_context} = read_stage_fields;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    assign out_data[64*lane +: 64] = read_stage_upper[lane] ? read_stage_pair[1][64*lane +: 64] :
+                                                              read_stage_pair[0][64*lane +: 64];
+  end
 
   // ==========================================================================
   // Walker: frame release and page return

@@ -48,6 +48,8 @@ module ctb_tx_framer #(
   input  logic [15:0]          out_sequence,
   input  logic [4:0]           out_flits,
   input  logic [16:0]          out_context,
+  input  logic [3:0]           out_header_lane,
+  input  logic [7:3]           out_data_lane,
 
   // East MAC transmit
   output logic                 mac_tx_valid,
@@ -339,13 +341,24 @@ module ctb_tx_framer #(
   logic [23:0]  beat_empty;
   logic [5:0]   end_byte;
 
+  // The header replaces bytes 0 to 29 of a frame's first beat, and a beat
+  // of another kind than data carries nothing else. Each 64-bit lane selects
+  // on its own copy of the kind and first-beat decode from the replay's read
+  // stage.
+  always_comb begin
+    for (int i = 0; i < 240; i++) begin
+      beat_data[i] = out_header_lane[i / 64] ? header[i] : out_data[i];
+    end
+    for (int i = 240; i < 512; i++) begin
+      beat_data[i] = out_data_lane[i / 64] && out_data[i];
+    end
+  end
+
   always_comb begin
     if (out_kind != KIND_DATA) begin
-      beat_data = {272'd0, header};
-      end_byte  = 6'd59;
+      end_byte = 6'd59;
     end else begin
-      beat_data = out_first ? {out_data[511:240], header} : out_data;
-      end_byte  = h_mode ? 6'd29 : (6'd29 + {out_flits[3:0], 2'b00});
+      end_byte = h_mode ? 6'd29 : (6'd29 + {out_flits[3:0], 2'b00});
     end
     beat_sop   = {7'd0, out_first};
     beat_eop   = '0;
