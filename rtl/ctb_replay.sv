@@ -275,12 +275,14 @@ module ctb_replay #(
   // count, so it waits two cycles after its sequence moved. A descriptor
   // being written is taken from the write register. The sender's read can
   // miss a write in its second cycle, which is harmless because a frame is
-  // ready no earlier than two cycles after its descriptor is written.
+  // ready no earlier than two cycles after its descriptor is written. The
+  // sender's check is kept as a flag (send_lookup_ok), registered from the
+  // next send sequence, so that no compare comes before the take.
   logic [PEERS-1:0][4:0] send_read_flits;
   logic [PEERS-1:0][5:0] send_read_lookup;
+  logic [PEERS-1:0]      send_lookup_ok;
   logic [PEERS-1:0][4:0] send_flits;
   logic [PEERS-1:0][4:0] send_left;
-  logic [PEERS-1:0][5:0] send_lookup;
   logic [PEERS-1:0][4:0] walk_beats;
   logic [PEERS-1:0][5:0] walk_lookup;
 
@@ -291,7 +293,6 @@ module ctb_replay #(
         send_read_lookup[p] <= '0;
         send_flits[p]       <= '0;
         send_left[p]        <= '0;
-        send_lookup[p]      <= '0;
         walk_beats[p]       <= '0;
         walk_lookup[p]      <= '0;
       end
@@ -315,7 +316,6 @@ module ctb_replay #(
         send_read_lookup[p] <= send_sequence[p][5:0];
         send_flits[p]       <= send_read_flits[p];
         send_left[p]        <= frame_beats(send_read_flits[p], peer_flit_mode[p]) - 5'd1;
-        send_lookup[p]      <= send_read_lookup[p];
         walk_beats[p]       <= frame_beats(walk_read, peer_flit_mode[p]);
         walk_lookup[p]      <= walk_sequence[p][5:0];
       end
@@ -894,7 +894,7 @@ module ctb_replay #(
         sel_ok            = 1'b1;
         sel_flits         = send_flits[p];
         sel_left          = send_left[p];
-        sel_lookup_ok     = (send_lookup[p] == send_sequence[p][5:0]);
+        sel_lookup_ok     = send_lookup_ok[p];
         sel_start_ok      = start_ok[p];
         sel_after_ok      = send_after_ok[p];
         send_next         = send_next_peer[p];
@@ -926,7 +926,7 @@ module ctb_replay #(
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       take_peer[p] = !read_hold && boundary && select_valid && (select_kind == KIND_DATA) &&
-                     (sel == 3'(p)) && frame_ready[p] && (send_lookup[p] == send_sequence[p][5:0]) &&
+                     (sel == 3'(p)) && frame_ready[p] && send_lookup_ok[p] &&
                      (issue_busy[p] || start_ok[p]);
     end
   end
@@ -1593,6 +1593,7 @@ module ctb_replay #(
         space_pool[12*p +: 12] <= '0;
         frame_waiting[p]     <= 1'b0;
         frame_replay[p]      <= 1'b0;
+        send_lookup_ok[p]    <= 1'b1;
       end
     end else begin
       for (int p = 0; p < PEERS; p++) begin
@@ -1630,6 +1631,8 @@ module ctb_replay #(
         logic [15:0] send_taken;
         logic        ready_kept;
         logic        ready_taken;
+        logic        send_moved;
+        logic [5:0]  send_moved_low;
 
         is_w     = wreg_select[p];
         is_walk  = walk_select[p];
@@ -1862,6 +1865,18 @@ module ctb_replay #(
         frame_replay[p] <= !flush_pending[p] &&
                            (taken ? ((send_sequence[p] != sent_high[p]) && (send_taken != sent_high[p])) :
                                     (send_kept != sent_high[p]));
+
+        // Sender's lookup against the next send sequence. The sequence read
+        // in this cycle is the lookup's in the next.
+        send_moved     = (is_flush && !peer_flush[p]) || resync_clear;
+        send_moved_low = (is_flush && !peer_flush[p]) ? next_sequence[p][5:0] : oldest[p][5:0];
+        if (send_moved) begin
+          send_lookup_ok[p] <= (send_read_lookup[p] == send_moved_low);
+        end else if (taken) begin
+          send_lookup_ok[p] <= (send_read_lookup[p] == send_taken[5:0]);
+        end else begin
+          send_lookup_ok[p] <= (send_read_lookup[p] == send_sequence[p][5:0]);
+        end
 
         // Beats free for the peer within its cap, and in the pool above the
         // reserve, for the credit reservation. Each is zero when the cap or
