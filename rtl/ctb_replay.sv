@@ -1099,10 +1099,27 @@ module ctb_replay #(
   logic [FIELDS-1:0] read_stage_fields;
   logic [1:0]        d_kind;
   logic              d_first;
+  logic              d_bank_low_next;
+  logic [1:0][7:0]   d_pair_select;
+
+  // Bank choice within each pair, a copy of d_bank[0] for every 64-bit lane
+  // of each pair, so that each select stays in its own pin channel. Each
+  // copy is loaded with the next state of d_bank[0].
+  assign d_bank_low_next = reset_n && (issue_present ? i_bank[0] : d_bank[0]);
+
+  ctb_copy_register #(.WIDTH(16)) u_pair_select (
+    .clk      (clk),
+    .data_in  ({16{d_bank_low_next}}),
+    .data_out (d_pair_select)
+  );
 
   always_ff @(posedge clk) begin
-    read_stage_pair[0] <= d_bank[0] ? bank_read_data[1] : bank_read_data[0];
-    read_stage_pair[1] <= d_bank[0] ? bank_read_data[3] : bank_read_data[2];
+    for (int lane = 0; lane < 8; lane++) begin
+      read_stage_pair[0][64*lane +: 64] <= d_pair_select[0][lane] ? bank_read_data[1][64*lane +: 64] :
+                                                                    bank_read_data[0][64*lane +: 64];
+      read_stage_pair[1][64*lane +: 64] <= d_pair_select[1][lane] ? bank_read_data[3][64*lane +: 64] :
+                                                                    bank_read_data[2][64*lane +: 64];
+    end
   end
 
   always_ff @(posedge clk) begin
