@@ -192,9 +192,10 @@ module ctb_scheduler #(
     logic        withhold;
     logic        count_credit;
     logic [4:0]  accepted_flits;
+    logic [2:0]  count_nibble_full;
+    logic [3:0]  count_carry;
     logic [15:0] count_plus_one;
-    logic [15:0] balance_kept;
-    logic [15:0] balance_credit;
+    logic [15:0] count_next;
 
     // Difference precompute
     assign header_difference_origin = header_credit - credit_origin;
@@ -526,20 +527,32 @@ module ctb_scheduler #(
       end
     end
 
-    // Both outcomes of the credit are summed ahead of it
-    assign count_plus_one = s2m_credit_count[16*p +: 16] + 16'd1;
-    assign balance_kept   = s2m_credit_balance[16*p +: 16] - {11'd0, accepted_flits};
-    assign balance_credit = s2m_credit_balance[16*p +: 16] - {11'd0, accepted_flits} + 16'd1;
+    // Running count by nibbles. A flag for each of the lower nibbles holds
+    // whether it is all ones, so the carry of a credit into a nibble is an AND
+    // of flags. Synthesis maps the count's increment for area as a ripple of
+    // 16 stages, which placed as 22 levels behind the credit decision.
+    assign count_carry = {&count_nibble_full, &count_nibble_full[1:0], count_nibble_full[0], 1'b1};
+
+    always_comb begin
+      for (int k = 0; k < 4; k++) begin
+        count_plus_one[4*k +: 4] = s2m_credit_count[16*p + 4*k +: 4] + {3'd0, count_carry[k]};
+      end
+    end
+
+    assign count_next = count_credit ? count_plus_one : s2m_credit_count[16*p +: 16];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         s2m_credit_count[16*p +: 16]   <= 16'd0;
+        count_nibble_full              <= 3'd0;
         s2m_credit_balance[16*p +: 16] <= 16'd0;
-      end else if (count_credit) begin
-        s2m_credit_count[16*p +: 16]   <= count_plus_one;
-        s2m_credit_balance[16*p +: 16] <= balance_credit;
       end else begin
-        s2m_credit_balance[16*p +: 16] <= balance_kept;
+        s2m_credit_count[16*p +: 16]   <= count_next;
+        for (int k = 0; k < 3; k++) begin
+          count_nibble_full[k] <= (count_next[4*k +: 4] == 4'hF);
+        end
+        s2m_credit_balance[16*p +: 16] <= s2m_credit_balance[16*p +: 16] + {15'd0, count_credit} -
+                                          {11'd0, accepted_flits};
       end
     end
   end
