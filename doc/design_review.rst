@@ -27,7 +27,9 @@ twelve bench runs pass at seeds 1 to 3 and ``disable`` at seeds 1 to 23. DR-26 t
 long paths and a fan-out of the placed and routed closure design that the RTL must remove for
 the staggered arrangement of macro rows, and DR-30 is a long path of the placed staggered
 rows. Each change was shown failing first, either on a check that it adds or on a plausible
-fault of its new structure, as the verification plan gives.
+fault of its new structure, as the verification plan gives. DR-31 to DR-35 are long paths of
+the placed staggered rows of run M5 (commit ``3e52eb5``). None of their changes moves a cycle
+at the ports, and each was run against plausible faults of its new structure.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -346,6 +348,64 @@ The table below gives each fault with its fix and the run that covers it.
        ``RETRY_TIMEOUT`` + 5 cycles are unchanged.
      - Check ``ready_patterns`` (run ``stalls``), bench run ``workload`` (figure
        ``tx_beats_per_kcycle``), check ``timeout_replay`` (run ``replay``)
+   * - DR-31
+     - In run M5 the S2M running count of peer 1 took -263.2 ps of placed setup slack at SS
+       over 22 levels, from ``withheld[0]`` to ``s2m_credit_count[30]``. The credit bit came
+       from a ten-bit compare of the withheld count and entered the count's increment as its
+       carry, which synthesis maps for area as a ripple of 16 stages. The balance took
+       -19.5 ps from ``accepted_flits``.
+     - Medium
+     - ``withheld_any`` holds the compare as a register, and each lower nibble of the count
+       has a registered all-ones flag, so the credit's carry into a nibble is an AND of flags.
+       The accepted flits are registered already gated by the accept. The count and the
+       balance move in the same cycles as before.
+     - Bench runs with logs equal to the base commit's, and the fault runs of the
+       verification plan (section Fault cases)
+   * - DR-32
+     - In run M5 one flip-flop of the read stage (``read_stage_fields[41]``, the beat's kind)
+       selected the header or the read data in all 512 bits of the framer's beat multiplexer,
+       100 to 150 um away, and ``read_stage_upper`` chose between the bank pairs over the same
+       bits. Placed setup at SS was -163.2 ps into ``s1_entry``, -157.1 ps into ``o_data``,
+       -144.3 ps into ``s2_entry`` and -109.3 ps into ``s3_entry``, over 24 to 29 levels and
+       about 700 endpoints.
+     - Medium
+     - Each select is held in a registered copy for every 64-bit lane that it reaches
+       (``u_lane_upper``, ``u_header_lane`` and ``u_data_lane``), loaded from the read stage's
+       next state. The copies change no function.
+     - Bench runs with logs equal to the base commit's, and the fault runs of the
+       verification plan (section Fault cases)
+   * - DR-33
+     - In run M5 the framer's per-peer request state (``ack_sent``, ``credit_sent``,
+       ``nak_pending``, ``quiet_timer``) took -96.6 to -62.6 ps of placed setup slack at SS
+       over 24 levels from ``send_sequence[18]``. The take compared each peer's lookup
+       sequence with its send sequence and multiplexed the result over the peers before the
+       take that loads that state.
+     - Medium
+     - ``send_lookup_ok`` holds the comparison as a register, loaded against the send
+       sequence of the next cycle, so the late take selects between two comparisons only.
+       Frames start in the same cycles as before.
+     - Bench runs with logs equal to the base commit's, and the fault runs of the
+       verification plan (section Fault cases)
+   * - DR-34
+     - In run M5 ``d_bank[0]`` chose between the two banks of each pair for all 1,024 bits of
+       the read stage in four pin channels, -61.2 ps of placed setup slack at SS through six
+       select buffers.
+     - Low
+     - ``u_pair_select`` holds a copy of ``d_bank[0]`` for every 64-bit lane of each pair, 16
+       in all, loaded with its next state. The copies change no function.
+     - Bench runs with logs equal to the base commit's, and the fault runs of the
+       verification plan (section Fault cases)
+   * - DR-35
+     - In run M5 the write slot's bank check (``slot_busy``) entered each peer's accept term
+       and passed the selection by peer before it reached the free list's head,
+       -56.5 ps of placed setup slack at SS over 22 levels from ``slot_bank[0]`` to
+       ``list_head_low[3]``.
+     - Low
+     - Each peer's readiness is formed without the check, which then gates the accept and the
+       pop as a whole. The expression is regrouped and takes the same values.
+     - Bench runs with logs equal to the base commit's, and the fault runs of the
+       verification plan (section Fault cases). A page leaked by a pop without the check is
+       not seen by the bench (see the verification plan, Limits of the bench)
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

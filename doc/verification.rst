@@ -816,6 +816,71 @@ remote reset takes the same path in the tag remap but is not run in the middle o
 ``cmperr_between_bursts`` saw at most one burst between two CmpErr messages at seeds 1 to 10
 there. These seeds were not run on the merged commit.
 
+The RTL changes for DR-31 to DR-35 keep every cycle at the ports. On each of their commits the
+logs of the twelve runs at seed 1 equal those of the base commit ``5a28a9f`` line for line,
+apart from Verilator's own timing lines, so every frame, figure and cycle count is unchanged.
+Each change was also run against plausible faults of its new structure, each a scratch copy of
+the RTL of the commit named with the fault and the bench of that commit, through the bench
+group of the sign-off command at seed 1. The results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Fault
+     - Runs failed
+     - First failure
+   * - DR-31: ``withheld_any`` loaded from the present count when it counts down, so that it
+       stays set one cycle after the count reaches zero (``54246b5``)
+     - ``disable``, ``protocol``, ``tracker``
+     - ``peer 1 sent no data frame 3449 cycles after its lost answer`` (``protocol``, cycle
+       20,361). The other two runs end with credits missing and traffic not drained.
+   * - DR-31: the nibble flags loaded from the present count instead of its next state
+       (``cf9bd9b``)
+     - 11 of 12 (not ``resets``)
+     - ``peer 0: S2M running count moved by 65532, above the link layer capacity 512``
+       (``workload``, cycle 3,045)
+   * - DR-32: the lane copies loaded from ``read_stage_fields`` instead of its next state
+       (``2a54ca1``)
+     - all 12
+     - ``transmit frame: source address 000000000000`` (``workload``, cycle 2,776)
+   * - DR-32: the header lane copies without the first-beat term (``2a54ca1``)
+     - 10 of 12 (not ``resets``, ``rx_flood``)
+     - ``transmit frame: source address 000000000000`` (``workload``, cycle 2,920)
+   * - DR-33: the flag compares the next send sequence with the present one, a lookup of one
+       cycle instead of two (``2a54ca1``)
+     - ``disable``, ``protocol``, ``replay``, ``stalls``
+     - ``peer 1: data frame 0139 of 1 flits for a burst of 5 flits`` (``stalls``, cycle
+       10,864). A frame start used the previous frame's count.
+   * - DR-33: the flag ignores a take (``2a54ca1``)
+     - none
+     - Every run passes (see below).
+   * - DR-33: the flag ignores a flush and a replay start (``2a54ca1``)
+     - none
+     - Every run passes (see below).
+   * - DR-34: the pair select copies loaded from ``d_bank[0]`` itself, one cycle late
+       (``131d138``)
+     - 10 of 12 (not ``resets``, ``rx_flood``)
+     - ``peer 0: frame 0000 flit 0 byte 34 is 00, expected 6f`` (``workload``, cycle 2,920)
+   * - DR-35: the accept without the slot's bank check (``131d138``)
+     - 9 of 12 (not ``latency``, ``resets``, ``rx_flood``)
+     - ``peer 1: frame 0007 flit 0 byte 0 is 00, expected 28`` (``workload``, cycle 3,152)
+   * - DR-35: the pop without the slot's bank check (``131d138``)
+     - none
+     - Every run passes. ``disable`` holds 245 pages at its pool fill against 248.
+
+The two faults of DR-33 that pass cannot change an output. A peer just taken is not chosen by
+the framer in the next cycle, and the framer's choice is one cycle behind ``frame_ready``,
+which is low in the cycle of a flush or a replay start of the peer. The flag is therefore read
+only in cycles in which it equals the comparison without those two cases. The flag is kept
+equal to the comparison in every cycle, so that it does not rest on those rules of the framer.
+A mutant drawn in those two cases cannot be caught by any run.
+
+The pop without the slot's bank check takes a page from the pool while the beat that needed it
+waits, so the page is lost. The runs change (``disable`` holds three pages fewer at its pool
+fill and ends 50 cycles earlier), but no check counts the pages, and the fill's limit of 224
+pages is far below the 248 held.
+
 Commands
 ========
 
@@ -873,6 +938,9 @@ The items below are not covered, or only in part.
   frames for lack of space during the walk. The specification sets no receive rate during a
   sweep, so this is listed as a weakness and not as a fault.
 * Scan shift and ``scan_out`` are not exercised.
+* No run counts the replay pages once traffic has drained, so a leak of a few pages passes (the
+  pop fault of DR-35 under Fault cases). The pool fill of ``disable`` requires 224 of the 256
+  pages and holds 248.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
   any peer is enabled, with the error status. The interface specification does not state this
