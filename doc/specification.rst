@@ -465,12 +465,14 @@ each channel instead of 512, and the choice between the pairs is made after the 
 The bank choice within each pair, the choice between the pairs and the framer's two selects,
 the header into bytes 0 to 29 and the read data into bytes 30 to 63, are held as registered
 copies, one for every 64-bit lane of the beat that a select reaches. The bank choice has a copy
-for each lane of each pair (``u_pair_select``, 16 copies), so each pin channel's multiplexers
-take their select from copies of their own. The pair choice has eight copies
-(``u_lane_upper``), the header select four for lanes 0 to 3 (``u_header_lane``) and the data
-select five for lanes 3 to 7 (``u_data_lane``), all in ``ctb_replay``. Each copy is loaded
-with the next state of the register that it stands for (``d_bank`` or the read stage's fields),
-so no flip-flop drives more than 64 bits of a multiplexer. The copies have no reset and equal
+for each lane of each pair (``u_pair_select`` in ``ctb_replay``, 16 copies), so each pin
+channel's multiplexers take their select from copies of their own. The pair choice and the two
+selects are made in the framer, which holds their copies among its multiplexers: eight for the
+pair choice (``u_upper_lane``), four for the header in lanes 0 to 3 (``u_header_lane``) and
+five for the data in lanes 3 to 7 (``u_data_lane``). The read stage passes both pair words and,
+one cycle ahead, the selects of the beat in the read. Each copy is loaded with the next state of
+the register that it stands for (``d_bank`` or the read stage's fields), so no flip-flop drives
+more than 64 bits of a multiplexer. The copies have no reset and equal
 those registers from the second ``clk`` cycle of a reset on, so they change no function.
 
 The framer issues reads against a registered hold. A beat presented while ``mac_tx_ready``

@@ -178,7 +178,7 @@ module ctb #(
   logic                select_taken;
   logic                issue_valid;
   logic                out_valid;
-  logic [511:0]        out_data;
+  logic [1:0][511:0]   out_pair;
   logic [2:0]          out_peer;
   logic [1:0]          out_kind;
   logic                out_first;
@@ -186,8 +186,9 @@ module ctb #(
   logic [15:0]         out_sequence;
   logic [4:0]          out_flits;
   logic [16:0]         out_context;
-  logic [3:0]          out_header_lane;
-  logic [7:3]          out_data_lane;
+  logic                lane_upper_next;
+  logic                lane_header_next;
+  logic                lane_data_next;
   logic                select_valid;
   logic [2:0]          select_peer;
   logic [1:0]          select_kind;
@@ -369,7 +370,7 @@ module ctb #(
     .issue_valid      (issue_valid),
     .read_hold        (read_hold),
     .out_valid        (out_valid),
-    .out_data         (out_data),
+    .out_pair         (out_pair),
     .out_peer         (out_peer),
     .out_kind         (out_kind),
     .out_first        (out_first),
@@ -377,8 +378,9 @@ module ctb #(
     .out_sequence     (out_sequence),
     .out_flits        (out_flits),
     .out_context      (out_context),
-    .out_header_lane  (out_header_lane),
-    .out_data_lane    (out_data_lane)
+    .lane_upper_next  (lane_upper_next),
+    .lane_header_next (lane_header_next),
+    .lane_data_next   (lane_data_next)
   );
 
   ctb_tx_framer #(.PEERS(PEERS)) u_tx_framer (
@@ -409,7 +411,7 @@ module ctb #(
     .issue_valid          (issue_valid),
     .read_hold            (read_hold),
     .out_valid            (out_valid),
-    .out_data             (out_data),
+    .out_pair             (out_pair),
     .out_peer             (out_peer),
     .out_kind             (out_kind),
     .out_first            (out_first),
@@ -417,8 +419,9 @@ module ctb #(
     .out_sequence         (out_sequence),
     .out_flits            (out_flits),
     .out_context          (out_context),
-    .out_header_lane      (out_header_lane),
-    .out_data_lane        (out_data_lane),
+    .lane_upper_next     (lane_upper_next),
+    .lane_header_next    (lane_header_next),
+    .lane_data_next      (lane_data_next),
     .mac_tx_valid         (mac_tx_valid),
     .mac_tx_ready         (mac_tx_ready),
     .mac_tx_data          (mac_tx_data),

@@ -52,7 +52,7 @@ module ctb_replay #(
 
   // Beats to the framer, two cycles after the read
   output logic                 out_valid,
-  output logic [511:0]         out_data,
+  output logic [1:0][511:0]    out_pair,
   output logic [2:0]           out_peer,
   output logic [1:0]           out_kind,
   output logic                 out_first,
@@ -60,8 +60,9 @@ module ctb_replay #(
   output logic [15:0]          out_sequence,
   output logic [4:0]           out_flits,
   output logic [16:0]          out_context,
-  output logic [3:0]           out_header_lane,
-  output logic [7:3]           out_data_lane
+  output logic                 lane_upper_next,
+  output logic                 lane_header_next,
+  output logic                 lane_data_next
 );
 
   localparam logic [1:0] KIND_DATA = 2'd0;
@@ -1097,7 +1098,6 @@ module ctb_replay #(
   // choice between the pairs is made after the register.
   logic              read_stage_valid;
   logic [1:0][511:0] read_stage_pair;
-  logic [7:0]        read_stage_upper;
   logic [FIELDS-1:0] read_stage_fields;
   logic [1:0]        d_kind;
   logic              d_first;
@@ -1134,38 +1134,16 @@ module ctb_replay #(
     end
   end
 
-  // Select copies, one for each 64-bit lane of the beat
-  // The pair choice and the framer's header and data selects would each
-  // drive 512 multiplexer bits spread over the framer. Each lane takes its
-  // own copy, loaded like read_stage_fields and equal to it from the second
-  // cycle of a reset on, since the fields it comes from are cleared then.
-  assign {d_kind, d_first} = d_fields[FIELDS-4 -: 3];
-
-  ctb_copy_register #(.WIDTH(8)) u_lane_upper (
-    .clk      (clk),
-    .data_in  ({8{d_bank[1]}}),
-    .data_out (read_stage_upper)
-  );
-
-  ctb_copy_register #(.WIDTH(4)) u_header_lane (
-    .clk      (clk),
-    .data_in  ({4{(d_kind != KIND_DATA) || d_first}}),
-    .data_out (out_header_lane)
-  );
-
-  ctb_copy_register #(.WIDTH(5)) u_data_lane (
-    .clk      (clk),
-    .data_in  ({5{d_kind == KIND_DATA}}),
-    .data_out (out_data_lane)
-  );
-
   assign out_valid = read_stage_valid;
+  assign out_pair  = read_stage_pair;
   assign {out_peer, out_kind, out_first, out_last, out_sequence, out_flits, out_context} = read_stage_fields;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    assign out_data[64*lane +: 64] = read_stage_upper[lane] ? read_stage_pair[1][64*lane +: 64] :
-                                                              read_stage_pair[0][64*lane +: 64];
-  end
+  // Selects of the beat in the read, for the framer's copies of them
+  assign {d_kind, d_first} = d_fields[FIELDS-4 -: 3];
+
+  assign lane_upper_next  = d_bank[1];
+  assign lane_header_next = (d_kind != KIND_DATA) || d_first;
+  assign lane_data_next   = (d_kind == KIND_DATA);
 
   // ==========================================================================
   // Walker: frame release and page return

@@ -40,7 +40,7 @@ module ctb_tx_framer #(
   input  logic                 issue_valid,
   output logic                 read_hold,
   input  logic                 out_valid,
-  input  logic [511:0]         out_data,
+  input  logic [1:0][511:0]    out_pair,
   input  logic [2:0]           out_peer,
   input  logic [1:0]           out_kind,
   input  logic                 out_first,
@@ -48,8 +48,9 @@ module ctb_tx_framer #(
   input  logic [15:0]          out_sequence,
   input  logic [4:0]           out_flits,
   input  logic [16:0]          out_context,
-  input  logic [3:0]           out_header_lane,
-  input  logic [7:3]           out_data_lane,
+  input  logic                 lane_upper_next,
+  input  logic                 lane_header_next,
+  input  logic                 lane_data_next,
 
   // East MAC transmit
   output logic                 mac_tx_valid,
@@ -340,17 +341,47 @@ module ctb_tx_framer #(
   logic [7:0]   beat_eop;
   logic [23:0]  beat_empty;
   logic [5:0]   end_byte;
+  logic [511:0] out_data;
+  logic [7:0]   upper_lane;
+  logic [3:0]   header_lane;
+  logic [7:3]   data_lane;
+
+  // Select copies, one for each 64-bit lane that a select reaches
+  // The replay's read stage holds a beat's word from each bank pair and its
+  // kind and first-beat flag. Decoded there, the choice of pair and the
+  // header and data selects would each drive 512 multiplexer bits here from
+  // one flip-flop 100 um or more away. Each lane takes its own copy, loaded
+  // in the same cycle as the read stage, which equals the read stage's
+  // decode from the second cycle of a reset on.
+  ctb_copy_register #(.WIDTH(8)) u_upper_lane (
+    .clk      (clk),
+    .data_in  ({8{lane_upper_next}}),
+    .data_out (upper_lane)
+  );
+
+  ctb_copy_register #(.WIDTH(4)) u_header_lane (
+    .clk      (clk),
+    .data_in  ({4{lane_header_next}}),
+    .data_out (header_lane)
+  );
+
+  ctb_copy_register #(.WIDTH(5)) u_data_lane (
+    .clk      (clk),
+    .data_in  ({5{lane_data_next}}),
+    .data_out (data_lane)
+  );
 
   // The header replaces bytes 0 to 29 of a frame's first beat, and a beat
-  // of another kind than data carries nothing else. Each 64-bit lane selects
-  // on its own copy of the kind and first-beat decode from the replay's read
-  // stage.
+  // of another kind than data carries nothing else.
   always_comb begin
+    for (int i = 0; i < 512; i++) begin
+      out_data[i] = upper_lane[i / 64] ? out_pair[1][i] : out_pair[0][i];
+    end
     for (int i = 0; i < 240; i++) begin
-      beat_data[i] = out_header_lane[i / 64] ? header[i] : out_data[i];
+      beat_data[i] = header_lane[i / 64] ? header[i] : out_data[i];
     end
     for (int i = 240; i < 512; i++) begin
-      beat_data[i] = out_data_lane[i / 64] && out_data[i];
+      beat_data[i] = data_lane[i / 64] && out_data[i];
     end
   end
 
