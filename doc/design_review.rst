@@ -370,8 +370,9 @@ The table below gives each fault with its fix and the run that covers it.
        about 700 endpoints.
      - Medium
      - Each select is held in a registered copy for every 64-bit lane that it reaches
-       (``u_lane_upper``, ``u_header_lane`` and ``u_data_lane``), loaded from the read stage's
-       next state. The copies change no function.
+       (``u_upper_lane``, ``u_header_lane`` and ``u_data_lane``), loaded from the read stage's
+       next state. The copies stand in the framer, which makes the choice between the pair
+       words itself. The copies change no function.
      - Bench runs with logs equal to the base commit's, and the fault runs of the
        verification plan (section Fault cases)
    * - DR-33

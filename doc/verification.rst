@@ -840,11 +840,11 @@ group of the sign-off command at seed 1. The results are listed below.
      - 11 of 12 (not ``resets``)
      - ``peer 0: S2M running count moved by 65532, above the link layer capacity 512``
        (``workload``, cycle 3,045)
-   * - DR-32: the lane copies loaded from ``read_stage_fields`` instead of its next state
-       (``2a54ca1``)
+   * - DR-32: the framer's header and data lane copies loaded from the read stage's kind and
+       first-beat flag instead of their next state (``a911639``)
      - all 12
      - ``transmit frame: source address 000000000000`` (``workload``, cycle 2,776)
-   * - DR-32: the header lane copies without the first-beat term (``2a54ca1``)
+   * - DR-32: the header lane copies without the first-beat term (``a911639``)
      - 10 of 12 (not ``resets``, ``rx_flood``)
      - ``transmit frame: source address 000000000000`` (``workload``, cycle 2,920)
    * - DR-33: the flag compares the next send sequence with the present one, a lookup of one
