@@ -590,10 +590,8 @@ module ctb_replay #(
   // The accept, the pop and the pool reservation are decided for every peer
   // and then selected by wreg_select, so that the write register's peer and
   // the link state stay off the long paths into the free list and walker.
-  // The slot's bank check comes from the issue stage's registers through a
-  // bank decode, so it is applied last, to the accept and the pop as a whole.
   logic [PEERS-1:0] peer_need_page;
-  logic [PEERS-1:0] peer_ready;
+  logic [PEERS-1:0] peer_accept;
   logic [PEERS-1:0] peer_reserve;
   logic [PEERS-1:0] write_peer;
 
@@ -606,15 +604,15 @@ module ctb_replay #(
       held              = wreg_first && window_full[p];
       drop              = flush_pending[p] || drop_burst[p] || (wreg_first && !peer_active[p]);
       block             = held || (peer_need_page[p] && !pop_allowed[p]) ||
-                          (peer_need_page[p] && pop_from_list && list_head_wait);
+                          (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy;
+      peer_accept[p]    = !drop && !block;
       peer_reserve[p]   = peer_need_page[p] && pop_allowed[p] && !held;
-      peer_ready[p]     = wreg_valid && wreg_select[p] && !drop && !block;
-      write_peer[p]     = peer_ready[p] && !slot_busy;
+      write_peer[p]     = wreg_valid && wreg_select[p] && peer_accept[p];
     end
   end
 
-  assign w_accept = !slot_busy && (peer_ready != '0);
-  assign w_pop    = !slot_busy && ((peer_ready & peer_need_page) != '0);
+  assign w_accept = (write_peer != '0);
+  assign w_pop    = ((write_peer & peer_need_page) != '0);
 
   // Reservation returned by a written frame: the most beats that each of its
   // flits can take, 2 for 68-byte and 5 for 256-byte flits. It is delayed to
