@@ -28,8 +28,9 @@ long paths and a fan-out of the placed and routed closure design that the RTL mu
 the staggered arrangement of macro rows, and DR-30 is a long path of the placed staggered
 rows. Each change was shown failing first, either on a check that it adds or on a plausible
 fault of its new structure, as the verification plan gives. DR-31 to DR-35 are long paths of
-the placed staggered rows of run M5 (commit ``3e52eb5``). None of their changes moves a cycle
-at the ports, and each was run against plausible faults of its new structure.
+the placed staggered rows of run M5 (commit ``3e52eb5``). DR-31 to DR-34 are fixed in the RTL.
+None of their changes moves a cycle at the ports, and each was run against plausible faults of
+its new structure. DR-35 is left to placement repair.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -402,11 +403,11 @@ The table below gives each fault with its fix and the run that covers it.
        -56.5 ps of placed setup slack at SS over 22 levels from ``slot_bank[0]`` to
        ``list_head_low[3]``.
      - Low
-     - Each peer's readiness is formed without the check, which then gates the accept and the
-       pop as a whole. The expression is regrouped and takes the same values.
-     - Bench runs with logs equal to the base commit's, and the fault runs of the
-       verification plan (section Fault cases). A page leaked by a pop without the check is
-       not seen by the bench (see the verification plan, Limits of the bench)
+     - None. Regrouped so that the check gates the accept and the pop last, the synthesized
+       path grew from 15 cells and +442.5 ps to 21 cells and +343.1 ps unplaced at SS, because
+       synthesis restructures the accept and the pop for area either way. The RTL is
+       unchanged and the path is left to placement repair.
+     - Placed setup of the next placement run
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -816,7 +816,7 @@ remote reset takes the same path in the tag remap but is not run in the middle o
 ``cmperr_between_bursts`` saw at most one burst between two CmpErr messages at seeds 1 to 10
 there. These seeds were not run on the merged commit.
 
-The RTL changes for DR-31 to DR-35 keep every cycle at the ports. On each of their commits the
+The RTL changes for DR-31 to DR-34 keep every cycle at the ports. On each of their commits the
 logs of the twelve runs at seed 1 equal those of the base commit ``5a28a9f`` line for line,
 apart from Verilator's own timing lines, so every frame, figure and cycle count is unchanged.
 Each change was also run against plausible faults of its new structure, each a scratch copy of
@@ -862,12 +862,6 @@ group of the sign-off command at seed 1. The results are listed below.
        (``131d138``)
      - 10 of 12 (not ``resets``, ``rx_flood``)
      - ``peer 0: frame 0000 flit 0 byte 34 is 00, expected 6f`` (``workload``, cycle 2,920)
-   * - DR-35: the accept without the slot's bank check (``131d138``)
-     - 9 of 12 (not ``latency``, ``resets``, ``rx_flood``)
-     - ``peer 1: frame 0007 flit 0 byte 0 is 00, expected 28`` (``workload``, cycle 3,152)
-   * - DR-35: the pop without the slot's bank check (``131d138``)
-     - none
-     - Every run passes. ``disable`` holds 245 pages at its pool fill against 248.
 
 The two faults of DR-33 that pass cannot change an output. A peer just taken is not chosen by
 the framer in the next cycle, and the framer's choice is one cycle behind ``frame_ready``,
@@ -876,10 +870,13 @@ only in cycles in which it equals the comparison without those two cases. The fl
 equal to the comparison in every cycle, so that it does not rest on those rules of the framer.
 A mutant drawn in those two cases cannot be caught by any run.
 
-The pop without the slot's bank check takes a page from the pool while the beat that needed it
-waits, so the page is lost. The runs change (``disable`` holds three pages fewer at its pool
-fill and ends 50 cycles earlier), but no check counts the pages, and the fill's limit of 224
-pages is far below the 248 held.
+A regrouping of the write slot's bank check for DR-35 was run the same way on commit
+``131d138`` and later taken back (see the design review). With the accept made without the
+check, 9 of the 12 runs fail (``peer 1: frame 0007 flit 0 byte 0 is 00, expected 28`` in
+``workload``, cycle 3,152). With the pop made without it, every run passes. That pop takes a
+page from the pool while the beat that needed it waits, so the page is lost. The runs change
+(``disable`` holds three pages fewer at its pool fill and ends 50 cycles earlier), but no check
+counts the pages, and the fill's limit of 224 pages is far below the 248 held.
 
 Commands
 ========
@@ -939,8 +936,8 @@ The items below are not covered, or only in part.
   sweep, so this is listed as a weakness and not as a fault.
 * Scan shift and ``scan_out`` are not exercised.
 * No run counts the replay pages once traffic has drained, so a leak of a few pages passes (the
-  pop fault of DR-35 under Fault cases). The pool fill of ``disable`` requires 224 of the 256
-  pages and holds 248.
+  pop without the write slot's bank check under Fault cases). The pool fill of ``disable``
+  requires 224 of the 256 pages and holds 248.
 * The bridge refuses a write of ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or
   ``RETRY_TIMEOUT`` while the peer is enabled, and of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while
   any peer is enabled, with the error status. The interface specification does not state this
