@@ -870,6 +870,17 @@ only in cycles in which it equals the comparison without those two cases. The fl
 equal to the comparison in every cycle, so that it does not rest on those rules of the framer.
 A mutant drawn in those two cases cannot be caught by any run.
 
+The bench, coverage and mutants groups were run on commit ``9c17e51``, which holds the changes
+for DR-31 to DR-34, pinned to three cores as below. All three passed. Lines covered were 99.5%
+(2,503 of 2,516) and branches 97.2% (910 of 936), with no line or branch of the changes among
+those missed. All 30 mutants drawn over all modules and 19 of 20 in control logic were caught,
+three of them in the new structures (a lane copy of the framer, a nibble of the S2M running
+count and the pop's condition). The survivor is again the ``ctb_rx_restore`` line 432 mutant.
+
+::
+
+   signoff run signoff/ctb.toml --only bench,coverage,mutants --out build/signoff -j 3
+
 A regrouping of the write slot's bank check for DR-35 was run the same way on commit
 ``131d138`` and later taken back (see the design review). With the accept made without the
 check, 9 of the 12 runs fail (``peer 1: frame 0007 flit 0 byte 0 is 00, expected 28`` in
