@@ -24,6 +24,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 set scan_enable_nets [get_nets -quiet {scan_en scan_enable_l*}]
 set_dont_touch $scan_enable_nets
 
+set_opt_config -set_early_sizing_cap_ratio $early_sizing_ratio
+
 # Gain-based buffering builds a tree on each wide fanout. Without it the
 # repair strung up to 40 BUFx2 in a row on the 512-bit selects and the
 # table broadcasts, and took nine minutes instead of one and a half.

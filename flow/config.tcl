@@ -367,6 +367,13 @@ set slew_margin      20
 set cap_margin       20
 set buffer_gain      4.0
 
+# Early sizing in repair_design sizes each driver until its load is within
+# this many times its input capacitance. At the tool's default it took
+# 8,743 scan flops from x1 to x4 (runs/growth.rst). At 8 the rows placed
+# 951 um2 smaller, which halved the placed route's overflow and left setup
+# repair to the paths that need it (runs/route_rows.rst).
+set early_sizing_ratio 8
+
 # Legalization may move a cell this far (sites, rows). At the stock 500 and
 # 100 it left 15 cells unplaced in crowded spots beside the macros.
 set legalize_displacement {2000 400}
