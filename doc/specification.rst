@@ -725,6 +725,16 @@ pin channels alone legalization after repair did not end either (``runs/arrangem
 the rules plan the fill but do not bind the placer.
 The floorplan check holds each region's synthesized cells, as placed, to 70% of its free area.
 
+The cells leave the placer no room to spread. Global placement counts 22,162 um2 of free sites,
+and the synthesized cells alone need a density of 0.67 there, above the placement target of
+0.62, so its routability mode adds no inflation. Electrical repair therefore sizes drivers
+early only up to a load of 8 times their input capacitance. This holds the placement stage's
+growth to 19.4% (26.1% at the tool's default) and halved the placed route's overflow on the
+same netlist (``runs/route_rows.rst``). Fences were tried for the pass-through stages, under
+the pins and over the overlap. Each took area from a corner at the minimum density and moved
+the overflow to where the displaced cells went, so the pass-through stays unfenced and its
+input buffers and first stage gather at the top of channel 1.
+
 Crossing plan
 -------------
 

@@ -117,6 +117,13 @@ rows I, F and H     route_zero      global route, trial  -259.7     -91.63     1
 tree rows, base     cts_rows        clock tree, repair   -503.9     -57.63     -53.5       n/a          n/a        17,487      118,816
 tree rows, T5       cts_rows        clock tree, repair   -544.5     -33.00     -57.6       n/a          n/a        17,207      116,794
 tree rows, clones   cts_rows        clock tree, repair   -395.3     -26.68     -23.8       n/a          n/a        17,194      116,647
+C5 M5 repeated      route_rows      global route, trial  -263.2     -89.41     1.6         62,221 trk   n/a        17,489      116,499
+C5 clock stage      route_rows      global route, trial  -1094.3    -452.06    -33.5       618,947 trk  n/a        19,131      127,420
+Q1 early sizing 8   route_rows      global route, trial  -172.0     -122.65    10.0        28,592 trk   n/a        16,539      115,332
+Q2 pt overlap       route_rows      global route, trial  -797.4     -121.25    1.3         353,502 trk  n/a        17,710      119,136
+Q3 Q1 and Q2        route_rows      global route, trial  -395.6     -128.48    10.2        259,769 trk  n/a        16,751      117,875
+R2a pt first band   route_rows      global route, trial  -379.6     -155.42    8.2         139,235 trk  n/a        16,658      117,546
+R2b pt both bands   route_rows      global route, trial  -827.2     -388.46    10.2        546,812 trk  n/a        16,675      117,318
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
