@@ -656,6 +656,14 @@ rows is 390.0 ps at SS against the 350 ps target. CR-14 has no change. CR-15 is 
 outline is fixed, and the RTL changes of the macro rows and the read stage took utilization to
 56.7%, which the floorplan check's 52% +- 1% fails.
 
+Run F2 (commit ``4ac66f9``, ``runs/route_rows.rst``) adds figures to three of them. CR-5: with
+early sizing at a load ratio of 8 the placed area is 18.0% over the scan netlist, and 28.8%
+after the clock stage, whose cells fill 81% of the sites that global placement counts as free.
+CR-9: hold repair after the tree inserted 308 buffers, which could not be legalized within 30
+um, and legalizing them without a bound lengthened the wiring by 10%. CR-12: the clock stage's
+skew report gives 455.2 ps of latency at a register of the restore unit and 263.1 ps at a
+tracker macro, against the 350 ps target.
+
 3 Review of the staggered macro rows
 ====================================
 

@@ -695,30 +695,30 @@ control, CSR, ring node,                          write path enters the replay u
 pass-through
 =================================== ============= ===================================================
 
-The region table below comes from the floorplan stage on the netlist with the read stage
-(``make floorplan``, build report ``floorplan_regions.txt``), 13,852.6 um2 after the scan swap,
-56.7% of the free area. Free area is the region less the macros and their 1.08 um keep-outs.
+The region table below comes from the floorplan stage on the netlist of commit ``4ac66f9``
+(``make floorplan``, build report ``floorplan_regions.txt``), 13,889.5 um2 after the scan swap,
+56.8% of the free area. Free area is the region less the macros and their 1.08 um keep-outs.
 Fill is given at synthesis (after the scan swap), after 15% growth in repair, tree and hold
-repair, and after the ECO's 7.7% more. The average outside the pin channels is 67.5% at
-synthesis, so the ceiling is 72.5%. Channel 1 was widened from 12.11 to 16.43 um, which took
+repair, and after the ECO's 7.7% more. The average outside the pin channels is 67.7% at
+synthesis, so the ceiling is 72.7%. Channel 1 was widened from 12.11 to 16.43 um, which took
 the placed global route of the issue entries' netlist from 44,954 to 31,970 tracks over
 (``runs/route_zero.rst``).
 
 ============ ============================ ======== ======== ======== ======== ======== ========
 Region       Rectangle (um, core)         Free um2 Cells    Synth    Repair   ECO      Units
 ============ ============================ ======== ======== ======== ======== ======== ========
-South-west   0.00 0.00 108.00 118.80      11,175.6 7,978.3  71.4%    82.1%    88.4%    see above
-Overlap      108.00 84.00 162.00 118.80   1,771.7  462.1    26.1%    30.0%    32.3%    scheduler
-North-east   162.00 84.00 265.95 203.58   5,406.5  3,945.8  73.0%    83.9%    90.4%    see above
-Channel 1    33.25 118.80 49.68 203.58    1,209.8  364.5    30.1%    34.6%    37.3%    replay
-Channel 2    116.19 118.80 128.74 203.58  880.2    366.9    41.7%    47.9%    51.6%    replay
-Channel 3    141.25 0.00 153.36 84.00     835.8    366.1    43.8%    50.4%    54.3%    replay
-Channel 4    219.87 0.00 232.42 84.00     872.1    369.0    42.3%    48.7%    52.4%    replay
+South-west   0.00 0.00 108.00 118.80      11,175.6 7,987.9  71.5%    82.2%    88.5%    see above
+Overlap      108.00 84.00 162.00 118.80   1,771.7  470.4    26.6%    30.5%    32.9%    scheduler
+North-east   162.00 84.00 265.95 203.58   5,406.5  3,964.9  73.3%    84.3%    90.8%    see above
+Channel 1    33.25 118.80 49.68 203.58    1,209.8  364.1    30.1%    34.6%    37.3%    replay
+Channel 2    116.19 118.80 128.74 203.58  880.2    366.7    41.7%    47.9%    51.6%    replay
+Channel 3    141.25 0.00 153.36 84.00     835.8    366.2    43.8%    50.4%    54.3%    replay
+Channel 4    219.87 0.00 232.42 84.00     872.1    369.3    42.3%    48.7%    52.4%    replay
 ============ ============================ ======== ======== ======== ======== ======== ========
 
-The north-east corner is planned 0.5 points over its ceiling at synthesis, and both corners are
+The north-east corner is planned 0.6 points over its ceiling at synthesis, and both corners are
 over 82% after repair and over 88% after the ECO. This is open (review item FR-4). The RTL
-changes of the macro rows and the read stage took the netlist from 12,846.4 to 13,852.6 um2
+changes of the macro rows, the read stage and the lane copies took the netlist from 12,846.4 to 13,889.5 um2
 after the scan swap in the fixed outline. Global placement runs without fences. With fences
 on every region the corners were packed past the placement density, and with fences on the
 pin channels alone legalization after repair did not end either (``runs/arrangement.rst``), so

@@ -124,6 +124,11 @@ Q2 pt overlap       route_rows      global route, trial  -797.4     -121.25    1
 Q3 Q1 and Q2        route_rows      global route, trial  -395.6     -128.48    10.2        259,769 trk  n/a        16,751      117,875
 R2a pt first band   route_rows      global route, trial  -379.6     -155.42    8.2         139,235 trk  n/a        16,658      117,546
 R2b pt both bands   route_rows      global route, trial  -827.2     -388.46    10.2        546,812 trk  n/a        16,675      117,318
+F2 placed, 4ac66f9  route_rows      placement            -73.2      -0.41      10.2        15,241 trk   n/a        16,384      113,880
+F2 tree, 4ac66f9    route_rows      clock tree, repair   -207.0     -13.18     -6.4        n/a          n/a        17,893      123,922
+F2 route, 4ac66f9   route_rows      global route         -837.7     -117.68    -180.8      267,807 trk  n/a        17,893      123,922
+F2 final, 4ac66f9   route_rows      GDS, sign-off        -854.0     -108.41    -175.2      267,807 trk  601,707    22,162 f    192,923 f
+S1 words fenced     route_rows      global route, trial  -1416.8    -212.15    11.2        596,183 trk  n/a        16,272      113,538
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -33,14 +33,15 @@ databases before any new run.
 2. Runs
 =======
 
-Each run is the flow of commit ``5a28a9f`` with one change, on that commit's synthesized
+Runs C5 to R2b are the flow of commit ``5a28a9f`` with one change, on that commit's synthesized
 netlist (100,555 cells, 13,852.6 um2 after the scan swap), built to placement and routed with
 the floorplan's scripts::
 
    make route-placed cut-budget build/ctb/7_place.png THREADS=4
 
-Global placement ran at four threads and the repair stages at one. Run C5 is the commit
-itself. It repeated run M5 exactly (the same slack, cells and area), which shows that the
+Global placement ran at four threads and the repair stages at one. Run F2 is the full run of
+commit ``4ac66f9`` at eight threads (section 5), whose placed database was routed the same way,
+and S1 is F2 with one change. Run C5 is commit ``5a28a9f`` itself. It repeated run M5 exactly (the same slack, cells and area), which shows that the
 flow repeats at a fixed thread count. The table gives the placed figures and the global
 route. GPL % is global placement's share of tiles over capacity.
 
@@ -55,6 +56,8 @@ Q3    Q1 and Q2                                   -395.6    -128.48   117,875  1
 R2a   Q1, no ``pt_in`` buffers, first stage       -379.6    -155.42   117,546  16,657.7  4.34   139,235
       fenced under the pins
 R2b   R2a, second stage fenced over the trackers  -827.2    -388.46   117,318  16,674.9  6.69   546,812
+F2    commit ``4ac66f9`` (section 5)              -73.2     -0.41     113,880  16,383.7  1.55   15,241
+S1    F2, read stage words fenced in channels     -1416.8   -212.15   113,538  16,271.8  4.50   596,183
 ====  ==========================================  ========  ========  =======  ========  =====  ========
 
 The table below gives the overflow by layer.
@@ -68,6 +71,8 @@ Q2    90,092    35,938    82,194    36,405    90,214    18,659
 Q3    62,184    23,296    62,738    22,036    76,653    12,862
 R2a   34,331    19,557    31,394    11,944    36,014    5,995
 R2b   120,155   81,494    117,967   76,769    110,158   40,269
+F2    2,232     627       3,985     511       7,546     340
+S1    170,051   158,462   104,078   64,693    68,814    30,085
 ====  ========  ========  ========  ========  ========  ========
 
 3. Trials
@@ -108,6 +113,15 @@ R2b also fenced the second stage in a band over the trackers (x 2.16 to 92 um, y
 as the first cut its top, the read group paths reached -827.2 ps, and the overflow rose to
 546,812 tracks.
 
+S1. On the netlist of commit ``4ac66f9`` (the RTL of DR-31 to DR-35), the placement of run
+F2 (section 5) left 15,241 tracks over capacity, 7,461 of them over replay0 and replay1 (low
+halves), since the placer put the read stage words of banks 0 and 1 (low halves) in channel 2,
+70 um from their macros' pins in channel 1. S1 fenced each quarter of the 1,024 read stage
+words and its 4 pair-select copies in its own channel for global placement. The north row's
+west pair then held 772 tracks, but the south-west corner rose to 91,023 and the frame buffer
+to 23,933, placed setup fell to -1,416.8 ps on remap paths that the fence does not touch, and
+the total rose to 596,183 tracks.
+
 Every fence tried on the rows so far (A, B, D, H and I of ``runs/route_zero.rst``, Q2, R2a
 and R2b here) takes area from a corner that is already at the minimum feasible density, and the
 overflow moves to where the displaced cells go. Lower growth (Q1) is the only change that
@@ -146,10 +160,79 @@ most of them of the smallest drive and loaded with 11 to 14 fF. Its cells lay wi
 206 um and y 197 to 205 um as placed. The legalizations of the stage, in a corner with no free
 sites, moved nine of them by 45 to 64 um (to x 249 to 264 um, or to y 153 um).
 
-5. Failed or not checked
+5. Full run F2
+==============
+
+Run F2 built commit ``4ac66f9`` on a clean clone with an empty build and an empty HOME, at
+eight threads (the repair and clock stages at one)::
+
+   make gds ROUTE_GATE=0 ROUTE_END_ITERATION=0 THREADS=8
+   make signoff-run SIGNOFF_JOBS=6
+
+It was started with ``ROUTE_END_ITERATION=1`` and restarted with 0 once global routing had
+ended, to fit the session, so the detailed route made one pass. The project's checks of the
+final layout ran by their make targets beside the sign-off. ``make signoff`` as one command,
+the ECO, its sign-off and the hand-off views were not run.
+
+The RTL of DR-31 to DR-35 took the netlist to 101,134 cells and 13,889.5 um2 after the scan
+swap (56.8%). The table below follows the design through the stages, at SS, with placement
+parasitics up to the clock stage, global-route parasitics after global routing and extracted
+ones at the end.
+
+===================  ========  ========  ========  ========  ========  ===========
+Stage                WNS ps    TNS ns    Hold ps   Cells     Area um2  Overflow
+===================  ========  ========  ========  ========  ========  ===========
+Placed               -73.2     -0.41     +10.2     113,880   16,383.7  15,241 (a)
+Clock stage, start   -666.8    -51.39    -93.0     118,991   17,370.1
+Clock stage, end     -207.0    -13.18    -6.4      123,922   17,892.5
+Global route         -837.7    -117.68   -180.8    123,922   17,892.5  267,807
+Final, extracted     -854.0    -108.41   -175.2    n/a       n/a       601,707 (b)
+===================  ========  ========  ========  ========  ========  ===========
+
+(a) The global route of the placed database, taken in a separate run with ``make
+route-placed``. (b) Router violations after one pass. The final stage counts fillers and
+decaps among its cells, so its cell and area figures are not comparable and are left out.
+
+The RTL changes gave the placed design its best figures so far. The worst placed path is the
+peer's flit mode from the register block to the framer's sideband (-73.2 ps, 11 endpoints).
+No RTL change has been made there, since each one found changes what the port shows in a
+corner case and needs the specification changed first. The clock stage again could not legalize its hold buffers within 30
+um (365 cells left) and legalized without a bound, which moved cells by 127,787 um in total
+and lengthened the wiring by 10%. The route after the tree is 17 times the placed route, most
+of it over the north row's west pair and in channel 1 (over replay0's low half 16,797
+vertical, channel 1 10,520 vertical, over replay1's low half 13,141 horizontal in the report's
+tiles), where the macros' read data, the ``pt_in`` bus and the issue entries meet.
+
+The detailed route made one pass in 54 minutes at eight threads (24.5 GB at most) and left
+601,707 violations, against 718,412 after the one pass of the closure run. Shorts are 200,816
+of them and end-of-line keep-outs 247,561, spread over M2 to M6::
+
+   Short                0  41913   4306  53872   1485  35645   2233  27880   3404  26582    666   2830
+   eolKeepOut           0  54376      0  41679      0  64088      0  58642      0  25563      0   3213
+
+On the extracted wiring the worst setup path, from the write register to the slot register
+(-854.0 ps over 4 cells), is wire delay around the overflowed north-west pair. The post-route
+stage passed the layout on unrepaired, as the route gate was off.
+
+``make signoff-run`` passed 18 groups, among them bench, coverage, mutants, equivalence,
+crossings, power, IR drop (2.48% on VDD and 2.10% on VSS) and gate-level simulation. Slack,
+electrical, LVS (4,083 shorts traced) and DRC (21 of 24 deck items on 118 of 588 windows) are
+open. Its routing, clocks and record groups had not ended when this record was written. The
+project's checks of the final layout gave the following: the floorplan check fails only on
+utilization (56.8% after the scan swap), the scan shift through all 16 chains, the four-state
+reset simulation, the SLVT share (2.07%) and the receive latency probe (6 cycles) pass, and
+the clock slew check fails with 1,037 clock-tree pins over 60 ps at SS (515.0 ps at worst, at
+clones of the replay issue gates in channel 1).
+
+``runs/route_rows_final.png`` is run F2's final layout, and ``runs/route_rows_placed.png`` and
+``runs/route_rows_route.png`` are the congestion pictures of its placed global route and of its
+global route after the tree, drawn by ``scripts/congestion_image.py`` from each route's
+congestion report.
+
+6. Failed or not checked
 ========================
 
 No run reached zero overflow or placed setup within 50 ps at SS. Q1 gives -172.0 ps and
 28,592 tracks. The early sizing trial was run once, on the netlist before the RTL changes of
-DR-31 to DR-35, and the flow's full run of section 6 is its first run with those changes.
+DR-31 to DR-35, and the full run of section 5 is its first run with those changes.
 The static drop, the floorplan check and the scan checks were not run on these trials.
