@@ -214,10 +214,18 @@ On the extracted wiring the worst setup path, from the write register to the slo
 (-854.0 ps over 4 cells), is wire delay around the overflowed north-west pair. The post-route
 stage passed the layout on unrepaired, as the route gate was off.
 
-``make signoff-run`` passed 18 groups, among them bench, coverage, mutants, equivalence,
-crossings, power, IR drop (2.48% on VDD and 2.10% on VSS) and gate-level simulation. Slack,
-electrical, LVS (4,083 shorts traced) and DRC (21 of 24 deck items on 118 of 588 windows) are
-open. Its routing, clocks and record groups had not ended when this record was written. The
+``make signoff-run`` took 76 minutes at six jobs and ended::
+
+   SIGNOFF FAIL ctb (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical
+
+The passing groups include bench, coverage, mutants (30 of 30 and 19 of 20), equivalence,
+crossings, power (226.8 mW at TT), IR drop (2.48% on VDD and 2.10% on VSS) and gate-level
+simulation. Slack, electrical, LVS (4,083 shorts traced), DRC (21 of 24 deck items on 118 of
+588 windows), routing (46 of 50 checker items, 145,905 shorts) and clocks (port registers up to
+291.8 ps from the mean at SS) are open. The record group failed because ``runs/signoff.csv``
+holds the closure run's figures, and 18 of F2's moved beyond 2% with the RTL and the layout.
+The record was not renewed, since ``signoff run --record`` would take another run of the same
+length. The
 project's checks of the final layout gave the following: the floorplan check fails only on
 utilization (56.8% after the scan swap), the scan shift through all 16 chains, the four-state
 reset simulation, the SLVT share (2.07%) and the receive latency probe (6 cycles) pass, and
