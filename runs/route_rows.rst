@@ -114,18 +114,18 @@ as the first cut its top, the read group paths reached -827.2 ps, and the overfl
 546,812 tracks.
 
 S1. On the netlist of commit ``4ac66f9`` (the RTL of DR-31 to DR-35), the placement of run
-F2 (section 5) left 15,241 tracks over capacity, 7,461 of them over replay0 and replay1 (low
-halves), since the placer put the read stage words of banks 0 and 1 (low halves) in channel 2,
+F2 (section 5) left 15,241 tracks over capacity, 7,461 of them horizontal over replay0 and replay1
+(low halves), since the placer put the read stage words of banks 0 and 1 (low halves) in channel 2,
 70 um from their macros' pins in channel 1. S1 fenced each quarter of the 1,024 read stage
 words and its 4 pair-select copies in its own channel for global placement. The north row's
-west pair then held 772 tracks, but the south-west corner rose to 91,023 and the frame buffer
+west pair then held 772 horizontal tracks, but the south-west corner rose to 91,023 and the frame buffer
 to 23,933, placed setup fell to -1,416.8 ps on remap paths that the fence does not touch, and
 the total rose to 596,183 tracks.
 
-Every fence tried on the rows so far (A, B, D, H and I of ``runs/route_zero.rst``, Q2, R2a
-and R2b here) takes area from a corner that is already at the minimum feasible density, and the
-overflow moves to where the displaced cells go. Lower growth (Q1) is the only change that
-lowered it.
+Every fence tried on the rows so far (A, B, D, H and I of ``runs/route_zero.rst``, Q2, R2a,
+R2b and S1 here) takes area from a corner that is already at the minimum feasible density, and the
+overflow moves to where the displaced cells go. Lower growth (Q1) and the RTL's lane copies
+(F2) are the only changes that lowered it.
 
 4. The clock stage on run C5
 ============================
