@@ -599,26 +599,62 @@ set means [register_means]
 set offsets [leaf_offsets $leaves $means]
 puts "port registers after $trimmed delay buffers taken out: [port_spread $leaves $means]"
 
-# A leaf whose port registers are early by more than the band gets a delay
-# buffer ahead of its leaf buffer, in rounds. Late leaves are not moved up:
+# A leaf whose registers are early by more than the band at both repair
+# corners gets a delay buffer ahead of its leaf buffer, in rounds. Gated
+# registers sit one gate and one leaf buffer below the builder's sinks, and
+# on run F2 they spread from 39 ps early to 63 ps late at SS, which left
+# 3,897 hold misses and 4,824 hold buffers. Late leaves are not moved up:
 # moving their leaf buffers, or their parents, up one level loaded the
 # upper nets so much that they arrived later still (clock tree run record,
-# section 12).
+# section 12). Only a buffer whose net clocks registers alone is delayed,
+# since a delay above a branch point also moves registers that were not
+# early.
+proc register_leaves {} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set leaves {}
+  dict for {pin corners} $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend leaves [$iterm getNet] $iterm
+  }
+  set sole {}
+  dict for {net iterms} $leaves {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == [llength $iterms]} {
+      dict set sole $net $iterms
+    }
+  }
+  return $sole
+}
+
 set delayed 0
-for {set round 0} {$round < $port_delay_rounds} {incr round} {
+for {set round 0} {$round < $leaf_delay_rounds} {incr round} {
+  set offsets [register_offsets]
   set added 0
-  dict for {leaf pins} $leaves {
-    if {[dict get $offsets $leaf worst] >= -$port_balance_band} {
+  dict for {net iterms} [register_leaves] {
+    set latest -1e9
+    foreach corner $repair_corners {
+      set total 0.0
+      foreach iterm $iterms {
+        set total [expr {$total + [dict get $offsets $iterm $corner]}]
+      }
+      set latest [expr {max($latest, $total / [llength $iterms])}]
+    }
+    if {$latest >= -$leaf_balance_band} {
       continue
     }
-    set leaf_buffer [net_driver [sta::sta_to_db_net [[lindex $pins 0] net]]]
+    set leaf_buffer [net_driver $net]
     if {$leaf_buffer eq "NULL" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
       continue
     }
     set input [$leaf_buffer findITerm A]
     lassign [$leaf_buffer getLocation] x y
-    set delay [new_buffer port_balance_delay_$delayed $port_delay_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    set delay_net [new_net port_balance_delay_net_$delayed]
+    set delay [new_buffer leaf_balance_delay_$delayed $leaf_delay_buffer [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    set delay_net [new_net leaf_balance_delay_net_$delayed]
     connect_pin $delay A [$input getNet]
     connect_pin $delay Y $delay_net
     $input disconnect
@@ -626,14 +662,15 @@ for {set round 0} {$round < $port_delay_rounds} {incr round} {
     incr delayed
     incr added
   }
+  puts "leaf balance: round [expr {$round + 1}] delayed $added leaves"
   if {$added == 0} {
     break
   }
   estimate_parasitics -placement
-  set means [register_means]
-  set offsets [leaf_offsets $leaves $means]
 }
-puts "port registers after $delayed delay buffers: [port_spread $leaves $means]"
+set means [register_means]
+set offsets [leaf_offsets $leaves $means]
+puts "port registers after $delayed leaf delay buffers: [port_spread $leaves $means]"
 
 # ----------------------------------------------------------------------------
 # Macro branch lead
@@ -735,6 +772,75 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
   -max_passes $repair_max_passes -max_iterations $repair_max_iterations \
   {*}$repair_setup_options
 detailed_placement -max_displacement $legalize_displacement
+estimate_parasitics -placement
+
+# Input ports whose buffer drives register data pins alone take a delay
+# cell in place of that buffer while those registers miss hold. An input
+# register clocked after the mean needs that much more pin path at FF, and
+# the swap gives it without a hold buffer beside the register in the full
+# rows along the edges. The input paths keep over 400 ps of setup at SS.
+proc input_port_buffers {} {
+  global block
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] ne "D" || ![string match SDF* [[$inst getMaster] getName]]} {
+        set pins {}
+        break
+      }
+      lappend pins [get_pins [$inst getName]/D]
+    }
+    if {[llength $pins] > 0} {
+      lappend buffers [list $buffer $pins]
+    }
+  }
+  return $buffers
+}
+
+set input_buffers [input_port_buffers]
+set swapped {}
+foreach cell $input_hold_cells {
+  set master [[ord::get_db] findMaster $cell]
+  set count 0
+  foreach entry $input_buffers {
+    lassign $entry buffer pins
+    set hold 1e9
+    set setup 1e9
+    foreach pin $pins {
+      set hold [expr {min($hold, [get_property $pin slack_min])}]
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+    if {$hold < $hold_margin && $setup > $input_hold_setup_floor} {
+      $buffer swapMaster $master
+      dict set swapped [$buffer getName] $cell
+      incr count
+    }
+  }
+  puts "input port buffers: $count of [llength $input_buffers] swapped to $cell"
+}
+puts "input port buffers: [dict size $swapped] swapped in all"
 estimate_parasitics -placement
 
 # Hold misses by endpoint kind, before repair

@@ -468,17 +468,17 @@ set macro_clock_groups {
   tracker  {*u_rx_restore.g_tracker*}
 }
 
-# Tree balance and port registers. In each round, every chain of the
-# builder's delay buffers whose registers are later than the mean by more
-# than the trim band (ps) at both repair corners loses one buffer. Then a
-# port leaf that is earlier than the mean by more than the port band gets a
-# delay buffer, in up to two rounds.
+# Tree balance. In each round, every chain of the builder's delay buffers
+# whose registers are later than the mean by more than the trim band (ps)
+# at both repair corners loses one buffer. Then every leaf that is earlier
+# than the mean by more than the leaf band at both corners gets a delay
+# buffer, in up to three rounds.
 set trunk_trim_band     10
 set trunk_delay_pattern delaybuf_*
 set trunk_trim_rounds   6
-set port_balance_band   20
-set port_delay_buffer   BUFx4_ASAP7_75t_L
-set port_delay_rounds   2
+set leaf_balance_band   20
+set leaf_delay_buffer   BUFx4_ASAP7_75t_L
+set leaf_delay_rounds   3
 
 # Hold repair margin (ps) and the cells it may use. The constraints carry
 # 8 ps of hold uncertainty besides. The delay cells are barred elsewhere
@@ -488,6 +488,11 @@ set port_delay_rounds   2
 set hold_margin      5
 set hold_cells       {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 30
+
+# Delay cells tried in turn on the input port buffers ahead of hold repair,
+# and the setup slack (ps) that an input register must keep for a swap
+set input_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set input_hold_setup_floor 150
 
 # Bounds (um, x and y) tried in turn for the legalization after hold
 # repair. Unbounded, it moved cells by up to 41.5 um and 92,854 um in

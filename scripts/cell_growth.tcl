@@ -42,7 +42,7 @@ set kinds {
   gate_clone     {_clone_[0-9]+$}                {^ICG}
   gate_leaf      {^gate_leaf_[0-9]+$}            {}
   ring_head      {^ring_clock_head$}             {}
-  port_balance   {^port_balance_delay_[0-9]+$}   {}
+  leaf_balance   {^leaf_balance_delay_[0-9]+$}   {}
   hold           {^hold[0-9]+$}                  {}
 }
 
@@ -354,7 +354,7 @@ dict for {root members} $trees {
 
   # Class by the root
   set member_kinds [lmap member $members {dict get $added_kind $member}]
-  set clock_tree [expr {[lsearch -regexp $member_kinds {^(clock_|macro_branch|port_balance|gate_|ring_head)}] >= 0}]
+  set clock_tree [expr {[lsearch -regexp $member_kinds {^(clock_|macro_branch|leaf_balance|gate_|ring_head)}] >= 0}]
   set class ""
   lassign $root type root_name pin
   if {$type eq "port"} {
