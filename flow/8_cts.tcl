@@ -774,11 +774,11 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
-# Input ports whose buffer drives register data pins alone take a delay
-# cell in place of that buffer while those registers miss hold. An input
-# register clocked after the mean needs that much more pin path at FF, and
-# the swap gives it without a hold buffer beside the register in the full
-# rows along the edges. The input paths keep over 400 ps of setup at SS.
+# Input port buffers become delay cells while the paths through them miss
+# hold. An input register clocked after the mean needs that much more pin
+# path at FF, and the swap gives it without a hold buffer beside the
+# register in the full rows along the edges. A buffer is left alone where
+# some path through it keeps less setup slack than the floor.
 proc input_port_buffers {} {
   global block
   set buffers {}
@@ -790,30 +790,12 @@ proc input_port_buffers {} {
     set loads {}
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+        lappend loads [$iterm getInst]
       }
     }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-      continue
-    }
-    set pins {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] ne "D" || ![string match SDF* [[$inst getMaster] getName]]} {
-        set pins {}
-        break
-      }
-      lappend pins [get_pins [$inst getName]/D]
-    }
-    if {[llength $pins] > 0} {
-      lappend buffers [list $buffer $pins]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set buffer [lindex $loads 0]
+      lappend buffers [list $buffer [get_pins [$buffer getName]/Y]]
     }
   }
   return $buffers
@@ -825,14 +807,8 @@ foreach cell $input_hold_cells {
   set master [[ord::get_db] findMaster $cell]
   set count 0
   foreach entry $input_buffers {
-    lassign $entry buffer pins
-    set hold 1e9
-    set setup 1e9
-    foreach pin $pins {
-      set hold [expr {min($hold, [get_property $pin slack_min])}]
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
-    }
-    if {$hold < $hold_margin && $setup > $input_hold_setup_floor} {
+    lassign $entry buffer pin
+    if {[get_property $pin slack_min] < $hold_margin && [get_property $pin slack_max] > $input_hold_setup_floor} {
       $buffer swapMaster $master
       dict set swapped [$buffer getName] $cell
       incr count
