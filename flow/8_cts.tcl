@@ -757,6 +757,16 @@ if {[info exists ::env(CTB_TREE_ONLY)]} {
 # Repair with the tree in place
 # ----------------------------------------------------------------------------
 
+# The tree's cells stay where the tree stage left them through the repairs
+# below. On trial H1 the legalization after hold repair moved clock gates
+# and their leaf buffers apart, and a framer register that the repair had
+# seen 22 ps late arrived 140 ps late at SS and missed hold by 35.1 ps.
+set tree_cells [concat [lindex [tree_below $core_clock_net] 0] [lindex [tree_below $ring_head_net] 0]]
+foreach inst $tree_cells {
+  $inst setPlacementStatus LOCKED
+}
+puts "tree cells locked through the repairs: [llength $tree_cells]"
+
 # Port budgets follow the tree: the constraints are read again with the
 # tree built and its wires estimated, so that each budget counts from the
 # mean register arrival.
@@ -862,6 +872,9 @@ detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
+foreach inst $tree_cells {
+  $inst setPlacementStatus PLACED
+}
 
 write_db  $build_dir/8_cts.odb
 write_verilog $build_dir/8_cts.v
