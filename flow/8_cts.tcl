@@ -40,14 +40,14 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # the gate clones, tree buffers and repair buffers in the full north-east
 # corner otherwise pushed framer output registers from their pins at y 204
 # to y 112, 92 um away from the other registers of their leaf.
-set registers {}
+set locked_registers {}
 foreach inst [$block getInsts] {
   if {[regexp $register_master_pattern [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend registers $inst
+    lappend locked_registers $inst
   }
 }
-puts "registers locked through the stage: [llength $registers]"
+puts "registers locked through the stage: [llength $locked_registers]"
 
 # ----------------------------------------------------------------------------
 # Clock gate clones
@@ -885,7 +885,7 @@ detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
-foreach inst [concat $tree_cells $registers] {
+foreach inst [concat $tree_cells $locked_registers] {
   $inst setPlacementStatus PLACED
 }
 
