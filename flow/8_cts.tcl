@@ -40,14 +40,14 @@ puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 # the gate clones, tree buffers and repair buffers in the full north-east
 # corner otherwise pushed framer output registers from their pins at y 204
 # to y 112, 92 um away from the other registers of their leaf.
-set locked_registers {}
+set registers {}
 foreach inst [$block getInsts] {
   if {[regexp $register_master_pattern [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
-    lappend locked_registers $inst
+    lappend registers $inst
   }
 }
-puts "registers locked through the stage: [llength $locked_registers]"
+puts "registers locked through the stage: [llength $registers]"
 
 # ----------------------------------------------------------------------------
 # Clock gate clones
@@ -885,7 +885,7 @@ detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
-foreach inst [concat $tree_cells $locked_registers] {
+foreach inst [concat $tree_cells $registers] {
   $inst setPlacementStatus PLACED
 }
 
