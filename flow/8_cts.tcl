@@ -36,19 +36,6 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
-# Registers stay where placement put them through the stage. Legalizing
-# the gate clones, tree buffers and repair buffers in the full north-east
-# corner otherwise pushed framer output registers from their pins at y 204
-# to y 112, 92 um away from the other registers of their leaf.
-set registers {}
-foreach inst [$block getInsts] {
-  if {[regexp $register_master_pattern [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend registers $inst
-  }
-}
-puts "registers locked through the stage: [llength $registers]"
-
 # ----------------------------------------------------------------------------
 # Clock gate clones
 # ----------------------------------------------------------------------------
@@ -885,7 +872,7 @@ detailed_placement -max_displacement $legalize_displacement
 optimize_mirroring
 check_placement -verbose
 global_connect
-foreach inst [concat $tree_cells $registers] {
+foreach inst $tree_cells {
   $inst setPlacementStatus PLACED
 }
 
