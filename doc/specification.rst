@@ -1028,8 +1028,10 @@ the tree as follows.
   FF loses one buffer in each round, in at most six rounds (section `Balance`_).
 * ``ring_clk`` gets a head buffer beside its pin, because the builder put the root of that
   small tree about 90 um from the pin.
-* The macros hang on a separate branch (`Macro paths`_), and the port registers are balanced
-  to the mean (section `Port registers`_).
+* The macros hang on a separate branch (`Macro paths`_), and leaves that are early against
+  the mean are delayed (section `Leaf balance`_).
+* Hold is repaired after the input port buffers have taken delay cells, with the tree's cells
+  locked (section `Hold repair`_).
 
 The settings are given below.
 
@@ -1110,20 +1112,46 @@ a round that finds no such chain, or after six rounds.
 On the staggered rows three rounds take out 39 of the builder's 117 delay buffers (19, 17 and
 3), and a fourth finds no chain more than 10 ps late (run T6).
 
-Port registers
---------------
+Leaf balance
+------------
 
-The registers that a ``cxl``, ``mac`` or ``pt`` port reaches, or that reach one of them, are
-grouped by the leaf net that clocks them. After the balance, a group that is earlier than the
-mean by more than 20 ps at SS or FF gets a BUFx4 delay buffer ahead of its leaf buffer, in up
-to two rounds. The sign-off holds every port register within 50 ps of the mean at every
-corner.
+After the balance of the chains, the registers are grouped by the leaf net that clocks them.
+A leaf that clocks registers alone and is earlier than the mean by more than 20 ps at SS and
+at FF gets a BUFx4 delay buffer ahead of its leaf buffer, in up to three rounds. No delay
+buffer goes above a branch point, where it would also move registers that were not early.
+Late leaves are not moved up, because moving leaf buffers or their parents up one level loaded
+the upper nets so much that they arrived later still (clock tree run record, section 12). The
+sign-off holds every port register within 50 ps of the mean at every corner.
 
-On the staggered rows nine groups take a delay buffer, and the port registers lie between
--19.7 and +45.0 ps of the mean at SS and between -18.2 and +35.4 ps at FF once the stage has
-balanced them. The last legalization of the stage moves some gates again, and on the stage's
-tree database the latest group (the framer's output registers behind one cloned gate) is at
-+65.7 ps at SS and +50.5 ps at FF.
+The gated registers stand one gate and one leaf buffer below the builder's sinks. On run F2's
+tree database they lie from 39.4 ps early to 63.2 ps late at SS (5th and 95th percentiles),
+against 9.8 ps early to 29.4 ps late for the others. On that placement the balance delays 362
+leaves in three rounds (291, 66 and 5), and the port registers then lie from -31.1 to
++86.0 ps of the mean at SS (trial H4 of the hold run record, ``runs/tree_hold.rst``).
+
+Hold repair
+-----------
+
+Hold is repaired at SS and FF after the stage's setup repair, with HB delay cells and a margin
+of 5 ps over the 8 ps uncertainty. Every input port carries a minimum delay of 0 ns from the
+mean register arrival, so an input register clocked after the mean needs as much more path
+from its pin. Before the repair, each input port buffer whose paths miss hold, and keep more
+than 150 ps of setup, therefore takes HB1, HB2, HB3 and then HB4 in its place while it still
+misses. This gives the input registers their hold without hold buffers in the full rows along
+the die edges. From the tree database to the end of the stage the tree's cells are locked, so
+that the legalization after the repair keeps the arrivals that the repair saw. The hold
+buffers are legalized within 10, 20 and then 30 um, and without a bound only if none of these
+places every cell.
+
+On run F2's placement the swap takes 1,407 of the 1,687 input port buffers, and hold repair
+then meets 2,306 endpoints instead of 3,897 and inserts 3,409 HB cells instead of 4,824 (clean
+run F3, commit ``d7e0e98``). Legalization still runs without a bound, but moves cells by 21,638
+um in total instead of 127,787, and global routing after the tree ends 54,478 tracks over
+capacity instead of 267,807. On trial H4's tree database, which has the same clock stage, 372
+of the 1,337 clock gates stand more than 20 um from their own
+leaf buffer, because the legalization after cloning found no free sites in the full pin
+channels. With global-route parasitics the worst of them clocks its registers about 350 ps
+after the mean at FF (trial H3).
 
 Targets
 -------

@@ -129,6 +129,14 @@ F2 tree, 4ac66f9    route_rows      clock tree, repair   -207.0     -13.18     -
 F2 route, 4ac66f9   route_rows      global route         -837.7     -117.68    -180.8      267,807 trk  n/a        17,893      123,922
 F2 final, 4ac66f9   route_rows      GDS, sign-off        -854.0     -108.41    -175.2      267,807 trk  601,707    22,162 f    192,923 f
 S1 words fenced     route_rows      global route, trial  -1416.8    -212.15    11.2        596,183 trk  n/a        16,272      113,538
+H2 leaf balance     tree_hold       global route, trial  -510.8     -112.15    -302.9      256,759 trk  n/a        17,902      123,981
+H1 input D swap     tree_hold       global route, trial  -433.9     -58.30     -166.6      68,078 trk   n/a        17,846      123,559
+H3 input swap       tree_hold       global route, trial  -351.6     -81.01     -126.6      55,217 trk   n/a        17,731      122,906
+H4 tree locked      tree_hold       global route, trial  -363.2     -81.00     -138.3      54,276 trk   n/a        17,729      122,895
+H5 registers held   tree_hold       clock tree, error    n/a        n/a        n/a         n/a          n/a        n/a         n/a
+F3 placed, d7e0e98  tree_hold       placement            -73.2      -0.41      10.2        n/a          n/a        16,384      113,880
+F3 tree, d7e0e98    tree_hold       clock tree, repair   -145.7     -15.70     -7.5        n/a          n/a        17,729      122,891
+F3 route, d7e0e98   tree_hold       global route         -600.7     -68.89     -172.5      54,478 trk   n/a        17,729      122,891
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -1,0 +1,174 @@
+..
+   ==========================================================================
+   tree_hold.rst  Hold repair and legalization in the clock stage
+   ==========================================================================
+
+=======================================================
+Run record: hold repair and legalization after the tree
+=======================================================
+
+1. Cause
+========
+
+In run F2 (``runs/route_rows.rst``, section 5) global routing rose from 15,241 tracks over
+capacity on the placed design to 267,807 after the clock stage. The stage's own log shows where
+the wiring came from. Hold repair met 3,897 endpoints with a total of -80.3 ns, inserted 4,824
+HB cells, and no bound up to 30 um legalized them (612 cells unplaced at 10 um, 365 at 30 um).
+The legalization without a bound then moved cells by 127,787 um in total and took the
+half-perimeter wirelength from 1,602,004 to 1,766,175 um (+10.3%)::
+
+   hold misses before repair: 3897 endpoints, 424 of them scan inputs
+   [INFO DPL-0034] Detailed placement failed on the following 365 instances:
+   hold legalization without a bound
+   total displacement     127787.0 u
+
+The hold endpoints were grouped by start and end on the stage's tree database (8_cts_tree.odb,
+placement parasitics, both corners). The table below gives the largest groups.
+
+====================================================  =========  =============
+Start and end                                         Endpoints  Worst hold ps
+====================================================  =========  =============
+``pt_in`` ports to the pass-through first stage       547        -54.9
+``cxl_m2s_data`` ports to the remap skid and main     800        -70.4
+``mac_rx_data`` and ``mac_rx_sop`` to the writer      427        -74.3
+Replay read groups from the next-group entries        349        -45.5
+Framer stages to the framer output registers          208        -35.5
+Replay slot to the issue entries                      135        -76.6
+Scan inputs                                           424        -93.0
+====================================================  =========  =============
+
+Input ports carry a minimum delay of 0 ns from the mean register arrival, so every input
+register clocked after the mean needs that much more path from its pin. Their port buffers
+stand at the die edge and their registers fill the rows beside them, so the hold buffers found
+no sites there. The register clock arrivals on the same database explain the internal groups.
+The 9,547 registers of the builder's register tree lie from -9.8 to +29.4 ps of the mean at SS
+(5th and 95th percentiles), but the 13,857 registers behind clock gates lie from -39.4 to
++63.2 ps, because each is one gate and one leaf buffer below the builder's sinks.
+
+2. Changes
+==========
+
+Four changes were tried in the clock stage, each on its own commit, on run F2's
+placed database (7_place.odb of commit ``4ac66f9``, the same netlist and placement) with::
+
+   make global_route ROUTE_GATE=0 THREADS=6
+
+Trials H3 and H4 ran with ``THREADS=4``. The clock stage runs at one thread in every trial.
+
+* Leaf balance (trial H2). Every leaf that clocks registers alone and is earlier than the mean
+  by more than 20 ps at SS and FF gets a BUFx4 delay buffer ahead of its leaf buffer, in up to
+  three rounds. Before, only the leaves of port registers were balanced, and a delay buffer
+  could land above a branch point (``port_balance_delay_0`` delayed nine leaves of the writer's
+  input registers by 24 ps at FF). Rounds of 291, 66 and 5 leaves took 362 buffers.
+* Input port buffers as delay cells (trials H1 and H3). Before hold repair, an input port buffer
+  whose paths miss hold and keep more than 150 ps of setup takes HB1, then HB2, HB3 and HB4 in
+  its place, while it still misses. At FF on a light load the four add about 1, 8, 16 and 27 ps
+  over a BUFx2. Trial H1 took only buffers that drive register data pins alone (589 of 618).
+  Trial H3 judges each buffer by the slack at its output (1,407 of 1,687, 668 of them HB4).
+* Tree cells locked (trial H4). The stage's 4,122 clock tree cells are locked from the tree
+  database to the end of the stage, so that legalization after hold repair keeps the arrivals
+  that the repair saw. A framer register that stood 22 ps after the mean on run F2's tree
+  database was clocked at 543.9 ps at SS in trial H1's last hold check, 163 ps after the
+  register that shifts into it, and missed hold by 35.1 ps.
+* Registers locked (trial H5, commits ``85d0a11`` and ``e9e0560``, reverted). All 23,513
+  registers were locked for the whole stage as well, so that legalizing the gate clones, tree
+  buffers and repair buffers in the full corners could not push registers away from their
+  leaf. Hold repair then met 2,405 endpoints and inserted 3,491 HB cells, and the legalization
+  without a bound moved cells by 14,298 um (at most 50.6 um). The stage stopped at its last
+  ``check_placement`` with DPL-0033, because 124 locked registers of the issue entries and the
+  framer failed the blocked layers check (DPL-0010) after ``optimize_mirroring``. The lock was
+  reverted, and trial H5 was not routed.
+
+3. Results
+==========
+
+The table gives the stage's figures on placement parasitics and the global route's overflow
+after the tree, for run F2 and trials H1 to H4. Trials H1, H3 and H4 each include the changes
+of the trials above them in the list of section 2.
+
+=================================  ==========  ==========  ==========  ==========  ==========
+Figure                             F2          H2          H1          H3          H4
+=================================  ==========  ==========  ==========  ==========  ==========
+Hold endpoints before repair       3,897       3,614       3,203       2,315       2,306
+Hold TNS before repair (ns)        -80.27      -74.55      -59.51      -39.10      -39.08
+Hold buffers                       4,824       4,499       4,068       3,415       3,409
+Legalization, total moved (um)     127,787     123,024     25,565      21,709      20,970
+Stage HPWL (um)                    1,781,336   1,776,317   1,626,826   1,598,352   1,596,876
+Stage setup WNS (ps)               -207.0      -145.0      -149.8      -143.1      -145.8
+Stage setup TNS (ns)               -13.18      -17.20      -16.46      -14.97      -16.42
+Stage hold WNS (ps)                -6.4        -50.0       -35.1       -10.0       -7.4
+Cells after the stage              123,922     123,981     123,559     122,906     122,895
+Cell area after the stage (um2)    17,892.5    17,901.7    17,846.4    17,731.0    17,728.7
+Global route overflow (tracks)     267,807     256,759     68,078      55,217      54,276
+Setup WNS at global route (ps)     -837.7      -510.8      -433.9      -351.6      -363.2
+Hold WNS at global route (ps)      -180.8      -302.9      -166.6      -126.6      -138.3
+=================================  ==========  ==========  ==========  ==========  ==========
+
+The input port swap is what moved the route. With it, most input registers need no hold
+buffer in the edge rows, the hold legalization moves cells by a fifth as much, and the route
+after the tree falls from 256,759 to 68,078 tracks over. The leaf balance alone changed little,
+and the lock changed the figures by less than the difference between runs. The overflow by
+layer of trial H4 is below, against run F2.
+
+=====  ========  ========
+Layer  F2        H4
+=====  ========  ========
+M2     32,474    7,260
+M3     42,334    5,954
+M4     31,345    11,223
+M5     70,700    6,117
+M6     59,621    19,815
+M7     31,333    3,907
+=====  ========  ========
+
+``runs/tree_hold_route.png`` maps trial H4's overflow. Most of it lies over the frame buffer
+and the north-east corner (vertical), and horizontally over the north row's west pair, as on
+the placed design.
+
+4. Clean run F3
+===============
+
+Run F3 built commit ``d7e0e98`` (the three changes of section 2) on a clean clone with an empty
+build and an empty HOME, at six threads, the repair and clock stages at one::
+
+   make global_route build/ctb/7_place.png cut-budget ROUTE_GATE=0 THREADS=6
+
+It took 53 minutes from synthesis to the end of global routing. Its placement equals run F2's
+(-73.2 ps, -0.41 ns, 113,880 cells, 16,383.7 um2), and its clock stage repeats trial H4's
+figures to within four cells. The placed design's own global route (``make route-placed``)
+was not run for F3, and F2's 15,241 tracks stand for it.
+
+================================  ==============  ==============
+Figure                            F2              F3
+================================  ==============  ==============
+Hold buffers in the clock stage   4,824           3,409
+Cells after the clock stage       123,922         122,891
+Cell area after the stage (um2)   17,892.5        17,728.9
+Setup WNS after the stage (ps)    -207.0          -145.7
+Hold WNS after the stage (ps)     -6.4            -7.5
+Global route overflow (tracks)    267,807         54,478
+Setup WNS at global route (ps)    -837.7          -600.7
+Hold WNS at global route (ps)     -180.8          -172.5
+================================  ==============  ==============
+
+Run F3's setup at global route (-600.7 ps) is 237.5 ps worse than trial H4's (-363.2 ps),
+although the two clock stages ended within 0.1 ps of each other. Run F3's global route ran at
+six threads and trial H4's at four. The difference was not traced.
+
+5. What is left
+===============
+
+Every bounded legalization after hold repair still fails in all four trials (147 cells
+unplaced at 30 um in trial H1, pass-through first stage and issue entries among them), so
+the stage still legalizes without a bound. On trial H4's tree database, 372 of the 1,337
+clock gates stand more than 20 um from their own leaf buffer and some 110 um, because the
+legalization after cloning found no free sites in the full pin channels. One clone of the
+framer's output gate stands 99.5 um from its leaf buffer, whose 16 registers span 104 um. With
+global-route parasitics, that leaf clocks its registers at 606.7 ps at FF against a mean of
+about 254 ps, which is the worst hold path at global route (-126.6 ps in trial H3). The stage's
+placement parasitics do not show it, because they estimate clock wires on M5 without detours.
+
+Not run: detailed routing or sign-off of any trial, and the trials at other thread counts.
+The register offsets and hold groups above were read from run F2's tree database only. The
+port registers still lie from -31.1 to +86.0 ps of the mean at SS in trial H4 against the
+sign-off's 50 ps, since the balance delays only early leaves.
