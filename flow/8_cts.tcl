@@ -36,6 +36,19 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins taken off the tree: [llength $macro_clock_pins]"
 
+# Registers stay where placement put them until the tree is built.
+# Legalizing the gate clones, tree buffers and repair buffers in the full
+# north-east corner otherwise pushed framer output registers from their
+# pins at y 204 to y 112, 92 um from the other registers of their leaf.
+set locked_registers {}
+foreach inst [$block getInsts] {
+  if {[regexp $register_master_pattern [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_registers $inst
+  }
+}
+puts "registers locked until the tree is built: [llength $locked_registers]"
+
 # ----------------------------------------------------------------------------
 # Clock gate clones
 # ----------------------------------------------------------------------------
@@ -748,6 +761,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $legalize_displacement
 size_far_gates
 detailed_placement -max_displacement $legalize_displacement
+foreach inst $locked_registers {
+  $inst setPlacementStatus PLACED
+}
 write_db $build_dir/8_cts_tree.odb
 if {[info exists ::env(CTB_TREE_ONLY)]} {
   exit

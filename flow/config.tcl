@@ -438,6 +438,10 @@ set gate_leaf_buffer    BUFx8_ASAP7_75t_L
 # A gate farther than the reach (um) from its leaf buffer after
 # legalization takes the stronger cell.
 set gate_leaf_reach 10
+
+# Masters of the registers that the clock stage keeps in place until the
+# tree is built
+set register_master_pattern {^(SDF|DFF|DHL|DLL)}
 set gate_far_master ICGx4_ASAP7_75t_L
 
 # The builder put the root of ring_clk in a replay channel about 90 um from
