@@ -667,10 +667,10 @@ tracker macro, against the 350 ps target.
 The hold run record (``runs/tree_hold.rst``) adds to CR-9. Before hold repair, every input port
 buffer whose paths miss hold now takes an HB delay cell in its place, which gives the input
 registers clocked after the mean their pin path without hold buffers in the edge rows. On run
-F2's placement the clean run F3 (commit ``d7e0e98``) took the clock stage's hold buffers from
-4,824 to 3,409 and the route after the tree from 267,807 to 54,478 tracks over capacity. CR-9
+F2's placement the clean run F4 (commit ``39beff2``) took the clock stage's hold buffers from
+4,824 to 3,486 and the route after the tree from 267,807 to 52,756 tracks over capacity. CR-9
 stays open, because the Port budgets table still has no hold column and the port registers
-still lie up to 86.0 ps after the mean at SS.
+still lie up to 85.3 ps after the mean at SS.
 
 3 Review of the staggered macro rows
 ====================================

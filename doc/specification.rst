@@ -1022,6 +1022,8 @@ The tree builder builds the register tree and the tree to the clock gates, and j
 the root with chains of delay buffers that match their depths. The clock stage then changes
 the tree as follows.
 
+* The registers are locked until the tree is built, so that legalizing the gate clones, tree
+  buffers and repair buffers moves other cells instead of pushing a leaf's registers apart.
 * Clock gates are cloned (section `Clock gates`_), so that every gate is a sink of the tree
   like a leaf buffer and drives at most 16 registers through one leaf buffer of its own.
 * A delay chain whose registers are then later than the mean by more than 10 ps at SS and at
@@ -1125,9 +1127,9 @@ sign-off holds every port register within 50 ps of the mean at every corner.
 
 The gated registers stand one gate and one leaf buffer below the builder's sinks. On run F2's
 tree database they lie from 39.4 ps early to 63.2 ps late at SS (5th and 95th percentiles),
-against 9.8 ps early to 29.4 ps late for the others. On that placement the balance delays 362
-leaves in three rounds (291, 66 and 5), and the port registers then lie from -31.1 to
-+86.0 ps of the mean at SS (trial H4 of the hold run record, ``runs/tree_hold.rst``).
+against 9.8 ps early to 29.4 ps late for the others. On that placement the balance delays 360
+leaves in three rounds (254, 74 and 32), and the port registers then lie from -36.0 to
++85.3 ps of the mean at SS (run F4 of the hold run record, ``runs/tree_hold.rst``).
 
 Hold repair
 -----------
@@ -1143,15 +1145,15 @@ that the legalization after the repair keeps the arrivals that the repair saw. T
 buffers are legalized within 10, 20 and then 30 um, and without a bound only if none of these
 places every cell.
 
-On run F2's placement the swap takes 1,407 of the 1,687 input port buffers, and hold repair
-then meets 2,306 endpoints instead of 3,897 and inserts 3,409 HB cells instead of 4,824 (clean
-run F3, commit ``d7e0e98``). Legalization still runs without a bound, but moves cells by 21,638
-um in total instead of 127,787, and global routing after the tree ends 54,478 tracks over
-capacity instead of 267,807. On trial H4's tree database, which has the same clock stage, 372
+On run F2's placement the swap takes 1,388 of the 1,687 input port buffers, and hold repair
+then meets 2,398 endpoints instead of 3,897 and inserts 3,486 HB cells instead of 4,824 (clean
+run F4, commit ``39beff2``). Legalization still runs without a bound, but moves cells by 17,107
+um in total instead of 127,787, and global routing after the tree ends 52,756 tracks over
+capacity instead of 267,807. On trial H6's tree database, which has the same clock stage, 373
 of the 1,337 clock gates stand more than 20 um from their own
 leaf buffer, because the legalization after cloning found no free sites in the full pin
-channels. With global-route parasitics the worst of them clocks its registers about 350 ps
-after the mean at FF (trial H3).
+channels. With global-route parasitics the worst of them clocks its registers about 370 ps
+after the mean at FF (run F4), and sets the worst hold at global route.
 
 Targets
 -------

@@ -134,9 +134,13 @@ H1 input D swap     tree_hold       global route, trial  -433.9     -58.30     -
 H3 input swap       tree_hold       global route, trial  -351.6     -81.01     -126.6      55,217 trk   n/a        17,731      122,906
 H4 tree locked      tree_hold       global route, trial  -363.2     -81.00     -138.3      54,276 trk   n/a        17,729      122,895
 H5 registers held   tree_hold       clock tree, error    n/a        n/a        n/a         n/a          n/a        n/a         n/a
+H6 registers, tree  tree_hold       global route, trial  -374.8     -63.97     -132.2      52,038 trk   n/a        17,728      122,912
 F3 placed, d7e0e98  tree_hold       placement            -73.2      -0.41      10.2        n/a          n/a        16,384      113,880
 F3 tree, d7e0e98    tree_hold       clock tree, repair   -145.7     -15.70     -7.5        n/a          n/a        17,729      122,891
 F3 route, d7e0e98   tree_hold       global route         -600.7     -68.89     -172.5      54,478 trk   n/a        17,729      122,891
+F4 placed, 39beff2  tree_hold       placement            -73.2      -0.41      10.2        n/a          n/a        16,384      113,880
+F4 tree, 39beff2    tree_hold       clock tree, repair   -147.8     -18.27     -6.4        n/a          n/a        17,730      122,922
+F4 route, 39beff2   tree_hold       global route         -420.7     -72.78     -241.9      52,756 trk   n/a        17,730      122,922
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

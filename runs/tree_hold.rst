@@ -78,37 +78,45 @@ Trials H3 and H4 ran with ``THREADS=4``. The clock stage runs at one thread in e
   ``check_placement`` with DPL-0033, because 124 locked registers of the issue entries and the
   framer failed the blocked layers check (DPL-0010) after ``optimize_mirroring``. The lock was
   reverted, and trial H5 was not routed.
+* Registers locked until the tree is built (trial H6, commit ``39beff2``). The registers are
+  locked from the start of the stage to the tree database only, and the repairs after the tree
+  may move them again. On trial H4's tree database the legalizations before hold repair had
+  moved framer output registers from their pins at y 204 um to y 112 um, 92 um from the other
+  registers of their leaf, and that leaf's net spanned 104 um. On trial H6's tree database no
+  leaf net spans more than 38.6 um.
 
 3. Results
 ==========
 
 The table gives the stage's figures on placement parasitics and the global route's overflow
-after the tree, for run F2 and trials H1 to H4. Trials H1, H3 and H4 each include the changes
-of the trials above them in the list of section 2.
+after the tree, for run F2 and trials H1 to H4 and H6. Trials H1, H3, H4 and H6 each include the
+changes of the trials above them in the list of section 2, trial H5 aside.
 
-=================================  ==========  ==========  ==========  ==========  ==========
-Figure                             F2          H2          H1          H3          H4
-=================================  ==========  ==========  ==========  ==========  ==========
-Hold endpoints before repair       3,897       3,614       3,203       2,315       2,306
-Hold TNS before repair (ns)        -80.27      -74.55      -59.51      -39.10      -39.08
-Hold buffers                       4,824       4,499       4,068       3,415       3,409
-Legalization, total moved (um)     127,787     123,024     25,565      21,709      20,970
-Stage HPWL (um)                    1,781,336   1,776,317   1,626,826   1,598,352   1,596,876
-Stage setup WNS (ps)               -207.0      -145.0      -149.8      -143.1      -145.8
-Stage setup TNS (ns)               -13.18      -17.20      -16.46      -14.97      -16.42
-Stage hold WNS (ps)                -6.4        -50.0       -35.1       -10.0       -7.4
-Cells after the stage              123,922     123,981     123,559     122,906     122,895
-Cell area after the stage (um2)    17,892.5    17,901.7    17,846.4    17,731.0    17,728.7
-Global route overflow (tracks)     267,807     256,759     68,078      55,217      54,276
-Setup WNS at global route (ps)     -837.7      -510.8      -433.9      -351.6      -363.2
-Hold WNS at global route (ps)      -180.8      -302.9      -166.6      -126.6      -138.3
-=================================  ==========  ==========  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                             F2          H2          H1          H3          H4          H6
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
+Hold endpoints before repair       3,897       3,614       3,203       2,315       2,306       2,398
+Hold TNS before repair (ns)        -80.27      -74.55      -59.51      -39.10      -39.08      -38.78
+Hold buffers                       4,824       4,499       4,068       3,415       3,409       3,486
+Legalization, total moved (um)     127,787     123,024     25,565      21,709      20,970      16,785
+Stage HPWL (um)                    1,781,336   1,776,317   1,626,826   1,598,352   1,596,876   1,591,407
+Stage setup WNS (ps)               -207.0      -145.0      -149.8      -143.1      -145.8      -147.9
+Stage setup TNS (ns)               -13.18      -17.20      -16.46      -14.97      -16.42      -15.47
+Stage hold WNS (ps)                -6.4        -50.0       -35.1       -10.0       -7.4        -6.4
+Cells after the stage              123,922     123,981     123,559     122,906     122,895     122,912
+Cell area after the stage (um2)    17,892.5    17,901.7    17,846.4    17,731.0    17,728.7    17,727.7
+Global route overflow (tracks)     267,807     256,759     68,078      55,217      54,276      52,038
+Setup WNS at global route (ps)     -837.7      -510.8      -433.9      -351.6      -363.2      -374.8
+Hold WNS at global route (ps)      -180.8      -302.9      -166.6      -126.6      -138.3      -132.2
+=================================  ==========  ==========  ==========  ==========  ==========  ==========
 
 The input port swap is what moved the route. With it, most input registers need no hold
 buffer in the edge rows, the hold legalization moves cells by a fifth as much, and the route
 after the tree falls from 256,759 to 68,078 tracks over. The leaf balance alone changed little,
-and the lock changed the figures by less than the difference between runs. The overflow by
-layer of trial H4 is below, against run F2.
+and the lock of the tree changed the figures by less than the difference between runs. Keeping
+the registers in place until the tree is built (trial H6) took the route after the tree from
+54,276 to 52,038 tracks over and its setup TNS from -81.00 to -63.97 ns. The overflow by layer
+of trial H4 is below, against run F2.
 
 =====  ========  ========
 Layer  F2        H4
@@ -125,35 +133,42 @@ M7     31,333    3,907
 and the north-east corner (vertical), and horizontally over the north row's west pair, as on
 the placed design.
 
-4. Clean run F3
-===============
+4. Clean runs F3 and F4
+=======================
 
-Run F3 built commit ``d7e0e98`` (the three changes of section 2) on a clean clone with an empty
-build and an empty HOME, at six threads, the repair and clock stages at one::
+Runs F3 and F4 built commit ``d7e0e98`` (the first three changes of section 2) and commit
+``39beff2`` (with the register lock of trial H6) on clean clones with an empty build and an
+empty HOME, at six threads, the repair and clock stages at one::
 
    make global_route build/ctb/7_place.png cut-budget ROUTE_GATE=0 THREADS=6
 
-It took 53 minutes from synthesis to the end of global routing. Its placement equals run F2's
-(-73.2 ps, -0.41 ns, 113,880 cells, 16,383.7 um2), and its clock stage repeats trial H4's
-figures to within four cells. The placed design's own global route (``make route-placed``)
-was not run for F3, and F2's 15,241 tracks stand for it.
+Each took 53 minutes from synthesis to the end of global routing. Both placements equal run
+F2's (-73.2 ps, -0.41 ns, 113,880 cells, 16,383.7 um2), and each clock stage repeats its
+trial's figures to within ten cells (trials H4 and H6). The placed design's own global route (``make
+route-placed``) was not run for them, and F2's 15,241 tracks stand for it.
 
-================================  ==============  ==============
-Figure                            F2              F3
-================================  ==============  ==============
-Hold buffers in the clock stage   4,824           3,409
-Cells after the clock stage       123,922         122,891
-Cell area after the stage (um2)   17,892.5        17,728.9
-Setup WNS after the stage (ps)    -207.0          -145.7
-Hold WNS after the stage (ps)     -6.4            -7.5
-Global route overflow (tracks)    267,807         54,478
-Setup WNS at global route (ps)    -837.7          -600.7
-Hold WNS at global route (ps)     -180.8          -172.5
-================================  ==============  ==============
+================================  ==============  ==============  ==============
+Figure                            F2              F3              F4
+================================  ==============  ==============  ==============
+Input port buffers swapped        none            1,407           1,388
+Hold endpoints before repair      3,897           2,306           2,398
+Hold buffers in the clock stage   4,824           3,409           3,486
+Legalization, total moved (um)    127,787         21,638          17,107
+Cells after the clock stage       123,922         122,891         122,922
+Cell area after the stage (um2)   17,892.5        17,728.9        17,729.8
+Setup WNS after the stage (ps)    -207.0          -145.7          -147.8
+Hold WNS after the stage (ps)     -6.4            -7.5            -6.4
+Global route overflow (tracks)    267,807         54,478          52,756
+Setup WNS at global route (ps)    -837.7          -600.7          -420.7
+Setup TNS at global route (ns)    -117.68         -68.89          -72.78
+Hold WNS at global route (ps)     -180.8          -172.5          -241.9
+================================  ==============  ==============  ==============
 
-Run F3's setup at global route (-600.7 ps) is 237.5 ps worse than trial H4's (-363.2 ps),
-although the two clock stages ended within 0.1 ps of each other. Run F3's global route ran at
-six threads and trial H4's at four. The difference was not traced.
+Setup at global route moves by up to 237.5 ps between runs whose clock stages end within
+2 ps of each other (F3 at -600.7 ps, trial H4 at -363.2 ps), and hold at global route moves
+with the one far clock gate that sets it (section 5). Those two figures therefore do not rank
+the changes. The difference between F3 and trial H4, whose global routes ran at six and four
+threads, was not traced.
 
 5. What is left
 ===============
@@ -166,7 +181,9 @@ legalization after cloning found no free sites in the full pin channels. One clo
 framer's output gate stands 99.5 um from its leaf buffer, whose 16 registers span 104 um. With
 global-route parasitics, that leaf clocks its registers at 606.7 ps at FF against a mean of
 about 254 ps, which is the worst hold path at global route (-126.6 ps in trial H3). The stage's
-placement parasitics do not show it, because they estimate clock wires on M5 without detours.
+placement parasitics do not show it, because they estimate clock wires on M5 without detours. Trial H6 keeps every leaf within 38.6 um, but 373 gates still stand more than 20 um
+from their leaf buffer, and its worst hold path at global route is a framer scan input clocked
+at 516.5 ps at FF (-132.2 ps).
 
 Not run: detailed routing or sign-off of any trial, and the trials at other thread counts.
 The register offsets and hold groups above were read from run F2's tree database only. The
