@@ -48,7 +48,7 @@ The 9,547 registers of the builder's register tree lie from -9.8 to +29.4 ps of 
 2. Changes
 ==========
 
-Four changes were tried in the clock stage, each on its own commit, on run F2's
+Five changes were tried in the clock stage, each on its own commit, on run F2's
 placed database (7_place.odb of commit ``4ac66f9``, the same netlist and placement) with::
 
    make global_route ROUTE_GATE=0 THREADS=6
@@ -173,7 +173,7 @@ threads, was not traced.
 5. What is left
 ===============
 
-Every bounded legalization after hold repair still fails in all four trials (147 cells
+Every bounded legalization after hold repair still fails in every trial (147 cells
 unplaced at 30 um in trial H1, pass-through first stage and issue entries among them), so
 the stage still legalizes without a bound. On trial H4's tree database, 372 of the 1,337
 clock gates stand more than 20 um from their own leaf buffer and some 110 um, because the
@@ -181,11 +181,13 @@ legalization after cloning found no free sites in the full pin channels. One clo
 framer's output gate stands 99.5 um from its leaf buffer, whose 16 registers span 104 um. With
 global-route parasitics, that leaf clocks its registers at 606.7 ps at FF against a mean of
 about 254 ps, which is the worst hold path at global route (-126.6 ps in trial H3). The stage's
-placement parasitics do not show it, because they estimate clock wires on M5 without detours. Trial H6 keeps every leaf within 38.6 um, but 373 gates still stand more than 20 um
+placement parasitics do not show it, because they estimate clock wires on M5 without
+detours. Trial H6 keeps every leaf within 38.6 um, but 373 gates still stand more than 20 um
 from their leaf buffer, and its worst hold path at global route is a framer scan input clocked
-at 516.5 ps at FF (-132.2 ps).
+at 516.5 ps at FF (-132.2 ps). In run F4 it is another framer scan input, clocked at 624.7 ps
+(-241.9 ps).
 
 Not run: detailed routing or sign-off of any trial, and the trials at other thread counts.
 The register offsets and hold groups above were read from run F2's tree database only. The
-port registers still lie from -31.1 to +86.0 ps of the mean at SS in trial H4 against the
+port registers still lie from -36.0 to +85.3 ps of the mean at SS in run F4 against the
 sign-off's 50 ps, since the balance delays only early leaves.
