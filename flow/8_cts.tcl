@@ -50,192 +50,6 @@ foreach inst [$block getInsts] {
 puts "registers locked until the tree is built: [llength $locked_registers]"
 
 # ----------------------------------------------------------------------------
-# Sites for clock gates and their leaf buffers
-# ----------------------------------------------------------------------------
-
-# Legalizing a gate clone among its locked registers found no free site in
-# the full pin channels, and 373 gates of run F4 stood more than 20 um from
-# their leaf buffers, up to 110 um. Each gate and leaf buffer is therefore
-# put on the free site nearest its registers' centre and locked there, so
-# that legalization moves ordinary logic aside instead. Free means clear of
-# fixed and locked cells, registers included. A cell with M2 shapes, such
-# as the ICG, also stays clear of the M3 supply straps, where the placement
-# check fails it (DPL-0010, blocked layers) and legalization then moved 1,053
-# of the gates, some by more than 40 um.
-proc site_map_build {} {
-  global block site_rows site_blocked site_straps site_row_base site_row_pitch site_row_count
-  set site_rows {}
-  set site_blocked {}
-  set site_straps {}
-  set bottoms {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set site_width [[$row getSite] getWidth]
-    dict lappend site_rows [$box yMin] [list [$box xMin] [$box xMax] $site_width [$row getOrient]]
-    lappend bottoms [$box yMin]
-    set site_row_pitch [expr {[$box yMax] - [$box yMin]}]
-  }
-  set bottoms [lsort -integer -unique $bottoms]
-  set site_row_base [lindex $bottoms 0]
-  set site_row_count [llength $bottoms]
-  foreach y $bottoms {
-    if {($y - $site_row_base) % $site_row_pitch != 0} {
-      error "row at $y is off the row pitch"
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact {LOCKED FIXED FIRM COVER} [$inst getPlacementStatus]] < 0} {
-      continue
-    }
-    set box [$inst getBBox]
-    set first [expr {max(0, ([$box yMin] - $site_row_base) / $site_row_pitch)}]
-    set last [expr {([$box yMax] - 1 - $site_row_base) / $site_row_pitch}]
-    for {set k $first} {$k <= $last && $k < $site_row_count} {incr k} {
-      dict lappend site_blocked [expr {$site_row_base + $k * $site_row_pitch}] [list [$box xMin] [$box xMax]]
-    }
-  }
-  foreach name {VDD VSS} {
-    foreach swire [[$block findNet $name] getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ne "M3"} {
-          continue
-        }
-        set first [expr {max(0, ([$box yMin] - $site_row_base) / $site_row_pitch)}]
-        set last [expr {([$box yMax] - 1 - $site_row_base) / $site_row_pitch}]
-        for {set k $first} {$k <= $last && $k < $site_row_count} {incr k} {
-          dict lappend site_straps [expr {$site_row_base + $k * $site_row_pitch}] [list [$box xMin] [$box xMax]]
-        }
-      }
-    }
-  }
-  dict for {y intervals} $site_blocked {
-    dict set site_blocked $y [lsort -integer -index 0 $intervals]
-  }
-}
-
-proc uses_m2 {master} {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach shape [$mpin getGeometry] {
-        if {[[$shape getTechLayer] getName] eq "M2"} {
-          return 1
-        }
-      }
-    }
-  }
-  foreach shape [$master getObstructions] {
-    if {[[$shape getTechLayer] getName] eq "M2"} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Nearest free location in one row for a cell of the width, as
-# {cost x orient}, or empty
-proc site_in_row {y target_x width m2} {
-  global site_rows site_blocked site_straps
-  set best {}
-  if {![dict exists $site_rows $y]} {
-    return $best
-  }
-  set blocked {}
-  if {[dict exists $site_blocked $y]} {
-    set blocked [dict get $site_blocked $y]
-  }
-  if {$m2 && [dict exists $site_straps $y]} {
-    set blocked [lsort -integer -index 0 [concat $blocked [dict get $site_straps $y]]]
-  }
-  foreach segment [dict get $site_rows $y] {
-    lassign $segment row_low row_high site_width orient
-    set free_low $row_low
-    foreach interval [concat $blocked [list [list $row_high $row_high]]] {
-      lassign $interval low high
-      if {$high <= $free_low} {
-        continue
-      }
-      set free_high [expr {min($low, $row_high)}]
-      set first [expr {$row_low + int(ceil(double($free_low - $row_low) / $site_width)) * $site_width}]
-      set last [expr {$row_low + int(floor(double($free_high - $width - $row_low) / $site_width)) * $site_width}]
-      if {$last >= $first} {
-        set x [expr {$row_low + round(double($target_x - $width / 2 - $row_low) / $site_width) * $site_width}]
-        set x [expr {min(max($x, $first), $last)}]
-        set cost [expr {abs($x + $width / 2 - $target_x)}]
-        if {$best eq {} || $cost < [lindex $best 0]} {
-          set best [list $cost $x $orient]
-        }
-      }
-      set free_low [expr {max($free_low, $high)}]
-      if {$free_low >= $row_high} {
-        break
-      }
-    }
-  }
-  return $best
-}
-
-# Nearest free site to the target (lower left, database units) for a cell
-# of the master, as {distance x y orient}
-proc site_find {master target} {
-  global site_row_base site_row_pitch site_row_count
-  lassign $target target_x target_y
-  set width [$master getWidth]
-  set m2 [uses_m2 $master]
-  set centre [expr {int(round(double($target_y - $site_row_base) / $site_row_pitch))}]
-  set best {}
-  for {set step 0} {$step < $site_row_count} {incr step} {
-    set dy [expr {$step * $site_row_pitch}]
-    if {$best ne {} && $dy - $site_row_pitch >= [lindex $best 0]} {
-      break
-    }
-    foreach k [lsort -unique [list [expr {$centre - $step}] [expr {$centre + $step}]]] {
-      if {$k < 0 || $k >= $site_row_count} {
-        continue
-      }
-      set y [expr {$site_row_base + $k * $site_row_pitch}]
-      set found [site_in_row $y $target_x $width $m2]
-      if {$found eq {}} {
-        continue
-      }
-      set cost [expr {[lindex $found 0] + abs($y - $target_y)}]
-      if {$best eq {} || $cost < [lindex $best 0]} {
-        set best [list $cost [lindex $found 1] $y [lindex $found 2]]
-      }
-    }
-  }
-  if {$best eq {}} {
-    error "no free site for a [$master getName]"
-  }
-  return $best
-}
-
-# Puts the cell on the site found, locks it there and returns the distance
-proc site_take {inst found} {
-  global site_blocked
-  lassign $found cost x y orient
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus LOCKED
-  dict lappend site_blocked $y [list $x [expr {$x + [[$inst getMaster] getWidth]}]]
-  dict set site_blocked $y [lsort -integer -index 0 [dict get $site_blocked $y]]
-  return $cost
-}
-
-proc site_report {label distances} {
-  global dbu
-  set far 0
-  set worst 0
-  foreach distance $distances {
-    if {$distance > 5 * $dbu} {
-      incr far
-    }
-    set worst [expr {max($worst, $distance)}]
-  }
-  puts [format "%s: %d placed and locked, %d farther than 5 um from their registers' centre, %.1f um at most" \
-    $label [llength $distances] $far [expr {$worst / double($dbu)}]]
-}
-
-# ----------------------------------------------------------------------------
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
@@ -373,30 +187,6 @@ foreach gate [clock_gates] {
   incr cloned_gates
 }
 puts "clock gates cloned: $cloned_gates gates into $gate_clones more"
-
-# A gate whose site lies farther than the reach from its registers' centre,
-# where its leaf buffer will stand, takes the stronger cell first.
-site_map_build
-set site_cells {}
-set distances {}
-set far_master [[ord::get_db] findMaster $gate_far_master]
-foreach gate [clock_gates] {
-  set sinks {}
-  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set target [group_centre $sinks]
-  set found [site_find [$gate getMaster] $target]
-  if {[lindex $found 0] > $gate_leaf_reach * $dbu} {
-    $gate swapMaster $far_master
-    set found [site_find $far_master $target]
-  }
-  lappend distances [site_take $gate $found]
-  lappend site_cells $gate
-}
-site_report "clock gates" $distances
 detailed_placement -max_displacement $legalize_displacement
 
 # ----------------------------------------------------------------------------
@@ -416,7 +206,6 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
 # The ICGx1 cannot drive the registers itself within the slew limit.
 set flattened 0
 set removed 0
-set leaf_distances {}
 foreach gate [clock_gates] {
   set gated_net [[$gate findITerm GCLK] getNet]
   lassign [tree_below $gated_net] buffers sinks
@@ -425,8 +214,8 @@ foreach gate [clock_gates] {
   }
   incr flattened
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $gate_leaf_buffer] gate_leaf_$flattened]
-  lappend leaf_distances [site_take $leaf [site_find [$leaf getMaster] [group_centre $sinks]]]
-  lappend site_cells $leaf
+  $leaf setLocation {*}[group_centre $sinks]
+  $leaf setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block gate_leaf_net_$flattened]
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect $gated_net
@@ -443,7 +232,6 @@ foreach gate [clock_gates] {
   }
 }
 puts "clock gates: $removed tree buffers replaced by one leaf buffer under each of $flattened gates"
-site_report "gate leaf buffers" $leaf_distances
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -626,7 +414,6 @@ proc size_far_gates {} {
       if {abs($x - $gate_x) + abs($y - $gate_y) > $gate_leaf_reach * $dbu
           && [[$gate getMaster] getName] ne $gate_far_master} {
         $gate swapMaster [[ord::get_db] findMaster $gate_far_master]
-        $gate setPlacementStatus PLACED
         incr sized
       }
     }
@@ -974,10 +761,9 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $legalize_displacement
 size_far_gates
 detailed_placement -max_displacement $legalize_displacement
-foreach inst [concat $locked_registers $site_cells] {
+foreach inst $locked_registers {
   $inst setPlacementStatus PLACED
 }
-detailed_placement -max_displacement $legalize_displacement
 write_db $build_dir/8_cts_tree.odb
 if {[info exists ::env(CTB_TREE_ONLY)]} {
   exit
