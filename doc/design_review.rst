@@ -670,7 +670,11 @@ registers clocked after the mean their pin path without hold buffers in the edge
 F2's placement the clean run F4 (commit ``39beff2``) took the clock stage's hold buffers from
 4,824 to 3,486 and the route after the tree from 267,807 to 52,756 tracks over capacity. CR-9
 stays open, because the Port budgets table still has no hold column and the port registers
-still lie up to 85.3 ps after the mean at SS.
+still lie up to 85.3 ps after the mean at SS. Trials G2 and G3 of that record put every clock
+gate on the free site nearest its registers, which brought the port registers within -32.3 to
++34.4 ps of the mean at SS on placement parasitics, but raised the route after the tree to
+79,846 tracks over capacity, and were reverted. In the full run F5 (commit ``b1e3c25``) the
+sign-off reads the port registers up to 222.3 ps after the mean at SS on routed parasitics.
 
 3 Review of the staggered macro rows
 ====================================

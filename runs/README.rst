@@ -141,6 +141,13 @@ F3 route, d7e0e98   tree_hold       global route         -600.7     -68.89     -
 F4 placed, 39beff2  tree_hold       placement            -73.2      -0.41      10.2        n/a          n/a        16,384      113,880
 F4 tree, 39beff2    tree_hold       clock tree, repair   -147.8     -18.27     -6.4        n/a          n/a        17,730      122,922
 F4 route, 39beff2   tree_hold       global route         -420.7     -72.78     -241.9      52,756 trk   n/a        17,730      122,922
+G1 gate sites       tree_hold       global route, trial  -522.8     -131.41    -262.4      50,191 trk   n/a        17,636      122,038
+G2 sites, straps    tree_hold       global route, trial  -433.7     -84.52     -86.8       79,846 trk   n/a        17,743      122,780
+G3 gates only       tree_hold       global route, trial  -519.3     -81.91     -93.6       80,970 trk   n/a        17,743      122,784
+F5 placed, b1e3c25  tree_hold       placement            -73.2      -0.41      10.2        n/a          n/a        16,384      113,880
+F5 tree, b1e3c25    tree_hold       clock tree, repair   -148.0     -18.31     -31.7       n/a          n/a        17,730      122,922
+F5 route, b1e3c25   tree_hold       global route         -413.3     -84.62     -163.7      53,080 trk   n/a        17,730      122,922
+F5 final, b1e3c25   tree_hold       GDS, sign-off        -365.9     -62.40     -144.5      53,080 trk   243,297    22,162 f    194,817 f
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -162,11 +169,14 @@ ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs
 2. Not run
 ==========
 
-Two passes reached GDS. The first (commit ``84a57f2``) stopped its detailed
-route with 287,389 violations. The second, on the frozen RTL, stopped after
-three router passes with 178,954, so no routed figure above rests on a
-clean layout. Its last row gives the sign-off's timing on its own
+Five runs reached GDS, and none with a clean route. The first (commit
+``84a57f2``) stopped its detailed route with 287,389 violations, and the
+second, on the frozen RTL, stopped after three router passes with 178,954.
+The closure run (commit ``302809b``) and runs F2 and F5 each ran one router
+pass over an overflowed global route, and left 718,412, 601,707 and 243,297
+violations. The rows ``final`` give the sign-off's timing on its own
 extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for that run. The macros
+``signoff run signoff/ctb.toml --record`` wrote for run F5. The macros
 have only a typical view, so every figure that passes through them is an
-estimate.
+estimate. Detailed routing to zero violations, the post-route repair and a
+clean layout were not reached by any run.

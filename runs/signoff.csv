@@ -1,54 +1,54 @@
 name,figure,value
 ctb,bench_cmperr_most_bursts_between,1
 ctb,bench_cmperr_refused_requests,48
-ctb,bench_cycles,16692
-ctb,bench_disable_during_send_swept_requests,49
-ctb,bench_disable_first_beats_held,12
-ctb,bench_disable_in_transit_requests,22
-ctb,bench_disable_swept_requests,8
+ctb,bench_cycles,16642
+ctb,bench_disable_during_send_swept_requests,57
+ctb,bench_disable_first_beats_held,18
+ctb,bench_disable_in_transit_requests,21
+ctb,bench_disable_swept_requests,12
 ctb,bench_flood_rx_beats_per_kcycle,999
 ctb,bench_long_rtt_frames_in_flight,52
-ctb,bench_long_rtt_tx_beats_per_kcycle,709
-ctb,bench_lost_m2s_update_cycles,72
-ctb,bench_lost_s2m_update_cycles,2060
-ctb,bench_nak_replay_cycles,16
+ctb,bench_long_rtt_tx_beats_per_kcycle,710
+ctb,bench_lost_m2s_update_cycles,49
+ctb,bench_lost_s2m_update_cycles,2066
+ctb,bench_nak_replay_cycles,18
 ctb,bench_others_tx_beats_per_kcycle,999
-ctb,bench_peer_reset_swept_requests,21
-ctb,bench_pool_pages_held_at_disable,247
+ctb,bench_peer_reset_swept_requests,25
+ctb,bench_pool_pages_held_at_disable,248
 ctb,bench_quarantine_swept_tags,512
 ctb,bench_replays_before_acknowledgment_peer0,2
 ctb,bench_replays_before_acknowledgment_peer1,2
-ctb,bench_reset_quiet_cycles,17931
+ctb,bench_reset_quiet_cycles,17933
 ctb,bench_reset_sweep_points,172
-ctb,bench_response_latency_cycles,221
+ctb,bench_response_latency_cycles,223
 ctb,bench_ring_transfer_cycles,70
 ctb,bench_rx_bad_in_end_beat,8
 ctb,bench_rx_beats_per_kcycle,999
 ctb,bench_rx_latency_max,10
-ctb,bench_rx_no_space,110
-ctb,bench_same_session_swept_requests,9
-ctb,bench_slow_peer_credits,32
+ctb,bench_rx_no_space,102
+ctb,bench_same_session_swept_requests,8
+ctb,bench_slow_peer_credits,31
 ctb,bench_slow_peer_m2s_wait,1
 ctb,bench_slow_peer_other_beats,999
-ctb,bench_stalls_rx_no_space,63
-ctb,bench_timeout_replay_cycles,604
+ctb,bench_stalls_rx_no_space,86
+ctb,bench_timeout_replay_cycles,605
 ctb,bench_tracker_peak,512
-ctb,bench_tx_beats_per_kcycle,996
-ctb,bench_untracked_requests,604
+ctb,bench_tx_beats_per_kcycle,997
+ctb,bench_untracked_requests,554
 ctb,bench_withheld_peer_tx_beats_per_kcycle,0
-ctb,cell_area_um2,17862.7
+ctb,cell_area_um2,17730
 ctb,core_area_um2,54142.1
 ctb,die_area_um2,56189.1
 ctb,excepted_endpoints,320
 ctb,exceptions,14
-ctb,hold_slack_ns,-0.061492
+ctb,hold_slack_ns,-0.144475
 ctb,max_delays_ns,1
 ctb,period_ns,1
-ctb,power_mw,216.627
-ctb,setup_slack_ns,-0.460106
-ctb,synth_cells,94678
-ctb,timed_endpoints,95870
-ctb,wire_length_um,2.14794e+06
+ctb,power_mw,220.837
+ctb,setup_slack_ns,-0.365875
+ctb,synth_cells,101134
+ctb,timed_endpoints,106872
+ctb,wire_length_um,1.93784e+06
 ctb_eco,bench_cmperr_most_bursts_between,1
 ctb_eco,bench_cmperr_refused_requests,48
 ctb_eco,bench_cycles,16692

@@ -166,11 +166,126 @@ Hold WNS at global route (ps)     -180.8          -172.5          -241.9
 
 Setup at global route moves by up to 237.5 ps between runs whose clock stages end within
 2 ps of each other (F3 at -600.7 ps, trial H4 at -363.2 ps), and hold at global route moves
-with the one far clock gate that sets it (section 5). Those two figures therefore do not rank
+with the one far clock gate that sets it (section 7). Those two figures therefore do not rank
 the changes. The difference between F3 and trial H4, whose global routes ran at six and four
 threads, was not traced.
 
-5. What is left
+5. Clock gate sites
+===================
+
+Trials G1 to G3 tried to keep each clock gate beside its registers. In run F4 the legalization
+after cloning puts a gate on the nearest free site, and where its registers fill the rows that
+site can be tens of micrometres away, so that 505 gates were then sized to ICGx4 for the wire
+to their leaf buffers. In each trial, every gate (and in trials G1 and G2 every gate leaf
+buffer) was put on the free site nearest its registers' centre and locked there until the tree
+database, so that legalization moved ordinary logic aside instead. Free meant clear of locked
+and fixed cells, the registers among them. Each trial ran from run F4's placed database
+(commit ``39beff2``) with::
+
+   make global_route ROUTE_GATE=0 THREADS=6
+
+* G1. Gates and leaf buffers on free sites. Every gate stood within 12.7 um of its registers'
+  centre, but 1,190 of the 1,337 gates then failed the placement check's blocked layers test
+  (DPL-0010), because the ICG has M2 shapes and stood on an M3 supply strap. Once the lock was
+  lifted, legalization moved the gates by up to 98.1 um (34,672 um in all). The worst hold path
+  at global route was then a framer register clocked at 1,019.8 ps at SS, whose gate
+  (``u_tx_framer.u_skid3_gate.u_gate_clone_57``, an ICGx1) had been moved 93 um from its leaf
+  buffer and drove 36.7 fF at 480.6 ps of slew.
+* G2 (commit ``18c0ef5``, reverted). As G1, with cells that have M2 shapes kept off the M3
+  straps, and a gate whose site lies more than 10 um from the centre taking ICGx4 at once. No
+  gate moved when the lock was lifted. 630 gates stood more than 5 um from their registers'
+  centre (105.3 um at most), and every leaf buffer within 3.9 um.
+* G3. As G2, with the leaf buffers legalized as in run F4.
+
+The table gives the figures against run F4. The port register spread is the stage's own
+figure after the leaf balance, on placement parasitics.
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             F4          G1          G2          G3
+=================================  ==========  ==========  ==========  ==========
+Port registers at SS (ps)          -36.0 to    n/a         -32.3 to    -31.9 to
+                                   +85.3                   +34.4       +34.5
+Leaves delayed by the balance      360         92          86          87
+Hold endpoints before repair       2,398       2,113       2,278       2,279
+Hold buffers                       3,486       2,787       3,480       3,491
+Legalization, total moved (um)     17,107      5,075       47,192      48,124
+Stage HPWL (um)                    1,593,067   1,579,758   1,642,545   1,647,926
+Stage setup WNS (ps)               -147.8      -316.3      -235.4      -177.5
+Stage setup TNS (ns)               -18.27      -43.09      -12.57      -8.02
+Global route overflow (tracks)     52,756      50,191      79,846      80,970
+Setup WNS at global route (ps)     -420.7      -522.8      -433.7      -519.3
+Hold WNS at global route (ps)      -241.9      -262.4      -86.8       -93.6
+=================================  ==========  ==========  ==========  ==========
+
+Trial G1's port register figure was taken before its gates moved and is left out. Trials G2 and
+G3 bring the port registers within the sign-off's 50 ps on placement parasitics and take the
+worst hold at global route from -241.9 to -86.8 ps, but the hold legalization moves cells by
+almost three times as much, and the route after the tree ends 79,846 tracks over capacity
+instead of 52,756. On trial G2's clock stage database the hold buffers stand 18.8 um from their
+nearest load on average, against 9.8 um in run F4 (751 and 283 of them more than 30 um away),
+because the gates now take the free sites among the registers that the hold buffers used. The
+enable paths from ``mac_tx_ready`` to the framer's gate clones, now spread over their registers,
+set the stage's setup in trial G1 (-316.3 ps with 36 levels, against -147.8 ps with 22). The
+change was reverted, since the route overflow is the blocking figure. Leaf buffers made no
+difference (G3 against G2).
+
+6. Full run F5
+==============
+
+Run F5 built commit ``b1e3c25`` (the flow of run F4) on a clean clone with an empty build and
+an empty HOME, at eight threads, the repair and clock stages at one, and went on to GDS with
+one detailed-route pass. The sign-off then ran with ``--record``, and the project's checks of
+the final layout ran by their make targets::
+
+   make gds ROUTE_GATE=0 ROUTE_END_ITERATION=0 THREADS=8
+   signoff run signoff/ctb.toml -j 6 --record --out build/signoff/ctb
+
+The GDS took 100 minutes and the sign-off about 50. The placement equals run F2's (the same placed
+DEF). The clock stage differs from run F4's a little, although it ran at one thread in both
+on the same database (hold legalization 17,844 against 17,107 um, stage hold -31.7 against
+-6.4 ps), which was not traced. The router's single pass took 32 minutes and left 243,297
+violations, 65,981 of them shorts::
+
+   [INFO DRT-0199]   Number of violations = 243297.
+   Short                0  22722   2153  18518    513  11580    507   4860    243   4468     79    338
+
+The table compares the sign-off figures with run F2's.
+
+==========================================  ====================  ====================
+Figure                                      F2, ``4ac66f9``       F5, ``b1e3c25``
+==========================================  ====================  ====================
+Global route overflow after the tree        267,807 tracks        53,080 tracks
+Router violations after one pass            601,707               243,297
+Setup WNS at SS (sign-off)                  -854.0 ps             -365.9 ps
+Setup endpoints missing at SS               1,308                 812
+Hold WNS, worst corner                      -175.2 ps             -144.5 ps (FF)
+Port registers from the mean at SS          291.8 ps              222.3 ps
+Clock tree pins over 60 ps at SS            1,037                 955
+Pins over the slew limit at SS              3,892                 1,451
+LVS shorts                                  4,083                 4,677
+Router checker shorts                       145,905               42,873
+==========================================  ====================  ====================
+
+The verdict is SIGNOFF FAIL with 22 groups passing. Routing, DRC, LVS, slack, clocks and
+electrical are open on the pending list, and the record group failed only because its pending
+row named a record that this run then wrote, so the row was removed::
+
+   SIGNOFF FAIL ctb (not signed off): 22 passed; failed: record; open: routing, drc, lvs, slack, clocks, electrical
+
+The flow's own final report read -365.9 ps of setup and -144.5 ps of hold, the sign-off's
+figures to the tenth of a picosecond, since both read the extracted parasitics of each corner.
+The worst setup path at SS is the receive unpacker's bank select to ``c_data`` (14 levels).
+The worst hold at FF is the framer's ``s1_entry`` to ``o_data``. Its capture register is clocked
+at 531.7 ps against 253.0 ps for the launch, because its gate
+(``u_tx_framer.u_output_gate.u_gate_clone_33``, an ICGx4) drives 41.7 fF of wire to its leaf
+buffer. The worst clock pin slew, 497.7 ps at SS, is at
+``u_tx_framer.u_skid1_gate.u_gate_clone_51/CLK``, a gate at x 252 um, y 107 um that stands
+about 135 um from the tree buffer that feeds it, while the buffer's seven other gates stand
+within about 80 um of it. When the gate moved there was not traced. LVS shorts rose against run F2 although the router's shorts fell, and the
+cause was not traced. ``runs/tree_hold_final.png`` shows the layout and
+``runs/tree_hold_final_route.png`` the global route's overflow after the tree.
+
+7. What is left
 ===============
 
 Every bounded legalization after hold repair still fails in every trial (147 cells
@@ -187,7 +302,14 @@ from their leaf buffer, and its worst hold path at global route is a framer scan
 at 516.5 ps at FF (-132.2 ps). In run F4 it is another framer scan input, clocked at 624.7 ps
 (-241.9 ps).
 
+Putting the gates on sites beside their registers (section 5) cures the far gates and brings
+the port registers within 50 ps on placement parasitics, but the hold buffers then lose those
+sites and the route after the tree overflows by half as much again. The corners have no room
+for both, which points back to the utilization (56.8% against the specification's 52%) and to
+the hold buffers themselves rather than to the tree.
+
 Not run: detailed routing or sign-off of any trial, and the trials at other thread counts.
 The register offsets and hold groups above were read from run F2's tree database only. The
 port registers still lie from -36.0 to +85.3 ps of the mean at SS in run F4 against the
-sign-off's 50 ps, since the balance delays only early leaves.
+sign-off's 50 ps, since the balance delays only early leaves, and from the sign-off they lie
+up to 222.3 ps late at SS in run F5.
