@@ -730,7 +730,10 @@ and the synthesized cells alone need a density of 0.67 there, above the placemen
 0.62, so its routability mode adds no inflation. Electrical repair therefore sizes drivers
 early only up to a load of 8 times their input capacitance. This holds the placement stage's
 growth to 19.4% (26.1% at the tool's default) and halved the placed route's overflow on the
-same netlist (``runs/route_rows.rst``). Fences were tried for the pass-through stages, under
+same netlist (``runs/route_rows.rst``). Before its setup repair the placement stage runs the
+detailed placement optimizer on the legalized placement, which shortens the wiring by 11.7%
+and takes the placed route from 15,241 to 5,477 tracks over capacity (trial P4 of
+``runs/wirelength.rst``). Fences were tried for the pass-through stages, under
 the pins and over the overlap. Each took area from a corner at the minimum density and moved
 the overflow to where the displaced cells went, so the pass-through stays unfenced and its
 input buffers and first stage gather at the top of channel 1.
@@ -1034,6 +1037,9 @@ the tree as follows.
   the mean are delayed (section `Leaf balance`_).
 * Hold is repaired after the input port buffers have taken delay cells, with the tree's cells
   locked (section `Hold repair`_).
+* After the stage's last legalization the detailed placement optimizer shortens the wiring
+  again with the tree's cells locked, which takes back the 7% to 11% that the stage's
+  legalizations add (``runs/wirelength.rst``).
 
 The settings are given below.
 

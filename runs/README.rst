@@ -148,6 +148,10 @@ F5 placed, b1e3c25  tree_hold       placement            -73.2      -0.41      1
 F5 tree, b1e3c25    tree_hold       clock tree, repair   -148.0     -18.31     -31.7       n/a          n/a        17,730      122,922
 F5 route, b1e3c25   tree_hold       global route         -413.3     -84.62     -163.7      53,080 trk   n/a        17,730      122,922
 F5 final, b1e3c25   tree_hold       GDS, sign-off        -365.9     -62.40     -144.5      53,080 trk   243,297    22,162 f    194,817 f
+P1 after placement  wirelength      global route, trial  -389.9     -48.43     -159.8      26,673 trk   n/a        17,652      122,651
+P4 before repair    wirelength      global route, trial  -381.1     -52.47     -160.0      29,329 trk   n/a        17,678      122,963
+P2 optimizer, tree  wirelength      global route, trial  -268.6     -38.51     -152.3      15,441 trk   n/a        17,728      122,912
+P5 P4 and P2        wirelength      global route, trial  -195.3     -35.21     -85.1       10,808 trk   n/a        17,678      122,960
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
