@@ -152,6 +152,10 @@ P1 after placement  wirelength      global route, trial  -389.9     -48.43     -
 P4 before repair    wirelength      global route, trial  -381.1     -52.47     -160.0      29,329 trk   n/a        17,678      122,963
 P2 optimizer, tree  wirelength      global route, trial  -268.6     -38.51     -152.3      15,441 trk   n/a        17,728      122,912
 P5 P4 and P2        wirelength      global route, trial  -195.3     -35.21     -85.1       10,808 trk   n/a        17,678      122,960
+F6 placed, 1fda998  wirelength      placement            -51.2      -0.28      9.2         5,477 trk    n/a        16,379      113,873
+F6 tree, 1fda998    wirelength      clock tree, repair   -155.1     -8.28      -51.7       n/a          n/a        17,678      122,964
+F6 route, 1fda998   wirelength      global route         -183.4     -30.63     -81.9       10,838 trk   n/a        17,678      122,964
+F6 final, 1fda998   wirelength      GDS, sign-off        -175.1     -10.06     -64.7       10,838 trk   116,310    22,162 f    203,004 f
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -173,14 +177,14 @@ ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs
 2. Not run
 ==========
 
-Five runs reached GDS, and none with a clean route. The first (commit
+Six runs reached GDS, and none with a clean route. The first (commit
 ``84a57f2``) stopped its detailed route with 287,389 violations, and the
 second, on the frozen RTL, stopped after three router passes with 178,954.
-The closure run (commit ``302809b``) and runs F2 and F5 each ran one router
-pass over an overflowed global route, and left 718,412, 601,707 and 243,297
-violations. The rows ``final`` give the sign-off's timing on its own
+The closure run (commit ``302809b``) and runs F2, F5 and F6 each ran one
+router pass over an overflowed global route, and left 718,412, 601,707,
+243,297 and 116,310 violations. The rows ``final`` give the sign-off's timing on its own
 extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for run F5. The macros
+``signoff run signoff/ctb.toml --record`` wrote for run F6. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
 clean layout were not reached by any run.

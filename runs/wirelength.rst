@@ -101,10 +101,61 @@ between neighbouring registers got shorter. The flow takes both changes (commit 
 in the two western pin channels of the north row and at the north-east corner, three quarters
 of it on M6 and M4.
 
-4. Not run
+4. Full run F6
+==============
+
+Run F6 built commit ``1fda998`` on a clean clone with an empty build and an empty HOME, at
+eight threads, the repair and clock stages at one, and went on to GDS with one detailed-route
+pass, then to the sign-off with ``--record`` and the project's checks of the final layout, as
+run F5 did (``runs/tree_hold.rst``, section 6)::
+
+   make gds ROUTE_GATE=0 ROUTE_END_ITERATION=0 THREADS=8
+   signoff run signoff/ctb.toml -j 6 --record --out build/signoff/ctb
+
+The GDS took 97 minutes. The placement repeats trial P4 and the route after the tree ends
+10,838 tracks over capacity, within 30 of trial P5. The router's single pass took 23 minutes
+and left 116,310 violations, 24,197 of them shorts::
+
+   [INFO DRT-0199]   Number of violations = 116310.
+   Short                0  11503    875   6479    162   3181    133   1024     27    752      4     57
+
+The table compares run F6 with run F5, each at its own commit.
+
+==========================================  ====================  ====================
+Figure                                      F5, ``b1e3c25``       F6, ``1fda998``
+==========================================  ====================  ====================
+Placed setup WNS at SS                      -73.2 ps              -51.2 ps
+Placed route overflow                       15,241 tracks (F2)    5,477 tracks
+Hold buffers in the clock stage             3,486                 4,487
+Global route overflow after the tree        53,080 tracks         10,838 tracks
+Router violations after one pass            243,297               116,310
+Setup WNS at SS (sign-off)                  -365.9 ps             -175.1 ps
+Setup endpoints missing at SS               812                   193
+Hold WNS, worst corner                      -144.5 ps (FF)        -64.7 ps (FF)
+Port registers from the mean at SS          222.3 ps              161.7 ps
+Clock tree pins over 60 ps at SS            955                   809
+Pins over the slew limit at SS              1,451                 948
+LVS shorts                                  4,677                 4,419
+Router checker shorts                       42,873                22,934
+Power at TT                                 220.8 mW              216.0 mW
+==========================================  ====================  ====================
+
+The verdict is SIGNOFF OPEN with 22 groups passing, every failure on the pending list::
+
+   SIGNOFF OPEN ctb (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The flow's final report again gives the sign-off's setup and hold (-175.1 and -64.7 ps). The
+worst setup path is ``mac_tx_ready`` into the framer's clock gate enables (19 levels), and the
+worst hold at FF the framer's ``s3_valid`` into ``s2_entry``. The widest cut over the replay
+macros (v4) now carries 66.2% of its open tracks across the core against the 70% budget, so
+that pending item is closed. ``runs/wirelength_final.png`` shows the layout and
+``runs/wirelength_final_route.png`` the global route's overflow after the tree.
+
+5. Not run
 ==========
 
-Detailed routing and sign-off of these trials were not run. The optimizer ran with its
+Detailed routing and sign-off of the trials were not run, and run F6 ran one router pass
+only. The optimizer ran with its
 defaults (no displacement bound, its own random seed), and its other settings were not
 tried. Its effect on the kit-update ECO, whose legalization the plan keeps in a small window,
 was not checked. The hold buffers that the shorter wires need were not traced by group.
