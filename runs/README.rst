@@ -156,6 +156,10 @@ F6 placed, 1fda998  wirelength      placement            -51.2      -0.28      9
 F6 tree, 1fda998    wirelength      clock tree, repair   -155.1     -8.28      -51.7       n/a          n/a        17,678      122,964
 F6 route, 1fda998   wirelength      global route         -183.4     -30.63     -81.9       10,838 trk   n/a        17,678      122,964
 F6 final, 1fda998   wirelength      GDS, sign-off        -175.1     -10.06     -64.7       10,838 trk   116,310    22,162 f    203,004 f
+T1 pass-through     crossing        placement, trial     -110.7     -0.18      9.2         17,863 trk   n/a        16,338      114,829
+I10 iterations      crossing        global route, trial  n/a        n/a        n/a         8,650 trk    n/a        17,678      122,964
+I20 iterations      crossing        global route, trial  n/a        n/a        n/a         29,289 trk   n/a        17,678      122,964
+I50 iterations      crossing        global route, trial  n/a        n/a        n/a         9,636 trk    n/a        17,678      122,964
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
