@@ -160,6 +160,7 @@ T1 pass-through     crossing        placement, trial     -110.7     -0.18      9
 I10 iterations      crossing        global route, trial  n/a        n/a        n/a         8,650 trk    n/a        17,678      122,964
 I20 iterations      crossing        global route, trial  n/a        n/a        n/a         29,289 trk   n/a        17,678      122,964
 I50 iterations      crossing        global route, trial  n/a        n/a        n/a         9,636 trk    n/a        17,678      122,964
+D1 router passes    crossing        detailed, stopped    n/a        n/a        n/a         10,838 trk   16,725     17,678      122,964
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -191,4 +192,5 @@ extraction, and ``signoff.csv`` holds the figures that
 ``signoff run signoff/ctb.toml --record`` wrote for run F6. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
-clean layout were not reached by any run.
+clean layout were not reached by any run. Run D1 took run F6's global
+route through 11 router passes and was stopped with 16,725 violations.

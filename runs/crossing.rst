@@ -1,11 +1,11 @@
 ..
    ==========================================================================
-   crossing.rst  Overflow after the tree and global route iterations
+   crossing.rst  Overflow after the tree, iterations and router passes
    ==========================================================================
 
-=============================================================
-Run record: crossings over the macros and overflow iterations
-=============================================================
+============================================================================
+Run record: crossings over the macros, overflow iterations and router passes
+============================================================================
 
 1. Cause
 ========
@@ -97,7 +97,44 @@ whole buses. Twenty iterations end with 2.7 times the overflow of five, and fift
 9,636 tracks with 14.5% more wire after more than three hours. The count does not converge
 towards zero, so the flow keeps five.
 
-4. Not done
+4. Run D1: router passes on run F6
+==================================
+
+Run D1 ran the flow's detailed-route stage on run F6's global route (commit ``1fda998``) at
+eight threads, with the route gate off and the last pass set to 14, as
+``make gds ROUTE_GATE=0 ROUTE_END_ITERATION=14`` would run it::
+
+   CTB_ROUTE_GATE=0 CTB_ROUTE_END_ITERATION=14 openroad -threads 8 flow/10_drt.tcl
+
+Its first pass repeats run F6's to the count. The table gives the router's count after each
+pass, the shorts among them and the pass's time.
+
+======  ==========  ==========  ==========
+Pass    Violations  Shorts      Minutes
+======  ==========  ==========  ==========
+0       116,310     24,197      23
+1       63,020      13,221      25
+2       64,722      13,471      20
+3       36,050      9,264       20
+4       29,502      7,973       14
+5       25,433      7,029       11
+6       23,393      6,539       12
+7       21,767      6,103       12
+8       20,600      5,815       15
+9       19,360      5,366       25
+10      16,725      4,347       35
+======  ==========  ==========  ==========
+
+Passes 0 to 10 took 3.5 hours in all and ended at 16,725 violations, 4,347 of them shorts.
+From pass 4 on, the count fell by 5% to 14% a pass while the passes grew longer, to 35 minutes
+for pass 10. The violations stand where the global route is over capacity, and the router has
+few free tracks to move them to there. Of the 20,600 markers that the router wrote after
+pass 8, 95.4% lie in the 5 um squares where run F6's global route is over capacity, and those
+squares cover 24.3% of the die. The run was stopped during pass 11, since at that rate zero
+was many long passes away. The router writes its database only at the end, so D1 left no
+routed database, and run F6's one-pass route stays the one on disk.
+
+5. Not done
 ===========
 
 No change of this record reached the flow. The overflow left lies in the arrangement, in the
