@@ -830,7 +830,9 @@ Layer   Use                                           Width (um)   Pitch (um)   
 M1, M2  Rails on every row boundary                   0.018        0.27         n/a
 M3      Straps over the standard-cell rows            0.090        2.7          0.36
 M5      Straps over each macro's M4 supply pins       0.120        2.16         0.24
-M6      Straps                                        0.288        10.8         0.448
+M6      Straps over the cells and the trackers        0.288        10.8         0.448
+M6      Straps over the replay and frame buffer       0.160        21.6         0.160
+        macros
 M7      Straps                                        0.544        10.8         0.544
 M8      Mesh that carries power only                  1.6          10.8         1.6
 M9      Mesh that carries power only, supply pins     1.6          10.8         1.6
@@ -929,15 +931,23 @@ M1 to M2                 Cuts along the whole rail                        defaul
 M2 to M3                 1 x 2 cuts                                       default
 M3 to M6                 Stack of 5 V3, 5 V4 and 2 V5 cuts                default
 M4 pins to M5 (macros)   1 x 2 cuts                                       default
-M5 to M6 (macros)        1 x 2 cuts                                       default
+M5 to M6 (trackers)      1 x 2 cuts                                       default
+M5 to M6 (other macros)  2 x 2 cuts                                       default
 M6 to M7                 4 x 7 cuts                                       0.078
+M6 to M7 (macros)        2 x 7 cuts on the narrow pairs                   0.078
 M7 to M8                 21 x 7 cuts                                      0.078
 M8 to M9                 14 x 14 cuts                                     0.114
 ======================== ================================================ =============
 
-No strap is added over the replay macros. Their supply pins sat at 11 to 13 mV on the second
-pass, below the cells beside them, and shorting M4 and M5 removed 1.8 mV. M7 to M9 at 10.8 um
-now cross each replay macro at least three times per net.
+The replay and frame buffer macros have a grid of their own on M6. Its narrow pairs, 9.4 um
+above each macro's south edge and every 21.6 um from there, join the M5 straps to the M7
+straps and carry only the macro's current. They replace the core pairs over those macros,
+because M6 is the only horizontal signal layer there. The trackers keep the core pairs, since
+the block's worst drop lies at their supply pins. On run F6's database after the clock tree
+this grid leaves the drop at 17.4 mV (2.48%) on VDD, at a tracker as before, and raises VSS from
+13.1 mV (1.88%) to 13.4 mV (1.92%), now at the frame buffer's even low bank (``make
+ir-estimate`` with run F6's instance power). M7 to M9 at 10.8 um cross each replay macro at
+least three times per net.
 
 Supply pins
 ~~~~~~~~~~~
@@ -963,13 +973,15 @@ the share of each signal layer's tracks that the straps take.
 Layer  Where                                  Second pass          This grid
 ====== ====================================== ==================== ====================
 M3     Over the standard-cell rows            8 of 150 (5.3%)      8 of 75 (10.7%)
-M6     Everywhere, over the replay macros     12 of 169 (7.1%)     12 of 169 (7.1%) *
+M6     Over the cells and the trackers        12 of 169 (7.1%)     12 of 169 (7.1%) *
+M6     Over the replay and frame buffer       12 of 169 (7.1%)     8 of 338 (2.4%)
+       macros
 M7     Everywhere, over the replay macros     20 of 338 (5.9%)     20 of 169 (11.9%)
 ====== ====================================== ==================== ====================
 
 \* One more pair of 12 tracks along the north edge, over the north macro row and the north-east corner.
 
-M6, the only horizontal signal layer over the replay macros, keeps its tracks there. M4 and M5
+M6, the only horizontal signal layer over the replay macros, keeps 97.6% of its tracks there. M4 and M5
 lose a pad at each M3 to M6 via stack, twice as many as before, over the standard-cell rows
 only.
 

@@ -44,14 +44,27 @@ foreach {lower upper pitch} $pdn_cut_pitch {
   add_pdn_connect -grid core -layers [list $lower $upper] -cut_pitch $pitch
 }
 
-# Macro grid: M5 straps across the macros' M4 supply pins, joined to M6
+# Macro grids: M5 straps across the macros' M4 supply pins. Over the replay
+# and frame buffer macros M6 is the only horizontal signal layer, so their
+# grid draws its own narrow M6 pairs, which replace the core pairs there.
+# The trackers keep the core pairs, since their drop is the block's worst.
 lassign $pdn_macro_strap layer width spacing pitch offset
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [lrepeat 4 $pdn_macro_halo]
-add_pdn_stripe -grid macros -layer $layer -width $width -spacing $spacing \
+foreach {grid masters} [list open_macros $pdn_open_macros trackers $pdn_tracker_macros] {
+  define_pdn_grid -name $grid -macro -cells $masters -voltage_domains CORE \
+    -halo [lrepeat 4 $pdn_macro_halo]
+  add_pdn_stripe -grid $grid -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+}
+lassign $pdn_open_macro_m6 width spacing pitch offset
+add_pdn_stripe -grid open_macros -layer M6 -width $width -spacing $spacing \
   -pitch $pitch -offset $offset
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
+foreach {lower upper pitch} $pdn_cut_pitch {
+  if {$lower eq "M6"} {
+    add_pdn_connect -grid open_macros -layers [list $lower $upper] -cut_pitch $pitch
+  }
+}
 
 pdngen
 

@@ -304,6 +304,16 @@ set pdn_straps {
   M9 1.6   1.6   10.8 4.0
 }
 set pdn_macro_strap {M5 0.12 0.24 2.16 0.6}
+
+# M6 pairs over the replay and frame buffer macros as width, spacing, pitch
+# and offset from the macro's edge (um). Each pair carries only its macro's
+# current to the M7 straps above. The core pairs there block 7.6% to 8.1%
+# of the M6 tracks over the macros and these pairs 2.4%. Regridded so, run
+# F6's database after the tree routes 8,663 tracks over capacity instead of
+# 10,838 (trial R1).
+set pdn_open_macros    {fakeram7_256x256 fakeram7_64x256}
+set pdn_tracker_macros {fakeregfile_128x64}
+set pdn_open_macro_m6  {0.160 0.160 21.6 9.4}
 set pdn_pin_layers {M9}
 
 # The core straps stop this far from each macro (um). At the placement halo
