@@ -204,6 +204,10 @@ ifneq ($(ROUTE_END_ITERATION),)
 export CTB_ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
 endif
 
+# The router stages' stamps carry the pass bound, since it changes what
+# they write.
+ROUTE_PASSES := passes $(ROUTE_END_ITERATION)
+
 $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 	$(call openroad_stage,9_grt,$(THREADS))
 	tclsh scripts/check_route_overflow.tcl $(LOGS)/9_grt.log || test "$(ROUTE_GATE)" = 0
@@ -218,13 +222,13 @@ $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 post_route: $(CTB_BUILD)/10_post_route.odb
 
 $(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl $(CORNER_STAGE_INPUTS) FORCE
-	$(call content_stamp,$(call settings_hash,10 Detailed))
+	$(call content_stamp,$(call settings_hash,10 Detailed) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_drt.odb: $(STAMPS)/10_drt
 	$(call openroad_stage,10_drt,$(THREADS))
 
 $(STAMPS)/10_post_route: $(CTB_BUILD)/10_drt.odb flow/10_post_route.tcl $(CORNER_STAGE_INPUTS) FORCE
-	$(call content_stamp,$(call settings_hash,7 Electrical|7 Setup|8 Clock|9 Global|10 Detailed|10 Post-route))
+	$(call content_stamp,$(call settings_hash,7 Electrical|7 Setup|8 Clock|9 Global|10 Detailed|10 Post-route) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_post_route.odb: $(STAMPS)/10_post_route
 	$(call openroad_stage,10_post_route,$(THREADS))
@@ -610,7 +614,7 @@ $(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/12_eco
 	$(call eco_stage,12_eco,$(REPAIR_THREADS))
 
 $(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl $(CORNER_STAGE_INPUTS) FORCE
-	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route))
+	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route) $(ROUTE_PASSES))
 
 $(ECO_BUILD)/13_eco_route.odb: $(ECO_STAMPS)/13_eco_route
 	$(call eco_stage,13_eco_route,$(THREADS))
