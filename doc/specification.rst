@@ -779,6 +779,13 @@ The east-west groups sum to about 2,100 nets. At the overlap the gap offers 725 
 tracks and the rows about 2,300 open M6 tracks, 3,689 open M4 to M7 tracks across the whole
 cut by the cut budget. Each cut across the macros carries at most 70% of its open tracks.
 
+The write slot's low half does not keep to this plan. In run F7 global placement put 190 of
+its 256 registers in channel 1. Each register loads the issue entries of all four banks, and
+its nets to channel 2 cross banks 1 and 2 on M6 near the north edge, where they are the largest
+share of the overflow over bank 1 (``runs/macro_straps.rst``). A fence that held the registers
+under the row did not move that wiring, because the issue entries stand in the upper half of
+both channels. This is open.
+
 Cut budget
 ----------
 

@@ -161,6 +161,16 @@ I10 iterations      crossing        global route, trial  n/a        n/a        n
 I20 iterations      crossing        global route, trial  n/a        n/a        n/a         29,289 trk   n/a        17,678      122,964
 I50 iterations      crossing        global route, trial  n/a        n/a        n/a         9,636 trk    n/a        17,678      122,964
 D1 router passes    crossing        detailed, stopped    n/a        n/a        n/a         10,838 trk   16,725     17,678      122,964
+W0 no M6, F6 tree   macro_straps    global route, trial  n/a        n/a        n/a         8,155 trk    n/a        17,678      122,964
+W2 half M6, F6 tree macro_straps    global route, trial  n/a        n/a        n/a         9,453 trk    n/a        17,678      122,964
+R1 narrow M6, F6    macro_straps    global route, trial  n/a        n/a        n/a         8,663 trk    n/a        17,678      122,964
+W1 default V6 cuts  macro_straps    detailed, stopped    -280.1     -36.79     -149.6      6,970 trk    107,479    17,483      121,167
+F7 placed, 843e840  macro_straps    placement            -99.3      -0.44      10.6        4,351 trk    n/a        16,376      113,876
+F7 tree, 843e840    macro_straps    clock tree, repair   -175.8     -11.49     -28.9       n/a          n/a        17,483      121,163
+F7 route, 843e840   macro_straps    global route         -198.4     -33.43     -78.2       7,008 trk    n/a        17,483      121,163
+X1 pass-through     macro_straps    placement, trial     -81.7      -0.17      8.5         16,699 trk   n/a        16,321      114,536
+X2 write slot       macro_straps    placement, trial     -63.1      -0.18      8.1         12,978 trk   n/a        16,473      114,767
+X3, X4 unpacker     macro_straps    repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
