@@ -922,10 +922,12 @@ Second pass, after the clock tree          15.7 mV (2.24%)    12.5 mV (1.79%)
 Second pass, placed                        18.4 mV (2.63%)    13.6 mV (1.94%)
 Outline at 52%, placed                     15.1 mV (2.15%)    13.1 mV (1.88%)
 Closure run, routed (sign-off ``ir``)      13.7 mV (1.95%)    12.5 mV (1.78%)
+Run F7, routed (sign-off ``ir``)           17.3 mV (2.48%)    13.2 mV (1.88%)
 ========================================== ================== ==================
 
 On the closure run's routed layout the sign-off's static analysis leaves 7.3 mV (35%) of the
-limit on VDD. That layout's wiring is not clean (``runs/final.rst``).
+limit on VDD, and on run F7's, with the macros' own M6 pairs, 3.7 mV (18%). Neither layout's
+wiring is clean (``runs/final.rst``, ``runs/macro_straps.rst``).
 
 The straps cross one another with the via arrays below at every crossing of a VDD or a VSS
 pair. Via arrays above M6 use a cut pitch wider than the default, since the default breaks

@@ -161,15 +161,17 @@ I10 iterations      crossing        global route, trial  n/a        n/a        n
 I20 iterations      crossing        global route, trial  n/a        n/a        n/a         29,289 trk   n/a        17,678      122,964
 I50 iterations      crossing        global route, trial  n/a        n/a        n/a         9,636 trk    n/a        17,678      122,964
 D1 router passes    crossing        detailed, stopped    n/a        n/a        n/a         10,838 trk   16,725     17,678      122,964
-W0 no M6, F6 tree   macro_straps    global route, trial  n/a        n/a        n/a         8,155 trk    n/a        17,678      122,964
-W2 half M6, F6 tree macro_straps    global route, trial  n/a        n/a        n/a         9,453 trk    n/a        17,678      122,964
+W0 no M6 over F6    macro_straps    global route, trial  n/a        n/a        n/a         8,155 trk    n/a        17,678      122,964
+W2 half M6 over F6  macro_straps    global route, trial  n/a        n/a        n/a         9,453 trk    n/a        17,678      122,964
 R1 narrow M6, F6    macro_straps    global route, trial  n/a        n/a        n/a         8,663 trk    n/a        17,678      122,964
 W1 default V6 cuts  macro_straps    detailed, stopped    -280.1     -36.79     -149.6      6,970 trk    107,479    17,483      121,167
 F7 placed, 843e840  macro_straps    placement            -99.3      -0.44      10.6        4,351 trk    n/a        16,376      113,876
 F7 tree, 843e840    macro_straps    clock tree, repair   -175.8     -11.49     -28.9       n/a          n/a        17,483      121,163
 F7 route, 843e840   macro_straps    global route         -198.4     -33.43     -78.2       7,008 trk    n/a        17,483      121,163
+F7 final, 843e840   macro_straps    GDS, sign-off        -184.2     -16.23     -78.6       7,008 trk    21,879     22,162 f    203,074 f
 X1 pass-through     macro_straps    placement, trial     -81.7      -0.17      8.5         16,699 trk   n/a        16,321      114,536
 X2 write slot       macro_straps    placement, trial     -63.1      -0.18      8.1         12,978 trk   n/a        16,473      114,767
+X5 slot copy, RTL   macro_straps    placement, trial     -100.2     -0.20      8.6         5,343 trk    n/a        16,460      114,130
 X3, X4 unpacker     macro_straps    repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
@@ -192,15 +194,18 @@ ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs
 2. Not run
 ==========
 
-Six runs reached GDS, and none with a clean route. The first (commit
+Seven runs reached GDS, and none with a clean route. The first (commit
 ``84a57f2``) stopped its detailed route with 287,389 violations, and the
 second, on the frozen RTL, stopped after three router passes with 178,954.
 The closure run (commit ``302809b``) and runs F2, F5 and F6 each ran one
 router pass over an overflowed global route, and left 718,412, 601,707,
 243,297 and 116,310 violations. The rows ``final`` give the sign-off's timing on its own
 extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for run F6. The macros
+``signoff run signoff/ctb.toml --record`` wrote for run F7. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
 clean layout were not reached by any run. Run D1 took run F6's global
 route through 11 router passes and was stopped with 16,725 violations.
+Run F7 ran six router passes over a global route 7,008 tracks over
+capacity and left 21,879 violations, the fewest of any run that wrote
+its routed database.

@@ -81,7 +81,32 @@ Cells after the clock stage                 122,964               121,163
 Global route overflow after the tree        10,838 tracks         7,008 tracks
 M6 overflow after the tree                  5,592 tracks          3,684 tracks
 Setup WNS at global route                   -183.4 ps             -198.4 ps
+Router passes                               1                     6
+Router violations at the end                116,310               21,879
 ==========================================  ====================  ====================
+
+The router ran six passes in 106 minutes. The table gives its count after each pass against
+run D1's on run F6's global route, both at eight threads.
+
+======  ====================  ====================  ==========
+Pass    F7 violations         D1 violations         F7 minutes
+======  ====================  ====================  ==========
+0       106,859 (21,446 s)    116,310 (24,197 s)    23
+1       58,644 (11,982 s)     63,020 (13,221 s)     26
+2       57,821 (11,792 s)     64,722 (13,471 s)     17
+3       31,084 (7,994 s)      36,050 (9,264 s)      17
+4       25,018 (6,760 s)      29,502 (7,973 s)      12
+5       21,879 (6,179 s)      25,433 (7,029 s)      11
+======  ====================  ====================  ==========
+
+The figures in brackets are shorts. After each pass run F7 has 8% to 15% fewer violations than
+run D1 had, and passes 2 to 4 took 2 to 3 minutes less each.
+
+``runs/macro_straps_final.png`` shows run F7's layout, cells coloured by unit, and
+``runs/macro_straps_route.png`` its global route's overflow after the tree. Over the band at x 100 to
+130 um (bank 2's low half, the overlap and bank 0's high half) the overflow fell from 3,362 to
+2,030 tracks and over the frame buffer from 1,581 to 418. Over bank 1's low half it fell only
+from 2,499 to 2,042, which is now the largest share.
 
 The placed setup path is the same family as in run F6, the peer's flit mode into the framer's
 sideband (22 levels), which has no RTL change yet. The grid changes the global router's
@@ -119,17 +144,26 @@ issue entries that they load stand in the upper half of both channels, next to t
 pins, so the nets still climbed over the row and crossed it. Over the whole of bank 1's low
 half the placed route's M6 guides of the write slot's nets came to 7,746 um in X2 against
 7,771 um in run F7, and all M6 guides there to 28,112 um against 24,720 um. The table gives
-the placed figures of the three trials on the new grid.
+the placed figures of the trials on the new grid, X5 among them.
 
-====================================  ==========  ==========  ==========
-Figure                                F7          X1          X2
-====================================  ==========  ==========  ==========
-Placed setup WNS at SS (ps)           -99.3       -81.7       -63.1
-Placed route overflow (tracks)        4,351       16,699      12,978
-Over replay1_low                      1,700       1,926       4,912
-Over the frame buffer                 74          4,823       2,169
-Over the trackers                     31          2,090       207
-====================================  ==========  ==========  ==========
+====================================  ==========  ==========  ==========  ==========
+Figure                                F7          X1          X2          X5
+====================================  ==========  ==========  ==========  ==========
+Placed setup WNS at SS (ps)           -99.3       -81.7       -63.1       -100.2
+Placed route overflow (tracks)        4,351       16,699      12,978      5,343
+Over replay1_low                      1,700       1,926       4,912       2,318
+Over the frame buffer                 74          4,823       2,169       104
+Over the trackers                     31          2,090       207         103
+====================================  ==========  ==========  ==========  ==========
+
+Trial X5 changed the RTL instead (not committed). Banks 2 and 3 took the low half from a
+registered copy of their own (``u_slot_low_far``, 256 kit flops on the slot's gated clock),
+which changes no function. Global placement put 244 of the copies in channel 2 as meant, but
+drew the write register's low half (``wreg_data[255:0]``) into channel 1, 235 of 256 against
+151 in run F7, so the crossing moved back one stage. Its placed route ended 5,343 tracks over,
+2,318 of them over bank 1's low half, where ``wreg_data`` to the copies took 3,557 um of M6
+guides. Every stage of the write path is drawn to the top of channel 1, between its loads in
+both channels, and the shortest wire to channel 2 is the one over the row.
 
 Neither fence was kept. Trials X3 and X4 fenced the unpacker's capture registers
 (``c_data`` and ``c2_data``, 1,024 registers) in the north-east corner and the overlap, X4 with
@@ -140,3 +174,16 @@ were stopped.
 5. Not done
 ===========
 
+Global routing after the tree is not at zero overflow, so no detailed route is clean. Run F7
+ran six router passes, not the number that zero would take, so as to reach the sign-off in
+the time at hand, and the post-route stage passed its layout on unrepaired as the route gate
+allows. ``make signoff`` was not run as one command, and the ECO, its sign-off and the
+hand-off views were not run on run F7. Run F7 took its stages before the power grid from run
+F6's build and was started from a clone of commit ``843e840``, not from an empty build.
+
+The write path's pull to the top of channel 1 is not solved. Trials X2 and X5 show that
+neither a fence on the slot registers nor a registered copy for channel 2 keeps its nets off
+the north row, since the next stage back follows the registers. A fix needs the whole write
+path of banks 2 and 3 held out of channel 1, or an arrangement in which the issue entries of
+both pairs meet the write slot without a crossing over a bank. Neither was tried. The placed
+setup path from the peer's flit mode into the framer's sideband (-99.3 ps) has no RTL change.
