@@ -57,7 +57,8 @@ pairs block 32 of 1,313 tracks over a replay macro and 16 of 731 over a frame bu
 (2.4% and 2.2%).
 
 A first build of the grid (trial W1) joined the narrow pairs to M7 at the default cut pitch,
-which breaks the V6 spacing rule, and was stopped in its first router pass. Its placement,
+which breaks the V6 spacing rule. It was stopped in its second router pass, after 107,479
+violations in the first. Its placement,
 tree and global route matched run F7's to within 38 tracks.
 
 3. Run F7
@@ -102,6 +103,28 @@ Pass    F7 violations         D1 violations         F7 minutes
 The figures in brackets are shorts. After each pass run F7 has 8% to 15% fewer violations than
 run D1 had, and passes 2 to 4 took 2 to 3 minutes less each.
 
+Run F7 then ran ``signoff run signoff/ctb.toml -j 6 --record`` and the project's checks of the
+final layout with an empty HOME. The verdict was SIGNOFF OPEN, with routing, DRC, LVS, slack,
+clocks and electrical open. The table compares the sign-off's figures with run F6's.
+
+==========================================  ====================  ====================
+Figure                                      F6, ``1fda998``       F7, ``843e840``
+==========================================  ====================  ====================
+Setup WNS at SS                             -175.1 ps             -184.2 ps
+Setup endpoints missing at SS               193                   254
+Hold WNS, worst corner                      -64.7 ps (FF)         -78.6 ps (FF)
+Port registers from the mean at SS          161.7 ps              119.8 ps
+Clock tree pins over 60 ps at SS            809                   588
+Pins over the slew limit at SS              948                   821
+LVS shorts                                  4,419                 518
+Router checker markers, shorts              86,508, 22,934        21,963, 5,960
+Static IR drop, VDD and VSS                 2.48%, 1.88%          2.48%, 1.88%
+Power at TT                                 216.0 mW              215.1 mW
+==========================================  ====================  ====================
+
+The worst hold path of run F7 runs from the write slot into the issue entries, the nets that
+cross the north row. The flow's own final report reads -181.8 ps of setup and -78.6 ps of hold.
+
 ``runs/macro_straps_final.png`` shows run F7's layout, cells coloured by unit, and
 ``runs/macro_straps_route.png`` its global route's overflow after the tree. Over the band at x 100 to
 130 um (bank 2's low half, the overlap and bank 0's high half) the overflow fell from 3,362 to
@@ -134,8 +157,9 @@ four banks, two in channel 1 and two in channel 2. Global placement put 190 of t
 registers in channel 1, where the crossing plan has them in the south-west corner, and their
 nets to channel 2 cross banks 1 and 2 on M6 at the top of the row. Trial X1 fenced the
 pass-through's first stage under its pins, as trial T1 did, on the new grid. Its placed route
-ended 16,699 tracks over, with 4,797 over the frame buffer and 1,991 over the trackers, and
-over bank 1 the write slot's nets took the room that the pass-through left (7,545 um of M6).
+ended 16,699 tracks over, with 4,823 over the frame buffer and 2,090 over the trackers, and
+over the upper half of bank 1 the write slot's nets took the room that the pass-through left
+(7,545 um of M6 guides in the placed route against 6,350 um in run F7's).
 
 Trial X2 fenced the write slot's low half for global placement in a strip of 66.0 by 4.3 um
 under banks 1 and 2 (die x 52.0 to 118.0 um, y 116.64 to 120.96 um), between the mouths of
