@@ -30,7 +30,9 @@ rows. Each change was shown failing first, either on a check that it adds or on 
 fault of its new structure, as the verification plan gives. DR-31 to DR-35 are long paths of
 the placed staggered rows of run M5 (commit ``3e52eb5``). DR-31 to DR-34 are fixed in the RTL.
 None of their changes moves a cycle at the ports, and each was run against plausible faults of
-its new structure. DR-35 is left to placement repair.
+its new structure. DR-35 is left to placement repair. DR-36 is a crossing of the north row
+in the global route of run F7 (commit ``843e840``). The copies of the write path tried for it
+moved the crossing and were not kept, so it is open.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -408,6 +410,17 @@ The table below gives each fault with its fix and the run that covers it.
        synthesis restructures the accept and the pop for area either way. The RTL is
        unchanged and the path is left to placement repair.
      - Placed setup of the next placement run
+   * - DR-36
+     - In run F7 each bit of the write slot's low half loaded the issue entries of all four
+       banks. Global placement put 190 of its 256 registers in channel 1, and their nets to
+       the issue entries of banks 2 and 3 in channel 2 crossed banks 1 and 2 on M6, 5,950 um
+       of the global route's M6 guides over bank 1's low half after the tree.
+     - Medium
+     - None. A write path of their own for banks 2 and 3 from the packer on (trials Y1 to
+       Y4, ``runs/write_path.rst``) took at most 520 tracks off bank 1 in the placed route,
+       moved the crossing to the stage before the copies and, with their own clock gates,
+       doubled the hold repair. The RTL is unchanged.
+     - Global route after the tree of the next full run
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -784,7 +784,9 @@ its 256 registers in channel 1. Each register loads the issue entries of all fou
 its nets to channel 2 cross banks 1 and 2 on M6 near the north edge, where they are the largest
 share of the overflow over bank 1 (``runs/macro_straps.rst``). A fence that held the registers
 under the row did not move that wiring, because the issue entries stand in the upper half of
-both channels. This is open.
+both channels. A write path of their own for banks 2 and 3, from the packer on, moved the
+crossing to the packer's output, which stands at the mouth of channel 1, and its clock gates
+doubled the hold repair (``runs/write_path.rst``). This is open (review item DR-36).
 
 Cut budget
 ----------

@@ -173,6 +173,12 @@ X1 pass-through     macro_straps    placement, trial     -81.7      -0.17      8
 X2 write slot       macro_straps    placement, trial     -63.1      -0.18      8.1         12,978 trk   n/a        16,473      114,767
 X5 slot copy, RTL   macro_straps    placement, trial     -100.2     -0.20      8.6         5,343 trk    n/a        16,460      114,130
 X3, X4 unpacker     macro_straps    repair, stopped      n/a        n/a        n/a         n/a          n/a        n/a         n/a
+Y1 write path copy  write_path      placement, trial     -64.3      -0.20      8.4         4,829 trk    n/a        16,793      116,093
+Y1 route, trial     write_path      global route, trial  -821.8     -137.69    -232.3      21,454 trk   n/a        18,205      125,726
+Y2 no skid copy     write_path      placement, trial     -66.4      -0.21      9.2         4,729 trk    n/a        16,589      115,138
+Y3 copies fenced    write_path      placement, trial     -98.6      -0.87      8.8         34,597 trk   n/a        16,867      116,630
+Y4 select copy      write_path      placement, trial     -4.7       -0.005     5.6         6,082 trk    n/a        16,741      116,495
+Y4 route, trial     write_path      global route, trial  -476.0     -82.98     -157.1      77,021 trk   n/a        18,316      127,491
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
