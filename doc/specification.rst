@@ -818,14 +818,16 @@ Ports                               Edge     Segment (um)
 ``mac_tx_*``                        East     146.00 to 205.74
 ``mac_rx_*``                        East     86.16 to 146.00
 ``pt_in[287:0]``                    North    4.00 to 34.00
-``pt_in[575:288]``                  North    48.50 to 80.00
+``pt_in[575:288]``                  North    35.50 to 63.50
 ``pt_out``                          South    4.00 to 90.00
 ``ring_*``, clocks, resets, scan    South    92.00 to 108.00
 =================================== ======== ==================
 
-The ``pt_in`` segments stand over the north row's first pair, and the bus crosses the row on
-M5 and M7 to its first stage in the south-west corner. Since channel 1 was widened to 16.43 um,
-the upper segment's first 3.3 um lie over the channel's east end.
+The lower ``pt_in`` segment stands over replay bank 0's low half. Global placement puts the
+pass-through's first stage at the top of channel 1 rather than under the row, so the bus runs
+east to west on M6 over the macros to reach it. The upper segment therefore starts over the
+channel and covers bank 1's low half only to x 63.50 um. In trial Z1 this took the placed
+route over bank 1's low half from 1,700 to 461 tracks over capacity (``runs/pass_pins.rst``).
 
 Routing layers and power grid
 -----------------------------

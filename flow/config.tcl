@@ -227,7 +227,7 @@ set arrangements [dict create \
       {mac_tx_*}                   right 146.00 205.74
       {mac_rx_*}                   right  86.16 146.00
       {pt_in[0:287]}               top     4.00  34.00
-      {pt_in[288:575]}             top    48.50  80.00
+      {pt_in[288:575]}             top    35.50  63.50
       {pt_out*}                    bottom  4.00  90.00
       {ring_* clk rst_n scan_*}    bottom 92.00 108.00
     }] \
