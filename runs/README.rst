@@ -179,6 +179,10 @@ Y2 no skid copy     write_path      placement, trial     -66.4      -0.21      9
 Y3 copies fenced    write_path      placement, trial     -98.6      -0.87      8.8         34,597 trk   n/a        16,867      116,630
 Y4 select copy      write_path      placement, trial     -4.7       -0.005     5.6         6,082 trk    n/a        16,741      116,495
 Y4 route, trial     write_path      global route, trial  -476.0     -82.98     -157.1      77,021 trk   n/a        18,316      127,491
+K1 F7, 8 passes     macro_straps    detailed, stopped    n/a        n/a        n/a         7,008 trk    18,944     17,483      121,163
+Z1 pt_in pins       pass_pins       placement, trial     -35.1      -0.21      10.6        3,028 trk    n/a        16,368      113,855
+Z1 route, trial     pass_pins       global route, trial  -166.8     -29.71     -91.2       6,654 trk    n/a        17,612      122,494
+Z2 pt_in channel 2  pass_pins       placement, trial     -77.7      -0.58      11.0        5,176 trk    n/a        16,491      114,396
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

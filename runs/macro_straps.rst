@@ -209,5 +209,27 @@ The write path's pull to the top of channel 1 is not solved. Trials X2 and X5 sh
 neither a fence on the slot registers nor a registered copy for channel 2 keeps its nets off
 the north row, since the next stage back follows the registers. A fix needs the whole write
 path of banks 2 and 3 held out of channel 1, or an arrangement in which the issue entries of
-both pairs meet the write slot without a crossing over a bank. Neither was tried. The placed
+both pairs meet the write slot without a crossing over a bank. Neither was tried here. Trials
+Y1 to Y4 later gave banks 2 and 3 a write path of their own (``runs/write_path.rst``). The placed
 setup path from the peer's flit mode into the framer's sideband (-99.3 ps) has no RTL change.
+
+6. Trial K1: router passes after the sixth
+==========================================
+
+Trial K1 ran the flow's detailed-route stage again on run F7's global route at eight threads,
+with the last pass set to 13 (``make gds ROUTE_GATE=0 ROUTE_END_ITERATION=13 THREADS=8`` on a
+copy of run F7's build up to the global route). Its first six passes repeated run F7's counts
+exactly. It was stopped after its eighth pass to free the cores for run F8. The table gives the
+passes beyond run F7's.
+
+======  ====================  ==========
+Pass    K1 violations         Minutes
+======  ====================  ==========
+5       21,879                7.5
+6       20,303                6.6
+7       18,944 (5,411 s)      6.5
+======  ====================  ==========
+
+Each of the two further passes took about 7% off the count, as in run D1, so the violations stand where
+the global route is over capacity and more passes alone do not clear them. K1 wrote no routed
+database.
