@@ -183,6 +183,9 @@ K1 F7, 8 passes     macro_straps    detailed, stopped    n/a        n/a        n
 Z1 pt_in pins       pass_pins       placement, trial     -35.1      -0.21      10.6        3,028 trk    n/a        16,368      113,855
 Z1 route, trial     pass_pins       global route, trial  -166.8     -29.71     -91.2       6,654 trk    n/a        17,612      122,494
 Z2 pt_in channel 2  pass_pins       placement, trial     -77.7      -0.58      11.0        5,176 trk    n/a        16,491      114,396
+F8 tree, b7b75fc    pass_pins       clock tree, repair   -85.3      -2.31      -30.5       n/a          n/a        17,612      122,494
+F8 route, b7b75fc   pass_pins       global route         -166.8     -29.71     -91.2       6,654 trk    n/a        17,612      122,494
+F8 final, b7b75fc   pass_pins       GDS, sign-off        -134.1     -7.44      -79.9       6,654 trk    28,446     22,162 f    203,123 f
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -204,18 +207,20 @@ ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs
 2. Not run
 ==========
 
-Seven runs reached GDS, and none with a clean route. The first (commit
+Eight runs reached GDS, and none with a clean route. The first (commit
 ``84a57f2``) stopped its detailed route with 287,389 violations, and the
 second, on the frozen RTL, stopped after three router passes with 178,954.
 The closure run (commit ``302809b``) and runs F2, F5 and F6 each ran one
 router pass over an overflowed global route, and left 718,412, 601,707,
 243,297 and 116,310 violations. The rows ``final`` give the sign-off's timing on its own
 extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for run F7. The macros
+``signoff run signoff/ctb.toml --record`` wrote for run F8. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
 clean layout were not reached by any run. Run D1 took run F6's global
 route through 11 router passes and was stopped with 16,725 violations.
 Run F7 ran six router passes over a global route 7,008 tracks over
 capacity and left 21,879 violations, the fewest of any run that wrote
-its routed database.
+its routed database. Run F8, with the pass-through's upper pins over
+channel 1, routed 6,654 tracks over capacity after the tree and left
+28,446 after six passes.

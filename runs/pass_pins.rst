@@ -80,3 +80,75 @@ global route runs from the replay's page limit into the write register's clock g
 (22 levels).
 
 The segment of Z1 is kept (commit ``b7b75fc``), and the specification's pin table gives it.
+
+3. Run F8
+=========
+
+Run F8 is trial Z1 carried on to the end in the same build, at the commit that keeps the
+segment (``b7b75fc``). Its stages up to global routing are Z1's, at four threads, and the
+detailed route ran at eight, as run F7's did::
+
+   make gds ROUTE_GATE=0 ROUTE_END_ITERATION=5 THREADS=8
+
+The table gives the router's count after each pass against run F7's, with the shorts in
+brackets.
+
+======  ====================  ====================  ==========
+Pass    F8 violations         F7 violations         F8 minutes
+======  ====================  ====================  ==========
+0       114,812 (23,672 s)    106,859 (21,446 s)    15
+1       64,562 (13,464 s)     58,644 (11,982 s)     16
+2       64,330 (13,779 s)     57,821 (11,792 s)     14
+3       37,748 (9,935 s)      31,084 (7,994 s)      14
+4       32,219 (8,852 s)      25,018 (6,760 s)      10
+5       28,446 (7,903 s)      21,879 (6,179 s)      9
+======  ====================  ====================  ==========
+
+Run F8's global route after the tree is 354 tracks smaller than run F7's, yet the router left
+30% more violations after six passes. The overflow moved from bank 1's low half to the frame
+buffer and the north-east corner. Why the router did worse with it there was not traced. The
+flow's own final report reads -134.1 ps of setup at SS (-181.8 ps
+in run F7), from the unpacker's second capture flag into its capture gate's clones, and
+-79.9 ps of hold.
+
+Run F8 then ran ``signoff run signoff/ctb.toml -j 6 --record`` and the project's checks of the
+final layout with an empty HOME, and the lock group in a run of its own. The verdict was
+SIGNOFF OPEN with 21 groups passing and the lock group passing, and routing, DRC, LVS, slack,
+clocks and electrical open. The table compares the sign-off's figures with run F7's.
+
+==========================================  ====================  ====================
+Figure                                      F7, ``843e840``       F8, ``b7b75fc``
+==========================================  ====================  ====================
+Setup WNS at SS                             -184.2 ps             -134.1 ps
+Setup endpoints missing at SS               254                   232
+Setup WNS at TT                             -22.6 ps              met
+Hold WNS, worst corner                      -78.6 ps (FF)         -79.9 ps (FF)
+Port registers from the mean at SS          119.8 ps              126.8 ps
+Clock tree pins over 60 ps at SS            588                   684
+Pins over the slew limit at SS              821                   658
+LVS shorts                                  518                   516
+Router checker markers, shorts              21,963, 5,960         28,448, 7,036
+Static IR drop, VDD and VSS                 2.48%, 1.88%          2.47%, 1.88%
+Power at TT                                 215.1 mW              215.3 mW
+Utilization as routed                       71.5%                 72.0%
+Cut budget, worst cut                       65.1% (v4)            64.1% (v4)
+==========================================  ====================  ====================
+
+The scan shift through all 16 chains, the four-state reset simulation, the SLVT share (1.48%)
+and the receive latency probe (6 cycles) pass. The floorplan check fails only on utilization,
+and the clock-tree slew check fails with 684 pins over 60 ps at SS, worst 301.2 ps at a clone
+of a framer skid gate.
+
+``runs/pass_pins_final.png`` shows run F8's layout, cells coloured by unit, and
+``runs/pass_pins_route.png`` its global route's overflow after the tree.
+
+4. Not done
+===========
+
+Run F8 has more router violations than run F7, so run F7's routed database stays the one with
+the fewest. The pin change was judged at placement and global routing, where it was better, and
+its cost in the detailed route was not traced. Run F8 took its stages to global routing from
+trial Z1 at four threads, not from an empty build, and ``make signoff`` was not run as one
+command. The lower ``pt_in`` segment was not moved, since the upper one takes the edge over
+channel 1. The frame buffer's overflow after the tree (1,022 tracks) and the hold repair's
+growth were not looked into.
