@@ -37,6 +37,11 @@ export CTB_PEERS := $(PEERS)
 THREADS        ?= 8
 REPAIR_THREADS ?= 1
 
+# Threads of the detailed router and the stages after it. Placement and
+# global routing differ with the thread count, so a layout is repeated by
+# pinning THREADS, while the router alone may take more.
+ROUTE_THREADS  ?= $(THREADS)
+
 # One OpenROAD stage in $(2) threads, its log written line by line, with
 # the log's tail shown when the stage fails
 define openroad_stage
@@ -225,13 +230,13 @@ $(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl $(CORNER_STAGE_INPUTS) 
 	$(call content_stamp,$(call settings_hash,10 Detailed) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_drt.odb: $(STAMPS)/10_drt
-	$(call openroad_stage,10_drt,$(THREADS))
+	$(call openroad_stage,10_drt,$(ROUTE_THREADS))
 
 $(STAMPS)/10_post_route: $(CTB_BUILD)/10_drt.odb flow/10_post_route.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,7 Electrical|7 Setup|8 Clock|9 Global|10 Detailed|10 Post-route) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_post_route.odb: $(STAMPS)/10_post_route
-	$(call openroad_stage,10_post_route,$(THREADS))
+	$(call openroad_stage,10_post_route,$(ROUTE_THREADS))
 
 # The overflow check on a log with overflow left. It exits 1 only when the
 # check fails, as the other -bad targets do.
@@ -250,7 +255,7 @@ $(STAMPS)/11_final: $(CTB_BUILD)/10_post_route.odb flow/11_final.tcl $(CORNER_ST
 	$(call content_stamp,$(call settings_hash,11 Fill))
 
 $(CTB_BUILD)/final.odb: $(STAMPS)/11_final
-	$(call openroad_stage,11_final,$(THREADS))
+	$(call openroad_stage,11_final,$(ROUTE_THREADS))
 
 # The kit's layer map comes with its KLayout technology, which finds the
 # LEF files relative to the DEF's folder. The macros have no layout, so
@@ -418,7 +423,7 @@ early: place
 SIGNOFF_JOBS ?= 6
 
 signoff-run: gds
-	signoff run signoff/ctb.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctb
+	signoff run signoff/ctb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctb
 
 # A clean checkout rebuilt to GDS, the sign-off and the project's own checks
 # of the final layout
@@ -617,14 +622,14 @@ $(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl $(CORN
 	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route) $(ROUTE_PASSES))
 
 $(ECO_BUILD)/13_eco_route.odb: $(ECO_STAMPS)/13_eco_route
-	$(call eco_stage,13_eco_route,$(THREADS))
+	$(call eco_stage,13_eco_route,$(ROUTE_THREADS))
 
 $(ECO_STAMPS)/14_eco_final: $(ECO_BUILD)/13_eco_route.odb flow/14_eco_final.tcl $(KIT_BUILD)/dont_use.tcl \
                             $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|11 Fill|12 Kit update))
 
 $(ECO_BUILD)/final.odb: $(ECO_STAMPS)/14_eco_final
-	$(call eco_stage,14_eco_final,$(THREADS))
+	$(call eco_stage,14_eco_final,$(ROUTE_THREADS))
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 	$(call stream_gds,$(ECO_BUILD),$(ECO_LOGS)/15_eco_gds.log)
