@@ -151,7 +151,7 @@ $(CTB_BUILD)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/7_repair: $(CTB_BUILD)/6_scan_stitch.odb flow/7_repair.tcl flow/load_timing.tcl flow/reports.tcl \
-                    flow/scan_enable_tree.tcl $(CTB_SDC) FORCE
+                    flow/scan_enable_tree.tcl flow/clock_gate_clones.tcl $(CTB_SDC) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical))
 
 $(CTB_BUILD)/7_repair.odb: $(STAMPS)/7_repair
@@ -184,7 +184,8 @@ gds:            $(CTB_BUILD)/final.gds $(CTB_BUILD)/final.png
 
 CORNER_STAGE_INPUTS := flow/load_corners.tcl flow/reports.tcl $(CTB_SDC)
 
-$(STAMPS)/8_cts: $(CTB_BUILD)/7_place.odb flow/8_cts.tcl $(CTB_SCAN_STITCH) $(CORNER_STAGE_INPUTS) FORCE
+$(STAMPS)/8_cts: $(CTB_BUILD)/7_place.odb flow/8_cts.tcl flow/clock_gate_clones.tcl $(CTB_SCAN_STITCH) \
+                 $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement|7 Electrical|7 Setup|8 Clock))
 
 $(CTB_BUILD)/8_cts.odb: $(STAMPS)/8_cts

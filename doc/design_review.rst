@@ -662,9 +662,11 @@ analysed on the rows, and FR-8 scales the peak density to 19.6 to 21.1 uA/um2 ag
 grid's 17. CR-9 stays open: no hold budget at the ports was tried. CR-10 stays open: on candidate
 A's placement the macro branch leads the register mean by 62.4 ps at SS and 52.4 ps at FF on
 average, but two low-row macros only by about 18 and 21 ps (``runs/cts_rows.rst``). CR-11 is
-answered by the clock stage, which clones every gate into groups of at most 16 registers within
-20 um (408 gates became 1,196), and stays open on its figure: the least enable slack after the
-stage is -53.9 ps against -61.7 ps before. CR-12 stays open: insertion at the 52% outline on the
+answered by cloning every gate into groups of at most 16 registers within 20 um (408 gates
+became 1,196), since trial N3 in the repair stage before the first legalization, and stays
+open on its figure: the least enable slack after the clock stage was -53.9 ps against
+-61.7 ps before, and in trial N3 the unpacker's capture gate clones miss by 313.6 ps at
+global route (``runs/gate_clones.rst``). CR-12 stays open: insertion at the 52% outline on the
 rows is 390.0 ps at SS against the 350 ps target. CR-14 has no change. CR-15 is restated: the
 outline is fixed, and the RTL changes of the macro rows and the read stage took utilization to
 56.7%, which the floorplan check's 52% +- 1% fails.

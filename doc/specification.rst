@@ -839,7 +839,7 @@ straps below. Each is a VDD and a VSS strap at the spacing given, repeated at th
 Layer   Use                                           Width (um)   Pitch (um)   Spacing (um)
 ======= ============================================= ============ ============ ============
 M1, M2  Rails on every row boundary                   0.018        0.27         n/a
-M3      Straps over the standard-cell rows            0.090        2.7          0.36
+M3      Straps over the standard-cell rows            0.090        2.7          0.108
 M5      Straps over each macro's M4 supply pins       0.120        2.16         0.24
 M6      Straps over the cells and the trackers        0.288        10.8         0.448
 M6      Straps over the replay and frame buffer       0.160        21.6         0.160
@@ -848,6 +848,13 @@ M7      Straps                                        0.544        10.8         
 M8      Mesh that carries power only                  1.6          10.8         1.6
 M9      Mesh that carries power only, supply pins     1.6          10.8         1.6
 ======= ============================================= ============ ============ ============
+
+Legalization keeps every cell with an M2 shape, pin or obstruction, from covering an M3
+strap. The scan flops and clock gates therefore stand only in the windows between the M3
+pairs, one window per row and pitch. The VDD and VSS straps of a pair stand 0.108 um apart,
+so that a window is 2.412 um wide and takes an SDFHx1 (1.35 um) and an ICGx1 (0.972 um)
+side by side. At 0.36 um apart a window was 2.16 um wide, and the clock gate clones found no
+room near their registers (``runs/gate_clones.rst``).
 
 The core straps stop 0.54 um from each macro, half the placement halo, so that the rail on
 top of the last row beside a macro still meets an M3 strap. The M6 pairs count from the south
@@ -1050,10 +1057,11 @@ The tree builder builds the register tree and the tree to the clock gates, and j
 the root with chains of delay buffers that match their depths. The clock stage then changes
 the tree as follows.
 
-* The registers are locked until the tree is built, so that legalizing the gate clones, tree
-  buffers and repair buffers moves other cells instead of pushing a leaf's registers apart.
-* Clock gates are cloned (section `Clock gates`_), so that every gate is a sink of the tree
-  like a leaf buffer and drives at most 16 registers through one leaf buffer of its own.
+* The registers are locked until the tree is built, so that legalizing the tree buffers and
+  repair buffers moves other cells instead of pushing a leaf's registers apart.
+* Every gate is a sink of the tree like a leaf buffer and drives at most 16 registers
+  through one leaf buffer of its own. The repair stage has cloned the gates for this
+  (section `Clock gates`_).
 * A delay chain whose registers are then later than the mean by more than 10 ps at SS and at
   FF loses one buffer in each round, in at most six rounds (section `Balance`_).
 * ``ring_clk`` gets a head buffer beside its pin, because the builder put the root of that
@@ -1116,7 +1124,12 @@ run record, section 14), which its enable path lost. Every
 gate is therefore cloned. Its registers are split into groups of at most 16 within 20 um, by
 halving the group along its longer side, and each group gets its own gate at its centre, with
 the same enable and test enable. The 20 um bound matters because the registers of one gate
-can stand on both sides of a macro row. Each gate then drives one BUFx8 leaf buffer at the
+can stand on both sides of a macro row. The repair stage clones the gates at the
+registers' global placement, before the first legalization and before the scan enable tree,
+so that the clones are legalized with every other cell and the tree reaches their test
+enable pins. Cloned in the clock stage among legalized and locked registers, 180 of 1,277
+gates ended more than 40 um from their registers (run L1), and 6 of 1,286 when cloned in the
+repair stage (trial N3). Each gate then drives one BUFx8 leaf buffer at the
 centre of its registers in place of the builder's tree of two or three BUFx16f, since an ICGx1
 cannot drive 16 clock pins within the slew limit. A gate that legalization leaves more than
 10 um from its leaf buffer takes ICGx4 in place of ICGx1, because in a full channel the two

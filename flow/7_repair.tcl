@@ -10,6 +10,15 @@ source [file dirname [info script]]/reports.tcl
 
 set_dont_use $place_dont_use
 
+# Clock gate clones are made while every cell can still move. Made in the
+# clock stage among legalized and locked registers, they found no window
+# clear of the M3 straps, which no cell with M2 shapes may cover, and
+# legalization took them up to 97 um from their registers
+# (runs/gate_clones.rst). The scan enable tree is built after them, so that
+# it reaches their test enable pins.
+source [file dirname [info script]]/clock_gate_clones.tcl
+clone_clock_gates
+
 # The scan enable tree is built before any parasitics are estimated, since
 # each buffer would otherwise estimate the whole net again.
 source [file dirname [info script]]/scan_enable_tree.tcl

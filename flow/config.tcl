@@ -297,7 +297,7 @@ set tap_spacing 25
 # columns.
 set pdn_rail_width 0.018
 set pdn_straps {
-  M3 0.090 0.36  2.7  1.0
+  M3 0.090 0.108 2.7  1.0
   M6 0.288 0.448 10.8 2.0
   M7 0.544 0.544 10.8 2.0
   M8 1.6   1.6   10.8 4.0
@@ -388,6 +388,11 @@ set early_sizing_ratio 8
 # 100 it left 15 cells unplaced in crowded spots beside the macros.
 set legalize_displacement {2000 400}
 
+# Every clock gate is cloned into one gate for each group of at most the
+# size's registers within the diameter (um), before the first legalization.
+set gate_group_size     16
+set gate_group_diameter 20
+
 # ----------------------------------------------------------------------------
 # 7 Setup repair
 # ----------------------------------------------------------------------------
@@ -436,13 +441,9 @@ set cts_obstruction_option -no_obstruction_aware
 # stop to drop them one net at a time when it finds overflow.
 set cts_ndr none
 
-# Every clock gate is cloned into one gate for each group of at most the
-# size's registers within the diameter (um), and each gate drives its group
-# through one leaf buffer. The builder's own trees below the gates made a
-# gate lead the mean by up to 227 ps and set the insertion at 465 ps
-# (runs/cts_rows.rst).
-set gate_group_size     16
-set gate_group_diameter 20
+# Each gate drives its group of registers through one leaf buffer. The
+# builder's own trees below the gates made a gate lead the mean by up to
+# 227 ps and set the insertion at 465 ps (runs/cts_rows.rst).
 set gate_leaf_buffer    BUFx8_ASAP7_75t_L
 
 # A gate farther than the reach (um) from its leaf buffer after

@@ -186,6 +186,10 @@ Z2 pt_in channel 2  pass_pins       placement, trial     -77.7      -0.58      1
 F8 tree, b7b75fc    pass_pins       clock tree, repair   -85.3      -2.31      -30.5       n/a          n/a        17,612      122,494
 F8 route, b7b75fc   pass_pins       global route         -166.8     -29.71     -91.2       6,654 trk    n/a        17,612      122,494
 F8 final, b7b75fc   pass_pins       GDS, sign-off        -134.1     -7.44      -79.9       6,654 trk    28,446     22,162 f    203,123 f
+N1 route, trial     gate_clones     global route, trial  -429.5     -84.80     -149.2      7,528 trk    n/a        17,630      122,327
+N2 route, trial     gate_clones     global route, trial  -281.4     -54.02     -130.2      4,936 trk    n/a        17,430      120,852
+N3 tree, trial      gate_clones     clock tree, trial    -67.5      -1.56      -59.9       n/a          n/a        17,451      121,131
+N3 route, trial     gate_clones     global route, trial  -313.6     -27.29     -75.5       5,168 trk    n/a        17,451      121,131
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
