@@ -190,6 +190,9 @@ N1 route, trial     gate_clones     global route, trial  -429.5     -84.80     -
 N2 route, trial     gate_clones     global route, trial  -281.4     -54.02     -130.2      4,936 trk    n/a        17,430      120,852
 N3 tree, trial      gate_clones     clock tree, trial    -67.5      -1.56      -59.9       n/a          n/a        17,451      121,131
 N3 route, trial     gate_clones     global route, trial  -313.6     -27.29     -75.5       5,168 trk    n/a        17,451      121,131
+L1 tree, 8bcb4e7    make_signoff    clock tree, repair   -98.0      -2.62      -30.2       n/a          n/a        17,613      122,497
+L1 route, 8bcb4e7   make_signoff    global route         -137.5     -23.29     -85.8       6,674 trk    n/a        17,613      122,497
+L1 final, 8bcb4e7   make_signoff    GDS, sign-off        -134.2     -6.68      -71.1       6,674 trk    27,847     22,162 f    202,934 f
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -218,7 +221,7 @@ The closure run (commit ``302809b``) and runs F2, F5 and F6 each ran one
 router pass over an overflowed global route, and left 718,412, 601,707,
 243,297 and 116,310 violations. The rows ``final`` give the sign-off's timing on its own
 extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for run F8. The macros
+``signoff run signoff/ctb.toml --record`` wrote for run L1. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
 clean layout were not reached by any run. Run D1 took run F6's global
@@ -227,4 +230,7 @@ Run F7 ran six router passes over a global route 7,008 tracks over
 capacity and left 21,879 violations, the fewest of any run that wrote
 its routed database. Run F8, with the pass-through's upper pins over
 channel 1, routed 6,654 tracks over capacity after the tree and left
-28,446 after six passes.
+28,446 after six passes. Run L1 rebuilt run F8's flow with one ``make signoff``
+on an empty build and left 27,847. Trials N1 to N3 moved the clock gate
+cloning into the repair stage and the M3 pairs closer, and N3 took the
+route after the tree to 5,168 tracks over capacity.

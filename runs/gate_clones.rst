@@ -10,11 +10,13 @@ Run record: clock gate clones and the M3 strap windows
 1. Cause
 ========
 
-In run L1, ``make signoff`` on an empty build at commit ``8bcb4e7``, the clock stage left 180 of the 1,277 clock gates more than 40 um from the centre of the
-registers that they clock, the worst 113.7 um, and 306 of the 3,822 clock nets had a sink
-more than 40 um from their driver. In run F8 the worst clock slew, 301.2 ps at SS, was at the
-clock pin of a framer gate clone. The port registers of run L1 lay up to 87.7 ps after the
-mean at SS, and its hold repair took 4,350 buffers.
+In run L1, ``make signoff`` on an empty build at commit ``8bcb4e7``
+(``runs/make_signoff.rst``), the clock stage left 180 of the 1,277 clock gates more than 40
+um from the centre of the registers that they clock, the worst 113.7 um, and 306 of the
+3,822 clock nets had a sink more than 40 um from their driver. Its final layout had 672
+clock tree pins over 60 ps of slew at SS, the worst 302.5 ps at the clock pin of a framer
+gate clone. Its port registers lay up to 87.7 ps after the mean at SS, and its hold repair
+took 4,350 buffers.
 
 The clock stage cloned the gates among legalized registers that it had locked, and
 legalization then moved each clone to the nearest free place that fits it. The layout
@@ -97,19 +99,22 @@ instead of 4,350. The route after the tree fell from 6,674 to 5,168 tracks over 
 and the north-east corner lost most of its share. What remains lies along channels 1 and 2
 and in the overlap below channel 2 (``runs/gate_clones_route.png``).
 
-Setup at global route is worse. The worst paths run from ``u_rx_unpacker.c2_valid_reg``
-into the unpacker's capture gate and its 50 clones, 15 levels, -313.6 ps. The repair built
-that enable as a tree of BUFx24 wire buffers over the clones' area, and on the global
-route's parasitics its last wire reaches a clone at 434 ps of slew, 144.3 ps of delay. The
-clone's clock pin is 138 ps earlier than the launching register's (344.7 against 483.2 ps),
-which the enable loses as well. The enable of a cloned gate needs a register stage nearer its clones
-or an earlier enable in the RTL (review item CR-11). The remaining hold misses are the
-receive data ports into ``u_rx_writer.in_data``, -59.9 ps after the clock stage, where the
-port registers' clock is about 100 ps later than the ports' reference (review item CR-9).
+Setup at global route is worse. The worst paths run from ``u_rx_unpacker.c2_valid_reg`` into
+the unpacker's capture gate and its 50 clones, 15 levels, -313.6 ps. The clones follow the
+capture registers, and the repair built the enable as a tree of BUFx24 wire buffers over
+their area. The last of them drives 13 clones spread over 92 by 57 um, from channel 1 at x
+35.9 um to channel 2 at x 128.1 um, and on the global route's parasitics it reaches a clone
+at 434 ps of slew, 144.3 ps of delay. The clone's clock pin is 138 ps earlier than the
+launching register's (344.7 against 483.2 ps), which the enable loses as well. The enable of
+a cloned gate needs a register stage nearer its clones or an earlier enable in the RTL
+(review item CR-11). The worst hold miss after the clock stage, -59.9 ps, is a receive data
+port into ``u_rx_writer.in_data``, whose register's clock is about 100 ps later than the
+ports' reference (review item CR-9).
 
-The flow takes N3's arrangement. The remaining 34 gates placed far from their registers
-stand among the replay's issue registers, whose windows hold one scan flop each in every
-row, and among the framer's output registers at the north edge.
+The flow takes N3's arrangement. In trial N2 the 34 gates that legalization placed far from
+their registers stood among the replay's issue registers, whose windows hold one scan flop
+each in every row, and among the framer's output registers at the north edge. After N3's
+clock stage the farthest is a clone of the framer's output gate, 86.5 um away.
 
 4. Not checked
 ==============

@@ -36,19 +36,19 @@ ctb,bench_tracker_peak,512
 ctb,bench_tx_beats_per_kcycle,997
 ctb,bench_untracked_requests,554
 ctb,bench_withheld_peer_tx_beats_per_kcycle,0
-ctb,cell_area_um2,17612
+ctb,cell_area_um2,17613.4
 ctb,core_area_um2,54142.1
 ctb,die_area_um2,56189.1
 ctb,excepted_endpoints,320
 ctb,exceptions,14
-ctb,hold_slack_ns,-0.079854
+ctb,hold_slack_ns,-0.071113
 ctb,max_delays_ns,1
 ctb,period_ns,1
-ctb,power_mw,215.255
-ctb,setup_slack_ns,-0.134075
+ctb,power_mw,215.219
+ctb,setup_slack_ns,-0.134196
 ctb,synth_cells,101134
 ctb,timed_endpoints,106752
-ctb,wire_length_um,1.63201e+06
+ctb,wire_length_um,1.63102e+06
 ctb_eco,bench_cmperr_most_bursts_between,1
 ctb_eco,bench_cmperr_refused_requests,48
 ctb_eco,bench_cycles,16692
