@@ -373,6 +373,13 @@ Liberty against the block  Fails setup at 2 ports, by up to       Fails setup at
                            8.26 ps                                ``pt_in[423]``
 ========================== ====================================== ======================================
 
+Run L1 (``make signoff`` on an empty build at commit ``8bcb4e7``, ``runs/make_signoff.rst``)
+built the views of its frozen database. The LEF check passed with 3,362 signal pins and 2
+supply pins against 3,411 GDS pin shapes, and the SDC check passed in both modes at 3,364
+ports. The Liberty check failed setup at 5 ports, by up to 14.28 ps at ``pt_in[285]``, and
+hold at 1 port, by 11.75 ps at ``pt_in[37]``. That database carries router violations as well.
+Its ECO did not run to a database, so no ECO views came from run L1.
+
 The Liberty check compares the abstracts with the timing that the fit started from, so it shows
 that the views read back as the block is timed, with the stand-alone constraints and a driving
 cell that the fit did not see. It is not an independent characterization. Its 10 ps allow for

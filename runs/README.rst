@@ -193,6 +193,7 @@ N3 route, trial     gate_clones     global route, trial  -313.6     -27.29     -
 L1 tree, 8bcb4e7    make_signoff    clock tree, repair   -98.0      -2.62      -30.2       n/a          n/a        17,613      122,497
 L1 route, 8bcb4e7   make_signoff    global route         -137.5     -23.29     -85.8       6,674 trk    n/a        17,613      122,497
 L1 final, 8bcb4e7   make_signoff    GDS, sign-off        -134.2     -6.68      -71.1       6,674 trk    27,847     22,162 f    202,934 f
+L1 ECO, 8bcb4e7     make_signoff    ECO route, stopped   n/a        n/a        n/a         60,885 trk   211,091    n/a         n/a
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -100,9 +100,28 @@ and its hold at 1 port, by 11.75 ps at ``pt_in[37]``, against the 10 ps toleranc
 ``runs/make_signoff_final.png`` shows run L1's layout, cells coloured by unit, and
 ``runs/make_signoff_route.png`` its global route's overflow after the tree.
 
-5. Not done
+5. ECO lane
 ===========
 
+The kit-update lane ran beside the sign-off. The kit-update checks passed. The ECO stage
+replaced the banned instances and legalized the grown netlist, with an average move of 0.8
+um and a largest of 108.6 um, and changed 63,141 nets, removing 54,638 of their routed
+wires. Its global route ended 60,885 tracks over capacity, and its router passes left
+263,922 and 211,091 violations. The lane gives the ECO stages two hours, and the router was
+stopped in its third pass at that limit, so no ECO database was written.
+
+The ECO's sign-off, the banned-instance count, the scan shift and the SLVT share then failed
+for want of the database, the views of the ECO database stayed open on their row of
+``signoff/pending``, and the banned-instance check's bad case passed as it must. ``make
+signoff`` ended with 11 checks passed, 6 open and 5 failed (``eco-gds``, ``signoff-eco``,
+``banned-count``, ``scan-shift-eco`` and ``slvt-share-eco``), in 5 hours 18 minutes from the
+empty build. The README's ECO table therefore still gives the ECO run of commit ``29392de``
+on the closure run's database (``runs/eco.rst``).
+
+6. Not done
+===========
+
+The ECO lane's two-hour limit was not raised, and its route was not run to an end.
 Run L1 was judged against run F8 only. The difference at the clock stage between the two
 machines was not traced, and no repeat of run L1 on the same machine was made. The post-route
 repair did not run, since the route gate was off. Commit ``33b3313`` came after run L1, so
