@@ -487,11 +487,15 @@ view_liberty  = scripts/views_liberty $(1) --corner $(2) --netlist $(VIEW_DIR)/c
             $(VIEW_CORNERS:%=$(VIEW_WORK)/ctb_%_nominal.lib) $(VIEW_WORK)/alone_func.sdc $(VIEW_WORK)/alone_shift.sdc
 views: $(VIEW_FILES) $(VIEW_CORNERS:%=$(VIEW_WORK)/flow_func_%.ports) $(VIEW_WORK)/alone_func_SS.ports \
        $(VIEW_WORK)/alone_shift_SS.ports
-	$(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds
-	$(foreach mode,func shift,scripts/views_sdc compare $(VIEW_WORK)/alone_$(mode)_SS.ports $(VIEW_WORK)/flow_$(mode)_SS.ports;)
+	@# Every check runs, and the recipe fails if any of them failed
+	status=0; \
+	$(PYTHON_EXE) scripts/lef_check --lef $(VIEW_DIR)/ctb.lef --gds $(VIEW_DIR)/ctb.gds || status=1; \
+	$(foreach mode,func shift,scripts/views_sdc compare $(VIEW_WORK)/alone_$(mode)_SS.ports $(VIEW_WORK)/flow_$(mode)_SS.ports \
+	  || status=1;) \
 	$(foreach corner,$(VIEW_CORNERS),$(call view_liberty,check,$(corner)) --sdc $(VIEW_DIR)/ctb_func.sdc \
 	  --ports $(VIEW_WORK)/flow_func_$(corner).ports --liberty $(VIEW_DIR)/ctb_$(corner).lib \
-	  --liberty-min $(VIEW_DIR)/ctb_$(corner)_min.lib;)
+	  --liberty-min $(VIEW_DIR)/ctb_$(corner)_min.lib || status=1;) \
+	exit $$status
 
 $(VIEW_WORK)/stamp: $(VIEW_DB)/final.odb $(VIEW_DB)/final.gds $(VIEW_RC) $(VIEW_RULES) FORCE
 	$(call content_stamp,$(VIEW_DB) $(call settings_hash,Hand-off))

@@ -2,13 +2,14 @@
 # check_route_overflow.tcl  Global route must end without overflow
 # ============================================================================
 
-# Reads the last final congestion table of a global route log. A missing
-# log or table, an unparsed total line, an overflow above zero or the
-# router's own congestion warning or error fails.
+# Reads the last final congestion table of a global route log. An overflow
+# above zero or the router's own congestion message fails the item overflow.
+# A missing log or table or an unparsed total line is an error, which no
+# open item covers.
 
 set log [lindex $argv 0]
 if {$log eq "" || ![file exists $log]} {
-  puts "check_route_overflow: FAIL, no log '$log'"
+  puts "check_route_overflow: ERROR: no log '$log'"
   exit 1
 }
 set channel [open $log]
@@ -22,8 +23,9 @@ for {set i 0} {$i < [llength $lines]} {incr i} {
   }
 }
 set failures {}
+set errors {}
 if {$table_start < 0} {
-  lappend failures "no final congestion report in $log"
+  lappend errors "no final congestion report in $log"
 } else {
   set total ""
   foreach line [lrange $lines $table_start end] {
@@ -33,7 +35,7 @@ if {$table_start < 0} {
     }
   }
   if {![regexp {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $total -> overflow]} {
-    lappend failures "unparsed total line '$total'"
+    lappend errors "unparsed total line '$total'"
   } elseif {$overflow > 0} {
     lappend failures "$overflow tracks over capacity: $total"
   }
@@ -44,11 +46,15 @@ foreach line $lines {
   }
 }
 
+foreach failure [concat $errors $failures] {
+  puts "FAIL $failure"
+}
+if {$errors ne {}} {
+  puts "check_route_overflow: ERROR: [join $errors {; }]"
+  exit 1
+}
 if {$failures ne {}} {
-  foreach failure $failures {
-    puts "FAIL $failure"
-  }
-  puts "check_route_overflow: FAIL"
+  puts "check_route_overflow: FAIL: overflow"
   exit 1
 }
 puts "check_route_overflow: PASS, total overflow 0 in $log"
