@@ -357,7 +357,17 @@ last one that holds committed data. A bad frame rewinds the write pointer to the
 pointer, so a beat shared by a committed end and a dropped start is kept. A frame that does not
 fit is dropped and counted in the same way, and go-back-N recovers it. The reader reads a beat
 shared by two frames once, so it consumes the buffer at one beat per cycle across frame
-boundaries and never falls behind back-to-back frames.
+boundaries.
+
+The west port still falls behind the MAC in two cases, and frames are then dropped for space
+although ``cxl_s2m_ready`` stays high. First, a west burst of n 68-byte flits takes n + 1 beats,
+more than its frame takes on the MAC for n of 6 or less, and back-to-back 3-flit frames leave
+one idle west cycle in 17, in which a read waits for a write to its bank. Second, a tracker
+sweep reads one entry every two cycles, so it runs for at least 1,024 cycles after a flush, plus
+the beats of each CmpErr message that it sends. While it runs, it takes the tracker read port
+from a completion that has waited two cycles for it and holds the receive path for that cycle,
+which is one cycle in four when every west beat carries a completion. In both cases go-back-N
+recovers the dropped frames.
 
 The unpacker queues a descriptor of each committed data frame (first payload beat, payload
 offset, flit mode, peer and west beat count) in a queue of 16 entries. A frame that fails the

@@ -24,10 +24,13 @@ Signal               Meaning for segment ``j``
 ``mac_rx_error[j]``  The frame that ends in segment ``j`` failed its frame check, valid with ``eop[j]``
 ==================== ====================================================================
 
-A received beat holds at most one end and at most one start. When it holds both, the end
-segment is below the start segment. A received frame may start in any segment. A transmitted
-frame always starts in segment 0, and its beats are contiguous once its first beat has been
-presented, apart from cycles in which ``mac_tx_ready`` is low.
+A received beat holds at most one end and at most one start. When a beat holds the end of one
+frame and the start of another, the end segment is below the start segment. A frame of up to
+64 bytes may start and end in one beat. A received frame may start in any segment, and
+``mac_rx_valid`` stays high from its first beat to its end beat. A transmitted frame always
+starts in segment 0, and its beats are contiguous once its first beat has been presented, apart
+from cycles in which ``mac_tx_ready`` is low. The transmit data and sideband hold while
+``mac_tx_ready`` is low.
 
 Frame layout
 ~~~~~~~~~~~~
@@ -43,7 +46,8 @@ Offset   Bytes  Field
 6        6      Source MAC address
 12       2      Ethertype, 0x88B5
 14       1      Bits 3:0 frame type (0 data, 1 acknowledgment, 2 initialization), bit 4 NAK,
-                bit 5 flit mode (0 for 68-byte flits, 1 for 256-byte flits), bits 7:6 zero
+                bit 5 flit mode of the peer in every frame type (0 for 68-byte flits, 1 for
+                256-byte flits), bits 7:6 zero
 15       1      Bits 2:0 peer number, bits 7:3 zero
 16       1      Bits 4:0 flit count, bits 7:5 zero
 17       1      Sender's session number
@@ -81,7 +85,7 @@ Offset   Bytes  Field
 0        1      Bit 0 ``H``, a message header is present in the flit. Bit 1 ``N``, a null
                 flit that the receiver discards. Bits 7:2 opaque
 1        1      Bit 4 channel, bits 3:0 opcode (valid when ``H`` is 1), bits 7:5 opaque
-2        2      Tag (valid when ``H`` is 1)
+2        2      Tag, little-endian, so byte 2 holds tag bits 7:0 (valid when ``H`` is 1)
 4               Rest of the message header and data, opaque to the bridge
 ======== ====== ==========================================================================
 

@@ -21,7 +21,9 @@ peer to Quiet, and then to Initializing when the quiet timer has expired. Enteri
 Initializing increments the peer's local session number, which runs from 1 to 255 and then
 wraps to 1. Session number 0 is the reset value and means that no session is known. Clearing
 an enable bit moves the peer to Disabled at once, flushes the peer and restarts the quiet
-timer.
+timer. Frames from a peer that is Disabled or Quiet change no link state, recorded session or
+credits. The recorded session is therefore 0 when the peer enters Initializing, and the
+initialization frames that the bridge sends echo 0 until it takes one from the peer.
 
 The quiet time must be at least 8 retry timeouts plus the longest round trip. When it ends,
 the peer has then given up any session that it held with the bridge before the reset or the
@@ -182,8 +184,10 @@ releases credits on the replay unit's room bit. Three more credits are allowed f
 release reaches the reservation count one cycle after its pulse on ``cxl_m2s_credit``, and the
 room bit reaches the release one cycle after it is formed. The 64-beat limit keeps the credits
 that an idle link layer holds from taking much of the pool from the other peers (32 credits of
-68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
-every credit that the peer granted only when they fit these limits.
+68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge.
+At rest the link layer holds every credit that the peer granted up to 30 credits of 68 bytes or
+10 of 256 bytes. Credits released in consecutive cycles can take it to 32 or 12, because the
+three-credit margin then covers releases that the reservation does not show yet.
 
 Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what
 a peer holds and has reserved takes effect at once, so a burst sent against credits released
@@ -194,7 +198,9 @@ an acknowledgment, because a credit reserves space and not a frame of the window
 S2M credits are granted by the link layer as pulses on ``cxl_s2m_credit``, which add to the
 peer's running count. The link layer returns a credit for every flit that it receives,
 including a null flit. A CmpErr message that the bridge generates was never sent by the peer,
-so the credit that the link layer returns for it is withheld from the running count. The free
+so the credit that the link layer returns for it is withheld from the running count.
+The credit withheld for a CmpErr message is the first pulse of its peer in a cycle after the one
+in which the first beat of the message is taken. The free
 credit balance in an initialization frame is the running count less the flits forwarded to the
 west port for that peer, less the flits of that peer that were accepted and have not yet been
 forwarded.

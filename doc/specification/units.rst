@@ -196,3 +196,11 @@ any register if the ring reset arrives before the write is done, and the registe
 its values. While a domain is in reset, its ports accept no transfer: ``cxl_m2s_ready`` is low,
 ``cxl_m2s_credit`` and ``mac_tx_valid`` and ``cxl_s2m_valid`` are low, received MAC beats are
 ignored, and ``ring_out_valid`` is low during a ring reset.
+
+The units leave a core reset on the fourth rising ``clk`` edge after ``rst_n`` rises, two for the
+synchronizer, one for the unit's copy and one for its registers. ``cxl_m2s_ready`` rises after that
+edge, so the M2S port takes its first beat at the fifth edge, while ``mac_rx_*`` and
+``cxl_s2m_credit`` are taken from the fourth edge on. Each count is one edge more when ``rst_n``
+rises within a setup time of an edge. A ring packet that starts in the first two ``ring_clk``
+cycles after ``ring_rst_n`` rises, or the first three when ``ring_rst_n`` rises within a setup
+time of an edge, is ignored whole.
