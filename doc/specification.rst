@@ -125,7 +125,8 @@ Resets
 
 Each domain has its own active-low reset, ``rst_n`` for ``clk`` and ``ring_rst_n`` for
 ``ring_clk``. Each is synchronized in its own domain by a ``ctb_reset_sync``, and every
-register that has a reset takes it synchronously. The pass-through registers have no reset.
+register that has a reset takes it synchronously. The pass-through registers and the response
+word of the register access handshake have no reset.
 No port accepts a transfer while the logic behind it is in reset. What a reset of one domain
 alone does is given in `Unit connections`_.
 
@@ -165,12 +166,20 @@ The only paths between the domains are the register access handshake and each do
 status. The handshake is four-phase. The ring node places a request word and raises its
 request level, the core performs the access, places the response word and raises its
 acknowledge level, and then the request and the acknowledge fall in turn. Both levels are low
-when idle and in reset, so a reset creates no edge. Each word is held stable while its level
-crosses through a two-register synchronizer.
+when idle and in reset, so a reset never raises a level. Each word is held stable while its
+level crosses through a two-register synchronizer. The response word has no reset, because a
+core reset can clear the acknowledge after the ring node's synchronizer has taken it, and the
+node then loads the word as a completed access. The node loads the word only after an
+acknowledge, so its value from before the first access never reaches the ring. The request
+word keeps its reset, because the core takes it within four ``clk`` cycles of the request
+rising, and a ring reset clears it only on the ``ring_clk`` edge after the synchronized ring
+reset falls, when the core has seen that reset and takes no word.
 
 Each domain's synchronized reset also crosses into the other domain through its own
 synchronizer. While the other domain is in reset, a domain holds its side of the handshake
-idle and ends a pending access with an error response. The crossings are listed below.
+idle and ends a pending access with an error response. An access whose acknowledge the ring
+node sees before it sees the core reset ends done with its response word. The crossings are
+listed below.
 
 ========================= =============== =============== =======================================
 Signal                    From            To              Scheme

@@ -453,11 +453,11 @@ module ctb_csr #(
   end
 
   // Response word, stable one cycle before the acknowledge rises
+  // The word has no reset, because the ring node can still take it as a completed access after
+  // a core reset has cleared the acknowledge. The node loads it only after an acknowledge, which
+  // follows a commit, so its start value never reaches the ring.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      response_data  <= 32'd0;
-      response_error <= 1'b0;
-    end else if (commit) begin
+    if (commit) begin
       response_data  <= access_write ? access_data : read_value;
       response_error <= select_error;
     end

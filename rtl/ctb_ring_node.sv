@@ -157,7 +157,7 @@ module ctb_ring_node (
 
   // Four-phase handshake
   // The core reset wins over an acknowledge seen in the same cycle, so an access
-  // that meets a core reset always ends with the error status.
+  // ends done only if its acknowledge was seen before the core reset.
   assign error_data      = request_write ? request_data : 32'd0;
   assign refuse_access   = (handshake_state == HANDSHAKE_IDLE) && start_pending && !core_up;
   assign abort_access    = (handshake_state == HANDSHAKE_REQUEST) && !core_up;

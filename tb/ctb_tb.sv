@@ -562,10 +562,10 @@ module ctb_tb;
     end
   endtask
 
-  task automatic core_reset(bit with_ring);
+  task automatic core_reset(bit with_ring, int cycles = 0);
     @(posedge clk);
     core_reset_request_ring = with_ring;
-    core_reset_request = reset_core_cycles;
+    core_reset_request = (cycles > 0) ? cycles : reset_core_cycles;
     @(posedge clk);
     while (core_reset_left > 0 || core_reset_request > 0) begin
       @(posedge clk);
@@ -1164,8 +1164,14 @@ module ctb_tb;
     int             status;
     int             write_status;
     int             first_status;
+    string          resets;
     ctb_ring_packet packet;
 
+    case (kind)
+      0:       resets = "core";
+      1:       resets = "ring";
+      default: resets = "core and ring";
+    endcase
     do begin
       value = 32'(rng.range(0, 255));
     end while (value[7:0] == ack_delay_known || value == 32'd32);
@@ -1204,7 +1210,7 @@ module ctb_tb;
       end
     join
 
-    // Response of the write, if any
+    // Response of the write, if any; a done write returns the written data
     write_status = -1;
     for (int i = 0; i < 40 && write_status < 0; i++) begin
       while (ring_received.size() > 0) begin
@@ -1215,6 +1221,11 @@ module ctb_tb;
         if (ring_stray[j].bytes.size() == 7 && ring_stray[j].bytes[0][7:6] == 2'(RING_RESPONSE)
             && ring_stray[j].bytes[1] == REG_ACK_DELAY) begin
           write_status = int'(ring_stray[j].bytes[6]);
+          result = {ring_stray[j].bytes[5], ring_stray[j].bytes[4], ring_stray[j].bytes[3], ring_stray[j].bytes[2]};
+          if (write_status == 0 && result != value) begin
+            board.fail($sformatf("write of %h met a %s reset at offset %0d and ended done with data %h",
+                                 value, resets, offset, result));
+          end
         end
       end
       if (write_status < 0 && kind == 0) begin
@@ -1260,6 +1271,59 @@ module ctb_tb;
     endcase
     if (ring_received.size() > 0) begin
       board.fail("unexpected ring packet after a reset");
+    end
+  endtask
+
+  // ID reads that meet a core reset of 40 to 50 ns, whose start moves one clk cycle at a time
+  // from about 5 ns before to 25 ns after the core raises its acknowledge level. The node takes
+  // the last request byte on the next ring edge and raises its request one ring cycle later,
+  // the core acknowledges 5 or 6 clk cycles after that, and the reset starts 1 or 2 cycles
+  // after the wait. An access that completed before the reset is done with the ID, and any
+  // other ends with the error status.
+  task automatic read_meets_core_reset();
+    logic [31:0] result;
+    int          status;
+    int          acknowledge;
+    int          first;
+    int          last;
+    int          done;
+    int          refused;
+    acknowledge = int'($ceil(2.0 * RING_PERIOD_NS / clk_period_ns)) + 4;
+    first = acknowledge - int'($ceil(5.0 / clk_period_ns));
+    last = acknowledge + int'($ceil(25.0 / clk_period_ns));
+    done = 0;
+    refused = 0;
+    for (int offset = first; offset <= last; offset++) begin
+      ring_received.delete();
+      ring_stray.delete();
+      ring_request_end_cycle = -1;
+      fork
+        ring_send({2'(RING_READ), ring_node}, REG_ID, '0);
+        begin
+          while (ring_request_end_cycle < 0) begin
+            @(posedge clk);
+          end
+          repeat (offset) begin
+            @(posedge clk);
+          end
+          core_reset(1'b0, reset_core_cycles + rng.range(0, int'(10.0 / clk_period_ns)));
+        end
+      join
+      ring_response(REG_ID, result, status, 60);
+      if (status == 0 && result == ID_VALUE) begin
+        done++;
+      end
+      else if (status == 1) begin
+        refused++;
+      end
+      else begin
+        board.fail($sformatf("ID read met a core reset %0d cycles after its last request byte and ended with status %0d, data %h",
+                             offset, status, result));
+      end
+    end
+    $display("NOTE ID reads at a core reset: %0d done, %0d with the error status", done, refused);
+    if (done == 0 || refused == 0) begin
+      board.fail("the core resets of the read sweep did not straddle the acknowledge");
     end
   endtask
 
@@ -1383,7 +1447,7 @@ module ctb_tb;
     int             sweeps;
     ctb_ring_packet packet;
     plan_checks('{"reset_values", "quiet_time_at_reset", "register_read_back", "write_error_status",
-                  "ring_pass_through", "core_reset_in_every_cycle",
+                  "ring_pass_through", "read_meets_core_reset", "core_reset_in_every_cycle",
                   "ring_reset_in_every_cycle", "both_resets_in_every_cycle", "ring_after_resets"});
     watchdog_cycles = 400000;
     power_up();
@@ -1443,6 +1507,10 @@ module ctb_tb;
     packet = ring_received.pop_front();
     transfer_cycles = int'(packet.start_cycle - ring_request_end_cycle);
     $display("FIGURE ring_transfer_cycles %0d", transfer_cycles);
+
+    // Core resets around the acknowledge of a read
+    read_meets_core_reset();
+    check_passed("read_meets_core_reset");
 
     // Minimum-length resets in every cycle of a write transfer
     sweeps = 0;
