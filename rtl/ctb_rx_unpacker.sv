@@ -173,19 +173,20 @@ module ctb_rx_unpacker #(
     assign rx_expected_sequence[16*p +: 16] = expected[p];
   end
 
+  // A NAK stays requested until the expected value moves on
+  assign rx_nak_request = nak_sent;
+
   // The scheduler counts a frame's flits against the S2M balance, and takes
   // its M2S credits and the move to Up, on these decisions alone, so that
   // both units treat every frame alike.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rx_ack_valid      <= 1'b0;
-      rx_nak_request    <= '0;
       rx_data_accepted  <= 1'b0;
       rx_flow_accepted  <= 1'b0;
       event_rx_sequence <= 1'b0;
     end else begin
       rx_ack_valid      <= check_report;
-      rx_nak_request    <= PEERS'(check_nak) << rx_header_peer;
       rx_data_accepted  <= check_accept;
       rx_flow_accepted  <= check_report && (check_ack || check_in_sequence);
       event_rx_sequence <= check_drop;

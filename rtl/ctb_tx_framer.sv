@@ -86,7 +86,8 @@ module ctb_tx_framer #(
   // ==========================================================================
 
   logic [PEERS-1:0] init_pending;
-  logic [PEERS-1:0] nak_pending;
+  logic [PEERS-1:0] nak_done;
+  logic [PEERS-1:0] nak_due;
   logic [PEERS-1:0] active_seen;
   logic [PEERS-1:0] up_pending;
   logic [PEERS-1:0][15:0] ack_sent;
@@ -105,12 +106,15 @@ module ctb_tx_framer #(
   logic [PEERS-1:0] want_new;
   logic [PEERS-1:0] other_peer;
 
+  // The unpacker holds a NAK request until the expected value moves on, so
+  // a request is sent once and never with another expected value.
   always_comb begin
     for (int p = 0; p < PEERS; p++) begin
       taken_peer[p]  = select_taken && (select_q_peer == 3'(p));
       other_peer[p]  = (select_q_peer != 3'(p));
+      nak_due[p]     = rx_nak_request[p] && !nak_done[p];
       ack_due[p]     = peer_active[p] &&
-                       (nak_pending[p] || up_pending[p] ||
+                       (nak_due[p] || up_pending[p] ||
                         (((rx_expected_sequence[16*p +: 16] != ack_sent[p]) ||
                           (s2m_credit_count[16*p +: 16] != credit_sent[p])) &&
                          (quiet_timer[p] >= {8'd0, ack_delay})) ||
@@ -194,7 +198,7 @@ module ctb_tx_framer #(
         q_ok       = 1'b1;
         q_active   = peer_active[p];
         q_ready    = frame_ready[p];
-        q_nak      = nak_pending[p] || rx_nak_request[p];
+        q_nak      = nak_due[p] && peer_active[p];
         q_expected = rx_expected_sequence[16*p +: 16];
       end
     end
@@ -220,7 +224,7 @@ module ctb_tx_framer #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       init_pending <= '0;
-      nak_pending  <= '0;
+      nak_done     <= '0;
       active_seen  <= '0;
       up_pending   <= '0;
       for (int p = 0; p < PEERS; p++) begin
@@ -247,13 +251,18 @@ module ctb_tx_framer #(
           init_pending[p] <= init_pending[p] || init_send[p];
         end
 
+        // Every frame taken while the peer is Up carries a NAK that is due
+        if (!rx_nak_request[p]) begin
+          nak_done[p] <= 1'b0;
+        end else if (taken_peer[p] && peer_active[p]) begin
+          nak_done[p] <= 1'b1;
+        end
+
         if (taken_peer[p]) begin
-          nak_pending[p]  <= 1'b0;
           ack_sent[p]     <= rx_expected_sequence[16*p +: 16];
           credit_sent[p]  <= s2m_credit_count[16*p +: 16];
           quiet_timer[p]  <= '0;
         end else begin
-          nak_pending[p]  <= nak_pending[p] || rx_nak_request[p];
           if (quiet_timer[p] != 16'hFFFF) begin
             quiet_timer[p] <= quiet_timer[p] + 16'd1;
           end

@@ -3380,6 +3380,107 @@ module ctb_tb;
     wait_running(one_peer(peer), 6000);
   endtask
 
+  // One cycle of a wait that fails once it has lasted more than limit cycles
+  task automatic wait_step(inout int count, input int limit, input string what);
+    @(posedge clk);
+    count++;
+    if (count > limit) begin
+      board.fail($sformatf("%s within %0d cycles", what, limit));
+    end
+  endtask
+
+  // MAC held in the middle of a data frame of the peer
+  task automatic hold_mac_in_frame(int peer, int flits, int limit);
+    int count;
+    count = 0;
+    while (!(mac_tx_valid && mac_tx_ready && mac_tx_sop[0] && mac_tx_data[15 * 8 +: 3] == 3'(peer)
+             && mac_tx_data[14 * 8 +: 4] == FRAME_DATA && mac_tx_data[16 * 8 +: 5] == 5'(flits))) begin
+      wait_step(count, limit, $sformatf("no data frame of %0d flits to peer %0d on the MAC", flits, peer));
+    end
+    mac.tx_ready_percent = 0;
+    wait_cycles(3);
+    if (!mac.tx_in_frame || mac.tx_frame_peer != peer) begin
+      board.fail($sformatf("frame of peer %0d ended before the MAC was held", peer));
+    end
+  endtask
+
+  // NAK frames that the peer logged from the given entry on, with the given acknowledgment
+  function automatic int naks_logged(int peer, int from, logic [15:0] acknowledgment);
+    int found;
+    found = 0;
+    for (int i = from; i < peers[peer].headers_logged.size(); i++) begin
+      if (peers[peer].headers_logged[i].nak && peers[peer].headers_logged[i].acknowledgment == acknowledgment) begin
+        found++;
+      end
+    end
+    return found;
+  endfunction
+
+  // A copy of the accepted frame E-1 asks for a NAK for E, and frame E right behind it is accepted
+  // while the MAC holds a long frame to the peer, so the framer takes no frame in between. The NAK
+  // for E is then out of date and must not go out with E+1. A later copy while E+1 is expected
+  // asks for one NAK for E+1.
+  task automatic nak_once_per_expected_value(int peer);
+    ctb_peer_frame previous;
+    ctb_peer_frame current;
+    logic [15:0]   expected;
+    int            logged;
+    int            first;
+    int            second;
+    int            count;
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    peers[peer].min_flits = 1;
+    peers[peer].max_flits = 1;
+    peers[peer].filler = 1'b1;
+    previous = peers[peer].new_data_frame();
+    peers[peer].mute = 1'b1;
+    mac.injected.push_back(peers[peer].data_frame(previous));
+    count = 0;
+    while (!previous.expected.delivered) begin
+      wait_step(count, 2000, $sformatf("frame %h of peer %0d not delivered", previous.sequence_number, peer));
+    end
+    current = peers[peer].new_data_frame();
+    peers[peer].filler = 1'b0;
+    expected = current.sequence_number;
+    logged = peers[peer].headers_logged.size();
+    peers[peer].log_headers = 1'b1;
+
+    // Copy and next frame while the MAC holds a frame of 16 flits to the peer
+    single_burst(peer, 16, 0);
+    hold_mac_in_frame(peer, 16, 2000);
+    mac.injected.push_back(peers[peer].data_frame(previous));
+    mac.injected.push_back(peers[peer].data_frame(current));
+    count = 0;
+    while (!current.expected.delivered) begin
+      wait_step(count, 2000, $sformatf("frame %h of peer %0d not delivered behind a copy of %h", expected, peer,
+                                       previous.sequence_number));
+    end
+    mac.tx_ready_percent = 100;
+    wait_cycles(300);
+    first = naks_logged(peer, logged, expected + 16'd1);
+    if (first != 0) begin
+      board.fail($sformatf("NAK with acknowledgment %h sent to peer %0d before any frame arrived out of sequence while %h was expected",
+                           expected + 16'd1, peer, expected + 16'd1));
+    end
+
+    // A copy while E+1 is expected
+    mac.injected.push_back(peers[peer].data_frame(current));
+    wait_cycles(300);
+    second = naks_logged(peer, logged, expected + 16'd1);
+    $display("NOTE peer %0d: %0d NAKs for %h, %0d NAKs for %h", peer, naks_logged(peer, logged, expected), expected,
+             second, expected + 16'd1);
+    if (naks_logged(peer, logged, expected) > 1 || second != 1) begin
+      board.fail($sformatf("peer %0d got %0d NAKs for %h and %0d NAKs for %h, at most one each and one for %h expected",
+                           peer, naks_logged(peer, logged, expected), expected, second, expected + 16'd1,
+                           expected + 16'd1));
+    end
+    peers[peer].log_headers = 1'b0;
+    peers[peer].min_flits = (max_flits(board.flit_mode[peer]) + 1) / 2;
+    peers[peer].max_flits = max_flits(board.flit_mode[peer]);
+    peers[peer].mute = 1'b0;
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -3391,7 +3492,8 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "credits_at_rest"});
+                  "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "nak_once_per_expected_value",
+                  "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3539,6 +3641,11 @@ module ctb_tb;
     // One accept decision for a frame that can move an Initializing peer to Up
     one_accept_decision(last);
     check_passed("one_accept_decision");
+    drain(8000);
+
+    // A NAK goes out at most once, and only for the expected value that it was asked for
+    nak_once_per_expected_value(0);
+    check_passed("nak_once_per_expected_value");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

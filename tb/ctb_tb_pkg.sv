@@ -568,6 +568,11 @@ package ctb_tb_pkg;
     longint         replay_cycles[$];
     logic [15:0]    replay_sequences[$];
 
+    // Headers of the frames from the bridge, with the cycle of each, while a run logs them
+    bit             log_headers;
+    tunnel_header_t headers_logged[$];
+    longint         header_cycles[$];
+
     function new(int index, logic flit_mode, ctb_scoreboard board, logic [63:0] seed);
       this.index = index;
       this.flit_mode = flit_mode;
@@ -637,6 +642,7 @@ package ctb_tb_pkg;
       drop_own_acks = 0;
       drop_own_inits = 0;
       ack_frame_cycle = 0;
+      log_headers = 1'b0;
     endfunction
 
     function void force_nak();
@@ -700,6 +706,10 @@ package ctb_tb_pkg;
       end
       if (header.frame_type == FRAME_INIT) begin
         init_cycles.push_back(board.cycle);
+      end
+      if (log_headers) begin
+        headers_logged.push_back(header);
+        header_cycles.push_back(board.cycle);
       end
 
       // Frames lost on the way

@@ -136,8 +136,10 @@ sent again.
 
 In the other direction a data frame from a peer is accepted only if its sequence number is
 the one expected. Otherwise it is dropped, counted as a sequence drop, and a NAK is sent to
-the peer, at most once for each expected value. Every frame to a peer carries the next
-expected sequence number as its acknowledgment. When that value or the running credit count
+the peer, at most once for each expected value. The NAK goes out only with the expected value
+for which it was requested, and it is not sent when that value moves on before a frame to the
+peer is taken. Every frame to a peer carries the next expected sequence number, as it is when
+the framer takes the frame, as its acknowledgment. When that value or the running credit count
 has changed and no frame has gone to the peer for the acknowledgment delay, an acknowledgment
 frame is sent. While Up, a peer to
 which no frame has gone for the retry timeout is also sent an acknowledgment frame, so that a

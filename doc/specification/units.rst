@@ -73,7 +73,9 @@ cycle in which ``rx_header_valid`` is high, against the sessions and the expecte
 number as they are in that cycle, and it raises ``rx_data_accepted`` in the next cycle for a
 frame that it accepts. The sessions must match while the peer is Up, or while a peer session
 other than 0 is recorded, which is the Initializing state after the peer's first
-initialization frame. A NAK is requested only for a peer that is Up. ``ctb_scheduler`` subtracts the frame's flits from the
+initialization frame. A NAK is requested only for a peer that is Up, and the request is held
+until the peer's expected sequence number moves on. The framer puts it into the first frame to
+the peer that it takes while the request is held. ``ctb_scheduler`` subtracts the frame's flits from the
 peer's S2M free credit balance on that pulse, whatever the link state is by then, so that the
 balance counts exactly the frames that leave on the west port.
 
@@ -95,7 +97,7 @@ Signal                    Width        Use
 ``rx_ack_sequence``       16           Its acknowledgment value
 ``rx_ack_nak``            1            Its NAK flag
 ``rx_expected_sequence``  PEERS*16     Next sequence number expected from each peer
-``rx_nak_request``        PEERS        Pulse, send a NAK to the peer
+``rx_nak_request``        PEERS        A NAK is due for the expected sequence number
 ``rx_data_accepted``      1            Pulse, the previous cycle's data frame was accepted
 ``rx_flow_accepted``      1            Pulse, the previous cycle's data or acknowledgment frame was
                                        accepted, so its credits count
