@@ -482,6 +482,14 @@ entries that will be full then and the beats presented in this cycle and the cyc
 number more than three. With the MAC ready, the output register alone is full and two beats
 are on their way, so reads continue in every cycle.
 
+The framer takes the flit mode, both session numbers, the running credit count and the free
+credit balance of a frame's peer in the cycle in which it takes the frame. The fields follow the
+frame in three registers that stand for the replay's issue register, read and read stage
+(``issue_fields``, ``read_fields`` and ``out_fields``), and the acknowledgment and NAK flag travel
+in the beat's context through the replay itself. A frame therefore leaves with the header and
+length of its take, even when a flush of its peer or a ``PEER_CONFIG`` write comes while
+``mac_tx_ready`` holds it.
+
 A timeout replay starts from the retry timer of its peer. The timer is reloaded with
 ``RETRY_TIMEOUT`` in every cycle in which the peer has no frame outstanding, an acknowledgment
 releases a frame or a NAK arrives, and it fires ``RETRY_TIMEOUT`` + 1 cycles after its last

@@ -138,9 +138,10 @@ module ctb_rx_unpacker #(
   assign check_nak         = rx_header_valid && check_data && check_up && !check_in_sequence
                           && !nak_table[rx_header_peer];
 
-  // A repeated initialization frame of the recorded session while Up is
-  // ignored, so only other initialization frames set the origin.
-  assign check_origin      = rx_header_valid && check_init && !check_up;
+  // An initialization frame sets the origin only while the peer is not Up. A
+  // repeat of the recorded session is ignored, and a restart frame flushes
+  // the peer, whose next initialization frame then gives the origin.
+  assign check_origin      = rx_header_valid && check_init && !active_table[rx_header_peer];
 
   // The number after the expected one is kept in a register of its own, so
   // an accepted frame moves the expected number without an adder behind the check.

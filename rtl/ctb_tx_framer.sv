@@ -180,12 +180,22 @@ module ctb_tx_framer #(
     end
   end
 
+  // Header fields that a frame takes from the link state at its take
+  typedef struct packed {
+    logic        mode;
+    logic [7:0]  local_session;
+    logic [7:0]  remote_session;
+    logic [15:0] credit;
+    logic [15:0] balance;
+  } frame_fields_t;
+
   // The choice is one cycle old, so a data frame is checked again.
-  logic        q_ok;
-  logic        q_active;
-  logic        q_ready;
-  logic        q_nak;
-  logic [15:0] q_expected;
+  logic          q_ok;
+  logic          q_active;
+  logic          q_ready;
+  logic          q_nak;
+  logic [15:0]   q_expected;
+  frame_fields_t q_fields;
 
   always_comb begin
     q_ok       = 1'b0;
@@ -193,13 +203,19 @@ module ctb_tx_framer #(
     q_ready    = 1'b0;
     q_nak      = 1'b0;
     q_expected = '0;
+    q_fields   = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (select_q_peer == 3'(p)) begin
-        q_ok       = 1'b1;
-        q_active   = peer_active[p];
-        q_ready    = frame_ready[p];
-        q_nak      = nak_due[p] && peer_active[p];
-        q_expected = rx_expected_sequence[16*p +: 16];
+        q_ok                    = 1'b1;
+        q_active                = peer_active[p];
+        q_ready                 = frame_ready[p];
+        q_nak                   = nak_due[p] && peer_active[p];
+        q_expected              = rx_expected_sequence[16*p +: 16];
+        q_fields.mode           = peer_flit_mode[p];
+        q_fields.local_session  = local_session[8*p +: 8];
+        q_fields.remote_session = remote_session[8*p +: 8];
+        q_fields.credit         = s2m_credit_count[16*p +: 16];
+        q_fields.balance        = s2m_credit_balance[16*p +: 16];
       end
     end
   end
@@ -294,32 +310,41 @@ module ctb_tx_framer #(
   end
 
   // ==========================================================================
+  // Frame fields
+  // ==========================================================================
+
+  // The fields follow each frame through the replay's issue register, read
+  // and read stage, so a frame ends in the flit mode and sessions of its take
+  // even when a flush or a PEER_CONFIG write comes while it waits for the MAC.
+  logic          presented;
+  frame_fields_t issue_fields;
+  frame_fields_t read_fields;
+  frame_fields_t out_fields;
+
+  assign presented = issue_valid && !read_hold;
+
+  always_ff @(posedge clk) begin
+    if (select_taken) begin
+      issue_fields <= q_fields;
+    end
+    if (presented) begin
+      read_fields <= issue_fields;
+    end
+    out_fields <= read_fields;
+  end
+
+  // ==========================================================================
   // Header insertion
   // ==========================================================================
 
   logic [47:0]  h_peer_mac;
-  logic         h_mode;
-  logic [7:0]   h_local_session;
-  logic [7:0]   h_remote_session;
-  logic [15:0]  h_credit;
-  logic [15:0]  h_balance;
   logic [239:0] header;
 
   always_comb begin
-    h_peer_mac       = '0;
-    h_mode           = 1'b0;
-    h_local_session  = '0;
-    h_remote_session = '0;
-    h_credit         = '0;
-    h_balance        = '0;
+    h_peer_mac = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (out_peer == 3'(p)) begin
-        h_peer_mac       = peer_mac[48*p +: 48];
-        h_mode           = peer_flit_mode[p];
-        h_local_session  = local_session[8*p +: 8];
-        h_remote_session = remote_session[8*p +: 8];
-        h_credit         = s2m_credit_count[16*p +: 16];
-        h_balance        = s2m_credit_balance[16*p +: 16];
+        h_peer_mac = peer_mac[48*p +: 48];
       end
     end
   end
@@ -333,15 +358,15 @@ module ctb_tx_framer #(
     end
     header[8*12 +: 8] = 8'h88;
     header[8*13 +: 8] = 8'hB5;
-    header[8*14 +: 8] = {2'b00, h_mode, out_context[16], 2'b00, out_kind};
+    header[8*14 +: 8] = {2'b00, out_fields.mode, out_context[16], 2'b00, out_kind};
     header[8*15 +: 8] = {5'd0, out_peer};
     header[8*16 +: 8] = {3'd0, (out_kind == KIND_DATA) ? out_flits : 5'd0};
-    header[8*17 +: 8] = h_local_session;
+    header[8*17 +: 8] = out_fields.local_session;
     header[8*18 +: 16] = out_sequence;
     header[8*20 +: 16] = out_context[15:0];
-    header[8*22 +: 16] = h_credit;
-    header[8*24 +: 16] = (out_kind == KIND_INIT) ? h_balance : 16'd0;
-    header[8*26 +: 8] = h_remote_session;
+    header[8*22 +: 16] = out_fields.credit;
+    header[8*24 +: 16] = (out_kind == KIND_INIT) ? out_fields.balance : 16'd0;
+    header[8*26 +: 8] = out_fields.remote_session;
   end
 
   // Beat and segment sideband
@@ -398,7 +423,7 @@ module ctb_tx_framer #(
     if (out_kind != KIND_DATA) begin
       end_byte = 6'd59;
     end else begin
-      end_byte = h_mode ? 6'd29 : (6'd29 + {out_flits[3:0], 2'b00});
+      end_byte = out_fields.mode ? 6'd29 : (6'd29 + {out_flits[3:0], 2'b00});
     end
     beat_sop   = {7'd0, out_first};
     beat_eop   = '0;
@@ -438,7 +463,6 @@ module ctb_tx_framer #(
   logic         s2_valid_next;
   logic         s3_valid_next;
   logic [2:0]   count_next;
-  logic         presented;
   logic         presented_before;
 
   assign in_entry = {beat_empty, beat_eop, beat_sop, beat_data};
@@ -457,7 +481,6 @@ module ctb_tx_framer #(
       s3_valid_next = s3_valid || (out_valid && s2_valid);
     end
     count_next = 3'(o_valid_next) + 3'(s1_valid_next) + 3'(s2_valid_next) + 3'(s3_valid_next);
-    presented  = issue_valid && !read_hold;
   end
 
   always_ff @(posedge clk) begin

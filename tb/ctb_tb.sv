@@ -3481,6 +3481,161 @@ module ctb_tb;
     peers[peer].mute = 1'b0;
   endtask
 
+  // A frame of 13 flits of 68 bytes to the peer is held on the MAC; the peer is disabled and set to
+  // 256-byte flits, then the MAC takes the rest. The frame must end in the mode of its header.
+  task automatic flit_mode_change_in_frame(int peer);
+    logic [31:0] status;
+    longint      frames_before;
+    int          count;
+    if (board.flit_mode[peer]) begin
+      board.fail($sformatf("flit mode change of peer %0d, which is already in 256-byte mode", peer));
+    end
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    frames_before = mac.tx_data_frames[peer];
+    single_burst(peer, 13, 0);
+    hold_mac_in_frame(peer, 13, 2000);
+    void'(board.sweep_in_transit(peer));
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(peer_register(peer, PEER_CONFIG), 32'h0040_1001);
+    ring_read(peer_register(peer, PEER_CONFIG), status);
+    if (status[0] != 1'b1) begin
+      board.fail($sformatf("PEER_CONFIG of disabled peer %0d reads %h after a write of 256-byte mode", peer, status));
+    end
+    mac.tx_ready_percent = 100;
+    count = 0;
+    while (mac.tx_data_frames[peer] == frames_before) begin
+      wait_step(count, 2000, $sformatf("held frame of peer %0d not completed", peer));
+    end
+    $display("NOTE frame of 13 flits to peer %0d ended after %0d bytes", peer, mac.tx_frame_bytes[peer]);
+    if (mac.tx_frame_bytes[peer] != data_frame_bytes(1'b0, 13)) begin
+      board.fail($sformatf("frame of 13 flits of 68 bytes to peer %0d is %0d bytes long, %0d expected", peer,
+                           mac.tx_frame_bytes[peer], data_frame_bytes(1'b0, 13)));
+    end
+    ring_write(peer_register(peer, PEER_CONFIG), 32'h0040_1000);
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_link_state(peer, 2'd3, 80, status);
+    wait_running(one_peer(peer), 6000);
+  endtask
+
+  // The peer restarts while the bridge streams frames of one flit to it. Frames taken before the
+  // flush carry the sessions and acknowledgment of the old session, and none is taken after it. The
+  // restart frame carries a sequence far from the one expected, so an origin taken from it shows
+  // as the acknowledgment of every frame sent before the peer's next initialization frame.
+  task automatic restart_during_stream(int peer);
+    logic [31:0] status;
+    logic [31:0] frames;
+    logic [7:0]  old_local;
+    logic [7:0]  old_remote;
+    logic [7:0]  new_local;
+    logic [7:0]  new_remote;
+    logic [15:0] expected;
+    logic [15:0] restart_sequence;
+    longint      first_before;
+    longint      restart_sent;
+    longint      answer_sent;
+    int          tracked;
+    int          shortest;
+    int          longest;
+    int          logged;
+    int          old_session_frames;
+    int          count;
+    tunnel_header_t header;
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    ring_read(REG_TX_FRAMES, frames);
+    counter_total[8] += longint'(frames);
+    first_before = sum_peers_first();
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    old_local = status[15:8];
+    old_remote = status[23:16];
+    expected = peers[peer].next_sequence;
+    restart_sequence = expected + 16'h4000;
+
+    // Frames of one flit queue while the MAC is held
+    tracked = link.tracked_percent;
+    shortest = link.min_flits[0];
+    longest = link.max_flits[0];
+    link.tracked_percent = 0;
+    link.min_flits[0] = 1;
+    link.max_flits[0] = 1;
+    mac.tx_ready_percent = 0;
+    link.traffic[peer] = 1'b1;
+    count = 0;
+    while (board.m2s_expected[peer].size() < 20) begin
+      wait_step(count, 2000, $sformatf("only %0d bursts of peer %0d taken with the MAC held",
+                                       board.m2s_expected[peer].size(), peer));
+    end
+    link.traffic[peer] = 1'b0;
+    while (link.m2s_valid && link.burst.peer == peer) begin
+      @(posedge clk);
+    end
+    link.min_flits[0] = shortest;
+    link.max_flits[0] = longest;
+    link.tracked_percent = tracked;
+    wait_cycles(20);
+
+    // The restart frame meets the stream
+    logged = peers[peer].headers_logged.size();
+    peers[peer].log_headers = 1'b1;
+    mac.tx_ready_percent = 100;
+    wait_cycles(4);
+    void'(board.sweep_in_transit(peer));
+    peers[peer].restart(restart_sequence, 16'(rng.range(0, 65535)));
+    restart_sent = peers[peer].init_sent;
+    count = 0;
+    while (peers[peer].init_sent == restart_sent) begin
+      wait_step(count, 100, $sformatf("peer %0d sent no initialization frame after its restart", peer));
+    end
+    restart_sent = peers[peer].init_sent;
+    count = 0;
+    while (peers[peer].init_sent == restart_sent) begin
+      wait_step(count, 6000, $sformatf("peer %0d sent no answer to the bridge after its restart", peer));
+    end
+    answer_sent = peers[peer].init_sent;
+    wait_running(one_peer(peer), 6000);
+    wait_cycles(100);
+    peers[peer].log_headers = 1'b0;
+    ring_read(peer_register(peer, PEER_STATUS), status);
+    new_local = status[15:8];
+    new_remote = status[23:16];
+
+    // Every frame before the peer's answer carries the old expected value, and every data or
+    // acknowledgment frame the sessions of its own session
+    old_session_frames = 0;
+    for (int i = logged; i < peers[peer].headers_logged.size(); i++) begin
+      header = peers[peer].headers_logged[i];
+      if (peers[peer].header_cycles[i] <= answer_sent && header.acknowledgment != expected) begin
+        board.fail($sformatf("frame of type %0d to peer %0d at cycle %0d, before the peer's answer to its restart, carries acknowledgment %h instead of %h",
+                             header.frame_type, peer, peers[peer].header_cycles[i], header.acknowledgment, expected));
+      end
+      if (header.frame_type == FRAME_INIT) begin
+        continue;
+      end
+      if (peers[peer].header_cycles[i] <= answer_sent) begin
+        if (header.session != old_local || header.echo_session != old_remote) begin
+          board.fail($sformatf("frame of type %0d to peer %0d at cycle %0d, before the peer's answer to its restart, carries sessions %h and %h instead of %h and %h",
+                               header.frame_type, peer, peers[peer].header_cycles[i], header.session,
+                               header.echo_session, old_local, old_remote));
+        end
+        if (peers[peer].header_cycles[i] > restart_sent) begin
+          old_session_frames++;
+        end
+      end
+      else if (header.session != new_local || header.echo_session != new_remote) begin
+        board.fail($sformatf("frame of type %0d to peer %0d at cycle %0d carries sessions %h and %h instead of %h and %h",
+                             header.frame_type, peer, peers[peer].header_cycles[i], header.session,
+                             header.echo_session, new_local, new_remote));
+      end
+    end
+    $display("FIGURE restart_old_session_frames %0d", old_session_frames);
+
+    drain(6000);
+    ring_read(REG_TX_FRAMES, frames);
+    counter_total[8] += longint'(frames);
+    expect_counter("TX_FRAMES over the restart", longint'(frames), sum_peers_first() - first_before);
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -3493,6 +3648,7 @@ module ctb_tb;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
                   "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "nak_once_per_expected_value",
+                  "flit_mode_change_in_frame", "restart_during_stream", "restart_frame_not_origin",
                   "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
@@ -3646,6 +3802,15 @@ module ctb_tb;
     // A NAK goes out at most once, and only for the expected value that it was asked for
     nak_once_per_expected_value(0);
     check_passed("nak_once_per_expected_value");
+
+    // A flit mode write of a disabled peer whose frame the MAC still holds
+    flit_mode_change_in_frame(0);
+    check_passed("flit_mode_change_in_frame");
+
+    // Peer restart while frames stream to it
+    restart_during_stream(0);
+    check_passed("restart_during_stream");
+    check_passed("restart_frame_not_origin");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

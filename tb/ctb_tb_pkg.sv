@@ -1801,6 +1801,7 @@ package ctb_tb_pkg;
     longint         tx_frames;
     longint         tx_peer_beats [MAX_PEERS];
     longint         tx_data_frames [MAX_PEERS];
+    int             tx_frame_bytes [MAX_PEERS];
     longint         rx_beats;
     longint         rx_frames;
     longint         rx_bad_frames;
@@ -1845,6 +1846,7 @@ package ctb_tb_pkg;
         peer_delay[p] = 0;
         tx_peer_beats[p] = 0;
         tx_data_frames[p] = 0;
+        tx_frame_bytes[p] = 0;
         window_tx_peer_beats[p] = 0;
       end
     endfunction
@@ -1879,6 +1881,7 @@ package ctb_tb_pkg;
       end
       if (header.frame_type == FRAME_DATA) begin
         tx_data_frames[header.peer]++;
+        tx_frame_bytes[header.peer] = bytes.size();
       end
       if (peer_delay[header.peer] > 0) begin
         delayed_due[header.peer].push_back(board.cycle + peer_delay[header.peer]);

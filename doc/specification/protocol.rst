@@ -72,6 +72,9 @@ unacknowledged frame and every owed credit. It frees the peer's replay pages onc
 has finished any frame for that peer and no beat for it remains in the packer or the write
 queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
 port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
+A frame that the framer took before the flush is sent to its end with the sessions, the
+acknowledgment, the running credit count and the flit mode of the cycle in which it was taken.
+No frame is taken for the peer after the flush.
 
 An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
 beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
@@ -104,8 +107,8 @@ An initialization frame carries the sender's next sequence number, its acknowled
 running credit count, its free credit balance and its session number. The receiver takes the
 sequence number as the next sequence number that it expects, the running credit count as the
 origin of later credit differences and the balance as the number of credits granted at once.
-An initialization frame that arrives while the peer is Up, carries the recorded session and
-echoes the local one is a repeat, and it changes none of these.
+An initialization frame that arrives while the peer is Up changes none of these, whether it is
+a repeat or the restart frame of a new peer session.
 A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
 number equals the recorded one and its echoed session equals the local one. Other frames are
 dropped and counted as sequence drops.
