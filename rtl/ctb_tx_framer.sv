@@ -180,7 +180,7 @@ module ctb_tx_framer #(
     end
   end
 
-  // Header fields that a frame takes from the link state at its take
+  // Header fields taken from the peer's state when the frame is taken
   typedef struct packed {
     logic        mode;
     logic [7:0]  local_session;
