@@ -138,9 +138,10 @@ module ctb_rx_unpacker #(
   assign check_nak         = rx_header_valid && check_data && check_up && !check_in_sequence
                           && !nak_table[rx_header_peer];
 
-  // A repeated initialization frame of the recorded session while Up is
-  // ignored, so only other initialization frames set the origin.
-  assign check_origin      = rx_header_valid && check_init && !check_up;
+  // An initialization frame sets the origin only while the peer is not Up. A
+  // repeat of the recorded session is ignored, and a restart frame flushes
+  // the peer, whose next initialization frame then gives the origin.
+  assign check_origin      = rx_header_valid && check_init && !active_table[rx_header_peer];
 
   // The number after the expected one is kept in a register of its own, so
   // an accepted frame moves the expected number without an adder behind the check.
@@ -173,19 +174,20 @@ module ctb_rx_unpacker #(
     assign rx_expected_sequence[16*p +: 16] = expected[p];
   end
 
+  // A NAK stays requested until the expected value moves on
+  assign rx_nak_request = nak_sent;
+
   // The scheduler counts a frame's flits against the S2M balance, and takes
   // its M2S credits and the move to Up, on these decisions alone, so that
   // both units treat every frame alike.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rx_ack_valid      <= 1'b0;
-      rx_nak_request    <= '0;
       rx_data_accepted  <= 1'b0;
       rx_flow_accepted  <= 1'b0;
       event_rx_sequence <= 1'b0;
     end else begin
       rx_ack_valid      <= check_report;
-      rx_nak_request    <= PEERS'(check_nak) << rx_header_peer;
       rx_data_accepted  <= check_accept;
       rx_flow_accepted  <= check_report && (check_ack || check_in_sequence);
       event_rx_sequence <= check_drop;

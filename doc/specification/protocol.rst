@@ -74,6 +74,9 @@ unacknowledged frame and every owed credit. It frees the peer's replay pages onc
 has finished any frame for that peer and no beat for it remains in the packer or the write
 queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
 port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
+A frame that the framer took before the flush is sent to its end with the sessions, the
+acknowledgment, the running credit count and the flit mode of the cycle in which it was taken.
+No frame is taken for the peer after the flush.
 
 An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
 beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
@@ -106,8 +109,8 @@ An initialization frame carries the sender's next sequence number, its acknowled
 running credit count, its free credit balance and its session number. The receiver takes the
 sequence number as the next sequence number that it expects, the running credit count as the
 origin of later credit differences and the balance as the number of credits granted at once.
-An initialization frame that arrives while the peer is Up, carries the recorded session and
-echoes the local one is a repeat, and it changes none of these.
+An initialization frame that arrives while the peer is Up changes none of these, whether it is
+a repeat or the restart frame of a new peer session.
 A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
 number equals the recorded one and its echoed session equals the local one. Other frames are
 dropped and counted as sequence drops.
@@ -138,8 +141,10 @@ sent again.
 
 In the other direction a data frame from a peer is accepted only if its sequence number is
 the one expected. Otherwise it is dropped, counted as a sequence drop, and a NAK is sent to
-the peer, at most once for each expected value. Every frame to a peer carries the next
-expected sequence number as its acknowledgment. When that value or the running credit count
+the peer, at most once for each expected value. The NAK goes out only with the expected value
+for which it was requested, and it is not sent when that value moves on before a frame to the
+peer is taken. Every frame to a peer carries the next expected sequence number, as it is when
+the framer takes the frame, as its acknowledgment. When that value or the running credit count
 has changed and no frame has gone to the peer for the acknowledgment delay, an acknowledgment
 frame is sent. While Up, a peer to
 which no frame has gone for the retry timeout is also sent an acknowledgment frame, so that a
