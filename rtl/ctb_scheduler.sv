@@ -74,10 +74,9 @@ module ctb_scheduler #(
   logic        decide_accepted;
   logic [4:0]  decide_flits;
   logic [15:0] decide_credit;
-  logic [10:0] decide_balance;
+  logic [15:0] decide_balance;
   logic [7:0]  decide_session;
   logic [7:0]  decide_echo;
-  logic        decide_balance_ok;
   logic [10:0] difference_previous;
   logic        previous_ok;
   logic [15:0] header_difference_previous;
@@ -123,10 +122,9 @@ module ctb_scheduler #(
   always_ff @(posedge clk) begin
     decide_flits        <= header_flits;
     decide_credit       <= header_credit;
-    decide_balance      <= header_balance[10:0];
+    decide_balance      <= header_balance;
     decide_session      <= header_session;
     decide_echo         <= header_echo;
-    decide_balance_ok   <= (header_balance <= CREDIT_LIMIT);
     difference_previous <= header_difference_previous[10:0];
     previous_ok         <= (header_difference_previous <= CREDIT_LIMIT);
   end
@@ -178,7 +176,7 @@ module ctb_scheduler #(
     logic        owed_load;
     logic        owed_clear;
     logic        owed_add;
-    logic [10:0] owed_amount;
+    logic [15:0] owed_amount;
     logic        release_now;
     logic [15:0] owed_less_one;
     logic [16:0] owed_keep;
@@ -399,7 +397,7 @@ module ctb_scheduler #(
         credit_origin   <= 16'd0;
         credit_error[p] <= 1'b0;
       end else begin
-        credit_error[p] <= (accept_credit && !difference_ok) || (take_init && !decide_balance_ok);
+        credit_error[p] <= accept_credit && !difference_ok;
         if (take_init || (accept_credit && difference_ok)) begin
           credit_origin <= decide_credit;
         end
@@ -417,9 +415,9 @@ module ctb_scheduler #(
     // Taken only with owed_load or owed_add, so no reset
     always_ff @(posedge clk) begin
       if (take_init) begin
-        owed_amount <= decide_balance_ok ? decide_balance : 11'd0;
+        owed_amount <= decide_balance;
       end else if (accept_credit && difference_ok) begin
-        owed_amount <= credit_difference;
+        owed_amount <= {5'd0, credit_difference};
       end
     end
 
@@ -433,8 +431,8 @@ module ctb_scheduler #(
     // Both outcomes of a release are summed in parallel and selected last,
     // because the release decision itself is a long path.
     assign release_now = (state == STATE_UP) && (owed != 16'd0) && (tokens >= 13'd16) && room;
-    assign owed_keep   = {1'b0, owed} + {6'd0, owed_amount};
-    assign owed_take   = {1'b0, owed_less_one} + {6'd0, owed_amount};
+    assign owed_keep   = {1'b0, owed} + {1'b0, owed_amount};
+    assign owed_take   = {1'b0, owed_less_one} + {1'b0, owed_amount};
     assign owed_less_one = owed - 16'd1;
 
     always_ff @(posedge clk) begin
@@ -443,7 +441,7 @@ module ctb_scheduler #(
       end else if (owed_clear) begin
         owed <= 16'd0;
       end else if (owed_load) begin
-        owed <= {5'd0, owed_amount};
+        owed <= owed_amount;
       end else if (owed_add && release_now) begin
         owed <= owed_take[16] ? 16'hFFFF : owed_take[15:0];
       end else if (owed_add) begin

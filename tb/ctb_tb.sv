@@ -895,20 +895,29 @@ module ctb_tb;
     check_passed("credits_at_rest");
   endtask
 
+  // DROPS read alone, with its fields added to the run's totals
+  task automatic read_drops(output logic [7:0] credit_errors);
+    logic [31:0] value;
+    ring_read(REG_DROPS, value);
+    drops_null += longint'(value[15:0]);
+    drops_credit += longint'(value[23:16]);
+    drops_m2s += longint'(value[31:24]);
+    credit_errors = value[23:16];
+  endtask
+
   task automatic read_counters();
     logic [31:0] value;
+    logic [7:0]  credit_errors;
     // Counters are read one by one, so no peer starts a frame of its own meanwhile
     for (int p = 0; p < active_peers; p++) begin
       peers[p].idle_refresh = 1'b0;
     end
     for (int a = 8; a < 16; a++) begin
-      ring_read(8'(a), value);
       if (a == int'(REG_DROPS)) begin
-        drops_null += longint'(value[15:0]);
-        drops_credit += longint'(value[23:16]);
-        drops_m2s += longint'(value[31:24]);
+        read_drops(credit_errors);
       end
       else begin
+        ring_read(8'(a), value);
         counter_total[a] += longint'(value);
       end
     end
@@ -3380,6 +3389,58 @@ module ctb_tb;
     wait_running(one_peer(peer), 6000);
   endtask
 
+  // Credits that the link layer holds for a disabled peer, spent on bursts of data flits that the
+  // bridge discards
+  task automatic spend_held_credits(int peer, int limit);
+    ctb_m2s_burst made;
+    int           flits;
+    int           count;
+    count = 0;
+    while (link.credits[peer] > 0 || link.forced.size() > 0 || link.m2s_valid) begin
+      if (link.credits[peer] > 0 && link.forced.size() == 0 && !link.m2s_valid) begin
+        flits = (link.credits[peer] < max_flits(board.flit_mode[peer])) ? link.credits[peer] :
+                max_flits(board.flit_mode[peer]);
+        made = link.make_burst(peer, flits, 0, 0);
+        made.discard = 1'b1;
+        link.credits[peer] -= flits;
+        link.forced.push_back(made);
+      end
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("M2S credits of disabled peer %0d not spent after %0d cycles", peer, limit));
+      end
+    end
+  endtask
+
+  // The peer grants more than 1,024 credits at once in its initialization frame and returns none
+  // later. The balance is no credit error, and the link layer gets credits up to the 64-beat limit.
+  task automatic large_init_balance(int peer, int balance);
+    logic [7:0] errors;
+    int         size;
+    int         count;
+    quiesce_peer(peer, 4000);
+    void'(board.expect_sweep(peer));
+    read_drops(errors);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    spend_held_credits(peer, 2000);
+    board.m2s_capacity[peer] = balance;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    size = board.flit_mode[peer] ? 5 : 2;
+    count = 0;
+    while (!credits_settled(peer) || size * (link.credits[peer] + 3) < CREDIT_RESERVE_BEATS) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("link layer holds %0d M2S credits of peer %0d %0d cycles after an initialization balance of %0d",
+                             link.credits[peer], peer, count, balance));
+      end
+    end
+    read_drops(errors);
+    expect_counter($sformatf("DROPS credit errors after an initialization balance of %0d", balance), errors, 0);
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -3391,7 +3452,8 @@ module ctb_tb;
     ctb_rx_frame   frame;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
-                  "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "credits_at_rest"});
+                  "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "large_init_balance",
+                  "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3539,6 +3601,11 @@ module ctb_tb;
     // One accept decision for a frame that can move an Initializing peer to Up
     one_accept_decision(last);
     check_passed("one_accept_decision");
+
+    // Initialization balances above 1,024
+    large_init_balance(0, 1025);
+    large_init_balance(0, 2000);
+    check_passed("large_init_balance");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

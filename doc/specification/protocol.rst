@@ -104,6 +104,7 @@ An initialization frame carries the sender's next sequence number, its acknowled
 running credit count, its free credit balance and its session number. The receiver takes the
 sequence number as the next sequence number that it expects, the running credit count as the
 origin of later credit differences and the balance as the number of credits granted at once.
+A balance of any size is valid.
 An initialization frame that arrives while the peer is Up, carries the recorded session and
 echoes the local one is a repeat, and it changes none of these.
 A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
@@ -157,7 +158,8 @@ frame is accepted, and the scheduler takes the frame's credits and any move to U
 decision alone, two cycles later. A flush of the peer in those cycles clears the owed credits and
 the link state, so the frame's effect is then dropped. Every frame carries the running count at
 the moment it is sent, replays included, so an accepted frame never carries a count older than
-one accepted before it. A difference above 1,024 is an error, is ignored and is counted.
+one accepted before it. A difference above 1,024 is an error, is ignored and is counted. Owed credits
+saturate at 65,535.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
 ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
