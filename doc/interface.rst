@@ -59,10 +59,25 @@ Port                    Dir   Width        Clock    Function
 A burst carries the flits of one peer, packed from byte 0 of its first beat, and
 ``cxl_m2s_last`` marks its final beat. ``cxl_m2s_peer`` is constant through a burst. A burst
 holds 1 to 16 flits of 68 bytes (2 to 17 beats) or 1 to 5 flits of 256 bytes (4 to 20 beats),
-in the peer's flit mode, and becomes exactly one frame. The number of flits follows from the
+in the peer's flit mode, and becomes at most one frame. The number of flits follows from the
 number of beats, which is the flit count plus one for 68-byte flits and four times the flit
 count for 256-byte flits. The bytes after the last flit in the final beat are ignored. The
-link layer sends a flit only against a credit released on ``cxl_m2s_credit``.
+link layer sends a flit only against a credit released on ``cxl_m2s_credit``, also to a peer
+that is not Up.
+
+A burst becomes a frame only if its peer is Up when its first beat is taken and no flush of the
+peer follows before the burst is written. A burst for a peer that is not Up is discarded, and a
+burst whose first beat was taken before a flush of its peer is dropped wherever its beats wait.
+Each tracked request of a discarded or dropped burst gets exactly one CmpErr message.
+
+The link layer keeps the M2S credits that it holds when a peer restarts or is disabled, because
+no port tells it so. The bridge counts them, as credits released less flits taken at the port,
+and releases a new session's initialization balance less that count. The link layer therefore
+never holds more credits than the peer granted in its session, unless the balance is below the
+credits held at the restart, and never more than 64 beats of replay space (32 credits of 68-byte
+flits or 12 of 256-byte flits). A burst that is discarded or dropped gives its credits back
+once the new session's balance has been taken. A core reset clears the count, so the link layer
+drops its M2S credits of every peer when the core is reset.
 
 1.3 West S2M port
 -----------------
@@ -124,7 +139,10 @@ protocol (at least 8 retry timeouts plus the longest round trip of 1,300 cycles)
 raises ``RETRY_TIMEOUT`` must raise ``QUIET_TIME`` with it.
 
 Registers that set a link's identity or framing are written only while the link is disabled,
-because a change in mid-session would reach the peer in the middle of a frame. A write of
+because a change in mid-session would reach the peer in the middle of a frame. The flit mode in
+``PEER_CONFIG`` is changed only while the link layer holds no M2S credit of the peer, for example
+after a core reset or after it has spent them on bursts to the disabled peer, because the replay
+space reserved for a held credit depends on the mode. A write of
 ``PEER_CONFIG``, ``PEER_MAC_LOW``, ``PEER_MAC_HIGH`` or ``RETRY_TIMEOUT`` while the peer's bit
 in ``ENABLE`` is set, and a write of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` while any bit in
 ``ENABLE`` is set, ends with an error status and changes nothing. ``PAGE_CAP``,
@@ -205,10 +223,12 @@ Register read of a counter and a counted event      The read returns the value b
                                                     is kept for the next read.
 CmpErr message and a burst that has not started     The CmpErr message leaves first, after the end of the burst in
                                                     progress.
-Flush of a peer and an M2S burst of that peer in    The rest of the burst is dropped. Each tracked request of the
-progress                                            burst gets exactly one CmpErr message, from the sweep if it
-                                                    was allocated before the flush and from its own error
-                                                    completion after it.
+Flush of a peer and an M2S burst of that peer in    A burst whose first beat was taken before the flush is dropped,
+progress                                            wherever its beats wait. Each tracked request of the burst
+                                                    gets exactly one CmpErr message, from the sweep if it was
+                                                    allocated before the flush and from its own error completion
+                                                    after it. A burst whose first beat is taken after the flush
+                                                    belongs to the peer's next session.
 A peer's data or acknowledgment frame of the        The frame is accepted and moves the peer to Up. A data frame
 recorded session while the peer is Initializing     in sequence leaves on the west port.
 =================================================== =============================================================

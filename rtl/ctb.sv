@@ -159,6 +159,7 @@ module ctb #(
   logic [2:0]          remap_peer;
   logic                remap_first;
   logic                remap_last;
+  logic                remap_stale;
   logic                remap_ready;
   logic                pack_valid;
   logic [511:0]        pack_data;
@@ -166,9 +167,13 @@ module ctb #(
   logic                pack_first;
   logic                pack_last;
   logic [4:0]          pack_flits;
+  logic                pack_stale;
   logic                pack_ready;
   logic [PEERS-1:0]    replay_room;
-  logic [PEERS-1:0]    reservation_clear;
+  logic [PEERS-1:0]    reservation_return;
+  logic [PEERS-1:0]    m2s_flit;
+  logic                m2s_flit_discarded;
+  logic                m2s_flit_stale;
   logic [PEERS-1:0]    flush_busy;
   logic [PEERS-1:0]    retry_limit;
   logic [PEERS-1:0]    ack_send;
@@ -306,12 +311,16 @@ module ctb #(
     .error_request_tag    (error_request_tag),
     .error_request_ready  (error_request_ready),
     .event_m2s_drop       (event_m2s_drop),
+    .m2s_flit             (m2s_flit),
+    .m2s_flit_discarded   (m2s_flit_discarded),
+    .m2s_flit_stale       (m2s_flit_stale),
     .remap_valid          (remap_valid),
     .remap_ready          (remap_ready),
     .remap_data           (remap_data),
     .remap_peer           (remap_peer),
     .remap_first          (remap_first),
-    .remap_last           (remap_last)
+    .remap_last           (remap_last),
+    .remap_stale          (remap_stale)
   );
 
   ctb_tx_packer #(.PEERS(PEERS)) u_tx_packer (
@@ -325,13 +334,15 @@ module ctb #(
     .remap_peer     (remap_peer),
     .remap_first    (remap_first),
     .remap_last     (remap_last),
+    .remap_stale    (remap_stale),
     .pack_valid     (pack_valid),
     .pack_ready     (pack_ready),
     .pack_data      (pack_data),
     .pack_peer      (pack_peer),
     .pack_first     (pack_first),
     .pack_last      (pack_last),
-    .pack_flits     (pack_flits)
+    .pack_flits     (pack_flits),
+    .pack_stale     (pack_stale)
   );
 
   ctb_replay #(.PEERS(PEERS)) u_replay (
@@ -345,6 +356,7 @@ module ctb #(
     .pack_first       (pack_first),
     .pack_last        (pack_last),
     .pack_flits       (pack_flits),
+    .pack_stale       (pack_stale),
     .peer_active      (peer_active),
     .peer_flit_mode   (peer_flit_mode),
     .page_cap         (page_cap),
@@ -355,7 +367,7 @@ module ctb #(
     .rx_ack_sequence  (rx_ack_sequence),
     .rx_ack_nak       (rx_ack_nak),
     .credit_released  (cxl_m2s_credit),
-    .reservation_clear (reservation_clear),
+    .reservation_return (reservation_return),
     .replay_room      (replay_room),
     .flush_busy       (flush_busy),
     .retry_limit      (retry_limit),
@@ -581,6 +593,9 @@ module ctb #(
     .rx_data_accepted   (rx_data_accepted),
     .rx_flow_accepted   (rx_flow_accepted),
     .replay_room        (replay_room),
+    .m2s_flit           (m2s_flit),
+    .m2s_flit_discarded (m2s_flit_discarded),
+    .m2s_flit_stale     (m2s_flit_stale),
     .flush_busy         (flush_busy),
     .retry_limit        (retry_limit),
     .cxl_s2m_credit     (cxl_s2m_credit),
@@ -595,7 +610,7 @@ module ctb #(
     .s2m_credit_balance (s2m_credit_balance),
     .link_state         (link_state),
     .cxl_m2s_credit     (cxl_m2s_credit),
-    .reservation_clear  (reservation_clear),
+    .reservation_return (reservation_return),
     .event_credit_error (event_credit_error)
   );
 

@@ -17,6 +17,7 @@ module ctb_replay #(
   input  logic                 pack_first,
   input  logic                 pack_last,
   input  logic [4:0]           pack_flits,
+  input  logic                 pack_stale,
 
   // Configuration and link control
   input  logic [PEERS-1:0]     peer_active,
@@ -33,7 +34,7 @@ module ctb_replay #(
 
   // Status
   input  logic [PEERS-1:0]     credit_released,
-  input  logic [PEERS-1:0]     reservation_clear,
+  input  logic [PEERS-1:0]     reservation_return,
   output logic [PEERS-1:0]     replay_room,
   output logic [PEERS-1:0]     flush_busy,
   output logic [PEERS-1:0]     retry_limit,
@@ -385,6 +386,7 @@ module ctb_replay #(
   logic         wreg_first;
   logic         wreg_last;
   logic [4:0]   wreg_flits;
+  logic         wreg_stale;
 
   logic         wskid_valid;
   logic [511:0] wskid_data;
@@ -392,6 +394,7 @@ module ctb_replay #(
   logic         wskid_first;
   logic         wskid_last;
   logic [4:0]   wskid_flits;
+  logic         wskid_stale;
 
   logic         pack_take;
   logic         wreg_load;
@@ -462,6 +465,32 @@ module ctb_replay #(
     wskid_first <= pack_first;
     wskid_last  <= pack_last;
     wskid_flits <= pack_flits;
+  end
+
+  // A beat of a burst whose first beat came before a flush of its peer is
+  // dropped, so each held beat takes the flush of its own peer
+  logic [7:0] flush_table;
+
+  assign flush_table = 8'(peer_flush);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      wreg_stale  <= 1'b0;
+      wskid_stale <= 1'b0;
+    end else begin
+      if (wreg_load && wskid_valid) begin
+        wreg_stale <= wskid_stale || flush_table[wskid_peer];
+      end else if (wreg_load) begin
+        wreg_stale <= pack_stale || flush_table[pack_peer];
+      end else begin
+        wreg_stale <= wreg_stale || flush_table[wreg_peer];
+      end
+      if (pack_take && !wreg_load) begin
+        wskid_stale <= pack_stale || flush_table[pack_peer];
+      end else begin
+        wskid_stale <= wskid_stale || flush_table[wskid_peer];
+      end
+    end
   end
 
   // Write slot, one beat between the write decision and the issue entries
@@ -574,7 +603,7 @@ module ctb_replay #(
   end
 
   always_comb begin
-    w_drop        = !w_peer_ok || w_flush || w_drop_burst || (wreg_first && !w_active);
+    w_drop        = !w_peer_ok || w_flush || w_drop_burst || wreg_stale || (wreg_first && !w_active);
     w_need_page   = w_chain_empty || (w_tail_offset == 3'd4);
     w_bank        = w_need_page ? 2'd0 : w_tail_offset[1:0];
     w_row         = w_need_page ? pop_page : w_tail_page;
@@ -602,7 +631,7 @@ module ctb_replay #(
       logic       block;
       peer_need_page[p] = chain_empty[p] || (tail_offset[p] == 3'd4);
       held              = wreg_first && window_full[p];
-      drop              = flush_pending[p] || drop_burst[p] || (wreg_first && !peer_active[p]);
+      drop              = flush_pending[p] || drop_burst[p] || wreg_stale || (wreg_first && !peer_active[p]);
       block             = held || (peer_need_page[p] && !pop_allowed[p]) ||
                           (peer_need_page[p] && pop_from_list && list_head_wait) || slot_busy;
       peer_accept[p]    = !drop && !block;
@@ -614,9 +643,11 @@ module ctb_replay #(
   assign w_accept = (write_peer != '0);
   assign w_pop    = ((write_peer & peer_need_page) != '0);
 
-  // Reservation returned by a written frame: the most beats that each of its
-  // flits can take, 2 for 68-byte and 5 for 256-byte flits. It is delayed to
-  // the cycle in which the space registers first count the frame's last beat.
+  // Reservation returned by a frame written or dropped here: the most beats
+  // that each of its flits can take, 2 for 68-byte and 5 for 256-byte flits.
+  // It is delayed to the cycle in which the space registers first count the
+  // frame's last beat. One credit's share comes back for each flit of a burst
+  // that the remap discarded.
   logic [PEERS-1:0]    window_open;
   logic [PEERS*12-1:0] space_cap;
   logic [PEERS*12-1:0] space_pool;
@@ -629,14 +660,15 @@ module ctb_replay #(
       credit_return         <= '0;
     end else begin
       for (int p = 0; p < PEERS; p++) begin
-        if (write_peer[p] && wreg_last) begin
+        if (wreg_valid && wreg_select[p] && write_consume && wreg_last) begin
           credit_return_written[7*p +: 7] <= peer_flit_mode[p] ? ({wreg_flits, 2'b00} + 7'(wreg_flits)) :
                                                                  {1'b0, wreg_flits, 1'b0};
         end else begin
           credit_return_written[7*p +: 7] <= 7'd0;
         end
+        credit_return[7*p +: 7] <= credit_return_written[7*p +: 7] +
+                                   (reservation_return[p] ? (peer_flit_mode[p] ? 7'd5 : 7'd2) : 7'd0);
       end
-      credit_return <= credit_return_written;
     end
   end
 
@@ -1890,9 +1922,10 @@ module ctb_replay #(
   // Replay beats reserved for released M2S credits. A credit reserves the
   // most beats that its flit can take, so that every burst sent against
   // released credits finds its space and never holds the shared M2S stream.
-  // A written frame returns its flits' share, and the scheduler's clear of
-  // the owed credits returns all of it. At most 64 beats are reserved per
-  // peer, so that credits held by an idle link layer keep little of the pool.
+  // Each burst returns its flits' share when it is written, dropped or
+  // discarded, and a flush keeps the share of the credits that the link
+  // layer still holds. At most 64 beats are reserved per peer, so that
+  // credits held by an idle link layer keep little of the pool.
   localparam logic [12:0] RESERVE_LIMIT = 13'd64;
 
   logic [PEERS-1:0][11:0] reserved;
@@ -1928,8 +1961,6 @@ module ctb_replay #(
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        reserved[p] <= '0;
-      end else if (reservation_clear[p]) begin
         reserved[p] <= '0;
       end else if (credit_released[p]) begin
         reserved[p] <= reserved_take[11:0];

@@ -29,6 +29,9 @@ module ctb_scheduler #(
 
   // Credit sources
   input  logic [PEERS-1:0]    replay_room,
+  input  logic [PEERS-1:0]    m2s_flit,
+  input  logic                m2s_flit_discarded,
+  input  logic                m2s_flit_stale,
   input  logic [PEERS-1:0]    flush_busy,
   input  logic [PEERS-1:0]    retry_limit,
   input  logic [PEERS-1:0]    cxl_s2m_credit,
@@ -45,7 +48,7 @@ module ctb_scheduler #(
   output logic [PEERS*16-1:0] s2m_credit_balance,
   output logic [PEERS*2-1:0]  link_state,
   output logic [PEERS-1:0]    cxl_m2s_credit,
-  output logic [PEERS-1:0]    reservation_clear,
+  output logic [PEERS-1:0]    reservation_return,
   output logic                event_credit_error
 );
 
@@ -57,6 +60,11 @@ module ctb_scheduler #(
   localparam logic [3:0] FRAME_INIT = 4'd2;
 
   localparam logic [15:0] CREDIT_LIMIT = 16'd1024;
+
+  // Owed count limited to 65,535. The sums never reach -65,536.
+  function automatic logic signed [16:0] owed_saturated(input logic signed [17:0] sum);
+    owed_saturated = (sum[16] && !sum[17]) ? 17'sh0FFFF : sum[16:0];
+  endfunction
 
   // Header input register
   logic        header_valid;
@@ -141,7 +149,9 @@ module ctb_scheduler #(
     logic [7:0]  session_next;
     logic [7:0]  recorded_session;
     logic [15:0] credit_origin;
-    logic [15:0] owed;
+    logic signed [16:0] owed;
+    logic [6:0]  held;
+    logic        granted;
     logic [12:0] tokens;
     logic [12:0] tokens_keep;
     logic [12:0] tokens_take;
@@ -178,9 +188,14 @@ module ctb_scheduler #(
     logic        owed_add;
     logic [15:0] owed_amount;
     logic        release_now;
-    logic [15:0] owed_less_one;
-    logic [16:0] owed_keep;
-    logic [16:0] owed_take;
+    logic        flit_spent;
+    logic        flit_back;
+    logic [6:0]  held_keep;
+    logic [6:0]  held_take;
+    logic [15:0] owed_addend;
+    logic signed [17:0] owed_loaded;
+    logic signed [17:0] owed_keep;
+    logic signed [17:0] owed_take;
 
     // S2M credits
     logic        s2m_credit_pulse;
@@ -421,33 +436,63 @@ module ctb_scheduler #(
       end
     end
 
-    // Owed credits are released only while the replay unit has room for the
-    // credit. The replay unit keeps the reservation, and a cleared owed count
-    // clears it, because the link layer drops the peer's credits when the
-    // session restarts.
-    assign room                 = replay_room[p];
-    assign reservation_clear[p] = owed_clear;
-
-    // Both outcomes of a release are summed in parallel and selected last,
-    // because the release decision itself is a long path.
-    assign release_now = (state == STATE_UP) && (owed != 16'd0) && (tokens >= 13'd16) && room;
-    assign owed_keep   = {1'b0, owed} + {1'b0, owed_amount};
-    assign owed_take   = {1'b0, owed_less_one} + {1'b0, owed_amount};
-    assign owed_less_one = owed - 16'd1;
+    // Credits held by the link layer, as pulses released less flits taken at
+    // the port. A flit beyond the count was sent without a credit and counts
+    // nothing. A flit of a burst that never becomes a frame of the session
+    // gives its credit back to the owed count once the session's balance is
+    // loaded, because the balance was granted for the credits held before.
+    // A discarded burst never reaches the replay unit, so the reservation of
+    // each of its flits that spent a credit is returned from here. The replay
+    // unit returns that of a burst that it drops.
+    assign flit_spent = m2s_flit[p] && (held != 7'd0);
+    assign flit_back  = flit_spent && (m2s_flit_discarded || m2s_flit_stale) && (granted || owed_load);
+    assign held_keep  = held - 7'(flit_spent);
+    assign held_take  = held + 7'(!flit_spent);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        owed <= 16'd0;
+        held                  <= 7'd0;
+        granted               <= 1'b0;
+        reservation_return[p] <= 1'b0;
+      end else begin
+        held                  <= release_now ? held_take : held_keep;
+        reservation_return[p] <= flit_spent && m2s_flit_discarded;
+        if (owed_clear) begin
+          granted <= 1'b0;
+        end else if (owed_load) begin
+          granted <= 1'b1;
+        end
+      end
+    end
+
+    // Owed credits are released only while the replay unit has room for the
+    // credit. A new balance is owed less the credits that the link layer
+    // still holds, which may leave a debt for later credit differences to
+    // pay. The count saturates at 65,535.
+    assign room = replay_room[p];
+
+    // Both outcomes of a release are summed in parallel and selected last,
+    // because the release decision itself is a long path. Before a balance
+    // is loaded the count stays zero, so nothing is released in the load
+    // cycle.
+    assign release_now = (state == STATE_UP) && !owed[16] && (owed != 17'sd0) && (tokens >= 13'd16) && room;
+    assign owed_addend = owed_add ? owed_amount : 16'd0;
+    assign owed_loaded = $signed({2'b00, owed_amount}) - $signed({11'd0, held}) + $signed({17'd0, flit_back});
+    assign owed_keep   = $signed({owed[16], owed}) + $signed({2'b00, owed_addend}) + $signed({17'd0, flit_back});
+    assign owed_take   = $signed({owed[16], owed}) - 18'sd1 + $signed({2'b00, owed_addend}) +
+                         $signed({17'd0, flit_back});
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        owed <= 17'sd0;
       end else if (owed_clear) begin
-        owed <= 16'd0;
+        owed <= 17'sd0;
       end else if (owed_load) begin
-        owed <= owed_amount;
-      end else if (owed_add && release_now) begin
-        owed <= owed_take[16] ? 16'hFFFF : owed_take[15:0];
-      end else if (owed_add) begin
-        owed <= owed_keep[16] ? 16'hFFFF : owed_keep[15:0];
+        owed <= owed_saturated(owed_loaded);
       end else if (release_now) begin
-        owed <= owed_less_one;
+        owed <= owed_saturated(owed_take);
+      end else begin
+        owed <= owed_saturated(owed_keep);
       end
     end
 

@@ -18,6 +18,7 @@ module ctb_tx_packer #(
   input  logic [2:0]         remap_peer,
   input  logic               remap_first,
   input  logic               remap_last,
+  input  logic               remap_stale,
 
   // Frame beats to the replay buffer
   output logic               pack_valid,
@@ -26,7 +27,8 @@ module ctb_tx_packer #(
   output logic [2:0]         pack_peer,
   output logic               pack_first,
   output logic               pack_last,
-  output logic [4:0]         pack_flits
+  output logic [4:0]         pack_flits,
+  output logic               pack_stale
 );
 
   localparam logic [1:0] PHASE_BURST = 2'd0;
@@ -99,6 +101,7 @@ module ctb_tx_packer #(
     pack_first  = remap_first;
     pack_last   = beat_end && (beat_pad == 3'd0);
     pack_flits  = beat_flits;
+    pack_stale  = remap_stale;
     case (phase)
       PHASE_BURST: begin
         pack_valid  = remap_valid;
@@ -111,6 +114,8 @@ module ctb_tx_packer #(
         pack_first = 1'b0;
         pack_last  = (pad_left == 3'd1);
         pack_flits = flits;
+        // The replay unit drops the padding of a frame whose beats it dropped
+        pack_stale = 1'b0;
       end
       default: begin
         remap_ready = 1'b1;

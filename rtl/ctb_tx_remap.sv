@@ -37,13 +37,19 @@ module ctb_tx_remap #(
   input  logic               error_request_ready,
   output logic               event_m2s_drop,
 
+  // Flits taken at the port, for the credits that the link layer holds
+  output logic [PEERS-1:0]   m2s_flit,
+  output logic               m2s_flit_discarded,
+  output logic               m2s_flit_stale,
+
   // Remapped bursts to the packer
   output logic               remap_valid,
   input  logic               remap_ready,
   output logic [511:0]       remap_data,
   output logic [2:0]         remap_peer,
   output logic               remap_first,
-  output logic               remap_last
+  output logic               remap_last,
+  output logic               remap_stale
 );
 
   // ==========================================================================
@@ -86,6 +92,8 @@ module ctb_tx_remap #(
   logic [4:0]  in_index;
   logic        in_mode;
   logic        in_discard;
+  logic [2:0]  in_peer;
+  logic        in_stale;
 
   logic        port_take;
   logic        port_first;
@@ -97,6 +105,9 @@ module ctb_tx_remap #(
   logic [21:0] port_header;
   logic        port_peer_active;
   logic        port_peer_mode;
+  logic        port_stale;
+  logic        port_flit;
+  logic [7:0]  flush_table;
 
   always_comb begin
     port_peer_active = 1'b0;
@@ -128,6 +139,18 @@ module ctb_tx_remap #(
                    cxl_m2s_data[32*port_position]};
   end
 
+  // A burst whose first beat came before a flush of its peer is stale and
+  // never becomes a frame, wherever its beats wait. Every beat in the remap
+  // takes the flush of its own peer, and so does the rest of the burst at the
+  // port.
+  assign flush_table = 8'(peer_flush);
+  assign port_stale  = in_burst && (in_stale || flush_table[in_peer]);
+
+  // Flit count by beat: a 68-byte burst of N flits has N + 1 beats and counts
+  // no flit on its second beat, a 256-byte burst counts one flit every four
+  // beats.
+  assign port_flit = port_mode ? (port_index[1:0] == 2'd0) : (port_index != 5'd1);
+
   // Two entries behind a registered ready
   logic         main_valid;
   logic [511:0] main_data;
@@ -138,6 +161,7 @@ module ctb_tx_remap #(
   logic         main_has_header;
   logic [3:0]   main_position;
   logic [21:0]  main_word;
+  logic         main_stale;
 
   logic         skid_valid;
   logic [511:0] skid_data;
@@ -148,6 +172,7 @@ module ctb_tx_remap #(
   logic         skid_has_header;
   logic [3:0]   skid_position;
   logic [21:0]  skid_word;
+  logic         skid_stale;
 
   logic         ready_q;
   logic         main_pop;
@@ -175,6 +200,8 @@ module ctb_tx_remap #(
       in_index   <= '0;
       in_mode    <= 1'b0;
       in_discard <= 1'b0;
+      in_peer    <= '0;
+      in_stale   <= 1'b0;
     end else begin
       ready_q    <= !skid_next_valid;
       skid_valid <= skid_next_valid;
@@ -185,10 +212,29 @@ module ctb_tx_remap #(
         in_burst   <= !cxl_m2s_last;
         in_mode    <= port_mode;
         in_discard <= port_discard;
+        in_peer    <= cxl_m2s_peer;
+        in_stale   <= port_stale;
         if (port_index != 5'd31) begin
           in_index <= port_index + 5'd1;
         end
+      end else if (port_stale) begin
+        in_stale   <= 1'b1;
       end
+    end
+  end
+
+  // Flits taken, one cycle later
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      m2s_flit           <= '0;
+      m2s_flit_discarded <= 1'b0;
+      m2s_flit_stale     <= 1'b0;
+    end else begin
+      for (int p = 0; p < PEERS; p++) begin
+        m2s_flit[p] <= port_take && port_flit && (cxl_m2s_peer == 3'(p));
+      end
+      m2s_flit_discarded <= port_discard;
+      m2s_flit_stale     <= port_stale;
     end
   end
 
@@ -241,6 +287,27 @@ module ctb_tx_remap #(
     skid_has_header <= port_has_header;
     skid_position   <= port_position;
     skid_word       <= port_header;
+  end
+
+  // Stale flags follow every flush, so they run on the free clock
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      main_stale <= 1'b0;
+      skid_stale <= 1'b0;
+    end else begin
+      if (main_load && skid_valid) begin
+        main_stale <= skid_stale || flush_table[skid_peer];
+      end else if (main_load && port_take) begin
+        main_stale <= port_stale;
+      end else if (main_valid) begin
+        main_stale <= main_stale || flush_table[main_peer];
+      end
+      if (port_take && (skid_valid || !main_load)) begin
+        skid_stale <= port_stale;
+      end else if (skid_valid) begin
+        skid_stale <= skid_stale || flush_table[skid_peer];
+      end
+    end
   end
 
   // ==========================================================================
@@ -464,6 +531,20 @@ module ctb_tx_remap #(
   assign allocate     = stage_take && tracked;
   assign prefetch_pop = allocate;
 
+  // Request that loses its peer at this stage. The tracker sweep does not
+  // complete entries written after a flush, so a tracked request of a stale
+  // burst allocated from the flush on is completed with an error, and so is
+  // one allocated while its peer is not Up.
+  logic [7:0] active_table;
+  logic       main_peer_active;
+  logic       main_peer_flush;
+  logic       request_lost;
+
+  assign active_table     = 8'(peer_active);
+  assign main_peer_active = active_table[main_peer];
+  assign main_peer_flush  = flush_table[main_peer];
+  assign request_lost     = main_discard || main_stale || !main_peer_active;
+
   // Local tag in bits 8:0 of the tag field
   always_comb begin
     rewritten = main_data;
@@ -477,8 +558,12 @@ module ctb_tx_remap #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       remap_valid <= 1'b0;
+      remap_stale <= 1'b0;
     end else if (output_space) begin
       remap_valid <= stage_take && !main_discard;
+      remap_stale <= main_stale || main_peer_flush;
+    end else begin
+      remap_stale <= remap_stale || flush_table[remap_peer];
     end
   end
 
@@ -496,37 +581,6 @@ module ctb_tx_remap #(
     remap_peer  <= main_peer;
     remap_first <= main_first;
     remap_last  <= main_last;
-  end
-
-  // Burst that lost its peer at this stage. A flush of the peer while one of
-  // its bursts is open here makes the replay drop the rest of that burst, and
-  // the tracker sweep does not complete entries written after the flush, so
-  // every tracked request allocated from then on to the burst's last beat is
-  // completed with an error. So is one allocated while its peer is not Up.
-  logic [7:0] active_table;
-  logic [7:0] flush_table;
-  logic       main_peer_active;
-  logic       main_peer_flush;
-  logic       stage_open;
-  logic       burst_lost;
-  logic       request_lost;
-
-  assign active_table     = 8'(peer_active);
-  assign flush_table      = 8'(peer_flush);
-  assign main_peer_active = active_table[main_peer];
-  assign main_peer_flush  = flush_table[main_peer];
-  assign request_lost     = main_discard || burst_lost || !main_peer_active;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      stage_open <= 1'b0;
-      burst_lost <= 1'b0;
-    end else if (stage_take) begin
-      stage_open <= !main_last;
-      burst_lost <= !main_last && (burst_lost || !main_peer_active || main_peer_flush);
-    end else if (stage_open && main_peer_flush) begin
-      burst_lost <= 1'b1;
-    end
   end
 
   // Tracker write

@@ -48,8 +48,6 @@ module ctb_tb;
   // Least rate of the distant peer in long_rtt (specification, Replay coverage)
   localparam int LONG_RTT_BEATS_PER_KCYCLE = 665;
 
-  // Most replay beats that the bridge reserves for one peer's credits (specification, M2S credits)
-  localparam int CREDIT_RESERVE_BEATS = 64;
   localparam logic [7:0] PEER_STATUS        = 8'h5;
   localparam logic [7:0] PEER_LATENCY       = 8'h6;
   localparam logic [7:0] PEER_SEQUENCE      = 8'h7;
@@ -765,6 +763,13 @@ module ctb_tb;
     stop_traffic();
     wait_quiet(limit, "drain");
   endtask
+
+  // A burst that never becomes a frame owes a CmpErr for each of its tracked requests
+  function automatic void owe_burst_errors(ctb_m2s_burst made);
+    void'(board.expect_burst_cmperr(made));
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+  endfunction
 
   // Burst with credits, outside the random traffic
   function automatic void single_burst(int peer, int flits, int tracked_percent);
@@ -1853,6 +1858,63 @@ module ctb_tb;
     start_traffic(one_peer(peer));
   endtask
 
+  // The other peer holds every tag, so the first beat of a tracked request of the peer waits in the
+  // remap and, for 68-byte flits, the peer's next burst waits at the port. The peer restarts and is
+  // Up again before a tag frees. The waiting request's burst was taken before the flush: it never
+  // becomes a frame, and its request gets a CmpErr. The next burst, taken after the restart, is a
+  // frame of the new session sent on credits that the link layer kept, and the link layer never
+  // holds more than 64 beats of the peer's credits.
+  task automatic restart_with_bursts_waiting(int peer, int other);
+    ctb_m2s_burst stale;
+    ctb_m2s_burst next;
+    int           count;
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    fill_tracker(other, 12000, "tracker fill before the restart");
+
+    single_burst(peer, 1, 100);
+    stale = link.forced[link.forced.size() - 1];
+    single_burst(peer, 3, 100);
+    next = link.forced[link.forced.size() - 1];
+    count = 0;
+    while (!((link.m2s_valid && link.burst == next) || (link.m2s_valid && link.burst == stale && link.beat_index > 0))
+           || cxl_m2s_ready) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("tracked request of peer %0d not held at the M2S port", peer));
+      end
+    end
+    wait_cycles(20);
+
+    // The held request is owed a CmpErr, whether its burst still waits at the port or was taken
+    if (link.m2s_valid && link.burst == stale) begin
+      owe_burst_errors(stale);
+    end
+    void'(board.sweep_in_transit(peer));
+    peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_running(one_peer(peer), 6000);
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the restart");
+    if (stale.accepted || next.accepted || board.cmperr_pending() == 0) begin
+      board.fail($sformatf("bursts of peer %0d moved before a tag was free", peer));
+    end
+
+    // The next burst counts against the new session
+    board.m2s_in_flight[peer] += next.flits;
+    peers[other].release_responses();
+    wait_until_cmperr_done(4000, "burst taken before a restart");
+    count = 0;
+    while (!next.accepted) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("burst of peer %0d taken after its restart not received", peer));
+      end
+    end
+    check_passed("stale_burst_after_restart");
+    check_passed("kept_credits_after_restart");
+  endtask
+
   task automatic test_disable();
     ctb_rx_frame stale;
     int          swept_tag;
@@ -1865,7 +1927,8 @@ module ctb_tb;
                   "old_session_after_enable",
                   "swept_tag_completion_dropped", "other_peer_tag_completion_dropped",
                   "disable_with_frames_in_transit", "disable_during_send_pool_low", "remote_peer_reset",
-                  "others_run_while_one_peer_withholds", "credits_at_rest", "disable_counters"});
+                  "others_run_while_one_peer_withholds", "stale_burst_after_restart",
+                  "kept_credits_after_restart", "credits_at_rest", "disable_counters"});
     watchdog_cycles = 80000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -1979,6 +2042,8 @@ module ctb_tb;
     peers[last].mute = 1'b0;
     check_passed("others_run_while_one_peer_withholds");
 
+    drain(8000);
+    restart_with_bursts_waiting(0, 1);
     drain(8000);
     check_credits(all_peers(), "disable");
     read_counters();
@@ -2544,7 +2609,6 @@ module ctb_tb;
   // one CmpErr, and the tags must all come back.
   task automatic flush_in_mid_burst(int peer, bit enable_first);
     ctb_m2s_burst made;
-    logic [31:0]  word;
     int           flits;
     int           count;
     quiesce_peer(peer, 4000);
@@ -2573,15 +2637,7 @@ module ctb_tb;
     wait_cycles(40);
 
     // Every tracked request of the burst is owed a CmpErr from here on
-    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
-      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
-                         made.payload[offset + 3]);
-      if (word_is_tracked_request(word)) begin
-        board.expect_cmperr(peer, word_tag(word));
-      end
-    end
-    made.discard = 1'b1;
-    made.errors_owed = 1'b1;
+    owe_burst_errors(made);
     void'(board.expect_sweep(peer));
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
     ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
@@ -2916,6 +2972,7 @@ module ctb_tb;
       end
       made.discard = 1'b1;
       made.errors_owed = 1'b1;
+      link.spend_stale(peer, made.flits);
       link.forced.push_back(made);
     end
     last_cmperr = board.cmperr_received;

@@ -8,6 +8,9 @@ package ctb_tb_pkg;
 
   localparam int MAX_PEERS = 8;
 
+  // Most replay beats that the bridge reserves for one peer's credits (specification, Credits)
+  localparam int CREDIT_RESERVE_BEATS = 64;
+
   // Peers of the design, read from its register map at power-up
   int active_peers = 4;
 
@@ -285,23 +288,29 @@ package ctb_tb_pkg;
       return swept;
     endfunction
 
+    // Every tracked request of a burst that never becomes a frame is owed a CmpErr
+    function int expect_burst_cmperr(ctb_m2s_burst burst);
+      int          owed;
+      logic [31:0] word;
+      owed = 0;
+      for (int offset = 0; offset < burst.payload.size(); offset += flit_bytes(burst.flit_mode)) begin
+        word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
+                           burst.payload[offset + 3]);
+        if (word_is_tracked_request(word)) begin
+          expect_cmperr(burst.peer, word_tag(word));
+          owed++;
+        end
+      end
+      return owed;
+    endfunction
+
     // Disable while frames are on their way: every request still in flight is owed a CmpErr
     function int sweep_in_transit(int peer);
-      int          swept;
-      logic [31:0] word;
-      int          size;
+      int swept;
       swept = expect_sweep(peer);
       foreach (m2s_expected[peer][i]) begin
         m2s_expected[peer][i].swept = 1'b1;
-        size = flit_bytes(m2s_expected[peer][i].flit_mode);
-        for (int offset = 0; offset < m2s_expected[peer][i].payload.size(); offset += size) begin
-          word = header_word(m2s_expected[peer][i].payload[offset], m2s_expected[peer][i].payload[offset + 1],
-                             m2s_expected[peer][i].payload[offset + 2], m2s_expected[peer][i].payload[offset + 3]);
-          if (word_is_tracked_request(word)) begin
-            expect_cmperr(peer, word_tag(word));
-            swept++;
-          end
-        end
+        swept += expect_burst_cmperr(m2s_expected[peer][i]);
       end
       return swept;
     endfunction
@@ -685,7 +694,6 @@ package ctb_tb_pkg;
       nak_pending = 1'b0;
       nak_done = 1'b0;
       ack_due = 1'b0;
-      board.zero_m2s_credits[index] = 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -853,7 +861,6 @@ package ctb_tb_pkg;
       nak_done = 1'b0;
       ack_due = 1'b0;
       board.m2s_in_flight[index] = 0;
-      board.zero_m2s_credits[index] = 1'b1;
     endfunction
 
     function void take_acknowledgment(tunnel_header_t header);
@@ -1550,11 +1557,18 @@ package ctb_tb_pkg;
       return made;
     endfunction
 
-    // Burst to a peer that is not up, sent without credits
+    // Credits spent on a burst to a peer that is not Up. A link layer that holds fewer, as after a
+    // core reset, sends the rest without credits, which the bridge counts as nothing.
+    function void spend_stale(int peer, int flits);
+      credits[peer] -= (flits < credits[peer]) ? flits : credits[peer];
+    endfunction
+
+    // Burst to a peer that is not Up
     function void force_burst(int peer, int flits, int tracked_percent);
       ctb_m2s_burst made;
       made = make_burst(peer, flits, tracked_percent, 0);
       made.discard = 1'b1;
+      spend_stale(peer, flits);
       forced.push_back(made);
     endfunction
 
@@ -1586,7 +1600,6 @@ package ctb_tb_pkg;
     function void m2s_edge(input bit ready, input logic [MAX_PEERS-1:0] credit, input bit in_reset,
                            output bit valid, output logic [511:0] data, output logic [2:0] peer,
                            output bit last);
-      logic [31:0] word;
       for (int p = 0; p < active_peers; p++) begin
         // Pulses of the cycles in which the reset takes hold belong to the old session
         if (credit[p] && !in_reset) begin
@@ -1601,6 +1614,10 @@ package ctb_tb_pkg;
         if (credits[p] + board.m2s_in_flight[p] > board.m2s_capacity[p]) begin
           board.fail($sformatf("link layer holds %0d M2S credits of peer %0d with %0d flits in flight, above its capacity %0d",
                                credits[p], p, board.m2s_in_flight[p], board.m2s_capacity[p]));
+        end
+        if (credits[p] * (board.flit_mode[p] ? 5 : 2) > CREDIT_RESERVE_BEATS) begin
+          board.fail($sformatf("link layer holds %0d M2S credits of peer %0d, %0d beats of replay space above the limit of %0d",
+                               credits[p], p, credits[p] * (board.flit_mode[p] ? 5 : 2), CREDIT_RESERVE_BEATS));
         end
       end
 
@@ -1634,13 +1651,8 @@ package ctb_tb_pkg;
           m2s_valid = 1'b1;
 
           // The CmpErr of a refused request can leave before the burst's last beat is taken
-          for (int offset = 0; offset < burst.payload.size() && burst.discard && !burst.errors_owed;
-               offset += flit_bytes(burst.flit_mode)) begin
-            word = header_word(burst.payload[offset], burst.payload[offset + 1], burst.payload[offset + 2],
-                               burst.payload[offset + 3]);
-            if (word_is_tracked_request(word)) begin
-              board.expect_cmperr(burst.peer, word_tag(word));
-            end
+          if (burst.discard && !burst.errors_owed) begin
+            void'(board.expect_burst_cmperr(burst));
           end
           burst.errors_owed = burst.discard;
         end

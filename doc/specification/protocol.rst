@@ -73,14 +73,18 @@ has finished any frame for that peer and no beat for it remains in the packer or
 queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
 port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
 
-An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
-beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
-requests of its beats that reach the tag remap after the flush get a local tag and a tracker
-entry as usual and are then completed with a CmpErr message each, as are the requests of a
-burst that arrives while the peer is not Up. The same holds for a tracked request that reaches
-the tag remap while its peer is not Up. So each tracked request of such a burst is completed
-exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
-otherwise, even when the peer is Up again before the burst ends.
+An M2S burst of the peer whose first beat was taken at the port before the flush never becomes
+a frame, wherever its beats wait: in the remap's entries, at the tag allocation, in the packer
+or in the replay unit's write register. Its beats already written are flushed, and the rest are
+dropped up to its last beat, also when the peer is Up again before they move on. The tracked
+requests of its beats that reach the tag allocation after the flush get a local tag and a
+tracker entry as usual and are then completed with a CmpErr message each, as are the requests
+of a burst that arrives while the peer is not Up. The same holds for a tracked request that
+reaches the tag allocation while its peer is not Up. So each tracked request of such a burst is
+completed exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
+otherwise. A burst whose first beat is taken after the flush belongs to the peer's next session.
+It becomes a frame of that session if the peer is Up when its first beat is taken, and it is
+discarded otherwise.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
 flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
@@ -158,8 +162,17 @@ frame is accepted, and the scheduler takes the frame's credits and any move to U
 decision alone, two cycles later. A flush of the peer in those cycles clears the owed credits and
 the link state, so the frame's effect is then dropped. Every frame carries the running count at
 the moment it is sent, replays included, so an accepted frame never carries a count older than
-one accepted before it. A difference above 1,024 is an error, is ignored and is counted. Owed credits
-saturate at 65,535.
+one accepted before it. A difference above 1,024 is an error, is ignored and is counted.
+
+The link layer keeps its M2S credits of a peer when the peer's session restarts or the peer is
+disabled, because no port tells it so. The bridge therefore counts the credits that the link
+layer holds for each peer, as the credits released on ``cxl_m2s_credit`` less the flits taken at
+the port, which never falls below zero, and the initialization balance of the peer's new session
+is owed less that count. A count above the balance leaves a debt, which later credit differences
+pay before any credit is released. A burst that never becomes a frame of the session in which its
+credits were counted, because it was discarded or its first beat came before a flush, gives its
+credits back to the owed count once the session's balance has been taken, since the balance was
+granted for the credits held before. Owed credits saturate at 65,535.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
 ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
@@ -169,9 +182,11 @@ released credits finds its space and never holds the M2S stream that all peers s
 reserves the most beats that one flit can take in the buffer, which is the beat count of a frame
 of one flit: 2 beats for a 68-byte flit and 5 beats for a 256-byte flit. A frame of more flits
 takes fewer beats per flit. When the last beat of a frame is written, the frame returns the
-reservation of its flits, and a flush returns all of the peer's reservation, because the link
-layer drops the peer's M2S credits when the peer's session restarts. A credit is released only
-while all of the following hold.
+reservation of its flits. A burst that is dropped or discarded returns the reservation of its
+flits in the same way, when its last beat is dropped or as each flit is taken at the port. A flush
+therefore keeps the reservation of the credits that the link layer still holds, which are those
+released and not spent on a burst taken before the flush. A credit is released only while all
+of the following hold.
 
 * The peer's reservation plus three more credits fits within its ``PAGE_CAP`` less the beats that
   it holds, and within 64 beats.
@@ -184,8 +199,11 @@ releases credits on the replay unit's room bit. Three more credits are allowed f
 release reaches the reservation count one cycle after its pulse on ``cxl_m2s_credit``, and the
 room bit reaches the release one cycle after it is formed. The 64-beat limit keeps the credits
 that an idle link layer holds from taking much of the pool from the other peers (32 credits of
-68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge. At rest the link layer therefore holds
-every credit that the peer granted only when they fit these limits.
+68 bytes or 12 of 256 bytes), also across restarts of the peer. The remaining owed credits wait in
+the bridge. At rest the link layer therefore holds every credit that the peer granted only when
+they fit these limits. A peer whose initialization balance is below the credits that the link
+layer holds can receive up to that many flits more than its balance, so a peer grants at least
+32 credits of 68 bytes or 12 of 256 bytes.
 
 Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what
 a peer holds and has reserved takes effect at once, so a burst sent against credits released

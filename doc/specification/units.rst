@@ -55,8 +55,8 @@ Signal                  Width        Use
 ``s2m_credit_balance``  PEERS*16     S2M free credit balance for initialization frames
 ``link_state``          PEERS*2      0 Disabled, 1 Quiet, 2 Initializing, 3 Up (status)
 ``cxl_m2s_credit``      PEERS        The port, also the replay unit's count of reserved space
-``reservation_clear``   PEERS        Pulse, the owed credits are cleared, so the replay unit drops
-                                     the peer's reservation
+``reservation_return``  PEERS        Pulse, a flit of a discarded burst spent a held credit, so the
+                                     replay unit returns that credit's reservation
 ======================= ============ ====================================================
 
 Receive group outputs
@@ -110,6 +110,10 @@ Transmit group outputs
 Signal                  Width        Use
 ======================= ============ ====================================================
 ``replay_room``         PEERS        The peer's replay space and window allow one more M2S credit
+``m2s_flit``            PEERS        Pulse, one flit of the peer was taken at the M2S port
+``m2s_flit_discarded``  1            That flit's burst was discarded, its peer not being Up
+``m2s_flit_stale``      1            That flit's burst is dropped, its first beat having come
+                                     before a flush of its peer
 ``flush_busy``          PEERS        The peer's replay flush is in progress
 ``retry_limit``         PEERS        Pulse, eighth retry timeout in a row without a released frame
 ``tx_next_sequence``    PEERS*16     Next sequence number of each peer (status)
@@ -142,9 +146,10 @@ A tag returned and a tag allocated in the same cycle are both handled, and the r
 may be the next one allocated. A tracked request in a burst for a peer that is not Up gets a
 local tag and a tracker entry as usual, and then an error request, so the link layer always
 sees its completion. So does a tracked request that reaches the allocation while its peer is
-not Up, and every tracked request of a burst from the first ``peer_flush`` pulse of its peer
-after the burst's first beat was allocated to the burst's last beat. A tracked request waits
-at the allocation while the error request queue of four entries is full.
+not Up, and every tracked request of a burst that reaches the allocation at or after a
+``peer_flush`` pulse of its peer that came after the burst's first beat was taken at the port.
+A tracked request waits at the allocation while the error request queue of four entries is
+full.
 
 Events and status
 ~~~~~~~~~~~~~~~~~
