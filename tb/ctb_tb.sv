@@ -48,8 +48,6 @@ module ctb_tb;
   // Least rate of the distant peer in long_rtt (specification, Replay coverage)
   localparam int LONG_RTT_BEATS_PER_KCYCLE = 665;
 
-  // Most replay beats that the bridge reserves for one peer's credits (specification, M2S credits)
-  localparam int CREDIT_RESERVE_BEATS = 64;
   localparam logic [7:0] PEER_STATUS        = 8'h5;
   localparam logic [7:0] PEER_LATENCY       = 8'h6;
   localparam logic [7:0] PEER_SEQUENCE      = 8'h7;
@@ -766,6 +764,13 @@ module ctb_tb;
     wait_quiet(limit, "drain");
   endtask
 
+  // A burst that never becomes a frame owes a CmpErr for each of its tracked requests
+  function automatic void owe_burst_errors(ctb_m2s_burst made);
+    void'(board.expect_burst_cmperr(made));
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+  endfunction
+
   // Burst with credits, outside the random traffic
   function automatic void single_burst(int peer, int flits, int tracked_percent);
     ctb_m2s_burst made;
@@ -895,20 +900,29 @@ module ctb_tb;
     check_passed("credits_at_rest");
   endtask
 
+  // DROPS read alone, with its fields added to the run's totals
+  task automatic read_drops(output logic [7:0] credit_errors);
+    logic [31:0] value;
+    ring_read(REG_DROPS, value);
+    drops_null += longint'(value[15:0]);
+    drops_credit += longint'(value[23:16]);
+    drops_m2s += longint'(value[31:24]);
+    credit_errors = value[23:16];
+  endtask
+
   task automatic read_counters();
     logic [31:0] value;
+    logic [7:0]  credit_errors;
     // Counters are read one by one, so no peer starts a frame of its own meanwhile
     for (int p = 0; p < active_peers; p++) begin
       peers[p].idle_refresh = 1'b0;
     end
     for (int a = 8; a < 16; a++) begin
-      ring_read(8'(a), value);
       if (a == int'(REG_DROPS)) begin
-        drops_null += longint'(value[15:0]);
-        drops_credit += longint'(value[23:16]);
-        drops_m2s += longint'(value[31:24]);
+        read_drops(credit_errors);
       end
       else begin
+        ring_read(8'(a), value);
         counter_total[a] += longint'(value);
       end
     end
@@ -1912,6 +1926,63 @@ module ctb_tb;
     start_traffic(one_peer(peer));
   endtask
 
+  // The other peer holds every tag, so the first beat of a tracked request of the peer waits in the
+  // remap and, for 68-byte flits, the peer's next burst waits at the port. The peer restarts and is
+  // Up again before a tag frees. The waiting request's burst was taken before the flush: it never
+  // becomes a frame, and its request gets a CmpErr. The next burst, taken after the restart, is a
+  // frame of the new session sent on credits that the link layer kept, and the link layer never
+  // holds more than 64 beats of the peer's credits.
+  task automatic restart_with_bursts_waiting(int peer, int other);
+    ctb_m2s_burst stale;
+    ctb_m2s_burst next;
+    int           count;
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    fill_tracker(other, 12000, "tracker fill before the restart");
+
+    single_burst(peer, 1, 100);
+    stale = link.forced[link.forced.size() - 1];
+    single_burst(peer, 3, 100);
+    next = link.forced[link.forced.size() - 1];
+    count = 0;
+    while (!((link.m2s_valid && link.burst == next) || (link.m2s_valid && link.burst == stale && link.beat_index > 0))
+           || cxl_m2s_ready) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("tracked request of peer %0d not held at the M2S port", peer));
+      end
+    end
+    wait_cycles(20);
+
+    // The held request is owed a CmpErr, whether its burst still waits at the port or was taken
+    if (link.m2s_valid && link.burst == stale) begin
+      owe_burst_errors(stale);
+    end
+    void'(board.sweep_in_transit(peer));
+    peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_running(one_peer(peer), 6000);
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd3, "link state after the restart");
+    if (stale.accepted || next.accepted || board.cmperr_pending() == 0) begin
+      board.fail($sformatf("bursts of peer %0d moved before a tag was free", peer));
+    end
+
+    // The next burst counts against the new session
+    board.m2s_in_flight[peer] += next.flits;
+    peers[other].release_responses();
+    wait_until_cmperr_done(4000, "burst taken before a restart");
+    count = 0;
+    while (!next.accepted) begin
+      @(posedge clk);
+      count++;
+      if (count > 4000) begin
+        board.fail($sformatf("burst of peer %0d taken after its restart not received", peer));
+      end
+    end
+    check_passed("stale_burst_after_restart");
+    check_passed("kept_credits_after_restart");
+  endtask
+
   task automatic test_disable();
     ctb_rx_frame stale;
     int          swept_tag;
@@ -1924,7 +1995,8 @@ module ctb_tb;
                   "old_session_after_enable",
                   "swept_tag_completion_dropped", "other_peer_tag_completion_dropped",
                   "disable_with_frames_in_transit", "disable_during_send_pool_low", "remote_peer_reset",
-                  "others_run_while_one_peer_withholds", "credits_at_rest", "disable_counters"});
+                  "others_run_while_one_peer_withholds", "stale_burst_after_restart",
+                  "kept_credits_after_restart", "credits_at_rest", "disable_counters"});
     watchdog_cycles = 80000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -2038,6 +2110,8 @@ module ctb_tb;
     peers[last].mute = 1'b0;
     check_passed("others_run_while_one_peer_withholds");
 
+    drain(8000);
+    restart_with_bursts_waiting(0, 1);
     drain(8000);
     check_credits(all_peers(), "disable");
     read_counters();
@@ -2603,7 +2677,6 @@ module ctb_tb;
   // one CmpErr, and the tags must all come back.
   task automatic flush_in_mid_burst(int peer, bit enable_first);
     ctb_m2s_burst made;
-    logic [31:0]  word;
     int           flits;
     int           count;
     quiesce_peer(peer, 4000);
@@ -2632,15 +2705,7 @@ module ctb_tb;
     wait_cycles(40);
 
     // Every tracked request of the burst is owed a CmpErr from here on
-    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
-      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
-                         made.payload[offset + 3]);
-      if (word_is_tracked_request(word)) begin
-        board.expect_cmperr(peer, word_tag(word));
-      end
-    end
-    made.discard = 1'b1;
-    made.errors_owed = 1'b1;
+    owe_burst_errors(made);
     void'(board.expect_sweep(peer));
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
     ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
@@ -2975,6 +3040,7 @@ module ctb_tb;
       end
       made.discard = 1'b1;
       made.errors_owed = 1'b1;
+      link.spend_stale(peer, made.flits);
       link.forced.push_back(made);
     end
     last_cmperr = board.cmperr_received;
@@ -3704,6 +3770,58 @@ module ctb_tb;
     expect_counter("TX_FRAMES over the restart", longint'(frames), sum_peers_first() - first_before);
   endtask
 
+  // Credits that the link layer holds for a disabled peer, spent on bursts of data flits that the
+  // bridge discards
+  task automatic spend_held_credits(int peer, int limit);
+    ctb_m2s_burst made;
+    int           flits;
+    int           count;
+    count = 0;
+    while (link.credits[peer] > 0 || link.forced.size() > 0 || link.m2s_valid) begin
+      if (link.credits[peer] > 0 && link.forced.size() == 0 && !link.m2s_valid) begin
+        flits = (link.credits[peer] < max_flits(board.flit_mode[peer])) ? link.credits[peer] :
+                max_flits(board.flit_mode[peer]);
+        made = link.make_burst(peer, flits, 0, 0);
+        made.discard = 1'b1;
+        link.credits[peer] -= flits;
+        link.forced.push_back(made);
+      end
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("M2S credits of disabled peer %0d not spent after %0d cycles", peer, limit));
+      end
+    end
+  endtask
+
+  // The peer grants more than 1,024 credits at once in its initialization frame and returns none
+  // later. The balance is no credit error, and the link layer gets credits up to the 64-beat limit.
+  task automatic large_init_balance(int peer, int balance);
+    logic [7:0] errors;
+    int         size;
+    int         count;
+    quiesce_peer(peer, 4000);
+    void'(board.expect_sweep(peer));
+    read_drops(errors);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    spend_held_credits(peer, 2000);
+    board.m2s_capacity[peer] = balance;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    size = board.flit_mode[peer] ? 5 : 2;
+    count = 0;
+    while (!credits_settled(peer) || size * (link.credits[peer] + 3) < CREDIT_RESERVE_BEATS) begin
+      @(posedge clk);
+      count++;
+      if (count > 2000) begin
+        board.fail($sformatf("link layer holds %0d M2S credits of peer %0d %0d cycles after an initialization balance of %0d",
+                             link.credits[peer], peer, count, balance));
+      end
+    end
+    read_drops(errors);
+    expect_counter($sformatf("DROPS credit errors after an initialization balance of %0d", balance), errors, 0);
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -3716,7 +3834,7 @@ module ctb_tb;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
                   "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "nak_once_per_expected_value",
-                  "flit_mode_change_in_frame", "restart_during_stream", "restart_frame_not_origin",
+                  "flit_mode_change_in_frame", "restart_during_stream", "restart_frame_not_origin", "large_init_balance",
                   "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
@@ -3879,6 +3997,11 @@ module ctb_tb;
     restart_during_stream(0);
     check_passed("restart_during_stream");
     check_passed("restart_frame_not_origin");
+
+    // Initialization balances above 1,024
+    large_init_balance(0, 1025);
+    large_init_balance(0, 2000);
+    check_passed("large_init_balance");
 
     drain(8000);
     check_credits(all_peers(), "protocol");

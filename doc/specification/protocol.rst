@@ -78,14 +78,18 @@ A frame that the framer took before the flush is sent to its end with the sessio
 acknowledgment, the running credit count and the flit mode of the cycle in which it was taken.
 No frame is taken for the peer after the flush.
 
-An M2S burst of the peer that is in progress when the flush arrives never becomes a frame. The
-beats already taken are flushed, and the rest are dropped up to its last beat. The tracked
-requests of its beats that reach the tag remap after the flush get a local tag and a tracker
-entry as usual and are then completed with a CmpErr message each, as are the requests of a
-burst that arrives while the peer is not Up. The same holds for a tracked request that reaches
-the tag remap while its peer is not Up. So each tracked request of such a burst is completed
-exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
-otherwise, even when the peer is Up again before the burst ends.
+An M2S burst of the peer whose first beat was taken at the port before the flush never becomes
+a frame, wherever its beats wait: in the remap's entries, at the tag allocation, in the packer
+or in the replay unit's write register. Its beats already written are flushed, and the rest are
+dropped up to its last beat, also when the peer is Up again before they move on. The tracked
+requests of its beats that reach the tag allocation after the flush get a local tag and a
+tracker entry as usual and are then completed with a CmpErr message each, as are the requests
+of a burst that arrives while the peer is not Up. The same holds for a tracked request that
+reaches the tag allocation while its peer is not Up. So each tracked request of such a burst is
+completed exactly once, by the sweep if it was allocated before the flush and by its own CmpErr
+otherwise. A burst whose first beat is taken after the flush belongs to the peer's next session.
+It becomes a frame of that session if the peer is Up when its first beat is taken, and it is
+discarded otherwise.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
 flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
@@ -109,8 +113,8 @@ An initialization frame carries the sender's next sequence number, its acknowled
 running credit count, its free credit balance and its session number. The receiver takes the
 sequence number as the next sequence number that it expects, the running credit count as the
 origin of later credit differences and the balance as the number of credits granted at once.
-An initialization frame that arrives while the peer is Up changes none of these, whether it is
-a repeat or the restart frame of a new peer session.
+A balance of any size is valid. An initialization frame that arrives while the peer is Up
+changes none of these, whether it is a repeat or the restart frame of a new peer session.
 A data or acknowledgment frame is accepted from a peer only while the peer is Up, its session
 number equals the recorded one and its echoed session equals the local one. Other frames are
 dropped and counted as sequence drops.
@@ -165,6 +169,16 @@ decision alone, two cycles later. A flush of the peer in those cycles clears the
 the link state, so the frame's effect is then dropped. Every frame carries the running count at
 the moment it is sent, replays included, so an accepted frame never carries a count older than
 one accepted before it. A difference above 1,024 is an error, is ignored and is counted.
+
+The link layer keeps its M2S credits of a peer when the peer's session restarts or the peer is
+disabled, because no port tells it so. The bridge therefore counts the credits that the link
+layer holds for each peer, as the credits released on ``cxl_m2s_credit`` less the flits taken at
+the port, which never falls below zero, and the initialization balance of the peer's new session
+is owed less that count. A count above the balance leaves a debt, which later credit differences
+pay before any credit is released. A burst that never becomes a frame of the session in which its
+credits were counted, because it was discarded or its first beat came before a flush, gives its
+credits back to the owed count once the session's balance has been taken, since the balance was
+granted for the credits held before. Owed credits saturate at 65,535.
 Owed credits are released to the link layer as pulses on ``cxl_m2s_credit``, at most one per
 peer and cycle, each taking one token from the peer's token bucket. The bucket gains
 ``bucket_rate / 16`` tokens a cycle up to ``bucket_size``.
@@ -174,9 +188,11 @@ released credits finds its space and never holds the M2S stream that all peers s
 reserves the most beats that one flit can take in the buffer, which is the beat count of a frame
 of one flit: 2 beats for a 68-byte flit and 5 beats for a 256-byte flit. A frame of more flits
 takes fewer beats per flit. When the last beat of a frame is written, the frame returns the
-reservation of its flits, and a flush returns all of the peer's reservation, because the link
-layer drops the peer's M2S credits when the peer's session restarts. A credit is released only
-while all of the following hold.
+reservation of its flits. A burst that is dropped or discarded returns the reservation of its
+flits in the same way, when its last beat is dropped or as each flit is taken at the port. A flush
+therefore keeps the reservation of the credits that the link layer still holds, which are those
+released and not spent on a burst taken before the flush. A credit is released only while all
+of the following hold.
 
 * The peer's reservation plus three more credits fits within its ``PAGE_CAP`` less the beats that
   it holds, and within 64 beats.
@@ -189,10 +205,13 @@ releases credits on the replay unit's room bit. Three more credits are allowed f
 release reaches the reservation count one cycle after its pulse on ``cxl_m2s_credit``, and the
 room bit reaches the release one cycle after it is formed. The 64-beat limit keeps the credits
 that an idle link layer holds from taking much of the pool from the other peers (32 credits of
-68 bytes or 12 of 256 bytes). The remaining owed credits wait in the bridge.
-At rest the link layer holds every credit that the peer granted up to 30 credits of 68 bytes or
-10 of 256 bytes. Credits released in consecutive cycles can take it to 32 or 12, because the
-three-credit margin then covers releases that the reservation does not show yet.
+68 bytes or 12 of 256 bytes), also across restarts of the peer. The remaining owed credits wait
+in the bridge. At rest the link layer holds every credit that the peer granted up to 30 credits
+of 68 bytes or 10 of 256 bytes. Credits released in consecutive cycles can take it to 32 or 12,
+because the three-credit margin then covers releases that the reservation does not show yet. A
+peer whose initialization balance is below the credits that the link layer holds can receive up
+to that many flits more than its balance, so a peer grants at least 32 credits of 68 bytes or 12
+of 256 bytes.
 
 Two cases remain in which a burst can wait for the replay buffer. A ``PAGE_CAP`` write below what
 a peer holds and has reserved takes effect at once, so a burst sent against credits released
