@@ -501,13 +501,17 @@ entries that will be full then and the beats presented in this cycle and the cyc
 number more than three. With the MAC ready, the output register alone is full and two beats
 are on their way, so reads continue in every cycle.
 
-The framer takes the flit mode, both session numbers, the running credit count and the free
-credit balance of a frame's peer in the cycle in which it takes the frame. The fields follow the
-frame in three registers that stand for the replay's issue register, read and read stage
-(``issue_fields``, ``read_fields`` and ``out_fields``), and the acknowledgment and NAK flag travel
-in the beat's context through the replay itself. A frame therefore leaves with the header and
-length of its take, even when a flush of its peer or a ``PEER_CONFIG`` write comes while
-``mac_tx_ready`` holds it.
+The framer takes the flit mode, both session numbers, the running credit count, the free credit
+balance and the MAC address of a frame's peer, and the local MAC address, in the cycle in which
+it takes the frame. The fields follow the frame in three registers that stand for the replay's
+issue register, read and read stage (``issue_fields``, ``read_fields`` and ``out_fields``), and
+the acknowledgment and NAK flag travel in the beat's context through the replay itself. The two
+addresses follow the frame in three registers of their own (``issue_addresses``,
+``read_addresses`` and ``out_addresses``). Only the first beat carries them, and the replay
+reads that beat in the first cycle without ``read_hold`` after the take, so the issue copy loads
+in every cycle without ``read_hold`` and the two stages behind it in every cycle. A frame
+therefore leaves with the header and length of its take, even when a flush of its peer or a
+write of ``PEER_CONFIG`` or of a MAC address register comes while ``mac_tx_ready`` holds it.
 
 A timeout replay starts from the retry timer of its peer. The timer is reloaded with
 ``RETRY_TIMEOUT`` in every cycle in which the peer has no frame outstanding, an acknowledgment

@@ -189,13 +189,20 @@ module ctb_tx_framer #(
     logic [15:0] balance;
   } frame_fields_t;
 
+  // Addresses, needed only for a frame's first beat
+  typedef struct packed {
+    logic [47:0] destination;
+    logic [47:0] source;
+  } frame_addresses_t;
+
   // The choice is one cycle old, so a data frame is checked again.
-  logic          q_ok;
-  logic          q_active;
-  logic          q_ready;
-  logic          q_nak;
-  logic [15:0]   q_expected;
-  frame_fields_t q_fields;
+  logic             q_ok;
+  logic             q_active;
+  logic             q_ready;
+  logic             q_nak;
+  logic [15:0]      q_expected;
+  frame_fields_t    q_fields;
+  frame_addresses_t q_addresses;
 
   always_comb begin
     q_ok       = 1'b0;
@@ -204,6 +211,7 @@ module ctb_tx_framer #(
     q_nak      = 1'b0;
     q_expected = '0;
     q_fields   = '0;
+    q_addresses.destination = '0;
     for (int p = 0; p < PEERS; p++) begin
       if (select_q_peer == 3'(p)) begin
         q_ok                    = 1'b1;
@@ -216,8 +224,10 @@ module ctb_tx_framer #(
         q_fields.remote_session = remote_session[8*p +: 8];
         q_fields.credit         = s2m_credit_count[16*p +: 16];
         q_fields.balance        = s2m_credit_balance[16*p +: 16];
+        q_addresses.destination = peer_mac[48*p +: 48];
       end
     end
+    q_addresses.source = local_mac;
   end
 
   always_comb begin
@@ -314,12 +324,16 @@ module ctb_tx_framer #(
   // ==========================================================================
 
   // The fields follow each frame through the replay's issue register, read
-  // and read stage, so a frame ends in the flit mode and sessions of its take
-  // even when a flush or a PEER_CONFIG write comes while it waits for the MAC.
-  logic          presented;
-  frame_fields_t issue_fields;
-  frame_fields_t read_fields;
-  frame_fields_t out_fields;
+  // and read stage, so a frame ends in the flit mode, sessions and addresses
+  // of its take even when a flush or a PEER_CONFIG or MAC address write comes
+  // while it waits for the MAC.
+  logic             presented;
+  frame_fields_t    issue_fields;
+  frame_fields_t    read_fields;
+  frame_fields_t    out_fields;
+  frame_addresses_t issue_addresses;
+  frame_addresses_t read_addresses;
+  frame_addresses_t out_addresses;
 
   assign presented = issue_valid && !read_hold;
 
@@ -333,28 +347,31 @@ module ctb_tx_framer #(
     out_fields <= read_fields;
   end
 
+  // The addresses serve only the first beat, which the replay presents in
+  // the first cycle without read_hold after the take. Their issue copy thus
+  // loads in every cycle without read_hold, the take's cycle among them, and
+  // holds while the beat waits, so select_taken gets no more loads. The two
+  // stages behind it load in every cycle.
+  always_ff @(posedge clk) begin
+    if (!read_hold) begin
+      issue_addresses <= q_addresses;
+    end
+    read_addresses <= issue_addresses;
+    out_addresses  <= read_addresses;
+  end
+
   // ==========================================================================
   // Header insertion
   // ==========================================================================
 
-  logic [47:0]  h_peer_mac;
   logic [239:0] header;
-
-  always_comb begin
-    h_peer_mac = '0;
-    for (int p = 0; p < PEERS; p++) begin
-      if (out_peer == 3'(p)) begin
-        h_peer_mac = peer_mac[48*p +: 48];
-      end
-    end
-  end
 
   // Byte b of the header is bits 8b+7 to 8b, addresses in network order
   always_comb begin
     header = '0;
     for (int i = 0; i < 6; i++) begin
-      header[8*i +: 8]      = h_peer_mac[8*(5-i) +: 8];
-      header[8*(6+i) +: 8]  = local_mac[8*(5-i) +: 8];
+      header[8*i +: 8]      = out_addresses.destination[8*(5-i) +: 8];
+      header[8*(6+i) +: 8]  = out_addresses.source[8*(5-i) +: 8];
     end
     header[8*12 +: 8] = 8'h88;
     header[8*13 +: 8] = 8'hB5;

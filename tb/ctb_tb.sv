@@ -3586,6 +3586,111 @@ module ctb_tb;
     wait_running(one_peer(peer), 6000);
   endtask
 
+  // Frames of three flits to the peer queue with the MAC held, so that one whose header is not yet
+  // built waits in the framer. The peer is disabled and PEER_MAC written, or every peer is disabled
+  // and LOCAL_MAC written, then the MAC takes the rest. Every frame leaves with the addresses of its
+  // take, which the peer and MAC models still hold.
+  task automatic mac_address_change_in_frame(int peer, bit local_address);
+    logic [31:0] status;
+    logic [47:0] destination;
+    logic [47:0] written;
+    logic [MAX_PEERS-1:0] stopped;
+    longint      beats;
+    longint      late_frames;
+    int          idle;
+    int          count;
+    destination = peers[peer].mac;
+    written = local_address ? 48'h0A00_0012_3400 : 48'h0A00_00AB_CD00 + 48'(peer);
+    stopped = local_address ? all_peers() : one_peer(peer);
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+
+    // A frame of three flits, four beats, fills the output register and skid entries. Once the
+    // others are written, the MAC takes four beats, so that the next frame fills the entries and
+    // the one after it is taken at that frame's last beat and waits with its first beat.
+    mac.tx_ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      single_burst(peer, 3, 0);
+    end
+    count = 0;
+    while (link.forced.size() > 0 || link.m2s_valid) begin
+      wait_step(count, 2000, $sformatf("bursts of peer %0d not taken with the MAC held", peer));
+    end
+    wait_cycles(30);
+    mac.tx_ready_high = 4;
+    mac.tx_ready_low = 1000000;
+    mac.tx_ready_phase = mac.tx_ready_high + mac.tx_ready_low - 1;
+    wait_cycles(20);
+    for (int p = 0; p < active_peers; p++) begin
+      if (stopped[p]) begin
+        void'(board.sweep_in_transit(p));
+      end
+    end
+    ring_write(REG_ENABLE, 32'(all_peers() & ~stopped));
+    if (local_address) begin
+      ring_write(REG_LOCAL_MAC_LOW, written[31:0]);
+      ring_write(REG_LOCAL_MAC_HIGH, {16'd0, written[47:32]});
+      ring_read(REG_LOCAL_MAC_LOW, status);
+    end else begin
+      ring_write(peer_register(peer, PEER_MAC_LOW), written[31:0]);
+      ring_write(peer_register(peer, PEER_MAC_HIGH), {16'd0, written[47:32]});
+      ring_read(peer_register(peer, PEER_MAC_LOW), status);
+    end
+    if (status != written[31:0]) begin
+      board.fail($sformatf("%s reads %h after a write of %h", local_address ? "LOCAL_MAC_LOW" : "PEER_MAC_LOW",
+                           status, written[31:0]));
+    end
+
+    // Beats 1 to 4 after the release were built before it, so a frame that starts later was built
+    // after the write
+    mac.tx_ready_high = 0;
+    mac.tx_ready_percent = 100;
+    beats = 0;
+    late_frames = 0;
+    idle = 0;
+    count = 0;
+    while (idle < 40) begin
+      wait_step(count, 2000, $sformatf("held frames of peer %0d not completed", peer));
+      if (!(mac_tx_valid && mac_tx_ready)) begin
+        idle++;
+        continue;
+      end
+      idle = 0;
+      beats++;
+      if (mac_tx_sop[0] && (local_address || mac_tx_data[15 * 8 +: 3] == 3'(peer))) begin
+        if (beats > 4) begin
+          late_frames++;
+        end
+        for (int i = 0; i < 6; i++) begin
+          if (!local_address && mac_tx_data[8 * i +: 8] != destination[8 * (5 - i) +: 8]) begin
+            board.fail($sformatf("frame to peer %0d taken before the disable leaves with destination byte %0d %h instead of %h",
+                                 peer, i, mac_tx_data[8 * i +: 8], destination[8 * (5 - i) +: 8]));
+          end
+          if (local_address && mac_tx_data[8 * (6 + i) +: 8] != board.local_mac[8 * (5 - i) +: 8]) begin
+            board.fail($sformatf("frame taken before the disable leaves with source byte %0d %h instead of %h",
+                                 i, mac_tx_data[8 * (6 + i) +: 8], board.local_mac[8 * (5 - i) +: 8]));
+          end
+        end
+      end
+    end
+    $display("NOTE %0d frames %s started after the fourth beat of the release", late_frames,
+             local_address ? "of any peer" : $sformatf("of peer %0d", peer));
+    if (late_frames == 0) begin
+      board.fail($sformatf("no frame %s waited for its header across the MAC address write",
+                           local_address ? "of any peer" : $sformatf("of peer %0d", peer)));
+    end
+
+    if (local_address) begin
+      ring_write(REG_LOCAL_MAC_LOW, board.local_mac[31:0]);
+      ring_write(REG_LOCAL_MAC_HIGH, {16'd0, board.local_mac[47:32]});
+    end else begin
+      ring_write(peer_register(peer, PEER_MAC_LOW), destination[31:0]);
+      ring_write(peer_register(peer, PEER_MAC_HIGH), {16'd0, destination[47:32]});
+    end
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(stopped, 6000);
+  endtask
+
   // The peer restarts while the bridge streams frames of one flit to it. Frames taken before the
   // flush carry the sessions and acknowledgment of the old session, and none is taken after it. The
   // restart frame carries a sequence far from the one expected, so an origin taken from it shows
@@ -3716,7 +3821,8 @@ module ctb_tb;
     plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
                   "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "nak_once_per_expected_value",
-                  "flit_mode_change_in_frame", "restart_during_stream", "restart_frame_not_origin",
+                  "flit_mode_change_in_frame", "peer_mac_change_in_frame", "local_mac_change_in_frame",
+                  "restart_during_stream", "restart_frame_not_origin",
                   "credits_at_rest"});
     watchdog_cycles = 90000;
     mac.rx_enable = 1'b1;
@@ -3874,6 +3980,12 @@ module ctb_tb;
     // A flit mode write of a disabled peer whose frame the MAC still holds
     flit_mode_change_in_frame(0);
     check_passed("flit_mode_change_in_frame");
+
+    // MAC address writes of disabled peers whose frames the framer still holds
+    mac_address_change_in_frame(0, 1'b0);
+    check_passed("peer_mac_change_in_frame");
+    mac_address_change_in_frame(0, 1'b1);
+    check_passed("local_mac_change_in_frame");
 
     // Peer restart while frames stream to it
     restart_during_stream(0);
