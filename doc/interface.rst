@@ -153,7 +153,7 @@ in ``ENABLE`` is set, and a write of ``LOCAL_MAC_LOW`` or ``LOCAL_MAC_HIGH`` whi
 ``QUIET_TIME``, ``ACK_DELAY`` and ``ENABLE`` take writes at any time. A ``PAGE_CAP`` write reaches the
 replay unit one core cycle after the register changes. A frame that the bridge started before
 the peer was disabled ends with the header and length that it was started with, in its own flit
-mode, even when ``mac_tx_ready`` holds it across a ``PEER_CONFIG`` write.
+mode, even when ``mac_tx_ready`` holds it across a write of ``PEER_CONFIG`` or of a MAC address.
 
 2 Registers
 ===========
