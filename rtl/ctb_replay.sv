@@ -1770,8 +1770,15 @@ module ctb_replay #(
         timer_now     = retry_reload[p] ? reload_timeout[p] : retry_timer[p];
         timer_zero    = retry_reload[p] ? reload_zero[p] : retry_timer_zero[p];
         timer_fire    = !timer_reload && timer_zero;
+
+        // An acknowledgment that releases frames in the cycle in which the
+        // replay start is loaded moves the oldest frame past that start, so
+        // it sets the replay request again.
+        resync_clear  = resync[p] && !issue_busy[p] && (walk_sequence[p] == oldest[p]) &&
+                        !dead_page[p];
         resync_set    = (ack_in_range && ack_nak) || timer_fire ||
-                        (ack_in_range && (ack_low[6:0] > send_distance));
+                        (ack_in_range && (ack_low[6:0] > send_distance)) ||
+                        (ack_release && resync_clear);
         if (ack_in_range) begin
           oldest[p] <= ack_sequence;
           oldest_high_after[p] <= ack_sequence[15:7] + 9'd1;
@@ -1803,8 +1810,6 @@ module ctb_replay #(
         // loaded even when a new replay request arrives in the same cycle,
         // which keeps the acknowledgment check out of the load. The request
         // keeps resync set, so the start is loaded again before it is used.
-        resync_clear = resync[p] && !issue_busy[p] && (walk_sequence[p] == oldest[p]) &&
-                       !dead_page[p];
         if (resync_clear) begin
           send_sequence[p] <= oldest[p];
           send_page[p]     <= walk_page[p];

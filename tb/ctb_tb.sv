@@ -2304,6 +2304,138 @@ module ctb_tb;
     end
   endtask
 
+  // An acknowledgment that releases the first frames of the window lands in the cycle in which
+  // the timeout replay loads its start. The first acknowledgment reloads the retry timer, which
+  // fires RETRY_TIMEOUT + 1 cycles after it reaches the replay unit, and the second follows on the
+  // same receive path, so its placement relative to the first gives its offset from the firing.
+  // It is placed in each of nine cycles around the firing. No released frame may start on
+  // mac_tx more than 12 cycles after the acknowledgment ends on mac_rx, as in
+  // acknowledgment_during_replay, and the replay must go on with the first unacknowledged frame.
+  // Every peer's own frames are held back until the replay has been seen, so only the two
+  // placed frames reach the bridge.
+  localparam int START_TIMEOUT  = 150;
+  localparam int START_FRAMES   = 8;
+  localparam int START_RELEASED = 4;
+
+  // The retry timeout may change only while the peer is disabled
+  task automatic change_retry_timeout(int peer, int cycles);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state before a timeout change");
+    ring_write(peer_register(peer, PEER_RETRY_TIMEOUT), 32'(cycles));
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 4000);
+  endtask
+
+  task automatic acknowledgment_at_replay_start(int peer);
+    ctb_rx_frame first_acknowledgment;
+    ctb_rx_frame second_acknowledgment;
+    logic [15:0] first;
+    logic [15:0] acknowledged;
+    logic [15:0] resumed;
+    longint      first_limit;
+    longint      second_limit;
+    longint      window_end;
+    longint      target;
+    longint      replays_before;
+    longint      compared_before;
+    int          logged;
+    int          flits;
+    int          beats;
+    int          count;
+    int          replays;
+    int          distance;
+
+    change_retry_timeout(peer, START_TIMEOUT);
+    flits = max_flits(board.flit_mode[peer]) / 2;
+    beats = frame_beats(data_frame_bytes(board.flit_mode[peer], flits));
+    for (int offset = -3; offset <= 5; offset++) begin
+      wait_quiet(4000, "before an acknowledgment at the replay start");
+      mac.rx_enable = 1'b0;
+      first = peers[peer].bridge_next;
+      acknowledged = first + 16'(1 + START_RELEASED);
+      logged = peers[peer].replay_cycles.size();
+      replays_before = peers[peer].replays_received;
+      compared_before = peers[peer].replays_compared;
+      for (int i = 0; i < START_FRAMES; i++) begin
+        single_burst(peer, flits, 0);
+      end
+
+      // First acknowledgment, releasing the first frame, as soon as that frame is accepted
+      count = 0;
+      while (peers[peer].expected == first) begin
+        @(posedge clk);
+        count++;
+        if (count > 2000) begin
+          board.fail($sformatf("first of %0d frames to peer %0d not received", START_FRAMES, peer));
+        end
+      end
+      first_acknowledgment = peers[peer].partial_ack_frame(first + 16'd1);
+      mac.injected.push_back(first_acknowledgment);
+      target = board.cycle + START_TIMEOUT + 1 + offset;
+
+      // Second acknowledgment, releasing the next frames, offset cycles after the firing
+      while (board.cycle < target) begin
+        @(posedge clk);
+      end
+      if (board.m2s_expected[peer].size() > 0) begin
+        board.fail($sformatf("%0d frames to peer %0d not received one retry timeout after the first",
+                             board.m2s_expected[peer].size(), peer));
+      end
+      second_acknowledgment = peers[peer].partial_ack_frame(acknowledged);
+      mac.injected.push_back(second_acknowledgment);
+
+      // A replay of the released frames would end by window_end; then the peer acknowledges all
+      do begin
+        @(posedge clk);
+        second_limit = second_acknowledgment.end_cycle + 12 + beats;
+        window_end = second_limit + START_RELEASED * beats + 20;
+      end while (second_acknowledgment.end_cycle <= 0 || board.cycle < window_end);
+      mac.rx_enable = 1'b1;
+      first_limit = first_acknowledgment.end_cycle + 12 + beats;
+      if (second_acknowledgment.end_cycle - first_acknowledgment.end_cycle != START_TIMEOUT + 1 + offset) begin
+        board.fail($sformatf("acknowledgments ended %0d cycles apart, %0d planned",
+                             second_acknowledgment.end_cycle - first_acknowledgment.end_cycle, START_TIMEOUT + 1 + offset));
+      end
+
+      // Released frames sent again, and the order of the replay after the acknowledgment
+      replays = 0;
+      resumed = acknowledged;
+      for (int i = logged; i < peers[peer].replay_cycles.size(); i++) begin
+        if (peers[peer].replay_cycles[i] > window_end) begin
+          break;
+        end
+        replays++;
+        distance = sequence_distance(peers[peer].replay_sequences[i], acknowledged);
+        if (peers[peer].replay_sequences[i] == first && peers[peer].replay_cycles[i] > first_limit) begin
+          board.fail($sformatf("frame %h sent again to peer %0d at cycle %0d after its acknowledgment ended at cycle %0d",
+                               first, peer, peers[peer].replay_cycles[i], first_acknowledgment.end_cycle));
+        end
+        if (distance > 0 && distance <= START_FRAMES && peers[peer].replay_cycles[i] > second_limit) begin
+          board.fail($sformatf("frame %h sent again to peer %0d at cycle %0d after the acknowledgment of %h ended at cycle %0d (offset %0d)",
+                               peers[peer].replay_sequences[i], peer, peers[peer].replay_cycles[i], acknowledged,
+                               second_acknowledgment.end_cycle, offset));
+        end
+        if (peers[peer].replay_cycles[i] > second_limit) begin
+          if (peers[peer].replay_sequences[i] != resumed) begin
+            board.fail($sformatf("replay to peer %0d went on with frame %h instead of %h (offset %0d)",
+                                 peer, peers[peer].replay_sequences[i], resumed, offset));
+          end
+          resumed = resumed + 16'd1;
+        end
+      end
+      $display("NOTE acknowledgment of %h at timer offset %0d: %0d replays to peer %0d, %0d after the acknowledgment",
+               acknowledged, offset, replays, peer, resumed - acknowledged);
+      wait_quiet(4000, "acknowledgment at the replay start");
+
+      // Every frame sent again was compared with its accepted copy
+      if (peers[peer].replays_compared - compared_before != peers[peer].replays_received - replays_before) begin
+        board.fail($sformatf("%0d replays to peer %0d but %0d compared with their first transmission",
+                             peers[peer].replays_received - replays_before, peer,
+                             peers[peer].replays_compared - compared_before));
+      end
+    end
+  endtask
+
   task automatic test_replay();
     longint      lost_at;
     longint      timeout_cycles;
@@ -2317,7 +2449,7 @@ module ctb_tb;
     longint      compared;
     plan_checks('{"sequence_wrap", "nak_after_lost_frames", "timeout_with_acknowledgments_withheld",
                   "timeout_replay", "nak_replay", "nak_and_timeout_together", "acknowledgment_during_replay",
-                  "replayed_frames_identical",
+                  "acknowledgment_at_replay_start", "replayed_frames_identical",
                   "credits_at_rest", "replay_counters"});
     watchdog_cycles = 80000;
     mac.rx_enable = 1'b1;
@@ -2419,6 +2551,8 @@ module ctb_tb;
       acknowledgment_during_replay(p);
     end
     check_passed("acknowledgment_during_replay");
+    acknowledgment_at_replay_start(lone);
+    check_passed("acknowledgment_at_replay_start");
 
     drain(6000);
     check_credits(all_peers(), "replay");
