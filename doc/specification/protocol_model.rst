@@ -25,12 +25,18 @@ Model          Result                           States        Seconds
 ``replay.m``   No error found                   557,298       237
 ============== ================================ ============= ===========
 
+The acknowledgment that a timeout may carry came after that run. A later run of ``replay.m``
+with it, on a machine shared with other work, found no error in the same 557,298 states and
+fired 9,348,948 rules against 8,606,484, in 367 s against 343 s for the model without it on
+that machine.
+
 Each rule that a model found necessary has a switch (a constant) in the model. ``make model``
 also runs one copy of a model per file in ``tests/cases/murphi/``, with that switch turned
 off, and passes only when the copy fails with the error that the file names. The copies are
-listed in `Findings`_, and all seven failed with their errors. The copies of ``gbn.m`` also
-take the origin from the restart frame, because the open finding otherwise comes first in
-three of them.
+listed in `Findings`_, and all seven failed with their errors. The eighth copy, for the
+acknowledgment at a timeout, failed with its error in the later run. The copies of ``gbn.m``
+also take the origin from the restart frame, because the open finding otherwise comes first
+in three of them.
 
 The runs below changed constants of ``gbn.m`` in a copy and used the same rumur options,
 compiler flags and two threads. They were made while ``REPLAY_FIRST_CREDIT`` was true and
@@ -130,8 +136,11 @@ inputs in that cycle: a packer beat for either peer (with its last flag), an ack
 NAK, timeout, disable or enable from the receive side, and the MAC ready level. It holds the
 page pool as a free list, the per-peer page chains linked by the next-page table, the write
 position, the frame table from the oldest unacknowledged frame to the open one, the next
-frame to send and the highest frame sent, the write queue and the framer. The only stalls and
-bypasses are those that this specification states: the read wins a bank conflict, the write
+frame to send and the highest frame sent, the write queue and the framer. A NAK or a timeout
+loads the next frame to send in its own cycle. A timeout may come with an acknowledgment in
+that cycle, which stands for an acknowledgment that meets the load of the replay start in the
+RTL, where the load follows the request by a cycle or more. The only stalls and bypasses are
+those that this specification states: the read wins a bank conflict, the write
 queue issues its oldest beat whose bank is free, a frame is ready once all its beats are
 written, a frame is started only with room for a maximum frame, the packer stalls at the frame
 limit, at the page cap and when the pool is down to the other peers' reserve, and a flushed
@@ -164,14 +173,16 @@ Pages are a scalarset, so the verifier treats states that differ only in page nu
 The checks are the following. Every page is on the free list or in one chain, exactly once,
 and no chain exceeds the page cap (ownership). Each beat that the framer reads must lie in a
 page that its peer holds and must be the beat written there for that peer, frame and position
-(ownership, data and order). A frame must not be selected before all its beats are written, and
-an acknowledgment must not name a frame whose first transmission has not ended. No state may be
-without a rule to fire, and from every state all pages must be able to return to the pool with
-the write queue empty and the framer idle.
+(ownership, data and order). A frame must not be selected after its release or before all its
+beats are written, and an acknowledgment must not name a frame whose first transmission has
+not ended. No state may be without a rule to fire, and from every state all pages must be able
+to return to the pool with the write queue empty and the framer idle.
 
 The model leaves out the bank-conflict timing of the read latency (a beat is read in the
 cycle its address is issued), the header insertion and MAC segments, retry timers and
-sequence numbers (frames are counted modulo 3), and the tracker sweep of a flush.
+sequence numbers (frames are counted modulo 3), and the tracker sweep of a flush. It also
+leaves out the cycles between a replay request and the load of its start, in which the
+peer's frames are held back, because a state for them made the model run past five minutes.
 
 Findings
 ~~~~~~~~
@@ -227,6 +238,25 @@ error named is the one that ``make model`` requires of it.
      - A peer is disabled while the framer is in its frame, and its pages return at once
        (the fault of the second review). The framer reads the next beat from a free page.
      - A flushed peer's pages return only after the framer has finished its frame.
+
+The bench found one more fault of the replay rules, which the model did not show because
+no acknowledgment could arrive in the cycle of a timeout. The timeout now carries one, and
+the case below is the ``make model`` copy for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Failing case and error
+     - Rule now stated
+   * - ``acknowledgment_at_replay_start``
+     - A timeout loads frame 0 of a peer as the replay start, and an acknowledgment in the
+       same cycle releases frame 0. The acknowledgment is checked against the next frame to
+       send before the load, so the start stays at frame 0, and the framer selects the
+       released frame (released frame selected for transmission).
+     - An acknowledgment that releases frames in the cycle in which a replay start is loaded
+       moves the start to the first frame still unacknowledged.
 
 Open findings
 ~~~~~~~~~~~~~

@@ -22,11 +22,14 @@ const
   QUEUE_DEPTH    : 2;
   FRAME_MODULUS  : 3;
 
-  -- Rules of the page release. READ_HOLDS_PAGE was found necessary by the
-  -- model, and FLUSH_WAITS_FOR_FRAMER is the flush rule of the second
-  -- review. Each one set to false shows its counterexample.
+  -- Rules of the page release and the replay start. READ_HOLDS_PAGE was
+  -- found necessary by the model, FLUSH_WAITS_FOR_FRAMER is the flush rule
+  -- of the second review, and ACK_MOVES_LOADED_START is the replay start
+  -- rule that the bench found missing. Each one set to false shows its
+  -- counterexample.
   READ_HOLDS_PAGE        : true;
   FLUSH_WAITS_FOR_FRAMER : true;
+  ACK_MOVES_LOADED_START : true;
 
 type
   peer_t    : 0..PEERS-1;
@@ -466,8 +469,10 @@ begin
   return Unacknowledged(p);
 end;
 
--- Go-back-N state written by the receive side
-procedure Release(p : peer_t; count : 0..FRAME_LIMIT);
+-- Go-back-N state written by the receive side. An acknowledgment that
+-- passes the next frame to send, as the acknowledgment check sees it, moves
+-- that frame to the first one still unacknowledged.
+procedure Release(p : peer_t; count : 0..FRAME_LIMIT; point : frame_t);
 begin
   assert count <= Acknowledgeable(p) "acknowledgment of a frame never sent";
   for i := 1 to FRAME_LIMIT do
@@ -477,22 +482,32 @@ begin
       peer[p].frames := peer[p].frames - 1;
     end;
   end;
-  if FrameDistance(peer[p].oldest, peer[p].send) > FrameDistance(peer[p].oldest, peer[p].sent) then
+  if FrameDistance(peer[p].oldest, point) > FrameDistance(peer[p].oldest, peer[p].sent) then
     peer[p].send := peer[p].oldest;
   end;
 end;
 
+-- A timeout loads the replay start from the oldest unacknowledged frame.
+-- Its count is an acknowledgment that the receive side delivers in the
+-- cycle of that load, which the acknowledgment check must compare with the
+-- start just loaded.
 procedure LinkEvent(event : event_t; p : peer_t; count : 0..FRAME_LIMIT);
+var point : frame_t;
 begin
   switch event
   case NO_EVENT:
   case ACK:
-    Release(p, count);
+    Release(p, count, peer[p].send);
   case NAK:
-    Release(p, count);
+    Release(p, count, peer[p].send);
     peer[p].send := peer[p].oldest;
   case TIMEOUT:
+    point := peer[p].send;
     peer[p].send := peer[p].oldest;
+    if ACK_MOVES_LOADED_START then
+      point := peer[p].send;
+    end;
+    Release(p, count, point);
   case DISABLE:
     peer[p].enabled := false;
     peer[p].flushing := true;
@@ -512,7 +527,7 @@ begin
     return peer[p].enabled & !peer[p].flushing & count <= Acknowledgeable(p)
          & Unacknowledged(p) > 0;
   case TIMEOUT:
-    return peer[p].enabled & !peer[p].flushing & count = 0
+    return peer[p].enabled & !peer[p].flushing & count <= Acknowledgeable(p)
          & Unacknowledged(p) > 0 & peer[p].send != peer[p].oldest;
   case DISABLE:
     return peer[p].enabled & count = 0;
@@ -542,6 +557,7 @@ begin
     end;
   end;
   if found then
+    assert HasFrame(chosen, peer[chosen].send) "released frame selected for transmission";
     assert Ready(chosen, peer[chosen].send) "frame sent before all its beats are written";
     framer.busy := true;
     framer.peer := chosen;

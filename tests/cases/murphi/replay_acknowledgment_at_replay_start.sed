@@ -1,0 +1,2 @@
+# expect: released frame selected for transmission
+s/^\(  ACK_MOVES_LOADED_START *: \)true;/\1false;/
