@@ -279,12 +279,13 @@ sequences that it compares, so it holds the value of the current cycle and adds 
 pending request to replay from the oldest frame masks the ready flag after its register. That
 request is dropped while a flush of its peer is pending, because the flush restarts the peer's
 sequences and its frames are not offered until the flush is done. The request is served once
-every frame before the oldest unacknowledged one is released, and the next frame to send is
-then loaded from the oldest one. An acknowledgment that releases frames in that cycle sets the
-request again, so the next frame to send is loaded once more after those frames are released.
-While no request is pending, the next frame to send is never older than the oldest
-unacknowledged frame, and no released frame is read. The framer makes its next choice both
-with and without the peer that it has just handed over, and the take selects one.
+every frame before the oldest unacknowledged one is released and no frame of the peer is
+being read, and the next frame to send is then loaded from the oldest one. An acknowledgment
+that releases frames in that cycle sets the request again, so the next frame to send is
+loaded once more after those frames are released. While no request is pending, the next frame
+to send is never older than the oldest unacknowledged frame, and no released frame is read.
+The framer makes its next choice both with and without the peer that it has just handed
+over, and the take selects one.
 
 Replay coverage
 ---------------
