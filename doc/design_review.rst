@@ -32,7 +32,11 @@ the placed staggered rows of run M5 (commit ``3e52eb5``). DR-31 to DR-34 are fix
 None of their changes moves a cycle at the ports, and each was run against plausible faults of
 its new structure. DR-35 is left to placement repair. DR-36 is a crossing of the north row
 in the global route of run F7 (commit ``843e840``). The copies of the write path tried for it
-moved the crossing and were not kept, so it is open.
+moved the crossing and were not kept, so it is open. DR-37 to DR-47 are faults of the RTL
+found by a verification of the RTL against the specification and the interface datasheet,
+each shown at the ports. DR-47 has the cause of DR-43 and DR-46 in two more header fields.
+Each was written as a bench check that failed on the RTL of commit ``390cd55`` and passes after
+its fix, and the verification plan gives the failing output.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -421,6 +425,122 @@ The table below gives each fault with its fix and the run that covers it.
        moved the crossing to the stage before the copies and, with their own clock gates,
        doubled the hold repair. The RTL is unchanged.
      - Global route after the tree of the next full run
+   * - DR-37
+     - A timeout replay loads its start (``send_sequence``, ``send_page``) from ``oldest`` in
+       the cycle in which the replay request ends (``resync_clear``). An acknowledgment
+       processed in that cycle moves ``oldest`` past the loaded start, and its check against
+       the send point uses the send sequence from before the load, so it sets no new
+       request. The walker then releases the frames between the two and returns their pages,
+       its page release moves the send page onto the next page, and the framer resends the
+       released frames, and the frames after them, with payload read from the wrong place.
+       A peer that lost the first copy accepts a corrupted frame in sequence.
+     - High
+     - An acknowledgment that releases frames in a ``resync_clear`` cycle sets the replay
+       request again (one AND term into ``resync_set``), so the start is loaded once more
+       after the walker has released those frames and the replay goes on with the first
+       frame still unacknowledged. While no request is pending the send point is never
+       before ``oldest``, so the framer reads no released frame. The replay model's timeout
+       now carries an acknowledgment of its load cycle.
+     - Check ``acknowledgment_at_replay_start`` (run ``replay``), ``make model`` case
+       ``replay_acknowledgment_at_replay_start``
+   * - DR-40
+     - All tags are out and the first beat of a one-flit tracked request of peer 0 waits in the
+       remap for a tag, while the next 3-flit burst waits at the port. Peer 0 restarts and is Up
+       again, then tags free. The waiting burst was written as a frame of the new session and its
+       request got no CmpErr. The burst taken after the restart returned 6 beats of reservation
+       that the new session never made, and the link layer reached 33 credits of 68 bytes (66
+       beats). Cause: the remap marked a burst lost only after its first beat passed the allocate
+       stage, the replay unit dropped only a burst open in its write register, and no port tells
+       the link layer of a restart, so it keeps its credits while the flush returned their
+       reservation.
+     - High
+     - Top-level ports unchanged. ``ctb_scheduler`` counts the M2S credits that the link layer
+       holds (credits released less flits taken at the port, never below zero). A new session
+       owes its initialization balance less that count, with a debt if it is larger. A flit of a
+       discarded burst or of a burst whose first beat came before a flush gives its credit back
+       once the balance is loaded. A flush no longer returns the reservation: ``ctb_replay`` keeps
+       the share of held credits, returns a dropped frame's share at its last beat, and the
+       scheduler returns each discarded flit's share. Each beat carries a stale mark, set by a
+       flush of its peer after the burst's first beat was taken, from the port through the remap
+       entries, the allocate stage, the packer and the replay write registers, which drop stale
+       beats. Tracked requests of stale beats get CmpErr.
+     - disable run, checks ``stale_burst_after_restart`` and ``kept_credits_after_restart`` (task
+       ``restart_with_bursts_waiting``), the link layer model's check that it never holds more
+       than 64 beats of a peer's credits, and ``credits_at_rest`` of every run
+   * - DR-41
+     - Peer 0 answers with an initialization balance of 1,025 or 2,000 and returns no credit
+       later. The link layer got no credit, and DROPS bits 23:16 counted a credit error. Cause:
+       the scheduler treated a balance above 1,024 as an error and loaded zero owed credits.
+     - Medium
+     - The balance loads the owed count at its full 16 bits and is never a credit error. Only a
+       difference of two running counts is limited to 1,024. Owed credits saturate at 65,535.
+     - protocol run, check ``large_init_balance`` (balances 1,025 and 2,000)
+   * - DR-42
+     - A read of ``ID`` on the ring meets a core reset that starts 3 to 21 ns after the core
+       raised its acknowledge level. The register file cleared its response word with its
+       copy of the core reset, one ``clk`` cycle after the synchronized reset, while the ring
+       node's status synchronizer still showed the core up for two ``ring_clk`` edges and the
+       node loaded the word on the acknowledge. The response was status 0 (done) with data
+       0x00000000. A write met the same way was answered done with data 0.
+     - High
+     - The response word (``response_data``, ``response_error``) has no reset. It changes only
+       on a commit, which comes while the acknowledge is low, and the node loads it only after
+       an acknowledge, so its start value never reaches the ring. An access whose acknowledge
+       the node sees before the core reset ends done with its data, and any other with the
+       error status. The request word keeps its reset, because the core takes it within four
+       ``clk`` cycles of the request and a ring reset clears it one ``ring_clk`` edge after
+       the core has seen that reset.
+     - Bench run ``resets`` (``read_meets_core_reset``, and the response data of
+       ``core_reset_in_every_cycle`` and ``both_resets_in_every_cycle``)
+   * - DR-43
+     - Peer 0 restarts (an initialization frame with a new session while Up) while the bridge
+       streams frames to it. The framer read ``local_session`` and ``remote_session`` at the
+       header insertion, two to three cycles after the take, so a frame taken just before the
+       flush left with the incremented local session and echo 0. The unpacker took the
+       restart frame as the origin of the expected sequence, so frames sent before the peer's
+       next initialization frame carried the restart frame's sequence number as their
+       acknowledgment.
+     - High
+     - The framer takes both sessions, the running credit count, the free credit balance and
+       the flit mode at the take and carries them in three registers that stand for the
+       replay's issue register, read and read stage. The take checks the same
+       ``peer_active`` that falls with the session change, so no frame is taken after the
+       flush. The unpacker sets the origin only from an initialization frame of a peer that
+       is not Up.
+     - Run ``protocol``, checks ``restart_during_stream`` and ``restart_frame_not_origin``
+   * - DR-45
+     - A copy of the accepted frame E-1 asks for a NAK for E, and frame E right behind it is
+       accepted while the framer is busy with a long frame to the peer. The framer kept the
+       request until its next frame to the peer and sent it with acknowledgment E+1, and the
+       unpacker had cleared its once-flag, so a later copy while E+1 was expected gave a
+       second NAK for E+1.
+     - Medium
+     - ``rx_nak_request`` is the unpacker's once-flag, a level that falls when the expected
+       value moves on. The framer puts it into the first frame that it takes for the Up peer
+       and marks it sent (``nak_done``) until the level falls. A request whose value moved on
+       before a take is dropped.
+     - Run ``protocol``, check ``nak_once_per_expected_value``
+   * - DR-46
+     - A 13-flit frame of 68-byte flits to peer 0 is held by ``mac_tx_ready`` in mid-frame,
+       peer 0 is disabled and set to 256-byte flits, and ``mac_tx_ready`` rises. The framer
+       read the peer's flit mode for the end-of-frame and empty fields of every beat, so the
+       frame, whose header says 914 bytes, ended after 926 bytes.
+     - High
+     - The flit mode is one of the fields taken at the take (DR-43), so the frame ends as it
+       was built. The README's known-issue entry is removed.
+     - Run ``protocol``, check ``flit_mode_change_in_frame``
+   * - DR-47
+     - Frames of three flits to peer 0 queue with ``mac_tx_ready`` held low, and the framer has
+       taken one whose header is not yet built. Peer 0 is disabled and ``PEER_MAC_LOW`` and
+       ``PEER_MAC_HIGH`` written (or every peer disabled and ``LOCAL_MAC_LOW`` and
+       ``LOCAL_MAC_HIGH`` written), then ``mac_tx_ready`` rises. The framer read ``peer_mac`` and
+       ``local_mac`` at the header insertion, so the frame left with the address written after
+       the disable. Same cause as DR-43 and DR-46.
+     - Medium
+     - The framer takes both addresses at the take and carries them in three registers that
+       stand for the replay's issue register, read and read stage (``issue_addresses``,
+       ``read_addresses``, ``out_addresses``). The header takes them from ``out_addresses``.
+     - Run ``protocol``, checks ``peer_mac_change_in_frame`` and ``local_mac_change_in_frame``
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -75,8 +75,10 @@ burst and that a stalled beat holds, and returns one credit pulse on ``cxl_s2m_c
 flit that it takes, null flits and CmpErr messages included, at most one pulse per peer and cycle.
 A core reset ends the bursts in progress. Beats and credit pulses of the cycles in which the reset
 takes hold are not checked, and the port is then checked idle. After a core reset the link layer
-grants its whole buffer again (512 flits per peer) and drops the M2S credits that it held, as it
-does when a peer's bridge session restarts.
+grants its whole buffer again (512 flits per peer) and drops the M2S credits that it held. It
+keeps them when a peer's bridge session restarts or the peer is disabled, as a link layer that
+sees no restart does, and spends them on bursts to a peer that is not Up. It fails in any cycle
+in which it holds more than 64 beats of replay space in credits of one peer.
 
 MAC and peers
 -------------
@@ -288,7 +290,14 @@ passing unchanged. It then applies resets of the minimum length
 cycles, ring alone in each of 10 ring cycles and both together in each of 81 core cycles, each
 followed by an access in the first cycle after it that the ring protocol allows. After each reset
 the written register holds its reset value, the old value or the new one as the specification
-requires, and no access is repeated. A response packet that a ring reset cuts short is lost.
+requires, a write response that reports done carries the written data, and no access is
+repeated. A response packet that a ring reset cuts short is lost.
+
+Before the write sweeps, ``read_meets_core_reset`` sends 31 reads of ``ID``, each met by a core
+reset of 40 to 50 ns whose start moves one ``clk`` cycle at a time from about 5 ns before to
+25 ns after the core raises its acknowledge. The offset is taken at the ports from the last
+request byte. Every response must be an error, or done with 0x43544201, and both outcomes must
+occur.
 
 Between the reset values and the read-back, ``quiet_time_at_reset`` reads ``QUIET_TIME`` and
 ``RETRY_TIMEOUT`` at their reset values, makes every peer deaf and mute, and sets every enable.
@@ -314,6 +323,14 @@ stream never waits more than 64 cycles for the replay buffer. The MAC is held in
 middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
+
+In ``restart_with_bursts_waiting`` peer 1 holds all 512 tags while the first beat of a one-flit
+tracked request of peer 0 waits in the remap and a 3-flit burst of peer 0 waits at the port.
+Peer 0 restarts and is Up again, and then tags free. The check ``stale_burst_after_restart``
+requires the waiting request to get exactly one CmpErr and its burst never to reach the peer.
+The check ``kept_credits_after_restart`` requires the 3-flit burst to arrive as a frame of the
+new session, with the link layer, which keeps its credits, never above 64 beats of a peer's
+credits.
 
 ``rx_errors`` marks 8 frames bad at their end, each starting in the end beat of a good frame, and
 sends seven kinds of foreign frame (address, Ethertype, peer number, frame type, flit count, length
@@ -341,6 +358,15 @@ to reach the framer's next choice), and fewer than eight replays may have arrive
 runs for every peer, because each peer has its own replay state. That the replay then goes on
 with the ninth frame is not checked, because the peer acknowledges the last two frames before the
 bridge is due to send them again.
+
+Then ``acknowledgment_at_replay_start`` sets the lone peer's retry timeout to 150 cycles, and the
+bridge sends it eight frames of half the maximum length while every peer is silent. An
+acknowledgment of the first frame reloads the retry timer, and a second one, which releases the
+next four frames, is placed in each of nine cycles from 3 before to 5 after the cycle in which
+the timer fires, so that one of them lands in the cycle in which the timeout replay loads its
+start. No released frame may start on ``mac_tx`` more than 12 cycles after the releasing
+acknowledgment ends on ``mac_rx``, the replay must go on in order from the acknowledged value,
+and every replay is compared with the peer's accepted copy.
 
 ``tracker`` sends 3,000 untracked requests in sustained traffic, then holds every completion and
 sends bursts of tracked requests only, sized so that the last takes the 512th tag. One more tracked
@@ -420,6 +446,30 @@ acknowledgment frame of that session that echoes the local one follows. The chec
 outcome of the two units: the peer Up and no sequence drop counted, or the peer still
 Initializing and one sequence drop. Under the rule of ``up_on_data_frame`` the frame is
 accepted, and the run prints which outcome it saw.
+
+``nak_once_per_expected_value`` mutes peer 0 after frame E-1 is accepted, holds the MAC in a
+16-flit frame to the peer, and sends a copy of E-1 and then frame E back to back. After the MAC
+is released no NAK may carry E+1. A copy of E while E+1 is expected must give exactly one NAK for
+E+1, and no value may get two.
+
+``flit_mode_change_in_frame`` holds the MAC three cycles after the first beat of a 13-flit frame
+of 68-byte flits to peer 0, disables peer 0 and writes its flit mode to 256-byte flits. The
+frame must end at 914 bytes. ``peer_mac_change_in_frame`` and ``local_mac_change_in_frame`` hold
+frames of three flits with the MAC so that a frame is taken and waits with its first beat, then
+disable peer 0 (or every peer) and write ``PEER_MAC`` (or ``LOCAL_MAC``). Every frame must carry
+the addresses of its take, and at least one must be built after the write.
+
+``restart_during_stream`` queues twenty or more one-flit frames for peer 0 with the MAC held,
+releases the MAC, and restarts peer 0 four cycles later with a sequence origin 0x4000 from the
+expected value. Every frame delivered up to the peer's answer must carry the old sessions, every
+later one the new sessions, and TX_FRAMES over the check must equal the first transmissions that
+the peers counted. ``restart_frame_not_origin`` requires every frame up to the peer's answer to
+carry the old expected value as its acknowledgment.
+
+Last, ``large_init_balance`` disables peer 0, spends the link layer's credits on discarded
+bursts, and restarts the peer with an initialization balance of 1,025 and then 2,000 and no later
+credit return. The link layer must reach the 64-beat limit within 2,000 cycles, and DROPS bits
+23:16 must stay 0.
 
 Figures
 -------
