@@ -57,7 +57,6 @@ module ctb_rx_restore #(
 
   // Tracker entry fields used here
   typedef struct packed {
-    logic [1:0]  epoch;
     logic [15:0] stamp;
     logic [2:0]  peer;
     logic [15:0] original;
@@ -94,6 +93,8 @@ module ctb_rx_restore #(
   logic        aux_ok;
   logic        pending_valid;
   logic [8:0]  pending_tag;
+  logic        error_return_valid;
+  logic [8:0]  error_return_tag;
   logic [9:0]  sweep_remaining;
   logic [8:0]  sweep_index;
   logic        sweep_active;
@@ -150,32 +151,51 @@ module ctb_rx_restore #(
   logic [63:0] tracker_data [4];
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Flush epoch of each peer, stored in bits 41:40 of every entry written.
-  // The sweep completes only entries of an older epoch than their peer's, so
-  // a peer that is Up again before the walk ends keeps its new requests.
-  logic [1:0]  flush_epoch [PEERS];
-  logic [15:0] epoch_table;
-  logic [63:0] stored_entry;
+  // Flush epoch of each peer, stored in bits 45:40 of every entry written.
+  // The sweep completes only entries of another epoch than their peer's, so
+  // a peer that is Up again before the walk ends keeps its new requests. The
+  // epochs that entries may still hold run from the peer's epoch at the end
+  // of the last walk up to its current one. A flush that would wrap onto the
+  // oldest of them advances nothing and makes the walk sweep every entry of
+  // the peer instead, so no entry written before a flush is ever kept.
+  logic [5:0]       flush_epoch [PEERS];
+  logic [5:0]       walk_epoch [PEERS];
+  logic [PEERS-1:0] epoch_spent;
+  logic [47:0]      epoch_table;
+  logic [7:0]       spent_table;
+  logic [63:0]      stored_entry;
+  logic             walk_done;
 
   always_comb begin
     epoch_table = '0;
     for (int p = 0; p < PEERS; p++) begin
-      epoch_table[2*p +: 2] = flush_epoch[p];
+      epoch_table[6*p +: 6] = flush_epoch[p];
     end
   end
+
+  assign spent_table = 8'(epoch_spent);
 
   for (genvar p = 0; p < PEERS; p++) begin : g_epoch
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         flush_epoch[p] <= '0;
+        walk_epoch[p]  <= '0;
+        epoch_spent[p] <= 1'b0;
       end else if (peer_flush[p]) begin
-        flush_epoch[p] <= flush_epoch[p] + 2'd1;
+        if (flush_epoch[p] + 6'd1 == walk_epoch[p]) begin
+          epoch_spent[p] <= 1'b1;
+        end else begin
+          flush_epoch[p] <= flush_epoch[p] + 6'd1;
+        end
+      end else if (walk_done) begin
+        walk_epoch[p]  <= flush_epoch[p];
+        epoch_spent[p] <= 1'b0;
       end
     end
   end
 
-  assign stored_entry = {tracker_write_entry[63:42],
-                         epoch_table[2*tracker_write_entry[18:16] +: 2],
+  assign stored_entry = {tracker_write_entry[63:46],
+                         epoch_table[6*tracker_write_entry[18:16] +: 6],
                          tracker_write_entry[39:0]};
 
   for (genvar i = 0; i < 4; i++) begin : g_tracker
@@ -191,14 +211,17 @@ module ctb_rx_restore #(
   end
 
   // Tags freed by this unit reach tag_allocated one cycle after they leave
-  // on tag_return or tag_quarantine, so those and the claimed tag count as free.
+  // on tag_return or tag_quarantine, so those, the claimed tag and the tag
+  // of a sent CmpErr that waits to return count as free.
   function automatic logic freed(input logic [8:0] tag,
                                  input logic return_valid, input logic [8:0] return_tag,
                                  input logic quarantine_valid, input logic [8:0] quarantine_tag,
-                                 input logic claim_valid, input logic [8:0] claim_tag);
+                                 input logic claim_valid, input logic [8:0] claim_tag,
+                                 input logic waiting_valid, input logic [8:0] waiting_tag);
     return (return_valid && return_tag == tag)
         || (quarantine_valid && quarantine_tag == tag)
-        || (claim_valid && claim_tag == tag);
+        || (claim_valid && claim_tag == tag)
+        || (waiting_valid && waiting_tag == tag);
   endfunction
 
   // The completion, the error request and the sweep are each checked apart,
@@ -213,14 +236,17 @@ module ctb_rx_restore #(
   assign completion_ok = tag_allocated[tag_value[8:0]]
                       && !(tracker_write_valid && tracker_write_tag == tag_value[8:0])
                       && !freed(tag_value[8:0], tag_return_valid, tag_return_tag,
-                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
+                            error_return_valid, error_return_tag);
   assign error_read_ok = tag_allocated[error_request_tag]
                       && !freed(error_request_tag, tag_return_valid, tag_return_tag,
-                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
+                            error_return_valid, error_return_tag);
   assign sweep_read_ok = tag_allocated[sweep_index]
                       && !(tracker_write_valid && tracker_write_tag == sweep_index)
                       && !freed(sweep_index, tag_return_valid, tag_return_tag,
-                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+                                tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
+                            error_return_valid, error_return_tag);
   assign aux_read_ok   = error_request_valid ? error_read_ok : sweep_read_ok;
 
   always_ff @(posedge clk) begin
@@ -233,7 +259,6 @@ module ctb_rx_restore #(
   assign read_entry.original = tracker_data[read_select][15:0];
   assign read_entry.peer     = tracker_data[read_select][18:16];
   assign read_entry.stamp    = tracker_data[read_select][39:24];
-  assign read_entry.epoch    = tracker_data[read_select][41:40];
 
   // ==========================================================================
   // Tag rewrite stage
@@ -311,7 +336,8 @@ module ctb_rx_restore #(
   for (genvar i = 0; i < 4; i++) begin : g_entry_check
     assign peer_matches[i] = tracker_data[i][18:16] == h_peer;
     assign sweep_claims[i] = sweep_table[tracker_data[i][18:16]]
-                          && tracker_data[i][41:40] != epoch_table[2*tracker_data[i][18:16] +: 2];
+                          && (tracker_data[i][45:40] != epoch_table[6*tracker_data[i][18:16] +: 6]
+                              || spent_table[tracker_data[i][18:16]]);
   end
 
   assign read_peer_match  = peer_matches[read_select];
@@ -325,7 +351,8 @@ module ctb_rx_restore #(
 
   assign h_kill_now = h_killed
                    || freed(h_tag, tag_return_valid, tag_return_tag,
-                            tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag);
+                            tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
+                            error_return_valid, error_return_tag);
   assign h_peer_match = h_fresh ? read_peer_match : h_entry_held.peer == h_peer;
   assign h_restore  = h_valid && h_completion && h_ok && !h_kill_now && h_peer_match;
   assign h_drop     = h_valid && h_completion && !h_restore;
@@ -379,7 +406,8 @@ module ctb_rx_restore #(
 
   // A completion that will restore the same tag wins over a sweep or error
   assign aux_decline = freed(aux_tag, tag_return_valid, tag_return_tag,
-                             tag_quarantine_valid, tag_quarantine_tag, 1'b0, 9'd0)
+                             tag_quarantine_valid, tag_quarantine_tag, 1'b0, 9'd0,
+                             error_return_valid, error_return_tag)
                     || (h_restore && h_tag == aux_tag);
   assign aux_claim   = aux_busy && aux_ok && !aux_decline
                     && (aux_error || read_sweep_claim);
@@ -399,6 +427,8 @@ module ctb_rx_restore #(
   end
 
   // Each flush restarts a full walk that covers every peer being flushed
+  assign walk_done = !sweep_active && !aux_busy;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sweep_mask      <= '0;
@@ -415,7 +445,7 @@ module ctb_rx_restore #(
         if (sweep_go) begin
           sweep_remaining <= sweep_remaining - 10'd1;
         end
-        if (!sweep_active && !aux_busy) begin
+        if (walk_done) begin
           sweep_mask <= '0;
         end
       end
@@ -451,6 +481,8 @@ module ctb_rx_restore #(
   logic [2:0]  pending_peer;
   logic        pending_mode;
   logic        pending_sent;
+  logic        pending_done;
+  logic        pending_free;
   logic [1:0]  insert_index;
   logic        insert_want;
   logic        insert_go;
@@ -467,27 +499,41 @@ module ctb_rx_restore #(
   assign insert_want  = pending_valid && !pending_sent && (insert_index != 2'd0 || !burst_open);
   assign insert_go    = insert_want && o_free;
   assign insert_last  = insert_index == (pending_mode ? 2'd3 : 2'd1);
-  assign error_return = pending_valid && pending_error && pending_sent && !(h_leave && h_restore);
+
+  // The tag of a sent error completion moves to a register of its own, where
+  // it waits while restores take the tag return, so the next error request
+  // is read at once.
+  assign error_return = error_return_valid && !(h_leave && h_restore);
+  assign pending_done = pending_sent || (insert_go && insert_last);
+  assign pending_free = pending_done && (!pending_error || !error_return_valid || error_return);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      pending_valid <= 1'b0;
-      pending_sent  <= 1'b0;
-      insert_index  <= '0;
+      pending_valid      <= 1'b0;
+      pending_sent       <= 1'b0;
+      insert_index       <= '0;
+      error_return_valid <= 1'b0;
     end else begin
       if (aux_claim) begin
         pending_valid <= 1'b1;
         pending_sent  <= 1'b0;
-      end else if (insert_go && insert_last && !pending_error) begin
+      end else if (pending_valid && pending_free) begin
         pending_valid <= 1'b0;
+        pending_sent  <= 1'b0;
       end else if (insert_go && insert_last) begin
         pending_sent <= 1'b1;
-      end else if (error_return) begin
-        pending_valid <= 1'b0;
       end
       if (insert_go) begin
         insert_index <= insert_last ? 2'd0 : insert_index + 2'd1;
       end
+      error_return_valid <= (error_return_valid && !error_return)
+                         || (pending_valid && pending_free && pending_error);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_valid && pending_free && pending_error) begin
+      error_return_tag <= pending_tag;
     end
   end
 
@@ -652,7 +698,7 @@ module ctb_rx_restore #(
 
   // Taken only with their valid, so no reset
   always_ff @(posedge clk) begin
-    tag_return_tag     <= h_leave && h_restore ? h_tag : pending_tag;
+    tag_return_tag     <= h_leave && h_restore ? h_tag : error_return_tag;
     tag_quarantine_tag <= aux_tag;
   end
 

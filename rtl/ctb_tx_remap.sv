@@ -349,30 +349,24 @@ module ctb_tx_remap #(
     end
   end
 
-  // Quarantine timer, restarted by every quarantined tag
+  // Quarantine intervals of QUIET_TIME x 256 cycles. A swept tag is held
+  // through the rest of the interval in which it arrives and through the
+  // whole next one, so it returns between one and two quiet times after its
+  // sweep, whatever sweeps follow.
   logic [23:0] quarantine_timer;
-  logic        quarantine_active;
-  logic        quarantine_release;
-
-  assign quarantine_release = quarantine_active && !tag_quarantine_valid && (quarantine_timer == 24'd0);
+  logic        interval_end;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      quarantine_active <= 1'b0;
-    end else if (tag_quarantine_valid) begin
-      quarantine_active <= 1'b1;
-    end else if (quarantine_release) begin
-      quarantine_active <= 1'b0;
-    end
-  end
-
-  // Read only while quarantine_active, and loaded whenever that is set, so
-  // it has no reset and may run on past zero
-  always_ff @(posedge clk) begin
-    if (tag_quarantine_valid) begin
-      quarantine_timer <= {quiet_time, 8'd0};
-    end else if (quarantine_active) begin
-      quarantine_timer <= quarantine_timer - 24'd1;
+      quarantine_timer <= '0;
+      interval_end     <= 1'b0;
+    end else begin
+      interval_end <= quarantine_timer[23:1] == 23'd0;
+      if (quarantine_timer[23:1] == 23'd0) begin
+        quarantine_timer <= {quiet_time, 8'd0};
+      end else begin
+        quarantine_timer <= quarantine_timer - 24'd1;
+      end
     end
   end
 
@@ -383,6 +377,7 @@ module ctb_tx_remap #(
   logic [511:0] quarantine_onehot;
   logic [511:0] return_onehot;
   logic [511:0] released;
+  logic [511:0] tag_older;
 
   // The allocation enable reaches the 16 group selects only, and each group
   // select its 32 tags, so the enable is not spread over all 512 bits at once.
@@ -410,7 +405,7 @@ module ctb_tx_remap #(
                              tag_allocated[t] && !quarantine_onehot[t];
     end
   end
-  assign released          = quarantine_release ? (tag_high & tag_low) : 512'd0;
+  assign released          = interval_end ? (tag_high & tag_low & tag_older) : 512'd0;
 
   // The 1,024 state bits clear from a local copy of the reset, one cycle
   // behind reset_n, to keep them off the block's reset tree. Their readers
@@ -430,6 +425,12 @@ module ctb_tx_remap #(
       tag_low  <= (tag_low | pick_onehot | quarantine_onehot) & ~allocate_onehot & ~released;
       tag_high <= (tag_high | allocate_onehot) & ~return_onehot & ~released;
     end
+  end
+
+  // Held tags of an earlier interval, released at the next interval end. A
+  // tag that is not held clears its bit, so a tag held anew starts at 0.
+  always_ff @(posedge clk) begin
+    tag_older <= tag_high & tag_low & (tag_older ^ {512{interval_end}});
   end
 
   // Time stamp

@@ -195,6 +195,11 @@ module ctb_tb;
   int             probe_age = 0;
   int             probe_latency = -1;
 
+  // Longest wait of an offered M2S beat while the watch is on
+  bit             m2s_wait_watch = 1'b0;
+  int             m2s_wait_run = 0;
+  int             m2s_wait_longest = 0;
+
   // Ring
   logic [5:0]     ring_node = 6'd63;
   ctb_ring_packet ring_current;
@@ -235,6 +240,18 @@ module ctb_tb;
       $display("BENCH FAIL: receive latency above %0d cycles (cycle %0d)", RX_LATENCY_LIMIT, board.cycle);
       $error("receive latency");
     end
+
+  always @(posedge clk) begin : m2s_wait_process
+    if (m2s_wait_watch && cxl_m2s_valid && !cxl_m2s_ready) begin
+      m2s_wait_run++;
+      if (m2s_wait_run > m2s_wait_longest) begin
+        m2s_wait_longest = m2s_wait_run;
+      end
+    end
+    else begin
+      m2s_wait_run = 0;
+    end
+  end
 
   // ==========================================================================
   // Core clock process
@@ -2590,6 +2607,187 @@ module ctb_tb;
     end
   endtask
 
+  // Restarts of one peer within one walk, with the walk running and with it stalled, and sweeps of
+  // a peer that restarts more often than the quiet time
+  localparam int RESTART_REQUESTS   = 200;
+  localparam int RESTART_COUNT      = 4;
+  localparam int RESTART_SPACING    = 65;
+  localparam int RESTART_TIMEOUT    = 16;
+  localparam int STALLED_REQUESTS   = 64;
+  localparam int STALLED_RESTARTS   = 70;
+  localparam int STALLED_EPOCHS     = 64;
+  localparam int STALLED_QUIET_TIME = 16;
+  localparam int HOLD_QUIET_TIME    = 16;
+  localparam int HOLD_RESTARTS      = 15;
+  localparam int HOLD_REQUESTS      = 40;
+  localparam int HOLD_WAIT_LIMIT    = 100;
+
+  task automatic set_retry_timeout(int peer, int cycles);
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_write(peer_register(peer, PEER_RETRY_TIMEOUT), 32'(cycles));
+    peers[peer].up_wait = cycles + 400;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+  endtask
+
+  // Tracked requests that the peer receives and holds. While the M2S watch is on, no offered beat
+  // may wait long.
+  task automatic held_requests(int peer, int requests, int limit);
+    int remaining;
+    int flits;
+    int count;
+    peers[peer].hold_responses = 1'b1;
+    remaining = requests;
+    count = 0;
+    while (remaining > 0 || link.forced.size() > 0 || (link.m2s_valid && link.burst.peer == peer)
+           || board.m2s_expected[peer].size() > 0) begin
+      flits = max_flits(board.flit_mode[peer]);
+      if (flits > remaining) begin
+        flits = remaining;
+      end
+      if (remaining > 0 && link.credits[peer] >= flits && link.forced.size() < 2) begin
+        single_burst(peer, flits, 100);
+        remaining -= flits;
+      end
+      @(posedge clk);
+      count++;
+      if (m2s_wait_watch && m2s_wait_run > HOLD_WAIT_LIMIT) begin
+        board.fail($sformatf("an M2S beat waited %0d cycles while requests of peer %0d were sent", m2s_wait_run, peer));
+      end
+      if (count > limit) begin
+        board.fail($sformatf("%0d requests of peer %0d not sent or not delivered after %0d cycles", remaining, peer,
+                             limit));
+      end
+    end
+  endtask
+
+  // Peer 0 leaves about 200 tracked requests unanswered and then restarts four times within about
+  // 260 cycles at a retry timeout of 16 cycles, coming Up again each time. The walk that the first
+  // flush starts is still running at the fourth, and every request must still get exactly one
+  // CmpErr, and every tag must come back.
+  task automatic restarts_within_walk(int peer);
+    longint first_restart;
+    int     swept;
+    quiesce_peer(peer, 4000);
+    set_retry_timeout(peer, RESTART_TIMEOUT);
+    held_requests(peer, RESTART_REQUESTS, 8000);
+
+    // Four restarts, each after the peer is Up again
+    swept = board.expect_sweep(peer);
+    first_restart = board.cycle;
+    for (int i = 0; i < RESTART_COUNT; i++) begin
+      while (board.cycle < first_restart + longint'(i * RESTART_SPACING)) begin
+        @(posedge clk);
+      end
+      peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+      wait_running(one_peer(peer), 400);
+    end
+    $display("FIGURE restart_swept_requests %0d", swept);
+    $display("FIGURE restart_span_cycles %0d", board.cycle - first_restart);
+    wait_until_cmperr_done(6000, $sformatf("%0d restarts of peer %0d within one walk", RESTART_COUNT, peer));
+
+    // Every tag free again after the quiet time
+    fill_tracker(peer, 8000, "fill after the restarts");
+    peers[peer].release_responses();
+    drain(8000);
+    set_retry_timeout(peer, 2048);
+  endtask
+
+  // With cxl_s2m_ready held low the first CmpErr message cannot leave, so the walk stops at its
+  // first claim, and the peer restarts more often than the flush epoch has values (64). Between
+  // some restarts, the last ones before the epochs run out among them, the peer takes a few new
+  // requests. Every request must still get exactly one CmpErr once the port takes beats again.
+  // The quiet time of 16 units holds the claimed tag until its CmpErr message has left, and stays
+  // for the next check, because a shorter one would apply to the tags still held.
+
+  task automatic restarts_with_walk_stalled(int peer);
+    longint first_restart;
+    int     swept;
+    quiesce_peer(peer, 4000);
+    ring_write(REG_QUIET_TIME, 32'(STALLED_QUIET_TIME));
+    board.quiet_cycles = STALLED_QUIET_TIME * 256;
+    held_requests(peer, STALLED_REQUESTS, 8000);
+    swept = 0;
+    link.s2m_ready_percent = 0;
+    first_restart = board.cycle;
+    for (int i = 0; i < STALLED_RESTARTS; i++) begin
+      if (i % 8 == 4 || (i >= STALLED_EPOCHS - 4 && i <= STALLED_EPOCHS + 2)) begin
+        held_requests(peer, 3, 2000);
+      end
+      swept += board.expect_sweep(peer);
+      peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+      wait_running(one_peer(peer), 400);
+    end
+    $display("FIGURE stalled_swept_requests %0d", swept);
+    $display("FIGURE stalled_restart_cycles %0d", board.cycle - first_restart);
+    link.s2m_ready_percent = 100;
+    wait_until_cmperr_done(4000, $sformatf("%0d restarts of peer %0d with the walk stalled", STALLED_RESTARTS, peer));
+    peers[peer].release_responses();
+    drain(8000);
+  endtask
+
+  // A quiet time of 16 units (4,096 cycles). Peer 1 answers nothing and restarts every 800 to 900
+  // cycles with about 40 requests outstanding, while peer 0 streams tracked requests and answers
+  // them within 60 cycles. Each swept tag comes back within two quiet times of its sweep, so the
+  // held tags never take every tag and an offered M2S beat never waits long. After the last sweep,
+  // every tag can be allocated again within two quiet times.
+
+  task automatic sweeps_closer_than_quiet_time(int steady, int restarting);
+    longint interval;
+    longint period_start;
+    longint deadline;
+    int     swept;
+    interval = longint'(HOLD_QUIET_TIME) * 256;
+    ring_write(REG_QUIET_TIME, 32'(HOLD_QUIET_TIME));
+    board.quiet_cycles = int'(interval);
+    link.tracked_percent = 20;
+    link.untracked_percent = 0;
+    peers[steady].response_delay_min = 10;
+    peers[steady].response_delay_max = 60;
+    start_traffic(one_peer(steady));
+    peers[steady].filler = 1'b0;
+    peers[restarting].hold_responses = 1'b1;
+    m2s_wait_longest = 0;
+    m2s_wait_watch = 1'b1;
+
+    swept = 0;
+    for (int i = 0; i < HOLD_RESTARTS; i++) begin
+      period_start = board.cycle;
+
+      // Requests of the restarting peer, all delivered before its restart
+      held_requests(restarting, HOLD_REQUESTS, 800);
+      while (board.cycle < period_start + 800 + longint'(rng.range(0, 100))) begin
+        @(posedge clk);
+      end
+      swept += board.expect_sweep(restarting);
+      peers[restarting].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+      wait_running(one_peer(restarting), 2000);
+      $display("NOTE restart %0d of peer %0d, %0d requests swept", i + 1, restarting, swept);
+    end
+    wait_until_cmperr_done(4000, "sweeps closer than the quiet time");
+    m2s_wait_watch = 1'b0;
+    $display("FIGURE hold_swept_requests %0d", swept);
+    $display("FIGURE hold_m2s_wait_longest %0d", m2s_wait_longest);
+    if (m2s_wait_longest > HOLD_WAIT_LIMIT) begin
+      board.fail($sformatf("an M2S beat waited %0d cycles while swept tags were held", m2s_wait_longest));
+    end
+
+    // The tags of the last sweep come back within two quiet times
+    deadline = board.cycle + 2 * interval;
+    quiesce_peer(steady, 4000);
+    while (board.tags_outstanding > 0) begin
+      @(posedge clk);
+    end
+    fill_tracker(steady, int'(deadline - board.cycle), "fill within two quiet times of the last sweep");
+    peers[steady].release_responses();
+    peers[restarting].hold_responses = 1'b0;
+    drain(8000);
+    ring_write(REG_QUIET_TIME, 32'd1);
+    board.quiet_cycles = 256;
+    peers[steady].response_delay_min = 10;
+    peers[steady].response_delay_max = 100;
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -2601,8 +2799,9 @@ module ctb_tb;
     longint latency;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
-                  "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst"});
-    watchdog_cycles = 60000;
+                  "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst",
+                  "restarts_within_walk", "restarts_with_walk_stalled", "sweeps_closer_than_quiet_time"});
+    watchdog_cycles = 100000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(upper_half());
@@ -2737,6 +2936,12 @@ module ctb_tb;
     flush_in_mid_burst(0, 1'b1);
     drain(6000);
     check_passed("flush_in_mid_burst");
+    restarts_within_walk(0);
+    check_passed("restarts_within_walk");
+    restarts_with_walk_stalled(0);
+    check_passed("restarts_with_walk_stalled");
+    sweeps_closer_than_quiet_time(0, 1);
+    check_passed("sweeps_closer_than_quiet_time");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask
@@ -2869,20 +3074,70 @@ module ctb_tb;
   // Run: rx_flood
   // ==========================================================================
 
+  // Tags that the other peer holds before its completions are released, and refused bursts
+  localparam int CMPERR_RESTORE_TAGS   = 200;
+  localparam int CMPERR_RESTORE_ROUNDS = 8;
+  localparam int CMPERR_RESTORE_FLITS  = 6;
+
+  // Burst of tracked requests to a peer that is not Up, each of which is owed a CmpErr
+  function automatic int refused_burst(int peer, int flits);
+    ctb_m2s_burst made;
+    logic [31:0]  word;
+    int           owed;
+    made = link.make_burst(peer, flits, 100, 0);
+    owed = 0;
+    for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
+      word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
+                         made.payload[offset + 3]);
+      if (word_is_tracked_request(word)) begin
+        board.expect_cmperr(peer, word_tag(word));
+        owed++;
+      end
+    end
+    made.discard = 1'b1;
+    made.errors_owed = 1'b1;
+    link.forced.push_back(made);
+    return owed;
+  endfunction
+
+  // Most bursts of other peers that end between two CmpErr messages, while the peer's owed ones arrive
+  task automatic bursts_between_cmperr(int peer, int owed, int limit, output longint worst);
+    longint last_cmperr;
+    longint last_bursts;
+    longint others;
+    int     count;
+    bit     first;
+    last_cmperr = board.cmperr_received;
+    last_bursts = board.west_bursts;
+    worst = 0;
+    first = 1'b1;
+    count = 0;
+    while (board.cmperr_owed[peer] > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("%0d of %0d CmpErr messages of peer %0d missing after %0d cycles",
+                             board.cmperr_owed[peer], owed, peer, limit));
+      end
+      if (board.cmperr_received != last_cmperr) begin
+        others = (board.west_bursts - last_bursts) - (board.cmperr_received - last_cmperr);
+        if (!first && others > worst) begin
+          worst = others;
+        end
+        first = 1'b0;
+        last_cmperr = board.cmperr_received;
+        last_bursts = board.west_bursts;
+      end
+    end
+  endtask
+
   // The last peer is disabled and sent three refused bursts of tracked requests, while the other
   // peers send maximum frames back to back and cxl_s2m_ready is high in 40% of the cycles. A
   // CmpErr message that is ready waits only for the burst in progress, and the next one is ready
   // a few cycles after it leaves, so at most one other burst may end between two of them.
   task automatic cmperr_between_bursts(int peer);
-    ctb_m2s_burst made;
-    logic [31:0]  word;
-    longint       last_cmperr;
-    longint       last_bursts;
-    longint       others;
-    longint       worst;
-    int           owed;
-    int           count;
-    bit           first;
+    longint worst;
+    int     owed;
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
     ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
     for (int p = 0; p < active_peers; p++) begin
@@ -2896,41 +3151,9 @@ module ctb_tb;
     // The CmpErr messages may leave before the bursts end, so they are owed from here on
     owed = 0;
     for (int i = 0; i < 3; i++) begin
-      made = link.make_burst(peer, max_flits(board.flit_mode[peer]), 100, 0);
-      for (int offset = 0; offset < made.payload.size(); offset += flit_bytes(made.flit_mode)) begin
-        word = header_word(made.payload[offset], made.payload[offset + 1], made.payload[offset + 2],
-                           made.payload[offset + 3]);
-        if (word_is_tracked_request(word)) begin
-          board.expect_cmperr(peer, word_tag(word));
-          owed++;
-        end
-      end
-      made.discard = 1'b1;
-      made.errors_owed = 1'b1;
-      link.forced.push_back(made);
+      owed += refused_burst(peer, max_flits(board.flit_mode[peer]));
     end
-    last_cmperr = board.cmperr_received;
-    last_bursts = board.west_bursts;
-    worst = 0;
-    first = 1'b1;
-    count = 0;
-    while (board.cmperr_owed[peer] > 0) begin
-      @(posedge clk);
-      count++;
-      if (count > 20000) begin
-        board.fail($sformatf("%0d of %0d CmpErr messages of peer %0d missing after 20000 cycles",
-                             board.cmperr_owed[peer], owed, peer));
-      end
-      if (board.cmperr_received != last_cmperr) begin
-        others = (board.west_bursts - last_bursts) - (board.cmperr_received - last_cmperr);
-        if (!first && others > worst) begin
-          worst = others;
-        end
-        first = 1'b0;
-        last_cmperr = board.cmperr_received;
-        last_bursts = board.west_bursts;
-      end
-    end
+    bursts_between_cmperr(peer, owed, 20000, worst);
     $display("FIGURE cmperr_refused_requests %0d", owed);
     $display("FIGURE cmperr_most_bursts_between %0d", worst);
     if (worst > 1) begin
@@ -2945,10 +3168,75 @@ module ctb_tb;
     drain(8000);
   endtask
 
+  // Peer 0 is disabled and sent refused bursts of 9 tracked requests, while frames of 1 to 6 flits
+  // of peer 1, full of completions of its own writes, stream west with cxl_s2m_ready high. The
+  // restores take the tag return in most cycles, and still at most one other burst may end
+  // between two CmpErr messages of a refused burst.
+  task automatic cmperr_between_restores(int peer, int other);
+    longint worst;
+    longint most;
+    int     owed;
+    int     count;
+    ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+    ring_expect(peer_register(peer, PEER_STATUS), 32'h3, 32'd0, "link state after the disable");
+
+    // Completions of the other peer, collected and then released in short order
+    link.s2m_ready_percent = 100;
+    link.tracked_percent = 100;
+    link.untracked_percent = 0;
+    link.writes_only = 1'b1;
+    peers[other].response_delay_min = 1;
+    peers[other].response_delay_max = 20;
+    peers[other].min_flits = 1;
+    peers[other].hold_responses = 1'b1;
+    link.traffic[other] = 1'b1;
+    count = 0;
+    while (board.tags_outstanding < CMPERR_RESTORE_TAGS) begin
+      @(posedge clk);
+      count++;
+      if (count > 8000) begin
+        board.fail($sformatf("only %0d requests of peer %0d outstanding after 8000 cycles",
+                             board.tags_outstanding, other));
+      end
+    end
+    peers[other].release_responses();
+    peers[other].max_flits = CMPERR_RESTORE_FLITS;
+    peers[other].filler = 1'b1;
+    wait_cycles(100);
+
+    most = 0;
+    for (int round = 0; round < CMPERR_RESTORE_ROUNDS; round++) begin
+      owed = refused_burst(peer, 9);
+      bursts_between_cmperr(peer, owed, 4000, worst);
+      if (worst > most) begin
+        most = worst;
+      end
+      wait_cycles(60);
+    end
+    $display("FIGURE cmperr_restore_most_bursts_between %0d", most);
+    if (most > 1) begin
+      board.fail($sformatf("%0d bursts of peer %0d ended between two CmpErr messages of peer %0d while restores returned tags",
+                           most, other, peer));
+    end
+    link.traffic[other] = 1'b0;
+    link.writes_only = 1'b0;
+    link.tracked_percent = 15;
+    link.untracked_percent = 10;
+    peers[other].filler = 1'b0;
+    peers[other].max_flits = max_flits(board.flit_mode[other]);
+    peers[other].min_flits = (peers[other].max_flits + 1) / 2;
+    peers[other].response_delay_min = 10;
+    peers[other].response_delay_max = 100;
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+    drain(8000);
+  endtask
+
   task automatic test_rx_flood();
     longint window;
     longint figure;
-    plan_checks('{"back_to_back_maximum_frames", "flood_counters", "cmperr_between_bursts"});
+    plan_checks('{"back_to_back_maximum_frames", "flood_counters", "cmperr_between_bursts",
+                  "cmperr_between_restores"});
     window = 20000;
     watchdog_cycles = 60000;
     mac.rx_enable = 1'b1;
@@ -2983,6 +3271,8 @@ module ctb_tb;
     // CmpErr messages of a flushed peer while the other peers' frames keep the west port busy
     cmperr_between_bursts(active_peers - 1);
     check_passed("cmperr_between_bursts");
+    cmperr_between_restores(0, active_peers - 1);
+    check_passed("cmperr_between_restores");
     finish_pass();
   endtask
 

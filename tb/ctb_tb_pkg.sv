@@ -269,6 +269,17 @@ package ctb_tb_pkg;
       return null_word(word);
     endfunction
 
+    function int tags_of(int peer);
+      int held;
+      held = 0;
+      for (int t = 0; t < TRACKER_ENTRIES; t++) begin
+        if (tag_state[t] == TAG_OUTSTANDING && tag_peer[t] == peer) begin
+          held++;
+        end
+      end
+      return held;
+    endfunction
+
     // Every outstanding request of the peer is owed a CmpErr
     function int expect_sweep(int peer);
       int swept;
@@ -1391,6 +1402,7 @@ package ctb_tb_pkg;
     int             untracked_percent;
     int             idle_percent;
     int             s2m_ready_percent;
+    bit             writes_only;
 
     // M2S
     int             credits [MAX_PEERS];
@@ -1445,6 +1457,7 @@ package ctb_tb_pkg;
       untracked_percent = 10;
       idle_percent = 0;
       s2m_ready_percent = 100;
+      writes_only = 1'b0;
       m2s_valid = 1'b0;
       beat_index = 0;
       pause_beat = -1;
@@ -1476,7 +1489,7 @@ package ctb_tb_pkg;
         bytes.push_back(random.octet());
       end
       if (tracked) begin
-        choice = random.range(0, 6);
+        choice = writes_only ? random.range(5, 6) : random.range(0, 6);
         channel = (choice >= 5);
         case (choice)
           0:       opcode = 4'h0;
