@@ -1366,7 +1366,7 @@ module ctb_replay #(
           slots_clear = 1'b0;
         end
       end
-      flush_ready[p] = flush_pending[p] && !issue_busy[p] && slots_clear;
+      flush_ready[p] = flush_pending[p] && !peer_flush[p] && !issue_busy[p] && slots_clear;
     end
     flush_peer = '0;
     for (int p = PEERS - 1; p >= 0; p--) begin

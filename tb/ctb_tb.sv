@@ -4351,6 +4351,96 @@ module ctb_tb;
     expect_counter($sformatf("DROPS credit errors after an initialization balance of %0d", balance), errors, 0);
   endtask
 
+  // ==========================================================================
+  // Flush request in the cycle of a pending flush
+  // ==========================================================================
+
+  // The peer restarts while a 13-flit frame of it is held on the MAC and four more wait behind it,
+  // so the restart's flush waits for the framer. The peer is then disabled, and the MAC is released
+  // the given number of cycles after the ENABLE write starts.
+  task automatic flush_meets_disable(int peer, int offset);
+    bit written;
+    int count;
+    quiesce_peer(peer, 4000);
+    wait_quiet_peer_credits(peer, 4000);
+    single_burst(peer, 13, 0);
+    hold_mac_in_frame(peer, 13, 2000);
+    for (int i = 0; i < 4; i++) begin
+      single_burst(peer, 13, 0);
+    end
+    count = 0;
+    while (link.forced.size() > 0 || (link.m2s_valid && link.burst.peer == peer)) begin
+      wait_step(count, 2000, $sformatf("bursts of peer %0d not taken with the MAC held", peer));
+    end
+    wait_cycles(50);
+    void'(board.sweep_in_transit(peer));
+    peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)), 1'b0);
+    count = 0;
+    while (peers[peer].init_due || !mac.idle()) begin
+      wait_step(count, 400, $sformatf("initialization frame of peer %0d not sent", peer));
+    end
+    wait_cycles(40);
+    @(posedge ring_clk);
+    @(posedge clk);
+    written = 1'b0;
+    fork
+      begin
+        ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
+        written = 1'b1;
+      end
+    join_none
+    wait_cycles(offset);
+    mac.tx_ready_percent = 100;
+    wait (written);
+    wait_cycles(300);
+    ring_write(REG_ENABLE, 32'(all_peers()));
+    wait_running(one_peer(peer), 6000);
+  endtask
+
+  // At the bench's ring and MAC timing, releases 81 to 87 cycles after the write start bring the
+  // disable's flush request into the cycle in which the restart's flush is done. A page freed twice
+  // shows at the ports once every peer fills the pool, as more frame beats held by the peers than
+  // the pool's 256 pages of 4 beats.
+  task automatic flush_meet_sweep();
+    int idle;
+    int count;
+    int beats;
+    for (int offset = 81; offset <= 87; offset++) begin
+      flush_meets_disable(0, offset);
+    end
+    start_traffic(all_peers());
+    wait_cycles(500);
+
+    // Every peer falls silent and fills the pool until the bridge holds back its credits
+    for (int p = 0; p < active_peers; p++) begin
+      set_page_cap(p, 256);
+    end
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].mute = 1'b1;
+    end
+    idle = 0;
+    count = 0;
+    while (idle < 200) begin
+      idle = cxl_m2s_valid ? 0 : idle + 1;
+      wait_step(count, 10000, "M2S stream did not stop for lack of credits");
+    end
+    beats = 0;
+    for (int p = 0; p < active_peers; p++) begin
+      beats += peers[p].held_beats();
+    end
+    $display("FIGURE flush_meet_beats_held %0d", beats);
+    if (beats > 4 * 256) begin
+      board.fail($sformatf("replay pool holds %0d beats of frames, more than its 256 pages of 4 beats", beats));
+    end
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].mute = 1'b0;
+    end
+    for (int p = 0; p < active_peers; p++) begin
+      set_page_cap(p, 128);
+    end
+    wait_progress(all_peers(), 4000, "flush request in the cycle of a pending flush");
+  endtask
+
   task automatic test_protocol();
     logic [31:0]   status_before;
     logic [31:0]   status_after;
@@ -4360,7 +4450,7 @@ module ctb_tb;
     int            swept;
     ctb_peer_frame stored;
     ctb_rx_frame   frame;
-    plan_checks('{"repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
+    plan_checks('{"flush_meets_disable", "repeated_init_ignored", "reset_same_session", "lost_credit_update_m2s",
                   "lost_credit_update_s2m", "balance_of_pending_flits", "acknowledged_frame_read",
                   "flush_before_frame_end", "up_on_data_frame", "one_accept_decision", "nak_once_per_expected_value",
                   "flit_mode_change_in_frame", "peer_mac_change_in_frame", "local_mac_change_in_frame",
@@ -4376,6 +4466,10 @@ module ctb_tb;
     end
     configure(2048, all_peers());
     wait_running(all_peers(), 5000);
+
+    // Flush request of a disable in the cycle of the restart's pending flush
+    flush_meet_sweep();
+    check_passed("flush_meets_disable");
     start_traffic(all_peers());
     wait_cycles(1000);
 
