@@ -416,23 +416,36 @@ module ctb_tx_remap #(
     end
   end
 
-  // Quarantine intervals of QUIET_TIME x 256 cycles. A swept tag is held
-  // through the rest of the interval in which it arrives and through the
-  // whole next one, so it returns between one and two quiet times after its
-  // sweep, whatever sweeps follow.
+  // Quarantine intervals. An interval lasts the QUIET_TIME in force at its
+  // start, or longer where a tag was swept in the interval before it under a
+  // larger QUIET_TIME, times 256 cycles. A swept tag is held through the rest
+  // of the interval in which it arrives and through the whole next one, so it
+  // returns no sooner than the quiet time in force at its sweep, whatever
+  // sweeps or QUIET_TIME writes follow.
   logic [23:0] quarantine_timer;
   logic        interval_end;
+  logic        interval_reload;
+  logic [15:0] swept_quiet;
+  logic [15:0] sweep_largest;
+  logic [15:0] interval_length;
+
+  assign interval_reload = quarantine_timer[23:1] == 23'd0;
+  assign sweep_largest   = tag_quarantine_valid && quiet_time > swept_quiet ? quiet_time : swept_quiet;
+  assign interval_length = quiet_time > sweep_largest ? quiet_time : sweep_largest;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       quarantine_timer <= '0;
       interval_end     <= 1'b0;
+      swept_quiet      <= '0;
     end else begin
-      interval_end <= quarantine_timer[23:1] == 23'd0;
-      if (quarantine_timer[23:1] == 23'd0) begin
-        quarantine_timer <= {quiet_time, 8'd0};
+      interval_end <= interval_reload;
+      if (interval_reload) begin
+        quarantine_timer <= {interval_length, 8'd0};
+        swept_quiet      <= '0;
       end else begin
         quarantine_timer <= quarantine_timer - 24'd1;
+        swept_quiet      <= sweep_largest;
       end
     end
   end
