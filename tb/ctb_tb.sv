@@ -2888,6 +2888,10 @@ module ctb_tb;
   localparam int HOLD_RESTARTS      = 15;
   localparam int HOLD_REQUESTS      = 40;
   localparam int HOLD_WAIT_LIMIT    = 100;
+  localparam int LOWERED_FROM       = 8;
+  localparam int LOWERED_TO         = 1;
+  localparam int LOWERED_REQUESTS   = 16;
+  localparam int LOWERED_SWEEP_DELAY = 600;
 
   task automatic set_retry_timeout(int peer, int cycles);
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
@@ -3055,6 +3059,45 @@ module ctb_tb;
     peers[steady].response_delay_max = 100;
   endtask
 
+  // Requests of the restarting peer are swept under a quiet time of 8 units (2,048 cycles), 600
+  // cycles after the write of 8, and QUIET_TIME is lowered to 1 unit as soon as their CmpErr
+  // messages have left, within 2,048 cycles of the write of 8. One more request of the peer is then swept. The steady peer then asks for
+  // every tag, and no tag of the first sweep may be allocated within 2,048 cycles of its sweep, nor
+  // the last one within 256 cycles of its own.
+  task automatic quiet_time_lowered_after_sweep(int steady, int restarting);
+    longint raised;
+    int     first;
+    int     second;
+    peers[restarting].hold_responses = 1'b1;
+    held_requests(restarting, LOWERED_REQUESTS, 2000);
+    ring_write(REG_QUIET_TIME, 32'(LOWERED_FROM));
+    raised = board.cycle;
+    board.quiet_cycles = LOWERED_FROM * 256;
+    wait_cycles(LOWERED_SWEEP_DELAY);
+    first = board.expect_sweep(restarting);
+    peers[restarting].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_until_cmperr_done(2000, "sweep under the higher quiet time");
+    ring_write(REG_QUIET_TIME, 32'(LOWERED_TO));
+    board.quiet_cycles = LOWERED_TO * 256;
+    $display("FIGURE lowered_after_cycles %0d", board.cycle - raised);
+    wait_running(one_peer(restarting), 2000);
+
+    // A later sweep under the lower quiet time
+    held_requests(restarting, 1, 2000);
+    second = board.expect_sweep(restarting);
+    peers[restarting].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_running(one_peer(restarting), 2000);
+    wait_until_cmperr_done(4000, "sweep under the lower quiet time");
+    $display("FIGURE lowered_swept_requests %0d %0d", first, second);
+
+    // Every tag asked for, so each held tag is taken as soon as it returns
+    quiesce_peer(steady, 4000);
+    fill_tracker(steady, 3 * LOWERED_FROM * 256, "fill after QUIET_TIME was lowered");
+    peers[steady].release_responses();
+    peers[restarting].hold_responses = 1'b0;
+    drain(8000);
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -3067,7 +3110,8 @@ module ctb_tb;
     logic [31:0] result;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
                   "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst",
-                  "restarts_within_walk", "restarts_with_walk_stalled", "sweeps_closer_than_quiet_time"});
+                  "quiet_time_lowered_after_sweep", "restarts_within_walk", "restarts_with_walk_stalled",
+                  "sweeps_closer_than_quiet_time"});
     watchdog_cycles = 100000;
     mac.rx_enable = 1'b1;
     power_up();
@@ -3203,6 +3247,8 @@ module ctb_tb;
     flush_in_mid_burst(0, 1'b1);
     drain(6000);
     check_passed("flush_in_mid_burst");
+    quiet_time_lowered_after_sweep(0, 1);
+    check_passed("quiet_time_lowered_after_sweep");
     restarts_within_walk(0);
     check_passed("restarts_within_walk");
     restarts_with_walk_stalled(0);
