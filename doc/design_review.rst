@@ -36,7 +36,10 @@ moved the crossing and were not kept, so it is open. DR-37 to DR-47 are faults o
 found by a verification of the RTL against the specification and the interface datasheet,
 each shown at the ports. DR-47 has the cause of DR-43 and DR-46 in two more header fields.
 Each was written as a bench check that failed on the RTL of commit ``390cd55`` and passes after
-its fix, and the verification plan gives the failing output.
+its fix, and the verification plan gives the failing output. DR-39 also covers a
+``QUIET_TIME`` write that lowered the value after a sweep, whose check fails on the RTL of
+commit ``7410a5b``. DR-48 was found by a probe of the flush paths of ``ctb_replay`` and its
+check fails on the RTL of commit ``7410a5b``.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -443,6 +446,33 @@ The table below gives each fault with its fix and the run that covers it.
        now carries an acknowledgment of its load cycle.
      - Check ``acknowledgment_at_replay_start`` (run ``replay``), ``make model`` case
        ``replay_acknowledgment_at_replay_start``
+   * - DR-38
+     - Peer 0 holds about 200 tracked requests unanswered and restarts four times within 260
+       cycles, coming Up again each time. The flush epoch had 2 bits and wrapped after four
+       flushes, so entries written before the first flush carried the peer's current epoch
+       and the walk skipped them. 157 requests never completed and their tags stayed
+       allocated.
+     - High
+     - The epoch has 6 bits (tracker entry bits 45:40). Each peer keeps the epoch that it had
+       when the last walk ended (``walk_epoch``). A flush that would advance the epoch onto it
+       leaves the epoch unchanged and sets ``epoch_spent``, and the walk then completes every
+       entry of that peer. The specification's Link protocol text states the rule.
+     - Run ``tracker``, checks ``restarts_within_walk`` and ``restarts_with_walk_stalled``
+   * - DR-39
+     - Peer 1 answers nothing and restarts every 800 to 900 cycles under a quiet time of 4,096
+       cycles while peer 0 streams tracked requests. One quarantine timer, reloaded by every
+       quarantined tag, released all held tags together, so no tag returned while sweeps came
+       less than a quiet time apart, every tag ended up held and ``cxl_m2s_ready`` stayed low
+       for thousands of cycles. A reload with a lower ``QUIET_TIME`` also returned tags swept
+       under a higher one too soon.
+     - High
+     - The remap counts quarantine intervals. An interval lasts the ``QUIET_TIME`` at its
+       start, or the largest ``QUIET_TIME`` in force at a sweep during the interval before where
+       that is larger. A swept tag is marked at the first interval end after its sweep
+       (``tag_older``, 512 flops) and returned at the next, so it is held for at least the
+       quiet time in force at its sweep and returns whatever sweeps follow.
+     - Run ``tracker``, checks ``sweeps_closer_than_quiet_time`` and
+       ``quiet_time_lowered_after_sweep``
    * - DR-40
      - All tags are out and the first beat of a one-flit tracked request of peer 0 waits in the
        remap for a tag, while the next 3-flit burst waits at the port. Peer 0 restarts and is Up
@@ -508,6 +538,17 @@ The table below gives each fault with its fix and the run that covers it.
        flush. The unpacker sets the origin only from an initialization frame of a peer that
        is not Up.
      - Run ``protocol``, checks ``restart_during_stream`` and ``restart_frame_not_origin``
+   * - DR-44
+     - The link layer spends stale credits on a 9-flit burst of tracked requests to a disabled
+       peer while another peer's frames stream to the west port. The sent CmpErr stayed in the
+       pending register until its tag returned, which waited while restores took the tag
+       return, and the next error request was read only after that, so two other bursts
+       ended between two CmpErr messages of the burst.
+     - Medium
+     - The tag of a sent CmpErr moves to a register of its own (``error_return_valid``,
+       ``error_return_tag``), where it waits for the tag return while the next error request
+       is read. The tag in that register counts as freed for every check of the unit.
+     - Run ``rx_flood``, check ``cmperr_between_restores``
    * - DR-45
      - A copy of the accepted frame E-1 asks for a NAK for E, and frame E right behind it is
        accepted while the framer is busy with a long frame to the peer. The framer kept the
@@ -541,6 +582,16 @@ The table below gives each fault with its fix and the run that covers it.
        stand for the replay's issue register, read and read stage (``issue_addresses``,
        ``read_addresses``, ``out_addresses``). The header takes them from ``out_addresses``.
      - Run ``protocol``, checks ``peer_mac_change_in_frame`` and ``local_mac_change_in_frame``
+   * - DR-48
+     - Peer 0 restarts while a frame of it is held on the MAC, so the restart's flush waits
+       for the framer, and the peer is then disabled. When the disable's flush request came in
+       the cycle in which the pending flush was done, the replay unit freed the peer's pages
+       twice, and the pool later held more frame beats than its 256 pages of 4 beats.
+     - High
+     - A peer's pending flush is done only in a cycle without a new flush request of the same
+       peer (``flush_ready`` gated by ``peer_flush``), so the second request is taken into the
+       pending flush and the pages are freed once.
+     - Run ``protocol``, check ``flush_meets_disable``
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -390,6 +390,25 @@ second round, after the peer is Up again in a new session. Every request of the 
 exactly one CmpErr from the disable on, whether its tag was allocated before the flush or
 after it.
 
+``quiet_time_lowered_after_sweep`` holds 16 tracked requests of peer 1, writes ``QUIET_TIME``
+with 8 (2,048 cycles) and restarts peer 1 600 cycles later, so that they are swept under the
+higher value. As soon as their CmpErr messages have left it writes ``QUIET_TIME`` with 1, and one
+more request of peer 1 is swept under the lower value. Peer 0 then asks for every tag. The
+scoreboard fails any swept tag given out within the quiet time in force when the bench asked for
+its flush.
+
+``restarts_within_walk`` leaves 200 tracked requests of peer 0 unanswered and restarts the peer
+four times within about 260 cycles at a retry timeout of 16 cycles, each time coming Up again.
+Every request must get exactly one CmpErr and every tag must come back. ``restarts_with_walk_stalled``
+holds ``cxl_s2m_ready`` low, so that the walk stops at its first claim, and restarts peer 0 70
+times, more often than the flush epoch has values, with a few new requests between some
+restarts. Every request must get exactly one CmpErr once the port takes beats again.
+``sweeps_closer_than_quiet_time`` sets a quiet time of 16 units (4,096 cycles). Peer 1 answers
+nothing and restarts every 800 to 900 cycles with about 40 requests outstanding, 15 times, while
+peer 0 sends tracked requests and answers them within 60 cycles. No offered M2S beat may wait
+more than 100 cycles, and after the last sweep every tag must be allocated again within two
+quiet times.
+
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us (its frames reach it 1,250 cycles after
 they leave) with 256 pages allowed, in bursts of 16 flits as in the specification's replay
 coverage, and requires at least 665 beats per 1,000 cycles, the figure derived there. Peer 1
@@ -404,7 +423,11 @@ and requires at least 990 receive beats per 1,000 cycles with no drop of any kin
 disables the last peer and sends it three refused bursts of 16 tracked requests while the other
 peers keep sending maximum frames back to back and ``cxl_s2m_ready`` is high in 40% of the
 cycles. The check ``cmperr_between_bursts`` allows at most one burst of another peer to end
-between two of the 48 CmpErr messages.
+between two of the 48 CmpErr messages. ``cmperr_between_restores`` then disables peer 0 and
+sends it refused bursts of 9 tracked requests while frames of 1 to 6 flits of peer 1, full of
+completions of its own requests, stream west with ``cxl_s2m_ready`` high, so that the restores
+take the tag return in most cycles. Again at most one other burst may end between two CmpErr
+messages of a refused burst.
 
 ``latency`` first keeps every peer deaf while it is Initializing, with a retry timeout of
 300 + 121p cycles for peer p, and requires six initialization frames to each peer, exactly one
@@ -422,7 +445,17 @@ random start segments on ``mac_rx``, bursts from 1 flit, and reads the counters 
 so that clear-on-read is exercised. The west port is slower than ``mac_rx`` here, so frames that
 do not fit are expected and recovered.
 
-``protocol`` holds the cases found by the protocol models. A peer sends a repeated
+``protocol`` first runs ``flush_meets_disable``. With every peer idle, five 13-flit frames of
+peer 0 are queued behind one that the MAC holds, and peer 0 restarts, so the restart's flush waits
+for the framer. The bench then disables peer 0 and releases the MAC 81 to 87 cycles after the
+start of the ``ENABLE`` write, one offset per round. At the bench's ring and MAC timing one of
+these offsets brings the disable's flush request into the cycle in which the pending flush is
+done. Every peer then falls silent with a page cap of 256 until the bridge holds back its
+credits, and the frame beats held by the peers must not exceed the pool's 256 pages of 4 beats.
+The offsets are fixed, so a change of the ring or flush latency can move the meeting out of the
+window, and the check would then pass without reaching the case.
+
+The run then holds the cases found by the protocol models. A peer sends a repeated
 initialization frame of the current sessions, which must be answered by an acknowledgment frame
 without a new session. A peer resets keeping its session number but forgetting the bridge's, which
 must start a new session. An M2S credit update and then an S2M credit update are lost, and each
@@ -477,35 +510,46 @@ Figures
 The figures below are printed as ``FIGURE name value``. The sign-off command reads ``cycles``
 from every run and the two throughput figures of ``workload``.
 
-==================================== ============== ==========================================================
-Figure                               Run            Meaning
-==================================== ============== ==========================================================
-``tx_beats_per_kcycle``              workload       MAC transmit beats per 1,000 cycles over the window
-``rx_beats_per_kcycle``              workload       MAC receive beats per 1,000 cycles whose frames all reached
-                                                    the west port in full from their only transmission
-``cycles``                           every run      Core cycles of the run
-``flood_rx_beats_per_kcycle``        rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
-``cmperr_refused_requests``          rx_flood       CmpErr messages owed for the refused bursts
-``cmperr_most_bursts_between``       rx_flood       Most bursts of other peers that end between two of them
-``reset_quiet_cycles``               resets         Cycles from the end of the power-up reset to the first
-                                                    initialization frame at the reset values
-``long_rtt_tx_beats_per_kcycle``     long_rtt       Transmit beats of the distant peer per 1,000 cycles
-``long_rtt_frames_in_flight``        long_rtt       Most frames to the distant peer not yet acknowledged
-``slow_peer_credits``                long_rtt       M2S credits of peer 1 in the link layer before it withholds
-``slow_peer_m2s_wait``               long_rtt       Longest wait of the M2S stream while peer 1 withholds
-``slow_peer_other_beats``            long_rtt       Transmit beats of peer 0 per 1,000 cycles meanwhile
-``others_tx_beats_per_kcycle``       long_rtt       Transmit beats of the other peers while one withholds
-``tracker_peak``                     tracker        Most tracked requests outstanding
-``rx_latency_max``                   latency        Worst receive latency at the ports, in cycles
-``rx_read_latency_max``              latency        Worst receive latency from the first frame buffer read, in
-                                                    cycles, printed by ``make latency-probe``
-``ring_transfer_cycles``             resets         Core cycles from the last request byte to the response
-``pool_pages_held_at_disable``       disable        Replay pages held, as the bench counts them, when the
-                                                    stream stops for lack of credits
-``stalls_rx_no_space``               stalls         Frames dropped for lack of space in the stalls run
-``lost_m2s_update_cycles``           protocol       Cycles until a lost M2S credit update is repeated
-``lost_s2m_update_cycles``           protocol       Cycles until a lost S2M credit update is repeated
-==================================== ============== ==========================================================
+====================================== ============== ==========================================================
+Figure                                 Run            Meaning
+====================================== ============== ==========================================================
+``tx_beats_per_kcycle``                workload       MAC transmit beats per 1,000 cycles over the window
+``rx_beats_per_kcycle``                workload       MAC receive beats per 1,000 cycles whose frames all reached
+                                                      the west port in full from their only transmission
+``cycles``                             every run      Core cycles of the run
+``flood_rx_beats_per_kcycle``          rx_flood       As ``rx_beats_per_kcycle``, for maximum frames
+``cmperr_refused_requests``            rx_flood       CmpErr messages owed for the refused bursts
+``cmperr_most_bursts_between``         rx_flood       Most bursts of other peers that end between two of them
+``reset_quiet_cycles``                 resets         Cycles from the end of the power-up reset to the first
+                                                      initialization frame at the reset values
+``long_rtt_tx_beats_per_kcycle``       long_rtt       Transmit beats of the distant peer per 1,000 cycles
+``long_rtt_frames_in_flight``          long_rtt       Most frames to the distant peer not yet acknowledged
+``slow_peer_credits``                  long_rtt       M2S credits of peer 1 in the link layer before it withholds
+``slow_peer_m2s_wait``                 long_rtt       Longest wait of the M2S stream while peer 1 withholds
+``slow_peer_other_beats``              long_rtt       Transmit beats of peer 0 per 1,000 cycles meanwhile
+``others_tx_beats_per_kcycle``         long_rtt       Transmit beats of the other peers while one withholds
+``tracker_peak``                       tracker        Most tracked requests outstanding
+``rx_latency_max``                     latency        Worst receive latency at the ports, in cycles
+``rx_read_latency_max``                latency        Worst receive latency from the first frame buffer read, in
+                                                      cycles, printed by ``make latency-probe``
+``ring_transfer_cycles``               resets         Core cycles from the last request byte to the response
+``pool_pages_held_at_disable``         disable        Replay pages held, as the bench counts them, when the
+                                                      stream stops for lack of credits
+``stalls_rx_no_space``                 stalls         Frames dropped for lack of space in the stalls run
+``cmperr_restore_most_bursts_between`` rx_flood       Most bursts of peer 1 between two CmpErr messages while
+                                                      restores return tags
+``restart_swept_requests``             tracker        Requests swept over four restarts within one walk
+``restart_span_cycles``                tracker        Cycles from the first to the fourth restart
+``stalled_swept_requests``             tracker        Requests swept over 70 restarts with the walk stalled
+``stalled_restart_cycles``             tracker        Cycles over which those restarts were made
+``hold_swept_requests``                tracker        Requests swept by the 15 restarts of peer 1
+``hold_m2s_wait_longest``              tracker        Longest wait of an offered M2S beat meanwhile
+``lowered_after_cycles``               tracker        Cycles from the write of ``QUIET_TIME`` 8 to the write of 1
+``lowered_swept_requests``             tracker        Requests swept in the two sweeps of that check
+``flush_meet_beats_held``              protocol       Frame beats held by the peers when the pool is full
+``lost_m2s_update_cycles``             protocol       Cycles until a lost M2S credit update is repeated
+``lost_s2m_update_cycles``             protocol       Cycles until a lost S2M credit update is repeated
+====================================== ============== ==========================================================
 
 Results
 -------
@@ -938,6 +982,79 @@ check, 9 of the 12 runs fail (``peer 1: frame 0007 flit 0 byte 0 is 00, expected
 page from the pool while the beat that needed it waits, so the page is lost. The runs change
 (``disable`` holds three pages fewer at its pool fill and ends 50 cycles earlier), but no check
 counts the pages, and the fill's limit of 224 pages is far below the 248 held.
+
+DR-37 to DR-48 were each written as a bench check before the RTL was changed and run on a bench
+built with Verilator from the RTL before the fix and the bench of the fix, at seed 1 unless the
+table says otherwise. For DR-37 to DR-47 that RTL is the one of commit ``390cd55``, for the
+``QUIET_TIME`` case of DR-39 and for DR-48 the one of commit ``7410a5b``, where a run stopped on
+an earlier new check, that check's call was left out of a scratch copy of the bench. The failures
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Check (review item)
+     - Run
+     - Failure before the fix
+   * - ``acknowledgment_at_replay_start`` (DR-37)
+     - ``replay``
+     - A released frame was sent again after the acknowledgment placed one cycle after the
+       timer fired, at seeds 1 to 3
+   * - ``restarts_within_walk`` (DR-38)
+     - ``tracker``
+     - ``4 restarts of peer 0 within one walk: 200 CmpErr completions missing after 6000
+       cycles``
+   * - ``restarts_with_walk_stalled`` (DR-38)
+     - ``tracker``
+     - ``70 restarts of peer 0 with the walk stalled: 6 CmpErr completions missing after 4000
+       cycles``
+   * - ``sweeps_closer_than_quiet_time`` (DR-39)
+     - ``tracker``
+     - ``an M2S beat waited 101 cycles while requests of peer 1 were sent`` (cycle 47,899)
+   * - ``quiet_time_lowered_after_sweep`` (DR-39)
+     - ``tracker``
+     - ``swept local tag 0 given to request b084 of peer 0 245 cycles before the quiet time
+       ends`` (cycle 39,695), at seeds 2 and 3 255 and 245 cycles. On commit ``e7ed557``,
+       whose intervals took their length from ``QUIET_TIME`` alone, 201, 232 and 201 cycles.
+   * - ``stale_burst_after_restart`` and ``kept_credits_after_restart`` (DR-40)
+     - ``disable``
+     - The waiting one-flit burst became frame 0x32 of the new session, and the link layer
+       held 33 credits of 68 bytes
+   * - ``large_init_balance`` (DR-41)
+     - ``protocol``
+     - The link layer got no credit within 2,000 cycles
+   * - ``read_meets_core_reset`` (DR-42)
+     - ``resets``
+     - ``ID read met a core reset 26 cycles after its last request byte and ended with status
+       0, data 00000000``
+   * - ``restart_during_stream`` and ``restart_frame_not_origin`` (DR-43)
+     - ``protocol``
+     - A frame carried sessions 04 and 00 instead of 03 and 9d, and with the session fix alone
+       acknowledgment d5b1 instead of 95b1
+   * - ``cmperr_between_restores`` (DR-44)
+     - ``rx_flood``
+     - ``2 bursts of peer 1 ended between two CmpErr messages of peer 0 while restores
+       returned tags`` (cycle 31,622)
+   * - ``nak_once_per_expected_value`` (DR-45)
+     - ``protocol``
+     - ``NAK with acknowledgment 95b1 sent to peer 0 before any frame arrived out of sequence
+       while 95b1 was expected``
+   * - ``flit_mode_change_in_frame`` (DR-46)
+     - ``protocol``
+     - ``transmit frame: data frame of 926 bytes for 13 flits``
+   * - ``peer_mac_change_in_frame`` and ``local_mac_change_in_frame`` (DR-47)
+     - ``protocol``
+     - The waiting frame left with destination (source) address byte 0 0a instead of 02, at
+       seeds 1 to 3
+   * - ``flush_meets_disable`` (DR-48)
+     - ``protocol``
+     - ``replay pool holds 1089 beats of frames, more than its 256 pages of 4 beats`` (cycle
+       11,371), at seeds 2 and 3 1,074 and 1,068 beats. After the fix 995, 990 and 1,004.
+
+The replay model has a case of its own for DR-37, ``replay_acknowledgment_at_replay_start``
+(see the specification's protocol model section), which fails in 573 states with ``released
+frame selected for transmission``.
 
 Commands
 ========

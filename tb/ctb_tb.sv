@@ -3088,7 +3088,7 @@ module ctb_tb;
     peers[restarting].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
     wait_running(one_peer(restarting), 2000);
     wait_until_cmperr_done(4000, "sweep under the lower quiet time");
-    $display("FIGURE lowered_swept_requests %0d %0d", first, second);
+    $display("FIGURE lowered_swept_requests %0d", first + second);
 
     // Every tag asked for, so each held tag is taken as soon as it returns
     quiesce_peer(steady, 4000);

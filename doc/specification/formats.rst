@@ -141,7 +141,7 @@ Bits   Field
 18:16  Peer number
 23:19  Channel and opcode
 39:24  Allocation time stamp, core clock cycles modulo 2^16
-41:40  Flush epoch of the peer, inserted by ``ctb_rx_restore``
+45:40  Flush epoch of the peer, inserted by ``ctb_rx_restore``
 ====== ================================================
 
 An S2M completion is restored by writing the original tag back into its tag field. A

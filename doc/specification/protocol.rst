@@ -73,7 +73,8 @@ A flush of a peer forgets the recorded peer session, which becomes 0, and drops 
 unacknowledged frame and every owed credit. It frees the peer's replay pages once the framer
 has finished any frame for that peer and no beat for it remains in the packer or the write
 queue. It also sweeps the tracker, completing each outstanding request of the peer on the west
-port with a CmpErr message, and holds each swept tag off the free list for the quiet time.
+port with a CmpErr message, and holds each swept tag off the free list for at least the quiet
+time in force at its sweep.
 A frame that the framer took before the flush is sent to its end with the sessions, the
 acknowledgment, the running credit count and the flit mode of the cycle in which it was taken.
 No frame is taken for the peer after the flush.
@@ -92,11 +93,23 @@ It becomes a frame of that session if the peer is Up when its first beat is take
 discarded otherwise.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
-flush epoch of 2 bits, which every flush of the peer advances and which is stored in each
-tracker entry written for the peer. The sweep walks all 512 entries and completes an entry of
-a flushed peer only if its epoch is older than the peer's, so a peer that is Up again before
-the walk ends keeps its new requests. A second flush while the walk runs restarts the walk
-and covers both peers.
+flush epoch of 6 bits, which a flush of the peer advances and which is stored in each tracker
+entry written for the peer. The sweep walks all 512 entries and completes an entry of a flushed
+peer only if its epoch differs from the peer's current one, so a peer that is Up again before
+the walk ends keeps its new requests. A second flush while the walk runs restarts the walk and
+covers both peers. The epochs that entries may still hold run from the peer's epoch when the
+last walk ended up to its current one. A flush that would advance the epoch onto the oldest of
+them leaves the epoch as it is and marks the peer, and the walk then completes every entry of a
+marked peer, including those written since the last flush. So no number of flushes within one
+walk leaves an entry written before a flush unswept. The mark clears when a walk ends.
+
+The remap holds swept tags in quarantine intervals. An interval lasts the ``QUIET_TIME`` in
+force at its start, or the largest ``QUIET_TIME`` in force at a sweep during the interval before
+it where that is larger, times 256 cycles. A swept tag returns to the free list at the end of
+the interval after the one in which it was swept. So each swept tag is held, counted from its
+sweep, for at least the quiet time in force at its sweep. A later sweep does not delay its
+return, and a later ``QUIET_TIME`` write does not bring it forward. With a steady ``QUIET_TIME``
+of Q units, a swept tag returns between Q x 256 and 2 x Q x 256 cycles after its sweep.
 
 A CmpErr message, from the sweep or from a tracked request of a dropped burst, is ready once
 its tracker entry has been read. It then waits only for the end of the west burst in progress

@@ -11,32 +11,25 @@ model is sized at the smallest modulus and depth at which requests collide.
 Results
 ~~~~~~~
 
-The table below gives the result of ``make model`` on the project's build machine, with the
-wall-clock seconds of each verifier run on two threads. A model passes when the verifier
-reports no error, which covers every assertion, every invariant, the deadlock check and the
-liveness property. The figures are from one ``make model`` run of about 10 minutes, made after
-the restart rule and the replayed count were settled as `Open findings`_ describes and after
-the read-ahead waits of the replay buffer were added to ``replay.m``.
+The table below gives the result of ``make model`` on the project's build machine at commit
+``4a8690d``, with the wall-clock seconds of each verifier run on two threads, in a make run of 15
+minutes that shared the machine with a layout run and a bench build. A model passes when the
+verifier reports no error, which covers every assertion, every invariant, the deadlock check and
+the liveness property. ``replay.m`` includes the acknowledgment that a timeout may carry.
 
 ============== ================================ ============= ===========
 Model          Result                           States        Seconds
 ============== ================================ ============= ===========
-``gbn.m``      No error found                   6,723,728     139
-``replay.m``   No error found                   557,298       237
+``gbn.m``      No error found                   6,723,728     217.9
+``replay.m``   No error found                   557,298       359.7
 ============== ================================ ============= ===========
-
-The acknowledgment that a timeout may carry came after that run. A later run of ``replay.m``
-with it, on a machine shared with other work, found no error in the same 557,298 states and
-fired 9,348,948 rules against 8,606,484, in 367 s against 343 s for the model without it on
-that machine.
 
 Each rule that a model found necessary has a switch (a constant) in the model. ``make model``
 also runs one copy of a model per file in ``tests/cases/murphi/``, with that switch turned
 off, and passes only when the copy fails with the error that the file names. The copies are
-listed in `Findings`_, and all seven failed with their errors. The eighth copy, for the
-acknowledgment at a timeout, failed with its error in the later run. The copies of ``gbn.m``
-also take the origin from the restart frame, because the open finding otherwise comes first
-in three of them.
+listed in `Findings`_, and in the same make run all eight failed with their errors. The copies
+of ``gbn.m`` also take the origin from the restart frame, because the open finding otherwise
+comes first in three of them.
 
 The runs below changed constants of ``gbn.m`` in a copy and used the same rumur options,
 compiler flags and two threads. They were made while ``REPLAY_FIRST_CREDIT`` was true and

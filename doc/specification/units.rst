@@ -137,7 +137,7 @@ Signal                     Width  From      Use
 ``timestamp``              16     remap     Free-running cycle count for latency
 ``tag_return_valid``       1      restore   Return one tag to the free list
 ``tag_return_tag``         9      restore   Tag returned
-``tag_quarantine_valid``   1      restore   Hold one swept tag for the quiet time
+``tag_quarantine_valid``   1      restore   Hold one swept tag in quarantine
 ``tag_quarantine_tag``     9      restore   Tag held
 ``error_request_valid``    1      remap     Complete one allocated tag with CmpErr
 ``error_request_tag``      9      remap     Tag to complete
