@@ -186,21 +186,24 @@ Run list
 Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (default 1). The
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
 items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
-DR-18 was found by the ``disable`` run, and DR-19 to DR-25 are faults of the frozen RTL and
-bench found later. The cycle counts are those of seed 1 at ``PEERS`` = 2 on commit ``f4a9029``.
+DR-18 was found by the ``disable`` run, DR-19 to DR-25 are faults of the frozen RTL and
+bench found later, and DR-37 to DR-48 are faults found by a verification of the RTL against the
+specification and the interface datasheet. The cycle counts are those of seed 1 at ``PEERS`` = 2
+in the sign-off's bench group on commit ``4a8690d``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
 =================== ============================================= ================ =========
-``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,692
+``workload``        m2s_data_only_flits, workload_throughput,     DR-1, DR-3,      16,642
                     untracked_in_workload, s2m_data_only_flits,   DR-13
                     credits_at_rest, workload_counters
-``resets``          reset_values, quiet_time_at_reset,            DR-6, DR-19      182,352
-                    register_read_back, write_error_status,
-                    ring_pass_through, core_reset_in_every_cycle,
+``resets``          reset_values, quiet_time_at_reset,            DR-6, DR-19,     188,872
+                    register_read_back, write_error_status,       DR-42
+                    ring_pass_through, read_meets_core_reset,
+                    core_reset_in_every_cycle,
                     ring_reset_in_every_cycle,
                     both_resets_in_every_cycle, ring_after_resets
-``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,872
+``reset_traffic``   ports_idle_in_core_reset,                     DR-6, DR-7,      17,962
                     first_cycle_after_core_reset,                 DR-8, DR-12
                     ring_access_after_core_reset,
                     registers_after_core_reset,
@@ -214,50 +217,64 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     15,472
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     22,862
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17,
-                    old_session_after_enable,                     DR-23
+                    old_session_after_enable,                     DR-23, DR-40
                     swept_tag_completion_dropped,
                     other_peer_tag_completion_dropped,
                     disable_with_frames_in_transit,
                     disable_during_send_pool_low,
                     remote_peer_reset,
                     others_run_while_one_peer_withholds,
-                    credits_at_rest, disable_counters
-``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             23,502
+                    stale_burst_after_restart,
+                    kept_credits_after_restart, credits_at_rest,
+                    disable_counters
+``rx_errors``       bad_frame_in_end_beat, foreign_frames,        DR-9             24,262
                     short_frame_in_every_end_segment,
                     no_fit_with_west_stalled, no_fit_in_end_beat,
                     receive_counters_balance, credits_at_rest
-``replay``          sequence_wrap, nak_after_lost_frames,         DR-2             25,082
+``replay``          sequence_wrap, nak_after_lost_frames,         DR-2, DR-37      28,372
                     timeout_with_acknowledgments_withheld,
                     timeout_replay, nak_replay,
                     nak_and_timeout_together,
                     acknowledgment_during_replay,
+                    acknowledgment_at_replay_start,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20      36,837
-                    tracker_release, swept_tags_quarantined,
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     76,802
+                    tracker_release, swept_tags_quarantined,      DR-38, DR-39
                     credits_at_rest, latency_register,
-                    sweep_meets_allocation, flush_in_mid_burst
-``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,749
+                    sweep_meets_allocation, flush_in_mid_burst,
+                    quiet_time_lowered_after_sweep,
+                    restarts_within_walk,
+                    restarts_with_walk_stalled,
+                    sweeps_closer_than_quiet_time
+``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,767
                     others_run_while_one_peer_withholds,          DR-23, DR-24
-                    slow_peer_credits_in_hand,
-                    credits_at_rest
-``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22      29,406
-                    cmperr_between_bursts
+                    slow_peer_credits_in_hand, credits_at_rest
+``rx_flood``        back_to_back_maximum_frames, flood_counters,  DR-4, DR-22,     34,550
+                    cmperr_between_bursts,                        DR-44
+                    cmperr_between_restores
 ``latency``         initialization_frame_interval,                DR-5             9,332
                     rx_latency_every_segment,
                     response_latency_register
-``stalls``          ready_patterns, random_stalls,                DR-13, DR-30     20,552
+``stalls``          ready_patterns, random_stalls,                DR-13, DR-30     23,712
                     counters_read_in_traffic, credits_at_rest
-``protocol``        repeated_init_ignored, reset_same_session,    DR-14, DR-16,    21,151
-                    lost_credit_update_m2s,                       DR-21, DR-25,
-                    lost_credit_update_s2m,                       protocol model
-                    balance_of_pending_flits,                     cases
-                    acknowledged_frame_read,
-                    flush_before_frame_end, up_on_data_frame,
-                    one_accept_decision, credits_at_rest
+``protocol``        flush_meets_disable, repeated_init_ignored,   DR-14, DR-16,    40,723
+                    reset_same_session, lost_credit_update_m2s,   DR-21, DR-25,
+                    lost_credit_update_s2m,                       DR-41, DR-43,
+                    balance_of_pending_flits,                     DR-45, DR-46,
+                    acknowledged_frame_read,                      DR-47, DR-48,
+                    flush_before_frame_end, up_on_data_frame,     protocol model
+                    one_accept_decision,                          cases
+                    nak_once_per_expected_value,
+                    flit_mode_change_in_frame,
+                    peer_mac_change_in_frame,
+                    local_mac_change_in_frame,
+                    restart_during_stream,
+                    restart_frame_not_origin, large_init_balance,
+                    credits_at_rest
 =================== ============================================= ================ =========
 
 Every run also passes ``passthrough_two_cycles``. DR-10 and DR-11 concern the floorplan and are
@@ -975,6 +992,17 @@ count and the pop's condition). The survivor is again the ``ctb_rx_restore`` lin
 
    signoff run signoff/ctb.toml --only bench,coverage,mutants --out build/signoff -j 3
 
+The design, bench, coverage and mutants groups were run on commit ``4a8690d``, which holds the
+fixes of DR-37 to DR-48, with the sign-off's default job count on a machine shared with a
+layout run. The twelve runs printed ``BENCH PASS`` and their cycle counts are those of the table
+in Runs. The bench group itself ended in error, since the tracker run then printed the figure
+``lowered_swept_requests`` with two numbers, which the sign-off does not read. The next commit
+prints one number, and its bench group is given in Results. Lines covered were 99.4% and
+branches 97.4%. All 30 mutants drawn over all modules and 19 of 20 in control logic were
+caught, one mutant of each draw being proved to change no output. The survivor is the
+``ctb_rx_restore`` mutant that holds ``completion_read`` at 1 in the sweep's blocking term, now
+at line 462.
+
 A regrouping of the write slot's bank check for DR-35 was run the same way on commit
 ``131d138`` and later taken back (see the design review). With the accept made without the
 check, 9 of the 12 runs fail (``peer 1: frame 0007 flit 0 byte 0 is 00, expected 28`` in
@@ -1098,7 +1126,7 @@ The items below are not covered, or only in part.
   specification's replay coverage), and no run sets a limit for that case.
 * The MAC model takes one beat per cycle (512 Gb/s), not the 400 Gb/s of the line, so the
   round trip of ``long_rtt`` is judged against the buffer at the bench's rate.
-* The control mutant of ``ctb_rx_restore`` line 432 survives (see `Mutants`_). It needs a check
+* The control mutant of ``ctb_rx_restore`` line 462 (line 432 before the fix of DR-38) survives (see `Mutants`_). It needs a check
   of the completion rate while a sweep runs, and such a limit needs a rule in the
   specification for how the tracker read port is shared between completions, the sweep and
   error requests, which the specification does not give. By reading the RTL, a sweep or an
