@@ -571,6 +571,37 @@ Figure                                 Run            Meaning
 Results
 -------
 
+The sign-off's design, bench, coverage and mutants groups passed in ``make ci`` on a clean
+clone of commit ``6825818`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
+gives the twelve runs of that bench group, whose cycle counts are those of the table in Runs.
+
+=================== ========== ============ ==========================================
+Run                 Result     Cycles       Figures
+=================== ========== ============ ==========================================
+``workload``        Pass       16,642       tx 997, rx 999 beats per 1,000 cycles
+``resets``          Pass       188,872      172 reset sweep points
+``reset_traffic``   Pass       17,962
+``disable``         Pass       22,862       248 pages held when the stream stops
+``rx_errors``       Pass       24,262
+``replay``          Pass       28,372
+``tracker``         Pass       76,802       600 requests swept by 15 restarts, longest
+                                            M2S wait 2 cycles
+``long_rtt``        Pass       29,767       tx 710 beats per 1,000 cycles with 52
+                                            frames in flight, slow peer: 31 credits
+                                            in hand, longest M2S wait 1 cycle
+``rx_flood``        Pass       34,550       rx 999 beats per 1,000 cycles, at most 1
+                                            burst between two CmpErr messages in both
+                                            checks
+``latency``         Pass       9,332        worst receive latency 10 cycles
+``stalls``          Pass       23,712
+``protocol``        Pass       40,723       995 frame beats held at the pool fill of
+                                            ``flush_meets_disable``
+=================== ========== ============ ==========================================
+
+Its coverage and mutants groups gave the figures that `Mutants`_ gives for commit ``4a8690d``,
+99.4% of lines, 97.4% of branches, all 30 mutants and 19 of 20 control mutants caught. The
+runs of ``f4a9029`` below are kept for the seeds and the history they record.
+
 The runs below were made by the sign-off's bench group on commit ``f4a9029`` with ``PEERS`` = 2
 and seed 1, in the sign-off run given under `Mutants`_. That commit holds both changes to the
 frozen RTL and the credit reservation moved into the replay unit (DR-23). The twelve runs took
@@ -997,7 +1028,7 @@ fixes of DR-37 to DR-48, with the sign-off's default job count on a machine shar
 layout run. The twelve runs printed ``BENCH PASS`` and their cycle counts are those of the table
 in Runs. The bench group itself ended in error, since the tracker run then printed the figure
 ``lowered_swept_requests`` with two numbers, which the sign-off does not read. The next commit
-prints one number, and its bench group is given in Results. Lines covered were 99.4% and
+prints one number, and the bench group of commit ``6825818`` is given in Results. Lines covered were 99.4% and
 branches 97.4%. All 30 mutants drawn over all modules and 19 of 20 in control logic were
 caught, one mutant of each draw being proved to change no output. The survivor is the
 ``ctb_rx_restore`` mutant that holds ``completion_read`` at 1 in the sweep's blocking term, now

@@ -194,6 +194,11 @@ L1 tree, 8bcb4e7    make_signoff    clock tree, repair   -98.0      -2.62      -
 L1 route, 8bcb4e7   make_signoff    global route         -137.5     -23.29     -85.8       6,674 trk    n/a        17,613      122,497
 L1 final, 8bcb4e7   make_signoff    GDS, sign-off        -134.2     -6.68      -71.1       6,674 trk    27,847     22,162 f    202,934 f
 L1 ECO, 8bcb4e7     make_signoff    ECO route, stopped   n/a        n/a        n/a         60,885 trk   211,091    n/a         n/a
+J1 place, cc89ab0   repaired_rtl    placement            -31.6      -1.87      7.8         n/a          n/a        17,130      119,008
+J1 route, cc89ab0   repaired_rtl    global route         -288.0     -64.17     -79.3       21,177 trk   n/a        18,024      125,962
+J2 place, 3724862   repaired_rtl    placement            -76.0      -137.39    8.2         n/a          n/a        17,550      122,372
+J2 tree, 3724862    repaired_rtl    clock tree, repair   -276.5     -9.98      -21.1       n/a          n/a        18,485      129,640
+J2 route, 3724862   repaired_rtl    global route, stop   -498.3     -199.42    -142.8      109,959 trk  n/a        18,485      129,640
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
