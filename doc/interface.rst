@@ -142,6 +142,11 @@ reset values of ``QUIET_TIME`` and ``RETRY_TIMEOUT`` meet the quiet-time rule of
 protocol (at least 8 retry timeouts plus the longest round trip of 1,300 cycles). Software that
 raises ``RETRY_TIMEOUT`` must raise ``QUIET_TIME`` with it.
 
+``QUIET_TIME`` also sets how long a tag swept by a flush stays off the free list. Each swept tag
+is held for at least the quiet time in force at its sweep, counted from the sweep, and for less
+than twice the longest quarantine interval, whose rule the specification's Link protocol gives.
+A later write of ``QUIET_TIME`` does not shorten the hold of a tag already swept.
+
 Registers that set a link's identity or framing are written only while the link is disabled,
 because a change in mid-session would reach the peer in the middle of a frame. The flit mode in
 ``PEER_CONFIG`` is changed only while the link layer holds no M2S credit of the peer, for example
