@@ -196,7 +196,7 @@ L1 final, 8bcb4e7   make_signoff    GDS, sign-off        -134.2     -6.68      -
 L1 ECO, 8bcb4e7     make_signoff    ECO route, stopped   n/a        n/a        n/a         60,885 trk   211,091    n/a         n/a
 J1 place, cc89ab0   repaired_rtl    placement            -31.6      -1.87      7.8         n/a          n/a        17,130      119,008
 J1 route, cc89ab0   repaired_rtl    global route         -288.0     -64.17     -79.3       21,177 trk   n/a        18,024      125,962
-J2 place, 3724862   repaired_rtl    placement            -76.0      -137.39    8.2         n/a          n/a        17,550      122,372
+J2 place, 3724862   repaired_rtl    placement            -76.0      -137.39    8.2         24,880 trk   n/a        17,550      122,372
 J2 tree, 3724862    repaired_rtl    clock tree, repair   -276.5     -9.98      -21.1       n/a          n/a        18,485      129,640
 J2 route, 3724862   repaired_rtl    global route, stop   -498.3     -199.42    -142.8      109,959 trk  n/a        18,485      129,640
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========

@@ -48,6 +48,7 @@ Scan flops                                      n/a          23,991       24,551
 Cell area after the scan swap (um2)             13,889.5     14,153.0     14,512.3
 Placed setup WNS at SS (ps)                     -67.6        -31.6        -76.0
 Placed cells                                    n/a          119,008      122,372
+Placed route overflow (tracks)                  n/a          n/a          24,880
 Hold buffers in the clock stage                 993          583          3,370
 Cells after the clock stage                     121,131      125,962      129,640
 Setup WNS after the clock stage (ps)            -67.5        -218.0       -276.5
@@ -83,7 +84,12 @@ Over replay bank 3's low half       3,352 / 295          2,383 / 743
 Overlap                             2,476 / 0            1,424 / 1
 ==================================  ===================  ===================
 
-``runs/repaired_rtl_route.png`` draws J2's overflow. It stands in a band across the frame
+After the runs, ``make route-placed`` on J2's build gave a placed route 24,880 tracks over
+capacity (3,028 in trial Z1 and run F8 on the old RTL), of which 8,549 horizontal and 1,255
+vertical over the frame buffer and 3,750 vertical in the north-east corner, so the excess is
+there before the clock stage and grows fourfold through it. ``runs/repaired_rtl_route_placed.png`` draws it.
+
+``runs/repaired_rtl_route.png`` draws J2's overflow after the tree. It stands in a band across the frame
 buffer and the north-east corner, and down channel 2. ``runs/repaired_rtl_place.png`` shows
 J2's placed cells by unit. The unpacker's cells (red) stand partly in the south-west corner
 and the overlap, far from the frame buffer, as in run F6, and the framer's (purple) along the
@@ -105,5 +111,4 @@ No detailed route, GDS, sign-off, ECO lane or view of the repaired RTL was made,
 README's routed and signed-off figures still come from run L1 on the RTL of ``8bcb4e7``.
 Reaching a routable global route with the repaired RTL is closure work: the arrangement of the
 north-east units around the frame buffer, the unpacker cells in the south-west corner and the
-framer's new enable fan-out are where it would start. The placed route (``make
-route-placed``) was not run on J1 or J2.
+framer's new enable fan-out are where it would start. The placed route was not run on J1.
