@@ -117,7 +117,9 @@ and goes ahead of every burst that has not started, also when the first beat of 
 is already held in the output skid register, so frames of other peers delay each CmpErr
 message by at most one burst. The error completions of a dropped burst wait in a queue, and
 the next one is ready a few cycles after one leaves, so at most one burst of other frames ends
-between two of them.
+between two of them while the tracker has a free tag. With all 512 tags allocated, each tracked
+request of the burst first waits at the tag allocation for a returned tag, and more bursts of
+other peers can end between two of its CmpErr messages.
 
 Initialization
 ~~~~~~~~~~~~~~
