@@ -397,9 +397,11 @@ Tracker
 The tracker is four fakeregfile_128x64 two-port register files, 512 entries in all. A local tag
 is 9 bits, with the macro in bits 8:7 and the entry in bits 6:0. Each entry holds the original
 tag, the peer, the opcode and an allocation time stamp, from which the per-peer response
-latency is reported. A 512-bit free bitmap with a prefetched next tag supplies one tag per
-cycle, and a completion returns its tag in the same cycle. The entry layout is given in `Local
-tags`_.
+latency is reported. Each tag has two state bits, for free, taken, and held since a quarantine
+interval of either phase. A search of the free tags fills a queue of four prefetched tags, which
+supplies one tag per cycle, and a completion returns its tag in the same cycle. A prefetched tag
+is taken but not yet allocated, so a response, an error request or the sweep that names it
+finds it free. The entry layout is given in `Local tags`_.
 
 Formats and link protocol
 =========================

@@ -149,7 +149,10 @@ module ctb #(
   logic                tracker_write_valid;
   logic [8:0]          tracker_write_tag;
   logic [63:0]         tracker_write_entry;
-  logic [511:0]        tag_allocated;
+  logic [511:0]        tag_taken;
+  logic [3:0]          prefetch_valid;
+  logic [35:0]         prefetch_tags;
+  logic [PEERS-1:0]    allocation_hold;
   logic [15:0]         timestamp;
   logic                error_request_valid;
   logic [8:0]          error_request_tag;
@@ -298,10 +301,13 @@ module ctb #(
     .peer_flush           (peer_flush),
     .peer_flit_mode       (peer_flit_mode),
     .quiet_time           (quiet_time),
+    .allocation_hold      (allocation_hold),
     .tracker_write_valid  (tracker_write_valid),
     .tracker_write_tag    (tracker_write_tag),
     .tracker_write_entry  (tracker_write_entry),
-    .tag_allocated        (tag_allocated),
+    .tag_taken            (tag_taken),
+    .prefetch_valid       (prefetch_valid),
+    .prefetch_tags        (prefetch_tags),
     .timestamp            (timestamp),
     .tag_return_valid     (tag_return_valid),
     .tag_return_tag       (tag_return_tag),
@@ -548,10 +554,13 @@ module ctb #(
     .pipeline_hold_next   (pipeline_hold_next),
     .peer_flush           (peer_flush),
     .peer_flit_mode       (peer_flit_mode),
+    .allocation_hold      (allocation_hold),
     .tracker_write_valid  (tracker_write_valid),
     .tracker_write_tag    (tracker_write_tag),
     .tracker_write_entry  (tracker_write_entry),
-    .tag_allocated        (tag_allocated),
+    .tag_taken            (tag_taken),
+    .prefetch_valid       (prefetch_valid),
+    .prefetch_tags        (prefetch_tags),
     .timestamp            (timestamp),
     .tag_return_valid     (tag_return_valid),
     .tag_return_tag       (tag_return_tag),

@@ -24,12 +24,15 @@ module ctb_rx_restore #(
   // Link control and configuration
   input  logic [PEERS-1:0]     peer_flush,
   input  logic [PEERS-1:0]     peer_flit_mode,
+  output logic [PEERS-1:0]     allocation_hold,
 
   // Tracker and tags
   input  logic                 tracker_write_valid,
   input  logic [8:0]           tracker_write_tag,
   input  logic [63:0]          tracker_write_entry,
-  input  logic [511:0]         tag_allocated,
+  input  logic [511:0]         tag_taken,
+  input  logic [3:0]           prefetch_valid,
+  input  logic [35:0]          prefetch_tags,
   input  logic [15:0]          timestamp,
   output logic                 tag_return_valid,
   output logic [8:0]           tag_return_tag,
@@ -153,13 +156,19 @@ module ctb_rx_restore #(
 
   // Flush epoch of each peer, stored in bits 45:40 of every entry written.
   // The sweep completes only entries of another epoch than their peer's, so
-  // a peer that is Up again before the walk ends keeps its new requests. The
-  // epochs that entries may still hold run from the peer's epoch at the end
-  // of the last walk up to its current one. A flush that would wrap onto the
-  // oldest of them advances nothing and makes the walk sweep every entry of
-  // the peer instead, so no entry written before a flush is ever kept.
+  // a peer that is Up again before the walk ends keeps its new requests. A
+  // flush advances the epoch only when an entry was written with it, so
+  // flushes without new requests between them use no epochs. The epochs that
+  // entries may still hold run from the peer's epoch at the end of the last
+  // walk up to its current one. A flush that would wrap onto the oldest of
+  // them advances nothing and marks the peer spent. The walk then completes
+  // every entry of the peer, and the remap holds the peer's tracked requests
+  // at the tag allocation until the walk ends, so no entry is written with
+  // an epoch that an older entry still holds.
   logic [5:0]       flush_epoch [PEERS];
   logic [5:0]       walk_epoch [PEERS];
+  logic [PEERS-1:0] epoch_used;
+  logic [PEERS-1:0] epoch_written;
   logic [PEERS-1:0] epoch_spent;
   logic [47:0]      epoch_table;
   logic [7:0]       spent_table;
@@ -173,23 +182,35 @@ module ctb_rx_restore #(
     end
   end
 
-  assign spent_table = 8'(epoch_spent);
+  assign spent_table     = 8'(epoch_spent);
+  assign allocation_hold = epoch_spent;
 
   for (genvar p = 0; p < PEERS; p++) begin : g_epoch
+    assign epoch_written[p] = tracker_write_valid && tracker_write_entry[18:16] == 3'(p);
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         flush_epoch[p] <= '0;
         walk_epoch[p]  <= '0;
+        epoch_used[p]  <= 1'b0;
         epoch_spent[p] <= 1'b0;
       end else if (peer_flush[p]) begin
-        if (flush_epoch[p] + 6'd1 == walk_epoch[p]) begin
-          epoch_spent[p] <= 1'b1;
-        end else begin
-          flush_epoch[p] <= flush_epoch[p] + 6'd1;
+        if (epoch_used[p] || epoch_written[p]) begin
+          if (flush_epoch[p] + 6'd1 == walk_epoch[p]) begin
+            epoch_spent[p] <= 1'b1;
+          end else begin
+            flush_epoch[p] <= flush_epoch[p] + 6'd1;
+            epoch_used[p]  <= 1'b0;
+          end
         end
-      end else if (walk_done) begin
-        walk_epoch[p]  <= flush_epoch[p];
-        epoch_spent[p] <= 1'b0;
+      end else begin
+        if (epoch_written[p]) begin
+          epoch_used[p] <= 1'b1;
+        end
+        if (walk_done) begin
+          walk_epoch[p]  <= flush_epoch[p];
+          epoch_spent[p] <= 1'b0;
+        end
       end
     end
   end
@@ -210,7 +231,7 @@ module ctb_rx_restore #(
     );
   end
 
-  // Tags freed by this unit reach tag_allocated one cycle after they leave
+  // Tags freed by this unit reach tag_taken one cycle after they leave
   // on tag_return or tag_quarantine, so those, the claimed tag and the tag
   // of a sent CmpErr that waits to return count as free.
   function automatic logic freed(input logic [8:0] tag,
@@ -224,6 +245,16 @@ module ctb_rx_restore #(
         || (waiting_valid && waiting_tag == tag);
   endfunction
 
+  // A taken tag that still waits in the remap's prefetch queue is free
+  function automatic logic allocated(input logic [8:0] tag);
+    logic match;
+    match = 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      match = match | (prefetch_valid[i] && prefetch_tags[9*i +: 9] == tag);
+    end
+    return tag_taken[tag] && !match;
+  endfunction
+
   // The completion, the error request and the sweep are each checked apart,
   // so neither the hold nor the error request's valid steers a lookup index.
   // An error request is read only when no tracker write meets its tag.
@@ -233,16 +264,16 @@ module ctb_rx_restore #(
   logic       aux_read_ok;
   logic [1:0] read_select;
 
-  assign completion_ok = tag_allocated[tag_value[8:0]]
+  assign completion_ok = allocated(tag_value[8:0])
                       && !(tracker_write_valid && tracker_write_tag == tag_value[8:0])
                       && !freed(tag_value[8:0], tag_return_valid, tag_return_tag,
                                 tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
                             error_return_valid, error_return_tag);
-  assign error_read_ok = tag_allocated[error_request_tag]
+  assign error_read_ok = allocated(error_request_tag)
                       && !freed(error_request_tag, tag_return_valid, tag_return_tag,
                                 tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,
                             error_return_valid, error_return_tag);
-  assign sweep_read_ok = tag_allocated[sweep_index]
+  assign sweep_read_ok = allocated(sweep_index)
                       && !(tracker_write_valid && tracker_write_tag == sweep_index)
                       && !freed(sweep_index, tag_return_valid, tag_return_tag,
                                 tag_quarantine_valid, tag_quarantine_tag, pending_valid, pending_tag,

@@ -21,12 +21,15 @@ module ctb_tx_remap #(
   input  logic [PEERS-1:0]   peer_flush,
   input  logic [PEERS-1:0]   peer_flit_mode,
   input  logic [15:0]        quiet_time,
+  input  logic [PEERS-1:0]   allocation_hold,
 
   // Tracker and free list
   output logic               tracker_write_valid,
   output logic [8:0]         tracker_write_tag,
   output logic [63:0]        tracker_write_entry,
-  output logic [511:0]       tag_allocated,
+  output logic [511:0]       tag_taken,
+  output logic [3:0]         prefetch_valid,
+  output logic [35:0]        prefetch_tags,
   output logic [15:0]        timestamp,
   input  logic               tag_return_valid,
   input  logic [8:0]         tag_return_tag,
@@ -314,13 +317,15 @@ module ctb_tx_remap #(
   // Tag state and prefetch
   // ==========================================================================
 
-  // Two bits per tag: 00 free, 01 prefetched, 10 allocated, 11 quarantined
+  // Two bits per tag: 00 free, 10 taken (prefetched or allocated), 11 held
+  // since an interval of phase 0 and 01 held since an interval of phase 1.
+  // A taken tag is allocated once it has left the prefetch queue.
   logic [511:0] tag_high;
   logic [511:0] tag_low;
   logic [511:0] tag_free;
 
-  assign tag_free      = ~tag_high & ~tag_low;
-  assign tag_allocated = tag_high & ~tag_low;
+  assign tag_free  = ~tag_high & ~tag_low;
+  assign tag_taken = tag_high & ~tag_low;
 
   // Search stage 1, per group of 32 tags
   logic [15:0]      group_any;
@@ -390,6 +395,14 @@ module ctb_tx_remap #(
   assign pick_tag     = {pick_group, pick_index};
   assign allocate_tag = prefetch_tag[prefetch_head];
 
+  // Queue slots in use, for the lookups that must skip a prefetched tag
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      prefetch_valid[i]       = 3'(2'(i) - prefetch_head) < prefetch_count;
+      prefetch_tags[9*i +: 9] = prefetch_tag[i];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       last_pick_onehot <= '0;
@@ -451,24 +464,32 @@ module ctb_tx_remap #(
   end
 
   // Tag state update from one-hot events
-  logic         allocate;
+  logic         interval_phase;
+  logic         held_phase;
   logic [511:0] pick_onehot;
-  logic [511:0] allocate_onehot;
   logic [511:0] quarantine_onehot;
   logic [511:0] return_onehot;
   logic [511:0] released;
-  logic [511:0] tag_older;
 
-  // The allocation enable reaches the 16 group selects only, and each group
-  // select its 32 tags, so the enable is not spread over all 512 bits at once.
-  // The quarantine and the return are split the same way.
-  logic [15:0] allocate_group;
+  // A tag held at an interval end belongs to the interval that starts there
+  assign held_phase = interval_phase ^ interval_end;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      interval_phase <= 1'b0;
+    end else begin
+      interval_phase <= held_phase;
+    end
+  end
+
+  // The quarantine and the return reach the 16 group selects only, and each
+  // group select its 32 tags, so an event's enable is not spread over all
+  // 512 bits at once.
   logic [15:0] quarantine_group;
   logic [15:0] return_group;
 
   always_comb begin
     for (int g = 0; g < 16; g++) begin
-      allocate_group[g]   = allocate && (allocate_tag[8:5] == 4'(g));
       quarantine_group[g] = tag_quarantine_valid && (tag_quarantine_tag[8:5] == 4'(g));
       return_group[g]     = tag_return_valid && (tag_return_tag[8:5] == 4'(g));
     end
@@ -478,14 +499,17 @@ module ctb_tx_remap #(
   always_comb begin
     for (int t = 0; t < 512; t++) begin
       pick_onehot[t]       = pick_select[t/32] && (group_index[t/32] == 5'(t%32));
-      allocate_onehot[t]   = allocate_group[t/32] && (allocate_tag[4:0] == 5'(t%32));
       quarantine_onehot[t] = quarantine_group[t/32] && (tag_quarantine_tag[4:0] == 5'(t%32)) &&
-                             tag_allocated[t];
+                             tag_taken[t];
       return_onehot[t]     = return_group[t/32] && (tag_return_tag[4:0] == 5'(t%32)) &&
-                             tag_allocated[t] && !quarantine_onehot[t];
+                             tag_taken[t] && !quarantine_onehot[t];
     end
   end
-  assign released          = interval_end ? (tag_high & tag_low & tag_older) : 512'd0;
+
+  // An interval end releases the tags held since the interval before the
+  // one that ends
+  assign released = !interval_end ? 512'd0 :
+                    interval_phase ? (tag_high & tag_low) : (~tag_high & tag_low);
 
   // The 1,024 state bits clear from a local copy of the reset, one cycle
   // behind reset_n, to keep them off the block's reset tree. Their readers
@@ -502,15 +526,10 @@ module ctb_tx_remap #(
       tag_high <= '0;
       tag_low  <= '0;
     end else begin
-      tag_low  <= (tag_low | pick_onehot | quarantine_onehot) & ~allocate_onehot & ~released;
-      tag_high <= (tag_high | allocate_onehot) & ~return_onehot & ~released;
+      tag_low  <= (tag_low | quarantine_onehot) & ~released;
+      tag_high <= (tag_high | pick_onehot) & ~return_onehot & ~(quarantine_onehot & {512{held_phase}}) &
+                  ~released;
     end
-  end
-
-  // Held tags of an earlier interval, released at the next interval end. A
-  // tag that is not held clears its bit, so a tag held anew starts at 0.
-  always_ff @(posedge clk) begin
-    tag_older <= tag_high & tag_low & (tag_older ^ {512{interval_end}});
   end
 
   // Time stamp
@@ -527,6 +546,7 @@ module ctb_tx_remap #(
   // ==========================================================================
 
   logic        tracked;
+  logic        allocate;
   logic        tag_ok;
   logic        error_space;
   logic        output_space;
@@ -535,9 +555,14 @@ module ctb_tx_remap #(
 
   // A tracked request waits while the error queue is full, whether or not
   // it is completed with an error, so the choice stays off the stage enable.
+  // A tracked request of a peer whose flush epochs are spent waits for the
+  // tracker walk to end, as it waits for a free tag.
+  logic [7:0] hold_table;
+
+  assign hold_table   = 8'(allocation_hold);
   assign tracked      = main_valid && main_has_header && main_word[0] &&
                         tracked_opcode(main_word[5], main_word[4:1]);
-  assign tag_ok       = !tracked || (prefetch_count != 3'd0);
+  assign tag_ok       = !tracked || (prefetch_count != 3'd0 && !hold_table[main_peer]);
   assign output_space = !remap_valid || remap_ready;
   assign stage_take   = main_valid && tag_ok && (!tracked || error_space) &&
                         (main_discard || output_space);

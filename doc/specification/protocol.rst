@@ -93,15 +93,20 @@ It becomes a frame of that session if the peer is Up when its first beat is take
 discarded otherwise.
 
 The sweep completes the requests that are outstanding when the flush arrives. Each peer has a
-flush epoch of 6 bits, which a flush of the peer advances and which is stored in each tracker
-entry written for the peer. The sweep walks all 512 entries and completes an entry of a flushed
-peer only if its epoch differs from the peer's current one, so a peer that is Up again before
-the walk ends keeps its new requests. A second flush while the walk runs restarts the walk and
-covers both peers. The epochs that entries may still hold run from the peer's epoch when the
-last walk ended up to its current one. A flush that would advance the epoch onto the oldest of
-them leaves the epoch as it is and marks the peer, and the walk then completes every entry of a
-marked peer, including those written since the last flush. So no number of flushes within one
-walk leaves an entry written before a flush unswept. The mark clears when a walk ends.
+flush epoch of 6 bits, which is stored in each tracker entry written for the peer. The sweep
+walks all 512 entries and completes an entry of a flushed peer only if its epoch differs from
+the peer's current one, so a peer that is Up again before the walk ends keeps its new requests.
+A second flush while the walk runs restarts the walk and covers both peers. A flush advances
+the peer's epoch only if an entry was written with the current epoch, so flushes with no new
+tracker entry between them use one epoch. The epochs that entries may still hold run from the
+peer's epoch when the last walk ended up to its current one. A flush that would advance the
+epoch onto the oldest of them leaves the epoch as it is and marks the peer spent. The walk then
+completes every entry of a spent peer, and each tracked request of the peer waits at the tag
+allocation until the walk ends, as it waits for a free tag, and stops the M2S input of every
+peer meanwhile. The mark clears when a walk ends. So for any number of flushes within one walk,
+every entry written before a flush of its peer is swept, and no entry written after the peer's
+last flush is swept. A peer is marked spent only after 63 flushes within one walk with a new
+tracked request between every two of them.
 
 The remap holds swept tags in quarantine intervals. An interval lasts the ``QUIET_TIME`` in
 force at its start, or the largest ``QUIET_TIME`` in force at a sweep during the interval before

@@ -133,7 +133,10 @@ Signal                     Width  From      Use
 ``tracker_write_valid``    1      remap     Write one tracker entry
 ``tracker_write_tag``      9      remap     Local tag written
 ``tracker_write_entry``    64     remap     Entry written
-``tag_allocated``          512    remap     Allocation state of every local tag
+``tag_taken``              512    remap     Taken state of every local tag, prefetched or allocated
+``prefetch_valid``         4      remap     Slots of the prefetch queue in use
+``prefetch_tags``          36     remap     Tags in the four prefetch slots
+``allocation_hold``        PEERS  restore   Hold the peer's tracked requests at the allocation
 ``timestamp``              16     remap     Free-running cycle count for latency
 ``tag_return_valid``       1      restore   Return one tag to the free list
 ``tag_return_tag``         9      restore   Tag returned
