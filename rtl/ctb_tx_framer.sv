@@ -335,16 +335,38 @@ module ctb_tx_framer #(
   frame_addresses_t read_addresses;
   frame_addresses_t out_addresses;
 
-  assign presented = issue_valid && !read_hold;
+  // The field registers take a copy of read_hold of their own, and their
+  // loads go through clock gates, so the read_hold net to the replay unit
+  // drives no field or address register.
+  logic read_hold_next;
+  logic read_hold_fields;
+  logic read_fields_clock;
+  logic issue_addresses_clock;
+
+  ctb_copy_register u_read_hold_copy (
+    .clk      (clk),
+    .data_in  (read_hold_next),
+    .data_out (read_hold_fields)
+  );
+
+  assign presented = issue_valid && !read_hold_fields;
+
+  ctb_clock_gate u_read_fields_gate (
+    .clk         (clk),
+    .enable      (presented),
+    .test_enable (scan_en),
+    .gated_clk   (read_fields_clock)
+  );
 
   always_ff @(posedge clk) begin
     if (select_taken) begin
       issue_fields <= q_fields;
     end
-    if (presented) begin
-      read_fields <= issue_fields;
-    end
     out_fields <= read_fields;
+  end
+
+  always_ff @(posedge read_fields_clock) begin
+    read_fields <= issue_fields;
   end
 
   // The addresses serve only the first beat, which the replay presents in
@@ -352,10 +374,18 @@ module ctb_tx_framer #(
   // loads in every cycle without read_hold, the take's cycle among them, and
   // holds while the beat waits, so select_taken gets no more loads. The two
   // stages behind it load in every cycle.
+  ctb_clock_gate u_issue_addresses_gate (
+    .clk         (clk),
+    .enable      (!read_hold_fields),
+    .test_enable (scan_en),
+    .gated_clk   (issue_addresses_clock)
+  );
+
+  always_ff @(posedge issue_addresses_clock) begin
+    issue_addresses <= q_addresses;
+  end
+
   always_ff @(posedge clk) begin
-    if (!read_hold) begin
-      issue_addresses <= q_addresses;
-    end
     read_addresses <= issue_addresses;
     out_addresses  <= read_addresses;
   end
@@ -500,6 +530,8 @@ module ctb_tx_framer #(
     count_next = 3'(o_valid_next) + 3'(s1_valid_next) + 3'(s2_valid_next) + 3'(s3_valid_next);
   end
 
+  assign read_hold_next = reset_n && ((count_next + 3'(presented) + 3'(presented_before)) > 3'd3);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       o_valid          <= 1'b0;
@@ -514,7 +546,7 @@ module ctb_tx_framer #(
       s2_valid         <= s2_valid_next;
       s3_valid         <= s3_valid_next;
       presented_before <= presented;
-      read_hold        <= (count_next + 3'(presented) + 3'(presented_before)) > 3'd3;
+      read_hold        <= read_hold_next;
     end
   end
 
