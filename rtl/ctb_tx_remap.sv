@@ -395,10 +395,14 @@ module ctb_tx_remap #(
   assign pick_tag     = {pick_group, pick_index};
   assign allocate_tag = prefetch_tag[prefetch_head];
 
-  // Queue slots in use, for the lookups that must skip a prefetched tag
+  // Queue slots in use, for the lookups that must skip a prefetched tag. The
+  // slot's distance from the head wraps in two bits.
+  logic [3:0][1:0] prefetch_offset;
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      prefetch_valid[i]       = 3'(2'(i) - prefetch_head) < prefetch_count;
+      prefetch_offset[i]      = 2'(i) - prefetch_head;
+      prefetch_valid[i]       = {1'b0, prefetch_offset[i]} < prefetch_count;
       prefetch_tags[9*i +: 9] = prefetch_tag[i];
     end
   end
