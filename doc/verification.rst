@@ -249,6 +249,7 @@ Run                 Named checks                                  Review items  
                     quiet_time_lowered_after_sweep,
                     restarts_within_walk,
                     restarts_with_walk_stalled,
+                    requests_after_spent_epochs,
                     sweeps_closer_than_quiet_time
 ``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,767
                     others_run_while_one_peer_withholds,          DR-23, DR-24
@@ -420,6 +421,27 @@ Every request must get exactly one CmpErr and every tag must come back. ``restar
 holds ``cxl_s2m_ready`` low, so that the walk stops at its first claim, and restarts peer 0 70
 times, more often than the flush epoch has values, with a few new requests between some
 restarts. Every request must get exactly one CmpErr once the port takes beats again.
+
+``requests_after_spent_epochs`` runs in two rounds. In the first, peer 0 leaves 64 tracked
+requests unanswered and restarts 72 times, each time 75 cycles after it is Up again. Every restart falls within the walk that the first one started, and the
+flushes outnumber the 64 values of the flush epoch. No request is taken between the restarts.
+As soon as the peer is Up after the last restart, it takes 16 more tracked requests and holds
+their answers for 2,000 cycles, longer than the walk. Each of the first 64 requests must get
+exactly one CmpErr, and each of the 16 must be completed by its answer, so the scoreboard fails
+the run on any CmpErr of a later request.
+
+The second round holds ``cxl_s2m_ready`` low, so that the walk stops at its first claim, and
+restarts peer 0 70 times after 16 requests. Between every two restarts the link layer offers one
+new tracked request, so that every flush needs an epoch of its own. A request whose first beat
+was taken before a restart is owed exactly one CmpErr, whether it reached the peer or still waits
+in the remap. Once the peer's epochs are spent, its request waits at the tag allocation until the
+walk ends, and the port takes no further beat of the peer. A request still offered at the port
+belongs to the session in which it is taken. After the last restart 16 more requests are offered
+and ``cxl_s2m_ready`` is released. Every request taken before the last restart must get exactly
+one CmpErr, and the later ones must reach the peer once the walk has ended and be completed by
+their answers. The bench cannot see the epochs, so the figure ``spent_stalled_waiting_requests``,
+the requests not delivered within 300 cycles, shows whether the round reached the spent epochs.
+
 ``sweeps_closer_than_quiet_time`` sets a quiet time of 16 units (4,096 cycles). Peer 1 answers
 nothing and restarts every 800 to 900 cycles with about 40 requests outstanding, 15 times, while
 peer 0 sends tracked requests and answers them within 60 cycles. No offered M2S beat may wait
@@ -559,6 +581,12 @@ Figure                                 Run            Meaning
 ``restart_span_cycles``                tracker        Cycles from the first to the fourth restart
 ``stalled_swept_requests``             tracker        Requests swept over 70 restarts with the walk stalled
 ``stalled_restart_cycles``             tracker        Cycles over which those restarts were made
+``spent_restart_cycles``               tracker        Cycles over the 72 restarts of the first round of
+                                                      ``requests_after_spent_epochs``
+``spent_stalled_swept_requests``       tracker        Requests owed a CmpErr over the 70 restarts of its
+                                                      second round
+``spent_stalled_waiting_requests``     tracker        Requests of that round not delivered within 300 cycles
+``spent_stalled_restart_cycles``       tracker        Cycles over which those restarts were made
 ``hold_swept_requests``                tracker        Requests swept by the 15 restarts of peer 1
 ``hold_m2s_wait_longest``              tracker        Longest wait of an offered M2S beat meanwhile
 ``lowered_after_cycles``               tracker        Cycles from the write of ``QUIET_TIME`` 8 to the write of 1
@@ -1046,8 +1074,9 @@ DR-37 to DR-48 were each written as a bench check before the RTL was changed and
 built with Verilator from the RTL before the fix and the bench of the fix, at seed 1 unless the
 table says otherwise. For DR-37 to DR-47 that RTL is the one of commit ``390cd55``, for the
 ``QUIET_TIME`` case of DR-39 and for DR-48 the one of commit ``7410a5b``, where a run stopped on
-an earlier new check, that check's call was left out of a scratch copy of the bench. The failures
-are listed below.
+an earlier new check, that check's call was left out of a scratch copy of the bench.
+``requests_after_spent_epochs`` was run the same way on the RTL of commit ``f75023b``, in which
+every flush advances the epoch, at seeds 1 to 3. The failures are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1068,6 +1097,12 @@ are listed below.
      - ``tracker``
      - ``70 restarts of peer 0 with the walk stalled: 6 CmpErr completions missing after 4000
        cycles``
+   * - ``requests_after_spent_epochs``
+     - ``tracker``
+     - ``CmpErr for tag b539 of peer 0 that is owed no error completion`` (cycle 62,298), one of
+       the 16 requests taken after the 72nd restart. At seeds 2 and 3 the check's first requests
+       failed the same way (cycles 53,875 and 54,098). They were taken after the last restart of
+       ``restarts_with_walk_stalled`` while its walk still ran.
    * - ``sweeps_closer_than_quiet_time`` (DR-39)
      - ``tracker``
      - ``an M2S beat waited 101 cycles while requests of peer 1 were sent`` (cycle 47,899)

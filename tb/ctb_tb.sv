@@ -2893,6 +2893,16 @@ module ctb_tb;
   localparam int LOWERED_REQUESTS   = 16;
   localparam int LOWERED_SWEEP_DELAY = 600;
 
+  // Restarts past the flush epoch's values
+  localparam int SPENT_REQUESTS         = 64;
+  localparam int SPENT_RESTARTS         = 72;
+  localparam int SPENT_UP_DELAY         = 75;
+  localparam int SPENT_LATER_REQUESTS   = 16;
+  localparam int SPENT_WALK_HOLD        = 2000;
+  localparam int SPENT_STALLED_REQUESTS = 16;
+  localparam int SPENT_STALLED_RESTARTS = 70;
+  localparam int SPENT_DELIVERY_WAIT    = 300;
+
   task automatic set_retry_timeout(int peer, int cycles);
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
     ring_write(peer_register(peer, PEER_RETRY_TIMEOUT), 32'(cycles));
@@ -2995,6 +3005,136 @@ module ctb_tb;
     wait_until_cmperr_done(4000, $sformatf("%0d restarts of peer %0d with the walk stalled", STALLED_RESTARTS, peer));
     peers[peer].release_responses();
     drain(8000);
+  endtask
+
+  // Requests of the peer's session after its last restart, held by the peer until the walk that
+  // the restarts kept running has ended. None may be completed by a CmpErr, which the scoreboard
+  // fails at once, and each must still be outstanding when its answer is released.
+  task automatic later_requests_answered(int peer, int requests, longint hold_end, string what);
+    int count;
+    count = 0;
+    while (board.cmperr_pending() > 0 || board.cycle < hold_end || link.forced.size() > 0
+           || (link.m2s_valid && link.burst.peer == peer) || board.m2s_expected[peer].size() > 0) begin
+      @(posedge clk);
+      count++;
+      if (count > 2 * SPENT_WALK_HOLD + 6000) begin
+        board.fail($sformatf("%s: requests or CmpErr completions of peer %0d still missing after %0d cycles:%s",
+                             what, peer, count, pending_summary()));
+      end
+    end
+    if (board.tags_of(peer) != requests) begin
+      board.fail($sformatf("%s: %0d of the %0d later requests of peer %0d outstanding after the walk", what,
+                           board.tags_of(peer), requests, peer));
+    end
+    peers[peer].release_responses();
+    drain(8000);
+  endtask
+
+  // Tracked one-flit requests of the peer offered without waiting for their delivery
+  task automatic offer_requests(int peer, int requests);
+    int count;
+    count = 0;
+    for (int i = 0; i < requests; i++) begin
+      while (link.credits[peer] < 1) begin
+        @(posedge clk);
+        count++;
+        if (count > 2000) begin
+          board.fail($sformatf("no M2S credit of peer %0d for request %0d of %0d", peer, i + 1, requests));
+        end
+      end
+      single_burst(peer, 1, 100);
+    end
+  endtask
+
+  // Peer 0 holds requests unanswered and restarts 72 times within one walk, each time 75 cycles
+  // after it is Up again, and takes no request between the restarts. Requests sent as soon as the
+  // peer is Up after the last restart belong to its new session and must be completed by their
+  // answers.
+  task automatic spent_epochs_walk_running(int peer);
+    longint first_restart;
+    quiesce_peer(peer, 4000);
+    held_requests(peer, SPENT_REQUESTS, 8000);
+
+    void'(board.expect_sweep(peer));
+    first_restart = board.cycle;
+    for (int i = 0; i < SPENT_RESTARTS; i++) begin
+      if (i > 0) begin
+        wait_cycles(SPENT_UP_DELAY);
+      end
+      peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+      wait_running(one_peer(peer), 400);
+    end
+    $display("FIGURE spent_restart_cycles %0d", board.cycle - first_restart);
+
+    held_requests(peer, SPENT_LATER_REQUESTS, 2000);
+    later_requests_answered(peer, SPENT_LATER_REQUESTS, board.cycle + SPENT_WALK_HOLD,
+                            $sformatf("%0d restarts of peer %0d within one walk", SPENT_RESTARTS, peer));
+  endtask
+
+  // With cxl_s2m_ready held low the walk stops at its first claim, and peer 0 restarts 70 times
+  // with one new request offered between every two restarts, so that every flush needs a new epoch.
+  // Once the epochs are spent, the request waits at the tag allocation and the port takes no
+  // further beat of the peer until the walk ends. A request whose first beat was taken before a
+  // restart is owed one CmpErr wherever it waits, and one still offered at the port belongs to the
+  // session in which it is taken.
+  task automatic spent_epochs_walk_stalled(int peer);
+    longint first_restart;
+    longint released;
+    int     swept;
+    int     waited;
+    int     waiting;
+    int     count;
+    quiesce_peer(peer, 4000);
+    held_requests(peer, SPENT_STALLED_REQUESTS, 8000);
+    link.s2m_ready_percent = 0;
+    swept = 0;
+    waited = 0;
+    first_restart = board.cycle;
+    for (int i = 0; i < SPENT_STALLED_RESTARTS; i++) begin
+      // One request since the last restart
+      if (i > 0 && !link.m2s_valid && link.forced.size() == 0) begin
+        offer_requests(peer, 1);
+        count = 0;
+        while ((link.m2s_valid || link.forced.size() > 0 || board.m2s_expected[peer].size() > 0)
+               && count < SPENT_DELIVERY_WAIT) begin
+          @(posedge clk);
+          count++;
+        end
+        if (count == SPENT_DELIVERY_WAIT) begin
+          waited++;
+        end
+      end
+
+      // Requests taken before the restart, delivered or not
+      swept += board.sweep_in_transit(peer);
+      if (link.m2s_valid && link.burst.peer == peer && link.beat_index > 0 && !link.burst.discard) begin
+        swept += board.expect_burst_cmperr(link.burst);
+        link.burst.discard = 1'b1;
+        link.burst.errors_owed = 1'b1;
+      end
+      peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+      wait_running(one_peer(peer), 400);
+    end
+    $display("FIGURE spent_stalled_swept_requests %0d", swept);
+    $display("FIGURE spent_stalled_waiting_requests %0d", waited);
+    $display("FIGURE spent_stalled_restart_cycles %0d", board.cycle - first_restart);
+
+    // A request still offered at the port is taken in the last session, on a credit kept from
+    // an earlier one
+    waiting = link.forced.size();
+    if (link.m2s_valid && link.burst.peer == peer) begin
+      waiting++;
+    end
+    board.m2s_in_flight[peer] += waiting;
+
+    // Requests of the last session wait for the walk, which goes on once the port takes beats
+    offer_requests(peer, SPENT_LATER_REQUESTS);
+    wait_cycles(100);
+    link.s2m_ready_percent = 100;
+    released = board.cycle;
+    later_requests_answered(peer, SPENT_LATER_REQUESTS + waiting, released + SPENT_WALK_HOLD,
+                            $sformatf("%0d restarts of peer %0d with the walk stalled", SPENT_STALLED_RESTARTS,
+                                      peer));
   endtask
 
   // A quiet time of 16 units (4,096 cycles). Peer 1 answers nothing and restarts every 800 to 900
@@ -3111,8 +3251,8 @@ module ctb_tb;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
                   "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst",
                   "quiet_time_lowered_after_sweep", "restarts_within_walk", "restarts_with_walk_stalled",
-                  "sweeps_closer_than_quiet_time"});
-    watchdog_cycles = 100000;
+                  "requests_after_spent_epochs", "sweeps_closer_than_quiet_time"});
+    watchdog_cycles = 120000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(upper_half());
@@ -3253,6 +3393,9 @@ module ctb_tb;
     check_passed("restarts_within_walk");
     restarts_with_walk_stalled(0);
     check_passed("restarts_with_walk_stalled");
+    spent_epochs_walk_running(0);
+    spent_epochs_walk_stalled(0);
+    check_passed("requests_after_spent_epochs");
     sweeps_closer_than_quiet_time(0, 1);
     check_passed("sweeps_closer_than_quiet_time");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
