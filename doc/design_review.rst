@@ -39,7 +39,8 @@ Each was written as a bench check that failed on the RTL of commit ``390cd55`` a
 its fix, and the verification plan gives the failing output. DR-39 also covers a
 ``QUIET_TIME`` write that lowered the value after a sweep, whose check fails on the RTL of
 commit ``7410a5b``. DR-48 was found by a probe of the flush paths of ``ctb_replay`` and its
-check fails on the RTL of commit ``7410a5b``.
+check fails on the RTL of commit ``7410a5b``. DR-49 is a case that the fix of DR-38 left open,
+and its check fails on the RTL of commit ``f75023b``.
 
 The table below gives each fault with its fix and the run that covers it.
 
@@ -592,6 +593,20 @@ The table below gives each fault with its fix and the run that covers it.
        peer (``flush_ready`` gated by ``peer_flush``), so the second request is taken into the
        pending flush and the pages are freed once.
      - Run ``protocol``, check ``flush_meets_disable``
+   * - DR-49
+     - Peer 0 leaves 64 tracked requests unanswered and restarts 72 times within one walk, and
+       takes 16 new tracked requests once it is Up after the last restart. Every flush advanced
+       the epoch until it reached ``walk_epoch`` and set ``epoch_spent``, so the requests taken
+       after the last flush carried an epoch that the walk sweeps. One of them got a CmpErr
+       although the peer answered it.
+     - High
+     - A flush advances the epoch only if an entry was written with the current one, the
+       flush cycle's own write included (``epoch_used``, ``epoch_written``), so flushes with
+       no request between them share an epoch. A flush that would still reach ``walk_epoch``
+       sets ``epoch_spent``, and ``allocation_hold`` then keeps the peer's tracked requests
+       at the tag allocation until the walk ends, so no entry of the new session is written
+       with a swept epoch. The specification's Link protocol text states the rule.
+     - Run ``tracker``, check ``requests_after_spent_epochs``
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

@@ -187,8 +187,8 @@ Each run is selected with ``+test=NAME`` and takes an optional ``+seed=N`` (defa
 sign-off command appends ``+period_ns=1.0``. The runs, their named checks and the design review
 items they answer are listed below. Items DR-12 to DR-17 are the six cases of the second review,
 DR-18 was found by the ``disable`` run, DR-19 to DR-25 are faults of the frozen RTL and
-bench found later, and DR-37 to DR-48 are faults found by a verification of the RTL against the
-specification and the interface datasheet. The cycle counts are those of seed 1 at ``PEERS`` = 2
+bench found later, DR-37 to DR-48 are faults found by a verification of the RTL against the
+specification and the interface datasheet, and DR-49 is a case that the fix of DR-38 left open. The cycle counts are those of seed 1 at ``PEERS`` = 2
 in the sign-off's bench group on commit ``4a8690d``.
 
 =================== ============================================= ================ =========
@@ -243,8 +243,8 @@ Run                 Named checks                                  Review items  
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
 ``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     76,802
-                    tracker_release, swept_tags_quarantined,      DR-38, DR-39
-                    credits_at_rest, latency_register,
+                    tracker_release, swept_tags_quarantined,      DR-38, DR-39,
+                    credits_at_rest, latency_register,            DR-49
                     sweep_meets_allocation, flush_in_mid_burst,
                     quiet_time_lowered_after_sweep,
                     restarts_within_walk,
@@ -1097,7 +1097,7 @@ every flush advances the epoch, at seeds 1 to 3. The failures are listed below.
      - ``tracker``
      - ``70 restarts of peer 0 with the walk stalled: 6 CmpErr completions missing after 4000
        cycles``
-   * - ``requests_after_spent_epochs``
+   * - ``requests_after_spent_epochs`` (DR-49)
      - ``tracker``
      - ``CmpErr for tag b539 of peer 0 that is owed no error completion`` (cycle 62,298), one of
        the 16 requests taken after the 72nd restart. At seeds 2 and 3 the check's first requests
