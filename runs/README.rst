@@ -199,6 +199,12 @@ J1 route, cc89ab0   repaired_rtl    global route         -288.0     -64.17     -
 J2 place, 3724862   repaired_rtl    placement            -76.0      -137.39    8.2         24,880 trk   n/a        17,550      122,372
 J2 tree, 3724862    repaired_rtl    clock tree, repair   -276.5     -9.98      -21.1       n/a          n/a        18,485      129,640
 J2 route, 3724862   repaired_rtl    global route, stop   -498.3     -199.42    -142.8      109,959 trk  n/a        18,485      129,640
+V1 place, 85472a0   tag_state       placement            -67.5      -0.45      8.2         n/a          n/a        17,200      119,609
+V1 tree, 85472a0    tag_state       clock tree, repair   -96.0      -1.80      -28.7       n/a          n/a        18,010      125,748
+V1 route, 85472a0   tag_state       global route, stop   -334.6     -69.19     -96.0       29,524 trk   n/a        18,010      125,748
+V2 place, d4dad44   tag_state       placement            -285.3     -26.60     8.0         10,132 trk   n/a        17,197      119,777
+V2 tree, d4dad44    tag_state       clock tree, repair   -354.4     -25.39     -66.8       n/a          n/a        18,089      126,685
+V2 route, d4dad44   tag_state       detailed, stopped    -470.2     -97.20     -99.4       32,344 trk   110,381    18,089      126,685
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
