@@ -189,7 +189,10 @@ items they answer are listed below. Items DR-12 to DR-17 are the six cases of th
 DR-18 was found by the ``disable`` run, DR-19 to DR-25 are faults of the frozen RTL and
 bench found later, and DR-37 to DR-48 are faults found by a verification of the RTL against the
 specification and the interface datasheet. The cycle counts are those of seed 1 at ``PEERS`` = 2
-in the sign-off's bench group on commit ``4a8690d``.
+in the sign-off's bench group on commit ``4a8690d``. The checks ``requests_after_spent_epochs``
+and ``free_tag_completion_dropped`` came later, so the counts of ``tracker`` and ``disable`` are
+taken from a Verilator build of the bench at seed 1, which gives the other ten runs the counts of
+that bench group.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -217,12 +220,13 @@ Run                 Named checks                                  Review items  
                     first_cycle_after_both_resets,
                     traffic_resumes_after_both_resets,
                     credits_at_rest, reset_traffic_counters
-``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     22,862
+``disable``         disable_with_requests_outstanding,            DR-8, DR-12,     37,342
                     burst_to_disabled_peer,                       DR-14, DR-15,
                     cmperr_under_back_pressure,                   DR-16, DR-17,
                     old_session_after_enable,                     DR-23, DR-40
                     swept_tag_completion_dropped,
                     other_peer_tag_completion_dropped,
+                    free_tag_completion_dropped,
                     disable_with_frames_in_transit,
                     disable_during_send_pool_low,
                     remote_peer_reset,
@@ -242,7 +246,7 @@ Run                 Named checks                                  Review items  
                     acknowledgment_at_replay_start,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     76,802
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     93,172
                     tracker_release, swept_tags_quarantined,      DR-38, DR-39
                     credits_at_rest, latency_register,
                     sweep_meets_allocation, flush_in_mid_burst,
@@ -334,13 +338,36 @@ together follow in mid-traffic, each with an access in the first ring cycle afte
 ``disable`` disables a peer with requests outstanding (CmpErr for each) while ``cxl_s2m_ready``
 is high in only 40% of the cycles, so that the first beat of at least four west bursts is held. It
 sends a burst to the disabled peer, an old-session frame and a swept tag after the enable, and a completion that names
-another peer's tag. It disables the last peer while frames to it are on their way. It then fills
+another peer's tag. Peer 0 then sends a completion for every local tag that it does not hold,
+as described below. It disables the last peer while frames to it are on their way. It then fills
 the replay pool: every peer withholds acknowledgments, the other peers' page cap is raised to
 256, and the bridge must hold back their credits with at least 224 pages held, while the M2S
 stream never waits more than 64 cycles for the replay buffer. The MAC is held in the
 middle of a data frame of peer 0 while peer 0 is disabled, and the frame must finish with its own
 bytes. A remote peer reset alone follows, then one peer withholding acknowledgments while the
 others go on, and the S2M and M2S credit check.
+
+The check ``free_tag_completion_dropped`` covers the four prefetched tags, which are taken from the
+free list but not yet allocated. The other peers are drained first. Peer 0 then takes all 512 tags
+with its completions held, and the completions are released, so that every tracker entry holds an
+old entry of peer 0. A completion that read such an entry would pass the peer rule and leave with
+that entry's original tag. The tags swept at the disable of peer 1 fall in the quarantine interval
+that began at the power-up reset, which lasts the reset ``QUIET_TIME`` of 17,920 cycles, so the
+fill waits until that interval and the next one of 256 cycles have ended. Four rounds follow. In
+each, peer 0 sends one more tracked request and holds its completion, so that the head of the
+prefetch queue moves through its four places, and then sends one completion for every local tag
+that it does not hold. Each of these 2,038 completions (511, 510, 509 and 508 in the four rounds)
+must reach the west port as a null flit, and DROPS bits 15:0 must count exactly 2,038. The four
+held requests are then answered and must get their original tags back, and 64 more tracked requests
+of peer 0 must complete normally, with no further null flit or drop counted. The scoreboard's local
+tag check fails any tag given to a second request while the first is outstanding. The bench cannot
+see which tags are prefetched. No request is allocated while the completions of a round arrive, so
+the queue holds four tags throughout, and each round sends a completion to every one of them.
+The check fails at seeds 1 to 3 on two copies of the RTL, one whose allocation lookup in the remap
+ignores the prefetch match and one that takes a queue slot's distance from the head in three bits
+(the RTL of commit ``85472a0``). In both a completion for a prefetched tag leaves the west port as
+a completion of the stale entry, and the bench stops on the west burst of peer 0 that differs from
+its expected frame (cycle 20,032 at seed 1).
 
 In ``restart_with_bursts_waiting`` peer 1 holds all 512 tags while the first beat of a one-flit
 tracked request of peer 0 waits in the remap and a 3-flit burst of peer 0 waits at the port.
@@ -574,6 +601,8 @@ Figure                                 Run            Meaning
 ``ring_transfer_cycles``               resets         Core cycles from the last request byte to the response
 ``pool_pages_held_at_disable``         disable        Replay pages held, as the bench counts them, when the
                                                       stream stops for lack of credits
+``free_tag_completions``               disable        Completions sent for the local tags that peer 0 does not
+                                                      hold, over the four rounds
 ``stalls_rx_no_space``                 stalls         Frames dropped for lack of space in the stalls run
 ``cmperr_restore_most_bursts_between`` rx_flood       Most bursts of peer 1 between two CmpErr messages while
                                                       restores return tags
@@ -601,7 +630,8 @@ Results
 
 The sign-off's design, bench, coverage and mutants groups passed in ``make ci`` on a clean
 clone of commit ``6825818`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
-gives the twelve runs of that bench group, whose cycle counts are those of the table in Runs.
+gives the twelve runs of that bench group, whose cycle counts are those of the table in Runs
+except for ``tracker`` and ``disable``, which have gained a check since.
 
 =================== ========== ============ ==========================================
 Run                 Result     Cycles       Figures
@@ -1053,8 +1083,7 @@ count and the pop's condition). The survivor is again the ``ctb_rx_restore`` lin
 
 The design, bench, coverage and mutants groups were run on commit ``4a8690d``, which holds the
 fixes of DR-37 to DR-48, with the sign-off's default job count on a machine shared with a
-layout run. The twelve runs printed ``BENCH PASS`` and their cycle counts are those of the table
-in Runs. The bench group itself ended in error, since the tracker run then printed the figure
+layout run. The twelve runs printed ``BENCH PASS`` with the cycle counts of the Results table. The bench group itself ended in error, since the tracker run then printed the figure
 ``lowered_swept_requests`` with two numbers, which the sign-off does not read. The next commit
 prints one number, and the bench group of commit ``6825818`` is given in Results. Lines covered were 99.4% and
 branches 97.4%. All 30 mutants drawn over all modules and 19 of 20 in control logic were

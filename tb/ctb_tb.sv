@@ -1943,6 +1943,121 @@ module ctb_tb;
     start_traffic(one_peer(peer));
   endtask
 
+  // One burst of tracked requests when the link layer holds its credits
+  function automatic int send_tracked_burst(int peer, int remaining);
+    int flits;
+    flits = max_flits(board.flit_mode[peer]);
+    if (flits > remaining) begin
+      flits = remaining;
+    end
+    if (remaining > 0 && link.credits[peer] >= flits && link.forced.size() < 2) begin
+      single_burst(peer, flits, 100);
+      return remaining - flits;
+    end
+    return remaining;
+  endfunction
+
+  // Tracked requests of one peer in bursts against its credits
+  task automatic send_tracked(int peer, int requests, int limit, string what);
+    int count;
+    count = 0;
+    while (requests > 0) begin
+      requests = send_tracked_burst(peer, requests);
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("%s: %0d tracked requests still to send after %0d cycles", what, requests, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_tags_of(int peer, int tags, int limit, string what);
+    int count;
+    count = 0;
+    while (board.tags_of(peer) != tags) begin
+      @(posedge clk);
+      count++;
+      if (count > limit) begin
+        board.fail($sformatf("%s: peer %0d holds %0d tags, expected %0d", what, peer, board.tags_of(peer), tags));
+      end
+    end
+  endtask
+
+  // Every tracker entry is first written by the peer and freed, so a completion that reached a stale
+  // entry would pass the peer rule and leave with the entry's original tag. The prefetched tags are
+  // taken but not allocated, and only the prefetch match tells them from allocated ones.
+  task automatic free_tag_completions(int peer, int rounds);
+    logic [MAX_PEERS-1:0] running;
+    logic [MAX_PEERS-1:0] holding;
+    logic [7:0]           credit_errors;
+    longint               drops_before;
+    longint               nulls_before;
+    int                   sent;
+    int                   count;
+
+    // Every other peer quiet
+    for (int p = 0; p < active_peers; p++) begin
+      running[p] = link.traffic[p];
+      holding[p] = peers[p].hold_responses;
+    end
+    drain(8000);
+
+    // The tags swept at the disable of peer 1 fell in the quarantine interval that began at the
+    // power-up reset, which lasts the reset QUIET_TIME, so they return only at the end of the next
+    // interval. The fill waits for them, and every entry then holds one of the peer's requests.
+    fill_tracker(peer, QUIET_TIME_RESET * 256 + 2 * board.quiet_cycles,
+                 "tracker fill before the free tag completions");
+    peers[peer].release_responses();
+    wait_quiet(8000, "completions of the tracker fill");
+
+    // One more request held in each round, so that the head of the prefetch queue takes each of
+    // its four places, and one completion for every tag not allocated
+    read_drops(credit_errors);
+    drops_before = drops_null;
+    nulls_before = board.null_flits_delivered;
+    sent = 0;
+    peers[peer].hold_responses = 1'b1;
+    for (int round = 1; round <= rounds; round++) begin
+      send_tracked(peer, 1, 2000, "held requests");
+      wait_tags_of(peer, round, 2000, "held requests");
+      for (int t = TRACKER_ENTRIES - 1; t >= 0; t--) begin
+        if (board.tag_state[t] != TAG_OUTSTANDING) begin
+          peers[peer].inject_completion(9'(t));
+          sent++;
+        end
+      end
+      count = 0;
+      while (board.null_flits_delivered - nulls_before < sent) begin
+        @(posedge clk);
+        count++;
+        if (count > 6000) begin
+          board.fail($sformatf("%0d of %0d completions for free tags reached the west port as null flits",
+                               board.null_flits_delivered - nulls_before, sent));
+        end
+      end
+    end
+    read_drops(credit_errors);
+    expect_counter("DROPS responses for free tags", drops_null - drops_before, sent);
+    $display("FIGURE free_tag_completions %0d", sent);
+
+    // Held requests answered
+    peers[peer].release_responses();
+    wait_quiet(4000, "held requests after the free tag completions");
+
+    // Further traffic on the same tags
+    send_tracked(peer, 64, 4000, "requests after the free tag completions");
+    wait_quiet(4000, "requests after the free tag completions");
+    read_drops(credit_errors);
+    expect_counter("null flits after the free tag completions", board.null_flits_delivered - nulls_before, sent);
+    expect_counter("DROPS after the free tag completions", drops_null - drops_before, sent);
+
+    // Traffic and held completions as before, for the checks that follow
+    start_traffic(running);
+    for (int p = 0; p < active_peers; p++) begin
+      peers[p].hold_responses = holding[p];
+    end
+  endtask
+
   // The other peer holds every tag, so the first beat of a tracked request of the peer waits in the
   // remap and, for 68-byte flits, the peer's next burst waits at the port. The peer restarts and is
   // Up again before a tag frees. The waiting request's burst was taken before the flush: it never
@@ -2011,6 +2126,7 @@ module ctb_tb;
     plan_checks('{"disable_with_requests_outstanding", "burst_to_disabled_peer", "cmperr_under_back_pressure",
                   "old_session_after_enable",
                   "swept_tag_completion_dropped", "other_peer_tag_completion_dropped",
+                  "free_tag_completion_dropped",
                   "disable_with_frames_in_transit", "disable_during_send_pool_low", "remote_peer_reset",
                   "others_run_while_one_peer_withholds", "stale_burst_after_restart",
                   "kept_credits_after_restart", "credits_at_rest", "disable_counters"});
@@ -2079,6 +2195,10 @@ module ctb_tb;
     check_passed("other_peer_tag_completion_dropped");
     ring_expect(peer_register(1, PEER_STATUS), 32'h00FF_FF03,
                 {8'd0, peers[1].session, peers[1].remote_session, 8'd3}, "peer status after the enable");
+
+    // Completions of peer 0 for every tag that it does not hold
+    free_tag_completions(0, 4);
+    check_passed("free_tag_completion_dropped");
     start_traffic(one_peer(1));
     wait_cycles(1000);
 
@@ -2745,31 +2865,13 @@ module ctb_tb;
 
   // Tracked requests of one peer until the tracker holds every tag
   task automatic fill_tracker(int peer, int limit, string what);
-    int remaining;
-    int flits;
-    int count;
+    longint start;
+    start = board.cycle;
     peers[peer].hold_responses = 1'b1;
-    remaining = TRACKER_ENTRIES - board.tags_outstanding;
-    count = 0;
-    while (remaining > 0) begin
-      flits = max_flits(board.flit_mode[peer]);
-      if (flits > remaining) begin
-        flits = remaining;
-      end
-      if (link.credits[peer] >= flits && link.forced.size() < 2) begin
-        single_burst(peer, flits, 100);
-        remaining -= flits;
-      end
-      @(posedge clk);
-      count++;
-      if (count > limit) begin
-        board.fail($sformatf("%s: %0d tracked requests still to send after %0d cycles", what, remaining, limit));
-      end
-    end
+    send_tracked(peer, TRACKER_ENTRIES - board.tags_outstanding, limit, what);
     while (board.tags_outstanding < TRACKER_ENTRIES) begin
       @(posedge clk);
-      count++;
-      if (count > limit) begin
+      if (board.cycle - start > limit) begin
         board.fail($sformatf("%s: only %0d requests outstanding, the tracker holds %0d", what,
                              board.tags_outstanding, TRACKER_ENTRIES));
       end
@@ -2915,21 +3017,13 @@ module ctb_tb;
   // may wait long.
   task automatic held_requests(int peer, int requests, int limit);
     int remaining;
-    int flits;
     int count;
     peers[peer].hold_responses = 1'b1;
     remaining = requests;
     count = 0;
     while (remaining > 0 || link.forced.size() > 0 || (link.m2s_valid && link.burst.peer == peer)
            || board.m2s_expected[peer].size() > 0) begin
-      flits = max_flits(board.flit_mode[peer]);
-      if (flits > remaining) begin
-        flits = remaining;
-      end
-      if (remaining > 0 && link.credits[peer] >= flits && link.forced.size() < 2) begin
-        single_burst(peer, flits, 100);
-        remaining -= flits;
-      end
+      remaining = send_tracked_burst(peer, remaining);
       @(posedge clk);
       count++;
       if (m2s_wait_watch && m2s_wait_run > HOLD_WAIT_LIMIT) begin
