@@ -189,9 +189,7 @@ items they answer are listed below. Items DR-12 to DR-17 are the six cases of th
 DR-18 was found by the ``disable`` run, DR-19 to DR-25 are faults of the frozen RTL and
 bench found later, DR-37 to DR-48 are faults found by a verification of the RTL against the
 specification and the interface datasheet, and DR-49 is a case that the fix of DR-38 left open. The cycle counts are those of seed 1 at ``PEERS`` = 2
-in the sign-off's bench group on commit ``6051fbb``, except for ``disable``, which gained the check
-``free_tag_completion_dropped`` later and whose count is that of a Verilator build of the bench
-at seed 1.
+in the sign-off's bench group on commit ``ecfd3d7``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -628,7 +626,7 @@ Results
 -------
 
 The sign-off's design, bench, coverage and mutants groups passed in ``make ci`` on a clean
-clone of commit ``6051fbb`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
+clone of commit ``ecfd3d7`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
 gives the twelve runs of that bench group, whose cycle counts are those of the table in Runs.
 
 =================== ========== ============ ==========================================
@@ -637,7 +635,7 @@ Run                 Result     Cycles       Figures
 ``workload``        Pass       16,642       tx 997, rx 999 beats per 1,000 cycles
 ``resets``          Pass       188,872      172 reset sweep points
 ``reset_traffic``   Pass       17,962
-``disable``         Pass       22,862       248 pages held when the stream stops
+``disable``         Pass       37,342       246 pages held when the stream stops
 ``rx_errors``       Pass       24,262
 ``replay``          Pass       28,372
 ``tracker``         Pass       93,172       600 requests swept by 15 restarts, longest
@@ -656,7 +654,8 @@ Run                 Result     Cycles       Figures
 
 Its coverage and mutants groups gave 99.4% of lines, 97.4% of branches, all 30 mutants and
 19 of 20 control mutants caught, as `Mutants`_ gives for commit ``4a8690d``. The twelve runs took
-50.6 s of simulation together, with a layout run on the same machine. The
+35.6 s of simulation together by Verilator's wall times, with two layout runs on the same
+machine. The
 runs of ``f4a9029`` below are kept for the seeds and the history they record.
 
 The runs below were made by the sign-off's bench group on commit ``f4a9029`` with ``PEERS`` = 2
