@@ -205,6 +205,13 @@ V1 route, 85472a0   tag_state       global route, stop   -334.6     -69.19     -
 V2 place, d4dad44   tag_state       placement            -285.3     -26.60     8.0         10,132 trk   n/a        17,197      119,777
 V2 tree, d4dad44    tag_state       clock tree, repair   -354.4     -25.39     -66.8       n/a          n/a        18,089      126,685
 V2 route, d4dad44   tag_state       detailed, stopped    -470.2     -97.20     -99.4       32,344 trk   110,381    18,089      126,685
+U4 gpl, trial       north_east      global place, stop   n/a        n/a        n/a         2.96%, 1.12  n/a        n/a         n/a
+U5 place, trial     north_east      placement, trial     -137.4     -0.14      9.8         5,886 trk    n/a        16,852      117,041
+U6 place, trial     north_east      placement, trial     -67.6      -0.27      9.6         3,664 trk    n/a        16,651      115,048
+U8 place, trial     north_east      placement, trial     -253.5     -118.23    9.5         39,423 trk   n/a        17,352      119,824
+U9 place, trial     north_east      placement, trial     -352.3     -1.76      6.4         36,135 trk   n/a        17,168      119,869
+U3 final, ecfd3d7   north_east      GDS, sign-off        -456.5     -54.12     -93.9       32,344 trk   107,570    22,162 f    202,867 f
+U3 ECO, ecfd3d7     north_east      ECO route, stopped   n/a        n/a        n/a         381,580 trk  n/a        n/a         n/a
 ==================  ==============  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
