@@ -380,6 +380,12 @@ ports. The Liberty check failed setup at 5 ports, by up to 14.28 ps at ``pt_in[2
 hold at 1 port, by 11.75 ps at ``pt_in[37]``. That database carries router violations as well.
 Its ECO did not run to a database, so no ECO views came from run L1.
 
+Run U3 (``runs/north_east.rst``) built the views of the present RTL's database, whose wiring
+carries 107,570 router violations. The LEF check passed with 3,362 signal pins and 2 supply
+pins against 3,411 GDS pin shapes, and the SDC check passed in both modes at 3,364 ports. The
+Liberty check failed setup at SS at 17 ports, by up to 16.55 ps at ``pt_in[31]``, and passed
+hold at every corner and setup at TT and FF.
+
 The Liberty check compares the abstracts with the timing that the fit started from, so it shows
 that the views read back as the block is timed, with the stand-alone constraints and a driving
 cell that the fit did not see. It is not an independent characterization. Its 10 ps allow for

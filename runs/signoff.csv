@@ -1,54 +1,70 @@
 name,figure,value
 ctb,bench_cmperr_most_bursts_between,1
 ctb,bench_cmperr_refused_requests,48
+ctb,bench_cmperr_restore_most_bursts_between,1
 ctb,bench_cycles,16642
-ctb,bench_disable_during_send_swept_requests,57
+ctb,bench_disable_during_send_swept_requests,53
 ctb,bench_disable_first_beats_held,18
-ctb,bench_disable_in_transit_requests,21
+ctb,bench_disable_in_transit_requests,18
 ctb,bench_disable_swept_requests,12
 ctb,bench_flood_rx_beats_per_kcycle,999
+ctb,bench_flush_meet_beats_held,995
+ctb,bench_free_tag_completions,2038
+ctb,bench_hold_m2s_wait_longest,2
+ctb,bench_hold_swept_requests,600
 ctb,bench_long_rtt_frames_in_flight,52
 ctb,bench_long_rtt_tx_beats_per_kcycle,710
-ctb,bench_lost_m2s_update_cycles,49
-ctb,bench_lost_s2m_update_cycles,2066
+ctb,bench_lost_m2s_update_cycles,63
+ctb,bench_lost_s2m_update_cycles,2074
+ctb,bench_lowered_after_cycles,1280
+ctb,bench_lowered_swept_requests,17
 ctb,bench_nak_replay_cycles,18
 ctb,bench_others_tx_beats_per_kcycle,999
-ctb,bench_peer_reset_swept_requests,25
-ctb,bench_pool_pages_held_at_disable,248
+ctb,bench_peer_reset_swept_requests,28
+ctb,bench_pool_pages_held_at_disable,246
 ctb,bench_quarantine_swept_tags,512
 ctb,bench_replays_before_acknowledgment_peer0,2
 ctb,bench_replays_before_acknowledgment_peer1,2
 ctb,bench_reset_quiet_cycles,17933
 ctb,bench_reset_sweep_points,172
 ctb,bench_response_latency_cycles,223
+ctb,bench_restart_old_session_frames,3
+ctb,bench_restart_span_cycles,225
+ctb,bench_restart_swept_requests,200
 ctb,bench_ring_transfer_cycles,70
 ctb,bench_rx_bad_in_end_beat,8
 ctb,bench_rx_beats_per_kcycle,999
 ctb,bench_rx_latency_max,10
-ctb,bench_rx_no_space,102
-ctb,bench_same_session_swept_requests,8
+ctb,bench_rx_no_space,104
+ctb,bench_same_session_swept_requests,9
 ctb,bench_slow_peer_credits,31
 ctb,bench_slow_peer_m2s_wait,1
 ctb,bench_slow_peer_other_beats,999
-ctb,bench_stalls_rx_no_space,86
+ctb,bench_spent_restart_cycles,7486
+ctb,bench_spent_stalled_restart_cycles,3645
+ctb,bench_spent_stalled_swept_requests,80
+ctb,bench_spent_stalled_waiting_requests,2
+ctb,bench_stalled_restart_cycles,2385
+ctb,bench_stalled_swept_requests,109
+ctb,bench_stalls_rx_no_space,100
 ctb,bench_timeout_replay_cycles,605
 ctb,bench_tracker_peak,512
 ctb,bench_tx_beats_per_kcycle,997
 ctb,bench_untracked_requests,554
 ctb,bench_withheld_peer_tx_beats_per_kcycle,0
-ctb,cell_area_um2,17613.4
+ctb,cell_area_um2,18088.9
 ctb,core_area_um2,54142.1
 ctb,die_area_um2,56189.1
 ctb,excepted_endpoints,320
 ctb,exceptions,14
-ctb,hold_slack_ns,-0.071113
+ctb,hold_slack_ns,-0.093887
 ctb,max_delays_ns,1
 ctb,period_ns,1
-ctb,power_mw,215.219
-ctb,setup_slack_ns,-0.134196
-ctb,synth_cells,101134
-ctb,timed_endpoints,106752
-ctb,wire_length_um,1.63102e+06
+ctb,power_mw,217.332
+ctb,setup_slack_ns,-0.456463
+ctb,synth_cells,103746
+ctb,timed_endpoints,108932
+ctb,wire_length_um,1.78417e+06
 ctb_eco,bench_cmperr_most_bursts_between,1
 ctb_eco,bench_cmperr_refused_requests,48
 ctb_eco,bench_cycles,16692
