@@ -604,9 +604,13 @@ The table below gives each fault with its fix and the run that covers it.
        flush cycle's own write included (``epoch_used``, ``epoch_written``), so flushes with
        no request between them share an epoch. A flush that would still reach ``walk_epoch``
        sets ``epoch_spent``, and ``allocation_hold`` then keeps the peer's tracked requests
-       at the tag allocation until the walk ends, so no entry of the new session is written
-       with a swept epoch. The specification's Link protocol text states the rule.
-     - Run ``tracker``, check ``requests_after_spent_epochs``
+       at the tag allocation, so no entry of the new session is written with a swept epoch.
+       The mark clears when the walk ends or once the walk has read 513 entries after it
+       (``spent_reads``), whatever flushes restart the walk meanwhile, and the peer's
+       ``walk_epoch`` then takes its current epoch. The hold, which stops the M2S input of
+       every peer, thus lasts no longer than one walk after the mark. The specification's Link
+       protocol text states the rule.
+     - Run ``tracker``, checks ``requests_after_spent_epochs`` and ``stream_while_spent``
 
 2 Closure review of floorplan, power grid and clock tree
 ========================================================

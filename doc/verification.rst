@@ -251,7 +251,8 @@ Run                 Named checks                                  Review items  
                     restarts_within_walk,
                     restarts_with_walk_stalled,
                     requests_after_spent_epochs,
-                    sweeps_closer_than_quiet_time
+                    sweeps_closer_than_quiet_time,
+                    stream_while_spent
 ``long_rtt``        long_round_trip,                              DR-2, DR-17,     29,767
                     others_run_while_one_peer_withholds,          DR-23, DR-24
                     slow_peer_credits_in_hand, credits_at_rest
@@ -458,8 +459,8 @@ The second round holds ``cxl_s2m_ready`` low, so that the walk stops at its firs
 restarts peer 0 70 times after 16 requests. Between every two restarts the link layer offers one
 new tracked request, so that every flush needs an epoch of its own. A request whose first beat
 was taken before a restart is owed exactly one CmpErr, whether it reached the peer or still waits
-in the remap. Once the peer's epochs are spent, its request waits at the tag allocation until the
-walk ends, and the port takes no further beat of the peer. A request still offered at the port
+in the remap. Once the peer's epochs are spent, its request waits at the tag allocation, which
+the stalled walk keeps spent, and the port takes no further beat of the peer. A request still offered at the port
 belongs to the session in which it is taken. After the last restart 16 more requests are offered
 and ``cxl_s2m_ready`` is released. Every request taken before the last restart must get exactly
 one CmpErr, and the later ones must reach the peer once the walk has ended and be completed by
@@ -471,6 +472,16 @@ nothing and restarts every 800 to 900 cycles with about 40 requests outstanding,
 peer 0 sends tracked requests and answers them within 60 cycles. No offered M2S beat may wait
 more than 100 cycles, and after the last sweep every tag must be allocated again within two
 quiet times.
+
+``stream_while_spent`` sets a quiet time of 16 units. Peer 0 streams bursts of 1 to 4 flits in
+which 30% of the flits are tracked requests and answers each within 20 to 60 cycles, so the
+tracker keeps most tags free. Peer 1 answers nothing and restarts every 300 cycles, 76 times,
+and offers one tracked request each time it is Up again. Its epochs are spent after 64 such
+restarts, and its next request then waits at the tag allocation and stops the M2S input. While
+no CmpErr waits, the walk reads an entry at least once every four cycles, so the 513 reads that
+clear the mark take at most 2,052 cycles. The M2S input must take a beat within 2,200 cycles of
+the one before (figure ``stream_gap_longest``), while peer 1 goes on restarting. A request of peer 1 taken before a
+restart is owed exactly one CmpErr, and peer 0's requests must be completed by their answers.
 
 ``long_rtt`` gives peer 0 a round trip of about 1.3 us (its frames reach it 1,250 cycles after
 they leave) with 256 pages allowed, in bursts of 16 flits as in the specification's replay
@@ -615,6 +626,9 @@ Figure                                 Run            Meaning
 ``spent_stalled_restart_cycles``       tracker        Cycles over which those restarts were made
 ``hold_swept_requests``                tracker        Requests swept by the 15 restarts of peer 1
 ``hold_m2s_wait_longest``              tracker        Longest wait of an offered M2S beat meanwhile
+``stream_swept_requests``              tracker        Requests of peer 1 owed a CmpErr over the 76 restarts of
+                                                      ``stream_while_spent``
+``stream_gap_longest``                 tracker        Longest run of cycles without a taken M2S beat meanwhile
 ``lowered_after_cycles``               tracker        Cycles from the write of ``QUIET_TIME`` 8 to the write of 1
 ``lowered_swept_requests``             tracker        Requests swept in the two sweeps of that check
 ``flush_meet_beats_held``              protocol       Frame beats held by the peers when the pool is full
@@ -1103,7 +1117,9 @@ table says otherwise. For DR-37 to DR-47 that RTL is the one of commit ``390cd55
 ``QUIET_TIME`` case of DR-39 and for DR-48 the one of commit ``7410a5b``, where a run stopped on
 an earlier new check, that check's call was left out of a scratch copy of the bench.
 ``requests_after_spent_epochs`` was run the same way on the RTL of commit ``f75023b``, in which
-every flush advances the epoch, at seeds 1 to 3. The failures are listed below.
+every flush advances the epoch, at seeds 1 to 3. ``stream_while_spent`` was run the same way on
+the RTL of commit ``f73281d``, whose spent mark clears only when a walk ends. The failures are
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1133,6 +1149,10 @@ every flush advances the epoch, at seeds 1 to 3. The failures are listed below.
    * - ``sweeps_closer_than_quiet_time`` (DR-39)
      - ``tracker``
      - ``an M2S beat waited 101 cycles while requests of peer 1 were sent`` (cycle 47,899)
+   * - ``stream_while_spent`` (DR-49)
+     - ``tracker``
+     - ``the M2S input took no beat for 3562 cycles while peer 1 restarted`` (cycle 116,182).
+       The stop began at peer 1's mark and lasted through its further restarts.
    * - ``quiet_time_lowered_after_sweep`` (DR-39)
      - ``tracker``
      - ``swept local tag 0 given to request b084 of peer 0 245 cycles before the quiet time

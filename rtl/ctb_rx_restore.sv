@@ -163,13 +163,20 @@ module ctb_rx_restore #(
   // walk up to its current one. A flush that would wrap onto the oldest of
   // them advances nothing and marks the peer spent. The walk then completes
   // every entry of the peer, and the remap holds the peer's tracked requests
-  // at the tag allocation until the walk ends, so no entry is written with
-  // an epoch that an older entry still holds.
+  // at the tag allocation, so no entry is written with an epoch that an older
+  // entry still holds. The mark clears when the walk ends, or once the walk
+  // has read 513 entries since the mark, whatever flushes restarted it. The
+  // extra read covers an entry that was allocated in the marking cycle and is
+  // written one cycle later, alongside the first counted read.
+  localparam logic [9:0] SPENT_WALK_READS = 10'd513;
+
   logic [5:0]       flush_epoch [PEERS];
   logic [5:0]       walk_epoch [PEERS];
   logic [PEERS-1:0] epoch_used;
   logic [PEERS-1:0] epoch_written;
   logic [PEERS-1:0] epoch_spent;
+  logic [9:0]       spent_reads [PEERS];
+  logic [PEERS-1:0] spent_walked;
   logic [47:0]      epoch_table;
   logic [7:0]       spent_table;
   logic [63:0]      stored_entry;
@@ -187,6 +194,17 @@ module ctb_rx_restore #(
 
   for (genvar p = 0; p < PEERS; p++) begin : g_epoch
     assign epoch_written[p] = tracker_write_valid && tracker_write_entry[18:16] == 3'(p);
+
+    // Walk reads since the mark, the last one's claim made
+    assign spent_walked[p] = spent_reads[p] == SPENT_WALK_READS && !aux_busy;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n || !epoch_spent[p]) begin
+        spent_reads[p] <= '0;
+      end else if (sweep_go && spent_reads[p] != SPENT_WALK_READS) begin
+        spent_reads[p] <= spent_reads[p] + 10'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -207,7 +225,7 @@ module ctb_rx_restore #(
         if (epoch_written[p]) begin
           epoch_used[p] <= 1'b1;
         end
-        if (walk_done) begin
+        if (walk_done || spent_walked[p]) begin
           walk_epoch[p]  <= flush_epoch[p];
           epoch_spent[p] <= 1'b0;
         end

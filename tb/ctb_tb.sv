@@ -198,6 +198,11 @@ module ctb_tb;
   int             m2s_wait_run = 0;
   int             m2s_wait_longest = 0;
 
+  // Longest run of cycles without a taken M2S beat while the watch is on
+  bit             m2s_gap_watch = 1'b0;
+  int             m2s_gap_run = 0;
+  int             m2s_gap_longest = 0;
+
   // Ring
   logic [5:0]     ring_node = 6'd63;
   ctb_ring_packet ring_current;
@@ -248,6 +253,18 @@ module ctb_tb;
     end
     else begin
       m2s_wait_run = 0;
+    end
+  end
+
+  always @(posedge clk) begin : m2s_gap_process
+    if (m2s_gap_watch && !(cxl_m2s_valid && cxl_m2s_ready)) begin
+      m2s_gap_run++;
+      if (m2s_gap_run > m2s_gap_longest) begin
+        m2s_gap_longest = m2s_gap_run;
+      end
+    end
+    else begin
+      m2s_gap_run = 0;
     end
   end
 
@@ -3004,6 +3021,9 @@ module ctb_tb;
   localparam int SPENT_STALLED_REQUESTS = 16;
   localparam int SPENT_STALLED_RESTARTS = 70;
   localparam int SPENT_DELIVERY_WAIT    = 300;
+  localparam int STREAM_RESTARTS        = 76;
+  localparam int STREAM_PERIOD          = 300;
+  localparam int STREAM_GAP_LIMIT       = 2200;
 
   task automatic set_retry_timeout(int peer, int cycles);
     ring_write(REG_ENABLE, 32'(all_peers() & ~one_peer(peer)));
@@ -3140,6 +3160,30 @@ module ctb_tb;
     end
   endtask
 
+  // A restart that owes one CmpErr for each request of the peer taken before it, delivered or
+  // still in the remap
+  task automatic restart_owing_errors(input int peer, inout int swept);
+    swept += board.sweep_in_transit(peer);
+    if (link.m2s_valid && link.burst.peer == peer && link.beat_index > 0 && !link.burst.discard) begin
+      swept += board.expect_burst_cmperr(link.burst);
+      link.burst.discard = 1'b1;
+      link.burst.errors_owed = 1'b1;
+    end
+    peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
+    wait_running(one_peer(peer), 400);
+  endtask
+
+  // Requests of the peer still offered at the port, counted in flight for the session that takes them
+  function automatic int requests_still_offered(int peer);
+    int waiting;
+    waiting = link.forced.size();
+    if (link.m2s_valid && link.burst.peer == peer) begin
+      waiting++;
+    end
+    board.m2s_in_flight[peer] += waiting;
+    return waiting;
+  endfunction
+
   // Peer 0 holds requests unanswered and restarts 72 times within one walk, each time 75 cycles
   // after it is Up again, and takes no request between the restarts. Requests sent as soon as the
   // peer is Up after the last restart belong to its new session and must be completed by their
@@ -3199,15 +3243,7 @@ module ctb_tb;
         end
       end
 
-      // Requests taken before the restart, delivered or not
-      swept += board.sweep_in_transit(peer);
-      if (link.m2s_valid && link.burst.peer == peer && link.beat_index > 0 && !link.burst.discard) begin
-        swept += board.expect_burst_cmperr(link.burst);
-        link.burst.discard = 1'b1;
-        link.burst.errors_owed = 1'b1;
-      end
-      peers[peer].restart(16'(rng.range(0, 65535)), 16'(rng.range(0, 65535)));
-      wait_running(one_peer(peer), 400);
+      restart_owing_errors(peer, swept);
     end
     $display("FIGURE spent_stalled_swept_requests %0d", swept);
     $display("FIGURE spent_stalled_waiting_requests %0d", waited);
@@ -3215,11 +3251,7 @@ module ctb_tb;
 
     // A request still offered at the port is taken in the last session, on a credit kept from
     // an earlier one
-    waiting = link.forced.size();
-    if (link.m2s_valid && link.burst.peer == peer) begin
-      waiting++;
-    end
-    board.m2s_in_flight[peer] += waiting;
+    waiting = requests_still_offered(peer);
 
     // Requests of the last session wait for the walk, which goes on once the port takes beats
     offer_requests(peer, SPENT_LATER_REQUESTS);
@@ -3229,6 +3261,20 @@ module ctb_tb;
     later_requests_answered(peer, SPENT_LATER_REQUESTS + waiting, released + SPENT_WALK_HOLD,
                             $sformatf("%0d restarts of peer %0d with the walk stalled", SPENT_STALLED_RESTARTS,
                                       peer));
+  endtask
+
+  // A quiet time of 16 units, and tracked requests of the steady peer answered within the given
+  // delay and 60 cycles, beside a peer that answers nothing
+  task automatic stream_beside_restarts(int steady, int restarting, int tracked_percent, int delay_min);
+    ring_write(REG_QUIET_TIME, 32'(HOLD_QUIET_TIME));
+    board.quiet_cycles = HOLD_QUIET_TIME * 256;
+    link.tracked_percent = tracked_percent;
+    link.untracked_percent = 0;
+    peers[steady].response_delay_min = delay_min;
+    peers[steady].response_delay_max = 60;
+    start_traffic(one_peer(steady));
+    peers[steady].filler = 1'b0;
+    peers[restarting].hold_responses = 1'b1;
   endtask
 
   // A quiet time of 16 units (4,096 cycles). Peer 1 answers nothing and restarts every 800 to 900
@@ -3243,15 +3289,7 @@ module ctb_tb;
     longint deadline;
     int     swept;
     interval = longint'(HOLD_QUIET_TIME) * 256;
-    ring_write(REG_QUIET_TIME, 32'(HOLD_QUIET_TIME));
-    board.quiet_cycles = int'(interval);
-    link.tracked_percent = 20;
-    link.untracked_percent = 0;
-    peers[steady].response_delay_min = 10;
-    peers[steady].response_delay_max = 60;
-    start_traffic(one_peer(steady));
-    peers[steady].filler = 1'b0;
-    peers[restarting].hold_responses = 1'b1;
+    stream_beside_restarts(steady, restarting, 20, 10);
     m2s_wait_longest = 0;
     m2s_wait_watch = 1'b1;
 
@@ -3332,6 +3370,60 @@ module ctb_tb;
     drain(8000);
   endtask
 
+  // A quiet time of 16 units. Peer 0 streams tracked requests in bursts of 1 to 4 flits and answers
+  // each within 20 to 60 cycles. Peer 1 answers nothing and restarts every 300 cycles, and as soon
+  // as it is Up it offers one tracked request. Its flush epochs run out after 64 such restarts, and
+  // its next request then waits at the tag allocation, where it stops the one M2S input. The mark
+  // clears after 513 walk reads, at most four cycles each while no CmpErr waits, so the input must
+  // take beats again within 2,200 cycles of any stop, however often peer 1 restarts meanwhile.
+  // Every request of peer 1 taken before a restart is owed exactly one CmpErr, and peer 0's
+  // requests are completed by their answers.
+  task automatic stream_while_spent(int steady, int restarting);
+    longint period_start;
+    int     swept;
+    int     waiting;
+    stream_beside_restarts(steady, restarting, 30, 20);
+    link.min_flits[0] = 1;
+    link.max_flits[0] = 4;
+    m2s_gap_longest = 0;
+    m2s_gap_watch = 1'b1;
+
+    swept = 0;
+    for (int i = 0; i < STREAM_RESTARTS; i++) begin
+      period_start = board.cycle;
+
+      restart_owing_errors(restarting, swept);
+
+      // One request as soon as the peer is Up, unless one still waits
+      if (link.forced.size() == 0 && !(link.m2s_valid && link.burst.peer == restarting)) begin
+        offer_requests(restarting, 1);
+      end
+      while (board.cycle < period_start + STREAM_PERIOD) begin
+        @(posedge clk);
+      end
+    end
+    $display("FIGURE stream_swept_requests %0d", swept);
+    $display("FIGURE stream_gap_longest %0d", m2s_gap_longest);
+    if (m2s_gap_longest > STREAM_GAP_LIMIT) begin
+      board.fail($sformatf("the M2S input took no beat for %0d cycles while peer %0d restarted", m2s_gap_longest,
+                           restarting));
+    end
+    m2s_gap_watch = 1'b0;
+
+    // A request still offered at the port is taken in the last session
+    waiting = requests_still_offered(restarting);
+    link.traffic[steady] = 1'b0;
+    wait_until_cmperr_done(6000, $sformatf("%0d restarts of peer %0d beside a stream", STREAM_RESTARTS, restarting));
+    peers[restarting].release_responses();
+    drain(8000);
+    link.min_flits[0] = 8;
+    link.max_flits[0] = 16;
+    ring_write(REG_QUIET_TIME, 32'd1);
+    board.quiet_cycles = 256;
+    peers[steady].response_delay_min = 10;
+    peers[steady].response_delay_max = 100;
+  endtask
+
   task automatic test_tracker();
     int     count;
     int     remaining;
@@ -3345,8 +3437,8 @@ module ctb_tb;
     plan_checks('{"untracked_sustained", "tracker_full", "tracker_release", "swept_tags_quarantined",
                   "credits_at_rest", "latency_register", "sweep_meets_allocation", "flush_in_mid_burst",
                   "quiet_time_lowered_after_sweep", "restarts_within_walk", "restarts_with_walk_stalled",
-                  "requests_after_spent_epochs", "sweeps_closer_than_quiet_time"});
-    watchdog_cycles = 120000;
+                  "requests_after_spent_epochs", "sweeps_closer_than_quiet_time", "stream_while_spent"});
+    watchdog_cycles = 160000;
     mac.rx_enable = 1'b1;
     power_up();
     set_modes(upper_half());
@@ -3492,6 +3584,8 @@ module ctb_tb;
     check_passed("requests_after_spent_epochs");
     sweeps_closer_than_quiet_time(0, 1);
     check_passed("sweeps_closer_than_quiet_time");
+    stream_while_spent(0, 1);
+    check_passed("stream_while_spent");
     $display("FIGURE untracked_requests %0d", link.untracked_sent);
     finish_pass();
   endtask

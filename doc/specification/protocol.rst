@@ -100,13 +100,17 @@ A second flush while the walk runs restarts the walk and covers both peers. A fl
 the peer's epoch only if an entry was written with the current epoch, so flushes with no new
 tracker entry between them use one epoch. The epochs that entries may still hold run from the
 peer's epoch when the last walk ended up to its current one. A flush that would advance the
-epoch onto the oldest of them leaves the epoch as it is and marks the peer spent. The walk then
-completes every entry of a spent peer, and each tracked request of the peer waits at the tag
-allocation until the walk ends, as it waits for a free tag, and stops the M2S input of every
-peer meanwhile. The mark clears when a walk ends. So for any number of flushes within one walk,
-every entry written before a flush of its peer is swept, and no entry written after the peer's
-last flush is swept. A peer is marked spent only after 63 flushes within one walk with a new
-tracked request between every two of them.
+epoch onto the oldest of them leaves the epoch as it is and marks the peer spent. While the mark
+stands, the walk completes every entry of the peer, and each tracked request of the peer waits
+at the tag allocation, as it waits for a free tag, and stops the M2S input of every peer. The
+mark clears when a walk ends, or once the walk has read 513 entries after the mark, whatever
+flushes restarted it meanwhile. The peer's epoch is then the only one that its entries may hold.
+One entry more than the tracker holds covers a request allocated in the cycle of the mark,
+whose entry is written one cycle later. So one peer's flushes stop the M2S input for no longer
+than the walk takes to read 513 entries after the mark. For any number of flushes within one
+walk, every entry written before a flush of its peer is swept, and no entry written after the
+peer's last flush is swept. A peer is marked spent only after 63 flushes within one walk with a
+new tracked request between every two of them.
 
 The remap holds swept tags in quarantine intervals. An interval lasts the ``QUIET_TIME`` in
 force at its start, or the largest ``QUIET_TIME`` in force at a sweep during the interval before
