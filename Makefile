@@ -130,7 +130,7 @@ $(CTB_BUILD)/4_pdn.odb: $(STAMPS)/4_pdn
 # 5 Global placement
 # ----------------------------------------------------------------------------
 
-$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb $(CTB_BUILD)/floorplan_fences.txt flow/5_gpl.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
+$(STAMPS)/5_gpl: $(CTB_BUILD)/4_pdn.odb $(CTB_BUILD)/floorplan_fences.txt flow/5_gpl.tcl flow/capture_placement.tcl flow/load_timing.tcl flow/reports.tcl $(CTB_SDC) FORCE
 	$(call content_stamp,$(call settings_hash,5 Global placement))
 
 $(CTB_BUILD)/5_gpl.odb: $(STAMPS)/5_gpl

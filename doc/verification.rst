@@ -189,7 +189,7 @@ items they answer are listed below. Items DR-12 to DR-17 are the six cases of th
 DR-18 was found by the ``disable`` run, DR-19 to DR-25 are faults of the frozen RTL and
 bench found later, DR-37 to DR-48 are faults found by a verification of the RTL against the
 specification and the interface datasheet, and DR-49 is a case that the fix of DR-38 left open. The cycle counts are those of seed 1 at ``PEERS`` = 2
-in the sign-off's bench group on commit ``ecfd3d7``.
+in the sign-off's bench group on commit ``18c6e8f``.
 
 =================== ============================================= ================ =========
 Run                 Named checks                                  Review items     Cycles
@@ -243,7 +243,7 @@ Run                 Named checks                                  Review items  
                     acknowledgment_at_replay_start,
                     replayed_frames_identical, credits_at_rest,
                     replay_counters
-``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     93,172
+``tracker``         untracked_sustained, tracker_full,            DR-3, DR-20,     116,832
                     tracker_release, swept_tags_quarantined,      DR-38, DR-39,
                     credits_at_rest, latency_register,            DR-49
                     sweep_meets_allocation, flush_in_mid_burst,
@@ -640,7 +640,7 @@ Results
 -------
 
 The sign-off's design, bench, coverage and mutants groups passed in ``make ci`` on a clean
-clone of commit ``ecfd3d7`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
+clone of commit ``18c6e8f`` with an empty HOME, at ``PEERS`` = 2 and seed 1. The table below
 gives the twelve runs of that bench group, whose cycle counts are those of the table in Runs.
 
 =================== ========== ============ ==========================================
@@ -652,8 +652,9 @@ Run                 Result     Cycles       Figures
 ``disable``         Pass       37,342       246 pages held when the stream stops
 ``rx_errors``       Pass       24,262
 ``replay``          Pass       28,372
-``tracker``         Pass       93,172       600 requests swept by 15 restarts, longest
-                                            M2S wait 2 cycles
+``tracker``         Pass       116,832      600 requests swept by 15 restarts, longest
+                                            M2S wait 2 cycles, at most 1,031 cycles
+                                            without an M2S beat while peer 1 is spent
 ``long_rtt``        Pass       29,767       tx 710 beats per 1,000 cycles with 52
                                             frames in flight, slow peer: 31 credits
                                             in hand, longest M2S wait 1 cycle
@@ -668,9 +669,11 @@ Run                 Result     Cycles       Figures
 
 Its coverage and mutants groups gave 99.4% of lines, 97.4% of branches, all 30 mutants and
 19 of 20 control mutants caught, as `Mutants`_ gives for commit ``4a8690d``. The twelve runs took
-35.6 s of simulation together by Verilator's wall times, with two layout runs on the same
-machine. The
-runs of ``f4a9029`` below are kept for the seeds and the history they record.
+49 s of simulation together by Verilator's wall times, with three layout runs on the same
+machine, which is over the bench's limit of 40 s. Run one after another with two layout runs
+beside them, the same binary took 42.5 s, 9.6 s of it in ``tracker``. The check
+``stream_while_spent`` added 23,660 cycles to ``tracker``, and no run was shortened for it.
+The runs of ``f4a9029`` below are kept for the seeds and the history they record.
 
 The runs below were made by the sign-off's bench group on commit ``f4a9029`` with ``PEERS`` = 2
 and seed 1, in the sign-off run given under `Mutants`_. That commit holds both changes to the
@@ -1100,8 +1103,8 @@ layout run. The twelve runs printed ``BENCH PASS`` with the cycle counts of the 
 prints one number, and the bench group of commit ``6825818`` is given in Results. Lines covered were 99.4% and
 branches 97.4%. All 30 mutants drawn over all modules and 19 of 20 in control logic were
 caught, one mutant of each draw being proved to change no output. The survivor is the
-``ctb_rx_restore`` mutant that holds ``completion_read`` at 1 in the sweep's blocking term, now
-at line 493.
+``ctb_rx_restore`` mutant that holds ``completion_read`` at 1 in the sweep's blocking term, at
+line 511 of the present RTL.
 
 A regrouping of the write slot's bank check for DR-35 was run the same way on commit
 ``131d138`` and later taken back (see the design review). With the accept made without the
@@ -1239,7 +1242,7 @@ The items below are not covered, or only in part.
   specification's replay coverage), and no run sets a limit for that case.
 * The MAC model takes one beat per cycle (512 Gb/s), not the 400 Gb/s of the line, so the
   round trip of ``long_rtt`` is judged against the buffer at the bench's rate.
-* The control mutant of ``ctb_rx_restore`` line 493 (line 432 before the fix of DR-38) survives (see `Mutants`_). It needs a check
+* The control mutant of ``ctb_rx_restore`` line 511 survives (see `Mutants`_). It needs a check
   of the completion rate while a sweep runs, and such a limit needs a rule in the
   specification for how the tracker read port is shared between completions, the sweep and
   error requests, which the specification does not give. By reading the RTL, a sweep or an

@@ -48,6 +48,8 @@ while {[gets $fence_file line] >= 0} {
 close $fence_file
 puts "Fenced $fenced cells in [dict size $fence_groups] regions: [dict keys $fence_groups]"
 
+source [file dirname [info script]]/capture_placement.tcl
+
 global_placement {*}$place_options -routability_driven -density $place_density \
   -pad_left $place_padding -pad_right $place_padding
 unset_dont_touch $scan_enable_net
@@ -55,6 +57,10 @@ dict for {region group} $fence_groups {
   set db_region [$group getRegion]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $db_region
+}
+
+foreach inst $held_registers {
+  $inst setPlacementStatus PLACED
 }
 
 write_db $build_dir/5_gpl.odb

@@ -358,6 +358,15 @@ set clock_wire_layer M5
 # after 20 minutes (runs/arrangement.rst).
 set fenced_regions {}
 
+# Unpacker registers given a start place and held during global placement.
+# The capture stages stand in columns in the frame buffer's pin channel,
+# starting at die x 198.8 um beside the even bank's read pins, and the merge
+# register in the overlap, so the receive data cross the die once, through
+# the gap between the rows (runs/capture_placement.rst).
+set capture_channel_x 198.8
+set capture_columns   {c2_data 0 c_data 4}
+set capture_boxes     {merge_data {112 88 160 117}}
+
 set place_density    0.62
 set place_padding    0
 set place_timing_driven    0
