@@ -762,6 +762,12 @@ after the scan swap in the fixed outline. Global placement runs without fences. 
 on every region the corners were packed past the placement density, and with fences on the
 pin channels alone legalization after repair did not end either (``runs/arrangement.rst``), so
 the rules plan the fill but do not bind the placer.
+Three register groups of the unpacker are given start places and held while global placement
+runs, and are free again for repair and legalization. The two capture stages (``c2_data`` and
+``c_data``) stand in columns in the frame buffer's pin channel beside the even bank's read pins,
+and the merge register (``merge_data``) in the overlap, so the receive beat crosses to the
+south-west corner once, from the overlap. Without this the capture stages went to the south-west
+corner and the frame buffer's read data crossed the north row (``runs/capture_placement.rst``).
 The floorplan check holds each region's synthesized cells, as placed, to 70% of its free area.
 
 The cells leave the placer no room to spread. Global placement counts 22,162 um2 of free sites,
@@ -804,7 +810,7 @@ Replay read, low half       512    Gap and overlap to the        Read stage of e
                                    north-east, M2, M4, M6        and 2, framer (north-east)
 Replay read, high half      512    Overlap to the north-east     Read stage of each pair in channels 3
                                                                  and 4, framer
-Receive beat to restore     about  Overlap and gap to the        Unpacker output register (north-east),
+Receive beat to restore     about  Overlap and gap to the        Unpacker merge register (overlap),
                             560    south-west, M2, M4, M6        restore (south-west)
 Tag to the trackers         about  As the receive beat           Unpacker tag register, tracker read
                             40                                   address
