@@ -103,10 +103,14 @@ and the 1,536 locations were equal.
 
 Run AA5 went on with ``make signoff THREADS=4 ROUTE_THREADS=8 ROUTE_GATE=0
 ROUTE_END_ITERATION=1`` in its own build, so the clock stage, global route and the stages after
-them ran on its placement. Run AB2 ran the same command on an empty build of commit
-``2fe1520``, which holds the arrangement in the flow. Its placement summary (setup, hold,
-cells, area) and global placement overflow equalled AA5's, so AA5's later figures stand for
-that commit. The table compares the route after the tree with runs V2 and L1.
+them ran on its placement. Run AB2 ran ``make signoff THREADS=4 ROUTE_THREADS=6 ROUTE_GATE=0
+ROUTE_END_ITERATION=1`` on an empty build of commit ``2fe1520``, which holds the arrangement in
+the flow. Its placement summary (setup, hold, cells, area) and global placement overflow
+equalled AA5's, but the two placement databases differ in their bytes, and from the clock stage
+on the runs part. AB2's clock stage reads -131.3 ps of setup and -20.0 ps of hold, its route
+after the tree ends 7,867 tracks over capacity, and setup at global route reads -174.9 ps, with
+hold at -67.4 ps. Where the two databases first differ was not traced. The table compares AA5
+with runs V2 and L1.
 
 ==========================================  ================  ================  ==============
 Figure                                      L1, ``8bcb4e7``   V2, ``d4dad44``   AA5
@@ -125,6 +129,11 @@ The route after the tree ends 7,436 tracks over capacity, 3,047 of them on M6, 1
 over banks 0 and 1), in channel 1 (921) and in the south-west corner (801). The worst path at
 global route is the input ``pt_in[123]`` into the pass-through's first stage, and the framer's
 ``read_hold`` path that led run U3 reads -126.7 ps.
+
+Run AA5's two router passes left 119,264 and then 64,375 violations, against run U3's 167,697
+and 107,570 and run L1's 27,847 after six passes. AB2's first pass left 118,949. The session
+ended while AA5 wrote its final database and GDS and AB2 ran its second router pass, so
+neither run reached the sign-off, the project's checks of the final layout or the ECO lane.
 
 5. Not done
 ===========
