@@ -201,8 +201,10 @@ $(STAMPS)/9_grt: $(CTB_BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_STAGE_INPUTS) FO
 # Route gates. By default global routing must end without overflow and each
 # detailed route without violations, or the stage fails. ROUTE_GATE=0 lets
 # a layout that is not closed go on to the end, so that it can be judged,
-# and ROUTE_END_ITERATION then bounds the router's passes. The checks of
-# make signoff fail on the overflow and the violations all the same.
+# and ROUTE_END_ITERATION then bounds the router's passes. make signoff
+# sets ROUTE_GATE=0 and ROUTE_END_ITERATION=0 unless given others, and its
+# route-overflow and route-violations checks judge the overflow and the
+# violations.
 ROUTE_GATE          ?= 1
 ROUTE_END_ITERATION ?=
 export CTB_ROUTE_GATE := $(ROUTE_GATE)
@@ -427,7 +429,7 @@ signoff-run: gds
 	signoff run signoff/ctb.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctb
 
 # A clean checkout rebuilt to GDS, the sign-off and the project's own checks
-# of the final layout
+# of the final layout, with the route gate off (scripts/ci_checks)
 signoff:
 	scripts/ci_checks signoff
 
