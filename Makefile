@@ -655,7 +655,7 @@ banned-count-bad: kit-update
 
 # The ECO's sign-off and its scan shift simulation
 signoff-eco-run: eco-gds
-	signoff run signoff/ctb_eco.toml -j $(SIGNOFF_JOBS) --out build/signoff/ctb_eco
+	signoff run signoff/ctb_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/ctb_eco
 
 scan-shift-eco: eco-final
 	scripts/scan_shift_check --netlist $(ECO_BUILD)/final.v --chains $(CTB_BUILD)/8_cts_scan_chains.txt \
