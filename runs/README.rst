@@ -220,6 +220,11 @@ AA5 place, trial    capture_placement  placement, trial     -123.5     -5.18    
 AA6 place, trial    capture_placement  placement, trial     -121.4     -27.84     11.4        11,778 trk   n/a        17,175      119,192
 AA5 tree, trial     capture_placement  clock tree, repair   -128.7     -1.98      -20.6       n/a          n/a        17,946      125,523
 AA5 route, trial    capture_placement  global route         -241.1     -27.99     -64.7       7,436 trk    n/a        17,946      125,523
+AC1 tree            signoff_gate       clock tree, repair   -128.5     -1.90      -18.6       n/a          n/a        17,946      125,524
+AC1 route           signoff_gate       global route         -225.9     -30.50     -77.6       7,519 trk    n/a        17,946      125,524
+AC1 final           signoff_gate       GDS, sign-off        -189.9     -14.77     -68.0       7,519 trk    118,719    22,162 f    207,535 f
+AC1 ECO             signoff_gate       ECO route, killed    n/a        n/a        n/a         156,735 trk  n/a        n/a         n/a
+AC2 ECO             signoff_gate       ECO GDS, sign-off    -1047.7    -229.25    -46.9       156,735 trk  534,189    n/a         201,695 f
 ==================  =================  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

@@ -47,24 +47,26 @@ ctb,bench_spent_stalled_waiting_requests,2
 ctb,bench_stalled_restart_cycles,2385
 ctb,bench_stalled_swept_requests,109
 ctb,bench_stalls_rx_no_space,100
+ctb,bench_stream_gap_longest,1031
+ctb,bench_stream_swept_requests,72
 ctb,bench_timeout_replay_cycles,605
 ctb,bench_tracker_peak,512
 ctb,bench_tx_beats_per_kcycle,997
 ctb,bench_untracked_requests,554
 ctb,bench_withheld_peer_tx_beats_per_kcycle,0
-ctb,cell_area_um2,18088.9
+ctb,cell_area_um2,17946.4
 ctb,core_area_um2,54142.1
 ctb,die_area_um2,56189.1
 ctb,excepted_endpoints,320
 ctb,exceptions,14
-ctb,hold_slack_ns,-0.093887
+ctb,hold_slack_ns,-0.067969
 ctb,max_delays_ns,1
 ctb,period_ns,1
-ctb,power_mw,217.332
-ctb,setup_slack_ns,-0.456463
-ctb,synth_cells,103746
-ctb,timed_endpoints,108932
-ctb,wire_length_um,1.78417e+06
+ctb,power_mw,215.971
+ctb,setup_slack_ns,-0.189891
+ctb,synth_cells,103721
+ctb,timed_endpoints,109120
+ctb,wire_length_um,1.64356e+06
 ctb_eco,bench_cmperr_most_bursts_between,1
 ctb_eco,bench_cmperr_refused_requests,48
 ctb_eco,bench_cycles,16692
