@@ -201,10 +201,10 @@ $(STAMPS)/9_grt: $(CTB_BUILD)/8_cts.odb flow/9_grt.tcl $(CORNER_STAGE_INPUTS) FO
 # Route gates. By default global routing must end without overflow and each
 # detailed route without violations, or the stage fails. ROUTE_GATE=0 lets
 # a layout that is not closed go on to the end, so that it can be judged,
-# and ROUTE_END_ITERATION then bounds the router's passes. make signoff
-# sets ROUTE_GATE=0 and ROUTE_END_ITERATION=0 unless given others, and its
-# route-overflow and route-violations checks judge the overflow and the
-# violations.
+# and each router then stops after the passes that the flow settings give
+# it. make signoff sets ROUTE_GATE=0 unless given 1, and its route-overflow
+# and route-violations checks judge the overflow and the violations.
+# ROUTE_END_ITERATION sets the frozen layout's last router pass for a trial.
 ROUTE_GATE          ?= 1
 ROUTE_END_ITERATION ?=
 export CTB_ROUTE_GATE := $(ROUTE_GATE)
@@ -212,9 +212,9 @@ ifneq ($(ROUTE_END_ITERATION),)
 export CTB_ROUTE_END_ITERATION := $(ROUTE_END_ITERATION)
 endif
 
-# The router stages' stamps carry the pass bound, since it changes what
-# they write.
-ROUTE_PASSES := passes $(ROUTE_END_ITERATION)
+# The router stages' stamps carry the gate and the pass bound, since both
+# change what they write.
+ROUTE_PASSES := gate $(ROUTE_GATE) passes $(ROUTE_END_ITERATION)
 
 $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 	$(call openroad_stage,9_grt,$(THREADS))
@@ -229,13 +229,13 @@ $(CTB_BUILD)/9_grt.odb: $(STAMPS)/9_grt
 .PHONY: post_route route-overflow-check-bad
 post_route: $(CTB_BUILD)/10_post_route.odb
 
-$(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl $(CORNER_STAGE_INPUTS) FORCE
+$(STAMPS)/10_drt: $(CTB_BUILD)/9_grt.odb flow/10_drt.tcl flow/route_passes.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,10 Detailed) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_drt.odb: $(STAMPS)/10_drt
 	$(call openroad_stage,10_drt,$(ROUTE_THREADS))
 
-$(STAMPS)/10_post_route: $(CTB_BUILD)/10_drt.odb flow/10_post_route.tcl $(CORNER_STAGE_INPUTS) FORCE
+$(STAMPS)/10_post_route: $(CTB_BUILD)/10_drt.odb flow/10_post_route.tcl flow/route_passes.tcl $(CORNER_STAGE_INPUTS) FORCE
 	$(call content_stamp,$(call settings_hash,7 Electrical|7 Setup|8 Clock|9 Global|10 Detailed|10 Post-route) $(ROUTE_PASSES))
 
 $(CTB_BUILD)/10_post_route.odb: $(STAMPS)/10_post_route
@@ -626,7 +626,7 @@ $(ECO_BUILD)/12_eco.odb: $(ECO_STAMPS)/12_eco
 	$(call eco_stage,12_eco,$(REPAIR_THREADS))
 
 $(ECO_STAMPS)/13_eco_route: $(ECO_BUILD)/12_eco.odb flow/13_eco_route.tcl $(CORNER_STAGE_INPUTS) FORCE
-	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route) $(ROUTE_PASSES))
+	$(call content_stamp,$(call settings_hash,5 Global placement|8 Clock|9 Global route|10 Detailed route|12 ECO) gate $(ROUTE_GATE))
 
 $(ECO_BUILD)/13_eco_route.odb: $(ECO_STAMPS)/13_eco_route
 	$(call eco_stage,13_eco_route,$(ROUTE_THREADS))

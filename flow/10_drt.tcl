@@ -8,15 +8,10 @@ set stage_input $build_dir/9_grt.odb
 set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl
-
-# A trial run may stop the router earlier than the setting.
-set end_iteration $route_end_iteration
-if {[info exists ::env(CTB_ROUTE_END_ITERATION)]} {
-  set end_iteration $::env(CTB_ROUTE_END_ITERATION)
-}
+source [file dirname [info script]]/route_passes.tcl
 
 # The routing layers come from set_routing_layers in the loading script.
-detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/10_drt_violations.rpt \
+detailed_route -droute_end_iter [frozen_route_end_iteration] -output_drc $report_dir/10_drt_violations.rpt \
   -drc_report_iter_step 8 -verbose 1
 
 # The router's own count. On the second pass the marker file held 53,081

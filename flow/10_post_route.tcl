@@ -8,6 +8,7 @@ set stage_input $build_dir/10_drt.odb
 set clock_tree_built 1
 source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl
+source [file dirname [info script]]/route_passes.tcl
 
 set_dont_use $place_dont_use
 set block [ord::get_db_block]
@@ -228,10 +229,7 @@ elapsed "incremental global route"
 # point of an untouched neighbour's pin, and the router then stops with
 # DRT-1231. The wires of the nets named in the error are removed as well,
 # and the router runs once more.
-set end_iteration $route_end_iteration
-if {[info exists ::env(CTB_ROUTE_END_ITERATION)]} {
-  set end_iteration $::env(CTB_ROUTE_END_ITERATION)
-}
+set end_iteration [frozen_route_end_iteration]
 proc route_changes {end_iteration} {
   global report_dir
   detailed_route -droute_end_iter $end_iteration -output_drc $report_dir/10_post_route_violations.rpt \

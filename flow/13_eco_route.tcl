@@ -10,9 +10,6 @@ source [file dirname [info script]]/load_corners.tcl
 source [file dirname [info script]]/reports.tcl
 
 set end_iteration $route_end_iteration
-if {[info exists ::env(CTB_ROUTE_END_ITERATION)]} {
-  set end_iteration $::env(CTB_ROUTE_END_ITERATION)
-}
 
 # With the route gate off the frozen wiring carries router violations over
 # an overflowed global route. An incremental global route on such a layout
@@ -32,6 +29,7 @@ if {[route_gate_off]} {
     }
   }
   puts "ECO: route gate off, wires of all $removed routed signal nets removed"
+  set end_iteration $eco_reroute_end_iteration
   foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
   }

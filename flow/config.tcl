@@ -554,6 +554,12 @@ set route_repair 0
 # RTL ended at 232,825, 194,437 and 203,513 violations (runs/route.rst).
 set route_end_iteration 64
 
+# With the route gate off the frozen layout's router and its post-route
+# repair stop after six passes. On an overflowed global route the later
+# passes gain little: run L1's six left 114,510, 64,722, 63,799, 36,850,
+# 30,864 and 27,847 violations at 13 to 25 minutes each.
+set route_open_end_iteration 5
+
 # ----------------------------------------------------------------------------
 # 10 Post-route repair
 # ----------------------------------------------------------------------------
@@ -609,6 +615,12 @@ set kit_average_cap_scale 1.15
 # ----------------------------------------------------------------------------
 # 12 ECO
 # ----------------------------------------------------------------------------
+
+# With the route gate off the ECO's router routes every signal net again
+# along a new global route, so each pass costs as much as the frozen
+# layout's first. It stops after one pass, which keeps the ECO chain within
+# its lane's two hours. With the gate on it takes route_end_iteration.
+set eco_reroute_end_iteration 0
 
 # Banned cell (without its flavour suffix) and the allowed cell of the same
 # function and pins that replaces it in place
