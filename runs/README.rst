@@ -225,6 +225,9 @@ AC1 route           signoff_gate       global route         -225.9     -30.50   
 AC1 final           signoff_gate       GDS, sign-off        -189.9     -14.77     -68.0       7,519 trk    118,719    22,162 f    207,535 f
 AC1 ECO             signoff_gate       ECO route, killed    n/a        n/a        n/a         156,735 trk  n/a        n/a         n/a
 AC2 ECO             signoff_gate       ECO GDS, sign-off    -1047.7    -229.25    -46.9       156,735 trk  534,189    n/a         201,695 f
+AE1 place, trial    port_buffers       placement, trial     -128.3     -1.61      8.4         n/a          n/a        16,955      118,193
+AE1 tree, trial     port_buffers       clock tree, repair   -129.3     -0.70      -47.2       n/a          n/a        17,919      125,787
+AE1 route, trial    port_buffers       global route         -268.2     -36.19     -55.8       4,955 trk    n/a        17,919      125,787
 ==================  =================  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
