@@ -228,6 +228,8 @@ AC2 ECO             signoff_gate       ECO GDS, sign-off    -1047.7    -229.25  
 AE1 place, trial    port_buffers       placement, trial     -128.3     -1.61      8.4         n/a          n/a        16,955      118,193
 AE1 tree, trial     port_buffers       clock tree, repair   -129.3     -0.70      -47.2       n/a          n/a        17,919      125,787
 AE1 route, trial    port_buffers       global route         -268.2     -36.19     -55.8       4,955 trk    n/a        17,919      125,787
+AD1 final, 397fc8b  signoff_passes     GDS, sign-off        -208.6     -15.54     -71.4       7,519 trk    23,224     22,162 f    207,535 f
+AD1 ECO, 397fc8b    signoff_passes     ECO GDS, sign-off    -1100.1    -225.14    -51.0       159,238 trk  539,067    n/a         201,686 f
 ==================  =================  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -249,14 +251,15 @@ ECO changed on wire load. Legalization of the ECO's cells did not finish (``runs
 2. Not run
 ==========
 
-Eight runs reached GDS, and none with a clean route. The first (commit
+No run reached a clean route. The first run to the GDS (commit
 ``84a57f2``) stopped its detailed route with 287,389 violations, and the
 second, on the frozen RTL, stopped after three router passes with 178,954.
 The closure run (commit ``302809b``) and runs F2, F5 and F6 each ran one
 router pass over an overflowed global route, and left 718,412, 601,707,
 243,297 and 116,310 violations. The rows ``final`` give the sign-off's timing on its own
-extraction, and ``signoff.csv`` holds the figures that
-``signoff run signoff/ctb.toml --record`` wrote for run L1. The macros
+extraction, and ``signoff.csv`` holds the figures that the sign-off's
+record group wrote in run AD1's ``make signoff``, for the frozen layout and
+the ECO database. The macros
 have only a typical view, so every figure that passes through them is an
 estimate. Detailed routing to zero violations, the post-route repair and a
 clean layout were not reached by any run. Run D1 took run F6's global
@@ -268,4 +271,5 @@ channel 1, routed 6,654 tracks over capacity after the tree and left
 28,446 after six passes. Run L1 rebuilt run F8's flow with one ``make signoff``
 on an empty build and left 27,847. Trials N1 to N3 moved the clock gate
 cloning into the repair stage and the M3 pairs closer, and N3 took the
-route after the tree to 5,168 tracks over capacity.
+route after the tree to 5,168 tracks over capacity. Run AD1, the present
+RTL with six router passes over a route 7,519 tracks over, left 23,224.
