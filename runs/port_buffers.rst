@@ -83,8 +83,8 @@ placement or flow change moves it. Returning to 56.8% needs about 318 um2 less i
 
 Trial AE1 places each port buffer whose pin stands over a macro just past the macro's inner
 edge, in line with its pin, right after ``buffer_ports`` in the repair stage. It moved 749
-buffers. The change is kept as ``runs/port_buffers_trial.patch``, written by ``git diff`` in the
-trial's clone of commit ``397fc8b``, and is not in the flow. The trial took run AC1's stages up
+buffers. The trial ran the change in a clone of commit ``397fc8b``. The repair stage has
+carried the same change since, under the label "Port buffers past the macros". The trial took run AC1's stages up
 to the scan stitch unchanged, their stamps matching, and ran the command below with an empty
 HOME. Its global route ran on four threads against run AC1's eight.
 
