@@ -701,13 +701,35 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_percent
 detailed_placement -max_displacement $legalize_displacement
 estimate_parasitics -placement
 
+# Half perimeter (um) of a net's instance pins
+proc net_reach {net} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+}
+
 # Input port buffers become delay cells while the paths through them miss
 # hold. An input register clocked after the mean needs that much more pin
 # path at FF, and the swap gives it without a hold buffer beside the
 # register in the full rows along the edges. A buffer is left alone where
-# some path through it keeps less setup slack than the floor.
+# some path through it keeps less setup slack than the floor, or where its
+# net is too long for a delay cell to drive.
 proc input_port_buffers {} {
-  global block
+  global block input_hold_reach
   set buffers {}
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
@@ -722,7 +744,9 @@ proc input_port_buffers {} {
     }
     if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
       set buffer [lindex $loads 0]
-      lappend buffers [list $buffer [get_pins [$buffer getName]/Y]]
+      if {[net_reach [[$buffer findITerm Y] getNet]] <= $input_hold_reach} {
+        lappend buffers [list $buffer [get_pins [$buffer getName]/Y]]
+      }
     }
   }
   return $buffers

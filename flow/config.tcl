@@ -518,6 +518,12 @@ set hold_buffer_percent 30
 set input_hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set input_hold_setup_floor 150
 
+# A port buffer whose net spans more than this (um, half perimeter) keeps
+# its drive. The delay cells' limit is 23 fF, and in run AD1 the HB1xp67
+# cells on nets of 50 to 136 um drove 53 to 56 fF with over 1 ns of slew
+# after routing, the worst setup paths of the input ports.
+set input_hold_reach 40
+
 # Bounds (um, x and y) tried in turn for the legalization after hold
 # repair. Unbounded, it moved cells by up to 41.5 um and 92,854 um in
 # total and took setup from +0.5 to -184.6 ps. Within 10 um and 2 rows it
