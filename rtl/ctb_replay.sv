@@ -447,9 +447,13 @@ module ctb_replay #(
     .gated_clk   (wreg_clock)
   );
 
+  // The skid entry loads every beat taken, and only its valid bit follows
+  // the write decision. Its contents count only while wskid_valid is set,
+  // and no beat is taken then, so the gate enable stays off the write
+  // decision's long path into all of the gate's clones.
   ctb_clock_gate u_wskid_gate (
     .clk         (clk),
-    .enable      (pack_take && !wreg_load),
+    .enable      (pack_take),
     .test_enable (scan_en),
     .gated_clk   (wskid_clock)
   );
@@ -716,9 +720,12 @@ module ctb_replay #(
 
   logic slot_clock;
 
+  // The slot's data loads whenever the slot is free to take a beat, since
+  // it stays empty unless the beat is accepted. The accept decision and
+  // the peer state behind it thus stay off the gate enable.
   ctb_clock_gate u_slot_gate (
     .clk         (clk),
-    .enable      (w_accept),
+    .enable      (wreg_valid && !slot_busy),
     .test_enable (scan_en),
     .gated_clk   (slot_clock)
   );

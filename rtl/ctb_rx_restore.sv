@@ -647,9 +647,12 @@ module ctb_rx_restore #(
     .gated_clk   (o_clock)
   );
 
+  // The skid entry loads every beat offered, since none is offered while
+  // it is full and its contents count only while s_valid is set. The
+  // output's take decision, and cxl_s2m_ready with it, stay off the enable.
   ctb_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (s_load),
+    .enable      (h_offer),
     .test_enable (scan_en),
     .gated_clk   (s_clock)
   );
