@@ -47,10 +47,7 @@ opt -purge
 dfflibmap {*}$liberty_args {*}$dont_use
 opt
 
-# Logic, mapped for delay at the clock period. ABC's fanout buffering is
-# left out, since placement repair buffers each net where its pins stand.
-# In run AD1 it added 6,237 BUFx2 cells (457 um2, 1.9 points of
-# utilization) that placement then spread blindly.
+# Logic, mapped for delay at the clock period
 set constraint_file $build_dir/abc.constr
 set channel [open $constraint_file w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
@@ -58,7 +55,7 @@ puts $channel "set_load 3.898"
 close $channel
 
 setundef -zero
-abc -script "+strash;dch;map -B 0.9;topo;stime -c;upsize -c;dnsize -c" \
+abc -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c" \
   {*}$liberty_args {*}$dont_use -constr $constraint_file -D $synth_period_ps
 
 # Netlist clean-up
