@@ -92,7 +92,7 @@ The table below gives each fault with its fix and the run that covers it.
        beats. With a skid register on the normal path the receive latency is 7 cycles, with no
        margin.
      - Medium
-     - The tag rewrite register drives the west port, and the skid register is loaded only
+     - The tag rewrite register drives the west port, and the skid register holds a beat only
        while ``cxl_s2m_ready`` is low. The worst case is 6 cycles.
      - Bench run ``latency`` (every start segment, at the ports) and ``make latency-probe``
        (6 cycles from the first frame buffer read)

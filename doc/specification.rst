@@ -444,8 +444,9 @@ given in `Receive latency at the ports`_, for every start segment. A probe bound
 measures the 7-cycle limit itself in every start segment and flit mode, as the Duboisia-CTB
 verification plan gives in its section Receive latency probe.
 
-The tag rewrite register drives ``cxl_s2m_*`` directly. A skid register is loaded only while
-``cxl_s2m_ready`` is low, so it is off the normal path.
+The tag rewrite register drives ``cxl_s2m_*`` directly. A skid register holds a beat only while
+``cxl_s2m_ready`` is low, so it is off the normal path. Its data flops load every beat offered,
+which keeps ``cxl_s2m_ready`` off their clock gate's enable.
 
 Before cycle 0 a frame passes two registers of its own. The writer registers the commit of the
 frame's end beat, and in the next cycle the unpacker checks the sequence and session and
