@@ -101,6 +101,38 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -macro_clustering_size $cts_gate_cluster_size -macro_clustering_max_diameter $cts_gate_cluster_diameter \
   -apply_ndr $cts_ndr -repair_clock_nets -dont_use_dummy_load
 
+# Gates that the tree builder left unclocked
+# In trial AF1 the builder left the clock pin of one gate clone on no net
+# (u_replay.g_issue[1].u_issue_low_gate.u_gate_clone_17, at the place of
+# another clone of its gate), and the scan stitch failed on it. Such a
+# gate joins the tree net of the nearest clocked gate.
+set clocked_gates {}
+set unclocked_gates {}
+foreach gate [clock_gates] {
+  if {[[$gate findITerm CLK] getNet] eq "NULL"} {
+    lappend unclocked_gates $gate
+  } else {
+    lappend clocked_gates $gate
+  }
+}
+foreach gate $unclocked_gates {
+  lassign [$gate getLocation] x y
+  set nearest ""
+  set nearest_distance 1e30
+  foreach other $clocked_gates {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $other
+      set nearest_distance $distance
+    }
+  }
+  [$gate findITerm CLK] connect [[$nearest findITerm CLK] getNet]
+  puts [format "clock gate %s joined the tree net of %s, %.1f um away" \
+    [$gate getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
+puts "clock gates left unclocked by the tree builder: [llength $unclocked_gates]"
+
 # The builder gives every gate a tree of two or three BUFx16f, which took
 # 1,152 cells and 370 um2 under the 384 page table and descriptor gates
 # alone. One leaf buffer at the centre of the gate's registers replaces it.
