@@ -252,12 +252,9 @@ module ctb_tx_remap #(
     .gated_clk   (main_clock)
   );
 
-  // The skid entry loads every beat taken, since a beat is taken only while
-  // the entry is empty and its contents count only while skid_valid is
-  // set. The stage's take decision thus stays off the gate enable.
   ctb_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      (port_take),
+    .enable      (port_take && (skid_valid || !main_load)),
     .test_enable (scan_en),
     .gated_clk   (skid_clock)
   );
