@@ -42,7 +42,11 @@ if {$route_repair} {
   set_dont_use $hold_cells
   global_route -start_incremental
   detailed_placement -max_displacement $legalize_displacement
-  global_route -end_incremental -congestion_report_file $report_dir/9_grt_congestion_repair.rpt
+  # The command's defaults are 50 congestion iterations and no congestion
+  # allowed, so each is given again here. With the defaults, trial AI1's
+  # incremental route had not ended after 20 minutes.
+  global_route -end_incremental -congestion_iterations $congestion_iterations {*}$congestion_options \
+    -congestion_report_file $report_dir/9_grt_congestion_repair.rpt
 }
 global_connect
 

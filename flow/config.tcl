@@ -543,11 +543,11 @@ set hold_displacements {{10 2} {20 4} {30 6}}
 set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set congestion_iterations 5
 
-# Repair on global-route parasitics, then an incremental route. On the
-# second pass, repair_design on global-route parasitics had not finished
-# its first iteration over 136,092 nets after 25 minutes, where it takes
-# 1.3 minutes at placement, so the pass left it to the ECO stage.
-set route_repair 0
+# Repair on global-route parasitics, then an incremental route. In trial
+# AI1 the electrical repair took 16 minutes and took setup at SS from
+# -435.4 to -223.5 ps, where weak cells drove nets that the route detoured,
+# and the setup repair took it on to -77.5 ps.
+set route_repair 1
 
 # ----------------------------------------------------------------------------
 # 10 Detailed route
