@@ -230,6 +230,17 @@ AE1 tree, trial     port_buffers       clock tree, repair   -129.3     -0.70    
 AE1 route, trial    port_buffers       global route         -268.2     -36.19     -55.8       4,955 trk    n/a        17,919      125,787
 AD1 final, 397fc8b  signoff_passes     GDS, sign-off        -208.6     -15.54     -71.4       7,519 trk    23,224     22,162 f    207,535 f
 AD1 ECO, 397fc8b    signoff_passes     ECO GDS, sign-off    -1100.1    -225.14    -51.0       159,238 trk  539,067    n/a         201,686 f
+AF1 place, trial    gate_enables       placement            -877.9     -32.81     7.8         n/a          n/a        16,836      112,156
+AF1 tree, trial     gate_enables       clock tree, failed   n/a        n/a        n/a         n/a          n/a        n/a         n/a
+AF2 place, trial    gate_enables       placement            -590.0     -2.75      8.0         n/a          n/a        16,981      118,185
+AF2 route, trial    gate_enables       global route         -557.7     -31.66     -68.2       4,963 trk    n/a        17,819      124,442
+AG1 place, 697349f  gate_enables       placement            -172.4     -0.98      9.5         n/a          n/a        16,685      111,330
+AG1 route, 697349f  gate_enables       global route, stop   -488.5     -66.62     -177.7      36,814 trk   n/a        17,736      119,084
+AH1 place, trial    gate_enables       placement, stopped   -427.1     -1.64      11.9        n/a          n/a        16,953      118,330
+AH3 place, 3f7e417  gate_enables       placement            -28.4      -1.96      11.8        n/a          n/a        16,945      118,219
+AH3 tree, 3f7e417   gate_enables       clock tree, repair   -82.0      -1.07      -10.5       n/a          n/a        17,791      124,567
+AH3 route, 3f7e417  gate_enables       global route         -435.4     -40.83     -65.6       6,007 trk    n/a        17,791      124,567
+AH3 final, 3f7e417  gate_enables       GDS stages           -460.5     -19.40     -66.2       6,007 trk    25,499     22,162 f    209,078 f
 ==================  =================  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.
@@ -271,5 +282,8 @@ channel 1, routed 6,654 tracks over capacity after the tree and left
 28,446 after six passes. Run L1 rebuilt run F8's flow with one ``make signoff``
 on an empty build and left 27,847. Trials N1 to N3 moved the clock gate
 cloning into the repair stage and the M3 pairs closer, and N3 took the
-route after the tree to 5,168 tracks over capacity. Run AD1, the present
-RTL with six router passes over a route 7,519 tracks over, left 23,224.
+route after the tree to 5,168 tracks over capacity. Run AD1, the
+RTL of commit ``397fc8b`` with six router passes over a route 7,519 tracks
+over, left 23,224. Run AH3, with the port buffers past the macros and the
+new gate enables, routed 6,007 tracks over after the tree and left 25,499.
+It was not signed off, so its row ``final`` gives the flow's own report.
