@@ -241,6 +241,7 @@ AH3 place, 3f7e417  gate_enables       placement            -28.4      -1.96    
 AH3 tree, 3f7e417   gate_enables       clock tree, repair   -82.0      -1.07      -10.5       n/a          n/a        17,791      124,567
 AH3 route, 3f7e417  gate_enables       global route         -435.4     -40.83     -65.6       6,007 trk    n/a        17,791      124,567
 AH3 final, 3f7e417  gate_enables       GDS stages           -460.5     -19.40     -66.2       6,007 trk    25,499     22,162 f    209,078 f
+AI2 route, trial    gate_enables       global route, trial  -249.1     -8.68      -13.6       6,007 trk    n/a        18,094      126,780
 ==================  =================  ===================  =========  =========  ==========  ===========  =========  ==========  ===========
 
 \* At ``PEERS`` = 2, before the scan swap. The record gives every ``PEERS``.

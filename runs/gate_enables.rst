@@ -178,7 +178,34 @@ route gate off, allows congestion. AI1 was stopped.
 Trial AI2 ran the same with the incremental route given the stage's iterations and gate, which
 is commit ``02c70de``'s flow apart from one word of a comment.
 
-Trial AI2 had not ended its global route stage when this record was written.
+Trial AI2 ran the stage to its end. The repairs went as in trial AI1, and the incremental
+route then ended within about five minutes. The legalization after the repairs moved cells by
+up to 73.7 um and raised the wire length by 3%. The stage's figures are below, against run
+AH3's at the same stage.
+
+==================================  ==================  ==================
+Figure                              AH3                 AI2
+==================================  ==================  ==================
+Setup WNS and TNS at SS             -435.4, -40,826 ps  -249.1, -8,681 ps
+Hold WNS                            -65.6 ps            -13.6 ps
+Cells                               124,567             126,780
+Cell area                           17,790.9 um2        18,093.6 um2
+Route overflow after the tree       6,007 tracks        6,007 tracks
+==================================  ==================  ==================
+
+The overflow figure is that of the stage's first global route, before the repairs. The
+incremental route wrote no congestion report, so the overflow after the repairs was not read.
+
+The worst family is now the remap's input ``cxl_m2s_data`` into ``main_word`` (19 endpoints).
+On its path the hold repair at global route put an HB4xp67 in front of the port's HB1xp67,
+101.6 ps and 92.7 ps, after a 400 ps input delay, and an OAI221xp5 behind them drives 10.5 fF
+with 388.7 ps of slew. The setup repair before it had left -77.5 ps, so the hold repair and the
+legalization after it cost the rest. The unpacker's ``r1_bank`` family reads -80.4 ps. A setup
+repair after the hold repair, or a hold repair that keeps the input paths' setup, was not
+tried.
+
+AI2's detailed route was started on fourteen threads and had not ended when this record was
+written.
 
 7. Not done and unchecked
 =========================
