@@ -1,10 +1,10 @@
 ..
    ==========================================================================
-   gate_enables.rst  Runs AF1 to AI1, gate enables and port buffers
+   gate_enables.rst  Runs AF1 to AI2, gate enables and port buffers
    ==========================================================================
 
 =====================================================================
-Run record: runs AF1 to AI1, gate enables, port buffers and synthesis
+Run record: runs AF1 to AI2, gate enables, port buffers and synthesis
 =====================================================================
 
 1. Purpose
@@ -32,7 +32,7 @@ Restore skid enable on the offer       ``cxl_s2m_ready`` into the skid gate     
 Remap skid enable on ``port_take``     ``main_peer`` into the skid gate            no
 No ABC fanout buffering                6,237 BUFx2 cells, 457 um2 of area          no
 Unclocked gate joined to the tree      a clone left off the tree in AF1            yes
-Repair on global-route parasitics      weak cells on detoured nets at GR           trial AI1
+Repair on global-route parasitics      weak cells on detoured nets at GR           yes
 =====================================  ==========================================  ============
 
 The skid and slot entries load on every beat that they may take. A skid entry's data counts
@@ -40,9 +40,12 @@ only while its valid bit is set, and no beat is taken while it is set, so the da
 load whenever a beat is taken. The slot loads whenever the write register holds a beat and the
 slot is free to move (``wreg_valid && !slot_busy``). The slot stays empty unless the beat is
 accepted, since ``!slot_busy`` holds exactly when the slot is empty or moves on. The valid
-logic is unchanged. The sign-off's bench group passed 16 of 16 items on this RTL, and its
-coverage and mutant groups passed (99.4% of lines, 97.4% of branches, 30 of 30 mutants and 19
-of 20 control mutants).
+logic is unchanged. The sign-off's bench group passed 16 of 16 items on the RTL of commit
+``697349f``, which also held the remap skid change, and its design, coverage and mutant groups
+passed there (99.4% of lines, 97.4% of branches, 30 of 30 mutants and 19 of 20 control
+mutants). On the RTL of commit ``3f7e417``, which takes the remap change back out, the same
+four groups passed again with the same figures, and the bench's throughputs stayed at 997 and
+999 beats per 1,000 cycles.
 
 3. Runs
 =======
@@ -204,8 +207,9 @@ legalization after it cost the rest. The unpacker's ``r1_bank`` family reads -80
 repair after the hold repair, or a hold repair that keeps the input paths' setup, was not
 tried.
 
-AI2's detailed route was started on fourteen threads and had not ended when this record was
-written.
+AI2's detailed route was started on fourteen threads and stopped in its first pass after 12
+minutes, so that the cores went to the sign-off's function groups on the RTL of commit
+``3f7e417``.
 
 7. Not done and unchecked
 =========================
@@ -216,4 +220,6 @@ stopped in global placement when run AH1 showed the remap outlier. The placement
 runs AF1 and AF2 at the restore's ``h_ok`` were not traced, and whether they recur is not known
 beyond the builds here. The ECO chain, the views and the project's checks of the final layout
 were not run for these layouts. Only one thread count was run for each build. The power cost of
-the skid and slot data flops loading on every beat was not measured.
+the skid and slot data flops loading on every beat was not measured. Trial AI2's global route
+stage took 59 minutes on four threads against about 7 minutes without the repair, so an empty
+``make signoff`` of commit ``02c70de`` is estimated at about seven hours.
